@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""Checks the floorplan of ldpc_top in a DEF against the plan.
+
+Usage: check_top_floorplan.py DEF LEF... [--ratio-tolerance 0.01]
+
+Rules: a 2:1 outline; four engines in a 2 by 2 array, u_engine0 and u_engine2
+north in R0, u_engine1 and u_engine3 south in MX; channels between engines,
+strips and the die edge at most 12 um; read-data pins west, corrected-data
+pins east, register port, scan, clocks and resets south, core_clk at the
+middle of the south edge; pins and wires on M7 or below. Exits 1 on any
+failure and 2 on input that cannot be read.
+"""
+import argparse
+import re
+import sys
+
+MAX_CHANNEL_UM = 12.0
+ALLOWED_LAYERS = {f"M{n}" for n in range(1, 8)}
+ORIENTATION = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise Unreadable(f"no {name} section")
+    return match.group(1)
+
+
+def read_def(path):
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text)
+    if not units or not die:
+        raise Unreadable("no UNITS or rectangular DIEAREA")
+    scale = float(units.group(1))
+    die = [int(value) / scale for value in die.groups()]
+
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            components[name.replace("\\", "")] = (master, int(x) / scale, int(y) / scale, orient)
+
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if name and place:
+            layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
+            pins[name.group(1).replace("\\", "")] = (int(place.group(1)) / scale, int(place.group(2)) / scale, layers)
+
+    wire_layers = set()
+    if re.search(r"^NETS \d+ ;", text, re.M):
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section(text, "NETS")):
+            wire_layers.add(layer)
+    return die, components, pins, wire_layers
+
+
+def check(die, components, pins, wire_layers, sizes, tolerance):
+    failures = []
+    notes = []
+    x0, y0, x1, y1 = die
+    width, height = x1 - x0, y1 - y0
+    notes.append(f"outline {width:.3f} x {height:.3f} um")
+    if abs(width / height - 2.0) > 2.0 * tolerance:
+        failures.append(f"outline ratio {width / height:.4f}, not 2:1")
+
+    engines = {name: value for name, value in components.items() if value[0] == "ldpc_engine"}
+    expected = {"u_engine0": "R0", "u_engine1": "MX", "u_engine2": "R0", "u_engine3": "MX"}
+    if sorted(engines) != sorted(expected):
+        failures.append(f"engines {sorted(engines)}, expected {sorted(expected)}")
+        return failures, notes
+    if "ldpc_engine" not in sizes:
+        raise Unreadable("no LEF gives the size of ldpc_engine")
+    engine_width, engine_height = sizes["ldpc_engine"]
+    box = {}
+    for name, (master, x, y, orient) in engines.items():
+        orientation = ORIENTATION.get(orient, orient)
+        if orientation != expected[name]:
+            failures.append(f"{name} is {orientation}, expected {expected[name]}")
+        box[name] = (x, y, x + engine_width, y + engine_height)
+
+    def require(condition, text):
+        if not condition:
+            failures.append(text)
+
+    e0, e1, e2, e3 = (box[f"u_engine{n}"] for n in range(4))
+    require(e0[1] > e1[1] and e2[1] > e3[1], "u_engine0 and u_engine2 are not north of u_engine1 and u_engine3")
+    require(e0[0] < e2[0] and e1[0] < e3[0], "u_engine0 and u_engine1 are not west of u_engine2 and u_engine3")
+
+    channels = {
+        "central channel, west pair": e0[1] - e1[3],
+        "central channel, east pair": e2[1] - e3[3],
+        "channel between engines, north": e2[0] - e0[2],
+        "channel between engines, south": e3[0] - e1[2],
+        "north edge": y1 - max(e0[3], e2[3]),
+        "south edge": min(e1[1], e3[1]) - y0,
+    }
+    others = [(name, value) for name, value in components.items()
+              if value[0] in sizes and value[0] != "ldpc_engine"]
+    west = [x + sizes[master][0] for name, (master, x, y, orient) in others if x + sizes[master][0] <= min(e0[0], e1[0])]
+    east = [x for name, (master, x, y, orient) in others if x >= max(e2[2], e3[2])]
+    if not west or not east:
+        failures.append("no macros in the west or east strip")
+    else:
+        channels["west strip to engines"] = min(e0[0], e1[0]) - max(west)
+        channels["engines to east strip"] = min(east) - max(e2[2], e3[2])
+    for name, gap in channels.items():
+        notes.append(f"{name} {gap:.3f} um")
+        if gap < 0 or gap > MAX_CHANNEL_UM:
+            failures.append(f"{name} is {gap:.3f} um, outside 0 to {MAX_CHANNEL_UM} um")
+
+    sides = [("rd_", "west"), ("cd_", "east"), ("csr_", "south"), ("scan_", "south"),
+             ("core_clk", "south"), ("reg_clk", "south"), ("core_rst_n", "south"), ("reg_rst_n", "south")]
+    for prefix, side in sides:
+        group = {name: value for name, value in pins.items() if name.startswith(prefix)}
+        if not group:
+            failures.append(f"no pins named {prefix}*")
+        for name, (x, y, layers) in group.items():
+            at = {"west": abs(x - x0), "east": abs(x - x1), "south": abs(y - y0)}[side]
+            if at > 1.0:
+                failures.append(f"pin {name} at ({x:.3f}, {y:.3f}) is not on the {side} edge")
+    if "core_clk" in pins and abs(pins["core_clk"][0] - (x0 + x1) / 2) > 1.0:
+        failures.append(f"core_clk at x {pins['core_clk'][0]:.3f}, not at the middle {(x0 + x1) / 2:.3f}")
+
+    for name, (x, y, layers) in pins.items():
+        for layer in layers:
+            if layer not in ALLOWED_LAYERS:
+                failures.append(f"pin {name} on {layer}, above M7")
+    for layer in sorted(wire_layers - ALLOWED_LAYERS):
+        failures.append(f"signal wires on {layer}, above M7")
+    notes.append(f"signal wire layers: {', '.join(sorted(wire_layers)) or 'none (not routed)'}")
+    return failures, notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("lef_files", nargs="+")
+    parser.add_argument("--ratio-tolerance", type=float, default=0.01)
+    args = parser.parse_args()
+    try:
+        sizes = macro_sizes(args.lef_files)
+        failures, notes = check(*read_def(args.def_file), sizes, args.ratio_tolerance)
+    except (OSError, Unreadable) as error:
+        print(f"FAIL cannot check {args.def_file}: {error}")
+        return 2
+    for note in notes:
+        print(note)
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("FLOORPLAN FAIL" if failures else "FLOORPLAN PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
