@@ -1,0 +1,162 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had taken no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second review covered
+the framing of the output stream and the rank of the code. Each finding below
+has its failing case, its severity, the fix now in the specification, and the
+test or run that covers it. A status of planned means that the test or run
+does not exist yet. Test written means that it exists but has not yet been
+seen to pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Each handshake toggle and the receiver's copy were reset only in their
+       own domain. A core reset after two configuration writes left the two
+       equal, so no transfer started and ``rd_ready`` stayed low, while after
+       one write the same reset recovered. A register reset could load the
+       reset values into the core in mid-traffic, and a core reset could count
+       a codeword that never existed.
+     - serious
+     - Each domain's synchronized reset crosses to the other, and a side
+       clears its toggles and pending flags while its peer is in reset. The
+       register domain sends its configuration once after either reset.
+       Results completing while the register domain is in reset are not
+       counted, and the ``cd_`` stream keeps running.
+     - testbench runs ``core_reset`` and ``reg_reset``: resets after one and
+       two writes and after one and two deliveries, during a pending
+       transfer, each with an access in the first cycle after it ends
+     - test written
+   * - R2
+     - An idle engine's clock gates close a few cycles after reset, so the
+       valid bits, strobes and addresses behind them keep random start
+       values. A stale strobe writes a random word when the first codeword
+       opens the gate, and a gated configuration register survives a
+       register reset.
+     - serious
+     - Every clock gate opens while its domain's reset is active. Resets last
+       at least 16 ``core_clk`` and 4 ``reg_clk`` cycles with the clocks
+       running. An engine is idle only after the C7 of its last column.
+     - four-state reset simulation with no control output unknown,
+       gate-level testbench from random start states, and testbench run
+       ``passes``, which resets with every engine idle and then decodes
+     - test written for run ``passes``, the others planned
+   * - R3
+     - Registering ``scan_en`` at both sides of the engine boundary put it on
+       the scan chains, so in shift the scan enables inside the engine
+       followed the shifted data and all 16 engine chains lost their
+       contents.
+     - serious
+     - ``core_clk`` and ``scan_en`` have no boundary registers, and
+       ``scan_en`` reaches every scan-enable pin and test enable through
+       buffers only.
+     - scan shift simulation through every chain of both levels on the
+       routed netlists
+     - planned
+   * - R4
+     - At 145 by 97 um the datapath region between the RAM pairs came to 87%
+       local density, and with the kit's default 2 um halos only 92% of the
+       needed area was placeable.
+     - serious
+     - Utilization is measured outside the macros and halos of at most 1 um.
+       Pair channels are sized from their escapes and hold the bank-local
+       cells, and the register files leave the port region. The trial
+       placement must show no routing overflow and no datapath region above
+       70%, and the macros are rearranged before RTL freeze until it does.
+     - first engine placement run record with density and congestion maps,
+       and the floorplan check in CI
+     - planned
+   * - R5
+     - A port budget named ``reg_*`` also matched the clock ``reg_clk`` and
+       the reset ``reg_rst_n``, which must carry no input delay.
+     - serious
+     - The register port is named ``csr_``, and the budgets name ``csr_*``.
+     - early sign-off of ``ldpc_top`` in CI
+     - planned
+   * - R6
+     - ``scan_en`` held constant by case analysis in both modes, so its tree
+       was never timed and the constraint check fails.
+     - serious
+     - In the shift mode ``scan_en`` is a timed input with the scan budget,
+       and in the functional mode it is held low.
+     - early sign-off of both levels in CI, and full sign-off in shift
+     - planned
+   * - R7
+     - A load can wait twice and an unload three times for a bank, and the
+       bank phase moves at every context switch because 576 mod 5 is 1.
+       About four beats are in flight when ``ld_ready`` falls.
+     - minor
+     - Decoding goes first, then the unload, then the load, and the load
+       never overtakes the unload. Either may wait up to three cycles after
+       every switch, and the load and unload paths hold four words.
+     - testbench run ``phases``: loads against the other context's decoding
+       at every start phase of the bank sequence
+     - test written
+   * - R8
+     - The plan's outline assumed 0.137 um\ :sup:`2` an instance against
+       0.125 from the cell LEF, which would give about 51% utilization.
+     - minor
+     - The outline follows from the cell area of the first synthesis.
+     - first synthesis run record with cell count, area and outline
+     - planned
+   * - R9
+     - M8 of the top runs parallel to the engines' M6 supply pins, so they
+       join only by chance, and the drop along M6 between real joints
+       (12 mV, 1.7% at a 50 um pitch) falls in neither level's analysis.
+     - minor
+     - Vertical M7 straps at a pitch of at most 20 um join the engines, and
+       the engine's IR analysis is fed at those joints.
+     - engine IR sign-off with its sources at the joints, and top IR
+       sign-off
+     - planned
+   * - R10
+     - Macro timing was quoted from typical-only views without the 10%
+       derate that sign-off applies.
+     - minor
+     - The specification quotes 240 ps clock to output and 55 ps setup and
+       marks them as estimates.
+     - placed timing report of C1 at the slow corner
+     - planned
+   * - R11
+     - After a failed codeword, a reused context still holds a nonzero
+       syndrome, and the start value of the next syndrome pass was not
+       defined.
+     - minor
+     - The syndrome pass writes the first touch of each row block without
+       reading it. Columns 0 to 15 touch every row block exactly once.
+     - testbench run ``reuse``: a failing codeword followed in the same
+       context by an error-free one, which must stop after one pass
+     - test written
+   * - S1
+     - The result of a misframed codeword was not defined, and the ``cd_``
+       stream carries no codeword identity, so the buffer manager would lose
+       track of which data belongs to which request.
+     - serious
+     - Each accepted ``rd_last`` yields exactly one ``cd_`` codeword in
+       arrival order, with ``cd_fail`` set and ``cd_passes`` = 0 for a
+       framing error. The fragment of a codeword cut by a core reset is one
+       framing error.
+     - testbench runs ``framing`` (early, late and missing ``rd_last``) and
+       ``core_reset`` (a codeword cut on ``rd_``)
+     - test written
+   * - S2
+     - *H* has rank at most 4,088, not 4,093, because the base matrix has
+       eight row-block dependencies, and nothing ensured that the parity
+       columns could encode every data word.
+     - serious
+     - The reference model computes the rank of *H* and of its parity
+       columns, the shift formula is chosen so that both are 4,088, and the
+       specification lists the eight free parity positions.
+     - the reference model's code checks (rank, 4-cycles, reuse distances)
+     - test written
