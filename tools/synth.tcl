@@ -35,7 +35,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top $::env(SYNTH_RTL)
+# A hardened block without its views yet is read from its RTL as a black box.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$boxes $::env(SYNTH_RTL)
 link_design $top
 
 # the clock-gate cells are kept even where an enable is constant
@@ -46,7 +53,10 @@ if {[llength $gates]} {
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# inner stages beside the netlist, which guide the equivalence checker
+set stages [file dirname $output]/stages
+file delete -force $stages
+synthesize -stages $stages
 
 report_design_area > $reports/synth_area.rpt
 report_cell_usage > $reports/synth_cells.rpt
