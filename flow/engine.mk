@@ -56,7 +56,7 @@ define write_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth-engine gpl-engine place-engine cts-engine groute-engine route-engine final-engine \
+.PHONY: check-routed-engine synth-engine gpl-engine place-engine cts-engine groute-engine route-engine final-engine \
 	gds-engine views-engine engine images-engine route-image-engine ir-engine check-engine early-engine \
 	slack-engine FORCE
 
@@ -69,7 +69,7 @@ route-engine: $(ENGINE_BUILD)/10_route.odb
 final-engine: $(ENGINE_BUILD)/final.odb
 gds-engine: $(ENGINE_BUILD)/final.gds
 views-engine: $(ENGINE_BUILD)/ldpc_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_BUILD)/ldpc_engine_$(corner).lib)
-engine: place-engine gds-engine views-engine route-image-engine ir-engine
+engine: place-engine gds-engine views-engine route-image-engine ir-engine check-routed-engine
 
 # synthesis
 $(ENGINE_BUILD)/synth.stamp: FORCE
@@ -104,6 +104,9 @@ $(ENGINE_BUILD)/reports/place_timing.rpt: $(ENGINE_BUILD)/7_place.odb flow/place
 
 check-engine: $(ENGINE_BUILD)/7_place.odb
 	python3 scripts/check_floorplan.py $(ENGINE_BUILD)/7_place.def --density-picture $(ENGINE_BUILD)/reports/density.png
+
+check-routed-engine: $(ENGINE_BUILD)/final.odb
+	python3 scripts/check_floorplan.py $(ENGINE_BUILD)/final.def --stage routed
 
 # pictures of the placement and the congestion, drawn by OpenROAD from DEF
 images-engine: $(ENGINE_BUILD)/7_place.odb

@@ -280,7 +280,7 @@ set width [expr {$max_aspect * $height}]
 for {set round 0} {$round < 20} {incr round} {
   set rows [expr {$height / 0.27}]
   set taps [expr {$rows * (4 + $width / $tap_distance)}]
-  set needed [expr {$cell_area * $placement_growth + $port_buffer_area + $taps * $tap_area}]
+  set needed [expr {$cell_area * $placement_growth * $routing_growth + $port_buffer_area + $taps * $tap_area}]
   set free [expr {$needed / $utilization}]
   set blocked [blocked_area [arrangement $width $height] $width $height]
   set height [expr {ceil(sqrt(($free + $blocked) / $max_aspect) / 0.27) * 0.27}]

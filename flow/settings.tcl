@@ -1,10 +1,12 @@
 # outline
-# Placement adds buffers and resizes for timing and for the tie cells'
-# fan-out: 5% of the synthesized area in the trial placement.
+# The 56% holds for the routed engine. Placement adds 5% to the synthesized
+# area, and the clock tree and hold repair 11% more (first routed run), so
+# the outline is sized for both and the placed engine reads about 50%.
 set utilization 0.56
 set max_aspect 1.5
 set halo 1.0
 set placement_growth 1.05
+set routing_growth 1.11
 
 # macro pairs and their shared channels
 set received_pattern {*received*}

@@ -31,7 +31,7 @@ def read_settings(path):
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
-    needed = ("utilization", "max_aspect", "halo", "received_pattern", "decision_pattern", "syndrome_pattern",
+    needed = ("utilization", "routing_growth", "max_aspect", "halo", "received_pattern", "decision_pattern", "syndrome_pattern",
               "signal_layers", "max_signal_layer", "max_slvt_share", "scan_chains", "max_chain_length", "synchronizer_first_stage")
     missing = [name for name in needed if name not in settings]
     if missing:
@@ -116,7 +116,8 @@ def read_def(path):
 
     for line in statements(section("NETS")):
         name = line.split()[0]
-        layout["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line)
+        connections = re.split(r"\+\s", line, maxsplit=1)[0]
+        layout["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
         layout["layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", line))
 
     special = re.search(r"^\s*SPECIALNETS\s+\d+\s*;(.*?)^\s*END\s+SPECIALNETS", text, re.M | re.S)
@@ -283,7 +284,7 @@ def trace_chains(layout, cells, settings):
     return chains
 
 
-def check(def_path, settings_path, lefs, picture):
+def check(def_path, settings_path, lefs, picture, stage="placed"):
     settings = read_settings(settings_path)
     cells = read_lef_cells(lefs)
     layout = read_def(def_path)
@@ -332,11 +333,14 @@ def check(def_path, settings_path, lefs, picture):
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(keepouts, core)
     cell_area = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"] for c in standard)
     utilization = cell_area / free
+    # the target holds for the routed engine; a placed one has the tree and repairs still to come
     target = float(settings["utilization"])
+    if stage == "placed":
+        target /= float(settings["routing_growth"])
     notes.append(f"{len(standard)} standard cells, {cell_area:.1f} um2 over {free:.1f} um2 outside macros and halos: "
                  f"utilization {100 * utilization:.1f}%")
     if abs(utilization - target) > 0.01 + 1e-9:
-        faults.append(f"utilization {100 * utilization:.1f}%, not {100 * target:.0f}% +-1")
+        faults.append(f"utilization {100 * utilization:.1f}%, not {100 * target:.1f}% +-1 ({stage})")
 
     # threshold flavours
     logic = [c for c in standard if "WELLTAP" not in cells[c["master"]]["class"]]
@@ -436,10 +440,10 @@ def check(def_path, settings_path, lefs, picture):
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
 
-    # local density
+    # local density, judged at placement
     worst, place = local_density(layout, cells, standard, list(macros.values()), 10.0, picture)
     notes.append(f"highest local density {100 * worst:.1f}% in the 10 um window at ({place[0]:.1f}, {place[1]:.1f}) um")
-    if worst > 0.70:
+    if stage == "placed" and worst > 0.70:
         faults.append(f"local density {100 * worst:.1f}% at ({place[0]:.1f}, {place[1]:.1f}) um, over 70%")
     return faults, notes
 
@@ -450,6 +454,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--list", default="flow/memories.json")
     parser.add_argument("--density-picture")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     args = parser.parse_args()
     try:
         if "FLOW_HOME" not in os.environ:
@@ -458,7 +463,7 @@ def main():
         lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
         memory_list = __import__("json").loads(read(args.list))
         lefs += [os.path.join(platform, shape["lef"]) for shape in memory_list["shapes"] if shape["usable"]]
-        faults, notes = check(args.def_file, args.settings, lefs, args.density_picture)
+        faults, notes = check(args.def_file, args.settings, lefs, args.density_picture, args.stage)
     except (InputError, KeyError, ValueError, IndexError) as error:
         print(f"ERROR {error}", file=sys.stderr)
         return 2
