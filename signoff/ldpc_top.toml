@@ -1,0 +1,86 @@
+include = "signoff/ldpc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ldpc_top/synth.v"
+def = "build/ldpc_top/final.def"
+gds = "build/ldpc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/ldpc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ldpc_top.sdc"]
+
+# the functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "rd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "cd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# the scan ports keep the tester's share of the period, a fifth, in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1874]
+output_ns = [0.0, 0.1874]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "ldpc_engine"
+lef = "build/ldpc_engine/ldpc_engine.lef"
+gds = "build/ldpc_engine/final.gds"
+lib = { slow = "build/ldpc_engine/ldpc_engine_slow.lib", typical = "build/ldpc_engine/ldpc_engine_typical.lib", fast = "build/ldpc_engine/ldpc_engine_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "outside resets, each into the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resets.u_core_reset_sync.stage2", "u_resets.u_reg_reset_sync.stage2"]
+reason = "each domain's synchronized reset, a level that the other domain reads"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_crossing.config_toggle", "u_core_crossing.config_acknowledge", "u_core_crossing.result_toggle", "u_reg_crossing.result_acknowledge"]
+reason = "toggles that announce and acknowledge held configuration and results"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_crossing.engines_idle"]
+reason = "engine idle flags for STATUS, levels read one bit at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.config_held", "u_core_crossing.result_held"]
+reason = "held data, loaded when the synchronized toggle has changed and held until acknowledged"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched after placement, and the engine chains pass through"
