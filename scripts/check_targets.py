@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Holds both levels' layouts and netlists to the targets that the sign-off command does not measure."""
+
+import argparse
+import glob
+import json
+import os
+import sys
+from pathlib import Path
+
+import check_floorplan
+import check_top_floorplan
+import memlist
+
+ROOT = Path(__file__).resolve().parent.parent
+
+ENGINES = 4
+
+# measured elsewhere, so only named in the report
+ELSEWHERE = [
+    ("pass turnaround, at most 584 cycles a pass", "the sign-off goal bench_pass_cycles of both levels"),
+    ("static drop within 3% a rail", "the sign-off ir check, 2.0% in the engine and 1.0% at the top"),
+]
+
+
+class InputError(Exception):
+    pass
+
+
+def kit_lefs():
+    if "FLOW_HOME" not in os.environ:
+        raise InputError("FLOW_HOME is not set")
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    lefs = sorted(glob.glob(str(platform / "lef" / "asap7sc7p5t_28_*_1x_220121a.lef")))
+    if not lefs:
+        raise InputError(f"{platform}: cell LEFs missing")
+    memory_list = memlist.load_list(str(ROOT / "flow" / "memories.json"))
+    return platform, lefs + [str(platform / shape["lef"]) for shape in memory_list["shapes"] if shape["usable"]]
+
+
+def slvt_count(masters, cells):
+    """SLVT and all logic instances among the masters: no macros, taps, fill or decap."""
+    slvt = logic = 0
+    for master in masters:
+        if master not in cells:
+            raise InputError(f"no LEF for {master}")
+        kind = cells[master]["class"]
+        if not kind.startswith("CORE") or "SPACER" in kind or "WELLTAP" in kind or master.startswith(("DECAP", "FILLER")):
+            continue
+        logic += 1
+        slvt += master.endswith("_SL")
+    return slvt, logic
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--engine-def", required=True)
+    parser.add_argument("--engine-stage", choices=("placed", "routed"), default="routed")
+    parser.add_argument("--engine-netlist", required=True)
+    parser.add_argument("--engine-lef", required=True, help="abstract of the engine, as the top places it")
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--report", help="also write the report to this file")
+    args = parser.parse_args()
+
+    lines = []
+    faults = []
+
+    def section(title, notes, found):
+        lines.append(title)
+        lines.extend(f"  {note}" for note in notes)
+        lines.extend(f"  FAIL {fault}" for fault in found)
+        faults.extend(found)
+
+    try:
+        for path in (args.engine_def, args.engine_netlist, args.engine_lef, args.top_def, args.top_netlist):
+            if not Path(path).is_file():
+                raise InputError(f"{path} does not exist")
+        platform, lefs = kit_lefs()
+        cells = check_floorplan.read_lef_cells(lefs + [args.engine_lef])
+
+        # outline, utilization, halos, orientations, ports, layers and chains of the engine
+        found, notes = check_floorplan.check(args.engine_def, str(ROOT / "flow" / "settings.tcl"), lefs, None,
+                                             stage=args.engine_stage)
+        section(f"engine floorplan, {args.engine_stage} ({args.engine_def})", notes, found)
+
+        # outline, channels, engine orientations, pin sides and layers of the top
+        die, components, pins, wire_layers = check_top_floorplan.read_def(args.top_def)
+        sizes = check_top_floorplan.macro_sizes([args.engine_lef, str(platform / "lef" / "fakeram_256x64.lef")])
+        found, notes = check_top_floorplan.check(die, components, pins, wire_layers, sizes, 0.01)
+        section(f"top floorplan ({args.top_def})", notes, found)
+
+        # SLVT share of each level and of the chip with four engines
+        engine_layout = check_floorplan.read_def(args.engine_def)
+        engine_slvt, engine_logic = slvt_count((c["master"] for c in engine_layout["components"].values()), cells)
+        top_slvt, top_logic = slvt_count((master for master, x, y, orient in components.values()), cells)
+        engine_copies = sum(1 for master, x, y, orient in components.values() if master == "ldpc_engine")
+        if engine_copies != ENGINES:
+            raise InputError(f"{args.top_def} places {engine_copies} engines, not {ENGINES}")
+        limit = float(check_floorplan.read_settings(str(ROOT / "flow" / "settings.tcl"))["max_slvt_share"])
+        shares = [("engine", engine_slvt, engine_logic), ("top", top_slvt, top_logic),
+                  ("chip", ENGINES * engine_slvt + top_slvt, ENGINES * engine_logic + top_logic)]
+        notes = []
+        found = []
+        for name, slvt, logic in shares:
+            share = slvt / max(1, logic)
+            notes.append(f"{name}: {slvt} of {logic} logic instances SLVT, {100 * share:.1f}%")
+            if logic == 0:
+                found.append(f"{name}: no logic instances found")
+            elif share > limit + 1e-9:
+                found.append(f"{name} SLVT share {100 * share:.1f}%, over {100 * limit:.0f}%")
+        section(f"SLVT share, at most {100 * limit:.0f}% of instances", notes, found)
+
+        # no withdrawn or over-wide memory shape anywhere
+        try:
+            rtl = json.loads((ROOT / "design.json").read_text())["files"]
+        except (OSError, ValueError, KeyError) as error:
+            raise InputError(f"cannot read the RTL files from design.json: {error}")
+        files = [str(ROOT / name) for name in rtl] + [args.engine_netlist, args.top_netlist, args.engine_def, args.top_def]
+        found, used = memlist.check(files, memlist.load_list(str(ROOT / "flow" / "memories.json")))
+        in_layouts = {}
+        for path in (args.engine_def, args.top_def):
+            for line, macro, instance in memlist.instances(path, set(used)):
+                in_layouts.setdefault(path, 0)
+                in_layouts[path] += 1
+        notes = [f"{len(files)} files: RTL of design.json, both netlists and both layouts"]
+        notes += [f"{path}: {count} memory macros" for path, count in in_layouts.items()]
+        section("memory shapes, none withdrawn (256x128) or wider than 64 bits", notes, found)
+    except (InputError, check_floorplan.InputError, check_top_floorplan.Unreadable, memlist.InputError,
+            OSError, KeyError, ValueError, IndexError) as error:
+        print(f"ERROR {error}")
+        print("TARGETS FAIL")
+        return 2
+
+    lines.append("not measured here")
+    lines.extend(f"  {target}: {where}" for target, where in ELSEWHERE)
+    lines.append(f"TARGETS {'FAIL' if faults else 'PASS'}")
+    text = "\n".join(lines)
+    print(text)
+    if args.report:
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text(text + "\n")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,89 @@
+# the project's own checks beside the sign-off command; included by the
+# Makefile after the flows, whose build folders it reads
+
+ifndef SIM
+include tools/tools.mk
+endif
+include tools/sim.mk
+
+ENGINE_BUILD ?= build/ldpc_engine
+TOP_BUILD ?= build/ldpc_top
+CHECKS_BUILD ?= build/checks
+
+# Each level is checked on its final netlist and layout. The top's placed
+# netlist can stand in for a scan shift while the top is not routed:
+#   make netlist-top-placed scan-shift-top CHECK_TOP_NETLIST=build/checks/ldpc_top_4_place.v
+CHECK_ENGINE_NETLIST ?= $(ENGINE_BUILD)/final.v
+CHECK_ENGINE_DEF ?= $(ENGINE_BUILD)/final.def
+CHECK_ENGINE_LEF ?= $(ENGINE_BUILD)/ldpc_engine.lef
+CHECK_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+CHECK_TOP_DEF ?= $(TOP_BUILD)/final.def
+
+# Flat timing reads each level's netlist and parasitics as the sign-off
+# command exported them, beside that run's own figures.
+CHECK_ENGINE_SIGNOFF ?= build/signoff_engine_slack
+CHECK_TOP_SIGNOFF ?= build/signoff_top_slack
+
+.PHONY: checks scan-shift scan-shift-engine scan-shift-top netlist-top-placed reset-x reset-x-engine reset-x-top \
+	flat-timing check-targets
+
+checks: scan-shift reset-x flat-timing check-targets
+
+# scan shift at the shift period through every chain
+scan-shift: scan-shift-engine scan-shift-top
+
+scan-shift-engine:
+	python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)' --top ldpc_engine --clocks core_clk \
+	  --work $(CHECKS_BUILD)/scan_shift_engine $(CHECK_ENGINE_NETLIST)
+
+scan-shift-top:
+	python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)' --top ldpc_top --clocks core_clk,reg_clk \
+	  --work $(CHECKS_BUILD)/scan_shift_top $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST)
+
+netlist-top-placed:
+	@mkdir -p $(CHECKS_BUILD)
+	@test -f $(TOP_BUILD)/4_place.odb || { echo "no placed top in $(TOP_BUILD)"; exit 1; }
+	NETLIST_DATABASE=$(TOP_BUILD)/4_place.odb NETLIST_OUTPUT=$(CHECKS_BUILD)/ldpc_top_4_place.v \
+	  $(PNR_RUN) scripts/write_netlist.tcl > $(CHECKS_BUILD)/netlist_top_placed.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/netlist_top_placed.log; exit 1; }
+
+# RTL of each level from an unknown state through its shortest reset
+reset-x: reset-x-engine reset-x-top
+
+reset-x-engine:
+	python3 scripts/reset_x.py engine --simulator '$(SIM_RTL_RUN)' --work $(CHECKS_BUILD)/reset_x_engine
+
+reset-x-top:
+	python3 scripts/reset_x.py top --simulator '$(SIM_RTL_RUN)' --work $(CHECKS_BUILD)/reset_x_top
+
+# Flat timing at the slow and the fast corner. A sign-off run whose layout is
+# not the level's current one fails, since its figures would be stale.
+FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
+flat_views = $$(python3 scripts/memlist.py libs --kind $(1) $(CHECK_ENGINE_SIGNOFF)/layout/final.v $(CHECK_TOP_SIGNOFF)/layout/final.v)
+
+flat-timing:
+	@mkdir -p $(FLAT_BUILD)
+	@for level in $(CHECK_ENGINE_SIGNOFF):$(CHECK_ENGINE_DEF) $(CHECK_TOP_SIGNOFF):$(CHECK_TOP_DEF); do \
+	  run=$${level%%:*}; def=$${level#*:}; \
+	  test -f $$def || { echo "FLAT TIMING FAIL: $$def does not exist"; exit 1; }; \
+	  test -f $$run/layout/final.def || { echo "FLAT TIMING FAIL: no sign-off run in $$run"; exit 1; }; \
+	  cmp -s $$run/layout/final.def $$def || { echo "FLAT TIMING FAIL: the sign-off run in $$run is not of $$def"; exit 1; }; \
+	done
+	@status=0; for corner in slow fast; do \
+	  kit=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	  FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_BUILD)/$$corner.rpt \
+	  FLAT_ENGINE_NETLIST=$(CHECK_ENGINE_SIGNOFF)/layout/final.v FLAT_ENGINE_SPEF=$(CHECK_ENGINE_SIGNOFF)/parasitics/$$kit.spef \
+	  FLAT_ENGINE_FIGURES=$(CHECK_ENGINE_SIGNOFF)/report.json \
+	  FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$kit.spef \
+	  FLAT_TOP_FIGURES=$(CHECK_TOP_SIGNOFF)/report.json \
+	  FLAT_MACRO_LIBS="$(call flat_views,lib)" FLAT_MACRO_LEFS="$(call flat_views,lef)" \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$corner.log 2>&1 || status=1; \
+	  sed -n '/^flat timing of/,/^FLAT TIMING/p' $(FLAT_BUILD)/$$corner.log; \
+	  grep -q "^FLAT TIMING" $(FLAT_BUILD)/$$corner.log || tail -5 $(FLAT_BUILD)/$$corner.log; \
+	done; exit $$status
+
+# the targets that the sign-off command does not measure, in one report
+check-targets:
+	python3 scripts/check_targets.py --engine-def $(CHECK_ENGINE_DEF) --engine-netlist $(CHECK_ENGINE_NETLIST) \
+	  --engine-lef $(CHECK_ENGINE_LEF) --top-def $(CHECK_TOP_DEF) --top-netlist $(CHECK_TOP_NETLIST) \
+	  --report $(CHECKS_BUILD)/targets.rpt
