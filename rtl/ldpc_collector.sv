@@ -372,16 +372,20 @@ module ldpc_collector (
   // cd_ready arrives late in the cycle, so it only advances the read pointer,
   // sets cd_valid and opens the gate of the output registers
   logic output_clk;
+  logic valid_held;
+  logic last_held;
+  logic [3:0] passes_held;
+  logic fail_held;
 
-  assign take = ~cd_valid | cd_ready;
+  assign take = ~valid_held | cd_ready;
   assign buffered = fifo_write_pointer != fifo_read_pointer;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      cd_valid <= 1'b0;
+      valid_held <= 1'b0;
       fifo_read_pointer <= '0;
     end else if (take) begin
-      cd_valid <= buffered;
+      valid_held <= buffered;
       fifo_read_pointer <= fifo_read_pointer + {2'd0, buffered};
     end
   end
@@ -396,10 +400,16 @@ module ldpc_collector (
 
   always_ff @(posedge output_clk) begin
     cd_data <= fifo_data[fifo_read_pointer[1:0]];
-    cd_last <= fifo_last[fifo_read_pointer[1:0]];
-    cd_passes <= fifo_passes[fifo_read_pointer[1:0]];
-    cd_fail <= fifo_fail[fifo_read_pointer[1:0]];
+    last_held <= fifo_last[fifo_read_pointer[1:0]];
+    passes_held <= fifo_passes[fifo_read_pointer[1:0]];
+    fail_held <= fifo_fail[fifo_read_pointer[1:0]];
   end
+
+  // gated after the registers, so that the stream shows nothing in the first cycle of a reset
+  assign cd_valid = valid_held & ~core_reset;
+  assign cd_last = last_held & ~core_reset;
+  assign cd_passes = passes_held & {4{~core_reset}};
+  assign cd_fail = fail_held & ~core_reset;
 
   assign delivered = cd_valid & cd_ready & cd_last;
 

@@ -137,13 +137,18 @@ module ldpc_dispatcher (
   assign slot_risk = ~dropping & (at_last_beat | (input_valid & (beat == LAST_BEAT - 10'd1)));
   assign order_room = order_count <= 5'(ORDER_DEPTH - 3);
 
+  logic ready_held;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      rd_ready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
-      rd_ready <= configured & order_room & ~slot_full[write_slot] & (~slot_risk | ~slot_full[~write_slot]);
+      ready_held <= configured & order_room & ~slot_full[write_slot] & (~slot_risk | ~slot_full[~write_slot]);
     end
   end
+
+  // gated after the register, so that no beat is taken in the first cycle of a reset
+  assign rd_ready = ready_held & ~core_reset;
 
   // staging reads for the load bus
   logic [3:0] load_ready;

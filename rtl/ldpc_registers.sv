@@ -23,13 +23,14 @@ module ldpc_registers #(
   localparam logic [31:0] ID = 32'h4C44_5043;
 
   // request decode
+  logic       ack_held;
   logic       take;
   logic       read;
   logic [7:0] select;
   logic       write_config;
   logic       write_flip_target;
 
-  assign take = ~reg_reset & csr_req & ~csr_ack;
+  assign take = ~reg_reset & csr_req & ~ack_held;
   assign read = take & ~csr_we;
 
   for (genvar i = 0; i < 8; i++) begin : g_select
@@ -125,7 +126,7 @@ module ldpc_registers #(
   assign status_word = {24'd0, engines_idle & {4{~core_reset_in_reg}}, 2'd0, config_waiting, core_reset_in_reg};
 
   always_ff @(posedge reg_clk) begin
-    csr_ack <= take;
+    ack_held <= take;
     csr_rdata <= ({32{read & select[0]}} & ID)
                | ({32{read & select[1]}} & config_word)
                | ({32{read & select[2]}} & flip_target_word)
@@ -135,5 +136,8 @@ module ldpc_registers #(
                | ({32{read & select[6]}} & framing_errors)
                | ({32{read & select[7]}} & passes);
   end
+
+  // gated after the register, so that no request is acknowledged in the first cycle of a reset
+  assign csr_ack = ack_held & ~reg_reset;
 
 endmodule
