@@ -49,7 +49,8 @@
     ],
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=passes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -143,6 +143,7 @@ module ldpc_tb;
   real core_high = 0.468;
   real core_low = 0.469;
   real reg_half = 2.0;
+  real reg_offset = 1.3;
   real skew = 0.05;
   event core_sample;
   event core_drive;
@@ -169,7 +170,7 @@ module ldpc_tb;
   end
 
   initial begin
-    #(1.3 - skew);
+    #(reg_offset - skew);
     forever begin
       -> reg_sample;
       #(skew);
@@ -297,8 +298,10 @@ module ldpc_tb;
         report($sformatf("fail codeword %0d does not reach the pass limit", n));
       if (set == set_clean)
         for (int beat = 0; beat < output_beats; beat++)
-          if (output_words[(set * capacity + n) * output_beats + beat] !== input_words[(set * capacity + n) * input_beats + beat])
+          if (output_words[(set * capacity + n) * output_beats + beat] !== input_words[(set * capacity + n) * input_beats + beat]) begin
             report($sformatf("clean codeword %0d is not delivered as received", n));
+            break;
+          end
     end
     $display("read %0d codewords of set %s", size, set_names[set]);
   endtask
@@ -422,6 +425,14 @@ module ldpc_tb;
   logic [69:0] cd_held = '0;
   longint reg_edge_cycle = -100000;
   longint delivery_cycle = -100000;
+  bit ready_window = 1'b0;
+  bit ready_seen = 1'b0;
+  int reg_low_edges = 0;
+  int reg_high_edges = 0;
+  bit reg_judged = 1'b0;
+  bit csr_sampled = 1'b0;
+  bit csr_settled = 1'b0;
+  longint last_ack_cycle = 0;
   longint last_in_cycle [history_depth];
   longint first_out_cycle [history_depth];
   longint last_out_cycle [history_depth];
@@ -626,9 +637,6 @@ module ldpc_tb;
   endfunction
 
   // core port monitor
-  bit ready_window = 1'b0;
-  bit ready_seen = 1'b0;
-
   always @(core_sample) begin
     core_cycle++;
     if (core_rst_n !== 1'b1) begin
@@ -679,13 +687,6 @@ module ldpc_tb;
   end
 
   // register port monitor
-  int reg_low_edges = 0;
-  int reg_high_edges = 0;
-  bit reg_judged = 1'b0;
-  bit csr_sampled = 1'b0;
-  bit csr_settled = 1'b0;
-  longint last_ack_cycle = 0;
-
   always @(reg_sample) begin
     reg_cycle++;
     if (reg_rst_n !== 1'b1) begin
@@ -715,7 +716,6 @@ module ldpc_tb;
 
   // register port driver
   bit csr_busy = 1'b0;
-  longint ack_cycle = 0;
 
   task automatic access(input bit now, input logic write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] result);
     int waited;
@@ -736,7 +736,6 @@ module ldpc_tb;
     end while (csr_ack !== 1'b1 && waited < 4000);
     result = csr_rdata;
     acknowledged = csr_ack === 1'b1;
-    ack_cycle = reg_cycle;
     @(reg_drive);
     csr_req = 1'b0;
     csr_busy = 1'b0;
@@ -858,6 +857,7 @@ module ldpc_tb;
       @(negedge core_clk);
     reset_instant();
     core_rst_n = 1'b1;
+    $asserton;
   endtask
 
   // waiting
@@ -925,9 +925,9 @@ module ldpc_tb;
     real phase;
     forever begin
       @(negedge core_clk);
-      phase = $realtime - 1.3;
-      phase = phase - 2.0 * $floor(phase / 2.0);
-      if (phase > 0.2 && phase < 1.8)
+      phase = $realtime - reg_offset;
+      phase = phase - reg_half * $floor(phase / reg_half);
+      if (phase > 0.2 && phase < reg_half - 0.2)
         break;
     end
   endtask
@@ -1022,15 +1022,19 @@ module ldpc_tb;
 
     // a pass is the latency difference of two codewords that stop alike, over their difference in passes
     longest = real'(six_latency - clean_latency) / 5.0;
-    estimate = real'(slow_latency - clean_latency) / (slow_passes - 1);
-    if (estimate > longest)
-      longest = estimate;
-    estimate = real'(limit_latency - one_latency) / (limit_passes - 1);
-    if (estimate > longest)
-      longest = estimate;
     estimate = real'(slow_limit_latency - one_latency) / 14.0;
     if (estimate > longest)
       longest = estimate;
+    if (slow_passes > 1) begin
+      estimate = real'(slow_latency - clean_latency) / (slow_passes - 1);
+      if (estimate > longest)
+        longest = estimate;
+    end
+    if (limit_passes > 1) begin
+      estimate = real'(limit_latency - one_latency) / (limit_passes - 1);
+      if (estimate > longest)
+        longest = estimate;
+    end
     $display("FIGURE pass_cycles %0d", $rtoi(longest + 0.5));
     $display("FIGURE codeword_latency_cycles %0d", six_whole);
     if (longest > pass_limit_cycles)
@@ -1428,6 +1432,8 @@ module ldpc_tb;
     string test;
     int seed;
     int limit;
+    // the design's own assertions hold only once a reset has acted on a random start
+    $assertoff;
     history.push_back(setting_of(config_register, target_register));
     for (int slot = 0; slot < history_depth; slot++) begin
       last_in_cycle[slot] = 0;
