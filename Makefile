@@ -1,5 +1,3 @@
-# Gilthead-LDPC decoder: reference model, test vectors, the engine and top
-# flows, and continuous integration
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -36,7 +34,7 @@ cases:
 # CI_BUILD, and its log goes to CI_BUILD/logs. All steps run, and any
 # failure fails the target.
 CI_BUILD ?= build/ci
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model cases signoff-engine signoff-top placed faults equiv early-engine early-top floorplan
 CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
