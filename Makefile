@@ -15,7 +15,20 @@ include tools/equiv.mk
 all: engine top
 
 # the engine target is the engine flow's own
-top: place-top groute-top
+top: top-layout
+
+# sign-off of every level, rebuilt from the sources: the engine first, since
+# the top reads its views and its run. Every step runs, and any failure
+# fails the target.
+SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
+SIGNOFF_TOP_OUT = build/signoff/ldpc_top
+.PHONY: signoff
+signoff: engine top-layout
+	@status=0; \
+	signoff run signoff/ldpc_engine.toml -j $(THREADS) --out $(SIGNOFF_ENGINE_OUT) || status=1; \
+	signoff run signoff/ldpc_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_TOP_OUT) || status=1; \
+	exit $$status
 
 model:
 	python3 model/ldpc_model.py check

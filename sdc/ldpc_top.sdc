@@ -106,12 +106,13 @@ if {$mode eq "shift"} {
 }
 
 # crossings
-# Every crossing and asynchronous input below is bounded by one core_clk period.
-# Each toggle or level enters a two-stage synchronizer, and held data are loaded
-# at least two receiving periods after their toggle, so the bound keeps every
-# value settled a full period before either domain uses it (Sincronizacion de
-# Logica Secuencial, section Sincronizadores). The bound limits the wire, not
-# the protocol, so it also stands in shift mode.
+# Every path between the clocks and from the asynchronous resets is listed
+# below, each bounded by one core_clk period and without a hold check. A
+# toggle or a level enters a two-stage synchronizer, and held data are
+# loaded at least two receiving cycles after their toggle and stay until
+# acknowledged, so the bound keeps each value settled a full core_clk
+# period before the receiving domain can use it. The bound limits the wire,
+# not the protocol, so it also stands in shift mode.
 set crossing_bound 937
 
 # Each outside reset reaches only the reset synchronizer of its own domain.
@@ -123,12 +124,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # reg_clk to core_clk
-set config_capture [get_pins {*u_config_toggle_sync.stage1*/D *u_core_crossing.config_core*/D}]
-set result_acknowledge_capture [get_pins {*u_result_acknowledge_sync.stage1*/D}]
-set reg_reset_capture [get_pins {*u_reg_reset_to_core.stage1*/D}]
+set config_toggle_capture [get_pins {u_core_crossing.u_config_toggle_sync.stage1*/D}]
+set config_capture [get_pins {u_core_crossing.config_core*/D}]
+set result_acknowledge_capture [get_pins {u_core_crossing.u_result_acknowledge_sync.stage1*/D}]
+set reg_reset_capture [get_pins {u_resets.u_reg_reset_to_core.stage1*/D}]
+
+# The configuration toggle announces held data and enters a synchronizer.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to $config_toggle_capture
+set_false_path -hold -from [get_clocks reg_clk] -to $config_toggle_capture
 
 # The configuration is held in the register domain until it is acknowledged,
-# and the core loads it once the synchronized toggle has changed.
+# and the core loads it only once the synchronized toggle has changed.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to $config_capture
 set_false_path -hold -from [get_clocks reg_clk] -to $config_capture
 
@@ -141,14 +147,19 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -
 set_false_path -hold -from [get_clocks reg_clk] -to $reg_reset_capture
 
 # core_clk to reg_clk
-set result_capture [get_pins {*u_result_toggle_sync.stage1*/D *u_reg_crossing.result_capture*/D}]
-set config_acknowledge_capture [get_pins {*u_config_acknowledge_sync.stage1*/D}]
-set core_reset_capture [get_pins {*u_core_reset_to_reg.stage1*/D}]
-set idle_capture [get_pins {*u_idle_sync.stage1*/D}]
+set result_toggle_capture [get_pins {u_reg_crossing.u_result_toggle_sync.stage1*/D}]
+set result_capture [get_pins {u_reg_crossing.result_capture*/D}]
+set config_acknowledge_capture [get_pins {u_reg_crossing.u_config_acknowledge_sync.stage1*/D}]
+set core_reset_capture [get_pins {u_resets.u_core_reset_to_reg.stage1*/D}]
+set idle_capture [get_pins {u_reg_crossing.u_idle_sync.stage1*/D}]
+
+# The result toggle announces held data and enters a synchronizer.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $result_toggle_capture
+set_false_path -hold -from [get_clocks core_clk] -to $result_toggle_capture
 
 # The results of a delivered codeword are held in the core domain until they
-# are acknowledged, and the register domain loads them once the synchronized
-# toggle has changed.
+# are acknowledged, and the register domain loads them only once the
+# synchronized toggle has changed.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $result_capture
 set_false_path -hold -from [get_clocks core_clk] -to $result_capture
 
@@ -160,7 +171,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $config_acknowledge_capture
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $core_reset_capture
 set_false_path -hold -from [get_clocks core_clk] -to $core_reset_capture
 
-# The engine idle flags for STATUS are levels, each with a synchronizer of its own,
-# and are read one bit at a time.
+# The engine idle flags for STATUS are levels, each with a synchronizer of
+# its own, and are read one bit at a time.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $idle_capture
 set_false_path -hold -from [get_clocks core_clk] -to $idle_capture

@@ -1,4 +1,4 @@
-include = "signoff/ldpc_top.limits.toml"
+include = ["signoff/ldpc_top.limits.toml", "signoff/ldpc_top.power.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,6 @@
-source flow/ldpc_top/views.tcl
-set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/ldpc_top"}]
+source flow/ldpc_top/common.tcl
+read_layouts
+read_libraries
 
 read_verilog $build/synth.v
 link_design ldpc_top
@@ -49,7 +50,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # engines
 # All four open onto the central channel. The northern pair stands in R0 with

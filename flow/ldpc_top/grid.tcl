@@ -1,6 +1,6 @@
-set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/ldpc_top"}]
+source flow/ldpc_top/common.tcl
 read_db $build/1_floorplan.odb
-source flow/ldpc_top/views.tcl
+read_libraries
 
 # taps
 # Rows stop 1 um short of every macro, the halo of the floorplan.
@@ -16,13 +16,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # standard-cell rows and the main grid
 # Rails on M1 and M2 rise to vertical M5 straps, which reach the main grid
 # of horizontal M8 and vertical M9 straps. M6 and M7 stay free for signals
-# outside the engines. The via stacks from M5 to M8 are kept four cuts tall,
-# since each one closes the M6 tracks it crosses, and the central channel
-# needs them for its buses.
+# outside the engines. Each via stack from M5 to M8 is kept four cuts tall,
+# since a taller one closes more of the M6 tracks that the central channel
+# needs for its buses and breaks the width limit of M6. The M5 straps
+# stand four times as dense as M8 and M9 for that reason, so that the many
+# small stacks keep the static drop at the cells low.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
@@ -38,12 +40,17 @@ define_pdn_grid -name engine -macro -cells ldpc_engine -voltage_domains CORE \
   -starts_with POWER -halo {1 1 1 1}
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -pitch 10.08 -offset 2.52
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid engine -layers {M7 M8}
+add_pdn_connect -grid engine -layers {M7 M8} -cut_pitch 0.078
 
 # RAMs
-# Their supply pins run horizontally on M4, under the M5 straps of the rows.
-define_pdn_grid -name ram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1 1 1 1}
+# Their supply pins run horizontally on M4, which the rows' grid does not
+# join. Straps at the rows' pitch cross every pin and rise to each M8 strap
+# over the RAM, in stacks four cuts tall as in the rows.
+define_pdn_grid -name ram -macro -cells fakeram_256x64 -voltage_domains CORE \
+  -starts_with POWER -halo {1 1 1 1}
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -pitch 2.7 -offset 0.675
 add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
 

@@ -1,8 +1,7 @@
-set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/ldpc_top"}]
+source flow/ldpc_top/common.tcl
 read_db $build/3_scan.odb
-source flow/ldpc_top/views.tcl
+read_libraries
 read_flow_constraints
-set_dont_use {*xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*}
 
 # placement regions
 # The result side of the core crossing takes delivered from the collector in

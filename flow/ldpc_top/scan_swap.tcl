@@ -1,6 +1,6 @@
-set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/ldpc_top"}]
+source flow/ldpc_top/common.tcl
 read_db $build/2_grid.odb
-source flow/ldpc_top/views.tcl
+read_libraries
 
 # scan flops
 # Synthesis maps every register of the top to DFFHQNx1 to x3, and each becomes

@@ -1,15 +1,14 @@
-set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/ldpc_top"}]
+source flow/ldpc_top/common.tcl
 set stage 4_place
 read_db $build/$stage.odb
-source flow/ldpc_top/views.tcl
+read_libraries
 read_sdc sdc/ldpc_top.sdc
 set_top_rc
 
 # slow corner, ideal clocks, wires estimated from the placement
 estimate_parasitics -placement
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
-file mkdir $build/reports
-set report $build/reports/${stage}_timing_$mode.rpt
+set report $reports/${stage}_timing_$mode.rpt
 set engine_view [expr {[file exists $engine_lib] ? "engine view $engine_lib" : "no engine timing view, so paths at the engine pins are not timed"}]
 puts $engine_view
 set out [open $report w]
