@@ -2,3 +2,6 @@ run,level,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DR
 e01,ldpc_engine,a0e36be,global route,-4.0,-4.0,+14.3,0,not run,2185.4,trial placement; one load/unload ordering path
 e02,ldpc_engine,c4152ab,signoff subsets,+62.8,0,+15.1,0,0,2213.4,first route; utilization 62.8% after hold repair
 e03,ldpc_engine,bc0c335,signoff whole,+75.9,0,+15.2,0,0,2172.8,outline resized for 56%; 25 checks pass; mutants and gatesim fail
+e04,ldpc_engine,45fa20b,signoff whole,+75.9,0,+15.2,0,0,2172.8,SIGNOFF OPEN: mutants 80% only; figures in runs/signoff.csv
+t01,ldpc_top,45fa20b,signoff subsets,+113,0,+9.2,0,0,1310,slack electrical clocks sdc crossings placement grid routing drc lvs pass
+t02,ldpc_top,45fa20b,signoff whole,+113.0,0,+9.2,0,0,1310.0,SIGNOFF FAIL: structure (unread csr bits) and ir 3.50%; mutants and levels open

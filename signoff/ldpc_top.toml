@@ -54,6 +54,12 @@ lef = "build/ldpc_engine/ldpc_engine.lef"
 gds = "build/ldpc_engine/final.gds"
 lib = { slow = "build/ldpc_engine/ldpc_engine_slow.lib", typical = "build/ldpc_engine/ldpc_engine_typical.lib", fast = "build/ldpc_engine/ldpc_engine_fast.lib" }
 
+# the register port is word-addressed, and no writable register is wider than 16 bits
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "csr_addr[1:0] select a byte within a 32-bit word and no register decodes them; no writable register is wider than 16 bits, so csr_wdata[31:16] is never stored, as the interface specification states"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
