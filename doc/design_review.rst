@@ -7,13 +7,13 @@ it and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review covered
 the framing of the output stream and the rank of the code. Each finding below
 has its failing case, its severity, the fix now in the specification, and the
-test or run that covers it. A status of planned means that the test or run
-does not exist yet. Test written means that it exists but has not yet been
-seen to pass.
+test or run that covers it with its status. A finding is passed when that test
+or run has passed, and open while a part of its cover is missing. Testbench
+runs are named as in the specification, section Verification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 28 7 28 22 10
+   :widths: 5 25 7 25 26 12
 
    * - id
      - failing case
@@ -36,8 +36,9 @@ seen to pass.
        counted, and the ``cd_`` stream keeps running.
      - testbench runs ``core_reset`` and ``reg_reset``: resets after one and
        two writes and after one and two deliveries, during a pending
-       transfer, each with an access in the first cycle after it ends
-     - test written
+       transfer and with the other domain in reset, each with a register
+       access in the first cycle after it ends
+     - passed, testbench of commit b2d6e6f
    * - R2
      - An idle engine's clock gates close a few cycles after reset, so the
        valid bits, strobes and addresses behind them keep random start
@@ -48,10 +49,14 @@ seen to pass.
      - Every clock gate opens while its domain's reset is active. Resets last
        at least 16 ``core_clk`` and 4 ``reg_clk`` cycles with the clocks
        running. An engine is idle only after the C7 of its last column.
-     - four-state reset simulation with no control output unknown,
-       gate-level testbench from random start states, and testbench run
+     - ``scripts/reset_x.py`` (four-state reset simulation of both levels),
+       the gate-level testbench from random start states, and testbench run
        ``passes``, which resets with every engine idle and then decodes
-     - test written for run ``passes``, the others planned
+     - passed for the four-state simulation (RTL of commit 96df538), for
+       ``passes`` (commit b2d6e6f), and for the gate-level runs of the
+       synthesized and routed netlists from three random starts and all ones
+       (run e04 for the engine, the top's whole sign-off run on the layout of
+       run t01 for the top)
    * - R3
      - Registering ``scan_en`` at both sides of the engine boundary put it on
        the scan chains, so in shift the scan enables inside the engine
@@ -61,37 +66,43 @@ seen to pass.
      - ``core_clk`` and ``scan_en`` have no boundary registers, and
        ``scan_en`` reaches every scan-enable pin and test enable through
        buffers only.
-     - scan shift simulation through every chain of both levels on the
-       routed netlists
-     - planned
+     - ``scripts/scan_shift.py``, a shift through every chain of both levels
+       on the routed netlists
+     - passed on the routed engine (four chains) and on the placed top with
+       the routed engine (24 chains). Open for the routed top.
    * - R4
      - At 145 by 97 um the datapath region between the RAM pairs came to 87%
        local density, and with the kit's default 2 um halos only 92% of the
        needed area was placeable.
      - serious
-     - Utilization is measured outside the macros and halos of at most 1 um.
-       Pair channels are sized from their escapes and hold the bank-local
+     - Utilization is measured outside the macros and halos of 1 um, and
+       each halo is also a placement blockage. Pair channels are sized from
+       their escapes and the cells at their pins and hold the bank-local
        cells, and the register files leave the port region. The trial
        placement must show no routing overflow and no datapath region above
-       70%, and the macros are rearranged before RTL freeze until it does.
-     - first engine placement run record with density and congestion maps,
-       and the floorplan check in CI
-     - planned
+       70%.
+     - run e01, trial placement with density and congestion maps, and the
+       floorplan check in CI
+     - passed in run e01 (specification, section Floorplan), and the
+       floorplan check passes on the placed and routed engine (run e04)
    * - R5
      - A port budget named ``reg_*`` also matched the clock ``reg_clk`` and
        the reset ``reg_rst_n``, which must carry no input delay.
      - serious
      - The register port is named ``csr_``, and the budgets name ``csr_*``.
-     - early sign-off of ``ldpc_top`` in CI
-     - planned
+     - early sign-off of ``ldpc_top`` in CI, and the sdc and constrained
+       checks of the routed top
+     - passed, CI of commit a5db0d4 and run t01
    * - R6
      - ``scan_en`` held constant by case analysis in both modes, so its tree
        was never timed and the constraint check fails.
      - serious
      - In the shift mode ``scan_en`` is a timed input with the scan budget,
        and in the functional mode it is held low.
-     - early sign-off of both levels in CI, and full sign-off in shift
-     - planned
+     - early sign-off of both levels in CI, and sign-off timing in the shift
+       mode
+     - passed, CI of commit a5db0d4, run e04 for the engine and run t01 for
+       the top
    * - R7
      - A load can wait twice and an unload three times for a bank, and the
        bank phase moves at every context switch because 576 mod 5 is 1.
@@ -99,17 +110,20 @@ seen to pass.
      - minor
      - Decoding goes first, then the unload, then the load, and the load
        never overtakes the unload. Either may wait up to three cycles after
-       every switch, and the load and unload paths hold four words.
+       every switch. The engine's load path holds four words and its unload
+       path two, and the collector reserves a whole output slot before it
+       raises ``ul_ready``, so an unload never waits for it.
      - testbench run ``phases``: loads against the other context's decoding
-       at every start phase of the bank sequence
-     - test written
+       at stepped start phases of the bank sequence and with random gaps
+     - passed, testbench of commit b2d6e6f
    * - R8
      - The plan's outline assumed 0.137 um\ :sup:`2` an instance against
        0.125 from the cell LEF, which would give about 51% utilization.
      - minor
-     - The outline follows from the cell area of the first synthesis.
-     - first synthesis run record with cell count, area and outline
-     - planned
+     - The outline follows from the cell area of the synthesis, grown by the
+       measured share of placement, clock tree and hold repair.
+     - run e02, outline from the synthesis and the growth it measured
+     - passed, run e04 (specification, section Floorplan)
    * - R9
      - M8 of the top runs parallel to the engines' M6 supply pins, so they
        join only by chance, and the drop along M6 between real joints
@@ -117,17 +131,20 @@ seen to pass.
      - minor
      - Vertical M7 straps at a pitch of at most 20 um join the engines, and
        the engine's IR analysis is fed at those joints.
-     - engine IR sign-off with its sources at the joints, and top IR
-       sign-off
-     - planned
+     - engine IR sign-off fed at the M7 strap crossings, and top IR sign-off
+     - passed for the engine (run e04). Open for the top, whose whole
+       sign-off run on the layout of run t01 finds its drop over the limit
+       (specification, section Power).
    * - R10
      - Macro timing was quoted from typical-only views without the 10%
        derate that sign-off applies.
      - minor
      - The specification quotes 240 ps clock to output and 55 ps setup and
        marks them as estimates.
-     - placed timing report of C1 at the slow corner
-     - planned
+     - sign-off slack report of C1 at the slow corner
+     - passed in runs e02 and e04: the macro read path of C1 meets timing,
+       and the worst path of the engine is the C1 shift computation
+       (specification, section Stage timing)
    * - R11
      - After a failed codeword, a reused context still holds a nonzero
        syndrome, and the start value of the next syndrome pass was not
@@ -135,9 +152,9 @@ seen to pass.
      - minor
      - The syndrome pass writes the first touch of each row block without
        reading it. Columns 0 to 15 touch every row block exactly once.
-     - testbench run ``reuse``: a failing codeword followed in the same
-       context by an error-free one, which must stop after one pass
-     - test written
+     - testbench run ``reuse``: failing codewords followed in the same
+       contexts by error-free ones, which must stop after one pass
+     - passed, testbench of commit b2d6e6f
    * - S1
      - The result of a misframed codeword was not defined, and the ``cd_``
        stream carries no codeword identity, so the buffer manager would lose
@@ -149,7 +166,7 @@ seen to pass.
        framing error.
      - testbench runs ``framing`` (early, late and missing ``rd_last``) and
        ``core_reset`` (a codeword cut on ``rd_``)
-     - test written
+     - passed, testbench of commit b2d6e6f
    * - S2
      - *H* has rank at most 4,088, not 4,093, because the base matrix has
        eight row-block dependencies, and nothing ensured that the parity
@@ -158,5 +175,5 @@ seen to pass.
      - The reference model computes the rank of *H* and of its parity
        columns, the shift formula is chosen so that both are 4,088, and the
        specification lists the eight free parity positions.
-     - the reference model's code checks (rank, 4-cycles, reuse distances)
-     - test written
+     - the reference model's code checks (ranks, 4-cycles, reuse distances)
+     - passed, model of commit f6ca2fd

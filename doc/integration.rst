@@ -37,7 +37,9 @@ and 10 ps of hold uncertainty on each clock. ``core_clk`` is half the
 must receive the divided clock itself at its ``core_clk`` pin, and the
 sequencer and the buffer manager must time their side of ``rd_`` and ``cd_``
 against that same clock. Both clocks must run whenever either reset is
-asserted.
+asserted. The insertion delay of each clock from its pin to the block's port
+registers is given in the specification, section Clocks, for balancing the
+chip's trees.
 
 Resets
 ======
@@ -139,7 +141,7 @@ Power
 The block has one supply net, VDD, and one ground, VSS, with the core supply
 of the ASAP7 kit. The top carries its main grid on M8 (horizontal) and M9
 (vertical), and the chip joins the block on its M9 straps. The block routes
-signals on M1 to M7, so the chip routes nothing over it.
+signals on M2 to M7, so the chip routes nothing over it.
 
 Inside the block the four engines carry their own grids on M1, M2, M5 and M6,
 with their supply pins on horizontal M6. The top joins each engine with
@@ -148,11 +150,15 @@ vertical M7 straps, each crossing an M6 pin of its net, at a pitch of at most
 need nothing from the chip.
 
 The static IR-drop limit of 3% a rail is shared inside the block as 2.0% in
-the engines and 1.0% in the top, measured from the M9 straps. The chip's own
-drop up to those straps comes in addition and belongs to the chip's budget.
-The memory macros are assumed to take 3 mW for each 256x64 and 2 mW for each
-64x64, 179 mW for the 65 macros of the block. The power of the whole block is
-given by the sign-off power analysis of the sustained six-pass workload.
+the engines and 1.0% in the top, measured from the M9 straps. The top's
+analysis feeds those straps from bumps at a 30 um pitch for each rail, with
+the two rails offset by half a pitch, so the chip must feed them at least that
+densely. The chip's own drop up to the straps comes in addition and belongs to
+the chip's budget. The memory macros are assumed to take 3 mW for each 256x64
+and 2 mW for each 64x64, 179 mW for the 65 macros of the block. The power of
+an engine and of the whole block on the sustained six-pass workload, and the
+static drop of each level, are given in the specification, section Power. The
+top's drop does not yet meet its share.
 
 Hand-off views
 ==============

@@ -155,7 +155,7 @@ Ports of ldpc_top
      - 32
      - ``reg_clk``
      - read data in the acknowledge cycle, 0 otherwise
-     - 0
+     - 0 from the second cycle
    * - ``scan_en``
      - in
      - 1
@@ -180,10 +180,13 @@ The column "in reset" gives the value of each output while its domain is in
 reset and the treatment of each input. ``cd_data``, ``cd_last``,
 ``cd_passes`` and ``cd_fail`` are meaningful only while ``cd_valid`` is high,
 but ``cd_last``, ``cd_passes`` and ``cd_fail`` are never unknown after a
-reset. Every port is registered next to its pin. ``rd_ready``, ``cd_valid``
-and ``csr_ack`` are also gated by the synchronized reset of their domain, so
-that no port takes or offers a transfer in a cycle in which the logic behind
-it is in reset.
+reset. Every port is registered next to its pin. ``rd_ready``, ``cd_valid``,
+``cd_last``, ``cd_passes``, ``cd_fail`` and ``csr_ack`` are also gated by the
+synchronized reset of their domain after their registers, so that no port
+takes or offers a transfer in a cycle in which the logic behind it is in
+reset. ``csr_rdata`` is not gated. A read taken at the edge at which the
+register domain enters reset leaves its data on ``csr_rdata`` for the first
+cycle in reset, while ``csr_ack`` stays low.
 
 
 Read data stream
@@ -259,7 +262,8 @@ Register port
 A request is taken at a rising edge of ``reg_clk`` at which ``csr_req`` is
 high, ``csr_ack`` is low and the register domain is not in reset. ``csr_ack``
 is high for exactly the following cycle, and ``csr_rdata`` holds the read data
-in that cycle (0 for a write). ``csr_rdata`` is 0 in every other cycle. The
+in that cycle (0 for a write). ``csr_rdata`` is 0 in every other cycle, except
+in the first cycle of a register reset (see the table of ports). The
 requester keeps ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable while
 ``csr_req`` is high and ``csr_ack`` is low. It may hold ``csr_req`` high
 through the acknowledge cycle and change the other inputs in that cycle. A
@@ -294,13 +298,13 @@ Register map
    * - 0x0004
      - CONFIG
      - RW
-     - 0x0000_0248
+     - 0x0000_024C
      - decoding configuration, fields below
    * - 0x0008
      - FLIP_TARGET
      - RW
-     - 0x0000_0040
-     - [15:0] flip target (64), [31:16] read 0
+     - 0x0000_0002
+     - [15:0] flip target (2), [31:16] read 0
    * - 0x000C
      - STATUS
      - RO
@@ -337,7 +341,7 @@ Register map
      - meaning
    * - [3:0]
      - pass_limit
-     - 8
+     - 12
      - highest pass count, syndrome pass included (0 acts as 1)
    * - [6:4]
      - first_threshold
@@ -641,8 +645,10 @@ order, with ``ld_last`` on beat 575, and never sends a framing error. The
 engine takes a beat at every edge at which ``ld_valid`` is high, whatever
 ``ld_ready`` does. The top drives ``ld_valid`` high after edge *m* only if
 ``ld_ready`` was high at edge *m* − 1, and sends at most one beat a cycle. The
-engine keeps ``ld_ready`` high only while it can take every beat that this
-permits. Beats of successive codewords may follow each other without a gap.
+engine drives ``ld_ready`` high after an edge only if its four-word load
+buffer is empty after that edge, which leaves room for every beat that this
+permits while a load waits for its bank. Beats of successive codewords may
+follow each other without a gap.
 
 Unload
 ------
@@ -651,16 +657,20 @@ The engine sends each finished codeword as 512 beats in column order, with
 ``ul_last`` on beat 511 and ``ul_passes`` and ``ul_fail`` unchanged on every
 beat. It drives ``ul_valid`` high after edge *m* only if ``ul_ready`` was high
 at edge *m* − 1, and each edge at which ``ul_ready`` is high permits at most
-one beat. The top takes every beat with ``ul_valid`` high. It raises
-``ul_ready`` only for the engine that holds the oldest undelivered codeword,
-and only as long as the beats it has permitted belong to that codeword.
+one beat. An edge with ``ul_ready`` high at which the engine has no word ready
+permits nothing later. The top takes every beat with ``ul_valid`` high. It
+raises ``ul_ready`` only for the engine that holds the oldest undelivered
+codeword, once it has reserved an output slot for the whole codeword, and only
+while the beats received from that engine plus the edges among the last five
+with ``ul_ready`` high stay below 512, so that every beat it has permitted
+belongs to that codeword.
 
 Configuration, status and reset
 -------------------------------
 
 The ``cfg_`` inputs come from the core domain's configuration register and
 change only when the core takes a new configuration. The engine samples all
-four when the syndrome pass of a codeword starts. ``st_idle`` is registered and
-reads 0 during the engine's reset. The engine is in reset from the edge after
-``core_rst_n`` is sampled low at its pin register, and its clock gates open
-while it is in reset.
+four at the edge that ends the issue cycle (C0) of column 0 of a codeword's
+syndrome pass. ``st_idle`` is registered and reads 0 during the engine's
+reset. The engine is in reset from the edge after ``core_rst_n`` is sampled
+low at its pin register, and its clock gates open while it is in reset.

@@ -10,10 +10,7 @@ manager together with the number of decoding passes and a fail flag. Four
 identical decoder engines, one hardened partition placed four times, sit
 around the shared top logic. The block is built in ASAP7 with a core clock
 ``core_clk`` of 1,067 MHz (period 937 ps) and a register clock ``reg_clk`` of
-250 MHz (period 4.0 ns), which are asynchronous to each other.
-
-This document specifies the code, the decoding rules, the engine and the top
-level, and derives the sizes, margins and latencies of the design. The ports,
+250 MHz (period 4.0 ns), which are asynchronous to each other. The ports,
 stream protocols and registers are specified in the interface specification,
 which also gives the outcome of every case where two requests meet.
 
@@ -53,7 +50,7 @@ configuration to the core domain and the per-codeword results back.
    * - dispatcher
      - ``core_clk``
      - ``rd_`` input registers, framing check, staging buffer (five 256x64),
-       arrival-order queue, load bus to the engines
+       arrival-order queue, prefetch buffer, load bus to the engines
    * - collector
      - ``core_clk``
      - unload of the engines in arrival order, output buffer (four 256x64),
@@ -66,8 +63,12 @@ configuration to the core domain and the per-codeword results back.
      - reset synchronizers, reset crossings, configuration and result
        handshakes, engine idle flags
 
-The block holds about 112,000 placed instances, estimated as 25,000 in each
-engine and 12,000 in the top logic, and 65 SRAM macros.
+The plan estimated 25,000 instances in each engine and 12,000 in the top
+logic. The engine synthesizes to 10,646 cells, 2,696 of them registers, and
+the routed engine holds 14,238 instances (logic, clock-tree and hold buffers)
+besides its taps and fill (run e04). The routed top holds 8,619 cells of its
+own (run t01). The block therefore holds 65,571 placed instances and 65 SRAM
+macros, and these measured figures replace the planned size.
 
 
 Code
@@ -101,39 +102,79 @@ the aligned word back.
 Shifts
 ------
 
-The shifts are computed from the group and the index. With
-*n*\ :sub:`k` = *i* + *k*\ *g* (at most 120) and its carry
-*q*\ :sub:`k` = *n*\ :sub:`k` div 16 (0 to 7), the shifts are
+The shifts are computed from the group and the index, so the engine needs no
+table. With *n*\ :sub:`k` = *i* + *k*\ *g* (at most 120), its row-block wrap
+count *q*\ :sub:`k` = *n*\ :sub:`k` div 16 (0 to 7), *m* = *g* div 8 and
+*u* = *g* mod 8, the shifts are
 
    *s*\ :sub:`0`\ (*c*) = 0,
 
-   *s*\ :sub:`k`\ (*c*) = (*a*\ :sub:`k`\ *g* + 61\ *q*\ :sub:`k`) mod 64
-   for *k* = 1, 2, 3, with *a*\ :sub:`1` = 5, *a*\ :sub:`2` = 6 and
-   *a*\ :sub:`3` = 44.
+   *s*\ :sub:`k`\ (*c*) = (*G*\ :sub:`k`\ *g* + *M*\ :sub:`k`\ *m*\ :sup:`2`
+   + 61\ *q*\ :sub:`k` + *x*\ :sub:`k`) mod 64 for *k* = 1, 2, 3,
 
-The row block within layer *k* is *n*\ :sub:`k` mod 16, so each layer needs
-one 7-bit sum, its low four bits and its top three bits. Layer 0 is never
-rotated, so its forward and reverse rotators reduce to wires. The factors
-*a*\ :sub:`k` keep the matrix free of 4-cycles. The carry term sets the rank
-of the parity columns. A shift whose lowest bit is linear in the counter bits
-leaves the parity columns short of the rank of *H*, while the carry of
-*i* + *k*\ *g* with an odd factor (61) in layers 1 to 3 makes the two ranks
-equal.
+   *x*\ :sub:`k` = ((*A*\ :sub:`k`\ *u*) mod 64) XOR
+   ((*B*\ :sub:`k`\ *w*\ :sub:`k`) mod 64),
+
+where *w*\ :sub:`2` = *i* and *w*\ :sub:`1` = *w*\ :sub:`3` = *i* mod 8.
+
+.. list-table:: Shift constants
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - layer *k*
+     - *G*\ :sub:`k`
+     - *M*\ :sub:`k`
+     - *A*\ :sub:`k`
+     - *B*\ :sub:`k`
+   * - 1
+     - 5
+     - 60
+     - 59
+     - 57
+   * - 2
+     - 6
+     - 35
+     - 59
+     - 23
+   * - 3
+     - 44
+     - 6
+     - 13
+     - 57
+
+Layer 0 is never rotated, so the engine has no rotator for it. No term of the
+formula can be dropped without failing one of the code checks below.
+
+- The carry term 61\ *q*\ :sub:`k` keeps the matrix free of 4-cycles and gives
+  the parity columns the rank of *H*. That rank depends only on the lowest bit
+  of the parity columns' shifts, and the lowest bit of a polynomial in *g* and
+  *i* depends only on *g* mod 2 and *i* mod 2, which is not enough. The carry
+  of *i* + *k*\ *g* brings the higher bits of *i* into that bit.
+- Shifts that are affine in *g* and *i* make the moves along the four layers
+  commute, which closes codewords of weight 16 shaped as 4-dimensional cubes.
+  The terms *G*\ :sub:`k`\ *g*, *M*\ :sub:`k`\ *m*\ :sup:`2` and
+  *x*\ :sub:`k` together break that symmetry, and removing any one of them
+  brings such codewords back.
+- *x*\ :sub:`k` depends only on *g* mod 8 and on *i* (layer 2) or *i* mod 8
+  (layers 1 and 3). Two column blocks that share row blocks in two layers
+  agree in these values, so *x*\ :sub:`k` can never close a 4-cycle.
 
 The module ``ldpc_matrix`` computes the row blocks and the shifts from *g* and
-*i* without a table. The engine keeps *g* and *i* as counters, evaluates the
-module in C0 and registers its outputs at the end of C0.
+*i* combinationally. The engine instantiates it twice. The first instance
+works in C0 on the column counters and gives the register-file read addresses.
+The second works in C1 on the column number registered at the end of C0 and
+gives the shifts, which are registered at the end of C1, so the shift
+arithmetic has a stage of its own. ``tests/matrix_check.py`` compares the
+module with the reference model for all 576 column blocks.
 
 Properties
 ----------
 
-The matrix has no cycles of length 4. Two column blocks *c* and *c'* that share
-row blocks in two layers *k* and *k'* would close a 4-cycle exactly when
-*s*\ :sub:`k`\ (*c*) − *s*\ :sub:`k`\ (*c'*) ≡
-*s*\ :sub:`k'`\ (*c*) − *s*\ :sub:`k'`\ (*c'*) (mod 64). The reference model
-checks every such pair of columns and layers and finds none. It counts 43,008
-cycles of length 6. The 64 bits of a column meet 64 different rows in each
-layer, so the flips within one column never act on each other.
+Two column blocks *c* and *c'* that share row blocks in two layers *k* and
+*k'* close a 4-cycle exactly when *s*\ :sub:`k`\ (*c*) −
+*s*\ :sub:`k`\ (*c'*) ≡ *s*\ :sub:`k'`\ (*c*) − *s*\ :sub:`k'`\ (*c'*)
+(mod 64). The 64 bits of a column meet 64 different rows in each layer, so the
+flips within one column never act on each other.
 
 Two columns that share a row block must be far enough apart for the in-pass
 feedback loop through the syndrome memory (see `Engine pipeline`_). Column
@@ -145,12 +186,44 @@ least 13 cycles. Across a pass boundary, column 560 + *i* of group 35 and
 column *i'* of group 0 of the next pass share a row block in layer *k* when
 *i'* ≡ *i* + 3\ *k* (mod 16). The next pass issues its column 0 five cycles
 after column 575, so their distance is 20 + *i'* − *i* cycles, smallest for
-*k* = 1, *i* = 13 and *i'* = 0, which gives 7 cycles. Pairs involving earlier
-groups are farther apart. The reference model asserts both distances.
+*k* = 1, *i* = 13 and *i'* = 0, which gives 7 cycles.
 
 Columns 0 to 15 (group 0) meet row block *i* of every layer, so they touch each
 of the 64 row blocks exactly once, before any other column. The syndrome pass
 uses this to clear the syndrome of a reused context (see `Decoding`_).
+
+``python3 model/ldpc_model.py check`` builds *H* from the formula and fails
+unless every property holds. On the model of commit f6ca2fd it prints CHECK
+PASS with the results below.
+
+.. list-table:: Code checks
+   :header-rows: 1
+   :widths: 60 40
+
+   * - property
+     - result
+   * - column blocks per row block
+     - 36
+   * - row blocks met by column blocks 0 to 15
+     - each exactly once
+   * - rows hit by the 64 bits of a column, per layer
+     - 64 distinct
+   * - row-block reuse within a pass
+     - 13 columns
+   * - row-block reuse across a pass boundary
+     - 7 cycles
+   * - 4-cycles
+     - 0
+   * - 6-cycles
+     - 176,192
+   * - codewords of weight 16 shaped as a 4-cube
+     - none
+   * - rank of the base matrix
+     - 56
+   * - rank of *H* and of its parity columns
+     - 4,088 each
+   * - free parity positions
+     - 8
 
 Rank and free parity positions
 ------------------------------
@@ -160,15 +233,15 @@ the row block covers, whatever the shifts are. Every dependency among the row
 blocks of the base matrix (64 row blocks by 576 column blocks) is therefore a
 dependency of *H*. Each layer covers every column once, which gives three, and
 the row-block mapping adds five more (the even row blocks of layers 0 and 2
-cover the same columns, for instance). The base matrix has rank 56, so *H* has
-at most rank 4,096 − 8 = 4,088 for any shifts, not 4,093.
+cover the same columns, for instance). With a base matrix of rank 56, *H* has
+at most rank 4,096 − 8 for any shifts, not 4,093.
 
 The reference model computes both ranks by Gaussian elimination over GF(2).
-*H* has rank 4,088, and its parity columns (column blocks 512 to 575) have
-rank 4,088 too, so every data word can be encoded. Of the 4,096 parity bits,
-4,088 are determined by the data and eight are free. The free positions are
-the parity bits whose columns of *H* lie in the span of the lower-numbered
-parity columns, found by elimination in ascending bit order.
+Because *H* and its parity columns (column blocks 512 to 575) have the same
+rank, every data word can be encoded. Of the 4,096 parity bits, 4,088 are
+determined by the data and eight are free. The free positions are the parity
+bits whose columns of *H* lie in the span of the lower-numbered parity columns,
+found by elimination in ascending bit order.
 
 .. list-table:: Free parity positions
    :header-rows: 1
@@ -260,8 +333,52 @@ result is the decisions of column blocks 0 to 511, the pass count (4 bits) and
 the fail flag.
 
 The configuration (pass limit, first threshold, threshold floor and flip
-target) comes from the CONFIG and FLIP_TARGET registers. An engine samples it
-when the syndrome pass of a codeword starts and keeps it for that codeword.
+target) comes from the CONFIG and FLIP_TARGET registers. An engine takes it
+from its ``cfg_`` pins at the edge that ends the C0 of column 0 of a
+codeword's syndrome pass and keeps it for that codeword.
+
+Default configuration
+---------------------
+
+.. list-table:: Reset values of the configuration
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - field
+     - reset
+     - register bits
+     - register reset value
+   * - pass limit
+     - 12
+     - CONFIG[3:0]
+     - CONFIG 0x0000_024C
+   * - first threshold
+     - 4
+     - CONFIG[6:4]
+     -
+   * - threshold floor
+     - 2
+     - CONFIG[10:8]
+     -
+   * - flip target
+     - 2
+     - FLIP_TARGET[15:0]
+     - FLIP_TARGET 0x0000_0002
+
+The flip target must stay small. The count for *t* = 1 includes every bit
+that was flipped and every bit of an unsatisfied check, so with a target of 3
+or more a pass in which fewer bits than the target reach metric 2 sets the
+next threshold to 1, which flips thousands of correct bits. A target of 2
+avoids this, and the floor then applies only in a pass where fewer than two
+bits reach metric 1. A first threshold of 5 costs one pass a codeword without
+gain, and 3 is much worse. A pass limit of 12 rather than 8 leaves about 0.5%
+of codewords failing at a raw bit error rate of 3e-3, where 8 would fail 8%.
+
+At these values codewords take about six passes at raw bit error rates of
+2.5e-3 to 3e-3 (a mean of 5.45 and 6.49 passes, with no undetected error, in
+``python3 model/ldpc_model.py simulate --ber RATE --count 400 --seed 11``).
+They seldom finish in exactly three passes, because the threshold after the
+second pass is usually 4 again and the third pass then flips little.
 
 
 Engine
@@ -276,33 +393,35 @@ were loaded. The received and decision bits lie in ten 256x64 single-port
 RAMs, five banks of a received RAM and a decision RAM each. Column block *c*
 of context *ctx* has the linear address *a* = 576\ *ctx* + *c* and lies in
 bank *a* mod 5 at word *a* div 5, so each bank uses 231 of its 256 words. The
-two RAMs of a bank share their address and their access slot. The received RAM
-is enabled for loads and decoding reads, and the decision RAM also for
-decoding writes and unload reads. A decoding write that changes no bit of the
-column is skipped, but its slot stays reserved, so the bank schedule never
-depends on the data.
+two RAMs of a bank share their address and their access slot but not their
+enables. The received RAM is enabled for loads and decoding reads, and the
+decision RAM also for decoding writes and unload reads. A decoding write is
+made only for a column in which a bit flipped, but its slot stays reserved in
+every C4, so the bank schedule never depends on the data.
 
 The syndromes lie in four 64x64 register files with one read and one write
 port, one file for each layer. The syndrome word of row block *r* of layer *k*
 lies in file *k* at word 16\ *ctx* + (*r* mod 16), so each file uses 32 of its
-64 words. A syndrome write is skipped when the column flips nothing, outside
-the syndrome pass.
+64 words. Syndrome words are written in every column of the syndrome pass and,
+in later passes, only for a column in which a bit flipped.
 
 Bank schedule
 -------------
 
 In every cycle in which a column issues, decoding reads the bank of that column
-and writes the decision word of the column issued four cycles earlier. Since 4
-is not a multiple of 5, the write goes to the bank after the one being read
-(mod 5), and a read and a write never meet in one bank. The load of the next
-codeword and the unload of the previous result use the three banks left over.
-Decoding goes first, then the unload, then the load, and a load never
-overtakes the unload in the same context. The bank of a load or unload word is
-fixed by its address, so it can wait for up to three cycles, and again after
-every context switch, because 576 mod 5 is 1 and the phase of the decoding
-banks moves. The load path holds a pin register and four words, and the unload
-path two words behind the bank read and the pin registers, enough for these
-waits and for the registered ready signals at the engine boundary.
+and reserves the bank of the column issued four cycles earlier for its
+decision write. Since 4 is not a multiple of 5, the write goes to the bank
+after the one being read (mod 5), and a read and a write never meet in one
+bank. The load of the next codeword and the unload of the previous result use
+the three banks left over. Decoding goes first, then the unload, then the load,
+and a load never overtakes the unload in the same context. The bank of a load
+or unload word is fixed by its address, so it can wait for up to three cycles,
+and again after every context switch, because 576 mod 5 is 1 and the phase of
+the decoding banks moves. The load path holds a pin register and four words,
+and the unload path two words behind the bank read and the pin registers,
+enough for these waits and for the registered ready signals at the engine
+boundary. ``ld_ready`` is high only while the four-word load buffer will be
+empty after the edge.
 
 Engine pipeline
 ---------------
@@ -318,33 +437,36 @@ a macro.
    * - stage
      - work
    * - C0
-     - column counters (*g*, *i*), one-hot bank and word of the context and
-       ``ldpc_matrix``, giving the addresses and enables of the codeword RAMs
-       and the four register files, sampled by the macros at the end of C0
+     - column counters (*g*, *i*), one-hot bank and word of the context, and
+       the first ``ldpc_matrix`` for the row blocks, giving the addresses and
+       enables of the codeword RAMs and the four register files, sampled by
+       the macros at the end of C0
    * - C1
-     - RAM and register-file read (240 ps clock to output, an estimate) and
-       5:1 bank multiplexers on the received and decision words, registered,
-       with the first touch of the syndrome pass read as zero
+     - RAM and register-file read (240 ps clock to output, an estimate), 5:1
+       bank multiplexers on the received and decision words, with the first
+       touch of the syndrome pass read as zero, and the shifts from the second
+       ``ldpc_matrix``, all registered
    * - C2
-     - four forward rotations of the syndrome words by *s*\ :sub:`k`\ (*c*),
-       mismatch *x* XOR *y*, registered
+     - three forward rotations of the syndrome words of layers 1 to 3 by
+       *s*\ :sub:`k`\ (*c*), mismatch *x* XOR *y*, registered
    * - C3
      - metric (unsatisfied checks plus mismatch, as three bit planes),
        compare with *T* and flip, giving the new decision word and four new
-       aligned syndrome words, registered with the metric
+       aligned syndrome words, registered with the 3-bit metric
    * - C4
-     - decision write, four reverse rotations, metric thermometer (metric ≥
+     - decision write, three reverse rotations, metric thermometer (metric ≥
        *t*, *t* = 1 to 5) and the first half of the five 64-bit population
        counts
    * - C5
      - syndrome writes to the four register files, zero flags of the written
-       words and the second half of the population counts
+       words and their AND, and the second half of the population counts
    * - C6
      - the five 16-bit pass counts accumulate, and after the last column the
        stop test is made
    * - C7
      - threshold selection after the last column, written to the threshold
-       register at the end of C7 and used from C8
+       register at the end of C7 and used from C8, while the pass counts are
+       cleared at the same edge
 
 A syndrome word written at the end of C5 is read correctly by a column whose
 C0 ends at least one cycle later, so two columns that share a row block must
@@ -381,70 +503,78 @@ count and fail flag) stays with the context until the context is unloaded.
 Clock gating
 ------------
 
-Clock gates sit on the pipeline groups C1 to C3 and C4 to C7, on the metric
-and count registers, on the configuration registers and on the entries of the
-load and unload paths. Each gate is an ICG cell behind the wrapper
-``ldpc_clock_gate``, with its test enable tied to ``scan_en`` and its enable
-forced on while the reset of its domain is active, so gated registers take
-their reset values. An engine reports idle (``st_idle``) only when no context
-holds a codeword, its load and unload paths are empty and its last column has
-passed C7.
+Clock gates sit on the pipeline groups C1 to C3 and C4 to C7, on the metric and
+count registers, on the configuration registers, and on the data pin registers
+and entries of the load and unload paths. In the top they sit on the staging
+write data, the prefetch entries, the load bus data, the collector's write
+register and output buffer entries, the ``cd_`` output registers, the held
+configuration on both sides, CONFIG, FLIP_TARGET and the counters. Each gate is
+an ICG cell behind the wrapper ``ldpc_clock_gate``, with its test enable tied
+to ``scan_en`` and its enable forced on while the reset of its domain is
+active, so gated registers take their reset values. An engine reports idle
+(``st_idle``) only when no context holds a codeword, its load and unload paths
+are empty and its last column has passed C7.
 
-Stage budgets
--------------
+Stage timing
+------------
 
 Every flop-to-flop path has 907 ps at the slow corner (the 937 ps period less
-30 ps of setup uncertainty). The table gives the estimated delay of the
-longest path of each stage, with about 100 ps of clock to output and 30 ps of
-setup for the kit's flops at the slow corner. The macros have typical-corner
-views only (218 ps clock to output and 50 ps setup), which sign-off derates by
-10% to 240 ps and 55 ps, so every figure that includes a macro is an estimate.
+30 ps of setup uncertainty), and sign-off adds 5% of on-chip variation. The
+macros have typical-corner views only (218 ps clock to output and 50 ps
+setup), which sign-off derates by 10% to 240 ps and 55 ps, so every figure of
+a path that starts or ends at a macro is an estimate. The table gives the
+worst setup slack of each stage's endpoints at the slow corner in the
+engine's sign-off.
 
-.. list-table:: Stage budgets at the slow corner (estimates)
+.. list-table:: Worst setup slack by stage, slow corner (run e04)
    :header-rows: 1
-   :widths: 10 60 15 15
+   :widths: 10 66 24
 
    * - stage
-     - longest path
-     - delay (ps)
+     - endpoints
      - slack (ps)
    * - C0
-     - counters, 7-bit sums and shift arithmetic of ``ldpc_matrix``, or the
-       row block through the address multiplexer and the wire to the
-       farthest register file, setup
-     - 400
-     - 507
+     - register-file read addresses (counters and row blocks), an estimate
+     - +105.5
    * - C1
-     - macro clock to output, wire, 5:1 multiplexer, setup
-     - 450
-     - 457
+     - shifts of the second ``ldpc_matrix``
+     - +75.9
+   * - C1
+     - received and decision words after the bank multiplexers, an estimate
+       (the worst path starts at the bank select, so the macro read path has
+       at least this slack)
+     - +166.3
    * - C2
-     - shift fan-out, six levels of 2:1 multiplexers, wire across the
-       64 lanes, setup
-     - 600
-     - 307
+     - forward rotations
+     - +156.1
    * - C3
-     - threshold fan-out, two full adders, compare, flip, syndrome update,
-       setup
-     - 520
-     - 387
+     - updated aligned syndrome words
+     - +117.4
    * - C4
-     - reverse rotation (as C2)
-     - 600
-     - 307
+     - first half of the population counts
+     - +99.8
+   * - C4
+     - reverse rotations
+     - +188.9
    * - C5
-     - 64-bit zero detect and population-count adders, setup
-     - 300
-     - 607
+     - AND of the zero flags
+     - +119.2
+   * - C5
+     - second half of the population counts
+     - +185.0
    * - C6
-     - 16-bit accumulate, or the stop test with its fan-out to the issue
-       logic
-     - 350
-     - 557
+     - pass counts
+     - +168.4
    * - C7
-     - five 16-bit compares with the flip target, priority select, setup
-     - 340
-     - 567
+     - threshold register
+     - +101.3
+   * - load and unload
+     - load buffer count and context states
+     - +108.3
+
+The shift computation of C1 has been the worst path of the engine since its
+first route (+62.8 ps in run e02). The least hold slack is +15.2 ps at the fast
+corner (run e04).
 
 
 Top level
@@ -466,22 +596,31 @@ entries, which the collector reads.
 The staging buffer holds two slots of 576 words in five 256x64 RAMs,
 interleaved by address mod 5 (slot *s*, word *w* at linear address
 576\ *s* + *w*), which uses 1,152 of the 1,280 words. Writes from ``rd_`` go
-first. The load sequencer reads a complete slot in order, reads ahead into a
-buffer of four words, and sends each word on the load bus when the target
-engine's registered ``ld_ready`` allows. A framing error frees its slot
-without a load. ``rd_ready`` is registered and is high only while the
-configuration has been taken after the last core reset, the order queue has
-room and a staging slot can take the beats that may still arrive.
+first. The load sequencer reads a complete slot in order, three cycles ahead,
+into a prefetch buffer of four words, and sends each word on the load bus when
+the target engine's ``ld_ready``, registered once more in the top, allows. A
+framing error frees its slot without a load. ``rd_ready`` is registered and is
+high only while the configuration has been taken after the last core reset, at
+most 13 entries of the order queue are in use and a staging slot can take the
+beats that may still arrive.
 
 Collector
 ---------
 
 The collector follows the arrival-order queue. For a decodable codeword it
-waits for a free output slot and then raises ``ul_ready`` of that engine only,
-and only as long as every beat it has allowed belongs to the codeword. It
-writes every beat into the output slot in the cycle after the beat arrives, so
-an engine never waits for it once it has started. For a framing error it marks
-a free slot as zero without writing it.
+waits until one of its two output slots is free, reserves that slot for the
+whole codeword, and then raises ``ul_ready`` of that engine only. Each beat is
+registered at the collector's pins, registered once more and written into the
+slot through the bank registers, so it never waits for a RAM and the
+collector holds no other unload buffer. A beat reaches the pin registers three
+edges after the ``ul_ready`` edge that allowed it. The collector keeps
+``ul_ready`` high only while the beats received, plus the cycles among the
+last five in which ``ul_ready`` was high, stay below 512, so an engine cannot
+start its next codeword before this one is complete. Because that window
+counts two beats that have already arrived, ``ul_ready`` falls two beats early
+at the end of every codeword, which holds the last beats back by four cycles
+(see `Codeword latency`_). For a framing error the collector reserves a free
+slot and marks it as zero without writing it.
 
 The output buffer holds two slots of 512 words in four 256x64 RAMs,
 interleaved by address mod 4, which uses all 1,024 words. Writes go first. The
@@ -513,11 +652,12 @@ domain synchronizes the acknowledge bit, and the transfer stops being pending
 when the two are equal. A write during a pending transfer is sent when that
 transfer completes.
 
-The result of every delivered codeword (pass count and fail flag) crosses to
-the register domain in the same way, as held data, a toggle and an
-acknowledge. A codeword takes at least 512 cycles to deliver, far more than a
-handshake, so one held result suffices. The register domain adds each
-received result to its counters.
+The result of every delivered codeword crosses to the register domain in the
+same way, as held data, a toggle and an acknowledge. It carries the pass count
+and the fail flag only, and a pass count of 0 marks a framing error. A
+codeword takes at least 512 cycles to deliver, far more than a handshake, so
+one held result suffices. The register domain adds each received result to
+its counters.
 
 Each domain's synchronized reset crosses to the other through a synchronizer,
 and the four engine idle flags cross one bit each. The section `Resets`_ gives
@@ -532,11 +672,11 @@ Liberty files of the installed ASAP7 platform and committed as
 ``flow/memories.json``. The product's new memory release withdraws the
 256x128 shape, so the script leaves it out of the list, and it marks as usable
 only the shapes whose words are at most 64 bits wide. The same script checks
-that a netlist or layout uses only usable shapes from the list. The original
-plan packed the received and decision bits of a column into one 256x128 word.
-Each such word is now split into a received RAM and a decision RAM of 256x64
-with a shared address, so the banking, the 5:1 multiplexer and every latency
-stay as they were.
+that a netlist or layout uses only usable shapes from the list, and it finds
+none other in either level. The original plan packed the received and decision
+bits of a column into one 256x128 word. Each such word is now split into a
+received RAM and a decision RAM of 256x64 with a shared address, so the
+banking, the 5:1 multiplexer and the pipeline stages stay as they were.
 
 .. list-table:: Memory macros
    :header-rows: 1
@@ -597,12 +737,12 @@ Codeword latency
 
 The codeword latency is counted in ``core_clk`` cycles from the rising edge at
 which the last ``rd_`` beat of a codeword is transferred to the rising edge at
-which the first ``cd_`` beat of the same codeword is transferred. It is
-specified for an isolated codeword with *P* passes, which meets an idle block
-(every engine idle, both output slots free), a configuration already taken,
-and ``cd_ready`` held high. The table counts the edges from the last ``rd_``
-beat (edge 0). *S* is the edge that ends the C0 of column 575 in the last
-pass.
+which the first ``cd_`` beat of the same codeword is transferred. It is given
+for an isolated codeword with *P* passes, which meets an idle block (every
+engine idle, both output slots free), a configuration already taken, and
+``cd_ready`` held high. The table counts the edges of the design as built
+from the last ``rd_`` beat (edge 0). *S* is the edge that ends the C0 of
+column 575 in the last pass.
 
 .. list-table:: Latency of an isolated codeword
    :header-rows: 1
@@ -612,13 +752,14 @@ pass.
      - edge
    * - last ``rd_`` beat transferred into the input registers
      - 0
-   * - staging bank registers loaded, slot complete
+   * - staging bank registers loaded with the last beat, slot complete
      - 1
-   * - staging write of the last beat, first read of the slot registered
+   * - staging write of the last beat, first read of the slot in the bank
+       registers
      - 2
    * - first read sampled by the staging RAM
      - 3
-   * - word at the RAM output written into the read-ahead buffer
+   * - word written into the prefetch buffer
      - 4
    * - load bus registers (``ld_valid``, ``ld_data``)
      - 5
@@ -630,7 +771,7 @@ pass.
      - 582
    * - syndrome pass starts
      - 583
-   * - C0 of column 0 of the syndrome pass ends
+   * - C0 of column 0 of the syndrome pass ends, configuration taken
      - 584
    * - C0 of column 575 of pass *P* ends (*S*)
      - 580\ *P* + 579
@@ -644,33 +785,70 @@ pass.
      - *S* + 9
    * - collector pin registers
      - *S* + 10
-   * - output bank registers loaded
+   * - collector write register
      - *S* + 11
-   * - output RAM write of word 0 (word *w* at *S* + 12 + *w*)
+   * - output bank registers
      - *S* + 12
-   * - output RAM write of word 511, slot complete
-     - *S* + 523
+   * - output RAM write of word 0 (word *w* at *S* + 13 + *w* up to word 509)
+     - *S* + 13
+   * - output RAM write of word 511 (words 510 and 511 four cycles late,
+       because ``ul_ready`` falls two beats early, see `Collector`_)
+     - *S* + 528
+   * - first read of the slot in the output bank registers
+     - *S* + 528
    * - first read sampled by the output RAM
-     - *S* + 524
+     - *S* + 529
    * - word written into the output buffer
-     - *S* + 525
+     - *S* + 530
    * - ``cd_`` output registers loaded
-     - *S* + 526
+     - *S* + 531
    * - first ``cd_`` beat transferred
-     - *S* + 527
+     - *S* + 532
 
-The codeword latency is therefore
+The design as built therefore takes 580\ *P* + 1,111 cycles to the first
+``cd_`` beat, and the last ``cd_`` beat follows 511 cycles later. The
+specified latency is 580\ *P* + 1,106 cycles to the first beat and
+580\ *P* + 1,617 to the last. The 5 cycles of difference all lie in the
+collector: one for the write register ahead of the output bank registers, and
+four for the early fall of ``ul_ready`` at the end of the codeword. None of
+them comes from the memory rebanking. The requirements keep every latency of
+the original specification, so the difference stays open until the collector
+loses those cycles or the owner of the requirements changes the specified
+latency.
 
-   *L*\ (*P*) = 580\ *P* + 1,106 cycles,
+Measured latencies
+------------------
 
-which is 1,686 cycles for an error-free codeword, 4,586 cycles (4.30 us) at
-six passes and 9,806 cycles at 15 passes. The last ``cd_`` beat follows 511
-cycles after the first. The difference *L*\ (*P* + 1) − *L*\ (*P*) is the pass
-length of 580 cycles. The testbench measures *L*\ (*P*) at the ports for
-isolated codewords of several pass counts and derives the pass length from
-the differences. These figures must equal the values given here. It also
-measures the mean codeword interval in a sustained six-pass workload, which
-is 870.5 cycles once the engines run in step and must not exceed 876.
+The testbench measures the latencies at the ports. Its run ``passes`` decodes
+isolated codewords of 1 to 15 passes with the engines otherwise idle,
+derives the pass length from the differences of their latencies, and prints
+it as ``FIGURE pass_cycles`` together with the six-pass latency to the last
+``cd_`` beat as ``FIGURE codeword_latency_cycles``. Its run ``workload``
+prints the mean codeword interval of the sustained six-pass workload as
+``FIGURE codeword_interval_cycles``. The testbench judges the pass length and
+the interval against their limits and prints the latency without judging it.
+
+.. list-table:: Latencies measured by the testbench (run e04, bench of commit 61fb8b3)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - specified
+     - measured
+     - status
+   * - pass (``pass_cycles``)
+     - 580 (limit 584)
+     - 580
+     - met
+   * - isolated six-pass codeword, last ``rd_`` beat to last ``cd_`` beat
+       (``codeword_latency_cycles``)
+     - 5,097
+     - 5,102
+     - open, 5 cycles over
+   * - codeword interval, six-pass workload (``codeword_interval_cycles``)
+     - 870.5 (limit 876)
+     - 870.5
+     - met
 
 
 Clocks
@@ -685,28 +863,51 @@ crossings listed below. Both clocks run at 10 ns in the scan shift mode.
 channel between the two southern engines to the centre of the die and
 branches along the central channel to the four engine clock pins and into the
 two strips. Each engine has its own tree from its clock pin, which is at the
-middle of its port edge. ``reg_clk`` enters at the south-west corner beside
+middle of its port edge, and the top's tree is balanced against the engine's
+internal insertion delay. ``reg_clk`` enters at the south-west corner beside
 the register block.
+
+.. list-table:: Clock trees at the slow corner
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - tree
+     - mean insertion delay at the port registers (ps)
+     - largest port register offset from that mean (ps)
+     - run
+   * - engine ``core_clk``
+     - 187
+     - 16.4
+     - e04
+   * - top ``core_clk``
+     - 328
+     - 28.4
+     - t01
+   * - top ``reg_clk``
+     - 344
+     - 4.5
+     - t01
+
+Sign-off allows each port register 5% of its clock's period from the mean
+(46.9 ps on ``core_clk``). The clock skew is 32.8 ps in the engine (run e04)
+and 49 ps in the top (run t01).
 
 Synchronizers
 -------------
 
 Every single bit that crosses between the domains ends in a two-stage
 synchronizer (``ldpc_sync``) in the receiving domain, with the two flops placed
-next to each other and no logic between them. A first stage that samples a changing input can become
-metastable. The probability that it is still unresolved falls exponentially
-with the time left before the second stage samples it, and the mean time
-between failures grows with exp((*T*\ :sub:`c` − *t*\ :sub:`setup`)/τ), as
-described in *Synchronization of Sequential Logic* (Sincronización de Lógica
-Secuencial), sections Estado Metaestable (metastable state) and
-Sincronizadores (synchronizers), equation 3.27. A synchronizer that waits one full cycle gives a safe MTBF
-for most systems. The
-kit states neither τ nor *T*\ :sub:`0` for its flops, so the margin is given as
-resolution time. In the core domain the first stage has about 777 ps (the
-period less the uncertainty, a clock to output and a setup), and in the
-register domain about 3.8 ns. The events are rare (a configuration write, a
-delivered codeword at most every 512 cycles, a reset), which keeps the failure
-rate far lower still.
+next to each other and no logic between them. The mean time between failures
+of such a synchronizer grows exponentially with the time that its first stage
+has to resolve, as given by equation 3.27 of *Synchronization in Sequential
+Logic* (Sincronización de Lógica Secuencial), section Synchronizers
+(Sincronizadores), and one full cycle of waiting gives a safe mean time
+between failures for most systems. The kit states neither τ nor
+*T*\ :sub:`0` for its flops, so the margin is given as resolution time. In
+the core domain the first stage has about 777 ps (the period less the
+uncertainty, a clock to output and a setup), and in the register domain about
+3.8 ns. The events are rare (a configuration write, a delivered codeword at
+most every 512 cycles, a reset), which keeps the failure rate far lower still.
 
 Only single bits are synchronized. Multi-bit values cross as held data that is
 stable from before its toggle changes until the receiver has taken it, and the
@@ -729,7 +930,7 @@ synchronizer.
    * - configuration (26 bits)
      - register to core
      - held data, request toggle, acknowledge back
-   * - result of a delivered codeword (5 bits)
+   * - result of a delivered codeword (pass count and fail flag, 5 bits)
      - core to register
      - held data, toggle, acknowledge back
    * - synchronized core reset
@@ -740,7 +941,8 @@ synchronizer.
      - level, two-stage synchronizer, never reset
    * - engine idle flags (4 bits)
      - core to register
-     - four independent levels, each through its own synchronizer
+     - four independent levels from a register of the core domain, each
+       through its own synchronizer
 
 
 Resets
@@ -752,17 +954,19 @@ Each domain has its own asynchronous, active-low reset input (``core_rst_n``,
 synchronized reset, because the scan flops of ASAP7 have no asynchronous
 reset. The clocks must therefore run during a reset. The synchronized core
 reset is registered once more in the top before it reaches the engines, which
-register it again at their pin. Every clock gate opens while its domain's
-reset is active, so gated registers reset too.
+register it again at their pin, so the engines enter and leave reset two
+cycles after the rest of the core domain. Every clock gate opens while its
+domain's reset is active, so gated registers reset too.
 
 A domain is in reset while its synchronized reset is high, which begins at
 the second rising edge of its clock after the reset input falls and ends at
 the second rising edge after it rises (one edge later in either case when the
 input changes within the setup window of an edge). While a domain is in reset
-its ports accept nothing. ``rd_ready`` and ``cd_valid`` are low in every cycle
-in which the synchronized core reset is high, and ``csr_ack`` in every cycle
-in which the synchronized register reset is high, so each of them is gated by
-the synchronized reset of its domain after its output register.
+its ports accept nothing. ``rd_ready``, ``cd_valid``, ``cd_last``,
+``cd_passes`` and ``cd_fail`` are low in every cycle in which the
+synchronized core reset is high, and ``csr_ack`` in every cycle in which the
+synchronized register reset is high, because each of them is gated by the
+synchronized reset of its domain after its output register.
 
 Minimum lengths
 ---------------
@@ -770,10 +974,9 @@ Minimum lengths
 A reset must last at least 16 ``core_clk`` cycles for the core domain and at
 least 4 ``reg_clk`` cycles for the register domain, with both clocks running.
 
-- The core reset reaches the engines three edges after the synchronized reset
-  rises (top register, engine pin register), and their clock gates open one
-  cycle later, so 16 cycles leave every engine register more than ten cycles
-  of reset.
+- The engine registers, gated or not, take the core reset from the third edge
+  after the synchronized reset rises (top register, engine pin register), so
+  each of them sees as many reset edges as the synchronized reset lasts.
 - The register domain must see every core reset, because it re-sends the
   configuration when the reset ends. It sees a level that lasts two
   ``reg_clk`` periods plus the crossing bound (8.9 ns), or 12.9 ns when its
@@ -855,14 +1058,14 @@ Port timing
 Each port of the top is registered next to its pin, so the part of the period
 outside the block is given by its budget and the block keeps the rest. The
 budgets follow the model of *Design Constraints* (设计约束), chapter 4,
-section 4.1.2 (input delay) and section 4.1.3 (output delay). For an input,
-the period is the sum of the outside launch and logic (the input delay) and
-the inside logic and setup. For an output it is the sum of the inside clock to
-output and logic and the outside logic and setup (the output delay). Sign-off
-counts the budgets from the mean clock arrival at the port registers, so the
-insertion delay of the clock tree is not charged to the inside share, but the
-skew of each port register from that mean is. The minimum input and output
-delays are zero.
+sections 4.1.2 Input delay and 4.1.3 Output delay. For an input, the period is
+the sum of the outside launch and logic (the input delay) and the inside logic
+and setup. For an output it is the sum of the inside clock to output and logic
+and the outside logic and setup (the output delay). Sign-off counts the
+budgets from the mean clock arrival at the port registers, so the insertion
+delay of the clock tree is not charged to the inside share, but the skew of
+each port register from that mean is. The minimum input and output delays are
+zero.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -897,7 +1100,8 @@ delays are zero.
      - 515
      - 30
      - 392
-     - pin to the load enable of the output registers
+     - pin to the gate of the output registers, the buffer read pointer and
+       the result handshake
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
      - ``reg_clk``, 4,000
      - 2,000
@@ -917,6 +1121,11 @@ delays are zero.
      - 7,970
      - pin to the first flop of a chain, last flop to pin, scan-enable tree
 
+The worst setup path of the top runs from ``cd_ready`` to the result
+handshake (+113 ps at the slow corner), and its worst hold path from
+``scan_in[16]`` to the first flop of its chain (+9.2 ps at the fast corner),
+both in run t01.
+
 At the engine boundary every port except ``core_clk`` and ``scan_en`` meets a
 register next to its pin on both sides, so each crossing of the boundary is a
 single flop-to-flop wire. Each side takes half of the period as its outside
@@ -932,9 +1141,10 @@ Scan
 
 Scan is full. Every flop is a scan flop on a chain of one clock domain, at
 most 1,000 flops long, and no chain ends on the first stage of a synchronizer.
-Each engine has four chains, wired in the top to ``scan_in[4e+j]`` and
-``scan_out[4e+j]`` for engine *e* and chain *j*. The top has seven
-``core_clk`` chains on bits 22 to 16 and one ``reg_clk`` chain on bit 23. The
+Each engine has four chains of 674 flops, wired in the top to
+``scan_in[4e+j]`` and ``scan_out[4e+j]`` for engine *e* and chain *j*. The top
+has seven ``core_clk`` chains of 230 or 231 flops on bits 22 to 16 and one
+``reg_clk`` chain of 239 flops on bit 23, counted on the placed top. The
 chains are stitched by the flow after placement, so the RTL ties the top's
 scan outputs low.
 
@@ -947,26 +1157,61 @@ buffers only, never through a flop, so its tree is timed in that mode.
 Power
 =====
 
-The supplies are VDD and VSS. The engines route signals on M1 to M6, carry
-their grid on M1, M2, M5 and M6, and have their supply pins on M6, which runs
-horizontally. The top routes signals on M1 to M7 and carries its main grid on
-M8 (horizontal) and M9 (vertical). Because M8 runs parallel to the engines' M6
-pins, the top joins each engine with vertical M7 straps at a pitch of at most
-20 um, each crossing an M6 pin of its net. The rest of M7 over the engines
-carries vertical top wires.
+The supplies are VDD and VSS. The engines route signals on M2 to M6 (M1 holds
+only the cells' own pins), carry their grid on M1, M2, M5 and M6, and have
+their supply pins on M6, which runs horizontally. The top routes signals on M2
+to M7 and carries its main grid on M8 (horizontal) and M9 (vertical). Because
+M8 runs parallel to the engines' M6 pins, the top joins each engine with
+vertical M7 straps, each crossing an M6 pin of its net, at a pitch of
+10.08 um for each net, within the limit of 20 um. The rest of M7 over the
+engines carries vertical top wires.
 
 The static IR-drop limit of 3% a rail is shared between the levels, since
 their drops add. The engine has 2.0% of it and the top 1.0%. The engine's own
-analysis is fed at the points where the M7 straps cross its M6 pins, not along
-the whole pin, so the drop along M6 between joints is counted. That drop is
-about 4.8 uV times the square of the joint pitch in um, which is 1.9 mV, or
-about 0.3% of the rail, at 20 um.
+analysis is fed at the 252 points of each net where the M7 straps cross its M6
+pins, not along the whole pin, so the drop along M6 between joints is counted.
+That drop is about 4.8 uV times the square of the joint pitch in um, which is
+0.5 mV at 10.08 um.
 
-The requirements assume 3 mW for each 256x64 macro and 2 mW for each 64x64
-macro. The kit's Liberty gives about 2.9 mW for a 256x64 and up to 5.7 mW for
-a 64x64 with both of its clocks at 1,067 MHz, so the sign-off analysis, which
-uses Liberty power, is no easier than that assumption, and no macro power is
-added on top.
+.. list-table:: Static IR drop and power (estimates)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - engine drop, VDD / VSS
+     - 2.0%
+     - 0.90% / 0.86%
+     - e04
+   * - top drop, VDD / VSS, fed from bumps at a 30 um pitch
+     - 1.0%
+     - 3.50% / 3.36%, worst inside the area of ``u_engine1`` and
+       ``u_engine3``
+     - whole sign-off run of the top on the layout of t01
+   * - top drop, VDD / VSS, the top flow's own estimate on the same layout
+     - 1.0%
+     - 0.94% / 0.72%
+     - t01
+   * - engine power on the six-pass workload, typical corner
+     -
+     - 61 mW, of which 54 mW in the macros
+     - e04
+   * - block power on the six-pass workload, typical corner, each engine
+       counted at its 61 mW
+     -
+     - 276 mW
+     - whole sign-off run of the top on the layout of t01
+
+Every figure in the table rests on the typical-only macro models and is an
+estimate. The requirements assume 3 mW for each 256x64 macro and 2 mW for each
+64x64 macro. The kit's Liberty gives about 2.9 mW for a 256x64 and up to
+5.7 mW for a 64x64 with both of its clocks at 1,067 MHz, so the sign-off
+analysis, which uses Liberty power, is no easier than that assumption, and no
+macro power is added on top. The top's sign-off drop is more than three
+times its limit and disagrees with the top flow's own estimate on the same
+layout, so the top's IR drop is open.
 
 
 Floorplan
@@ -978,18 +1223,17 @@ Engine outline
 Engine utilization is the standard-cell area (taps, buffers and clock tree
 included, fill and decap not) over the core area outside the macros and their
 keep-out halos of 1 um. The floorplan script sets the outline from the cell
-area of the engine's synthesis so that the utilization comes to 56% at the
-widest aspect that is allowed (1.5), which gives the ports the longest edge.
-The height is a whole number of 2.16 um, the common pitch of the rows and of
-the M4 tracks at the macros' pins.
-
-At the estimate of 25,000 instances and about 0.125 um\ :sup:`2` an instance
-(the standard-cell LEF areas, with 2,900 scan flops), the cells, taps and port
-buffers take about 3,246 um\ :sup:`2`, which needs 5,797 um\ :sup:`2` of
-placeable area. The 14 macros with their halos block 9,189 um\ :sup:`2`. The
-outline is then about 147.6 by 101.5 um (aspect 1.45), and the macros take
-about 53% of it. The outline is recomputed from each synthesis, and the first
-synthesis record gives the figure that holds.
+area of the engine's synthesis after the swap to scan flops (1,859.8 um\ :sup:`2`).
+It adds 5% for placement and 11% for the clock tree and hold repair, the
+growth measured in run e02, and then the port buffers and taps
+(110.1 um\ :sup:`2`), so that 2,277.7 um\ :sup:`2` of cells need about
+4,067 um\ :sup:`2` of placeable area at 56%. With the macros and halos this
+gives the widest outline that the aspect limit of 1.5 allows, which gives the
+ports the longest edge, on a core height of whole rows. The core is 140.508 by
+93.690 um inside a die of 141.372 by 94.770 um (aspect 1.492), and the macros
+cover 60% of the core. The routed engine reads 55.9% (2,272.1 um\ :sup:`2` of
+cells over the 4,067.7 um\ :sup:`2` outside the macros and halos) and the
+placed engine 51.3% (run e04).
 
 All engine ports are on the south edge in R0, with the load, configuration,
 status and scan ports in the west half of the gap between the southern
@@ -998,14 +1242,15 @@ five RAM pairs go in bank order round the die: one in the south-west corner,
 three along the north edge and one in the south-east corner. In each pair the
 received RAM (MY) and the decision RAM (R0) face a shared channel with their
 pins. The channel is sized from its escapes, which leave through its open end
-on half of the vertical M3 and M5 tracks, or from room for five hold buffers on
-each timed macro input, whichever is wider. For a RAM pair (about 267 nets) that
-is 11.0 um. The channel holds the pair's bank-local cells. The four register
-files sit as one group in the middle above the ports, in two pairs with 6.0 um
-channels, below a band that carries half of their escapes on M4 and M6. The
-trial placement must show no global-routing overflow and no datapath region
-above 70% local density, and the macros are rearranged before RTL freeze until
-it does.
+on 75% of the vertical M3 and M5 tracks, or from the room at 60% density for
+the cells wired to its pins, a tie cell for each constant pin and five hold
+buffers on each timed input, whichever is wider. For a RAM pair (268 escapes)
+the escapes need 7.35 um, and the channel is 7.392 um. The channel holds the
+pair's bank-local cells. The four register files sit as one group in the
+middle above the ports, in two pairs with channels of 6.720 and 6.768 um, set
+by their cells, below a band that carries half of their escapes on M4 and M6.
+The trial placement showed no global-routing overflow and a highest local
+density of 66.7% in a 10 um window against the limit of 70% (run e01).
 
 Top outline
 -----------
@@ -1015,12 +1260,12 @@ The top is 2:1. The four engines form a 2 by 2 array: ``u_engine0``
 south, ``u_engine1`` and ``u_engine3`` mirrored about the x axis (MX) with
 their ports facing north, so that all four open onto the central horizontal
 channel. The height is two engine heights, the central channel of 12 um and an
-edge gap of 5 um above and below, and the width is twice the height. Three
-vertical channels of 12 um separate the west strip, the two engine columns and
-the east strip, and the strips take the rest of the width. At the estimated
-engine outline this gives about 450 by 225 um with strips of about 59 um. The
-plan's figure of about 424 by 212 um assumed an engine of 142 by 95 um without
-the halos, the height grid and the edge gaps.
+edge gap of 5 um above and below, rounded up to two rows, and the width is
+twice the height, which gives 423.36 by 211.68 um. Three vertical channels of
+12 um separate the west strip, the two engine columns and the east strip, and
+the strips take the rest of the width, 52.308 um each. As placed, the channels
+are 11.964 to 12.000 um wide after the engines are snapped to the routing
+tracks.
 
 The west strip holds the staging RAMs north and south of the channel's mouth,
 the dispatcher beside the ``rd_`` pins, and the register block in the
@@ -1045,10 +1290,103 @@ Verification
 The bit-exact reference model (``model/ldpc_model.py``) encodes, decodes,
 prints per-pass traces and checks the code's properties, and a committed
 script (``tests/gen_cases.py``) writes the test vectors from it into
-``tests/cases/``. The self-checking top-level testbench compares
-every delivered codeword, pass count and fail flag with those vectors, tests
-each reset alone in mid-traffic with an access in the first cycle after it
-ends, and runs a sustained six-pass workload that prints the codeword interval
-and gives the activity for power. The engine is tested where it stands, by the
-top's testbench. The figures that the testbench prints, and the latencies it
-measures, are compared with the values of this specification.
+``tests/cases/``. The self-checking top-level testbench (``tb/ldpc_tb.sv``)
+compares every delivered codeword, pass count and fail flag with those
+vectors. The engine is tested where it stands, by the top's testbench, on the
+RTL and on the synthesized and routed engine netlists.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained six-pass workload, codeword interval and activity for power
+   * - ``passes``
+     - isolated codewords of 1 to 15 passes, pass length and codeword
+       latency, pass limits of 0, 12 and 15, first thresholds of 0 and 7, and
+       a core reset, a register reset and both together with
+       every engine idle, each followed by a codeword
+   * - ``reuse``
+     - failing codewords followed in the same contexts by error-free ones,
+       and the mixed set
+   * - ``phases``
+     - loads against the other context's decoding at stepped start phases of
+       the bank sequence, then with random gaps
+   * - ``backpressure``
+     - random gaps on ``rd_`` and stalls on ``cd_ready``, and a stall long
+       enough to fill the block until ``rd_ready`` stays low
+   * - ``framing``
+     - early, late and missing ``rd_last``, nine framing errors in all
+   * - ``config``
+     - register map, unmapped addresses, back-to-back requests, and
+       configuration writes during decoding
+   * - ``core_reset``
+     - core resets after one and two configuration writes, cutting a
+       codeword on ``rd_`` and a delivery on ``cd_``, during a pending
+       transfer, with a write during the reset, and with the register domain
+       held in reset, each with an access in the first cycle after it ends
+   * - ``reg_reset``
+     - register resets after one and two deliveries, with deliveries inside
+       the reset, cutting a request, during a pending transfer and while the
+       core domain is in reset, each with an access in the first cycle after
+       it ends
+
+The project's own scripts cover what the sign-off command does not.
+``scripts/scan_shift.py`` shifts a pattern through every chain at the shift
+period, ``scripts/reset_x.py`` runs a four-state simulation of each level
+through its shortest resets and fails on any unknown control output, and
+``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py`` and
+``scripts/check_targets.py`` hold the layouts to the floorplan, scan and SLVT
+targets. ``scripts/flat_timing.tcl`` times the two levels flat.
+
+
+Sign-off status
+===============
+
+The design is not signed off. The engine's whole sign-off run (run e04)
+ended SIGNOFF OPEN with 28 checks passed, four not applicable (frozen,
+antenna, levels, faults) and one open, the mutants. The top's whole sign-off
+run on the layout of run t01 ended SIGNOFF FAIL with 25 checks passed, five
+not applicable (frozen, antenna, rebuilt, faults, record), two failed
+(structure and IR drop) and two open (mutants, and the engine level, which is
+open itself). Its testbench runs, gate-level runs on the synthesized and
+routed netlists from three random starts and all ones, equivalence, coverage,
+timing, DRC and LVS pass.
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - figure
+     - what is missing
+   * - mutants, engine and top
+     - 80% of 30 caught (24) at each level against 85%, control mutants 90%
+       against 70% (run e04 and the top's whole run)
+     - vector sets whose flip target equals a count that the model reports,
+       so that the threshold depends on exact counts
+   * - codeword latency
+     - 5 cycles over the specified latency (see `Measured latencies`_)
+     - the collector's five cycles, or a decision on the specified latency
+   * - top IR drop
+     - over its limit at sign-off (see `Power`_)
+     - a diagnosis of the difference from the top flow's estimate, and a
+       grid or feed that meets the limit
+   * - unread inputs of the top
+     - 18 (``csr_addr[1:0]`` and ``csr_wdata[31:16]``), which the interface
+       specification leaves unused, fail the structure check
+     - an allowance for each of them with its reason in the top's sign-off
+       configuration
+   * - scan shift of the routed top
+     - passed on the routed engine and the placed top
+     - the routed top's netlist
+   * - flat timing across the levels
+     - not yet run on the routed top
+     - a sign-off timing run of the routed top for the script to read
+
+Coverage is 100% of lines and branches at both levels (run e04 and the top's
+whole run). The four-state reset simulation
+passes on both levels with the RTL of commit 96df538, and the floorplan and
+target checks pass on the routed engine and the placed top.
