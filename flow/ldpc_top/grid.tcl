@@ -19,14 +19,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # outside the engines. Each via stack from M5 to M8 is kept four cuts tall,
 # since a taller one closes more of the M6 tracks that the central channel
 # needs for its buses and breaks the width limit of M6. The M5 straps
-# stand four times as dense as M8 and M9 for that reason, so that the many
+# stand twice as dense as M8 and M9 for that reason, so that the many
 # small stacks keep the static drop at the cells low.
+# M8 and M9 carry a strap of each net every 5.4 um, which leaves 1.1 um
+# between neighbouring straps, where wide metal needs 1.0 um. Each engine
+# draws about 61 mW on 141 by 95 um, and with straps every 10.8 um the
+# estimated drop at its joints was 1.1% of the supply, over the top's share.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 2.7 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4

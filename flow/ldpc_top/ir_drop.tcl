@@ -15,18 +15,87 @@ foreach layer {M8 M9} {
 }
 
 # The activity is the timer's vectorless default, which sign-off replaces by
-# the workload's, and each engine draws the power of its own sign-off run,
-# which its timing view does not hold. This drop is therefore an estimate.
-set engine_power_mw 61.0
+# the workload's, so this drop is an estimate.
 report_power -scene typical > $reports/ir_power.rpt
-foreach inst [get_cells -filter "ref_name == ldpc_engine"] {
-  set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$engine_power_mw / 1000.0}] -corner typical
+
+# engines
+# Each engine draws its current at its joints, where the M7 straps cross its
+# M6 supply pins, as much at each as the engine's own drop analysis, fed
+# there, gives it. A load cell with an M6 pin stands at each joint, and the
+# engine's supply pins stay as plain wires. Taken as one cell, the engine
+# can draw its current at the middle of each pin, and the drop along M6
+# to the next joints, which the engine's analysis holds, then counts twice.
+set engine_ir [expr {[info exists ::env(ENGINE_IR)] ? $::env(ENGINE_IR) : "build/signoff/ldpc_engine/ir"}]
+set joints [exec python3 scripts/engine_joint_currents.py $engine_lef $engine_ir 2>@ stderr]
+file mkdir $build/ir
+set block [ord::get_db_block]
+set m6 [$tech findLayer M6]
+set size [expr {[$m6 getWidth] / double([$block getDbUnitsPerMicron])}]
+set loads [open $build/ir/joint_loads.lef w]
+puts $loads "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+foreach {net use} {VDD POWER VSS GROUND} {
+  puts $loads "MACRO joint_load_$net\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE $size BY $size ;"
+  puts $loads "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;\n        RECT 0 0 $size $size ;\n    END\n  END $net"
+  puts $loads "END joint_load_$net"
 }
+puts $loads "END LIBRARY"
+close $loads
+read_lef $build/ir/joint_loads.lef
+
+# a point of the engine's frame in the top's
+proc engine_point {inst x y} {
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] }
+    MX { list [expr {[$box xMin] + $x}] [expr {[$box yMax] - $y}] }
+    MY { list [expr {[$box xMax] - $x}] [expr {[$box yMin] + $y}] }
+    R180 { list [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}] }
+    default { error "[$inst getName] stands in [$inst getOrient], which this estimate does not map" }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set half [expr {round($size * $dbu / 2.0)}]
+set engines [lmap inst [get_cells -filter "ref_name == ldpc_engine"] { $block findInst [get_full_name $inst] }]
+if {![llength $engines]} {
+  error "the top holds no engine"
+}
+set engine_power 0.0
+foreach inst $engines {
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set iterm [$inst findITerm $net_name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach pin [[$iterm getMTerm] getMPins] {
+      foreach shape [$pin getGeometry] {
+        lassign [engine_point $inst [$shape xMin] [$shape yMin]] x0 y0
+        lassign [engine_point $inst [$shape xMax] [$shape yMax]] x1 y1
+        odb::dbSBox_create $wire [$shape getTechLayer] [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+          [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] STRIPE
+      }
+    }
+    $iterm disconnect
+  }
+  set count 0
+  foreach line [split $joints \n] {
+    lassign [split $line ,] net_name x y amps
+    lassign [engine_point $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] x y
+    set load [odb::dbInst_create $block [[ord::get_db] findMaster joint_load_$net_name] "[$inst getName]_joint_[incr count]"]
+    $load setLocation [expr {$x - $half}] [expr {$y - $half}]
+    $load setPlacementStatus FIRM
+    [$load findITerm $net_name] connect [$block findNet $net_name]
+    set watts [expr {$amps * $ir_supply_volts}]
+    set_pdnsim_inst_power -inst [$load getName] -power $watts -corner typical
+    if {$net_name eq "VDD"} {
+      set engine_power [expr {$engine_power + $watts}]
+    }
+  }
+}
+puts [format "%d engines, %.1f mW each at their joints" [llength $engines] [expr {1000 * $engine_power / [llength $engines]}]]
 
 # sources on the M9 straps under the bumps
 set supply [dict create VDD $ir_supply_volts VSS 0.0]
 set points [exec python3 scripts/top_bump_points.py $build/final.def --format csv 2>@ stderr]
-file mkdir $build/ir
 dict for {net volts} $supply {
   set sources [open $build/ir/$net.vsrc w]
   foreach line [split $points \n] {
@@ -43,15 +112,19 @@ set over {}
 dict for {net volts} $supply {
   analyze_power_grid -net $net -corner typical -vsrc $build/ir/$net.vsrc -voltage_file $build/ir/$net.voltage.csv
   set worst 0.0
+  set where ""
   set pins [open $build/ir/$net.voltage.csv]
   gets $pins
   while {[gets $pins line] >= 0} {
-    set voltage [lindex [split $line ,] end]
-    set worst [expr {max($worst, abs($voltage - $volts))}]
+    lassign [split $line ,] inst pin layer x y voltage
+    if {abs($voltage - $volts) > $worst} {
+      set worst [expr {abs($voltage - $volts)}]
+      set where "$inst at ($x, $y)"
+    }
   }
   close $pins
   set share [expr {100 * $worst / $ir_supply_volts}]
-  puts $report [format "%s worst drop %.2f mV, %.2f%% of %.2f V" $net [expr {1000 * $worst}] $share $ir_supply_volts]
+  puts $report [format "%s worst drop %.2f mV, %.2f%% of %.2f V, %s" $net [expr {1000 * $worst}] $share $ir_supply_volts $where]
   if {$share > $ir_limit_pct} {
     lappend over $net
   }

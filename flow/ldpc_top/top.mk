@@ -139,8 +139,12 @@ signoff/ldpc_top.power.toml: $(TOP_BUILD)/final.odb scripts/top_bump_points.py
 	python3 scripts/top_bump_points.py $(TOP_BUILD)/final.def > $@.new
 	mv $@.new $@
 
-$(TOP_BUILD)/reports/ir_drop.rpt: $(TOP_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/common.tcl scripts/top_bump_points.py
-	$(TOP_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/ir_drop.tcl > $(TOP_BUILD)/ir_drop.log 2>&1 \
+# The engines draw their current at the joints as in the engine's own
+# sign-off analysis, which must have run.
+ENGINE_IR ?= build/signoff/ldpc_engine/ir
+$(TOP_BUILD)/reports/ir_drop.rpt: $(TOP_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/common.tcl scripts/top_bump_points.py \
+	  scripts/engine_joint_currents.py scripts/engine_feed_points.py $(ENGINE_IR)/VDD.current.csv $(ENGINE_IR)/VSS.current.csv
+	ENGINE_IR=$(ENGINE_IR) $(TOP_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/ir_drop.tcl > $(TOP_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/ir_drop.log; exit 1; }
 ir-top: $(TOP_BUILD)/reports/ir_drop.rpt
 
