@@ -21,16 +21,16 @@ ldpc_top,bench_codeword_latency_cycles,5102
 ldpc_top,bench_pass_cycles,580
 ldpc_top,bench_workload_end_ns,23346.7
 ldpc_top,bench_workload_start_ns,7033.5
-ldpc_top,cell_area_um2,1310
+ldpc_top,cell_area_um2,1326.3
 ldpc_top,core_area_um2,88249.8
 ldpc_top,die_area_um2,89616.8
 ldpc_top,excepted_endpoints,172
 ldpc_top,exceptions,23
-ldpc_top,hold_slack_ns,0.009178
+ldpc_top,hold_slack_ns,0.016768
 ldpc_top,max_delays_ns,0.937
 ldpc_top,period_ns,0.937
-ldpc_top,power_mw,275.88
-ldpc_top,setup_slack_ns,0.113007
+ldpc_top,power_mw,275.835
+ldpc_top,setup_slack_ns,0.055657
 ldpc_top,synth_cells,4937
 ldpc_top,timed_endpoints,11692
-ldpc_top,wire_length_um,161747
+ldpc_top,wire_length_um,160977

@@ -77,7 +77,16 @@ read_verilog [dict get $inputs ENGINE NETLIST]
 read_verilog [dict get $inputs TOP NETLIST]
 link_design -hier ldpc_top
 
+# parasitics
+foreach engine $engines {
+  read_spef -path $engine [dict get $inputs ENGINE SPEF]
+}
+read_spef [dict get $inputs TOP SPEF]
+
+# The port budgets count from the mean clock arrival at the registers, so the
+# constraints are read as after the clock tree, once the parasitics are in.
 set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
 read_sdc sdc/ldpc_top.sdc
 set_propagated_clock [all_clocks]
 
@@ -90,11 +99,6 @@ set_timing_derate -late -cell_delay 1.10 $engine_memories
 set_timing_derate -early -cell_check 1.10 $engine_memories
 set_timing_derate -late -cell_check 1.10 $engine_memories
 
-# parasitics
-foreach engine $engines {
-  read_spef -path $engine [dict get $inputs ENGINE SPEF]
-}
-read_spef [dict get $inputs TOP SPEF]
 
 # slack
 set scene [sta::find_scene $corner]
