@@ -5,3 +5,4 @@ e03,ldpc_engine,bc0c335,signoff whole,+75.9,0,+15.2,0,0,2172.8,outline resized f
 e04,ldpc_engine,45fa20b,signoff whole,+75.9,0,+15.2,0,0,2172.8,SIGNOFF OPEN: mutants 80% only; figures in runs/signoff.csv
 t01,ldpc_top,45fa20b,signoff subsets,+113,0,+9.2,0,0,1310,slack electrical clocks sdc crossings placement grid routing drc lvs pass
 t02,ldpc_top,45fa20b,signoff whole,+113.0,0,+9.2,0,0,1310.0,SIGNOFF FAIL: structure (unread csr bits) and ir 3.50%; mutants and levels open
+t04,ldpc_top,9f0c69b,signoff whole,+55.7,0,+16.8,0,0,1326.3,SIGNOFF OPEN: mutants; ir listed as a fault of the command (2.56%; own estimate 0.50%); levels

@@ -1,0 +1,110 @@
+# Gilthead-LDPC
+
+Gilthead-LDPC is the LDPC decoder of a UFS 4.0 controller's flash path. Four
+identical engines, one hardened partition placed four times, run an
+adaptive-threshold multi-bit-flipping decoder over 36,864-bit quasi-cyclic
+codewords (4 KiB of data and 512 B of parity), one 64-bit circulant column a
+cycle. The top level stages codewords from the flash channel sequencer, hands
+each to an engine and returns the corrected data, in arrival order, with its
+pass count and fail flag. It is built in ASAP7 with a 1,067 MHz core clock and
+a 250 MHz register clock, in two levels, `ldpc_engine` and `ldpc_top`.
+
+![ldpc_top, routed](doc/images/top_routed.png)
+
+**Status: not signed off.** The engine's whole sign-off run ends SIGNOFF
+OPEN with one open item, its mutant score (run e04). The top's ends SIGNOFF
+OPEN on its mutant score, the engine's open run and an IR-drop figure that
+the sign-off command gets wrong (run t04). The open items are listed in
+`signoff/pending`. The RTL is frozen (see below).
+
+## Targets and results
+
+Figures are from the whole sign-off runs e04 (engine, layout of commit
+45fa20b) and t04 (top, commit 9f0c69b), and from the project's own checks on
+the same layouts. Records are in `runs/`. Power and IR drop rest on the fake
+SRAMs' typical-only models and are estimates.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +75.9 ps, top +55.7 ps, flat +59.6 ps | e04, t04, `make flat-timing` |
+| hold at SS and FF, 10 ps | 0 | engine +15.2 ps, top +16.8 ps, flat +12.1 ps | e04, t04, `make flat-timing` |
+| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | t04 |
+| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns | met from the mean register arrival | t04 (sdc, slack) |
+| engine utilization | 56% | 55.9% routed | e03, `scripts/check_floorplan.py --stage routed` |
+| engine aspect | 1.5 | 1.492 (141.372 by 94.770 um) | e04 |
+| top outline | 2:1 | 423.36 by 211.68 um | t04, `scripts/check_top_floorplan.py` |
+| top channels | 12 um | 11.96 to 12.00 um | same |
+| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e04, t04 (routing) |
+| SLVT share | 32% of instances | 2.5% of the chip's | `scripts/check_targets.py` |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.90%; top 0.50% own estimate, 2.56% by the command (open, "tool:") | e04, t03, t04 |
+| pass turnaround | 584 cycles a pass | 580 | bench (`FIGURE pass_cycles`) |
+| codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`) |
+| codeword latency, six passes | 5,097 cycles (specification) | 5,102 (open) | bench (`FIGURE codeword_latency_cycles`) |
+| 256x128 instances | none | none | `scripts/memlist.py check` |
+| scan chains | every flop, at most 1,000 a chain | 24 chains, longest 674, all shift | `make scan-shift` |
+| coverage | 90% lines and branches | 100% and 100% | e04, t04 |
+| mutants | 85% of 30, 70% of 20 in control | 80% and 90% at both levels (open) | e04, t04 |
+
+## Closed and open
+
+Closed: at the engine, every check of the sign-off command but mutants; at
+the top, every check but mutants, IR drop and levels; at both, the scan
+shift through every chain on the routed netlists, the four-state reset
+simulation, flat timing at SS and FF, the floorplan and scan targets and the
+SLVT share.
+
+Open:
+
+- Mutants: 24 of 30 caught at both levels against 26. The survivors sit in
+  the histogram counts, which the default flip target of 2 rarely makes
+  visible, and in a few reset and idle flags. Tests whose flip target equals
+  a count that the model reports are being added.
+- Top IR drop: the sign-off command joins each engine's whole current to
+  the middles of its M6 pins through one node and reads 2.56%. With each
+  joint's current from the engine's own run, the project's estimate reads
+  0.49% on VDD and 0.50% on VSS against the top's share of 1.0% (record t03).
+- The codeword latency is 5 cycles over the specification's first figure;
+  the cycles lie in the collector.
+- The top's `levels` check stays open while the engine's run is open.
+
+RTL freeze is declared on the RTL of commit 96df538, the last RTL change.
+The outlines are 141.372 by 94.770 um (13,397.8 um2) for the engine, from the 56% utilization rule (run e04), and
+423.36 by 211.68 um (89,616.8 um2) for the top at 2:1 (run t04). A later RTL
+change needs a reason from a report, a review finding or a failing test.
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It checks the model and the generated vectors, runs the sign-off command's
+lock, design, bench, coverage and mutant checks on both levels, places the
+engine and holds it to its constraints and floorplan targets, proves the
+placed netlist equal to the RTL, and runs the early sign-off on both levels.
+
+Other targets: `make engine` and `make top` build each level from the RTL to
+GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) under
+`build/`; `make signoff` rebuilds both levels and runs the sign-off command
+and the project's own checks; `make model` runs the model's code checks.
+
+The project needs the installed `signoff` command for its sign-off, and the
+tools named in `tools/README.rst` for synthesis, layout, simulation and
+equivalence. ASAP7 and OpenROAD-flow-scripts' platform files are read from
+`FLOW_HOME`.
+
+## Contents
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `models/` | simulation models of the memory macros and the clock gate |
+| `model/` | bit-exact reference model |
+| `tb/`, `tests/` | top-level bench, generated vectors in `tests/cases/`, own check harnesses |
+| `sdc/` | constraints by level and mode |
+| `flow/` | layout scripts, one a stage |
+| `tools/` | tool commands and versions |
+| `scripts/` | memory list and the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table and records |
