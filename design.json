@@ -65,11 +65,14 @@
       "+test=passes",
       "+test=reuse",
       "+test=phases",
-      "+test=backpressure",
-      "+test=framing",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=framing +seed=1",
       "+test=config",
-      "+test=core_reset",
-      "+test=reg_reset"
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=reg_reset +seed=1",
+      "+test=reg_reset +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -138,7 +138,8 @@ module ldpc_tb;
     .scan_out (scan_out)
   );
 
-  // clocks, with the bench sampling just before each rising edge and driving just after it
+  // clocks
+  // the bench samples just before each rising edge and drives just after it, so it never races the design's own updates
   real core_period = 0.937;
   real core_high = 0.468;
   real core_low = 0.469;
@@ -281,7 +282,7 @@ module ldpc_tb;
       report($sformatf("%s_cfg.hex does not hold two values", prefix));
     set_settings[set] = setting_of(load_settings[0], load_settings[1]);
 
-    // rules the sets are generated to
+    // vector set rules
     limit = set_settings[set].limit == 0 ? 1 : int'(set_settings[set].limit);
     if (set == set_workload && (load_settings[0] !== config_default || load_settings[1] !== target_default))
       report("the workload set was not generated at the reset configuration");
@@ -427,6 +428,7 @@ module ldpc_tb;
   longint delivery_cycle = -100000;
   bit ready_window = 1'b0;
   bit ready_seen = 1'b0;
+  bit offer_check = 1'b0;
   int reg_low_edges = 0;
   int reg_high_edges = 0;
   bit reg_judged = 1'b0;
@@ -639,6 +641,9 @@ module ldpc_tb;
   // core port monitor
   always @(core_sample) begin
     core_cycle++;
+    if (offer_check && rd_valid !== 1'b1)
+      report("bench fault: no rd_ beat offered in the first cycle after the reset");
+    offer_check = 1'b0;
     if (core_rst_n !== 1'b1) begin
       core_high_edges = 0;
       core_low_edges++;
@@ -653,9 +658,7 @@ module ldpc_tb;
         core_judged = 1'b1;
       if (core_low_edges > grace_edges && (rd_ready !== 1'b0 || cd_valid !== 1'b0))
         report($sformatf("rd_ready %b and cd_valid %b while the core domain is in reset", rd_ready, cd_valid));
-
-      // registered outputs take their reset values one edge after the gated handshakes
-      if (core_low_edges > grace_edges + 1 && {cd_last, cd_passes, cd_fail} !== 6'b0)
+      if (core_low_edges > grace_edges && {cd_last, cd_passes, cd_fail} !== 6'b0)
         report($sformatf("cd_last %b, cd_passes %h, cd_fail %b while the core domain is in reset", cd_last, cd_passes, cd_fail));
     end else if (core_judged) begin
       core_low_edges = 0;
@@ -663,7 +666,7 @@ module ldpc_tb;
       if ($isunknown({rd_ready, cd_valid, cd_last, cd_passes, cd_fail}))
         report("rd_ready, cd_valid, cd_last, cd_passes or cd_fail unknown out of reset");
 
-      // the configuration crosses to the register domain and back before rd_ready may rise
+      // rd_ready waits for a configuration from the register domain
       if (core_high_edges <= grace_edges + 2 && rd_ready !== 1'b0)
         report("rd_ready high in the first cycles after the core reset, before a configuration can have arrived");
       if (core_high_edges == 1) begin
@@ -704,6 +707,7 @@ module ldpc_tb;
     end
     if (csr_ack === 1'b1)
       last_ack_cycle = reg_cycle;
+    // a read taken as the reset begins leaves its data for the first cycle in reset
     if (reg_judged && (reg_rst_n === 1'b1 || reg_low_edges > grace_edges + 1) && csr_ack !== 1'b1 && csr_rdata !== 32'h0)
       report($sformatf("csr_rdata is %h outside an acknowledge cycle", csr_rdata));
     if (reg_judged && csr_ack === 1'b1 && !csr_sampled)
@@ -765,7 +769,7 @@ module ldpc_tb;
       report($sformatf("register %h reads %h, expected %h", address, data, value));
   endtask
 
-  // requests held back to back, each starting at the edge after the last one's acknowledge
+  // back-to-back requests
   task automatic access_chain(input int count, input logic [3:0] writes, input logic [15:0] addresses [4], input logic [31:0] values [4], output logic [31:0] results [4]);
     int waited;
     csr_busy = 1'b1;
@@ -860,6 +864,17 @@ module ldpc_tb;
     $asserton;
   endtask
 
+  // offer at reset release
+  task automatic prepare_offer();
+    rd_gap_percent = 0;
+    if (jobs.size() == 0 && !sender_busy)
+      queue_codeword(set_workload, 0, 0);
+  endtask
+
+  function automatic void expect_offer();
+    offer_check = 1'b1;
+  endfunction
+
   // waiting
   task automatic wait_cycles(input int count);
     repeat (count)
@@ -899,12 +914,12 @@ module ldpc_tb;
     check_statistics();
   endtask
 
-  // STATUS while the core domain is in reset
+  // status in core reset
   task automatic check_status_in_reset();
     read_expect(address_status, status_core_reset);
   endtask
 
-  // STATUS around the end of a core reset, where either side of it may show
+  // status after core reset
   task automatic check_status_any(input bit now);
     logic [31:0] status;
     access(now, 1'b0, address_status, 32'h0, status);
@@ -912,7 +927,7 @@ module ldpc_tb;
       report($sformatf("STATUS reads %h in the first cycle after the core reset", status));
   endtask
 
-  // a request held from the rise of reg_rst_n is taken at the third edge after it
+  // first request after register reset
   task automatic check_first_access(input longint release_cycle);
     if (reg_rst_n !== 1'b1 || last_ack_cycle <= release_cycle)
       report("request held through the register reset acknowledged before the reset ended");
@@ -920,7 +935,7 @@ module ldpc_tb;
       report($sformatf("request held from the end of the register reset acknowledged %0d cycles after it, not 4", last_ack_cycle - release_cycle));
   endtask
 
-  // a reset input changes away from the register clock's edges
+  // reset edges clear of reg_clk edges
   task automatic reset_instant();
     real phase;
     forever begin
@@ -967,13 +982,19 @@ module ldpc_tb;
     queue_codeword(set, index, 0);
     wait_serial(serial);
 
-    // engine n mod 4 decodes while the others stay idle
-    if (expected.size() == 1 && expected[0].count == 1 && expected[0].options[0].passes >= 4) begin
+    // busy engine in STATUS
+    if (expected.size() == 1) begin
       busy = status_idle & ~(32'h10 << expected[0].engine);
-      wait_cycles(1200);
+      wait_cycles(300);
       read_register(address_status, status);
       if (status !== busy)
-        report($sformatf("STATUS reads %h while engine %0d decodes alone, expected %h", status, expected[0].engine, busy));
+        report($sformatf("STATUS reads %h while engine %0d loads alone, expected %h", status, expected[0].engine, busy));
+      if (expected.size() == 1 && expected[0].options[0].passes >= 4) begin
+        wait_cycles(900);
+        read_register(address_status, status);
+        if (status !== busy)
+          report($sformatf("STATUS reads %h while engine %0d decodes alone, expected %h", status, expected[0].engine, busy));
+      end
     end
     wait_done();
     latency = first_out_cycle[serial % history_depth] - last_in_cycle[serial % history_depth];
@@ -1002,7 +1023,7 @@ module ldpc_tb;
     real estimate;
     real longest;
 
-    // latency of single codewords in an idle design
+    // single codewords, design idle
     write_setting(set_settings[set_workload]);
     single(set_clean, 0, clean_latency, ignored);
     single(set_workload, 0, six_latency, six_whole);
@@ -1019,6 +1040,19 @@ module ldpc_tb;
     single(set_slow, 1, slow_limit_latency, ignored);
     write_setting(set_settings[set_flip_all]);
     single(set_flip_all, 0, ignored, ignored);
+
+    // special configurations, every engine
+    for (int n = 0; n < 4; n++)
+      queue_codeword(set_flip_all, 0, 0);
+    wait_done();
+    write_setting(set_settings[set_slow]);
+    for (int n = 0; n < 4; n++)
+      queue_codeword(set_slow, n, 0);
+    wait_done();
+    write_setting(set_settings[set_limit_zero]);
+    for (int n = 0; n < 4; n++)
+      queue_codeword(set_limit_zero, n, 0);
+    wait_done();
 
     // a pass is the latency difference of two codewords that stop alike, over their difference in passes
     longest = real'(six_latency - clean_latency) / 5.0;
@@ -1040,7 +1074,7 @@ module ldpc_tb;
     if (longest > pass_limit_cycles)
       report($sformatf("a pass takes %0.1f cycles, over the specification's %0d", longest, pass_limit_cycles));
 
-    // core reset with every engine idle
+    // core reset, engines idle
     write_register(address_config, config_default);
     write_register(address_target, target_default);
     check_quiet();
@@ -1049,7 +1083,7 @@ module ldpc_tb;
     core_reset_end();
     single(set_workload, 2, ignored, ignored);
 
-    // register reset with every engine idle
+    // register reset, engines idle
     write_register(address_config, 32'h0000_0072);
     single(set_workload, 3, ignored, ignored);
     check_quiet();
@@ -1062,7 +1096,7 @@ module ldpc_tb;
     read_expect(address_target, target_default);
     single(set_workload, 4, ignored, ignored);
 
-    // both resets with every engine idle
+    // both resets, engines idle
     check_quiet();
     register_reset_begin(1'b1);
     core_reset_begin(1'b0);
@@ -1088,7 +1122,7 @@ module ldpc_tb;
   endtask
 
   task automatic test_phases();
-    // bursts of two codewords an engine, so each load meets the other context decoding, at offsets stepped by the gaps
+    // each burst gives every engine two codewords, so each load meets the other context decoding; the gaps step its bank phase
     for (int burst = 1; burst <= 3; burst++) begin
       for (int n = 0; n < 8; n++)
         queue_codeword(set_workload, burst * 8 + n, 24 + burst * n);
@@ -1111,7 +1145,7 @@ module ldpc_tb;
       queue_codeword(set_mixed, n, random_below(3) == 0 ? random_below(600) : 0);
     wait_delivered(delivered_count + 2);
 
-    // a long stall fills the design until rd_ready stays low
+    // long cd_ stall
     cd_hold = 1'b1;
     rd_gap_percent = 0;
     wait_cycles(13000);
@@ -1202,7 +1236,7 @@ module ldpc_tb;
       report($sformatf("back-to-back requests gave %h %h %h %h", results[0], results[1], results[2], results[3]));
     check_quiet();
 
-    // a write during decoding reaches each engine at its next codeword
+    // write during decoding
     base = serial_count;
     delivered = delivered_count;
     for (int n = 0; n < 8; n++)
@@ -1216,7 +1250,7 @@ module ldpc_tb;
       report("bench fault: a codeword was delivered before the configuration write");
     wait_done();
 
-    // and back, from codewords that run to a limit of twelve passes
+    // write back during decoding
     sealed_below = 0;
     latest_from = 32'h7fff_ffff;
     write_register(address_target, 32'h0000_ffff);
@@ -1246,11 +1280,12 @@ module ldpc_tb;
     int base;
     int delivered;
     longint ready_before;
+    longint release_cycle;
     logic [31:0] data;
-    rd_gap_percent = 5;
     cd_stall_percent = 20;
 
-    // after one configuration write, cutting a codeword on rd_
+    // after one configuration write
+    rd_gap_percent = 5;
     write_register(address_config, 32'h0000_0072);
     base = serial_count;
     for (int n = 0; n < 6; n++)
@@ -1259,12 +1294,15 @@ module ldpc_tb;
     while (rd_count < 300)
       @(posedge core_clk);
     core_reset_begin(1'b1);
+    prepare_offer();
     wait_cycles(24);
     core_reset_end();
+    expect_offer();
     check_status_any(1'b1);
     check_quiet();
 
-    // after two configuration writes, cutting a delivery on cd_
+    // after two configuration writes
+    rd_gap_percent = 5;
     write_register(address_target, 32'h0000_ffff);
     write_register(address_config, 32'h0000_0773);
     delivered = delivered_count;
@@ -1274,13 +1312,16 @@ module ldpc_tb;
     while (cd_beat < 200)
       @(posedge core_clk);
     core_reset_begin(1'b1);
+    prepare_offer();
     wait_cycles(40);
     core_reset_end();
+    expect_offer();
     access(1'b1, 1'b1, address_config, config_default, data);
     write_register(address_target, target_default);
     check_quiet();
 
     // during a pending transfer
+    rd_gap_percent = 5;
     base = serial_count;
     for (int n = 0; n < 6; n++)
       queue_codeword(set_workload, n + 14, 0);
@@ -1289,11 +1330,17 @@ module ldpc_tb;
     wait_cycles(guard_cycles);
     write_register(address_config, 32'h0000_0241);
     core_reset_begin(1'b0);
+    prepare_offer();
     wait_cycles(30);
     core_reset_end();
+    expect_offer();
+    access(1'b1, 1'b0, address_config, 32'h0, data);
+    if (data !== 32'h0000_0241)
+      report($sformatf("CONFIG reads %h after a core reset during its transfer", data));
     check_quiet();
 
-    // a write while the core domain is in reset waits for its end
+    // write during core reset
+    rd_gap_percent = 5;
     base = serial_count;
     for (int n = 0; n < 4; n++)
       queue_codeword(set_workload, n + 20, 0);
@@ -1305,23 +1352,49 @@ module ldpc_tb;
     check_status_in_reset();
     check_statistics();
     wait_cycles(100);
-    queue_codeword(set_workload, 24, 0);
+    prepare_offer();
     core_reset_end();
+    expect_offer();
+    check_status_any(1'b1);
     check_quiet();
 
-    // core released while the register domain, which sends the configuration, stays in reset
+    // reset with full output slots
+    rd_gap_percent = 0;
+    for (int n = 0; n < 12; n++)
+      queue_codeword(set_workload, n, 0);
+    delivered = delivered_count;
+    wait_delivered(delivered + 1);
+    cd_hold = 1'b1;
+    wait_cycles(9000);
+    core_reset_begin(1'b1);
+    prepare_offer();
+    wait_cycles(20);
+    core_reset_end();
+    expect_offer();
+    cd_hold = 1'b0;
+    check_status_any(1'b1);
+    check_quiet();
+
+    // core released before register domain
     queue_codeword(set_workload, 25, 0);
     queue_codeword(set_workload, 26, 0);
     register_reset_begin(1'b1);
     core_reset_begin(1'b0);
+    prepare_offer();
     wait_cycles(30);
     core_reset_end();
+    expect_offer();
     cd_guard = 1'b1;
     ready_before = ready_edges;
     wait_cycles(300);
     if (ready_edges != ready_before)
       report("rd_ready rose after the core reset while the register domain was still in reset");
     register_reset_end();
+    release_cycle = reg_cycle;
+    access(1'b1, 1'b0, address_config, 32'h0, data);
+    if (data !== config_default)
+      report($sformatf("CONFIG reads %h in the first cycle after the register reset", data));
+    check_first_access(release_cycle);
     register_reset_settle();
     check_quiet();
   endtask
@@ -1331,10 +1404,10 @@ module ldpc_tb;
     int delivered_inside;
     longint release_cycle;
     logic [31:0] data;
-    rd_gap_percent = 5;
     cd_stall_percent = 10;
 
-    // after one delivery, long enough for deliveries inside the reset
+    // after one delivery
+    rd_gap_percent = 5;
     write_register(address_config, 32'h0000_0072);
     for (int n = 0; n < 16; n++)
       queue_codeword(set_workload, n, 0);
@@ -1359,13 +1432,16 @@ module ldpc_tb;
           report("bench fault: no codeword delivered during the register reset");
         cd_guard = 1'b1;
         wait_cycles(guard_cycles);
+        prepare_offer();
         register_reset_end();
         release_cycle = reg_cycle;
+        expect_offer();
       end
     join
     register_reset_settle();
 
-    // after two deliveries, with a request cut by the start of the reset
+    // after two deliveries
+    rd_gap_percent = 5;
     delivered = delivered_count;
     wait_delivered(delivered + 2);
     write_register(address_config, 32'h0000_0071);
@@ -1381,8 +1457,10 @@ module ldpc_tb;
       begin
         repeat (6)
           @(posedge reg_clk);
+        prepare_offer();
         register_reset_end();
         release_cycle = reg_cycle;
+        expect_offer();
       end
     join
     access(1'b0, 1'b0, address_status, 32'h0, data);
@@ -1393,6 +1471,7 @@ module ldpc_tb;
     check_quiet();
 
     // during a pending transfer
+    rd_gap_percent = 5;
     for (int n = 0; n < 6; n++)
       queue_codeword(set_workload, n + 16, 0);
     wait_serial(serial_count + 1);
@@ -1400,10 +1479,12 @@ module ldpc_tb;
     wait_cycles(guard_cycles);
     write_register(address_config, 32'h0000_0072);
     register_reset_begin(1'b0);
+    prepare_offer();
     repeat (10)
       @(posedge reg_clk);
     register_reset_end();
     release_cycle = reg_cycle;
+    expect_offer();
     access(1'b1, 1'b0, address_config, 32'h0, data);
     if (data !== config_default)
       report($sformatf("CONFIG reads %h in the first cycle after the register reset", data));
@@ -1411,7 +1492,7 @@ module ldpc_tb;
     register_reset_settle();
     check_quiet();
 
-    // while the core domain is in reset with a transfer waiting
+    // register reset inside core reset
     for (int n = 0; n < 3; n++)
       queue_codeword(set_workload, n + 22, 0);
     core_reset_begin(1'b1);
@@ -1419,10 +1500,17 @@ module ldpc_tb;
     write_register(address_config, 32'h0000_0071);
     check_status_in_reset();
     register_reset_begin(1'b0);
+    prepare_offer();
     wait_cycles(20);
     register_reset_end();
+    release_cycle = reg_cycle;
+    access(1'b1, 1'b0, address_config, 32'h0, data);
+    if (data !== config_default)
+      report($sformatf("CONFIG reads %h in the first cycle after the register reset", data));
+    check_first_access(release_cycle);
     wait_cycles(30);
     core_reset_end();
+    expect_offer();
     register_reset_settle();
     check_quiet();
   endtask
@@ -1458,14 +1546,14 @@ module ldpc_tb;
     // watchdog
     case (test)
       "workload": limit = 40;
-      "passes": limit = 120;
+      "passes": limit = 150;
       "reuse": limit = 60;
-      "phases": limit = 60;
-      "backpressure": limit = 150;
-      "framing": limit = 60;
-      "config": limit = 60;
-      "core_reset": limit = 120;
-      "reg_reset": limit = 120;
+      "phases": limit = 70;
+      "backpressure": limit = 80;
+      "framing": limit = 30;
+      "config": limit = 45;
+      "core_reset": limit = 90;
+      "reg_reset": limit = 60;
       default: limit = 10;
     endcase
     void'($value$plusargs("watchdog_us=%d", limit));
