@@ -8,7 +8,7 @@ module ldpc_tb;
   localparam int output_beats = 512;
   localparam int codeword_bits = 36864;
   localparam int capacity = 64;
-  localparam int set_count = 7;
+  localparam int set_count = 11;
   localparam int set_workload = 0;
   localparam int set_clean = 1;
   localparam int set_fail = 2;
@@ -16,6 +16,8 @@ module ldpc_tb;
   localparam int set_limit_zero = 4;
   localparam int set_slow = 5;
   localparam int set_flip_all = 6;
+  localparam int set_exact_first = 7;
+  localparam int set_exact_last = 10;
   localparam logic [63:0] unread_word = 64'h0123_4567_89ab_cdef;
   localparam logic [31:0] unread_setting = 32'h8000_0000;
 
@@ -46,6 +48,8 @@ module ldpc_tb;
   localparam int ready_edges_limit = 35;
   localparam int guard_cycles = 64;
   localparam int history_depth = 4096;
+  localparam int idle_lag_cycles = 48;
+  localparam int status_lag_cycles = 16;
 
   localparam int shape_normal = 0;
   localparam int shape_short = 1;
@@ -221,12 +225,12 @@ module ldpc_tb;
   endfunction
 
   // test vectors
-  string set_names [set_count] = '{"workload", "clean", "fail", "mixed", "limit0", "slow", "flipall"};
+  string set_names [set_count] = '{"workload", "clean", "fail", "mixed", "limit0", "slow", "flipall", "exact4_2", "exact4_3", "exact3_3", "floor3"};
   logic [63:0] input_words [set_count * capacity * input_beats];
   logic [63:0] output_words [set_count * capacity * output_beats];
   logic [7:0] result_codes [set_count * capacity];
   setting_t set_settings [set_count];
-  int set_sizes [set_count] = '{0, 0, 0, 0, 0, 0, 0};
+  int set_sizes [set_count] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
   logic [63:0] load_words [capacity * input_beats];
   logic [7:0] load_codes [capacity];
   logic [31:0] load_settings [2];
@@ -927,6 +931,36 @@ module ldpc_tb;
       report($sformatf("STATUS reads %h in the first cycle after the core reset", status));
   endtask
 
+  // busy engines in STATUS, csr_req held
+  // Codewords sent one after the other are each loaded as soon as the last beat is taken, and
+  // the engine then holds one at least for its load and one pass over the 576 columns. A read
+  // shows st_idle from up to status_lag_cycles before its acknowledge.
+  task automatic watch_idle();
+    longint taken;
+    csr_busy = 1'b1;
+    @(reg_drive);
+    csr_req = 1'b1;
+    csr_we = 1'b0;
+    csr_addr = address_status;
+    csr_wdata = '0;
+    while (jobs.size() != 0 || sender_busy || expected.size() != 0) begin
+      @(reg_sample);
+      if (csr_ack !== 1'b1)
+        continue;
+      if (csr_rdata[0] !== 1'b0 || csr_rdata[3:2] !== 2'b00 || csr_rdata[31:8] !== '0)
+        report($sformatf("STATUS reads %h while codewords are decoded", csr_rdata));
+      for (int k = 0; k < expected.size(); k++) begin
+        taken = last_in_cycle[expected[k].serial % history_depth];
+        if (expected[k].engine >= 0 && core_cycle - status_lag_cycles - taken >= idle_lag_cycles && core_cycle - taken <= 2 * input_beats
+            && csr_rdata[4 + expected[k].engine] !== 1'b0)
+          report($sformatf("STATUS reads %h, with engine %0d idle %0d cycles after it was sent codeword %0d", csr_rdata, expected[k].engine, core_cycle - taken, expected[k].serial));
+      end
+    end
+    @(reg_drive);
+    csr_req = 1'b0;
+    csr_busy = 1'b0;
+  endtask
+
   // first request after register reset
   task automatic check_first_access(input longint release_cycle);
     if (reg_rst_n !== 1'b1 || last_ack_cycle <= release_cycle)
@@ -1073,6 +1107,23 @@ module ldpc_tb;
     $display("FIGURE codeword_latency_cycles %0d", six_whole);
     if (longest > pass_limit_cycles)
       report($sformatf("a pass takes %0.1f cycles, over the specification's %0d", longest, pass_limit_cycles));
+
+    // exact counts and floors, every engine
+    for (int set = set_exact_first; set <= set_exact_last; set++) begin
+      write_setting(set_settings[set]);
+      for (int n = 0; n < 4 * set_sizes[set]; n++)
+        queue_codeword(set, n / 4, 0);
+      wait_done();
+    end
+
+    // engine status during loads
+    // the staging writes of the next codeword leave gaps in each load
+    write_setting(set_settings[set_clean]);
+    rd_gap_percent = 30;
+    for (int n = 0; n < 12; n++)
+      queue_codeword(set_clean, n, 0);
+    watch_idle();
+    rd_gap_percent = 0;
 
     // core reset, engines idle
     write_register(address_config, config_default);
@@ -1375,6 +1426,21 @@ module ldpc_tb;
     check_status_any(1'b1);
     check_quiet();
 
+    // reset while the collector fills a slot
+    cd_hold = 1'b1;
+    base = serial_count;
+    queue_codeword(set_clean, 0, 0);
+    wait_serial(base);
+    wait_cycles(2 * input_beats + 200);
+    core_reset_begin(1'b0);
+    cd_hold = 1'b0;
+    queue_codeword(set_clean, 1, 0);
+    prepare_offer();
+    wait_cycles(30);
+    core_reset_end();
+    expect_offer();
+    check_quiet();
+
     // core released before register domain
     queue_codeword(set_workload, 25, 0);
     queue_codeword(set_workload, 26, 0);
@@ -1513,6 +1579,27 @@ module ldpc_tb;
     expect_offer();
     register_reset_settle();
     check_quiet();
+
+    // reset while a result crosses
+    for (int offset = 0; offset <= 5; offset += 5) begin
+      delivered = delivered_count;
+      for (int n = 0; n < 3; n++)
+        queue_codeword(set_workload, n + offset, 0);
+      wait_delivered(delivered + 1);
+      cd_guard = 1'b1;
+      wait_cycles(offset);
+      reset_instant();
+      reg_rst_n = 1'b0;
+      reg_edge_cycle = core_cycle;
+      register_defaults();
+      prepare_offer();
+      repeat (24)
+        @(posedge reg_clk);
+      register_reset_end();
+      expect_offer();
+      register_reset_settle();
+      check_quiet();
+    end
   endtask
 
   // run
@@ -1546,14 +1633,14 @@ module ldpc_tb;
     // watchdog
     case (test)
       "workload": limit = 40;
-      "passes": limit = 150;
+      "passes": limit = 170;
       "reuse": limit = 60;
       "phases": limit = 70;
       "backpressure": limit = 80;
       "framing": limit = 30;
       "config": limit = 45;
       "core_reset": limit = 90;
-      "reg_reset": limit = 60;
+      "reg_reset": limit = 75;
       default: limit = 10;
     endcase
     void'($value$plusargs("watchdog_us=%d", limit));

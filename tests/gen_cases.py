@@ -70,6 +70,24 @@ def failing(result):
     return result.fail
 
 
+def same(first, second):
+    return (first.data, first.passes, first.fail) == (second.data, second.passes, second.fail)
+
+
+def depending(code, received, config, target_step, floor_step=0):
+    """Decode under config, and again with the flip target and the floor moved by the given
+    steps. Each move must change the result, which shows that some pass has a count equal to
+    the target (or one below it) and that the floor is taken."""
+    result = code.decode(received, config)
+    moves = [("flip_target", config.flip_target + target_step)]
+    if floor_step:
+        moves.append(("threshold_floor", config.threshold_floor + floor_step))
+    for name, value in moves:
+        if same(result, code.decode(received, replace(config, **{name: value}))):
+            raise RuntimeError(f"the result does not depend on {name} under {config}")
+    return received, result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
@@ -125,6 +143,30 @@ def main():
     flip_all = model.Config(pass_limit=4, first_threshold=0, threshold_floor=1, flip_target=0)
     generator = Generator(code, seed=7)
     write_set(directory, "flipall", flip_all, [generator.codeword(0.001, flip_all, failing)])
+
+    # One codeword with counts in the thousands, under flip targets equal to a count of one
+    # pass, so that a count one lower or one higher selects another threshold. Thresholds 0
+    # and 1 in pass 2 flip most bits and keep the later counts large. Between them the sets
+    # choose thresholds 1 to 5 and take the floors 2 and 3.
+    generator = Generator(code, seed=8)
+    received, _ = generator.codeword(0.02, replace(default, pass_limit=8), failing)
+
+    # the count of metric >= 4 in pass 2
+    exact = model.Config(pass_limit=8, first_threshold=0, threshold_floor=2, flip_target=3095)
+    write_set(directory, "exact4_2", exact, [depending(code, received, exact, 1)])
+
+    # the count of metric >= 4 in pass 3
+    exact = replace(exact, flip_target=577)
+    write_set(directory, "exact4_3", exact, [depending(code, received, exact, 1)])
+
+    # the count of metric >= 3 in pass 3, with the even floor taken for pass 5
+    exact = replace(exact, flip_target=22781)
+    write_set(directory, "exact3_3", exact, [depending(code, received, exact, 1, 1)])
+
+    # one above the count of metric >= 1 in pass 2, so no count reaches the target and pass 3
+    # takes the odd floor
+    floor = model.Config(pass_limit=8, first_threshold=1, threshold_floor=3, flip_target=33531)
+    write_set(directory, "floor3", floor, [depending(code, received, floor, -1, -1)])
     return 0
 
 
