@@ -1345,9 +1345,9 @@ targets. ``scripts/flat_timing.tcl`` times the two levels flat.
 Sign-off status
 ===============
 
-The design is not signed off. The engine's whole sign-off run (run e04)
-ended SIGNOFF OPEN with 28 checks passed, four not applicable (frozen,
-antenna, levels, faults) and one open, the mutants. The top's whole sign-off
+The design is not signed off. The engine's whole sign-off run (run e05)
+ended SIGNOFF PASS with 29 checks passed and five not applicable (frozen,
+antenna, levels, faults, record). The top's whole sign-off
 run on the layout of run t01 ended SIGNOFF FAIL with 25 checks passed, five
 not applicable (frozen, antenna, rebuilt, faults, record), two failed
 (structure and IR drop) and two open (mutants, and the engine level, which is
@@ -1362,11 +1362,10 @@ timing, DRC and LVS pass.
    * - item
      - figure
      - what is missing
-   * - mutants, engine and top
-     - 80% of 30 caught (24) at each level against 85%, control mutants 90%
-       against 70% (run e04 and the top's whole run)
-     - vector sets whose flip target equals a count that the model reports,
-       so that the threshold depends on exact counts
+   * - mutants and levels of the top
+     - closed in the engine's run e05 and in the top's mutant check on
+       commit 8c995e2 (97% of 30, control 90%)
+     - a whole run of the top on that bench
    * - codeword latency
      - 5 cycles over the specified latency (see `Measured latencies`_)
      - the collector's five cycles, or a decision on the specified latency

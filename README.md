@@ -11,54 +11,55 @@ a 250 MHz register clock, in two levels, `ldpc_engine` and `ldpc_top`.
 
 ![ldpc_top, routed](doc/images/top_routed.png)
 
-**Status: not signed off.** The engine's whole sign-off run ends SIGNOFF
-OPEN with one open item, its mutant score (run e04). The top's ends SIGNOFF
-OPEN on its mutant score, the engine's open run and an IR-drop figure that
-the sign-off command gets wrong (run t04). The open items are listed in
-`signoff/pending`. The RTL is frozen (see below).
+**Status: the engine is signed off, the top is not.** The engine's whole
+sign-off run ends SIGNOFF PASS (run e05). The top's last whole run ends
+SIGNOFF OPEN (run t04), on an IR-drop figure that the sign-off command gets
+wrong, and on its mutant score and the engine's then open run, both closed
+since by the tests of commit 8c995e2 but not yet confirmed by a whole top
+run. The open items are listed in `signoff/pending`. The RTL is frozen (see
+below).
 
 ## Targets and results
 
-Figures are from the whole sign-off runs e04 (engine, layout of commit
-45fa20b) and t04 (top, commit 9f0c69b), and from the project's own checks on
+Figures are from the whole sign-off runs e05 (engine, layout of commit
+45fa20b, bench of 8c995e2) and t04 (top, commit 9f0c69b), and from the project's own checks on
 the same layouts. Records are in `runs/`. Power and IR drop rest on the fake
 SRAMs' typical-only models and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +75.9 ps, top +55.7 ps, flat +59.6 ps | e04, t04, `make flat-timing` |
-| hold at SS and FF, 10 ps | 0 | engine +15.2 ps, top +16.8 ps, flat +12.1 ps | e04, t04, `make flat-timing` |
+| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +75.9 ps, top +55.7 ps, flat +59.6 ps | e05, t04, `make flat-timing` |
+| hold at SS and FF, 10 ps | 0 | engine +15.2 ps, top +16.8 ps, flat +12.1 ps | e05, t04, `make flat-timing` |
 | register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | t04 |
 | port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns | met from the mean register arrival | t04 (sdc, slack) |
 | engine utilization | 56% | 55.9% routed | e03, `scripts/check_floorplan.py --stage routed` |
-| engine aspect | 1.5 | 1.492 (141.372 by 94.770 um) | e04 |
+| engine aspect | 1.5 | 1.492 (141.372 by 94.770 um) | e05 |
 | top outline | 2:1 | 423.36 by 211.68 um | t04, `scripts/check_top_floorplan.py` |
 | top channels | 12 um | 11.96 to 12.00 um | same |
 | routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e04, t04 (routing) |
 | SLVT share | 32% of instances | 2.5% of the chip's | `scripts/check_targets.py` |
-| static IR drop | 2.0% engine, 1.0% top | engine 0.90%; top 0.50% own estimate, 2.56% by the command (open, "tool:") | e04, t03, t04 |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.90%; top 0.50% own estimate, 2.56% by the command (open, "tool:") | e05, t03, t04 |
 | pass turnaround | 584 cycles a pass | 580 | bench (`FIGURE pass_cycles`) |
 | codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`) |
 | codeword latency, six passes | 5,097 cycles (specification) | 5,102 (open) | bench (`FIGURE codeword_latency_cycles`) |
 | 256x128 instances | none | none | `scripts/memlist.py check` |
 | scan chains | every flop, at most 1,000 a chain | 24 chains, longest 674, all shift | `make scan-shift` |
-| coverage | 90% lines and branches | 100% and 100% | e04, t04 |
-| mutants | 85% of 30, 70% of 20 in control | 80% and 90% at both levels (open) | e04, t04 |
+| coverage | 90% lines and branches | 100% and 100% | e05, t04 |
+| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 90% | e05; top: `signoff run --only mutants` on commit 8c995e2 |
 
 ## Closed and open
 
-Closed: at the engine, every check of the sign-off command but mutants; at
-the top, every check but mutants, IR drop and levels; at both, the scan
+Closed: at the engine, every check of the sign-off command (SIGNOFF PASS,
+e05); at the top, every check but IR drop, with mutants and levels closed
+since t04 as above; at both, the scan
 shift through every chain on the routed netlists, the four-state reset
 simulation, flat timing at SS and FF, the floorplan and scan targets and the
 SLVT share.
 
 Open:
 
-- Mutants: 24 of 30 caught at both levels against 26. The survivors sit in
-  the histogram counts, which the default flip target of 2 rarely makes
-  visible, and in a few reset and idle flags. Tests whose flip target equals
-  a count that the model reports are being added.
+- A whole sign-off run of the top on the bench of commit 8c995e2, to confirm
+  its mutant and levels checks.
 - Top IR drop: the sign-off command joins each engine's whole current to
   the middles of its M6 pins through one node and reads 2.56%. With each
   joint's current from the engine's own run, the project's estimate reads
