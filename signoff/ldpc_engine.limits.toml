@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the specification's estimate of 25,000 instances
-cells = 50000
+# twice the specification's size of about 14,000 placed instances, which
+# replaced the first estimate of 25,000 once the engine was synthesized
+cells = 28000
 
 [limits]
 # the engine's share of the 3% static drop a rail; the top has the other 1.0%
@@ -29,3 +30,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_pass_cycles"
 max = 584
+
+# outline at 56% utilization and an aspect within 1.5, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 13398

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the specification's estimate of 12,000 instances of the top's own logic
-cells = 24000
+# twice the specification's size of about 8,800 placed cells of the top's own
+# logic, which replaced the first estimate of 12,000
+cells = 18000
 
 [limits]
 # the top's share of the 3% static drop a rail; each engine has the other 2.0%
@@ -81,3 +82,15 @@ max = 876
 [[goal]]
 figure = "bench_pass_cycles"
 max = 584
+
+# isolated six-pass codeword, last rd_ beat to last cd_ beat: the memory
+# change keeps every latency of the specification
+[[goal]]
+figure = "bench_codeword_latency_cycles"
+min = 5097
+max = 5097
+
+# 2:1 outline around the 2 by 2 engine array with 12 um channels, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 89617
