@@ -16,6 +16,10 @@ MAX_BITS = 64
 
 GENERATOR = "scripts/memlist.py"
 
+# Any cell named for a shape (fakeram_512x64) is taken for a memory, so
+# that a shape missing from the list is refused, not passed over.
+MEMORY_NAME = r"[A-Za-z_][\w$]*_\d+x\d+"
+
 
 class InputError(Exception):
     pass
@@ -177,9 +181,13 @@ def strip_verilog_comments(text):
     return re.sub(r"//[^\n]*", " ", text)
 
 
-def instances(path, names):
-    """Yield (line, macro, instance) for each instance of a named macro."""
+def instances(path, names, any_memory=False):
+    """Yield (line, macro, instance) for each instance of a named macro, and of any memory name if asked."""
     text = read_text(path)
+    choices = [re.escape(name) for name in sorted(names)] + ([MEMORY_NAME] if any_memory else [])
+    if not choices:
+        return []
+    name_pattern = "|".join(choices)
     found = []
     if re.search(r"^\s*COMPONENTS\s+\d+", text, re.M):
         section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
@@ -187,12 +195,13 @@ def instances(path, names):
             raise InputError(f"{path}: COMPONENTS section not closed")
         start = text[:section.start(1)].count("\n") + 1
         for match in re.finditer(r"-\s+(\S+)\s+(\S+)", section.group(1)):
-            if match.group(2) in names:
+            if re.fullmatch(name_pattern, match.group(2)):
                 line = start + section.group(1)[:match.start()].count("\n")
                 found.append((line, match.group(2), match.group(1)))
         return found
     clean = strip_verilog_comments(text)
-    pattern = r"(?<![\w$])(" + "|".join(re.escape(name) for name in sorted(names)) + r")\s*(#\s*\(|\\\S+|[A-Za-z_][\w$]*)"
+    pattern = (r"(?<![\w$\\])(" + name_pattern + r")(?![\w$])\s*"
+               r"(#\s*\(|(?:\\\S+|[A-Za-z_][\w$]*)(?=\s*(?:\[[^\]]*\]\s*)?\())")
     for match in re.finditer(pattern, clean):
         before = clean[:match.start()].rstrip()
         if before.endswith("module") or before.endswith("macromodule"):
@@ -203,17 +212,28 @@ def instances(path, names):
     return found
 
 
+def modules(path):
+    text = read_text(path)
+    if re.search(r"^\s*COMPONENTS\s+\d+", text, re.M):
+        return set()
+    clean = strip_verilog_comments(text)
+    return set(re.findall(r"\b(?:macro)?module\s+(?:(?:automatic|static)\s+)?([A-Za-z_][\w$]*)", clean))
+
+
 def check(files, memory_list):
     listed = {shape["name"]: shape for shape in memory_list["shapes"]}
     withdrawn = {entry["name"] for entry in memory_list["removed"]}
-    names = set(listed) | withdrawn
+    defined = set().union(*(modules(path) for path in files))
     faults = []
     used = {}
     for path in files:
-        for line, macro, instance in instances(path, names):
+        for line, macro, instance in instances(path, set(listed) | withdrawn, any_memory=True):
             where = f"{path}:{line}: {instance}"
             if macro in withdrawn:
                 faults.append(f"{where} is a {macro}, a withdrawn shape")
+            elif macro not in listed:
+                if macro not in defined:
+                    faults.append(f"{where} is a {macro}, not in the memory list")
             elif not listed[macro]["usable"]:
                 faults.append(f"{where} is a {macro}, {listed[macro]['bits']} bits wide, over {memory_list['max_bits']}")
             else:
