@@ -50,7 +50,7 @@ cases:
 # failure fails the target.
 CI_BUILD ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model cases signoff-engine signoff-top placed faults equiv early-engine early-top floorplan
+CI_STEPS := model cases signoff-engine signoff-top placed faults equiv early-engine early-top floorplan memlist
 CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -72,6 +72,30 @@ ci:
 
 ci-model: model
 ci-cases: cases
+
+# The memory list is regenerated from the kit and compared with the
+# committed one. The RTL of both levels and the netlists that CI builds are
+# checked against it, and each bad input must fail for its own reason.
+MEMLIST_BUILD = $(CI_BUILD)/memlist
+define expect_memlist_fault
+python3 scripts/memlist.py check $(2) > $(MEMLIST_BUILD)/$(1).log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL .*$(3)" $(MEMLIST_BUILD)/$(1).log \
+	  || { cat $(MEMLIST_BUILD)/$(1).log; echo "the memory check passed $(2) or failed it for another reason"; exit 1; }
+endef
+ci-memlist: $(ENGINE_BUILD)/7_place.odb
+	@mkdir -p $(MEMLIST_BUILD)
+	python3 scripts/memlist.py build -o $(MEMLIST_BUILD)/memories.json
+	cmp -s flow/memories.json $(MEMLIST_BUILD)/memories.json || { echo "flow/memories.json differs from the generator's output"; exit 1; }
+	python3 scripts/memlist.py check $(ENGINE_RTL)
+	python3 scripts/memlist.py check $(TOP_RTL)
+	python3 scripts/memlist.py check $(ENGINE_BUILD)/synth.v $(ENGINE_BUILD)/7_place.def
+	$(CI_TOP_SYNTH)
+	python3 scripts/memlist.py check $(TOP_BUILD)/synth.v
+	$(call expect_memlist_fault,withdrawn_netlist,tests/cases/memlist_256x128.v,u_macro is a fakeram_256x128.* withdrawn)
+	$(call expect_memlist_fault,withdrawn_layout,tests/cases/memlist_256x128.def,u_bank1 is a fakeram_256x128.* withdrawn)
+	$(call expect_memlist_fault,wide_bank,tests/cases/memlist_wide_bank.sv,u_wide is a fakeram7_256x256.* 256 bits wide.* over 64)
+	$(call expect_memlist_fault,wide_bank_withdrawn,tests/cases/memlist_wide_bank.sv,u_packed is a fakeram_256x128.* withdrawn)
+	$(call expect_memlist_fault,unlisted,tests/cases/memlist_unlisted.v,u_macro is a fakeram_512x64.* not in the memory list)
 
 ci-signoff-engine:
 	signoff run signoff/ldpc_engine.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_engine
@@ -116,8 +140,9 @@ ci-early-engine: $(ENGINE_BUILD)/7_place.odb
 
 # The top is synthesized with the engine as a black box, since the
 # engine's views come only after its routing, which CI does not run.
+CI_TOP_SYNTH = $(MAKE) --no-print-directory synth-top ENGINE_LIB= ENGINE_LEF= TOP_RTL="$(TOP_RTL) rtl/ldpc_engine.sv" SYNTH_BLACKBOXES=ldpc_engine
 ci-early-top:
-	$(MAKE) --no-print-directory synth-top ENGINE_LIB= ENGINE_LEF= TOP_RTL="$(TOP_RTL) rtl/ldpc_engine.sv" SYNTH_BLACKBOXES=ldpc_engine
+	$(CI_TOP_SYNTH)
 	signoff run signoff/ldpc_top.toml -j $(THREADS) --early $(TOP_BUILD)/synth.v --out $(CI_BUILD)/signoff_early_top
 
 ci-floorplan: check-engine
