@@ -82,7 +82,8 @@ The test command, which CI runs through `.ci/run`, is
 It checks the model and the generated vectors, runs the sign-off command's
 lock, design, bench, coverage and mutant checks on both levels, places the
 engine and holds it to its constraints and floorplan targets, proves the
-placed netlist equal to the RTL, and runs the early sign-off on both levels.
+placed netlist equal to the RTL, runs the early sign-off on both levels, and
+checks the memory list and the memories of both levels (see below).
 
 Other targets: `make engine` and `make top` build each level from the RTL to
 GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) under
@@ -93,6 +94,41 @@ The project needs the installed `signoff` command for its sign-off, and the
 tools named in `tools/README.rst` for synthesis, layout, simulation and
 equivalence. ASAP7 and OpenROAD-flow-scripts' platform files are read from
 `FLOW_HOME`.
+
+## Memory list
+
+The memory macros that the design may use are listed in `flow/memories.json`,
+which `scripts/memlist.py` generates from the LEF and Liberty files of the
+kit under `FLOW_HOME`. The list leaves out the 256x128 shape, which the
+product's new memory release withdraws, and marks as usable only the shapes
+whose words are at most 64 bits wide. Each shape is listed with its words,
+bits, port kind, outline, pin layers, Liberty conditions and the paths of its
+views in the kit. The file is generated, so it is changed only through the
+script.
+
+| command | action |
+|---|---|
+| `python3 scripts/memlist.py build` | writes `flow/memories.json` from the kit (`--platform` names another kit folder, `-o` another output) and prints the shapes |
+| `python3 scripts/memlist.py check FILE ...` | checks RTL, netlists and DEF files against the list and prints `PASS` with the macros used, or one `FAIL` line for each refused instance |
+| `python3 scripts/memlist.py libs [--kind lef] FILE ...` | makes the same check, then prints the Liberty (or LEF) file of every shape used |
+
+Synthesis of the engine runs the check on its RTL and on the netlist it
+writes, and the layout reads the macro views that `libs` gives. The check refuses the
+instances below, each with its file, line and instance name. It exits with 1
+on a refused instance and with 2 on a file it cannot read.
+
+| refused instance | message | bad input in `tests/cases/` |
+|---|---|---|
+| a 256x128 macro, in RTL, a netlist or a DEF | `a withdrawn shape` | `memlist_256x128.v`, `memlist_256x128.def`, `memlist_wide_bank.sv` |
+| a listed macro with words over 64 bits (a 256-bit bank) | `256 bits wide, over 64` | `memlist_wide_bank.sv` |
+| a cell named for a shape (`fakeram_512x64`) that is neither listed nor a module of the files checked | `not in the memory list` | `memlist_unlisted.v` |
+
+A wrapper such as `ldpc_ram_256x64` is named like a shape, so its module must
+be among the files checked. The CI step `memlist` regenerates the list and
+fails if it differs from the committed one. It checks the RTL of both levels,
+the engine's synthesized and placed netlists and the top's netlist
+synthesized with the engine as a black box, and it requires each bad input to
+fail with its own message.
 
 ## Contents
 
