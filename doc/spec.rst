@@ -612,15 +612,18 @@ waits until one of its two output slots is free, reserves that slot for the
 whole codeword, and then raises ``ul_ready`` of that engine only. Each beat is
 registered at the collector's pins, registered once more and written into the
 slot through the bank registers, so it never waits for a RAM and the
-collector holds no other unload buffer. A beat reaches the pin registers three
-edges after the ``ul_ready`` edge that allowed it. The collector keeps
-``ul_ready`` high only while the beats received, plus the cycles among the
-last five in which ``ul_ready`` was high, stay below 512, so an engine cannot
-start its next codeword before this one is complete. Because that window
-counts two beats that have already arrived, ``ul_ready`` falls two beats early
-at the end of every codeword, which holds the last beats back by four cycles
-(see `Codeword latency`_). For a framing error the collector reserves a free
-slot and marks it as zero without writing it.
+collector holds no other unload buffer. An engine sends at most one beat for
+each cycle in which it sees ``ul_ready`` high, and that beat reaches the
+collector's pin registers exactly three edges after the ``ul_ready`` edge that
+allowed it. The collector keeps ``ul_ready`` high only while the beats
+received, the beat in the pin registers and the cycles among the last three
+in which ``ul_ready`` was high stay below 512. That sum counts every beat that
+can still arrive exactly once, so an engine cannot start its next codeword
+before this one is complete, and the 512 beats of a codeword arrive without a
+gap once the engine has them. The slot is full, with its pass count and fail
+flag, at the edge after its last beat reaches the pin registers, and the
+reader can start on it in the same cycle. For a framing error the collector
+reserves a free slot and marks it as zero without writing it.
 
 The output buffer holds two slots of 512 words in four 256x64 RAMs,
 interleaved by address mod 4, which uses all 1,024 words. Writes go first. The
@@ -789,44 +792,55 @@ column 575 in the last pass.
      - *S* + 11
    * - output bank registers
      - *S* + 12
-   * - output RAM write of word 0 (word *w* at *S* + 13 + *w* up to word 509)
+   * - output RAM write of word 0 (word *w* at *S* + 13 + *w*)
      - *S* + 13
-   * - output RAM write of word 511 (words 510 and 511 four cycles late,
-       because ``ul_ready`` falls two beats early, see `Collector`_)
-     - *S* + 528
+   * - last beat (word 511) in the collector pin registers
+     - *S* + 521
+   * - slot full
+     - *S* + 522
    * - first read of the slot in the output bank registers
-     - *S* + 528
-   * - first read sampled by the output RAM
-     - *S* + 529
+     - *S* + 523
+   * - first read sampled by the output RAM, word 511 written
+     - *S* + 524
    * - word written into the output buffer
-     - *S* + 530
+     - *S* + 525
    * - ``cd_`` output registers loaded
-     - *S* + 531
+     - *S* + 526
    * - first ``cd_`` beat transferred
-     - *S* + 532
+     - *S* + 527
 
-The design as built therefore takes 580\ *P* + 1,111 cycles to the first
-``cd_`` beat, and the last ``cd_`` beat follows 511 cycles later. The
-specified latency is 580\ *P* + 1,106 cycles to the first beat and
-580\ *P* + 1,617 to the last. The 5 cycles of difference all lie in the
-collector: one for the write register ahead of the output bank registers, and
-four for the early fall of ``ul_ready`` at the end of the codeword. None of
-them comes from the memory rebanking. The requirements keep every latency of
-the original specification, so the difference stays open until the collector
-loses those cycles or the owner of the requirements changes the specified
-latency.
+An isolated codeword of *P* passes therefore takes 580\ *P* + 1,106 cycles
+to its first ``cd_`` beat, and the last ``cd_`` beat follows 511 cycles later,
+at 580\ *P* + 1,617 cycles. These are the latencies of the original
+specification, and the change from the 256x128 macro to banked 256x64 macros
+moved none of them, since the received and decision RAMs of a bank share
+their address and enables and every pipeline stage stayed in place.
+
+The first version of the collector took 5 cycles more. Its ``ul_ready``
+window counted the grants of the last five cycles, two of which had already
+arrived as beats, so ``ul_ready`` fell two beats early at the end of every
+codeword and the last two beats came 4 cycles late. A full slot also reached
+the reader through a register of its own, one cycle after the last beat. The
+window now covers exactly the three cycles in flight, and the slot is full at
+the edge after its last beat.
 
 Measured latencies
 ------------------
 
-The testbench measures the latencies at the ports. Its run ``passes`` decodes
-isolated codewords of 1 to 15 passes with the engines otherwise idle,
-derives the pass length from the differences of their latencies, and prints
-it as ``FIGURE pass_cycles`` together with the six-pass latency to the last
-``cd_`` beat as ``FIGURE codeword_latency_cycles``. Its run ``workload``
-prints the mean codeword interval of the sustained six-pass workload as
-``FIGURE codeword_interval_cycles``. The testbench judges the pass length and
-the interval against their limits and prints the latency without judging it.
+The testbench measures the latencies at the ports. Its run ``passes``
+decodes isolated codewords with the engines otherwise idle, among them one
+codeword of the ``fail`` set at pass limits of 1 to 15 with a first
+threshold and floor of 7 and a flip target of 65,535. Such thresholds flip
+nothing, so each of these codewords takes exactly its pass limit. Every
+isolated codeword of the run is judged, and the run fails unless its first
+``cd_`` beat is transferred exactly 580\ *P* + 1,106 cycles and its last
+exactly 580\ *P* + 1,617 cycles after its last ``rd_`` beat. The run prints
+the largest latency difference between consecutive pass limits as
+``FIGURE pass_cycles`` and the six-pass latency of a workload codeword at the
+reset configuration, to the last ``cd_`` beat, as
+``FIGURE codeword_latency_cycles``. Its run ``workload`` prints the mean
+codeword interval of the sustained six-pass workload as
+``FIGURE codeword_interval_cycles`` and fails if it is over the limit.
 
 .. list-table:: Latencies measured by the testbench (run e04, bench of commit 61fb8b3)
    :header-rows: 1

@@ -61,14 +61,11 @@ module ldpc_collector (
   logic       filled;
   logic [3:0] beat_passes;
   logic       beat_fail;
-  logic       slot_filled;
   logic       filled_zero;
-  logic [3:0] filled_passes;
-  logic       filled_fail;
 
   // the head is taken at most every second cycle, since the queue shows the
   // next entry one cycle after order_pop
-  assign start = ~|write_select & order_valid & ~order_pop & ~slot_filled & ~full_slots[1];
+  assign start = ~|write_select & order_valid & ~order_pop & ~full_slots[1];
   assign beat = |(unload_valid & write_select);
   assign beat_last = |(unload_valid & unload_last & write_select);
   assign filled = (start & order_error) | beat_last;
@@ -106,43 +103,31 @@ module ldpc_collector (
     end
   end
 
-  // a filled slot goes to the reader one cycle later, with its descriptor.
   // a framing error is taken while no engine is selected, so the selection
-  // alone gives its zero words, zero passes and fail.
-  always_ff @(posedge core_clk) begin
-    slot_filled <= ~core_reset & filled;
-    filled_zero <= ~|write_select;
-    filled_passes <= beat_passes;
-    filled_fail <= beat_fail | ~|write_select;
-  end
+  // alone gives its zero words, zero passes and fail
+  assign filled_zero = ~|write_select;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       write_slot <= 1'b0;
-    end else if (slot_filled) begin
+    end else if (filled) begin
       write_slot <= ~write_slot;
     end
   end
 
   // ul_ready
-  // an engine may send one beat for every cycle it saw ul_ready high, and such
-  // a beat reaches the pin register at most five cycles after the grant. ready
-  // stays high only while the beats received plus the grants of the last five
-  // cycles stay within the codeword, so an engine cannot start its next
-  // codeword before this one is complete.
-  logic [3:0] grant_history;
-  logic [2:0] grants_in_flight;
+  // an engine sends at most one beat for each cycle in which ul_ready is high,
+  // and that beat is in the pin registers exactly three cycles later. the
+  // beats received, the beat in the pin registers and the grants of the last
+  // three cycles therefore count every beat that can still come once, and
+  // ready stays high only while they stay within the codeword.
+  logic [1:0] grant_history;
+  logic [1:0] grants_in_flight;
   logic [9:0] committed;
   logic       room;
 
-  always_comb begin
-    grants_in_flight = {2'd0, |ul_ready};
-    for (int i = 0; i < 4; i++) begin
-      grants_in_flight = grants_in_flight + {2'd0, grant_history[i]};
-    end
-  end
-
-  assign committed = {1'b0, received} + {9'd0, beat} + {7'd0, grants_in_flight};
+  assign grants_in_flight = {1'b0, |ul_ready} + {1'b0, grant_history[0]} + {1'b0, grant_history[1]};
+  assign committed = {1'b0, received} + {9'd0, beat} + {8'd0, grants_in_flight};
   assign room = committed < 10'd512;
 
   always_ff @(posedge core_clk) begin
@@ -150,7 +135,7 @@ module ldpc_collector (
       grant_history <= '0;
       ul_ready <= '0;
     end else begin
-      grant_history <= {grant_history[2:0], |ul_ready};
+      grant_history <= {grant_history[0], |ul_ready};
       ul_ready <= write_select & {4{room}};
     end
   end
@@ -225,9 +210,9 @@ module ldpc_collector (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       full_slots <= '0;
-    end else if (slot_filled & ~read_done) begin
+    end else if (filled & ~read_done) begin
       full_slots <= full_slots + 2'd1;
-    end else if (read_done & ~slot_filled) begin
+    end else if (read_done & ~filled) begin
       full_slots <= full_slots - 2'd1;
     end
   end
@@ -237,10 +222,10 @@ module ldpc_collector (
       slot_zero <= '0;
       slot_passes <= '0;
       slot_fail <= '0;
-    end else if (slot_filled) begin
+    end else if (filled) begin
       slot_zero[write_slot] <= filled_zero;
-      slot_passes[write_slot] <= filled_passes;
-      slot_fail[write_slot] <= filled_fail;
+      slot_passes[write_slot] <= beat_passes;
+      slot_fail[write_slot] <= beat_fail | filled_zero;
     end
   end
 
@@ -418,6 +403,9 @@ module ldpc_collector (
     (unload_valid & ~write_select) == '0);
   a_last_beat : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     beat |-> (beat_last == (received == LAST_BEAT)));
+  // the last beat reaches the output RAM three edges after the pin registers
+  a_unload_closed : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    ($past(beat_last, 1) | $past(beat_last, 2) | $past(beat_last, 3)) |-> ~|unload_valid);
   a_buffer_room : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     fetched_valid |-> (fifo_write_pointer - fifo_read_pointer) != 3'(FIFO_DEPTH));
 

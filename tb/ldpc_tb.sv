@@ -41,6 +41,9 @@ module ldpc_tb;
   // limits of the specification
   localparam int pass_limit_cycles = 584;
   localparam int interval_limit_cycles = 876;
+  localparam int pass_cycles = 580;
+  localparam int first_beat_cycles = 1106;
+  localparam int last_beat_cycles = 1617;
 
   // bench timing
   localparam int grace_edges = 2;
@@ -443,6 +446,7 @@ module ldpc_tb;
   longint first_out_cycle [history_depth];
   longint last_out_cycle [history_depth];
   realtime last_out_time [history_depth];
+  logic [3:0] out_passes [history_depth];
 
   function automatic void change_setting();
     setting_t next;
@@ -580,6 +584,7 @@ module ldpc_tb;
     slot = entry.serial % history_depth;
     last_out_cycle[slot] = core_cycle;
     last_out_time[slot] = $realtime;
+    out_passes[slot] = cd_passes;
     delivery_cycle = core_cycle;
     delivered_count++;
     if (core_cycle - reg_edge_cycle < guard_cycles)
@@ -1033,8 +1038,23 @@ module ldpc_tb;
     wait_done();
     latency = first_out_cycle[serial % history_depth] - last_in_cycle[serial % history_depth];
     whole = last_out_cycle[serial % history_depth] - last_in_cycle[serial % history_depth];
+    check_latency(serial, latency, whole);
     wait_cycles(guard_cycles);
   endtask
+
+  // an isolated codeword of P passes takes exactly 580P + 1,106 cycles to its first cd_ beat
+  function automatic void check_latency(input int serial, input longint latency, input longint whole);
+    int passes;
+    passes = int'(out_passes[serial % history_depth]);
+    if (passes == 0)
+      return;
+    if (latency != pass_cycles * passes + first_beat_cycles)
+      report($sformatf("codeword %0d of %0d passes: first cd_ beat after %0d cycles, specified %0d",
+                       serial, passes, latency, pass_cycles * passes + first_beat_cycles));
+    if (whole != pass_cycles * passes + last_beat_cycles)
+      report($sformatf("codeword %0d of %0d passes: last cd_ beat after %0d cycles, specified %0d",
+                       serial, passes, whole, pass_cycles * passes + last_beat_cycles));
+  endfunction
 
   task automatic write_setting(input setting_t setting);
     if (setting.target != target_register[15:0])
@@ -1044,34 +1064,24 @@ module ldpc_tb;
   endtask
 
   task automatic test_passes();
-    longint clean_latency;
-    longint six_latency;
     longint six_whole;
-    longint limit_latency;
-    longint one_latency;
-    longint slow_latency;
-    longint slow_limit_latency;
     longint ignored;
-    int limit_passes;
-    int slow_passes;
-    real estimate;
-    real longest;
+    longint ladder_latency [16];
+    longint longest;
 
     // single codewords, design idle
     write_setting(set_settings[set_workload]);
-    single(set_clean, 0, clean_latency, ignored);
-    single(set_workload, 0, six_latency, six_whole);
+    single(set_clean, 0, ignored, ignored);
+    single(set_workload, 0, ignored, six_whole);
     write_setting(set_settings[set_fail]);
-    single(set_fail, 0, limit_latency, ignored);
-    limit_passes = result_codes[set_fail * capacity][3:0];
+    single(set_fail, 0, ignored, ignored);
     write_setting(set_settings[set_limit_zero]);
     single(set_limit_zero, 0, ignored, ignored);
-    single(set_limit_zero, 1, one_latency, ignored);
+    single(set_limit_zero, 1, ignored, ignored);
     single(set_fail, 1, ignored, ignored);
     write_setting(set_settings[set_slow]);
-    single(set_slow, 0, slow_latency, ignored);
-    slow_passes = result_codes[set_slow * capacity][3:0];
-    single(set_slow, 1, slow_limit_latency, ignored);
+    single(set_slow, 0, ignored, ignored);
+    single(set_slow, 1, ignored, ignored);
     write_setting(set_settings[set_flip_all]);
     single(set_flip_all, 0, ignored, ignored);
 
@@ -1088,25 +1098,24 @@ module ldpc_tb;
       queue_codeword(set_limit_zero, n, 0);
     wait_done();
 
-    // a pass is the latency difference of two codewords that stop alike, over their difference in passes
-    longest = real'(six_latency - clean_latency) / 5.0;
-    estimate = real'(slow_limit_latency - one_latency) / 14.0;
-    if (estimate > longest)
-      longest = estimate;
-    if (slow_passes > 1) begin
-      estimate = real'(slow_latency - clean_latency) / (slow_passes - 1);
-      if (estimate > longest)
-        longest = estimate;
+    // pass limits of 1 to 15 with thresholds that flip nothing, so each codeword takes exactly its limit
+    write_register(address_target, 32'h0000_ffff);
+    for (int limit = 1; limit <= 15; limit++) begin
+      write_register(address_config, 32'h0000_0770 | limit);
+      single(set_fail, 0, ladder_latency[limit], ignored);
+      if (out_passes[(serial_count - 1) % history_depth] != limit[3:0])
+        report($sformatf("a pass limit of %0d gave %0d passes", limit, out_passes[(serial_count - 1) % history_depth]));
     end
-    if (limit_passes > 1) begin
-      estimate = real'(limit_latency - one_latency) / (limit_passes - 1);
-      if (estimate > longest)
-        longest = estimate;
-    end
-    $display("FIGURE pass_cycles %0d", $rtoi(longest + 0.5));
+
+    // a pass is the latency difference of two codewords whose pass counts differ by one
+    longest = 0;
+    for (int limit = 2; limit <= 15; limit++)
+      if (ladder_latency[limit] - ladder_latency[limit - 1] > longest)
+        longest = ladder_latency[limit] - ladder_latency[limit - 1];
+    $display("FIGURE pass_cycles %0d", longest);
     $display("FIGURE codeword_latency_cycles %0d", six_whole);
     if (longest > pass_limit_cycles)
-      report($sformatf("a pass takes %0.1f cycles, over the specification's %0d", longest, pass_limit_cycles));
+      report($sformatf("a pass takes %0d cycles, over the specification's %0d", longest, pass_limit_cycles));
 
     // exact counts and floors, every engine
     for (int set = set_exact_first; set <= set_exact_last; set++) begin
@@ -1615,6 +1624,7 @@ module ldpc_tb;
       first_out_cycle[slot] = 0;
       last_out_cycle[slot] = 0;
       last_out_time[slot] = 0.0;
+      out_passes[slot] = '0;
     end
     for (int k = 0; k < 4; k++) begin
       mismatch_beat[k] = 0;
@@ -1633,7 +1643,7 @@ module ldpc_tb;
     // watchdog
     case (test)
       "workload": limit = 40;
-      "passes": limit = 170;
+      "passes": limit = 280;
       "reuse": limit = 60;
       "phases": limit = 70;
       "backpressure": limit = 80;

@@ -68,10 +68,14 @@ Open:
   the cycles lie in the collector.
 - The top's `levels` check stays open while the engine's run is open.
 
-RTL freeze is declared on the RTL of commit 96df538, the last RTL change.
-The outlines are 141.372 by 94.770 um (13,397.8 um2) for the engine, from the 56% utilization rule (run e04), and
-423.36 by 211.68 um (89,616.8 um2) for the top at 2:1 (run t04). A later RTL
-change needs a reason from a report, a review finding or a failing test.
+RTL freeze is declared on the RTL of commit 96df538. The outlines are
+141.372 by 94.770 um (13,397.8 um2) for the engine, from the 56% utilization
+rule (run e04), and 423.36 by 211.68 um (89,616.8 um2) for the top at 2:1
+(run t04). A later RTL change needs a reason from a report, a review finding
+or a failing test. One change has been made since: the collector lost the
+five cycles by which the six-pass codeword latency missed the specification
+(5,102 cycles against 5,097, a failing figure of the top's sign-off limits).
+The engine's RTL is unchanged since the freeze, and both outlines stand.
 
 ## Using the repository
 
