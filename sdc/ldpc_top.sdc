@@ -41,6 +41,8 @@ set_timing_derate -late -net_delay 1.05
 # the RAM has a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# hold checks take the early derate, and a longer hold time is the safe side
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 source /opt/signoff/sdc.tcl
