@@ -18,8 +18,9 @@ set half_period [expr {0.5 * 10000}]
 
 # scan enable
 # A timed input in this mode, so that its buffer tree to every scan-enable
-# pin and clock-gate test enable is timed. It passes no register, and the top
-# drives it from its own port through buffers, with the same half share.
+# pin and clock-gate test enable is timed. It passes no register. The top
+# drives it from its own port through buffers and allows its port a fifth of
+# the period, so its arrival at the engine stays within the half assumed here.
 set_input_delay {*}$outside -max $half_period [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
