@@ -1048,6 +1048,7 @@ module ldpc_tb;
     passes = int'(out_passes[serial % history_depth]);
     if (passes == 0)
       return;
+    $display("LATENCY codeword %0d passes %0d first %0d last %0d", serial, passes, latency, whole);
     if (latency != pass_cycles * passes + first_beat_cycles)
       report($sformatf("codeword %0d of %0d passes: first cd_ beat after %0d cycles, specified %0d",
                        serial, passes, latency, pass_cycles * passes + first_beat_cycles));
