@@ -1,8 +1,29 @@
-# hand-off views for the chip
+# hand-off views of both levels for the chip, each level in a folder of its
+# own with a manifest
 
+HANDOFF := build/handoff
+HANDOFF_ENGINE := $(HANDOFF)/ldpc_engine
+HANDOFF_TOP := $(HANDOFF)/ldpc_top
 HANDOFF_CORNERS := slow typical fast
 
-.PHONY: views-top
+# $(1): level
+handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
+
+.PHONY: handoff views-top
+handoff: $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
+
+# The manifest fails on a view that is missing or empty, and is written
+# afresh each time, since the commit and the run table change without the
+# views.
+# $(1): level
+define write_manifest
+	python3 scripts/handoff_manifest.py --level $(1) --runs runs/runs.csv --output $@ $(filter-out FORCE,$^)
+endef
+$(HANDOFF_ENGINE)/manifest.txt: $(call handoff_views,ldpc_engine) FORCE
+	$(call write_manifest,ldpc_engine)
+$(HANDOFF_TOP)/manifest.txt: $(call handoff_views,ldpc_top) FORCE
+	$(call write_manifest,ldpc_top)
 
 # top views
 # The abstract and one timing model a corner, as for the engine. Each
@@ -28,3 +49,39 @@ $(TOP_BUILD)/ldpc_top_$(1).lib: $(TOP_BUILD)/timing_$(1).stamp
 	  || { tail -20 $(TOP_BUILD)/timing_$(1).log; exit 1; }
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(corner))))
+
+# copies
+# The final stage writes the netlist without fill, the DEF and the SPEF
+# beside its database. ASAP7 has one set of extraction rules, so the SPEF
+# of every corner is the same extraction.
+define copy_view
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+# $(1): file of the final stage
+define copy_final
+	@mkdir -p $(@D)
+	cp $(<D)/$(1) $@
+endef
+
+$(HANDOFF_ENGINE)/ldpc_engine.gds: $(ENGINE_BUILD)/final.gds
+	$(copy_view)
+$(HANDOFF_ENGINE)/ldpc_engine.lef: $(ENGINE_BUILD)/ldpc_engine.lef
+	$(copy_view)
+$(HANDOFF_ENGINE)/ldpc_engine_%.lib: $(ENGINE_BUILD)/ldpc_engine_%.lib
+	$(copy_view)
+$(HANDOFF_ENGINE)/ldpc_engine.v: $(ENGINE_BUILD)/final.odb
+	$(call copy_final,final.v)
+$(HANDOFF_ENGINE)/ldpc_engine_%.spef: $(ENGINE_BUILD)/final.odb
+	$(call copy_final,final.spef)
+
+$(HANDOFF_TOP)/ldpc_top.gds: $(TOP_BUILD)/final.gds
+	$(copy_view)
+$(HANDOFF_TOP)/ldpc_top.lef: $(TOP_BUILD)/ldpc_top.lef
+	$(copy_view)
+$(HANDOFF_TOP)/ldpc_top_%.lib: $(TOP_BUILD)/ldpc_top_%.lib
+	$(copy_view)
+$(HANDOFF_TOP)/ldpc_top.v: $(TOP_BUILD)/final.odb
+	$(call copy_final,final.v)
+$(HANDOFF_TOP)/ldpc_top_%.spef: $(TOP_BUILD)/final.odb
+	$(call copy_final,final.spef)

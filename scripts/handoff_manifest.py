@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Manifest of one level's hand-off views, written beside them."""
+
+import argparse
+import csv
+import os
+import subprocess
+import sys
+
+# the flow step that makes each kind of view from the level's final stage
+STAGES = {
+    ".gds": "final, streamed to GDS",
+    ".lef": "final, abstract",
+    ".v": "final, netlist without fill",
+    ".lib": "final, timing model at {}",
+    ".spef": "final, extraction (one rule set for every corner)",
+    ".sdc": "final, {} mode constraints as read",
+}
+
+
+class InputError(Exception):
+    pass
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise InputError(f"git {' '.join(arguments)} failed: {result.stderr.strip()}")
+    return result.stdout
+
+
+def checkout_commit():
+    commit = git("rev-parse", "HEAD").strip()
+    if git("status", "--porcelain").strip():
+        commit += "-dirty"
+    return commit
+
+
+def signoff_run(path, level):
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle))
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    for column in ("run", "level", "commit", "stage reached", "note"):
+        if rows and column not in rows[0]:
+            raise InputError(f"{path} has no column '{column}'")
+    whole = [row for row in rows if row["level"] == level and row["stage reached"] == "signoff whole"]
+    if not whole:
+        raise InputError(f"{path} has no whole sign-off run of {level}")
+    return whole[-1]
+
+
+def stage(level, name):
+    stem, extension = os.path.splitext(name)
+    if extension not in STAGES:
+        raise InputError(f"{name} is no kind of view")
+    variant = stem[len(level) + 1:] if stem.startswith(level + "_") else ""
+    return STAGES[extension].format(variant)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--runs", required=True, help="run table")
+    parser.add_argument("--output", required=True, help="manifest, in the folder of the views")
+    parser.add_argument("views", nargs="+", help="the views, each in the manifest's folder")
+    args = parser.parse_args()
+
+    folder = os.path.dirname(args.output)
+    names = [os.path.basename(view) for view in args.views]
+    try:
+        faults = []
+        for view in args.views:
+            if os.path.dirname(view) != folder:
+                faults.append(f"{view} is outside {folder}")
+            elif not os.path.isfile(view):
+                faults.append(f"{view} is missing")
+            elif os.path.getsize(view) == 0:
+                faults.append(f"{view} is empty")
+        try:
+            present = sorted(os.listdir(folder))
+        except OSError as error:
+            raise InputError(f"cannot list {folder}: {error}")
+        for name in present:
+            if name not in names and name != os.path.basename(args.output):
+                faults.append(f"{os.path.join(folder, name)} is no listed view")
+        if faults:
+            raise InputError("\n".join(faults))
+
+        commit = checkout_commit()
+        run = signoff_run(args.runs, args.level)
+        rows = [(name, str(os.path.getsize(os.path.join(folder, name))), stage(args.level, name), commit)
+                for name in names]
+    except InputError as error:
+        if os.path.exists(args.output):
+            os.remove(args.output)
+        print(f"FAIL {args.level} hand-off: {error}", file=sys.stderr)
+        return 1
+
+    header = ("file", "bytes", "stage", "commit")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(3)]
+    lines = [
+        f"{args.level} hand-off views",
+        f"built from commit {commit}",
+        f"sign-off: run {run['run']} of commit {run['commit']}, {run['note']}",
+        "",
+    ]
+    for row in [header] + rows:
+        lines.append(f"{row[0]:<{widths[0]}}  {row[1]:>{widths[1]}}  {row[2]:<{widths[2]}}  {row[3]}")
+    with open(args.output + ".new", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    os.replace(args.output + ".new", args.output)
+    print(f"PASS {args.level} hand-off: {len(rows)} views, manifest {args.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
