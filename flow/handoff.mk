@@ -4,11 +4,16 @@
 HANDOFF := build/handoff
 HANDOFF_ENGINE := $(HANDOFF)/ldpc_engine
 HANDOFF_TOP := $(HANDOFF)/ldpc_top
+HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_STA = sta -no_init -no_splash -exit
 
 # $(1): level
 handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc))
 
 .PHONY: handoff views-top
 handoff: $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
@@ -85,3 +90,40 @@ $(HANDOFF_TOP)/ldpc_top.v: $(TOP_BUILD)/final.odb
 	$(call copy_final,final.v)
 $(HANDOFF_TOP)/ldpc_top_%.spef: $(TOP_BUILD)/final.odb
 	$(call copy_final,final.spef)
+
+# mode constraints
+# Each mode's SDC is read on the routed layout, as in sign-off, and
+# written out with its budgets as numbers, so that it needs neither the
+# flow nor the sign-off command's SDC procedures. The written file must
+# then read without a message in a plain OpenSTA session, with the level's
+# netlist and the slow corner's Liberty.
+HANDOFF_CELL_LIBS := $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach flavour,RVT LVT SLVT,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))))
+
+# The file states its units, which a session whose libraries use others
+# then reports. Each corner's library repeats the derates of the RAMs, so
+# repeated derate lines are dropped.
+# $(1): level, $(2): mode, $(3): libraries of the level's macros
+define finish_mode_sdc
+	{ echo "set_units -time ps -capacitance fF"; awk '!/^set_timing_derate/ || !seen[$$0]++' $(HANDOFF_LOGS)/$(1)_$(2)_written.sdc; } > $@.new
+	CHECK_SDC=$@.new CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_DESIGN=$(1) CHECK_LIBS="$(HANDOFF_CELL_LIBS) $(3)" \
+	  $(HANDOFF_STA) flow/sdc_check.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_check.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_check.log; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/$(1)_$(2)_check.log
+	mv $@.new $@
+endef
+
+$(HANDOFF_ENGINE)/ldpc_engine_%.sdc: sdc/ldpc_engine_%.sdc $(ENGINE_BUILD)/final.odb flow/mode_sdc.tcl $(ENGINE_FLOW_COMMON) \
+	  flow/sdc_check.tcl $(HANDOFF_ENGINE)/ldpc_engine.v
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	VIEW_MODE=$* VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_engine_$*_written.sdc $(ENGINE_FLOW_ENV) $(HANDOFF_OPENROAD) flow/mode_sdc.tcl > $(HANDOFF_LOGS)/ldpc_engine_$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/ldpc_engine_$*_sdc.log; exit 1; }
+	$(call finish_mode_sdc,ldpc_engine,$*,$(call engine_macro_views,lib))
+
+$(HANDOFF_TOP)/ldpc_top_%.sdc: $(TOP_SDC) $(TOP_BUILD)/final.odb flow/ldpc_top/mode_sdc.tcl flow/ldpc_top/common.tcl \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEWS)/ldpc_engine_$(corner).lib) \
+	  flow/sdc_check.tcl $(HANDOFF_TOP)/ldpc_top.v $(HANDOFF_ENGINE)/ldpc_engine_slow.lib
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	SIGNOFF_MODE=$* VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_top_$*_written.sdc $(TOP_FLOW_ENV) $(HANDOFF_OPENROAD) flow/ldpc_top/mode_sdc.tcl > $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log; exit 1; }
+	$(call finish_mode_sdc,ldpc_top,$*,$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(HANDOFF_ENGINE)/ldpc_engine_slow.lib)
