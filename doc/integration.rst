@@ -163,8 +163,12 @@ top's drop does not yet meet its share.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout of the repository with
-the installed tools. None of the views is committed.
+``make handoff`` builds the views of both levels from the routed layouts, in
+``build/handoff/ldpc_top/`` for the block and in ``build/handoff/ldpc_engine/``
+for timing the engines flat, from a clean checkout with the installed tools.
+None of the views is committed. A manifest in each folder lists every file
+with its size, the commit it was built from and the level's last whole
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -173,17 +177,24 @@ the installed tools. None of the views is committed.
    * - view
      - content
    * - GDS
-     - merged layout of the top with the four engines and the memory macros
+     - merged layout of the level, the top's with the four engines. The
+       memory macros have no layout in the kit and stay empty cells
    * - LEF
-     - abstract of ``ldpc_top``: outline, pins, and obstructions on M1 to M9
+     - abstract: outline, pins, and obstructions on every layer that the
+       level uses, M1 to M9 at the top, where the M9 straps are the VDD and
+       VSS pins
    * - Liberty
-     - timing model of ``ldpc_top`` at the slow and fast corners
+     - timing model at the slow, typical and fast corners, each written with
+       that corner alone and without driving cells at the inputs
    * - netlist
-     - Verilog netlist of the top and of the engine, with the scan chains
+     - Verilog netlist without fill cells, with the scan chains
    * - SPEF
-     - parasitics of the top and of the engine at each corner
+     - parasitics of the routed level, one file for each corner. ASAP7 has
+       one set of extraction rules, so the three files are the same
    * - SDC
-     - constraints of the functional and shift modes
+     - constraints of the functional and shift modes as sign-off reads them,
+       in ps and fF, with each port budget a number counted from one
+       register's clock pin (``-reference_pin``)
 
 The memory macros have typical-corner views only. Sign-off derates them by
 10% at every corner, and every figure that rests on them, in the timing views

@@ -90,9 +90,14 @@ placed netlist equal to the RTL, runs the early sign-off on both levels, and
 checks the memory list and the memories of both levels (see below).
 
 Other targets: `make engine` and `make top` build each level from the RTL to
-GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) under
-`build/`; `make signoff` rebuilds both levels and runs the sign-off command
-and the project's own checks; `make model` runs the model's code checks.
+GDS. `make handoff` writes the views that the chip receives for each level in
+`build/handoff/ldpc_engine/` and `build/handoff/ldpc_top/`: the GDS, the LEF
+abstract, the netlist without fill, Liberty and SPEF for the slow, typical
+and fast corners, and the SDC of the `func` and `shift` modes. A manifest in
+each folder lists every file with its size, the commit it was built from and
+the level's last whole sign-off run. `make signoff` rebuilds both levels and
+runs the sign-off command and the project's own checks, and `make model` runs
+the model's code checks.
 
 The project needs the installed `signoff` command for its sign-off, and the
 tools named in `tools/README.rst` for synthesis, layout, simulation and
