@@ -133,10 +133,12 @@ $(TOP_BUILD)/reports/routed.png: $(TOP_BUILD)/final.odb flow/ldpc_top/route_imag
 	  || { tail -20 $(TOP_BUILD)/route_image.log; exit 1; }
 
 # Supply sources of the static drop analysis, on the M9 straps under the
-# bumps, in the sign-off configuration's form, and an estimate of the drop
-# with the same sources.
-signoff/ldpc_top.power.toml: $(TOP_BUILD)/final.odb scripts/top_bump_points.py
-	python3 scripts/top_bump_points.py $(TOP_BUILD)/final.def > $@.new
+# bumps, and the RAMs' power floor from the top's last sign-off run, in the
+# sign-off configuration's form, and an estimate of the drop with the same
+# sources.
+TOP_POWER ?= build/signoff/ldpc_top/power/instances.tsv
+signoff/ldpc_top.power.toml: $(TOP_BUILD)/final.odb $(TOP_POWER) scripts/top_bump_points.py scripts/macro_power.py
+	python3 scripts/top_bump_points.py $(TOP_BUILD)/final.def --power $(TOP_POWER) > $@.new
 	mv $@.new $@
 
 # The engines draw their current at the joints as in the engine's own
