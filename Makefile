@@ -19,17 +19,19 @@ all: engine top
 top: top-layout
 
 # sign-off of every level, rebuilt from the sources: the engine first, since
-# the top reads its views and its run, and the top's layout after the
-# engine's run, whose drop analysis gives the engines' currents to the top's
-# estimate. Every step runs, and any failure fails the target.
+# the top reads its views and its run, then the top, and then the top's own
+# drop estimate, which takes the engines' currents from the engine's run and
+# its cells' power from the top's. Every step runs, and any failure fails
+# the target.
 SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
 SIGNOFF_TOP_OUT = build/signoff/ldpc_top
 .PHONY: signoff
 signoff: engine
 	@status=0; \
 	signoff run signoff/ldpc_engine.toml -j $(THREADS) --out $(SIGNOFF_ENGINE_OUT) || status=1; \
-	$(MAKE) --no-print-directory top-layout ENGINE_IR=$(SIGNOFF_ENGINE_OUT)/ir || status=1; \
+	$(MAKE) --no-print-directory top-layout TOP_POWER=$(SIGNOFF_TOP_OUT)/power/instances.tsv || status=1; \
 	signoff run signoff/ldpc_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT) || status=1; \
+	$(MAKE) --no-print-directory ir-top ENGINE_IR=$(SIGNOFF_ENGINE_OUT)/ir TOP_POWER=$(SIGNOFF_TOP_OUT)/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_TOP_OUT) || status=1; \
 	exit $$status
 

@@ -1,12 +1,19 @@
-"""The memory macros' power floor for the sign-off configuration.
+#!/usr/bin/env python3
+"""Power of each instance from a sign-off run, with the memory macros held
+to the power that the requirements assume for them.
 
 The run's power/instances.tsv gives each leaf instance's power on the
 workload. Where a macro draws less there than the requirements' figure for
 its kind, the sign-off configuration adds the shortfall of the lowest
-instance to every instance of that macro ([power] macro_mw).
+instance to every instance of that macro ([power] macro_mw). The drop
+analysis of the sign-off command counts that addition, and so must the top's
+own estimate.
 """
 
+import argparse
 import math
+import sys
+import tomllib
 
 # the requirements' power of one macro, mW
 FLOOR_MW = {
@@ -72,3 +79,46 @@ def floor_settings(rows):
             lines.append(f"# {cell}: none of {count} draws less than the requirements' {FLOOR_MW[cell]:g} mW "
                          f"on the workload, so nothing is added")
     return lines
+
+
+def configured_additions(path):
+    """[power] macro_mw of a sign-off configuration file, in mW."""
+    try:
+        with open(path, "rb") as handle:
+            settings = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise InputError(f"cannot read {path}: {error}")
+    return settings.get("power", {}).get("macro_mw", {})
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("table", help="power/instances.tsv of the level's sign-off run")
+    parser.add_argument("--config", required=True, help="the configuration file that holds [power] macro_mw")
+    args = parser.parse_args()
+
+    rows = read_instances(args.table)
+    added = configured_additions(args.config)
+    cells = {cell for _, cell, _ in rows}
+    for cell in added:
+        if cell not in cells:
+            print(f"# {args.config} adds to {cell}, which the run does not hold", file=sys.stderr)
+
+    # instance, cell and watts of each instance that draws power, then the
+    # count of all instances in the run
+    total = 0.0
+    for instance, cell, watts in rows:
+        watts += added.get(cell, 0.0) / 1000
+        if watts > 0:
+            print(f"{instance}\t{cell}\t{watts!r}")
+            total += watts
+    print(f"instances\t{len(rows)}")
+    listed = ", ".join(f"{value} mW to each {cell}" for cell, value in added.items()) or "nothing added"
+    print(f"# {len(rows)} instances, {1000 * total:.3f} mW with {listed}", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except InputError as error:
+        sys.exit(f"error: {error}")

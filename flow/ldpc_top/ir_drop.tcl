@@ -14,9 +14,48 @@ foreach layer {M8 M9} {
   [$tech findLayer $layer] setResistance $upper
 }
 
-# The activity is the timer's vectorless default, which sign-off replaces by
-# the workload's, so this drop is an estimate.
-report_power -scene typical > $reports/ir_power.rpt
+# top cells
+# Each of the top's own cells draws its power on the workload, as the top's
+# sign-off run on this layout gives it, with the configuration's macro power
+# floor added. A run of another layout fails here on its instance count,
+# names or masters. Cells that draw nothing there, fill and taps, keep the
+# timer's power, which is none.
+set top_power [expr {[info exists ::env(TOP_POWER)] ? $::env(TOP_POWER) : "build/signoff/ldpc_top/power/instances.tsv"}]
+set listed [exec python3 scripts/macro_power.py $top_power --config signoff/ldpc_top.power.toml 2>@ stderr]
+set block [ord::get_db_block]
+set names [dict create]
+foreach inst [$block getInsts] {
+  dict set names [string map {\\ {}} [$inst getName]] $inst
+}
+set top_watts 0.0
+set run_count -1
+foreach line [split $listed \n] {
+  set fields [split $line \t]
+  if {[llength $fields] == 2 && [lindex $fields 0] eq "instances"} {
+    set run_count [lindex $fields 1]
+    continue
+  }
+  if {[llength $fields] != 3} {
+    error "cannot read the line '$line' of the power of $top_power"
+  }
+  lassign $fields name cell watts
+  if {![dict exists $names $name]} {
+    error "$top_power gives power to $name, which this layout does not hold"
+  }
+  set inst [dict get $names $name]
+  if {[[$inst getMaster] getName] ne $cell} {
+    error "$name is a [[$inst getMaster] getName] here and a $cell in $top_power"
+  }
+  if {$cell eq "ldpc_engine"} {
+    error "$top_power and the configuration give $name power of its own, which this estimate draws at the joints"
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts -corner typical
+  set top_watts [expr {$top_watts + $watts}]
+}
+if {$run_count != [dict size $names]} {
+  error "$top_power counts $run_count instances, and this layout holds [dict size $names]"
+}
+puts [format "top cells: %.3f mW from %s" [expr {1000 * $top_watts}] $top_power]
 
 # engines
 # Each engine draws its current at its joints, where the M7 straps cross its
@@ -28,7 +67,6 @@ report_power -scene typical > $reports/ir_power.rpt
 set engine_ir [expr {[info exists ::env(ENGINE_IR)] ? $::env(ENGINE_IR) : "build/signoff/ldpc_engine/ir"}]
 set joints [exec python3 scripts/engine_joint_currents.py $engine_lef $engine_ir 2>@ stderr]
 file mkdir $build/ir
-set block [ord::get_db_block]
 set m6 [$tech findLayer M6]
 set size [expr {[$m6 getWidth] / double([$block getDbUnitsPerMicron])}]
 set loads [open $build/ir/joint_loads.lef w]

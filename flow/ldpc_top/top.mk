@@ -49,7 +49,7 @@ final-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
 image-top: $(TOP_BUILD)/reports/routed.png
 power-top: signoff/ldpc_top.power.toml
-top-layout: place-top gds-top image-top check-routed-top power-top ir-top
+top-layout: place-top gds-top image-top check-routed-top power-top
 
 # synthesis
 $(TOP_BUILD)/synth.stamp: TOP_FORCE
@@ -134,19 +134,22 @@ $(TOP_BUILD)/reports/routed.png: $(TOP_BUILD)/final.odb flow/ldpc_top/route_imag
 
 # Supply sources of the static drop analysis, on the M9 straps under the
 # bumps, and the RAMs' power floor from the top's last sign-off run, in the
-# sign-off configuration's form, and an estimate of the drop with the same
-# sources.
+# sign-off configuration's form. Before the first run, its power check alone
+# can stand in.
 TOP_POWER ?= build/signoff/ldpc_top/power/instances.tsv
 signoff/ldpc_top.power.toml: $(TOP_BUILD)/final.odb $(TOP_POWER) scripts/top_bump_points.py scripts/macro_power.py
 	python3 scripts/top_bump_points.py $(TOP_BUILD)/final.def --power $(TOP_POWER) > $@.new
 	mv $@.new $@
 
-# The engines draw their current at the joints as in the engine's own
-# sign-off analysis, which must have run.
+# An estimate of the drop with the same sources. The top's cells draw the
+# power of the top's sign-off run on this layout, and the engines draw
+# their current at the joints as in the engine's own sign-off analysis.
+# Both runs must have been made, so the target is not part of top-layout.
 ENGINE_IR ?= build/signoff/ldpc_engine/ir
 $(TOP_BUILD)/reports/ir_drop.rpt: $(TOP_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/common.tcl scripts/top_bump_points.py \
-	  scripts/engine_joint_currents.py scripts/engine_feed_points.py $(ENGINE_IR)/VDD.current.csv $(ENGINE_IR)/VSS.current.csv
-	ENGINE_IR=$(ENGINE_IR) $(TOP_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/ir_drop.tcl > $(TOP_BUILD)/ir_drop.log 2>&1 \
+	  scripts/engine_joint_currents.py scripts/engine_feed_points.py scripts/macro_power.py signoff/ldpc_top.power.toml \
+	  $(TOP_POWER) $(ENGINE_IR)/VDD.current.csv $(ENGINE_IR)/VSS.current.csv
+	ENGINE_IR=$(ENGINE_IR) TOP_POWER=$(TOP_POWER) $(TOP_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/ir_drop.tcl > $(TOP_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/ir_drop.log; exit 1; }
 ir-top: $(TOP_BUILD)/reports/ir_drop.rpt
 
