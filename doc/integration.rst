@@ -158,7 +158,9 @@ the chip's budget. The memory macros are assumed to take 3 mW for each 256x64
 and 2 mW for each 64x64, 179 mW for the 65 macros of the block. The power of
 an engine and of the whole block on the sustained six-pass workload, and the
 static drop of each level, are given in the specification, section Power. The
-top's drop does not yet meet its share.
+top's drop meets its share in the top flow's own estimate but not in the
+sign-off command's analysis, which joins each engine through one node, so it
+is still open.
 
 Hand-off views
 ==============

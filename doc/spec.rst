@@ -1189,7 +1189,7 @@ That drop is about 4.8 uV times the square of the joint pitch in um, which is
 
 .. list-table:: Static IR drop and power (estimates)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 14 22 30
 
    * - figure
      - limit
@@ -1198,34 +1198,66 @@ That drop is about 4.8 uV times the square of the joint pitch in um, which is
    * - engine drop, VDD / VSS
      - 2.0%
      - 0.90% / 0.86%
-     - e04
-   * - top drop, VDD / VSS, fed from bumps at a 30 um pitch
+     - t05: ir check with the macro power floor in place (nothing added),
+       engine layout of commit 45fa20b
+   * - top drop, VDD / VSS, by the sign-off command, fed from bumps at a
+       30 um pitch
      - 1.0%
-     - 3.50% / 3.36%, worst inside the area of ``u_engine1`` and
-       ``u_engine3``
-     - whole sign-off run of the top on the layout of t01
-   * - top drop, VDD / VSS, the top flow's own estimate on the same layout
+     - 2.55% / 2.56%, at the one node of ``u_engine3`` and ``u_engine2``
+     - t05: ir check by signoff 1.6d with the macro power floor in place
+       (nothing added), top layout of commit 9f0c69b
+   * - top drop, VDD / VSS, the top flow's own estimate, each engine's
+       current at its joints and the top's cells at their workload power
      - 1.0%
-     - 0.94% / 0.72%
-     - t01
+     - 0.49% / 0.50%, at the joints of ``u_engine2``
+     - t05: estimate with the power of run t04, top layout of commit
+       9f0c69b
+   * - sum of both levels, VDD / VSS, by the sign-off command
+     - 3%
+     - 3.45% / 3.41%
+     - t05
+   * - sum of both levels, VDD / VSS, with the top flow's estimate
+     - 3%
+     - 1.38% / 1.35%
+     - t05
+   * - 256x64 macro on the six-pass workload, typical corner
+     - 3 mW
+     - 3.012 to 3.067 mW
+     - e05 (10 in the engine), t04 (9 in the top)
+   * - 64x64 macro on the six-pass workload, typical corner
+     - 2 mW
+     - 5.874 to 5.879 mW
+     - e05
    * - engine power on the six-pass workload, typical corner
      -
      - 61 mW, of which 54 mW in the macros
-     - e04
+     - e05
    * - block power on the six-pass workload, typical corner, each engine
        counted at its 61 mW
      -
      - 276 mW
-     - whole sign-off run of the top on the layout of t01
+     - t04
 
 Every figure in the table rests on the typical-only macro models and is an
-estimate. The requirements assume 3 mW for each 256x64 macro and 2 mW for each
-64x64 macro. The kit's Liberty gives about 2.9 mW for a 256x64 and up to
-5.7 mW for a 64x64 with both of its clocks at 1,067 MHz, so the sign-off
-analysis, which uses Liberty power, is no easier than that assumption, and no
-macro power is added on top. The top's sign-off drop is more than three
-times its limit and disagrees with the top flow's own estimate on the same
-layout, so the top's IR drop is open.
+estimate. The sums add the two levels' unrounded worst drops on each rail. The
+requirements assume 3 mW for each 256x64 macro and 2 mW for each 64x64
+macro. On the workload the kit's Liberty gives a 256x64 about 2.88 mW of
+internal power, 0.13 mW of leakage and up to 0.06 mW for its outputs, and a
+64x64 5.87 mW, so no macro lies below the assumption. The scripts that write
+each level's feed points also write a ``[power] macro_mw`` setting wherever
+a macro of the level's last sign-off run draws less than the assumption,
+adding the shortfall of the lowest instance to every instance of that
+macro. Runs e05 and t04 need none.
+
+The sign-off command joins each engine's whole current (87 mA a rail) to the
+middles of its 18 M6 pins through one node. It therefore counts again the
+drop along M6 from there to the nearest joints, 9 to 16 mV, which the
+engine's own analysis already holds, and draws nearly all the current
+through two joint columns of each engine. Only the four engine nodes exceed
+1.0% in its map, while the top's own cells reach 0.34% on VDD and 0.53% on
+VSS. The top flow's estimate solves the same grid and sources with each
+joint's current from the engine's own analysis. The top's IR drop stays
+open, listed as a fault of the command.
 
 
 Floorplan
@@ -1384,9 +1416,10 @@ timing, DRC and LVS pass.
      - 5 cycles over the specified latency (see `Measured latencies`_)
      - the collector's five cycles, or a decision on the specified latency
    * - top IR drop
-     - over its limit at sign-off (see `Power`_)
-     - a diagnosis of the difference from the top flow's estimate, and a
-       grid or feed that meets the limit
+     - 2.55% / 2.56% by the sign-off command, which joins each engine
+       through one node, and 0.49% / 0.50% by the top flow's estimate
+       (see `Power`_)
+     - a sign-off analysis that draws each engine's current at its joints
    * - unread inputs of the top
      - 18 (``csr_addr[1:0]`` and ``csr_wdata[31:16]``), which the interface
        specification leaves unused, fail the structure check

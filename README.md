@@ -38,7 +38,7 @@ SRAMs' typical-only models and are estimates.
 | top channels | 12 um | 11.96 to 12.00 um | same |
 | routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e04, t04 (routing) |
 | SLVT share | 32% of instances | 2.5% of the chip's | `scripts/check_targets.py` |
-| static IR drop | 2.0% engine, 1.0% top | engine 0.90%; top 0.50% own estimate, 2.56% by the command (open, "tool:") | e05, t03, t04 |
+| static IR drop | 2.0% engine, 1.0% top, 3% in all | engine 0.90%; top 0.50% own estimate, 2.56% by the command (open, "tool:"); sum 1.38% by the estimate, 3.45% by the command | t05 |
 | pass turnaround | 584 cycles a pass | 580 | bench (`FIGURE pass_cycles`) |
 | codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`) |
 | codeword latency, six passes | 5,097 cycles (specification) | 5,102 (open) | bench (`FIGURE codeword_latency_cycles`) |
@@ -60,10 +60,12 @@ Open:
 
 - A whole sign-off run of the top on the bench of commit 8c995e2, to confirm
   its mutant and levels checks.
-- Top IR drop: the sign-off command joins each engine's whole current to
-  the middles of its M6 pins through one node and reads 2.56%. With each
-  joint's current from the engine's own run, the project's estimate reads
-  0.49% on VDD and 0.50% on VSS against the top's share of 1.0% (record t03).
+- Top IR drop: the sign-off command (1.6d) still joins each engine's whole
+  current to the middles of its M6 pins through one node and reads 2.56%,
+  which with the engine's 0.90% is over the 3% in all. With each joint's
+  current from the engine's own run and the top's cells at their workload
+  power, the project's estimate reads 0.49% on VDD and 0.50% on VSS against
+  the top's share of 1.0% (records t03 and t05).
 - The codeword latency is 5 cycles over the specification's first figure;
   the cycles lie in the collector.
 - The top's `levels` check stays open while the engine's run is open.
