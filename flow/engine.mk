@@ -162,13 +162,10 @@ $(ENGINE_BUILD)/reports/ir_drop.rpt: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/l
 	$(ENGINE_FLOW_ENV) $(PNR_RUN) flow/ir_drop.tcl > $(ENGINE_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(ENGINE_BUILD)/ir_drop.log; exit 1; }
 
-# The feed points and the macros' power floor in the form of the sign-off
-# configuration's [power] table. The floor comes from the engine's last
-# sign-off run, whose power check alone can stand in before the first.
-ENGINE_POWER ?= build/signoff/ldpc_engine/power/instances.tsv
-$(ENGINE_BUILD)/reports/feed_points.toml: $(ENGINE_BUILD)/ldpc_engine.lef $(ENGINE_POWER) scripts/engine_feed_points.py \
-	  scripts/macro_power.py
-	python3 scripts/engine_feed_points.py $< --power $(ENGINE_POWER) > $@.new
+# the feed points and the macros' added power in the form of the sign-off
+# configuration's [power] table
+$(ENGINE_BUILD)/reports/feed_points.toml: $(ENGINE_BUILD)/ldpc_engine.lef scripts/engine_feed_points.py scripts/macro_power.py
+	python3 scripts/engine_feed_points.py $< > $@.new
 	mv $@.new $@
 ir-engine: $(ENGINE_BUILD)/reports/ir_drop.rpt $(ENGINE_BUILD)/reports/feed_points.toml
 

@@ -1,17 +1,14 @@
 #!/usr/bin/env python3
-"""Power of each instance from a sign-off run, with the memory macros held
-to the power that the requirements assume for them.
+"""Power of the memory macros against the figure that the requirements
+assume for each kind.
 
-The run's power/instances.tsv gives each leaf instance's power on the
-workload. Where a macro draws less there than the requirements' figure for
-its kind, the sign-off configuration adds the shortfall of the lowest
-instance to every instance of that macro ([power] macro_mw). The drop
-analysis of the sign-off command counts that addition, and so must the top's
-own estimate.
+Power added to the macros of a kind is a committed table (ADDED_MW), which
+the scripts that write the levels' [power] tables turn into macro_mw. The
+instance listing gives the top's own drop estimate the same power as the
+sign-off command's analysis.
 """
 
 import argparse
-import math
 import sys
 import tomllib
 
@@ -20,6 +17,18 @@ FLOOR_MW = {
     "fakeram_256x64": 3.0,
     "fakeregfile_64x64": 2.0,
 }
+
+# the macro kinds that each level holds itself
+LEVEL_MACROS = {
+    "ldpc_engine": ("fakeram_256x64", "fakeregfile_64x64"),
+    "ldpc_top": ("fakeram_256x64",),
+}
+
+# Power added to each instance of a macro kind, as kind: (mW, reason). It is
+# empty because every macro draws at least its floor on the workload: the
+# engine's RAMs 3.018 to 3.067 mW and register files 5.874 to 5.879 mW (run
+# e05), and the top's RAMs 3.012 to 3.059 mW (run t04).
+ADDED_MW = {}
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -52,33 +61,25 @@ def read_instances(path):
     return rows
 
 
-def floor_additions(rows):
-    """Per macro kind that the run holds: its count, its lowest power and
-    the power to add to each instance, all in mW."""
-    kinds = {}
-    for _, cell, watts in rows:
-        if cell in FLOOR_MW:
-            kinds.setdefault(cell, []).append(1000 * watts)
-    additions = {}
-    for cell, powers in sorted(kinds.items()):
-        lowest = min(powers)
-        # rounded up to a microwatt, so that the lowest instance reaches the floor
-        short = math.ceil(round((FLOOR_MW[cell] - lowest) * 1000, 6)) / 1000
-        additions[cell] = (len(powers), lowest, max(short, 0.0))
-    return additions
+def table_additions(level):
+    """The entries of ADDED_MW for the macro kinds that the level holds."""
+    if level not in LEVEL_MACROS:
+        raise InputError(f"{level} is not one of the levels {', '.join(LEVEL_MACROS)}")
+    for cell, entry in ADDED_MW.items():
+        if cell not in FLOOR_MW:
+            raise InputError(f"ADDED_MW names {cell}, which has no power floor")
+        if (not isinstance(entry, tuple) or len(entry) != 2 or not isinstance(entry[0], (int, float))
+                or entry[0] <= 0 or not entry[1]):
+            raise InputError(f"ADDED_MW gives {cell} no positive power with a reason")
+    return {cell: ADDED_MW[cell] for cell in LEVEL_MACROS[level] if cell in ADDED_MW}
 
 
-def floor_settings(rows):
-    """Lines of the configuration's [power] table for the macro floor."""
-    lines = []
-    for cell, (count, lowest, added) in floor_additions(rows).items():
-        if added > 0:
-            lines.append(f"macro_mw.{cell} = {added:.3f}  # the lowest of {count} draws {lowest:.3f} mW on the "
-                         f"workload, and the requirements count {FLOOR_MW[cell]:g} mW each")
-        else:
-            lines.append(f"# {cell}: none of {count} draws less than the requirements' {FLOOR_MW[cell]:g} mW "
-                         f"on the workload, so nothing is added")
-    return lines
+def added_settings(level):
+    """Lines of the level's [power] table for the macro additions."""
+    additions = table_additions(level)
+    if not additions:
+        return [f"# no power added to {' or '.join(LEVEL_MACROS[level])} (ADDED_MW of scripts/macro_power.py)"]
+    return [f"macro_mw.{cell} = {power:.3f}  # {reason}" for cell, (power, reason) in additions.items()]
 
 
 def configured_additions(path):
@@ -88,21 +89,25 @@ def configured_additions(path):
             settings = tomllib.load(handle)
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise InputError(f"cannot read {path}: {error}")
-    return settings.get("power", {}).get("macro_mw", {})
+    if not isinstance(settings.get("power"), dict):
+        raise InputError(f"{path} has no [power] table")
+    added = settings["power"].get("macro_mw", {})
+    if not isinstance(added, dict):
+        raise InputError(f"{path}: macro_mw is no table")
+    for cell, value in added.items():
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise InputError(f"{path}: macro_mw.{cell} is no number")
+    return {cell: float(value) for cell, value in added.items()}
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("table", help="power/instances.tsv of the level's sign-off run")
-    parser.add_argument("--config", required=True, help="the configuration file that holds [power] macro_mw")
-    args = parser.parse_args()
-
-    rows = read_instances(args.table)
-    added = configured_additions(args.config)
+def list_instances(table, config):
+    """Each instance that draws power, with the configured additions."""
+    rows = read_instances(table)
+    added = configured_additions(config)
     cells = {cell for _, cell, _ in rows}
     for cell in added:
         if cell not in cells:
-            print(f"# {args.config} adds to {cell}, which the run does not hold", file=sys.stderr)
+            print(f"# {config} adds to {cell}, which the run does not hold", file=sys.stderr)
 
     # instance, cell and watts of each instance that draws power, then the
     # count of all instances in the run
@@ -113,12 +118,23 @@ def main():
             print(f"{instance}\t{cell}\t{watts!r}")
             total += watts
     print(f"instances\t{len(rows)}")
-    listed = ", ".join(f"{value} mW to each {cell}" for cell, value in added.items()) or "nothing added"
+    listed = ", ".join(f"{value:g} mW to each {cell}" for cell, value in added.items()) or "nothing added"
     print(f"# {len(rows)} instances, {1000 * total:.3f} mW with {listed}", file=sys.stderr)
 
 
-if __name__ == "__main__":
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("instances", help="list each instance's power in the run, with the configured addition")
+    command.add_argument("table", help="power/instances.tsv of the level's whole sign-off run")
+    command.add_argument("--config", required=True, help="the level's configuration file that holds [power] macro_mw")
+    args = parser.parse_args()
+
     try:
-        main()
+        list_instances(args.table, args.config)
     except InputError as error:
         sys.exit(f"error: {error}")
+
+
+if __name__ == "__main__":
+    main()

@@ -16,12 +16,12 @@ foreach layer {M8 M9} {
 
 # top cells
 # Each of the top's own cells draws its power on the workload, as the top's
-# sign-off run on this layout gives it, with the configuration's macro power
-# floor added. A run of another layout fails here on its instance count,
+# sign-off run on this layout gives it, with the configuration's macro_mw
+# added. A run of another layout fails here on its instance count,
 # names or masters. Cells that draw nothing there, fill and taps, keep the
 # timer's power, which is none.
 set top_power [expr {[info exists ::env(TOP_POWER)] ? $::env(TOP_POWER) : "build/signoff/ldpc_top/power/instances.tsv"}]
-set listed [exec python3 scripts/macro_power.py $top_power --config signoff/ldpc_top.power.toml 2>@ stderr]
+set listed [exec python3 scripts/macro_power.py instances $top_power --config signoff/ldpc_top.power.toml 2>@ stderr]
 set block [ord::get_db_block]
 set names [dict create]
 foreach inst [$block getInsts] {

@@ -132,20 +132,21 @@ $(TOP_BUILD)/reports/routed.png: $(TOP_BUILD)/final.odb flow/ldpc_top/route_imag
 	$(TOP_IMAGE_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit flow/ldpc_top/route_image.tcl > $(TOP_BUILD)/route_image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/route_image.log; exit 1; }
 
-# Supply sources of the static drop analysis, on the M9 straps under the
-# bumps, and the RAMs' power floor from the top's last sign-off run, in the
-# sign-off configuration's form. Before the first run, its power check alone
-# can stand in.
-TOP_POWER ?= build/signoff/ldpc_top/power/instances.tsv
-signoff/ldpc_top.power.toml: $(TOP_BUILD)/final.odb $(TOP_POWER) scripts/top_bump_points.py scripts/macro_power.py
-	python3 scripts/top_bump_points.py $(TOP_BUILD)/final.def --power $(TOP_POWER) > $@.new
+# supply sources of the static drop analysis, on the M9 straps under the
+# bumps, and the RAMs' added power, in the sign-off configuration's form
+signoff/ldpc_top.power.toml: $(TOP_BUILD)/final.odb scripts/top_bump_points.py scripts/macro_power.py
+	python3 scripts/top_bump_points.py $(TOP_BUILD)/final.def > $@.new
 	mv $@.new $@
 
 # An estimate of the drop with the same sources. The top's cells draw the
-# power of the top's sign-off run on this layout, and the engines draw
-# their current at the joints as in the engine's own sign-off analysis.
-# Both runs must have been made, so the target is not part of top-layout.
+# power of the top's whole sign-off run on this layout, and the engines draw
+# their current at the joints as in the engine's whole run. Both runs come
+# first in make signoff, so the target is not part of top-layout.
 ENGINE_IR ?= build/signoff/ldpc_engine/ir
+TOP_POWER ?= build/signoff/ldpc_top/power/instances.tsv
+$(ENGINE_IR)/VDD.current.csv $(ENGINE_IR)/VSS.current.csv $(TOP_POWER):
+	@echo "$@ is missing: it comes from a whole sign-off run of its level"; exit 1
+
 $(TOP_BUILD)/reports/ir_drop.rpt: $(TOP_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/common.tcl scripts/top_bump_points.py \
 	  scripts/engine_joint_currents.py scripts/engine_feed_points.py scripts/macro_power.py signoff/ldpc_top.power.toml \
 	  $(TOP_POWER) $(ENGINE_IR)/VDD.current.csv $(ENGINE_IR)/VSS.current.csv
