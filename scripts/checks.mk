@@ -29,9 +29,9 @@ CHECK_ENGINE_SIGNOFF ?= build/signoff_engine_slack
 CHECK_TOP_SIGNOFF ?= build/signoff_top_slack
 
 .PHONY: checks scan-shift scan-shift-engine scan-shift-top netlist-top-placed reset-x reset-x-engine reset-x-top \
-	flat-timing check-targets
+	flat-timing check-targets macro-power
 
-checks: scan-shift reset-x flat-timing check-targets
+checks: scan-shift reset-x flat-timing check-targets macro-power
 
 # scan shift at the shift period through every chain
 scan-shift: scan-shift-engine scan-shift-top
@@ -92,3 +92,15 @@ check-targets:
 	python3 scripts/check_targets.py --engine-def $(CHECK_ENGINE_DEF) --engine-netlist $(CHECK_ENGINE_NETLIST) \
 	  --engine-lef $(CHECK_ENGINE_LEF) --top-def $(CHECK_TOP_DEF) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --report $(CHECKS_BUILD)/targets.rpt
+
+# Each macro's power in the whole runs, with the configured addition, against
+# the requirements' figure, and a table with one RAM under it, which the
+# check must fail on that RAM.
+MACRO_POWER_FAULT = tests/cases/macro_power_low.tsv
+macro-power:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/macro_power.py check --config signoff/ldpc_engine.power.toml $(CHECK_ENGINE_SIGNOFF)/power/instances.tsv
+	python3 scripts/macro_power.py check --config signoff/ldpc_top.power.toml $(CHECK_TOP_SIGNOFF)/power/instances.tsv
+	python3 scripts/macro_power.py check --config signoff/ldpc_top.power.toml $(MACRO_POWER_FAULT) > $(CHECKS_BUILD)/macro_power_low.log 2>&1; \
+	  test $$? -ne 0 && grep "^FAIL fakeram_256x64: .* under the 3 mW floor" $(CHECKS_BUILD)/macro_power_low.log \
+	  || { cat $(CHECKS_BUILD)/macro_power_low.log; echo "the check did not fail $(MACRO_POWER_FAULT) on its low RAM"; exit 1; }

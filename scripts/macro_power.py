@@ -4,13 +4,16 @@ assume for each kind.
 
 Power added to the macros of a kind is a committed table (ADDED_MW), which
 the scripts that write the levels' [power] tables turn into macro_mw. The
-instance listing gives the top's own drop estimate the same power as the
-sign-off command's analysis.
+check holds each macro's power in a level's whole sign-off run, with the
+configured addition, to its floor. The instance listing gives the top's own
+drop estimate the same power as the sign-off command's analysis.
 """
 
 import argparse
+import math
 import sys
 import tomllib
+from pathlib import Path
 
 # the requirements' power of one macro, mW
 FLOOR_MW = {
@@ -100,6 +103,47 @@ def configured_additions(path):
     return {cell: float(value) for cell, value in added.items()}
 
 
+def level_of(config):
+    level = Path(config).name.split(".")[0]
+    if level not in LEVEL_MACROS:
+        raise InputError(f"{config} is the configuration of none of the levels {', '.join(LEVEL_MACROS)}")
+    return level
+
+
+def check(table, config):
+    """Report lines and failures of the run's macros against their floor."""
+    level = level_of(config)
+    added = configured_additions(config)
+    rows = read_instances(table)
+    lines = [f"macro power of {level} in {table}, with the additions of {config}"]
+    failures = []
+
+    expected = {cell: round(power, 3) for cell, (power, _) in table_additions(level).items()}
+    if added != expected:
+        failures.append(f"{config} adds {added or 'nothing'} and ADDED_MW of scripts/macro_power.py "
+                        f"{expected or 'nothing'}, so the configuration is not the generator's")
+    for cell in added:
+        if cell not in LEVEL_MACROS[level]:
+            failures.append(f"{config} adds power to {cell}, which {level} does not hold")
+
+    for cell in LEVEL_MACROS[level]:
+        powers = [(1000 * watts, instance) for instance, kind, watts in rows if kind == cell]
+        if not powers:
+            failures.append(f"{cell}: {table} holds no instance, and {level} must have some")
+            continue
+        lowest, instance = min(powers)
+        total = lowest + added.get(cell, 0.0)
+        lines.append(f"  {cell}: {len(powers)} instances, lowest {lowest:.3f} mW ({instance}), "
+                     f"{added.get(cell, 0.0):g} mW added, floor {FLOOR_MW[cell]:g} mW")
+        if total < FLOOR_MW[cell] - 1e-9:
+            # rounded up to a microwatt, so that the lowest instance reaches the floor
+            needed = math.ceil(round((FLOOR_MW[cell] - lowest) * 1000, 6)) / 1000
+            failures.append(f"{cell}: {instance} draws {lowest:.3f} mW, under the {FLOOR_MW[cell]:g} mW floor "
+                            f"with {added.get(cell, 0.0):g} mW added; ADDED_MW of scripts/macro_power.py "
+                            f"must add {needed:.3f} mW to each {cell}")
+    return lines, failures
+
+
 def list_instances(table, config):
     """Each instance that draws power, with the configured additions."""
     rows = read_instances(table)
@@ -125,15 +169,31 @@ def list_instances(table, config):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
-    command = commands.add_parser("instances", help="list each instance's power in the run, with the configured addition")
-    command.add_argument("table", help="power/instances.tsv of the level's whole sign-off run")
-    command.add_argument("--config", required=True, help="the level's configuration file that holds [power] macro_mw")
+    for name, text in (("check", "fail on any macro under its floor in the run, with the configured addition"),
+                       ("instances", "list each instance's power in the run, with the configured addition")):
+        command = commands.add_parser(name, help=text)
+        command.add_argument("table", help="power/instances.tsv of the level's whole sign-off run")
+        command.add_argument("--config", required=True,
+                             help="the level's configuration file that holds [power] macro_mw")
     args = parser.parse_args()
 
+    if args.command == "instances":
+        try:
+            list_instances(args.table, args.config)
+        except InputError as error:
+            sys.exit(f"error: {error}")
+        return
+
     try:
-        list_instances(args.table, args.config)
+        lines, failures = check(args.table, args.config)
     except InputError as error:
-        sys.exit(f"error: {error}")
+        lines, failures = [], [str(error)]
+    for line in lines:
+        print(line)
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("MACRO POWER FAIL" if failures else "MACRO POWER PASS")
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":
