@@ -19,21 +19,29 @@ all: engine top
 top: top-layout
 
 # sign-off of every level, rebuilt from the sources: the engine first, since
-# the top reads its views and its run, then the top, and then the top's own
-# drop estimate, which takes the engines' currents from the engine's run and
-# its cells' power from the top's. Every step runs, and any failure fails
-# the target.
+# the top reads its views and its run, then the top, then the top's own drop
+# estimate, which takes the engines' currents from the engine's run and its
+# cells' power from the top's, and then the project's checks on both runs.
+# Every step runs, and any failure fails the target.
 SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
 SIGNOFF_TOP_OUT = build/signoff/ldpc_top
-.PHONY: signoff
+.PHONY: signoff signoff-engine-run signoff-top-run
 signoff: engine
 	@status=0; \
-	signoff run signoff/ldpc_engine.toml -j $(THREADS) --out $(SIGNOFF_ENGINE_OUT) || status=1; \
-	$(MAKE) --no-print-directory top-layout TOP_POWER=$(SIGNOFF_TOP_OUT)/power/instances.tsv || status=1; \
-	signoff run signoff/ldpc_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-engine-run || status=1; \
+	$(MAKE) --no-print-directory top-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-top-run || status=1; \
 	$(MAKE) --no-print-directory ir-top ENGINE_IR=$(SIGNOFF_ENGINE_OUT)/ir TOP_POWER=$(SIGNOFF_TOP_OUT)/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_TOP_OUT) || status=1; \
 	exit $$status
+
+# The whole runs have targets of their own because make runs a recipe line
+# that calls make even under -n, so make -n signoff only prints them.
+signoff-engine-run:
+	signoff run signoff/ldpc_engine.toml -j $(THREADS) --out $(SIGNOFF_ENGINE_OUT)
+
+signoff-top-run:
+	signoff run signoff/ldpc_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT)
 
 model:
 	python3 model/ldpc_model.py check
