@@ -1198,14 +1198,14 @@ That drop is about 4.8 uV times the square of the joint pitch in um, which is
    * - engine drop, VDD / VSS
      - 2.0%
      - 0.90% / 0.86%
-     - t05: ir check with the macro power floor in place (nothing added),
-       engine layout of commit 45fa20b
+     - t05: ir check with no macro power added, engine layout of commit
+       45fa20b
    * - top drop, VDD / VSS, by the sign-off command, fed from bumps at a
        30 um pitch
      - 1.0%
      - 2.55% / 2.56%, at the one node of ``u_engine3`` and ``u_engine2``
-     - t05: ir check by signoff 1.6d with the macro power floor in place
-       (nothing added), top layout of commit 9f0c69b
+     - t05: ir check by signoff 1.6d with no macro power added, top layout
+       of commit 9f0c69b
    * - top drop, VDD / VSS, the top flow's own estimate, each engine's
        current at its joints and the top's cells at their workload power
      - 1.0%
@@ -1243,11 +1243,12 @@ estimate. The sums add the two levels' unrounded worst drops on each rail. The
 requirements assume 3 mW for each 256x64 macro and 2 mW for each 64x64
 macro. On the workload the kit's Liberty gives a 256x64 about 2.88 mW of
 internal power, 0.13 mW of leakage and up to 0.06 mW for its outputs, and a
-64x64 5.87 mW, so no macro lies below the assumption. The scripts that write
-each level's feed points also write a ``[power] macro_mw`` setting wherever
-a macro of the level's last sign-off run draws less than the assumption,
-adding the shortfall of the lowest instance to every instance of that
-macro. Runs e05 and t04 need none.
+64x64 5.87 mW, so no macro lies below the assumption. Power added to a
+macro kind for the drop analysis is a committed table of the project, each
+entry with its reason, and the scripts that write each level's feed points
+turn it into the ``[power] macro_mw`` setting. The table is empty, since
+runs e05 and t04 need no addition. After the whole runs, a check holds the
+lowest instance of each macro kind, with its addition, to the assumption.
 
 The sign-off command joins each engine's whole current (87 mA a rail) to the
 middles of its 18 M6 pins through one node. It therefore counts again the
@@ -1386,6 +1387,9 @@ through its shortest resets and fails on any unknown control output, and
 ``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py`` and
 ``scripts/check_targets.py`` hold the layouts to the floorplan, scan and SLVT
 targets. ``scripts/flat_timing.tcl`` times the two levels flat.
+``scripts/macro_power.py check`` fails when a memory macro in a level's whole
+run, with the power its configuration adds, draws less than the
+requirements assume (see `Power`_).
 
 
 Sign-off status

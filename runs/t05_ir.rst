@@ -20,11 +20,24 @@ current version.
 Fix
 ---
 
-The scripts that write each level's ``[power]`` table now read the
-level's last sign-off run (``power/instances.tsv``) and add the
-requirements' figure less the lowest instance's power, with
-``macro_mw``, to every macro of a kind that falls short. None does, so
-both tables only say so.
+Power added to the macros is a committed table in
+``scripts/macro_power.py``, each entry a macro kind, the milliwatts added to
+every instance and the reason. The scripts that write each level's
+``[power]`` table write its entries for the level's own macros as
+``macro_mw``, or a comment line when there are none. The table is empty,
+because no macro draws less than the requirements' figure on the
+workload. The run was made with scripts (commit f3bab84) that took the
+shortfall from the level's last sign-off run instead, which made the layout
+targets depend on an earlier build. Those scripts were replaced by the
+table, and the tables written now differ from the run's only in their
+comment lines, so the figures below stand.
+
+After the whole runs, ``make signoff`` calls ``scripts/macro_power.py
+check`` on both levels. It fails when the lowest instance of a macro kind,
+with the configured addition, is under its floor, and names the addition
+needed. It also fails on a table it can't read, on a run without a macro
+kind that the level must have, and on a configuration whose ``macro_mw`` is
+not the table's.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +83,14 @@ Results
    estimate     VDD worst drop 3.40 mV, 0.49% of 0.70 V, u_engine2_joint_162 at (290.7120, 145.6070)
                 VSS worst drop 3.48 mV, 0.50% of 0.70 V, u_engine2_joint_399 at (285.6720, 150.6230)
 
+   macro power of ldpc_engine in build/signoff/ldpc_engine/power/instances.tsv, with the additions of signoff/ldpc_engine.power.toml
+     fakeram_256x64: 10 instances, lowest 3.018 mW (u_banks.g_bank[2].u_received.u_macro), 0 mW added, floor 3 mW
+     fakeregfile_64x64: 4 instances, lowest 5.874 mW (u_column.g_layer[0].u_syndrome.u_macro), 0 mW added, floor 2 mW
+   MACRO POWER PASS
+   macro power of ldpc_top in build/signoff/ldpc_top/power/instances.tsv, with the additions of signoff/ldpc_top.power.toml
+     fakeram_256x64: 9 instances, lowest 3.012 mW (u_collector.g_output[2].u_ram.u_macro), 0 mW added, floor 3 mW
+   MACRO POWER PASS
+
 .. list-table::
    :header-rows: 1
 
@@ -114,9 +135,13 @@ the estimate, is within its share, so no grid change is proposed.
 Not checked
 -----------
 
-No whole run was made, so ``rebuilt``, ``levels`` and ``record`` were not
-run on the new tables. A nonzero ``macro_mw`` was only read by ``signoff
-validate``, not counted in a run, and whether the top then takes an engine's
-addition with the engine's own power was not seen. Current density and
-dynamic drop were not analysed. The top's layout is to be rebuilt, and these
-figures hold for the layouts above only.
+No whole run was made, so ``levels`` and ``record`` were not run on the new
+tables. ``rebuilt`` was run alone (``--only rebuilt``) on the engine's
+regenerated table and passes. The macro power check was run on the copies
+of runs e05 and t04, and on ``tests/cases/macro_power_low.tsv``, a short
+table with one RAM at 2.892 mW, on which it fails as it must. A nonzero
+``macro_mw`` was only read by ``signoff validate``, not counted in a run,
+and whether the top then takes an engine's addition with the engine's own
+power was not seen. Current density and dynamic drop were not analysed. The
+top's layout is to be rebuilt, and these figures hold for the layouts above
+only.

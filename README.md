@@ -53,8 +53,9 @@ Closed: at the engine, every check of the sign-off command (SIGNOFF PASS,
 e05); at the top, every check but IR drop, with mutants and levels closed
 since t04 as above; at both, the scan
 shift through every chain on the routed netlists, the four-state reset
-simulation, flat timing at SS and FF, the floorplan and scan targets and the
-SLVT share.
+simulation, flat timing at SS and FF, the floorplan and scan targets, the
+SLVT share, and each memory macro's power on the workload against the
+requirements' figure (runs e05 and t04, `scripts/macro_power.py check`).
 
 Open:
 
