@@ -37,11 +37,13 @@ signoff: engine
 
 # The whole runs have targets of their own because make runs a recipe line
 # that calls make even under -n, so make -n signoff only prints them.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-engine-run:
-	signoff run signoff/ldpc_engine.toml -j $(THREADS) --out $(SIGNOFF_ENGINE_OUT)
+	signoff run signoff/ldpc_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ENGINE_OUT)
 
 signoff-top-run:
-	signoff run signoff/ldpc_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT)
+	signoff run signoff/ldpc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_OUT)
 
 model:
 	python3 model/ldpc_model.py check
