@@ -3,8 +3,8 @@ IR drop with the macro power floor (t05)
 
 Run t05 repeats the static drop of both levels on the layouts of t04 (top,
 commit 9f0c69b) and e05 (engine, commit 45fa20b), with ``signoff run
---only ir`` of signoff 1.6d and the configurations of commit f3bab84, and
-the top flow's own estimate with the scripts of commit cab97c7. Every
+--only ir`` of signoff 1.6d and the configurations of commit 931ad55, and
+the top flow's own estimate with the scripts of commit 3bf73c8. Every
 figure rests on the fake SRAMs' typical-only models and is an estimate.
 
 Cause
@@ -26,7 +26,7 @@ every instance and the reason. The scripts that write each level's
 ``[power]`` table write its entries for the level's own macros as
 ``macro_mw``, or a comment line when there are none. The table is empty,
 because no macro draws less than the requirements' figure on the
-workload. The run was made with scripts (commit f3bab84) that took the
+workload. The run was made with scripts (commit 931ad55) that took the
 shortfall from the level's last sign-off run instead, which made the layout
 targets depend on an earlier build. Those scripts were replaced by the
 table, and the tables written now differ from the run's only in their
