@@ -1351,10 +1351,11 @@ RTL and on the synthesized and routed engine netlists.
    * - ``workload``
      - sustained six-pass workload, codeword interval and activity for power
    * - ``passes``
-     - isolated codewords of 1 to 15 passes, pass length and codeword
-       latency, pass limits of 0, 12 and 15, first thresholds of 0 and 7, and
-       a core reset, a register reset and both together with
-       every engine idle, each followed by a codeword
+     - isolated codewords at pass limits of 0 to 15, each judged against
+       the specified latencies to its first and last ``cd_`` beat, pass
+       length, first thresholds of 0 and 7, and a core reset, a register
+       reset and both together with every engine idle, each followed by a
+       codeword
    * - ``reuse``
      - failing codewords followed in the same contexts by error-free ones,
        and the mixed set
