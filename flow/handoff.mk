@@ -127,3 +127,30 @@ $(HANDOFF_TOP)/ldpc_top_%.sdc: $(TOP_SDC) $(TOP_BUILD)/final.odb flow/ldpc_top/m
 	SIGNOFF_MODE=$* VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_top_$*_written.sdc $(TOP_FLOW_ENV) $(HANDOFF_OPENROAD) flow/ldpc_top/mode_sdc.tcl > $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log; exit 1; }
 	$(call finish_mode_sdc,ldpc_top,$*,$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(HANDOFF_ENGINE)/ldpc_engine_slow.lib)
+
+# figures of the integration notes
+# Each session times the routed top at one corner from the hand-off views,
+# with the engines as their timing views (top) or as their netlists (flat),
+# and the script sets the views' own figures beside them.
+INTEGRATION_BUILD := build/integration
+INTEGRATION_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),$(INTEGRATION_BUILD)/top_$(corner).txt $(INTEGRATION_BUILD)/flat_$(corner).txt)
+INTEGRATION_TOP_INPUTS = $(HANDOFF_TOP)/ldpc_top.v $(HANDOFF_TOP)/ldpc_top_$(1).spef $(HANDOFF_TOP)/ldpc_top_func.sdc
+INTEGRATION_ENGINE_INPUTS_top = $(HANDOFF_ENGINE)/ldpc_engine.lef $(HANDOFF_ENGINE)/ldpc_engine_$(1).lib
+INTEGRATION_ENGINE_INPUTS_flat = $(HANDOFF_ENGINE)/ldpc_engine.v $(HANDOFF_ENGINE)/ldpc_engine_$(1).spef
+
+.PHONY: integration-figures
+integration-figures: $(INTEGRATION_SESSIONS) scripts/integration_figures.py $(HANDOFF_TOP)/ldpc_top.lef $(TOP_BUILD)/final.odb \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ldpc_top_$(corner).lib $(HANDOFF_ENGINE)/ldpc_engine_$(corner).lib)
+	python3 scripts/integration_figures.py --handoff $(HANDOFF) --def $(TOP_BUILD)/final.def \
+	  --sessions $(INTEGRATION_BUILD) --output $(INTEGRATION_BUILD)/figures.txt
+
+# $(1): session, $(2): corner
+define integration_session
+$(INTEGRATION_BUILD)/$(1)_$(2).txt: scripts/integration_figures.tcl $(call INTEGRATION_TOP_INPUTS,$(2)) $(call INTEGRATION_ENGINE_INPUTS_$(1),$(2))
+	@mkdir -p $$(@D)
+	FIGURES_SESSION=$(1) FIGURES_CORNER=$(2) FIGURES_HANDOFF=$(HANDOFF) FIGURES_OUTPUT=$$@.new \
+	  $$(PNR_RUN) scripts/integration_figures.tcl > $(INTEGRATION_BUILD)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(INTEGRATION_BUILD)/$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach session,top flat,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call integration_session,$(session),$(corner)))))

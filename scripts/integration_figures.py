@@ -1,0 +1,440 @@
+#!/usr/bin/env python3
+"""Figures of the integration notes, read from the hand-off views and beside
+them the same figures timed on the routed netlists (scripts/integration_figures.tcl)."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("slow", "typical", "fast")
+
+# port groups of the arcs: clock, direction and the ports' names
+GROUPS = {
+    "rd_in": ("core_clk", "setup", re.compile(r"rd_(valid|last|data\[\d+\])$")),
+    "rd_out": ("core_clk", "clock to output", re.compile(r"rd_ready$")),
+    "cd_in": ("core_clk", "setup", re.compile(r"cd_ready$")),
+    "cd_out": ("core_clk", "clock to output", re.compile(r"cd_(valid|last|fail|data\[\d+\]|passes\[\d+\])$")),
+    "csr_in": ("reg_clk", "setup", re.compile(r"csr_(req|we|addr\[\d+\]|wdata\[\d+\])$")),
+    "csr_out": ("reg_clk", "clock to output", re.compile(r"csr_(ack|rdata\[\d+\])$")),
+}
+GROUP_PORTS = {
+    "rd_in": "rd_valid, rd_last, rd_data",
+    "rd_out": "rd_ready",
+    "cd_in": "cd_ready",
+    "cd_out": "cd_valid, cd_last, cd_data, cd_passes, cd_fail",
+    "csr_in": "csr_req, csr_we, csr_addr, csr_wdata",
+    "csr_out": "csr_ack, csr_rdata",
+}
+
+# The arcs are read where the sessions time them: zero slew at every input
+# and 10 fF at every output, the load of the constraints.
+CONDITIONS = {
+    "related_pin_transition": 0.0,
+    "constrained_pin_transition": 0.0,
+    "input_net_transition": 0.0,
+    "total_output_net_capacitance": 10.0,
+}
+
+# differences above this share are explained in the notes
+TOLERANCE = 0.01
+
+
+class InputError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+
+
+# Liberty
+
+class Group:
+    def __init__(self, kind, name):
+        self.kind = kind
+        self.name = name
+        self.attributes = {}
+        self.children = []
+
+    def find(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+    def walk(self, kind):
+        for child in self.children:
+            if child.kind == kind:
+                yield child
+            yield from child.walk(kind)
+
+
+LIBERTY_TOKEN = re.compile(
+    r"\s*(?:(?P<close>\})|(?P<kind>[A-Za-z_][\w.]*)\s*"
+    r"(?:\((?P<arguments>[^)]*)\)\s*(?P<end>[{;])?|:\s*(?P<value>[^;]*);))",
+    re.S)
+
+
+def unquote(text):
+    return text.strip().strip('"')
+
+
+def read_liberty(path):
+    text = re.sub(r"/\*.*?\*/", "", read_text(path), flags=re.S).replace("\\\n", "")
+    root = Group("root", "")
+    stack = [root]
+    position = 0
+    while True:
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            if text[position:].strip():
+                line = text.count("\n", 0, position) + 1
+                raise InputError(f"{path}:{line}: cannot read '{text[position:position + 40].strip()}'")
+            break
+        position = match.end()
+        if match["close"]:
+            stack.pop()
+            if not stack:
+                raise InputError(f"{path}: unbalanced braces")
+        elif match["value"] is not None:
+            stack[-1].attributes[match["kind"]] = unquote(match["value"])
+        elif match["end"] == "{":
+            group = Group(match["kind"], unquote(match["arguments"]))
+            stack[-1].children.append(group)
+            stack.append(group)
+        else:
+            stack[-1].attributes[match["kind"]] = match["arguments"]
+    if len(stack) != 1:
+        raise InputError(f"{path}: unbalanced braces")
+    libraries = root.find("library")
+    if len(libraries) != 1:
+        raise InputError(f"{path} holds {len(libraries)} libraries")
+    return libraries[0]
+
+
+def numbers(text):
+    return [float(value) for value in unquote(text).replace('"', "").replace(" ", "").split(",") if value]
+
+
+def interpolate(points, values, at):
+    if len(points) == 1:
+        return values[0]
+    index = 0
+    while index < len(points) - 2 and points[index + 1] < at:
+        index += 1
+    low, high = points[index], points[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (at - low) / (high - low)
+
+
+def table_value(library, table):
+    """The value of a table at the conditions of the sessions."""
+    if table.name == "scalar":
+        return numbers(table.attributes["values"])[0]
+    templates = {group.name: group for group in library.find("lu_table_template")}
+    if table.name not in templates:
+        raise InputError(f"no table template {table.name}")
+    template = templates[table.name]
+    axes = []
+    for number in ("1", "2"):
+        variable = template.attributes.get(f"variable_{number}")
+        if variable is None:
+            break
+        if variable not in CONDITIONS:
+            raise InputError(f"template {table.name} varies with {variable}")
+        index = table.attributes.get(f"index_{number}", template.attributes.get(f"index_{number}"))
+        axes.append((numbers(index), CONDITIONS[variable]))
+    rows = [numbers(row) for row in re.findall(r'"([^"]*)"', table.attributes["values"])]
+    if len(axes) == 1:
+        return interpolate(axes[0][0], rows[0], axes[0][1])
+    (first, at_first), (second, at_second) = axes
+    return interpolate(first, [interpolate(second, row, at_second) for row in rows], at_first)
+
+
+def arc_value(library, timing, kinds):
+    values = [table_value(library, table) for kind in kinds for table in timing.find(kind)]
+    if not values:
+        raise InputError(f"an arc of {timing.attributes.get('timing_type')} has no {' or '.join(kinds)} table")
+    return max(values)
+
+
+def view_figures(path):
+    """Worst setup and clock to output of each group, and the clock tree paths."""
+    library = read_liberty(path)
+    cells = library.find("cell")
+    if len(cells) != 1:
+        raise InputError(f"{path} holds {len(cells)} cells")
+    worst = {}
+    trees = {}
+    for pin in cells[0].walk("pin"):
+        for timing in pin.find("timing"):
+            kind = timing.attributes.get("timing_type")
+            clock = timing.attributes.get("related_pin")
+            # the groups with a condition hold the early times
+            if "sdf_cond" in timing.attributes:
+                continue
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                trees[(pin.name, kind)] = arc_value(library, timing, ("cell_rise",))
+                continue
+            for group, (group_clock, role, pattern) in GROUPS.items():
+                if not pattern.match(pin.name) or clock != group_clock:
+                    continue
+                if role == "setup" and kind == "setup_rising":
+                    value = arc_value(library, timing, ("rise_constraint", "fall_constraint"))
+                elif role == "clock to output" and kind == "rising_edge":
+                    value = arc_value(library, timing, ("cell_rise", "cell_fall"))
+                else:
+                    continue
+                if group not in worst or value > worst[group][0]:
+                    worst[group] = (value, pin.name)
+    missing = [group for group in GROUPS if group not in worst]
+    if missing:
+        raise InputError(f"{path} has no arc of {', '.join(missing)}")
+    return worst, trees
+
+
+def clock_tree_delay(path, slew):
+    """The engine's insertion at the slew at its clock pin, midway between its shortest and longest path."""
+    library = read_liberty(path)
+    total = 0.0
+    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+        tables = [timing.find("cell_rise")[0] for pin in library.walk("pin") if pin.name == "core_clk"
+                  for timing in pin.find("timing") if timing.attributes.get("timing_type") == kind]
+        if len(tables) != 1:
+            raise InputError(f"{path} has {len(tables)} {kind} arcs at core_clk")
+        templates = {group.name: group for group in library.find("lu_table_template")}
+        template = templates[tables[0].name]
+        if template.attributes.get("variable_1") != "input_net_transition":
+            raise InputError(f"{path}: {kind} does not vary with the input slew")
+        index = numbers(tables[0].attributes.get("index_1", template.attributes["index_1"]))
+        total += interpolate(index, numbers(tables[0].attributes["values"]), slew)
+    return total / 2
+
+
+# abstract and layout pins
+
+EDGES = ("west", "south", "east", "north")
+
+
+def edge_of(box, width, height):
+    x0, y0, x1, y1 = box
+    sides = [side for side, touches in
+             (("west", x0 <= 0), ("east", x1 >= width), ("south", y0 <= 0), ("north", y1 >= height)) if touches]
+    if len(sides) != 1:
+        raise InputError(f"a pin at {box} touches {len(sides)} edges")
+    return sides[0]
+
+
+def lef_pins(path):
+    text = read_text(path)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not size:
+        raise InputError(f"{path} has no SIZE")
+    width, height = float(size[1]), float(size[2])
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        name, body = match[1], match[2]
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        shapes = re.findall(r"LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)
+        if len(shapes) != 1:
+            raise InputError(f"{path}: pin {name} has {len(shapes)} shapes")
+        layer, *box = shapes[0]
+        pins[name] = (layer, tuple(float(value) for value in box))
+    return width, height, pins
+
+
+def def_pins(path):
+    pins = {}
+    width = height = None
+    units = None
+    inside = False
+    current = None
+    layer = offset = None
+    with open(path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                corners = [float(value) for value in re.findall(r"-?\d+", line)]
+                width, height = corners[2], corners[3]
+            elif line.startswith("PINS"):
+                inside = True
+            elif line.startswith("END PINS"):
+                break
+            elif inside:
+                started = re.match(r"\s*-\s+(\S+)\s+\+\s+NET", line)
+                if started:
+                    current = started[1]
+                    continue
+                shape = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if shape:
+                    layer, offset = shape[1], [float(value) for value in shape.group(2, 3, 4, 5)]
+                placed = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\b", line)
+                if placed and current:
+                    x, y = float(placed[1]), float(placed[2])
+                    box = (x + offset[0], y + offset[1], x + offset[2], y + offset[3])
+                    pins[current] = (layer, tuple(value / units for value in box))
+                    current = None
+    if units is None or width is None or not pins:
+        raise InputError(f"{path} has no units, die area or pins")
+    return width / units, height / units, pins
+
+
+def bus_name(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def pin_summary(width, height, pins):
+    summary = {}
+    for name, (layer, box) in pins.items():
+        edge = edge_of(box, width, height)
+        along = (box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2
+        entry = summary.setdefault(edge, {"count": 0, "layers": set(), "low": along, "high": along, "buses": {}})
+        entry["count"] += 1
+        entry["layers"].add(layer)
+        entry["low"] = min(entry["low"], along)
+        entry["high"] = max(entry["high"], along)
+        bus = entry["buses"].setdefault(bus_name(name), {"count": 0, "low": along, "high": along})
+        bus["count"] += 1
+        bus["low"] = min(bus["low"], along)
+        bus["high"] = max(bus["high"], along)
+    return summary
+
+
+# session figures
+
+def read_session(path):
+    figures = {"latency": {}, "arc": {}, "reference": {}, "pin": {}, "tree": {}}
+    for line in read_text(path).splitlines():
+        fields = line.split()
+        if not fields or fields[0] == "session":
+            continue
+        if fields[0] == "arc" and len(fields) == 5:
+            figures["arc"][(fields[1], fields[2])] = (float(fields[3]), fields[4])
+        elif fields[0] == "reference" and len(fields) == 5:
+            figures["reference"][fields[1]] = (fields[2], float(fields[4]))
+        elif fields[0] == "latency" and fields[1] == "nominal" and fields[4] == "arrival":
+            figures["pin"][fields[3].split("/")[0]] = (float(fields[5]), float(fields[7]))
+        elif fields[0] == "latency" and fields[1] == "nominal" and fields[4] == "count":
+            figures["latency"][(fields[2], fields[3])] = dict(zip(fields[4::2], map(float, fields[5::2])))
+        elif fields[0] == "latency" and fields[1] == "derated":
+            figures["tree"][(fields[2], fields[3])] = (float(fields[5]), float(fields[7]))
+        else:
+            raise InputError(f"{path}: cannot read '{line}'")
+    if len(figures["arc"]) != 2 * len(GROUPS):
+        raise InputError(f"{path} gives {len(figures['arc'])} arcs, not {2 * len(GROUPS)}")
+    return figures
+
+
+def difference(view, timed):
+    return abs(view - timed) / max(abs(timed), 1e-9)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
+    parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the top")
+    parser.add_argument("--sessions", required=True, help="folder of the sessions' figures, SESSION_CORNER.txt")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    parser.add_argument("--output", help="file for the tables, besides the standard output")
+    arguments = parser.parse_args()
+
+    handoff = Path(arguments.handoff)
+    sessions = Path(arguments.sessions)
+    lines = []
+    larger = []
+
+    # pins by edge, from the abstract and from the routed layout
+    width, height, pins = lef_pins(handoff / "ldpc_top" / "ldpc_top.lef")
+    view_edges = pin_summary(width, height, pins)
+    layout_width, layout_height, layout = def_pins(arguments.layout)
+    layout_edges = pin_summary(layout_width, layout_height, layout)
+    lines.append(f"pins by edge, ldpc_top.lef ({width:g} by {height:g} um) and the routed DEF")
+    lines.append(f"{'edge':6} {'pins':>5} {'DEF':>5} {'layers':8} {'span (um)':>20}")
+    for edge in EDGES:
+        entry = view_edges.get(edge, {"count": 0, "layers": set(), "low": 0, "high": 0, "buses": {}})
+        other = layout_edges.get(edge, {"count": 0})
+        span = f"{entry['low']:.3f} to {entry['high']:.3f}" if entry["count"] else "-"
+        lines.append(f"{edge:6} {entry['count']:5d} {other['count']:5d} {','.join(sorted(entry['layers'])):8} {span:>20}")
+        for name, bus in sorted(entry["buses"].items(), key=lambda item: item[1]["low"]):
+            lines.append(f"  {name:12} {bus['count']:3d} {bus['low']:9.3f} to {bus['high']:.3f}")
+    moved = sorted(name for name in pins if name not in layout or pins[name][0] != layout[name][0]
+                   or any(abs(a - b) > 0.001 for a, b in zip(pins[name][1], layout[name][1])))
+    lines.append(f"{len(pins)} signal pins in the abstract, {len(layout)} in the DEF, "
+                 f"{len(moved)} differing{': ' + ', '.join(moved[:8]) if moved else ''}")
+    if moved or len(pins) != len(layout):
+        larger.append("pins: the abstract and the routed DEF differ")
+
+    for corner in arguments.corners:
+        view, trees = view_figures(handoff / "ldpc_top" / f"ldpc_top_{corner}.lib")
+        top = read_session(sessions / f"top_{corner}.txt")
+        flat = read_session(sessions / f"flat_{corner}.txt")
+
+        lines.append("")
+        lines.append(f"arcs at the {corner} corner, ps: ldpc_top_{corner}.lib beside the routed top with the "
+                     f"engines' views (top) and flat, with and without the 5% OCV derate")
+        lines.append(f"{'ports':8} {'arc':16} {'view':>8} {'top':>8} {'flat':>8} {'no OCV':>8} "
+                     f"{'to flat':>8} {'to no OCV':>10}  worst port (view, flat)")
+        for group, (clock, role, _) in GROUPS.items():
+            value, port = view[group]
+            top_value = top["arc"][("derated", group)][0]
+            flat_value, flat_port = flat["arc"][("derated", group)]
+            nominal = flat["arc"][("nominal", group)][0]
+            share = difference(value, flat_value)
+            lines.append(f"{group:8} {role:16} {value:8.1f} {top_value:8.1f} {flat_value:8.1f} {nominal:8.1f} "
+                         f"{100 * share:7.1f}% {100 * difference(value, nominal):9.1f}%  {port}, {flat_port}")
+            if share > TOLERANCE:
+                larger.append(f"{corner} {group}: view {value:.1f} ps, flat {flat_value:.1f} ps")
+
+        lines.append("")
+        lines.append(f"clock insertion at the {corner} corner, ps, nominal, midway between early and late")
+        lines.append(f"{'clock':9} {'sinks':22} {'top mean':>9} {'min':>7} {'max':>7} {'flat mean':>10} {'min':>7} {'max':>7}")
+        for clock, kind in (("core_clk", "registers"), ("core_clk", "memories"), ("reg_clk", "registers")):
+            own = top["latency"][(clock, kind)]
+            other = flat["latency"][(clock, kind)]
+            lines.append(f"{clock:9} {'top ' + kind:22} {own['mean']:9.1f} {own['min']:7.1f} {own['max']:7.1f} "
+                         f"{other['mean']:10.1f} {other['min']:7.1f} {other['max']:7.1f}")
+        engine_view = handoff / "ldpc_engine" / f"ldpc_engine_{corner}.lib"
+        for engine, (arrival, slew) in sorted(top["pin"].items()):
+            inside = clock_tree_delay(engine_view, slew)
+            flat_arrival = flat["pin"][engine][0]
+            registers = flat["latency"][("core_clk", f"{engine}/registers")]
+            lines.append(f"{'core_clk':9} {engine + ' pin':22} {arrival:9.1f} {'':7} {'':7} {flat_arrival:10.1f}")
+            middle = (registers["min"] + registers["max"]) / 2
+            lines.append(f"{'core_clk':9} {engine + ' flops':22} {arrival + inside:9.1f} {'':7} {'':7} "
+                         f"{registers['mean']:10.1f} {registers['min']:7.1f} {registers['max']:7.1f}"
+                         f"   view's own {inside:.1f} at {slew:.1f} ps, flat midway {middle:.1f}")
+            if difference(arrival + inside, middle) > TOLERANCE:
+                larger.append(f"{corner} {engine}: view {arrival + inside:.1f} ps, flat midway {middle:.1f} ps")
+        for clock in ("core_clk", "reg_clk"):
+            early, late = flat["tree"][(clock, "registers")]
+            shortest = trees.get((clock, "min_clock_tree_path"))
+            longest = trees.get((clock, "max_clock_tree_path"))
+            if shortest is None or longest is None:
+                raise InputError(f"ldpc_top_{corner}.lib has no clock tree paths at {clock}")
+            nominal = flat["latency"][(clock, "registers")]
+            lines.append(f"{clock:9} clock tree paths of the view {shortest:.1f} to {longest:.1f}, top flops flat "
+                         f"{nominal['min']:.1f} to {nominal['max']:.1f}, derated {early:.1f} to {late:.1f}")
+        for clock in ("core_clk", "reg_clk"):
+            pin, arrival = top["reference"][clock]
+            lines.append(f"{clock:9} budget reference {pin}: {arrival:.1f}")
+
+    lines.append("")
+    if larger:
+        lines.append(f"{len(larger)} figures differ by more than {100 * TOLERANCE:g}%:")
+        lines.extend(f"  {entry}" for entry in larger)
+    else:
+        lines.append(f"every arc of the views is within {100 * TOLERANCE:g}% of flat timing")
+    text = "\n".join(lines) + "\n"
+    if arguments.output:
+        Path(arguments.output).write_text(text)
+    print(text, end="")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except InputError as error:
+        print(f"integration figures: {error}", file=sys.stderr)
+        sys.exit(1)
