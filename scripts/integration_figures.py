@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Figures of the integration notes, read from the hand-off views and beside
-them the same figures timed on the routed netlists (scripts/integration_figures.tcl)."""
+"""Figures of the integration notes as read from the hand-off views, beside
+the same figures timed on the routed netlists."""
 
 import argparse
 import re
@@ -17,14 +17,6 @@ GROUPS = {
     "cd_out": ("core_clk", "clock to output", re.compile(r"cd_(valid|last|fail|data\[\d+\]|passes\[\d+\])$")),
     "csr_in": ("reg_clk", "setup", re.compile(r"csr_(req|we|addr\[\d+\]|wdata\[\d+\])$")),
     "csr_out": ("reg_clk", "clock to output", re.compile(r"csr_(ack|rdata\[\d+\])$")),
-}
-GROUP_PORTS = {
-    "rd_in": "rd_valid, rd_last, rd_data",
-    "rd_out": "rd_ready",
-    "cd_in": "cd_ready",
-    "cd_out": "cd_valid, cd_last, cd_data, cd_passes, cd_fail",
-    "csr_in": "csr_req, csr_we, csr_addr, csr_wdata",
-    "csr_out": "csr_ack, csr_rdata",
 }
 
 # The arcs are read where the sessions time them: zero slew at every input
@@ -281,6 +273,38 @@ def def_pins(path):
     return width / units, height / units, pins
 
 
+def def_straps(path, layers):
+    """Width, count, first and last centre and pitches of each net's straps on each layer."""
+    text = read_text(path)
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)[1])
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not special:
+        raise InputError(f"{path} has no SPECIALNETS")
+    straps = {}
+    for entry in special[1].split(";"):
+        net = re.match(r"\s*-\s+(\S+)", entry)
+        if not net:
+            continue
+        pattern = r"(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)"
+        for layer, width, x0, y0, x1, y1 in re.findall(pattern, entry):
+            if layer not in layers:
+                continue
+            vertical = x1 == "*" or x0 == x1
+            centre = int(x0) if vertical else int(y0)
+            span = (int(y0), int(y0 if y1 == "*" else y1)) if vertical else (int(x0), int(x0 if x1 == "*" else x1))
+            key = (layer, net[1], int(width) / units, "vertical" if vertical else "horizontal")
+            straps.setdefault(key, {}).setdefault(centre, []).append(span)
+    summary = []
+    for (layer, net, width, direction), by_centre in sorted(straps.items()):
+        centres = sorted(by_centre)
+        pitches = sorted({centre - previous for previous, centre in zip(centres, centres[1:])})
+        low = min(min(span) for spans in by_centre.values() for span in spans)
+        high = max(max(span) for spans in by_centre.values() for span in spans)
+        summary.append((layer, net, direction, width, len(centres), centres[0] / units, centres[-1] / units,
+                        [pitch / units for pitch in pitches], low / units, high / units))
+    return summary
+
+
 def bus_name(pin):
     return re.sub(r"\[\d+\]$", "", pin)
 
@@ -365,6 +389,20 @@ def main():
                  f"{len(moved)} differing{': ' + ', '.join(moved[:8]) if moved else ''}")
     if moved or len(pins) != len(layout):
         larger.append("pins: the abstract and the routed DEF differ")
+
+    supplies = []
+    for match in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", read_text(handoff / "ldpc_top" / "ldpc_top.lef"), re.M | re.S):
+        if re.search(r"USE\s+(POWER|GROUND)", match[2]):
+            layers = sorted(set(re.findall(r"LAYER\s+(\S+)", match[2])))
+            shapes = len(re.findall(r"\bRECT\b", match[2]))
+            supplies.append(f"{match[1]} {shapes} shapes on {','.join(layers)}")
+    lines.append("")
+    lines.append(f"supply straps of the routed DEF, um; supply pins of the abstract: {'; '.join(supplies)}")
+    lines.append(f"{'layer':5} {'net':4} {'direction':10} {'width':>6} {'count':>5} {'centres':>18} {'pitch':>6} {'extent':>18}")
+    for layer, net, direction, width, count, first, last, pitches, low, high in def_straps(arguments.layout, ("M8", "M9")):
+        pitch = ",".join(f"{value:g}" for value in pitches)
+        lines.append(f"{layer:5} {net:4} {direction:10} {width:6.2f} {count:5d} {first:8.2f} to {last:6.2f} {pitch:>6} "
+                     f"{low:8.3f} to {high:.3f}")
 
     for corner in arguments.corners:
         view, trees = view_figures(handoff / "ldpc_top" / f"ldpc_top_{corner}.lib")
