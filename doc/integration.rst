@@ -2,13 +2,78 @@
 Gilthead-LDPC integration
 ==========================
 
-``ldpc_top`` is delivered as a hard block for the controller chip. It has one
-core clock and one register clock, two asynchronous resets, the ``rd_``
-stream from the flash channel sequencer on its west edge, the ``cd_`` stream
-to the buffer manager on its east edge, and the register port and scan on its
-south edge. These notes give what the chip must provide and what it receives.
-The ports and their protocols are specified in the interface specification,
-and the latencies and their derivation in the specification.
+``ldpc_top`` is delivered to the controller chip as a hard block of 423.36 by
+211.68 um. It has a core clock and a register clock, two asynchronous
+resets, the ``rd_`` stream from the flash channel sequencer on its west edge,
+the ``cd_`` stream to the buffer manager on its east edge, and the register
+port, the clocks, the resets and scan on its south edge. The chip joins its
+supplies on the M9 straps that cover it. These notes give what the chip must
+provide and what it receives. The ports and their protocols are specified in
+the interface specification, and the latencies in the specification.
+
+Every figure below is of the layouts of commit b3a26f8, for which
+``make handoff`` builds the views and ``make integration-figures`` prints the
+pin map, the grid, the clock insertion, the budgets' reference registers and
+the timing arcs, from the views and from timing of the routed netlists. Where
+a figure comes from another run, that run is named. The top's layout of this
+commit has had no whole sign-off run yet (the last, t04, was of commit
+9f0c69b), and the open items are listed in the specification, section
+Sign-off status.
+
+Pins
+====
+
+Every signal pin is on the west, south or east edge, and the north edge has
+none. The pins on the west and east edges are 0.084 by 0.024 um on M4 and
+those on the south edge 0.024 by 0.084 um on M5. The span of each group is
+measured along its edge from the block's lower left corner, between the
+centres of its first and last pin.
+
+.. list-table:: Signal pins of ldpc_top
+   :header-rows: 1
+   :widths: 10 8 8 44 30
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - span (um)
+   * - west
+     - M4
+     - 67
+     - ``rd_data`` (64), ``rd_valid``, ``rd_last``, ``rd_ready``
+     - y 106.524 to 115.452
+   * - east
+     - M4
+     - 72
+     - ``cd_fail``, ``cd_passes`` (4)
+     - y 77.916 to 106.428
+   * -
+     -
+     -
+     - ``cd_data`` (64), ``cd_valid``, ``cd_last``, ``cd_ready``
+     - y 100.956 to 119.964
+   * - south
+     - M5
+     - 136
+     - ``csr_addr`` (16), ``csr_wdata`` (32), ``csr_rdata`` (32),
+       ``csr_req``, ``csr_we``, ``csr_ack``, ``scan_in`` (24), ``scan_out``
+       (24), ``scan_en``, ``reg_clk`` (x 27.708), ``reg_rst_n`` (x 27.996)
+     - x 2.172 to 35.580
+   * -
+     -
+     -
+     - ``core_clk``, ``core_rst_n``
+     - x 211.692 and 215.100
+   * - north
+     -
+     - 0
+     -
+     -
+
+The 275 signal pins of the abstract have the same layers and places as in
+the routed layout. The abstract obstructs every layer from M1 to M9 over the
+whole block, so the chip routes nothing over it.
 
 Clocks
 ======
@@ -37,9 +102,57 @@ and 10 ps of hold uncertainty on each clock. ``core_clk`` is half the
 must receive the divided clock itself at its ``core_clk`` pin, and the
 sequencer and the buffer manager must time their side of ``rd_`` and ``cd_``
 against that same clock. Both clocks must run whenever either reset is
-asserted. The insertion delay of each clock from its pin to the block's port
-registers is given in the specification, section Clocks, for balancing the
-chip's trees.
+asserted.
+
+Insertion delay
+---------------
+
+The table gives the insertion delay of each clock from the block's pin, for
+balancing the chip's trees. ``core_clk`` reaches the top's own flops and,
+through the four engine clock pins, each engine's tree, whose own delay the
+engine's timing view gives. Each figure is the arrival of a rising edge that
+is ideal at the pin (zero slew), midway between the early and the late
+arrival, on the routed top with the engines' timing views, with each corner
+timed in a session of its own. The memories' clock pins and the clock gates
+are not counted among the flops.
+
+.. list-table:: Insertion delay in ps (mean, and least to greatest)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - sinks
+     - slow
+     - typical
+     - fast
+   * - top's ``core_clk`` flops (1,604)
+     - 311.9 (296.7 to 326.7)
+     - 233.3 (222.2 to 246.4)
+     - 189.0 (178.1 to 201.6)
+   * - ``reg_clk`` flops (239)
+     - 288.3 (268.7 to 295.6)
+     - 223.2 (210.1 to 226.8)
+     - 187.2 (171.7 to 193.9)
+   * - engine clock pins
+     - 142.6 to 142.7
+     - 106.8 to 107.2
+     - 86.4 to 86.8
+   * - engine's own tree, from its view
+     - 176.3 to 176.5
+     - 128.4 to 128.5
+     - 100.9 to 101.0
+   * - engine flops, pin and own tree
+     - 318.9 to 319.1
+     - 235.3 to 235.7
+     - 187.3 to 187.8
+
+The engine's own figure is midway between the shortest and the longest path
+of its view, at the slew at its pin (34 to 35 ps at the slow corner). Timed
+flat, with each engine's netlist and parasitics in place of its view, the
+engine clock pins arrive 1.2 ps later, and the engines' flops lie between
+302.2 and 336.5 ps at the slow corner, with 319.2 to 319.5 ps midway, so the
+view's figure holds within 0.5 ps. The chip's driver at each clock pin adds
+its own delay and slew. The timing models give each clock's shortest and
+longest tree path as a function of the slew at the pin.
 
 Resets
 ======
@@ -61,106 +174,357 @@ so a reset takes effect only while its clock runs.
   reset while the register domain is out of reset, and after a register reset
   the first request is taken at the third ``reg_clk`` edge after the rise.
 
+The resets have no input delay. Their paths into the reset synchronizers are
+bounded to 937 ps inside the block, with no hold check, in both modes.
+
 Port timing
 ===========
 
-Each budget below is the part of the period that the chip may use outside the
-block, as an input delay for inputs and an output delay for outputs, counted
-from the mean arrival of the clock at the block's port registers. The
-minimum delays are zero. The block assumes that each input is driven by a
-``BUFx2_ASAP7_75t_R`` and that each output drives 10 fF. The derivation of
-the inside shares is in the specification, section Port timing.
+Each port of the block is registered next to its pin. Each budget below is
+the part of the period that the chip may use outside the block, as an input
+delay for inputs and an output delay for outputs. The minimum delays are
+zero. The block assumes that each input is driven by a ``BUFx2_ASAP7_75t_R``
+and that each output drives 10 fF. The derivation of the inside shares is in
+the specification, section Port timing.
 
-.. list-table::
+.. list-table:: Port budgets
    :header-rows: 1
-   :widths: 36 14 14 36
+   :widths: 40 14 23 23
 
    * - ports
      - clock
-     - budget
-     - edge
+     - functional
+     - shift
    * - ``rd_valid``, ``rd_data``, ``rd_last``, ``rd_ready``
      - ``core_clk``
      - 375 ps
-     - west, at the middle
+     - 375 ps
    * - ``cd_valid``, ``cd_data``, ``cd_last``, ``cd_passes``, ``cd_fail``,
        ``cd_ready``
      - ``core_clk``
      - 515 ps
-     - east, at the middle
+     - 515 ps
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``, ``csr_ack``,
        ``csr_rdata``
      - ``reg_clk``
      - 2.0 ns
-     - south, under the west strip
-   * - ``scan_en``, ``scan_in``, ``scan_out`` (shift only)
-     - either, 10 ns
      - 2.0 ns
-     - south, under the west strip
-   * - ``core_rst_n``, ``reg_rst_n``
-     - asynchronous
-     - none
-     - south, ``core_rst_n`` beside ``core_clk``
+   * - ``scan_in`` and ``scan_out`` bits 22 to 0
+     - ``core_clk``
+     - 187.4 ps
+     - 2.0 ns
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``reg_clk``
+     - 800 ps
+     - 2.0 ns
+   * - ``scan_en``
+     - both
+     - held low
+     - 2.0 ns
 
-Pins on the west and east edges are on M4 and pins on the south edge on M5.
-The resets have no input delay. Their paths into the reset synchronizers are
-bounded to 937 ps inside the block.
+The budgets count from the mean arrival of the clock at the block's flops.
+In the constraints of the hand-off each budget is a number counted from the
+clock pin of the flop whose arrival lies nearest that mean, and the table
+gives that flop's arrival in the routed top, timed as the insertion delay
+above.
+
+.. list-table:: Reference flops of the budgets, arrival in ps
+   :header-rows: 1
+   :widths: 16 42 14 14 14
+
+   * - clock
+     - flop
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - ``u_collector.data_select[0]``
+     - 311.5
+     - 233.2
+     - 188.3
+   * - ``reg_clk``
+     - ``u_registers.failures[10]``
+     - 284.6
+     - 224.1
+     - 191.6
+
+Timing models
+-------------
+
+The timing models state the inside of each budget as a setup time at an
+input and a clock to output at an output, both counted from the clock pin.
+The table gives the worst arc of each port group as read from the model of
+each corner at zero slew and a 10 fF load, beside the same arc timed on the
+routed netlists of both levels with their parasitics, each engine copy read
+in place, with and without the 5% OCV derate. A negative setup means that
+data may arrive after the edge at the clock pin, since the clock reaches the
+port flops later than the pin.
+
+.. list-table:: Worst arcs in ps, model and flat timing
+   :header-rows: 1
+   :widths: 26 14 12 16 16 16
+
+   * - ports
+     - arc
+     - corner
+     - model
+     - flat
+     - flat without OCV
+   * - ``rd_valid``, ``rd_data``, ``rd_last``
+     - setup
+     - slow
+     - −118.4
+     - −118.3
+     - −140.3
+   * -
+     -
+     - typical
+     - −104.4
+     - −104.3
+     - −119.6
+   * -
+     -
+     - fast
+     - −90.5
+     - −90.3
+     - −102.3
+   * - ``rd_ready``
+     - clock to output
+     - slow
+     - 629.3
+     - 660.7
+     - 629.2
+   * -
+     -
+     - typical
+     - 463.0
+     - 485.6
+     - 462.5
+   * -
+     -
+     - fast
+     - 367.0
+     - 385.2
+     - 366.9
+   * - ``cd_ready``
+     - setup
+     - slow
+     - −60.0
+     - −59.8
+     - −84.3
+   * -
+     -
+     - typical
+     - −57.2
+     - −57.1
+     - −74.9
+   * -
+     -
+     - fast
+     - −51.6
+     - −51.5
+     - −65.5
+   * - ``cd_valid``, ``cd_data``, ``cd_last``, ``cd_passes``, ``cd_fail``
+     - clock to output
+     - slow
+     - 572.7
+     - 609.9
+     - 580.9
+   * -
+     -
+     - typical
+     - 409.8
+     - 430.1
+     - 409.7
+   * -
+     -
+     - fast
+     - 325.2
+     - 341.2
+     - 325.0
+   * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
+     - setup
+     - slow
+     - 489.8
+     - 489.8
+     - 441.0
+   * -
+     -
+     - typical
+     - 297.1
+     - 297.1
+     - 263.5
+   * -
+     -
+     - fast
+     - 195.8
+     - 195.8
+     - 170.6
+   * - ``csr_ack``, ``csr_rdata``
+     - clock to output
+     - slow
+     - 945.3
+     - 992.6
+     - 945.4
+   * -
+     -
+     - typical
+     - 666.5
+     - 699.4
+     - 666.1
+   * -
+     -
+     - fast
+     - 509.3
+     - 534.8
+     - 509.4
+
+The setup arcs carry the 5% OCV derate of the constraints and agree with
+flat timing within 0.3%. The clock-to-output arcs are written without it.
+They lie 4.6% to 6.1% below flat timing, and but for the case below they
+agree with flat timing without the derate within 0.2% and, times 1.05, with
+flat timing within 0.2% (629.3 ps becomes 660.8 ps against 660.7 ps for
+``rd_ready`` at the slow corner). The chip's timing must therefore apply its OCV derate to the
+block's clock-to-output arcs and must not apply it again to the setup arcs.
+
+One difference remains. At the slow corner the worst ``cd_`` output is
+``cd_data[35]``, whose wire from its port buffer to the pin adds 3.2 fF and
+6.2 ps. The model drives the 10 fF from the buffer directly and leaves the
+wire out, so its arc for that pin is 10.7 ps short, and the group's worst arc
+is 1.4% below flat timing without the derate. At the typical and fast
+corners the worst ``cd_`` output is ``cd_fail``, whose wire is short. The
+hold arcs, the scan ports and the resets were not compared.
 
 Scan
 ====
 
 Every flop of the block is on a scan chain of one clock domain, and no chain
-is longer than 1,000 flops. ``scan_en`` is held low in functional operation
-and high during shift, and both clocks shift at 10 ns from their own pins.
-``scan_en`` drives every scan-enable pin and clock-gate test enable in the
-block through buffers only.
+is longer than 1,000 flops. The chains are stitched by the layout flow, and
+their order comes with the hand-off netlist. The scan flops have an inverted
+output only, so a chain inverts its data at every flop.
 
-.. list-table::
+.. list-table:: Scan chains
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 22 16 20 42
 
    * - ``scan_in``, ``scan_out`` bits
      - clock
+     - flops a chain
      - chains
    * - 4\ *e* + *j* (bits 15 to 0)
      - ``core_clk``
+     - 674
      - chain *j* (0 to 3) inside engine *e* (0 to 3)
-   * - 22 to 16
+   * - 16
      - ``core_clk``
-     - the top's own core-domain chains
+     - 230
+     - the top's own core-domain flops
+   * - 22 to 17
+     - ``core_clk``
+     - 229
+     - the top's own core-domain flops
    * - 23
      - ``reg_clk``
-     - the top's register-domain chain
+     - 239
+     - the top's register-domain flops
 
-The chains are stitched by the layout flow, and the order and length of every
-chain come with the hand-off netlist.
+In functional operation ``scan_en`` must be held low, and the block is timed
+with it at a constant 0. In shift, ``scan_en`` is high and is a timed input
+against both clocks with a budget of 2.0 ns, and both clocks shift at 10 ns
+from their own pins. ``scan_en`` drives every scan-enable pin and clock-gate
+test enable in the block through buffers only, never through a flop.
 
 Power
 =====
 
 The block has one supply net, VDD, and one ground, VSS, with the core supply
-of the ASAP7 kit. The top carries its main grid on M8 (horizontal) and M9
-(vertical), and the chip joins the block on its M9 straps. The block routes
-signals on M2 to M7, so the chip routes nothing over it.
+of the ASAP7 kit. Its supply pins are its M9 straps, and the chip joins the
+block on them. The top carries its main grid on M8 and M9, and both layers
+are shown below as routed.
 
-Inside the block the four engines carry their own grids on M1, M2, M5 and M6,
-with their supply pins on horizontal M6. The top joins each engine with
-vertical M7 straps, each crossing an M6 pin of its net, at a pitch of at most
-20 um, and ties them to its M8 straps. These joints are part of the block and
+.. list-table:: Main grid of the top
+   :header-rows: 1
+   :widths: 10 10 16 12 12 10 30
+
+   * - layer
+     - net
+     - direction
+     - width (um)
+     - pitch (um)
+     - straps
+     - centres (um)
+   * - M9
+     - VDD
+     - vertical
+     - 1.6
+     - 5.4
+     - 78
+     - x 3.78 to 419.58
+   * - M9
+     - VSS
+     - vertical
+     - 1.6
+     - 5.4
+     - 78
+     - x 6.48 to 422.28
+   * - M8
+     - VDD
+     - horizontal
+     - 1.6
+     - 5.4
+     - 39
+     - y 3.78 to 208.98
+   * - M8
+     - VSS
+     - horizontal
+     - 1.6
+     - 5.4
+     - 38
+     - y 6.48 to 206.28
+
+The M9 straps of VDD run from y 2.98 to 209.78 um and those of VSS from
+5.68 to 207.08 um, 55 of the VSS straps reaching down to 1.356 um. Inside the
+block the four engines carry their own grids on M1, M2, M5 and M6, with their
+supply pins on horizontal M6. The top joins each engine with vertical M7
+straps at a pitch of 10.08 um for each net, each crossing the M6 pins of its
+net, and ties them to its M8 straps. These joints are part of the block and
 need nothing from the chip.
 
-The static IR-drop limit of 3% a rail is shared inside the block as 2.0% in
-the engines and 1.0% in the top, measured from the M9 straps. The top's
-analysis feeds those straps from bumps at a 30 um pitch for each rail, with
-the two rails offset by half a pitch, so the chip must feed them at least that
-densely. The chip's own drop up to the straps comes in addition and belongs to
-the chip's budget. The memory macros are assumed to take 3 mW for each 256x64
-and 2 mW for each 64x64, 179 mW for the 65 macros of the block. The power of
-an engine and of the whole block on the sustained six-pass workload, and the
-static drop of each level, are given in the specification, section Power. The
-top's drop meets its share in the top flow's own estimate but not in the
-sign-off command's analysis, which joins each engine through one node, so it
-is still open.
+The static IR-drop limit is 3% of the supply a rail, measured from the M9
+straps. The block takes all 3% of it, shared as 2.0% in the engines and
+1.0% in the top, and the chip's own drop up to the straps comes in addition
+and belongs to the chip's budget. The top's analysis feeds the straps from
+bumps at a 30 um pitch for each rail, with 12 um pads and the two rails offset
+by half a pitch, so the chip must feed them at least that densely.
+
+.. list-table:: Static IR drop a rail (estimates)
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - level
+     - share
+     - measured
+   * - engine
+     - 2.0%
+     - 0.90%, in the engine's whole sign-off run e05, of the engine's
+       current layout
+   * - top
+     - 1.0%
+     - open: 0.49% on VDD and 0.50% on VSS in the top flow's own estimate,
+       2.55% and 2.56% in the sign-off command's analysis, which joins each
+       engine through one node (specification, section Sign-off status)
+   * - block
+     - 3.0%
+     - open with the top's share
+
+The power on the sustained six-pass workload at the typical corner is
+61.0 mW for an engine, 53.9 mW of it in the memories, from run e05 of the
+engine's current layout. For the whole block it is 276 mW, from the top's
+whole sign-off run t04 on its layout of commit 9f0c69b. The top's layout of
+commit b3a26f8 has no sign-off power figure yet. The memory macros have
+typical-corner views only, so every power and drop figure is an estimate.
+The requirements assume 3 mW for each 256x64 macro and 2 mW for each 64x64,
+179 mW for the 65 macros of the block.
 
 Hand-off views
 ==============
@@ -168,36 +532,51 @@ Hand-off views
 ``make handoff`` builds the views of both levels from the routed layouts, in
 ``build/handoff/ldpc_top/`` for the block and in ``build/handoff/ldpc_engine/``
 for timing the engines flat, from a clean checkout with the installed tools.
-None of the views is committed. A manifest in each folder lists every file
-with its size, the commit it was built from and the level's last whole
-sign-off run.
+Its rules are in ``flow/handoff.mk``. None of the views is committed. A
+manifest in each folder lists every file with its size, the commit it was
+built from and the level's last whole sign-off run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 22 24 54
 
    * - view
+     - files
      - content
    * - GDS
+     - ``ldpc_top.gds``
      - merged layout of the level, the top's with the four engines. The
        memory macros have no layout in the kit and stay empty cells
    * - LEF
+     - ``ldpc_top.lef``
      - abstract: outline, pins, and obstructions on every layer that the
        level uses, M1 to M9 at the top, where the M9 straps are the VDD and
        VSS pins
    * - Liberty
-     - timing model at the slow, typical and fast corners, each written with
-       that corner alone and without driving cells at the inputs
+     - ``ldpc_top_slow.lib``, ``_typical``, ``_fast``
+     - timing model at each corner, each written with that corner alone and
+       without driving cells at the inputs
    * - netlist
+     - ``ldpc_top.v``
      - Verilog netlist without fill cells, with the scan chains
    * - SPEF
+     - ``ldpc_top_slow.spef``, ``_typical``, ``_fast``
      - parasitics of the routed level, one file for each corner. ASAP7 has
        one set of extraction rules, so the three files are the same
    * - SDC
+     - ``ldpc_top_func.sdc``, ``ldpc_top_shift.sdc``
      - constraints of the functional and shift modes as sign-off reads them,
-       in ps and fF, with each port budget a number counted from one
-       register's clock pin (``-reference_pin``)
+       in ps and fF, with each port budget a number counted from one flop's
+       clock pin (``-reference_pin``)
 
-The memory macros have typical-corner views only. Sign-off derates them by
-10% at every corner, and every figure that rests on them, in the timing views
-as elsewhere, is an estimate.
+The engine's folder holds the same views of ``ldpc_engine``. The memory
+macros have typical-corner views only. Sign-off derates them by 10% at every
+corner, and every figure that rests on them, in the timing views as
+elsewhere, is an estimate.
+
+``make integration-figures`` reads the views and times the routed top at
+each corner in two sessions of its own, one with the engines' timing views
+and one flat with each engine's netlist and parasitics, and prints every
+figure of these notes that the views and the layout give. It writes its
+table to ``build/integration/figures.txt`` and takes about 20 s after
+``make handoff``.
