@@ -98,7 +98,9 @@ GDS. `make handoff` writes the views that the chip receives for each level in
 abstract, the netlist without fill, Liberty and SPEF for the slow, typical
 and fast corners, and the SDC of the `func` and `shift` modes. A manifest in
 each folder lists every file with its size, the commit it was built from and
-the level's last whole sign-off run. `make signoff` rebuilds both levels and
+the level's last whole sign-off run. `make integration-figures` then prints
+the figures of the integration notes from those views, beside the same
+figures timed on the routed netlists of both levels. `make signoff` rebuilds both levels and
 runs the sign-off command and the project's own checks, and `make model` runs
 the model's code checks.
 
