@@ -11,14 +11,14 @@ supplies on the M9 straps that cover it. These notes give what the chip must
 provide and what it receives. The ports and their protocols are specified in
 the interface specification, and the latencies in the specification.
 
-Every figure below is of the layouts of commit b3a26f8, for which
-``make handoff`` builds the views and ``make integration-figures`` prints the
-pin map, the grid, the clock insertion, the budgets' reference registers and
-the timing arcs, from the views and from timing of the routed netlists. Where
-a figure comes from another run, that run is named. The top's layout of this
-commit has had no whole sign-off run yet (the last, t04, was of commit
-9f0c69b), and the open items are listed in the specification, section
-Sign-off status.
+Every figure below is of the layouts that the whole sign-off runs e07
+(engine) and t08 (top) judged, built from the sources of commit a37a1e0.
+``make handoff`` builds their views, and ``make integration-figures`` prints
+the pin map, the grid, the clock insertion, the budgets' reference registers
+and the timing arcs, from the views and from timing of the routed netlists.
+Where a figure comes from another run, that run is named. The engine is
+signed off, the top ends SIGNOFF OPEN on its IR drop alone, and the open
+items are listed in the specification, section Sign-off status.
 
 Pins
 ====
@@ -506,7 +506,7 @@ by half a pitch, so the chip must feed them at least that densely.
      - measured
    * - engine
      - 2.0%
-     - 0.90%, in the engine's whole sign-off run e05, of the engine's
+     - 0.90%, in the engine's whole sign-off run e07, of the engine's
        current layout
    * - top
      - 1.0%
@@ -518,10 +518,9 @@ by half a pitch, so the chip must feed them at least that densely.
      - open with the top's share
 
 The power on the sustained six-pass workload at the typical corner is
-61.0 mW for an engine, 53.9 mW of it in the memories, from run e05 of the
-engine's current layout. For the whole block it is 276 mW, from the top's
-whole sign-off run t04 on its layout of commit 9f0c69b. The top's layout of
-commit b3a26f8 has no sign-off power figure yet. The memory macros have
+61.0 mW for an engine, 53.9 mW of it in the memories, from run e07. For the
+whole block it is 276 mW, from the top's whole sign-off run t08. The memory
+macros have
 typical-corner views only, so every power and drop figure is an estimate.
 The requirements assume 3 mW for each 256x64 macro and 2 mW for each 64x64,
 179 mW for the 65 macros of the block.

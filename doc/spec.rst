@@ -66,8 +66,8 @@ configuration to the core domain and the per-codeword results back.
 The plan estimated 25,000 instances in each engine and 12,000 in the top
 logic. The engine synthesizes to 10,646 cells, 2,696 of them registers, and
 the routed engine holds 14,238 instances (logic, clock-tree and hold buffers)
-besides its taps and fill (run e04). The routed top holds 8,619 cells of its
-own (run t01). The block therefore holds 65,571 placed instances and 65 SRAM
+besides its taps and fill (run e07). The routed top holds 8,598 cells of its
+own (run t08). The block therefore holds 65,550 placed instances and 65 SRAM
 macros, and these measured figures replace the planned size.
 
 
@@ -892,19 +892,19 @@ the register block.
    * - engine ``core_clk``
      - 187
      - 16.4
-     - e04
+     - e07
    * - top ``core_clk``
-     - 328
-     - 28.4
-     - t01
+     - 324
+     - 11.6
+     - t08
    * - top ``reg_clk``
-     - 344
-     - 4.5
-     - t01
+     - 324
+     - 4.9
+     - t08
 
 Sign-off allows each port register 5% of its clock's period from the mean
-(46.9 ps on ``core_clk``). The clock skew is 32.8 ps in the engine (run e04)
-and 49 ps in the top (run t01).
+(46.9 ps on ``core_clk``). The clock skew is 32.8 ps in the engine (run e07)
+and 28.5 ps in the top (run t08).
 
 Synchronizers
 -------------
@@ -1136,9 +1136,9 @@ zero.
      - pin to the first flop of a chain, last flop to pin, scan-enable tree
 
 The worst setup path of the top runs from ``cd_ready`` to the result
-handshake (+113 ps at the slow corner), and its worst hold path from
-``scan_in[16]`` to the first flop of its chain (+9.2 ps at the fast corner),
-both in run t01.
+handshake (+93.0 ps at the slow corner), and its worst hold path from
+``scan_in[23]`` to the first flop of its chain (+14.3 ps at the fast corner),
+both in run t08.
 
 At the engine boundary every port except ``core_clk`` and ``scan_en`` meets a
 register next to its pin on both sides, so each crossing of the boundary is a
@@ -1198,45 +1198,44 @@ That drop is about 4.8 uV times the square of the joint pitch in um, which is
    * - engine drop, VDD / VSS
      - 2.0%
      - 0.90% / 0.86%
-     - t05: ir check with no macro power added, engine layout of commit
-       45fa20b
+     - e07, whole run, no macro power added
    * - top drop, VDD / VSS, by the sign-off command, fed from bumps at a
        30 um pitch
      - 1.0%
      - 2.55% / 2.56%, at the one node of ``u_engine3`` and ``u_engine2``
-     - t05: ir check by signoff 1.6d with no macro power added, top layout
-       of commit 9f0c69b
+     - t08, whole run by signoff 1.6d, no macro power added (t05 read the
+       same on the layout of t04)
    * - top drop, VDD / VSS, the top flow's own estimate, each engine's
        current at its joints and the top's cells at their workload power
      - 1.0%
      - 0.49% / 0.50%, at the joints of ``u_engine2``
-     - t05: estimate with the power of run t04, top layout of commit
-       9f0c69b
+     - estimate of ``make signoff`` with the power of run t08 and the
+       engines' currents of run e07
    * - sum of both levels, VDD / VSS, by the sign-off command
      - 3%
      - 3.45% / 3.41%
-     - t05
+     - e07, t08
    * - sum of both levels, VDD / VSS, with the top flow's estimate
      - 3%
      - 1.38% / 1.35%
-     - t05
+     - e07 and the estimate
    * - 256x64 macro on the six-pass workload, typical corner
      - 3 mW
-     - 3.012 to 3.067 mW
-     - e05 (10 in the engine), t04 (9 in the top)
+     - 3.010 to 3.067 mW
+     - e07 (10 in the engine), t08 (9 in the top)
    * - 64x64 macro on the six-pass workload, typical corner
      - 2 mW
      - 5.874 to 5.879 mW
-     - e05
+     - e07
    * - engine power on the six-pass workload, typical corner
      -
      - 61 mW, of which 54 mW in the macros
-     - e05
+     - e07
    * - block power on the six-pass workload, typical corner, each engine
        counted at its 61 mW
      -
      - 276 mW
-     - t04
+     - t08
 
 Every figure in the table rests on the typical-only macro models and is an
 estimate. The sums add the two levels' unrounded worst drops on each rail. The
@@ -1247,7 +1246,7 @@ internal power, 0.13 mW of leakage and up to 0.06 mW for its outputs, and a
 macro kind for the drop analysis is a committed table of the project, each
 entry with its reason, and the scripts that write each level's feed points
 turn it into the ``[power] macro_mw`` setting. The table is empty, since
-runs e05 and t04 need no addition. After the whole runs, a check holds the
+runs e07 and t08 need no addition. After the whole runs, a check holds the
 lowest instance of each macro kind, with its addition, to the assumption.
 
 The sign-off command joins each engine's whole current (87 mA a rail) to the
@@ -1396,15 +1395,18 @@ requirements assume (see `Power`_).
 Sign-off status
 ===============
 
-The design is not signed off. The engine's whole sign-off run (run e05)
-ended SIGNOFF PASS with 29 checks passed and five not applicable (frozen,
-antenna, levels, faults, record). The top's whole sign-off
-run on the layout of run t01 ended SIGNOFF FAIL with 25 checks passed, five
-not applicable (frozen, antenna, rebuilt, faults, record), two failed
-(structure and IR drop) and two open (mutants, and the engine level, which is
-open itself). Its testbench runs, gate-level runs on the synthesized and
-routed netlists from three random starts and all ones, equivalence, coverage,
-timing, DRC and LVS pass.
+The engine is signed off. Its whole sign-off run e07 ended SIGNOFF PASS with
+29 checks passed and five not applicable (frozen, antenna, levels, faults,
+and record, since the run wrote the record). The top's whole run t08, on the
+same engine layout and run, ended SIGNOFF OPEN with 28 checks passed, five
+not applicable (frozen, antenna, rebuilt, faults, record) and one open item,
+its IR drop. Both runs come from ``make signoff`` on the sources of commit
+a37a1e0, which also ran the project's own checks on the same layouts: scan
+shift through every chain, the four-state reset simulation, flat timing at
+SS and FF, the floorplan and scan targets, the SLVT share and the macro
+power, all passed. Coverage is 100% of lines and branches at both levels,
+and the mutant scores are 90% (control 95%) in the engine and 97% (control
+95%) at the top.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -1413,31 +1415,8 @@ timing, DRC and LVS pass.
    * - item
      - figure
      - what is missing
-   * - mutants and levels of the top
-     - closed in the engine's run e05 and in the top's mutant check on
-       commit 8c995e2 (97% of 30, control 90%)
-     - a whole run of the top on that bench
-   * - codeword latency
-     - 5 cycles over the specified latency (see `Measured latencies`_)
-     - the collector's five cycles, or a decision on the specified latency
    * - top IR drop
      - 2.55% / 2.56% by the sign-off command, which joins each engine
        through one node, and 0.49% / 0.50% by the top flow's estimate
        (see `Power`_)
      - a sign-off analysis that draws each engine's current at its joints
-   * - unread inputs of the top
-     - 18 (``csr_addr[1:0]`` and ``csr_wdata[31:16]``), which the interface
-       specification leaves unused, fail the structure check
-     - an allowance for each of them with its reason in the top's sign-off
-       configuration
-   * - scan shift of the routed top
-     - passed on the routed engine and the placed top
-     - the routed top's netlist
-   * - flat timing across the levels
-     - not yet run on the routed top
-     - a sign-off timing run of the routed top for the script to read
-
-Coverage is 100% of lines and branches at both levels (run e04 and the top's
-whole run). The four-state reset simulation
-passes on both levels with the RTL of commit 96df538, and the floorplan and
-target checks pass on the routed engine and the placed top.
