@@ -11,74 +11,80 @@ a 250 MHz register clock, in two levels, `ldpc_engine` and `ldpc_top`.
 
 ![ldpc_top, routed](doc/images/top_routed.png)
 
-**Status: the engine is signed off, the top is not.** The engine's whole
-sign-off run ends SIGNOFF PASS (run e05). The top's last whole run ends
-SIGNOFF OPEN (run t04), on an IR-drop figure that the sign-off command gets
-wrong, and on its mutant score and the engine's then open run, both closed
-since by the tests of commit 8c995e2 but not yet confirmed by a whole top
-run. The open items are listed in `signoff/pending`. The RTL is frozen (see
-below).
+**Status: the engine is signed off; the top is not, on one item.** The
+engine's whole sign-off run ends SIGNOFF PASS (run e07). The top's whole run
+ends SIGNOFF OPEN (run t08): every check passes but its static IR drop,
+which the sign-off command reads at 2.56% against 1.0% because it joins each
+engine's current through one node. That item stays listed in
+`signoff/pending` as a fault of the command, with the project's own estimate
+of 0.50% standing in. Both runs come from `make signoff` on the sources of
+commit a37a1e0, and the figures below are theirs unless another run is
+named.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs e05 (engine, layout of commit
-45fa20b, bench of 8c995e2) and t04 (top, commit 9f0c69b), and from the project's own checks on
-the same layouts. Records are in `runs/`. Power and IR drop rest on the fake
-SRAMs' typical-only models and are estimates.
+Records of every run are in `runs/` (`runs/runs.csv` lists them, and
+`runs/signoff.csv` holds the recorded figures of e07 and t08). Power, IR drop
+and macro power rest on the fake SRAMs' typical-only models and are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +75.9 ps, top +55.7 ps, flat +59.6 ps | e05, t04, `make flat-timing` |
-| hold at SS and FF, 10 ps | 0 | engine +15.2 ps, top +16.8 ps, flat +12.1 ps | e05, t04, `make flat-timing` |
-| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | t04 |
-| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns | met from the mean register arrival | t04 (sdc, slack) |
-| engine utilization | 56% | 55.9% routed | e03, `scripts/check_floorplan.py --stage routed` |
-| engine aspect | 1.5 | 1.492 (141.372 by 94.770 um) | e05 |
-| top outline | 2:1 | 423.36 by 211.68 um | t04, `scripts/check_top_floorplan.py` |
-| top channels | 12 um | 11.96 to 12.00 um | same |
-| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e04, t04 (routing) |
-| SLVT share | 32% of instances | 2.5% of the chip's | `scripts/check_targets.py` |
-| static IR drop | 2.0% engine, 1.0% top, 3% in all | engine 0.90%; top 0.50% own estimate, 2.56% by the command (open, "tool:"); sum 1.38% by the estimate, 3.45% by the command | t05 |
-| pass turnaround | 584 cycles a pass | 580 | bench (`FIGURE pass_cycles`) |
-| codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`) |
-| codeword latency, six passes | 5,097 cycles (specification) | 5,102 (open) | bench (`FIGURE codeword_latency_cycles`) |
+| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +75.9 ps, top +93.0 ps, flat +70.3 ps | e07, t08, flat timing of `make signoff` |
+| hold at SS and FF, 10 ps | 0 | engine +15.2 ps, top +14.3 ps, flat +14.2 ps | e07, t08, flat timing |
+| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | t08 |
+| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns | met from the mean register arrival | t08 (sdc, slack) |
+| engine outline | 56% utilization, aspect within 1.5, at most 13,398 um2 | 55.9% routed, 1.492, 141.372 by 94.770 um (13,397.8 um2) | e07, targets of `make signoff` |
+| top outline | 2:1, channels of 12 um, at most 89,617 um2 | 423.36 by 211.68 um (89,616.8 um2), channels 11.96 to 12.00 um | t08, `scripts/check_top_floorplan.py` |
+| cells | engine 28,000, top 18,000 | engine 10,646, top 4,905 synthesized | e07, t08 |
+| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e07, t08 (routing) |
+| SLVT share | 32% of instances | 2.5% of the chip's | targets of `make signoff` |
+| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.55% / 2.56% by the command (open, "tool:"), 0.49% / 0.50% by the own estimate; sum 3.45% / 3.41% by the command, 1.38% / 1.35% with the estimate | e07, t08, estimate of `make signoff` |
+| macro power on the workload | 3 mW a 256x64, 2 mW a 64x64 | 3.010 to 3.067 mW, 5.874 to 5.879 mW, nothing added | e07, t08, `scripts/macro_power.py check` |
+| pass turnaround | 584 cycles | 580 | bench (`FIGURE pass_cycles`), e07, t08 |
+| codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`), t08 |
+| codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | bench (`FIGURE codeword_latency_cycles`), t08 |
+| codeword latency, 1 to 15 passes | 580P + 1,106 to the first `cd_` beat, 580P + 1,617 to the last | exactly as specified | bench run `passes`, `doc/latency.rst` |
 | 256x128 instances | none | none | `scripts/memlist.py check` |
-| scan chains | every flop, at most 1,000 a chain | 24 chains, longest 674, all shift | `make scan-shift` |
-| coverage | 90% lines and branches | 100% and 100% | e05, t04 |
-| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 90% | e05; top: `signoff run --only mutants` on commit 8c995e2 |
+| scan chains | every flop, at most 1,000 a chain | 24 chains, longest 674, all shift | scan shift of `make signoff` |
+| coverage | 90% lines and branches | 100% and 100% | e07, t08 |
+| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | e07, t08 |
 
 ## Closed and open
 
-Closed: at the engine, every check of the sign-off command (SIGNOFF PASS,
-e05); at the top, every check but IR drop, with mutants and levels closed
-since t04 as above; at both, the scan
-shift through every chain on the routed netlists, the four-state reset
-simulation, flat timing at SS and FF, the floorplan and scan targets, the
-SLVT share, and each memory macro's power on the workload against the
-requirements' figure (runs e05 and t04, `scripts/macro_power.py check`).
+Closed: every check of the sign-off command at the engine (SIGNOFF PASS,
+e07), and every check but IR drop at the top (t08), its `levels` check
+included; the codeword latencies of the specification, judged by the bench
+to the cycle; at both levels, the scan shift through every chain on the
+routed netlists, the four-state reset simulation, flat timing at SS and FF,
+the floorplan and scan targets, the SLVT share and each memory macro's power
+against the requirements' figure.
 
 Open:
 
-- A whole sign-off run of the top on the bench of commit 8c995e2, to confirm
-  its mutant and levels checks.
-- Top IR drop: the sign-off command (1.6d) still joins each engine's whole
-  current to the middles of its M6 pins through one node and reads 2.56%,
-  which with the engine's 0.90% is over the 3% in all. With each joint's
-  current from the engine's own run and the top's cells at their workload
-  power, the project's estimate reads 0.49% on VDD and 0.50% on VSS against
-  the top's share of 1.0% (records t03 and t05).
-- The codeword latency is 5 cycles over the specification's first figure;
-  the cycles lie in the collector.
-- The top's `levels` check stays open while the engine's run is open.
+- Top IR drop (`ldpc_top:ir`, a fault of the command). The sign-off command
+  (1.6d) joins each engine's whole current, 87 mA a rail, to the middles of
+  its M6 pins through one node, so it counts again the engine's own M6 detour
+  to its joints and reads 2.55% on VDD and 2.56% on VSS, which with the
+  engine's 0.90% and 0.86% is over the 3% in all. Only the four engine nodes
+  exceed 1.0% in its map. With each joint's current from the engine's own
+  run and the top's cells at their workload power, the top flow's estimate
+  (`flow/ldpc_top/ir_drop.tcl`) reads 0.49% and 0.50% against the top's
+  1.0% (records t03, t05, t08).
+
+Known and left as built: `csr_rdata` is not gated during a register reset
+(interface specification), and the mutant survivors of records e05 and t06
+change nothing that a legal input reaches.
 
 RTL freeze is declared on the RTL of commit 96df538. The outlines are
 141.372 by 94.770 um (13,397.8 um2) for the engine, from the 56% utilization
 rule (run e04), and 423.36 by 211.68 um (89,616.8 um2) for the top at 2:1
 (run t04). A later RTL change needs a reason from a report, a review finding
-or a failing test. One change has been made since: the collector lost the
-five cycles by which the six-pass codeword latency missed the specification
-(5,102 cycles against 5,097, a failing figure of the top's sign-off limits).
-The engine's RTL is unchanged since the freeze, and both outlines stand.
+or a failing test. One change has been made since, in commit 52995e3: the
+collector lost the five cycles by which the six-pass codeword latency missed
+the specification (5,102 cycles against 5,097, a failing figure of the top's
+sign-off limits), record t06. The engine's RTL is unchanged since the
+freeze, and both outlines stand.
 
 ## Using the repository
 
@@ -100,14 +106,16 @@ and fast corners, and the SDC of the `func` and `shift` modes. A manifest in
 each folder lists every file with its size, the commit it was built from and
 the level's last whole sign-off run. `make integration-figures` then prints
 the figures of the integration notes from those views, beside the same
-figures timed on the routed netlists of both levels. `make signoff` rebuilds both levels and
-runs the sign-off command and the project's own checks, and `make model` runs
-the model's code checks.
+figures timed on the routed netlists of both levels. `make signoff` rebuilds
+both levels, runs the sign-off command's whole run on each, the engine first,
+then the top flow's IR estimate and the project's own checks, and fails if
+any of them fails (`SIGNOFF_FLAGS=--record` records the runs' figures).
+`make model` runs the model's code checks.
 
-The project needs the installed `signoff` command for its sign-off, and the
-tools named in `tools/README.rst` for synthesis, layout, simulation and
-equivalence. ASAP7 and OpenROAD-flow-scripts' platform files are read from
-`FLOW_HOME`.
+The project needs the installed `signoff` command for its sign-off, and only
+its SIGNOFF PASS counts as signed off. It also needs the tools named in
+`tools/README.rst` for synthesis, layout, simulation and equivalence. ASAP7
+and OpenROAD-flow-scripts' platform files are read from `FLOW_HOME`.
 
 ## Memory list
 
