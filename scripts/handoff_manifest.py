@@ -45,6 +45,10 @@ def signoff_run(path, level):
     for column in ("run", "level", "commit", "stage reached", "note"):
         if rows and column not in rows[0]:
             raise InputError(f"{path} has no column '{column}'")
+    # DictReader puts the fields of a longer row under None and fills a shorter one with None
+    for number, row in enumerate(rows, 2):
+        if None in row or None in row.values():
+            raise InputError(f"{path}:{number}: the row does not have one field for each column")
     whole = [row for row in rows if row["level"] == level and row["stage reached"] == "signoff whole"]
     if not whole:
         raise InputError(f"{path} has no whole sign-off run of {level}")
