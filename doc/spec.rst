@@ -842,7 +842,7 @@ reset configuration, to the last ``cd_`` beat, as
 codeword interval of the sustained six-pass workload as
 ``FIGURE codeword_interval_cycles`` and fails if it is over the limit.
 
-.. list-table:: Latencies measured by the testbench (run e04, bench of commit 61fb8b3)
+.. list-table:: Latencies measured by the testbench (runs e07 and t08, RTL and bench of commit a37a1e0)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -854,15 +854,22 @@ codeword interval of the sustained six-pass workload as
      - 580 (limit 584)
      - 580
      - met
+   * - isolated codeword of 1 to 15 passes, to the first and the last
+       ``cd_`` beat
+     - 580\ *P* + 1,106 and 580\ *P* + 1,617
+     - exactly as specified
+     - met, judged by the run
    * - isolated six-pass codeword, last ``rd_`` beat to last ``cd_`` beat
        (``codeword_latency_cycles``)
      - 5,097
-     - 5,102
-     - open, 5 cycles over
+     - 5,097
+     - met
    * - codeword interval, six-pass workload (``codeword_interval_cycles``)
      - 870.5 (limit 876)
      - 870.5
      - met
+
+The latency note gives the measured figure of every pass count.
 
 
 Clocks
