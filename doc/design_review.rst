@@ -55,8 +55,8 @@ runs are named as in the specification, section Verification.
      - passed for the four-state simulation (RTL of commit 96df538), for
        ``passes`` (commit b2d6e6f), and for the gate-level runs of the
        synthesized and routed netlists from three random starts and all ones
-       (run e04 for the engine, the top's whole sign-off run on the layout of
-       run t01 for the top)
+       (runs e07 and t08), and for the four-state simulation on the RTL of
+       commit a37a1e0 (``make signoff``)
    * - R3
      - Registering ``scan_en`` at both sides of the engine boundary put it on
        the scan chains, so in shift the scan enables inside the engine
@@ -68,8 +68,8 @@ runs are named as in the specification, section Verification.
        buffers only.
      - ``scripts/scan_shift.py``, a shift through every chain of both levels
        on the routed netlists
-     - passed on the routed engine (four chains) and on the placed top with
-       the routed engine (24 chains). Open for the routed top.
+     - passed on the routed netlists of both levels, four chains in the
+       engine and 24 in the top (``make signoff`` on commit a37a1e0)
    * - R4
      - At 145 by 97 um the datapath region between the RAM pairs came to 87%
        local density, and with the kit's default 2 um halos only 92% of the
@@ -92,7 +92,7 @@ runs are named as in the specification, section Verification.
      - The register port is named ``csr_``, and the budgets name ``csr_*``.
      - early sign-off of ``ldpc_top`` in CI, and the sdc and constrained
        checks of the routed top
-     - passed, CI of commit a5db0d4 and run t01
+     - passed, CI of commit a5db0d4 and runs t01 and t08
    * - R6
      - ``scan_en`` held constant by case analysis in both modes, so its tree
        was never timed and the constraint check fails.
@@ -101,8 +101,8 @@ runs are named as in the specification, section Verification.
        and in the functional mode it is held low.
      - early sign-off of both levels in CI, and sign-off timing in the shift
        mode
-     - passed, CI of commit a5db0d4, run e04 for the engine and run t01 for
-       the top
+     - passed, CI of commit a5db0d4, runs e04 and e07 for the engine and
+       runs t01 and t08 for the top
    * - R7
      - A load can wait twice and an unload three times for a bank, and the
        bank phase moves at every context switch because 576 mod 5 is 1.
@@ -132,9 +132,10 @@ runs are named as in the specification, section Verification.
      - Vertical M7 straps at a pitch of at most 20 um join the engines, and
        the engine's IR analysis is fed at those joints.
      - engine IR sign-off fed at the M7 strap crossings, and top IR sign-off
-     - passed for the engine (run e04). Open for the top, whose whole
-       sign-off run on the layout of run t01 finds its drop over the limit
-       (specification, section Power).
+     - passed for the engine (runs e04 and e07). Open for the top, whose
+       whole run t08 reads 2.55% and 2.56% by the sign-off command, which
+       joins each engine through one node, and 0.49% and 0.50% by the top
+       flow's estimate (specification, section Power)
    * - R10
      - Macro timing was quoted from typical-only views without the 10%
        derate that sign-off applies.
