@@ -12,3 +12,5 @@ e06,ldpc_engine,7b865dd,signoff whole,+75.9,0,+15.2,0,0,2172.8,SIGNOFF PASS: 30 
 t07,ldpc_top,7b865dd,signoff whole,+55.7,0,+16.8,0,0,1326.3,SIGNOFF FAIL: goals (codeword latency 5102 against the new 5097 exactly); ir open (tool); make signoff from a clean checkout
 e07,ldpc_engine,a37a1e0,signoff whole,+75.9,0,+15.2,0,0,2172.8,SIGNOFF PASS: 29 passed; recorded; bench of the changed collector (latency 5097)
 t08,ldpc_top,a37a1e0,signoff whole,+93.0,0,+14.3,0,0,1306.4,SIGNOFF OPEN: ir only (tool; 2.55%/2.56% by the command and 0.49%/0.50% by the own estimate); recorded; new collector and RAM hold derate
+e08,ldpc_engine,bdfd2f0,signoff whole,+75.9,0,+15.2,0,0,2172.8,SIGNOFF PASS: 30 passed; make signoff from a clean checkout; every figure equal to e07
+t09,ldpc_top,bdfd2f0,signoff whole,+93.0,0,+14.3,0,0,1306.4,SIGNOFF OPEN: ir only (tool); make signoff from a clean checkout; every figure equal to t08
