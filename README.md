@@ -19,7 +19,9 @@ engine's current through one node. That item stays listed in
 `signoff/pending` as a fault of the command, with the project's own estimate
 of 0.50% standing in. Both runs come from `make signoff` on the sources of
 commit a37a1e0, and the figures below are theirs unless another run is
-named.
+named. `make signoff` from a clean checkout of commit bdfd2f0, which holds
+the same sources, reproduced every one of them in 48.5 minutes (runs e08
+and t09, record c01).
 
 ## Targets and results
 
@@ -152,6 +154,27 @@ the engine's synthesized and placed netlists and the top's netlist
 synthesized with the engine as a black box, and it requires each bad input to
 fail with its own message.
 
+## Releases
+
+| release | design of commit | state |
+|---|---|---|
+| 1.0 | bdfd2f0 | `ldpc_engine` signed off; `ldpc_top` SIGNOFF OPEN on its IR drop alone |
+
+Release 1.0 is the design of commit bdfd2f0: the RTL, bench, vectors,
+constraints, flows and sign-off configuration that runs e07 and t08 judged,
+and that `make signoff` rebuilt from a clean checkout with every figure
+unchanged (runs e08 and t09, record c01). The later commits up to the tag
+`v1.0` change only documents, run records, the wording of the pending row
+and the hand-off manifest's check of the run table, and none of them is an
+input of a layout or a sign-off run. The release contains both levels at
+full size with their hand-off views (`make handoff`), the specification,
+the interface specification, the integration notes, the latency note and
+the design review.
+
+`signoff run --release` applies the release bars, under which an open item
+fails. On the release it passes for `ldpc_engine` and fails for `ldpc_top`
+on its pending IR row, which stays listed (record r01).
+
 ## Contents
 
 | folder | content |
@@ -165,5 +188,5 @@ fail with its own message.
 | `tools/` | tool commands and versions |
 | `scripts/` | memory list and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, latency note |
 | `runs/` | run table and records |
