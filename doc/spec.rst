@@ -1164,8 +1164,9 @@ Scan is full. Every flop is a scan flop on a chain of one clock domain, at
 most 1,000 flops long, and no chain ends on the first stage of a synchronizer.
 Each engine has four chains of 674 flops, wired in the top to
 ``scan_in[4e+j]`` and ``scan_out[4e+j]`` for engine *e* and chain *j*. The top
-has seven ``core_clk`` chains of 230 or 231 flops on bits 22 to 16 and one
-``reg_clk`` chain of 239 flops on bit 23, counted on the placed top. The
+has seven ``core_clk`` chains of 229 or 230 flops on bits 22 to 16 and one
+``reg_clk`` chain of 239 flops on bit 23, counted on the placed top of run
+t08. The
 chains are stitched by the flow after placement, so the RTL ties the top's
 scan outputs low.
 
