@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage 6_stitch
+open_stage 6_spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

@@ -14,13 +14,14 @@ ENGINE_DESIGN := designs/ldpc_engine.json
 ENGINE_SDC := sdc/ldpc_engine_func.sdc
 ENGINE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN))
 
-ENGINE_STAGES := 1_floorplan 2_tapcell 3_pdn 4_scan 5_gpl 6_stitch 7_place 8_cts 9_groute 10_route final
+ENGINE_STAGES := 1_floorplan 2_tapcell 3_pdn 4_scan 5_gpl 6_stitch 6_spares 7_place 8_cts 9_groute 10_route final
 ENGINE_SCRIPT_1_floorplan := floorplan
 ENGINE_SCRIPT_2_tapcell := tapcell
 ENGINE_SCRIPT_3_pdn := pdn
 ENGINE_SCRIPT_4_scan := scan_swap
 ENGINE_SCRIPT_5_gpl := global_place
 ENGINE_SCRIPT_6_stitch := scan_stitch
+ENGINE_SCRIPT_6_spares := spare_cells
 ENGINE_SCRIPT_7_place := detail_place
 ENGINE_SCRIPT_8_cts := clock_tree
 ENGINE_SCRIPT_9_groute := global_route
@@ -33,7 +34,9 @@ ENGINE_INPUT_3_pdn := $(ENGINE_BUILD)/2_tapcell.odb
 ENGINE_INPUT_4_scan := $(ENGINE_BUILD)/3_pdn.odb
 ENGINE_INPUT_5_gpl := $(ENGINE_BUILD)/4_scan.odb
 ENGINE_INPUT_6_stitch := $(ENGINE_BUILD)/5_gpl.odb
-ENGINE_INPUT_7_place := $(ENGINE_BUILD)/6_stitch.odb
+ENGINE_INPUT_6_spares := $(ENGINE_BUILD)/6_stitch.odb
+ENGINE_EXTRA_6_spares := flow/spares.tcl flow/spare_sites.py flow/spares.json $(ENGINE_BUILD)/synth.v
+ENGINE_INPUT_7_place := $(ENGINE_BUILD)/6_spares.odb
 ENGINE_INPUT_8_cts := $(ENGINE_BUILD)/7_place.odb
 ENGINE_INPUT_9_groute := $(ENGINE_BUILD)/8_cts.odb
 ENGINE_INPUT_10_route := $(ENGINE_BUILD)/9_groute.odb
@@ -89,7 +92,7 @@ $(ENGINE_BUILD)/synth.v: $(ENGINE_BUILD)/synth.stamp
 # order-only prerequisite, since its content is in the stamp
 define engine_stage
 $(ENGINE_BUILD)/$(1).stamp: FORCE | $(ENGINE_INPUT_$(1))
-	$$(call write_stamp,$$@,flow/$(ENGINE_SCRIPT_$(1)).tcl $(ENGINE_FLOW_COMMON) $(ENGINE_INPUT_$(1)),$$(PNR_VERSION))
+	$$(call write_stamp,$$@,flow/$(ENGINE_SCRIPT_$(1)).tcl $(ENGINE_FLOW_COMMON) $(ENGINE_INPUT_$(1)) $(ENGINE_EXTRA_$(1)),$$(PNR_VERSION))
 
 $(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).stamp
 	$$(ENGINE_FLOW_ENV) $$(PNR_RUN) flow/$(ENGINE_SCRIPT_$(1)).tcl > $(ENGINE_BUILD)/$(1).log 2>&1 \

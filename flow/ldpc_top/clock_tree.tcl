@@ -105,7 +105,16 @@ lassign [centre [[$block findBTerm core_clk] getBBox]] port_x port_y
 set port_x [ord::dbu_to_microns $port_x]
 set root_y [expr {[ord::dbu_to_microns [$die yMin]] + 2.0}]
 set sinks [$port_net getITerms]
+
+# The spare flops are dont_touch, which also bars moving their clock pins,
+# so they are released for the move and held again after it.
+set held {}
 foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
   $iterm disconnect
 }
 
@@ -144,6 +153,9 @@ foreach iterm $sinks {
   } else {
     $iterm connect [dict get $tap_nets $side]
   }
+}
+foreach inst $held {
+  $inst setDoNotTouch 1
 }
 detailed_placement
 puts "trunk: centre at ([format %.1f $channel_x], [format %.1f $channel_y]) um, taps at x [format %.1f $west_mouth] and [format %.1f $east_mouth] um"

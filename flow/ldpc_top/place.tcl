@@ -177,14 +177,4 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 stitch $reg_flops 23 $block
 puts "scan chain 23: [llength $reg_flops] reg_clk flops"
 
-# electrical repair and legal placement
-# Every port gets a buffer of its own, the scan ports of the top's chains too,
-# which is why this follows the stitching.
-buffer_ports
-estimate_parasitics -placement
-repair_design
-detailed_placement
-check_placement
-
-write_db $build/4_place.odb
-write_def $build/4_place.def
+write_db $build/4_gpl.odb

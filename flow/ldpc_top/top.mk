@@ -64,11 +64,13 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 
 # layout stages, one script and one database each; the stage before is an
 # order-only prerequisite, since its content is in the stamp
-TOP_STAGES := 1_floorplan 2_grid 3_scan 4_place 5_cts 6_groute 7_route final
+TOP_STAGES := 1_floorplan 2_grid 3_scan 4_gpl 4_spares 4_place 5_cts 6_groute 7_route final
 TOP_SCRIPT_1_floorplan := floorplan
 TOP_SCRIPT_2_grid := grid
 TOP_SCRIPT_3_scan := scan_swap
-TOP_SCRIPT_4_place := place
+TOP_SCRIPT_4_gpl := place
+TOP_SCRIPT_4_spares := spare_cells
+TOP_SCRIPT_4_place := legalize
 TOP_SCRIPT_5_cts := clock_tree
 TOP_SCRIPT_6_groute := global_route
 TOP_SCRIPT_7_route := detail_route
@@ -76,7 +78,10 @@ TOP_SCRIPT_final := finish
 TOP_INPUT_1_floorplan := $(TOP_BUILD)/synth.v
 TOP_INPUT_2_grid := $(TOP_BUILD)/1_floorplan.odb
 TOP_INPUT_3_scan := $(TOP_BUILD)/2_grid.odb
-TOP_INPUT_4_place := $(TOP_BUILD)/3_scan.odb
+TOP_INPUT_4_gpl := $(TOP_BUILD)/3_scan.odb
+TOP_INPUT_4_spares := $(TOP_BUILD)/4_gpl.odb
+TOP_EXTRA_4_spares := flow/spares.tcl flow/spare_sites.py flow/spares.json $(TOP_BUILD)/synth.v
+TOP_INPUT_4_place := $(TOP_BUILD)/4_spares.odb
 TOP_INPUT_5_cts := $(TOP_BUILD)/4_place.odb
 TOP_INPUT_6_groute := $(TOP_BUILD)/5_cts.odb
 TOP_INPUT_7_route := $(TOP_BUILD)/6_groute.odb
@@ -84,7 +89,7 @@ TOP_INPUT_final := $(TOP_BUILD)/7_route.odb
 
 define top_stage
 $(TOP_BUILD)/$(1).stamp: TOP_FORCE | $(TOP_INPUT_$(1))
-	$$(call top_stamp,$$@,flow/ldpc_top/$(TOP_SCRIPT_$(1)).tcl $(TOP_FLOW_COMMON) $(TOP_INPUT_$(1)),$$(PNR_VERSION))
+	$$(call top_stamp,$$@,flow/ldpc_top/$(TOP_SCRIPT_$(1)).tcl $(TOP_FLOW_COMMON) $(TOP_INPUT_$(1)) $(TOP_EXTRA_$(1)),$$(PNR_VERSION))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
 	$$(TOP_FLOW_ENV) $$(PNR_RUN) flow/ldpc_top/$(TOP_SCRIPT_$(1)).tcl > $(TOP_BUILD)/$(1).log 2>&1 \
