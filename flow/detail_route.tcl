@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_stage 9_groute {slow fast}
+open_stage 9_decap {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set lowest [lindex [split $signal_layers -] 0]

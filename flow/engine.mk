@@ -14,7 +14,7 @@ ENGINE_DESIGN := designs/ldpc_engine.json
 ENGINE_SDC := sdc/ldpc_engine_func.sdc
 ENGINE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN))
 
-ENGINE_STAGES := 1_floorplan 2_tapcell 3_pdn 4_scan 5_gpl 6_stitch 6_spares 7_place 8_cts 9_groute 10_route final
+ENGINE_STAGES := 1_floorplan 2_tapcell 3_pdn 4_scan 5_gpl 6_stitch 6_spares 7_place 8_cts 9_groute 9_decap 10_route final
 ENGINE_SCRIPT_1_floorplan := floorplan
 ENGINE_SCRIPT_2_tapcell := tapcell
 ENGINE_SCRIPT_3_pdn := pdn
@@ -25,6 +25,7 @@ ENGINE_SCRIPT_6_spares := spare_cells
 ENGINE_SCRIPT_7_place := detail_place
 ENGINE_SCRIPT_8_cts := clock_tree
 ENGINE_SCRIPT_9_groute := global_route
+ENGINE_SCRIPT_9_decap := decap_cells
 ENGINE_SCRIPT_10_route := detail_route
 ENGINE_SCRIPT_final := finish
 
@@ -39,7 +40,9 @@ ENGINE_EXTRA_6_spares := flow/spares.tcl flow/spare_sites.py flow/spares.json $(
 ENGINE_INPUT_7_place := $(ENGINE_BUILD)/6_spares.odb
 ENGINE_INPUT_8_cts := $(ENGINE_BUILD)/7_place.odb
 ENGINE_INPUT_9_groute := $(ENGINE_BUILD)/8_cts.odb
-ENGINE_INPUT_10_route := $(ENGINE_BUILD)/9_groute.odb
+ENGINE_INPUT_9_decap := $(ENGINE_BUILD)/9_groute.odb
+ENGINE_EXTRA_9_decap := flow/decap.tcl
+ENGINE_INPUT_10_route := $(ENGINE_BUILD)/9_decap.odb
 ENGINE_INPUT_final := $(ENGINE_BUILD)/10_route.odb
 
 ENGINE_CORNERS := slow typical fast

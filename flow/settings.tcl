@@ -65,3 +65,11 @@ set hold_margin 20
 # fill
 # Fill follows the flavour of its neighbours, so each flavour has its own.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# decap
+# The column datapath with its rotators and the histogram switch most, and
+# the memories draw their current through supply pins that end at their
+# sides, so the gaps near both are filled first.
+set decap_first {u_column.* u_histogram.*}
+set decap_macros fakeram*
+set decap_reach 4.0

@@ -1,6 +1,6 @@
 source flow/ldpc_top/common.tcl
 set ::clock_tree_built 1
-read_db $build/6_groute.odb
+read_db $build/6_decap.odb
 read_libraries {slow fast}
 read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers

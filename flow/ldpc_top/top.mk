@@ -64,7 +64,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 
 # layout stages, one script and one database each; the stage before is an
 # order-only prerequisite, since its content is in the stamp
-TOP_STAGES := 1_floorplan 2_grid 3_scan 4_gpl 4_spares 4_place 5_cts 6_groute 7_route final
+TOP_STAGES := 1_floorplan 2_grid 3_scan 4_gpl 4_spares 4_place 5_cts 6_groute 6_decap 7_route final
 TOP_SCRIPT_1_floorplan := floorplan
 TOP_SCRIPT_2_grid := grid
 TOP_SCRIPT_3_scan := scan_swap
@@ -73,6 +73,7 @@ TOP_SCRIPT_4_spares := spare_cells
 TOP_SCRIPT_4_place := legalize
 TOP_SCRIPT_5_cts := clock_tree
 TOP_SCRIPT_6_groute := global_route
+TOP_SCRIPT_6_decap := decap_cells
 TOP_SCRIPT_7_route := detail_route
 TOP_SCRIPT_final := finish
 TOP_INPUT_1_floorplan := $(TOP_BUILD)/synth.v
@@ -84,7 +85,9 @@ TOP_EXTRA_4_spares := flow/spares.tcl flow/spare_sites.py flow/spares.json $(TOP
 TOP_INPUT_4_place := $(TOP_BUILD)/4_spares.odb
 TOP_INPUT_5_cts := $(TOP_BUILD)/4_place.odb
 TOP_INPUT_6_groute := $(TOP_BUILD)/5_cts.odb
-TOP_INPUT_7_route := $(TOP_BUILD)/6_groute.odb
+TOP_INPUT_6_decap := $(TOP_BUILD)/6_groute.odb
+TOP_EXTRA_6_decap := flow/decap.tcl
+TOP_INPUT_7_route := $(TOP_BUILD)/6_decap.odb
 TOP_INPUT_final := $(TOP_BUILD)/7_route.odb
 
 define top_stage
