@@ -161,7 +161,12 @@ $(ENGINE_BUILD)/reports/routed.png: $(ENGINE_BUILD)/final.odb flow/route_image.t
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(ENGINE_BUILD))/runtime $(ENGINE_FLOW_ENV) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/route_image.tcl > $(ENGINE_BUILD)/route_image.log 2>&1 \
 	  || { tail -20 $(ENGINE_BUILD)/route_image.log; exit 1; }
-route-image-engine: $(ENGINE_BUILD)/reports/routed.png
+route-image-engine: $(ENGINE_BUILD)/reports/routed.png $(ENGINE_BUILD)/reports/routed_spares.png
+
+# the routed layout with its spare clusters framed, drawn by KLayout
+$(ENGINE_BUILD)/reports/routed_spares.png: $(ENGINE_BUILD)/final.gds flow/spare_image.py
+	$(PYTHON_EXE) flow/spare_image.py --gds $(ENGINE_BUILD)/final.gds --def $(ENGINE_BUILD)/final.def \
+	  --lefs "$(ENGINE_CELL_LEFS) $(call engine_macro_views,lef)" --output $@
 
 # static drop with the grid fed where the top's straps cross the supply pins
 $(ENGINE_BUILD)/reports/ir_drop.rpt: $(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/ldpc_engine.lef flow/ir_drop.tcl scripts/engine_feed_points.py

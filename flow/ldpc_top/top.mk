@@ -47,7 +47,7 @@ groute-top: $(TOP_BUILD)/6_groute.odb
 route-top: $(TOP_BUILD)/7_route.odb
 final-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
-image-top: $(TOP_BUILD)/reports/routed.png
+image-top: $(TOP_BUILD)/reports/routed.png $(TOP_BUILD)/reports/routed_spares.png
 power-top: signoff/ldpc_top.power.toml
 top-layout: place-top gds-top image-top check-routed-top power-top
 
@@ -139,6 +139,11 @@ $(TOP_BUILD)/reports/routed.png: $(TOP_BUILD)/final.odb flow/ldpc_top/route_imag
 	@mkdir -p $(TOP_BUILD)/runtime
 	$(TOP_IMAGE_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit flow/ldpc_top/route_image.tcl > $(TOP_BUILD)/route_image.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/route_image.log; exit 1; }
+
+# the routed layout with its spare clusters framed, drawn by KLayout
+$(TOP_BUILD)/reports/routed_spares.png: $(TOP_BUILD)/final.gds flow/spare_image.py
+	$(PYTHON_EXE) flow/spare_image.py --gds $(TOP_BUILD)/final.gds --def $(TOP_BUILD)/final.def \
+	  --lefs "$(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)" --output $@
 
 # supply sources of the static drop analysis, on the M9 straps under the
 # bumps, and the RAMs' added power, in the sign-off configuration's form
