@@ -7,6 +7,8 @@ import math
 import re
 import sys
 
+import numpy
+
 
 def netlist_instances(path):
     names = set()
@@ -26,13 +28,62 @@ def placed_instances(path):
     with open(path) as table:
         for number, line in enumerate(table, 1):
             fields = line.split()
-            if len(fields) != 5:
-                sys.exit(f"spare sites: {path}:{number}: expected 5 fields, got {len(fields)}")
-            name, master, x, y, domain = fields
-            rows.append((name, master, float(x), float(y), domain))
+            if len(fields) != 6:
+                sys.exit(f"spare sites: {path}:{number}: expected 6 fields, got {len(fields)}")
+            name, master, x, y, domain, area = fields
+            rows.append((name, master, float(x), float(y), domain, float(area)))
     if not rows:
         sys.exit(f"spare sites: {path} is empty")
     return rows
+
+
+def row_boxes(path):
+    boxes = []
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                sys.exit(f"spare sites: {path}:{number}: expected 4 fields, got {len(fields)}")
+            boxes.append(tuple(float(field) for field in fields))
+    return boxes
+
+
+def density_limits(cells, rows, window, cluster_area):
+    """For each point, the worst density that a cluster there would give a
+    window around it, on the placement's grid of 0.27 um."""
+    step = 0.27
+    x0 = min(row[0] for row in rows)
+    y0 = min(row[1] for row in rows)
+    x1 = max(row[2] for row in rows)
+    y1 = max(row[3] for row in rows)
+    columns = int(numpy.ceil((x1 - x0) / step)) + 1
+    lines = int(numpy.ceil((y1 - y0) / step)) + 1
+    filled = numpy.zeros((lines, columns))
+    placeable = numpy.zeros((lines, columns))
+    for rx0, ry0, rx1, ry1 in rows:
+        line = int(round((ry0 - y0) / step))
+        first, last = int(round((rx0 - x0) / step)), int(round((rx1 - x0) / step))
+        placeable[line, first:last] += step * step
+    for x, y, area in cells:
+        line = min(lines - 1, max(0, int((y - y0) / step)))
+        column = min(columns - 1, max(0, int((x - x0) / step)))
+        filled[line, column] += area
+    span = max(1, int(round(window / step)))
+    def window_sums(grid):
+        table = numpy.zeros((lines + 1, columns + 1))
+        table[1:, 1:] = grid.cumsum(0).cumsum(1)
+        return table[span:, span:] - table[:-span, span:] - table[span:, :-span] + table[:-span, :-span]
+    cell_sum = window_sums(filled)
+    row_sum = window_sums(placeable)
+    counted = row_sum >= 0.3 * (span * step) ** 2
+    after = numpy.where(counted, (cell_sum + cluster_area) / numpy.maximum(row_sum, 1e-9), 0.0)
+
+    def worst_at(site):
+        column = int((site[0] - x0) / step)
+        line = int((site[1] - y0) / step)
+        block = after[max(0, line - span + 1):line + 1, max(0, column - span + 1):column + 1]
+        return float(block.max()) if block.size else 0.0
+    return worst_at
 
 
 def reaches(candidates, points, radius, grid):
@@ -70,6 +121,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--rows", required=True)
+    parser.add_argument("--masters", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -90,7 +143,27 @@ def main():
     points = {index: (row[2], row[3]) for index, row in enumerate(logic)}
     candidates = sorted({(round(x / grid) * grid, round(y / grid) * grid) for x, y in points.values()})
 
-    reach = reaches(candidates, points, radius, grid)
+    # A site is left out where its cluster would push a window of the
+    # placement's density check over the limit.
+    rows = row_boxes(args.rows)
+    area_of = {}
+    with open(args.masters) as table:
+        for line in table:
+            name, area = line.split()
+            area_of[name] = float(area)
+    masters = [(cell["master"], cell["count"]) for cell in level["cells"]]
+    missing = [master for master, _ in masters if master not in area_of]
+    if missing:
+        sys.exit(f"spare sites: the libraries hold no {', '.join(missing)}")
+    cluster_area = sum(area_of[master] * count for master, count in masters)
+    worst_at = density_limits([(row[2], row[3], row[5]) for row in placed], rows,
+                              definition["density_window_um"], cluster_area)
+    crowded = {site for site in candidates if worst_at(site) > definition["max_site_density"]}
+    every_site = candidates
+    candidates = [site for site in every_site if site not in crowded]
+    print(f"clusters of {cluster_area:.2f} um2, {len(crowded)} crowded sites left out, {len(candidates)} remain")
+
+    reach = reaches(every_site, points, radius, grid)
     sites = []
     uncovered = set(points)
     for named in level["named"]:
@@ -98,7 +171,9 @@ def main():
                    if any(fnmatch.fnmatchcase(logic[index][0], pattern) for pattern in named["logic"])}
         if not members:
             sys.exit(f"spare sites: cluster {named['name']} matches no logic cell")
-        site, _ = best_site(candidates, reach, members)
+        site, covered = best_site(candidates, reach, members)
+        if not covered:
+            site, covered = best_site(every_site, reach, members)
         sites.append((named["name"], site))
         uncovered -= reach[site]
 
@@ -113,6 +188,8 @@ def main():
     number = 0
     while uncovered:
         site, covered = best_site(candidates, reach, uncovered)
+        if not covered:
+            site, covered = best_site(every_site, reach, uncovered)
         number += 1
         sites.append((f"c{number:02d}", site))
         uncovered -= covered

@@ -9,6 +9,10 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The sites are judged on a legal placement, whose local density is the
+# one that the floorplan check holds to its limit.
+detailed_placement
+
 # placed instances and register domains
 set domains {}
 foreach clock [all_clocks] {
@@ -18,23 +22,39 @@ foreach clock [all_clocks] {
   }
 }
 set placed_table $build/spare_placed.txt
+set row_table $build/spare_rows.txt
+set rows [open $row_table w]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  puts $rows [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $edge}]
+}
+close $rows
+set master_table $build/spare_masters.txt
+set masters [open $master_table w]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    puts $masters [format "%s %.5f" [$master getName] [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]]
+  }
+}
+close $masters
 set table [open $placed_table w]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
   set box [$inst getBBox]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER ENDCAP}} continue
   set name [$inst getName]
   set domain [expr {[dict exists $domains $name] ? [dict get $domains $name] : "-"}]
-  puts $table [format "%s %s %.3f %.3f %s" [string map {" " _} $name] [$master getName] \
+  puts $table [format "%s %s %.3f %.3f %s %.4f" [string map {" " _} $name] [$master getName] \
     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $domain]
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $domain \
+    [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]]
 }
 close $table
 
 # sites from the committed cluster definition
 set plan $build/spare_plan.txt
 exec python3 flow/spare_sites.py --definition flow/spares.json --level $spare_level \
-  --netlist $build/synth.v --placed $placed_table --output $plan >@ stdout
+  --netlist $build/synth.v --placed $placed_table --rows $row_table --masters $master_table --output $plan >@ stdout
 
 set file [open $plan]
 set lines [split [string trim [read $file]] \n]
@@ -115,3 +135,4 @@ foreach net $tie_nets {
   $net setDoNotTouch 1
 }
 puts "spares: [dict size $clusters] clusters, [llength $spares] cells, [llength $ties] tie cells"
+
