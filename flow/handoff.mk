@@ -128,6 +128,31 @@ $(HANDOFF_TOP)/ldpc_top_%.sdc: $(TOP_SDC) $(TOP_BUILD)/final.odb flow/ldpc_top/m
 	  || { tail -20 $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log; exit 1; }
 	$(call finish_mode_sdc,ldpc_top,$*,$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(HANDOFF_ENGINE)/ldpc_engine_slow.lib)
 
+# parasitics of the hand-off beside sign-off's own extraction
+# Sample nets of each level are compared at the slow and the fast corner,
+# with sign-off's files taken from its last whole run of the level. The
+# comparison must first fail on a truncated SPEF.
+SPEF_COMPARE_SIGNOFF_ENGINE = $(SIGNOFF_ENGINE_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_TOP = $(SIGNOFF_TOP_OUT)/parasitics
+SPEF_COMPARE_CORNERS := slow:SS fast:FF
+
+# $(1): level, $(2): sign-off folder
+spef_compare_corners = $(foreach pair,$(SPEF_COMPARE_CORNERS),--corner $(word 1,$(subst :, ,$(pair))) \
+	$(HANDOFF)/$(1)/$(1)_$(word 1,$(subst :, ,$(pair))).spef $(2)/$(word 2,$(subst :, ,$(pair))).spef)
+
+.PHONY: handoff-spef-compare
+handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(ENGINE_BUILD)/final.odb $(TOP_BUILD)/final.odb \
+	  $(foreach corner,slow fast,$(HANDOFF_ENGINE)/ldpc_engine_$(corner).spef $(HANDOFF_TOP)/ldpc_top_$(corner).spef)
+	@mkdir -p $(HANDOFF_LOGS)
+	python3 scripts/spef_compare.py --level ldpc_top --corner slow tests/cases/spef_truncated.spef tests/cases/spef_truncated.spef \
+	  --def $(TOP_BUILD)/final.def --group rd_ --group cd_ > $(HANDOFF_LOGS)/spef_compare_truncated.log 2>&1; \
+	  test $$? -eq 1 && grep "ends inside net" $(HANDOFF_LOGS)/spef_compare_truncated.log \
+	  || { cat $(HANDOFF_LOGS)/spef_compare_truncated.log; echo "the comparison passed a truncated SPEF or failed it for another reason"; exit 1; }
+	python3 scripts/spef_compare.py --level ldpc_engine $(call spef_compare_corners,ldpc_engine,$(SPEF_COMPARE_SIGNOFF_ENGINE)) \
+	  --def $(ENGINE_BUILD)/final.def --group ld_ --group ul_ --output $(HANDOFF)/spef_compare_engine.txt
+	python3 scripts/spef_compare.py --level ldpc_top $(call spef_compare_corners,ldpc_top,$(SPEF_COMPARE_SIGNOFF_TOP)) \
+	  --def $(TOP_BUILD)/final.def --group rd_ --group cd_ --output $(HANDOFF)/spef_compare_top.txt
+
 # figures of the integration notes
 # Each session times the routed top at one corner from the hand-off views,
 # with the engines as their timing views (top) or as their netlists (flat),
