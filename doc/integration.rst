@@ -579,3 +579,149 @@ and one flat with each engine's netlist and parasitics, and prints every
 figure of these notes that the views and the layout give. It writes its
 table to ``build/integration/figures.txt`` and takes about 20 s after
 ``make handoff``.
+
+Parasitics
+----------
+
+The SPEF of the hand-off is the router's extraction of the routed level.
+Sign-off extracts the same layout again with its own tool, and
+``make handoff-spef-compare`` sets the two side by side on sample nets of each
+level: the port net of largest capacitance in each port group, the clock net
+of largest capacitance and the longest other net. It also sums every net by
+size. The table gives its figures of commit 9cd78fa, on the layouts and the
+sign-off files of runs e07 and t08. Each side writes one extraction for all
+corners, so the slow corner (against sign-off's ``SS``) and the fast corner
+(against ``FF``) give the same figures. The engine has no ``rd_`` or ``cd_``
+ports, and its load and unload ports stand in for them.
+
+.. list-table:: Hand-off SPEF against sign-off's extraction, slow and fast corners
+   :header-rows: 1
+   :widths: 10 28 18 11 11 8 11 11 8
+
+   * - level
+     - net
+     - sample
+     - R (Ω)
+     - sign-off
+     - diff
+     - C (fF)
+     - sign-off
+     - diff
+   * - engine
+     - ``ld_data[61]``
+     - ``ld_`` port
+     - 429.9
+     - 432.2
+     - −0.5%
+     - 3.21
+     - 2.82
+     - +13.8%
+   * -
+     - ``ul_valid``
+     - ``ul_`` port
+     - 1,423.6
+     - 1,431.8
+     - −0.6%
+     - 13.20
+     - 12.68
+     - +4.1%
+   * -
+     - ``clknet_2_0__f__03596_``
+     - clock
+     - 3,482.8
+     - 3,527.1
+     - −1.3%
+     - 22.31
+     - 21.73
+     - +2.7%
+   * -
+     - ``net1958``
+     - longest, 170.7 um
+     - 3,927.1
+     - 3,965.2
+     - −1.0%
+     - 33.07
+     - 32.37
+     - +2.2%
+   * -
+     - all 15,731 nets
+     -
+     -
+     -
+     - −1.5%
+     -
+     -
+     - +5.5%
+   * - top
+     - ``rd_data[30]``
+     - ``rd_`` port
+     - 107.8
+     - 109.0
+     - −1.1%
+     - 0.26
+     - 0.19
+     - +38.7%
+   * -
+     - ``cd_data[14]``
+     - ``cd_`` port
+     - 576.5
+     - 582.1
+     - −1.0%
+     - 4.57
+     - 4.83
+     - −5.4%
+   * -
+     - ``clknet_0_clock_west_tap_out``
+     - clock
+     - 3,650.4
+     - 3,687.5
+     - −1.0%
+     - 29.41
+     - 30.73
+     - −4.3%
+   * -
+     - ``clock_centre_out``
+     - longest, 159.9 um
+     - 2,201.5
+     - 2,212.6
+     - −0.5%
+     - 21.81
+     - 21.86
+     - −0.3%
+   * -
+     - all 9,623 nets
+     -
+     -
+     -
+     - −1.2%
+     -
+     -
+     - +6.6%
+
+Both files hold the resistance of every via: 17.2 Ω a cut on V1 to V3,
+11.8 Ω on V4 and V5, 8.2 Ω on V6 and V7 and 6.3 Ω on V8. The extraction rules
+have no via table and the kit's technology LEF gives the cut layers no
+resistance, so both extractions take it from the cut layers of the layout
+database. The flow's sessions set these values there from the platform's RC
+settings, and sign-off sets the same values in its own session. The hand-off
+file adds each via to the resistor of the wire beside it, so none of its
+resistors reads 17.2 Ω, while sign-off writes the via at a cell pin as a
+resistor of its own.
+
+The hand-off resistance is 0.5% to 2.0% lower. Sign-off has between 0.64 and
+0.70 Ω more for each resistor that it writes, on nets of every size, so the
+difference lies at the ends of the wires and not in the resistance of a
+micron of wire. Sign-off counts each wire with its end extensions, and the
+hand-off extraction does not.
+
+The hand-off capacitance is higher on short nets: 15.3% in the engine and
+19.0% in the top on nets under 1 fF, 3.4% to 8.9% on nets of 1 to 20 fF and
+within 2% on nets of 20 fF and more. The wire from the port buffer to
+``rd_data[30]`` is 1.9 um long, which makes its 38.7% only 0.07 fF.
+The largest clock net of the top, the ``core_clk`` trunk from the west tap,
+has 4.3% less. Both extractions read the same rules file, and the
+difference comes from their own capacitance models, which was not traced
+further. The sign-off files are therefore the reference where a figure
+depends on a few femtofarads or a few ohms, and timing of the top with the
+hand-off files puts its clock arrivals a few picoseconds early (see the
+specification, section Port timing).
