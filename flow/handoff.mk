@@ -156,12 +156,14 @@ handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(
 # figures of the integration notes
 # Each session times the routed top at one corner from the hand-off views,
 # with the engines as their timing views (top) or as their netlists (flat),
-# and the script sets the views' own figures beside them.
+# or the routed engine alone (engine), and the script sets the views' own
+# figures beside them.
 INTEGRATION_BUILD := build/integration
-INTEGRATION_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),$(INTEGRATION_BUILD)/top_$(corner).txt $(INTEGRATION_BUILD)/flat_$(corner).txt)
+INTEGRATION_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach session,top flat engine,$(INTEGRATION_BUILD)/$(session)_$(corner).txt))
 INTEGRATION_TOP_INPUTS = $(HANDOFF_TOP)/ldpc_top.v $(HANDOFF_TOP)/ldpc_top_$(1).spef $(HANDOFF_TOP)/ldpc_top_func.sdc
 INTEGRATION_ENGINE_INPUTS_top = $(HANDOFF_ENGINE)/ldpc_engine.lef $(HANDOFF_ENGINE)/ldpc_engine_$(1).lib
 INTEGRATION_ENGINE_INPUTS_flat = $(HANDOFF_ENGINE)/ldpc_engine.v $(HANDOFF_ENGINE)/ldpc_engine_$(1).spef
+INTEGRATION_ENGINE_INPUTS_engine = $(INTEGRATION_ENGINE_INPUTS_flat)
 
 .PHONY: integration-figures
 integration-figures: $(INTEGRATION_SESSIONS) scripts/integration_figures.py $(HANDOFF_TOP)/ldpc_top.lef $(TOP_BUILD)/final.odb \
@@ -178,4 +180,4 @@ $(INTEGRATION_BUILD)/$(1)_$(2).txt: scripts/integration_figures.tcl $(call INTEG
 	  || { tail -20 $(INTEGRATION_BUILD)/$(1)_$(2).log; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach session,top flat,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call integration_session,$(session),$(corner)))))
+$(foreach session,top flat engine,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call integration_session,$(session),$(corner)))))

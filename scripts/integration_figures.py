@@ -9,15 +9,47 @@ from pathlib import Path
 
 CORNERS = ("slow", "typical", "fast")
 
-# port groups of the arcs: clock, direction and the ports' names
+# port groups of the arcs of each level: clock, the arcs of the view and the
+# ports' names, as the sessions name and time them
+INPUT = ("setup", "hold")
+OUTPUT = ("clock to output", "early clock to output")
 GROUPS = {
-    "rd_in": ("core_clk", "setup", re.compile(r"rd_(valid|last|data\[\d+\])$")),
-    "rd_out": ("core_clk", "clock to output", re.compile(r"rd_ready$")),
-    "cd_in": ("core_clk", "setup", re.compile(r"cd_ready$")),
-    "cd_out": ("core_clk", "clock to output", re.compile(r"cd_(valid|last|fail|data\[\d+\]|passes\[\d+\])$")),
-    "csr_in": ("reg_clk", "setup", re.compile(r"csr_(req|we|addr\[\d+\]|wdata\[\d+\])$")),
-    "csr_out": ("reg_clk", "clock to output", re.compile(r"csr_(ack|rdata\[\d+\])$")),
+    "ldpc_top": {
+        "rd_in": ("core_clk", INPUT, r"rd_(valid|last|data\[\d+\])"),
+        "rd_out": ("core_clk", OUTPUT, r"rd_ready"),
+        "cd_in": ("core_clk", INPUT, r"cd_ready"),
+        "cd_out": ("core_clk", OUTPUT, r"cd_(valid|last|fail|data\[\d+\]|passes\[\d+\])"),
+        "csr_in": ("reg_clk", INPUT, r"csr_(req|we|addr\[\d+\]|wdata\[\d+\])"),
+        "csr_out": ("reg_clk", OUTPUT, r"csr_(ack|rdata\[\d+\])"),
+        # the constraints take the resets' hold checks off, so the view has none
+        "core_reset_in": ("core_clk", ("setup",), r"core_rst_n"),
+        "reg_reset_in": ("reg_clk", ("setup",), r"reg_rst_n"),
+        "scan_in": ("core_clk", INPUT, r"scan_in\[(1?\d|2[0-2])\]"),
+        "scan_in_reg": ("reg_clk", INPUT, r"scan_in\[23\]"),
+        "scan_out": ("core_clk", OUTPUT, r"scan_out\[(1?\d|2[0-2])\]"),
+        "scan_out_reg": ("reg_clk", OUTPUT, r"scan_out\[23\]"),
+        "scan_en_in": ("core_clk", INPUT, r"scan_en"),
+        "scan_en_in_reg": ("reg_clk", INPUT, r"scan_en"),
+    },
+    "ldpc_engine": {
+        "ld_in": ("core_clk", INPUT, r"ld_(valid|last|data\[\d+\])"),
+        "ld_out": ("core_clk", OUTPUT, r"ld_ready"),
+        "ul_in": ("core_clk", INPUT, r"ul_ready"),
+        "ul_out": ("core_clk", OUTPUT, r"ul_(valid|last|fail|data\[\d+\]|passes\[\d+\])"),
+        "cfg_in": ("core_clk", INPUT, r"cfg_\w+\[\d+\]"),
+        "status_out": ("core_clk", OUTPUT, r"st_idle"),
+        "core_reset_in": ("core_clk", INPUT, r"core_rst_n"),
+        "scan_in": ("core_clk", INPUT, r"scan_in\[\d+\]"),
+        "scan_out": ("core_clk", OUTPUT, r"scan_out\[\d+\]"),
+        "scan_en_in": ("core_clk", INPUT, r"scan_en"),
+    },
 }
+
+# the side of each arc in the sessions, whether its worst is the largest,
+# and whether the view carries the OCV derate; the views' clock to output
+# arcs are written without it
+SIDES = {"setup": ("max", True, True), "hold": ("min", True, True),
+         "clock to output": ("max", True, False), "early clock to output": ("min", False, False)}
 
 # The arcs are read where the sessions time them: zero slew at every input
 # and 10 fF at every output, the load of the constraints.
@@ -143,15 +175,15 @@ def table_value(library, table):
     return interpolate(first, [interpolate(second, row, at_second) for row in rows], at_first)
 
 
-def arc_value(library, timing, kinds):
+def arc_value(library, timing, kinds, pick=max):
     values = [table_value(library, table) for kind in kinds for table in timing.find(kind)]
     if not values:
         raise InputError(f"an arc of {timing.attributes.get('timing_type')} has no {' or '.join(kinds)} table")
-    return max(values)
+    return pick(values)
 
 
-def view_figures(path):
-    """Worst setup and clock to output of each group, and the clock tree paths."""
+def view_figures(path, groups):
+    """Worst arc of each group and kind, and the clock tree paths."""
     library = read_liberty(path)
     cells = library.find("cell")
     if len(cells) != 1:
@@ -162,27 +194,33 @@ def view_figures(path):
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type")
             clock = timing.attributes.get("related_pin")
-            # the groups with a condition hold the early times
-            if "sdf_cond" in timing.attributes:
-                continue
+            # the groups with a condition hold the early clock to output
+            early = "sdf_cond" in timing.attributes
             if kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 trees[(pin.name, kind)] = arc_value(library, timing, ("cell_rise",))
                 continue
-            for group, (group_clock, role, pattern) in GROUPS.items():
-                if not pattern.match(pin.name) or clock != group_clock:
+            for group, (group_clock, roles, pattern) in groups.items():
+                if not re.fullmatch(pattern, pin.name) or clock != group_clock:
                     continue
-                if role == "setup" and kind == "setup_rising":
-                    value = arc_value(library, timing, ("rise_constraint", "fall_constraint"))
-                elif role == "clock to output" and kind == "rising_edge":
-                    value = arc_value(library, timing, ("cell_rise", "cell_fall"))
+                if kind == "setup_rising":
+                    role, value = "setup", arc_value(library, timing, ("rise_constraint", "fall_constraint"))
+                elif kind == "hold_rising":
+                    role, value = "hold", arc_value(library, timing, ("rise_constraint", "fall_constraint"))
+                elif kind == "rising_edge" and early:
+                    role, value = "early clock to output", -arc_value(library, timing, ("cell_rise", "cell_fall"), min)
+                elif kind == "rising_edge":
+                    role, value = "clock to output", arc_value(library, timing, ("cell_rise", "cell_fall"))
                 else:
-                    continue
-                if group not in worst or value > worst[group][0]:
-                    worst[group] = (value, pin.name)
-    missing = [group for group in GROUPS if group not in worst]
+                    raise InputError(f"{path}: {pin.name} has an arc of {kind} to {clock}")
+                if role not in roles:
+                    raise InputError(f"{path}: {pin.name} has a {role} arc, which its group should not have")
+                if (group, role) not in worst or value > worst[(group, role)][0]:
+                    worst[(group, role)] = (value, pin.name)
+    missing = [f"{group} {role}" for group, (_, roles, _) in groups.items() for role in roles
+               if (group, role) not in worst]
     if missing:
         raise InputError(f"{path} has no arc of {', '.join(missing)}")
-    return worst, trees
+    return {key: (value if SIDES[key[1]][1] else -value, port) for key, (value, port) in worst.items()}, trees
 
 
 def clock_tree_delay(path, slew):
@@ -328,14 +366,14 @@ def pin_summary(width, height, pins):
 
 # session figures
 
-def read_session(path):
+def read_session(path, groups):
     figures = {"latency": {}, "arc": {}, "reference": {}, "pin": {}, "tree": {}}
     for line in read_text(path).splitlines():
         fields = line.split()
         if not fields or fields[0] == "session":
             continue
-        if fields[0] == "arc" and len(fields) == 5:
-            figures["arc"][(fields[1], fields[2])] = (float(fields[3]), fields[4])
+        if fields[0] == "arc" and len(fields) == 6:
+            figures["arc"][(fields[1], fields[2], fields[3])] = (float(fields[4]), fields[5])
         elif fields[0] == "reference" and len(fields) == 5:
             figures["reference"][fields[1]] = (fields[2], float(fields[4]))
         elif fields[0] == "latency" and fields[1] == "nominal" and fields[4] == "arrival":
@@ -346,9 +384,37 @@ def read_session(path):
             figures["tree"][(fields[2], fields[3])] = (float(fields[5]), float(fields[7]))
         else:
             raise InputError(f"{path}: cannot read '{line}'")
-    if len(figures["arc"]) != 2 * len(GROUPS):
-        raise InputError(f"{path} gives {len(figures['arc'])} arcs, not {2 * len(GROUPS)}")
+    expected = {(timing, group, side) for timing in ("nominal", "derated") for group in groups for side in ("max", "min")}
+    if set(figures["arc"]) != expected:
+        raise InputError(f"{path} gives {len(figures['arc'])} arcs, not the {len(expected)} of its groups")
     return figures
+
+
+def arc_lines(level, corner, view, sessions, larger):
+    """The worst arc of each group and kind in the view, beside the sessions'
+    derated figures and the last session's nominal one."""
+    names = " and ".join(name for name, _ in sessions)
+    lines = ["", f"arcs of {level} at the {corner} corner, ps: {level}_{corner}.lib beside {names}, "
+             f"with the 5% OCV derate and, for {sessions[-1][0]}, without it"]
+    columns = "".join(f" {name:>8}" for name, _ in sessions)
+    lines.append(f"{'ports':15} {'arc':22} {'view':>8}{columns} {'no OCV':>8} {'to ' + sessions[-1][0]:>9} "
+                 f"{'to no OCV':>10}  worst port (view, {sessions[-1][0]})")
+    for group, (_, roles, _) in GROUPS[level].items():
+        for role in roles:
+            side = SIDES[role][0]
+            value, port = view[(group, role)]
+            timed = [figures["arc"][("derated", group, side)] for _, figures in sessions]
+            flat_value, flat_port = timed[-1]
+            nominal = sessions[-1][1]["arc"][("nominal", group, side)][0]
+            share = difference(value, flat_value)
+            columns = "".join(f" {figure:8.1f}" for figure, _ in timed)
+            lines.append(f"{group:15} {role:22} {value:8.1f}{columns} {nominal:8.1f} {100 * share:8.1f}% "
+                         f"{100 * difference(value, nominal):9.1f}%  {port}, {flat_port}")
+            derated = SIDES[role][2]
+            if difference(value, flat_value if derated else nominal) > TOLERANCE:
+                larger.append(f"{level} {corner} {group} {role}: view {value:.1f} ps, {sessions[-1][0]} "
+                              f"{'with' if derated else 'without'} OCV {flat_value if derated else nominal:.1f} ps")
+    return lines
 
 
 def difference(view, timed):
@@ -405,25 +471,14 @@ def main():
                      f"{low:8.3f} to {high:.3f}")
 
     for corner in arguments.corners:
-        view, trees = view_figures(handoff / "ldpc_top" / f"ldpc_top_{corner}.lib")
-        top = read_session(sessions / f"top_{corner}.txt")
-        flat = read_session(sessions / f"flat_{corner}.txt")
+        view, trees = view_figures(handoff / "ldpc_top" / f"ldpc_top_{corner}.lib", GROUPS["ldpc_top"])
+        top = read_session(sessions / f"top_{corner}.txt", GROUPS["ldpc_top"])
+        flat = read_session(sessions / f"flat_{corner}.txt", GROUPS["ldpc_top"])
+        lines.extend(arc_lines("ldpc_top", corner, view, [("top", top), ("flat", flat)], larger))
 
-        lines.append("")
-        lines.append(f"arcs at the {corner} corner, ps: ldpc_top_{corner}.lib beside the routed top with the "
-                     f"engines' views (top) and flat, with and without the 5% OCV derate")
-        lines.append(f"{'ports':8} {'arc':16} {'view':>8} {'top':>8} {'flat':>8} {'no OCV':>8} "
-                     f"{'to flat':>8} {'to no OCV':>10}  worst port (view, flat)")
-        for group, (clock, role, _) in GROUPS.items():
-            value, port = view[group]
-            top_value = top["arc"][("derated", group)][0]
-            flat_value, flat_port = flat["arc"][("derated", group)]
-            nominal = flat["arc"][("nominal", group)][0]
-            share = difference(value, flat_value)
-            lines.append(f"{group:8} {role:16} {value:8.1f} {top_value:8.1f} {flat_value:8.1f} {nominal:8.1f} "
-                         f"{100 * share:7.1f}% {100 * difference(value, nominal):9.1f}%  {port}, {flat_port}")
-            if share > TOLERANCE:
-                larger.append(f"{corner} {group}: view {value:.1f} ps, flat {flat_value:.1f} ps")
+        engine_view, _ = view_figures(handoff / "ldpc_engine" / f"ldpc_engine_{corner}.lib", GROUPS["ldpc_engine"])
+        engine = read_session(sessions / f"engine_{corner}.txt", GROUPS["ldpc_engine"])
+        lines.extend(arc_lines("ldpc_engine", corner, engine_view, [("flat", engine)], larger))
 
         lines.append("")
         lines.append(f"clock insertion at the {corner} corner, ps, nominal, midway between early and late")
@@ -460,7 +515,8 @@ def main():
 
     lines.append("")
     if larger:
-        lines.append(f"{len(larger)} figures differ by more than {100 * TOLERANCE:g}%:")
+        lines.append(f"{len(larger)} figures differ by more than {100 * TOLERANCE:g}% from flat timing, "
+                     f"with the OCV derate for setup and hold and without it for clock to output:")
         lines.extend(f"  {entry}" for entry in larger)
     else:
         lines.append(f"every arc of the views is within {100 * TOLERANCE:g}% of flat timing")

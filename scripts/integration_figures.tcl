@@ -1,22 +1,24 @@
 # clock arrivals and port arcs of the routed ldpc_top at one corner, with
-# the engines as their timing views (top) or as their netlists (flat)
+# the engines as their timing views (top) or as their netlists (flat), and
+# the port arcs of the routed ldpc_engine alone (engine)
 
 set session $::env(FIGURES_SESSION)
 set corner $::env(FIGURES_CORNER)
 set handoff $::env(FIGURES_HANDOFF)
 set output $::env(FIGURES_OUTPUT)
-if {$session ni {top flat}} {
+if {$session ni {top flat engine}} {
   error "unknown session $session"
 }
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-set inputs [list $handoff/ldpc_top/ldpc_top.v $handoff/ldpc_top/ldpc_top_$corner.spef $handoff/ldpc_top/ldpc_top_func.sdc]
+set inputs [list $handoff/ldpc_engine/ldpc_engine.v $handoff/ldpc_engine/ldpc_engine_$corner.spef]
+if {$session ne "engine"} {
+  lappend inputs $handoff/ldpc_top/ldpc_top.v $handoff/ldpc_top/ldpc_top_$corner.spef $handoff/ldpc_top/ldpc_top_func.sdc
+}
 if {$session eq "top"} {
-  lappend inputs $handoff/ldpc_engine/ldpc_engine.lef $handoff/ldpc_engine/ldpc_engine_$corner.lib
-} else {
-  lappend inputs $handoff/ldpc_engine/ldpc_engine.v $handoff/ldpc_engine/ldpc_engine_$corner.spef
+  set inputs [list {*}[lrange $inputs 2 end] $handoff/ldpc_engine/ldpc_engine.lef $handoff/ldpc_engine/ldpc_engine_$corner.lib]
 }
 foreach path $inputs {
   if {![file isfile $path]} {
@@ -29,10 +31,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-set memories {fakeram_256x64}
-if {$session eq "flat"} {
-  lappend memories fakeregfile_64x64
-}
+set memories [dict get {top {fakeram_256x64} flat {fakeram_256x64 fakeregfile_64x64} engine {fakeram_256x64 fakeregfile_64x64}} $session]
 foreach memory $memories {
   read_lef $platform/lef/$memory.lef
 }
@@ -59,15 +58,21 @@ if {$session eq "top"} {
 if {$session eq "top"} {
   read_verilog $handoff/ldpc_top/ldpc_top.v
   link_design ldpc_top
-} else {
+} elseif {$session eq "flat"} {
   read_verilog $handoff/ldpc_engine/ldpc_engine.v
   read_verilog $handoff/ldpc_top/ldpc_top.v
   link_design -hier ldpc_top
   foreach engine $engines {
     read_spef -path $engine $handoff/ldpc_engine/ldpc_engine_$corner.spef
   }
+} else {
+  read_verilog $handoff/ldpc_engine/ldpc_engine.v
+  link_design ldpc_engine
+  read_spef $handoff/ldpc_engine/ldpc_engine_$corner.spef
 }
-read_spef $handoff/ldpc_top/ldpc_top_$corner.spef
+if {$session ne "engine"} {
+  read_spef $handoff/ldpc_top/ldpc_top_$corner.spef
+}
 
 # Only drivers of open outputs (the adders' unused carries) may lack
 # parasitics, since a driver left out by a path mismatch would time as ideal.
@@ -86,7 +91,9 @@ foreach line [split $text \n] {
 # states it. The memories keep their 10% derates, and the 5% OCV derate is
 # applied in a second pass.
 create_clock -name core_clk -period 937 [get_ports core_clk]
-create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+if {$session ne "engine"} {
+  create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+}
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_input_transition 0 [all_inputs]
@@ -97,21 +104,64 @@ set_timing_derate -late -cell_delay 1.10 $memory_cells
 set_timing_derate -early -cell_check 1.10 $memory_cells
 set_timing_derate -late -cell_check 1.10 $memory_cells
 
-set groups {
-  rd_in core_clk {rd_valid rd_last rd_data[*]}
-  rd_out core_clk {rd_ready}
-  cd_in core_clk {cd_ready}
-  cd_out core_clk {cd_valid cd_last cd_data[*] cd_passes[*] cd_fail}
-  csr_in reg_clk {csr_req csr_we csr_addr[*] csr_wdata[*]}
-  csr_out reg_clk {csr_ack csr_rdata[*]}
-}
-foreach {group clock names} $groups {
-  set ports [get_ports $names]
-  if {[string match *_in $group]} {
-    set_input_delay 0 -clock $clock $ports
-  } else {
-    set_output_delay 0 -clock $clock $ports
+# Port groups: the scan groups are timed with scan_en free, the others
+# with it low. An input group's setup and hold arcs and an output group's
+# latest and earliest clock to output are each timed at the group's worst
+# port.
+if {$session eq "engine"} {
+  set groups {
+    ld_in core_clk {ld_valid ld_last ld_data[*]}
+    ld_out core_clk {ld_ready}
+    ul_in core_clk {ul_ready}
+    ul_out core_clk {ul_valid ul_last ul_data[*] ul_passes[*] ul_fail}
+    cfg_in core_clk {cfg_pass_limit[*] cfg_flip_target[*] cfg_first_threshold[*] cfg_threshold_floor[*]}
+    status_out core_clk {st_idle}
+    core_reset_in core_clk {core_rst_n}
   }
+  set scan_groups {
+    scan_in core_clk {scan_in[*]}
+    scan_out core_clk {scan_out[*]}
+    scan_en_in core_clk {scan_en}
+  }
+} else {
+  set groups {
+    rd_in core_clk {rd_valid rd_last rd_data[*]}
+    rd_out core_clk {rd_ready}
+    cd_in core_clk {cd_ready}
+    cd_out core_clk {cd_valid cd_last cd_data[*] cd_passes[*] cd_fail}
+    csr_in reg_clk {csr_req csr_we csr_addr[*] csr_wdata[*]}
+    csr_out reg_clk {csr_ack csr_rdata[*]}
+    core_reset_in core_clk {core_rst_n}
+    reg_reset_in reg_clk {reg_rst_n}
+  }
+  set core_scan_inputs {}
+  set core_scan_outputs {}
+  for {set chain 0} {$chain < 23} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+  }
+  set scan_groups [list \
+    scan_in core_clk $core_scan_inputs \
+    scan_in_reg reg_clk {scan_in[23]} \
+    scan_out core_clk $core_scan_outputs \
+    scan_out_reg reg_clk {scan_out[23]} \
+    scan_en_in core_clk {scan_en} \
+    scan_en_in_reg reg_clk {scan_en}]
+}
+foreach {group clock names} [concat $groups $scan_groups] {
+  set ports [get_ports $names]
+  if {[string match *_in* $group]} {
+    set_input_delay 0 -clock $clock $ports -add_delay
+  } else {
+    set_output_delay 0 -clock $clock $ports -add_delay
+  }
+}
+
+# The clocks have no common period, so scan_en is timed against the
+# registers of each clock alone, as the flow's constraints do.
+if {$session ne "engine"} {
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 set lines [list "session $session corner $corner"]
@@ -158,63 +208,81 @@ proc sinks {clock} {
   return $found
 }
 
-foreach clock {core_clk reg_clk} {
-  dict set sink_pins $clock [sinks $clock]
-  dict for {kind pins} [dict get $sink_pins $clock] {
-    lappend lines "latency nominal $clock $kind [summary [lmap pin $pins {arrival $pin $clock}]]"
+if {$session ne "engine"} {
+  foreach clock {core_clk reg_clk} {
+    dict set sink_pins $clock [sinks $clock]
+    dict for {kind pins} [dict get $sink_pins $clock] {
+      lappend lines "latency nominal $clock $kind [summary [lmap pin $pins {arrival $pin $clock}]]"
+    }
+  }
+  foreach engine $engines {
+    set pin [get_pins $engine/core_clk]
+    lappend lines [format "latency nominal core_clk %s/core_clk arrival %.1f slew %.1f" $engine \
+      [arrival $pin core_clk] [get_property $pin slew_max]]
+  }
+
+  # The budgets of the hand-off constraints count from one register's clock
+  # pin for each clock.
+  set file [open $handoff/ldpc_top/ldpc_top_func.sdc]
+  set text [read $file]
+  close $file
+  set pattern {set_input_delay \S+ -clock \[get_clocks \{CLOCK\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
+  foreach clock {core_clk reg_clk} {
+    if {![regexp [string map [list CLOCK $clock] $pattern] $text -> reference]} {
+      error "the hand-off constraints give $clock no reference pin"
+    }
+    lappend lines [format "reference %s %s arrival %.1f" $clock $reference [arrival [get_pins $reference] $clock]]
   }
 }
-foreach engine $engines {
-  set pin [get_pins $engine/core_clk]
-  lappend lines [format "latency nominal core_clk %s/core_clk arrival %.1f slew %.1f" $engine \
-    [arrival $pin core_clk] [get_property $pin slew_max]]
-}
 
-# The budgets of the hand-off constraints count from one register's clock
-# pin for each clock.
-set file [open $handoff/ldpc_top/ldpc_top_func.sdc]
-set text [read $file]
-close $file
-set pattern {set_input_delay \S+ -clock \[get_clocks \{CLOCK\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
-foreach clock {core_clk reg_clk} {
-  if {![regexp [string map [list CLOCK $clock] $pattern] $text -> reference]} {
-    error "the hand-off constraints give $clock no reference pin"
-  }
-  lappend lines [format "reference %s %s arrival %.1f" $clock $reference [arrival [get_pins $reference] $clock]]
-}
-
-# arcs, in ps: the setup of an input is its period less the slack, and so is
-# the clock to output of an output
-proc arcs {lines pass} {
-  foreach {group clock names} $::groups {
+# arcs, in ps, against an input or output delay of 0: the setup of an input
+# and the latest clock to output of an output are the period less the setup
+# slack, the hold of an input is the hold slack negated, and the earliest
+# clock to output is the hold slack
+proc arcs {lines pass groups} {
+  foreach {group clock names} $groups {
     set period [get_property [get_clocks $clock] period]
     set ports [get_ports $names]
-    if {[string match *_in $group]} {
-      set paths [find_timing_paths -from $ports -path_delay max -group_path_count 1]
-    } else {
-      set paths [find_timing_paths -to $ports -path_delay max -group_path_count 1]
+    set input [string match *_in* $group]
+    foreach side {max min} {
+      if {$input} {
+        set paths [find_timing_paths -from $ports -to [get_clocks $clock] -path_delay $side -group_path_count 1]
+      } else {
+        set paths [find_timing_paths -from [get_clocks $clock] -to $ports -path_delay $side -group_path_count 1]
+      }
+      if {![llength $paths]} {
+        error "no timed $side path at the $group ports"
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set port [get_full_name [get_property $path [expr {$input ? "startpoint" : "endpoint"}]]]
+      if {$side eq "max"} {
+        set value [expr {$period - $slack}]
+      } else {
+        set value [expr {$input ? -$slack : $slack}]
+      }
+      lappend lines [format "arc %s %s %s %.1f %s" $pass $group $side $value $port]
     }
-    if {![llength $paths]} {
-      error "no timed path at the $group ports"
-    }
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    set port [get_full_name [get_property $path [expr {[string match *_in $group] ? "startpoint" : "endpoint"}]]]
-    lappend lines [format "arc %s %s %.1f %s" $pass $group [expr {$period - $slack}] $port]
   }
   return $lines
 }
-set lines [arcs $lines nominal]
+set scan_enable [get_ports scan_en]
+set lines [arcs $lines nominal $groups]
+unset_case_analysis $scan_enable
+set lines [arcs $lines nominal $scan_groups]
+set_case_analysis 0 $scan_enable
 
 # on-chip variation, under the memories' own derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set lines [arcs $lines derated]
+set lines [arcs $lines derated $groups]
+unset_case_analysis $scan_enable
+set lines [arcs $lines derated $scan_groups]
 
 # the earliest and the latest arrival at the flops, derated
-foreach clock {core_clk reg_clk} {
+foreach clock [expr {$session eq "engine" ? {} : {core_clk reg_clk}}] {
   dict for {kind pins} [dict get $sink_pins $clock] {
     if {$kind eq "memories"} continue
     set early {}
