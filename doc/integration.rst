@@ -392,8 +392,434 @@ One difference remains. At the slow corner the worst ``cd_`` output is
 6.2 ps. The model drives the 10 fF from the buffer directly and leaves the
 wire out, so its arc for that pin is 10.7 ps short, and the group's worst arc
 is 1.4% below flat timing without the derate. At the typical and fast
-corners the worst ``cd_`` output is ``cd_fail``, whose wire is short. The
-hold arcs, the scan ports and the resets were not compared.
+corners the worst ``cd_`` output is ``cd_fail``, whose wire is short.
+
+Hold, reset and scan arcs
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hold arcs, the earliest clock to output of each output, and the arcs of
+the resets and the scan ports are compared in the same way, by
+``make integration-figures`` at commit 21ac3e9 on the same layouts. A hold
+arc is timed on the shortest path from the port and an earliest clock to
+output on the shortest path to it. In the tables below each model's arc
+stands beside flat timing with the OCV derate for setup and hold and
+without it for clock to output, which is how the models are written.
+
+.. list-table:: Hold and earliest clock-to-output arcs of ldpc_top in ps, model and flat timing
+   :header-rows: 1
+   :widths: 30 16 9 9 9 9 9 9
+
+   * - ports
+     - arc
+     - slow
+     - flat
+     - typical
+     - flat
+     - fast
+     - flat
+   * - ``rd_valid``, ``rd_data``, ``rd_last``
+     - hold
+     - 220.2
+     - 220.1
+     - 174.7
+     - 174.5
+     - 148.4
+     - 148.3
+   * - ``rd_ready``
+     - earliest clock to output
+     - 523.8
+     - 524.5
+     - 371.9
+     - 372.1
+     - 285.0
+     - 285.1
+   * - ``cd_ready``
+     - hold
+     - 247.0
+     - 246.8
+     - 185.6
+     - 185.4
+     - 151.4
+     - 151.2
+   * - ``cd_valid``, ``cd_data``, ``cd_last``, ``cd_passes``, ``cd_fail``
+     - earliest clock to output
+     - 461.2
+     - 466.6
+     - 335.1
+     - 338.7
+     - 264.2
+     - 266.8
+   * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
+     - hold
+     - 209.5
+     - 209.5
+     - 169.4
+     - 169.5
+     - 144.1
+     - 144.1
+   * - ``csr_ack``, ``csr_rdata``
+     - earliest clock to output
+     - 441.4
+     - 442.3
+     - 320.1
+     - 320.6
+     - 250.7
+     - 251.0
+
+The hold arcs carry the derate, as the setup arcs do, and agree with flat
+timing within 0.2%. The earliest clock-to-output arcs agree with flat timing
+without the derate within 0.2%, but for the ``cd_`` outputs, whose model is
+1.0% to 1.2% short (461.2 ps against 466.6 ps at the slow corner, at
+``cd_data[57]``). As at ``cd_data[35]`` above, the model leaves out the
+wire from the port buffer to the pin, 18 um long in the routed layout of
+run t08. The chip's timing
+must apply its early derate to these arcs.
+
+.. list-table:: Reset and scan arcs of ldpc_top in ps, model and flat timing
+   :header-rows: 1
+   :widths: 30 16 9 9 9 9 9 9
+
+   * - ports
+     - arc
+     - slow
+     - flat
+     - typical
+     - flat
+     - fast
+     - flat
+   * - ``core_rst_n``
+     - setup
+     - −127.9
+     - −127.8
+     - −109.7
+     - −109.5
+     - −96.5
+     - −96.3
+   * - ``reg_rst_n``
+     - setup
+     - −203.3
+     - −203.3
+     - −162.9
+     - −162.9
+     - −136.1
+     - −136.1
+   * - ``scan_in`` bits 22 to 0
+     - setup
+     - 137.0
+     - 137.2
+     - 77.4
+     - 77.6
+     - 45.6
+     - 45.7
+   * -
+     - hold
+     - 235.5
+     - 235.4
+     - 178.2
+     - 178.0
+     - 146.6
+     - 146.4
+   * - ``scan_in[23]``
+     - setup
+     - −89.3
+     - −89.3
+     - −93.6
+     - −93.6
+     - −95.8
+     - −95.8
+   * -
+     - hold
+     - 173.4
+     - 173.4
+     - 156.3
+     - 156.3
+     - 147.4
+     - 147.4
+   * - ``scan_en`` to ``core_clk``
+     - setup
+     - 274.1
+     - 274.2
+     - 196.1
+     - 196.1
+     - 151.3
+     - 151.3
+   * -
+     - hold
+     - 157.7
+     - 157.6
+     - 127.9
+     - 127.8
+     - 112.4
+     - 112.2
+   * - ``scan_en`` to ``reg_clk``
+     - setup
+     - 503.5
+     - 503.5
+     - 302.1
+     - 302.1
+     - 195.1
+     - 195.1
+   * -
+     - hold
+     - 165.9
+     - 165.9
+     - 139.0
+     - 139.0
+     - 131.6
+     - 131.6
+   * - ``scan_out`` bits 22 to 0
+     - clock to output
+     - 824.2
+     - 823.9
+     - 577.2
+     - 576.5
+     - 440.8
+     - 440.6
+   * -
+     - earliest clock to output
+     - 547.6
+     - 548.4
+     - 387.8
+     - 388.5
+     - 297.8
+     - 298.2
+   * - ``scan_out[23]``
+     - clock to output
+     - 822.4
+     - 822.8
+     - 577.7
+     - 577.5
+     - 442.0
+     - 442.0
+   * -
+     - earliest clock to output
+     - 794.2
+     - 795.2
+     - 564.5
+     - 565.1
+     - 427.9
+     - 428.4
+
+The constraints take the hold checks off the resets, so the models have a
+setup arc alone at each reset. The flow writes the models with ``scan_en``
+free, and it has an arc to each clock, since it reaches the flops of both.
+Every reset and scan arc agrees with flat timing within 0.2%.
+
+The engine's models are compared with the routed engine timed alone, from
+its hand-off netlist and parasitics.
+
+.. list-table:: Arcs of ldpc_engine in ps, model and flat timing
+   :header-rows: 1
+   :widths: 30 16 9 9 9 9 9 9
+
+   * - ports
+     - arc
+     - slow
+     - flat
+     - typical
+     - flat
+     - fast
+     - flat
+   * - ``ld_valid``, ``ld_data``, ``ld_last``
+     - setup
+     - 35.3
+     - 35.3
+     - 17.7
+     - 17.7
+     - 10.7
+     - 10.7
+   * -
+     - hold
+     - 91.0
+     - 91.0
+     - 73.9
+     - 73.9
+     - 63.5
+     - 63.5
+   * - ``ld_ready``
+     - clock to output
+     - 376.0
+     - 384.5
+     - 255.7
+     - 261.1
+     - 188.9
+     - 192.5
+   * -
+     - earliest clock to output
+     - 334.5
+     - 341.2
+     - 235.4
+     - 240.0
+     - 178.2
+     - 181.5
+   * - ``ul_ready``
+     - setup
+     - 3.5
+     - 3.5
+     - −7.0
+     - −7.0
+     - −11.1
+     - −11.1
+   * -
+     - hold
+     - 71.9
+     - 71.9
+     - 59.2
+     - 59.2
+     - 52.0
+     - 52.0
+   * - ``ul_valid``, ``ul_data``, ``ul_last``, ``ul_passes``, ``ul_fail``
+     - clock to output
+     - 401.5
+     - 420.8
+     - 276.2
+     - 289.6
+     - 205.1
+     - 214.4
+   * -
+     - earliest clock to output
+     - 298.7
+     - 299.0
+     - 209.0
+     - 209.4
+     - 157.2
+     - 157.7
+   * - ``cfg_`` inputs
+     - setup
+     - −25.0
+     - −25.0
+     - −24.4
+     - −24.4
+     - −24.6
+     - −24.6
+   * -
+     - hold
+     - 122.9
+     - 122.9
+     - 94.0
+     - 94.0
+     - 77.2
+     - 77.3
+   * - ``st_idle``
+     - clock to output
+     - 363.2
+     - 393.4
+     - 248.9
+     - 268.5
+     - 185.0
+     - 198.7
+   * -
+     - earliest clock to output
+     - 335.2
+     - 358.5
+     - 234.4
+     - 250.6
+     - 176.6
+     - 188.8
+   * - ``core_rst_n``
+     - setup
+     - 7.6
+     - 7.6
+     - −8.6
+     - −8.6
+     - −12.2
+     - −12.2
+   * -
+     - hold
+     - 55.5
+     - 55.5
+     - 53.3
+     - 53.3
+     - 52.1
+     - 52.1
+   * - ``scan_in`` bits 22 to 0
+     - setup
+     - −4.2
+     - −4.2
+     - −13.3
+     - −13.3
+     - −16.4
+     - −16.4
+   * -
+     - hold
+     - 88.4
+     - 88.4
+     - 69.7
+     - 69.7
+     - 60.0
+     - 60.0
+   * - ``scan_out`` bits 22 to 0
+     - clock to output
+     - 375.3
+     - 375.4
+     - 258.0
+     - 258.1
+     - 191.4
+     - 191.3
+   * -
+     - earliest clock to output
+     - 310.5
+     - 311.0
+     - 217.5
+     - 217.7
+     - 164.8
+     - 165.1
+   * - ``scan_en`` to ``core_clk``
+     - setup
+     - 172.0
+     - 172.0
+     - 119.5
+     - 119.5
+     - 90.3
+     - 90.3
+   * -
+     - hold
+     - 88.5
+     - 88.5
+     - 65.8
+     - 65.8
+     - 55.7
+     - 55.7
+
+Every setup and hold arc of the engine agrees with flat timing within 0.3%
+or 0.1 ps (the 1.1% of ``ul_ready`` at the slow corner is 0.04 ps of 3.5 ps).
+Its clock-to-output arcs fall short of flat timing without the derate at
+three outputs, each of which has a long wire inside the engine from its
+port buffer to the pin, which the model leaves out. The wires' lengths are
+those of the routed layout of run e07, and their capacitance that of its
+hand-off SPEF.
+
+.. list-table:: Engine outputs with long port wires, slow corner
+   :header-rows: 1
+   :widths: 22 14 16 24 24
+
+   * - output
+     - wire (um)
+     - wire (fF)
+     - clock to output, model and flat (ps)
+     - earliest, model and flat (ps)
+   * - ``ld_ready``
+     - 21.3
+     - 2.5
+     - 376.0, 384.5 (−2.2%)
+     - 334.5, 341.2 (−2.0%)
+   * - ``ul_passes[1]``
+     - 38.4
+     - 5.9
+     - 401.5, 420.8 (−4.6%)
+     - the worst ``ul_`` output has a short wire
+   * - ``st_idle``
+     - 42.8
+     - 8.5
+     - 363.2, 393.4 (−7.7%)
+     - 335.2, 358.5 (−6.5%)
+
+The shares are much the same at the typical and fast corners. Where the top
+is timed with the engines' models, the paths from these outputs are short
+by as much, while flat timing holds the wires. ``st_idle`` is a status
+level that the top synchronizes into the register domain, and ``ld_ready``
+and the ``ul_`` outputs meet registers next to the engine's pins in the
+top.
 
 Scan
 ====
