@@ -127,6 +127,7 @@ proc clock_arrivals {corners} {
     set offsets [lmap pin $memories {expr {[clock_arrival $pin $corner] - $mean}}]
     lappend lines [format "%-5s %d memory clock pins: %.1f to %.1f from the registers' mean" $corner [llength $memories] \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    lappend lines [format "%-5s port budgets from a mean of %.2f" $corner [mean_clock_arrival core_clk $corner]]
   }
   join $lines \n
 }

@@ -163,6 +163,7 @@ proc clock_arrivals {corners} {
       set high [tcl::mathfunc::max {*}$times]
       lappend lines [format "%-5s %s, %d registers: mean %.1f, %.1f to %.1f, spread %.1f" \
         $corner $clock [llength $times] $mean $low $high [expr {$high - $low}]]
+      lappend lines [format "%-5s %s port budgets from a mean of %.2f" $corner $clock [mean_clock_arrival $clock $corner]]
       dict set means $clock $mean
     }
     set mean [dict get $means core_clk]
