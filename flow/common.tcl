@@ -18,13 +18,35 @@ proc corner_libraries {corner} {
   return $files
 }
 
+# The kit's memory views do not mark their cells as macros, so the router
+# would count the memories' clock pins among the registers whose mean clock
+# arrival the port budgets count from, where sign-off knows them as macros
+# by their layout. Each session reads a copy that marks them.
+proc macro_library {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {\mis_macro_cell\s*:} $text]} {
+    if {![regsub {(\n\s*cell\s*\(\s*"?\w+"?\s*\)\s*\{)} $text "\\1\n    is_macro_cell : true;" text]} {
+      error "$path holds no cell"
+    }
+  }
+  file mkdir $::build/macros
+  set copy $::build/macros/[file tail $path]
+  set file [open $copy.[pid] w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 # slow corner of the three flavours, then the macros
 proc read_timing_libraries {} {
   foreach lib [corner_libraries SS] {
     read_liberty $lib
   }
   foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+    read_liberty [macro_library $lib]
   }
   set_dont_use $::dont_use
 }
@@ -39,7 +61,7 @@ proc read_corner_libraries {corners} {
       read_liberty -corner $corner $lib
     }
     foreach lib $::env(MACRO_LIBS) {
-      read_liberty -corner $corner $lib
+      read_liberty -corner $corner [macro_library $lib]
     }
   }
   set_dont_use $::dont_use

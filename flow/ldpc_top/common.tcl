@@ -43,6 +43,28 @@ proc engine_library {corner} {
   return $path
 }
 
+# The kit's memory views do not mark their cells as macros, so the router
+# would count the memories' clock pins among the registers whose mean clock
+# arrival the port budgets count from, where sign-off knows them as macros
+# by their layout. Each session reads a copy that marks them.
+proc macro_library {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {\mis_macro_cell\s*:} $text]} {
+    if {![regsub {(\n\s*cell\s*\(\s*"?\w+"?\s*\)\s*\{)} $text "\\1\n    is_macro_cell : true;" text]} {
+      error "$path holds no cell"
+    }
+  }
+  file mkdir $::build/macros
+  set copy $::build/macros/[file tail $path]
+  set file [open $copy.[pid] w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 # Stages up to placement time the slow corner alone, later ones the slow
 # and the fast corner. The RAM has a typical view only, which the
 # constraints derate.
@@ -52,7 +74,7 @@ proc read_libraries {{corners slow}} {
     foreach lib [cell_libraries $corner] {
       read_liberty -corner $corner $lib
     }
-    read_liberty -corner $corner $::platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty -corner $corner [macro_library $::platform/lib/NLDM/fakeram_256x64.lib]
     set engine [engine_library $corner]
     if {$engine ne ""} {
       read_liberty -corner $corner $engine
