@@ -1088,6 +1088,14 @@ delay of the clock tree is not charged to the inside share, but the skew of
 each port register from that mean is. The minimum input and output delays are
 zero.
 
+The mean is taken over the registers of the clock, with the clock gates and
+the memories' clock pins left out, and the constraints count each budget
+from the register whose arrival lies nearest it. The layout flow counts the
+same registers but times them with the router's extraction, so its mean is
+earlier than sign-off's by 2.7 to 3.0 ps on the top's ``core_clk``, 8.1 to
+10.1 ps on its ``reg_clk`` and at most 0.4 ps in the engine, at the slow and
+fast corners of runs e07 and t08 (record h01).
+
 .. list-table:: Port budgets
    :header-rows: 1
    :widths: 26 14 14 12 12 22
