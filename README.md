@@ -108,7 +108,9 @@ and fast corners, and the SDC of the `func` and `shift` modes. A manifest in
 each folder lists every file with its size, the commit it was built from and
 the level's last whole sign-off run. `make integration-figures` then prints
 the figures of the integration notes from those views, beside the same
-figures timed on the routed netlists of both levels. `make signoff` rebuilds
+figures timed on the routed netlists of both levels, and
+`make handoff-spef-compare` sets each level's hand-off SPEF beside the
+parasitics of its last whole sign-off run. `make signoff` rebuilds
 both levels, runs the sign-off command's whole run on each, the engine first,
 then the top flow's IR estimate and the project's own checks, and fails if
 any of them fails (`SIGNOFF_FLAGS=--record` records the runs' figures).
