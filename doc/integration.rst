@@ -1137,8 +1137,9 @@ resistor of its own.
 The hand-off resistance is 0.5% to 2.0% lower. Sign-off has between 0.64 and
 0.70 Ω more for each resistor that it writes, on nets of every size, so the
 difference lies at the ends of the wires and not in the resistance of a
-micron of wire. Sign-off counts each wire with its end extensions, and the
-hand-off extraction does not.
+micron of wire. On the two-pin nets of one M2 wire and one V1 via, sign-off
+counts each wire with half its width added at each end, and the hand-off
+extraction counts it a few hundredths of a micron shorter than drawn.
 
 The hand-off capacitance is higher on short nets: 15.3% in the engine and
 19.0% in the top on nets under 1 fF, 3.4% to 8.9% on nets of 1 to 20 fF and
