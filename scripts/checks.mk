@@ -60,13 +60,25 @@ reset-x-engine:
 reset-x-top:
 	python3 scripts/reset_x.py top --simulator '$(SIM_RTL_RUN)' --work $(CHECKS_BUILD)/reset_x_top
 
-# Flat timing at the slow and the fast corner. A sign-off run whose layout is
-# not the level's current one fails, since its figures would be stale.
+# Flat timing in both modes at the slow and the fast corner. A sign-off run
+# whose layout is not the level's current one fails, since its figures would
+# be stale. The shift constraints with an impossible clock period must fail.
 FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
+FLAT_SDC = sdc/ldpc_top.sdc
+FLAT_FAULT_SDC = tests/cases/flat_shift_short.sdc
 flat_views = $$(python3 scripts/memlist.py libs --kind $(1) $(CHECK_ENGINE_SIGNOFF)/layout/final.v $(CHECK_TOP_SIGNOFF)/layout/final.v)
+define flat_run
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(4) FLAT_REPORT=$(FLAT_BUILD)/$(5).rpt \
+	  FLAT_ENGINE_NETLIST=$(CHECK_ENGINE_SIGNOFF)/layout/final.v FLAT_ENGINE_SPEF=$(CHECK_ENGINE_SIGNOFF)/parasitics/$(3).spef \
+	  FLAT_ENGINE_FIGURES=$(CHECK_ENGINE_SIGNOFF)/report.json \
+	  FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(3).spef \
+	  FLAT_TOP_FIGURES=$(CHECK_TOP_SIGNOFF)/report.json \
+	  FLAT_MACRO_LIBS="$(call flat_views,lib)" FLAT_MACRO_LEFS="$(call flat_views,lef)" \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(5).log 2>&1
+endef
 
 flat-timing:
-	@mkdir -p $(FLAT_BUILD)
+	@rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
 	@for level in $(CHECK_ENGINE_SIGNOFF):$(CHECK_ENGINE_DEF) $(CHECK_TOP_SIGNOFF):$(CHECK_TOP_DEF); do \
 	  run=$${level%%:*}; def=$${level#*:}; \
 	  test -f $$def || { echo "FLAT TIMING FAIL: $$def does not exist"; exit 1; }; \
@@ -74,18 +86,18 @@ flat-timing:
 	  cmp -s <(sed '/^GROUPS/,/^END GROUPS/d' $$run/layout/final.def) <(sed '/^GROUPS/,/^END GROUPS/d' $$def) \
 	    || { echo "FLAT TIMING FAIL: the sign-off run in $$run is not of $$def"; exit 1; }; \
 	done
-	@status=0; for corner in slow fast; do \
+	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  kit=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
-	  FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_BUILD)/$$corner.rpt \
-	  FLAT_ENGINE_NETLIST=$(CHECK_ENGINE_SIGNOFF)/layout/final.v FLAT_ENGINE_SPEF=$(CHECK_ENGINE_SIGNOFF)/parasitics/$$kit.spef \
-	  FLAT_ENGINE_FIGURES=$(CHECK_ENGINE_SIGNOFF)/report.json \
-	  FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$kit.spef \
-	  FLAT_TOP_FIGURES=$(CHECK_TOP_SIGNOFF)/report.json \
-	  FLAT_MACRO_LIBS="$(call flat_views,lib)" FLAT_MACRO_LEFS="$(call flat_views,lef)" \
-	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$corner.log 2>&1 || status=1; \
-	  sed -n '/^flat timing of/,/^FLAT TIMING/p' $(FLAT_BUILD)/$$corner.log; \
-	  grep -q "^FLAT TIMING" $(FLAT_BUILD)/$$corner.log || tail -5 $(FLAT_BUILD)/$$corner.log; \
-	done; exit $$status
+	  $(call flat_run,$$mode,$$corner,$$kit,$(FLAT_SDC),$${mode}_$$corner) || status=1; \
+	  sed -n '/^flat timing of/,/^FLAT TIMING/p' $(FLAT_BUILD)/$${mode}_$$corner.log; \
+	  grep -q "^FLAT TIMING" $(FLAT_BUILD)/$${mode}_$$corner.log || tail -5 $(FLAT_BUILD)/$${mode}_$$corner.log; \
+	done; done; \
+	python3 scripts/flat_timing_summary.py --summary $(FLAT_BUILD)/summary \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_BUILD)/$(mode)_$(corner).rpt)) || status=1; \
+	$(call flat_run,shift,slow,SS,$(FLAT_FAULT_SDC),shift_short); \
+	test $$? -ne 0 && grep "^FAIL flat setup slack -.* in shift at the slow corner" $(FLAT_BUILD)/shift_short.log \
+	  || { tail -20 $(FLAT_BUILD)/shift_short.log; echo "flat timing did not fail $(FLAT_FAULT_SDC) on its setup slack"; status=1; }; \
+	exit $$status
 
 # the targets that the sign-off command does not measure, in one report
 check-targets:

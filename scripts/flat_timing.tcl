@@ -1,6 +1,10 @@
-# ldpc_top timed flat in functional mode, each engine copy by its own netlist
-# and parasitics, at one corner a run
+# ldpc_top timed flat, each engine copy by its own netlist and parasitics, in
+# one mode at one corner a run
 
+set mode $::env(FLAT_MODE)
+if {$mode ni {func shift}} {
+  error "flat timing cannot run: unknown mode $mode"
+}
 set corner $::env(FLAT_CORNER)
 set kit_corner [dict get {slow SS fast FF} $corner]
 set report $::env(FLAT_REPORT)
@@ -17,6 +21,10 @@ foreach level {ENGINE TOP} {
     dict set inputs $level $kind $::env($name)
   }
 }
+if {![info exists ::env(FLAT_SDC)] || $::env(FLAT_SDC) eq ""} {
+  error "flat timing cannot run: FLAT_SDC is not set"
+}
+set sdc $::env(FLAT_SDC)
 set missing {}
 foreach level {ENGINE TOP} {
   foreach kind {NETLIST SPEF FIGURES} {
@@ -26,17 +34,20 @@ foreach level {ENGINE TOP} {
     }
   }
 }
+if {![file isfile $sdc]} {
+  lappend missing $sdc
+}
 if {[llength $missing]} {
   error "flat timing cannot run: [join $missing {, }] [expr {[llength $missing] > 1 ? {do} : {does}}] not exist"
 }
 
 # each level's own worst setup and hold slack at this corner, in ps
 proc own_slack {figures check} {
-  global kit_corner
+  global mode kit_corner
   set file [open $figures]
   set text [read $file]
   close $file
-  set item "$check/func/$kit_corner"
+  set item "$check/$mode/$kit_corner"
   if {![regexp "\"name\":\\s*\"$item\",\\s*\"status\":\\s*\"\\w+\",\\s*\"text\":\\s*\"(-?\[0-9.eE+-\]+) ns" $text -> slack]} {
     error "flat timing cannot run: no $item slack in $figures"
   }
@@ -85,9 +96,9 @@ read_spef [dict get $inputs TOP SPEF]
 
 # The port budgets count from the mean clock arrival at the registers, so the
 # constraints are read as after the clock tree, once the parasitics are in.
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc sdc/ldpc_top.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The engine's memories keep the derates of the engine's own constraints,
@@ -99,7 +110,6 @@ set_timing_derate -late -cell_delay 1.10 $engine_memories
 set_timing_derate -early -cell_check 1.10 $engine_memories
 set_timing_derate -late -cell_check 1.10 $engine_memories
 
-
 # slack
 set scene [sta::find_scene $corner]
 set flat {}
@@ -108,25 +118,57 @@ foreach check {setup hold} side {max min} {
   dict set flat $check total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
 }
 
-set lines [list "flat timing of ldpc_top, func, $corner corner ($kit_corner), slack in ps"]
+# worst paths through an engine's ports
+set boundary {}
+foreach engine $engines {
+  set ports [get_pins $engine/*]
+  if {![llength $ports]} {
+    error "flat timing cannot run: no ports of $engine"
+  }
+  lappend boundary {*}$ports
+}
+set crossing {}
+foreach check {setup hold} side {max min} {
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay $side -through $boundary -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    error "flat timing cannot run: no $check path crosses the engine boundary"
+  }
+  dict set crossing $check $worst
+}
+
+set lines [list "flat timing of ldpc_top, $mode, $corner corner ($kit_corner), slack in ps"]
 foreach level {ENGINE TOP} {
   foreach kind {NETLIST SPEF FIGURES} {
     lappend lines [format "  %-6s %-8s %s" [string tolower $level] [string tolower $kind] [dict get $inputs $level $kind]]
   }
+}
+lappend lines [format "  %-6s %-8s %s" top sdc $sdc]
+foreach clock {core_clk reg_clk} {
+  lappend lines [format "  %-6s %-8s %.1f" $clock period [get_property [get_clocks $clock] period]]
 }
 lappend lines [format "%-6s %12s %12s %12s %12s" check "flat worst" "flat total" "engine own" "top own"]
 foreach check {setup hold} {
   lappend lines [format "%-6s %12.1f %12.1f %12.1f %12.1f" $check [dict get $flat $check worst] [dict get $flat $check total] \
     [dict get $own ENGINE $check] [dict get $own TOP $check]]
 }
+foreach check {setup hold} {
+  lassign [dict get $crossing $check] slack startpoint endpoint
+  lappend lines [format "boundary %-6s %8.1f %s to %s" $check $slack $startpoint $endpoint]
+}
 set failed 0
 foreach check {setup hold} {
   if {[dict get $flat $check worst] < 0} {
-    lappend lines "FAIL flat $check slack [format %.1f [dict get $flat $check worst]] ps at the $corner corner"
+    lappend lines "FAIL flat $check slack [format %.1f [dict get $flat $check worst]] ps in $mode at the $corner corner"
     set failed 1
   }
 }
-lappend lines "FLAT TIMING [expr {$failed ? {FAIL} : {PASS}}] $corner"
+lappend lines "FLAT TIMING [expr {$failed ? {FAIL} : {PASS}}] $mode $corner"
 
 set file [open $report w]
 puts $file [join $lines \n]
@@ -136,8 +178,10 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $rep
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay max -through $boundary -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -through $boundary -fields {slew cap fanout} -digits 1 >> $report
 puts [join $lines \n]
 
 if {$failed} {
-  error "flat timing fails at the $corner corner"
+  error "flat timing fails in $mode at the $corner corner"
 }
