@@ -99,10 +99,14 @@ runs are named as in the specification, section Verification.
      - serious
      - In the shift mode ``scan_en`` is a timed input with the scan budget,
        and in the functional mode it is held low.
-     - early sign-off of both levels in CI, and sign-off timing in the shift
-       mode
+     - early sign-off of both levels in CI, sign-off timing in the shift
+       mode, and flat timing of both levels in the shift mode, which times
+       the tree from the top's port into every engine
      - passed, CI of commit a5db0d4, runs e04 and e07 for the engine and
-       runs t01 and t08 for the top
+       runs t01 and t08 for the top, and flat on the layouts of e07 and t08
+       (``make flat-timing`` on commit fdd3da3), where the tree's worst pin
+       in an engine has +7,343.9 ps at the slow corner (specification,
+       section Flat timing)
    * - R7
      - A load can wait twice and an unload three times for a bank, and the
        bank phase moves at every context switch because 576 mod 5 is 1.

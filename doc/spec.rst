@@ -1164,6 +1164,85 @@ from a western engine to the collector, about 230 um. In the shift mode the
 engine's scan ports and ``scan_en`` take half of the 10 ns period in the same
 way.
 
+Flat timing
+-----------
+
+Each level is signed off on its own, the top with the engine's timing view in
+each engine's place, so the paths through the engine boundary are also timed
+flat. The routed netlists of both levels are linked into one, each of the
+four engine copies takes the engine's parasitics, and the top's constraints
+of the mode are read, while the engine's memories keep the engine's own
+derates. Both modes are timed at the slow and the fast corner, for setup and
+hold at each, at the periods of the top's constraints (937 ps and 4.0 ns in
+the functional mode, 10 ns for both clocks in shift). The check fails on a
+negative slack, a missing input or a report it cannot read, and it must fail
+the shift constraints with ``core_clk`` at 500 ps, a bad input kept in
+``tests/cases/``.
+
+.. list-table:: Flat timing, slack in ps (``make flat-timing`` on commit fdd3da3, layouts and sign-off runs e07 and t08)
+   :header-rows: 1
+   :widths: 14 8 10 12 56
+
+   * - mode, corner
+     - check
+     - worst
+     - worst across the boundary
+     - path across the boundary
+   * - functional, slow
+     - setup
+     - +70.3
+     - +167.4
+     - ``u_engine3/u_unload.ul_data[51]`` to ``scan_out[14]``
+   * - functional, slow
+     - hold
+     - +41.7
+     - +129.4
+     - ``u_engine2/u_unload.ul_fail`` to ``u_collector.unload_fail[2]``
+   * - functional, fast
+     - setup
+     - +231.5
+     - +437.9
+     - ``u_engine3/u_sequencer.pass_limit[0]`` to ``scan_out[15]``
+   * - functional, fast
+     - hold
+     - +14.2
+     - +47.0
+     - ``u_engine0/u_unload.ul_data[23]`` to ``u_collector.unload_data[23]``
+   * - shift, slow
+     - setup
+     - +282.2
+     - +7,343.9
+     - ``scan_en`` to the test enable of ``u_engine2/u_gate_config``
+   * - shift, slow
+     - hold
+     - +41.7
+     - +129.4
+     - ``u_engine2/u_unload.ul_fail`` to ``u_collector.unload_fail[2]``
+   * - shift, fast
+     - setup
+     - +600.2
+     - +7,595.7
+     - ``scan_en`` to the test enable of ``u_engine2/u_gate_config``
+   * - shift, fast
+     - hold
+     - +14.2
+     - +47.0
+     - ``u_engine0/u_unload.ul_data[23]`` to ``u_collector.unload_data[23]``
+
+In the functional mode the worst setup path at the slow corner is the
+engine's C1 shift computation (+75.9 ps in the engine's own sign-off), and
+the worst hold paths are the top's own, within 0.1 ps of the top's sign-off.
+In the shift mode the worst setup path is the register reset's crossing into
+the core domain, which keeps its 937 ps bound (+282.2 ps at the slow corner),
+and the worst hold paths are the top's own, from ``rd_data[16]`` and
+``scan_in[23]`` at the fast corner. The ``scan_en`` tree is the worst
+setup path across the boundary in shift. Its worst pin, the test enable of an
+engine's configuration clock gate, has +7,343.9 ps flat at the slow corner,
+where the engine's own shift run, which allows ``scan_en`` half of the period
+at its port, reads +4,605.3 ps. ``scan_en`` is not held in the shift mode, so
+the functional paths stay timed there and the unload bus is the worst hold
+path across the boundary in both modes.
+
 
 Scan
 ====
@@ -1181,7 +1260,10 @@ scan outputs low.
 In the functional mode ``scan_en`` is held low by case analysis. In the shift
 mode both clocks run at 10 ns from their ports and ``scan_en`` is a timed
 input. It reaches every scan-enable pin and clock-gate test enable through
-buffers only, never through a flop, so its tree is timed in that mode.
+buffers only, never through a flop, so its tree is timed in that mode. The
+chains' paths into and out of each engine are timed flat in both modes, and
+the ``scan_en`` tree from the top's port into the engines in shift (see
+`Flat timing`_).
 
 
 Power
@@ -1402,7 +1484,7 @@ period, ``scripts/reset_x.py`` runs a four-state simulation of each level
 through its shortest resets and fails on any unknown control output, and
 ``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py`` and
 ``scripts/check_targets.py`` hold the layouts to the floorplan, scan and SLVT
-targets. ``scripts/flat_timing.tcl`` times the two levels flat.
+targets. ``scripts/flat_timing.tcl`` times the two levels flat in both modes.
 ``scripts/macro_power.py check`` fails when a memory macro in a level's whole
 run, with the power its configuration adds, draws less than the
 requirements assume (see `Power`_).
