@@ -95,7 +95,8 @@ flat-timing:
 	python3 scripts/flat_timing_summary.py --summary $(FLAT_BUILD)/summary \
 	  $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_BUILD)/$(mode)_$(corner).rpt)) || status=1; \
 	$(call flat_run,shift,slow,SS,$(FLAT_FAULT_SDC),shift_short); \
-	test $$? -ne 0 && grep "^FAIL flat setup slack -.* in shift at the slow corner" $(FLAT_BUILD)/shift_short.log \
+	test $$? -ne 0 && grep -q "^FAIL flat setup slack -.* in shift at the slow corner" $(FLAT_BUILD)/shift_short.log \
+	  && echo "flat timing fails $(FLAT_FAULT_SDC) as it must: $$(grep '^FAIL flat' $(FLAT_BUILD)/shift_short.log)" \
 	  || { tail -20 $(FLAT_BUILD)/shift_short.log; echo "flat timing did not fail $(FLAT_FAULT_SDC) on its setup slack"; status=1; }; \
 	exit $$status
 
