@@ -63,7 +63,7 @@ cases:
 # failure fails the target.
 CI_BUILD ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model cases signoff-engine signoff-top placed faults equiv early-engine early-top floorplan memlist
+CI_STEPS := model cases signoff-engine signoff-top placed faults equiv early-engine early-top floorplan memlist decap
 CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -159,3 +159,6 @@ ci-early-top:
 	signoff run signoff/ldpc_top.toml -j $(THREADS) --early $(TOP_BUILD)/synth.v --out $(CI_BUILD)/signoff_early_top
 
 ci-floorplan: check-engine
+
+ci-decap: CHECKS_BUILD = $(CI_BUILD)/checks
+ci-decap: decap-figures

@@ -29,7 +29,7 @@ CHECK_ENGINE_SIGNOFF ?= build/signoff_engine_slack
 CHECK_TOP_SIGNOFF ?= build/signoff_top_slack
 
 .PHONY: checks scan-shift scan-shift-engine scan-shift-top netlist-top-placed reset-x reset-x-engine reset-x-top \
-	flat-timing check-targets macro-power
+	flat-timing check-targets macro-power decap-figures decap-summary
 
 checks: scan-shift reset-x flat-timing check-targets macro-power
 
@@ -117,3 +117,26 @@ macro-power:
 	python3 scripts/macro_power.py check --config signoff/ldpc_top.power.toml $(MACRO_POWER_FAULT) > $(CHECKS_BUILD)/macro_power_low.log 2>&1; \
 	  test $$? -ne 0 && grep "^FAIL fakeram_256x64: .* under the 3 mW floor" $(CHECKS_BUILD)/macro_power_low.log \
 	  || { cat $(CHECKS_BUILD)/macro_power_low.log; echo "the check did not fail $(MACRO_POWER_FAULT) on its low RAM"; exit 1; }
+
+# The decap table is regenerated from the kit's netlists and models and
+# compared with the committed one. A netlist that names a model the kit lacks
+# and a layout with a decap that the table leaves out must each fail for
+# their own reason.
+DECAP_BUILD = $(CHECKS_BUILD)/decap_figures
+define expect_decap_fault
+python3 scripts/decap_figures.py $(2) > $(DECAP_BUILD)/$(1).log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL .*$(3)" $(DECAP_BUILD)/$(1).log \
+	  || { cat $(DECAP_BUILD)/$(1).log; echo "the decap figures passed $(1) or failed it for another reason"; exit 1; }
+endef
+decap-figures:
+	@mkdir -p $(DECAP_BUILD)
+	python3 scripts/decap_figures.py build --work $(DECAP_BUILD)/cells --table $(DECAP_BUILD)/decap_cells.tsv
+	cmp -s flow/decap_cells.tsv $(DECAP_BUILD)/decap_cells.tsv \
+	  || { diff flow/decap_cells.tsv $(DECAP_BUILD)/decap_cells.tsv; echo "flow/decap_cells.tsv differs from the generator's output"; exit 1; }
+	$(call expect_decap_fault,broken_netlist,build --extracted tests/cases/decap_broken.sp --schematic tests/cases/decap_broken.sp \
+	  --masters DECAPx1_ASAP7_75t_R --work $(DECAP_BUILD)/broken --table $(DECAP_BUILD)/broken.tsv,model nmos_hvt)
+	$(call expect_decap_fault,unlisted,summary tests/cases/decap_unlisted.def,DECAPx2b_ASAP7_75t_R.* not in flow/decap_cells.tsv)
+
+# each level's decap count, area, capacitance and leakage from its layout
+decap-summary:
+	python3 scripts/decap_figures.py summary $(CHECK_ENGINE_DEF) $(CHECK_TOP_DEF)
