@@ -29,9 +29,9 @@ CHECK_ENGINE_SIGNOFF ?= build/signoff_engine_slack
 CHECK_TOP_SIGNOFF ?= build/signoff_top_slack
 
 .PHONY: checks scan-shift scan-shift-engine scan-shift-top netlist-top-placed reset-x reset-x-engine reset-x-top \
-	flat-timing check-targets macro-power decap-figures decap-summary
+	flat-timing check-targets macro-power check-spares spare-lists decap-figures decap-summary
 
-checks: scan-shift reset-x flat-timing check-targets macro-power
+checks: scan-shift reset-x flat-timing check-targets macro-power check-spares
 
 # scan shift at the shift period through every chain
 scan-shift: scan-shift-engine scan-shift-top
@@ -140,3 +140,27 @@ decap-figures:
 # each level's decap count, area, capacitance and leakage from its layout
 decap-summary:
 	python3 scripts/decap_figures.py summary $(CHECK_ENGINE_DEF) $(CHECK_TOP_DEF)
+
+# The spare clusters of both levels against their definition and the
+# committed lists, and a copy of the engine's layout without one cluster,
+# which the check must fail on that cluster.
+SPARES_DEFINITION ?= flow/spares.json
+SPARES_FAULT_CLUSTER = c02
+SPARES_FAULT_DEF = $(CHECKS_BUILD)/spares_without_$(SPARES_FAULT_CLUSTER).def
+check-spares:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_spares.py check --level ldpc_engine --def $(CHECK_ENGINE_DEF) \
+	  --netlist $(dir $(CHECK_ENGINE_DEF))synth.v --definition $(SPARES_DEFINITION)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && $$2 ~ /^spare_$(SPARES_FAULT_CLUSTER)_/)' \
+	  $(CHECK_ENGINE_DEF) > $(SPARES_FAULT_DEF)
+	python3 scripts/check_spares.py check --level ldpc_engine --def $(SPARES_FAULT_DEF) \
+	  --netlist $(dir $(CHECK_ENGINE_DEF))synth.v --definition $(SPARES_DEFINITION) > $(CHECKS_BUILD)/spares_fault.log 2>&1; \
+	  test $$? -eq 1 && grep "^SPARES FAIL cluster $(SPARES_FAULT_CLUSTER) is missing" $(CHECKS_BUILD)/spares_fault.log \
+	  || { cat $(CHECKS_BUILD)/spares_fault.log; echo "the check did not fail $(SPARES_FAULT_DEF) on its missing cluster"; exit 1; }
+	python3 scripts/check_spares.py check --level ldpc_top --def $(CHECK_TOP_DEF) \
+	  --netlist $(dir $(CHECK_TOP_DEF))synth.v --definition $(SPARES_DEFINITION) --lef $(CHECK_ENGINE_LEF)
+
+# the committed lists of spare cells, after a change of either layout
+spare-lists:
+	python3 scripts/check_spares.py list --level ldpc_engine --def $(CHECK_ENGINE_DEF) --definition $(SPARES_DEFINITION)
+	python3 scripts/check_spares.py list --level ldpc_top --def $(CHECK_TOP_DEF) --definition $(SPARES_DEFINITION)
