@@ -36,9 +36,14 @@ checks: scan-shift reset-x flat-timing check-targets macro-power check-spares
 # scan shift at the shift period through every chain
 scan-shift: scan-shift-engine scan-shift-top
 
+# A copy of the engine with a spare flop put in chain 1 must fail.
 scan-shift-engine:
 	python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)' --top ldpc_engine --clocks core_clk \
 	  --work $(CHECKS_BUILD)/scan_shift_engine $(CHECK_ENGINE_NETLIST)
+	python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)' --top ldpc_engine --clocks core_clk --splice-spare 1:100 \
+	  --work $(CHECKS_BUILD)/scan_shift_engine_spare $(CHECK_ENGINE_NETLIST) > $(CHECKS_BUILD)/scan_shift_spare.log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL 1 spare flops are on a chain" $(CHECKS_BUILD)/scan_shift_spare.log \
+	  || { cat $(CHECKS_BUILD)/scan_shift_spare.log; echo "the scan check did not fail a spare flop on chain 1"; exit 1; }
 
 scan-shift-top:
 	python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)' --top ldpc_top --clocks core_clk,reg_clk \

@@ -18,6 +18,9 @@ INVERTING = re.compile(r"INV\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"SDF[HL]\w*_ASAP7_75t_(R|L|SL)$")
 REGISTER = re.compile(r"(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 
+# spare flops for metal-only changes, which stay off the chains
+SPARE_FLOP = re.compile(r"spare_\w+_flop_\d+$")
+
 # bits of each chain compared after its length
 CHECKED_BITS = 128
 
@@ -450,6 +453,42 @@ def tie_pin(netlist, flop, pin, paths, work):
     raise InputError(f"{flop} not found in {', '.join(paths)}")
 
 
+def splice_spare(netlist, flop, paths, work):
+    """A copy of the netlist file that holds a flop, with a spare flop put in the chain ahead of it."""
+    prefix, raw = netlist.raw_names[flop]
+    spares = sorted(path for path in netlist.cells if path.startswith(prefix) and SPARE_FLOP.match(path.rsplit("/", 1)[-1]))
+    if not spares:
+        raise InputError(f"no spare flop beside {flop}")
+    spare = netlist.raw_names[spares[0]][1]
+    for index, path in enumerate(paths):
+        text = Path(path).read_text()
+        edits = []
+        for name in (raw, spare):
+            match = re.search(r"^\s*\w+\s+" + re.escape(name) + r"\s*\(", text, re.M)
+            if match:
+                edits.append((match.start(), text.index(";", match.end())))
+        if not edits:
+            continue
+        if len(edits) != 2:
+            raise InputError(f"{flop} and {spares[0]} are not in one file")
+        (flop_start, flop_end), (spare_start, spare_end) = edits
+        statement = text[flop_start:flop_end]
+        scan_in = re.search(r"\.SI\s*\((.*?)\)", statement, re.S)
+        spare_statement = text[spare_start:spare_end]
+        if not scan_in or ".SI(" not in spare_statement.replace(" ", ""):
+            raise InputError(f"{flop} or {spares[0]} has no SI connection")
+        spliced = re.sub(r"\.SI\s*\((.*?)\)", f".SI({scan_in.group(1)}),\n    .QN(spare_splice)", spare_statement, count=1, flags=re.S)
+        statement = statement[:scan_in.start()] + ".SI(spare_splice)" + statement[scan_in.end():]
+        pieces = sorted([(flop_start, flop_end, statement), (spare_start, spare_end, spliced)])
+        changed = text[:pieces[0][0]] + pieces[0][2] + text[pieces[0][1]:pieces[1][0]] + pieces[1][2] + text[pieces[1][1]:]
+        changed = re.sub(r"(\n\s*wire\s)", r"\n  wire spare_splice;\1", changed, count=1)
+        copy = Path(work) / f"spliced_{Path(path).name}"
+        copy.write_text(changed)
+        print(f"  bad input: {spares[0]} put in the chain ahead of {flop} in {copy}")
+        return paths[:index] + [str(copy)] + paths[index + 1:]
+    raise InputError(f"{flop} not found in {', '.join(paths)}")
+
+
 def run(args):
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -469,6 +508,11 @@ def run(args):
         flops = trace_chains(netlist, outputs, chains)[int(chain)]["flops"]
         netlists = tie_pin(netlist, flops[int(position)], pin, netlists, work)
         netlist = Netlist(read_modules(netlists), args.top)
+    if args.splice_spare:
+        chain, position = args.splice_spare.split(":")
+        flops = trace_chains(netlist, outputs, chains)[int(chain)]["flops"]
+        netlists = splice_spare(netlist, flops[int(position)], netlists, work)
+        netlist = Netlist(read_modules(netlists), args.top)
     traced = trace_chains(netlist, outputs, chains)
 
     faults = []
@@ -478,7 +522,11 @@ def run(args):
     if unknown:
         raise InputError(f"no simulation model for {', '.join(unknown)}")
     on_chains = [flop for chain in traced for flop in chain["flops"]]
-    off_chains = registers - set(on_chains)
+    spares = {path for path in registers if SPARE_FLOP.match(path.rsplit("/", 1)[-1])}
+    chained_spares = spares & set(on_chains)
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops are on a chain, such as {sorted(chained_spares)[0]}")
+    off_chains = registers - spares - set(on_chains)
     if off_chains:
         faults.append(f"{len(off_chains)} registers are on no chain, such as {sorted(off_chains)[0]}")
     for chain in traced:
@@ -488,7 +536,10 @@ def run(args):
             faults.append(f"chain {chain['index']} ends at {chain['end']}")
         if len(chain["flops"]) > args.max_length:
             faults.append(f"chain {chain['index']} holds {len(chain['flops'])} flops, over {args.max_length}")
-    print(f"  {args.top}: {len(registers)} registers, {len(on_chains)} on {chains} traced chains")
+    print(f"  {args.top}: {len(registers)} registers, {len(on_chains)} on {chains} traced chains, "
+          f"{len(spares)} spare flops")
+    spares_off = sorted(spares - chained_spares)
+    print(f"  spare flops off the chains: {', '.join([str(len(spares_off))] + spares_off)}")
 
     # simulation
     cycles = max([len(chain["flops"]) for chain in traced] + [0]) + CHECKED_BITS
@@ -546,6 +597,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--tie", help="CHAIN:POSITION:PIN, a bad input: that flop's pin (SI or SE) tied low in a copy")
+    parser.add_argument("--splice-spare", help="CHAIN:POSITION, a bad input: a spare flop put in the chain ahead of that flop in a copy")
     args = parser.parse_args()
     try:
         if not args.simulator:
