@@ -47,6 +47,37 @@ switch $::env(FAULT) {
       break
     }
   }
+  spare_used {
+    # an input of a logic cell moved onto a spare inverter's output, as a
+    # metal-only change would do it
+    set spare {}
+    set load {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {$spare eq {} && [string match spare_*_inverter_* $name]} {
+        set spare $inst
+      }
+      if {$load ne {} || [string match spare_* $name] || [[$inst getMaster] getType] ne "CORE"} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          set load $iterm
+          break
+        }
+      }
+    }
+    if {$spare eq {}} {
+      error "no spare inverter in $::env(FAULT_DB)"
+    }
+    $spare setDoNotTouch 0
+    set net [odb::dbNet_create $block spare_used]
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    $load disconnect
+    $load connect $net
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
