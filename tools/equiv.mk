@@ -35,13 +35,29 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
-.PHONY: equiv-engine
+.PHONY: equiv-engine equiv-spare-fault
 
-# the placed netlist without scan_out and without cells that have no signal pin
-$(ENGINE_EQUIV)/in/netlist.v: $(ENGINE_BUILD)/7_place.odb scripts/equiv_netlist.tcl
+# The placed netlist without scan_out, without cells that have no signal
+# pin and without the spare cells and their tie cells, which must be
+# exactly those of the committed list.
+EQUIV_SPARE_LIST = runs/spares/ldpc_engine.csv
+equiv_netlist = NETLIST_DB=$(1) NETLIST_OUTPUT=$(2) NETLIST_REMOVED_PORTS='scan_out*' NETLIST_SPARES=$(SPARES_DEFINITION) \
+	NETLIST_SPARE_LIST=$(EQUIV_SPARE_LIST) $(PNR_RUN) scripts/equiv_netlist.tcl
+$(ENGINE_EQUIV)/in/netlist.v: $(ENGINE_BUILD)/7_place.odb scripts/equiv_netlist.tcl $(SPARES_DEFINITION) $(EQUIV_SPARE_LIST)
 	@mkdir -p $(dir $@)
-	NETLIST_DB=$< NETLIST_OUTPUT=$@ NETLIST_REMOVED_PORTS='scan_out*' $(PNR_RUN) scripts/equiv_netlist.tcl \
-	  > $(ENGINE_EQUIV)/netlist.log 2>&1 || { tail -20 $(ENGINE_EQUIV)/netlist.log; exit 1; }
+	$(call equiv_netlist,$<,$@) > $(ENGINE_EQUIV)/netlist.log 2>&1 || { tail -20 $(ENGINE_EQUIV)/netlist.log; exit 1; }
+	@grep "^spare removal:" $(ENGINE_EQUIV)/netlist.log || { echo "the netlist log reports no spare removal"; rm -f $@; exit 1; }
+
+# A copy of the placed engine in which a spare inverter drives a logic
+# cell must be refused, since removing a used spare could hide a difference.
+EQUIV_SPARE_FAULT = $(ENGINE_EQUIV)/spare_used
+equiv-spare-fault: $(ENGINE_BUILD)/7_place.odb
+	@mkdir -p $(ENGINE_EQUIV)
+	FAULT=spare_used FAULT_DB=$< FAULT_OUTPUT=$(EQUIV_SPARE_FAULT).odb $(PNR_RUN) tests/placed_faults.tcl \
+	  > $(EQUIV_SPARE_FAULT).write.log 2>&1 || { tail -20 $(EQUIV_SPARE_FAULT).write.log; exit 1; }
+	$(call equiv_netlist,$(EQUIV_SPARE_FAULT).odb,$(EQUIV_SPARE_FAULT).v) > $(EQUIV_SPARE_FAULT).log 2>&1; \
+	  test $$? -ne 0 && grep "^SPARE REMOVAL FAIL spare_.* drives spare_used" $(EQUIV_SPARE_FAULT).log \
+	  || { tail -20 $(EQUIV_SPARE_FAULT).log; echo "the spare removal took a used spare"; exit 1; }
 
 # the RTL as one flat module of word-level cells, and the synthesis stages,
 # which guide the search
@@ -56,8 +72,9 @@ $(ENGINE_EQUIV)/in/ref.v: $(ENGINE_RTL) $(ENGINE_BUILD)/synth.v
 # The checker refuses a path through a symbolic link and inputs in its
 # working folder, so it runs in the real folder with its inputs in in/.
 # Only exit 0 is a proof: 1 is a difference, 2 no answer within the budget.
-equiv-engine: $(ENGINE_EQUIV)/in/netlist.v $(ENGINE_EQUIV)/in/ref.v
+equiv-engine: equiv-spare-fault $(ENGINE_EQUIV)/in/netlist.v $(ENGINE_EQUIV)/in/ref.v
 	$(file >$(ENGINE_EQUIV)/job.yaml,$(equiv_job))
 	cd $$(realpath $(ENGINE_EQUIV)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 \
 	  || { status=$$?; tail -20 eqcheck.out; echo "equivalence not proved (exit $$status)"; exit 1; }
 	@grep -m1 "Verdict" $(ENGINE_EQUIV)/eqcheck.out
+	@grep "^spare removal:" $(ENGINE_EQUIV)/netlist.log
