@@ -13,6 +13,10 @@ import zlib
 import numpy
 
 
+# spare cells and their tie cells, which the layout adds for metal-only changes
+SPARE = re.compile(r"spare_\w+_\d+$")
+
+
 class InputError(Exception):
     pass
 
@@ -314,9 +318,9 @@ def check(def_path, settings_path, lefs, picture, stage="placed"):
 
     # macros, halos and utilization
     macros = {name: c for name, c in layout["components"].items() if cells[c["master"]]["class"] == "BLOCK"}
-    standard = [c for c in layout["components"].values()
+    standard = {name: c for name, c in layout["components"].items()
                 if cells[c["master"]]["class"].startswith("CORE") and "SPACER" not in cells[c["master"]]["class"]
-                and not c["master"].startswith(("DECAP", "FILLER"))]
+                and not c["master"].startswith(("DECAP", "FILLER"))}
     halo_limit = float(settings["halo"])
     keepouts = []
     for name, macro in sorted(macros.items()):
@@ -331,19 +335,26 @@ def check(def_path, settings_path, lefs, picture, stage="placed"):
         if box[0] < x0 or box[1] < y0 or box[2] > x1 or box[3] > y1:
             faults.append(f"macro {name} lies outside the die")
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(keepouts, core)
-    cell_area = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"] for c in standard)
-    utilization = cell_area / free
-    # the target holds for the routed engine; a placed one has the tree and repairs still to come
+    spares = {name for name, c in layout["components"].items() if SPARE.match(name.replace("\\", ""))}
+    def area(members):
+        return sum(cells[c["master"]]["width"] * cells[c["master"]]["height"] for c in members)
+    cell_area = area(standard.values())
+    spare_area = area(layout["components"][name] for name in spares)
+    utilization = (cell_area - spare_area) / free
+    # The target holds for the routed engine; a placed one has the tree and
+    # repairs still to come. It is judged without the spare cells, which the
+    # outline was not sized for.
     target = float(settings["utilization"])
     if stage == "placed":
         target /= float(settings["routing_growth"])
-    notes.append(f"{len(standard)} standard cells, {cell_area:.1f} um2 over {free:.1f} um2 outside macros and halos: "
-                 f"utilization {100 * utilization:.1f}%")
+    notes.append(f"{len(standard) - len(spares)} standard cells and {len(spares)} spare and tie cells, "
+                 f"{cell_area - spare_area:.1f} and {spare_area:.1f} um2 over {free:.1f} um2 outside macros and halos: "
+                 f"utilization {100 * utilization:.1f}% without spares, {100 * cell_area / free:.1f}% with them")
     if abs(utilization - target) > 0.01 + 1e-9:
-        faults.append(f"utilization {100 * utilization:.1f}%, not {100 * target:.1f}% +-1 ({stage})")
+        faults.append(f"utilization {100 * utilization:.1f}% without spares, not {100 * target:.1f}% +-1 ({stage})")
 
     # threshold flavours
-    logic = [c for c in standard if "WELLTAP" not in cells[c["master"]]["class"]]
+    logic = [c for name, c in standard.items() if name not in spares and "WELLTAP" not in cells[c["master"]]["class"]]
     slvt = sum(1 for c in logic if c["master"].endswith("_SL"))
     share = slvt / max(1, len(logic))
     notes.append(f"{slvt} of {len(logic)} instances SLVT ({100 * share:.1f}%)")
@@ -417,7 +428,7 @@ def check(def_path, settings_path, lefs, picture, stage="placed"):
         faults.append(f"supply pins on {', '.join(sorted(layout['supply_pins'])) or 'no layer'}, not {settings.get('supply_pin_layer', 'M6')}")
 
     # scan chains
-    flops = {name for name, c in layout["components"].items() if c["master"].startswith("SDFH")}
+    flops = {name for name, c in layout["components"].items() if c["master"].startswith("SDFH") and name not in spares}
     plain = sorted(name for name, c in layout["components"].items() if re.match(r"(DFF|DHL|DLL)", c["master"]))
     if plain:
         faults.append(f"{len(plain)} flops or latches are not scan flops, such as {plain[0]}")
@@ -439,9 +450,13 @@ def check(def_path, settings_path, lefs, picture, stage="placed"):
     missing = flops - chained
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    spare_flops = {name for name in spares if layout["components"][name]["master"].startswith("SDFH")}
+    notes.append(f"{len(spare_flops - chained)} of {len(spare_flops)} spare flops off the chains")
+    if spare_flops & chained:
+        faults.append(f"{len(spare_flops & chained)} spare flops are on a chain, such as {sorted(spare_flops & chained)[0]}")
 
     # local density, judged at placement
-    worst, place = local_density(layout, cells, standard, list(macros.values()), 10.0, picture)
+    worst, place = local_density(layout, cells, standard.values(), list(macros.values()), 10.0, picture)
     notes.append(f"highest local density {100 * worst:.1f}% in the 10 um window at ({place[0]:.1f}, {place[1]:.1f}) um")
     if stage == "placed" and worst > 0.70:
         faults.append(f"local density {100 * worst:.1f}% at ({place[0]:.1f}, {place[1]:.1f}) um, over 70%")

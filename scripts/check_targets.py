@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import os
+import re
 import sys
 from pathlib import Path
 
@@ -15,6 +16,8 @@ import memlist
 ROOT = Path(__file__).resolve().parent.parent
 
 ENGINES = 4
+ROW_HEIGHT = 0.27
+REGISTER = re.compile(r"(SDF|DFF)\w*_ASAP7_75t_(R|L|SL)$")
 
 # measured elsewhere, so only named in the report
 ELSEWHERE = [
@@ -38,18 +41,43 @@ def kit_lefs():
     return platform, lefs + [str(platform / shape["lef"]) for shape in memory_list["shapes"] if shape["usable"]]
 
 
-def slvt_count(masters, cells):
-    """SLVT and all logic instances among the masters: no macros, taps, fill or decap."""
-    slvt = logic = 0
-    for master in masters:
+def cell_counts(instances, cells):
+    """Placed instances by kind, and the standard-cell area with and without the spares."""
+    counts = dict.fromkeys(("logic", "flops", "slvt", "spares", "spare flops", "ties", "taps", "fill", "macros"), 0)
+    area = {"logic": 0.0, "spares": 0.0}
+    for name, master in instances:
         if master not in cells:
             raise InputError(f"no LEF for {master}")
         kind = cells[master]["class"]
-        if not kind.startswith("CORE") or "SPACER" in kind or "WELLTAP" in kind or master.startswith(("DECAP", "FILLER")):
-            continue
-        logic += 1
-        slvt += master.endswith("_SL")
-    return slvt, logic
+        size = cells[master]["width"] * cells[master]["height"]
+        spare = check_floorplan.SPARE.match(name.replace("\\", ""))
+        if not kind.startswith("CORE"):
+            counts["macros"] += 1
+        elif "SPACER" in kind or master.startswith(("DECAP", "FILLER")):
+            counts["fill"] += 1
+        elif "WELLTAP" in kind:
+            counts["taps"] += 1
+            area["logic"] += size
+        elif spare:
+            counts["ties" if "_tie_" in name else "spares"] += 1
+            counts["spare flops"] += master.startswith("SDF")
+            area["spares"] += size
+        else:
+            counts["logic"] += 1
+            counts["flops"] += bool(REGISTER.match(master))
+            counts["slvt"] += master.endswith("_SL")
+            area["logic"] += size
+    return counts, area
+
+
+def row_area(def_path):
+    """Placeable area of a layout's rows in um2."""
+    text = check_floorplan.read(def_path)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    rows = re.findall(r"^\s*ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+\w+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M)
+    if not units or not rows:
+        raise InputError(f"{def_path}: no UNITS or no rows")
+    return sum(int(sites) * int(step) for sites, step in rows) / float(units.group(1)) * ROW_HEIGHT
 
 
 def main():
@@ -90,10 +118,26 @@ def main():
         found, notes = check_top_floorplan.check(die, components, pins, wire_layers, sizes, 0.01)
         section(f"top floorplan ({args.top_def})", notes, found)
 
-        # SLVT share of each level and of the chip with four engines
+        # cells of each level, the spares apart
         engine_layout = check_floorplan.read_def(args.engine_def)
-        engine_slvt, engine_logic = slvt_count((c["master"] for c in engine_layout["components"].values()), cells)
-        top_slvt, top_logic = slvt_count((master for master, x, y, orient in components.values()), cells)
+        engine_counts, engine_area = cell_counts(((name, c["master"]) for name, c in engine_layout["components"].items()), cells)
+        top_counts, top_area = cell_counts(((name, value[0]) for name, value in components.items()), cells)
+        notes = []
+        for name, counts in (("engine", engine_counts), ("top", top_counts)):
+            notes.append(f"{name}: {counts['logic']} cells ({counts['flops']} flops), {counts['spares']} spare cells "
+                         f"({counts['spare flops']} flops) and {counts['ties']} spare tie cells, {counts['taps']} taps, "
+                         f"{counts['fill']} fill and decap cells, {counts['macros']} macros")
+
+        # the engine's utilization is that of its floorplan section
+        rows = row_area(args.top_def)
+        notes.append(f"top: {top_area['logic']:.1f} um2 of cells and taps and {top_area['spares']:.1f} um2 of spares "
+                     f"in {rows:.1f} um2 of rows, {100 * top_area['logic'] / rows:.1f}% without spares and "
+                     f"{100 * (top_area['logic'] + top_area['spares']) / rows:.1f}% with them")
+        section("cells, spares apart (decap counted as fill)", notes, [])
+
+        # SLVT share of each level and of the chip with four engines
+        engine_slvt, engine_logic = engine_counts["slvt"], engine_counts["logic"]
+        top_slvt, top_logic = top_counts["slvt"], top_counts["logic"]
         engine_copies = sum(1 for master, x, y, orient in components.values() if master == "ldpc_engine")
         if engine_copies != ENGINES:
             raise InputError(f"{args.top_def} places {engine_copies} engines, not {ENGINES}")
