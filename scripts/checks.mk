@@ -150,20 +150,22 @@ decap-summary:
 # committed lists, and a copy of the engine's layout without one cluster,
 # which the check must fail on that cluster.
 SPARES_DEFINITION ?= flow/spares.json
+CHECK_ENGINE_SYNTH ?= $(dir $(CHECK_ENGINE_DEF))synth.v
+CHECK_TOP_SYNTH ?= $(dir $(CHECK_TOP_DEF))synth.v
 SPARES_FAULT_CLUSTER = c02
 SPARES_FAULT_DEF = $(CHECKS_BUILD)/spares_without_$(SPARES_FAULT_CLUSTER).def
 check-spares:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_spares.py check --level ldpc_engine --def $(CHECK_ENGINE_DEF) \
-	  --netlist $(dir $(CHECK_ENGINE_DEF))synth.v --definition $(SPARES_DEFINITION)
+	  --netlist $(CHECK_ENGINE_SYNTH) --definition $(SPARES_DEFINITION)
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && $$2 ~ /^spare_$(SPARES_FAULT_CLUSTER)_/)' \
 	  $(CHECK_ENGINE_DEF) > $(SPARES_FAULT_DEF)
 	python3 scripts/check_spares.py check --level ldpc_engine --def $(SPARES_FAULT_DEF) \
-	  --netlist $(dir $(CHECK_ENGINE_DEF))synth.v --definition $(SPARES_DEFINITION) > $(CHECKS_BUILD)/spares_fault.log 2>&1; \
+	  --netlist $(CHECK_ENGINE_SYNTH) --definition $(SPARES_DEFINITION) > $(CHECKS_BUILD)/spares_fault.log 2>&1; \
 	  test $$? -eq 1 && grep "^SPARES FAIL cluster $(SPARES_FAULT_CLUSTER) is missing" $(CHECKS_BUILD)/spares_fault.log \
 	  || { cat $(CHECKS_BUILD)/spares_fault.log; echo "the check did not fail $(SPARES_FAULT_DEF) on its missing cluster"; exit 1; }
 	python3 scripts/check_spares.py check --level ldpc_top --def $(CHECK_TOP_DEF) \
-	  --netlist $(dir $(CHECK_TOP_DEF))synth.v --definition $(SPARES_DEFINITION) --lef $(CHECK_ENGINE_LEF)
+	  --netlist $(CHECK_TOP_SYNTH) --definition $(SPARES_DEFINITION) --lef $(CHECK_ENGINE_LEF)
 
 # the committed lists of spare cells, after a change of either layout
 spare-lists:
