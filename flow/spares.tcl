@@ -18,7 +18,7 @@ set domains {}
 foreach clock [all_clocks] {
   if {[$clock is_virtual]} continue
   foreach cell [all_registers -cells -clock $clock] {
-    dict set domains [get_full_name $cell] [get_name $clock]
+    dict set domains [string map {\\ {}} [get_full_name $cell]] [get_name $clock]
   }
 }
 set placed_table $build/spare_placed.txt
@@ -43,7 +43,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER ENDCAP}} continue
   set name [$inst getName]
-  set domain [expr {[dict exists $domains $name] ? [dict get $domains $name] : "-"}]
+  set plain [string map {\\ {}} $name]
+  set domain [expr {[dict exists $domains $plain] ? [dict get $domains $plain] : "-"}]
   puts $table [format "%s %s %.3f %.3f %s %.4f" [string map {" " _} $name] [$master getName] \
     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $domain \
