@@ -348,6 +348,37 @@ foreach iterm $memory_pins {
 }
 detailed_placement
 
+# register clock against the core clock
+# In shift both clocks run at 10 ns and scan_en is timed against each, so a
+# register tree that ends long before the core tree leaves the scan-enable
+# paths into core_clk registers short of hold. Delay buffers go in front of
+# the reg_clk tree until its registers' mean is within 30 ps below the core
+# registers' mean at the slow corner.
+set reg_port_net [[$block findBTerm reg_clk] getNet]
+set reg_delays 0
+while {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow] > 30.0} {
+  if {$reg_delays == 12} {
+    error "reg_clk stays over 30 ps before core_clk after $reg_delays delay buffers"
+  }
+  set pins [$reg_port_net getITerms]
+  lassign [centre [[[lindex $pins 0] getInst] getBBox]] x y
+  set inst [odb::dbInst_create $block [$db findMaster [lindex $delay_buffers 0]] reg_clock_delay_$reg_delays]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [clock_net reg_clock_delay_${reg_delays}_out]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  [input_of $inst] connect $reg_port_net
+  [output_of $inst] connect $net
+  estimate_parasitics -placement
+  incr reg_delays
+}
+puts [format "reg_clk: %d delay buffers, registers' mean %.1f ps against core_clk's %.1f ps" $reg_delays \
+  [mean_clock_arrival reg_clk slow] [mean_clock_arrival core_clk slow]]
+detailed_placement
+
 # timing repair at both corners
 # The port budgets read before the tree count from the ideal clock. They
 # go first, since those read now count from the mean clock arrival and
