@@ -11,14 +11,15 @@ supplies on the M9 straps that cover it. These notes give what the chip must
 provide and what it receives. The ports and their protocols are specified in
 the interface specification, and the latencies in the specification.
 
-Every figure below is of the layouts that the whole sign-off runs e07
-(engine) and t08 (top) judged, built from the sources of commit a37a1e0.
-``make handoff`` builds their views, and ``make integration-figures`` prints
-the pin map, the grid, the clock insertion, the budgets' reference registers
-and the timing arcs, from the views and from timing of the routed netlists.
-Where a figure comes from another run, that run is named. The engine is
-signed off, the top ends SIGNOFF OPEN on its IR drop alone, and the open
-items are listed in the specification, section Sign-off status.
+Every figure below is of the layouts of runs e09 (engine) and t11 (top),
+the whole sign-off runs of release 1.1, whose layouts carry spare-cell
+clusters and decap cells at both levels. ``make handoff`` builds their
+views, and ``make integration-figures`` prints the pin map, the grid, the
+clock insertion, the budgets' reference registers and the timing arcs, from
+the views and from timing of the routed netlists. Where a figure comes from
+another run, that run is named. The engine is signed off, the top ends
+SIGNOFF OPEN on its IR drop alone, and the open items are listed in the
+specification, section Sign-off status.
 
 Pins
 ====
@@ -42,29 +43,29 @@ centres of its first and last pin.
      - M4
      - 67
      - ``rd_data`` (64), ``rd_valid``, ``rd_last``, ``rd_ready``
-     - y 106.524 to 115.452
+     - y 109.212 to 119.196
    * - east
      - M4
      - 72
-     - ``cd_fail``, ``cd_passes`` (4)
-     - y 77.916 to 106.428
+     - ``cd_passes`` (4), ``cd_ready``, ``cd_fail``
+     - y 77.916 to 100.092
    * -
      -
      -
-     - ``cd_data`` (64), ``cd_valid``, ``cd_last``, ``cd_ready``
-     - y 100.956 to 119.964
+     - ``cd_valid``, ``cd_last``, ``cd_data`` (64)
+     - y 100.572 to 124.860
    * - south
      - M5
      - 136
      - ``csr_addr`` (16), ``csr_wdata`` (32), ``csr_rdata`` (32),
        ``csr_req``, ``csr_we``, ``csr_ack``, ``scan_in`` (24), ``scan_out``
-       (24), ``scan_en``, ``reg_clk`` (x 27.708), ``reg_rst_n`` (x 27.996)
+       (24), ``scan_en``, ``reg_clk`` (x 27.612), ``reg_rst_n`` (x 27.516)
      - x 2.172 to 35.580
    * -
      -
      -
      - ``core_clk``, ``core_rst_n``
-     - x 211.692 and 215.100
+     - x 211.692 and 212.700
    * - north
      -
      - 0
@@ -108,13 +109,14 @@ Insertion delay
 ---------------
 
 The table gives the insertion delay of each clock from the block's pin, for
-balancing the chip's trees. ``core_clk`` reaches the top's own flops and,
-through the four engine clock pins, each engine's tree, whose own delay the
-engine's timing view gives. Each figure is the arrival of a rising edge that
-is ideal at the pin (zero slew), midway between the early and the late
-arrival, on the routed top with the engines' timing views, with each corner
-timed in a session of its own. The memories' clock pins and the clock gates
-are not counted among the flops.
+balancing the chip's trees. ``core_clk`` reaches the top's own flops, the
+top's memories and, through the four engine clock pins, each engine's tree,
+whose own delay the engine's timing view gives. Each figure is the arrival
+of a rising edge that is ideal at the pin (zero slew), midway between the
+early and the late arrival, on the routed top with the engines' timing
+views, with each corner timed in a session of its own. The clock gates are
+not counted among the flops. The spare flops are, since each hangs on its
+domain's tree like any other register.
 
 .. list-table:: Insertion delay in ps (mean, and least to greatest)
    :header-rows: 1
@@ -124,35 +126,53 @@ are not counted among the flops.
      - slow
      - typical
      - fast
-   * - top's ``core_clk`` flops (1,604)
-     - 311.9 (296.7 to 326.7)
-     - 233.3 (222.2 to 246.4)
-     - 189.0 (178.1 to 201.6)
-   * - ``reg_clk`` flops (239)
-     - 288.3 (268.7 to 295.6)
-     - 223.2 (210.1 to 226.8)
-     - 187.2 (171.7 to 193.9)
+   * - top's ``core_clk`` flops
+     - 315.9 (293.8 to 339.7)
+     - 236.4 (217.1 to 255.3)
+     - 191.5 (173.7 to 208.4)
+   * - top's memories
+     - 316.9 (310.2 to 322.1)
+     - 235.5 (231.0 to 239.3)
+     - 188.9 (185.7 to 192.5)
+   * - ``reg_clk`` flops
+     - 309.2 (304.0 to 312.6)
+     - 228.3 (223.5 to 232.3)
+     - 181.8 (175.3 to 186.5)
    * - engine clock pins
-     - 142.6 to 142.7
-     - 106.8 to 107.2
-     - 86.4 to 86.8
+     - 140.3 to 141.3
+     - 105.1 to 106.0
+     - 84.9 to 85.9
    * - engine's own tree, from its view
-     - 176.3 to 176.5
-     - 128.4 to 128.5
-     - 100.9 to 101.0
+     - 179.1 to 179.2
+     - 132.0 to 132.1
+     - 105.4 to 105.6
    * - engine flops, pin and own tree
-     - 318.9 to 319.1
-     - 235.3 to 235.7
-     - 187.3 to 187.8
+     - 319.4 to 320.5
+     - 237.1 to 238.1
+     - 190.4 to 191.5
+
+The layout delays the ``reg_clk`` tree until the mean of its flops lies
+within 30 ps below that of the top's ``core_clk`` flops at the slow corner,
+because in shift both clocks run at 10 ns and ``scan_en`` is timed against
+each. It lies 6.7 ps below at the slow corner, 8.1 ps at the typical and
+9.7 ps at the fast corner.
 
 The engine's own figure is midway between the shortest and the longest path
-of its view, at the slew at its pin (34 to 35 ps at the slow corner). Timed
-flat, with each engine's netlist and parasitics in place of its view, the
-engine clock pins arrive 1.2 ps later, and the engines' flops lie between
-302.2 and 336.5 ps at the slow corner, with 319.2 to 319.5 ps midway, so the
-view's figure holds within 0.5 ps. The chip's driver at each clock pin adds
-its own delay and slew. The timing models give each clock's shortest and
-longest tree path as a function of the slew at the pin.
+of its view, at the slew at its pin (32.7 to 33.2 ps at the slow corner).
+Timed flat, with each engine's netlist and parasitics in place of its view,
+the engine clock pins arrive 0.8 to 0.9 ps later, and the engines' flops lie
+between 297.7 and 340.9 ps at the slow corner, with 318.7 to 319.9 ps
+midway and a mean of 309.4 to 310.6 ps. The view's figure lies 0.3 to
+0.8 ps above the flat midway figure at every corner. The chip's driver at
+each clock pin adds its own delay and slew.
+
+The timing models give each clock's shortest and longest tree path as a
+function of the slew at the pin. At zero slew and the slow corner the top's
+model gives 289.8 to 347.7 ps for ``core_clk`` and 297.6 to 319.4 ps for
+``reg_clk``. At every corner these ranges hold the flat arrivals of the
+top's own flops (293.8 to 339.6 ps and 304.0 to 312.6 ps at the slow
+corner) and lie inside the same arrivals with the OCV derate (275.2 to
+362.4 ps and 282.7 to 335.4 ps).
 
 Resets
 ======
@@ -224,9 +244,11 @@ the specification, section Port timing.
 
 The budgets count from the mean arrival of the clock at the block's flops.
 In the constraints of the hand-off each budget is a number counted from the
-clock pin of the flop whose arrival lies nearest that mean, and the table
-gives that flop's arrival in the routed top, timed as the insertion delay
-above.
+clock pin of one flop whose arrival lies near that mean, and the table gives
+that flop's arrival in the routed top, timed as the insertion delay above.
+It lies within 1.0 ps of the mean at every corner. The ``core_clk``
+reference is a spare flop, which sits on the ``core_clk`` tree and is timed
+like any other register.
 
 .. list-table:: Reference flops of the budgets, arrival in ps
    :header-rows: 1
@@ -238,15 +260,15 @@ above.
      - typical
      - fast
    * - ``core_clk``
-     - ``u_collector.data_select[0]``
-     - 311.5
-     - 233.2
-     - 188.3
-   * - ``reg_clk``
-     - ``u_registers.failures[10]``
-     - 284.6
-     - 224.1
+     - ``spare_c09_flop_0``
+     - 316.9
+     - 237.1
      - 191.6
+   * - ``reg_clk``
+     - ``u_registers.flip_target[15]``
+     - 308.8
+     - 227.8
+     - 181.1
 
 Timing models
 -------------
@@ -273,135 +295,136 @@ port flops later than the pin.
    * - ``rd_valid``, ``rd_data``, ``rd_last``
      - setup
      - slow
-     - −118.4
-     - −118.3
-     - −140.3
+     - −93.7
+     - −93.6
+     - −117.8
    * -
      -
      - typical
-     - −104.4
-     - −104.3
-     - −119.6
+     - −88.3
+     - −88.3
+     - −104.9
    * -
      -
      - fast
-     - −90.5
-     - −90.3
-     - −102.3
+     - −78.4
+     - −78.4
+     - −91.1
    * - ``rd_ready``
      - clock to output
      - slow
-     - 629.3
-     - 660.7
-     - 629.2
+     - 630.3
+     - 661.6
+     - 630.1
    * -
      -
      - typical
-     - 463.0
-     - 485.6
-     - 462.5
+     - 459.3
+     - 481.7
+     - 458.7
    * -
      -
      - fast
-     - 367.0
-     - 385.2
-     - 366.9
+     - 362.6
+     - 380.6
+     - 362.4
    * - ``cd_ready``
      - setup
      - slow
-     - −60.0
-     - −59.8
-     - −84.3
+     - −20.9
+     - −20.8
+     - −48.6
    * -
      -
      - typical
-     - −57.2
-     - −57.1
-     - −74.9
+     - −29.3
+     - −29.2
+     - −49.4
    * -
      -
      - fast
-     - −51.6
-     - −51.5
-     - −65.5
+     - −29.1
+     - −29.1
+     - −45.0
    * - ``cd_valid``, ``cd_data``, ``cd_last``, ``cd_passes``, ``cd_fail``
      - clock to output
      - slow
-     - 572.7
-     - 609.9
-     - 580.9
+     - 565.5
+     - 596.9
+     - 568.4
    * -
      -
      - typical
-     - 409.8
-     - 430.1
-     - 409.7
+     - 418.9
+     - 441.8
+     - 420.8
    * -
      -
      - fast
-     - 325.2
-     - 341.2
-     - 325.0
+     - 334.5
+     - 353.0
+     - 336.2
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
      - setup
      - slow
-     - 489.8
-     - 489.8
-     - 441.0
+     - 420.1
+     - 420.1
+     - 373.6
    * -
      -
      - typical
-     - 297.1
-     - 297.1
-     - 263.5
+     - 250.9
+     - 250.9
+     - 219.2
    * -
      -
      - fast
-     - 195.8
-     - 195.8
-     - 170.6
+     - 165.9
+     - 165.9
+     - 142.4
    * - ``csr_ack``, ``csr_rdata``
      - clock to output
      - slow
-     - 945.3
-     - 992.6
-     - 945.4
+     - 1,129.8
+     - 1,186.1
+     - 1,129.7
    * -
      -
      - typical
-     - 666.5
-     - 699.4
-     - 666.1
+     - 782.7
+     - 821.8
+     - 782.7
    * -
      -
      - fast
-     - 509.3
-     - 534.8
-     - 509.4
+     - 586.6
+     - 615.4
+     - 586.1
 
 The setup arcs carry the 5% OCV derate of the constraints and agree with
-flat timing within 0.3%. The clock-to-output arcs are written without it.
-They lie 4.6% to 6.1% below flat timing, and but for the case below they
-agree with flat timing without the derate within 0.2% and, times 1.05, with
-flat timing within 0.2% (629.3 ps becomes 660.8 ps against 660.7 ps for
-``rd_ready`` at the slow corner). The chip's timing must therefore apply its OCV derate to the
-block's clock-to-output arcs and must not apply it again to the setup arcs.
+flat timing within 0.4%. The clock-to-output arcs are written without it.
+They lie 4.7% to 5.3% below flat timing, and but for the ``cd_`` outputs
+they agree with flat timing without the derate within 0.2% and, times 1.05,
+with flat timing within 0.2% (630.3 ps becomes 661.8 ps against 661.6 ps for
+``rd_ready`` at the slow corner). The chip's timing must therefore apply its
+OCV derate to the block's clock-to-output arcs and must not apply it again
+to the setup arcs.
 
-One difference remains. At the slow corner the worst ``cd_`` output is
-``cd_data[35]``, whose wire from its port buffer to the pin adds 3.2 fF and
-6.2 ps. The model drives the 10 fF from the buffer directly and leaves the
-wire out, so its arc for that pin is 10.7 ps short, and the group's worst arc
-is 1.4% below flat timing without the derate. At the typical and fast
-corners the worst ``cd_`` output is ``cd_fail``, whose wire is short.
+The model drives the 10 fF of each output from its port buffer directly and
+leaves out the wire from the buffer to the pin. The ``cd_`` outputs show it
+most, and their worst arc is 0.4% to 0.5% below flat timing without the
+derate at every corner (565.5 ps against 568.4 ps at the slow corner). It
+is ``cd_passes[1]`` in the model at every corner, and in flat timing
+``cd_passes[2]`` at the slow corner and ``cd_passes[1]`` at the others.
 
 Hold, reset and scan arcs
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The hold arcs, the earliest clock to output of each output, and the arcs of
-the resets and the scan ports are compared in the same way, by
-``make integration-figures`` at commit 21ac3e9 on the same layouts. A hold
-arc is timed on the shortest path from the port and an earliest clock to
-output on the shortest path to it. In the tables below each model's arc
+the resets and the scan ports are compared in the same way, in the same
+output of ``make integration-figures``. A hold arc is timed on the shortest
+path from the port and an earliest clock to output on the shortest path to
+it. In the tables below each model's arc
 stands beside flat timing with the OCV derate for setup and hold and
 without it for clock to output, which is how the models are written.
 
@@ -419,61 +442,61 @@ without it for clock to output, which is how the models are written.
      - flat
    * - ``rd_valid``, ``rd_data``, ``rd_last``
      - hold
-     - 220.2
-     - 220.1
-     - 174.7
-     - 174.5
-     - 148.4
-     - 148.3
+     - 201.9
+     - 201.9
+     - 162.4
+     - 162.3
+     - 138.6
+     - 138.5
    * - ``rd_ready``
      - earliest clock to output
-     - 523.8
-     - 524.5
-     - 371.9
-     - 372.1
-     - 285.0
-     - 285.1
+     - 475.4
+     - 475.8
+     - 342.4
+     - 342.7
+     - 264.6
+     - 264.7
    * - ``cd_ready``
      - hold
-     - 247.0
-     - 246.8
-     - 185.6
-     - 185.4
-     - 151.4
-     - 151.2
+     - 204.1
+     - 204.0
+     - 156.6
+     - 156.5
+     - 129.9
+     - 129.8
    * - ``cd_valid``, ``cd_data``, ``cd_last``, ``cd_passes``, ``cd_fail``
      - earliest clock to output
-     - 461.2
-     - 466.6
-     - 335.1
-     - 338.7
-     - 264.2
-     - 266.8
+     - 471.8
+     - 476.5
+     - 344.1
+     - 347.2
+     - 272.1
+     - 274.5
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
      - hold
-     - 209.5
-     - 209.5
-     - 169.4
-     - 169.5
-     - 144.1
-     - 144.1
+     - 221.8
+     - 221.8
+     - 173.9
+     - 173.9
+     - 142.0
+     - 142.0
    * - ``csr_ack``, ``csr_rdata``
      - earliest clock to output
-     - 441.4
-     - 442.3
-     - 320.1
-     - 320.6
-     - 250.7
-     - 251.0
+     - 448.1
+     - 449.0
+     - 319.0
+     - 319.5
+     - 244.0
+     - 244.3
 
 The hold arcs carry the derate, as the setup arcs do, and agree with flat
-timing within 0.2%. The earliest clock-to-output arcs agree with flat timing
+timing within 0.1%. The earliest clock-to-output arcs agree with flat timing
 without the derate within 0.2%, but for the ``cd_`` outputs, whose model is
-1.0% to 1.2% short (461.2 ps against 466.6 ps at the slow corner, at
-``cd_data[57]``). As at ``cd_data[35]`` above, the model leaves out the
-wire from the port buffer to the pin, 18 um long in the routed layout of
-run t08. The chip's timing
-must apply its early derate to these arcs.
+0.9% to 1.0% short (471.8 ps against 476.5 ps at the slow corner). As for
+their latest arcs above, the model leaves out the wire from the port buffer
+to the pin, and its earliest ``cd_`` output (``cd_data[27]``) is not the
+one of flat timing (``cd_data[43]``). The chip's timing must apply its early
+derate to these arcs.
 
 .. list-table:: Reset and scan arcs of ldpc_top in ps, model and flat timing
    :header-rows: 1
@@ -489,116 +512,116 @@ must apply its early derate to these arcs.
      - flat
    * - ``core_rst_n``
      - setup
-     - −127.9
-     - −127.8
-     - −109.7
-     - −109.5
-     - −96.5
-     - −96.3
+     - −212.1
+     - −212.1
+     - −170.1
+     - −170.1
+     - −141.5
+     - −141.5
    * - ``reg_rst_n``
      - setup
-     - −203.3
-     - −203.3
-     - −162.9
-     - −162.9
-     - −136.1
-     - −136.1
+     - −211.2
+     - −211.2
+     - −160.6
+     - −160.6
+     - −129.8
+     - −129.8
    * - ``scan_in`` bits 22 to 0
      - setup
-     - 137.0
-     - 137.2
-     - 77.4
-     - 77.6
-     - 45.6
-     - 45.7
+     - 133.1
+     - 133.3
+     - 84.7
+     - 84.8
+     - 57.8
+     - 57.8
    * -
      - hold
-     - 235.5
-     - 235.4
-     - 178.2
-     - 178.0
-     - 146.6
-     - 146.4
+     - 218.4
+     - 218.3
+     - 166.0
+     - 165.9
+     - 138.7
+     - 138.6
    * - ``scan_in[23]``
      - setup
-     - −89.3
-     - −89.3
-     - −93.6
-     - −93.6
-     - −95.8
-     - −95.8
+     - −136.5
+     - −136.5
+     - −111.4
+     - −111.4
+     - −93.9
+     - −93.9
    * -
      - hold
-     - 173.4
-     - 173.4
-     - 156.3
-     - 156.3
-     - 147.4
-     - 147.4
+     - 220.2
+     - 220.2
+     - 170.9
+     - 170.9
+     - 140.7
+     - 140.7
    * - ``scan_en`` to ``core_clk``
      - setup
-     - 274.1
-     - 274.2
-     - 196.1
-     - 196.1
-     - 151.3
-     - 151.3
+     - 273.8
+     - 273.8
+     - 202.5
+     - 202.5
+     - 163.1
+     - 163.0
    * -
      - hold
-     - 157.7
-     - 157.6
-     - 127.9
-     - 127.8
-     - 112.4
-     - 112.2
+     - 178.9
+     - 178.8
+     - 128.4
+     - 128.3
+     - 102.7
+     - 102.6
    * - ``scan_en`` to ``reg_clk``
      - setup
-     - 503.5
-     - 503.5
-     - 302.1
-     - 302.1
-     - 195.1
-     - 195.1
+     - 545.4
+     - 545.4
+     - 375.7
+     - 375.7
+     - 292.2
+     - 292.2
    * -
      - hold
-     - 165.9
-     - 165.9
-     - 139.0
-     - 139.0
-     - 131.6
-     - 131.6
+     - 186.7
+     - 186.7
+     - 134.5
+     - 134.5
+     - 106.0
+     - 106.0
    * - ``scan_out`` bits 22 to 0
      - clock to output
-     - 824.2
-     - 823.9
-     - 577.2
-     - 576.5
-     - 440.8
-     - 440.6
+     - 791.7
+     - 791.5
+     - 559.9
+     - 559.4
+     - 430.5
+     - 430.2
    * -
      - earliest clock to output
-     - 547.6
-     - 548.4
-     - 387.8
-     - 388.5
-     - 297.8
-     - 298.2
+     - 543.4
+     - 544.4
+     - 387.1
+     - 387.7
+     - 297.5
+     - 298.1
    * - ``scan_out[23]``
      - clock to output
-     - 822.4
-     - 822.8
-     - 577.7
-     - 577.5
-     - 442.0
-     - 442.0
+     - 676.3
+     - 676.3
+     - 477.6
+     - 477.6
+     - 362.4
+     - 362.3
    * -
      - earliest clock to output
-     - 794.2
-     - 795.2
-     - 564.5
-     - 565.1
-     - 427.9
-     - 428.4
+     - 656.1
+     - 656.9
+     - 462.4
+     - 463.1
+     - 350.1
+     - 350.6
 
 The constraints take the hold checks off the resets, so the models have a
 setup arc alone at each reset. The flow writes the models with ``scan_en``
@@ -622,212 +645,230 @@ its hand-off netlist and parasitics.
      - flat
    * - ``ld_valid``, ``ld_data``, ``ld_last``
      - setup
-     - 35.3
-     - 35.3
-     - 17.7
-     - 17.7
-     - 10.7
-     - 10.7
+     - 44.4
+     - 44.4
+     - 26.2
+     - 26.2
+     - 16.1
+     - 16.1
    * -
      - hold
-     - 91.0
-     - 91.0
-     - 73.9
-     - 73.9
-     - 63.5
-     - 63.5
+     - 84.0
+     - 84.0
+     - 68.6
+     - 68.6
+     - 61.1
+     - 61.1
    * - ``ld_ready``
      - clock to output
-     - 376.0
-     - 384.5
-     - 255.7
-     - 261.1
-     - 188.9
-     - 192.5
+     - 364.2
+     - 377.3
+     - 248.9
+     - 257.3
+     - 185.5
+     - 191.2
    * -
      - earliest clock to output
-     - 334.5
-     - 341.2
-     - 235.4
-     - 240.0
-     - 178.2
-     - 181.5
+     - 332.4
+     - 342.7
+     - 231.3
+     - 238.5
+     - 174.4
+     - 179.6
    * - ``ul_ready``
      - setup
-     - 3.5
-     - 3.5
-     - −7.0
-     - −7.0
-     - −11.1
-     - −11.1
+     - 7.6
+     - 7.6
+     - −4.1
+     - −4.1
+     - −9.1
+     - −9.1
    * -
      - hold
-     - 71.9
-     - 71.9
-     - 59.2
-     - 59.2
-     - 52.0
-     - 52.0
+     - 69.2
+     - 69.2
+     - 60.4
+     - 60.4
+     - 55.8
+     - 55.8
    * - ``ul_valid``, ``ul_data``, ``ul_last``, ``ul_passes``, ``ul_fail``
      - clock to output
-     - 401.5
-     - 420.8
-     - 276.2
-     - 289.6
-     - 205.1
-     - 214.4
+     - 420.1
+     - 431.5
+     - 282.3
+     - 297.0
+     - 209.1
+     - 220.8
    * -
      - earliest clock to output
-     - 298.7
-     - 299.0
-     - 209.0
-     - 209.4
-     - 157.2
-     - 157.7
+     - 328.3
+     - 330.7
+     - 227.6
+     - 228.1
+     - 169.4
+     - 169.7
    * - ``cfg_`` inputs
      - setup
-     - −25.0
-     - −25.0
+     - −29.0
+     - −29.0
      - −24.4
-     - −24.4
-     - −24.6
-     - −24.6
+     - −24.5
+     - −21.8
+     - −21.8
    * -
      - hold
-     - 122.9
-     - 122.9
-     - 94.0
-     - 94.0
-     - 77.2
-     - 77.3
+     - 123.8
+     - 123.8
+     - 90.3
+     - 90.3
+     - 71.3
+     - 71.3
    * - ``st_idle``
      - clock to output
-     - 363.2
-     - 393.4
-     - 248.9
-     - 268.5
-     - 185.0
-     - 198.7
+     - 372.3
+     - 392.6
+     - 255.5
+     - 268.3
+     - 190.6
+     - 199.6
    * -
      - earliest clock to output
-     - 335.2
-     - 358.5
-     - 234.4
-     - 250.6
-     - 176.6
-     - 188.8
+     - 339.9
+     - 355.6
+     - 237.2
+     - 248.0
+     - 179.4
+     - 187.3
    * - ``core_rst_n``
      - setup
-     - 7.6
-     - 7.6
-     - −8.6
-     - −8.6
-     - −12.2
-     - −12.2
+     - −6.3
+     - −6.3
+     - −17.2
+     - −17.2
+     - −16.6
+     - −16.6
    * -
      - hold
-     - 55.5
-     - 55.5
-     - 53.3
-     - 53.3
-     - 52.1
-     - 52.1
-   * - ``scan_in`` bits 22 to 0
+     - 74.1
+     - 74.1
+     - 63.4
+     - 63.4
+     - 58.1
+     - 58.1
+   * - ``scan_in``
      - setup
-     - −4.2
-     - −4.2
-     - −13.3
-     - −13.3
-     - −16.4
-     - −16.4
+     - 24.8
+     - 24.7
+     - 10.2
+     - 10.2
+     - 1.6
+     - 1.6
    * -
      - hold
-     - 88.4
-     - 88.4
-     - 69.7
-     - 69.7
-     - 60.0
-     - 60.0
-   * - ``scan_out`` bits 22 to 0
+     - 74.6
+     - 74.6
+     - 60.2
+     - 60.2
+     - 53.0
+     - 53.0
+   * - ``scan_out``
      - clock to output
-     - 375.3
-     - 375.4
-     - 258.0
-     - 258.1
-     - 191.4
-     - 191.3
+     - 411.4
+     - 411.4
+     - 279.3
+     - 279.4
+     - 209.1
+     - 209.1
    * -
      - earliest clock to output
-     - 310.5
-     - 311.0
-     - 217.5
-     - 217.7
-     - 164.8
-     - 165.1
+     - 313.7
+     - 314.2
+     - 218.7
+     - 218.9
+     - 165.7
+     - 166.0
    * - ``scan_en`` to ``core_clk``
      - setup
-     - 172.0
-     - 172.0
-     - 119.5
-     - 119.5
-     - 90.3
-     - 90.3
+     - 208.8
+     - 208.8
+     - 149.2
+     - 149.2
+     - 115.0
+     - 115.0
    * -
      - hold
-     - 88.5
-     - 88.5
-     - 65.8
-     - 65.8
-     - 55.7
-     - 55.7
+     - 100.3
+     - 100.3
+     - 71.2
+     - 71.2
+     - 58.3
+     - 58.3
 
-Every setup and hold arc of the engine agrees with flat timing within 0.3%
-or 0.1 ps (the 1.1% of ``ul_ready`` at the slow corner is 0.04 ps of 3.5 ps).
-Its clock-to-output arcs fall short of flat timing without the derate at
-three outputs, each of which has a long wire inside the engine from its
-port buffer to the pin, which the model leaves out. The wires' lengths are
-those of the routed layout of run e07, and their capacitance that of its
-hand-off SPEF.
+Every setup and hold arc of the engine agrees with flat timing within 0.2%,
+or within 0.05 ps where the arc is a few picoseconds (the 1.9% of
+``scan_in`` at the fast corner is 0.03 ps of 1.6 ps). Its clock-to-output
+arcs fall short of flat timing without the derate at three outputs, and the
+earliest arcs at two of them. At each of these outputs the model leaves out
+the wire inside the engine from its port buffer to the pin. The largest
+``ld_`` port net is that of ``ld_ready``, 3.92 fF in the hand-off SPEF (see
+Parasitics).
 
-.. list-table:: Engine outputs with long port wires, slow corner
+.. list-table:: Engine outputs whose port wires the models leave out, model and flat without OCV in ps
    :header-rows: 1
-   :widths: 22 14 16 24 24
+   :widths: 16 22 20 21 21
 
    * - output
-     - wire (um)
-     - wire (fF)
-     - clock to output, model and flat (ps)
-     - earliest, model and flat (ps)
+     - arc
+     - slow
+     - typical
+     - fast
    * - ``ld_ready``
-     - 21.3
-     - 2.5
-     - 376.0, 384.5 (−2.2%)
-     - 334.5, 341.2 (−2.0%)
-   * - ``ul_passes[1]``
-     - 38.4
-     - 5.9
-     - 401.5, 420.8 (−4.6%)
-     - the worst ``ul_`` output has a short wire
+     - clock to output
+     - 364.2, 377.3 (−3.5%)
+     - 248.9, 257.3 (−3.2%)
+     - 185.5, 191.2 (−3.0%)
+   * -
+     - earliest clock to output
+     - 332.4, 342.7 (−3.0%)
+     - 231.3, 238.5 (−3.0%)
+     - 174.4, 179.6 (−2.9%)
+   * - ``ul_`` outputs
+     - clock to output
+     - 420.1, 431.5 (−2.6%)
+     - 282.3, 297.0 (−4.9%)
+     - 209.1, 220.8 (−5.3%)
    * - ``st_idle``
-     - 42.8
-     - 8.5
-     - 363.2, 393.4 (−7.7%)
-     - 335.2, 358.5 (−6.5%)
+     - clock to output
+     - 372.3, 392.6 (−5.2%)
+     - 255.5, 268.3 (−4.8%)
+     - 190.6, 199.6 (−4.5%)
+   * -
+     - earliest clock to output
+     - 339.9, 355.6 (−4.4%)
+     - 237.2, 248.0 (−4.4%)
+     - 179.4, 187.3 (−4.2%)
 
-The shares are much the same at the typical and fast corners. Where the top
-is timed with the engines' models, the paths from these outputs are short
-by as much, while flat timing holds the wires. ``st_idle`` is a status
-level that the top synchronizes into the register domain, and ``ld_ready``
-and the ``ul_`` outputs meet registers next to the engine's pins in the
-top.
+The worst ``ul_`` output in flat timing is ``ul_passes[1]`` at every corner.
+In the model it is ``ul_data[51]`` at the slow and typical corners, so the
+model's own arc of ``ul_passes[1]`` falls short there by at least as much
+as the table shows. The earliest ``ul_`` arcs agree with flat timing within
+0.7%.
+
+Where the top is timed with the engines' models, the paths from these
+outputs are short by as much, while flat timing holds the wires.
+``st_idle`` is a status level that the top synchronizes into the register
+domain, and ``ld_ready`` and the ``ul_`` outputs meet registers next to the
+engine's pins in the top.
 
 Scan
 ====
 
-Every flop of the block is on a scan chain of one clock domain, and no chain
-is longer than 1,000 flops. The chains are stitched by the layout flow, and
-their order comes with the hand-off netlist. The scan flops have an inverted
-output only, so a chain inverts its data at every flop.
+Every flop of the block but the spare flops is on a scan chain of one clock
+domain, and no chain is longer than 1,000 flops. The spare flops stay off
+the chains, with their inputs tied low, until a metal change uses them. The
+chains are stitched by the layout flow, and their order comes with the
+hand-off netlist. The scan flops have an inverted output only, so a chain
+inverts its data at every flop.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -857,8 +898,9 @@ output only, so a chain inverts its data at every flop.
 In functional operation ``scan_en`` must be held low, and the block is timed
 with it at a constant 0. In shift, ``scan_en`` is high and is a timed input
 against both clocks with a budget of 2.0 ns, and both clocks shift at 10 ns
-from their own pins. ``scan_en`` drives every scan-enable pin and clock-gate
-test enable in the block through buffers only, never through a flop.
+from their own pins. ``scan_en`` drives every scan-enable pin of the chains
+and every clock-gate test enable in the block through buffers only, never
+through a flop.
 
 Power
 =====
@@ -907,13 +949,21 @@ are shown below as routed.
      - 5.4
      - 38
      - y 6.48 to 206.28
+   * - M8
+     - VSS
+     - horizontal
+     - 0.4
+     -
+     - 1
+     - y 1.56
 
-The M9 straps of VDD run from y 2.98 to 209.78 um and those of VSS from
-5.68 to 207.08 um, 55 of the VSS straps reaching down to 1.356 um. Inside the
-block the four engines carry their own grids on M1, M2, M5 and M6, with their
-supply pins on horizontal M6. The top joins each engine with vertical M7
-straps at a pitch of 10.08 um for each net, each crossing the M6 pins of its
-net, and ties them to its M8 straps. These joints are part of the block and
+The M9 straps of VDD run from y 2.98 to 209.78 um. Those of VSS end at
+207.08 um and reach down as far as 1.356 um, the lower edge of the narrow M8
+VSS strap, which lies between x 60.42 and 360.24 um. Inside the block the
+four engines carry their own grids on M1, M2, M5 and M6, with their supply
+pins on horizontal M6. The top joins each engine with vertical M7 straps at
+a pitch of 10.08 um for each net, each crossing the M6 pins of its net, and
+ties them to its M8 straps. These joints are part of the block and
 need nothing from the chip.
 
 The static IR-drop limit is 3% of the supply a rail, measured from the M9
@@ -922,6 +972,10 @@ straps. The block takes all 3% of it, shared as 2.0% in the engines and
 and belongs to the chip's budget. The top's analysis feeds the straps from
 bumps at a 30 um pitch for each rail, with 12 um pads and the two rails offset
 by half a pitch, so the chip must feed them at least that densely.
+
+The drop and power figures below are of runs e07 and t08, on the layouts
+of release 1.0 without the spare cells and decap cells, and have not been
+taken again on the layouts of runs e09 and t11.
 
 .. list-table:: Static IR drop a rail (estimates)
    :header-rows: 1
@@ -932,8 +986,7 @@ by half a pitch, so the chip must feed them at least that densely.
      - measured
    * - engine
      - 2.0%
-     - 0.90%, in the engine's whole sign-off run e07, of the engine's
-       current layout
+     - 0.90%, in the engine's whole sign-off run e07
    * - top
      - 1.0%
      - open: 0.49% on VDD and 0.50% on VSS in the top flow's own estimate,
@@ -946,10 +999,9 @@ by half a pitch, so the chip must feed them at least that densely.
 The power on the sustained six-pass workload at the typical corner is
 61.0 mW for an engine, 53.9 mW of it in the memories, from run e07. For the
 whole block it is 276 mW, from the top's whole sign-off run t08. The memory
-macros have
-typical-corner views only, so every power and drop figure is an estimate.
-The requirements assume 3 mW for each 256x64 macro and 2 mW for each 64x64,
-179 mW for the 65 macros of the block.
+macros have typical-corner views only, so every power and drop figure is an
+estimate. The requirements assume 3 mW for each 256x64 macro and 2 mW for
+each 64x64, 179 mW for the 65 macros of the block.
 
 Hand-off views
 ==============
@@ -1013,12 +1065,13 @@ The SPEF of the hand-off is the router's extraction of the routed level.
 Sign-off extracts the same layout again with its own tool, and
 ``make handoff-spef-compare`` sets the two side by side on sample nets of each
 level: the port net of largest capacitance in each port group, the clock net
-of largest capacitance and the longest other net. It also sums every net by
-size. The table gives its figures of commit 9cd78fa, on the layouts and the
-sign-off files of runs e07 and t08. Each side writes one extraction for all
-corners, so the slow corner (against sign-off's ``SS``) and the fast corner
-(against ``FF``) give the same figures. The engine has no ``rd_`` or ``cd_``
-ports, and its load and unload ports stand in for them.
+of largest capacitance and the longest other net. It also sums the nets by
+size, with the clock nets apart, and counts the nets that one file holds
+alone. The table gives its figures on the layouts and the sign-off files of
+runs e09 and t11. Each side writes one extraction for all corners, so the
+slow corner (against sign-off's ``SS``) and the fast corner (against
+``FF``) give the same figures. The engine has no ``rd_`` or ``cd_`` ports,
+and its load and unload ports stand in for them.
 
 .. list-table:: Hand-off SPEF against sign-off's extraction, slow and fast corners
    :header-rows: 1
@@ -1034,95 +1087,95 @@ ports, and its load and unload ports stand in for them.
      - sign-off
      - diff
    * - engine
-     - ``ld_data[61]``
+     - ``ld_ready``
      - ``ld_`` port
-     - 429.9
-     - 432.2
+     - 468.2
+     - 470.5
      - −0.5%
-     - 3.21
-     - 2.82
-     - +13.8%
+     - 3.92
+     - 3.67
+     - +6.9%
    * -
      - ``ul_valid``
      - ``ul_`` port
-     - 1,423.6
-     - 1,431.8
-     - −0.6%
-     - 13.20
-     - 12.68
+     - 1,390.4
+     - 1,396.6
+     - −0.4%
+     - 11.60
+     - 10.87
+     - +6.7%
+   * -
+     - ``clknet_leaf_1_core_clk``
+     - clock
+     - 4,778.4
+     - 4,825.4
+     - −1.0%
+     - 29.01
+     - 28.03
+     - +3.5%
+   * -
+     - ``_03689_``
+     - longest, 173.9 um
+     - 4,952.7
+     - 5,023.3
+     - −1.4%
+     - 35.82
+     - 34.42
      - +4.1%
    * -
-     - ``clknet_2_0__f__03596_``
-     - clock
-     - 3,482.8
-     - 3,527.1
-     - −1.3%
-     - 22.31
-     - 21.73
-     - +2.7%
-   * -
-     - ``net1958``
-     - longest, 170.7 um
-     - 3,927.1
-     - 3,965.2
-     - −1.0%
-     - 33.07
-     - 32.37
-     - +2.2%
-   * -
-     - all 15,731 nets
+     - all 16,100 nets
      -
      -
      -
      - −1.5%
      -
      -
-     - +5.5%
+     - +5.6%
    * - top
-     - ``rd_data[30]``
+     - ``rd_data[60]``
      - ``rd_`` port
-     - 107.8
-     - 109.0
-     - −1.1%
-     - 0.26
-     - 0.19
-     - +38.7%
+     - 108.2
+     - 108.8
+     - −0.5%
+     - 0.29
+     - 0.27
+     - +6.7%
    * -
-     - ``cd_data[14]``
+     - ``cd_data[4]``
      - ``cd_`` port
-     - 576.5
-     - 582.1
-     - −1.0%
-     - 4.57
-     - 4.83
-     - −5.4%
+     - 551.7
+     - 556.2
+     - −0.8%
+     - 3.67
+     - 3.42
+     - +7.2%
    * -
-     - ``clknet_0_clock_west_tap_out``
+     - ``clknet_0_clock_east_tap_out``
      - clock
-     - 3,650.4
-     - 3,687.5
-     - −1.0%
-     - 29.41
-     - 30.73
-     - −4.3%
+     - 2,393.4
+     - 2,420.3
+     - −1.1%
+     - 16.30
+     - 16.02
+     - +1.7%
    * -
      - ``clock_centre_out``
-     - longest, 159.9 um
-     - 2,201.5
-     - 2,212.6
-     - −0.5%
-     - 21.81
-     - 21.86
-     - −0.3%
+     - longest, 154.7 um
+     - 2,084.7
+     - 2,093.2
+     - −0.4%
+     - 21.14
+     - 23.49
+     - −10.0%
    * -
-     - all 9,623 nets
+     - all 9,775 nets of both files
      -
      -
      -
      - −1.2%
      -
      -
-     - +6.6%
+     - +7.3%
 
 Both files hold the resistance of every via: 17.2 Ω a cut on V1 to V3,
 11.8 Ω on V4 and V5, 8.2 Ω on V6 and V7 and 6.3 Ω on V8. The extraction rules
@@ -1134,21 +1187,29 @@ file adds each via to the resistor of the wire beside it, so none of its
 resistors reads 17.2 Ω, while sign-off writes the via at a cell pin as a
 resistor of its own.
 
-The hand-off resistance is 0.5% to 2.0% lower. Sign-off has between 0.64 and
-0.70 Ω more for each resistor that it writes, on nets of every size, so the
+The hand-off resistance is 0.4% to 2.0% lower. Sign-off has between 0.64 and
+0.71 Ω more for each resistor that it writes, on nets of every size, so the
 difference lies at the ends of the wires and not in the resistance of a
 micron of wire. On the two-pin nets of one M2 wire and one V1 via, sign-off
 counts each wire with half its width added at each end, and the hand-off
 extraction counts it a few hundredths of a micron shorter than drawn.
 
-The hand-off capacitance is higher on short nets: 15.3% in the engine and
-19.0% in the top on nets under 1 fF, 3.4% to 8.9% on nets of 1 to 20 fF and
-within 2% on nets of 20 fF and more. The wire from the port buffer to
-``rd_data[30]`` is 1.9 um long, which makes its 38.7% only 0.07 fF.
-The largest clock net of the top, the ``core_clk`` trunk from the west tap,
-has 4.3% less. Both extractions read the same rules file, and the
+The hand-off capacitance is higher on short nets: 15.9% in the engine and
+19.2% in the top on nets under 1 fF, 3.4% to 9.9% on nets of 1 to 20 fF and
+within 2% on nets of 20 fF and more. The clock tree's nets (``clknet_``),
+summed apart, have 12.6% more in the engine and 9.5% more in the top. The
+6.7% of ``rd_data[60]`` is 0.02 fF. One net goes the other way: the longest
+net of the top, ``clock_centre_out``, which carries ``core_clk`` from the
+centre of the trunk to its west and east runs, has 10.0% less (21.14 fF
+against 23.49 fF). Both extractions read the same rules file, and the
 difference comes from their own capacitance models, which was not traced
 further. The sign-off files are therefore the reference where a figure
 depends on a few femtofarads or a few ohms, and timing of the top with the
 hand-off files puts its clock arrivals a few picoseconds early (see the
 specification, section Port timing).
+
+The top's hand-off file holds 18 nets that sign-off's file does not: the
+inputs of the register port that nothing in the block reads, ``csr_addr``
+bits 1 and 0 and ``csr_wdata`` bits 31 to 16. The hand-off file writes each
+of them with its port alone and no resistor, and sign-off leaves them out.
+The engine's two files hold the same nets.
