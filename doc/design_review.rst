@@ -55,8 +55,9 @@ runs are named as in the specification, section Verification.
      - passed for the four-state simulation (RTL of commit 96df538), for
        ``passes`` (commit b2d6e6f), and for the gate-level runs of the
        synthesized and routed netlists from three random starts and all ones
-       (runs e07 and t08), and for the four-state simulation on the RTL of
-       commit a37a1e0 (``make signoff``)
+       (runs e07 and t08, and again with the spare cells in runs e09 and
+       t11), and for the four-state simulation on the RTL of commit a37a1e0
+       (``make signoff``)
    * - R3
      - Registering ``scan_en`` at both sides of the engine boundary put it on
        the scan chains, so in shift the scan enables inside the engine
@@ -102,11 +103,14 @@ runs are named as in the specification, section Verification.
      - early sign-off of both levels in CI, sign-off timing in the shift
        mode, and flat timing of both levels in the shift mode, which times
        the tree from the top's port into every engine
-     - passed, CI of commit a5db0d4, runs e04 and e07 for the engine and
-       runs t01 and t08 for the top, and flat on the layouts of e07 and t08
-       (``make flat-timing`` on commit fdd3da3), where the tree's worst pin
-       in an engine has +7,343.9 ps at the slow corner (specification,
-       section Flat timing)
+     - passed, CI of commit a5db0d4, runs e04, e07 and e09 for the engine
+       and runs t01, t08 and t11 for the top, and flat on the layouts of e09
+       and t11 (``make flat-timing``), where the tree's worst pin in an
+       engine has +7,349.0 ps at the slow corner (specification, section
+       Flat timing). Run t10 failed hold in shift on ``scan_en`` into the
+       top's ``core_clk`` registers, with the ``reg_clk`` tree 166 ps
+       shorter than the ``core_clk`` tree, and t11 passed once the
+       ``reg_clk`` tree was brought to the ``core_clk`` tree's mean
    * - R7
      - A load can wait twice and an unload three times for a bank, and the
        bank phase moves at every context switch because 576 mod 5 is 1.
@@ -136,10 +140,11 @@ runs are named as in the specification, section Verification.
      - Vertical M7 straps at a pitch of at most 20 um join the engines, and
        the engine's IR analysis is fed at those joints.
      - engine IR sign-off fed at the M7 strap crossings, and top IR sign-off
-     - passed for the engine (runs e04 and e07). Open for the top, whose
-       whole run t08 reads 2.55% and 2.56% by the sign-off command, which
-       joins each engine through one node, and 0.49% and 0.50% by the top
-       flow's estimate (specification, section Power)
+     - passed for the engine (runs e04, e07 and e09, the last with decap
+       cells). Open for the top, whose whole run t11 reads 2.56% and 2.56%
+       by the sign-off command, which joins each engine through one node,
+       and 0.49% and 0.67% by the top flow's estimate (specification,
+       section Power)
    * - R10
      - Macro timing was quoted from typical-only views without the 10%
        derate that sign-off applies.
@@ -147,7 +152,7 @@ runs are named as in the specification, section Verification.
      - The specification quotes 240 ps clock to output and 55 ps setup and
        marks them as estimates.
      - sign-off slack report of C1 at the slow corner
-     - passed in runs e02 and e04: the macro read path of C1 meets timing,
+     - passed in runs e02, e04 and e09: the macro read path of C1 meets timing,
        and the worst path of the engine is the C1 shift computation
        (specification, section Stage timing)
    * - R11
@@ -182,3 +187,12 @@ runs are named as in the specification, section Verification.
        specification lists the eight free parity positions.
      - the reference model's code checks (ranks, 4-cycles, reuse distances)
      - passed, model of commit f6ca2fd
+
+Release 1.1 changed no RTL, bench or vector. Its spare cells, decap cells and
+rebuilt clock trees changed the layouts that several covers run on, so those
+covers were run again on the layouts of runs e09 and t11: the gate-level
+runs (R2), the timing of ``scan_en`` in both modes and flat (R6), the
+floorplan targets with the spares counted apart (R8), the IR drop with the
+decap in the rows (R9) and sign-off timing of the macro paths (R10).
+The other covers are testbench runs and model checks, which the release did
+not touch.

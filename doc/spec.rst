@@ -65,10 +65,11 @@ configuration to the core domain and the per-codeword results back.
 
 The plan estimated 25,000 instances in each engine and 12,000 in the top
 logic. The engine synthesizes to 10,646 cells, 2,696 of them registers, and
-the routed engine holds 14,238 instances (logic, clock-tree and hold buffers)
-besides its taps and fill (run e07). The routed top holds 8,598 cells of its
-own (run t08). The block therefore holds 65,550 placed instances and 65 SRAM
-macros, and these measured figures replace the planned size.
+the routed engine holds 14,562 instances (logic, clock-tree and hold buffers)
+and 285 spare and tie cells besides its taps, fill and decap (run e09). The
+routed top holds 8,706 cells and 242 spare and tie cells of its own (run
+t11). The block therefore holds 68,336 placed instances and 65 SRAM macros,
+and these measured figures replace the planned size.
 
 
 Code
@@ -897,21 +898,24 @@ the register block.
      - largest port register offset from that mean (ps)
      - run
    * - engine ``core_clk``
-     - 187
-     - 16.4
-     - e07
+     - 179
+     - 28.3
+     - e09
    * - top ``core_clk``
-     - 324
-     - 11.6
-     - t08
+     - 329
+     - 23.9, the larger of both clocks
+     - t11
    * - top ``reg_clk``
-     - 324
-     - 4.9
-     - t08
+     - 319
+     - 23.9, the larger of both clocks
+     - t11
 
 Sign-off allows each port register 5% of its clock's period from the mean
-(46.9 ps on ``core_clk``). The clock skew is 32.8 ps in the engine (run e07)
-and 28.5 ps in the top (run t08).
+(46.9 ps on ``core_clk``). The clock skew is 39.4 ps in the engine (run e09)
+and 45.9 ps in the top (run t11). The top's ``reg_clk`` tree starts behind
+nine delay buffers, which bring its registers' mean to within 30 ps of the
+``core_clk`` registers' mean, because ``scan_en`` is timed against both
+clocks in the shift mode.
 
 Synchronizers
 -------------
@@ -1151,9 +1155,9 @@ fast corners of runs e07 and t08 (record h01).
      - pin to the first flop of a chain, last flop to pin, scan-enable tree
 
 The worst setup path of the top runs from ``cd_ready`` to the result
-handshake (+93.0 ps at the slow corner), and its worst hold path from
-``scan_in[23]`` to the first flop of its chain (+14.3 ps at the fast corner),
-both in run t08.
+handshake (+65.6 ps at the slow corner), and its worst hold path from the
+dispatcher's bank address to a staging RAM (+15.0 ps at the fast corner),
+both in run t11.
 
 At the engine boundary every port except ``core_clk`` and ``scan_en`` meets a
 register next to its pin on both sides, so each crossing of the boundary is a
@@ -1179,7 +1183,7 @@ negative slack, a missing input or a report it cannot read, and it must fail
 the shift constraints with ``core_clk`` at 500 ps, a bad input kept in
 ``tests/cases/``.
 
-.. list-table:: Flat timing, slack in ps (``make flat-timing`` on commit fdd3da3, layouts and sign-off runs e07 and t08)
+.. list-table:: Flat timing, slack in ps (``make flat-timing`` on the layouts and sign-off runs e09 and t11)
    :header-rows: 1
    :widths: 14 8 10 12 56
 
@@ -1190,58 +1194,57 @@ the shift constraints with ``core_clk`` at 500 ps, a bad input kept in
      - path across the boundary
    * - functional, slow
      - setup
-     - +70.3
-     - +167.4
-     - ``u_engine3/u_unload.ul_data[51]`` to ``scan_out[14]``
+     - +37.7
+     - +194.7
+     - ``u_engine2/u_unload.ul_data[51]`` to ``scan_out[10]``
    * - functional, slow
      - hold
-     - +41.7
-     - +129.4
-     - ``u_engine2/u_unload.ul_fail`` to ``u_collector.unload_fail[2]``
+     - +39.7
+     - +113.0
+     - ``u_engine0/u_unload.ul_data[22]`` to ``u_collector.unload_data[22]``
    * - functional, fast
      - setup
-     - +231.5
-     - +437.9
+     - +210.9
+     - +444.1
      - ``u_engine3/u_sequencer.pass_limit[0]`` to ``scan_out[15]``
    * - functional, fast
      - hold
      - +14.2
-     - +47.0
-     - ``u_engine0/u_unload.ul_data[23]`` to ``u_collector.unload_data[23]``
+     - +39.3
+     - ``u_engine0/u_unload.ul_data[22]`` to ``u_collector.unload_data[22]``
    * - shift, slow
      - setup
-     - +282.2
-     - +7,343.9
-     - ``scan_en`` to the test enable of ``u_engine2/u_gate_config``
+     - +361.3
+     - +7,349.0
+     - ``scan_en`` to the scan enable of ``u_engine3/u_column.c3_decision[5]``
    * - shift, slow
      - hold
-     - +41.7
-     - +129.4
-     - ``u_engine2/u_unload.ul_fail`` to ``u_collector.unload_fail[2]``
+     - +39.7
+     - +113.0
+     - ``u_engine0/u_unload.ul_data[22]`` to ``u_collector.unload_data[22]``
    * - shift, fast
      - setup
-     - +600.2
-     - +7,595.7
-     - ``scan_en`` to the test enable of ``u_engine2/u_gate_config``
+     - +644.8
+     - +7,597.7
+     - ``scan_en`` to the scan enable of ``u_engine3/u_column.c4_aligned[33]``
    * - shift, fast
      - hold
      - +14.2
-     - +47.0
-     - ``u_engine0/u_unload.ul_data[23]`` to ``u_collector.unload_data[23]``
+     - +39.3
+     - ``u_engine0/u_unload.ul_data[22]`` to ``u_collector.unload_data[22]``
 
-In the functional mode the worst setup path at the slow corner is the
-engine's C1 shift computation (+75.9 ps in the engine's own sign-off), and
-the worst hold paths are the top's own, within 0.1 ps of the top's sign-off.
-In the shift mode the worst setup path is the register reset's crossing into
-the core domain, which keeps its 937 ps bound (+282.2 ps at the slow corner),
-and the worst hold paths are the top's own, from ``rd_data[16]`` and
-``scan_in[23]`` at the fast corner. The ``scan_en`` tree is the worst
-setup path across the boundary in shift. Its worst pin, the test enable of an
-engine's configuration clock gate, has +7,343.9 ps flat at the slow corner,
-where the engine's own shift run, which allows ``scan_en`` half of the period
-at its port, reads +4,605.3 ps. ``scan_en`` is not held in the shift mode, so
-the functional paths stay timed there and the unload bus is the worst hold
-path across the boundary in both modes.
+In the functional mode the worst setup path at the slow corner is an
+engine's C1 shift computation (+37.7 ps flat, +44.8 ps in the engine's own
+run e09), and the worst hold path at the fast corner lies inside an engine
+(+14.2 ps, equal to the engine's own). In the shift mode the worst setup path
+is the result acknowledge's crossing into the core domain, which keeps its
+937 ps bound (+361.3 ps at the slow corner), and the worst hold paths are
+those of the functional mode, since ``scan_en`` is not held in shift and the
+functional paths stay timed there. The ``scan_en`` tree is the worst setup
+path across the boundary in shift. The unload bus is the worst hold path
+across the boundary in both modes. The figures of release 1.0 (layouts of
+runs e07 and t08) were +70.3 and +14.2 ps in the functional mode and +282.2
+and +14.2 ps in shift.
 
 
 Scan
@@ -1252,10 +1255,11 @@ most 1,000 flops long, and no chain ends on the first stage of a synchronizer.
 Each engine has four chains of 674 flops, wired in the top to
 ``scan_in[4e+j]`` and ``scan_out[4e+j]`` for engine *e* and chain *j*. The top
 has seven ``core_clk`` chains of 229 or 230 flops on bits 22 to 16 and one
-``reg_clk`` chain of 239 flops on bit 23, counted on the placed top of run
-t08. The
+``reg_clk`` chain of 239 flops on bit 23, counted on the routed top of run
+t11. The
 chains are stitched by the flow after placement, so the RTL ties the top's
-scan outputs low.
+scan outputs low. The spare flops (see `Spare cells`_) are added after the
+stitching and are on no chain, and the scan check names each of them.
 
 In the functional mode ``scan_en`` is held low by case analysis. In the shift
 mode both clocks run at 10 ns from their ports and ``scan_en`` is a timed
@@ -1296,44 +1300,46 @@ That drop is about 4.8 uV times the square of the joint pitch in um, which is
    * - engine drop, VDD / VSS
      - 2.0%
      - 0.90% / 0.86%
-     - e07, whole run, no macro power added
+     - e09, whole run, no macro power added
    * - top drop, VDD / VSS, by the sign-off command, fed from bumps at a
        30 um pitch
      - 1.0%
-     - 2.55% / 2.56%, at the one node of ``u_engine3`` and ``u_engine2``
-     - t08, whole run by signoff 1.6d, no macro power added (t05 read the
-       same on the layout of t04)
+     - 2.56% / 2.56%, at the one node of ``u_engine3`` and ``u_engine2``
+     - t11, whole run by signoff 1.6d, no macro power added (t05 and t08
+       read the same on the layouts of t04 and t08)
    * - top drop, VDD / VSS, the top flow's own estimate, each engine's
        current at its joints and the top's cells at their workload power
      - 1.0%
-     - 0.49% / 0.50%, at the joints of ``u_engine2``
-     - estimate of ``make signoff`` with the power of run t08 and the
-       engines' currents of run e07
+     - 0.49% / 0.67%, at the joints of ``u_engine2`` and at a clock leaf
+       buffer of the east strip
+     - estimate of ``make signoff`` with the power of run t11 and the
+       engines' currents of run e09
    * - sum of both levels, VDD / VSS, by the sign-off command
      - 3%
-     - 3.45% / 3.41%
-     - e07, t08
+     - 3.46% / 3.42%
+     - e09, t11
    * - sum of both levels, VDD / VSS, with the top flow's estimate
      - 3%
-     - 1.38% / 1.35%
-     - e07 and the estimate
+     - 1.38% / 1.53%
+     - e09 and the estimate
    * - 256x64 macro on the six-pass workload, typical corner
      - 3 mW
-     - 3.010 to 3.067 mW
-     - e07 (10 in the engine), t08 (9 in the top)
+     - 3.010 mW and over
+     - e09 (10 in the engine, lowest 3.018 mW), t11 (9 in the top, lowest
+       3.010 mW)
    * - 64x64 macro on the six-pass workload, typical corner
      - 2 mW
-     - 5.874 to 5.879 mW
-     - e07
+     - 5.874 mW and over
+     - e09
    * - engine power on the six-pass workload, typical corner
      -
-     - 61 mW, of which 54 mW in the macros
-     - e07
+     - 61.1 mW, of which 54.0 mW in the macros
+     - e09
    * - block power on the six-pass workload, typical corner, each engine
        counted at its 61 mW
      -
-     - 276 mW
-     - t08
+     - 276.4 mW
+     - t11
 
 Every figure in the table rests on the typical-only macro models and is an
 estimate. The sums add the two levels' unrounded worst drops on each rail. The
@@ -1344,7 +1350,7 @@ internal power, 0.13 mW of leakage and up to 0.06 mW for its outputs, and a
 macro kind for the drop analysis is a committed table of the project, each
 entry with its reason, and the scripts that write each level's feed points
 turn it into the ``[power] macro_mw`` setting. The table is empty, since
-runs e07 and t08 need no addition. After the whole runs, a check holds the
+runs e09 and t11 need no addition. After the whole runs, a check holds the
 lowest instance of each macro kind, with its addition, to the assumption.
 
 The sign-off command joins each engine's whole current (87 mA a rail) to the
@@ -1352,10 +1358,69 @@ middles of its 18 M6 pins through one node. It therefore counts again the
 drop along M6 from there to the nearest joints, 9 to 16 mV, which the
 engine's own analysis already holds, and draws nearly all the current
 through two joint columns of each engine. Only the four engine nodes exceed
-1.0% in its map, while the top's own cells reach 0.34% on VDD and 0.53% on
-VSS. The top flow's estimate solves the same grid and sources with each
+1.0% in its map, while the top's own cells reach 0.34% on VDD and 0.55% on
+VSS (run t11). The top flow's estimate solves the same grid and sources with each
 joint's current from the engine's own analysis. The top's IR drop stays
 open, listed as a fault of the command.
+
+Decoupling capacitance
+----------------------
+
+A stage before detailed routing fills the free row space of both levels with
+the kit's decap cells (DECAPx10, x6, x4, x2 and x1), each gap with the
+largest cells that fit, in the flavour of its neighbour. The gaps within
+4 um of the busiest logic and of the RAMs' sides, where their supply pins
+end, are filled first: in the engine the column datapath with its rotators
+and the histogram, at the top the dispatcher and the collector. What remains
+of a gap, under four sites, takes plain filler in the final stage.
+
+The kit's Liberty files hold no decap cell, so the sign-off power counts no
+decap leakage. Each cell's supply capacitance and leakage are simulated
+from the kit's extracted netlists and device models by
+``scripts/decap_figures.py`` into ``flow/decap_cells.tsv``, and
+``make decap-summary`` adds them up for each layout. The capacitance is the
+small-signal capacitance from VDD to VSS at 0.7 V and 1 MHz with the typical
+models at 25 C, and the leakage is the static current returned through VSS
+times the supply at each Liberty corner's supply and temperature. Both
+transistors of a decap are on with no drain-source voltage, so no
+subthreshold current flows, and the leakage is the gate tunnelling that the
+models hold (gate to channel, source and drain, not to body): about 1.6 pW
+for a DECAPx1 at the typical corner. Each cell's schematic netlist is
+simulated as well, and its leakage must agree with the extracted netlist's
+to 0.1%. The figures below are estimates that rest on those models.
+
+.. list-table:: Decap cells as routed (runs e09 and t10)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - engine
+     - top, its own cells
+     - chip, with four engines
+   * - decap cells
+     - 8,778
+     - 77,636
+     - 112,748
+   * - area
+     - 1,498 um\ :sup:`2`
+     - 23,426 um\ :sup:`2`
+     - 29,418 um\ :sup:`2`
+   * - share of the decap area beside the busiest logic or the RAMs
+     - 98%
+     - 35%
+     -
+   * - supply capacitance
+     - 23.1 pF
+     - 389.4 pF
+     - 481.9 pF
+   * - leakage, typical / slow / fast corner
+     - 72.5 / 86.6 / 85.6 nW
+     - 1.21 / 1.44 / 1.42 uW
+     - 1.50 / 1.79 / 1.77 uW
+
+The leakage adds about 1.5 uW to the block's workload power at the typical
+corner, under 0.001% of it. No decap cell failed a sign-off check: the
+whole runs' drc and lvs checks pass with them in both levels.
 
 
 Floorplan
@@ -1375,9 +1440,11 @@ growth measured in run e02, and then the port buffers and taps
 gives the widest outline that the aspect limit of 1.5 allows, which gives the
 ports the longest edge, on a core height of whole rows. The core is 140.508 by
 93.690 um inside a die of 141.372 by 94.770 um (aspect 1.492), and the macros
-cover 60% of the core. The routed engine reads 55.9% (2,272.1 um\ :sup:`2` of
+cover 60% of the core. The routed engine reads 56.3% (2,291.5 um\ :sup:`2` of
 cells over the 4,067.7 um\ :sup:`2` outside the macros and halos) and the
-placed engine 51.3% (run e04).
+placed engine 51.3% (run e09). The spare and tie cells, which the outline was
+not sized for, add 35.6 um\ :sup:`2` and are left out of these figures. With
+them the routed engine reads 57.2% and the placed one 52.2%.
 
 All engine ports are on the south edge in R0, with the load, configuration,
 status and scan ports in the west half of the gap between the southern
@@ -1426,6 +1493,129 @@ The outline, utilization, channels, pin sides, macro orientation and halos,
 routing layers, SLVT share (at most 32% of instances) and scan chains are
 measured by the project's own scripts, because the sign-off command counts the
 bounding box and the registers of one level only.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from which a metal-only change can build small
+next-state and decode logic. They stand in clusters, and every cluster holds
+each kind below. The kit has no multiplexer cell, so an AO22 with the
+cluster's inverter on its select serves as the 2:1 multiplexer.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - kind
+     - cell
+     - engine
+     - top
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - 1 each
+   * - AOI21, OAI21
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - 1 each
+   * - AOI22, OAI22
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - none
+   * - XOR2, XNOR2
+     - ``XOR2x1_ASAP7_75t_R``, ``XNOR2x1_ASAP7_75t_R``
+     - 1 each
+     - XOR2 only
+   * - 2:1 multiplexer
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 1
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 1
+   * - scan flop, as on the chains
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 1
+
+The clusters are added by a stage of their own after global placement, from
+the committed cluster definition ``flow/spares.json``. The stage legalizes
+the placement and then sites the clusters on a 4 um grid. At the top, three
+named clusters go first, each on the site that reaches most of its logic:
+``dispatch`` among the dispatcher and the staging buffer, ``collect`` among
+the collector, and ``registers`` among the register block and its crossing.
+The collector's cells lie in two groups, its unload capture registers in the
+east half of the central channel and its output side beside the output
+RAMs, and ``collect`` lands in the first (run t11), while four numbered
+clusters stand beside the output RAMs. Further clusters are then added one at a time, each
+on the site that reaches the most logic cells not yet within 22 um of a
+cluster, until every logic cell is, and a cluster whose cells the others
+already reach is dropped. Logic cells are the instances of the level's
+synthesized netlist, so port buffers, repair buffers and clock trees need no
+spares of their own. A site is left out where the cluster's area would take a
+10 um window of the placement over 68%, which keeps the placed level under
+the floorplan's local density limit of 70%. Detailed placement then
+legalizes each cluster beside its site.
+
+Every input of a spare gate is tied low by a tie cell of its own cluster
+(``spare_<cluster>_tie_<n>``, at most 16 inputs each), and every output is
+left open. Spares and tie cells are marked dont_touch, so that repair and
+the clock tree keep them. A change takes a spare's inputs off its tie net
+and wires its output in metal.
+
+The spare flops hang on the clock tree of their domain, with D, SE and SI
+tied low and QN open. A flop taken into use then needs no edit of the clock
+tree, which a metal-only change could not rebalance. The cost is a clock pin
+on the tree for each spare flop, 30 in the engine, which raises the engine's
+clock power on the workload from 1.562 to 1.582 mW (runs e07 and e09). Each
+cluster's flops take the clock of most registers within 22 um of its site,
+so the top's clusters in the register block's corner hold ``reg_clk`` flops
+and the others ``core_clk`` flops. Spare flops are on no scan chain. A spare
+flop that a change puts to use stays off the chains unless the change also
+rewires a chain.
+
+.. list-table:: Spare cells as routed (runs e09 and t10)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - engine
+     - top
+   * - clusters
+     - 15
+     - 22 (3 named)
+   * - spare cells, tie cells
+     - 240, 45
+     - 198, 44
+   * - spare cells over the other placed cells (taps, fill and decap aside)
+     - 1.65%
+     - 2.27%
+   * - spare flops, on ``core_clk`` / ``reg_clk``
+     - 30 / 0
+     - 18 / 4
+   * - farthest logic cell from a complete cluster (limit 25 um)
+     - 22.4 um
+     - 22.4 um
+   * - utilization without / with spares and ties
+     - 56.3% / 57.2% of the area outside the macros
+     - 6.1% / 6.2% of the rows
+
+The top's logic lies in narrow strips, the central channel among them, that
+run the width of the die, so 22 clusters of the smallest complete set are
+needed to bring every logic cell within 25 um, which is 2.27% of its
+placed cells against the aim of about 1.5%. ``runs/spares/ldpc_engine.csv``
+and ``runs/spares/ldpc_top.csv`` list every spare and tie cell with its cell,
+cluster, location and orientation. They are written by
+``scripts/check_spares.py list`` from the routed layouts, and
+``make check-spares`` fails when a layout no longer matches its list, when a
+cluster is incomplete or missing, when a spare input is not tied by its own
+cluster or a spare output is used, when a spare flop's clock is not its
+domain's, or when a logic cell lies more than 25 um from a complete cluster.
 
 
 Verification
@@ -1493,18 +1683,17 @@ requirements assume (see `Power`_).
 Sign-off status
 ===============
 
-The engine is signed off. Its whole sign-off run e07 ended SIGNOFF PASS with
+The engine is signed off. Its whole sign-off run e09 ended SIGNOFF PASS with
 29 checks passed and five not applicable (frozen, antenna, levels, faults,
-and record, since the run wrote the record). The top's whole run t08, on the
+and record, since the run wrote the record). The top's whole run t11, on the
 same engine layout and run, ended SIGNOFF OPEN with 28 checks passed, five
 not applicable (frozen, antenna, rebuilt, faults, record) and one open item,
-its IR drop. Both runs come from ``make signoff`` on the sources of commit
-a37a1e0, which also ran the project's own checks on the same layouts: scan
-shift through every chain, the four-state reset simulation, flat timing at
-SS and FF, the floorplan and scan targets, the SLVT share and the macro
-power, all passed. Coverage is 100% of lines and branches at both levels,
-and the mutant scores are 90% (control 95%) in the engine and 97% (control
-95%) at the top.
+its IR drop. Both runs are of release 1.1, and the project's own checks ran
+on the same layouts: scan shift through every chain, the four-state reset
+simulation, flat timing in both modes at SS and FF, the spare clusters, the
+floorplan and scan targets, the SLVT share and the macro power, all passed.
+Coverage is 100% of lines and branches at both levels, and the mutant scores
+are 90% (control 95%) in the engine and 97% (control 95%) at the top.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -1514,7 +1703,7 @@ and the mutant scores are 90% (control 95%) in the engine and 97% (control
      - figure
      - what is missing
    * - top IR drop
-     - 2.55% / 2.56% by the sign-off command, which joins each engine
-       through one node, and 0.49% / 0.50% by the top flow's estimate
+     - 2.56% / 2.56% by the sign-off command, which joins each engine
+       through one node, and 0.49% / 0.67% by the top flow's estimate
        (see `Power`_)
      - a sign-off analysis that draws each engine's current at its joints

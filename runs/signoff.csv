@@ -4,33 +4,33 @@ ldpc_engine,bench_codeword_latency_cycles,5097
 ldpc_engine,bench_pass_cycles,580
 ldpc_engine,bench_workload_end_ns,23342
 ldpc_engine,bench_workload_start_ns,7028.9
-ldpc_engine,cell_area_um2,2172.77
+ldpc_engine,cell_area_um2,2227.82
 ldpc_engine,core_area_um2,13164.2
 ldpc_engine,die_area_um2,13397.8
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,1
-ldpc_engine,hold_slack_ns,0.015237
+ldpc_engine,hold_slack_ns,0.014233
 ldpc_engine,period_ns,0.937
-ldpc_engine,power_mw,61.0009
-ldpc_engine,setup_slack_ns,0.075859
+ldpc_engine,power_mw,61.1235
+ldpc_engine,setup_slack_ns,0.044829
 ldpc_engine,synth_cells,10646
 ldpc_engine,timed_endpoints,15761
-ldpc_engine,wire_length_um,188324
+ldpc_engine,wire_length_um,189757
 ldpc_top,bench_codeword_interval_cycles,870.5
 ldpc_top,bench_codeword_latency_cycles,5097
 ldpc_top,bench_pass_cycles,580
 ldpc_top,bench_workload_end_ns,23342
 ldpc_top,bench_workload_start_ns,7028.9
-ldpc_top,cell_area_um2,1306.4
+ldpc_top,cell_area_um2,1329.27
 ldpc_top,core_area_um2,88249.8
 ldpc_top,die_area_um2,89616.8
 ldpc_top,excepted_endpoints,172
 ldpc_top,exceptions,23
-ldpc_top,hold_slack_ns,0.01428
+ldpc_top,hold_slack_ns,0.014995
 ldpc_top,max_delays_ns,0.937
 ldpc_top,period_ns,0.937
-ldpc_top,power_mw,275.774
-ldpc_top,setup_slack_ns,0.09299
-ldpc_top,synth_cells,4905
+ldpc_top,power_mw,276.422
+ldpc_top,setup_slack_ns,0.065605
+ldpc_top,synth_cells,4913
 ldpc_top,timed_endpoints,11647
-ldpc_top,wire_length_um,161311
+ldpc_top,wire_length_um,166616

@@ -11,68 +11,77 @@ a 250 MHz register clock, in two levels, `ldpc_engine` and `ldpc_top`.
 
 ![ldpc_top, routed](doc/images/top_routed.png)
 
-**Status: the engine is signed off; the top is not, on one item.** The
-engine's whole sign-off run ends SIGNOFF PASS (run e07). The top's whole run
-ends SIGNOFF OPEN (run t08): every check passes but its static IR drop,
-which the sign-off command reads at 2.56% against 1.0% because it joins each
-engine's current through one node. That item stays listed in
-`signoff/pending` as a fault of the command, with the project's own estimate
-of 0.50% standing in. Both runs come from `make signoff` on the sources of
-commit a37a1e0, and the figures below are theirs unless another run is
-named. `make signoff` from a clean checkout of commit bdfd2f0, which holds
-the same sources, reproduced every one of them in 48.5 minutes (runs e08
-and t09, record c01).
+**Status of release 1.1: the engine is signed off; the top is not, on one
+item.** Release 1.1 adds spare-cell clusters and decap cells to both levels,
+times the hierarchy flat in scan shift as well, and closes the gaps found in
+the hand-off views of release 1.0. The engine's whole sign-off run ends
+SIGNOFF PASS (run e09). The top's whole run ends SIGNOFF OPEN (run t11):
+every check passes but its static IR drop, which the sign-off command reads
+at 2.56% against 1.0% because it joins each engine's current through one
+node. That item stays listed in `signoff/pending` as a fault of the command,
+with the project's own estimate of 0.67% standing in. The figures below come
+from those runs, on the sources of release 1.1 (see Releases), unless another
+run is named.
 
 ## Targets and results
 
 Records of every run are in `runs/` (`runs/runs.csv` lists them, and
-`runs/signoff.csv` holds the recorded figures of e07 and t08). Power, IR drop
+`runs/signoff.csv` holds the recorded figures of e09 and t11). Power, IR drop
 and macro power rest on the fake SRAMs' typical-only models and are
-estimates.
+estimates. Where a figure moved from release 1.0 (runs e07 and t08), the
+last column gives the 1.0 value and the cause.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +75.9 ps, top +93.0 ps, flat +70.3 ps | e07, t08, flat timing of `make signoff` |
-| hold at SS and FF, 10 ps | 0 | engine +15.2 ps, top +14.3 ps, flat +14.2 ps | e07, t08, flat timing |
-| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | t08 |
-| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns | met from the mean register arrival | t08 (sdc, slack) |
-| engine outline | 56% utilization, aspect within 1.5, at most 13,398 um2 | 55.9% routed, 1.492, 141.372 by 94.770 um (13,397.8 um2) | e07, targets of `make signoff` |
-| top outline | 2:1, channels of 12 um, at most 89,617 um2 | 423.36 by 211.68 um (89,616.8 um2), channels 11.96 to 12.00 um | t08, `scripts/check_top_floorplan.py` |
-| cells | engine 28,000, top 18,000 | engine 10,646, top 4,905 synthesized | e07, t08 |
-| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e07, t08 (routing) |
-| SLVT share | 32% of instances | 2.5% of the chip's | targets of `make signoff` |
-| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.55% / 2.56% by the command (open, "tool:"), 0.49% / 0.50% by the own estimate; sum 3.45% / 3.41% by the command, 1.38% / 1.35% with the estimate | e07, t08, estimate of `make signoff` |
-| macro power on the workload | 3 mW a 256x64, 2 mW a 64x64 | 3.010 to 3.067 mW, 5.874 to 5.879 mW, nothing added | e07, t08, `scripts/macro_power.py check` |
-| pass turnaround | 584 cycles | 580 | bench (`FIGURE pass_cycles`), e07, t08 |
-| codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`), t08 |
-| codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | bench (`FIGURE codeword_latency_cycles`), t08 |
-| codeword latency, 1 to 15 passes | 580P + 1,106 to the first `cd_` beat, 580P + 1,617 to the last | exactly as specified | bench run `passes`, `doc/latency.rst` |
-| 256x128 instances | none | none | `scripts/memlist.py check` |
-| scan chains | every flop, at most 1,000 a chain | 24 chains, longest 674, all shift | scan shift of `make signoff` |
-| coverage | 90% lines and branches | 100% and 100% | e07, t08 |
-| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | e07, t08 |
+| target | limit | measured (1.1) | run | 1.0 and cause |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +44.8 ps, top +65.6 ps, flat +37.7 ps | e09, t11, flat timing of `make signoff` | +75.9, +93.0, +70.3 ps; rebuilt placement and clock trees; the worst paths are as in 1.0 (the engine's C1 shift, the top's `cd_ready`), with more clock skew against them |
+| hold at SS and FF, 10 ps | 0 | engine +14.2 ps, top +15.0 ps, flat +14.2 ps | e09, t11, flat timing | engine +15.2, top +14.3 ps; rebuilt trees and repair |
+| flat timing in scan shift, 10 ns | 0 | setup +361.3 ps at SS, hold +14.2 ps at FF | flat timing of `make signoff` | not timed in 1.0 |
+| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | t11 | |
+| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns | met from the mean register arrival | t11 (sdc, slack) | |
+| engine outline | 56% utilization, aspect within 1.5, at most 13,398 um2 | 56.3% routed without spares (57.2% with them), 1.492, 141.372 by 94.770 um (13,397.8 um2) | e09, targets of `make signoff` | 55.9%; more repair buffers |
+| top outline | 2:1, channels of 12 um, at most 89,617 um2 | 423.36 by 211.68 um (89,616.8 um2), channels 11.96 to 12.00 um | t11, `scripts/check_top_floorplan.py` | |
+| cells | engine 28,000, top 18,000 | engine 10,646, top 4,913 synthesized | e09, t11 | top 4,905; synthesis reads the rebuilt engine's timing view |
+| spare cells | about 1.5% of placed cells, every logic cell within about 25 um of a complete cluster | engine 240 (1.65%), top 198 (2.27%), farthest logic cell 22.4 um | `make check-spares` | new in 1.1 |
+| decap | free row space filled | engine 8,778 cells (23.1 pF), top 77,636 (389.4 pF), leakage 1.50 uW for the chip at the typical corner | `make decap-summary` | new in 1.1 |
+| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e09, t11 (routing) | |
+| SLVT share | 32% of instances | 2.5% of the chip's | targets of `make signoff` | |
+| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.56% / 2.56% by the command (open, "tool:"), 0.49% / 0.67% by the own estimate; sum 3.46% / 3.42% by the command, 1.38% / 1.53% with the estimate | e09, t11, estimate of `make signoff` | top estimate 0.49% / 0.50%; the VSS worst point is now a clock leaf buffer of the east strip |
+| macro power on the workload | 3 mW a 256x64, 2 mW a 64x64 | lowest 3.010 mW and 5.874 mW, nothing added | e09, t11, `scripts/macro_power.py check` | |
+| block power on the workload, typical corner | | 276.4 mW, engine 61.1 mW | t11, e09 | 275.8 and 61.0 mW; spare flops on the clock trees |
+| pass turnaround | 584 cycles | 580 | bench (`FIGURE pass_cycles`), e09, t11 | |
+| codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`), t11 | |
+| codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | bench (`FIGURE codeword_latency_cycles`), t11 | |
+| codeword latency, 1 to 15 passes | 580P + 1,106 to the first `cd_` beat, 580P + 1,617 to the last | exactly as specified | bench run `passes`, `doc/latency.rst` | |
+| 256x128 instances | none | none | `scripts/memlist.py check` | |
+| scan chains | every flop but the spares, at most 1,000 a chain | 24 chains, longest 674, all shift; 142 spare flops off the chains | scan shift of `make signoff` | |
+| coverage | 90% lines and branches | 100% and 100% | e09, t11 | |
+| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | e09, t11 | |
 
 ## Closed and open
 
 Closed: every check of the sign-off command at the engine (SIGNOFF PASS,
-e07), and every check but IR drop at the top (t08), its `levels` check
+e09), and every check but IR drop at the top (t11), its `levels` check
 included; the codeword latencies of the specification, judged by the bench
 to the cycle; at both levels, the scan shift through every chain on the
-routed netlists, the four-state reset simulation, flat timing at SS and FF,
-the floorplan and scan targets, the SLVT share and each memory macro's power
-against the requirements' figure.
+routed netlists with the spare flops named off the chains, the four-state
+reset simulation, flat timing in both modes at SS and FF, the spare
+clusters, the floorplan and scan targets, the SLVT share and each memory
+macro's power against the requirements' figure.
 
 Open:
 
 - Top IR drop (`ldpc_top:ir`, a fault of the command). The sign-off command
   (1.6d) joins each engine's whole current, 87 mA a rail, to the middles of
   its M6 pins through one node, so it counts again the engine's own M6 detour
-  to its joints and reads 2.55% on VDD and 2.56% on VSS, which with the
-  engine's 0.90% and 0.86% is over the 3% in all. Only the four engine nodes
-  exceed 1.0% in its map. With each joint's current from the engine's own
-  run and the top's cells at their workload power, the top flow's estimate
-  (`flow/ldpc_top/ir_drop.tcl`) reads 0.49% and 0.50% against the top's
-  1.0% (records t03, t05, t08).
+  to its joints and reads 2.56% on VDD and on VSS, which with the engine's
+  0.90% and 0.86% is over the 3% in all. Only the four engine nodes exceed
+  1.0% in its map. With each joint's current from the engine's own run and
+  the top's cells at their workload power, the top flow's estimate
+  (`flow/ldpc_top/ir_drop.tcl`) reads 0.49% and 0.67% against the top's 1.0%
+  (records t03, t05, t08, t11).
+- The top's spare cells are 2.27% of its placed cells, over the aim of about
+  1.5%, because its logic lies in strips the width of the die and every
+  logic cell must lie within 25 um of a cluster (specification, Spare cells).
 
 Known and left as built: `csr_rdata` is not gated during a register reset
 (interface specification), and the mutant survivors of records e05 and t06
@@ -85,8 +94,8 @@ rule (run e04), and 423.36 by 211.68 um (89,616.8 um2) for the top at 2:1
 or a failing test. One change has been made since, in commit 52995e3: the
 collector lost the five cycles by which the six-pass codeword latency missed
 the specification (5,102 cycles against 5,097, a failing figure of the top's
-sign-off limits), record t06. The engine's RTL is unchanged since the
-freeze, and both outlines stand.
+sign-off limits), record t06. Release 1.1 changed no RTL, bench or vector,
+and both outlines stand.
 
 ## Using the repository
 
@@ -159,70 +168,57 @@ fail with its own message.
 
 ## Decap cells
 
-The layout fills free row space with the kit's decap cells, DECAPx1, x2, x4,
-x6 and x10 in the R, L and SL flavours. The kit's Liberty files have no decap
-cells, so the sign-off power holds no decap leakage and no capacitance figure
-exists for them. `flow/decap_cells.tsv` gives each cell's width, area, supply
-capacitance and static leakage power at the three corners. It is generated by
+The layout fills free row space with the kit's decap cells (specification,
+Decoupling capacitance). The kit's Liberty files have no decap cells, so
+`flow/decap_cells.tsv` gives each cell's width, area, supply capacitance and
+static leakage at the three corners. It is generated by
 `scripts/decap_figures.py`, which simulates each cell's extracted netlist from
 the kit in ngspice with the kit's BSIM-CMG models.
 
-The capacitance is the small-signal capacitance from VDD to VSS at 0.7 V and
-1 MHz, with the typical models at 25 C. The leakage is the static current
-returned through VSS times the supply, at the Liberty corners' supply and
-temperature (typical 0.70 V and 25 C, slow 0.63 V and 100 C, fast 0.77 V and
-0 C). The current at VDD is not used, because the node between the on PMOS
-and the NMOS gate settles only within the simulator's tolerance of a node at
-0.7 V. Each cell's schematic netlist is simulated as well, and its leakage
-must agree with that of the extracted netlist to 0.1%.
-
-Both transistors of a decap are on with no drain-source voltage, so no
-subthreshold current flows, and the leakage is the gate tunnelling current
-of the two gates. The models include gate-to-channel and gate-to-source and
-drain tunnelling (`igcmod = 1`) but no gate-to-body tunnelling
-(`igbmod = 0`). The table's leakage therefore scales exactly with the fin
-count, and the capacitance almost so, with the cell's wiring on top of the
-gate capacitance.
-
 | command | action |
 |---|---|
-| `python3 scripts/decap_figures.py build` | simulates the cells and writes `flow/decap_cells.tsv` (`--table` names another file), with the decks and logs in `build/decap_figures` (`--work`), and prints each cell's capacitance and leakage per fin and the schematic's capacitance |
+| `python3 scripts/decap_figures.py build` | simulates the cells and writes `flow/decap_cells.tsv` (`--table` names another file), with the decks and logs in `build/decap_figures` (`--work`) |
 | `python3 scripts/decap_figures.py summary DEF ...` | prints each level's decap count by cell, with the area, capacitance and leakage at each corner, from the committed table |
 | `make decap-figures` | regenerates the table, fails if it differs from the committed one, and requires each bad input below to fail |
 | `make decap-summary` | runs `summary` on the final layouts of both levels |
 
-A level's summary covers its own cells only, so the top's does not include
-the engines' decap cells. Both commands exit with 1 and a `FAIL` line on an
-input they cannot use. `build` fails when ngspice is missing, a netlist, model
-or LEF file cannot be found, an operating point does not converge or a result
-cannot be read, and `summary` fails on a layout without a complete COMPONENTS
-section or with a decap cell that the table leaves out.
+Both commands exit with 1 and a `FAIL` line on an input they cannot use.
 
 | bad input | message | file in `tests/cases/` |
 |---|---|---|
 | a decap netlist whose NMOS names a model that the kit lacks | `Unable to find definition of model nmos_hvt` | `decap_broken.sp` |
 | a layout with a DECAPx2b, which the table leaves out | `not in flow/decap_cells.tsv` | `decap_unlisted.def` |
 
+## Spare cells
+
+Both levels carry clusters of spare cells for metal-only changes
+(specification, Spare cells). The cluster definition is `flow/spares.json`.
+`runs/spares/ldpc_engine.csv` and `runs/spares/ldpc_top.csv` list every spare
+and tie cell with its cell, cluster, location and orientation. They are
+generated from the routed layouts by `make spare-lists`, and
+`make check-spares` holds each level to its definition and its list, and
+requires a copy of the engine's layout without cluster c02 to fail.
+
 ## Releases
 
-| release | design of commit | state |
-|---|---|---|
-| 1.0 | bdfd2f0 | `ldpc_engine` signed off; `ldpc_top` SIGNOFF OPEN on its IR drop alone |
+A release is named by the commit that holds its design: the RTL, bench,
+vectors, constraints, flows and sign-off configuration that its whole runs
+judged. Later commits that change only documents and run records do not
+change a release.
 
-Release 1.0 is the design of commit bdfd2f0: the RTL, bench, vectors,
-constraints, flows and sign-off configuration that runs e07 and t08 judged,
-and that `make signoff` rebuilt from a clean checkout with every figure
-unchanged (runs e08 and t09, record c01). The later commits up to the tag
-`v1.0` change only documents, run records, the wording of the pending row
-and the hand-off manifest's check of the run table, and none of them is an
-input of a layout or a sign-off run. The release contains both levels at
-full size with their hand-off views (`make handoff`), the specification,
-the interface specification, the integration notes, the latency note and
-the design review.
+| release | design of commit | state | changes from the release before |
+|---|---|---|---|
+| 1.0 | bdfd2f0 | `ldpc_engine` signed off (e07); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t08) | |
+| 1.1 | named in record c02 | `ldpc_engine` signed off (e09); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t11) | spare-cell clusters and decap cells in both levels; flat timing in scan shift; the top's `reg_clk` tree brought to the `core_clk` tree's mean; memory views marked as macros in the flow's timing sessions, so that the port budgets count from the registers alone; the hand-off SPEF compared with sign-off's extraction and the models' hold, scan and reset arcs compared with flat timing; no RTL, bench or vector changed |
 
-`signoff run --release` applies the release bars, under which an open item
-fails. On the release it passes for `ldpc_engine` and fails for `ldpc_top`
-on its pending IR row, which stays listed (record r01).
+Release 1.0 was rebuilt by `make signoff` from a clean checkout of its commit
+with every figure unchanged (runs e08 and t09, record c01). Release 1.1 was
+rebuilt the same way with the release bars (record c02). Under
+`signoff run --release`, where an open item fails, `ldpc_engine` passes and
+`ldpc_top` fails on its pending IR row alone, in both releases (records r01
+and c02). Each release contains both levels at full size with their hand-off
+views (`make handoff`), the specification, the interface specification, the
+integration notes, the latency note and the design review.
 
 ## Contents
 
