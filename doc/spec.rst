@@ -1674,7 +1674,9 @@ period, ``scripts/reset_x.py`` runs a four-state simulation of each level
 through its shortest resets and fails on any unknown control output, and
 ``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py`` and
 ``scripts/check_targets.py`` hold the layouts to the floorplan, scan and SLVT
-targets. ``scripts/flat_timing.tcl`` times the two levels flat in both modes.
+targets. ``scripts/flat_timing.tcl`` times the two levels flat in both modes. ``scripts/check_spares.py`` holds
+each level's spare clusters to their definition and committed list (see
+`Spare cells`_).
 ``scripts/macro_power.py check`` fails when a memory macro in a level's whole
 run, with the power its configuration adds, draws less than the
 requirements assume (see `Power`_).
