@@ -17,3 +17,5 @@ t09,ldpc_top,bdfd2f0,signoff whole,+93.0,0,+14.3,0,0,1306.4,SIGNOFF OPEN: ir onl
 e09,ldpc_engine,8efaa3c,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS: 29 passed; recorded; release 1.1 with 15 spare clusters and 8778 decap cells
 t10,ldpc_top,26effff,signoff whole,not judged,not judged,-52.8,0,not run,not judged,stopped after slack failed: hold in shift from scan_en into core_clk registers with the reg_clk tree 166 ps shorter than the core_clk tree
 t11,ldpc_top,b08be12,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF OPEN: ir only (tool; 2.56%/2.56% by the command and 0.49%/0.67% by the own estimate); recorded; release 1.1 with 22 spare clusters and 77636 decap cells and the reg_clk tree delayed
+e10,ldpc_engine,fe79b3e,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff from a clean checkout; every figure equal to e09
+t12,ldpc_top,fe79b3e,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL under --release on the pending ir row alone: make signoff from a clean checkout; every figure equal to t11

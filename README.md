@@ -20,8 +20,9 @@ every check passes but its static IR drop, which the sign-off command reads
 at 2.56% against 1.0% because it joins each engine's current through one
 node. That item stays listed in `signoff/pending` as a fault of the command,
 with the project's own estimate of 0.67% standing in. The figures below come
-from those runs, on the sources of release 1.1 (see Releases), unless another
-run is named.
+from those runs, on the sources of release 1.1 (commit fe79b3e, see
+Releases), unless another run is named, and `make signoff` from a clean
+checkout of that commit reproduced every one of them (record c02).
 
 ## Targets and results
 
@@ -209,11 +210,14 @@ change a release.
 | release | design of commit | state | changes from the release before |
 |---|---|---|---|
 | 1.0 | bdfd2f0 | `ldpc_engine` signed off (e07); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t08) | |
-| 1.1 | named in record c02 | `ldpc_engine` signed off (e09); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t11) | spare-cell clusters and decap cells in both levels; flat timing in scan shift; the top's `reg_clk` tree brought to the `core_clk` tree's mean; memory views marked as macros in the flow's timing sessions, so that the port budgets count from the registers alone; the hand-off SPEF compared with sign-off's extraction and the models' hold, scan and reset arcs compared with flat timing; no RTL, bench or vector changed |
+| 1.1 | fe79b3e | `ldpc_engine` signed off (e09); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t11) | spare-cell clusters and decap cells in both levels; flat timing in scan shift; the top's `reg_clk` tree brought to the `core_clk` tree's mean; memory views marked as macros in the flow's timing sessions, so that the port budgets count from the registers alone; the hand-off SPEF compared with sign-off's extraction and the models' hold, scan and reset arcs compared with flat timing; no RTL, bench or vector changed |
 
 Release 1.0 was rebuilt by `make signoff` from a clean checkout of its commit
 with every figure unchanged (runs e08 and t09, record c01). Release 1.1 was
-rebuilt the same way with the release bars (record c02). Under
+rebuilt the same way with the release bars, in 51.7 minutes, with every
+figure equal to e09 and t11, and `make handoff` wrote its 22 views in that
+checkout (runs e10 and t12, record c02). The commits after fe79b3e change
+only documents and run records. Under
 `signoff run --release`, where an open item fails, `ldpc_engine` passes and
 `ldpc_top` fails on its pending IR row alone, in both releases (records r01
 and c02). Each release contains both levels at full size with their hand-off
