@@ -6,6 +6,7 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/engine.mk
 include flow/ldpc_top/top.mk
+include flow/eco/eco.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/equiv.mk

@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Copy rtl/ and tb/ under a build folder, apply an ECO's patches there, and
+write a design file that names the patched copies."""
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True, help="the frozen design file")
+    parser.add_argument("--source", required=True, help="folder of the patched copy, emptied first")
+    parser.add_argument("patches", nargs="+", help="unified diffs against the project's root (a/ and b/ prefixes)")
+    args = parser.parse_args()
+
+    source = Path(args.source)
+    if source.exists():
+        shutil.rmtree(source)
+    source.mkdir(parents=True)
+    for folder in ("rtl", "tb"):
+        shutil.copytree(folder, source / folder)
+
+    changed = set()
+    for patch in args.patches:
+        text = Path(patch).read_text()
+        for line in text.splitlines():
+            if line.startswith("+++ "):
+                changed.add(line.split()[1].split("/", 1)[1])
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", str(source), "-i", str(Path(patch).resolve())],
+                                capture_output=True, text=True)
+        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+            print(result.stdout + result.stderr, end="")
+            sys.exit(f"ECO SOURCE FAIL: {patch} does not apply exactly to the frozen sources")
+        print(f"applied {patch}: {', '.join(sorted(changed))}")
+
+    design = json.loads(Path(args.design).read_text())
+
+    def moved(path):
+        return str(source / path) if path.split("/", 1)[0] in ("rtl", "tb") else path
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    (source / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
