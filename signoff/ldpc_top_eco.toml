@@ -11,7 +11,8 @@ gds = "build/ldpc_top_eco/final.gds"
 [frozen]
 start = "build/ldpc_top/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "a change of connections on spare cells, with every cell, fill and decap in its place"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a change of connections on spare cells, with every cell, fill and decap in its place, routed on M1 to M5, so that V5 and every mask above it stay"
 
 [[goal]]
 figure = "cells_added"
