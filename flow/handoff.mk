@@ -1,7 +1,22 @@
-# hand-off views of both levels for the chip, each level in a folder of its
-# own with a manifest
+# hand-off views of both levels for the chip, one folder for each release
+# and in it a folder for each level with a manifest
 
-HANDOFF := build/handoff
+# The top of release 1.2 is the metal change of the routed top of release
+# 1.1, and the engine is that of release 1.1 in both. make handoff builds
+# the views of HANDOFF_RELEASE.
+HANDOFF_RELEASES := 1.2 1.1
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
+$(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
+endif
+HANDOFF_SUFFIX_1.2 :=
+HANDOFF_SUFFIX_1.1 := _1_1
+HANDOFF_TOP_BUILD_1.2 := $(ECO_BUILD)
+HANDOFF_TOP_BUILD_1.1 := $(TOP_BUILD)
+HANDOFF_ENGINE_RELEASE := 1.1
+
+HANDOFF := build/handoff$(HANDOFF_SUFFIX_$(HANDOFF_RELEASE))
+HANDOFF_TOP_BUILD := $(HANDOFF_TOP_BUILD_$(HANDOFF_RELEASE))
 HANDOFF_ENGINE := $(HANDOFF)/ldpc_engine
 HANDOFF_TOP := $(HANDOFF)/ldpc_top
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -21,39 +36,51 @@ handoff: $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 # The manifest fails on a view that is missing or empty, and is written
 # afresh each time, since the commit and the run table change without the
 # views.
-# $(1): level
+# $(1): level, $(2): its build folder, $(3): release of its layout
 define write_manifest
-	python3 scripts/handoff_manifest.py --level $(1) --runs runs/runs.csv --output $@ $(filter-out FORCE,$^)
+	python3 scripts/handoff_manifest.py --level $(1) --release $(HANDOFF_RELEASE) --build $(2) --layout-release $(3) \
+	  --runs runs/runs.csv --output $@ $(filter-out FORCE,$^)
 endef
 $(HANDOFF_ENGINE)/manifest.txt: $(call handoff_views,ldpc_engine) FORCE
-	$(call write_manifest,ldpc_engine)
+	$(call write_manifest,ldpc_engine,$(ENGINE_BUILD),$(HANDOFF_ENGINE_RELEASE))
 $(HANDOFF_TOP)/manifest.txt: $(call handoff_views,ldpc_top) FORCE
-	$(call write_manifest,ldpc_top)
+	$(call write_manifest,ldpc_top,$(HANDOFF_TOP_BUILD),$(HANDOFF_RELEASE))
 
 # top views
-# The abstract and one timing model a corner, as for the engine. Each
-# model is written in a session with that corner alone, with the engines'
-# views of the same corner.
-views-top: $(TOP_BUILD)/ldpc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/ldpc_top_$(corner).lib)
+# The abstract and one timing model a corner, as for the engine, written
+# beside the layout in the top's build folder. Each model is written in a
+# session with that corner alone, with the engines' views of the same
+# corner. The rules cover the top's build folder of every release, and
+# views-top builds those of HANDOFF_RELEASE.
+views-top: $(HANDOFF_TOP_BUILD)/ldpc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_BUILD)/ldpc_top_$(corner).lib)
 
-$(TOP_BUILD)/abstract.stamp: TOP_FORCE | $(TOP_BUILD)/final.odb
-	$(call top_stamp,$@,flow/ldpc_top/abstract.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
-	  $(TOP_BUILD)/final.odb,$(PNR_VERSION))
+# $(1): the top's build folder
+top_view_env = TOP_BUILD=$(1) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB)
 
-$(TOP_BUILD)/ldpc_top.lef: $(TOP_BUILD)/abstract.stamp
-	$(TOP_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/abstract.tcl > $(TOP_BUILD)/abstract.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/abstract.log; exit 1; }
+define top_abstract
+$(1)/abstract.stamp: TOP_FORCE | $(1)/final.odb
+	$$(call top_stamp,$$@,flow/ldpc_top/abstract.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
+	  $(1)/final.odb,$$(PNR_VERSION))
 
-define top_timing_view
-$(TOP_BUILD)/timing_$(1).stamp: TOP_FORCE | $(TOP_BUILD)/final.odb $(ENGINE_VIEWS)/ldpc_engine_$(1).lib
-	$$(call top_stamp,$$@,flow/ldpc_top/timing_view.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
-	  $(TOP_SDC) $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(ENGINE_VIEWS)/ldpc_engine_$(1).lib,$$(PNR_VERSION))
-
-$(TOP_BUILD)/ldpc_top_$(1).lib: $(TOP_BUILD)/timing_$(1).stamp
-	VIEW_CORNER=$(1) $$(TOP_FLOW_ENV) $$(PNR_RUN) flow/ldpc_top/timing_view.tcl > $(TOP_BUILD)/timing_$(1).log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/timing_$(1).log; exit 1; }
+$(1)/ldpc_top.lef: $(1)/abstract.stamp
+	$$(call top_view_env,$(1)) $$(PNR_RUN) flow/ldpc_top/abstract.tcl > $(1)/abstract.log 2>&1 \
+	  || { tail -20 $(1)/abstract.log; exit 1; }
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(corner))))
+
+# $(1): the top's build folder, $(2): corner
+define top_timing_view
+$(1)/timing_$(2).stamp: TOP_FORCE | $(1)/final.odb $(ENGINE_VIEWS)/ldpc_engine_$(2).lib
+	$$(call top_stamp,$$@,flow/ldpc_top/timing_view.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
+	  $(TOP_SDC) $(1)/final.odb $(1)/final.spef $(ENGINE_VIEWS)/ldpc_engine_$(2).lib,$$(PNR_VERSION))
+
+$(1)/ldpc_top_$(2).lib: $(1)/timing_$(2).stamp
+	VIEW_CORNER=$(2) $$(call top_view_env,$(1)) $$(PNR_RUN) flow/ldpc_top/timing_view.tcl > $(1)/timing_$(2).log 2>&1 \
+	  || { tail -20 $(1)/timing_$(2).log; exit 1; }
+endef
+
+HANDOFF_TOP_BUILDS := $(sort $(foreach release,$(HANDOFF_RELEASES),$(HANDOFF_TOP_BUILD_$(release))))
+$(foreach build,$(HANDOFF_TOP_BUILDS),$(eval $(call top_abstract,$(build))))
+$(foreach build,$(HANDOFF_TOP_BUILDS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(build),$(corner)))))
 
 # copies
 # The final stage writes the netlist without fill, the DEF and the SPEF
@@ -80,15 +107,15 @@ $(HANDOFF_ENGINE)/ldpc_engine.v: $(ENGINE_BUILD)/final.odb
 $(HANDOFF_ENGINE)/ldpc_engine_%.spef: $(ENGINE_BUILD)/final.odb
 	$(call copy_final,final.spef)
 
-$(HANDOFF_TOP)/ldpc_top.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF_TOP)/ldpc_top.gds: $(HANDOFF_TOP_BUILD)/final.gds
 	$(copy_view)
-$(HANDOFF_TOP)/ldpc_top.lef: $(TOP_BUILD)/ldpc_top.lef
+$(HANDOFF_TOP)/ldpc_top.lef: $(HANDOFF_TOP_BUILD)/ldpc_top.lef
 	$(copy_view)
-$(HANDOFF_TOP)/ldpc_top_%.lib: $(TOP_BUILD)/ldpc_top_%.lib
+$(HANDOFF_TOP)/ldpc_top_%.lib: $(HANDOFF_TOP_BUILD)/ldpc_top_%.lib
 	$(copy_view)
-$(HANDOFF_TOP)/ldpc_top.v: $(TOP_BUILD)/final.odb
+$(HANDOFF_TOP)/ldpc_top.v: $(HANDOFF_TOP_BUILD)/final.odb
 	$(call copy_final,final.v)
-$(HANDOFF_TOP)/ldpc_top_%.spef: $(TOP_BUILD)/final.odb
+$(HANDOFF_TOP)/ldpc_top_%.spef: $(HANDOFF_TOP_BUILD)/final.odb
 	$(call copy_final,final.spef)
 
 # mode constraints
@@ -120,11 +147,11 @@ $(HANDOFF_ENGINE)/ldpc_engine_%.sdc: sdc/ldpc_engine_%.sdc $(ENGINE_BUILD)/final
 	  || { tail -20 $(HANDOFF_LOGS)/ldpc_engine_$*_sdc.log; exit 1; }
 	$(call finish_mode_sdc,ldpc_engine,$*,$(call engine_macro_views,lib))
 
-$(HANDOFF_TOP)/ldpc_top_%.sdc: $(TOP_SDC) $(TOP_BUILD)/final.odb flow/ldpc_top/mode_sdc.tcl flow/ldpc_top/common.tcl \
+$(HANDOFF_TOP)/ldpc_top_%.sdc: $(TOP_SDC) $(HANDOFF_TOP_BUILD)/final.odb flow/ldpc_top/mode_sdc.tcl flow/ldpc_top/common.tcl \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEWS)/ldpc_engine_$(corner).lib) \
 	  flow/sdc_check.tcl $(HANDOFF_TOP)/ldpc_top.v $(HANDOFF_ENGINE)/ldpc_engine_slow.lib
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	SIGNOFF_MODE=$* VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_top_$*_written.sdc $(TOP_FLOW_ENV) $(HANDOFF_OPENROAD) flow/ldpc_top/mode_sdc.tcl > $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log 2>&1 \
+	SIGNOFF_MODE=$* VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_top_$*_written.sdc $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(HANDOFF_OPENROAD) flow/ldpc_top/mode_sdc.tcl > $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log; exit 1; }
 	$(call finish_mode_sdc,ldpc_top,$*,$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(HANDOFF_ENGINE)/ldpc_engine_slow.lib)
 
@@ -141,24 +168,24 @@ spef_compare_corners = $(foreach pair,$(SPEF_COMPARE_CORNERS),--corner $(word 1,
 	$(HANDOFF)/$(1)/$(1)_$(word 1,$(subst :, ,$(pair))).spef $(2)/$(word 2,$(subst :, ,$(pair))).spef)
 
 .PHONY: handoff-spef-compare
-handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(ENGINE_BUILD)/final.odb $(TOP_BUILD)/final.odb \
+handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(ENGINE_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.odb \
 	  $(foreach corner,slow fast,$(HANDOFF_ENGINE)/ldpc_engine_$(corner).spef $(HANDOFF_TOP)/ldpc_top_$(corner).spef)
 	@mkdir -p $(HANDOFF_LOGS)
 	python3 scripts/spef_compare.py --level ldpc_top --corner slow tests/cases/spef_truncated.spef tests/cases/spef_truncated.spef \
-	  --def $(TOP_BUILD)/final.def --group rd_ --group cd_ > $(HANDOFF_LOGS)/spef_compare_truncated.log 2>&1; \
+	  --def $(HANDOFF_TOP_BUILD)/final.def --group rd_ --group cd_ > $(HANDOFF_LOGS)/spef_compare_truncated.log 2>&1; \
 	  test $$? -eq 1 && grep "ends inside net" $(HANDOFF_LOGS)/spef_compare_truncated.log \
 	  || { cat $(HANDOFF_LOGS)/spef_compare_truncated.log; echo "the comparison passed a truncated SPEF or failed it for another reason"; exit 1; }
 	python3 scripts/spef_compare.py --level ldpc_engine $(call spef_compare_corners,ldpc_engine,$(SPEF_COMPARE_SIGNOFF_ENGINE)) \
 	  --def $(ENGINE_BUILD)/final.def --group ld_ --group ul_ --output $(HANDOFF)/spef_compare_engine.txt
 	python3 scripts/spef_compare.py --level ldpc_top $(call spef_compare_corners,ldpc_top,$(SPEF_COMPARE_SIGNOFF_TOP)) \
-	  --def $(TOP_BUILD)/final.def --group rd_ --group cd_ --output $(HANDOFF)/spef_compare_top.txt
+	  --def $(HANDOFF_TOP_BUILD)/final.def --group rd_ --group cd_ --output $(HANDOFF)/spef_compare_top.txt
 
 # figures of the integration notes
 # Each session times the routed top at one corner from the hand-off views,
 # with the engines as their timing views (top) or as their netlists (flat),
 # or the routed engine alone (engine), and the script sets the views' own
 # figures beside them.
-INTEGRATION_BUILD := build/integration
+INTEGRATION_BUILD := build/integration$(HANDOFF_SUFFIX_$(HANDOFF_RELEASE))
 INTEGRATION_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach session,top flat engine,$(INTEGRATION_BUILD)/$(session)_$(corner).txt))
 INTEGRATION_TOP_INPUTS = $(HANDOFF_TOP)/ldpc_top.v $(HANDOFF_TOP)/ldpc_top_$(1).spef $(HANDOFF_TOP)/ldpc_top_func.sdc
 INTEGRATION_ENGINE_INPUTS_top = $(HANDOFF_ENGINE)/ldpc_engine.lef $(HANDOFF_ENGINE)/ldpc_engine_$(1).lib
@@ -166,9 +193,9 @@ INTEGRATION_ENGINE_INPUTS_flat = $(HANDOFF_ENGINE)/ldpc_engine.v $(HANDOFF_ENGIN
 INTEGRATION_ENGINE_INPUTS_engine = $(INTEGRATION_ENGINE_INPUTS_flat)
 
 .PHONY: integration-figures
-integration-figures: $(INTEGRATION_SESSIONS) scripts/integration_figures.py $(HANDOFF_TOP)/ldpc_top.lef $(TOP_BUILD)/final.odb \
+integration-figures: $(INTEGRATION_SESSIONS) scripts/integration_figures.py $(HANDOFF_TOP)/ldpc_top.lef $(HANDOFF_TOP_BUILD)/final.odb \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ldpc_top_$(corner).lib $(HANDOFF_ENGINE)/ldpc_engine_$(corner).lib)
-	python3 scripts/integration_figures.py --handoff $(HANDOFF) --def $(TOP_BUILD)/final.def \
+	python3 scripts/integration_figures.py --handoff $(HANDOFF) --def $(HANDOFF_TOP_BUILD)/final.def \
 	  --sessions $(INTEGRATION_BUILD) --output $(INTEGRATION_BUILD)/figures.txt
 
 # $(1): session, $(2): corner

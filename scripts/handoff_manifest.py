@@ -4,6 +4,7 @@
 import argparse
 import csv
 import os
+import re
 import subprocess
 import sys
 
@@ -36,7 +37,7 @@ def checkout_commit():
     return commit
 
 
-def signoff_run(path, level):
+def signoff_run(path, level, release):
     try:
         with open(path, newline="") as handle:
             rows = list(csv.DictReader(handle))
@@ -49,10 +50,11 @@ def signoff_run(path, level):
     for number, row in enumerate(rows, 2):
         if None in row or None in row.values():
             raise InputError(f"{path}:{number}: the row does not have one field for each column")
-    whole = [row for row in rows if row["level"] == level and row["stage reached"] == "signoff whole"]
-    if not whole:
-        raise InputError(f"{path} has no whole sign-off run of {level}")
-    return whole[-1]
+    # a run of a release names it in its note ("release 1.1 with ...")
+    named = re.compile(rf"\brelease {re.escape(release)}(?!\w|\.\d)")
+    whole = [row for row in rows if row["level"] == level and row["stage reached"] == "signoff whole"
+             and named.search(row["note"])]
+    return whole[-1] if whole else None
 
 
 def stage(level, name):
@@ -66,6 +68,9 @@ def stage(level, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--release", required=True, help="release of the hand-off")
+    parser.add_argument("--build", required=True, help="build folder of the level's layout")
+    parser.add_argument("--layout-release", help="release whose layout the level's views are of, the hand-off's release if not given")
     parser.add_argument("--runs", required=True, help="run table")
     parser.add_argument("--output", required=True, help="manifest, in the folder of the views")
     parser.add_argument("views", nargs="+", help="the views, each in the manifest's folder")
@@ -93,7 +98,8 @@ def main():
             raise InputError("\n".join(faults))
 
         commit = checkout_commit()
-        run = signoff_run(args.runs, args.level)
+        layout_release = args.layout_release or args.release
+        run = signoff_run(args.runs, args.level, layout_release)
         rows = [(name, str(os.path.getsize(os.path.join(folder, name))), stage(args.level, name), commit)
                 for name in names]
     except InputError as error:
@@ -104,10 +110,15 @@ def main():
 
     header = ("file", "bytes", "stage", "commit")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(3)]
+    if run:
+        signoff = f"sign-off: run {run['run']} of commit {run['commit']}, {run['note']}"
+    else:
+        signoff = f"sign-off: {args.runs} has no whole sign-off run of the release {layout_release} layout of {args.level}"
     lines = [
-        f"{args.level} hand-off views",
+        f"{args.level} hand-off views of release {args.release}",
         f"built from commit {commit}",
-        f"sign-off: run {run['run']} of commit {run['commit']}, {run['note']}",
+        f"layout of release {layout_release} in {args.build}",
+        signoff,
         "",
     ]
     for row in [header] + rows:
@@ -115,7 +126,7 @@ def main():
     with open(args.output + ".new", "w") as handle:
         handle.write("\n".join(lines) + "\n")
     os.replace(args.output + ".new", args.output)
-    print(f"PASS {args.level} hand-off: {len(rows)} views, manifest {args.output}")
+    print(f"PASS {args.level} hand-off of release {args.release}: {len(rows)} views from {args.build}, manifest {args.output}")
     return 0
 
 
