@@ -11,15 +11,19 @@ supplies on the M9 straps that cover it. These notes give what the chip must
 provide and what it receives. The ports and their protocols are specified in
 the interface specification, and the latencies in the specification.
 
-Every figure below is of the layouts of runs e09 (engine) and t11 (top),
-the whole sign-off runs of release 1.1, whose layouts carry spare-cell
-clusters and decap cells at both levels. ``make handoff`` builds their
-views, and ``make integration-figures`` prints the pin map, the grid, the
-clock insertion, the budgets' reference registers and the timing arcs, from
-the views and from timing of the routed netlists. Where a figure comes from
-another run, that run is named. The engine is signed off, the top ends
-SIGNOFF OPEN on its IR drop alone, and the open items are listed in the
-specification, section Sign-off status.
+Every figure below is of release 1.2, unless another release or run is
+named. Its engine is that of release 1.1 (run e09), and its top is the
+routed top of release 1.1 (run t11) with a change of metal alone that adds a
+failure flag. Both layouts carry spare-cell clusters and decap cells.
+``make handoff`` builds the views of release 1.2 from the layouts in
+``build/ldpc_engine`` and ``build/ldpc_top_eco``, and
+``make integration-figures`` prints the pin map, the grid, the clock
+insertion, the budgets' reference registers and the timing arcs, from the
+views and from timing of the routed netlists. The engine is signed off. The
+top of release 1.1 ends SIGNOFF OPEN on its IR drop alone, the top of
+release 1.2 has had no whole sign-off run, and the open items are listed in
+the specification, section Sign-off status. What release 1.2 changes for the
+chip is given in section Release 1.2.
 
 Pins
 ====
@@ -135,9 +139,9 @@ domain's tree like any other register.
      - 235.5 (231.0 to 239.3)
      - 188.9 (185.7 to 192.5)
    * - ``reg_clk`` flops
-     - 309.2 (304.0 to 312.6)
+     - 309.3 (304.0 to 312.6)
      - 228.3 (223.5 to 232.3)
-     - 181.8 (175.3 to 186.5)
+     - 181.9 (175.4 to 186.5)
    * - engine clock pins
      - 140.3 to 141.3
      - 105.1 to 106.0
@@ -154,8 +158,8 @@ domain's tree like any other register.
 The layout delays the ``reg_clk`` tree until the mean of its flops lies
 within 30 ps below that of the top's ``core_clk`` flops at the slow corner,
 because in shift both clocks run at 10 ns and ``scan_en`` is timed against
-each. It lies 6.7 ps below at the slow corner, 8.1 ps at the typical and
-9.7 ps at the fast corner.
+each. It lies 6.6 ps below at the slow corner, 8.1 ps at the typical and
+9.6 ps at the fast corner.
 
 The engine's own figure is midway between the shortest and the longest path
 of its view, at the slew at its pin (32.7 to 33.2 ps at the slow corner).
@@ -168,11 +172,11 @@ each clock pin adds its own delay and slew.
 
 The timing models give each clock's shortest and longest tree path as a
 function of the slew at the pin. At zero slew and the slow corner the top's
-model gives 289.8 to 347.7 ps for ``core_clk`` and 297.6 to 319.4 ps for
+model gives 289.8 to 347.7 ps for ``core_clk`` and 297.7 to 319.4 ps for
 ``reg_clk``. At every corner these ranges hold the flat arrivals of the
 top's own flops (293.8 to 339.6 ps and 304.0 to 312.6 ps at the slow
 corner) and lie inside the same arrivals with the OCV derate (275.2 to
-362.4 ps and 282.7 to 335.4 ps).
+362.4 ps and 282.8 to 335.4 ps).
 
 Resets
 ======
@@ -266,8 +270,8 @@ like any other register.
      - 191.6
    * - ``reg_clk``
      - ``u_registers.flip_target[15]``
-     - 308.8
-     - 227.8
+     - 308.9
+     - 227.9
      - 181.1
 
 Timing models
@@ -367,39 +371,39 @@ port flops later than the pin.
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
      - setup
      - slow
-     - 420.1
-     - 420.1
-     - 373.6
+     - 420.8
+     - 420.8
+     - 374.3
    * -
      -
      - typical
-     - 250.9
-     - 250.9
-     - 219.2
+     - 251.3
+     - 251.4
+     - 219.7
    * -
      -
      - fast
-     - 165.9
-     - 165.9
-     - 142.4
+     - 166.2
+     - 166.2
+     - 142.8
    * - ``csr_ack``, ``csr_rdata``
      - clock to output
      - slow
-     - 1,129.8
-     - 1,186.1
-     - 1,129.7
+     - 1,137.2
+     - 1,193.8
+     - 1,137.0
    * -
      -
      - typical
-     - 782.7
-     - 821.8
-     - 782.7
+     - 788.0
+     - 827.4
+     - 788.0
    * -
      -
      - fast
-     - 586.6
-     - 615.4
-     - 586.1
+     - 590.7
+     - 619.7
+     - 590.2
 
 The setup arcs carry the 5% OCV derate of the constraints and agree with
 flat timing within 0.4%. The clock-to-output arcs are written without it.
@@ -476,10 +480,10 @@ without it for clock to output, which is how the models are written.
      - hold
      - 221.8
      - 221.8
-     - 173.9
-     - 173.9
-     - 142.0
-     - 142.0
+     - 174.0
+     - 174.0
+     - 142.1
+     - 142.1
    * - ``csr_ack``, ``csr_rdata``
      - earliest clock to output
      - 448.1
@@ -528,7 +532,7 @@ derate to these arcs.
      - −129.8
    * - ``scan_in`` bits 22 to 0
      - setup
-     - 133.1
+     - 133.2
      - 133.3
      - 84.7
      - 84.8
@@ -576,12 +580,12 @@ derate to these arcs.
      - 102.6
    * - ``scan_en`` to ``reg_clk``
      - setup
-     - 545.4
-     - 545.4
-     - 375.7
-     - 375.7
-     - 292.2
-     - 292.2
+     - 545.7
+     - 545.7
+     - 375.9
+     - 375.9
+     - 292.3
+     - 292.3
    * -
      - hold
      - 186.7
@@ -589,7 +593,7 @@ derate to these arcs.
      - 134.5
      - 134.5
      - 106.0
-     - 106.0
+     - 106.1
    * - ``scan_out`` bits 22 to 0
      - clock to output
      - 791.7
@@ -863,9 +867,11 @@ engine's pins in the top.
 Scan
 ====
 
-Every flop of the block but the spare flops is on a scan chain of one clock
-domain, and no chain is longer than 1,000 flops. The spare flops stay off
-the chains, with their inputs tied low, until a metal change uses them. The
+Every flop of the block but the unused spare flops is on a scan chain of
+one clock domain, and no chain is longer than 1,000 flops. The spare flops
+stay off the chains, with their inputs tied low, until a metal change uses
+them. Release 1.2 uses one for its failure flag and chains it into bit 23
+between ``u_registers.csr_rdata[7]`` and ``u_registers.csr_rdata[8]``. The
 chains are stitched by the layout flow, and their order comes with the
 hand-off netlist. The scan flops have an inverted output only, so a chain
 inverts its data at every flop.
@@ -892,7 +898,7 @@ inverts its data at every flop.
      - the top's own core-domain flops
    * - 23
      - ``reg_clk``
-     - 239
+     - 240
      - the top's register-domain flops
 
 In functional operation ``scan_en`` must be held low, and the block is timed
@@ -975,7 +981,7 @@ by half a pitch, so the chip must feed them at least that densely.
 
 The drop and power figures below are of runs e07 and t08, on the layouts
 of release 1.0 without the spare cells and decap cells, and have not been
-taken again on the layouts of runs e09 and t11.
+taken again on the layouts of release 1.1 (runs e09 and t11) or release 1.2.
 
 .. list-table:: Static IR drop a rail (estimates)
    :header-rows: 1
@@ -1006,12 +1012,16 @@ each 64x64, 179 mW for the 65 macros of the block.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels from the routed layouts, in
-``build/handoff/ldpc_top/`` for the block and in ``build/handoff/ldpc_engine/``
-for timing the engines flat, from a clean checkout with the installed tools.
-Its rules are in ``flow/handoff.mk``. None of the views is committed. A
-manifest in each folder lists every file with its size, the commit it was
-built from and the level's last whole sign-off run.
+``make handoff`` builds the views of both levels of release 1.2 from the
+routed layouts, in ``build/handoff/ldpc_top/`` for the block and in
+``build/handoff/ldpc_engine/`` for timing the engines flat, from a clean
+checkout with the installed tools. ``make handoff HANDOFF_RELEASE=1.1``
+builds those of release 1.1, with the top from ``build/ldpc_top``, in
+``build/handoff_1_1/``. The rules are in ``flow/handoff.mk``. None of the
+views is committed. A manifest in each folder names the release and the
+build folder of the level's layout, and lists every file with its size and
+the commit it was built from. It names the last whole sign-off run of that
+layout's release, or states that there is none.
 
 .. list-table::
    :header-rows: 1
@@ -1056,7 +1066,8 @@ each corner in two sessions of its own, one with the engines' timing views
 and one flat with each engine's netlist and parasitics, and prints every
 figure of these notes that the views and the layout give. It writes its
 table to ``build/integration/figures.txt`` and takes about 20 s after
-``make handoff``.
+``make handoff``. With ``HANDOFF_RELEASE=1.1`` it reads the views of release
+1.1 and writes to ``build/integration_1_1/``.
 
 Parasitics
 ----------
@@ -1068,7 +1079,8 @@ level: the port net of largest capacitance in each port group, the clock net
 of largest capacitance and the longest other net. It also sums the nets by
 size, with the clock nets apart, and counts the nets that one file holds
 alone. The table gives its figures on the layouts and the sign-off files of
-runs e09 and t11. Each side writes one extraction for all corners, so the
+runs e09 and t11, of release 1.1, and the comparison has not been made on
+release 1.2, which has no sign-off extraction. Each side writes one extraction for all corners, so the
 slow corner (against sign-off's ``SS``) and the fast corner (against
 ``FF``) give the same figures. The engine has no ``rd_`` or ``cd_`` ports,
 and its load and unload ports stand in for them.
@@ -1213,3 +1225,202 @@ inputs of the register port that nothing in the block reads, ``csr_addr``
 bits 1 and 0 and ``csr_wdata`` bits 31 to 16. The hand-off file writes each
 of them with its port alone and no resistor, and sign-off leaves them out.
 The engine's two files hold the same nets.
+
+Release 1.2
+===========
+
+Release 1.2 adds a failure flag to the register port as bit 2 of STATUS. The
+flag is set when the block counts a failed codeword and is cleared by a
+STATUS read, and a failure counted at the edge of a STATUS read shows at the
+next read. It is built from six spare cells of the top, in the spare
+clusters ``registers`` and ``c16``, by a change of metal alone on the routed
+top of release 1.1. Every cell, the fill, the clock tree and the engines
+keep their places, and only the wires and vias from M1 to M5 change. The
+engine is that of release 1.1.
+
+The figures of this section set the hand-off views of release 1.2, built by
+``make handoff`` from the layout in ``build/ldpc_top_eco``, beside those of
+release 1.1, built by ``make handoff HANDOFF_RELEASE=1.1`` from the layout
+in ``build/ldpc_top``. The timing models are read at zero slew and a 10 fF
+load, as elsewhere in these notes. The two GDS files were compared by layer
+with an XOR in KLayout, which is not a step of the flow.
+
+.. list-table:: Hand-off views of ldpc_top, release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 14 86
+
+   * - view
+     - release 1.2
+   * - LEF
+     - the same file, with the same outline, 275 signal pins, supply pins and
+       obstructions
+   * - netlist
+     - the same ports and cells. Six spare cells
+       (``spare_registers_flop_0``, ``spare_registers_inverter_0``,
+       ``spare_registers_aoi21_0``, ``spare_registers_nor2_0``,
+       ``spare_c16_nor2_0`` and ``spare_c16_mux2_0``) are joined by six new
+       nets, and two pins change their net: an input of the NAND2 ahead of
+       the ``csr_rdata[2]`` port register (``_06219_``) and the scan input of
+       ``u_registers.csr_rdata[8]``
+   * - scan
+     - the chain of ``scan_in[23]`` holds 240 flops against 239. The other
+       chains are the same
+   * - SDC
+     - the same files in both modes, with the same budgets
+   * - Liberty
+     - the same arcs, some of them moved (table below)
+   * - SPEF
+     - 9,799 nets against 9,793, the six new nets added. 15 nets change
+       their capacitance, by 4.7 fF at most
+   * - GDS
+     - the same 267 cells and the same cell instances. The top's own wires
+       and vias differ on M1 to M5 (table below)
+
+.. list-table:: Arcs of ldpc_top that move, models of release 1.1 and release 1.2 in ps
+   :header-rows: 1
+   :widths: 18 22 10 10 10 10 10 10
+
+   * - port
+     - arc
+     - slow 1.1
+     - 1.2
+     - typical 1.1
+     - 1.2
+     - fast 1.1
+     - 1.2
+   * - ``csr_ack``
+     - clock to output
+     - 1,129.8
+     - 1,137.2
+     - 782.7
+     - 788.0
+     - 586.6
+     - 590.7
+   * - ``csr_rdata[7]``
+     - clock to output
+     - 508.6
+     - 515.8
+     - 356.2
+     - 360.5
+     - 268.1
+     - 271.2
+   * -
+     - earliest clock to output
+     - 482.2
+     - 490.3
+     - 340.7
+     - 345.2
+     - 258.5
+     - 261.5
+   * - ``csr_rdata[6]``
+     - clock to output
+     - 523.6
+     - 525.0
+     - 365.3
+     - 366.2
+     - 274.6
+     - 275.2
+   * -
+     - earliest clock to output
+     - 497.2
+     - 498.8
+     - 349.8
+     - 350.7
+     - 264.7
+     - 265.3
+   * - ``scan_out[0]``
+     - clock to output
+     - 660.5
+     - 661.6
+     - 462.4
+     - 463.1
+     - 349.9
+     - 350.4
+   * - ``csr_rdata[2]``
+     - clock to output
+     - 519.2
+     - 519.4
+     - 362.8
+     - 362.9
+     - 273.1
+     - 273.2
+
+The worst arc of ``csr_ack`` starts at the register domain's reset
+synchronizer, and one of the buffered reset nets on its way now also drives
+the gate ahead of the flag register. The output of the ``u_registers.csr_rdata[7]`` register also carries
+the scan chain, and its wire now runs to the flag register in place of
+``u_registers.csr_rdata[8]``. The flag enters ``csr_rdata[2]`` ahead of its
+port register, so that port's arcs move by 0.2 ps alone. The port nets of
+``scan_out[0]`` and ``csr_wdata[8]`` take 0.3 and 0.2 fF more from new
+wires beside them, and the moves of ``csr_rdata[6]`` were not traced
+further.
+
+Every other arc moves by less than 1 ps at every corner. The setup arcs of
+``csr_req``, ``csr_we`` and ``csr_addr`` move by up to 0.8 ps, since the
+decode of a STATUS read drives two more gates. ``csr_wdata[8]`` moves by
+0.8 ps in setup and −0.7 ps in hold, ``csr_rdata[31]`` and ``csr_rdata[1]``
+by 0.9 and −0.7 ps, the other ``csr_rdata`` bits by 0.4 ps at most and
+``scan_en`` to ``reg_clk`` by 0.3 ps. The arcs of the ``rd_`` and ``cd_``
+ports, the resets and the other scan ports move by 0.2 ps at most, and the
+clock tree paths of ``reg_clk`` by 0.1 ps. The chip must time the register
+port with the models of release 1.2.
+
+.. list-table:: Layers of ldpc_top.gds that differ, the top's own wires and vias
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - layer
+     - shapes, release 1.1
+     - shapes, release 1.2
+     - XOR polygons
+     - XOR area (um²)
+   * - M1
+     - 31,991
+     - 31,998
+     - 39
+     - 0.015
+   * - V1
+     - 2,640,878
+     - 2,640,885
+     - 39
+     - 0.013
+   * - M2
+     - 134,734
+     - 134,774
+     - 49
+     - 0.645
+   * - V2
+     - 139,362
+     - 139,382
+     - 68
+     - 0.022
+   * - M3
+     - 186,875
+     - 186,927
+     - 45
+     - 1.042
+   * - V3
+     - 86,389
+     - 86,403
+     - 30
+     - 0.013
+   * - M4
+     - 120,950
+     - 120,981
+     - 19
+     - 0.935
+   * - V4
+     - 92,142
+     - 92,149
+     - 7
+     - 0.004
+   * - M5
+     - 82,768
+     - 82,779
+     - 5
+     - 1.297
+
+The M1 shapes that change are the pads of V1 vias, since the change is
+routed from M2 up. V0, every layer from V5 up and the pin and label layers
+are the same in both files, so the masks from V5 to M9 are those of release
+1.1.
