@@ -10,6 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import eco_patch
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # cells that a chain may pass through, and the registers that must be on one
@@ -453,10 +455,11 @@ def tie_pin(netlist, flop, pin, paths, work):
     raise InputError(f"{flop} not found in {', '.join(paths)}")
 
 
-def splice_spare(netlist, flop, paths, work):
+def splice_spare(netlist, flop, paths, work, used=()):
     """A copy of the netlist file that holds a flop, with a spare flop put in the chain ahead of it."""
     prefix, raw = netlist.raw_names[flop]
-    spares = sorted(path for path in netlist.cells if path.startswith(prefix) and SPARE_FLOP.match(path.rsplit("/", 1)[-1]))
+    spares = sorted(path for path in netlist.cells if path.startswith(prefix) and SPARE_FLOP.match(path.rsplit("/", 1)[-1])
+                    and path not in used)
     if not spares:
         raise InputError(f"no spare flop beside {flop}")
     spare = netlist.raw_names[spares[0]][1]
@@ -489,6 +492,96 @@ def splice_spare(netlist, flop, paths, work):
     raise InputError(f"{flop} not found in {', '.join(paths)}")
 
 
+def scan_source(netlist, outputs, cell):
+    """The register that feeds a cell through buffers and inverters."""
+    drivers = None
+    seen = set()
+    while cell in netlist.cells and PASSING.match(netlist.cells[cell][0]) and cell not in seen:
+        seen.add(cell)
+        if drivers is None:
+            drivers = {}
+            for path, (master, pins) in netlist.cells.items():
+                for pin, bits in pins.items():
+                    if pin in outputs.get(master, ()) and len(bits) == 1:
+                        drivers[netlist.find(bits[0])] = path
+        master, pins = netlist.cells[cell]
+        inputs = [bits for pin, bits in pins.items() if pin not in outputs.get(master, ()) and len(bits) == 1]
+        if len(inputs) != 1:
+            break
+        cell = drivers.get(netlist.find(inputs[0][0]), cell)
+    return cell
+
+
+def check_patch(netlist, outputs, patch, traced):
+    """Every tap and connection of the patch in the netlist, and the chain place of its spare flops."""
+    faults = []
+    notes = []
+
+    # connections
+    def pin_net(cell, pin):
+        if cell not in netlist.cells:
+            return None, f"the patch names {cell}, which the netlist lacks"
+        bits = netlist.cells[cell][1].get(pin)
+        if not bits:
+            return None, f"{cell}/{pin} is not connected"
+        if len(bits) != 1:
+            return None, f"{cell}/{pin} is a bus"
+        return bits[0], None
+
+    def on_net(cell, pin, net):
+        bit, problem = pin_net(cell, pin)
+        if problem:
+            return problem
+        if netlist.find(bit) not in (netlist.find(net), netlist.find("\\" + net)):
+            return f"{cell}/{pin} is on {bit}, not on {net} as the patch says"
+        return None
+
+    pins = [(cell, pin, net) for net, (cell, pin) in patch.taps.items()] + patch.connects
+    wrong = [on_net(cell, pin, net) for cell, pin, net in pins]
+    wrong = [problem for problem in wrong if problem]
+    if wrong:
+        faults.append(f"{len(wrong)} connections of the patch are not in the netlist: {wrong[0]}")
+        notes.extend(f"  {problem}" for problem in wrong[1:10])
+    else:
+        notes.append(f"all {len(patch.taps)} taps and {len(patch.connects)} connections of the patch are in the netlist")
+
+    # chain places of the spare flops
+    place = {}
+    for chain in traced:
+        names = [f"scan_in[{chain['index']}]"] + chain["flops"] + [chain["end"] or "no port"]
+        for index, flop in enumerate(chain["flops"], 1):
+            place[flop] = (chain["index"], names[index - 1], names[index + 1])
+    for spare in patch.spares():
+        if spare not in netlist.cells or not SCAN_FLOP.match(netlist.cells[spare][0]):
+            continue
+        master = netlist.cells[spare][0]
+        pins = patch.pins(spare)
+        if "SI" not in pins:
+            if spare in place:
+                faults.append(f"spare flop {spare} is on chain {place[spare][0]}, where the patch does not put it")
+            continue
+        scan_net = pins["SI"]
+        if scan_net in patch.taps:
+            before = patch.taps[scan_net][0]
+        else:
+            sources = [cell for cell, pin in patch.terminals(scan_net)
+                       if cell in netlist.cells and pin in outputs.get(netlist.cells[cell][0], ())]
+            before = sources[0] if sources else None
+        before = scan_source(netlist, outputs, before) if before else "nothing"
+        driven = {net for pin, net in pins.items() if pin in outputs.get(master, ())}
+        after = sorted(cell for cell, pin, net in patch.connects if pin == "SI" and net in driven)
+        if spare not in place:
+            faults.append(f"spare flop {spare} is on no chain, but the patch puts it after {before}")
+            continue
+        chain, previous, following = place[spare]
+        notes.append(f"{spare} on chain {chain} after {previous} and before {following}")
+        if previous != before:
+            faults.append(f"spare flop {spare} is on chain {chain} after {previous}, not after {before} as the patch puts it")
+        if after and following not in after:
+            faults.append(f"spare flop {spare} is on chain {chain} before {following}, not before {after[0]} as the patch puts it")
+    return faults, notes
+
+
 def run(args):
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -504,14 +597,21 @@ def run(args):
         raise InputError(f"{args.top} has no scan_in and scan_out buses")
     chains = netlist.top.ranges["scan_in"][0] + 1
     if args.tie:
-        chain, position, pin = args.tie.split(":")
-        flops = trace_chains(netlist, outputs, chains)[int(chain)]["flops"]
-        netlists = tie_pin(netlist, flops[int(position)], pin, netlists, work)
+        fields = args.tie.split(":")
+        if len(fields) == 3 and fields[0].isdigit() and fields[1].isdigit():
+            flop = trace_chains(netlist, outputs, chains)[int(fields[0])]["flops"][int(fields[1])]
+        else:
+            flop, _, _ = args.tie.rpartition(":")
+            if flop not in netlist.raw_names:
+                raise InputError(f"no instance {flop} to tie")
+        netlists = tie_pin(netlist, flop, fields[-1], netlists, work)
         netlist = Netlist(read_modules(netlists), args.top)
+    patch = eco_patch.read_patch(args.eco) if args.eco else None
+    used = set(patch.spares()) if patch else set()
     if args.splice_spare:
         chain, position = args.splice_spare.split(":")
         flops = trace_chains(netlist, outputs, chains)[int(chain)]["flops"]
-        netlists = splice_spare(netlist, flops[int(position)], netlists, work)
+        netlists = splice_spare(netlist, flops[int(position)], netlists, work, used)
         netlist = Netlist(read_modules(netlists), args.top)
     traced = trace_chains(netlist, outputs, chains)
 
@@ -524,6 +624,10 @@ def run(args):
     on_chains = [flop for chain in traced for flop in chain["flops"]]
     spares = {path for path in registers if SPARE_FLOP.match(path.rsplit("/", 1)[-1])}
     chained_spares = spares & set(on_chains)
+    if patch:
+        patch_faults, patch_notes = check_patch(netlist, outputs, patch, traced)
+        faults += patch_faults
+        chained_spares -= used
     if chained_spares:
         faults.append(f"{len(chained_spares)} spare flops are on a chain, such as {sorted(chained_spares)[0]}")
     off_chains = registers - spares - set(on_chains)
@@ -540,6 +644,10 @@ def run(args):
           f"{len(spares)} spare flops")
     spares_off = sorted(spares - chained_spares)
     print(f"  spare flops off the chains: {', '.join([str(len(spares_off))] + spares_off)}")
+    if patch:
+        print(f"  patch {args.eco}: {len(used)} spares used, {', '.join(sorted(used))}")
+        for note in patch_notes:
+            print(f"  {note}")
 
     # simulation
     cycles = max([len(chain["flops"]) for chain in traced] + [0]) + CHECKED_BITS
@@ -596,14 +704,15 @@ def main():
     parser.add_argument("--max-length", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--tie", help="CHAIN:POSITION:PIN, a bad input: that flop's pin (SI or SE) tied low in a copy")
+    parser.add_argument("--tie", help="CHAIN:POSITION:PIN or INSTANCE:PIN, a bad input: that flop's pin (SI or SE) tied low in a copy")
     parser.add_argument("--splice-spare", help="CHAIN:POSITION, a bad input: a spare flop put in the chain ahead of that flop in a copy")
+    parser.add_argument("--eco", help="netlist patch of a metal-only change, whose spares may be connected and chained as it says")
     args = parser.parse_args()
     try:
         if not args.simulator:
             raise InputError("no simulator command: give --simulator or set SIM_NETLIST_RUN")
         faults = run(args)
-    except (InputError, ValueError, IndexError) as error:
+    except (InputError, eco_patch.PatchError, ValueError, IndexError) as error:
         print(f"ERROR {error}")
         print(f"SCAN SHIFT FAIL {' '.join(args.netlists)}")
         return 2
