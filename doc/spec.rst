@@ -1616,6 +1616,10 @@ cluster, location and orientation. They are written by
 cluster is incomplete or missing, when a spare input is not tied by its own
 cluster or a spare output is used, when a spare flop's clock is not its
 domain's, or when a logic cell lies more than 25 um from a complete cluster.
+On the layout of a metal-only change, both this check and the scan shift
+read the change's netlist patch. They accept exactly the spares that the
+patch connects, each on the nets and in the chain place that the patch
+names, and fail any other spare that is connected or chained.
 
 
 Verification

@@ -29,7 +29,8 @@ CHECK_ENGINE_SIGNOFF ?= build/signoff_engine_slack
 CHECK_TOP_SIGNOFF ?= build/signoff_top_slack
 
 .PHONY: checks scan-shift scan-shift-engine scan-shift-top netlist-top-placed reset-x reset-x-engine reset-x-top \
-	flat-timing check-targets macro-power check-spares spare-lists decap-figures decap-summary
+	flat-timing check-targets macro-power check-spares spare-lists decap-figures decap-summary \
+	scan-shift-top-eco check-spares-eco spare-list-eco
 
 checks: scan-shift reset-x flat-timing check-targets macro-power check-spares
 
@@ -171,3 +172,62 @@ check-spares:
 spare-lists:
 	python3 scripts/check_spares.py list --level ldpc_engine --def $(CHECK_ENGINE_DEF) --definition $(SPARES_DEFINITION)
 	python3 scripts/check_spares.py list --level ldpc_top --def $(CHECK_TOP_DEF) --definition $(SPARES_DEFINITION)
+
+# The top after the metal-only change, whose patch may connect and chain its
+# own spares and no others. The change adds no cell, so the top's synthesized
+# netlist still names its logic.
+ECO_PATCH ?= eco/failure_flag/netlist.eco
+CHECK_ECO_NETLIST ?= build/ldpc_top_eco/final.v
+CHECK_ECO_DEF ?= build/ldpc_top_eco/final.def
+CHECK_ECO_SYNTH ?= $(CHECK_TOP_SYNTH)
+
+# A copy with another spare flop put in the registers' chain must fail on
+# that flop, and a copy with the patch's flop off its scan input must fail
+# on the flop's place in the chain.
+SCAN_ECO_SPLICE = 23:5
+SCAN_ECO_FLOP = $(shell sed -n 's|^connect \(spare_[^/]*\)/SI .*|\1|p' $(ECO_PATCH) | head -1)
+scan_shift_eco = python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)' --top ldpc_top --clocks core_clk,reg_clk \
+	  --eco $(ECO_PATCH) --work $(CHECKS_BUILD)/$(1) $(2) $(CHECK_ECO_NETLIST) $(CHECK_ENGINE_NETLIST)
+scan-shift-top-eco:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call scan_shift_eco,scan_shift_top_eco)
+	$(call scan_shift_eco,scan_shift_top_eco_spare,--splice-spare $(SCAN_ECO_SPLICE)) > $(CHECKS_BUILD)/scan_shift_eco_spare.log 2>&1; \
+	  status=$$?; spare=$$(sed -n 's/^  bad input: \(\S*\) put in the chain .*/\1/p' $(CHECKS_BUILD)/scan_shift_eco_spare.log); \
+	  test $$status -eq 1 && test -n "$$spare" && ! grep -q "^connect $$spare/" $(ECO_PATCH) \
+	    && grep -x "FAIL 1 spare flops are on a chain, such as $$spare" $(CHECKS_BUILD)/scan_shift_eco_spare.log \
+	  || { cat $(CHECKS_BUILD)/scan_shift_eco_spare.log; echo "the scan check did not fail a spare flop outside the patch"; exit 1; }
+	$(call scan_shift_eco,scan_shift_top_eco_tie,--tie $(SCAN_ECO_FLOP):SI) > $(CHECKS_BUILD)/scan_shift_eco_tie.log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL spare flop $(SCAN_ECO_FLOP) is on no chain, but the patch puts it after" $(CHECKS_BUILD)/scan_shift_eco_tie.log \
+	  || { cat $(CHECKS_BUILD)/scan_shift_eco_tie.log; echo "the scan check did not fail the patch's flop off its chain"; exit 1; }
+
+# The spares of the changed top against their definition and its own list.
+# One copy has another spare's input moved from its tie onto a new net of the
+# patch, and one has a patch spare's input left on its tie. Each must fail
+# on that spare.
+SPARES_ECO_STRAY = spare_registers_nand2_0 A failure_event
+SPARES_ECO_UNDONE = spare_registers_aoi21_0 B spare_registers_low_0
+define move_eco_pin
+sed -e '/^NETS/,/^END NETS/{s/ ( $(word 1,$(2)) $(word 2,$(2)) )//;s/^\(    - $(word 3,$(2)) \)/\1( $(word 1,$(2)) $(word 2,$(2)) ) /}' \
+	  $(CHECK_ECO_DEF) > $(CHECKS_BUILD)/spares_eco_$(1).def
+	test "$$(grep -c '( $(word 1,$(2)) $(word 2,$(2)) )' $(CHECKS_BUILD)/spares_eco_$(1).def)" -eq 1 \
+	  && grep -q '^    - $(word 3,$(2)) ( $(word 1,$(2)) $(word 2,$(2)) )' $(CHECKS_BUILD)/spares_eco_$(1).def \
+	  || { echo "cannot move $(word 1,$(2))/$(word 2,$(2)) onto $(word 3,$(2)) in a copy of $(CHECK_ECO_DEF)"; exit 1; }
+endef
+define expect_spares_eco_fault
+python3 scripts/check_spares.py check --level ldpc_top --def $(CHECKS_BUILD)/spares_eco_$(1).def --netlist $(CHECK_ECO_SYNTH) \
+	  --definition $(SPARES_DEFINITION) --lef $(CHECK_ENGINE_LEF) --eco $(ECO_PATCH) > $(CHECKS_BUILD)/spares_eco_$(1).log 2>&1; \
+	  test $$? -eq 1 && grep "^SPARES FAIL $(2)" $(CHECKS_BUILD)/spares_eco_$(1).log \
+	  || { cat $(CHECKS_BUILD)/spares_eco_$(1).log; echo "the check passed spares_eco_$(1).def or failed it for another reason"; exit 1; }
+endef
+check-spares-eco:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_spares.py check --level ldpc_top --def $(CHECK_ECO_DEF) --netlist $(CHECK_ECO_SYNTH) \
+	  --definition $(SPARES_DEFINITION) --lef $(CHECK_ENGINE_LEF) --eco $(ECO_PATCH)
+	$(call move_eco_pin,stray,$(SPARES_ECO_STRAY))
+	$(call expect_spares_eco_fault,stray,1 spare connections are wrong: input $(word 2,$(SPARES_ECO_STRAY)) of $(word 1,$(SPARES_ECO_STRAY)) is on $(word 3,$(SPARES_ECO_STRAY)))
+	$(call move_eco_pin,undone,$(SPARES_ECO_UNDONE))
+	$(call expect_spares_eco_fault,undone,1 connections differ from $(ECO_PATCH): $(word 1,$(SPARES_ECO_UNDONE))/$(word 2,$(SPARES_ECO_UNDONE)) is on $(word 3,$(SPARES_ECO_UNDONE)))
+
+# the committed list of the changed top's spares, with those the patch uses
+spare-list-eco:
+	python3 scripts/check_spares.py list --level ldpc_top --def $(CHECK_ECO_DEF) --definition $(SPARES_DEFINITION) --eco $(ECO_PATCH)

@@ -200,6 +200,25 @@ generated from the routed layouts by `make spare-lists`, and
 `make check-spares` holds each level to its definition and its list, and
 requires a copy of the engine's layout without cluster c02 to fail.
 
+A metal-only change is described by its netlist patch
+(`eco/failure_flag/netlist.eco`). Given the patch with `--eco`,
+`scripts/scan_shift.py` and `scripts/check_spares.py` accept exactly the
+spares that the patch connects. Each pin that the patch names must be on its
+net, a spare flop must sit in the chain between the registers that the patch
+puts around it, and every other spare is held to the usual rules.
+`runs/spares/ldpc_top_eco.csv` lists the spares of the changed top with a
+`used` column, and is written by `make spare-list-eco`.
+`make scan-shift-top-eco` and `make check-spares-eco` run both checks on the
+changed top (`build/ldpc_top_eco`) and require each bad input below to fail
+on the spare that it names.
+
+| bad input, made from the changed top in a copy | message |
+|---|---|
+| spare flop `spare_c01_flop_0` spliced into chain 23 | `FAIL 1 spare flops are on a chain, such as spare_c01_flop_0` |
+| scan input of the patch's flop tied low | `FAIL spare flop spare_registers_flop_0 is on no chain` |
+| input A of `spare_registers_nand2_0` moved from its tie to `failure_event` | `SPARES FAIL 1 spare connections are wrong: input A of spare_registers_nand2_0` |
+| input B of `spare_registers_aoi21_0` left on its tie | `SPARES FAIL 1 connections differ from eco/failure_flag/netlist.eco: spare_registers_aoi21_0/B` |
+
 ## Releases
 
 A release is named by the commit that holds its design: the RTL, bench,
