@@ -19,21 +19,26 @@ all: engine top
 # the engine target is the engine flow's own
 top: top-layout
 
-# sign-off of every level, rebuilt from the sources: the engine first, since
-# the top reads its views and its run, then the top, then the top's own drop
-# estimate, which takes the engines' currents from the engine's run and its
-# cells' power from the top's, and then the project's checks on both runs.
-# Every step runs, and any failure fails the target.
+# Sign-off of release 1.2, rebuilt from the sources: the engine first, since
+# the top reads its views and its run, then the top of release 1.1, whose
+# routed database the change starts from, then the change and its run, then
+# the own drop estimate of the changed top, which takes the engines'
+# currents from the engine's run and its cells' power from the top's, and
+# then the project's checks on both runs. Every step runs, and any failure
+# fails the target. The release 1.1 top keeps its own run, signoff-top-run.
 SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
 SIGNOFF_TOP_OUT = build/signoff/ldpc_top
-.PHONY: signoff signoff-engine-run signoff-top-run
+SIGNOFF_ECO_OUT = build/signoff/ldpc_top_eco
+.PHONY: signoff signoff-engine-run signoff-top-run signoff-eco-run
 signoff: engine
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-engine-run || status=1; \
 	$(MAKE) --no-print-directory top-layout || status=1; \
-	$(MAKE) --no-print-directory signoff-top-run || status=1; \
-	$(MAKE) --no-print-directory ir-top ENGINE_IR=$(SIGNOFF_ENGINE_OUT)/ir TOP_POWER=$(SIGNOFF_TOP_OUT)/power/instances.tsv || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_TOP_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory ir-eco ENGINE_IR=$(SIGNOFF_ENGINE_OUT)/ir ECO_POWER=$(SIGNOFF_ECO_OUT)/power/instances.tsv || status=1; \
+	$(MAKE) --no-print-directory checks-eco CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_ECO_OUT) \
+	  CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v CHECK_TOP_DEF=$(ECO_BUILD)/final.def || status=1; \
 	exit $$status
 
 # The whole runs have targets of their own because make runs a recipe line
@@ -45,6 +50,9 @@ signoff-engine-run:
 
 signoff-top-run:
 	signoff run signoff/ldpc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_OUT)
+
+signoff-eco-run: eco-source
+	signoff run signoff/ldpc_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
 
 model:
 	python3 model/ldpc_model.py check

@@ -28,11 +28,18 @@ SHELL := /bin/bash
 CHECK_ENGINE_SIGNOFF ?= build/signoff_engine_slack
 CHECK_TOP_SIGNOFF ?= build/signoff_top_slack
 
-.PHONY: checks scan-shift scan-shift-engine scan-shift-top netlist-top-placed reset-x reset-x-engine reset-x-top \
+.PHONY: checks checks-eco check-spares-engine reset-x-top-eco scan-shift scan-shift-engine scan-shift-top netlist-top-placed reset-x reset-x-engine reset-x-top \
 	flat-timing check-targets macro-power check-spares spare-lists decap-figures decap-summary \
 	scan-shift-top-eco check-spares-eco spare-list-eco
 
 checks: scan-shift reset-x flat-timing check-targets macro-power check-spares
+
+# The same checks on release 1.2, whose top is the metal-only change of the
+# release 1.1 top: make signoff runs them with the changed top's layout and
+# run in the CHECK_TOP_ variables. Scan shift and spares take the change's
+# patch, and the reset simulation the patched RTL.
+checks-eco: scan-shift-engine scan-shift-top-eco reset-x-engine reset-x-top-eco flat-timing check-targets macro-power \
+	check-spares-engine check-spares-eco
 
 # scan shift at the shift period through every chain
 scan-shift: scan-shift-engine scan-shift-top
@@ -65,6 +72,11 @@ reset-x-engine:
 
 reset-x-top:
 	python3 scripts/reset_x.py top --simulator '$(SIM_RTL_RUN)' --work $(CHECKS_BUILD)/reset_x_top
+
+ECO_RTL_PATCHED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
+reset-x-top-eco: $(ECO_SOURCE)/design.json
+	python3 scripts/reset_x.py top --simulator '$(SIM_RTL_RUN)' --work $(CHECKS_BUILD)/reset_x_top_eco \
+	  $(foreach file,$(ECO_RTL_PATCHED),--replace $(file)=$(ECO_SOURCE)/$(file))
 
 # Flat timing in both modes at the slow and the fast corner. A sign-off run
 # whose layout is not the level's current one fails, since its figures would
@@ -155,7 +167,11 @@ CHECK_ENGINE_SYNTH ?= $(dir $(CHECK_ENGINE_DEF))synth.v
 CHECK_TOP_SYNTH ?= $(dir $(CHECK_TOP_DEF))synth.v
 SPARES_FAULT_CLUSTER = c02
 SPARES_FAULT_DEF = $(CHECKS_BUILD)/spares_without_$(SPARES_FAULT_CLUSTER).def
-check-spares:
+check-spares: check-spares-engine
+	python3 scripts/check_spares.py check --level ldpc_top --def $(CHECK_TOP_DEF) \
+	  --netlist $(CHECK_TOP_SYNTH) --definition $(SPARES_DEFINITION) --lef $(CHECK_ENGINE_LEF)
+
+check-spares-engine:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_spares.py check --level ldpc_engine --def $(CHECK_ENGINE_DEF) \
 	  --netlist $(CHECK_ENGINE_SYNTH) --definition $(SPARES_DEFINITION)
@@ -165,8 +181,6 @@ check-spares:
 	  --netlist $(CHECK_ENGINE_SYNTH) --definition $(SPARES_DEFINITION) > $(CHECKS_BUILD)/spares_fault.log 2>&1; \
 	  test $$? -eq 1 && grep "^SPARES FAIL cluster $(SPARES_FAULT_CLUSTER) is missing" $(CHECKS_BUILD)/spares_fault.log \
 	  || { cat $(CHECKS_BUILD)/spares_fault.log; echo "the check did not fail $(SPARES_FAULT_DEF) on its missing cluster"; exit 1; }
-	python3 scripts/check_spares.py check --level ldpc_top --def $(CHECK_TOP_DEF) \
-	  --netlist $(CHECK_TOP_SYNTH) --definition $(SPARES_DEFINITION) --lef $(CHECK_ENGINE_LEF)
 
 # the committed lists of spare cells, after a change of either layout
 spare-lists:
@@ -179,7 +193,7 @@ spare-lists:
 ECO_PATCH ?= eco/failure_flag/netlist.eco
 CHECK_ECO_NETLIST ?= build/ldpc_top_eco/final.v
 CHECK_ECO_DEF ?= build/ldpc_top_eco/final.def
-CHECK_ECO_SYNTH ?= $(CHECK_TOP_SYNTH)
+CHECK_ECO_SYNTH ?= $(TOP_BUILD)/synth.v
 
 # A copy with another spare flop put in the registers' chain must fail on
 # that flop, and a copy with the patch's flop off its scan input must fail

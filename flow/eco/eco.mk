@@ -93,3 +93,16 @@ eco-images: $(ECO_BUILD)/reports/routed.png $(ECO_BUILD)/reports/routed_spares.p
 eco-layout: eco-source eco-synth $(ECO_BUILD)/final.odb eco-gds eco-report eco-images
 
 ECO_FORCE:
+
+# the own drop estimate of the changed top, as the top's: the grid is the
+# same, and the cells draw the power of the change's whole sign-off run
+ECO_POWER ?= build/signoff/ldpc_top_eco/power/instances.tsv
+$(ECO_BUILD)/reports/ir_drop.rpt: $(ECO_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/common.tcl scripts/top_bump_points.py \
+	  scripts/engine_joint_currents.py scripts/engine_feed_points.py scripts/macro_power.py signoff/ldpc_top.power.toml \
+	  $(ECO_POWER) $(ENGINE_IR)/VDD.current.csv $(ENGINE_IR)/VSS.current.csv
+	ENGINE_IR=$(ENGINE_IR) TOP_POWER=$(ECO_POWER) $(ECO_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/ir_drop.tcl > $(ECO_BUILD)/ir_drop.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/ir_drop.log; exit 1; }
+.PHONY: ir-eco
+ir-eco: $(ECO_BUILD)/reports/ir_drop.rpt
+$(ECO_POWER):
+	@echo "$@ is missing: it comes from a whole sign-off run of the changed top"; exit 1
