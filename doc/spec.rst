@@ -639,8 +639,9 @@ Register block
 
 The register block serves the ``csr_`` port on ``reg_clk``. It holds CONFIG
 and FLIP_TARGET, reads STATUS, and keeps four 32-bit statistics counters that
-count every delivered codeword. The register map is in the interface
-specification.
+count every delivered codeword. From release 1.2 it also holds the failure
+flag, which a counted failure sets and a STATUS read clears (see
+`Failure flag`_). The register map is in the interface specification.
 
 Crossings
 ---------
@@ -1256,7 +1257,8 @@ Each engine has four chains of 674 flops, wired in the top to
 ``scan_in[4e+j]`` and ``scan_out[4e+j]`` for engine *e* and chain *j*. The top
 has seven ``core_clk`` chains of 229 or 230 flops on bits 22 to 16 and one
 ``reg_clk`` chain of 239 flops on bit 23, counted on the routed top of run
-t11. The
+t11. In release 1.2 the failure flag joins that chain, which then holds 240
+flops (see `Failure flag`_). The
 chains are stitched by the flow after placement, so the RTL ties the top's
 scan outputs low. The spare flops (see `Spare cells`_) are added after the
 stitching and are on no chain, and the scan check names each of them.
@@ -1620,6 +1622,124 @@ On the layout of a metal-only change, both this check and the scan shift
 read the change's netlist patch. They accept exactly the spares that the
 patch connects, each on the nets and in the chain place that the patch
 names, and fail any other spare that is connected or chained.
+
+
+Metal-only changes
+==================
+
+A change after the freeze can be made in the metal layers alone, from the
+spare cells. The frozen design's RTL, bench, constraints, flow and sign-off
+configuration then stay as they are, so that make rebuilds its routed
+database, and the change is a scripted stage on that database. Each change
+has a folder in ``eco/`` with its RTL and bench patches (``*.patch``, unified
+diffs against the frozen sources) and its netlist patch (``netlist.eco``),
+and a sign-off configuration of its own with the same limits. Release 1.2 is
+such a change of the top, ``eco/failure_flag``. The engine does not change.
+
+.. list-table:: Steps of a metal-only change of the top
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target or stage
+     - what it does
+   * - ``make eco-source``
+     - copies ``rtl/`` and ``tb/`` to ``build/ldpc_top_eco/source``, applies
+       the patches there, which must apply exactly, and writes a design file
+       that names the copies
+   * - ``make eco-synth``
+     - synthesizes the patched RTL as the top's. The result is the
+       reference of the equivalence proof only, and none of its cells enters
+       the layout.
+   * - ``eco_connect``
+     - reads the rebuilt routed top of release 1.1 and applies the netlist
+       patch. Each tapped net must be driven by the pin that the patch
+       names, each spare input must come off its tie, each spare output must
+       be open, and every net that the patch touches keeps one driver and a
+       load. A net that loses a pin loses its wires. A net that only gains
+       pins keeps them.
+   * - ``eco_route``
+     - routes the touched nets incrementally on M2 to M5. Every other net
+       keeps its wiring, and the cells, fill and decap stay in place.
+   * - ``final`` (``eco_finish.tcl``)
+     - writes the database, DEF, netlist and parasitics, and reports the
+       new paths at both corners
+   * - ``make eco-layout``
+     - runs the above, the GDS, the pictures and
+       ``scripts/eco_changes.py``, which lists the cells, the nets and the
+       masks that changed against release 1.1
+
+The netlist patch is written by hand against the release 1.1 netlist and
+names every existing net that it taps together with that net's driver, so
+that a rebuilt database whose names moved stops the first stage. Copying the
+cones of the patched synthesis instead would add cells, because the
+synthesis draws on cells that the clusters lack. A line of the patch is one
+of the following, and ``#`` starts a comment.
+
+.. list-table:: Lines of a netlist patch
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line
+     - meaning
+   * - ``tap NET CELL/PIN``
+     - an existing net, which must be driven by that pin
+   * - ``net NET``
+     - a new net
+   * - ``connect CELL/PIN NET``
+     - the pin leaves the net that it is on and joins NET
+
+``signoff/ldpc_top_eco.toml`` signs off the changed top. It includes the
+top's locked limits and power table, names the patched design file and the
+patched synthesis, and has a [frozen] table whose start is the rebuilt
+release 1.1 top. The frozen table keeps the base layers, the placement, the
+clock tree, the ports, the pin shapes and order and the outline, and the
+layers V5 to V9 and M6 to M9. Its own goals hold the cells added, removed,
+moved and resized at 0. The scan shift and the spare check read the netlist
+patch on the changed layout (see `Spare cells`_).
+
+Failure flag
+------------
+
+The failure flag of release 1.2 (STATUS bit 2, see the interface
+specification) is built from six spares of the ``registers`` cluster and of
+cluster c16 beside it, on ``reg_clk``. The flag flop keeps the source
+polarity, so its QN is the flag's complement.
+
+.. list-table:: Spares of the failure flag
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - spare
+     - output
+     - inputs
+   * - ``spare_c16_nor2_0``
+     - ``failure_event``, a codeword counted with ``cd_fail`` set
+     - ``_01812_`` (``result_valid`` inverted), ``net1849``
+       (``result_fail`` inverted)
+   * - ``spare_registers_flop_0``
+     - ``failure_seen_n``
+     - D ``failure_seen_next``, SE ``net1755`` (``scan_en`` tree), SI
+       ``_00008_`` (``csr_rdata[7]``'s register)
+   * - ``spare_registers_inverter_0``
+     - ``failure_seen``
+     - ``failure_seen_n``
+   * - ``spare_registers_aoi21_0``
+     - ``failure_hold_n``
+     - ``failure_seen`` and ``_03133_`` (no STATUS read), or
+       ``failure_event``
+   * - ``spare_registers_nor2_0``
+     - ``failure_seen_next``
+     - ``net436`` (register reset), ``failure_hold_n``
+   * - ``spare_c16_mux2_0``
+     - ``csr_rdata_2_term``, the term ``_03156_`` masked while a STATUS
+       read sees the flag
+     - ``_03156_`` with ``_03133_`` or with ``failure_seen_n``
+
+``csr_rdata_2_term`` replaces ``_03156_`` at the NAND2 ``_06219_`` that
+gives ``csr_rdata[2]``'s next value, so a STATUS read returns the flag
+through the existing port register. The flag joins the ``reg_clk`` chain on
+``scan_in[23]`` between ``csr_rdata[7]`` and ``csr_rdata[8]``, whose scan
+input moves to ``failure_seen_n``.
 
 
 Verification
