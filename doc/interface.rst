@@ -307,9 +307,9 @@ Register map
      - [15:0] flip target (2), [31:16] read 0
    * - 0x000C
      - STATUS
-     - RO
+     - RO, RC
      - see below
-     - fields below
+     - fields below, bit 2 cleared by a read
    * - 0x0010
      - CODEWORDS
      - RO
@@ -362,28 +362,51 @@ Register map
 
 .. list-table:: STATUS
    :header-rows: 1
-   :widths: 12 30 58
+   :widths: 10 20 8 8 54
 
    * - bits
      - field
+     - access
+     - reset
      - meaning
    * - [0]
      - core_in_reset
+     - RO
+     -
      - the register domain sees the core domain in reset
    * - [1]
      - config_pending
+     - RO
+     - 1
      - a configuration waits to be sent or has been sent and not yet taken
        by the core domain
-   * - [3:2]
+   * - [2]
+     - failure_seen
+     - RC
+     - 0
+     - a codeword with ``cd_fail`` = 1 has been counted since the last read
+       of STATUS
+   * - [3]
      -
-     - read 0
+     - RO
+     - 0
+     - reads 0
    * - [7:4]
      - engines_idle
+     - RO
+     -
      - bit 4 + *e* is ``st_idle`` of engine *e*, read through a
        synchronizer, and all four read 0 while bit 0 is 1
    * - [31:8]
      -
+     - RO
+     - 0
      - read 0
+
+RC marks a bit that a read of its register clears. Bits 0 and 7 to 4 follow
+the core domain and have no reset value of their own. STATUS[2] exists from
+release 1.2, and releases 1.0 and 1.1 read it as 0. It is set by the codewords
+that FAILURES counts, framing errors included.
 
 The register domain sends the configuration to the core after every write of
 CONFIG or FLIP_TARGET and once after either domain leaves reset. Each
@@ -448,14 +471,44 @@ Statistics and status
      - STATUS[1] reads 1 until the register domain has seen the core take
        the transfer, which takes a few cycles of each clock.
 
+Failure flag
+------------
+
+STATUS[2] is cleared by the read that returns it rather than by a separate
+write, because a failure counted between such a read and the write would
+never show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - a codeword counted with ``cd_fail`` = 1, framing errors included
+     - STATUS[2] is set at the ``reg_clk`` edge at which the counters change.
+   * - a STATUS read
+     - The read returns STATUS[2] as it was before the edge that takes it,
+       and STATUS[2] is cleared at that edge.
+   * - a failure counted at the edge at which a STATUS read is taken
+     - The read returns the value from before that edge, and STATUS[2] stays
+       set, so the new failure shows at the next read.
+   * - a write to STATUS
+     - The write is ignored, and STATUS[2] is unchanged.
+   * - reset of the register domain
+     - STATUS[2] is cleared.
+   * - reset of the core domain alone
+     - STATUS[2] keeps its value. A read during the reset returns it and
+       clears it as usual.
+
 Register access while the core domain is in reset
 -------------------------------------------------
 
 Every register can be read and written. ID, CONFIG and FLIP_TARGET read their
-values, and the counters keep theirs. STATUS reads 0x0000_0003, because the
-core is in reset, a transfer waits (the one sent when the reset ends) and no
-engine reads as idle. STATUS[0] rises and falls two or three ``reg_clk``
-cycles after the core domain's synchronized reset does.
+values, and the counters keep theirs. STATUS reads 0x0000_0003 plus bit 2 from
+the failure flag (0x0000_0007 while the flag is set), because the core is in
+reset, a transfer waits (the one sent when the reset ends) and no engine reads
+as idle. STATUS[0] rises and falls two or three ``reg_clk`` cycles after the
+core domain's synchronized reset does.
 
 Reset of the core domain alone
 ------------------------------
