@@ -196,3 +196,87 @@ floorplan targets with the spares counted apart (R8), the IR drop with the
 decap in the rows (R9) and sign-off timing of the macro paths (R10).
 The other covers are testbench runs and model checks, which the release did
 not touch.
+
+Release 1.2 adds the failure flag, STATUS bit 2, as a metal-only change of
+the routed top of release 1.1 (specification, Metal-only changes). Its plan
+had a review of its own, by a reviewer who read the requirements, the plan's
+release 1.2 section and the release 1.1 project, and worked limit, reset and
+sign-off cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 26 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - With a write-one-to-clear flag, failure A sets the flag, a STATUS read
+       returns 1, failure B is counted while the flag is still 1, and the
+       clearing write then clears it, so B never shows.
+     - serious
+     - The flag is cleared by the STATUS read itself, at the read's edge,
+       and a failure counted at that edge leaves it set.
+     - testbench cases of the patched bench: a read at the edge of a
+       failure, and failures between two reads
+     - @E1STATUS@
+   * - E2
+     - STATUS during a reset of the core domain alone was given as
+       0x0000_0003 "with bit 2 as held" in the plan and as 0x0000_0003 with
+       bits 3 and 2 zero in the interface specification and the bench.
+     - serious
+     - STATUS in a core reset reads 0x0000_0003 plus bit 2 from the flag.
+       The register map gives bit 2 as cleared on read, and the bench
+       models the flag instead of fixed STATUS values.
+     - testbench cases of a core reset alone with the flag set, and a STATUS
+       read in the first cycle after it ends
+     - @E2STATUS@
+   * - E3
+     - The patched synthesis builds ``csr_rdata[2]``'s new cone from cells
+       that the clusters lack (AO222, NOR4), so copying its cones adds cells
+       against the rule that none is added.
+     - serious
+     - The netlist patch is a delta on the release 1.1 netlist, mapped by
+       hand onto spares of the ``registers`` cluster and cluster c16 (six
+       spares), naming each tapped net with its driver, which the first
+       stage confirms on the rebuilt netlist. The flag keeps the source
+       polarity, and the patched synthesis is the equivalence reference
+       only.
+     - the change's sign-off run: frozen (no cell added, removed, moved or
+       resized), equiv and rtl
+     - @E3STATUS@
+   * - E4
+     - The scan shift fails any spare flop on a chain, and the spare check
+       fails any spare whose output is used or whose input is not tied, so
+       both would refuse the changed top.
+     - serious
+     - Both checks read the netlist patch and accept on the changed layout
+       exactly the spares that it uses, connected as it says, and still
+       fail any other spare that is connected or chained.
+     - ``make scan-shift-top-eco`` and ``make check-spares-eco``, each with
+       bad inputs that must fail: another spare spliced into chain 23, the
+       flag's scan input tied, another spare's input moved off its tie, and
+       a patch pin left on its tie
+     - @E4STATUS@
+   * - E5
+     - The metal change leaves the grid as it is, so the command still reads
+       about 2.56% at the top, and the ``ldpc_top:ir`` row does not name a
+       configuration called ``ldpc_top_eco``, whose verdict would then be
+       FAIL.
+     - serious
+     - The change's configuration has its own pending row,
+       ``ldpc_top_eco:ir``, with the same 'tool:' cause and its own
+       figures, and its own rows in ``runs/signoff.csv``.
+     - the change's whole sign-off run
+     - @E5STATUS@
+
+The reviewer also worked these through and found them sound: a failure at
+the edge of a register reset, no count in the first cycle after it, the
+counters and the flag seeing the same codeword in a core reset, chain 23 as
+one ``reg_clk`` chain of 239 to 240 flops, ``scan_en`` held low in ``func``,
+no timing exception on the new paths, and a frozen table that keeps the
+placement, the base layers, the clock tree, the ports, the pins, their order
+and the outline.

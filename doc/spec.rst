@@ -1070,7 +1070,9 @@ its next codeword on.
      - their values, and writes are taken and sent after the core reset
        ends
    * - STATUS
-     - 0x0000_0003 (core in reset, a transfer waiting, no engine idle)
+     - 0x0000_0003 (core in reset, a transfer waiting, no engine idle),
+       and from release 1.2 bit 2 from the failure flag, which the core
+       reset leaves as it is
    * - CODEWORDS to PASSES
      - their values, unchanged
 

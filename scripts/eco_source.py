@@ -24,8 +24,8 @@ def main():
     for folder in ("rtl", "tb"):
         shutil.copytree(folder, source / folder)
 
-    changed = set()
     for patch in args.patches:
+        changed = set()
         text = Path(patch).read_text()
         for line in text.splitlines():
             if line.startswith("+++ "):
