@@ -88,8 +88,14 @@ $(ECO_BUILD)/reports/routed_spares.png: $(ECO_BUILD)/final.gds flow/spare_image.
 	$(PYTHON_EXE) flow/spare_image.py --gds $(ECO_BUILD)/final.gds --def $(ECO_BUILD)/final.def \
 	  --lefs "$(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)" --output $@
 
+# the change's window, with what differs from release 1.1 drawn bright
+ECO_WINDOW := 30,0,70,60
+$(ECO_BUILD)/reports/eco_change.png: $(ECO_BUILD)/final.gds $(TOP_BUILD)/final.gds $(ECO_PATCH) flow/eco_image.py
+	$(PYTHON_EXE) flow/eco_image.py --before $(TOP_BUILD)/final.gds --after $(ECO_BUILD)/final.gds --def $(ECO_BUILD)/final.def \
+	  --patch $(ECO_PATCH) --window $(ECO_WINDOW) --width 800 --output $@
+
 eco-gds: $(ECO_BUILD)/final.gds
-eco-images: $(ECO_BUILD)/reports/routed.png $(ECO_BUILD)/reports/routed_spares.png
+eco-images: $(ECO_BUILD)/reports/routed.png $(ECO_BUILD)/reports/routed_spares.png $(ECO_BUILD)/reports/eco_change.png
 eco-layout: eco-source eco-synth $(ECO_BUILD)/final.odb eco-gds eco-report eco-images
 
 ECO_FORCE:
