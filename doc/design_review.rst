@@ -222,7 +222,7 @@ sign-off cases through it.
        and a failure counted at that edge leaves it set.
      - testbench cases of the patched bench: a read at the edge of a
        failure, and failures between two reads
-     - @E1STATUS@
+     - passed, run t14 (bench of the patched copy)
    * - E2
      - STATUS during a reset of the core domain alone was given as
        0x0000_0003 "with bit 2 as held" in the plan and as 0x0000_0003 with
@@ -233,7 +233,7 @@ sign-off cases through it.
        models the flag instead of fixed STATUS values.
      - testbench cases of a core reset alone with the flag set, and a STATUS
        read in the first cycle after it ends
-     - @E2STATUS@
+     - passed, run t14 (bench of the patched copy)
    * - E3
      - The patched synthesis builds ``csr_rdata[2]``'s new cone from cells
        that the clusters lack (AO222, NOR4), so copying its cones adds cells
@@ -247,7 +247,7 @@ sign-off cases through it.
        only.
      - the change's sign-off run: frozen (no cell added, removed, moved or
        resized), equiv and rtl
-     - @E3STATUS@
+     - passed, run t14
    * - E4
      - The scan shift fails any spare flop on a chain, and the spare check
        fails any spare whose output is used or whose input is not tied, so
@@ -260,7 +260,7 @@ sign-off cases through it.
        bad inputs that must fail: another spare spliced into chain 23, the
        flag's scan input tied, another spare's input moved off its tie, and
        a patch pin left on its tie
-     - @E4STATUS@
+     - passed, on the layout of run t14
    * - E5
      - The metal change leaves the grid as it is, so the command still reads
        about 2.56% at the top, and the ``ldpc_top:ir`` row does not name a
@@ -271,7 +271,7 @@ sign-off cases through it.
        ``ldpc_top_eco:ir``, with the same 'tool:' cause and its own
        figures, and its own rows in ``runs/signoff.csv``.
      - the change's whole sign-off run
-     - @E5STATUS@
+     - passed: t14 ends SIGNOFF OPEN on ``ldpc_top_eco:ir`` alone
 
 The reviewer also worked these through and found them sound: a failure at
 the edge of a register reset, no count in the first cycle after it, the

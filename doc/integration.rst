@@ -20,9 +20,9 @@ failure flag. Both layouts carry spare-cell clusters and decap cells.
 ``make integration-figures`` prints the pin map, the grid, the clock
 insertion, the budgets' reference registers and the timing arcs, from the
 views and from timing of the routed netlists. The engine is signed off. The
-top of release 1.1 ends SIGNOFF OPEN on its IR drop alone, the top of
-release 1.2 has had no whole sign-off run, and the open items are listed in
-the specification, section Sign-off status. What release 1.2 changes for the
+top of release 1.2 ends SIGNOFF OPEN on its IR drop alone (run t14), as the
+top of release 1.1 did (run t11), and the open items are listed in the
+specification, section Sign-off status. What release 1.2 changes for the
 chip is given in section Release 1.2.
 
 Pins

@@ -1794,6 +1794,20 @@ RTL and on the synthesized and routed engine netlists.
        core domain is in reset, each with an access in the first cycle after
        it ends
 
+Release 1.2's bench is the patch ``eco/failure_flag/tb.patch`` on a copy of
+the bench. It models the failure flag in every STATUS read and adds its
+cases to three runs, since the sign-off command takes twelve runs at most:
+``framing`` (a failed codeword and a framing error each setting the flag,
+reads that return and clear it, failures between two reads, a read with no
+failure, writes to STATUS, and one failure moved over ten core-clock offsets
+against reads on alternate ``reg_clk`` edges, so that some are counted at
+the edge of a read), ``core_reset`` (the flag set in mid-traffic and kept
+through a core reset, read in its first cycle after it and twice inside
+one) and ``reg_reset`` (the flag set and cleared by a register reset, with
+failures delivered inside it and a read in its first possible cycle). A
+read taken within 24 ns of a failed codeword's last ``cd_`` beat may return
+either value of the flag.
+
 The project's own scripts cover what the sign-off command does not.
 ``scripts/scan_shift.py`` shifts a pattern through every chain at the shift
 period, ``scripts/reset_x.py`` runs a four-state simulation of each level
@@ -1813,15 +1827,19 @@ Sign-off status
 
 The engine is signed off. Its whole sign-off run e09 ended SIGNOFF PASS with
 29 checks passed and five not applicable (frozen, antenna, levels, faults,
-and record, since the run wrote the record). The top's whole run t11, on the
-same engine layout and run, ended SIGNOFF OPEN with 28 checks passed, five
-not applicable (frozen, antenna, rebuilt, faults, record) and one open item,
-its IR drop. Both runs are of release 1.1, and the project's own checks ran
-on the same layouts: scan shift through every chain, the four-state reset
-simulation, flat timing in both modes at SS and FF, the spare clusters, the
-floorplan and scan targets, the SLVT share and the macro power, all passed.
-Coverage is 100% of lines and branches at both levels, and the mutant scores
-are 90% (control 95%) in the engine and 97% (control 95%) at the top.
+and record, since the run wrote the record). Release 1.2 keeps that engine.
+The changed top's whole run t14 (``signoff/ldpc_top_eco.toml``), on the same
+engine layout and run, ended SIGNOFF OPEN with 29 checks passed, frozen,
+equiv and rtl among them, four not applicable (antenna, rebuilt, faults,
+record) and one open item, its IR drop. The project's own checks ran on the
+same layouts: scan shift through every chain with the failure flag on its
+chain, the four-state reset simulation of the patched RTL, flat timing in
+both modes at SS and FF, the spare clusters with the change's six spares,
+the floorplan and scan targets, the SLVT share and the macro power, all
+passed. Coverage of the patched RTL is 100% of lines and branches, and the
+mutant scores are 90% (control 95%) in the engine and 97% (control 95%) at
+the top. The top of release 1.1 ended SIGNOFF OPEN on the same item in its
+run t11.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -1830,8 +1848,8 @@ are 90% (control 95%) in the engine and 97% (control 95%) at the top.
    * - item
      - figure
      - what is missing
-   * - top IR drop
+   * - top IR drop, release 1.2 and release 1.1
      - 2.56% / 2.56% by the sign-off command, which joins each engine
        through one node, and 0.49% / 0.67% by the top flow's estimate
-       (see `Power`_)
+       (see `Power`_), in both releases
      - a sign-off analysis that draws each engine's current at its joints

@@ -34,3 +34,21 @@ ldpc_top,setup_slack_ns,0.065605
 ldpc_top,synth_cells,4913
 ldpc_top,timed_endpoints,11647
 ldpc_top,wire_length_um,166616
+ldpc_top_eco,bench_codeword_interval_cycles,870.5
+ldpc_top_eco,bench_codeword_latency_cycles,5097
+ldpc_top_eco,bench_pass_cycles,580
+ldpc_top_eco,bench_workload_end_ns,23342
+ldpc_top_eco,bench_workload_start_ns,7028.9
+ldpc_top_eco,cell_area_um2,1329.27
+ldpc_top_eco,core_area_um2,88249.8
+ldpc_top_eco,die_area_um2,89616.8
+ldpc_top_eco,excepted_endpoints,172
+ldpc_top_eco,exceptions,23
+ldpc_top_eco,hold_slack_ns,0.014995
+ldpc_top_eco,max_delays_ns,0.937
+ldpc_top_eco,period_ns,0.937
+ldpc_top_eco,power_mw,276.422
+ldpc_top_eco,setup_slack_ns,0.065605
+ldpc_top_eco,synth_cells,4948
+ldpc_top_eco,timed_endpoints,11652
+ldpc_top_eco,wire_length_um,166757

@@ -11,82 +11,98 @@ a 250 MHz register clock, in two levels, `ldpc_engine` and `ldpc_top`.
 
 ![ldpc_top, routed](doc/images/top_routed.png)
 
-**Status of release 1.1: the engine is signed off; the top is not, on one
-item.** Release 1.1 adds spare-cell clusters and decap cells to both levels,
-times the hierarchy flat in scan shift as well, and closes the gaps found in
-the hand-off views of release 1.0. The engine's whole sign-off run ends
-SIGNOFF PASS (run e09). The top's whole run ends SIGNOFF OPEN (run t11):
-every check passes but its static IR drop, which the sign-off command reads
-at 2.56% against 1.0% because it joins each engine's current through one
-node. That item stays listed in `signoff/pending` as a fault of the command,
-with the project's own estimate of 0.67% standing in. The figures below come
-from those runs, on the sources of release 1.1 (commit fe79b3e, see
-Releases), unless another run is named, and `make signoff` from a clean
-checkout of that commit reproduced every one of them (record c02).
+**Status of release 1.2: the engine is signed off; the top is not, on one
+item.** Release 1.2 adds a failure flag, STATUS bit 2, to the top's
+register block as a change of metal layers only on the routed top of
+release 1.1: six spare cells take on the flag and its read, 17 nets change,
+and masks V5 and above are those of release 1.1. The engine does not change.
+The engine's whole sign-off run ends SIGNOFF PASS (run e09, release 1.1's
+engine), and the changed top's whole run ends SIGNOFF OPEN (run t14) with
+frozen, equiv and rtl passing and no cell added, removed, moved or resized.
+Every check passes there but the static IR drop, which the sign-off command
+reads at 2.56% against 1.0% on the unchanged grid because it joins each
+engine's current through one node, as in release 1.1. That item stays listed
+in `signoff/pending` as a fault of the command, with the project's own
+estimate of 0.67% standing in. The figures below come from those runs, on
+the sources of release 1.2 (commit @RELEASE@, see Releases), unless another
+run is named, and `make signoff` from a clean checkout of that commit
+reproduced them (record @RECORD@).
 
 ## Targets and results
 
 Records of every run are in `runs/` (`runs/runs.csv` lists them, and
-`runs/signoff.csv` holds the recorded figures of e09 and t11). Power, IR drop
-and macro power rest on the fake SRAMs' typical-only models and are
-estimates. Where a figure moved from release 1.0 (runs e07 and t08), the
-last column gives the 1.0 value and the cause.
+`runs/signoff.csv` holds the recorded figures of e09, t11 and t14). Power, IR
+drop and macro power rest on the fake SRAMs' typical-only models and are
+estimates. Where a figure moved from release 1.1 (runs e09 and t11), the
+last column gives the 1.1 value and the cause.
 
-| target | limit | measured (1.1) | run | 1.0 and cause |
+| target | limit | measured (1.2) | run | 1.1 and cause |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +44.8 ps, top +65.6 ps, flat +37.7 ps | e09, t11, flat timing of `make signoff` | +75.9, +93.0, +70.3 ps; rebuilt placement and clock trees; the worst paths are as in 1.0 (the engine's C1 shift, the top's `cd_ready`), with more clock skew against them |
-| hold at SS and FF, 10 ps | 0 | engine +14.2 ps, top +15.0 ps, flat +14.2 ps | e09, t11, flat timing | engine +15.2, top +14.3 ps; rebuilt trees and repair |
-| flat timing in scan shift, 10 ns | 0 | setup +361.3 ps at SS, hold +14.2 ps at FF | flat timing of `make signoff` | not timed in 1.0 |
-| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | t11 | |
-| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns | met from the mean register arrival | t11 (sdc, slack) | |
-| engine outline | 56% utilization, aspect within 1.5, at most 13,398 um2 | 56.3% routed without spares (57.2% with them), 1.492, 141.372 by 94.770 um (13,397.8 um2) | e09, targets of `make signoff` | 55.9%; more repair buffers |
-| top outline | 2:1, channels of 12 um, at most 89,617 um2 | 423.36 by 211.68 um (89,616.8 um2), channels 11.96 to 12.00 um | t11, `scripts/check_top_floorplan.py` | |
-| cells | engine 28,000, top 18,000 | engine 10,646, top 4,913 synthesized | e09, t11 | top 4,905; synthesis reads the rebuilt engine's timing view |
-| spare cells | about 1.5% of placed cells, every logic cell within about 25 um of a complete cluster | engine 240 (1.65%), top 198 (2.27%), farthest logic cell 22.4 um | `make check-spares` | new in 1.1 |
-| decap | free row space filled | engine 8,778 cells (23.1 pF), top 77,636 (389.4 pF), leakage 1.50 uW for the chip at the typical corner | `make decap-summary` | new in 1.1 |
-| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e09, t11 (routing) | |
+| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +44.8 ps, top +65.6 ps, flat +37.7 ps | e09, t14, flat timing of `make signoff` | |
+| hold at SS and FF, 10 ps | 0 | engine +14.2 ps, top +15.0 ps, flat +14.2 ps | e09, t14, flat timing | |
+| flat timing in scan shift, 10 ns | 0 | setup +361.3 ps at SS, hold +14.2 ps at FF | flat timing of `make signoff` | |
+| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | t14 | |
+| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns | met from the mean register arrival | t14 (sdc, slack) | |
+| new paths of the change, slow corner setup / fast corner hold | 0 | into the flag +1,457.9 / +56.5 ps; into `csr_rdata[2]`'s port register +1,269.2 / +64.1 ps; scan into the flag and out of it to `csr_rdata[8]` hold +22.7 and +30.2 ps | t14 (timing of every endpoint) | `csr_rdata[2]` +1,269.4 / +63.2 ps, `csr_rdata[8]`'s scan input +20.0 ps, where the flag now stands between |
+| metal-only change | no cell added, removed, moved or resized; fill and decap stay | 0 of each; 6 spares used, 17 nets changed (6 rerouted, 5 extended, 6 new); M1 to M5 and V1 to V4 change, V5 to V9 and M6 to M9 held | t14 (frozen, goals), `make eco-report` | new in 1.2 |
+| engine outline | 56% utilization, aspect within 1.5, at most 13,398 um2 | 56.3% routed without spares (57.2% with them), 1.492, 141.372 by 94.770 um (13,397.8 um2) | e09, targets of `make signoff` | |
+| top outline | 2:1, channels of 12 um, at most 89,617 um2 | 423.36 by 211.68 um (89,616.8 um2), channels 11.96 to 12.00 um | t14, `scripts/check_top_floorplan.py` | |
+| cells | engine 28,000, top 18,000 | engine 10,646, top 4,948 synthesized; the changed top keeps release 1.1's 8,948 placed cells | e09, t14 | top 4,913; the patched RTL's synthesis, which is the equivalence reference alone |
+| spare cells | about 1.5% of placed cells, every logic cell within about 25 um of a complete cluster | engine 240 (1.65%), top 198 (2.27%), of which the change uses 6; farthest logic cell 22.4 um | `make check-spares-eco` | none used |
+| decap | free row space filled | engine 8,778 cells (23.1 pF), top 77,636 (389.4 pF), leakage 1.50 uW for the chip at the typical corner | `make decap-summary` | |
+| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e09, t14 (routing) | |
 | SLVT share | 32% of instances | 2.5% of the chip's | targets of `make signoff` | |
-| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.56% / 2.56% by the command (open, "tool:"), 0.49% / 0.67% by the own estimate; sum 3.46% / 3.42% by the command, 1.38% / 1.53% with the estimate | e09, t11, estimate of `make signoff` | top estimate 0.49% / 0.50%; the VSS worst point is now a clock leaf buffer of the east strip |
-| macro power on the workload | 3 mW a 256x64, 2 mW a 64x64 | lowest 3.010 mW and 5.874 mW, nothing added | e09, t11, `scripts/macro_power.py check` | |
-| block power on the workload, typical corner | | 276.4 mW, engine 61.1 mW | t11, e09 | 275.8 and 61.0 mW; spare flops on the clock trees |
-| pass turnaround | 584 cycles | 580 | bench (`FIGURE pass_cycles`), e09, t11 | |
-| codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`), t11 | |
-| codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | bench (`FIGURE codeword_latency_cycles`), t11 | |
+| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.56% / 2.56% by the command (open, "tool:"), 0.49% / 0.67% by the own estimate; sum 3.46% / 3.42% by the command, 1.38% / 1.53% with the estimate | e09, t14, estimate of `make signoff` | |
+| macro power on the workload | 3 mW a 256x64, 2 mW a 64x64 | lowest 3.010 mW and 5.874 mW, nothing added | e09, t14, `scripts/macro_power.py check` | |
+| block power on the workload, typical corner | | 276.4 mW, engine 61.1 mW | t14, e09 | |
+| pass turnaround | 584 cycles | 580 | bench (`FIGURE pass_cycles`), e09, t14 | |
+| codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`), t14 | |
+| codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | bench (`FIGURE codeword_latency_cycles`), t14 | |
 | codeword latency, 1 to 15 passes | 580P + 1,106 to the first `cd_` beat, 580P + 1,617 to the last | exactly as specified | bench run `passes`, `doc/latency.rst` | |
 | 256x128 instances | none | none | `scripts/memlist.py check` | |
-| scan chains | every flop but the spares, at most 1,000 a chain | 24 chains, longest 674, all shift; 142 spare flops off the chains | scan shift of `make signoff` | |
-| coverage | 90% lines and branches | 100% and 100% | e09, t11 | |
-| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | e09, t11 | |
+| scan chains | every flop but the spares, at most 1,000 a chain | 24 chains, longest 674, all shift; the `reg_clk` chain holds 240 flops with the flag; 141 spare flops off the chains | scan shift of `make signoff` | 239 flops and 142 spare flops off the chains |
+| coverage | 90% lines and branches | 100% and 100% | e09, t14 | |
+| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | e09, t14 | |
 
 ## Closed and open
 
 Closed: every check of the sign-off command at the engine (SIGNOFF PASS,
-e09), and every check but IR drop at the top (t11), its `levels` check
-included; the codeword latencies of the specification, judged by the bench
-to the cycle; at both levels, the scan shift through every chain on the
-routed netlists with the spare flops named off the chains, the four-state
-reset simulation, flat timing in both modes at SS and FF, the spare
-clusters, the floorplan and scan targets, the SLVT share and each memory
-macro's power against the requirements' figure.
+e09), and every check but IR drop at the changed top (t14), its `frozen`,
+`equiv`, `rtl` and `levels` checks included; the failure flag's function in
+the patched bench, with 100% of lines and branches; the codeword latencies
+of the specification, judged by the bench to the cycle; on the engine and
+the changed top, the scan shift through every chain on the routed netlists
+with the flag on its chain and the other spare flops named off the chains,
+the four-state reset simulation of the patched RTL, flat timing in both
+modes at SS and FF, the spare clusters with the change's six spares
+accepted and no other, the floorplan and scan targets, the SLVT share and
+each memory macro's power against the requirements' figure.
 
 Open:
 
-- Top IR drop (`ldpc_top:ir`, a fault of the command). The sign-off command
-  (1.6d) joins each engine's whole current, 87 mA a rail, to the middles of
-  its M6 pins through one node, so it counts again the engine's own M6 detour
-  to its joints and reads 2.56% on VDD and on VSS, which with the engine's
-  0.90% and 0.86% is over the 3% in all. Only the four engine nodes exceed
-  1.0% in its map. With each joint's current from the engine's own run and
-  the top's cells at their workload power, the top flow's estimate
-  (`flow/ldpc_top/ir_drop.tcl`) reads 0.49% and 0.67% against the top's 1.0%
-  (records t03, t05, t08, t11).
+- Top IR drop (`ldpc_top_eco:ir`, and `ldpc_top:ir` for the release 1.1
+  top, a fault of the command). The sign-off command (1.6d) joins each
+  engine's whole current, 87 mA a rail, to the middles of its M6 pins
+  through one node, so it counts again the engine's own M6 detour to its
+  joints and reads 2.56% on VDD and on VSS, which with the engine's 0.90%
+  and 0.86% is over the 3% in all. Only the four engine nodes exceed 1.0% in
+  its map. With each joint's current from the engine's own run and the
+  top's cells at their workload power, the top flow's estimate
+  (`flow/ldpc_top/ir_drop.tcl`) reads 0.49% and 0.67% against the top's
+  1.0% (records t03, t05, t08, t11, t14). The change keeps the grid, so the
+  figures are those of release 1.1.
 - The top's spare cells are 2.27% of its placed cells, over the aim of about
   1.5%, because its logic lies in strips the width of the die and every
   logic cell must lie within 25 um of a cluster (specification, Spare cells).
 
 Known and left as built: `csr_rdata` is not gated during a register reset
 (interface specification), and the mutant survivors of records e05 and t06
-change nothing that a legal input reaches.
+change nothing that a legal input reaches. The patched bench accepts either
+value of the flag in a STATUS read taken within 24 ns of a failed
+codeword's last `cd_` beat, since the flag is set 12 to 16 ns after it in
+the register domain, and it cannot tell from the ports whether a failure
+was counted at the very edge of a read while the flag was already set
+(record t14).
 
 RTL freeze is declared on the RTL of commit 96df538. The outlines are
 141.372 by 94.770 um (13,397.8 um2) for the engine, from the 56% utilization
@@ -96,7 +112,10 @@ or a failing test. One change has been made since, in commit 52995e3: the
 collector lost the five cycles by which the six-pass codeword latency missed
 the specification (5,102 cycles against 5,097, a failing figure of the top's
 sign-off limits), record t06. Release 1.1 changed no RTL, bench or vector,
-and both outlines stand.
+and both outlines stand. Release 1.2 leaves `rtl/` and `tb/` as frozen and
+changes the top as a metal-only change: its RTL and bench changes are
+patches in `eco/failure_flag/`, which make applies to a copy
+(specification, Metal-only changes).
 
 ## Using the repository
 
@@ -105,27 +124,33 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the model and the generated vectors, runs the sign-off command's
-lock, design, bench, coverage and mutant checks on both levels, places the
-engine and holds it to its constraints and floorplan targets, proves the
-placed netlist equal to the RTL, runs the early sign-off on both levels,
-checks the memory list and the memories of both levels, and regenerates the
-decap table (see below).
+lock, design, bench, coverage and mutant checks on both levels and on the
+patched copy of release 1.2's top, places the engine and holds it to its
+constraints and floorplan targets, proves the placed netlist equal to the
+RTL, runs the early sign-off on both levels, checks the memory list and the
+memories of both levels, and regenerates the decap table (see below).
 
-Other targets: `make engine` and `make top` build each level from the RTL to
-GDS. `make handoff` writes the views that the chip receives for each level in
-`build/handoff/ldpc_engine/` and `build/handoff/ldpc_top/`: the GDS, the LEF
-abstract, the netlist without fill, Liberty and SPEF for the slow, typical
-and fast corners, and the SDC of the `func` and `shift` modes. A manifest in
-each folder lists every file with its size, the commit it was built from and
-the level's last whole sign-off run. `make integration-figures` then prints
-the figures of the integration notes from those views, beside the same
-figures timed on the routed netlists of both levels, and
+Other targets: `make engine` and `make top` build the engine and the release
+1.1 top from the RTL to GDS, and `make eco-layout` applies release 1.2's
+change to that top in `build/ldpc_top_eco/` (specification, Metal-only
+changes). `make handoff` writes the views of release 1.2 that the chip
+receives for each level in `build/handoff/ldpc_engine/` and
+`build/handoff/ldpc_top/`: the GDS, the LEF abstract, the netlist without
+fill, Liberty and SPEF for the slow, typical and fast corners, and the SDC
+of the `func` and `shift` modes. `make handoff HANDOFF_RELEASE=1.1` writes
+those of release 1.1 in `build/handoff_1_1/`. A manifest in each folder
+lists every file with its size, the release, the commit it was built from
+and the level's last whole sign-off run. `make integration-figures` then
+prints the figures of the integration notes from those views, beside the
+same figures timed on the routed netlists of both levels, and
 `make handoff-spef-compare` sets each level's hand-off SPEF beside the
-parasitics of its last whole sign-off run. `make signoff` rebuilds
-both levels, runs the sign-off command's whole run on each, the engine first,
-then the top flow's IR estimate and the project's own checks, and fails if
-any of them fails (`SIGNOFF_FLAGS=--record` records the runs' figures).
-`make model` runs the model's code checks.
+parasitics of its last whole sign-off run. `make signoff` rebuilds the
+engine, the release 1.1 top and the changed top, runs the sign-off
+command's whole run on the engine and on the changed top, then the changed
+top's IR estimate and the project's own checks on both, and fails if any of
+them fails (`SIGNOFF_FLAGS=--record` records the runs' figures). The release
+1.1 top keeps its own run, `make signoff-top-run`. `make model` runs the
+model's code checks.
 
 The project needs the installed `signoff` command for its sign-off, and only
 its SIGNOFF PASS counts as signed off. It also needs the tools named in
