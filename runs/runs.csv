@@ -21,3 +21,5 @@ e10,ldpc_engine,fe79b3e,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS unde
 t12,ldpc_top,fe79b3e,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL under --release on the pending ir row alone: make signoff from a clean checkout; every figure equal to t11
 t13,ldpc_top,e90b1b5,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml: release 1.2's change before the bench patch; the bench's STATUS reads after failures expected bit 2 at 0; frozen equiv rtl and every layout check passed; ir open (tool)
 t14,ldpc_top,044b874,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF OPEN of signoff/ldpc_top_eco.toml: ir only (tool; 2.56%/2.56% by the command and 0.49%/0.67% by the own estimate); recorded; release 1.2 failure flag on 6 spares with 0 cells added removed moved or resized and 17 nets changed
+e11,ldpc_engine,661afac,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff of release 1.2 from a clean checkout; every figure equal to e09
+t15,ldpc_top,661afac,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone: make signoff of release 1.2 from a clean checkout; every figure equal to t14

@@ -24,9 +24,9 @@ reads at 2.56% against 1.0% on the unchanged grid because it joins each
 engine's current through one node, as in release 1.1. That item stays listed
 in `signoff/pending` as a fault of the command, with the project's own
 estimate of 0.67% standing in. The figures below come from those runs, on
-the sources of release 1.2 (commit @RELEASE@, see Releases), unless another
+the sources of release 1.2 (commit 661afac, see Releases), unless another
 run is named, and `make signoff` from a clean checkout of that commit
-reproduced them (record @RECORD@).
+reproduced them (record c03).
 
 ## Targets and results
 
@@ -255,16 +255,20 @@ change a release.
 |---|---|---|---|
 | 1.0 | bdfd2f0 | `ldpc_engine` signed off (e07); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t08) | |
 | 1.1 | fe79b3e | `ldpc_engine` signed off (e09); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t11) | spare-cell clusters and decap cells in both levels; flat timing in scan shift; the top's `reg_clk` tree brought to the `core_clk` tree's mean; memory views marked as macros in the flow's timing sessions, so that the port budgets count from the registers alone; the hand-off SPEF compared with sign-off's extraction and the models' hold, scan and reset arcs compared with flat timing; no RTL, bench or vector changed |
+| 1.2 | 661afac | `ldpc_engine` signed off (e09, release 1.1's engine); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t14, `signoff/ldpc_top_eco.toml`) | failure flag, STATUS bit 2, cleared on read, as a metal-only change of the routed release 1.1 top on six spare cells (patches in `eco/failure_flag/`, stages `eco_connect`, `eco_route`, `final`); 17 nets changed on M1 to M5, no cell added, removed, moved or resized; the change's own sign-off configuration with a frozen table; scan and spare checks that take the change's patch; hand-off views of 1.2 by default and of 1.1 on request; `rtl/`, `tb/`, constraints and flow of 1.1 unchanged |
 
 Release 1.0 was rebuilt by `make signoff` from a clean checkout of its commit
 with every figure unchanged (runs e08 and t09, record c01). Release 1.1 was
 rebuilt the same way with the release bars, in 51.7 minutes, with every
 figure equal to e09 and t11, and `make handoff` wrote its 22 views in that
-checkout (runs e10 and t12, record c02). The commits after fe79b3e change
-only documents and run records. Under
-`signoff run --release`, where an open item fails, `ldpc_engine` passes and
-`ldpc_top` fails on its pending IR row alone, in both releases (records r01
-and c02). Each release contains both levels at full size with their hand-off
+checkout (runs e10 and t12, record c02). Release 1.2 was rebuilt so as well,
+the release 1.1 top and the change on it included, in 37.9 minutes, with
+every figure equal to e09 and t14 and the changed top's DEF unchanged, and
+`make handoff` wrote the 22 views of 1.2 and the 22 of 1.1 in that checkout
+(runs e11 and t15, record c03). The commits after 661afac change only
+documents and run records. Under `signoff run --release`, where an open item
+fails, `ldpc_engine` passes and `ldpc_top` fails on its pending IR row
+alone, in all three releases (records r01, c02 and c03). Each release contains both levels at full size with their hand-off
 views (`make handoff`), the specification, the interface specification, the
 integration notes, the latency note and the design review.
 
@@ -277,7 +281,8 @@ integration notes, the latency note and the design review.
 | `model/` | bit-exact reference model |
 | `tb/`, `tests/` | top-level bench, generated vectors in `tests/cases/`, own check harnesses |
 | `sdc/` | constraints by level and mode |
-| `flow/` | layout scripts, one a stage |
+| `flow/` | layout scripts, one a stage, and the metal-only change's stages and make include (`flow/eco/`) |
+| `eco/` | metal-only changes: RTL and bench patches and netlist patch of each (release 1.2's `failure_flag`) |
 | `tools/` | tool commands and versions |
 | `scripts/` | memory list and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
