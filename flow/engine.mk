@@ -12,6 +12,7 @@ endif
 ENGINE_BUILD := build/ldpc_engine
 ENGINE_DESIGN := designs/ldpc_engine.json
 ENGINE_SDC := sdc/ldpc_engine_func.sdc
+ENGINE_SDC_INCLUDES :=
 ENGINE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN))
 
 ENGINE_STAGES := 1_floorplan 2_tapcell 3_pdn 4_scan 5_gpl 6_stitch 6_spares 7_place 8_cts 9_groute 9_decap 10_route final
@@ -46,7 +47,7 @@ ENGINE_INPUT_10_route := $(ENGINE_BUILD)/9_decap.odb
 ENGINE_INPUT_final := $(ENGINE_BUILD)/10_route.odb
 
 ENGINE_CORNERS := slow typical fast
-ENGINE_FLOW_COMMON := flow/settings.tcl flow/common.tcl $(ENGINE_SDC) flow/memories.json
+ENGINE_FLOW_COMMON := flow/settings.tcl flow/common.tcl $(ENGINE_SDC) $(ENGINE_SDC_INCLUDES) flow/memories.json
 
 # the views of the memory shapes that the netlist uses, which also fails
 # on any shape that is withdrawn or too wide
@@ -79,7 +80,7 @@ engine: place-engine gds-engine views-engine route-image-engine ir-engine check-
 
 # synthesis
 $(ENGINE_BUILD)/synth.stamp: FORCE
-	$(call write_stamp,$@,$(ENGINE_RTL) tools/synth.tcl $(ENGINE_SDC) flow/memories.json scripts/memlist.py,$(SYNTH_VERSION))
+	$(call write_stamp,$@,$(ENGINE_RTL) tools/synth.tcl $(ENGINE_SDC) $(ENGINE_SDC_INCLUDES) flow/memories.json scripts/memlist.py,$(SYNTH_VERSION))
 
 $(ENGINE_BUILD)/synth.v: $(ENGINE_BUILD)/synth.stamp
 	python3 scripts/memlist.py check $(ENGINE_RTL)
