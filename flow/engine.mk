@@ -189,3 +189,13 @@ early-engine: $(ENGINE_BUILD)/7_place.odb
 	signoff run signoff/ldpc_engine.toml --early $(ENGINE_BUILD)/7_place.def --out build/signoff_early_engine
 
 FORCE:
+
+# worst slack of each path class at placement, after the tree, at global
+# route and after routing
+ENGINE_CLASS_STAGES := 7_place 8_cts 9_groute final
+.PHONY: classes-engine
+classes-engine: $(ENGINE_BUILD)/final.odb
+	for stage in $(ENGINE_CLASS_STAGES); do \
+	  CLASS_STAGE=$$stage $(ENGINE_FLOW_ENV) $(PNR_RUN) scripts/path_classes.tcl > $(ENGINE_BUILD)/classes_$$stage.log 2>&1 \
+	    || { tail -20 $(ENGINE_BUILD)/classes_$$stage.log; exit 1; }; \
+	done

@@ -1,0 +1,85 @@
+# worst setup slack of each path class of the speed-grade plan at the slow
+# corner, and the worst hold slack at the fast one, on one stage's database
+source flow/settings.tcl
+source flow/common.tcl
+
+set stage $::env(CLASS_STAGE)
+set corners {slow fast}
+if {$stage in {5_gpl 7_place}} {
+  open_stage $stage $corners
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  open_stage $stage $corners
+  if {$stage eq "final"} {
+    foreach corner $corners {
+      read_spef -corner $corner $build/final.spef
+    }
+  } elseif {$stage in {9_groute 9_decap}} {
+    read_guides $build/9_groute.guide
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# functional mode, as in sign-off
+set_case_analysis 0 [get_ports scan_en]
+
+# classes by their endpoints
+set classes {
+  "C0 read addresses"           {u_sequencer.u_address.* u_load.u_address.* u_unload.u_address.* u_column.c*_row_block*}
+  "C1 shifts"                   {u_column.c2_shift*}
+  "C1 bank multiplexer"         {u_banks.c2_received* u_banks.c2_decision*}
+  "C2 forward rotations"        {u_column.c3_aligned*}
+  "C3 aligned syndrome words"   {u_column.c4_aligned*}
+  "C4 population counts"        {u_histogram.c5_partial*}
+  "C4 reverse rotations"        {u_column.c5_syndrome*}
+  "C5 zero flags"               {u_column.zero_flag* u_column.all_zero*}
+  "C5 population counts"        {u_histogram.c6_total*}
+  "C6 pass counts"              {u_histogram.count*}
+  "C7 threshold"                {u_histogram.threshold*}
+  "load and unload states"      {u_load.* u_unload.*}
+}
+
+proc class_pins {patterns} {
+  set pins {}
+  foreach pattern $patterns {
+    foreach inst [get_cells -quiet $pattern] {
+      if {![[sta::sta_to_db_master [$inst liberty_cell]] isSequential]} continue
+      foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc worst_path {to corner side} {
+  set paths [find_timing_paths -to $to -path_delay $side -scene $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  list [sta::time_sta_ui [$path slack]] [get_full_name [$path endpoint]]
+}
+
+set report [open $reports/${stage}_classes.rpt w]
+puts $report [format "%-28s %9s  %s" class "slow (ps)" "worst endpoint"]
+dict for {name patterns} $classes {
+  set pins [class_pins $patterns]
+  if {![llength $pins]} {
+    error "class $name matches no register"
+  }
+  lassign [worst_path $pins slow max] slack endpoint
+  if {$slack eq ""} {
+    error "class $name has no timed path"
+  }
+  puts $report [format "%-28s %+9.1f  %s" $name $slack $endpoint]
+}
+foreach {corner side label} {slow max "worst setup, slow" fast min "worst hold, fast"} {
+  set path [lindex [find_timing_paths -path_delay $side -scene $corner -group_path_count 1 -sort_by_slack] 0]
+  puts $report [format "%-28s %+9.1f  %s" $label [sta::time_sta_ui [$path slack]] [get_full_name [$path endpoint]]]
+}
+close $report
+puts [read [open $reports/${stage}_classes.rpt]]
