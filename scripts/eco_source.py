@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Copy rtl/ and tb/ under a build folder, apply an ECO's patches there, and
-write a design file that names the patched copies."""
+"""Copy rtl/ and tb/ under a build folder, apply patches there in the order
+given, and write a design file that names the patched copies, with the clock
+periods and constraints of a speed grade where one is given."""
 
 import argparse
 import json
@@ -14,6 +15,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="the frozen design file")
     parser.add_argument("--source", required=True, help="folder of the patched copy, emptied first")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="period and target of a clock port in the design file, in ns")
+    parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints in the design file")
     parser.add_argument("patches", nargs="+", help="unified diffs against the project's root (a/ and b/ prefixes)")
     args = parser.parse_args()
 
@@ -38,6 +42,20 @@ def main():
         print(f"applied {patch}: {', '.join(sorted(changed))}")
 
     design = json.loads(Path(args.design).read_text())
+
+    for entry in args.period:
+        port, _, value = entry.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            sys.exit(f"ECO SOURCE FAIL: the design file has no clock {port} for --period {entry}")
+        try:
+            period = float(value)
+        except ValueError:
+            sys.exit(f"ECO SOURCE FAIL: --period {entry} gives no period in ns")
+        clocks[0]["period_ns"] = period
+        clocks[0]["target_ns"] = period
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
 
     def moved(path):
         return str(source / path) if path.split("/", 1)[0] in ("rtl", "tb") else path
