@@ -21,18 +21,26 @@ all: engine top
 # the engine target is the engine flow's own
 top: top-layout
 
-# Sign-off of release 1.2, rebuilt from the sources: the engine first, since
-# the top reads its views and its run, then the top of release 1.1, whose
-# routed database the change starts from, then the change and its run, then
-# the own drop estimate of the changed top, which takes the engines'
-# currents from the engine's run and its cells' power from the top's, and
-# then the project's checks on both runs. Every step runs, and any failure
-# fails the target. The release 1.1 top keeps its own run, signoff-top-run.
+# Sign-off of both grades, rebuilt from the sources. Release 1.2 comes
+# first: the engine, since the top reads its views and its run, then the top
+# of release 1.1, whose routed database the change starts from, then the
+# change and its run, then the own drop estimate of the changed top, which
+# takes the engines' currents from the engine's run and its cells' power from
+# the top's, and then the project's checks on both runs. Release 2.0 follows
+# in the same order, engine and top, whose floorplans read release 1.x's.
+# Every step runs, and any failure fails the target. The release 1.1 top
+# keeps its own run, signoff-top-run.
 SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
 SIGNOFF_TOP_OUT = build/signoff/ldpc_top
 SIGNOFF_ECO_OUT = build/signoff/ldpc_top_eco
-.PHONY: signoff signoff-engine-run signoff-top-run signoff-eco-run
-signoff: engine
+.PHONY: signoff signoff-1067 signoff-1200 signoff-engine-run signoff-top-run signoff-eco-run
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1067 || status=1; \
+	$(MAKE) --no-print-directory signoff-1200 || status=1; \
+	exit $$status
+
+signoff-1067: engine
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-engine-run || status=1; \
 	$(MAKE) --no-print-directory top-layout || status=1; \
@@ -41,6 +49,16 @@ signoff: engine
 	$(MAKE) --no-print-directory ir-eco ENGINE_IR=$(SIGNOFF_ENGINE_OUT)/ir ECO_POWER=$(SIGNOFF_ECO_OUT)/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory checks-eco CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_ECO_OUT) \
 	  CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v CHECK_TOP_DEF=$(ECO_BUILD)/final.def || status=1; \
+	exit $$status
+
+signoff-1200: engine
+	@status=0; \
+	$(MAKE) --no-print-directory engine-1200 || status=1; \
+	$(MAKE) --no-print-directory signoff-engine-1200-run || status=1; \
+	$(MAKE) --no-print-directory top-1200 || status=1; \
+	$(MAKE) --no-print-directory signoff-top-1200-run || status=1; \
+	$(MAKE) --no-print-directory ir-top-1200 || status=1; \
+	$(MAKE) --no-print-directory checks-1200 || status=1; \
 	exit $$status
 
 # The whole runs have targets of their own because make runs a recipe line
@@ -74,7 +92,7 @@ cases:
 # failure fails the target.
 CI_BUILD ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model cases signoff-engine signoff-top signoff-eco placed faults equiv early-engine early-top floorplan memlist decap
+CI_STEPS := model cases signoff-engine signoff-top signoff-eco signoff-1200 placed faults equiv early-engine early-top floorplan memlist decap
 CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -130,6 +148,12 @@ ci-signoff-top:
 # release 1.2's patched copy of the top's sources, with the same checks
 ci-signoff-eco: eco-source
 	signoff run signoff/ldpc_top_eco.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_top_eco
+
+# the 1,200 MHz grade's design files and configurations, and its bench at
+# 833 ps on the grade's patched copy
+ci-signoff-1200: grade-source
+	signoff run signoff/ldpc_engine_1200.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_engine_1200
+	signoff run signoff/ldpc_top_1200.toml -j $(THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_top_1200
 
 # The engine is checked once placed. Before detailed placement its cells
 # are off the rows, so no rail reaches them, and the scan inputs are open

@@ -26,7 +26,48 @@ place-engine-1200: $(GRADE_SOURCE)/design.json $(GRADE_ENGINE_OUTLINE)
 engine-1200: $(GRADE_SOURCE)/design.json $(GRADE_ENGINE_OUTLINE)
 	$(MAKE) --no-print-directory engine $(GRADE_ENGINE_VARS)
 
+# the grade's whole runs, the engine's first, since the top's levels check
+# reads it
 SIGNOFF_ENGINE_1200_OUT = build/signoff/ldpc_engine_1200
-.PHONY: signoff-engine-1200-run
+SIGNOFF_TOP_1200_OUT = build/signoff/ldpc_top_1200
+.PHONY: signoff-engine-1200-run signoff-top-1200-run
 signoff-engine-1200-run: $(GRADE_SOURCE)/design.json
 	signoff run signoff/ldpc_engine_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ENGINE_1200_OUT)
+
+signoff-top-1200-run: $(GRADE_SOURCE)/design.json
+	signoff run signoff/ldpc_top_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_1200_OUT)
+
+# The top's own drop estimate at the grade's workload power, from the
+# grade's whole runs, as for release 1.x.
+GRADE_ENGINE_IR = $(SIGNOFF_ENGINE_1200_OUT)/ir
+GRADE_TOP_POWER = $(SIGNOFF_TOP_1200_OUT)/power/instances.tsv
+$(GRADE_ENGINE_IR)/VDD.current.csv $(GRADE_ENGINE_IR)/VSS.current.csv $(GRADE_TOP_POWER):
+	@echo "$@ is missing: it comes from a whole sign-off run of the grade's level"; exit 1
+
+$(TOP_1200_BUILD)/reports/ir_drop.rpt: $(TOP_1200_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/grade_stage.tcl \
+	  flow/ldpc_top/common.tcl scripts/engine_joint_currents.py scripts/engine_feed_points.py scripts/macro_power.py \
+	  $(GRADE_TOP_POWER) $(GRADE_ENGINE_IR)/VDD.current.csv $(GRADE_ENGINE_IR)/VSS.current.csv
+	ENGINE_IR=$(GRADE_ENGINE_IR) TOP_POWER=$(GRADE_TOP_POWER) $(TOP_1200_FLOW_ENV) TOP_STAGE=flow/ldpc_top/ir_drop.tcl \
+	  $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(TOP_1200_BUILD)/ir_drop.log 2>&1 \
+	  || { tail -20 $(TOP_1200_BUILD)/ir_drop.log; exit 1; }
+
+.PHONY: ir-top-1200 checks-1200 reset-x-top-1200
+ir-top-1200: $(TOP_1200_BUILD)/reports/ir_drop.rpt
+
+# The project's own checks on both levels of the grade, with its layouts,
+# runs and constraints in the CHECK_ variables. The top's reset simulation
+# reads the grade's patched RTL.
+GRADE_CHECK_VARS = ENGINE_BUILD=$(GRADE_ENGINE_BUILD) TOP_BUILD=$(TOP_1200_BUILD) CHECKS_BUILD=build/checks_1200 \
+	CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_1200_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_TOP_1200_OUT) \
+	FLAT_SDC=$(TOP_1200_SDC) MACRO_POWER_TOP_CONFIG=signoff/ldpc_top_1200.power.toml
+GRADE_RTL_PATCHED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(TOP_1200_PATCHES))
+reset-x-top-1200: $(TOP_1200_SOURCE)/design.json
+	python3 scripts/reset_x.py top --simulator '$(SIM_RTL_RUN)' --work build/checks_1200/reset_x_top \
+	  $(foreach file,$(GRADE_RTL_PATCHED),--replace $(file)=$(TOP_1200_SOURCE)/$(file))
+
+checks-1200: $(TOP_1200_SOURCE)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory -k scan-shift-engine scan-shift-top reset-x-engine flat-timing check-targets macro-power \
+	  check-spares $(GRADE_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory reset-x-top-1200 || status=1; \
+	exit $$status

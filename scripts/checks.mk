@@ -128,10 +128,11 @@ check-targets:
 # the requirements' figure, and a table with one RAM under it, which the
 # check must fail on that RAM.
 MACRO_POWER_FAULT = tests/cases/macro_power_low.tsv
+MACRO_POWER_TOP_CONFIG ?= signoff/ldpc_top.power.toml
 macro-power:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/macro_power.py check --config signoff/ldpc_engine.power.toml $(CHECK_ENGINE_SIGNOFF)/power/instances.tsv
-	python3 scripts/macro_power.py check --config signoff/ldpc_top.power.toml $(CHECK_TOP_SIGNOFF)/power/instances.tsv
+	python3 scripts/macro_power.py check --config $(MACRO_POWER_TOP_CONFIG) $(CHECK_TOP_SIGNOFF)/power/instances.tsv
 	python3 scripts/macro_power.py check --config signoff/ldpc_top.power.toml $(MACRO_POWER_FAULT) > $(CHECKS_BUILD)/macro_power_low.log 2>&1; \
 	  test $$? -ne 0 && grep "^FAIL fakeram_256x64: .* under the 3 mW floor" $(CHECKS_BUILD)/macro_power_low.log \
 	  || { cat $(CHECKS_BUILD)/macro_power_low.log; echo "the check did not fail $(MACRO_POWER_FAULT) on its low RAM"; exit 1; }
