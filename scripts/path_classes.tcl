@@ -5,6 +5,7 @@ source flow/common.tcl
 
 set stage $::env(CLASS_STAGE)
 set corners {slow fast}
+set ::clock_tree_built 0
 if {$stage in {5_gpl 7_place}} {
   open_stage $stage $corners
   estimate_parasitics -placement
@@ -61,21 +62,34 @@ proc worst_path {to corner side} {
     return {}
   }
   set path [lindex $paths 0]
-  list [sta::time_sta_ui [$path slack]] [get_full_name [$path endpoint]]
+  list [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]
 }
 
+# clock pin of the register behind a path's start or end, if any
+proc clock_pin {pin} {
+  set inst [get_cells -of_objects [get_pins $pin]]
+  set clock [get_pins -quiet [get_full_name $inst]/CLK]
+  expr {[llength $clock] ? [get_full_name $clock] : ""}
+}
+
+# Once the tree is built, the launch and capture clock arrivals of each
+# worst path show the skew it meets.
 set report [open $reports/${stage}_classes.rpt w]
-puts $report [format "%-28s %9s  %s" class "slow (ps)" "worst endpoint"]
+puts $report [format "%-28s %9s %8s %8s  %s" class "slow (ps)" launch capture "worst endpoint"]
 dict for {name patterns} $classes {
   set pins [class_pins $patterns]
   if {![llength $pins]} {
     error "class $name matches no register"
   }
-  lassign [worst_path $pins slow max] slack endpoint
+  lassign [worst_path $pins slow max] slack start endpoint
   if {$slack eq ""} {
     error "class $name has no timed path"
   }
-  puts $report [format "%-28s %+9.1f  %s" $name $slack $endpoint]
+  set arrivals {}
+  foreach pin [list [clock_pin $start] [clock_pin $endpoint]] {
+    lappend arrivals [expr {$pin ne "" && $::clock_tree_built ? [format %.1f [clock_arrival $pin slow]] : "-"}]
+  }
+  puts $report [format "%-28s %+9.1f %8s %8s  %s" $name $slack {*}$arrivals $endpoint]
 }
 foreach {corner side label} {slow max "worst setup, slow" fast min "worst hold, fast"} {
   set path [lindex [find_timing_paths -path_delay $side -scene $corner -group_path_count 1 -sort_by_slack] 0]
