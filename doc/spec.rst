@@ -1744,6 +1744,338 @@ through the existing port register. The flag joins the ``reg_clk`` chain on
 input moves to ``failure_seen_n``.
 
 
+Speed grades
+============
+
+The block is built in two speed grades, which differ in the period of
+``core_clk`` alone. Grade 1067 (releases 1.0 to 1.2) runs ``core_clk`` at
+1,067 MHz (937 ps), half the 2,133 MT/s NAND bus rate. Grade 1200
+(release 2.0) runs it at 1,200 MHz (833 ps), half the 2,400 MT/s rate of
+the next interface generation. Grade 1200 has the function of release 1.2,
+the failure flag included, and the same ports, pin sides, outlines, memory
+macros and routing layers. Every latency of this specification is counted in
+``core_clk`` cycles and holds in both grades. ``reg_clk`` keeps its 4.0 ns,
+and both clocks shift at 10 ns in both grades. The other sections give the
+figures of grade 1067 wherever a figure depends on the period, and this
+section gives those of grade 1200.
+
+Budgets
+-------
+
+The outside delays of the ports keep the requirements' figures in
+picoseconds, because the wires to the sequencer and the buffer manager and
+the logic at their far ends do not shrink with the period. The inside
+shares therefore carry the whole reduction of 104 ps.
+
+.. list-table:: Budgets of both grades in ps
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - budget
+     - grade 1067
+     - grade 1200
+   * - ``core_clk`` period
+     - 937
+     - 833
+   * - flop to flop at the slow corner, after 30 ps of setup uncertainty
+     - 907
+     - 803
+   * - ``rd_`` ports, outside / inside
+     - 375 / 532
+     - 375 / 428
+   * - ``cd_`` ports, outside / inside
+     - 515 / 392
+     - 515 / 288
+   * - ``csr_`` ports, outside / inside
+     - 2,000 / 1,970
+     - 2,000 / 1,970
+   * - bound on every crossing between the clocks and from the reset
+       inputs, one ``core_clk`` period, in both modes
+     - 937
+     - 833
+   * - engine boundary, each side, outside / inside (half the period)
+     - 468.5 / 438.5
+     - 416.5 / 386.5
+   * - the top's ``core_clk`` scan ports (bits 22 to 0) in the functional
+       mode, a fifth of the period
+     - 187.4
+     - 166.6
+   * - ``scan_in[23]`` and ``scan_out[23]`` in the functional mode, a fifth
+       of the ``reg_clk`` period
+     - 800
+     - 800
+   * - largest offset of a port register from the mean clock arrival, 5% of
+       the period
+     - 46.9
+     - 41.65
+   * - both clocks in the shift mode, and the scan ports there
+     - 10,000 and 2,000
+     - 10,000 and 2,000
+
+``sdc/grade_1200.tcl`` sets the period of grade 1200 in one place.
+``sdc/ldpc_engine_1200_func.sdc`` and ``sdc/ldpc_top_1200.sdc`` take from it
+the clock period, the half-period budgets of the engine boundary, the scan
+budgets and the crossing bound. The engine's shift mode reads
+``sdc/ldpc_engine_shift.sdc`` in both grades, since shift runs at 10 ns in
+both.
+
+Figures that follow from the period
+-----------------------------------
+
+.. list-table:: Figures of both grades that follow from the period
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - grade 1067
+     - grade 1200
+   * - resolution time of a synchronizer's first stage in the core domain
+       (the period less the uncertainty, a clock to output and a setup)
+     - about 777 ps
+     - about 673 ps
+   * - the same in the register domain
+     - about 3.8 ns
+     - about 3.8 ns
+   * - a register reset's start or end seen by the core domain, within the
+       crossing bound and three ``core_clk`` cycles. This is before the
+       register domain's handshake registers change, one ``reg_clk`` cycle
+       (4.0 ns) after its reset rises, and it is the window of four
+       ``core_clk`` cycles after which a codeword delivered after the reset
+       is counted (interface specification, section Reset of the register
+       domain alone)
+     - 3.748 ns
+     - 3.332 ns
+   * - shortest core reset, 16 ``core_clk`` cycles
+     - 15.0 ns
+     - 13.3 ns
+   * - core reset that the register domain needs to see, two ``reg_clk``
+       periods and the crossing bound, or three periods when its first stage
+       resolves late
+     - 8.9 or 12.9 ns
+     - 8.8 or 12.8 ns
+   * - ``rd_ready`` after a core reset, at most 32 ``core_clk`` cycles
+     - 30.0 ns
+     - 26.7 ns
+   * - six-pass codeword interval of 870.5 cycles
+     - 815.8 ns, 5.02 GB/s
+     - 725.4 ns, 5.65 GB/s
+   * - codeword interval at the limit of 876 cycles
+     - 4.99 GB/s
+     - 5.61 GB/s
+
+The crossing bound is one period of the grade rather than a fixed figure,
+because two rules of this specification hold only while it is at most one
+``core_clk`` period. A domain changes a handshake toggle no earlier than one
+of its cycles after its synchronized reset rises, and its reset reaches the
+peer within the bound, so the peer sees the reset no later than the toggle
+(see `Handshakes during a reset`_). Left at 937 ps in grade 1200, the bound
+would let a cleared result toggle reach the register domain up to 104 ps
+before the core reset does. The held result would then be counted twice,
+and a failed codeword would set the failure flag twice. The window after a
+register reset ends is the bound and three ``core_clk`` cycles, which equals
+the four cycles of the interface specification only under the same rule.
+With a bound of 937 ps it would be 3.436 ns against 3.332 ns.
+
+The first stage of a core-domain synchronizer has 104 ps less to resolve in
+grade 1200, and still waits a full cycle less the uncertainty, a clock to
+output and a setup (see `Synchronizers`_). The mean time between failures
+falls both with the shorter resolution time and with the faster clock. The
+kit states neither τ nor *T*\ :sub:`0` for its flops, so it is given as a
+figure for neither grade. A core reset of 16 cycles still lasts longer than
+the register domain needs to see it, 13.3 ns against 12.8 ns when that
+domain's first stage resolves late, which leaves 0.5 ns where grade 1067
+leaves 2.1 ns. The other rules of `Resets`_ are counted in cycles and hold
+as they stand. The bench judges every window in cycles at its grade's
+period.
+
+Stage timing at 833 ps
+----------------------
+
+A path whose delays stay as they are loses exactly the change of period
+from its setup slack, 104 ps, and keeps its hold slack. The table applies
+this to the worst setup slacks of grade 1067 at the slow corner, so it shows
+how much the layout of grade 1200 must recover, and where. Its last column
+is derived from the runs named and is not a measurement at 833 ps. Figures
+of paths that start or end at a memory macro rest on the macros'
+typical-only views and are estimates. The measured slacks of grade 1200 are
+given in the project's README, section Targets and results, and in the run
+records of the grade's whole runs.
+
+.. list-table:: Setup slack at the slow corner in ps, grade 1067 and derived for 833 ps
+   :header-rows: 1
+   :widths: 54 26 20
+
+   * - path
+     - at 937 ps (run)
+     - at 833 ps
+   * - C0, register-file read addresses, an estimate
+     - +105.5 (e04)
+     - +1.5
+   * - C1, shifts of the second ``ldpc_matrix``
+     - +75.9 (e04)
+     - −28.1
+   * - C1, the same path in the engine's sign-off layout
+     - +44.8 (e09)
+     - −59.2
+   * - C1, received and decision words after the bank multiplexers, an
+       estimate
+     - +166.3 (e04)
+     - +62.3
+   * - C2, forward rotations
+     - +156.1 (e04)
+     - +52.1
+   * - C3, updated aligned syndrome words
+     - +117.4 (e04)
+     - +13.4
+   * - C4, first half of the population counts
+     - +99.8 (e04)
+     - −4.2
+   * - C4, reverse rotations
+     - +188.9 (e04)
+     - +84.9
+   * - C5, AND of the zero flags
+     - +119.2 (e04)
+     - +15.2
+   * - C5, second half of the population counts
+     - +185.0 (e04)
+     - +81.0
+   * - C6, pass counts
+     - +168.4 (e04)
+     - +64.4
+   * - C7, threshold register
+     - +101.3 (e04)
+     - −2.7
+   * - load and unload, load buffer count and context states
+     - +108.3 (e04)
+     - +4.3
+   * - top, ``cd_ready`` to the result handshake
+     - +65.6 (t11)
+     - −38.4
+   * - top, ``cd_`` outputs, register to pin
+     - about +112 (t14 views)
+     - about +8
+   * - flat, functional mode, worst (an engine's C1 shifts)
+     - +37.7 (e09, t11)
+     - −66.3
+   * - flat, functional mode, worst across the engine boundary
+     - +194.7 (e09, t11)
+     - +90.7
+   * - flat, shift mode, the result acknowledge's crossing, bounded to one
+       period
+     - +361.3 (e09, t11)
+     - +257.3
+
+The ``cd_`` outputs' figure is their inside share of 392 ps less the flat
+clock to output of their worst port (596.9 ps from the clock pin), counted
+from the arrival of the budgets' reference flop (316.9 ps), both at the slow
+corner in the integration notes, section Port timing. The flat figures are
+those of ``make flat-timing`` on the layouts of runs e09 and t11 (see
+`Flat timing`_).
+
+Timing closure of grade 1200
+----------------------------
+
+Grade 1200 keeps the outlines of release 1.x. Its floorplan fixes the die
+and core at release 1.x's figures (engine die 141.372 by 94.770 um, core
+140.508 by 93.690 um, top 423.36 by 211.68 um) rather than deriving them
+from the grade's synthesis as grade 1067 does (see `Engine outline`_),
+because a fraction of a percent more cell area would add a row or a column
+and break the engine's area limit of 13,398 um\ :sup:`2`. The engine's utilization of 56%
+within one point then leaves about 27 um\ :sup:`2` of routed cells over
+release 1.1 (57.0% of the 4,067.7 um\ :sup:`2` outside the macros and halos
+against 2,291.5 um\ :sup:`2`) and about 6 um\ :sup:`2` at placement, where
+the target is divided by the routing growth of 1.11 (51.45% at most against
+51.3%). The grade's synthesis must therefore give no more cell area than
+release 1.x's. The levers that cost no area come first, in this order, and
+each is judged at placement or global routing before detailed routing:
+
+#. Clock skew. No skew is left against a critical stage, and useful skew is
+   taken where the next stage has slack, such as C1 into C2, which keeps
+   about +52 ps at 833 ps. Every register moved has its hold checked at the
+   fast corner, and the registers at ports stay within 41.65 ps of the mean
+   arrival.
+#. Threshold voltage. The cells of failing cones move to LVT and then SLVT,
+   which have the footprints of the RVT cells in this kit, within the SLVT
+   limit of 32% of instances, and the leakage is recorded.
+#. Placement. The C1 shift cone (column counters, second ``ldpc_matrix``,
+   shift registers) is kept together.
+#. Sizing and buffering, within the area left, of the engine boundary wires
+   and of the ``cd_`` outputs.
+
+The ``cd_ready`` cone (the gate of the output registers, the buffer read
+pointer and the result handshake) already lies beside the ``cd_`` pins at
+the east edge, so placement gains it nothing. Its inside path of 326 ps
+must lose 12% (38.4 ps), by threshold voltage on the cone and by clock
+offsets of its registers within the 41.65 ps allowed at ports, and the
+``cd_`` outputs are judged in the same run. Hold does not depend on the
+period, but useful skew and faster cells move it, so hold at the fast corner
+is closed in every run.
+
+``rtl/`` stays as frozen. A path whose cause lies in the RTL, and which three
+layout attempts founded on its timing report cannot close, gets a change
+that keeps every cycle as it is, as a patch of the grade's own applied to
+the grade's source copy after the patches of ``eco/failure_flag``, with the
+report as its reason. Release 1.2 and its metal-only change are then still
+built from the same checkout, and the netlist patch of the change still
+finds the nets of the release 1.1 netlist.
+
+Dynamic power grows with the clock, by 12.5% at the same activity a cycle,
+and the faster cells add leakage. The power and IR-drop figures of `Power`_
+are of grade 1067. The IR analyses of grade 1200 are made at its own
+workload power, the engine's against 2.0% and the top flow's estimate
+against 1.0%, and the sign-off command's reading at the top stays open for
+the cause given there.
+
+Sources and builds of grade 1200
+--------------------------------
+
+Grade 1200 is built from the sources of release 1.2. A copy of ``rtl/`` and
+``tb/`` is made in ``build/ldpc_top_1200/source``, the RTL and bench patches
+of ``eco/failure_flag`` are applied to it, and its design file gives
+833 ps. The engine's design file of the grade,
+``designs/ldpc_engine_1200.json``, gives 833 ps as well, so each bench runs
+at its grade's clock. Release 1.2's copy in ``build/ldpc_top_eco/source`` and
+its design files stay at 937 ps. The grade is judged by the bench and bench
+patch that judged release 1.2.
+
+.. list-table:: Files of the two grades
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - grade 1067 (release 1.2)
+     - grade 1200 (release 2.0)
+   * - engine design file
+     - ``designs/ldpc_engine.json``
+     - ``designs/ldpc_engine_1200.json``
+   * - top sources
+     - ``rtl/`` for the release 1.1 top, and the patched copy
+       ``build/ldpc_top_eco/source`` for the change's bench and equivalence
+       reference
+     - the patched copy ``build/ldpc_top_1200/source`` for the whole build
+       of the top
+   * - engine constraints
+     - ``sdc/ldpc_engine_func.sdc``, ``sdc/ldpc_engine_shift.sdc``
+     - ``sdc/ldpc_engine_1200_func.sdc``, ``sdc/ldpc_engine_shift.sdc``
+   * - top constraints
+     - ``sdc/ldpc_top.sdc``
+     - ``sdc/ldpc_top_1200.sdc``
+   * - sign-off configurations
+     - ``signoff/ldpc_engine.toml``, ``signoff/ldpc_top_eco.toml``
+     - ``signoff/ldpc_engine_1200.toml``, ``signoff/ldpc_top_1200.toml``
+   * - locked limits
+     - ``signoff/ldpc_engine.limits.toml``, ``signoff/ldpc_top.limits.toml``
+     - ``signoff/ldpc_engine_1200.limits.toml``,
+       ``signoff/ldpc_top_1200.limits.toml``
+   * - builds
+     - ``build/ldpc_engine``, ``build/ldpc_top_eco``
+     - ``build/ldpc_engine_1200``, ``build/ldpc_top_1200``
+
+``make signoff`` rebuilds and signs off both grades from one checkout: the
+engine and the changed top of release 1.2, and the engine and the top of
+release 2.0.
+
+
 Verification
 ============
 
