@@ -10,9 +10,12 @@ manager together with the number of decoding passes and a fail flag. Four
 identical decoder engines, one hardened partition placed four times, sit
 around the shared top logic. The block is built in ASAP7 with a core clock
 ``core_clk`` of 1,067 MHz (period 937 ps) and a register clock ``reg_clk`` of
-250 MHz (period 4.0 ns), which are asynchronous to each other. The ports,
-stream protocols and registers are specified in the interface specification,
-which also gives the outcome of every case where two requests meet.
+250 MHz (period 4.0 ns), which are asynchronous to each other. Release 2.0
+adds a second speed grade with ``core_clk`` at 1,200 MHz (833 ps) and the
+same function, ports, outlines and cycle latencies. The two are named grade
+1067 and grade 1200 (see `Speed grades`_). The ports, stream protocols and
+registers are specified in the interface specification, which also gives the
+outcome of every case where two requests meet.
 
 .. contents::
    :local:
@@ -519,15 +522,16 @@ are empty and its last column has passed C7.
 Stage timing
 ------------
 
-Every flop-to-flop path has 907 ps at the slow corner (the 937 ps period less
-30 ps of setup uncertainty), and sign-off adds 5% of on-chip variation. The
+In grade 1067 every flop-to-flop path has 907 ps at the slow corner (the
+937 ps period less 30 ps of setup uncertainty), and sign-off adds 5% of
+on-chip variation. Grade 1200 has 803 ps (see `Speed grades`_). The
 macros have typical-corner views only (218 ps clock to output and 50 ps
 setup), which sign-off derates by 10% to 240 ps and 55 ps, so every figure of
 a path that starts or ends at a macro is an estimate. The table gives the
 worst setup slack of each stage's endpoints at the slow corner in the
 engine's sign-off.
 
-.. list-table:: Worst setup slack by stage, slow corner (run e04)
+.. list-table:: Worst setup slack by stage, slow corner (run e04, grade 1067)
    :header-rows: 1
    :widths: 10 66 24
 
@@ -734,8 +738,9 @@ cycles. With the two cycles of the context switch, an engine finishes one
 six-pass codeword every 3,482 cycles while its other context is loaded and
 unloaded in the background. Four engines therefore deliver a codeword every
 870.5 cycles, against the limit of 876, which is 4,096 bytes every 815.8 ns or
-5.02 GB/s. The load bus carries 576 beats a codeword and the ``cd_`` stream
-512, so at this rate they are busy 66% and 59% of the time.
+5.02 GB/s at 1,067 MHz, and every 725.4 ns or 5.65 GB/s at 1,200 MHz. The
+load bus carries 576 beats a codeword and the ``cd_`` stream 512, so at this
+rate they are busy 66% and 59% of the time.
 
 Codeword latency
 ----------------
@@ -877,7 +882,8 @@ The latency note gives the measured figure of every pass count.
 Clocks
 ======
 
-``core_clk`` (937 ps) clocks the engines, the dispatcher and the collector.
+``core_clk`` (937 ps, or 833 ps in grade 1200) clocks the engines, the
+dispatcher and the collector.
 ``reg_clk`` (4.0 ns) clocks only the register block and its side of the
 crossings. The two are asynchronous, and every path between them is one of the
 crossings listed below. Both clocks run at 10 ns in the scan shift mode.
@@ -912,11 +918,11 @@ the register block.
      - t11
 
 Sign-off allows each port register 5% of its clock's period from the mean
-(46.9 ps on ``core_clk``). The clock skew is 39.4 ps in the engine (run e09)
-and 45.9 ps in the top (run t11). The top's ``reg_clk`` tree starts behind
-nine delay buffers, which bring its registers' mean to within 30 ps of the
-``core_clk`` registers' mean, because ``scan_en`` is timed against both
-clocks in the shift mode.
+(46.9 ps on ``core_clk`` in grade 1067, 41.65 ps in grade 1200). The clock
+skew is 39.4 ps in the engine (run e09) and 45.9 ps in the top (run t11). The
+top's ``reg_clk`` tree starts behind nine delay buffers, which bring its
+registers' mean to within 30 ps of the ``core_clk`` registers' mean, because
+``scan_en`` is timed against both clocks in the shift mode.
 
 Synchronizers
 -------------
@@ -931,20 +937,21 @@ Logic* (Sincronización de Lógica Secuencial), section Synchronizers
 between failures for most systems. The kit states neither τ nor
 *T*\ :sub:`0` for its flops, so the margin is given as resolution time. In
 the core domain the first stage has about 777 ps (the period less the
-uncertainty, a clock to output and a setup), and in the register domain about
-3.8 ns. The events are rare (a configuration write, a delivered codeword at
-most every 512 cycles, a reset), which keeps the failure rate far lower still.
+uncertainty, a clock to output and a setup), or about 673 ps in grade 1200,
+and in the register domain about 3.8 ns. The events are rare (a
+configuration write, a delivered codeword at most every 512 cycles, a
+reset), which keeps the failure rate far lower still.
 
 Only single bits are synchronized. Multi-bit values cross as held data that is
 stable from before its toggle changes until the receiver has taken it, and the
 receiver loads it only once the synchronized toggle has changed, at least two
 receiving cycles later. Every crossing path, including the asynchronous reset
 inputs into their own synchronizers, is bounded to one ``core_clk`` period
-(937 ps) with a maximum delay that ignores clock latency and has no hold check.
-This keeps each held value settled well before it is used, and it keeps the
-order in which a domain's reset and the registers it clears reach the other
-domain (see `Resets`_). No scan chain ends on the first stage of a
-synchronizer.
+(937 ps, or 833 ps in grade 1200) with a maximum delay that ignores clock
+latency and has no hold check. This keeps each held value settled well before
+it is used, and it keeps the order in which a domain's reset and the registers
+it clears reach the other domain (see `Resets`_). No scan chain ends on the
+first stage of a synchronizer.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -1006,12 +1013,13 @@ least 4 ``reg_clk`` cycles for the register domain, with both clocks running.
 - The register domain must see every core reset, because it re-sends the
   configuration when the reset ends. It sees a level that lasts two
   ``reg_clk`` periods plus the crossing bound (8.9 ns), or 12.9 ns when its
-  first stage resolves late. 16 cycles of ``core_clk`` are 15.0 ns.
+  first stage resolves late. 16 cycles of ``core_clk`` are 15.0 ns. Grade
+  1200 gives 8.8 and 12.8 ns against 13.3 ns.
 - The core domain sees a register reset within the crossing bound and three
-  ``core_clk`` cycles (3.7 ns), before the register domain's own handshake
-  registers change one ``reg_clk`` cycle (4.0 ns) after its synchronized reset
-  rises. Four ``reg_clk`` cycles cover the synchronizer, the clock gates and
-  the counters.
+  ``core_clk`` cycles (3.7 ns, or 3.3 ns in grade 1200), before the register
+  domain's own handshake registers change one ``reg_clk`` cycle (4.0 ns) after
+  its synchronized reset rises. Four ``reg_clk`` cycles cover the
+  synchronizer, the clock gates and the counters.
 
 Handshakes during a reset
 -------------------------
@@ -1022,8 +1030,8 @@ the configuration as needed while either domain is in reset, so it sends its
 current configuration once when both are out of reset, without waiting for a
 write. A domain changes a toggle no earlier than one of its cycles after its
 synchronized reset rises, and that reset reaches the peer over a path bounded
-to one ``core_clk`` period, so the peer sees the reset no later than the toggle
-and never takes the cleared toggle for an event.
+to one ``core_clk`` period of the grade, so the peer sees the reset no later
+than the toggle and never takes the cleared toggle for an event.
 
 After a core reset the core may take the held configuration once or twice
 more before the register domain's re-sent configuration arrives. The held
@@ -1103,6 +1111,9 @@ earlier than sign-off's by 2.7 to 3.0 ps on the top's ``core_clk``, 8.1 to
 10.1 ps on its ``reg_clk`` and at most 0.4 ps in the engine, at the slow and
 fast corners of runs e07 and t08 (record h01).
 
+The table gives the budgets of grade 1067, and `Speed grades`_ gives those
+of grade 1200.
+
 .. list-table:: Port budgets
    :header-rows: 1
    :widths: 26 14 14 12 12 22
@@ -1165,26 +1176,26 @@ both in run t11.
 At the engine boundary every port except ``core_clk`` and ``scan_en`` meets a
 register next to its pin on both sides, so each crossing of the boundary is a
 single flop-to-flop wire. Each side takes half of the period as its outside
-delay (468.5 ps), which leaves each side 438.5 ps inside, the 30 ps of
-uncertainty being counted on both sides. The longest wire is the unload bus
-from a western engine to the collector, about 230 um. In the shift mode the
-engine's scan ports and ``scan_en`` take half of the 10 ns period in the same
-way.
+delay (468.5 ps in grade 1067), which leaves each side 438.5 ps inside, the
+30 ps of uncertainty being counted on both sides. The longest wire is the
+unload bus from a western engine to the collector, about 230 um. In the shift
+mode the engine's scan ports and ``scan_en`` take half of the 10 ns period in
+the same way.
 
 Flat timing
 -----------
 
 Each level is signed off on its own, the top with the engine's timing view in
 each engine's place, so the paths through the engine boundary are also timed
-flat. The routed netlists of both levels are linked into one, each of the
-four engine copies takes the engine's parasitics, and the top's constraints
-of the mode are read, while the engine's memories keep the engine's own
-derates. Both modes are timed at the slow and the fast corner, for setup and
-hold at each, at the periods of the top's constraints (937 ps and 4.0 ns in
-the functional mode, 10 ns for both clocks in shift). The check fails on a
-negative slack, a missing input or a report it cannot read, and it must fail
-the shift constraints with ``core_clk`` at 500 ps, a bad input kept in
-``tests/cases/``.
+flat. The routed netlists of both levels are linked into one, each of the four
+engine copies takes the engine's parasitics, and the top's constraints of the
+mode are read, while the engine's memories keep the engine's own derates. Both
+modes are timed at the slow and the fast corner, for setup and hold at each,
+at the periods of the top's constraints of the grade (937 ps and 4.0 ns in the
+functional mode of grade 1067, 10 ns for both clocks in shift). The check
+fails on a negative slack, a missing input or a report it cannot read, and it
+must fail the shift constraints with ``core_clk`` at 500 ps, a bad input kept
+in ``tests/cases/``.
 
 .. list-table:: Flat timing, slack in ps (``make flat-timing`` on the layouts and sign-off runs e09 and t11)
    :header-rows: 1
@@ -1755,9 +1766,9 @@ the next interface generation. Grade 1200 has the function of release 1.2,
 the failure flag included, and the same ports, pin sides, outlines, memory
 macros and routing layers. Every latency of this specification is counted in
 ``core_clk`` cycles and holds in both grades. ``reg_clk`` keeps its 4.0 ns,
-and both clocks shift at 10 ns in both grades. The other sections give the
-figures of grade 1067 wherever a figure depends on the period, and this
-section gives those of grade 1200.
+and both clocks shift at 10 ns in both grades. Elsewhere in this
+specification a figure that depends on the period is of grade 1067 unless
+grade 1200 is named, and this section gives those of grade 1200.
 
 Budgets
 -------
@@ -1880,8 +1891,8 @@ The first stage of a core-domain synchronizer has 104 ps less to resolve in
 grade 1200, and still waits a full cycle less the uncertainty, a clock to
 output and a setup (see `Synchronizers`_). The mean time between failures
 falls both with the shorter resolution time and with the faster clock. The
-kit states neither τ nor *T*\ :sub:`0` for its flops, so it is given as a
-figure for neither grade. A core reset of 16 cycles still lasts longer than
+kit states neither τ nor *T*\ :sub:`0` for its flops, so no failure rate is
+given for either grade. A core reset of 16 cycles still lasts longer than
 the register domain needs to see it, 13.3 ns against 12.8 ns when that
 domain's first stage resolves late, which leaves 0.5 ns where grade 1067
 leaves 2.1 ns. The other rules of `Resets`_ are counted in cycles and hold
@@ -1975,25 +1986,25 @@ those of ``make flat-timing`` on the layouts of runs e09 and t11 (see
 Timing closure of grade 1200
 ----------------------------
 
-Grade 1200 keeps the outlines of release 1.x. Its floorplan fixes the die
-and core at release 1.x's figures (engine die 141.372 by 94.770 um, core
-140.508 by 93.690 um, top 423.36 by 211.68 um) rather than deriving them
-from the grade's synthesis as grade 1067 does (see `Engine outline`_),
-because a fraction of a percent more cell area would add a row or a column
-and break the engine's area limit of 13,398 um\ :sup:`2`. The engine's utilization of 56%
+Grade 1200 keeps the outlines of release 1.x. Its floorplan fixes the die and
+core at release 1.x's figures (engine die 141.372 by 94.770 um, core 140.508
+by 93.690 um, top 423.36 by 211.68 um) rather than deriving them from the
+grade's synthesis as grade 1067 does (see `Engine outline`_), because a
+fraction of a percent more cell area would add a row or a column and break the
+engine's area limit of 13,398 um\ :sup:`2`. The engine's utilization of 56%
 within one point then leaves about 27 um\ :sup:`2` of routed cells over
 release 1.1 (57.0% of the 4,067.7 um\ :sup:`2` outside the macros and halos
-against 2,291.5 um\ :sup:`2`) and about 6 um\ :sup:`2` at placement, where
-the target is divided by the routing growth of 1.11 (51.45% at most against
+against 2,291.5 um\ :sup:`2`) and about 6 um\ :sup:`2` at placement, where the
+target is divided by the routing growth of 1.11 (51.45% at most against
 51.3%). The grade's synthesis must therefore give no more cell area than
 release 1.x's. The levers that cost no area come first, in this order, and
 each is judged at placement or global routing before detailed routing:
 
 #. Clock skew. No skew is left against a critical stage, and useful skew is
-   taken where the next stage has slack, such as C1 into C2, which keeps
-   about +52 ps at 833 ps. Every register moved has its hold checked at the
-   fast corner, and the registers at ports stay within 41.65 ps of the mean
-   arrival.
+   taken where the next stage has slack, as at the C1 shift registers,
+   whose next stage C2 keeps about +52 ps at 833 ps. Every register moved
+   has its hold checked at the fast corner, and the registers at ports stay
+   within 41.65 ps of the mean arrival.
 #. Threshold voltage. The cells of failing cones move to LVT and then SLVT,
    which have the footprints of the RVT cells in this kit, within the SLVT
    limit of 32% of instances, and the leakage is recorded.
