@@ -20,7 +20,10 @@ bus. A domain is in reset while its synchronized reset is high. That reset
 rises at the second rising edge of the domain's clock after the reset input
 falls and falls at the second rising edge after the input rises, or one edge
 later in either case when the input changes within the setup window of an
-edge.
+edge. Every window and latency in this document is counted in cycles of a
+clock and holds in both speed grades of the block, with ``core_clk`` at
+1,067 MHz or 1,200 MHz. The specification, section Speed grades, gives the
+main ones in nanoseconds for each grade.
 
 
 Ports of ldpc_top
@@ -40,7 +43,8 @@ Ports of ldpc_top
      - in
      - 1
      -
-     - core clock, 1,067 MHz
+     - core clock, 1,067 MHz, or 1,200 MHz in the speed grade of release
+       2.0
      -
    * - ``core_rst_n``
      - in
