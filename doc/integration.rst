@@ -92,7 +92,7 @@ Clocks
      - shift
      - pin
    * - ``core_clk``
-     - 1,067 MHz (937 ps)
+     - 1,067 MHz (937 ps), or 1,200 MHz (833 ps) in release 2.0
      - 100 MHz (10 ns)
      - middle of the south edge
    * - ``reg_clk``
@@ -103,7 +103,7 @@ Clocks
 The two clocks are asynchronous to each other, and the block synchronizes
 every signal that passes between them. The block is timed with 30 ps of setup
 and 10 ps of hold uncertainty on each clock. ``core_clk`` is half the
-2,133 MT/s NAND bus rate. Where the chip derives it by division, the block
+2,133 MT/s NAND bus rate, and in release 2.0 half the 2,400 MT/s rate. Where the chip derives it by division, the block
 must receive the divided clock itself at its ``core_clk`` pin, and the
 sequencer and the buffer manager must time their side of ``rd_`` and ``cd_``
 against that same clock. Both clocks must run whenever either reset is
@@ -199,7 +199,8 @@ so a reset takes effect only while its clock runs.
   the first request is taken at the third ``reg_clk`` edge after the rise.
 
 The resets have no input delay. Their paths into the reset synchronizers are
-bounded to 937 ps inside the block, with no hold check, in both modes.
+bounded to one ``core_clk`` period inside the block (937 ps, or 833 ps in
+release 2.0), with no hold check, in both modes.
 
 Port timing
 ===========
@@ -245,6 +246,10 @@ the specification, section Port timing.
      - both
      - held low
      - 2.0 ns
+
+In release 2.0 every budget is the same but that of ``scan_in`` and
+``scan_out`` bits 22 to 0 in the functional mode, which is a fifth of the
+``core_clk`` period, 166.6 ps.
 
 The budgets count from the mean arrival of the clock at the block's flops.
 In the constraints of the hand-off each budget is a number counted from the
@@ -1225,6 +1230,79 @@ inputs of the register port that nothing in the block reads, ``csr_addr``
 bits 1 and 0 and ``csr_wdata`` bits 31 to 16. The hand-off file writes each
 of them with its port alone and no resistor, and sign-off leaves them out.
 The engine's two files hold the same nets.
+
+Release 2.0
+===========
+
+Release 2.0 is a second speed grade of the block, with ``core_clk`` at
+1,200 MHz (833 ps), half the 2,400 MT/s NAND bus rate. It has the function
+of release 1.2, the failure flag included, and every latency of the
+specification in ``core_clk`` cycles, so the sequencer, the buffer manager
+and the register port see the same protocols cycle for cycle. ``reg_clk``
+stays at 250 MHz, and both clocks shift at 10 ns. The outline, the signal
+pins, the supply pins and the obstructions of the abstract are those of
+release 1.x, so the chip places the block where release 1.x stands. The
+layout inside the outline is the grade's own, built from the RTL of release
+1.2 and closed at 833 ps (specification, section Speed grades).
+
+.. list-table:: What release 2.0 changes for the chip
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.2
+     - release 2.0
+   * - ``core_clk``, functional mode
+     - 1,067 MHz (937 ps)
+     - 1,200 MHz (833 ps)
+   * - ``reg_clk``, and both clocks in shift
+     - 250 MHz, 100 MHz
+     - the same
+   * - bound on every crossing and on each reset input, in both modes of
+       the SDC
+     - 937 ps
+     - 833 ps
+   * - port budgets
+     - section Port timing
+     - the same, but 166.6 ps for ``scan_in`` and ``scan_out`` bits 22 to
+       0 in the functional mode
+   * - shortest ``core_rst_n`` pulse, 16 ``core_clk`` cycles
+     - 15.0 ns
+     - 13.3 ns
+   * - ``rd_ready`` after a core reset, at most 32 ``core_clk`` cycles
+     - 30.0 ns
+     - 26.7 ns
+   * - six-pass workload, a codeword every 870.5 cycles
+     - 5.02 GB/s
+     - 5.65 GB/s
+   * - LEF
+     - outline, 275 signal pins, supply pins and obstructions
+     - the same
+   * - Liberty
+     - section Timing models
+     - the arcs of the grade's layout
+   * - netlist, SPEF and GDS
+     - the routed top of release 1.1 with the change of metal
+     - the grade's own layout, with the same ports and the same scan
+       inputs and outputs
+
+The chip's constraints for the block take the grade's period and keep every
+outside budget in picoseconds, since the block's inside shares carry the
+whole reduction. The windows of the interface specification are counted in
+cycles and hold as they stand, and the reset rules of section Resets hold
+in cycles, so their lengths in nanoseconds shrink with the period as the
+table shows.
+
+The grade closes its paths on the same outline with clock skew, faster
+threshold-voltage cells and sizing. Its timing models, the insertion delays
+of its clock trees and the arrival of the budgets' reference flops
+therefore differ from those of release 1.2, and the chip must take them from
+the views of release 2.0 and not from the figures of the sections above. Its power on the six-pass workload rises with the
+clock, by about an eighth in the dynamic part at the same activity a cycle,
+and with the leakage of the faster cells, and the IR drop of both levels is
+analysed again at that power against the same shares of 2.0% in the engines
+and 1.0% in the top. The views of release 2.0 are built from the layouts
+in ``build/ldpc_engine_1200`` and ``build/ldpc_top_1200``.
 
 Release 1.2
 ===========
