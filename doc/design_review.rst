@@ -280,3 +280,111 @@ one ``reg_clk`` chain of 239 to 240 flops, ``scan_en`` held low in ``func``,
 no timing exception on the new paths, and a frozen table that keeps the
 placement, the base layers, the clock tree, the ports, the pins, their order
 and the outline.
+
+Release 2.0 adds a second speed grade, with ``core_clk`` at 1,200 MHz
+(specification, Speed grades). Its plan had a review of its own, by a
+reviewer who read the requirements, the plan's release 2.0 section and the
+release 1.2 project (constraints, sign-off configurations, the metal-only
+change's source copy, floorplan scripts and checks, records t11 and t14),
+and worked budget, reset and build cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 26 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The plan put the grade's 833 ps in the design file of release 1.2's
+       patched copy (``build/ldpc_top_eco/source``). Release 1.2's own run
+       would then hold its 937 ps constraints to an 833 ps target and fail,
+       and once the next copy wrote 937 ps again the grade's bench would
+       never run at its own clock. The engine's design file gave 937 ps as
+       well.
+     - serious
+     - The grade writes its own patched copy in
+       ``build/ldpc_top_1200/source`` with a design file at 833 ps, and has
+       its own engine design file, ``designs/ldpc_engine_1200.json``, at
+       833 ps. Release 1.2's copy and design files stay at 937 ps.
+     - the bench of both grades' whole runs, each at its own period, and
+       CI's bench step of each grade
+     - open
+   * - G2
+     - The floorplan sizes the engine's die from the synthesized cell area
+       on every build, and about 0.13% more area adds a row or a column and
+       breaks the die-area limit of 13,398 um\ :sup:`2`. With the die fixed,
+       the utilization target of 56% within one point leaves about
+       6 um\ :sup:`2` of cells at placement and 27 um\ :sup:`2` after routing
+       over release 1.1, so a synthesis at 833 ps with 0.5% more area
+       already fails it.
+     - serious
+     - The grade's die and core are fixed at release 1.x's figures. Its
+       synthesis gives no more cell area than release 1.x's, and
+       threshold-voltage swaps, which keep the footprints in this kit, and
+       clock skew come before sizing and buffering.
+     - the floorplan and target checks of the grade's engine at placement
+       and after routing, and the die-area goal of its whole run
+     - open
+   * - G3
+     - The top's constraints bounded every crossing to 937 ps. At 833 ps a
+       cleared result toggle can reach the register domain up to 104 ps
+       before the core reset's own crossing, so the held result is counted
+       twice and a failed codeword sets the failure flag twice. The window
+       after which a codeword is counted, the bound and three cycles
+       (3.436 ns), exceeds the four cycles of the interface specification
+       (3.332 ns).
+     - serious
+     - Every crossing is bounded to one ``core_clk`` period of the grade,
+       833 ps. The specification and the integration notes restate for the
+       grade the crossing bound, the synchronizer's resolution time, the
+       order of the resets' handshakes, the counting window and the core
+       reset's length in nanoseconds.
+     - the grade's constraints with the sign-off ``constrained`` and
+       ``crossings`` checks of its top, and the testbench runs
+       ``core_reset`` and ``reg_reset`` at 833 ps
+     - open
+   * - G4
+     - A change in ``rtl/`` for the grade changes the engine that release
+       1.2 is built on. The release 1.1 top's synthesis reads the engine's
+       timing view, its net names move, and the metal-only change of
+       release 1.2 stops on the nets that its netlist patch taps.
+     - serious
+     - A change of the grade's RTL, made only where three layout attempts
+       fail on a path whose cause is in the RTL, is a patch of the grade's
+       own applied to the grade's copy after release 1.2's patches.
+       ``rtl/`` stays as frozen.
+     - ``make signoff`` from a clean checkout, rebuilding both grades with
+       the metal-only change of release 1.2
+     - open
+   * - G5
+     - The plan's placement lever for ``cd_ready`` was the layout as
+       already built. The ``cd_`` pins, the collector and the result side
+       of the core crossing lie together at the east edge, so placing the
+       ``cd_ready`` cone beside the pins gains nothing toward its
+       −38.4 ps, and the ``cd_`` outputs keep only about +8 ps.
+     - serious
+     - The levers are threshold voltage on the cone (12% of its 326 ps
+       inside path) and clock offsets of its registers within the 41.65 ps
+       allowed at ports, with the ``cd_`` outputs judged in the same run,
+       and the grade's RTL patch after three attempts.
+     - the placed and routed timing of the grade's top, and its whole run
+     - open
+
+The reviewer also worked these through and found them sound: the budgets at
+833 ps (803 ps flop to flop, 428 ps inside on ``rd_``, 288 ps on ``cd_``,
+416.5 and 386.5 ps at the engine boundary, 166.6 ps for the scan ports in
+``func``), every slack derived for 833 ps (specification, section Speed
+grades), the port rule of 41.65 ps against register offsets of at most 28.3 ps
+in the engine and 23.9 ps at the top, useful skew from C1 into C2 on one clock
+branch covering −59.2 ps in the engine and −66.3 ps flat on paper, the lock
+and levels checks finding the grade's limits and engine run, the bench's
+windows in cycles at 833 ps (``rd_ready``, the guards around resets, the
+flag's lag), synchronous resets with no recovery or removal paths, a core
+reset of 16 cycles lasting 13.3 ns against the 12.8 ns that the register
+domain needs (12.9 ns with a bound of 937 ps), an IR drop of about 1.0% in
+the engine and 0.76% at the top, both estimates, and the ``rd_ready``,
+``scan_out`` and engine boundary paths.
