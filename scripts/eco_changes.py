@@ -9,6 +9,8 @@ import re
 import sys
 from collections import defaultdict
 
+import eco_patch
+
 
 class InputError(Exception):
     pass
@@ -103,20 +105,15 @@ def main():
     try:
         start_cells, start_nets, start_vias = read_def(args.start)
         final_cells, final_nets, final_vias = read_def(args.final)
-    except (OSError, InputError) as error:
+        patch = eco_patch.read_patch(args.patch)
+    except (OSError, InputError, eco_patch.PatchError) as error:
         sys.exit(f"ECO CHANGES FAIL: {error}")
     vias = lef_vias([args.tech_lef])
     vias.update(start_vias)
     vias.update(final_vias)
 
-    used = []
-    with open(args.patch) as file:
-        for line in file:
-            words = line.split("#", 1)[0].split()
-            if words and words[0] == "connect":
-                cell = words[1].rsplit("/", 1)[0]
-                if cell.startswith("spare_") and cell not in used:
-                    used.append(cell)
+    # spares in the order that the patch connects them
+    used = list(dict.fromkeys(cell for cell, _, _ in patch.connects if cell.startswith(eco_patch.SPARE_PREFIX)))
 
     added = sorted(set(final_cells) - set(start_cells))
     removed = sorted(set(start_cells) - set(final_cells))
