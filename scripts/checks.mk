@@ -190,7 +190,6 @@ spare-lists:
 # The top after the metal-only change, whose patch may connect and chain its
 # own spares and no others. The change adds no cell, so the top's synthesized
 # netlist still names its logic.
-ECO_PATCH ?= eco/failure_flag/netlist.eco
 CHECK_ECO_NETLIST ?= build/ldpc_top_eco/final.v
 CHECK_ECO_DEF ?= build/ldpc_top_eco/final.def
 CHECK_ECO_SYNTH ?= $(TOP_BUILD)/synth.v
