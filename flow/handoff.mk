@@ -157,10 +157,13 @@ $(HANDOFF_TOP)/ldpc_top_%.sdc: $(TOP_SDC) $(HANDOFF_TOP_BUILD)/final.odb flow/ld
 
 # parasitics of the hand-off beside sign-off's own extraction
 # Sample nets of each level are compared at the slow and the fast corner,
-# with sign-off's files taken from its last whole run of the level. The
-# comparison must first fail on a truncated SPEF.
+# with sign-off's files taken from its last whole run of the level, the
+# changed top's run for release 1.2. A run whose layout is not the one the
+# views come from fails. The comparison must first fail on a truncated SPEF.
 SPEF_COMPARE_SIGNOFF_ENGINE = $(SIGNOFF_ENGINE_OUT)/parasitics
-SPEF_COMPARE_SIGNOFF_TOP = $(SIGNOFF_TOP_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_TOP_1.2 = $(SIGNOFF_ECO_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_TOP_1.1 = $(SIGNOFF_TOP_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_TOP = $(SPEF_COMPARE_SIGNOFF_TOP_$(HANDOFF_RELEASE))
 SPEF_COMPARE_CORNERS := slow:SS fast:FF
 
 # $(1): level, $(2): sign-off folder
@@ -171,6 +174,12 @@ spef_compare_corners = $(foreach pair,$(SPEF_COMPARE_CORNERS),--corner $(word 1,
 handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(ENGINE_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.odb \
 	  $(foreach corner,slow fast,$(HANDOFF_ENGINE)/ldpc_engine_$(corner).spef $(HANDOFF_TOP)/ldpc_top_$(corner).spef)
 	@mkdir -p $(HANDOFF_LOGS)
+	@for pair in $(SPEF_COMPARE_SIGNOFF_ENGINE):$(ENGINE_BUILD)/final.def $(SPEF_COMPARE_SIGNOFF_TOP):$(HANDOFF_TOP_BUILD)/final.def; do \
+	  run=$${pair%%:*}/../layout/final.def; def=$${pair#*:}; \
+	  test -f $$run || { echo "no sign-off layout beside $${pair%%:*}"; exit 1; }; \
+	  cmp -s <(sed '/^GROUPS/,/^END GROUPS/d' $$run) <(sed '/^GROUPS/,/^END GROUPS/d' $$def) \
+	    || { echo "the sign-off run of $${pair%%:*} is not of $$def"; exit 1; }; \
+	done
 	python3 scripts/spef_compare.py --level ldpc_top --corner slow tests/cases/spef_truncated.spef tests/cases/spef_truncated.spef \
 	  --def $(HANDOFF_TOP_BUILD)/final.def --group rd_ --group cd_ > $(HANDOFF_LOGS)/spef_compare_truncated.log 2>&1; \
 	  test $$? -eq 1 && grep "ends inside net" $(HANDOFF_LOGS)/spef_compare_truncated.log \
