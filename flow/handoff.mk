@@ -217,3 +217,26 @@ $(INTEGRATION_BUILD)/$(1)_$(2).txt: scripts/integration_figures.tcl $(call INTEG
 	mv $$@.new $$@
 endef
 $(foreach session,top flat engine,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call integration_session,$(session),$(corner)))))
+
+# release 1.2's views of the top beside those of release 1.1
+# Both releases' folders must be built first. The script sets the timing
+# models' arcs, the LEF and SDC files, the netlist, the SPEF and the GDS by
+# layer side by side. A copy of release 1.2's views whose slow timing model
+# is cut short must fail first.
+HANDOFF_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_1.1)/ldpc_top
+HANDOFF_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_1.2)/ldpc_top
+HANDOFF_COMPARE_BUILD := build/handoff_compare
+HANDOFF_COMPARE_CUT := $(HANDOFF_COMPARE_BUILD)/truncated/ldpc_top
+handoff_compare = $(PYTHON_EXE) scripts/handoff_compare.py --before $(HANDOFF_COMPARE_BEFORE) --after $(1) \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --show 'csr_rdata[2]'
+
+.PHONY: handoff-release-compare
+handoff-release-compare: scripts/handoff_compare.py scripts/integration_figures.py scripts/spef_compare.py
+	@rm -rf $(HANDOFF_COMPARE_CUT) && mkdir -p $(HANDOFF_COMPARE_CUT)
+	ln -s $(abspath $(HANDOFF_COMPARE_AFTER))/* $(HANDOFF_COMPARE_CUT)/
+	rm $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib
+	head -n 5000 $(HANDOFF_COMPARE_AFTER)/ldpc_top_slow.lib > $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib
+	$(call handoff_compare,$(HANDOFF_COMPARE_CUT)) > $(HANDOFF_COMPARE_BUILD)/truncated.log 2>&1; \
+	  test $$? -eq 1 && grep "^HANDOFF COMPARE FAIL: $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib" $(HANDOFF_COMPARE_BUILD)/truncated.log \
+	  || { cat $(HANDOFF_COMPARE_BUILD)/truncated.log; echo "the comparison passed a truncated timing model or failed it for another reason"; exit 1; }
+	$(call handoff_compare,$(HANDOFF_COMPARE_AFTER)) --output $(HANDOFF_COMPARE_BUILD)/figures.txt
