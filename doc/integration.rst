@@ -1241,9 +1241,12 @@ engine is that of release 1.1.
 The figures of this section set the hand-off views of release 1.2, built by
 ``make handoff`` from the layout in ``build/ldpc_top_eco``, beside those of
 release 1.1, built by ``make handoff HANDOFF_RELEASE=1.1`` from the layout
-in ``build/ldpc_top``. The timing models are read at zero slew and a 10 fF
-load, as elsewhere in these notes. The two GDS files were compared by layer
-with an XOR in KLayout, which is not a step of the flow.
+in ``build/ldpc_top``. ``make handoff-release-compare`` prints them from the
+two folders and writes them to ``build/handoff_compare/figures.txt``, in
+about 2 minutes, and record h02 holds its run. The timing models are read at
+zero slew and a 10 fF load, as elsewhere in these notes. The GDS files are
+compared by layer with an XOR in KLayout, on the top's own shapes and those
+of its via cells, and every other cell is compared whole.
 
 .. list-table:: Hand-off views of ldpc_top, release 1.2 against release 1.1
    :header-rows: 1
@@ -1263,18 +1266,20 @@ with an XOR in KLayout, which is not a step of the flow.
        the ``csr_rdata[2]`` port register (``_06219_``) and the scan input of
        ``u_registers.csr_rdata[8]``
    * - scan
-     - the chain of ``scan_in[23]`` holds 240 flops against 239. The other
-       chains are the same
+     - the chain of ``scan_in[23]`` holds 240 flops against 239 (scan shift
+       on run t14). The other chains are the same
    * - SDC
      - the same files in both modes, with the same budgets
    * - Liberty
      - the same arcs, some of them moved (table below)
    * - SPEF
-     - 9,799 nets against 9,793, the six new nets added. 15 nets change
-       their capacitance, by 4.7 fF at most
+     - 9,799 nets against 9,793, the six new nets added. 132 nets change
+       their capacitance by 0.005 fF or more, 15 of them by 0.1 fF or more
+       and by 4.71 fF at most (``_01812_``, the inverted ``result_valid``)
    * - GDS
-     - the same 267 cells and the same cell instances. The top's own wires
-       and vias differ on M1 to M5 (table below)
+     - the same 267 cells, each of them unchanged, and the same 102,050 cell
+       instances, with 48 more via instances. The top's own wires and vias
+       differ on M1 to M5 (table below)
 
 .. list-table:: Arcs of ldpc_top that move, models of release 1.1 and release 1.2 in ps
    :header-rows: 1
@@ -1350,12 +1355,13 @@ synchronizer, and one of the buffered reset nets on its way now also drives
 the gate ahead of the flag register. The output of the ``u_registers.csr_rdata[7]`` register also carries
 the scan chain, and its wire now runs to the flag register in place of
 ``u_registers.csr_rdata[8]``. The flag enters ``csr_rdata[2]`` ahead of its
-port register, so that port's arcs move by 0.2 ps alone. The port nets of
-``scan_out[0]`` and ``csr_wdata[8]`` take 0.3 and 0.2 fF more from new
-wires beside them, and the moves of ``csr_rdata[6]`` were not traced
-further.
+port register, so that port's arcs move by 0.2 ps alone. The nets at the
+port buffers of ``scan_out[0]`` and ``csr_wdata[8]`` (``net360`` and
+``net2186``) take 0.31 and 0.20 fF more from new wires beside them, and the
+moves of ``csr_rdata[6]`` were not traced further.
 
-Every other arc moves by less than 1 ps at every corner. The setup arcs of
+Every other arc moves by less than 1 ps at every corner, the earliest clock
+to output of ``scan_out[0]`` by 0.9 ps. The setup arcs of
 ``csr_req``, ``csr_we`` and ``csr_addr`` move by up to 0.8 ps, since the
 decode of a STATUS read drives two more gates. ``csr_wdata[8]`` moves by
 0.8 ps in setup and −0.7 ps in hold, ``csr_rdata[31]`` and ``csr_rdata[1]``
@@ -1421,6 +1427,14 @@ port with the models of release 1.2.
      - 1.297
 
 The M1 shapes that change are the pads of V1 vias, since the change is
-routed from M2 up. V0, every layer from V5 up and the pin and label layers
-are the same in both files, so the masks from V5 to M9 are those of release
-1.1.
+routed from M2 up. Every layer from V5 up and the pin and label layers are
+the same in both files, and V0 lies only in the cells, which are the same,
+so the masks from V5 to M9 are those of release 1.1.
+
+``make handoff-spef-compare`` on the views of release 1.2 sets the top's
+hand-off SPEF beside the extraction of the changed top's own whole sign-off
+run (record h02). Its sample nets and their figures are those of release 1.1
+in section Parasitics, and the sums over the nets of both files, 9,781 of
+them against 9,775, differ by the same −1.2% in resistance and +7.3% in
+capacitance. The hand-off file again holds the 18 unread inputs alone. The
+engine's figures are unchanged.

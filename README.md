@@ -144,13 +144,14 @@ and the level's last whole sign-off run. `make integration-figures` then
 prints the figures of the integration notes from those views, beside the
 same figures timed on the routed netlists of both levels, and
 `make handoff-spef-compare` sets each level's hand-off SPEF beside the
-parasitics of its last whole sign-off run. `make signoff` rebuilds the
-engine, the release 1.1 top and the changed top, runs the sign-off
-command's whole run on the engine and on the changed top, then the changed
-top's IR estimate and the project's own checks on both, and fails if any of
-them fails (`SIGNOFF_FLAGS=--record` records the runs' figures). The release
-1.1 top keeps its own run, `make signoff-top-run`. `make model` runs the
-model's code checks.
+parasitics of its last whole sign-off run. `make handoff-release-compare`
+sets the top's views of release 1.2 beside those of release 1.1.
+`make signoff` rebuilds the engine, the release 1.1 top and the changed top,
+runs the sign-off command's whole run on the engine and on the changed top,
+then the changed top's IR estimate and the project's own checks on both, and
+fails if any of them fails (`SIGNOFF_FLAGS=--record` records the runs'
+figures). The release 1.1 top keeps its own run, `make signoff-top-run`.
+`make model` runs the model's code checks.
 
 The project needs the installed `signoff` command for its sign-off, and only
 its SIGNOFF PASS counts as signed off. It also needs the tools named in
