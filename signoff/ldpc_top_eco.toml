@@ -143,6 +143,11 @@ build = "make -B eco-source"
 fails = "bench"
 
 [[fault]]
+patch = "tests/cases/failure_flag_read_one_late.patch"
+build = "make -B eco-source"
+fails = "bench"
+
+[[fault]]
 patch = "tests/cases/failure_flag_cleared_by_any_read.patch"
 build = "make -B eco-source"
 fails = "bench"
