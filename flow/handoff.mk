@@ -157,10 +157,13 @@ $(HANDOFF_TOP)/ldpc_top_%.sdc: $(TOP_SDC) $(HANDOFF_TOP_BUILD)/final.odb flow/ld
 
 # parasitics of the hand-off beside sign-off's own extraction
 # Sample nets of each level are compared at the slow and the fast corner,
-# with sign-off's files taken from its last whole run of the level. The
-# comparison must first fail on a truncated SPEF.
+# with sign-off's files taken from its last whole run of the level, the
+# changed top's run for release 1.2. A run whose layout is not the one the
+# views come from fails. The comparison must first fail on a truncated SPEF.
 SPEF_COMPARE_SIGNOFF_ENGINE = $(SIGNOFF_ENGINE_OUT)/parasitics
-SPEF_COMPARE_SIGNOFF_TOP = $(SIGNOFF_TOP_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_TOP_1.2 = $(SIGNOFF_ECO_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_TOP_1.1 = $(SIGNOFF_TOP_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_TOP = $(SPEF_COMPARE_SIGNOFF_TOP_$(HANDOFF_RELEASE))
 SPEF_COMPARE_CORNERS := slow:SS fast:FF
 
 # $(1): level, $(2): sign-off folder
@@ -171,6 +174,12 @@ spef_compare_corners = $(foreach pair,$(SPEF_COMPARE_CORNERS),--corner $(word 1,
 handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(ENGINE_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.odb \
 	  $(foreach corner,slow fast,$(HANDOFF_ENGINE)/ldpc_engine_$(corner).spef $(HANDOFF_TOP)/ldpc_top_$(corner).spef)
 	@mkdir -p $(HANDOFF_LOGS)
+	@for pair in $(SPEF_COMPARE_SIGNOFF_ENGINE):$(ENGINE_BUILD)/final.def $(SPEF_COMPARE_SIGNOFF_TOP):$(HANDOFF_TOP_BUILD)/final.def; do \
+	  run=$${pair%%:*}/../layout/final.def; def=$${pair#*:}; \
+	  test -f $$run || { echo "no sign-off layout beside $${pair%%:*}"; exit 1; }; \
+	  cmp -s <(sed '/^GROUPS/,/^END GROUPS/d' $$run) <(sed '/^GROUPS/,/^END GROUPS/d' $$def) \
+	    || { echo "the sign-off run of $${pair%%:*} is not of $$def"; exit 1; }; \
+	done
 	python3 scripts/spef_compare.py --level ldpc_top --corner slow tests/cases/spef_truncated.spef tests/cases/spef_truncated.spef \
 	  --def $(HANDOFF_TOP_BUILD)/final.def --group rd_ --group cd_ > $(HANDOFF_LOGS)/spef_compare_truncated.log 2>&1; \
 	  test $$? -eq 1 && grep "ends inside net" $(HANDOFF_LOGS)/spef_compare_truncated.log \
@@ -208,3 +217,26 @@ $(INTEGRATION_BUILD)/$(1)_$(2).txt: scripts/integration_figures.tcl $(call INTEG
 	mv $$@.new $$@
 endef
 $(foreach session,top flat engine,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call integration_session,$(session),$(corner)))))
+
+# release 1.2's views of the top beside those of release 1.1
+# Both releases' folders must be built first. The script sets the timing
+# models' arcs, the LEF and SDC files, the netlist, the SPEF and the GDS by
+# layer side by side. A copy of release 1.2's views whose slow timing model
+# is cut short must fail first.
+HANDOFF_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_1.1)/ldpc_top
+HANDOFF_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_1.2)/ldpc_top
+HANDOFF_COMPARE_BUILD := build/handoff_compare
+HANDOFF_COMPARE_CUT := $(HANDOFF_COMPARE_BUILD)/truncated/ldpc_top
+handoff_compare = $(PYTHON_EXE) scripts/handoff_compare.py --before $(HANDOFF_COMPARE_BEFORE) --after $(1) \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --show 'csr_rdata[2]'
+
+.PHONY: handoff-release-compare
+handoff-release-compare: scripts/handoff_compare.py scripts/integration_figures.py scripts/spef_compare.py
+	@rm -rf $(HANDOFF_COMPARE_CUT) && mkdir -p $(HANDOFF_COMPARE_CUT)
+	ln -s $(abspath $(HANDOFF_COMPARE_AFTER))/* $(HANDOFF_COMPARE_CUT)/
+	rm $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib
+	head -n 5000 $(HANDOFF_COMPARE_AFTER)/ldpc_top_slow.lib > $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib
+	$(call handoff_compare,$(HANDOFF_COMPARE_CUT)) > $(HANDOFF_COMPARE_BUILD)/truncated.log 2>&1; \
+	  test $$? -eq 1 && grep "^HANDOFF COMPARE FAIL: $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib" $(HANDOFF_COMPARE_BUILD)/truncated.log \
+	  || { cat $(HANDOFF_COMPARE_BUILD)/truncated.log; echo "the comparison passed a truncated timing model or failed it for another reason"; exit 1; }
+	$(call handoff_compare,$(HANDOFF_COMPARE_AFTER)) --output $(HANDOFF_COMPARE_BUILD)/figures.txt
