@@ -23,3 +23,5 @@ t13,ldpc_top,e90b1b5,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of sign
 t14,ldpc_top,044b874,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF OPEN of signoff/ldpc_top_eco.toml: ir only (tool; 2.56%/2.56% by the command and 0.49%/0.67% by the own estimate); recorded; release 1.2 failure flag on 6 spares with 0 cells added removed moved or resized and 17 nets changed
 e11,ldpc_engine,661afac,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff of release 1.2 from a clean checkout; every figure equal to e09
 t15,ldpc_top,661afac,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone: make signoff of release 1.2 from a clean checkout; every figure equal to t14
+e12,ldpc_engine,8ddd013,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF FAIL of signoff/ldpc_engine_1200.toml on record alone (no row yet): release 2.0 grade 1200 engine at 833 ps on release 1.x's floorplan; 29 checks passed
+e13,ldpc_engine,8ddd013,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml: release 2.0 grade 1200 engine; recorded; same layout as e12

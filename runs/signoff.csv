@@ -16,6 +16,23 @@ ldpc_engine,setup_slack_ns,0.044829
 ldpc_engine,synth_cells,10646
 ldpc_engine,timed_endpoints,15761
 ldpc_engine,wire_length_um,189757
+ldpc_engine_1200,bench_codeword_interval_cycles,870.5
+ldpc_engine_1200,bench_codeword_latency_cycles,5097
+ldpc_engine_1200,bench_pass_cycles,580
+ldpc_engine_1200,bench_workload_end_ns,20753.7
+ldpc_engine_1200,bench_workload_start_ns,6251.2
+ldpc_engine_1200,cell_area_um2,2237.69
+ldpc_engine_1200,core_area_um2,13164.2
+ldpc_engine_1200,die_area_um2,13397.8
+ldpc_engine_1200,excepted_endpoints,0
+ldpc_engine_1200,exceptions,1
+ldpc_engine_1200,hold_slack_ns,0.01616
+ldpc_engine_1200,period_ns,0.833
+ldpc_engine_1200,power_mw,68.6487
+ldpc_engine_1200,setup_slack_ns,0.046123
+ldpc_engine_1200,synth_cells,10644
+ldpc_engine_1200,timed_endpoints,15761
+ldpc_engine_1200,wire_length_um,187950
 ldpc_top,bench_codeword_interval_cycles,870.5
 ldpc_top,bench_codeword_latency_cycles,5097
 ldpc_top,bench_pass_cycles,580
