@@ -154,7 +154,9 @@ Figures
 
 The engine's three survivors and the control survivor are those of release
 1.x, since the engine's RTL is the same. The gate-level simulation, DRC and
-LVS ran on the new layout in e12 and e13 and passed. Both runs were made on
-the grade's source copy at 0.937 ns in its top design file, which the
-engine's runs do not read, since the engine's design file gives 0.833 ns and
-the bench files alone come from the copy.
+LVS ran on the new layout in e12 and e13 and passed. Run e12 read the
+grade's source copy as first made by hand, whose top design file still gave
+0.937 ns, and e13 the copy that make writes at 0.833 ns. The engine's runs
+read only the bench files from the copy, and the period from the engine's
+own design file, 0.833 ns, so both benched the engine at the grade's
+clock.
