@@ -1,6 +1,6 @@
 # times in ps, loads in fF
 
-source [file join [file dirname [info script]] grade_1200.tcl]
+source sdc/grade_1200.tcl
 
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {

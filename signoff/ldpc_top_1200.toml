@@ -93,3 +93,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after placement, and the engine chains pass through"
+
+# The failure flag exists only in release 1.2's patch of the register block,
+# so each fault patches that patch and the grade's copy is made again.
+[[fault]]
+patch = "tests/cases/failure_flag_cleared_by_write.patch"
+build = "make -B grade-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/failure_flag_edge_failure_lost.patch"
+build = "make -B grade-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/failure_flag_cleared_by_core_reset.patch"
+build = "make -B grade-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/failure_flag_set_by_every_codeword.patch"
+build = "make -B grade-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/failure_flag_read_after_clear.patch"
+build = "make -B grade-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/failure_flag_read_one_late.patch"
+build = "make -B grade-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/failure_flag_cleared_by_any_read.patch"
+build = "make -B grade-source"
+fails = "bench"
