@@ -135,6 +135,28 @@ signoff/ldpc_top_1200.power.toml: $(TOP_1200_BUILD)/final.odb scripts/top_bump_p
 
 top-1200: grade-source place-top-1200 gds-top-1200 image-top-1200 check-routed-top-1200 signoff/ldpc_top_1200.power.toml
 
+# The project's own checks of the grade's routed top: scan shift through
+# every chain with the engine netlist of TOP_1200_ENGINE_VIEWS, and the
+# spares against their definition and the grade's own committed list,
+# which make spare-list-top-1200 writes after a change of the layout.
+TOP_1200_CHECKS := build/checks_1200
+TOP_1200_SPARES := runs/spares/ldpc_top_1200.csv
+.PHONY: checks-top-1200 scan-shift-top-1200 check-spares-top-1200 spare-list-top-1200
+checks-top-1200: scan-shift-top-1200 check-spares-top-1200
+
+scan-shift-top-1200:
+	@mkdir -p $(TOP_1200_CHECKS)
+	python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)' --top ldpc_top --clocks core_clk,reg_clk \
+	  --work $(TOP_1200_CHECKS)/scan_shift_top $(TOP_1200_BUILD)/final.v $(TOP_1200_ENGINE_VIEWS)/final.v
+
+check-spares-top-1200:
+	python3 scripts/check_spares.py check --level ldpc_top --def $(TOP_1200_BUILD)/final.def --netlist $(TOP_1200_BUILD)/synth.v \
+	  --definition flow/spares.json --lef $(TOP_1200_ENGINE_LEF) --list $(TOP_1200_SPARES)
+
+spare-list-top-1200:
+	python3 scripts/check_spares.py list --level ldpc_top --def $(TOP_1200_BUILD)/final.def --definition flow/spares.json \
+	  --output $(TOP_1200_SPARES)
+
 # slack, electrical limits and clock trees of the routed top by the sign-off command
 slack-top-1200: $(TOP_1200_BUILD)/final.gds
 	signoff run signoff/ldpc_top_1200.toml -j $(THREADS) --only slack,electrical,clocks --out build/so_top1200_slack
