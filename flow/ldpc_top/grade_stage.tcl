@@ -13,7 +13,9 @@ proc read_sdc {args} {
 
 source $::env(TOP_STAGE)
 
-# the stage's grade hook, in the same session
-if {[info exists ::env(TOP_STAGE_HOOK)] && $::env(TOP_STAGE_HOOK) ne ""} {
-  source $::env(TOP_STAGE_HOOK)
+# the stage's grade hooks, in the same session
+if {[info exists ::env(TOP_STAGE_HOOK)]} {
+  foreach hook $::env(TOP_STAGE_HOOK) {
+    source $hook
+  }
 }

@@ -58,12 +58,15 @@ $(TOP_1200_BUILD)/synth.v: $(TOP_1200_BUILD)/synth.stamp
 # layout stages
 # Release 1.x's stage scripts run unchanged inside flow/ldpc_top/grade_stage.tcl,
 # which reads the grade's constraints where they read sdc/ldpc_top.sdc, and
-# runs a stage's grade hook after it where TOP_1200_HOOK_<stage> names one:
-# the outline check after the floorplan, and the port interfaces' worst
-# slacks (reports/<stage>_ports.rpt) after each stage that repairs timing.
+# runs a stage's grade hooks after it where TOP_1200_HOOK_<stage> names them:
+# the outline check after the floorplan, the threshold voltage of the
+# cd_ready cone after global routing (reports/6_groute_vt.rpt), and the port
+# interfaces' worst slacks (reports/<stage>_ports.rpt) after each stage that
+# repairs timing.
 TOP_1200_STAGES := $(TOP_STAGES)
 TOP_1200_HOOK_1_floorplan := flow/ldpc_top/grade_outline.tcl
 $(foreach stage,4_place 5_cts 6_groute final,$(eval TOP_1200_HOOK_$(stage) := flow/ldpc_top/grade_ports.tcl))
+TOP_1200_HOOK_6_groute := flow/ldpc_top/grade_vt.tcl flow/ldpc_top/grade_ports.tcl
 TOP_1200_INPUT_1_floorplan := $(TOP_1200_BUILD)/synth.v
 $(foreach stage,$(filter-out 1_floorplan,$(TOP_1200_STAGES)),\
   $(eval TOP_1200_INPUT_$(stage) := $(patsubst $(TOP_BUILD)/%,$(TOP_1200_BUILD)/%,$(TOP_INPUT_$(stage)))))
@@ -80,7 +83,7 @@ $(TOP_1200_BUILD)/$(1).stamp: TOP_1200_FORCE | $(TOP_1200_INPUT_$(1))
 	$$(call top_stamp,$$@,$(2) $(TOP_1200_HOOK_$(1)) $(TOP_1200_FLOW_COMMON) $(TOP_1200_INPUT_$(1)) $(TOP_1200_EXTRA_$(1)),$$(PNR_VERSION))
 
 $(TOP_1200_BUILD)/$(1).odb: $(TOP_1200_BUILD)/$(1).stamp
-	$$(TOP_1200_FLOW_ENV) TOP_STAGE=$(2) TOP_STAGE_NAME=$(1) TOP_STAGE_HOOK=$(TOP_1200_HOOK_$(1)) \
+	$$(TOP_1200_FLOW_ENV) TOP_STAGE=$(2) TOP_STAGE_NAME=$(1) TOP_STAGE_HOOK="$(TOP_1200_HOOK_$(1))" \
 	  $$(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(TOP_1200_BUILD)/$(1).log 2>&1 \
 	  || { tail -20 $(TOP_1200_BUILD)/$(1).log; rm -f $$@; exit 1; }
 endef
