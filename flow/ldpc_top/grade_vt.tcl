@@ -1,13 +1,21 @@
 # threshold voltage on the cd_ready cone
-# With both corners loaded, this session reads the cd_ready budget about
-# 17 ps looser at the slow corner than sign-off, which reads one corner at a
-# time, and its hold about 8 ps tighter, so repair stops short of the path.
-# After the last repair, the cells on cd_ready paths under the target go
-# from RVT to LVT and then to SLVT, one at a time, and a cell keeps its
-# flavour where the worst hold at the fast corner would fall under half the
-# repair's margin. The flavours share their footprints, so the global
-# routes stand.
-set vt_target 40.0
+# The stage read its constraints before global routing, so its port budgets
+# count from the register nearest the mean clock arrival of the placement's
+# estimate, and repair judged cd_ready against it. Read again under the
+# routed estimate, as in clock_tree.tcl, they count from the register that
+# sign-off picks, which the clock reaches about 18 ps later at the slow
+# corner. The cells on cd_ready paths under the target then go from RVT to
+# LVT and then to SLVT, one at a time, and a cell keeps its flavour where
+# the worst hold at the fast corner would fall under half the repair's
+# margin. The flavours share their footprints, so the global routes stand.
+foreach clock {core_clk reg_clk} {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+read_flow_constraints
+estimate_parasitics -global_routing
+
+set vt_target 30.0
 set vt_report [open $reports/6_groute_vt.rpt w]
 
 proc cone_worst {} {
