@@ -73,7 +73,7 @@ cases:
 # failure fails the target.
 CI_BUILD ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model cases signoff-engine signoff-top signoff-eco placed faults equiv early-engine early-top floorplan memlist decap
+CI_STEPS := model cases signoff-engine signoff-top signoff-eco signoff-top-1200 placed faults equiv early-engine early-top floorplan memlist decap
 CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -129,6 +129,10 @@ ci-signoff-top:
 # release 1.2's patched copy of the top's sources, with the same checks
 ci-signoff-eco: eco-source
 	signoff run signoff/ldpc_top_eco.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_top_eco
+
+# the 1,200 MHz grade's copy of the top's sources, whose bench runs at 833 ps
+ci-signoff-top-1200: grade-source
+	signoff run signoff/ldpc_top_1200.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_top_1200
 
 # The engine is checked once placed. Before detailed placement its cells
 # are off the rows, so no rail reaches them, and the scan inputs are open

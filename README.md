@@ -125,15 +125,21 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the model and the generated vectors, runs the sign-off command's
 lock, design, bench, coverage and mutant checks on both levels and on the
-patched copy of release 1.2's top, places the engine and holds it to its
-constraints and floorplan targets, proves the placed netlist equal to the
-RTL, runs the early sign-off on both levels, checks the memory list and the
-memories of both levels, and regenerates the decap table (see below).
+patched copies of release 1.2's top and of the 1,200 MHz grade's top,
+places the engine and holds it to its constraints and floorplan targets,
+proves the placed netlist equal to the RTL, runs the early sign-off on
+both levels, checks the memory list and the memories of both levels, and
+regenerates the decap table (see below).
 
 Other targets: `make engine` and `make top` build the engine and the release
 1.1 top from the RTL to GDS, and `make eco-layout` applies release 1.2's
 change to that top in `build/ldpc_top_eco/` (specification, Metal-only
-changes). `make handoff` writes the views of release 1.2 that the chip
+changes). `make top-1200` lays out the top of the 1,200 MHz grade in
+`build/ldpc_top_1200/` from its own copy of release 1.2's sources
+(`make grade-source`), around the grade's engine views in
+`build/ldpc_engine_1200/` or those that `TOP_1200_ENGINE_VIEWS` names, and
+`make checks-top-1200` runs the scan shift and spare checks on it (record
+t16). `make handoff` writes the views of release 1.2 that the chip
 receives for each level in `build/handoff/ldpc_engine/` and
 `build/handoff/ldpc_top/`: the GDS, the LEF abstract, the netlist without
 fill, Liberty and SPEF for the slow, typical and fast corners, and the SDC
