@@ -149,8 +149,9 @@ ci-signoff-top:
 ci-signoff-eco: eco-source
 	signoff run signoff/ldpc_top_eco.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_top_eco
 
-# the 1,200 MHz grade's design files and configurations, and its bench at
-# 833 ps on the grade's patched copy
+# The 1,200 MHz grade's design files and configurations, and its bench at
+# 833 ps on the grade's patched copy. Its RTL is release 1.2's patched
+# copy, whose coverage and mutants signoff-eco runs.
 ci-signoff-1200: grade-source
 	signoff run signoff/ldpc_engine_1200.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_engine_1200
 	signoff run signoff/ldpc_top_1200.toml -j $(THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_top_1200

@@ -58,12 +58,15 @@ $(TOP_1200_BUILD)/synth.v: $(TOP_1200_BUILD)/synth.stamp
 # layout stages
 # Release 1.x's stage scripts run unchanged inside flow/ldpc_top/grade_stage.tcl,
 # which reads the grade's constraints where they read sdc/ldpc_top.sdc, and
-# runs a stage's grade hook after it where TOP_1200_HOOK_<stage> names one:
-# the outline check after the floorplan, and the port interfaces' worst
-# slacks (reports/<stage>_ports.rpt) after each stage that repairs timing.
+# runs a stage's grade hooks after it where TOP_1200_HOOK_<stage> names them:
+# the outline check after the floorplan, the threshold voltage of the
+# cd_ready cone after global routing (reports/6_groute_vt.rpt), and the port
+# interfaces' worst slacks (reports/<stage>_ports.rpt) after each stage that
+# repairs timing.
 TOP_1200_STAGES := $(TOP_STAGES)
 TOP_1200_HOOK_1_floorplan := flow/ldpc_top/grade_outline.tcl
 $(foreach stage,4_place 5_cts 6_groute final,$(eval TOP_1200_HOOK_$(stage) := flow/ldpc_top/grade_ports.tcl))
+TOP_1200_HOOK_6_groute := flow/ldpc_top/grade_vt.tcl flow/ldpc_top/grade_ports.tcl
 TOP_1200_INPUT_1_floorplan := $(TOP_1200_BUILD)/synth.v
 $(foreach stage,$(filter-out 1_floorplan,$(TOP_1200_STAGES)),\
   $(eval TOP_1200_INPUT_$(stage) := $(patsubst $(TOP_BUILD)/%,$(TOP_1200_BUILD)/%,$(TOP_INPUT_$(stage)))))
@@ -80,7 +83,7 @@ $(TOP_1200_BUILD)/$(1).stamp: TOP_1200_FORCE | $(TOP_1200_INPUT_$(1))
 	$$(call top_stamp,$$@,$(2) $(TOP_1200_HOOK_$(1)) $(TOP_1200_FLOW_COMMON) $(TOP_1200_INPUT_$(1)) $(TOP_1200_EXTRA_$(1)),$$(PNR_VERSION))
 
 $(TOP_1200_BUILD)/$(1).odb: $(TOP_1200_BUILD)/$(1).stamp
-	$$(TOP_1200_FLOW_ENV) TOP_STAGE=$(2) TOP_STAGE_NAME=$(1) TOP_STAGE_HOOK=$(TOP_1200_HOOK_$(1)) \
+	$$(TOP_1200_FLOW_ENV) TOP_STAGE=$(2) TOP_STAGE_NAME=$(1) TOP_STAGE_HOOK="$(TOP_1200_HOOK_$(1))" \
 	  $$(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(TOP_1200_BUILD)/$(1).log 2>&1 \
 	  || { tail -20 $(TOP_1200_BUILD)/$(1).log; rm -f $$@; exit 1; }
 endef
@@ -134,6 +137,28 @@ signoff/ldpc_top_1200.power.toml: $(TOP_1200_BUILD)/final.odb scripts/top_bump_p
 	mv $@.new $@
 
 top-1200: grade-source place-top-1200 gds-top-1200 image-top-1200 check-routed-top-1200 signoff/ldpc_top_1200.power.toml
+
+# The project's own checks of the grade's routed top: scan shift through
+# every chain with the engine netlist of TOP_1200_ENGINE_VIEWS, and the
+# spares against their definition and the grade's own committed list,
+# which make spare-list-top-1200 writes after a change of the layout.
+TOP_1200_CHECKS := build/checks_1200
+TOP_1200_SPARES := runs/spares/ldpc_top_1200.csv
+.PHONY: checks-top-1200 scan-shift-top-1200 check-spares-top-1200 spare-list-top-1200
+checks-top-1200: scan-shift-top-1200 check-spares-top-1200
+
+scan-shift-top-1200:
+	@mkdir -p $(TOP_1200_CHECKS)
+	python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)' --top ldpc_top --clocks core_clk,reg_clk \
+	  --work $(TOP_1200_CHECKS)/scan_shift_top $(TOP_1200_BUILD)/final.v $(TOP_1200_ENGINE_VIEWS)/final.v
+
+check-spares-top-1200:
+	python3 scripts/check_spares.py check --level ldpc_top --def $(TOP_1200_BUILD)/final.def --netlist $(TOP_1200_BUILD)/synth.v \
+	  --definition flow/spares.json --lef $(TOP_1200_ENGINE_LEF) --list $(TOP_1200_SPARES)
+
+spare-list-top-1200:
+	python3 scripts/check_spares.py list --level ldpc_top --def $(TOP_1200_BUILD)/final.def --definition flow/spares.json \
+	  --output $(TOP_1200_SPARES)
 
 # slack, electrical limits and clock trees of the routed top by the sign-off command
 slack-top-1200: $(TOP_1200_BUILD)/final.gds
