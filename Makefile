@@ -7,8 +7,8 @@ include tools/tools.mk
 include flow/engine.mk
 include flow/ldpc_top/top.mk
 include flow/eco/eco.mk
-include flow/grade_1200.mk
 include flow/ldpc_top/top_1200.mk
+include flow/grade_1200.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/equiv.mk

@@ -51,15 +51,19 @@ $(TOP_1200_BUILD)/reports/ir_drop.rpt: $(TOP_1200_BUILD)/final.odb flow/ldpc_top
 	  $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(TOP_1200_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(TOP_1200_BUILD)/ir_drop.log; exit 1; }
 
-.PHONY: ir-top-1200 checks-1200 reset-x-top-1200
+.PHONY: ir-top-1200 checks-1200 reset-x-top-1200 spare-list-engine-1200
 ir-top-1200: $(TOP_1200_BUILD)/reports/ir_drop.rpt
 
 # The project's own checks on both levels of the grade, with its layouts,
 # runs and constraints in the CHECK_ variables. The top's reset simulation
 # reads the grade's patched RTL.
-GRADE_CHECK_VARS = ENGINE_BUILD=$(GRADE_ENGINE_BUILD) TOP_BUILD=$(TOP_1200_BUILD) CHECKS_BUILD=build/checks_1200 \
+GRADE_ENGINE_SPARES := runs/spares/ldpc_engine_1200.csv
+GRADE_CHECK_VARS = CHECK_ENGINE_NETLIST=$(GRADE_ENGINE_BUILD)/final.v CHECK_ENGINE_DEF=$(GRADE_ENGINE_BUILD)/final.def \
+	CHECK_ENGINE_LEF=$(GRADE_ENGINE_BUILD)/ldpc_engine.lef CHECK_TOP_NETLIST=$(TOP_1200_BUILD)/final.v \
+	CHECK_TOP_DEF=$(TOP_1200_BUILD)/final.def CHECKS_BUILD=build/checks_1200 \
 	CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_1200_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_TOP_1200_OUT) \
-	FLAT_SDC=$(TOP_1200_SDC) MACRO_POWER_TOP_CONFIG=signoff/ldpc_top_1200.power.toml
+	FLAT_SDC=$(TOP_1200_SDC) MACRO_POWER_TOP_CONFIG=signoff/ldpc_top_1200.power.toml \
+	CHECK_ENGINE_SPARES_LIST=$(GRADE_ENGINE_SPARES)
 GRADE_RTL_PATCHED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(TOP_1200_PATCHES))
 reset-x-top-1200: $(TOP_1200_SOURCE)/design.json
 	python3 scripts/reset_x.py top --simulator '$(SIM_RTL_RUN)' --work build/checks_1200/reset_x_top \
@@ -67,7 +71,12 @@ reset-x-top-1200: $(TOP_1200_SOURCE)/design.json
 
 checks-1200: $(TOP_1200_SOURCE)/design.json
 	@status=0; \
-	$(MAKE) --no-print-directory -k scan-shift-engine scan-shift-top reset-x-engine flat-timing check-targets macro-power \
-	  check-spares $(GRADE_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory reset-x-top-1200 || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift-engine reset-x-engine flat-timing check-targets macro-power \
+	  check-spares-engine decap-summary $(GRADE_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k reset-x-top-1200 checks-top-1200 || status=1; \
 	exit $$status
+
+# the grade engine's committed spare list, after a change of its layout
+spare-list-engine-1200:
+	python3 scripts/check_spares.py list --level ldpc_engine --def $(GRADE_ENGINE_BUILD)/final.def --definition flow/spares.json \
+	  --output $(GRADE_ENGINE_SPARES)

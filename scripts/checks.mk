@@ -172,14 +172,16 @@ check-spares: check-spares-engine
 	python3 scripts/check_spares.py check --level ldpc_top --def $(CHECK_TOP_DEF) \
 	  --netlist $(CHECK_TOP_SYNTH) --definition $(SPARES_DEFINITION) --lef $(CHECK_ENGINE_LEF)
 
+CHECK_ENGINE_SPARES_LIST ?=
 check-spares-engine:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_spares.py check --level ldpc_engine --def $(CHECK_ENGINE_DEF) \
-	  --netlist $(CHECK_ENGINE_SYNTH) --definition $(SPARES_DEFINITION)
+	  --netlist $(CHECK_ENGINE_SYNTH) --definition $(SPARES_DEFINITION) $(if $(CHECK_ENGINE_SPARES_LIST),--list $(CHECK_ENGINE_SPARES_LIST))
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && $$2 ~ /^spare_$(SPARES_FAULT_CLUSTER)_/)' \
 	  $(CHECK_ENGINE_DEF) > $(SPARES_FAULT_DEF)
 	python3 scripts/check_spares.py check --level ldpc_engine --def $(SPARES_FAULT_DEF) \
-	  --netlist $(CHECK_ENGINE_SYNTH) --definition $(SPARES_DEFINITION) > $(CHECKS_BUILD)/spares_fault.log 2>&1; \
+	  --netlist $(CHECK_ENGINE_SYNTH) --definition $(SPARES_DEFINITION) $(if $(CHECK_ENGINE_SPARES_LIST),--list $(CHECK_ENGINE_SPARES_LIST)) \
+	  > $(CHECKS_BUILD)/spares_fault.log 2>&1; \
 	  test $$? -eq 1 && grep "^SPARES FAIL cluster $(SPARES_FAULT_CLUSTER) is missing" $(CHECKS_BUILD)/spares_fault.log \
 	  || { cat $(CHECKS_BUILD)/spares_fault.log; echo "the check did not fail $(SPARES_FAULT_DEF) on its missing cluster"; exit 1; }
 
