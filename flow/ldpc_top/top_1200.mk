@@ -64,15 +64,19 @@ $(TOP_1200_BUILD)/synth.v: $(TOP_1200_BUILD)/synth.stamp
 # interfaces' worst slacks (reports/<stage>_ports.rpt) after each stage that
 # repairs timing.
 TOP_1200_STAGES := $(TOP_STAGES)
-TOP_1200_HOOK_1_floorplan := flow/ldpc_top/grade_outline.tcl
+# the pins of release 1.x's top, from its floorplan
+TOP_1200_PIN_SOURCE := build/ldpc_top/1_floorplan.def
+$(TOP_1200_PIN_SOURCE): build/ldpc_top/1_floorplan.odb ;
+
+TOP_1200_HOOK_1_floorplan := flow/ldpc_top/grade_outline.tcl flow/ldpc_top/grade_pins.tcl
 $(foreach stage,4_place 5_cts 6_groute final,$(eval TOP_1200_HOOK_$(stage) := flow/ldpc_top/grade_ports.tcl))
 TOP_1200_HOOK_6_groute := flow/ldpc_top/grade_vt.tcl flow/ldpc_top/grade_ports.tcl
-TOP_1200_INPUT_1_floorplan := $(TOP_1200_BUILD)/synth.v
+TOP_1200_INPUT_1_floorplan := $(TOP_1200_BUILD)/synth.v $(TOP_1200_PIN_SOURCE)
 $(foreach stage,$(filter-out 1_floorplan,$(TOP_1200_STAGES)),\
   $(eval TOP_1200_INPUT_$(stage) := $(patsubst $(TOP_BUILD)/%,$(TOP_1200_BUILD)/%,$(TOP_INPUT_$(stage)))))
 TOP_1200_EXTRA_4_spares := flow/spares.tcl flow/spare_sites.py flow/spares.json $(TOP_1200_BUILD)/synth.v
 TOP_1200_EXTRA_6_decap := flow/decap.tcl
-TOP_1200_FLOW_ENV = TOP_BUILD=$(TOP_1200_BUILD) ENGINE_LEF=$(TOP_1200_ENGINE_LEF) ENGINE_LIB=$(TOP_1200_ENGINE_LIB) \
+TOP_1200_FLOW_ENV = TOP_BUILD=$(TOP_1200_BUILD) TOP_PIN_SOURCE=$(TOP_1200_PIN_SOURCE) ENGINE_LEF=$(TOP_1200_ENGINE_LEF) ENGINE_LIB=$(TOP_1200_ENGINE_LIB) \
 	TOP_SDC=$(TOP_1200_SDC)
 TOP_1200_FLOW_COMMON = flow/ldpc_top/grade_stage.tcl flow/ldpc_top/common.tcl $(TOP_1200_SDC) $(TOP_1200_SDC_INCLUDES) \
 	$(TOP_1200_ENGINE_LEF) $(TOP_1200_ENGINE_CORNER_LIBS)
