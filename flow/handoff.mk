@@ -1,22 +1,33 @@
 # hand-off views of both levels for the chip, one folder for each release
 # and in it a folder for each level with a manifest
 
+# Release 2.0 is the 1,200 MHz grade, with an engine and a top of its own.
 # The top of release 1.2 is the metal change of the routed top of release
 # 1.1, and the engine is that of release 1.1 in both. make handoff builds
-# the views of HANDOFF_RELEASE.
-HANDOFF_RELEASES := 1.2 1.1
-HANDOFF_RELEASE ?= 1.2
+# the views of HANDOFF_RELEASE: those of 2.0 in build/handoff, those of 1.2
+# in build/handoff_1_2 and those of 1.1 in build/handoff_1_1.
+HANDOFF_RELEASES := 2.0 1.2 1.1
+HANDOFF_RELEASE ?= 2.0
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
 endif
-HANDOFF_SUFFIX_1.2 :=
+HANDOFF_SUFFIX_2.0 :=
+HANDOFF_SUFFIX_1.2 := _1_2
 HANDOFF_SUFFIX_1.1 := _1_1
+HANDOFF_ENGINE_BUILD_2.0 := $(GRADE_ENGINE_BUILD)
+HANDOFF_ENGINE_BUILD_1.2 := $(ENGINE_BUILD)
+HANDOFF_ENGINE_BUILD_1.1 := $(ENGINE_BUILD)
+HANDOFF_TOP_BUILD_2.0 := $(TOP_1200_BUILD)
 HANDOFF_TOP_BUILD_1.2 := $(ECO_BUILD)
 HANDOFF_TOP_BUILD_1.1 := $(TOP_BUILD)
-HANDOFF_ENGINE_RELEASE := 1.1
+HANDOFF_ENGINE_RELEASE_2.0 := 2.0
+HANDOFF_ENGINE_RELEASE_1.2 := 1.1
+HANDOFF_ENGINE_RELEASE_1.1 := 1.1
 
 HANDOFF := build/handoff$(HANDOFF_SUFFIX_$(HANDOFF_RELEASE))
+HANDOFF_ENGINE_BUILD := $(HANDOFF_ENGINE_BUILD_$(HANDOFF_RELEASE))
 HANDOFF_TOP_BUILD := $(HANDOFF_TOP_BUILD_$(HANDOFF_RELEASE))
+HANDOFF_ENGINE_RELEASE := $(HANDOFF_ENGINE_RELEASE_$(HANDOFF_RELEASE))
 HANDOFF_ENGINE := $(HANDOFF)/ldpc_engine
 HANDOFF_TOP := $(HANDOFF)/ldpc_top
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -24,6 +35,64 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_STA = sta -no_init -no_splash -exit
+
+# constraints and views that each release's views are written with
+HANDOFF_ENGINE_SDC_func_2.0 := sdc/ldpc_engine_1200_func.sdc
+HANDOFF_ENGINE_SDC_func_1.2 := sdc/ldpc_engine_func.sdc
+HANDOFF_ENGINE_SDC_func_1.1 := sdc/ldpc_engine_func.sdc
+$(foreach release,$(HANDOFF_RELEASES),$(eval HANDOFF_ENGINE_SDC_shift_$(release) := sdc/ldpc_engine_shift.sdc))
+HANDOFF_ENGINE_COMMON_2.0 := flow/settings.tcl flow/common.tcl sdc/ldpc_engine_1200_func.sdc sdc/grade_1200.tcl flow/memories.json
+HANDOFF_ENGINE_COMMON_1.2 := $(ENGINE_FLOW_COMMON)
+HANDOFF_ENGINE_COMMON_1.1 := $(ENGINE_FLOW_COMMON)
+HANDOFF_ENGINE_VIEWS_2.0 := $(GRADE_ENGINE_BUILD)
+HANDOFF_ENGINE_VIEWS_1.2 := $(ENGINE_VIEWS)
+HANDOFF_ENGINE_VIEWS_1.1 := $(ENGINE_VIEWS)
+HANDOFF_TOP_SDC_2.0 := $(TOP_1200_SDC) $(TOP_1200_SDC_INCLUDES) flow/ldpc_top/grade_stage.tcl
+HANDOFF_TOP_SDC_1.2 := $(TOP_SDC)
+HANDOFF_TOP_SDC_1.1 := $(TOP_SDC)
+HANDOFF_ENGINE_COMMON := $(HANDOFF_ENGINE_COMMON_$(HANDOFF_RELEASE))
+HANDOFF_ENGINE_VIEWS := $(HANDOFF_ENGINE_VIEWS_$(HANDOFF_RELEASE))
+HANDOFF_TOP_SDC := $(HANDOFF_TOP_SDC_$(HANDOFF_RELEASE))
+
+# the views of the engine's memory shapes, as the engine flow reads them
+handoff_engine_macros = $$(python3 scripts/memlist.py libs --kind $(1) $(HANDOFF_ENGINE_BUILD)/synth.v)
+HANDOFF_ENGINE_ENV = ENGINE_BUILD=$(HANDOFF_ENGINE_BUILD) ENGINE_SDC=$(HANDOFF_ENGINE_SDC_func_$(HANDOFF_RELEASE)) \
+	MACRO_LIBS="$(call handoff_engine_macros,lib)" MACRO_LEFS="$(call handoff_engine_macros,lef)"
+
+# A session on the top's layout. Release 2.0 runs release 1.x's script
+# inside the grade's wrapper, which reads the grade's constraints in place
+# of sdc/ldpc_top.sdc.
+# $(1): script, $(2): tool command
+handoff_top_session_1.2 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
+handoff_top_session_1.1 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
+handoff_top_session_2.0 = $(GRADE_VIEW_ENV) TOP_STAGE=$(1) $(2) flow/ldpc_top/grade_stage.tcl
+GRADE_VIEW_ENV = TOP_BUILD=$(TOP_1200_BUILD) ENGINE_LEF=$(GRADE_ENGINE_BUILD)/ldpc_engine.lef \
+	ENGINE_LIB=$(GRADE_ENGINE_BUILD)/ldpc_engine_slow.lib TOP_SDC=$(TOP_1200_SDC)
+
+# Release 2.0's top is read as it stands in its build folder and is never
+# laid out again here, since its layout comes from the grade's own runs. A
+# stamp of the layout's content brings its views up to date when it
+# changes. Release 1.x's tops are made by their own rules, as before.
+GRADE_TOP_LAYOUT := $(TOP_1200_BUILD)/handoff_layout.stamp
+$(GRADE_TOP_LAYOUT): FORCE
+	$(call top_stamp,$@,$(addprefix $(TOP_1200_BUILD)/,final.odb final.def final.v final.spef final.gds),true)
+
+HANDOFF_TOP_LAYOUT_2.0 := $(GRADE_TOP_LAYOUT)
+HANDOFF_TOP_LAYOUT_1.2 := $(ECO_BUILD)/final.odb
+HANDOFF_TOP_LAYOUT_1.1 := $(TOP_BUILD)/final.odb
+HANDOFF_TOP_GDS_2.0 := $(GRADE_TOP_LAYOUT)
+HANDOFF_TOP_GDS_1.2 := $(ECO_BUILD)/final.gds
+HANDOFF_TOP_GDS_1.1 := $(TOP_BUILD)/final.gds
+HANDOFF_TOP_LAYOUT := $(HANDOFF_TOP_LAYOUT_$(HANDOFF_RELEASE))
+
+# Each folder holds the release and the build folders that its views come
+# from, and every view depends on it, so that a folder never mixes the
+# views of two releases.
+HANDOFF_SOURCES := $(HANDOFF)/release.stamp
+$(HANDOFF_SOURCES): FORCE
+	@mkdir -p $(@D)
+	@printf 'release %s\nengine %s\ntop %s\n' $(HANDOFF_RELEASE) $(HANDOFF_ENGINE_BUILD) $(HANDOFF_TOP_BUILD) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(1): level
 handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
@@ -35,14 +104,16 @@ handoff: $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 
 # The manifest fails on a view that is missing or empty, and is written
 # afresh each time, since the commit and the run table change without the
-# views.
+# views. For release 2.0 it also fails where the run table names no whole
+# sign-off run of the level.
 # $(1): level, $(2): its build folder, $(3): release of its layout
+HANDOFF_MANIFEST_FLAGS_2.0 := --require-run
 define write_manifest
 	python3 scripts/handoff_manifest.py --level $(1) --release $(HANDOFF_RELEASE) --build $(2) --layout-release $(3) \
-	  --runs runs/runs.csv --output $@ $(filter-out FORCE,$^)
+	  --runs runs/runs.csv $(HANDOFF_MANIFEST_FLAGS_$(HANDOFF_RELEASE)) --output $@ $(filter-out FORCE,$^)
 endef
 $(HANDOFF_ENGINE)/manifest.txt: $(call handoff_views,ldpc_engine) FORCE
-	$(call write_manifest,ldpc_engine,$(ENGINE_BUILD),$(HANDOFF_ENGINE_RELEASE))
+	$(call write_manifest,ldpc_engine,$(HANDOFF_ENGINE_BUILD),$(HANDOFF_ENGINE_RELEASE))
 $(HANDOFF_TOP)/manifest.txt: $(call handoff_views,ldpc_top) FORCE
 	$(call write_manifest,ldpc_top,$(HANDOFF_TOP_BUILD),$(HANDOFF_RELEASE))
 
@@ -78,9 +149,32 @@ $(1)/ldpc_top_$(2).lib: $(1)/timing_$(2).stamp
 	  || { tail -20 $(1)/timing_$(2).log; exit 1; }
 endef
 
-HANDOFF_TOP_BUILDS := $(sort $(foreach release,$(HANDOFF_RELEASES),$(HANDOFF_TOP_BUILD_$(release))))
+HANDOFF_TOP_BUILDS := $(sort $(HANDOFF_TOP_BUILD_1.2) $(HANDOFF_TOP_BUILD_1.1))
 $(foreach build,$(HANDOFF_TOP_BUILDS),$(eval $(call top_abstract,$(build))))
 $(foreach build,$(HANDOFF_TOP_BUILDS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(build),$(corner)))))
+
+# Release 2.0's views are written in the same way, with the grade's
+# constraints and the grade's engine views, from the layout as it stands.
+$(TOP_1200_BUILD)/abstract.stamp: TOP_FORCE
+	$(call top_stamp,$@,flow/ldpc_top/abstract.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
+	  $(TOP_1200_BUILD)/final.odb,$(PNR_VERSION))
+
+$(TOP_1200_BUILD)/ldpc_top.lef: $(TOP_1200_BUILD)/abstract.stamp
+	$(GRADE_VIEW_ENV) $(PNR_RUN) flow/ldpc_top/abstract.tcl > $(TOP_1200_BUILD)/abstract.log 2>&1 \
+	  || { tail -20 $(TOP_1200_BUILD)/abstract.log; exit 1; }
+
+# $(1): corner
+define grade_timing_view
+$(TOP_1200_BUILD)/timing_$(1).stamp: TOP_FORCE
+	$$(call top_stamp,$$@,flow/ldpc_top/timing_view.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
+	  $(HANDOFF_TOP_SDC_2.0) $(TOP_1200_BUILD)/final.odb $(TOP_1200_BUILD)/final.spef \
+	  $(GRADE_ENGINE_BUILD)/ldpc_engine_$(1).lib,$$(PNR_VERSION))
+
+$(TOP_1200_BUILD)/ldpc_top_$(1).lib: $(TOP_1200_BUILD)/timing_$(1).stamp
+	VIEW_CORNER=$(1) $$(call handoff_top_session_2.0,flow/ldpc_top/timing_view.tcl,$$(PNR_RUN)) \
+	  > $(TOP_1200_BUILD)/timing_$(1).log 2>&1 || { tail -20 $(TOP_1200_BUILD)/timing_$(1).log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call grade_timing_view,$(corner))))
 
 # copies
 # The final stage writes the netlist without fill, the DEF and the SPEF
@@ -90,33 +184,45 @@ define copy_view
 	@mkdir -p $(@D)
 	cp $< $@
 endef
-# $(1): file of the final stage
+# $(1): the level's build folder, $(2): file of the final stage
 define copy_final
 	@mkdir -p $(@D)
-	cp $(<D)/$(1) $@
+	cp $(1)/$(2) $@
 endef
 
-$(HANDOFF_ENGINE)/ldpc_engine.gds: $(ENGINE_BUILD)/final.gds
+$(HANDOFF_ENGINE)/ldpc_engine.gds: $(HANDOFF_ENGINE_BUILD)/final.gds $(HANDOFF_SOURCES)
 	$(copy_view)
-$(HANDOFF_ENGINE)/ldpc_engine.lef: $(ENGINE_BUILD)/ldpc_engine.lef
+$(HANDOFF_ENGINE)/ldpc_engine.lef: $(HANDOFF_ENGINE_BUILD)/ldpc_engine.lef $(HANDOFF_SOURCES)
 	$(copy_view)
-$(HANDOFF_ENGINE)/ldpc_engine_%.lib: $(ENGINE_BUILD)/ldpc_engine_%.lib
+$(HANDOFF_ENGINE)/ldpc_engine_%.lib: $(HANDOFF_ENGINE_BUILD)/ldpc_engine_%.lib $(HANDOFF_SOURCES)
 	$(copy_view)
-$(HANDOFF_ENGINE)/ldpc_engine.v: $(ENGINE_BUILD)/final.odb
-	$(call copy_final,final.v)
-$(HANDOFF_ENGINE)/ldpc_engine_%.spef: $(ENGINE_BUILD)/final.odb
-	$(call copy_final,final.spef)
+$(HANDOFF_ENGINE)/ldpc_engine.v: $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOFF_SOURCES)
+	$(call copy_final,$(HANDOFF_ENGINE_BUILD),final.v)
+$(HANDOFF_ENGINE)/ldpc_engine_%.spef: $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOFF_SOURCES)
+	$(call copy_final,$(HANDOFF_ENGINE_BUILD),final.spef)
 
-$(HANDOFF_TOP)/ldpc_top.gds: $(HANDOFF_TOP_BUILD)/final.gds
+# The top of release 2.0 must be streamed with the engine layout that the
+# hand-off carries. A top laid out around release 1.x's engine views, which
+# can stand in while the grade's engine is not built, fails here.
+define check_grade_gds
+	@test -f $(TOP_1200_BUILD)/final_gds.stamp || { echo "$(TOP_1200_BUILD)/final_gds.stamp is missing"; exit 1; }
+	@expected=$$(sha256sum $(GRADE_ENGINE_BUILD)/final.gds $(TOP_1200_BUILD)/final.def) || exit 1; \
+	  missing=$$(echo "$$expected" | grep -vxF -f $(TOP_1200_BUILD)/final_gds.stamp); \
+	  test -z "$$missing" || { echo "$(TOP_1200_BUILD)/final.gds was not streamed from these files as they are now:"; \
+	    echo "$$missing"; exit 1; }
+endef
+
+$(HANDOFF_TOP)/ldpc_top.gds: $(HANDOFF_TOP_GDS_$(HANDOFF_RELEASE)) $(HANDOFF_SOURCES)
+	$(if $(filter 2.0,$(HANDOFF_RELEASE)),$(check_grade_gds))
+	$(call copy_final,$(HANDOFF_TOP_BUILD),final.gds)
+$(HANDOFF_TOP)/ldpc_top.lef: $(HANDOFF_TOP_BUILD)/ldpc_top.lef $(HANDOFF_SOURCES)
 	$(copy_view)
-$(HANDOFF_TOP)/ldpc_top.lef: $(HANDOFF_TOP_BUILD)/ldpc_top.lef
+$(HANDOFF_TOP)/ldpc_top_%.lib: $(HANDOFF_TOP_BUILD)/ldpc_top_%.lib $(HANDOFF_SOURCES)
 	$(copy_view)
-$(HANDOFF_TOP)/ldpc_top_%.lib: $(HANDOFF_TOP_BUILD)/ldpc_top_%.lib
-	$(copy_view)
-$(HANDOFF_TOP)/ldpc_top.v: $(HANDOFF_TOP_BUILD)/final.odb
-	$(call copy_final,final.v)
-$(HANDOFF_TOP)/ldpc_top_%.spef: $(HANDOFF_TOP_BUILD)/final.odb
-	$(call copy_final,final.spef)
+$(HANDOFF_TOP)/ldpc_top.v: $(HANDOFF_TOP_LAYOUT) $(HANDOFF_SOURCES)
+	$(call copy_final,$(HANDOFF_TOP_BUILD),final.v)
+$(HANDOFF_TOP)/ldpc_top_%.spef: $(HANDOFF_TOP_LAYOUT) $(HANDOFF_SOURCES)
+	$(call copy_final,$(HANDOFF_TOP_BUILD),final.spef)
 
 # mode constraints
 # Each mode's SDC is read on the routed layout, as in sign-off, and
@@ -140,27 +246,40 @@ define finish_mode_sdc
 	mv $@.new $@
 endef
 
-$(HANDOFF_ENGINE)/ldpc_engine_%.sdc: sdc/ldpc_engine_%.sdc $(ENGINE_BUILD)/final.odb flow/mode_sdc.tcl $(ENGINE_FLOW_COMMON) \
-	  flow/sdc_check.tcl $(HANDOFF_ENGINE)/ldpc_engine.v
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	VIEW_MODE=$* VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_engine_$*_written.sdc $(ENGINE_FLOW_ENV) $(HANDOFF_OPENROAD) flow/mode_sdc.tcl > $(HANDOFF_LOGS)/ldpc_engine_$*_sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/ldpc_engine_$*_sdc.log; exit 1; }
-	$(call finish_mode_sdc,ldpc_engine,$*,$(call engine_macro_views,lib))
+# The engine's mode script reads sdc/ldpc_engine_<VIEW_MODE>.sdc, so the
+# grade's functional SDC is named by its own stem.
+# $(1): mode
+define handoff_engine_sdc
+$(HANDOFF_ENGINE)/ldpc_engine_$(1).sdc: $(HANDOFF_ENGINE_SDC_$(1)_$(HANDOFF_RELEASE)) $(HANDOFF_ENGINE_BUILD)/final.odb flow/mode_sdc.tcl \
+	  $(HANDOFF_ENGINE_COMMON) flow/sdc_check.tcl $(HANDOFF_ENGINE)/ldpc_engine.v $(HANDOFF_SOURCES)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	VIEW_MODE=$(patsubst sdc/ldpc_engine_%.sdc,%,$(HANDOFF_ENGINE_SDC_$(1)_$(HANDOFF_RELEASE))) \
+	  VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_engine_$(1)_written.sdc $$(HANDOFF_ENGINE_ENV) $$(HANDOFF_OPENROAD) flow/mode_sdc.tcl \
+	  > $(HANDOFF_LOGS)/ldpc_engine_$(1)_sdc.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/ldpc_engine_$(1)_sdc.log; exit 1; }
+	$$(call finish_mode_sdc,ldpc_engine,$(1),$$(call handoff_engine_macros,lib))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_engine_sdc,$(mode))))
 
-$(HANDOFF_TOP)/ldpc_top_%.sdc: $(TOP_SDC) $(HANDOFF_TOP_BUILD)/final.odb flow/ldpc_top/mode_sdc.tcl flow/ldpc_top/common.tcl \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEWS)/ldpc_engine_$(corner).lib) \
-	  flow/sdc_check.tcl $(HANDOFF_TOP)/ldpc_top.v $(HANDOFF_ENGINE)/ldpc_engine_slow.lib
+$(HANDOFF_TOP)/ldpc_top_%.sdc: $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_LAYOUT) flow/ldpc_top/mode_sdc.tcl flow/ldpc_top/common.tcl \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_VIEWS)/ldpc_engine_$(corner).lib) \
+	  flow/sdc_check.tcl $(HANDOFF_TOP)/ldpc_top.v $(HANDOFF_ENGINE)/ldpc_engine_slow.lib $(HANDOFF_SOURCES)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	SIGNOFF_MODE=$* VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_top_$*_written.sdc $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(HANDOFF_OPENROAD) flow/ldpc_top/mode_sdc.tcl > $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log 2>&1 \
+	SIGNOFF_MODE=$* VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_top_$*_written.sdc \
+	  $(call handoff_top_session_$(HANDOFF_RELEASE),flow/ldpc_top/mode_sdc.tcl,$(HANDOFF_OPENROAD)) > $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/ldpc_top_$*_sdc.log; exit 1; }
 	$(call finish_mode_sdc,ldpc_top,$*,$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(HANDOFF_ENGINE)/ldpc_engine_slow.lib)
 
 # parasitics of the hand-off beside sign-off's own extraction
 # Sample nets of each level are compared at the slow and the fast corner,
 # with sign-off's files taken from its last whole run of the level, the
-# changed top's run for release 1.2. A run whose layout is not the one the
-# views come from fails. The comparison must first fail on a truncated SPEF.
-SPEF_COMPARE_SIGNOFF_ENGINE = $(SIGNOFF_ENGINE_OUT)/parasitics
+# changed top's run for release 1.2 and the grade's runs for release 2.0. A
+# run whose layout is not the one the views come from fails. The
+# comparison must first fail on a truncated SPEF.
+SPEF_COMPARE_SIGNOFF_ENGINE_2.0 = $(SIGNOFF_ENGINE_1200_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_ENGINE_1.2 = $(SIGNOFF_ENGINE_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_ENGINE_1.1 = $(SIGNOFF_ENGINE_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_ENGINE = $(SPEF_COMPARE_SIGNOFF_ENGINE_$(HANDOFF_RELEASE))
+SPEF_COMPARE_SIGNOFF_TOP_2.0 = $(SIGNOFF_TOP_1200_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_1.2 = $(SIGNOFF_ECO_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_1.1 = $(SIGNOFF_TOP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP = $(SPEF_COMPARE_SIGNOFF_TOP_$(HANDOFF_RELEASE))
@@ -171,10 +290,10 @@ spef_compare_corners = $(foreach pair,$(SPEF_COMPARE_CORNERS),--corner $(word 1,
 	$(HANDOFF)/$(1)/$(1)_$(word 1,$(subst :, ,$(pair))).spef $(2)/$(word 2,$(subst :, ,$(pair))).spef)
 
 .PHONY: handoff-spef-compare
-handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(ENGINE_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.odb \
+handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOFF_TOP_LAYOUT) \
 	  $(foreach corner,slow fast,$(HANDOFF_ENGINE)/ldpc_engine_$(corner).spef $(HANDOFF_TOP)/ldpc_top_$(corner).spef)
 	@mkdir -p $(HANDOFF_LOGS)
-	@for pair in $(SPEF_COMPARE_SIGNOFF_ENGINE):$(ENGINE_BUILD)/final.def $(SPEF_COMPARE_SIGNOFF_TOP):$(HANDOFF_TOP_BUILD)/final.def; do \
+	@for pair in $(SPEF_COMPARE_SIGNOFF_ENGINE):$(HANDOFF_ENGINE_BUILD)/final.def $(SPEF_COMPARE_SIGNOFF_TOP):$(HANDOFF_TOP_BUILD)/final.def; do \
 	  run=$${pair%%:*}/../layout/final.def; def=$${pair#*:}; \
 	  test -f $$run || { echo "no sign-off layout beside $${pair%%:*}"; exit 1; }; \
 	  cmp -s <(sed '/^GROUPS/,/^END GROUPS/d' $$run) <(sed '/^GROUPS/,/^END GROUPS/d' $$def) \
@@ -185,7 +304,7 @@ handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(
 	  test $$? -eq 1 && grep "ends inside net" $(HANDOFF_LOGS)/spef_compare_truncated.log \
 	  || { cat $(HANDOFF_LOGS)/spef_compare_truncated.log; echo "the comparison passed a truncated SPEF or failed it for another reason"; exit 1; }
 	python3 scripts/spef_compare.py --level ldpc_engine $(call spef_compare_corners,ldpc_engine,$(SPEF_COMPARE_SIGNOFF_ENGINE)) \
-	  --def $(ENGINE_BUILD)/final.def --group ld_ --group ul_ --output $(HANDOFF)/spef_compare_engine.txt
+	  --def $(HANDOFF_ENGINE_BUILD)/final.def --group ld_ --group ul_ --output $(HANDOFF)/spef_compare_engine.txt
 	python3 scripts/spef_compare.py --level ldpc_top $(call spef_compare_corners,ldpc_top,$(SPEF_COMPARE_SIGNOFF_TOP)) \
 	  --def $(HANDOFF_TOP_BUILD)/final.def --group rd_ --group cd_ --output $(HANDOFF)/spef_compare_top.txt
 
@@ -202,7 +321,7 @@ INTEGRATION_ENGINE_INPUTS_flat = $(HANDOFF_ENGINE)/ldpc_engine.v $(HANDOFF_ENGIN
 INTEGRATION_ENGINE_INPUTS_engine = $(INTEGRATION_ENGINE_INPUTS_flat)
 
 .PHONY: integration-figures
-integration-figures: $(INTEGRATION_SESSIONS) scripts/integration_figures.py $(HANDOFF_TOP)/ldpc_top.lef $(HANDOFF_TOP_BUILD)/final.odb \
+integration-figures: $(INTEGRATION_SESSIONS) scripts/integration_figures.py $(HANDOFF_TOP)/ldpc_top.lef $(HANDOFF_TOP_LAYOUT) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ldpc_top_$(corner).lib $(HANDOFF_ENGINE)/ldpc_engine_$(corner).lib)
 	python3 scripts/integration_figures.py --handoff $(HANDOFF) --def $(HANDOFF_TOP_BUILD)/final.def \
 	  --sessions $(INTEGRATION_BUILD) --output $(INTEGRATION_BUILD)/figures.txt

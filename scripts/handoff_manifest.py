@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--build", required=True, help="build folder of the level's layout")
     parser.add_argument("--layout-release", help="release whose layout the level's views are of, the hand-off's release if not given")
     parser.add_argument("--runs", required=True, help="run table")
+    parser.add_argument("--require-run", action="store_true", help="fail where the run table names no whole run")
     parser.add_argument("--output", required=True, help="manifest, in the folder of the views")
     parser.add_argument("views", nargs="+", help="the views, each in the manifest's folder")
     args = parser.parse_args()
@@ -100,6 +101,8 @@ def main():
         commit = checkout_commit()
         layout_release = args.layout_release or args.release
         run = signoff_run(args.runs, args.level, layout_release)
+        if run is None and args.require_run:
+            raise InputError(f"{args.runs} has no whole sign-off run of the release {layout_release} layout of {args.level}")
         rows = [(name, str(os.path.getsize(os.path.join(folder, name))), stage(args.level, name), commit)
                 for name in names]
     except InputError as error:
