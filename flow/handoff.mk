@@ -359,3 +359,34 @@ handoff-release-compare: scripts/handoff_compare.py scripts/integration_figures.
 	  test $$? -eq 1 && grep "^HANDOFF COMPARE FAIL: $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib" $(HANDOFF_COMPARE_BUILD)/truncated.log \
 	  || { cat $(HANDOFF_COMPARE_BUILD)/truncated.log; echo "the comparison passed a truncated timing model or failed it for another reason"; exit 1; }
 	$(call handoff_compare,$(HANDOFF_COMPARE_AFTER)) --output $(HANDOFF_COMPARE_BUILD)/figures.txt
+
+# release 2.0's views of both levels beside those of release 1.2
+# Both releases' folders must be built first. The abstracts must match in
+# their outline and every pin, and the script sets the timing models' arcs,
+# the periods, bounds and budgets of the mode constraints and each level's
+# power from its whole sign-off run side by side. A run that is missing or
+# not of the layout in its build folder fails. A copy of release 2.0's views
+# whose engine abstract has the pin ld_ready moved must fail first.
+GRADE_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_1.2)
+GRADE_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_2.0)
+GRADE_COMPARE_BUILD := $(HANDOFF_COMPARE_BUILD)/grade
+GRADE_COMPARE_MOVED := $(GRADE_COMPARE_BUILD)/moved_pin
+grade_compare = python3 scripts/handoff_grade_compare.py --before $(GRADE_COMPARE_BEFORE) --after $(1) \
+	  --run ldpc_engine $(SIGNOFF_ENGINE_OUT) $(HANDOFF_ENGINE_BUILD_1.2)/final.def \
+	    $(SIGNOFF_ENGINE_1200_OUT) $(HANDOFF_ENGINE_BUILD_2.0)/final.def \
+	  --run ldpc_top $(SIGNOFF_ECO_OUT) $(HANDOFF_TOP_BUILD_1.2)/final.def \
+	    $(SIGNOFF_TOP_1200_OUT) $(HANDOFF_TOP_BUILD_2.0)/final.def
+
+.PHONY: handoff-grade-compare
+handoff-grade-compare: scripts/handoff_grade_compare.py scripts/handoff_compare.py scripts/integration_figures.py
+	@rm -rf $(GRADE_COMPARE_MOVED) && mkdir -p $(GRADE_COMPARE_MOVED)/ldpc_engine
+	ln -s $(abspath $(GRADE_COMPARE_AFTER))/release.stamp $(abspath $(GRADE_COMPARE_AFTER))/ldpc_top $(GRADE_COMPARE_MOVED)/
+	ln -s $(abspath $(GRADE_COMPARE_AFTER))/ldpc_engine/* $(GRADE_COMPARE_MOVED)/ldpc_engine/
+	rm $(GRADE_COMPARE_MOVED)/ldpc_engine/ldpc_engine.lef
+	sed '/^  PIN ld_ready$$/,/^  END ld_ready$$/s/RECT  51.264 0 51.288/RECT  51.504 0 51.528/' \
+	  $(GRADE_COMPARE_AFTER)/ldpc_engine/ldpc_engine.lef > $(GRADE_COMPARE_MOVED)/ldpc_engine/ldpc_engine.lef
+	$(call grade_compare,$(GRADE_COMPARE_MOVED)) > $(GRADE_COMPARE_BUILD)/moved_pin.log 2>&1; \
+	  test $$? -eq 1 && grep "^HANDOFF COMPARE FAIL: $(GRADE_COMPARE_MOVED)/ldpc_engine/ldpc_engine.lef: pin ld_ready at M5 51.504" \
+	    $(GRADE_COMPARE_BUILD)/moved_pin.log \
+	  || { cat $(GRADE_COMPARE_BUILD)/moved_pin.log; echo "the comparison passed a moved pin or failed it for another reason"; exit 1; }
+	$(call grade_compare,$(GRADE_COMPARE_AFTER)) --output $(GRADE_COMPARE_BUILD)/figures.txt
