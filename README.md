@@ -133,19 +133,26 @@ memories of both levels, and regenerates the decap table (see below).
 Other targets: `make engine` and `make top` build the engine and the release
 1.1 top from the RTL to GDS, and `make eco-layout` applies release 1.2's
 change to that top in `build/ldpc_top_eco/` (specification, Metal-only
-changes). `make handoff` writes the views of release 1.2 that the chip
-receives for each level in `build/handoff/ldpc_engine/` and
-`build/handoff/ldpc_top/`: the GDS, the LEF abstract, the netlist without
-fill, Liberty and SPEF for the slow, typical and fast corners, and the SDC
-of the `func` and `shift` modes. `make handoff HANDOFF_RELEASE=1.1` writes
-those of release 1.1 in `build/handoff_1_1/`. A manifest in each folder
-lists every file with its size, the release, the commit it was built from
-and the level's last whole sign-off run. `make integration-figures` then
-prints the figures of the integration notes from those views, beside the
-same figures timed on the routed netlists of both levels, and
-`make handoff-spef-compare` sets each level's hand-off SPEF beside the
-parasitics of its last whole sign-off run. `make handoff-release-compare`
-sets the top's views of release 1.2 beside those of release 1.1.
+changes). `make handoff` writes the views of release 2.0, the 1,200 MHz
+grade, that the chip receives for each level in `build/handoff/ldpc_engine/`
+and `build/handoff/ldpc_top/`: the GDS, the LEF abstract, the netlist
+without fill, Liberty and SPEF for the slow, typical and fast corners, and
+the SDC of the `func` and `shift` modes. It reads the grade's layouts as
+they stand in `build/ldpc_engine_1200/` and `build/ldpc_top_1200/`.
+`make handoff HANDOFF_RELEASE=1.2` writes those of release 1.2 in
+`build/handoff_1_2/`, and `HANDOFF_RELEASE=1.1` those of release 1.1 in
+`build/handoff_1_1/`. A manifest in each folder lists every file with its
+size, the release, the commit it was built from and the level's last whole
+sign-off run, and for release 2.0 it fails while the run table has no such
+run. `make integration-figures` then prints the figures of the integration
+notes from those views, beside the same figures timed on the routed
+netlists of both levels, and `make handoff-spef-compare` sets each level's
+hand-off SPEF beside the parasitics of its last whole sign-off run, each
+for the same `HANDOFF_RELEASE`. `make handoff-release-compare` sets the
+top's views of release 1.2 beside those of release 1.1, and
+`make handoff-grade-compare` sets both levels' views of release 2.0 beside
+those of release 1.2 and fails unless their abstracts have the same
+outline and pins.
 `make signoff` rebuilds the engine, the release 1.1 top and the changed top,
 runs the sign-off command's whole run on the engine and on the changed top,
 then the changed top's IR estimate and the project's own checks on both, and
