@@ -15,15 +15,16 @@ Every figure below is of release 1.2, unless another release or run is
 named. Its engine is that of release 1.1 (run e09), and its top is the
 routed top of release 1.1 (run t11) with a change of metal alone that adds a
 failure flag. Both layouts carry spare-cell clusters and decap cells.
-``make handoff`` builds the views of release 1.2 from the layouts in
-``build/ldpc_engine`` and ``build/ldpc_top_eco``, and
-``make integration-figures`` prints the pin map, the grid, the clock
-insertion, the budgets' reference registers and the timing arcs, from the
-views and from timing of the routed netlists. The engine is signed off. The
-top of release 1.2 ends SIGNOFF OPEN on its IR drop alone (run t14), as the
-top of release 1.1 did (run t11), and the open items are listed in the
-specification, section Sign-off status. What release 1.2 changes for the
-chip is given in section Release 1.2.
+``make handoff HANDOFF_RELEASE=1.2`` builds the views of release 1.2 from
+the layouts in ``build/ldpc_engine`` and ``build/ldpc_top_eco``, and
+``make integration-figures HANDOFF_RELEASE=1.2`` prints the pin map, the
+grid, the clock insertion, the budgets' reference registers and the timing
+arcs, from the views and from timing of the routed netlists. The engine is
+signed off. The top of release 1.2 ends SIGNOFF OPEN on its IR drop alone
+(run t14), as the top of release 1.1 did (run t11), and the open items are
+listed in the specification, section Sign-off status. What release 1.2
+changes for the chip is given in section Release 1.2, and what the
+1,200 MHz grade of release 2.0 changes in section Release 2.0.
 
 Pins
 ====
@@ -1017,16 +1018,18 @@ each 64x64, 179 mW for the 65 macros of the block.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels of release 1.2 from the
+``make handoff`` builds the views of both levels of release 2.0 from the
 routed layouts, in ``build/handoff/ldpc_top/`` for the block and in
 ``build/handoff/ldpc_engine/`` for timing the engines flat, from a clean
-checkout with the installed tools. ``make handoff HANDOFF_RELEASE=1.1``
-builds those of release 1.1, with the top from ``build/ldpc_top``, in
-``build/handoff_1_1/``. The rules are in ``flow/handoff.mk``. None of the
-views is committed. A manifest in each folder names the release and the
-build folder of the level's layout, and lists every file with its size and
-the commit it was built from. It names the last whole sign-off run of that
-layout's release, or states that there is none.
+checkout with the installed tools. ``make handoff HANDOFF_RELEASE=1.2``
+builds those of release 1.2 in ``build/handoff_1_2/``, and
+``HANDOFF_RELEASE=1.1`` those of release 1.1, with the top from
+``build/ldpc_top``, in ``build/handoff_1_1/``. The rules are in
+``flow/handoff.mk``. None of the views is committed. A manifest in each
+folder names the release and the build folder of the level's layout, and
+lists every file with its size and the commit it was built from. It names
+the last whole sign-off run of that layout's release. For release 1.x it
+states where there is none, and for release 2.0 it fails.
 
 .. list-table::
    :header-rows: 1
@@ -1069,10 +1072,12 @@ elsewhere, is an estimate.
 ``make integration-figures`` reads the views and times the routed top at
 each corner in two sessions of its own, one with the engines' timing views
 and one flat with each engine's netlist and parasitics, and prints every
-figure of these notes that the views and the layout give. It writes its
-table to ``build/integration/figures.txt`` and takes about 20 s after
-``make handoff``. With ``HANDOFF_RELEASE=1.1`` it reads the views of release
-1.1 and writes to ``build/integration_1_1/``.
+figure of these notes that the views and the layout give. With
+``HANDOFF_RELEASE=1.2`` it reads the views of release 1.2 and writes its
+table to ``build/integration_1_2/figures.txt``, in about 20 s after
+``make handoff HANDOFF_RELEASE=1.2``. With ``HANDOFF_RELEASE=1.1`` it
+writes to ``build/integration_1_1/``, and by default it reads the views of
+release 2.0 and writes to ``build/integration/``.
 
 Parasitics
 ----------
@@ -1084,8 +1089,10 @@ level: the port net of largest capacitance in each port group, the clock net
 of largest capacitance and the longest other net. It also sums the nets by
 size, with the clock nets apart, and counts the nets that one file holds
 alone. The table gives its figures on the layouts and the sign-off files of
-runs e09 and t11, of release 1.1, and the comparison has not been made on
-release 1.2, which has no sign-off extraction. Each side writes one extraction for all corners, so the
+runs e09 and t11, of release 1.1. On release 1.2 the top's hand-off SPEF was
+set beside the extraction of the changed top's own whole sign-off run, with
+the same figures (section Release 1.2, record h02). Each side writes one
+extraction for all corners, so the
 slow corner (against sign-off's ``SS``) and the fast corner (against
 ``FF``) give the same figures. The engine has no ``rd_`` or ``cd_`` ports,
 and its load and unload ports stand in for them.
@@ -1240,8 +1247,8 @@ of release 1.2, the failure flag included, and every latency of the
 specification in ``core_clk`` cycles, so the sequencer, the buffer manager
 and the register port see the same protocols cycle for cycle. ``reg_clk``
 stays at 250 MHz, and both clocks shift at 10 ns. The outline, the signal
-pins, the supply pins and the obstructions of the abstract are those of
-release 1.x, so the chip places the block where release 1.x stands. The
+pins, the supply pins and the obstructions of the abstract must be those of
+release 1.x, so that the chip places the block where release 1.x stands. The
 layout inside the outline is the grade's own, built from the RTL of release
 1.2 and closed at 833 ps (specification, section Speed grades).
 
@@ -1277,10 +1284,10 @@ layout inside the outline is the grade's own, built from the RTL of release
      - 5.65 GB/s
    * - LEF
      - outline, 275 signal pins, supply pins and obstructions
-     - the same
+     - the same (section Views of release 2.0)
    * - Liberty
      - section Timing models
-     - the arcs of the grade's layout
+     - the arcs of the grade's layout (section Views of release 2.0)
    * - netlist, SPEF and GDS
      - the routed top of release 1.1 with the change of metal
      - the grade's own layout, with the same ports and the same scan
@@ -1293,16 +1300,357 @@ cycles and hold as they stand, and the reset rules of section Resets hold
 in cycles, so their lengths in nanoseconds shrink with the period as the
 table shows.
 
-The grade closes its paths on the same outline with clock skew, faster
-threshold-voltage cells and sizing. Its timing models, the insertion delays
+The grade closes its paths on the same outline with faster
+threshold-voltage cells and sizing, and the engine needed no useful skew
+(record e12). Its timing models, the insertion delays
 of its clock trees and the arrival of the budgets' reference flops
 therefore differ from those of release 1.2, and the chip must take them from
-the views of release 2.0 and not from the figures of the sections above. Its power on the six-pass workload rises with the
-clock, by about an eighth in the dynamic part at the same activity a cycle,
-and with the leakage of the faster cells, and the IR drop of both levels is
-analysed again at that power against the same shares of 2.0% in the engines
-and 1.0% in the top. The views of release 2.0 are built from the layouts
-in ``build/ldpc_engine_1200`` and ``build/ldpc_top_1200``.
+the views of release 2.0 and not from the figures of the sections above.
+The IR drop of both levels is analysed again at the grade's power against
+the same shares of 2.0% in the engines and 1.0% in the top. The engine's
+reads 1.01% in run e13, against 0.90% in run e09, an estimate like every
+drop figure.
+
+Views of release 2.0
+--------------------
+
+``make handoff`` builds the views of release 2.0 from the grade's layouts as
+they stand in ``build/ldpc_engine_1200`` and ``build/ldpc_top_1200``. The
+engine's layout is that of run e13, which is signed off. The top's whole
+sign-off run of the grade has not been made yet. The top's timing models
+and mode SDCs are written under the grade's constraints and with the
+grade's engine views, and the top's GDS is copied only where it was
+streamed with the grade's engine layout.
+
+``make handoff-grade-compare`` sets the views of both levels beside those
+of release 1.2 in ``build/handoff_1_2`` and writes
+``build/handoff_compare/grade/figures.txt`` in a few seconds. It fails
+where an abstract differs from release 1.2's in its outline or in any pin,
+and where a level's whole sign-off run is missing or was not run on the
+layout in its build folder. It must first fail on a copy of the engine's
+abstract with the ``ld_ready`` pin moved by 0.24 um. The figures below are
+from that target, on the engine of run e13 and on a preliminary layout of
+the top (record h03). The top's figures are marked as preliminary, and
+they hold only for that layout.
+
+Abstracts
+^^^^^^^^^
+
+The engine's abstract of release 2.0 is the same file as that of release
+1.2: an outline of 141.372 by 94.770 um, 177 signal pins, the VDD and VSS
+pins and the same obstructions. The top's abstract must keep the outline
+of 423.36 by 211.68 um and the 275 signal pins and two supply pins of
+release 1.x at their places. The preliminary layout keeps the outline, the
+supply pins and the obstructions, and every signal pin stays on its edge
+and layer, but 220 of the 275 signal pins lie at other places along their
+edges (record h03), so the comparison fails on it.
+
+Timing models
+^^^^^^^^^^^^^
+
+Every arc is read at zero slew and a 10 fF load, as in section Timing
+models. In the engine's models, 331 of the 356 arcs move by 1 ps or more at
+the slow corner, 350 at the typical and 355 at the fast corner. At the slow
+corner the moves range from −111.6 ps (the minimum period of ``core_clk``)
+to +91.0 ps (the hold of ``ul_ready``). The engine's clock tree is 28.6 to
+29.1 ps longer at the slow corner, and with it the setup of most inputs
+falls and the hold and most clocks to output rise.
+
+.. list-table:: Arcs of ldpc_engine, release 1.2 (run e09) and release 2.0 (run e13), in ps
+   :header-rows: 1
+   :widths: 16 24 10 10 10 10 10 10
+
+   * - ports
+     - arc
+     - slow 1.2
+     - 2.0
+     - typical 1.2
+     - 2.0
+     - fast 1.2
+     - 2.0
+   * - ``core_clk``
+     - shortest clock tree path
+     - 143.4
+     - 172.0
+     - 105.5
+     - 127.7
+     - 83.9
+     - 101.5
+   * -
+     - longest clock tree path
+     - 195.8
+     - 224.9
+     - 146.2
+     - 162.4
+     - 118.6
+     - 127.3
+   * -
+     - minimum period
+     - 906.2
+     - 794.7
+     - 638.7
+     - 564.7
+     - 513.7
+     - 466.4
+   * - ``ld_data``
+     - setup
+     - 32.7
+     - 2.9
+     - 7.0
+     - −15.0
+     - −0.4
+     - −20.1
+   * -
+     - hold
+     - 73.1
+     - 113.0
+     - 62.2
+     - 91.8
+     - 54.8
+     - 78.9
+   * - ``ld_ready``
+     - clock to output
+     - 364.2
+     - 403.6
+     - 248.9
+     - 278.8
+     - 185.5
+     - 208.4
+   * - ``ul_data``
+     - clock to output
+     - 420.1
+     - 395.3
+     - 282.3
+     - 274.3
+     - 205.0
+     - 205.6
+   * - ``ul_ready``
+     - setup
+     - 7.6
+     - −87.0
+     - −4.1
+     - −62.7
+     - −9.1
+     - −47.3
+   * -
+     - hold
+     - 69.2
+     - 160.2
+     - 60.4
+     - 116.0
+     - 55.8
+     - 88.5
+
+In the top's models of the preliminary layout, 494 of the 518 arcs move by
+1 ps or more at the slow corner, 477 at the typical and 470 at the fast
+corner, from −228.8 ps (the setup of ``scan_en`` to ``reg_clk``) to
++135.7 ps (the minimum period of ``reg_clk``) at the slow corner. The
+worst arc of each ``rd_`` port group moves by 20.1 ps at most, the worst
+clock to output of each ``cd_`` output group comes 12.0 to 64.2 ps earlier,
+and that of the register port's outputs up to 67.5 ps later.
+
+.. list-table:: Arcs of ldpc_top, release 1.2 (run t14) and the preliminary release 2.0 layout (record h03), in ps
+   :header-rows: 1
+   :widths: 16 24 10 10 10 10 10 10
+
+   * - ports
+     - arc
+     - slow 1.2
+     - 2.0
+     - typical 1.2
+     - 2.0
+     - fast 1.2
+     - 2.0
+   * - ``core_clk``
+     - shortest clock tree path
+     - 289.8
+     - 281.5
+     - 214.3
+     - 208.4
+     - 171.7
+     - 166.8
+   * -
+     - longest clock tree path
+     - 347.7
+     - 373.1
+     - 259.4
+     - 272.9
+     - 211.6
+     - 215.9
+   * - ``reg_clk``
+     - shortest clock tree path
+     - 297.7
+     - 281.2
+     - 218.2
+     - 208.3
+     - 171.5
+     - 164.5
+   * -
+     - longest clock tree path
+     - 319.4
+     - 312.2
+     - 236.8
+     - 235.2
+     - 189.8
+     - 195.0
+   * - ``rd_data``
+     - setup
+     - −93.7
+     - −87.6
+     - −88.3
+     - −83.2
+     - −78.4
+     - −75.4
+   * - ``rd_ready``
+     - clock to output
+     - 630.3
+     - 610.2
+     - 459.3
+     - 450.8
+     - 362.6
+     - 360.1
+   * - ``cd_ready``
+     - setup
+     - −20.9
+     - −94.9
+     - −29.3
+     - −73.1
+     - −29.1
+     - −60.2
+   * -
+     - hold
+     - 204.1
+     - 259.8
+     - 156.6
+     - 192.1
+     - 129.9
+     - 150.5
+   * - ``cd_data``
+     - clock to output
+     - 548.0
+     - 511.5
+     - 392.5
+     - 370.8
+     - 305.0
+     - 293.0
+   * - ``cd_passes``
+     - clock to output
+     - 565.5
+     - 502.5
+     - 418.9
+     - 365.0
+     - 334.5
+     - 289.0
+   * - ``csr_addr``
+     - setup
+     - 420.8
+     - 456.6
+     - 251.3
+     - 282.5
+     - 166.2
+     - 190.9
+   * - ``csr_rdata``
+     - clock to output
+     - 525.0
+     - 578.6
+     - 366.2
+     - 398.1
+     - 275.2
+     - 296.5
+   * - ``csr_ack``
+     - clock to output
+     - 1,137.2
+     - 1,204.7
+     - 788.0
+     - 842.3
+     - 590.7
+     - 638.0
+   * - ``scan_in``, ``core_clk`` chains
+     - setup
+     - 133.2
+     - 105.2
+     - 84.7
+     - 54.7
+     - 57.8
+     - 27.1
+   * - ``scan_out``, ``core_clk`` chains
+     - clock to output
+     - 791.7
+     - 861.4
+     - 559.9
+     - 613.8
+     - 430.5
+     - 470.1
+
+Each figure is the worst arc of its port group, the largest but for the
+shortest clock tree path, which is the least.
+
+Constraints
+^^^^^^^^^^^
+
+In the functional mode of both levels, ``core_clk`` has a period of 833 ps
+in place of 937 ps, and ``reg_clk`` keeps 4,000 ps. Both clocks keep
+10,000 ps in the shift mode. The top's ten ``set_max_delay`` bounds of the
+crossings and the reset inputs are 833 ps in place of 937 ps, in both modes.
+Of the top's 540 port delays in the functional mode, the 46 maximum delays
+of ``scan_in`` and ``scan_out`` bits 22 to 0 fall from 187.4 to 166.6 ps
+and the others stay, and its 544 port delays in the shift mode all stay.
+The engine's functional budgets are half the period, so its 175 maximum
+delays fall from 468.5 to 416.5 ps, and its shift file keeps every delay.
+The uncertainties, derates, loads, driving cells and false paths are the
+same commands in both releases. Each budget counts from a reference flop
+near the mean clock arrival, which the layout chooses: in the engine of
+release 2.0 ``u_column.c2_syndrome[223]``, and in the preliminary top
+``u_collector.unload_data[138]`` for ``core_clk`` and
+``u_registers.flip_target[0]`` for ``reg_clk``.
+
+Power
+^^^^^
+
+The table gives the engine's power on the six-pass workload at the typical
+corner, from its whole sign-off runs of the two releases, whose layouts
+are those of the hand-off. The memory macros have typical-corner views
+only, so every figure is an estimate.
+
+.. list-table:: Power of ldpc_engine, release 1.2 (run e09) and release 2.0 (run e13)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.2
+     - release 2.0
+     - change
+   * - total
+     - 61.12 mW
+     - 68.65 mW
+     - +12.3%
+   * - memories
+     - 53.95 mW
+     - 60.45 mW
+     - +12.0%
+   * - leakage
+     - 1.81 mW
+     - 1.82 mW
+     - +0.4%
+   * - clock
+     - 1.58 mW
+     - 1.83 mW
+     - +15.9%
+   * - workload
+     - 23,485 ns
+     - 20,889 ns
+     - −11.1%
+   * - energy of the workload
+     - 1,435.5 nJ
+     - 1,434.0 nJ
+     - −0.1%
+
+The engine does the same work a codeword in 11.1% less time for the same
+energy, so its power rises with the clock, by 12.3%, and its leakage by
+0.4% with the grade's faster cells. The four engines then draw 274.6 mW in
+place of 244.5 mW, of the block's 276.4 mW in release 1.2 (run t14). The
+top's power in release 2.0 comes from its whole sign-off run, which has not
+been made, so the block's figure is not given here.
 
 Release 1.2
 ===========
@@ -1317,7 +1665,8 @@ keep their places, and only the wires and vias from M1 to M5 change. The
 engine is that of release 1.1.
 
 The figures of this section set the hand-off views of release 1.2, built by
-``make handoff`` from the layout in ``build/ldpc_top_eco``, beside those of
+``make handoff HANDOFF_RELEASE=1.2`` from the layout in
+``build/ldpc_top_eco``, beside those of
 release 1.1, built by ``make handoff HANDOFF_RELEASE=1.1`` from the layout
 in ``build/ldpc_top``. ``make handoff-release-compare`` prints them from the
 two folders and writes them to ``build/handoff_compare/figures.txt``, in
@@ -1509,7 +1858,7 @@ routed from M2 up. Every layer from V5 up and the pin and label layers are
 the same in both files, and V0 lies only in the cells, which are the same,
 so the masks from V5 to M9 are those of release 1.1.
 
-``make handoff-spef-compare`` on the views of release 1.2 sets the top's
+``make handoff-spef-compare HANDOFF_RELEASE=1.2`` sets the top's
 hand-off SPEF beside the extraction of the changed top's own whole sign-off
 run (record h02). Its sample nets and their figures are those of release 1.1
 in section Parasitics, and the sums over the nets of both files, 9,781 of
