@@ -23,4 +23,4 @@ t13,ldpc_top,e90b1b5,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of sign
 t14,ldpc_top,044b874,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF OPEN of signoff/ldpc_top_eco.toml: ir only (tool; 2.56%/2.56% by the command and 0.49%/0.67% by the own estimate); recorded; release 1.2 failure flag on 6 spares with 0 cells added removed moved or resized and 17 nets changed
 e11,ldpc_engine,661afac,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff of release 1.2 from a clean checkout; every figure equal to e09
 t15,ldpc_top,661afac,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone: make signoff of release 1.2 from a clean checkout; every figure equal to t14
-t16,ldpc_top,559a0c9,signoff subsets,+41.8,0,+11.6,0,0,1342.6,1200 MHz grade top (signoff/ldpc_top_1200.toml) around a preview of the grade's engine views; cd_ready cone moved to LVT and SLVT after global routing (23 cells and 21 of them SLVT; 5.2% of logic cells); every layout logic and timing check run passes; around release 1.1's engine views +33.2 / +15.8 ps with only the stand-in engine's minimum period failing
+t16,ldpc_top,559a0c9,signoff subsets,+41.8,0,+11.6,0,0,1342.6,1200 MHz grade top (signoff/ldpc_top_1200.toml) around the grade's engine views of e13; cd_ready cone moved to LVT and SLVT after global routing (23 cells and 21 of them SLVT; 5.2% of logic cells); every check run passes but ir (2.87% / 2.88% by the command; cause as ldpc_top:ir); around release 1.1's engine views +33.2 / +15.8 ps with only the stand-in engine's minimum period failing

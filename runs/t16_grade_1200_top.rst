@@ -7,18 +7,18 @@ sources are the copy that ``make grade-source`` writes to
 patches and a design file at 0.833 ns, and its constraints are
 ``sdc/ldpc_top_1200.sdc``. ``make top-1200`` runs release 1.x's top stages
 unchanged under those constraints, with the outline, pins, engine and RAM
-places, grid, spare and decap schemes of release 1.1. The grade's engine
-was still being built, so two engine views stood in:
+places, grid, spare and decap schemes of release 1.1. It was laid out
+around two sets of engine views:
 
 - release 1.1's engine views (``TOP_1200_ENGINE_VIEWS=build/ldpc_engine``),
   whose minimum clock period is 906 ps;
-- a copy of the grade's engine views as they stood during this run, taken
-  from the engine's build into ``build/engine_1200_preview``.
+- a copy of the grade's engine views, taken from the engine's build into
+  ``build/engine_1200_preview``. Its LEF, Liberty, GDS and netlist are
+  byte for byte those of the engine's whole run e13 (SIGNOFF PASS).
 
 Each layout was checked by ``signoff run --only`` with a copy of
-``signoff/ldpc_top_1200.toml`` that names the stand-in views. No whole run
-was made, and the levels check was not run, since the grade's engine has no
-whole run yet.
+``signoff/ldpc_top_1200.toml`` that names the stand-in views, and for the
+levels, power and IR checks the report of run e13. No whole run was made.
 
 .. code-block:: text
 
@@ -175,10 +175,15 @@ crossings, placement, parasitics, electrical, slack, corners, grid, rtl,
 constrained, clocks, exceptions, sdc, macros, power and routing pass. The
 top has 8,940 placed cells and 1,342.6 um\ :sup:`2` of cells (release 1.1:
 8,948 and 1,329.3), the die is 89,617 um\ :sup:`2`, and the router left no
-violation. Without the macros the run's power at the typical corner is
-5.2 mW at 833 ps, and its leakage 1.178 mW (t14 at 937 ps: 4.6 and
-1.173 mW); the engines' power in this run comes from the preview's Liberty
-alone and is not quoted. DRC and LVS pass on its GDS (``build/so_top1200_preview_decks3``, 992 and
+violation. The levels check passes on e13's report. The block draws
+310.4 mW at the typical corner, each engine with the 68.65 mW of e13, and
+without the macros 5.2 mW, of which 1.178 mW is leakage (t14 at 937 ps:
+4.6 and 1.173 mW). The IR check fails as release 1.x's does and for the
+same cause, the command joining each engine's whole current at one node
+(``ldpc_top:ir`` in the pending list): 2.87% on VDD and 2.88% on VSS,
+20.1 mV at ``u_engine3``, against 2.56% in t14, since each engine draws 12%
+more. The grade has no pending row of its own, and the top flow's own drop
+estimate was not run for it. DRC and LVS pass on its GDS (``build/so_top1200_preview_decks3``, 992 and
 146 s), and ``make scan-shift-top-1200`` shifts all 24 chains of this
 layout with the engine netlist of the same views.
 
@@ -198,6 +203,6 @@ On the grade's copy of the sources, coverage reaches 100% of lines (640)
 and branches (199), and the mutant checks catch 29 of 30 and 19 of 20
 (``build/so_top1200_cov``).
 
-Not run: gatesim, ir, the levels check, and every check around the
-grade's engine views as they will be signed off. The spare and decap figures of the grade were not compared
+Not run: gatesim, and the top flow's own drop estimate at the grade's
+power. The spare and decap figures of the grade were not compared
 with the specification's aims.
