@@ -52,10 +52,10 @@ builds the ``cd_ready`` cone shallower than release 1.1's (an AND5 where
 the clock tree moves cells of failing paths to LVT and SLVT. Around release
 1.1's engine views that met 833 ps with 28.9 ps to spare. Around the
 grade's engine views the same flow left ``cd_ready`` at 2.6 ps at
-sign-off, against 19.2 ps in the flow's own final report. Each stage reads
-its constraints before its own parasitics, and the SDC picks the reference
-register of the port budgets, the one nearest the mean clock arrival, when
-it is read. The flow's global routing and final report therefore count the
+sign-off, against 19.2 ps in the flow's own final report. The SDC picks
+the reference register of the port budgets, the one nearest the mean clock
+arrival, when it is read, and the global-routing stage and the final report
+read it before their own parasitics. They therefore count the
 ``cd_ready`` budget from ``u_dispatcher.g_prefetch[1].data[0]``, which the
 clock reaches at 355.6 ps at the slow corner, and sign-off, which reads the
 parasitics first, from ``spare_c12_flop_0`` at 374.0 ps. The flow's repair
