@@ -186,8 +186,11 @@ Resets
 synchronizes each in its own domain and resets every register synchronously,
 so a reset takes effect only while its clock runs.
 
-- A ``core_rst_n`` pulse must last at least 16 ``core_clk`` cycles, and a
-  ``reg_rst_n`` pulse at least 4 ``reg_clk`` cycles.
+- A ``core_rst_n`` pulse must last at least 16 ``core_clk`` cycles in
+  release 1.x and 17 in release 2.0, and a ``reg_rst_n`` pulse at least 4
+  ``reg_clk`` cycles. The extra cycle of release 2.0 keeps the core reset
+  that the register domain sees long enough at 833 ps (specification,
+  section Speed grades).
 - At power-on both resets must be asserted, with both clocks running, for at
   least those lengths.
 - Either reset may be asserted alone at any time, in mid-traffic. The
@@ -1273,9 +1276,10 @@ layout inside the outline is the grade's own, built from the RTL of release
      - section Port timing
      - the same, but 166.6 ps for ``scan_in`` and ``scan_out`` bits 22 to
        0 in the functional mode
-   * - shortest ``core_rst_n`` pulse, 16 ``core_clk`` cycles
+   * - shortest ``core_rst_n`` pulse, 16 ``core_clk`` cycles in release
+       1.x and 17 in release 2.0
      - 15.0 ns
-     - 13.3 ns
+     - 14.2 ns
    * - ``rd_ready`` after a core reset, at most 32 ``core_clk`` cycles
      - 30.0 ns
      - 26.7 ns

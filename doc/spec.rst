@@ -1013,8 +1013,10 @@ least 4 ``reg_clk`` cycles for the register domain, with both clocks running.
 - The register domain must see every core reset, because it re-sends the
   configuration when the reset ends. It sees a level that lasts two
   ``reg_clk`` periods plus the crossing bound (8.9 ns), or 12.9 ns when its
-  first stage resolves late. 16 cycles of ``core_clk`` are 15.0 ns. Grade
-  1200 gives 8.8 and 12.8 ns against 13.3 ns.
+  first stage resolves late. 16 cycles of ``core_clk`` are 15.0 ns, and
+  the synchronized reset lasts at least 15 of them (14.1 ns). Grade 1200
+  needs 8.8 and 12.8 ns, and its core reset must last 17 cycles, so that
+  the synchronized reset lasts at least 16 (13.3 ns), see `Speed grades`_.
 - The core domain sees a register reset within the crossing bound and three
   ``core_clk`` cycles (3.7 ns, or 3.3 ns in grade 1200), before the register
   domain's own handshake registers change one ``reg_clk`` cycle (4.0 ns) after
@@ -1856,8 +1858,12 @@ Figures that follow from the period
        domain alone)
      - 3.748 ns
      - 3.332 ns
-   * - shortest core reset, 16 ``core_clk`` cycles
+   * - shortest core reset, 16 ``core_clk`` cycles in grade 1067 and
+       17 in grade 1200
      - 15.0 ns
+     - 14.2 ns
+   * - the same after the synchronizer, one cycle less at worst
+     - 14.1 ns
      - 13.3 ns
    * - core reset that the register domain needs to see, two ``reg_clk``
        periods and the crossing bound, or three periods when its first stage
@@ -1892,11 +1898,19 @@ grade 1200, and still waits a full cycle less the uncertainty, a clock to
 output and a setup (see `Synchronizers`_). The mean time between failures
 falls both with the shorter resolution time and with the faster clock. The
 kit states neither τ nor *T*\ :sub:`0` for its flops, so no failure rate is
-given for either grade. A core reset of 16 cycles still lasts longer than
-the register domain needs to see it, 13.3 ns against 12.8 ns when that
-domain's first stage resolves late, which leaves 0.5 ns where grade 1067
-leaves 2.1 ns. The other rules of `Resets`_ are counted in cycles and hold
-as they stand. The bench judges every window in cycles at its grade's
+given for either grade.
+
+The synchronized core reset, which the register domain reads, can be one
+cycle shorter than the reset input, when the input falls inside the setup
+window of an edge and rises outside it. A core reset of 16 cycles then
+reaches the register domain as 15 cycles. In grade 1067 that is 14.1 ns,
+over the 12.9 ns that the register domain needs when its own first stage
+resolves late. In grade 1200 it is 12.5 ns, under the 12.8 ns needed, so
+the register domain could miss the core reset when both synchronizers
+resolve late together, and would then not send the configuration again.
+A core reset in grade 1200 must therefore last at least 17 ``core_clk``
+cycles (14.2 ns), which reaches the register domain as 16 cycles (13.3 ns).
+The other rules of `Resets`_ are counted in cycles and hold as they stand. The bench judges every window in cycles at its grade's
 period.
 
 Stage timing at 833 ps
