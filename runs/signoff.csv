@@ -51,6 +51,24 @@ ldpc_top,setup_slack_ns,0.065605
 ldpc_top,synth_cells,4913
 ldpc_top,timed_endpoints,11647
 ldpc_top,wire_length_um,166616
+ldpc_top_1200,bench_codeword_interval_cycles,870.5
+ldpc_top_1200,bench_codeword_latency_cycles,5097
+ldpc_top_1200,bench_pass_cycles,580
+ldpc_top_1200,bench_workload_end_ns,20753.7
+ldpc_top_1200,bench_workload_start_ns,6251.2
+ldpc_top_1200,cell_area_um2,1362.36
+ldpc_top_1200,core_area_um2,88249.8
+ldpc_top_1200,die_area_um2,89616.8
+ldpc_top_1200,excepted_endpoints,172
+ldpc_top_1200,exceptions,23
+ldpc_top_1200,hold_slack_ns,0.004458
+ldpc_top_1200,max_delays_ns,0.833
+ldpc_top_1200,period_ns,0.833
+ldpc_top_1200,power_mw,310.469
+ldpc_top_1200,setup_slack_ns,0.034834
+ldpc_top_1200,synth_cells,4938
+ldpc_top_1200,timed_endpoints,11652
+ldpc_top_1200,wire_length_um,171971
 ldpc_top_eco,bench_codeword_interval_cycles,870.5
 ldpc_top_eco,bench_codeword_latency_cycles,5097
 ldpc_top_eco,bench_pass_cycles,580

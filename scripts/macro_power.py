@@ -11,6 +11,7 @@ drop estimate the same power as the sign-off command's analysis.
 
 import argparse
 import math
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -104,7 +105,8 @@ def configured_additions(path):
 
 
 def level_of(config):
-    level = Path(config).name.split(".")[0]
+    # a speed grade's configuration names its level with the grade, such as ldpc_top_1200
+    level = re.sub(r"_\d{4}$", "", Path(config).name.split(".")[0])
     if level not in LEVEL_MACROS:
         raise InputError(f"{config} is the configuration of none of the levels {', '.join(LEVEL_MACROS)}")
     return level
