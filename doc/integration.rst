@@ -1320,8 +1320,9 @@ Views of release 2.0
 
 ``make handoff`` builds the views of release 2.0 from the grade's layouts as
 they stand in ``build/ldpc_engine_1200`` and ``build/ldpc_top_1200``. The
-engine's layout is that of run e13, which is signed off. The top's whole
-sign-off run of the grade has not been made yet. The top's timing models
+engine's layout is that of run e13, which is signed off, and the top's is
+that of run t17, which passes every check but its IR drop (see section Power
+of the specification and the README). The top's timing models
 and mode SDCs are written under the grade's constraints and with the
 grade's engine views, and the top's GDS is copied only where it was
 streamed with the grade's engine layout.
@@ -1333,21 +1334,19 @@ where an abstract differs from release 1.2's in its outline or in any pin,
 and where a level's whole sign-off run is missing or was not run on the
 layout in its build folder. It must first fail on a copy of the engine's
 abstract with the ``ld_ready`` pin moved by 0.24 um. The figures below are
-from that target, on the engine of run e13 and on a preliminary layout of
-the top (record h03). The top's figures are marked as preliminary, and
-they hold only for that layout.
+from that target, on the engine of run e13 and the top of run t17.
 
 Abstracts
 ^^^^^^^^^
 
 The engine's abstract of release 2.0 is the same file as that of release
 1.2: an outline of 141.372 by 94.770 um, 177 signal pins, the VDD and VSS
-pins and the same obstructions. The top's abstract must keep the outline
-of 423.36 by 211.68 um and the 275 signal pins and two supply pins of
-release 1.x at their places. The preliminary layout keeps the outline, the
-supply pins and the obstructions, and every signal pin stays on its edge
-and layer, but 220 of the 275 signal pins lie at other places along their
-edges (record h03), so the comparison fails on it.
+pins and the same obstructions. The top's abstract is the same file as
+that of release 1.2 as well: an outline of 423.36 by 211.68 um, 275 signal
+pins and two supply pins, each with the same layers and shapes, and the same
+obstructions. The grade's floorplan takes every signal pin from release
+1.x's floorplan, since its pin placer put 219 of them elsewhere for the
+grade's netlist (record t16).
 
 Timing models
 ^^^^^^^^^^^^^
@@ -1445,15 +1444,17 @@ falls and the hold and most clocks to output rise.
      - 55.8
      - 88.5
 
-In the top's models of the preliminary layout, 494 of the 518 arcs move by
-1 ps or more at the slow corner, 477 at the typical and 470 at the fast
-corner, from −228.8 ps (the setup of ``scan_en`` to ``reg_clk``) to
-+135.7 ps (the minimum period of ``reg_clk``) at the slow corner. The
-worst arc of each ``rd_`` port group moves by 20.1 ps at most, the worst
-clock to output of each ``cd_`` output group comes 12.0 to 64.2 ps earlier,
-and that of the register port's outputs up to 67.5 ps later.
+In the top's models, 513 of the 518 arcs move by 1 ps or more at the slow
+corner, 508 at the typical and 495 at the fast corner, from −596.8 ps (the
+clock to output of ``csr_ack``) to +208.5 ps (the minimum period of
+``reg_clk``) at the slow corner. The worst arc of each ``rd_`` port group
+moves by 19.8 to 44.6 ps, the worst clock to output of each ``cd_`` output
+group comes 14.4 to 37.7 ps earlier, and the register port's ``csr_rdata``
+comes 64.4 ps later and ``csr_ack`` 596.8 ps earlier (1,137.2 ps in
+release 1.2, 540.4 ps in release 2.0). The cause of ``csr_ack``'s move was
+not traced. Both lie within the register port's budget of 2 ns.
 
-.. list-table:: Arcs of ldpc_top, release 1.2 (run t14) and the preliminary release 2.0 layout (record h03), in ps
+.. list-table:: Arcs of ldpc_top, release 1.2 (run t14) and release 2.0 (run t17), in ps
    :header-rows: 1
    :widths: 16 24 10 10 10 10 10 10
 
@@ -1468,11 +1469,11 @@ and that of the register port's outputs up to 67.5 ps later.
    * - ``core_clk``
      - shortest clock tree path
      - 289.8
-     - 281.5
+     - 298.9
      - 214.3
-     - 208.4
+     - 223.6
      - 171.7
-     - 166.8
+     - 179.6
    * -
      - longest clock tree path
      - 347.7
@@ -1484,11 +1485,11 @@ and that of the register port's outputs up to 67.5 ps later.
    * - ``reg_clk``
      - shortest clock tree path
      - 297.7
-     - 281.2
+     - 300.7
      - 218.2
-     - 208.3
+     - 225.0
      - 171.5
-     - 164.5
+     - 178.5
    * -
      - longest clock tree path
      - 319.4
@@ -1500,27 +1501,27 @@ and that of the register port's outputs up to 67.5 ps later.
    * - ``rd_data``
      - setup
      - −93.7
-     - −87.6
+     - −138.3
      - −88.3
-     - −83.2
+     - −118.8
      - −78.4
-     - −75.4
+     - −98.4
    * - ``rd_ready``
      - clock to output
      - 630.3
-     - 610.2
+     - 650.1
      - 459.3
-     - 450.8
+     - 475.2
      - 362.6
-     - 360.1
+     - 378.3
    * - ``cd_ready``
      - setup
      - −20.9
-     - −94.9
+     - −127.7
      - −29.3
-     - −73.1
+     - −98.8
      - −29.1
-     - −60.2
+     - −76.3
    * -
      - hold
      - 204.1
@@ -1532,59 +1533,59 @@ and that of the register port's outputs up to 67.5 ps later.
    * - ``cd_data``
      - clock to output
      - 548.0
-     - 511.5
+     - 520.6
      - 392.5
-     - 370.8
+     - 379.1
      - 305.0
-     - 293.0
+     - 300.5
    * - ``cd_passes``
      - clock to output
      - 565.5
-     - 502.5
+     - 527.8
      - 418.9
-     - 365.0
+     - 385.6
      - 334.5
-     - 289.0
+     - 307.3
    * - ``csr_addr``
      - setup
      - 420.8
-     - 456.6
+     - 469.8
      - 251.3
-     - 282.5
+     - 282.1
      - 166.2
-     - 190.9
+     - 183.7
    * - ``csr_rdata``
      - clock to output
      - 525.0
-     - 578.6
+     - 589.4
      - 366.2
-     - 398.1
+     - 413.4
      - 275.2
-     - 296.5
+     - 312.1
    * - ``csr_ack``
      - clock to output
      - 1,137.2
-     - 1,204.7
+     - 540.4
      - 788.0
-     - 842.3
+     - 383.2
      - 590.7
-     - 638.0
+     - 294.1
    * - ``scan_in``, ``core_clk`` chains
      - setup
      - 133.2
-     - 105.2
+     - 95.0
      - 84.7
-     - 54.7
+     - 51.6
      - 57.8
-     - 27.1
+     - 29.8
    * - ``scan_out``, ``core_clk`` chains
      - clock to output
      - 791.7
-     - 861.4
+     - 824.4
      - 559.9
-     - 613.8
+     - 592.8
      - 430.5
-     - 470.1
+     - 457.5
 
 Each figure is the worst arc of its port group, the largest but for the
 shortest clock tree path, which is the least.
@@ -1604,9 +1605,9 @@ delays fall from 468.5 to 416.5 ps, and its shift file keeps every delay.
 The uncertainties, derates, loads, driving cells and false paths are the
 same commands in both releases. Each budget counts from a reference flop
 near the mean clock arrival, which the layout chooses: in the engine of
-release 2.0 ``u_column.c2_syndrome[223]``, and in the preliminary top
-``u_collector.unload_data[138]`` for ``core_clk`` and
-``u_registers.flip_target[0]`` for ``reg_clk``.
+release 2.0 ``u_column.c2_syndrome[223]``, and in the top of release 2.0
+``u_resets.u_core_reset_sync.stage1`` for ``core_clk`` and
+``u_registers.flip_target[3]`` for ``reg_clk``.
 
 Power
 ^^^^^
@@ -1652,9 +1653,10 @@ only, so every figure is an estimate.
 The engine does the same work a codeword in 11.1% less time for the same
 energy, so its power rises with the clock, by 12.3%, and its leakage by
 0.4% with the grade's faster cells. The four engines then draw 274.6 mW in
-place of 244.5 mW, of the block's 276.4 mW in release 1.2 (run t14). The
-top's power in release 2.0 comes from its whole sign-off run, which has not
-been made, so the block's figure is not given here.
+place of 244.5 mW. The block draws 310.5 mW in release 2.0 (run t17)
+against 276.4 mW in release 1.2 (run t14), 12.3% more for the same energy
+of the workload (6,485 nJ against 6,492 nJ), with the top's leakage at
+1.18 mW against 1.17 mW.
 
 Release 1.2
 ===========
