@@ -80,3 +80,8 @@ checks-1200: $(TOP_1200_SOURCE)/design.json
 spare-list-engine-1200:
 	python3 scripts/check_spares.py list --level ldpc_engine --def $(GRADE_ENGINE_BUILD)/final.def --definition flow/spares.json \
 	  --output $(GRADE_ENGINE_SPARES)
+
+# worst slack of each path class at each stage of the grade's engine
+.PHONY: classes-engine-1200
+classes-engine-1200:
+	$(MAKE) --no-print-directory classes-engine $(GRADE_ENGINE_VARS)

@@ -6,103 +6,122 @@ adaptive-threshold multi-bit-flipping decoder over 36,864-bit quasi-cyclic
 codewords (4 KiB of data and 512 B of parity), one 64-bit circulant column a
 cycle. The top level stages codewords from the flash channel sequencer, hands
 each to an engine and returns the corrected data, in arrival order, with its
-pass count and fail flag. It is built in ASAP7 with a 1,067 MHz core clock and
-a 250 MHz register clock, in two levels, `ldpc_engine` and `ldpc_top`.
+pass count and fail flag. It is built in ASAP7 in two levels, `ldpc_engine`
+and `ldpc_top`, with a 250 MHz register clock, in two speed grades of the same
+function, ports and outline: release 1.2 with a 1,067 MHz core clock and
+release 2.0 with a 1,200 MHz core clock for the 2,400 MT/s NAND interface.
 
 ![ldpc_top, routed](doc/images/top_routed.png)
 
-**Status of release 1.2: the engine is signed off; the top is not, on one
-item.** Release 1.2 adds a failure flag, STATUS bit 2, to the top's
-register block as a change of metal layers only on the routed top of
-release 1.1: six spare cells take on the flag and its read, 17 nets change,
-and masks V5 and above are those of release 1.1. The engine does not change.
-The engine's whole sign-off run ends SIGNOFF PASS (run e09, release 1.1's
-engine), and the changed top's whole run ends SIGNOFF OPEN (run t14) with
-frozen, equiv and rtl passing and no cell added, removed, moved or resized.
-Every check passes there but the static IR drop, which the sign-off command
-reads at 2.56% against 1.0% on the unchanged grid because it joins each
-engine's current through one node, as in release 1.1. That item stays listed
-in `signoff/pending` as a fault of the command, with the project's own
-estimate of 0.67% standing in. The figures below come from those runs, on
-the sources of release 1.2 (commit 661afac, see Releases), unless another
-run is named, and `make signoff` from a clean checkout of that commit
-reproduced them (record c03).
+**Status of release 2.0, the 1,200 MHz grade: the engine is signed off; the
+top is not, on one item.** Release 2.0 is built from release 1.2's sources
+(the failure flag included) in a copy of its own whose clock is 833 ps, with
+its own constraints (`sdc/grade_1200.tcl` sets the period) and sign-off
+configurations, on release 1.x's outlines, pins, memory places and grid. The
+engine's whole run ends SIGNOFF PASS (run e13), and the top's ends SIGNOFF
+OPEN (run t17) on the static IR drop alone, which the sign-off command reads
+at 2.87% against 1.0% for the cause it has in release 1.x (pending row
+`ldpc_top_1200:ir`, with the project's own estimate of 0.56% standing in).
+No RTL change was needed: the grade closed with its own synthesis, the
+flow's threshold-voltage repair and, at the top, LVT and SLVT on the
+`cd_ready` cone.
+
+**Release 1.2, the 1,067 MHz grade, stays as it was signed off**: the engine
+passes (run e09) and the changed top ends SIGNOFF OPEN on its IR drop alone
+(run t14). Both grades are rebuilt and signed off by one `make signoff` from
+a clean checkout of commit {RELEASE_COMMIT} (record {CREC}). The figures below come from
+the runs named, on that commit's sources.
 
 ## Targets and results
 
 Records of every run are in `runs/` (`runs/runs.csv` lists them, and
-`runs/signoff.csv` holds the recorded figures of e09, t11 and t14). Power, IR
-drop and macro power rest on the fake SRAMs' typical-only models and are
-estimates. Where a figure moved from release 1.1 (runs e09 and t11), the
-last column gives the 1.1 value and the cause.
+`runs/signoff.csv` holds the recorded figures of e09, t11, t14, e13 and t17).
+Power, IR drop and macro power rest on the fake SRAMs' typical-only models
+and are estimates. Where the two grades' limits differ, the limit column
+gives release 1.2's first. Release 1.2's changes from release 1.1 are in
+record t14 and the integration notes.
 
-| target | limit | measured (1.2) | run | 1.1 and cause |
+| target | limit | release 1.2, 1,067 MHz | release 2.0, 1,200 MHz | runs (1.2; 2.0) |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 937 ps | engine +44.8 ps, top +65.6 ps, flat +37.7 ps | e09, t14, flat timing of `make signoff` | |
-| hold at SS and FF, 10 ps | 0 | engine +14.2 ps, top +15.0 ps, flat +14.2 ps | e09, t14, flat timing | |
-| flat timing in scan shift, 10 ns | 0 | setup +361.3 ps at SS, hold +14.2 ps at FF | flat timing of `make signoff` | |
-| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | t14 | |
-| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns | met from the mean register arrival | t14 (sdc, slack) | |
-| new paths of the change, slow corner setup / fast corner hold | 0 | into the flag +1,457.9 / +56.5 ps; into `csr_rdata[2]`'s port register +1,269.2 / +64.1 ps; scan into the flag and out of it to `csr_rdata[8]` hold +22.7 and +30.2 ps | t14 (timing of every endpoint) | `csr_rdata[2]` +1,269.4 / +63.2 ps, `csr_rdata[8]`'s scan input +20.0 ps, where the flag now stands between |
-| metal-only change | no cell added, removed, moved or resized; fill and decap stay | 0 of each; 6 spares used, 17 nets changed (6 rerouted, 5 extended, 6 new); M1 to M5 and V1 to V4 change, V5 to V9 and M6 to M9 held | t14 (frozen, goals), `make eco-report` | new in 1.2 |
-| engine outline | 56% utilization, aspect within 1.5, at most 13,398 um2 | 56.3% routed without spares (57.2% with them), 1.492, 141.372 by 94.770 um (13,397.8 um2) | e09, targets of `make signoff` | |
-| top outline | 2:1, channels of 12 um, at most 89,617 um2 | 423.36 by 211.68 um (89,616.8 um2), channels 11.96 to 12.00 um | t14, `scripts/check_top_floorplan.py` | |
-| cells | engine 28,000, top 18,000 | engine 10,646, top 4,948 synthesized; the changed top keeps release 1.1's 8,948 placed cells | e09, t14 | top 4,913; the patched RTL's synthesis, which is the equivalence reference alone |
-| spare cells | about 1.5% of placed cells, every logic cell within about 25 um of a complete cluster | engine 240 (1.65%), top 198 (2.27%), of which the change uses 6; farthest logic cell 22.4 um | `make check-spares-eco` | none used |
-| decap | free row space filled | engine 8,778 cells (23.1 pF), top 77,636 (389.4 pF), leakage 1.50 uW for the chip at the typical corner | `make decap-summary` | |
-| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | e09, t14 (routing) | |
-| SLVT share | 32% of instances | 2.5% of the chip's | targets of `make signoff` | |
-| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.56% / 2.56% by the command (open, "tool:"), 0.49% / 0.67% by the own estimate; sum 3.46% / 3.42% by the command, 1.38% / 1.53% with the estimate | e09, t14, estimate of `make signoff` | |
-| macro power on the workload | 3 mW a 256x64, 2 mW a 64x64 | lowest 3.010 mW and 5.874 mW, nothing added | e09, t14, `scripts/macro_power.py check` | |
-| block power on the workload, typical corner | | 276.4 mW, engine 61.1 mW | t14, e09 | |
-| pass turnaround | 584 cycles | 580 | bench (`FIGURE pass_cycles`), e09, t14 | |
-| codeword interval, six passes | 876 cycles | 870.5 | bench (`FIGURE codeword_interval_cycles`), t14 | |
-| codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | bench (`FIGURE codeword_latency_cycles`), t14 | |
-| codeword latency, 1 to 15 passes | 580P + 1,106 to the first `cd_` beat, 580P + 1,617 to the last | exactly as specified | bench run `passes`, `doc/latency.rst` | |
-| 256x128 instances | none | none | `scripts/memlist.py check` | |
-| scan chains | every flop but the spares, at most 1,000 a chain | 24 chains, longest 674, all shift; the `reg_clk` chain holds 240 flops with the flag; 141 spare flops off the chains | scan shift of `make signoff` | 239 flops and 142 spare flops off the chains |
-| coverage | 90% lines and branches | 100% and 100% | e09, t14 | |
-| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | e09, t14 | |
+| core clock, setup at SS with 5% OCV and 30 ps | 937 ps; 833 ps | engine +44.8 ps, top +65.6 ps, flat +37.7 ps | engine +46.1 ps, top +34.8 ps, flat +34.9 ps | e09, t14; e13, t17; flat timing of `make signoff` |
+| hold at SS and FF, 10 ps | 0 | engine +14.2 ps, top +15.0 ps, flat +14.2 ps | engine +16.2 ps, top +4.5 ps, flat +4.5 ps | same |
+| flat timing in scan shift, 10 ns | 0 | setup +361.3 ps at SS, hold +14.2 ps at FF | setup +373.3 ps at SS, hold +4.5 ps at FF | flat timing |
+| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | met in both modes | t14; t17 |
+| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns outside | met from the mean register arrival | met, with 428 ps and 288 ps inside | t14; t17 (sdc, slack) |
+| crossings and reset inputs bounded to one `core_clk` period | 937 ps; 833 ps | met | met | t14; t17 (crossings, constrained) |
+| engine boundary and scan ports in `func` (project's budgets) | 468.5 and 187.4 ps; 416.5 and 166.6 ps | met | met | e09, t14; e13, t17 |
+| engine outline | 56% utilization, aspect within 1.5, at most 13,398 um2 | 56.3% routed without spares, 1.492, 141.372 by 94.770 um | 56.6% routed without spares (51.4% placed), same outline, pins and memory places | e09; e13, `make check-routed-engine` |
+| top outline | 2:1, channels of 12 um, at most 89,617 um2 | 423.36 by 211.68 um, channels 11.96 to 12.00 um | the same outline, channels and pins | t14; t17, `scripts/check_top_floorplan.py`, `make handoff-grade-compare` |
+| cells | engine 28,000, top 18,000 | engine 10,646, top 4,948 synthesized | engine 10,644, top 4,938 synthesized | e09, t14; e13, t17 |
+| spare cells | about 1.5% of placed cells, every logic cell within about 25 um of a complete cluster | engine 240 (1.65%), top 198 (2.27%), 6 used by the change | engine 224 (1.53%), top 180 (2.06%) | `make check-spares-eco`; `make checks-1200` |
+| decap | free row space filled | engine 8,778 cells (23.1 pF), top 77,636 (389.4 pF) | engine 8,770 cells (23.0 pF), top 77,540 (388.9 pF) | `make decap-summary` |
+| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | the same | e09, t14; e13, t17 (routing) |
+| SLVT share | 32% of instances | 2.5% of the chip's | 6.1% of the chip's (engine 6.2%, top 5.3%) | targets of `make signoff` |
+| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.56% / 2.56% by the command (open, "tool:"), 0.49% / 0.67% by the own estimate | engine 1.01% / 0.96%; top 2.87% / 2.88% by the command (open, "tool:"), 0.54% / 0.56% by the own estimate; sum 1.55% / 1.52% with the estimate | e09, t14; e13, t17, `make ir-top-1200` |
+| macro power on the workload | 3 mW a 256x64, 2 mW a 64x64 | lowest 3.010 mW and 5.874 mW | lowest 3.371 mW and 6.591 mW | `scripts/macro_power.py check` |
+| block power on the workload, typical corner | | 276.4 mW, engine 61.1 mW | 310.5 mW, engine 68.6 mW | t14, e09; t17, e13 |
+| pass turnaround | 584 cycles | 580 | 580 | bench (`FIGURE pass_cycles`) |
+| codeword interval, six passes | 876 cycles | 870.5 (5.02 GB/s) | 870.5 (5.65 GB/s) | bench (`FIGURE codeword_interval_cycles`), t14; t17 |
+| codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | 5,097 | bench (`FIGURE codeword_latency_cycles`) |
+| codeword latency, 1 to 15 passes | 580P + 1,106 to the first `cd_` beat, 580P + 1,617 to the last | exactly as specified | exactly as specified | bench run `passes` |
+| 256x128 instances | none | none | none | `scripts/memlist.py check` |
+| scan chains | every flop but the spares, at most 1,000 a chain | 24 chains, longest 674, all shift; 141 spare flops off the chains | 24 chains, longest 674, all shift; 132 spare flops off the chains | scan shift of `make signoff` |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | e09, t14; e13, t17 |
+| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | engine 90% and 95%, top 97% and 95% | e09, t14; e13, t17 |
+| faults of the failure flag | each fails the bench | 7 of 7 | 7 of 7 | record f01 |
 
 ## Closed and open
 
-Closed: every check of the sign-off command at the engine (SIGNOFF PASS,
-e09), and every check but IR drop at the changed top (t14), its `frozen`,
-`equiv`, `rtl` and `levels` checks included; the failure flag's function in
-the patched bench, with 100% of lines and branches; the codeword latencies
-of the specification, judged by the bench to the cycle; on the engine and
-the changed top, the scan shift through every chain on the routed netlists
-with the flag on its chain and the other spare flops named off the chains,
-the four-state reset simulation of the patched RTL, flat timing in both
-modes at SS and FF, the spare clusters with the change's six spares
-accepted and no other, the floorplan and scan targets, the SLVT share and
-each memory macro's power against the requirements' figure.
+Closed in release 2.0: every check of the sign-off command at the grade's
+engine (SIGNOFF PASS, e13), and every check but IR drop at the grade's top
+(t17), its `levels` check on e13 and the seven faults of the failure flag
+included; the bench at 833 ps with every codeword latency of the
+specification to the cycle; on both levels of the grade, the scan shift
+through every chain, the four-state reset simulation of the grade's patched
+RTL, flat timing in both modes at SS and FF at 833 ps, the spare clusters
+against their definition and the grade's own lists, the floorplan and scan
+targets, the SLVT share and each memory macro's power (`make checks-1200`);
+the outlines and pins of release 1.x, which the grade's abstracts repeat
+byte for byte (`make handoff-grade-compare`).
+
+Closed in release 1.2, as before: every check at the engine (e09), and every
+check but IR drop at the changed top (t14), its `frozen`, `equiv`, `rtl` and
+`levels` checks included, with the project's own checks on both
+(`make checks-eco`), and now the seven faults of the flag (record f01).
 
 Open:
 
-- Top IR drop (`ldpc_top_eco:ir`, and `ldpc_top:ir` for the release 1.1
-  top, a fault of the command). The sign-off command (1.6d) joins each
-  engine's whole current, 87 mA a rail, to the middles of its M6 pins
-  through one node, so it counts again the engine's own M6 detour to its
-  joints and reads 2.56% on VDD and on VSS, which with the engine's 0.90%
-  and 0.86% is over the 3% in all. Only the four engine nodes exceed 1.0% in
-  its map. With each joint's current from the engine's own run and the
-  top's cells at their workload power, the top flow's estimate
-  (`flow/ldpc_top/ir_drop.tcl`) reads 0.49% and 0.67% against the top's
-  1.0% (records t03, t05, t08, t11, t14). The change keeps the grid, so the
-  figures are those of release 1.1.
-- The top's spare cells are 2.27% of its placed cells, over the aim of about
-  1.5%, because its logic lies in strips the width of the die and every
-  logic cell must lie within 25 um of a cluster (specification, Spare cells).
+- Top IR drop in both grades (`ldpc_top_1200:ir`, `ldpc_top_eco:ir`, and
+  `ldpc_top:ir` for the release 1.1 top, a fault of the command). The
+  sign-off command (1.6d) joins each engine's whole current to the middles
+  of its M6 pins through one node, so it counts again the engine's own M6
+  detour to its joints. It reads 2.87% and 2.88% on the grade's top, where
+  each engine draws 68.6 mW, and 2.56% on release 1.2's, and only the four
+  engine nodes exceed 1.0% in its map. With each joint's current from the
+  engine's own run and the top's cells at their workload power, the top
+  flow's estimate reads 0.54% and 0.56% in release 2.0
+  (`make ir-top-1200`) and 0.49% and 0.67% in release 1.2, against the
+  top's 1.0% (records t11, t14, t17).
+- The top's spare cells are 2.06% of its placed cells in release 2.0 and
+  2.27% in release 1.2, over the aim of about 1.5%, because its logic lies
+  in strips the width of the die and every logic cell must lie within 25 um
+  of a cluster (specification, Spare cells).
 
-Known and left as built: `csr_rdata` is not gated during a register reset
-(interface specification), and the mutant survivors of records e05 and t06
-change nothing that a legal input reaches. The patched bench accepts either
-value of the flag in a STATUS read taken within 24 ns of a failed
-codeword's last `cd_` beat, since the flag is set 12 to 16 ns after it in
-the register domain, and it cannot tell from the ports whether a failure
-was counted at the very edge of a read while the flag was already set
-(record t14).
+Known and left as built: the grade's engine synthesis gives 9,461.05 um2 of
+cells and memories against release 1.x's 9,460.28 um2, 0.77 um2 more, which
+the fixed die absorbs (placed 51.4% against a ceiling of 51.45%, routed
+56.6%, record e12). The grade's top has 4.5 ps of hold at the fast corner on
+`cd_ready` into the result handshake, the least of any release, after its
+`cd_ready` cone moved to faster cells (record t17). A core reset of the
+grade must last 17 `core_clk` cycles, one more than in release 1.x
+(specification, Speed grades). `csr_rdata` is not gated during a register
+reset (interface specification), and the mutant survivors of records e05
+and t06 change nothing that a legal input reaches. The patched bench
+accepts either value of the flag in a STATUS read taken within 24 ns of a
+failed codeword's last `cd_` beat, since the flag is set 12 to 16 ns after
+it in the register domain, and it cannot tell from the ports whether a
+failure was counted at the very edge of a read while the flag was already
+set (record t14).
 
 RTL freeze is declared on the RTL of commit 96df538. The outlines are
 141.372 by 94.770 um (13,397.8 um2) for the engine, from the 56% utilization
@@ -115,7 +134,10 @@ sign-off limits), record t06. Release 1.1 changed no RTL, bench or vector,
 and both outlines stand. Release 1.2 leaves `rtl/` and `tb/` as frozen and
 changes the top as a metal-only change: its RTL and bench changes are
 patches in `eco/failure_flag/`, which make applies to a copy
-(specification, Metal-only changes).
+(specification, Metal-only changes). Release 2.0 leaves `rtl/` and `tb/` as
+they are too: its copy in `build/ldpc_top_1200/source` takes release 1.2's
+patches and then any of `eco/grade_1200/`, of which there are none, and
+both outlines stand.
 
 ## Using the repository
 
@@ -127,8 +149,9 @@ It checks the model and the generated vectors, runs the sign-off command's
 lock, design, bench, coverage and mutant checks on both levels and on the
 patched copy of release 1.2's top, and its lock, design and bench checks on
 the 1,200 MHz grade's configurations, whose bench runs at 833 ps on the same
-patched RTL, places the engine and holds it to its constraints and floorplan targets,
-proves the placed netlist equal to the RTL, runs the early sign-off on
+patched RTL. It places the engine and holds it to its constraints and
+floorplan targets, proves the placed netlist equal to the RTL, runs the
+early sign-off on
 both levels, checks the memory list and the memories of both levels, and
 regenerates the decap table (see below).
 
@@ -159,11 +182,18 @@ top's views of release 1.2 beside those of release 1.1, and
 `make handoff-grade-compare` sets both levels' views of release 2.0 beside
 those of release 1.2 and fails unless their abstracts have the same
 outline and pins.
-`make signoff` rebuilds the engine, the release 1.1 top and the changed top,
-runs the sign-off command's whole run on the engine and on the changed top,
-then the changed top's IR estimate and the project's own checks on both, and
-fails if any of them fails (`SIGNOFF_FLAGS=--record` records the runs'
-figures). The release 1.1 top keeps its own run, `make signoff-top-run`.
+`make signoff` signs off both grades in turn. For release 1.2
+(`make signoff-1067`) it rebuilds the engine, the release 1.1 top and the
+changed top, runs the sign-off command's whole run on the engine and on the
+changed top, then the changed top's IR estimate and the project's own checks
+on both. For release 2.0 (`make signoff-1200`) it rebuilds the grade's
+engine and top, runs their whole runs, the top's IR estimate
+(`make ir-top-1200`) and `make checks-1200`. It fails if any step fails
+(`SIGNOFF_FLAGS=--record` records the runs' figures, and
+`SIGNOFF_FLAGS=--release` applies the release bars). The release 1.1 top
+keeps its own run, `make signoff-top-run`. `make classes-engine` and
+`make classes-engine-1200` give the worst slack of each path class of each
+grade's engine at each stage.
 `make model` runs the model's code checks.
 
 The project needs the installed `signoff` command for its sign-off, and only
@@ -270,6 +300,7 @@ change a release.
 | 1.0 | bdfd2f0 | `ldpc_engine` signed off (e07); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t08) | |
 | 1.1 | fe79b3e | `ldpc_engine` signed off (e09); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t11) | spare-cell clusters and decap cells in both levels; flat timing in scan shift; the top's `reg_clk` tree brought to the `core_clk` tree's mean; memory views marked as macros in the flow's timing sessions, so that the port budgets count from the registers alone; the hand-off SPEF compared with sign-off's extraction and the models' hold, scan and reset arcs compared with flat timing; no RTL, bench or vector changed |
 | 1.2 | 661afac | `ldpc_engine` signed off (e09, release 1.1's engine); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t14, `signoff/ldpc_top_eco.toml`) | failure flag, STATUS bit 2, cleared on read, as a metal-only change of the routed release 1.1 top on six spare cells (patches in `eco/failure_flag/`, stages `eco_connect`, `eco_route`, `final`); 17 nets changed on M1 to M5, no cell added, removed, moved or resized; the change's own sign-off configuration with a frozen table; scan and spare checks that take the change's patch; hand-off views of 1.2 by default and of 1.1 on request; `rtl/`, `tb/`, constraints and flow of 1.1 unchanged |
+| 2.0 | 735d787 | `ldpc_engine` signed off (e13); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t17, `signoff/ldpc_top_1200.toml`) | the 1,200 MHz grade of release 1.2's function: `core_clk` at 833 ps with every crossing bounded to it, in the grade's own copy of the sources, constraints (`sdc/grade_1200.tcl`, `sdc/*_1200*.sdc`), configurations and build folders; release 1.x's outlines, pins, memory places and grid kept, the engine's floorplan and the top's pins taken from release 1.x's; the engine's placement target 0.60; the top's `cd_ready` cone on LVT and SLVT; a core reset of 17 cycles; hand-off views of 2.0 by default; seven faults of the failure flag in both grades' configurations; release 1.2 rebuilt and signed off from the same checkout; `rtl/` and `tb/` unchanged |
 
 Release 1.0 was rebuilt by `make signoff` from a clean checkout of its commit
 with every figure unchanged (runs e08 and t09, record c01). Release 1.1 was
@@ -294,11 +325,11 @@ integration notes, the latency note and the design review.
 | `models/` | simulation models of the memory macros and the clock gate |
 | `model/` | bit-exact reference model |
 | `tb/`, `tests/` | top-level bench, generated vectors in `tests/cases/`, own check harnesses |
-| `sdc/` | constraints by level and mode |
-| `flow/` | layout scripts, one a stage, and the metal-only change's stages and make include (`flow/eco/`) |
+| `sdc/` | constraints by level, mode and grade; `grade_1200.tcl` sets the 1,200 MHz grade's period |
+| `flow/` | layout scripts, one a stage, the metal-only change's stages and make include (`flow/eco/`), and the 1,200 MHz grade's make includes and hooks (`flow/grade_1200.mk`, `flow/ldpc_top/top_1200.mk`, `flow/ldpc_top/grade_*.tcl`) |
 | `eco/` | metal-only changes: RTL and bench patches and netlist patch of each (release 1.2's `failure_flag`) |
 | `tools/` | tool commands and versions |
 | `scripts/` | memory list and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of both grades, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes, latency note |
 | `runs/` | run table and records |
