@@ -11,7 +11,12 @@ and `ldpc_top`, with a 250 MHz register clock, in two speed grades of the same
 function, ports and outline: release 1.2 with a 1,067 MHz core clock and
 release 2.0 with a 1,200 MHz core clock for the 2,400 MT/s NAND interface.
 
-![ldpc_top, routed](doc/images/top_routed.png)
+![ldpc_top of release 2.0, routed, with its spare clusters framed](doc/images/top_1200_routed.png)
+
+The picture is the top of release 2.0 (run t17), drawn by
+`flow/spare_image.py` (`make image-top-1200`). Release 1.2's changed top is
+in `doc/images/top_routed.png`, and the engines of both grades in
+`doc/images/engine_routed.png` and `doc/images/engine_1200_routed.png`.
 
 **Status of release 2.0, the 1,200 MHz grade: the engine is signed off; the
 top is not, on one item.** Release 2.0 is built from release 1.2's sources
