@@ -2182,7 +2182,18 @@ requirements assume (see `Power`_).
 Sign-off status
 ===============
 
-The engine is signed off. Its whole sign-off run e09 ended SIGNOFF PASS with
+In release 2.0, grade 1200, the engine is signed off: its whole run e13 on
+``signoff/ldpc_engine_1200.toml`` ended SIGNOFF PASS with 29 checks passed.
+The grade's top, run t17 on ``signoff/ldpc_top_1200.toml``, passed every
+check but its IR drop, with the ``levels`` check on e13 and the seven faults
+of the failure flag among them. Setup slack at the slow corner is +46.1 ps
+in the engine and +34.8 ps at the top, and hold slack at the fast corner
++16.2 ps and +4.5 ps. ``make checks-1200`` passed on both levels of the
+grade: scan shift, the four-state reset simulation of the patched RTL, flat
+timing at 833 ps in both modes at SS and FF, the floorplan and target
+checks, macro power and spares.
+
+In release 1.2, grade 1067, the engine is signed off. Its whole sign-off run e09 ended SIGNOFF PASS with
 29 checks passed and five not applicable (frozen, antenna, levels, faults,
 and record, since the run wrote the record). Release 1.2 keeps that engine.
 The changed top's whole run t14 (``signoff/ldpc_top_eco.toml``), on the same
@@ -2205,6 +2216,11 @@ run t11.
    * - item
      - figure
      - what is missing
+   * - top IR drop, release 2.0
+     - 2.87% / 2.88% by the sign-off command, which joins each engine
+       through one node, and 0.54% / 0.56% by the top flow's estimate
+       at the grade's workload power (run t17)
+     - a sign-off analysis that draws each engine's current at its joints
    * - top IR drop, release 1.2 and release 1.1
      - 2.56% / 2.56% by the sign-off command, which joins each engine
        through one node, and 0.49% / 0.67% by the top flow's estimate
