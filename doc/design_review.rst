@@ -312,7 +312,10 @@ and worked budget, reset and build cases through it.
        833 ps. Release 1.2's copy and design files stay at 937 ps.
      - the bench of both grades' whole runs, each at its own period, and
        CI's bench step of each grade
-     - open
+     - passed: the engines' and tops' whole runs of both grades bench at their
+       own period (e13 and t17 at 833 ps with the copy's design file at
+       0.833 ns, e09 and t14 at 937 ps), and CI's steps ``signoff-eco`` and
+       ``signoff-1200`` run each grade's bench (CI of commit f2324f8)
    * - G2
      - The floorplan sizes the engine's die from the synthesized cell area
        on every build, and about 0.13% more area adds a row or a column and
@@ -328,7 +331,11 @@ and worked budget, reset and build cases through it.
        clock skew come before sizing and buffering.
      - the floorplan and target checks of the grade's engine at placement
        and after routing, and the die-area goal of its whole run
-     - open
+     - passed: placed 51.4% without spares and a local peak of 69.8%, routed
+       56.6%, die 13,397.8 um\ :sup:`2` (e13, record e12). The grade's
+       synthesis gives 0.77 um\ :sup:`2` more than release 1.x's
+       (9,461.05 against 9,460.28 um\ :sup:`2`), which the checks at
+       placement and after routing absorb
    * - G3
      - The top's constraints bounded every crossing to 937 ps. At 833 ps a
        cleared result toggle can reach the register domain up to 104 ps
@@ -346,7 +353,11 @@ and worked budget, reset and build cases through it.
      - the grade's constraints with the sign-off ``constrained`` and
        ``crossings`` checks of its top, and the testbench runs
        ``core_reset`` and ``reg_reset`` at 833 ps
-     - open
+     - passed: ``constrained``, ``crossings`` and ``sdc`` of run t17 with
+       every bound at 833 ps, and ``core_reset`` and ``reg_reset`` at
+       833 ps in t17. The grade's core reset is specified at 17 cycles,
+       since 16 can reach the register domain as 15 (specification, Speed
+       grades)
    * - G4
      - A change in ``rtl/`` for the grade changes the engine that release
        1.2 is built on. The release 1.1 top's synthesis reads the engine's
@@ -359,7 +370,9 @@ and worked budget, reset and build cases through it.
        ``rtl/`` stays as frozen.
      - ``make signoff`` from a clean checkout, rebuilding both grades with
        the metal-only change of release 1.2
-     - open
+     - passed: ``rtl/`` and ``tb/`` are unchanged, no grade patch was
+       needed, and ``make signoff`` from a clean checkout rebuilt both
+       grades with release 1.2's change (record c04)
    * - G5
      - The plan's placement lever for ``cd_ready`` was the layout as
        already built. The ``cd_`` pins, the collector and the result side
@@ -372,7 +385,10 @@ and worked budget, reset and build cases through it.
        allowed at ports, with the ``cd_`` outputs judged in the same run,
        and the grade's RTL patch after three attempts.
      - the placed and routed timing of the grade's top, and its whole run
-     - open
+     - passed: the ``cd_ready`` cone moved to LVT and SLVT after global
+       routing (records t16, t17), setup +34.8 ps at the slow corner and
+       hold +4.5 ps at the fast one on ``cd_ready``, the ``cd_`` outputs
+       +74.5 ps, port skew 20.5 ps against 41.65 ps
 
 The reviewer also worked these through and found them sound: the budgets at
 833 ps (803 ps flop to flop, 428 ps inside on ``rd_``, 288 ps on ``cd_``,
