@@ -135,3 +135,21 @@ groups (20.1, 12.0 to 64.2 and 67.5 ps), the top's reference flops
 (``u_collector.unload_data[138]`` and ``u_registers.flip_target[0]``), and
 the block's power, which needs the top's whole run. ``runs/runs.csv`` lists
 sign-off runs alone, so this record has no row there.
+
+Final top
+---------
+
+On the top of run t17, whose floorplan takes every signal pin from release
+1.x's, ``make handoff`` wrote the 22 views of release 2.0 and both
+manifests passed, naming runs e13 and t17. ``make handoff-grade-compare``
+passed: the top's abstract, like the engine's, is the same file as release
+1.2's byte for byte, 513, 508 and 495 of the top's 518 arcs move by 1 ps or
+more at the slow, typical and fast corners, and the reference flops of the
+top's budgets are ``u_resets.u_core_reset_sync.stage1`` and
+``u_registers.flip_target[3]``. The integration notes, section Release 2.0,
+give these figures and the block's power of 310.5 mW (t17).
+``make handoff-spef-compare`` on release 2.0 passed: the top's hand-off SPEF
+has 9,968 nets beside sign-off's extraction of t17, with sums −1.2% in
+resistance and +7.5% in capacitance, and 18 nets in the hand-off file
+alone, as in release 1.2. ``make integration-figures`` was not run on
+release 2.0.
