@@ -154,9 +154,9 @@ resistance and +7.5% in capacitance, and 18 nets in the hand-off file
 alone, as in release 1.2. ``make integration-figures`` on release 2.0
 timed both levels from the views and flat. Fifteen figures differ by more
 than 1% from flat timing (with the OCV derate for setup and hold, without it
-for clock to output). The largest are the engine's ``ld_ready``,
-``st_idle`` and ``scan_out`` clocks to output, 4% to 5.4% below flat timing
-at every corner (403.6 ps against 425.6 ps for ``ld_ready`` at the slow
-corner), and the top's earliest ``cd_`` clock to output, 1.0% to 1.3%
-below. Their cause was not traced in this run. The integration notes'
+for clock to output). Twelve are the engine's ``ld_ready`` and
+``st_idle`` clocks to output, latest and earliest, 4.2% to 5.4% below flat
+timing at every corner (403.6 ps against 425.6 ps for ``ld_ready`` at the
+slow corner), and three the top's earliest ``cd_`` clock to output, 1.2% to
+1.3% below. Their cause was not traced in this run. The integration notes'
 tables of model against flat timing are release 1.2's.
