@@ -27,3 +27,7 @@ e12,ldpc_engine,8ddd013,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF FAIL of s
 e13,ldpc_engine,8ddd013,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml: release 2.0 grade 1200 engine; recorded; same layout as e12
 t16,ldpc_top,559a0c9,signoff subsets,+41.8,0,+11.6,0,0,1342.6,1200 MHz grade top (signoff/ldpc_top_1200.toml) around the grade's engine views of e13; cd_ready cone moved to LVT and SLVT after global routing (23 cells and 21 of them SLVT; 5.2% of logic cells); every check run passes but ir (2.87% / 2.88% by the command; cause as ldpc_top:ir); around release 1.1's engine views +33.2 / +15.8 ps with only the stand-in engine's minimum period failing
 t17,ldpc_top,23099eb,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml on ir alone (2.87% / 2.88% by the command; the pending row ldpc_top_1200:ir was written during the run): release 2.0 grade 1200 top at 833 ps with release 1.x's pins and the cd_ready cone on LVT and SLVT; recorded; faults 7 of 7; own IR estimate 0.54% / 0.56%
+e14,ldpc_engine,735d787,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff of both grades from a clean checkout (release 1.2 part); every figure equal to e09
+t18,ldpc_top,735d787,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone: make signoff of both grades from a clean checkout; release 1.2; every figure equal to t14; faults 7 of 7
+e15,ldpc_engine,735d787,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml under --release: make signoff of both grades from a clean checkout; release 2.0 grade 1200 engine; every figure equal to e13
+t19,ldpc_top,735d787,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone: make signoff of both grades from a clean checkout; release 2.0 grade 1200 top; every figure equal to t17; faults 7 of 7

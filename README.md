@@ -34,7 +34,7 @@ flow's threshold-voltage repair and, at the top, LVT and SLVT on the
 **Release 1.2, the 1,067 MHz grade, stays as it was signed off**: the engine
 passes (run e09) and the changed top ends SIGNOFF OPEN on its IR drop alone
 (run t14). Both grades are rebuilt and signed off by one `make signoff` from
-a clean checkout of commit {RELEASE_COMMIT} (record {CREC}). The figures below come from
+a clean checkout of commit 735d787 (record c04). The figures below come from
 the runs named, on that commit's sources.
 
 ## Targets and results
@@ -315,10 +315,14 @@ checkout (runs e10 and t12, record c02). Release 1.2 was rebuilt so as well,
 the release 1.1 top and the change on it included, in 37.9 minutes, with
 every figure equal to e09 and t14 and the changed top's DEF unchanged, and
 `make handoff` wrote the 22 views of 1.2 and the 22 of 1.1 in that checkout
-(runs e11 and t15, record c03). The commits after 661afac change only
-documents and run records. Under `signoff run --release`, where an open item
-fails, `ldpc_engine` passes and `ldpc_top` fails on its pending IR row
-alone, in all three releases (records r01, c02 and c03). Each release contains both levels at full size with their hand-off
+(runs e11 and t15, record c03). Release 2.0 was rebuilt so with release
+1.2 in the same checkout of 735d787, in 94.1 minutes for both grades, with
+every figure equal to e09, t14, e13 and t17 and every routed DEF unchanged,
+and `make handoff` wrote the 22 views of each of releases 2.0, 1.2 and 1.1
+there (runs e14, t18, e15 and t19, record c04). The commits after 735d787
+change only documents and run records. Under `signoff run --release`, where
+an open item fails, `ldpc_engine` passes and `ldpc_top` fails on its pending
+IR row alone, in all four releases (records r01, c02, c03 and c04). Each release contains both levels at full size with their hand-off
 views (`make handoff`), the specification, the interface specification, the
 integration notes, the latency note and the design review.
 
