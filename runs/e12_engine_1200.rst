@@ -38,7 +38,8 @@ Levers
 ------
 
 The flow's own repair, with every threshold voltage allowed, closed the
-grade at the first build, so no lever of the plan beyond threshold voltage
+grade at the first build, so no lever of the specification (section Speed
+grades) beyond threshold voltage
 was applied. The clock tree builder put the C1 launch registers 2.7 ps after
 their capture registers (release 1.x's e09 had 30 ps against the stage), so
 no useful skew was needed, and no placement group or extra sizing either.
@@ -46,7 +47,8 @@ Repair swapped cells to LVT and SLVT on failing cones. SLVT is 6.1% of the
 logic cells (release 1.x: 2.3%), and leakage at the typical corner rose
 from 1.813 to 1.820 mW.
 
-Worst setup slack of each path class of the plan at the slow corner, by the
+Worst setup slack of each path class of the specification's section Speed
+grades at the slow corner, by the
 flow's timer in functional mode (``make classes-engine``), and the worst hold
 slack at the fast corner. The placed column has ideal clocks and comes before
 hold repair; the last column reads the routed SPEF.

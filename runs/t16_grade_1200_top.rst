@@ -161,7 +161,7 @@ register is now SLVT. The flow's final report still reads its constraints
 before the extracted parasitics, so its port figures stay about 15 ps
 better than sign-off's.
 
-The plan's other levers were not needed. Clock offsets of the ``cd_ready``
+The specification's other levers (section Speed grades) were not needed. Clock offsets of the ``cd_ready``
 registers would buy setup at the slow corner with hold at the fast one, as
 the faster hold buffers do, and the registers on port paths already lie
 within 32.9 ps of the mean arrival against the bar of 41.65 ps (clocks

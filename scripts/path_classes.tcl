@@ -1,4 +1,4 @@
-# worst setup slack of each path class of the speed-grade plan at the slow
+# worst setup slack of each path class of the specification's speed grades at the slow
 # corner, and the worst hold slack at the fast one, on one stage's database
 source flow/settings.tcl
 source flow/common.tcl
