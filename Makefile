@@ -9,6 +9,7 @@ include flow/ldpc_top/top.mk
 include flow/eco/eco.mk
 include flow/ldpc_top/top_1200.mk
 include flow/grade_1200.mk
+include flow/grade_1200_lp.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/equiv.mk

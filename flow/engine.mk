@@ -199,3 +199,9 @@ classes-engine: $(ENGINE_BUILD)/final.odb
 	  CLASS_STAGE=$$stage $(ENGINE_FLOW_ENV) $(PNR_RUN) scripts/path_classes.tcl > $(ENGINE_BUILD)/classes_$$stage.log 2>&1 \
 	    || { tail -20 $(ENGINE_BUILD)/classes_$$stage.log; exit 1; }; \
 	done
+
+# clock arrival of the macro pins behind memory clock gates, at GATE_STAGE
+.PHONY: engine-gate-report
+engine-gate-report:
+	$(ENGINE_FLOW_ENV) $(PNR_RUN) flow/memory_gate_report.tcl > $(ENGINE_BUILD)/gates_$(GATE_STAGE).log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/gates_$(GATE_STAGE).log; exit 1; }

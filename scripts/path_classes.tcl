@@ -43,6 +43,11 @@ set classes {
   "load and unload states"      {u_load.* u_unload.*}
 }
 
+# the memory clock gates' enables, where the netlist has them
+if {[info exists ::env(CLASS_MEMORY_GATES)]} {
+  dict set classes "memory gate enables" {*.u_clock_gate *.u_read_gate *.u_write_gate}
+}
+
 proc class_pins {patterns} {
   set pins {}
   foreach pattern $patterns {

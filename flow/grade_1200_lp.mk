@@ -1,0 +1,69 @@
+# release 2.1: the 1,200 MHz grade with memory clock gating, built from
+# release 2.0's sources with the gating patches, in build folders of its
+# own, on release 2.0's outlines, pins and macro places
+
+LP_SOURCE := build/ldpc_top_1200_lp/source
+LP_PATCHES := $(sort $(wildcard eco/failure_flag/*.patch)) $(sort $(wildcard eco/grade_1200/*.patch)) \
+	$(sort $(wildcard patches/memory_clock_gating/*.patch))
+LP_ENGINE_BUILD := build/ldpc_engine_1200_lp
+LP_TOP_BUILD := build/ldpc_top_1200_lp
+
+# The grade top's rules serve the variant with the variables below, the
+# patched copy included, whose design file names the grade's period and the
+# variant's constraints.
+LP_TOP_VARS = TOP_1200_BUILD=$(LP_TOP_BUILD) TOP_1200_PATCHES="$(LP_PATCHES)" \
+	TOP_1200_SDC=sdc/ldpc_top_1200_lp.sdc TOP_1200_SDC_INCLUDES="sdc/grade_1200.tcl sdc/ldpc_top_1200.sdc" \
+	TOP_1200_ENGINE_VIEWS=$(LP_ENGINE_BUILD) TOP_SCRIPT_5_cts=clock_tree_lp \
+	TOP_1200_CHECKS=build/checks_1200_lp TOP_1200_SPARES=runs/spares/ldpc_top_1200_lp.csv
+
+.PHONY: lp-source
+lp-source:
+	$(MAKE) --no-print-directory grade-source $(LP_TOP_VARS)
+
+# engine
+# The grade engine's stages, with constraints that give the memory gates
+# their lead while the clocks are ideal, and a clock-tree stage that finds
+# the macros through their gates.
+LP_ENGINE_VARS = ENGINE_BUILD=$(LP_ENGINE_BUILD) ENGINE_DESIGN=designs/ldpc_engine_1200_lp.json \
+	ENGINE_SDC=sdc/ldpc_engine_1200_lp_func.sdc ENGINE_SDC_INCLUDES="sdc/ldpc_engine_1200_func.sdc sdc/grade_1200.tcl" \
+	ENGINE_SCRIPT_1_floorplan=floorplan_kept ENGINE_EXTRA_1_floorplan=$(GRADE_ENGINE_OUTLINE) \
+	ENGINE_SCRIPT_5_gpl=global_place_1200 ENGINE_EXTRA_5_gpl=flow/settings_1200.tcl \
+	ENGINE_SCRIPT_8_cts=clock_tree_lp ENGINE_OUTLINE=$(GRADE_ENGINE_OUTLINE)
+
+.PHONY: engine-1200-lp place-engine-1200-lp classes-engine-1200-lp
+place-engine-1200-lp: lp-source $(GRADE_ENGINE_OUTLINE)
+	$(MAKE) --no-print-directory place-engine $(LP_ENGINE_VARS)
+
+engine-1200-lp: lp-source $(GRADE_ENGINE_OUTLINE)
+	$(MAKE) --no-print-directory engine $(LP_ENGINE_VARS)
+
+classes-engine-1200-lp:
+	CLASS_MEMORY_GATES=1 $(MAKE) --no-print-directory classes-engine $(LP_ENGINE_VARS)
+
+# top
+# The grade top's stages and hooks, run on the variant's copy and engine
+# views, with the variant's clock-tree stage and constraints.
+.PHONY: top-1200-lp place-top-1200-lp
+place-top-1200-lp: lp-source
+	$(MAKE) --no-print-directory place-top-1200 $(LP_TOP_VARS)
+
+top-1200-lp: lp-source
+	$(MAKE) --no-print-directory place-top-1200 gds-top-1200 image-top-1200 check-routed-top-1200 $(LP_TOP_VARS)
+
+# whole runs, the engine's first, since the top's levels check reads it
+SIGNOFF_ENGINE_LP_OUT = build/signoff/ldpc_engine_1200_lp
+SIGNOFF_TOP_LP_OUT = build/signoff/ldpc_top_1200_lp
+.PHONY: signoff-engine-1200-lp-run signoff-top-1200-lp-run
+signoff-engine-1200-lp-run: lp-source
+	signoff run signoff/ldpc_engine_1200_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ENGINE_LP_OUT)
+
+signoff-top-1200-lp-run: lp-source
+	signoff run signoff/ldpc_top_1200_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_LP_OUT)
+
+# each macro pin's clock arrival against its partner registers after the
+# tree, at global route and routed
+.PHONY: gates-engine-1200-lp
+gates-engine-1200-lp:
+	for stage in 8_cts 9_groute final; do \
+	  GATE_STAGE=$$stage $(MAKE) --no-print-directory -s engine-gate-report $(LP_ENGINE_VARS) || exit 1; \
+	done
