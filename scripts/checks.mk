@@ -30,7 +30,7 @@ CHECK_TOP_SIGNOFF ?= build/signoff_top_slack
 
 .PHONY: checks checks-eco check-spares-engine reset-x-top-eco scan-shift scan-shift-engine scan-shift-top netlist-top-placed reset-x reset-x-engine reset-x-top \
 	flat-timing check-targets macro-power check-spares spare-lists decap-figures decap-summary \
-	scan-shift-top-eco check-spares-eco spare-list-eco
+	scan-shift-top-eco check-spares-eco spare-list-eco gating-check gating-check-faults
 
 checks: scan-shift reset-x flat-timing check-targets macro-power check-spares
 
@@ -247,3 +247,23 @@ check-spares-eco:
 # the committed list of the changed top's spares, with those the patch uses
 spare-list-eco:
 	python3 scripts/check_spares.py list --level ldpc_top --def $(CHECK_ECO_DEF) --definition $(SPARES_DEFINITION) --eco $(ECO_PATCH)
+
+# Every memory clock pin of the gated sources on the workload, against its
+# wrapper's enable and its macro's accesses. A copy with the RAM's gate tied
+# open and one with the received RAM's gate shut to its load writes must each
+# fail on that group.
+GATING_SOURCE ?= build/ldpc_top_1200_lp/source
+GATING_BUILD = $(CHECKS_BUILD)/gating
+gating_check = python3 scripts/gating_check.py --simulator '$(SIM_RTL_RUN)' --source $(GATING_SOURCE) --work $(GATING_BUILD)/$(1)
+gating-check:
+	$(call gating_check,check)
+
+define expect_gating_fault
+$(call gating_check,$(1)) --patch tests/cases/gating_$(1).patch > $(GATING_BUILD)/$(1).log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL $(2)" $(GATING_BUILD)/$(1).log \
+	  || { cat $(GATING_BUILD)/$(1).log; echo "the gating check passed gating_$(1).patch or failed it for another reason"; exit 1; }
+endef
+gating-check-faults:
+	@mkdir -p $(GATING_BUILD)
+	$(call expect_gating_fault,gate_open,engine received RAM clk: clock edges without the enable on 20 of 20 pins)
+	$(call expect_gating_fault,load_ungated,engine received RAM clk: accesses without a clock edge on 20 of 20 pins)
