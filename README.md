@@ -293,6 +293,29 @@ on the spare that it names.
 | input A of `spare_registers_nand2_0` moved from its tie to `failure_event` | `SPARES FAIL 1 spare connections are wrong: input A of spare_registers_nand2_0` |
 | input B of `spare_registers_aoi21_0` left on its tie | `SPARES FAIL 1 connections differ from eco/failure_flag/netlist.eco: spare_registers_aoi21_0/B` |
 
+## Memory clock gating
+
+Release 2.1 gates each macro clock pin inside its wrapper
+(`patches/memory_clock_gating/`). The RAM's clock is opened by the wrapper's
+`enable`, the register file's `rclk` by `read` and its `wclk` by `write`.
+`make gating-check` runs the workload bench for 384 codewords on the gated
+copy of the sources (`GATING_SOURCE`, by default
+`build/ldpc_top_1200_lp/source`), with a monitor bound to every wrapper
+(`tests/gating_check_tb.sv`). Each of the 81 clock pins is counted cycle by
+cycle against its wrapper port, sampled at the rising edge of the ungated
+clock, and against its macro's access (`ce_in`, `ren_in` or `wen_in`). The
+check fails on an access without an edge, an edge without the enable or
+without an access, an enabled cycle without an edge, an unknown value, a
+missing pin and a bench that does not pass. It prints each group's share of
+cycles with an edge, over the whole run and over the bench's throughput
+window. `make gating-check-faults` applies each bad input below after the
+release's patch and requires the check to fail on it.
+
+| bad input | message | file in `tests/cases/` |
+|---|---|---|
+| the RAM's gate tied open | `FAIL engine received RAM clk: clock edges without the enable on 20 of 20 pins` | `gating_gate_open.patch` |
+| the received RAM's gate opened by the decoding read alone | `FAIL engine received RAM clk: accesses without a clock edge on 20 of 20 pins` | `gating_load_ungated.patch` |
+
 ## Releases
 
 A release is named by the commit that holds its design: the RTL, bench,
