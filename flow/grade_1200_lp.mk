@@ -67,3 +67,42 @@ gates-engine-1200-lp:
 	for stage in 8_cts 9_groute final; do \
 	  GATE_STAGE=$$stage $(MAKE) --no-print-directory -s engine-gate-report $(LP_ENGINE_VARS) || exit 1; \
 	done
+gating-check gating-check-faults: lp-source
+
+# the top's own drop estimate at the variant's workload power, from its
+# whole runs
+LP_ENGINE_IR = $(SIGNOFF_ENGINE_LP_OUT)/ir
+LP_TOP_POWER = $(SIGNOFF_TOP_LP_OUT)/power/instances.tsv
+.PHONY: ir-top-1200-lp checks-1200-lp reset-x-1200-lp spare-list-engine-1200-lp
+ir-top-1200-lp:
+	$(MAKE) --no-print-directory ir-top-1200 $(LP_TOP_VARS) GRADE_ENGINE_IR=$(LP_ENGINE_IR) GRADE_TOP_POWER=$(LP_TOP_POWER)
+
+# The project's own checks on both levels of the variant. The reset
+# simulations read the variant's patched RTL, and the gating check runs on
+# the workload with its two bad inputs.
+LP_ENGINE_SPARES := runs/spares/ldpc_engine_1200_lp.csv
+LP_CHECK_VARS = CHECK_ENGINE_NETLIST=$(LP_ENGINE_BUILD)/final.v CHECK_ENGINE_DEF=$(LP_ENGINE_BUILD)/final.def \
+	CHECK_ENGINE_LEF=$(LP_ENGINE_BUILD)/ldpc_engine.lef CHECK_TOP_NETLIST=$(LP_TOP_BUILD)/final.v \
+	CHECK_TOP_DEF=$(LP_TOP_BUILD)/final.def CHECKS_BUILD=build/checks_1200_lp \
+	CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_LP_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_TOP_LP_OUT) \
+	FLAT_SDC=$(TOP_1200_SDC) MACRO_POWER_TOP_CONFIG=signoff/ldpc_top_1200_lp.power.toml \
+	CHECK_ENGINE_SPARES_LIST=$(LP_ENGINE_SPARES)
+LP_RTL_PATCHED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(LP_PATCHES))
+reset-x-1200-lp: lp-source
+	python3 scripts/reset_x.py engine --simulator '$(SIM_RTL_RUN)' --work build/checks_1200_lp/reset_x_engine \
+	  $(foreach file,$(filter $(ENGINE_RTL),$(LP_RTL_PATCHED)),--replace $(file)=$(LP_SOURCE)/$(file))
+	python3 scripts/reset_x.py top --simulator '$(SIM_RTL_RUN)' --work build/checks_1200_lp/reset_x_top \
+	  $(foreach file,$(LP_RTL_PATCHED),--replace $(file)=$(LP_SOURCE)/$(file))
+
+checks-1200-lp: lp-source
+	@status=0; \
+	$(MAKE) --no-print-directory -k scan-shift-engine flat-timing check-targets macro-power \
+	  check-spares-engine decap-summary $(LP_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k reset-x-1200-lp gating-check gating-check-faults || status=1; \
+	$(MAKE) --no-print-directory -k checks-top-1200 $(LP_TOP_VARS) || status=1; \
+	exit $$status
+
+# the variant engine's committed spare list, after a change of its layout
+spare-list-engine-1200-lp:
+	python3 scripts/check_spares.py list --level ldpc_engine --def $(LP_ENGINE_BUILD)/final.def --definition flow/spares.json \
+	  --output $(LP_ENGINE_SPARES)

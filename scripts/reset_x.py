@@ -16,7 +16,7 @@ LEVELS = {
     "top": ("design.json", "tests/reset_x_tb.sv", "reset_x_tb"),
     "engine": ("designs/ldpc_engine.json", "tests/reset_x_engine_tb.sv", "reset_x_engine_tb"),
 }
-MODELS = ["models/fakeram_256x64.v", "models/fakeregfile_64x64.v", "models/ICGx1_ASAP7_75t_R.v"]
+MODELS = ["models/fakeram_256x64.v", "models/fakeregfile_64x64.v", "models/ICGx1_ASAP7_75t_R.v", "models/ICGx5_ASAP7_75t_R.v"]
 
 
 class InputError(Exception):
