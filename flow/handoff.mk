@@ -312,25 +312,59 @@ handoff-spef-compare: scripts/spef_compare.py tests/cases/spef_truncated.spef $(
 # Each session times the routed top at one corner from the hand-off views,
 # with the engines as their timing views (top) or as their netlists (flat),
 # or the routed engine alone (engine), and the script sets the views' own
-# figures beside them.
+# figures beside them. INTEGRATION_HANDOFF may name a hand-off folder built
+# elsewhere, with INTEGRATION_DEF the routed DEF of its top, in place of the
+# folder and layout of HANDOFF_RELEASE. Its views are then read as they are
+# and never built here.
+INTEGRATION_HANDOFF ?=
+ifeq ($(INTEGRATION_HANDOFF),)
+INTEGRATION_VIEWS := $(HANDOFF)
+INTEGRATION_DEF := $(HANDOFF_TOP_BUILD)/final.def
+INTEGRATION_LAYOUT := $(HANDOFF_TOP_LAYOUT)
 INTEGRATION_BUILD := build/integration$(HANDOFF_SUFFIX_$(HANDOFF_RELEASE))
+else
+ifeq ($(INTEGRATION_DEF),)
+$(error INTEGRATION_HANDOFF needs INTEGRATION_DEF, the routed DEF of the top of its views)
+endif
+INTEGRATION_VIEWS := $(patsubst %/,%,$(INTEGRATION_HANDOFF))
+INTEGRATION_LAYOUT := $(INTEGRATION_DEF)
+INTEGRATION_BUILD := build/integration_$(notdir $(INTEGRATION_VIEWS))
+endif
+INTEGRATION_TOP := $(INTEGRATION_VIEWS)/ldpc_top
+INTEGRATION_ENGINE := $(INTEGRATION_VIEWS)/ldpc_engine
 INTEGRATION_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach session,top flat engine,$(INTEGRATION_BUILD)/$(session)_$(corner).txt))
-INTEGRATION_TOP_INPUTS = $(HANDOFF_TOP)/ldpc_top.v $(HANDOFF_TOP)/ldpc_top_$(1).spef $(HANDOFF_TOP)/ldpc_top_func.sdc
-INTEGRATION_ENGINE_INPUTS_top = $(HANDOFF_ENGINE)/ldpc_engine.lef $(HANDOFF_ENGINE)/ldpc_engine_$(1).lib
-INTEGRATION_ENGINE_INPUTS_flat = $(HANDOFF_ENGINE)/ldpc_engine.v $(HANDOFF_ENGINE)/ldpc_engine_$(1).spef
+INTEGRATION_TOP_INPUTS = $(INTEGRATION_TOP)/ldpc_top.v $(INTEGRATION_TOP)/ldpc_top_$(1).spef $(INTEGRATION_TOP)/ldpc_top_func.sdc
+INTEGRATION_ENGINE_INPUTS_top = $(INTEGRATION_ENGINE)/ldpc_engine.lef $(INTEGRATION_ENGINE)/ldpc_engine_$(1).lib
+INTEGRATION_ENGINE_INPUTS_flat = $(INTEGRATION_ENGINE)/ldpc_engine.v $(INTEGRATION_ENGINE)/ldpc_engine_$(1).spef
 INTEGRATION_ENGINE_INPUTS_engine = $(INTEGRATION_ENGINE_INPUTS_flat)
 
+# The tables of a view's output are read beyond the capacitance of its pin,
+# so a copy of the views whose engine model at the slow corner gives
+# ld_ready none must fail first.
+INTEGRATION_NO_CAPACITANCE := $(INTEGRATION_BUILD)/no_capacitance
+
 .PHONY: integration-figures
-integration-figures: $(INTEGRATION_SESSIONS) scripts/integration_figures.py $(HANDOFF_TOP)/ldpc_top.lef $(HANDOFF_TOP_LAYOUT) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ldpc_top_$(corner).lib $(HANDOFF_ENGINE)/ldpc_engine_$(corner).lib)
-	python3 scripts/integration_figures.py --handoff $(HANDOFF) --def $(HANDOFF_TOP_BUILD)/final.def \
+integration-figures: $(INTEGRATION_SESSIONS) scripts/integration_figures.py $(INTEGRATION_TOP)/ldpc_top.lef $(INTEGRATION_LAYOUT) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(INTEGRATION_TOP)/ldpc_top_$(corner).lib $(INTEGRATION_ENGINE)/ldpc_engine_$(corner).lib)
+	@rm -rf $(INTEGRATION_NO_CAPACITANCE) && mkdir -p $(INTEGRATION_NO_CAPACITANCE)/ldpc_engine
+	ln -s $(abspath $(INTEGRATION_TOP)) $(INTEGRATION_NO_CAPACITANCE)/ldpc_top
+	ln -s $(abspath $(INTEGRATION_ENGINE))/* $(INTEGRATION_NO_CAPACITANCE)/ldpc_engine/
+	rm $(INTEGRATION_NO_CAPACITANCE)/ldpc_engine/ldpc_engine_slow.lib
+	sed '/^ *pin("ld_ready") {$$/,/^ *}$$/{/^ *capacitance :/d}' $(INTEGRATION_ENGINE)/ldpc_engine_slow.lib \
+	  > $(INTEGRATION_NO_CAPACITANCE)/ldpc_engine/ldpc_engine_slow.lib
+	python3 scripts/integration_figures.py --handoff $(INTEGRATION_NO_CAPACITANCE) --def $(INTEGRATION_DEF) \
+	  --sessions $(INTEGRATION_BUILD) > $(INTEGRATION_BUILD)/no_capacitance.log 2>&1; \
+	  test $$? -eq 1 && grep "^integration figures: $(INTEGRATION_NO_CAPACITANCE)/ldpc_engine/ldpc_engine_slow.lib: output ld_ready has no capacitance" \
+	    $(INTEGRATION_BUILD)/no_capacitance.log \
+	  || { cat $(INTEGRATION_BUILD)/no_capacitance.log; echo "the figures passed an output without capacitance or failed it for another reason"; exit 1; }
+	python3 scripts/integration_figures.py --handoff $(INTEGRATION_VIEWS) --def $(INTEGRATION_DEF) \
 	  --sessions $(INTEGRATION_BUILD) --output $(INTEGRATION_BUILD)/figures.txt
 
 # $(1): session, $(2): corner
 define integration_session
 $(INTEGRATION_BUILD)/$(1)_$(2).txt: scripts/integration_figures.tcl $(call INTEGRATION_TOP_INPUTS,$(2)) $(call INTEGRATION_ENGINE_INPUTS_$(1),$(2))
 	@mkdir -p $$(@D)
-	FIGURES_SESSION=$(1) FIGURES_CORNER=$(2) FIGURES_HANDOFF=$(HANDOFF) FIGURES_OUTPUT=$$@.new \
+	FIGURES_SESSION=$(1) FIGURES_CORNER=$(2) FIGURES_HANDOFF=$(INTEGRATION_VIEWS) FIGURES_OUTPUT=$$@.new \
 	  $$(PNR_RUN) scripts/integration_figures.tcl > $(INTEGRATION_BUILD)/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(INTEGRATION_BUILD)/$(1)_$(2).log; exit 1; }
 	mv $$@.new $$@

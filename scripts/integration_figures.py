@@ -52,12 +52,16 @@ SIDES = {"setup": ("max", True, True), "hold": ("min", True, True),
          "clock to output": ("max", True, False), "early clock to output": ("min", False, False)}
 
 # The arcs are read where the sessions time them: zero slew at every input
-# and 10 fF at every output, the load of the constraints.
+# and 10 fF at every output, the load of the constraints. A view's output
+# pin carries the capacitance of the level's own wire from its port buffer
+# to the pin, and a timing tool adds it to the net that the pin drives, so
+# an output's tables are read at 10 fF more than that capacitance.
+LOAD = 10.0
 CONDITIONS = {
     "related_pin_transition": 0.0,
     "constrained_pin_transition": 0.0,
     "input_net_transition": 0.0,
-    "total_output_net_capacitance": 10.0,
+    "total_output_net_capacitance": LOAD,
 }
 
 # differences above this share are explained in the notes
@@ -151,7 +155,7 @@ def interpolate(points, values, at):
     return values[index] + (values[index + 1] - values[index]) * (at - low) / (high - low)
 
 
-def table_value(library, table):
+def table_value(library, table, conditions=CONDITIONS):
     """The value of a table at the conditions of the sessions."""
     if table.name == "scalar":
         return numbers(table.attributes["values"])[0]
@@ -164,10 +168,10 @@ def table_value(library, table):
         variable = template.attributes.get(f"variable_{number}")
         if variable is None:
             break
-        if variable not in CONDITIONS:
+        if variable not in conditions:
             raise InputError(f"template {table.name} varies with {variable}")
         index = table.attributes.get(f"index_{number}", template.attributes.get(f"index_{number}"))
-        axes.append((numbers(index), CONDITIONS[variable]))
+        axes.append((numbers(index), conditions[variable]))
     rows = [numbers(row) for row in re.findall(r'"([^"]*)"', table.attributes["values"])]
     if len(axes) == 1:
         return interpolate(axes[0][0], rows[0], axes[0][1])
@@ -175,11 +179,17 @@ def table_value(library, table):
     return interpolate(first, [interpolate(second, row, at_second) for row in rows], at_first)
 
 
-def arc_value(library, timing, kinds, pick=max):
-    values = [table_value(library, table) for kind in kinds for table in timing.find(kind)]
+def arc_value(library, timing, kinds, pick=max, conditions=CONDITIONS):
+    values = [table_value(library, table, conditions) for kind in kinds for table in timing.find(kind)]
     if not values:
         raise InputError(f"an arc of {timing.attributes.get('timing_type')} has no {' or '.join(kinds)} table")
     return pick(values)
+
+
+def output_conditions(path, pin):
+    if "capacitance" not in pin.attributes:
+        raise InputError(f"{path}: output {pin.name} has no capacitance")
+    return dict(CONDITIONS, total_output_net_capacitance=LOAD + float(pin.attributes["capacitance"]))
 
 
 def view_figures(path, groups):
@@ -207,9 +217,11 @@ def view_figures(path, groups):
                 elif kind == "hold_rising":
                     role, value = "hold", arc_value(library, timing, ("rise_constraint", "fall_constraint"))
                 elif kind == "rising_edge" and early:
-                    role, value = "early clock to output", -arc_value(library, timing, ("cell_rise", "cell_fall"), min)
+                    role, value = "early clock to output", -arc_value(library, timing, ("cell_rise", "cell_fall"), min,
+                                                                      output_conditions(path, pin))
                 elif kind == "rising_edge":
-                    role, value = "clock to output", arc_value(library, timing, ("cell_rise", "cell_fall"))
+                    role, value = "clock to output", arc_value(library, timing, ("cell_rise", "cell_fall"), max,
+                                                               output_conditions(path, pin))
                 else:
                     raise InputError(f"{path}: {pin.name} has an arc of {kind} to {clock}")
                 if role not in roles:
@@ -394,8 +406,8 @@ def arc_lines(level, corner, view, sessions, larger):
     """The worst arc of each group and kind in the view, beside the sessions'
     derated figures and the last session's nominal one."""
     names = " and ".join(name for name, _ in sessions)
-    lines = ["", f"arcs of {level} at the {corner} corner, ps: {level}_{corner}.lib beside {names}, "
-             f"with the 5% OCV derate and, for {sessions[-1][0]}, without it"]
+    lines = ["", f"arcs of {level} at the {corner} corner, ps: {level}_{corner}.lib, outputs at {LOAD:g} fF beyond "
+             f"the pin's own capacitance, beside {names}, with the 5% OCV derate and, for {sessions[-1][0]}, without it"]
     columns = "".join(f" {name:>8}" for name, _ in sessions)
     lines.append(f"{'ports':15} {'arc':22} {'view':>8}{columns} {'no OCV':>8} {'to ' + sessions[-1][0]:>9} "
                  f"{'to no OCV':>10}  worst port (view, {sessions[-1][0]})")
