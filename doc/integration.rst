@@ -326,19 +326,19 @@ port flops later than the pin.
    * - ``rd_ready``
      - clock to output
      - slow
-     - 630.3
+     - 630.5
      - 661.6
      - 630.1
    * -
      -
      - typical
-     - 459.3
+     - 459.4
      - 481.7
      - 458.7
    * -
      -
      - fast
-     - 362.6
+     - 362.7
      - 380.6
      - 362.4
    * - ``cd_ready``
@@ -362,19 +362,19 @@ port flops later than the pin.
    * - ``cd_valid``, ``cd_data``, ``cd_last``, ``cd_passes``, ``cd_fail``
      - clock to output
      - slow
-     - 565.5
+     - 568.5
      - 596.9
      - 568.4
    * -
      -
      - typical
-     - 418.9
+     - 421.4
      - 441.8
      - 420.8
    * -
      -
      - fast
-     - 334.5
+     - 336.3
      - 353.0
      - 336.2
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
@@ -398,37 +398,47 @@ port flops later than the pin.
    * - ``csr_ack``, ``csr_rdata``
      - clock to output
      - slow
-     - 1,137.2
+     - 1,138.2
      - 1,193.8
      - 1,137.0
    * -
      -
      - typical
-     - 788.0
+     - 788.7
      - 827.4
      - 788.0
    * -
      -
      - fast
-     - 590.7
+     - 591.1
      - 619.7
      - 590.2
 
 The setup arcs carry the 5% OCV derate of the constraints and agree with
 flat timing within 0.4%. The clock-to-output arcs are written without it.
-They lie 4.7% to 5.3% below flat timing, and but for the ``cd_`` outputs
-they agree with flat timing without the derate within 0.2% and, times 1.05,
-with flat timing within 0.2% (630.3 ps becomes 661.8 ps against 661.6 ps for
-``rd_ready`` at the slow corner). The chip's timing must therefore apply its
-OCV derate to the block's clock-to-output arcs and must not apply it again
-to the setup arcs.
+They lie 4.6% to 4.8% below flat timing, agree with flat timing without the
+derate within 0.2% and, times 1.05, with flat timing within 0.2% (630.5 ps
+becomes 662.0 ps against 661.6 ps for ``rd_ready`` at the slow corner). The
+chip's timing must therefore apply its OCV derate to the block's
+clock-to-output arcs and must not apply it again to the setup arcs.
 
-The model drives the 10 fF of each output from its port buffer directly and
-leaves out the wire from the buffer to the pin. The ``cd_`` outputs show it
-most, and their worst arc is 0.4% to 0.5% below flat timing without the
-derate at every corner (565.5 ps against 568.4 ps at the slow corner). It
-is ``cd_passes[1]`` in the model at every corner, and in flat timing
+Each output pin of a model carries the capacitance of the level's own wire
+from its port buffer to the pin. The model's tables give the delay against
+the whole capacitance of the net that the pin drives, this wire included,
+and a timing tool adds the pin's capacitance to the chip's net as it does
+for any cell. The arcs are therefore read at 10 fF beyond the pin's
+capacitance, and the chip's timing must count it into each output's load.
+At the top it is 0.09 fF (``rd_ready``) to 3.67 fF (``cd_data[4]``) in
+release 1.2. Read at 10 fF without it, as these notes did before record
+h04, the ``cd_`` outputs seemed 0.5% short of flat timing without the
+derate and the engine's outputs up to 5.3%. The worst ``cd_`` output is
+``cd_passes[2]`` in the model at every corner, and in flat timing
 ``cd_passes[2]`` at the slow corner and ``cd_passes[1]`` at the others.
+
+The figures of this section come from ``make integration-figures
+INTEGRATION_HANDOFF=build/handoff_1_2
+INTEGRATION_DEF=build/ldpc_top_eco/final.def`` on the views of release 1.2
+(engine of run e09, top of run t14) at commit 2d98eda, record h04.
 
 Hold, reset and scan arcs
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -463,11 +473,11 @@ without it for clock to output, which is how the models are written.
      - 138.5
    * - ``rd_ready``
      - earliest clock to output
-     - 475.4
+     - 475.6
      - 475.8
-     - 342.4
+     - 342.6
      - 342.7
-     - 264.6
+     - 264.7
      - 264.7
    * - ``cd_ready``
      - hold
@@ -479,11 +489,11 @@ without it for clock to output, which is how the models are written.
      - 129.8
    * - ``cd_valid``, ``cd_data``, ``cd_last``, ``cd_passes``, ``cd_fail``
      - earliest clock to output
-     - 471.8
+     - 476.1
      - 476.5
-     - 344.1
+     - 346.9
      - 347.2
-     - 272.1
+     - 274.3
      - 274.5
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
      - hold
@@ -495,21 +505,18 @@ without it for clock to output, which is how the models are written.
      - 142.1
    * - ``csr_ack``, ``csr_rdata``
      - earliest clock to output
-     - 448.1
+     - 448.8
      - 449.0
-     - 319.0
+     - 319.4
      - 319.5
-     - 244.0
+     - 244.3
      - 244.3
 
 The hold arcs carry the derate, as the setup arcs do, and agree with flat
 timing within 0.1%. The earliest clock-to-output arcs agree with flat timing
-without the derate within 0.2%, but for the ``cd_`` outputs, whose model is
-0.9% to 1.0% short (471.8 ps against 476.5 ps at the slow corner). As for
-their latest arcs above, the model leaves out the wire from the port buffer
-to the pin, and its earliest ``cd_`` output (``cd_data[27]``) is not the
-one of flat timing (``cd_data[43]``). The chip's timing must apply its early
-derate to these arcs.
+without the derate within 0.1%, the ``cd_`` outputs included (476.1 ps
+against 476.5 ps at the slow corner, both at ``cd_data[43]``). The chip's
+timing must apply its early derate to these arcs.
 
 .. list-table:: Reset and scan arcs of ldpc_top in ps, model and flat timing
    :header-rows: 1
@@ -605,35 +612,35 @@ derate to these arcs.
      - 106.1
    * - ``scan_out`` bits 22 to 0
      - clock to output
-     - 791.7
+     - 792.5
      - 791.5
-     - 559.9
+     - 560.4
      - 559.4
-     - 430.5
+     - 430.6
      - 430.2
    * -
      - earliest clock to output
-     - 543.4
+     - 544.2
      - 544.4
-     - 387.1
+     - 387.6
      - 387.7
-     - 297.5
+     - 297.9
      - 298.1
    * - ``scan_out[23]``
      - clock to output
+     - 677.2
      - 676.3
-     - 676.3
+     - 478.1
      - 477.6
-     - 477.6
-     - 362.4
+     - 362.8
      - 362.3
    * -
      - earliest clock to output
-     - 656.1
+     - 656.8
      - 656.9
-     - 462.4
+     - 463.0
      - 463.1
-     - 350.1
+     - 350.5
      - 350.6
 
 The constraints take the hold checks off the resets, so the models have a
@@ -674,19 +681,19 @@ its hand-off netlist and parasitics.
      - 61.1
    * - ``ld_ready``
      - clock to output
-     - 364.2
+     - 377.6
      - 377.3
-     - 248.9
+     - 257.4
      - 257.3
-     - 185.5
+     - 191.3
      - 191.2
    * -
      - earliest clock to output
-     - 332.4
+     - 342.5
      - 342.7
-     - 231.3
+     - 238.3
      - 238.5
-     - 174.4
+     - 179.5
      - 179.6
    * - ``ul_ready``
      - setup
@@ -706,19 +713,19 @@ its hand-off netlist and parasitics.
      - 55.8
    * - ``ul_valid``, ``ul_data``, ``ul_last``, ``ul_passes``, ``ul_fail``
      - clock to output
-     - 420.1
+     - 431.6
      - 431.5
-     - 282.3
+     - 296.9
      - 297.0
-     - 209.1
+     - 220.7
      - 220.8
    * -
      - earliest clock to output
-     - 328.3
+     - 330.4
      - 330.7
-     - 227.6
+     - 227.9
      - 228.1
-     - 169.4
+     - 169.6
      - 169.7
    * - ``cfg_`` inputs
      - setup
@@ -738,19 +745,19 @@ its hand-off netlist and parasitics.
      - 71.3
    * - ``st_idle``
      - clock to output
-     - 372.3
+     - 392.7
      - 392.6
-     - 255.5
+     - 268.4
      - 268.3
-     - 190.6
+     - 199.5
      - 199.6
    * -
      - earliest clock to output
-     - 339.9
+     - 355.4
      - 355.6
-     - 237.2
+     - 247.8
      - 248.0
-     - 179.4
+     - 187.2
      - 187.3
    * - ``core_rst_n``
      - setup
@@ -786,19 +793,19 @@ its hand-off netlist and parasitics.
      - 53.0
    * - ``scan_out``
      - clock to output
+     - 411.7
      - 411.4
-     - 411.4
-     - 279.3
+     - 279.5
      - 279.4
-     - 209.1
+     - 209.3
      - 209.1
    * -
      - earliest clock to output
-     - 313.7
+     - 314.0
      - 314.2
-     - 218.7
      - 218.9
-     - 165.7
+     - 218.9
+     - 165.9
      - 166.0
    * - ``scan_en`` to ``core_clk``
      - setup
@@ -820,55 +827,35 @@ its hand-off netlist and parasitics.
 Every setup and hold arc of the engine agrees with flat timing within 0.2%,
 or within 0.05 ps where the arc is a few picoseconds (the 1.9% of
 ``scan_in`` at the fast corner is 0.03 ps of 1.6 ps). Its clock-to-output
-arcs fall short of flat timing without the derate at three outputs, and the
-earliest arcs at two of them. At each of these outputs the model leaves out
-the wire inside the engine from its port buffer to the pin. The largest
-``ld_`` port net is that of ``ld_ready``, 3.92 fF in the hand-off SPEF (see
-Parasitics).
+arcs, latest and earliest, agree with flat timing without the derate within
+0.1%, and the worst ``ul_`` output is ``ul_passes[1]`` in the model and in
+flat timing at every corner. The engine's outputs carry the largest pin
+capacitances of the models, since some of its port buffers stand far from
+their pins.
 
-.. list-table:: Engine outputs whose port wires the models leave out, model and flat without OCV in ps
+.. list-table:: Output pin capacitances of the engine's models at the slow corner, in fF
    :header-rows: 1
-   :widths: 16 22 20 21 21
+   :widths: 30 35 35
 
    * - output
-     - arc
-     - slow
-     - typical
-     - fast
-   * - ``ld_ready``
-     - clock to output
-     - 364.2, 377.3 (−3.5%)
-     - 248.9, 257.3 (−3.2%)
-     - 185.5, 191.2 (−3.0%)
-   * -
-     - earliest clock to output
-     - 332.4, 342.7 (−3.0%)
-     - 231.3, 238.5 (−3.0%)
-     - 174.4, 179.6 (−2.9%)
-   * - ``ul_`` outputs
-     - clock to output
-     - 420.1, 431.5 (−2.6%)
-     - 282.3, 297.0 (−4.9%)
-     - 209.1, 220.8 (−5.3%)
+     - release 1.2 (run e09)
+     - release 2.0 (run e13)
+   * - ``ul_valid``
+     - 11.60
+     - 0.33
+   * - ``ul_passes[1]``
+     - 8.32
+     - 0.23
    * - ``st_idle``
-     - clock to output
-     - 372.3, 392.6 (−5.2%)
-     - 255.5, 268.3 (−4.8%)
-     - 190.6, 199.6 (−4.5%)
-   * -
-     - earliest clock to output
-     - 339.9, 355.6 (−4.4%)
-     - 237.2, 248.0 (−4.4%)
-     - 179.4, 187.3 (−4.2%)
+     - 5.86
+     - 8.19
+   * - ``ld_ready``
+     - 3.92
+     - 6.51
 
-The worst ``ul_`` output in flat timing is ``ul_passes[1]`` at every corner.
-In the model it is ``ul_data[51]`` at the slow and typical corners, so the
-model's own arc of ``ul_passes[1]`` falls short there by at least as much
-as the table shows. The earliest ``ul_`` arcs agree with flat timing within
-0.7%.
-
-Where the top is timed with the engines' models, the paths from these
-outputs are short by as much, while flat timing holds the wires.
+Where the top is timed with the engines' models, each of these
+capacitances joins the top's own net at the engine's pin, and the top's
+paths from these outputs agree with flat timing (section Release 2.0).
 ``st_idle`` is a status level that the top synchronizes into the register
 domain, and ``ld_ready`` and the ``ul_`` outputs meet registers next to the
 engine's pins in the top.
@@ -1080,7 +1067,13 @@ figure of these notes that the views and the layout give. With
 table to ``build/integration_1_2/figures.txt``, in about 20 s after
 ``make handoff HANDOFF_RELEASE=1.2``. With ``HANDOFF_RELEASE=1.1`` it
 writes to ``build/integration_1_1/``, and by default it reads the views of
-release 2.0 and writes to ``build/integration/``.
+release 2.0 and writes to ``build/integration/``. A hand-off folder built
+elsewhere is read with ``INTEGRATION_HANDOFF`` set to the folder and
+``INTEGRATION_DEF`` to the routed DEF of its top, and the figures go to
+``build/integration_`` followed by the folder's name. The views are then
+read as they are, and make builds none of them. The target first fails
+on a copy of the views whose engine model at the slow corner gives
+``ld_ready`` no capacitance, since each output is read beyond it.
 
 Parasitics
 ----------
@@ -1351,13 +1344,16 @@ grade's netlist (record t16).
 Timing models
 ^^^^^^^^^^^^^
 
-Every arc is read at zero slew and a 10 fF load, as in section Timing
-models. In the engine's models, 331 of the 356 arcs move by 1 ps or more at
-the slow corner, 350 at the typical and 355 at the fast corner. At the slow
-corner the moves range from −111.6 ps (the minimum period of ``core_clk``)
-to +91.0 ps (the hold of ``ul_ready``). The engine's clock tree is 28.6 to
-29.1 ps longer at the slow corner, and with it the setup of most inputs
-falls and the hold and most clocks to output rise.
+Every arc of this comparison is read at zero slew and 10 fF of output
+capacitance in all, without the output pin's own capacitance that section
+Timing models adds, so an output with a long port wire reads lower here
+(``ld_ready`` of release 2.0 at 403.6 ps, against 425.6 ps at 10 fF beyond
+its 6.51 fF). In the engine's models, 331 of the 356 arcs move by 1 ps or
+more at the slow corner, 350 at the typical and 355 at the fast corner. At
+the slow corner the moves range from −111.6 ps (the minimum period of
+``core_clk``) to +91.0 ps (the hold of ``ul_ready``). The engine's clock
+tree is 28.6 to 29.1 ps longer at the slow corner, and with it the setup of
+most inputs falls and the hold and most clocks to output rise.
 
 .. list-table:: Arcs of ldpc_engine, release 1.2 (run e09) and release 2.0 (run e13), in ps
    :header-rows: 1
@@ -1451,8 +1447,21 @@ clock to output of ``csr_ack``) to +208.5 ps (the minimum period of
 moves by 19.8 to 44.6 ps, the worst clock to output of each ``cd_`` output
 group comes 14.4 to 37.7 ps earlier, and the register port's ``csr_rdata``
 comes 64.4 ps later and ``csr_ack`` 596.8 ps earlier (1,137.2 ps in
-release 1.2, 540.4 ps in release 2.0). The cause of ``csr_ack``'s move was
-not traced. Both lie within the register port's budget of 2 ns.
+release 1.2, 540.4 ps in release 2.0). Both lie within the register port's
+budget of 2 ns.
+
+Both figures of ``csr_ack`` are right for their own layouts, and flat
+timing without the derate gives 1,137.0 ps and 540.5 ps. The port is the
+acknowledge register gated by the register domain's reset
+(``ack_held & ~reg_reset``), and in both layouts its worst path starts at
+``u_resets.u_reg_reset_sync.stage2``. Synthesis gives both releases the
+same gates, an inverter of the reset that drives the NOR2 ahead of the
+port buffer and some twenty other loads. The layouts buffer that reset net
+differently. In release 1.2 the NOR2 hangs at the end of the repaired
+reset tree, behind five buffers, the inverter and three more buffers, and
+the path takes 1,137 ps. In release 2.0 the inverter hangs on the
+synchronizer's output itself, and the path runs through the inverter, the
+NOR2, a hold buffer and the port buffer in 540 ps (record h04).
 
 .. list-table:: Arcs of ldpc_top, release 1.2 (run t14) and release 2.0 (run t17), in ps
    :header-rows: 1
@@ -1589,6 +1598,85 @@ not traced. Both lie within the register port's budget of 2 ns.
 
 Each figure is the worst arc of its port group, the largest but for the
 shortest clock tree path, which is the least.
+
+Models against flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make integration-figures`` sets the models of release 2.0 beside flat
+timing of the grade's layouts as section Timing models does for release
+1.2, with each output's tables read at 10 fF beyond its pin's capacitance.
+Every setup and hold arc of both levels agrees with flat timing with the
+derate within 0.1%, or within 0.05 ps where the arc is a few picoseconds,
+and every clock-to-output arc, latest and earliest, with flat timing
+without the derate within 0.2%. The table gives the outputs whose pins
+carry the most capacitance, in ps, each as the model's figure and flat
+timing's.
+
+.. list-table:: Clock-to-output arcs of release 2.0 in ps, model and flat timing without OCV (commit 2d98eda, runs e13 and t17)
+   :header-rows: 1
+   :widths: 30 16 9 9 9 9 9 9
+
+   * - ports
+     - arc
+     - slow
+     - flat
+     - typical
+     - flat
+     - fast
+     - flat
+   * - ``cd_valid``, ``cd_data``, ``cd_last``, ``cd_passes``, ``cd_fail``
+     - clock to output
+     - 548.8
+     - 548.4
+     - 396.0
+     - 396.0
+     - 310.1
+     - 310.1
+   * -
+     - earliest clock to output
+     - 451.8
+     - 452.3
+     - 335.0
+     - 335.3
+     - 269.1
+     - 269.3
+   * - engine's ``ld_ready``
+     - clock to output
+     - 425.6
+     - 425.6
+     - 292.8
+     - 292.7
+     - 218.0
+     - 217.9
+   * -
+     - earliest clock to output
+     - 389.1
+     - 389.5
+     - 273.7
+     - 274.0
+     - 207.1
+     - 207.2
+   * - engine's ``st_idle``
+     - clock to output
+     - 437.7
+     - 437.6
+     - 302.7
+     - 302.8
+     - 226.6
+     - 226.7
+   * -
+     - earliest clock to output
+     - 403.0
+     - 403.4
+     - 286.4
+     - 286.6
+     - 218.4
+     - 218.5
+
+Where the top is timed with the engines' models, the path from
+``u_engine0``'s ``ld_ready`` to its register in the dispatcher arrives at
+544.0 ps at the slow corner without the derate, against 543.6 ps flat, with
+the pin's 6.51 fF and 1.37 fF of the top's own net as its load (record h04).
 
 Constraints
 ^^^^^^^^^^^
