@@ -1,25 +1,31 @@
 # hand-off views of both levels for the chip, one folder for each release
 # and in it a folder for each level with a manifest
 
-# Release 2.0 is the 1,200 MHz grade, with an engine and a top of its own.
-# The top of release 1.2 is the metal change of the routed top of release
-# 1.1, and the engine is that of release 1.1 in both. make handoff builds
-# the views of HANDOFF_RELEASE: those of 2.0 in build/handoff, those of 1.2
-# in build/handoff_1_2 and those of 1.1 in build/handoff_1_1.
-HANDOFF_RELEASES := 2.0 1.2 1.1
-HANDOFF_RELEASE ?= 2.0
+# Release 2.1 is the 1,200 MHz grade with gated memory clocks, and release
+# 2.0 the grade without them, each with an engine and a top of its own. The
+# top of release 1.2 is the metal change of the routed top of release 1.1,
+# and the engine is that of release 1.1 in both. make handoff builds the
+# views of HANDOFF_RELEASE: those of 2.1 in build/handoff, those of 2.0 in
+# build/handoff_2_0, those of 1.2 in build/handoff_1_2 and those of 1.1 in
+# build/handoff_1_1.
+HANDOFF_RELEASES := 2.1 2.0 1.2 1.1
+HANDOFF_RELEASE ?= 2.1
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
 endif
-HANDOFF_SUFFIX_2.0 :=
+HANDOFF_SUFFIX_2.1 :=
+HANDOFF_SUFFIX_2.0 := _2_0
 HANDOFF_SUFFIX_1.2 := _1_2
 HANDOFF_SUFFIX_1.1 := _1_1
+HANDOFF_ENGINE_BUILD_2.1 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_2.0 := $(GRADE_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_1.2 := $(ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_1.1 := $(ENGINE_BUILD)
+HANDOFF_TOP_BUILD_2.1 := $(LP_TOP_BUILD)
 HANDOFF_TOP_BUILD_2.0 := $(TOP_1200_BUILD)
 HANDOFF_TOP_BUILD_1.2 := $(ECO_BUILD)
 HANDOFF_TOP_BUILD_1.1 := $(TOP_BUILD)
+HANDOFF_ENGINE_RELEASE_2.1 := 2.1
 HANDOFF_ENGINE_RELEASE_2.0 := 2.0
 HANDOFF_ENGINE_RELEASE_1.2 := 1.1
 HANDOFF_ENGINE_RELEASE_1.1 := 1.1
@@ -37,17 +43,25 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_STA = sta -no_init -no_splash -exit
 
 # constraints and views that each release's views are written with
+# Release 2.1 takes the constraints of release 2.0, as its whole runs do.
+# Its own files (sdc/*_1200_lp*.sdc) add only the memory gates' latency
+# while the clocks are ideal, which a session on the routed layout leaves
+# out.
+HANDOFF_ENGINE_SDC_func_2.1 := sdc/ldpc_engine_1200_func.sdc
 HANDOFF_ENGINE_SDC_func_2.0 := sdc/ldpc_engine_1200_func.sdc
 HANDOFF_ENGINE_SDC_func_1.2 := sdc/ldpc_engine_func.sdc
 HANDOFF_ENGINE_SDC_func_1.1 := sdc/ldpc_engine_func.sdc
 $(foreach release,$(HANDOFF_RELEASES),$(eval HANDOFF_ENGINE_SDC_shift_$(release) := sdc/ldpc_engine_shift.sdc))
 HANDOFF_ENGINE_COMMON_2.0 := flow/settings.tcl flow/common.tcl sdc/ldpc_engine_1200_func.sdc sdc/grade_1200.tcl flow/memories.json
+HANDOFF_ENGINE_COMMON_2.1 := $(HANDOFF_ENGINE_COMMON_2.0)
 HANDOFF_ENGINE_COMMON_1.2 := $(ENGINE_FLOW_COMMON)
 HANDOFF_ENGINE_COMMON_1.1 := $(ENGINE_FLOW_COMMON)
+HANDOFF_ENGINE_VIEWS_2.1 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_VIEWS_2.0 := $(GRADE_ENGINE_BUILD)
 HANDOFF_ENGINE_VIEWS_1.2 := $(ENGINE_VIEWS)
 HANDOFF_ENGINE_VIEWS_1.1 := $(ENGINE_VIEWS)
 HANDOFF_TOP_SDC_2.0 := $(TOP_1200_SDC) $(TOP_1200_SDC_INCLUDES) flow/ldpc_top/grade_stage.tcl
+HANDOFF_TOP_SDC_2.1 := $(HANDOFF_TOP_SDC_2.0)
 HANDOFF_TOP_SDC_1.2 := $(TOP_SDC)
 HANDOFF_TOP_SDC_1.1 := $(TOP_SDC)
 HANDOFF_ENGINE_COMMON := $(HANDOFF_ENGINE_COMMON_$(HANDOFF_RELEASE))
@@ -59,28 +73,36 @@ handoff_engine_macros = $$(python3 scripts/memlist.py libs --kind $(1) $(HANDOFF
 HANDOFF_ENGINE_ENV = ENGINE_BUILD=$(HANDOFF_ENGINE_BUILD) ENGINE_SDC=$(HANDOFF_ENGINE_SDC_func_$(HANDOFF_RELEASE)) \
 	MACRO_LIBS="$(call handoff_engine_macros,lib)" MACRO_LEFS="$(call handoff_engine_macros,lef)"
 
-# A session on the top's layout. Release 2.0 runs release 1.x's script
-# inside the grade's wrapper, which reads the grade's constraints in place
-# of sdc/ldpc_top.sdc.
+# A session on the top's layout. Releases 2.0 and 2.1 run release 1.x's
+# script inside the grade's wrapper, which reads the grade's constraints in
+# place of sdc/ldpc_top.sdc.
 # $(1): script, $(2): tool command
 handoff_top_session_1.2 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
 handoff_top_session_1.1 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
-handoff_top_session_2.0 = $(GRADE_VIEW_ENV) TOP_STAGE=$(1) $(2) flow/ldpc_top/grade_stage.tcl
-GRADE_VIEW_ENV = TOP_BUILD=$(TOP_1200_BUILD) ENGINE_LEF=$(GRADE_ENGINE_BUILD)/ldpc_engine.lef \
-	ENGINE_LIB=$(GRADE_ENGINE_BUILD)/ldpc_engine_slow.lib TOP_SDC=$(TOP_1200_SDC)
+handoff_top_session_2.0 = $(call grade_view_env,$(TOP_1200_BUILD),$(GRADE_ENGINE_BUILD)) TOP_STAGE=$(1) $(2) flow/ldpc_top/grade_stage.tcl
+handoff_top_session_2.1 = $(call grade_view_env,$(LP_TOP_BUILD),$(LP_ENGINE_BUILD)) TOP_STAGE=$(1) $(2) flow/ldpc_top/grade_stage.tcl
+# $(1): the top's build folder, $(2): the engine's
+grade_view_env = TOP_BUILD=$(1) ENGINE_LEF=$(2)/ldpc_engine.lef ENGINE_LIB=$(2)/ldpc_engine_slow.lib TOP_SDC=$(TOP_1200_SDC)
 
-# Release 2.0's top is read as it stands in its build folder and is never
-# laid out again here, since its layout comes from the grade's own runs. A
-# stamp of the layout's content brings its views up to date when it
-# changes. Release 1.x's tops are made by their own rules, as before.
-GRADE_TOP_LAYOUT := $(TOP_1200_BUILD)/handoff_layout.stamp
-$(GRADE_TOP_LAYOUT): FORCE
-	$(call top_stamp,$@,$(addprefix $(TOP_1200_BUILD)/,final.odb final.def final.v final.spef final.gds),true)
+# The tops of releases 2.0 and 2.1 are read as they stand in their build
+# folders and are never laid out again here, since their layouts come from
+# the grade's own runs. A stamp of the layout's content brings the views up
+# to date when it changes. Release 1.x's tops are made by their own rules,
+# as before.
+GRADE_TOP_BUILDS := $(TOP_1200_BUILD):$(GRADE_ENGINE_BUILD) $(LP_TOP_BUILD):$(LP_ENGINE_BUILD)
+grade_top_layout = $(1)/handoff_layout.stamp
+define grade_layout_stamp
+$(call grade_top_layout,$(1)): FORCE
+	$$(call top_stamp,$$@,$$(addprefix $(1)/,final.odb final.def final.v final.spef final.gds),true)
+endef
+$(foreach pair,$(GRADE_TOP_BUILDS),$(eval $(call grade_layout_stamp,$(firstword $(subst :, ,$(pair))))))
 
-HANDOFF_TOP_LAYOUT_2.0 := $(GRADE_TOP_LAYOUT)
+HANDOFF_TOP_LAYOUT_2.1 := $(call grade_top_layout,$(LP_TOP_BUILD))
+HANDOFF_TOP_LAYOUT_2.0 := $(call grade_top_layout,$(TOP_1200_BUILD))
 HANDOFF_TOP_LAYOUT_1.2 := $(ECO_BUILD)/final.odb
 HANDOFF_TOP_LAYOUT_1.1 := $(TOP_BUILD)/final.odb
-HANDOFF_TOP_GDS_2.0 := $(GRADE_TOP_LAYOUT)
+HANDOFF_TOP_GDS_2.1 := $(HANDOFF_TOP_LAYOUT_2.1)
+HANDOFF_TOP_GDS_2.0 := $(HANDOFF_TOP_LAYOUT_2.0)
 HANDOFF_TOP_GDS_1.2 := $(ECO_BUILD)/final.gds
 HANDOFF_TOP_GDS_1.1 := $(TOP_BUILD)/final.gds
 HANDOFF_TOP_LAYOUT := $(HANDOFF_TOP_LAYOUT_$(HANDOFF_RELEASE))
@@ -105,17 +127,20 @@ handoff: $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 # The manifest fails on a view that is missing or empty, and is written
 # afresh each time, since the commit and the run table change without the
 # views. For release 2.0 it also fails where the run table names no whole
-# sign-off run of the level.
-# $(1): level, $(2): its build folder, $(3): release of its layout
+# sign-off run of the level. For release 2.1 it names the level's whole
+# run folder and fails unless that run judged the layout as it is now.
+# $(1): level, $(2): its build folder, $(3): release of its layout, $(4): its whole run
 HANDOFF_MANIFEST_FLAGS_2.0 := --require-run
+HANDOFF_SIGNOFF_ldpc_engine_2.1 = $(SIGNOFF_ENGINE_LP_OUT)
+HANDOFF_SIGNOFF_ldpc_top_2.1 = $(SIGNOFF_TOP_LP_OUT)
 define write_manifest
 	python3 scripts/handoff_manifest.py --level $(1) --release $(HANDOFF_RELEASE) --build $(2) --layout-release $(3) \
-	  --runs runs/runs.csv $(HANDOFF_MANIFEST_FLAGS_$(HANDOFF_RELEASE)) --output $@ $(filter-out FORCE,$^)
+	  --runs runs/runs.csv $(HANDOFF_MANIFEST_FLAGS_$(HANDOFF_RELEASE)) $(if $(4),--signoff $(4)) --output $@ $(filter-out FORCE,$^)
 endef
 $(HANDOFF_ENGINE)/manifest.txt: $(call handoff_views,ldpc_engine) FORCE
-	$(call write_manifest,ldpc_engine,$(HANDOFF_ENGINE_BUILD),$(HANDOFF_ENGINE_RELEASE))
+	$(call write_manifest,ldpc_engine,$(HANDOFF_ENGINE_BUILD),$(HANDOFF_ENGINE_RELEASE),$(HANDOFF_SIGNOFF_ldpc_engine_$(HANDOFF_RELEASE)))
 $(HANDOFF_TOP)/manifest.txt: $(call handoff_views,ldpc_top) FORCE
-	$(call write_manifest,ldpc_top,$(HANDOFF_TOP_BUILD),$(HANDOFF_RELEASE))
+	$(call write_manifest,ldpc_top,$(HANDOFF_TOP_BUILD),$(HANDOFF_RELEASE),$(HANDOFF_SIGNOFF_ldpc_top_$(HANDOFF_RELEASE)))
 
 # top views
 # The abstract and one timing model a corner, as for the engine, written
@@ -153,28 +178,34 @@ HANDOFF_TOP_BUILDS := $(sort $(HANDOFF_TOP_BUILD_1.2) $(HANDOFF_TOP_BUILD_1.1))
 $(foreach build,$(HANDOFF_TOP_BUILDS),$(eval $(call top_abstract,$(build))))
 $(foreach build,$(HANDOFF_TOP_BUILDS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(build),$(corner)))))
 
-# Release 2.0's views are written in the same way, with the grade's
-# constraints and the grade's engine views, from the layout as it stands.
-$(TOP_1200_BUILD)/abstract.stamp: TOP_FORCE
-	$(call top_stamp,$@,flow/ldpc_top/abstract.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
-	  $(TOP_1200_BUILD)/final.odb,$(PNR_VERSION))
+# The views of releases 2.0 and 2.1 are written in the same way, with the
+# grade's constraints and each release's own engine views, from the layout
+# as it stands.
+# $(1): the top's build folder, $(2): the engine's
+define grade_abstract
+$(1)/abstract.stamp: TOP_FORCE
+	$$(call top_stamp,$$@,flow/ldpc_top/abstract.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
+	  $(1)/final.odb,$$(PNR_VERSION))
 
-$(TOP_1200_BUILD)/ldpc_top.lef: $(TOP_1200_BUILD)/abstract.stamp
-	$(GRADE_VIEW_ENV) $(PNR_RUN) flow/ldpc_top/abstract.tcl > $(TOP_1200_BUILD)/abstract.log 2>&1 \
-	  || { tail -20 $(TOP_1200_BUILD)/abstract.log; exit 1; }
-
-# $(1): corner
-define grade_timing_view
-$(TOP_1200_BUILD)/timing_$(1).stamp: TOP_FORCE
-	$$(call top_stamp,$$@,flow/ldpc_top/timing_view.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
-	  $(HANDOFF_TOP_SDC_2.0) $(TOP_1200_BUILD)/final.odb $(TOP_1200_BUILD)/final.spef \
-	  $(GRADE_ENGINE_BUILD)/ldpc_engine_$(1).lib,$$(PNR_VERSION))
-
-$(TOP_1200_BUILD)/ldpc_top_$(1).lib: $(TOP_1200_BUILD)/timing_$(1).stamp
-	VIEW_CORNER=$(1) $$(call handoff_top_session_2.0,flow/ldpc_top/timing_view.tcl,$$(PNR_RUN)) \
-	  > $(TOP_1200_BUILD)/timing_$(1).log 2>&1 || { tail -20 $(TOP_1200_BUILD)/timing_$(1).log; exit 1; }
+$(1)/ldpc_top.lef: $(1)/abstract.stamp
+	$$(call grade_view_env,$(1),$(2)) $$(PNR_RUN) flow/ldpc_top/abstract.tcl > $(1)/abstract.log 2>&1 \
+	  || { tail -20 $(1)/abstract.log; exit 1; }
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call grade_timing_view,$(corner))))
+
+# $(1): the top's build folder, $(2): the engine's, $(3): corner
+define grade_timing_view
+$(1)/timing_$(3).stamp: TOP_FORCE
+	$$(call top_stamp,$$@,flow/ldpc_top/timing_view.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
+	  $(HANDOFF_TOP_SDC_2.0) $(1)/final.odb $(1)/final.spef \
+	  $(2)/ldpc_engine_$(3).lib,$$(PNR_VERSION))
+
+$(1)/ldpc_top_$(3).lib: $(1)/timing_$(3).stamp
+	VIEW_CORNER=$(3) $$(call grade_view_env,$(1),$(2)) TOP_STAGE=flow/ldpc_top/timing_view.tcl $$(PNR_RUN) flow/ldpc_top/grade_stage.tcl \
+	  > $(1)/timing_$(3).log 2>&1 || { tail -20 $(1)/timing_$(3).log; exit 1; }
+endef
+grade_pair = $(call $(1),$(firstword $(subst :, ,$(2))),$(lastword $(subst :, ,$(2))),$(3))
+$(foreach pair,$(GRADE_TOP_BUILDS),$(eval $(call grade_pair,grade_abstract,$(pair))))
+$(foreach pair,$(GRADE_TOP_BUILDS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call grade_pair,grade_timing_view,$(pair),$(corner)))))
 
 # copies
 # The final stage writes the netlist without fill, the DEF and the SPEF
@@ -201,19 +232,20 @@ $(HANDOFF_ENGINE)/ldpc_engine.v: $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOFF_SOU
 $(HANDOFF_ENGINE)/ldpc_engine_%.spef: $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOFF_SOURCES)
 	$(call copy_final,$(HANDOFF_ENGINE_BUILD),final.spef)
 
-# The top of release 2.0 must be streamed with the engine layout that the
-# hand-off carries. A top laid out around release 1.x's engine views, which
-# can stand in while the grade's engine is not built, fails here.
+# The tops of releases 2.0 and 2.1 must be streamed with the engine layout
+# that the hand-off carries. A top laid out around another engine's views,
+# such as release 1.x's, which can stand in while the grade's engine is not
+# built, fails here.
 define check_grade_gds
-	@test -f $(TOP_1200_BUILD)/final_gds.stamp || { echo "$(TOP_1200_BUILD)/final_gds.stamp is missing"; exit 1; }
-	@expected=$$(sha256sum $(GRADE_ENGINE_BUILD)/final.gds $(TOP_1200_BUILD)/final.def) || exit 1; \
-	  missing=$$(echo "$$expected" | grep -vxF -f $(TOP_1200_BUILD)/final_gds.stamp); \
-	  test -z "$$missing" || { echo "$(TOP_1200_BUILD)/final.gds was not streamed from these files as they are now:"; \
+	@test -f $(HANDOFF_TOP_BUILD)/final_gds.stamp || { echo "$(HANDOFF_TOP_BUILD)/final_gds.stamp is missing"; exit 1; }
+	@expected=$$(sha256sum $(HANDOFF_ENGINE_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.def) || exit 1; \
+	  missing=$$(echo "$$expected" | grep -vxF -f $(HANDOFF_TOP_BUILD)/final_gds.stamp); \
+	  test -z "$$missing" || { echo "$(HANDOFF_TOP_BUILD)/final.gds was not streamed from these files as they are now:"; \
 	    echo "$$missing"; exit 1; }
 endef
 
 $(HANDOFF_TOP)/ldpc_top.gds: $(HANDOFF_TOP_GDS_$(HANDOFF_RELEASE)) $(HANDOFF_SOURCES)
-	$(if $(filter 2.0,$(HANDOFF_RELEASE)),$(check_grade_gds))
+	$(if $(filter 2.0 2.1,$(HANDOFF_RELEASE)),$(check_grade_gds))
 	$(call copy_final,$(HANDOFF_TOP_BUILD),final.gds)
 $(HANDOFF_TOP)/ldpc_top.lef: $(HANDOFF_TOP_BUILD)/ldpc_top.lef $(HANDOFF_SOURCES)
 	$(copy_view)
@@ -272,13 +304,15 @@ $(HANDOFF_TOP)/ldpc_top_%.sdc: $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_LAYOUT) flow/ldp
 # parasitics of the hand-off beside sign-off's own extraction
 # Sample nets of each level are compared at the slow and the fast corner,
 # with sign-off's files taken from its last whole run of the level, the
-# changed top's run for release 1.2 and the grade's runs for release 2.0. A
-# run whose layout is not the one the views come from fails. The
-# comparison must first fail on a truncated SPEF.
+# changed top's run for release 1.2 and the grade's runs for releases 2.0
+# and 2.1. A run whose layout is not the one the views come from fails.
+# The comparison must first fail on a truncated SPEF.
+SPEF_COMPARE_SIGNOFF_ENGINE_2.1 = $(SIGNOFF_ENGINE_LP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_2.0 = $(SIGNOFF_ENGINE_1200_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_1.2 = $(SIGNOFF_ENGINE_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_1.1 = $(SIGNOFF_ENGINE_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE = $(SPEF_COMPARE_SIGNOFF_ENGINE_$(HANDOFF_RELEASE))
+SPEF_COMPARE_SIGNOFF_TOP_2.1 = $(SIGNOFF_TOP_LP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_2.0 = $(SIGNOFF_TOP_1200_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_1.2 = $(SIGNOFF_ECO_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_1.1 = $(SIGNOFF_TOP_OUT)/parasitics

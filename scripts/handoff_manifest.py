@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -57,6 +59,39 @@ def signoff_run(path, level, release):
     return whole[-1] if whole else None
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def whole_run(folder, definition):
+    """A whole run's verdict and failed checks; the run must have judged the layout's DEF as it is now."""
+    report = os.path.join(folder, "report.json")
+    try:
+        with open(report) as handle:
+            data = json.load(handle)
+    except FileNotFoundError:
+        raise InputError(f"no whole sign-off run in {folder} (no report.json)")
+    except (OSError, ValueError) as error:
+        raise InputError(f"cannot read {report}: {error}")
+    if data.get("not_run"):
+        raise InputError(f"{report} is not of a whole run: {', '.join(map(str, data['not_run']))} not run")
+    digest = data.get("inputs", {}).get(definition)
+    if digest is None:
+        raise InputError(f"the run in {folder} did not read {definition}")
+    try:
+        if digest != sha256(definition):
+            raise InputError(f"the run in {folder} is not of {definition} as it is now")
+    except OSError as error:
+        raise InputError(f"cannot read {definition}: {error.strerror}")
+    checks = data.get("checks", {})
+    failed = [name for name, check in checks.items() if isinstance(check, dict) and check.get("status") == "fail"]
+    return data.get("verdict", "no verdict"), data.get("version", "?"), failed
+
+
 def stage(level, name):
     stem, extension = os.path.splitext(name)
     if extension not in STAGES:
@@ -73,6 +108,7 @@ def main():
     parser.add_argument("--layout-release", help="release whose layout the level's views are of, the hand-off's release if not given")
     parser.add_argument("--runs", required=True, help="run table")
     parser.add_argument("--require-run", action="store_true", help="fail where the run table names no whole run")
+    parser.add_argument("--signoff", help="folder of the level's whole sign-off run, which must have judged the layout")
     parser.add_argument("--output", required=True, help="manifest, in the folder of the views")
     parser.add_argument("views", nargs="+", help="the views, each in the manifest's folder")
     args = parser.parse_args()
@@ -103,6 +139,8 @@ def main():
         run = signoff_run(args.runs, args.level, layout_release)
         if run is None and args.require_run:
             raise InputError(f"{args.runs} has no whole sign-off run of the release {layout_release} layout of {args.level}")
+        definition = os.path.join(args.build, "final.def")
+        folder_run = whole_run(args.signoff, definition) if args.signoff else None
         rows = [(name, str(os.path.getsize(os.path.join(folder, name))), stage(args.level, name), commit)
                 for name in names]
     except InputError as error:
@@ -122,8 +160,12 @@ def main():
         f"built from commit {commit}",
         f"layout of release {layout_release} in {args.build}",
         signoff,
-        "",
     ]
+    if folder_run:
+        verdict, version, failed = folder_run
+        lines.append(f"sign-off run: {args.signoff}, SIGNOFF {verdict} by signoff {version}"
+                     + (f", failing {', '.join(failed)}" if failed else "") + f", of {definition} as it is now")
+    lines.append("")
     for row in [header] + rows:
         lines.append(f"{row[0]:<{widths[0]}}  {row[1]:>{widths[1]}}  {row[2]:<{widths[2]}}  {row[3]}")
     with open(args.output + ".new", "w") as handle:
