@@ -458,3 +458,39 @@ handoff-grade-compare: scripts/handoff_grade_compare.py scripts/handoff_compare.
 	    $(GRADE_COMPARE_BUILD)/moved_pin.log \
 	  || { cat $(GRADE_COMPARE_BUILD)/moved_pin.log; echo "the comparison passed a moved pin or failed it for another reason"; exit 1; }
 	$(call grade_compare,$(GRADE_COMPARE_AFTER)) --output $(GRADE_COMPARE_BUILD)/figures.txt
+
+# release 2.1's views of both levels beside those of release 2.0
+# Both releases' folders must be built first. The abstracts must be the
+# same bytes, and the script sets the timing models' arcs that move by
+# LP_COMPARE_THRESHOLD ps or more, the periods, bounds and budgets of the
+# mode constraints and each level's power by group, from the table of
+# instances of its whole sign-off run, side by side. A run that is missing,
+# not whole or not of the layout in its build folder fails. A copy of
+# release 2.1's views whose engine abstract differs in one byte must fail
+# first.
+LP_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_2.0)
+LP_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_2.1)
+LP_COMPARE_BUILD := $(HANDOFF_COMPARE_BUILD)/lp
+LP_COMPARE_CHANGED := $(LP_COMPARE_BUILD)/changed_byte
+LP_COMPARE_THRESHOLD ?= 1
+lp_compare = python3 scripts/handoff_lp_compare.py --before $(LP_COMPARE_BEFORE) --after $(1) --threshold $(LP_COMPARE_THRESHOLD) \
+	  --run ldpc_engine $(SIGNOFF_ENGINE_1200_OUT) $(HANDOFF_ENGINE_BUILD_2.0)/final.def \
+	    $(SIGNOFF_ENGINE_LP_OUT) $(HANDOFF_ENGINE_BUILD_2.1)/final.def \
+	  --run ldpc_top $(SIGNOFF_TOP_1200_OUT) $(HANDOFF_TOP_BUILD_2.0)/final.def \
+	    $(SIGNOFF_TOP_LP_OUT) $(HANDOFF_TOP_BUILD_2.1)/final.def
+
+# The copy's ld_ready pin starts at 51.265 um in place of 51.264 um.
+.PHONY: handoff-lp-compare
+handoff-lp-compare: scripts/handoff_lp_compare.py scripts/handoff_grade_compare.py scripts/handoff_compare.py
+	@rm -rf $(LP_COMPARE_CHANGED) && mkdir -p $(LP_COMPARE_CHANGED)/ldpc_engine
+	ln -s $(abspath $(LP_COMPARE_AFTER))/release.stamp $(abspath $(LP_COMPARE_AFTER))/ldpc_top $(LP_COMPARE_CHANGED)/
+	ln -s $(abspath $(LP_COMPARE_AFTER))/ldpc_engine/* $(LP_COMPARE_CHANGED)/ldpc_engine/
+	rm $(LP_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef
+	sed '/^  PIN ld_ready$$/,/^  END ld_ready$$/s/RECT  51.264 /RECT  51.265 /' \
+	  $(LP_COMPARE_AFTER)/ldpc_engine/ldpc_engine.lef > $(LP_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef
+	test "$$(cmp -l $(LP_COMPARE_AFTER)/ldpc_engine/ldpc_engine.lef $(LP_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef | wc -l)" -eq 1
+	$(call lp_compare,$(LP_COMPARE_CHANGED)) > $(LP_COMPARE_BUILD)/changed_byte.log 2>&1; \
+	  test $$? -eq 1 && grep "^HANDOFF COMPARE FAIL: $(LP_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef is not the same bytes as" \
+	    $(LP_COMPARE_BUILD)/changed_byte.log \
+	  || { cat $(LP_COMPARE_BUILD)/changed_byte.log; echo "the comparison passed a changed abstract or failed it for another reason"; exit 1; }
+	$(call lp_compare,$(LP_COMPARE_AFTER)) --output $(LP_COMPARE_BUILD)/figures.txt
