@@ -23,8 +23,10 @@ arcs, from the views and from timing of the routed netlists. The engine is
 signed off. The top of release 1.2 ends SIGNOFF OPEN on its IR drop alone
 (run t14), as the top of release 1.1 did (run t11), and the open items are
 listed in the specification, section Sign-off status. What release 1.2
-changes for the chip is given in section Release 1.2, and what the
-1,200 MHz grade of release 2.0 changes in section Release 2.0.
+changes for the chip is given in section Release 1.2, what the 1,200 MHz
+grade of release 2.0 changes in section Release 2.0, and what release 2.1,
+the same grade with its memory clocks gated, changes in section Release
+2.1.
 
 Pins
 ====
@@ -1008,18 +1010,22 @@ each 64x64, 179 mW for the 65 macros of the block.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels of release 2.0 from the
+``make handoff`` builds the views of both levels of release 2.1 from the
 routed layouts, in ``build/handoff/ldpc_top/`` for the block and in
 ``build/handoff/ldpc_engine/`` for timing the engines flat, from a clean
-checkout with the installed tools. ``make handoff HANDOFF_RELEASE=1.2``
-builds those of release 1.2 in ``build/handoff_1_2/``, and
-``HANDOFF_RELEASE=1.1`` those of release 1.1, with the top from
+checkout with the installed tools. ``make handoff HANDOFF_RELEASE=2.0``
+builds those of release 2.0 in ``build/handoff_2_0/``,
+``HANDOFF_RELEASE=1.2`` those of release 1.2 in ``build/handoff_1_2/``,
+and ``HANDOFF_RELEASE=1.1`` those of release 1.1, with the top from
 ``build/ldpc_top``, in ``build/handoff_1_1/``. The rules are in
 ``flow/handoff.mk``. None of the views is committed. A manifest in each
 folder names the release and the build folder of the level's layout, and
 lists every file with its size and the commit it was built from. It names
 the last whole sign-off run of that layout's release. For release 1.x it
-states where there is none, and for release 2.0 it fails.
+states where there is none, and for release 2.0 it fails. For release 2.1
+it also names the folder of each level's whole run in ``build/signoff``,
+with its verdict, and fails unless that run judged the level's DEF as it
+is now.
 
 .. list-table::
    :header-rows: 1
@@ -1066,8 +1072,9 @@ figure of these notes that the views and the layout give. With
 ``HANDOFF_RELEASE=1.2`` it reads the views of release 1.2 and writes its
 table to ``build/integration_1_2/figures.txt``, in about 20 s after
 ``make handoff HANDOFF_RELEASE=1.2``. With ``HANDOFF_RELEASE=1.1`` it
-writes to ``build/integration_1_1/``, and by default it reads the views of
-release 2.0 and writes to ``build/integration/``. A hand-off folder built
+writes to ``build/integration_1_1/`` and with ``HANDOFF_RELEASE=2.0`` to
+``build/integration_2_0/``, and by default it reads the views of release
+2.1 and writes to ``build/integration/``. A hand-off folder built
 elsewhere is read with ``INTEGRATION_HANDOFF`` set to the folder and
 ``INTEGRATION_DEF`` to the routed DEF of its top, and the figures go to
 ``build/integration_`` followed by the folder's name. The views are then
@@ -1311,8 +1318,9 @@ drop figure.
 Views of release 2.0
 --------------------
 
-``make handoff`` builds the views of release 2.0 from the grade's layouts as
-they stand in ``build/ldpc_engine_1200`` and ``build/ldpc_top_1200``. The
+``make handoff HANDOFF_RELEASE=2.0`` builds the views of release 2.0 in
+``build/handoff_2_0`` from the grade's layouts as they stand in
+``build/ldpc_engine_1200`` and ``build/ldpc_top_1200``. The
 engine's layout is that of run e13, which is signed off, and the top's is
 that of run t17, which passes every check but its IR drop (see section Power
 of the specification and the README). The top's timing models
@@ -1320,8 +1328,9 @@ and mode SDCs are written under the grade's constraints and with the
 grade's engine views, and the top's GDS is copied only where it was
 streamed with the grade's engine layout.
 
-``make handoff-grade-compare`` sets the views of both levels beside those
-of release 1.2 in ``build/handoff_1_2`` and writes
+``make handoff-grade-compare`` sets the views of both levels in
+``build/handoff_2_0`` beside those of release 1.2 in ``build/handoff_1_2``
+and writes
 ``build/handoff_compare/grade/figures.txt`` in a few seconds. It fails
 where an abstract differs from release 1.2's in its outline or in any pin,
 and where a level's whole sign-off run is missing or was not run on the
@@ -1602,8 +1611,8 @@ shortest clock tree path, which is the least.
 Models against flat timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make integration-figures`` sets the models of release 2.0 beside flat
-timing of the grade's layouts as section Timing models does for release
+``make integration-figures HANDOFF_RELEASE=2.0`` sets the models of
+release 2.0 beside flat timing of the grade's layouts as section Timing models does for release
 1.2, with each output's tables read at 10 fF beyond its pin's capacitance.
 Every setup and hold arc of both levels agrees with flat timing with the
 derate within 0.1%, or within 0.05 ps where the arc is a few picoseconds,

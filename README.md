@@ -167,26 +167,32 @@ changes). `make engine-1200` and `make top-1200` lay out the 1,200 MHz
 grade's engine and top in `build/ldpc_engine_1200/` and
 `build/ldpc_top_1200/` from the grade's own copy of release 1.2's sources
 (`make grade-source`), and `make checks-1200` runs the project's own checks
-on both. `make handoff` writes the views of release 2.0, the 1,200 MHz
-grade, that the chip receives for each level in `build/handoff/ldpc_engine/`
-and `build/handoff/ldpc_top/`: the GDS, the LEF abstract, the netlist
-without fill, Liberty and SPEF for the slow, typical and fast corners, and
-the SDC of the `func` and `shift` modes. It reads the grade's layouts as
-they stand in `build/ldpc_engine_1200/` and `build/ldpc_top_1200/`.
-`make handoff HANDOFF_RELEASE=1.2` writes those of release 1.2 in
+on both. `make handoff` writes the views of release 2.1, the 1,200 MHz
+grade with gated memory clocks, that the chip receives for each level in
+`build/handoff/ldpc_engine/` and `build/handoff/ldpc_top/`: the GDS, the
+LEF abstract, the netlist without fill, Liberty and SPEF for the slow,
+typical and fast corners, and the SDC of the `func` and `shift` modes. It
+reads the layouts as they stand in `build/ldpc_engine_1200_lp/` and
+`build/ldpc_top_1200_lp/`. `make handoff HANDOFF_RELEASE=2.0` writes those
+of release 2.0 in `build/handoff_2_0/` from `build/ldpc_engine_1200/` and
+`build/ldpc_top_1200/`, `HANDOFF_RELEASE=1.2` those of release 1.2 in
 `build/handoff_1_2/`, and `HANDOFF_RELEASE=1.1` those of release 1.1 in
 `build/handoff_1_1/`. A manifest in each folder lists every file with its
 size, the release, the commit it was built from and the level's last whole
-sign-off run, and for release 2.0 it fails while the run table has no such
-run. `make integration-figures` then prints the figures of the integration
-notes from those views, beside the same figures timed on the routed
-netlists of both levels, and `make handoff-spef-compare` sets each level's
+sign-off run. For release 2.0 it fails while the run table has no such
+run, and for release 2.1 it names the run's folder in `build/signoff/` and
+fails unless that run judged the layout as it is.
+`make integration-figures` then prints the figures of the integration notes
+from those views, beside the same figures timed on the routed netlists of
+both levels, and `make handoff-spef-compare` sets each level's
 hand-off SPEF beside the parasitics of its last whole sign-off run, each
 for the same `HANDOFF_RELEASE`. `make handoff-release-compare` sets the
-top's views of release 1.2 beside those of release 1.1, and
+top's views of release 1.2 beside those of release 1.1,
 `make handoff-grade-compare` sets both levels' views of release 2.0 beside
 those of release 1.2 and fails unless their abstracts have the same
-outline and pins.
+outline and pins, and `make handoff-lp-compare` sets those of release 2.1
+beside those of release 2.0 and fails unless their abstracts are the same
+bytes.
 `make signoff` signs off both grades in turn. For release 1.2
 (`make signoff-1067`) it rebuilds the engine, the release 1.1 top and the
 changed top, runs the sign-off command's whole run on the engine and on the
