@@ -136,8 +136,10 @@ estimate_parasitics -placement
 
 puts "before repair\n[corner_slacks $corners]"
 
+# The hold margin is that of global routing, where it is judged again on
+# the routed estimate.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 16
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

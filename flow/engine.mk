@@ -47,6 +47,10 @@ ENGINE_INPUT_10_route := $(ENGINE_BUILD)/9_decap.odb
 ENGINE_INPUT_final := $(ENGINE_BUILD)/10_route.odb
 
 ENGINE_CORNERS := slow typical fast
+
+# a variant's own wrapper around each stage script, and the files it reads
+ENGINE_WRAPPER ?=
+ENGINE_WRAPPER_FILES ?=
 ENGINE_FLOW_COMMON := flow/settings.tcl flow/common.tcl $(ENGINE_SDC) $(ENGINE_SDC_INCLUDES) flow/memories.json
 
 # the views of the memory shapes that the netlist uses, which also fails
@@ -96,10 +100,10 @@ $(ENGINE_BUILD)/synth.v: $(ENGINE_BUILD)/synth.stamp
 # order-only prerequisite, since its content is in the stamp
 define engine_stage
 $(ENGINE_BUILD)/$(1).stamp: FORCE | $(ENGINE_INPUT_$(1))
-	$$(call write_stamp,$$@,flow/$(ENGINE_SCRIPT_$(1)).tcl $(ENGINE_FLOW_COMMON) $(ENGINE_INPUT_$(1)) $(ENGINE_EXTRA_$(1)),$$(PNR_VERSION))
+	$$(call write_stamp,$$@,flow/$(ENGINE_SCRIPT_$(1)).tcl $(ENGINE_FLOW_COMMON) $(ENGINE_INPUT_$(1)) $(ENGINE_EXTRA_$(1)) $(ENGINE_WRAPPER_FILES),$$(PNR_VERSION))
 
 $(ENGINE_BUILD)/$(1).odb: $(ENGINE_BUILD)/$(1).stamp
-	$$(ENGINE_FLOW_ENV) $$(PNR_RUN) flow/$(ENGINE_SCRIPT_$(1)).tcl > $(ENGINE_BUILD)/$(1).log 2>&1 \
+	$$(ENGINE_FLOW_ENV) $(if $(ENGINE_WRAPPER),ENGINE_STAGE_SCRIPT=flow/$(ENGINE_SCRIPT_$(1)).tcl $$(PNR_RUN) $(ENGINE_WRAPPER),$$(PNR_RUN) flow/$(ENGINE_SCRIPT_$(1)).tcl) > $(ENGINE_BUILD)/$(1).log 2>&1 \
 	  || { tail -20 $(ENGINE_BUILD)/$(1).log; rm -f $$@; exit 1; }
 endef
 $(foreach stage,$(ENGINE_STAGES),$(eval $(call engine_stage,$(stage))))

@@ -13,7 +13,9 @@ LP_TOP_BUILD := build/ldpc_top_1200_lp
 # variant's constraints.
 LP_TOP_VARS = TOP_1200_BUILD=$(LP_TOP_BUILD) TOP_1200_PATCHES="$(LP_PATCHES)" \
 	TOP_1200_SDC=sdc/ldpc_top_1200_lp.sdc TOP_1200_SDC_INCLUDES="sdc/grade_1200.tcl sdc/ldpc_top_1200.sdc" \
-	TOP_1200_ENGINE_VIEWS=$(LP_ENGINE_BUILD) TOP_SCRIPT_5_cts=clock_tree_lp \
+	TOP_1200_ENGINE_VIEWS=$(LP_ENGINE_BUILD) TOP_SCRIPT_5_cts=clock_tree_lp TOP_SCRIPT_6_groute=global_route_lp \
+	TOP_1200_HOOK_6_groute="flow/ldpc_top/grade_vt_lp.tcl flow/ldpc_top/grade_ports.tcl" \
+	TOP_1200_WRAPPER=flow/ldpc_top/lp_stage.tcl TOP_1200_WRAPPER_FILES="flow/ldpc_top/lp_stage.tcl flow/port_reference.tcl" \
 	TOP_1200_CHECKS=build/checks_1200_lp TOP_1200_SPARES=runs/spares/ldpc_top_1200_lp.csv
 
 .PHONY: lp-source
@@ -22,13 +24,15 @@ lp-source:
 
 # engine
 # The grade engine's stages, with constraints that give the memory gates
-# their lead while the clocks are ideal, and a clock-tree stage that finds
-# the macros through their gates.
+# their lead while the clocks are ideal, a clock-tree stage that finds the
+# macros through their gates, and port budgets that follow each stage's
+# parasitics.
 LP_ENGINE_VARS = ENGINE_BUILD=$(LP_ENGINE_BUILD) ENGINE_DESIGN=designs/ldpc_engine_1200_lp.json \
 	ENGINE_SDC=sdc/ldpc_engine_1200_lp_func.sdc ENGINE_SDC_INCLUDES="sdc/ldpc_engine_1200_func.sdc sdc/grade_1200.tcl" \
 	ENGINE_SCRIPT_1_floorplan=floorplan_kept ENGINE_EXTRA_1_floorplan=$(GRADE_ENGINE_OUTLINE) \
 	ENGINE_SCRIPT_5_gpl=global_place_1200 ENGINE_EXTRA_5_gpl=flow/settings_1200.tcl \
-	ENGINE_SCRIPT_8_cts=clock_tree_lp ENGINE_OUTLINE=$(GRADE_ENGINE_OUTLINE)
+	ENGINE_SCRIPT_8_cts=clock_tree_lp ENGINE_SCRIPT_9_groute=global_route_lp ENGINE_OUTLINE=$(GRADE_ENGINE_OUTLINE) \
+	ENGINE_WRAPPER=flow/lp_stage.tcl ENGINE_WRAPPER_FILES="flow/lp_stage.tcl flow/port_reference.tcl"
 
 .PHONY: engine-1200-lp place-engine-1200-lp classes-engine-1200-lp
 place-engine-1200-lp: lp-source $(GRADE_ENGINE_OUTLINE)
@@ -42,7 +46,8 @@ classes-engine-1200-lp:
 
 # top
 # The grade top's stages and hooks, run on the variant's copy and engine
-# views, with the variant's clock-tree stage and constraints.
+# views, with the variant's clock-tree stage, constraints, hold margin at
+# global route and port budgets that follow each stage's parasitics.
 .PHONY: top-1200-lp place-top-1200-lp
 place-top-1200-lp: lp-source
 	$(MAKE) --no-print-directory place-top-1200 $(LP_TOP_VARS)

@@ -79,7 +79,11 @@ TOP_1200_EXTRA_6_decap := flow/decap.tcl
 TOP_1200_FLOW_ENV = TOP_BUILD=$(TOP_1200_BUILD) TOP_PIN_SOURCE=$(TOP_1200_PIN_SOURCE) ENGINE_LEF=$(TOP_1200_ENGINE_LEF) ENGINE_LIB=$(TOP_1200_ENGINE_LIB) \
 	TOP_SDC=$(TOP_1200_SDC)
 TOP_1200_FLOW_COMMON = flow/ldpc_top/grade_stage.tcl flow/ldpc_top/common.tcl $(TOP_1200_SDC) $(TOP_1200_SDC_INCLUDES) \
-	$(TOP_1200_ENGINE_LEF) $(TOP_1200_ENGINE_CORNER_LIBS)
+	$(TOP_1200_ENGINE_LEF) $(TOP_1200_ENGINE_CORNER_LIBS) $(TOP_1200_WRAPPER_FILES)
+
+# a variant's own wrapper around grade_stage.tcl, and the files it reads
+TOP_1200_WRAPPER ?= flow/ldpc_top/grade_stage.tcl
+TOP_1200_WRAPPER_FILES ?=
 
 # $(1): stage, $(2): its script
 define top_1200_stage
@@ -88,7 +92,7 @@ $(TOP_1200_BUILD)/$(1).stamp: TOP_1200_FORCE | $(TOP_1200_INPUT_$(1))
 
 $(TOP_1200_BUILD)/$(1).odb: $(TOP_1200_BUILD)/$(1).stamp
 	$$(TOP_1200_FLOW_ENV) TOP_STAGE=$(2) TOP_STAGE_NAME=$(1) TOP_STAGE_HOOK="$(TOP_1200_HOOK_$(1))" \
-	  $$(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(TOP_1200_BUILD)/$(1).log 2>&1 \
+	  $$(PNR_RUN) $(TOP_1200_WRAPPER) > $(TOP_1200_BUILD)/$(1).log 2>&1 \
 	  || { tail -20 $(TOP_1200_BUILD)/$(1).log; rm -f $$@; exit 1; }
 endef
 $(foreach stage,$(TOP_1200_STAGES),$(eval $(call top_1200_stage,$(stage),flow/ldpc_top/$(TOP_SCRIPT_$(stage)).tcl)))
