@@ -1364,11 +1364,17 @@ requirements assume 3 mW for each 256x64 macro and 2 mW for each 64x64
 macro. On the workload the kit's Liberty gives a 256x64 about 2.88 mW of
 internal power, 0.13 mW of leakage and up to 0.06 mW for its outputs, and a
 64x64 5.87 mW, so no macro lies below the assumption. Power added to a
-macro kind for the drop analysis is a committed table of the project, each
-entry with its reason, and the scripts that write each level's feed points
-turn it into the ``[power] macro_mw`` setting. The table is empty, since
-runs e09 and t11 need no addition. After the whole runs, a check holds the
-lowest instance of each macro kind, with its addition, to the assumption.
+macro kind for the drop analysis is kept by configuration, as the
+``[power] macro_mw`` setting of each configuration's own table, which the
+scripts that write the feed points generate. Releases 1.2 and 2.0 take a
+committed table of the project, each entry with its reason, which is empty,
+since runs e09 and t11 need no addition. A configuration whose memories
+draw less, such as one whose memory clocks are gated, takes its additions
+from a sign-off run of its own: each macro kind gets exactly what its
+lowest instance in that run lacks of the assumption, rounded up to a
+microwatt. After the whole runs, a check holds the lowest instance of each
+macro kind, with its addition, to the assumption, and holds the addition
+to the one that the table's source gives.
 
 The sign-off command joins each engine's whole current (87 mA a rail) to the
 middles of its 18 M6 pins through one node. It therefore counts again the

@@ -46,8 +46,8 @@ $(GRADE_ENGINE_IR)/VDD.current.csv $(GRADE_ENGINE_IR)/VSS.current.csv $(GRADE_TO
 
 $(TOP_1200_BUILD)/reports/ir_drop.rpt: $(TOP_1200_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/grade_stage.tcl \
 	  flow/ldpc_top/common.tcl scripts/engine_joint_currents.py scripts/engine_feed_points.py scripts/macro_power.py \
-	  $(GRADE_TOP_POWER) $(GRADE_ENGINE_IR)/VDD.current.csv $(GRADE_ENGINE_IR)/VSS.current.csv
-	ENGINE_IR=$(GRADE_ENGINE_IR) TOP_POWER=$(GRADE_TOP_POWER) $(TOP_1200_FLOW_ENV) TOP_STAGE=flow/ldpc_top/ir_drop.tcl \
+	  signoff/ldpc_top_1200.power.toml $(GRADE_TOP_POWER) $(GRADE_ENGINE_IR)/VDD.current.csv $(GRADE_ENGINE_IR)/VSS.current.csv
+	ENGINE_IR=$(GRADE_ENGINE_IR) TOP_POWER=$(GRADE_TOP_POWER) TOP_POWER_CONFIG=signoff/ldpc_top_1200.power.toml $(TOP_1200_FLOW_ENV) TOP_STAGE=flow/ldpc_top/ir_drop.tcl \
 	  $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(TOP_1200_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(TOP_1200_BUILD)/ir_drop.log; exit 1; }
 
@@ -85,3 +85,71 @@ spare-list-engine-1200:
 .PHONY: classes-engine-1200
 classes-engine-1200:
 	$(MAKE) --no-print-directory classes-engine $(GRADE_ENGINE_VARS)
+
+# Power of a configuration pair of the grade, by default release 2.1's
+# variant, whose gated memories draw less than their floor on the workload.
+# Each level's [power] table is written with the additions that its own
+# sign-off run needs, the macro power of both runs is checked against those
+# tables, and the top's own drop estimate reads them. The variant keeps
+# release 2.0's outlines and grids, so release 2.0's layouts can stand in
+# for its own in POWER_ENGINE_BUILD and POWER_TOP_BUILD. Release 2.0's own
+# pair, whose tables take ADDED_MW:
+#   make power-tables macro-power-grade ir-top-grade POWER_ENGINE=ldpc_engine_1200 POWER_TOP=ldpc_top_1200 \
+#     POWER_ENGINE_TABLE=signoff/ldpc_engine.power.toml POWER_FROM_RUNS=
+POWER_ENGINE ?= ldpc_engine_1200_lp
+POWER_TOP ?= ldpc_top_1200_lp
+POWER_ENGINE_TABLE ?= signoff/$(POWER_ENGINE).power.toml
+POWER_TOP_TABLE ?= signoff/$(POWER_TOP).power.toml
+POWER_ENGINE_BUILD ?= build/$(POWER_ENGINE)
+POWER_TOP_BUILD ?= build/$(POWER_TOP)
+POWER_ENGINE_RUN ?= build/signoff/$(POWER_ENGINE)
+POWER_TOP_RUN ?= build/signoff/$(POWER_TOP)
+POWER_TOP_SDC ?= $(TOP_1200_SDC)
+POWER_FROM_RUNS ?= yes
+power_run = $(if $(POWER_FROM_RUNS),--power-run $(1)/power/instances.tsv)
+
+# The tables are written into build/power_tables, which a [[rebuilt]] entry
+# can name, and then over the committed ones.
+.PHONY: power-tables macro-power-grade ir-top-grade
+power-tables:
+	@mkdir -p build/power_tables
+	python3 scripts/engine_feed_points.py $(POWER_ENGINE_BUILD)/ldpc_engine.lef $(call power_run,$(POWER_ENGINE_RUN)) \
+	  > build/power_tables/$(notdir $(POWER_ENGINE_TABLE))
+	python3 scripts/top_bump_points.py $(POWER_TOP_BUILD)/final.def $(call power_run,$(POWER_TOP_RUN)) \
+	  > build/power_tables/$(notdir $(POWER_TOP_TABLE))
+	cp build/power_tables/$(notdir $(POWER_ENGINE_TABLE)) $(POWER_ENGINE_TABLE)
+	cp build/power_tables/$(notdir $(POWER_TOP_TABLE)) $(POWER_TOP_TABLE)
+
+# Made-up runs of both levels with gated memories under their floor, each
+# checked against release 2.0's table, which adds nothing, must fail on
+# every kind of memory that the level holds.
+MACRO_POWER_GATED = ldpc_engine:signoff/ldpc_engine.power.toml:2 ldpc_top:signoff/ldpc_top_1200.power.toml:1
+macro-power-grade:
+	$(MAKE) --no-print-directory macro-power CHECKS_BUILD=build/checks_$(POWER_TOP) \
+	  CHECK_ENGINE_SIGNOFF=$(POWER_ENGINE_RUN) CHECK_TOP_SIGNOFF=$(POWER_TOP_RUN) \
+	  MACRO_POWER_ENGINE_CONFIG=$(POWER_ENGINE_TABLE) MACRO_POWER_TOP_CONFIG=$(POWER_TOP_TABLE) \
+	  $(if $(POWER_FROM_RUNS),MACRO_POWER_ENGINE_RUN=$(POWER_ENGINE_RUN)/power/instances.tsv \
+	  MACRO_POWER_TOP_RUN=$(POWER_TOP_RUN)/power/instances.tsv)
+	@for case in $(MACRO_POWER_GATED); do \
+	  level=$${case%%:*}; rest=$${case#*:}; config=$${rest%%:*}; kinds=$${rest#*:}; \
+	  table=tests/cases/macro_power_gated_$${level#ldpc_}.tsv; log=build/checks_$(POWER_TOP)/macro_power_gated_$$level.log; \
+	  python3 scripts/macro_power.py check --config $$config $$table > $$log 2>&1; status=$$?; \
+	  test $$status -ne 0 && test "$$(grep -c '^FAIL fake.* under the [0-9] mW floor' $$log)" -eq $$kinds \
+	    && grep '^FAIL fake' $$log \
+	    || { cat $$log; echo "the check did not fail $$table on its $$kinds kinds of gated memory"; exit 1; }; \
+	done
+
+# The estimate reads the routed top, the engine's abstract and the two runs
+# as they stand, and rebuilds none of them.
+ir-top-grade:
+	@for file in $(POWER_TOP_BUILD)/final.odb $(POWER_TOP_BUILD)/final.spef $(POWER_TOP_BUILD)/final.def \
+	  $(POWER_ENGINE_BUILD)/ldpc_engine.lef $(POWER_ENGINE_BUILD)/ldpc_engine_slow.lib $(POWER_TOP_TABLE) \
+	  $(POWER_TOP_RUN)/power/instances.tsv $(POWER_ENGINE_RUN)/ir/VDD.current.csv $(POWER_ENGINE_RUN)/ir/VSS.current.csv; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	ENGINE_IR=$(POWER_ENGINE_RUN)/ir TOP_POWER=$(POWER_TOP_RUN)/power/instances.tsv TOP_POWER_CONFIG=$(POWER_TOP_TABLE) \
+	  TOP_BUILD=$(POWER_TOP_BUILD) TOP_PIN_SOURCE=$(TOP_1200_PIN_SOURCE) ENGINE_LEF=$(POWER_ENGINE_BUILD)/ldpc_engine.lef \
+	  ENGINE_LIB=$(POWER_ENGINE_BUILD)/ldpc_engine_slow.lib TOP_SDC=$(POWER_TOP_SDC) TOP_STAGE=flow/ldpc_top/ir_drop.tcl \
+	  $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(POWER_TOP_BUILD)/ir_drop.log 2>&1 \
+	  || { tail -20 $(POWER_TOP_BUILD)/ir_drop.log; exit 1; }
+	cat $(POWER_TOP_BUILD)/reports/ir_drop.rpt

@@ -126,13 +126,20 @@ check-targets:
 
 # Each macro's power in the whole runs, with the configured addition, against
 # the requirements' figure, and a table with one RAM under it, which the
-# check must fail on that RAM.
+# check must fail on that RAM. The configurations' additions are those of
+# ADDED_MW, or those that the power runs named in MACRO_POWER_ENGINE_RUN
+# and MACRO_POWER_TOP_RUN need.
 MACRO_POWER_FAULT = tests/cases/macro_power_low.tsv
+MACRO_POWER_ENGINE_CONFIG ?= signoff/ldpc_engine.power.toml
 MACRO_POWER_TOP_CONFIG ?= signoff/ldpc_top.power.toml
+MACRO_POWER_ENGINE_RUN ?=
+MACRO_POWER_TOP_RUN ?=
 macro-power:
 	@mkdir -p $(CHECKS_BUILD)
-	python3 scripts/macro_power.py check --config signoff/ldpc_engine.power.toml $(CHECK_ENGINE_SIGNOFF)/power/instances.tsv
-	python3 scripts/macro_power.py check --config $(MACRO_POWER_TOP_CONFIG) $(CHECK_TOP_SIGNOFF)/power/instances.tsv
+	python3 scripts/macro_power.py check --config $(MACRO_POWER_ENGINE_CONFIG) \
+	  $(if $(MACRO_POWER_ENGINE_RUN),--power-run $(MACRO_POWER_ENGINE_RUN) )$(CHECK_ENGINE_SIGNOFF)/power/instances.tsv
+	python3 scripts/macro_power.py check --config $(MACRO_POWER_TOP_CONFIG) \
+	  $(if $(MACRO_POWER_TOP_RUN),--power-run $(MACRO_POWER_TOP_RUN) )$(CHECK_TOP_SIGNOFF)/power/instances.tsv
 	python3 scripts/macro_power.py check --config signoff/ldpc_top.power.toml $(MACRO_POWER_FAULT) > $(CHECKS_BUILD)/macro_power_low.log 2>&1; \
 	  test $$? -ne 0 && grep "^FAIL fakeram_256x64: .* under the 3 mW floor" $(CHECKS_BUILD)/macro_power_low.log \
 	  || { cat $(CHECKS_BUILD)/macro_power_low.log; echo "the check did not fail $(MACRO_POWER_FAULT) on its low RAM"; exit 1; }

@@ -2,11 +2,13 @@
 """Power of the memory macros against the figure that the requirements
 assume for each kind.
 
-Power added to the macros of a kind is a committed table (ADDED_MW), which
-the scripts that write the levels' [power] tables turn into macro_mw. The
-check holds each macro's power in a level's whole sign-off run, with the
-configured addition, to its floor. The instance listing gives the top's own
-drop estimate the same power as the sign-off command's analysis.
+Each configuration keeps its own additions in its [power] table as
+macro_mw. The scripts that write the tables take them from a committed
+table here (ADDED_MW), or, given a sign-off run's instance power, add to
+each macro kind exactly what its lowest instance in that run lacks of the
+floor. The check holds each macro's power in a level's whole sign-off run,
+with the configured addition, to its floor. The instance listing gives the
+top's own drop estimate the same power as the sign-off command's analysis.
 """
 
 import argparse
@@ -28,7 +30,8 @@ LEVEL_MACROS = {
     "ldpc_top": ("fakeram_256x64",),
 }
 
-# Power added to each instance of a macro kind, as kind: (mW, reason). It is
+# Power added to each instance of a macro kind in the tables written without
+# a power run, as kind: (mW, reason). Releases 1.2 and 2.0 take it. It is
 # empty because every macro draws at least its floor on the workload: the
 # engine's RAMs 3.018 to 3.067 mW and register files 5.874 to 5.879 mW (run
 # e05), and the top's RAMs 3.012 to 3.059 mW (run t04).
@@ -78,11 +81,40 @@ def table_additions(level):
     return {cell: ADDED_MW[cell] for cell in LEVEL_MACROS[level] if cell in ADDED_MW}
 
 
-def added_settings(level):
-    """Lines of the level's [power] table for the macro additions."""
-    additions = table_additions(level)
+def shortfall(cell, lowest):
+    # rounded up to a microwatt, so that the lowest instance reaches the floor
+    return math.ceil(round((FLOOR_MW[cell] - lowest) * 1000, 6)) / 1000
+
+
+def run_additions(level, table):
+    """What each macro kind of the level needs so that its lowest instance
+    in the run draws exactly its floor, rounded up to a microwatt."""
+    if level not in LEVEL_MACROS:
+        raise InputError(f"{level} is not one of the levels {', '.join(LEVEL_MACROS)}")
+    rows = read_instances(table)
+    additions = {}
+    for cell in LEVEL_MACROS[level]:
+        powers = [(1000 * watts, instance) for instance, kind, watts in rows if kind == cell]
+        if not powers:
+            raise InputError(f"{table} holds no {cell}, and {level} must have some")
+        lowest, instance = min(powers)
+        if lowest < FLOOR_MW[cell] - 1e-9:
+            reason = f"{instance} draws {lowest:.3f} mW in {table}, raised to the {FLOOR_MW[cell]:g} mW floor"
+            additions[cell] = (shortfall(cell, lowest), reason)
+    return additions
+
+
+def added_settings(level, power_run=None):
+    """Lines of the level's [power] table for the macro additions, from
+    ADDED_MW or from the instance power of a sign-off run."""
+    if power_run is None:
+        additions = table_additions(level)
+        source = "ADDED_MW of scripts/macro_power.py"
+    else:
+        additions = run_additions(level, power_run)
+        source = f"each draws its floor in {power_run}"
     if not additions:
-        return [f"# no power added to {' or '.join(LEVEL_MACROS[level])} (ADDED_MW of scripts/macro_power.py)"]
+        return [f"# no power added to {' or '.join(LEVEL_MACROS[level])} ({source})"]
     return [f"macro_mw.{cell} = {power:.3f}  # {reason}" for cell, (power, reason) in additions.items()]
 
 
@@ -105,14 +137,15 @@ def configured_additions(path):
 
 
 def level_of(config):
-    # a speed grade's configuration names its level with the grade, such as ldpc_top_1200
-    level = re.sub(r"_\d{4}$", "", Path(config).name.split(".")[0])
+    # a speed grade's configuration names its level with the grade and any
+    # variant, such as ldpc_top_1200 or ldpc_engine_1200_lp
+    level = re.sub(r"_\d{4}(_[a-z]+)?$", "", Path(config).name.split(".")[0])
     if level not in LEVEL_MACROS:
         raise InputError(f"{config} is the configuration of none of the levels {', '.join(LEVEL_MACROS)}")
     return level
 
 
-def check(table, config):
+def check(table, config, power_run=None):
     """Report lines and failures of the run's macros against their floor."""
     level = level_of(config)
     added = configured_additions(config)
@@ -120,9 +153,17 @@ def check(table, config):
     lines = [f"macro power of {level} in {table}, with the additions of {config}"]
     failures = []
 
-    expected = {cell: round(power, 3) for cell, (power, _) in table_additions(level).items()}
+    if power_run is None:
+        generator = table_additions(level)
+        source = "ADDED_MW of scripts/macro_power.py"
+        remedy = "ADDED_MW of scripts/macro_power.py must add"
+    else:
+        generator = run_additions(level, power_run)
+        source = f"the power run {power_run} needs"
+        remedy = f"the tables, written again from {table}, would add"
+    expected = {cell: round(power, 3) for cell, (power, _) in generator.items()}
     if added != expected:
-        failures.append(f"{config} adds {added or 'nothing'} and ADDED_MW of scripts/macro_power.py "
+        failures.append(f"{config} adds {added or 'nothing'} and {source} "
                         f"{expected or 'nothing'}, so the configuration is not the generator's")
     for cell in added:
         if cell not in LEVEL_MACROS[level]:
@@ -138,11 +179,10 @@ def check(table, config):
         lines.append(f"  {cell}: {len(powers)} instances, lowest {lowest:.3f} mW ({instance}), "
                      f"{added.get(cell, 0.0):g} mW added, floor {FLOOR_MW[cell]:g} mW")
         if total < FLOOR_MW[cell] - 1e-9:
-            # rounded up to a microwatt, so that the lowest instance reaches the floor
-            needed = math.ceil(round((FLOOR_MW[cell] - lowest) * 1000, 6)) / 1000
+            needed = shortfall(cell, lowest)
             failures.append(f"{cell}: {instance} draws {lowest:.3f} mW, under the {FLOOR_MW[cell]:g} mW floor "
-                            f"with {added.get(cell, 0.0):g} mW added; ADDED_MW of scripts/macro_power.py "
-                            f"must add {needed:.3f} mW to each {cell}")
+                            f"with {added.get(cell, 0.0):g} mW added; {remedy} "
+                            f"{needed:.3f} mW to each {cell}")
     return lines, failures
 
 
@@ -177,6 +217,10 @@ def main():
         command.add_argument("table", help="power/instances.tsv of the level's whole sign-off run")
         command.add_argument("--config", required=True,
                              help="the level's configuration file that holds [power] macro_mw")
+        if name == "check":
+            command.add_argument("--power-run", metavar="TABLE",
+                                 help="power/instances.tsv of the run that the configuration's additions were "
+                                      "written from; without it they must be those of ADDED_MW")
     args = parser.parse_args()
 
     if args.command == "instances":
@@ -187,7 +231,7 @@ def main():
         return
 
     try:
-        lines, failures = check(args.table, args.config)
+        lines, failures = check(args.table, args.config, args.power_run)
     except InputError as error:
         lines, failures = [], [str(error)]
     for line in lines:

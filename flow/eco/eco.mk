@@ -106,7 +106,7 @@ ECO_POWER ?= build/signoff/ldpc_top_eco/power/instances.tsv
 $(ECO_BUILD)/reports/ir_drop.rpt: $(ECO_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/common.tcl scripts/top_bump_points.py \
 	  scripts/engine_joint_currents.py scripts/engine_feed_points.py scripts/macro_power.py signoff/ldpc_top.power.toml \
 	  $(ECO_POWER) $(ENGINE_IR)/VDD.current.csv $(ENGINE_IR)/VSS.current.csv
-	ENGINE_IR=$(ENGINE_IR) TOP_POWER=$(ECO_POWER) $(ECO_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/ir_drop.tcl > $(ECO_BUILD)/ir_drop.log 2>&1 \
+	ENGINE_IR=$(ENGINE_IR) TOP_POWER=$(ECO_POWER) TOP_POWER_CONFIG=signoff/ldpc_top.power.toml $(ECO_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/ir_drop.tcl > $(ECO_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/ir_drop.log; exit 1; }
 .PHONY: ir-eco
 ir-eco: $(ECO_BUILD)/reports/ir_drop.rpt

@@ -21,7 +21,8 @@ foreach layer {M8 M9} {
 # names or masters. Cells that draw nothing there, fill and taps, keep the
 # timer's power, which is none.
 set top_power [expr {[info exists ::env(TOP_POWER)] ? $::env(TOP_POWER) : "build/signoff/ldpc_top/power/instances.tsv"}]
-set listed [exec python3 scripts/macro_power.py instances $top_power --config signoff/ldpc_top.power.toml 2>@ stderr]
+set top_config [expr {[info exists ::env(TOP_POWER_CONFIG)] ? $::env(TOP_POWER_CONFIG) : "signoff/ldpc_top.power.toml"}]
+set listed [exec python3 scripts/macro_power.py instances $top_power --config $top_config 2>@ stderr]
 set block [ord::get_db_block]
 set names [dict create]
 foreach inst [$block getInsts] {

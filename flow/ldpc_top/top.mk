@@ -157,13 +157,14 @@ signoff/ldpc_top.power.toml: $(TOP_BUILD)/final.odb scripts/top_bump_points.py s
 # first in make signoff, so the target is not part of top-layout.
 ENGINE_IR ?= build/signoff/ldpc_engine/ir
 TOP_POWER ?= build/signoff/ldpc_top/power/instances.tsv
+TOP_POWER_CONFIG ?= signoff/ldpc_top.power.toml
 $(ENGINE_IR)/VDD.current.csv $(ENGINE_IR)/VSS.current.csv $(TOP_POWER):
 	@echo "$@ is missing: it comes from a whole sign-off run of its level"; exit 1
 
 $(TOP_BUILD)/reports/ir_drop.rpt: $(TOP_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/common.tcl scripts/top_bump_points.py \
-	  scripts/engine_joint_currents.py scripts/engine_feed_points.py scripts/macro_power.py signoff/ldpc_top.power.toml \
+	  scripts/engine_joint_currents.py scripts/engine_feed_points.py scripts/macro_power.py $(TOP_POWER_CONFIG) \
 	  $(TOP_POWER) $(ENGINE_IR)/VDD.current.csv $(ENGINE_IR)/VSS.current.csv
-	ENGINE_IR=$(ENGINE_IR) TOP_POWER=$(TOP_POWER) $(TOP_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/ir_drop.tcl > $(TOP_BUILD)/ir_drop.log 2>&1 \
+	ENGINE_IR=$(ENGINE_IR) TOP_POWER=$(TOP_POWER) TOP_POWER_CONFIG=$(TOP_POWER_CONFIG) $(TOP_FLOW_ENV) $(PNR_RUN) flow/ldpc_top/ir_drop.tcl > $(TOP_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/ir_drop.log; exit 1; }
 ir-top: $(TOP_BUILD)/reports/ir_drop.rpt
 

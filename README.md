@@ -196,7 +196,13 @@ engine and top, runs their whole runs, the top's IR estimate
 (`make ir-top-1200`) and `make checks-1200`. It fails if any step fails
 (`SIGNOFF_FLAGS=--record` records the runs' figures, and
 `SIGNOFF_FLAGS=--release` applies the release bars). The release 1.1 top
-keeps its own run, `make signoff-top-run`. `make classes-engine` and
+keeps its own run, `make signoff-top-run`. For a pair of the 1,200 MHz
+grade's configurations, by default `ldpc_engine_1200_lp` and
+`ldpc_top_1200_lp` (variables in `flow/grade_1200.mk`),
+`make power-tables` writes both levels' `[power]` tables with the memory
+power that their own sign-off runs need, `make macro-power-grade` checks
+both runs against them, and `make ir-top-grade` gives the top's own drop
+estimate with them. `make classes-engine` and
 `make classes-engine-1200` give the worst slack of each path class of each
 grade's engine at each stage.
 `make model` runs the model's code checks.
