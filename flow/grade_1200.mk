@@ -110,7 +110,7 @@ power_run = $(if $(POWER_FROM_RUNS),--power-run $(1)/power/instances.tsv)
 
 # The tables are written into build/power_tables, which a [[rebuilt]] entry
 # can name, and then over the committed ones.
-.PHONY: power-tables macro-power-grade ir-top-grade
+.PHONY: power-tables macro-power-grade power-groups-grade ir-top-grade
 power-tables:
 	@mkdir -p build/power_tables
 	python3 scripts/engine_feed_points.py $(POWER_ENGINE_BUILD)/ldpc_engine.lef $(call power_run,$(POWER_ENGINE_RUN)) \
@@ -138,6 +138,18 @@ macro-power-grade:
 	    && grep '^FAIL fake' $$log \
 	    || { cat $$log; echo "the check did not fail $$table on its $$kinds kinds of gated memory"; exit 1; }; \
 	done
+
+# Power of both runs by group, without the additions, the top with its
+# engines at the engine run's power. The top's run read with a table of
+# another layout must fail on its first missing instance.
+POWER_GROUPS_FAULT = tests/cases/macro_power_low.tsv
+power-groups-grade:
+	@mkdir -p build/checks_$(POWER_TOP)
+	python3 scripts/power_groups.py $(POWER_ENGINE_RUN)
+	python3 scripts/power_groups.py $(POWER_TOP_RUN) --engine $(POWER_ENGINE_RUN)
+	python3 scripts/power_groups.py $(POWER_TOP_RUN) --table $(POWER_GROUPS_FAULT) > build/checks_$(POWER_TOP)/power_groups_fault.log 2>&1; \
+	  test $$? -eq 1 && grep "^error: $(POWER_GROUPS_FAULT) lists no " build/checks_$(POWER_TOP)/power_groups_fault.log \
+	  || { cat build/checks_$(POWER_TOP)/power_groups_fault.log; echo "the sum did not fail $(POWER_GROUPS_FAULT) on a missing instance"; exit 1; }
 
 # The estimate reads the routed top, the engine's abstract and the two runs
 # as they stand, and rebuilds none of them.

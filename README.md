@@ -201,8 +201,9 @@ grade's configurations, by default `ldpc_engine_1200_lp` and
 `ldpc_top_1200_lp` (variables in `flow/grade_1200.mk`),
 `make power-tables` writes both levels' `[power]` tables with the memory
 power that their own sign-off runs need, `make macro-power-grade` checks
-both runs against them, and `make ir-top-grade` gives the top's own drop
-estimate with them. `make classes-engine` and
+both runs against them, `make power-groups-grade` sums each run's power by
+group without the additions, and `make ir-top-grade` gives the top's own
+drop estimate with them. `make classes-engine` and
 `make classes-engine-1200` give the worst slack of each path class of each
 grade's engine at each stage.
 `make model` runs the model's code checks.
