@@ -16,6 +16,19 @@ import numpy
 # spare cells and their tie cells, which the layout adds for metal-only changes
 SPARE = re.compile(r"spare_\w+_\d+$")
 
+# memory clock gates and the macro clock pins behind them
+GATE = re.compile(r"ICGx5_ASAP7_75t_(R|L|SL)$")
+GATE_NAME = re.compile(r".*\.u_(clock|read|write)_gate$")
+MEMORY_CLOCKS = ("clk", "rclk", "wclk")
+
+# The clock tree puts each gate 0.5 um outside its macro's halo at the
+# pin's height, and the legalizer may shift it by a row or two. A gate's
+# clock output must therefore lie within the halo, that clearance, the
+# gate's width and two rows of its macro pin.
+GATE_CLEARANCE = 0.5
+ROW_HEIGHT = 0.27
+GATE_ROWS = 2
+
 
 class InputError(Exception):
     pass
@@ -52,13 +65,16 @@ def read_lef_cells(paths):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
             kind = re.search(r"^\s*CLASS\s+([\w ]+?)\s*;", body, re.M)
             pins = {}
+            shapes = {}
             for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
                 direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin.group(2), re.M)
                 pins[pin.group(1)] = direction.group(1) if direction else ""
+                shapes[pin.group(1)] = [[float(value) for value in rect] for rect in
+                                        re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin.group(2))]
             if size is None or kind is None:
                 raise InputError(f"{path}: macro {match.group(1)} lacks SIZE or CLASS")
             cells[match.group(1)] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                                     "class": kind.group(1), "pins": pins}
+                                     "class": kind.group(1), "pins": pins, "shapes": shapes}
     return cells
 
 
@@ -288,6 +304,99 @@ def trace_chains(layout, cells, settings):
     return chains
 
 
+def pin_centre(placement, cell, pin):
+    """Centre of a cell pin's shapes, with the instance's place and orientation."""
+    master, x, y, orient = placement
+    rects = cell["shapes"].get(pin)
+    if not rects:
+        raise InputError(f"the LEF of {master} has no shapes for pin {pin}")
+    across = (min(r[0] for r in rects) + max(r[2] for r in rects)) / 2
+    up = (min(r[1] for r in rects) + max(r[3] for r in rects)) / 2
+    mirrors = {"N": (False, False), "FN": (True, False), "FS": (False, True), "S": (True, True)}
+    if orient not in mirrors:
+        raise InputError(f"an instance of {master} is {orient}, which the pin check does not read")
+    mirror_x, mirror_y = mirrors[orient]
+    return (x + (cell["width"] - across if mirror_x else across), y + (cell["height"] - up if mirror_y else up))
+
+
+def memory_gates(placements, nets, cells, halo, stage):
+    """Each macro clock pin driven by a memory gate of its own and, after the clock tree, the gate's distance from it."""
+    faults = []
+    notes = []
+    net_of = {terminal: net for net, terminals in nets.items() for terminal in terminals}
+
+    def is_gate(owner):
+        return owner in placements and GATE.match(placements[owner][0]) is not None
+
+    def is_antenna(owner):
+        return owner in placements and "ANTENNA" in cells.get(placements[owner][0], {}).get("class", "")
+
+    clock_pins = [(name, pin) for name, placement in sorted(placements.items())
+                  if cells.get(placement[0], {}).get("class") == "BLOCK"
+                  for pin in MEMORY_CLOCKS if pin in cells[placement[0]]["pins"]]
+    others = {terminal: [other for other in nets.get(net_of.get(terminal), [])
+                         if other != terminal and not is_antenna(other[0])] for terminal in clock_pins}
+    named = sorted(name for name in placements if is_gate(name) and GATE_NAME.match(name.replace("\\", "")))
+    if not named and not any(is_gate(owner) and pin == "GCLK" for terminals in others.values() for owner, pin in terminals):
+        notes.append(f"no memory clock gates on the {len(clock_pins)} macro clock pins")
+        return faults, notes
+
+    # pairs from the nets
+    paired = {}
+    driving = set()
+    for terminal in clock_pins:
+        label = "/".join(terminal)
+        if terminal not in net_of:
+            faults.append(f"{label} is on no net")
+            continue
+        gates = [owner for owner, pin in others[terminal] if is_gate(owner) and pin == "GCLK"]
+        driving.update(gates)
+        if not others[terminal]:
+            faults.append(f"{label} has no driver")
+            continue
+        if not gates:
+            outputs = sorted(others[terminal], key=lambda other: cells.get(placements.get(other[0], ("",))[0], {})
+                             .get("pins", {}).get(other[1]) != "OUTPUT")
+            faults.append(f"{label} is driven by no memory clock gate, its net holding {len(outputs)} more pins, "
+                          f"such as {'/'.join(outputs[0])}")
+            continue
+        if len(gates) > 1:
+            faults.append(f"{label} is driven by {len(gates)} memory clock gates, {', '.join(gates)}")
+            continue
+        extra = [other for other in others[terminal] if other != (gates[0], "GCLK")]
+        if extra:
+            faults.append(f"gate {gates[0]} drives {label} and {len(extra)} more pins, such as {'/'.join(extra[0])}")
+            continue
+        paired[gates[0]] = terminal
+    for gate in named:
+        if gate not in driving:
+            faults.append(f"memory gate {gate} drives no macro clock pin")
+    if stage == "placed":
+        notes.append(f"{len(paired)} of {len(clock_pins)} macro clock pins each behind a memory gate of its own, "
+                     f"whose distances are judged after the clock tree places the gates")
+        return faults, notes
+
+    # distances after the clock tree
+    worst = 0.0
+    limit = 0.0
+    for gate, (macro, pin) in sorted(paired.items()):
+        master = placements[gate][0]
+        if master not in cells:
+            raise InputError(f"no LEF for {master}")
+        gate_x, gate_y = pin_centre(placements[gate], cells[master], "GCLK")
+        pin_x, pin_y = pin_centre(placements[macro], cells[placements[macro][0]], pin)
+        distance = abs(gate_x - pin_x) + abs(gate_y - pin_y)
+        limit = halo + GATE_CLEARANCE + cells[master]["width"] + GATE_ROWS * ROW_HEIGHT
+        worst = max(worst, distance)
+        notes.append(f"{gate}/GCLK to {macro}/{pin}: {distance:.3f} um (x {gate_x - pin_x:+.3f}, y {gate_y - pin_y:+.3f})")
+        if distance > limit + 1e-9:
+            faults.append(f"memory gate {gate} is {distance:.3f} um from {macro}/{pin}, over {limit:.3f} um")
+    if paired:
+        notes.append(f"{len(paired)} of {len(clock_pins)} macro clock pins each behind a memory gate of its own, the farthest "
+                     f"{worst:.3f} um away (limit {limit:.3f} um: halo, {GATE_CLEARANCE} um clearance, gate width and {GATE_ROWS} rows)")
+    return faults, notes
+
+
 def check(def_path, settings_path, lefs, picture, stage="placed"):
     settings = read_settings(settings_path)
     cells = read_lef_cells(lefs)
@@ -393,6 +502,12 @@ def check(def_path, settings_path, lefs, picture, stage="placed"):
     for first, second in zip(syndrome[0::2], syndrome[1::2]):
         if macros[first]["place"][2] != "FN" or macros[second]["place"][2] != "N":
             faults.append(f"{first} and {second} are {macros[first]['place'][2]} and {macros[second]['place'][2]}, not MY and R0")
+
+    # memory clock gates
+    placements = {name: (c["master"], *c["place"]) for name, c in layout["components"].items()}
+    found, gate_notes = memory_gates(placements, layout["nets"], cells, halo_limit, stage)
+    faults.extend(found)
+    notes.extend(gate_notes)
 
     # ports
     middle = (x0 + x1) / 2

@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--engine-netlist", required=True)
     parser.add_argument("--engine-lef", required=True, help="abstract of the engine, as the top places it")
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-stage", choices=("placed", "routed"), default="routed")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--report", help="also write the report to this file")
     args = parser.parse_args()
@@ -112,11 +113,13 @@ def main():
                                              stage=args.engine_stage)
         section(f"engine floorplan, {args.engine_stage} ({args.engine_def})", notes, found)
 
-        # outline, channels, engine orientations, pin sides and layers of the top
-        die, components, pins, wire_layers = check_top_floorplan.read_def(args.top_def)
+        # outline, channels, engine orientations, pin sides, layers and memory gates of the top
+        die, components, pins, wire_layers, nets = check_top_floorplan.read_def(args.top_def)
         sizes = check_top_floorplan.macro_sizes([args.engine_lef, str(platform / "lef" / "fakeram_256x64.lef")])
         found, notes = check_top_floorplan.check(die, components, pins, wire_layers, sizes, 0.01)
-        section(f"top floorplan ({args.top_def})", notes, found)
+        gate_found, gate_notes = check_floorplan.memory_gates(components, nets, cells, check_top_floorplan.MACRO_HALO_UM,
+                                                              args.top_stage)
+        section(f"top floorplan ({args.top_def})", notes + gate_notes, found + gate_found)
 
         # cells of each level, the spares apart
         engine_layout = check_floorplan.read_def(args.engine_def)

@@ -1,20 +1,26 @@
 #!/usr/bin/env python3
 """Checks the floorplan of ldpc_top in a DEF against the plan.
 
-Usage: check_top_floorplan.py DEF LEF... [--ratio-tolerance 0.01]
+Usage: check_top_floorplan.py DEF LEF... [--ratio-tolerance 0.01] [--stage routed --cell-lef LEF...]
 
 Rules: a 2:1 outline; four engines in a 2 by 2 array, u_engine0 and u_engine2
 north in R0, u_engine1 and u_engine3 south in MX; channels between engines,
 strips and the die edge at most 12 um; read-data pins west, corrected-data
 pins east, register port, scan, clocks and resets south, core_clk at the
-middle of the south edge; pins and wires on M7 or below. Exits 1 on any
-failure and 2 on input that cannot be read.
+middle of the south edge; pins and wires on M7 or below; every RAM clock
+pin driven by a memory clock gate of its own, which after the clock tree
+stands beside the pin. Exits 1 on any failure and 2 on input that cannot be
+read.
 """
 import argparse
 import re
 import sys
 
+import check_floorplan
+
 MAX_CHANNEL_UM = 12.0
+# the floorplan's macro halo, which the DEF does not carry
+MACRO_HALO_UM = 1.0
 ALLOWED_LAYERS = {f"M{n}" for n in range(1, 8)}
 ORIENTATION = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 
@@ -66,10 +72,17 @@ def read_def(path):
             pins[name.group(1).replace("\\", "")] = (int(place.group(1)) / scale, int(place.group(2)) / scale, layers)
 
     wire_layers = set()
+    nets = {}
     if re.search(r"^NETS \d+ ;", text, re.M):
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section(text, "NETS")):
             wire_layers.add(layer)
-    return die, components, pins, wire_layers
+        for entry in section(text, "NETS").split(";"):
+            name = re.search(r"-\s+(\S+)", entry)
+            if name:
+                connections = re.split(r"\+\s", entry, maxsplit=1)[0]
+                nets[name.group(1)] = [(owner.replace("\\", ""), pin)
+                                       for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+    return die, components, pins, wire_layers, nets
 
 
 def check(die, components, pins, wire_layers, sizes, tolerance):
@@ -154,11 +167,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("lef_files", nargs="+")
     parser.add_argument("--ratio-tolerance", type=float, default=0.01)
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
+    parser.add_argument("--cell-lef", action="append", default=[], help="standard-cell LEF, for the memory clock gates")
     args = parser.parse_args()
     try:
         sizes = macro_sizes(args.lef_files)
-        failures, notes = check(*read_def(args.def_file), sizes, args.ratio_tolerance)
-    except (OSError, Unreadable) as error:
+        die, components, pins, wire_layers, nets = read_def(args.def_file)
+        failures, notes = check(die, components, pins, wire_layers, sizes, args.ratio_tolerance)
+        cells = check_floorplan.read_lef_cells(args.lef_files + args.cell_lef)
+        found, gate_notes = check_floorplan.memory_gates(components, nets, cells, MACRO_HALO_UM, args.stage)
+        failures += found
+        notes += gate_notes
+    except (OSError, Unreadable, check_floorplan.InputError) as error:
         print(f"FAIL cannot check {args.def_file}: {error}")
         return 2
     for note in notes:

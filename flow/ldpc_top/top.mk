@@ -111,7 +111,8 @@ check-top: $(TOP_BUILD)/4_place.odb
 	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/4_place.def $(ENGINE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 check-routed-top: $(TOP_BUILD)/final.odb
-	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/final.def $(ENGINE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/final.def $(ENGINE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --stage routed $(addprefix --cell-lef ,$(TOP_CELL_LEFS))
 
 # The GDS merges the kit's cell layouts and the engine's own GDS into the
 # routed DEF. The RAMs have no layout in the kit and stay empty cells.

@@ -110,7 +110,8 @@ check-top-1200: $(TOP_1200_BUILD)/4_place.odb
 	python3 scripts/check_top_floorplan.py $(TOP_1200_BUILD)/4_place.def $(TOP_1200_ENGINE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 check-routed-top-1200: $(TOP_1200_BUILD)/final.odb
-	python3 scripts/check_top_floorplan.py $(TOP_1200_BUILD)/final.def $(TOP_1200_ENGINE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	python3 scripts/check_top_floorplan.py $(TOP_1200_BUILD)/final.def $(TOP_1200_ENGINE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --stage routed $(addprefix --cell-lef ,$(TOP_CELL_LEFS))
 
 # the GDS, merged as the top's of release 1.x
 $(TOP_1200_BUILD)/final_gds.stamp: TOP_1200_FORCE | $(TOP_1200_BUILD)/final.odb
