@@ -30,7 +30,7 @@ CHECK_TOP_SIGNOFF ?= build/signoff_top_slack
 
 .PHONY: checks checks-eco check-spares-engine reset-x-top-eco scan-shift scan-shift-engine scan-shift-top netlist-top-placed reset-x reset-x-engine reset-x-top \
 	flat-timing check-targets macro-power check-spares spare-lists decap-figures decap-summary \
-	scan-shift-top-eco check-spares-eco spare-list-eco
+	scan-shift-top-eco check-spares-eco spare-list-eco check-gates-faults
 
 checks: scan-shift reset-x flat-timing check-targets macro-power check-spares
 
@@ -189,6 +189,39 @@ check-spares-engine:
 spare-lists:
 	python3 scripts/check_spares.py list --level ldpc_engine --def $(CHECK_ENGINE_DEF) --definition $(SPARES_DEFINITION)
 	python3 scripts/check_spares.py list --level ldpc_top --def $(CHECK_TOP_DEF) --definition $(SPARES_DEFINITION)
+
+# The memory clock gates of release 2.1, on copies of its routed layouts
+# with one fault each: in the engine a gate moved 10 um off its RAM, and a
+# register file's write clock on its read gate's net; at the top a gate moved
+# off its RAM, and a RAM clock on the tree net that feeds its gate. Each copy
+# must fail for that fault.
+GATES_ENGINE_DEF ?= build/ldpc_engine_1200_lp/final.def
+GATES_ENGINE_LEF ?= $(dir $(GATES_ENGINE_DEF))ldpc_engine.lef
+GATES_TOP_DEF ?= build/ldpc_top_1200_lp/final.def
+GATES_BUILD = $(CHECKS_BUILD)/gates
+GATES_MOVED = u_banks.g_bank[2].u_decision.u_clock_gate
+GATES_SHARED = u_column.g_layer[1].u_syndrome
+GATES_TOP_MOVED = u_dispatcher.g_staging[0].u_ram.u_clock_gate
+GATES_TOP_TREE = u_collector.g_output[1].u_ram
+gates_engine_check = python3 scripts/check_floorplan.py $(1) --stage routed
+gates_top_check = python3 scripts/check_top_floorplan.py $(1) $(GATES_ENGINE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --stage routed $(addprefix --cell-lef ,$(TOP_CELL_LEFS))
+
+# $(1): case, $(2): layout, $(3): damage, $(4): check, $(5): expected failure
+define expect_gate_fault
+python3 tests/gate_faults.py $(2) $(GATES_BUILD)/$(1).def $(3)
+	$(call $(4),$(GATES_BUILD)/$(1).def) > $(GATES_BUILD)/$(1).log 2>&1; \
+	  test $$? -eq 1 && tr -d '\\' < $(GATES_BUILD)/$(1).log | grep -F "FAIL $(5)" \
+	  || { cat $(GATES_BUILD)/$(1).log; echo "the floorplan check passed $(1).def or failed it for another reason"; exit 1; }
+endef
+check-gates-faults:
+	@mkdir -p $(GATES_BUILD)
+	$(call expect_gate_fault,engine_moved,$(GATES_ENGINE_DEF),--move '$(GATES_MOVED)',gates_engine_check,memory gate $(GATES_MOVED) is )
+	$(call expect_gate_fault,engine_shared,$(GATES_ENGINE_DEF),--rewire '$(GATES_SHARED).u_macro/wclk' \
+	  --onto '$(GATES_SHARED).u_read_gate/GCLK',gates_engine_check,memory gate $(GATES_SHARED).u_write_gate drives no macro clock pin)
+	$(call expect_gate_fault,top_moved,$(GATES_TOP_DEF),--move '$(GATES_TOP_MOVED)',gates_top_check,memory gate $(GATES_TOP_MOVED) is )
+	$(call expect_gate_fault,top_tree,$(GATES_TOP_DEF),--rewire '$(GATES_TOP_TREE).u_macro/clk' \
+	  --onto '$(GATES_TOP_TREE).u_clock_gate/CLK',gates_top_check,$(GATES_TOP_TREE).u_macro/clk is driven by no memory clock gate)
 
 # The top after the metal-only change, whose patch may connect and chain its
 # own spares and no others. The change adds no cell, so the top's synthesized
