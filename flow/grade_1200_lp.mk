@@ -59,10 +59,16 @@ top-1200-lp: lp-source
 SIGNOFF_ENGINE_LP_OUT = build/signoff/ldpc_engine_1200_lp
 SIGNOFF_TOP_LP_OUT = build/signoff/ldpc_top_1200_lp
 .PHONY: signoff-engine-1200-lp-run signoff-top-1200-lp-run
+# Each level's power run comes first, since its memories' additions for the
+# drop analysis follow from it, and the whole run then reads the table.
 signoff-engine-1200-lp-run: lp-source
+	signoff run signoff/ldpc_engine_1200_lp.toml -j $(THREADS) --only power --out $(SIGNOFF_ENGINE_LP_OUT)
+	$(MAKE) --no-print-directory power-table-engine
 	signoff run signoff/ldpc_engine_1200_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ENGINE_LP_OUT)
 
 signoff-top-1200-lp-run: lp-source
+	signoff run signoff/ldpc_top_1200_lp.toml -j $(THREADS) --only power --out $(SIGNOFF_TOP_LP_OUT)
+	$(MAKE) --no-print-directory power-table-top
 	signoff run signoff/ldpc_top_1200_lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_LP_OUT)
 
 # each macro pin's clock arrival against its partner registers after the
@@ -74,13 +80,7 @@ gates-engine-1200-lp:
 	done
 gating-check gating-check-faults: lp-source
 
-# the top's own drop estimate at the variant's workload power, from its
-# whole runs
-LP_ENGINE_IR = $(SIGNOFF_ENGINE_LP_OUT)/ir
-LP_TOP_POWER = $(SIGNOFF_TOP_LP_OUT)/power/instances.tsv
-.PHONY: ir-top-1200-lp checks-1200-lp reset-x-1200-lp spare-list-engine-1200-lp
-ir-top-1200-lp:
-	$(MAKE) --no-print-directory ir-top-1200 $(LP_TOP_VARS) GRADE_ENGINE_IR=$(LP_ENGINE_IR) GRADE_TOP_POWER=$(LP_TOP_POWER)
+.PHONY: checks-1200-lp reset-x-1200-lp spare-list-engine-1200-lp
 
 # The project's own checks on both levels of the variant. The reset
 # simulations read the variant's patched RTL, and the gating check runs on
@@ -101,9 +101,10 @@ reset-x-1200-lp: lp-source
 
 checks-1200-lp: lp-source
 	@status=0; \
-	$(MAKE) --no-print-directory -k scan-shift-engine flat-timing check-targets macro-power \
-	  check-spares-engine decap-summary $(LP_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory -k reset-x-1200-lp gating-check gating-check-faults || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift-engine flat-timing check-targets check-spares-engine decap-summary \
+	  $(LP_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k macro-power-grade power-groups-grade ir-top-grade || status=1; \
+	$(MAKE) --no-print-directory -k reset-x-1200-lp gating-check gating-check-faults check-gates-faults || status=1; \
 	$(MAKE) --no-print-directory -k checks-top-1200 $(LP_TOP_VARS) || status=1; \
 	exit $$status
 
@@ -111,3 +112,89 @@ checks-1200-lp: lp-source
 spare-list-engine-1200-lp:
 	python3 scripts/check_spares.py list --level ldpc_engine --def $(LP_ENGINE_BUILD)/final.def --definition flow/spares.json \
 	  --output $(LP_ENGINE_SPARES)
+
+# Power of a configuration pair of the grade, by default release 2.1's
+# variant, whose gated memories draw less than their floor on the workload.
+# Each level's [power] table is written with the additions that its own
+# sign-off run needs, the macro power of both runs is checked against those
+# tables, and the top's own drop estimate reads them. The variant keeps
+# release 2.0's outlines and grids, so release 2.0's layouts can stand in
+# for its own in POWER_ENGINE_BUILD and POWER_TOP_BUILD. Release 2.0's own
+# pair, whose tables take ADDED_MW:
+#   make power-tables macro-power-grade ir-top-grade POWER_ENGINE=ldpc_engine_1200 POWER_TOP=ldpc_top_1200 \
+#     POWER_ENGINE_TABLE=signoff/ldpc_engine.power.toml POWER_FROM_RUNS=
+POWER_ENGINE ?= ldpc_engine_1200_lp
+POWER_TOP ?= ldpc_top_1200_lp
+POWER_ENGINE_TABLE ?= signoff/$(POWER_ENGINE).power.toml
+POWER_TOP_TABLE ?= signoff/$(POWER_TOP).power.toml
+POWER_ENGINE_BUILD ?= build/$(POWER_ENGINE)
+POWER_TOP_BUILD ?= build/$(POWER_TOP)
+POWER_ENGINE_RUN ?= build/signoff/$(POWER_ENGINE)
+POWER_TOP_RUN ?= build/signoff/$(POWER_TOP)
+POWER_TOP_SDC ?= $(TOP_1200_SDC)
+POWER_FROM_RUNS ?= yes
+power_run = $(if $(POWER_FROM_RUNS),--power-run $(1)/power/instances.tsv)
+
+# The tables are written into build/power_tables, which a [[rebuilt]] entry
+# can name, and then over the committed ones. Each level's table needs that
+# level's power run, and the top's run needs the engine's whole run.
+.PHONY: power-tables power-table-engine power-table-top macro-power-grade power-groups-grade ir-top-grade
+power-tables: power-table-engine power-table-top
+
+power-table-engine:
+	@mkdir -p build/power_tables
+	python3 scripts/engine_feed_points.py $(POWER_ENGINE_BUILD)/ldpc_engine.lef $(call power_run,$(POWER_ENGINE_RUN)) \
+	  > build/power_tables/$(notdir $(POWER_ENGINE_TABLE))
+	cp build/power_tables/$(notdir $(POWER_ENGINE_TABLE)) $(POWER_ENGINE_TABLE)
+
+power-table-top:
+	@mkdir -p build/power_tables
+	python3 scripts/top_bump_points.py $(POWER_TOP_BUILD)/final.def $(call power_run,$(POWER_TOP_RUN)) \
+	  > build/power_tables/$(notdir $(POWER_TOP_TABLE))
+	cp build/power_tables/$(notdir $(POWER_TOP_TABLE)) $(POWER_TOP_TABLE)
+
+# Made-up runs of both levels with gated memories under their floor, each
+# checked against release 2.0's table, which adds nothing, must fail on
+# every kind of memory that the level holds.
+MACRO_POWER_GATED = ldpc_engine:signoff/ldpc_engine.power.toml:2 ldpc_top:signoff/ldpc_top_1200.power.toml:1
+macro-power-grade:
+	$(MAKE) --no-print-directory macro-power CHECKS_BUILD=build/checks_$(POWER_TOP) \
+	  CHECK_ENGINE_SIGNOFF=$(POWER_ENGINE_RUN) CHECK_TOP_SIGNOFF=$(POWER_TOP_RUN) \
+	  MACRO_POWER_ENGINE_CONFIG=$(POWER_ENGINE_TABLE) MACRO_POWER_TOP_CONFIG=$(POWER_TOP_TABLE) \
+	  $(if $(POWER_FROM_RUNS),MACRO_POWER_ENGINE_RUN=$(POWER_ENGINE_RUN)/power/instances.tsv \
+	  MACRO_POWER_TOP_RUN=$(POWER_TOP_RUN)/power/instances.tsv)
+	@for case in $(MACRO_POWER_GATED); do \
+	  level=$${case%%:*}; rest=$${case#*:}; config=$${rest%%:*}; kinds=$${rest#*:}; \
+	  table=tests/cases/macro_power_gated_$${level#ldpc_}.tsv; log=build/checks_$(POWER_TOP)/macro_power_gated_$$level.log; \
+	  python3 scripts/macro_power.py check --config $$config $$table > $$log 2>&1; status=$$?; \
+	  test $$status -ne 0 && test "$$(grep -c '^FAIL fake.* under the [0-9] mW floor' $$log)" -eq $$kinds \
+	    && grep '^FAIL fake' $$log \
+	    || { cat $$log; echo "the check did not fail $$table on its $$kinds kinds of gated memory"; exit 1; }; \
+	done
+
+# Power of both runs by group, without the additions, the top with its
+# engines at the engine run's power. The top's run read with a table of
+# another layout must fail on its first missing instance.
+POWER_GROUPS_FAULT = tests/cases/macro_power_low.tsv
+power-groups-grade:
+	@mkdir -p build/checks_$(POWER_TOP)
+	python3 scripts/power_groups.py $(POWER_ENGINE_RUN)
+	python3 scripts/power_groups.py $(POWER_TOP_RUN) --engine $(POWER_ENGINE_RUN)
+	python3 scripts/power_groups.py $(POWER_TOP_RUN) --table $(POWER_GROUPS_FAULT) > build/checks_$(POWER_TOP)/power_groups_fault.log 2>&1; \
+	  test $$? -eq 1 && grep "^error: $(POWER_GROUPS_FAULT) lists no " build/checks_$(POWER_TOP)/power_groups_fault.log \
+	  || { cat build/checks_$(POWER_TOP)/power_groups_fault.log; echo "the sum did not fail $(POWER_GROUPS_FAULT) on a missing instance"; exit 1; }
+
+# The estimate reads the routed top, the engine's abstract and the two runs
+# as they stand, and rebuilds none of them.
+ir-top-grade:
+	@for file in $(POWER_TOP_BUILD)/final.odb $(POWER_TOP_BUILD)/final.spef $(POWER_TOP_BUILD)/final.def \
+	  $(POWER_ENGINE_BUILD)/ldpc_engine.lef $(POWER_ENGINE_BUILD)/ldpc_engine_slow.lib $(POWER_TOP_TABLE) \
+	  $(POWER_TOP_RUN)/power/instances.tsv $(POWER_ENGINE_RUN)/ir/VDD.current.csv $(POWER_ENGINE_RUN)/ir/VSS.current.csv; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	ENGINE_IR=$(POWER_ENGINE_RUN)/ir TOP_POWER=$(POWER_TOP_RUN)/power/instances.tsv TOP_POWER_CONFIG=$(POWER_TOP_TABLE) \
+	  TOP_BUILD=$(POWER_TOP_BUILD) TOP_PIN_SOURCE=$(TOP_1200_PIN_SOURCE) ENGINE_LEF=$(POWER_ENGINE_BUILD)/ldpc_engine.lef \
+	  ENGINE_LIB=$(POWER_ENGINE_BUILD)/ldpc_engine_slow.lib TOP_SDC=$(POWER_TOP_SDC) TOP_STAGE=flow/ldpc_top/ir_drop.tcl \
+	  $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(POWER_TOP_BUILD)/ir_drop.log 2>&1 \
+	  || { tail -20 $(POWER_TOP_BUILD)/ir_drop.log; exit 1; }
+	cat $(POWER_TOP_BUILD)/reports/ir_drop.rpt

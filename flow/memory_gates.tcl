@@ -134,3 +134,49 @@ proc memory_gate_lines {gates partners corners} {
   }
   return $lines
 }
+
+# The first place for a gate beside its macro pin that no fixed cell
+# holds: the row at the pin's height, then the rows above and below it in
+# turn, each searched away from the macro for up to 2 um. The legalizer
+# otherwise moves a gate that lands on a tap cell several rows off.
+proc free_place {gate x y away} {
+  set block [ord::get_db_block]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set reach [ord::microns_to_dbu 4.0]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $gate || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $x - $reach - $width || [$box xMin] > $x + $reach + $width} continue
+    if {[$box yMax] < $y - $reach || [$box yMin] > $y + $reach} continue
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr {abs([$box yMin] + $height / 2 - $y)}] [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] \
+      [$row getOrient]]
+  }
+  set rows [lrange [lsort -integer -index 0 $rows] 0 4]
+  foreach row $rows {
+    lassign $row distance row_y row_x_min row_x_max site orient
+    set start [expr {$row_x_min + (($x - $row_x_min) / $site) * $site}]
+    for {set step 0} {$step * $site <= [ord::microns_to_dbu 2.0]} {incr step} {
+      set left [expr {$start + $away * $step * $site}]
+      if {$left < $row_x_min || $left + $width > $row_x_max} break
+      set clear 1
+      foreach box $boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$left < $x_max && $left + $width > $x_min && $row_y < $y_max && $row_y + $height > $y_min} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $left $row_y $orient]
+      }
+    }
+  }
+  error "no free place beside [$gate getName]"
+}

@@ -1,6 +1,6 @@
-# release 2.0: the 1,200 MHz grade, on the outline and supply pins of
-# release 1.x, so the feed points are release 1.x's
-include = ["signoff/ldpc_engine_1200.limits.toml", "signoff/ldpc_engine.power.toml"]
+# release 2.1: the engine of release 2.0 with every memory macro clock
+# gated by its access enable, on release 2.0's outline and supply pins
+include = ["signoff/ldpc_engine_1200.limits.toml", "signoff/ldpc_engine_1200_lp.power.toml"]
 design = "designs/ldpc_engine_1200_lp.json"
 
 [files]
@@ -83,7 +83,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and scan_out is tied low in the RTL"
 
-# the committed feed points follow the grade's abstract too
+# the committed table follows the abstract and the memories' additions of
+# the engine's power run
 [[rebuilt]]
-committed = "signoff/ldpc_engine.power.toml"
-built = "build/ldpc_engine_1200_lp/reports/feed_points.toml"
+committed = "signoff/ldpc_engine_1200_lp.power.toml"
+built = "build/power_tables/ldpc_engine_1200_lp.power.toml"

@@ -329,11 +329,16 @@ dict for {gate pin} $gates {
   set margin [ord::microns_to_dbu 1.5]
   if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
     set x [expr {[$box xMin] - $margin - [[$gate getMaster] getWidth]}]
+    set away -1
   } else {
     set x [expr {[$box xMax] + $margin}]
+    set away 1
   }
-  $gate setLocation $x [expr {$y - [[$gate getMaster] getHeight] / 2}]
-  $gate setPlacementStatus PLACED
+  $gate setPlacementStatus UNPLACED
+  lassign [free_place $gate $x $y $away] x y orient
+  $gate setOrient $orient
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
 
   set by_distance {}
   foreach driver $tree_drivers {
