@@ -22,23 +22,24 @@ all: engine top
 # the engine target is the engine flow's own
 top: top-layout
 
-# Sign-off of both grades, rebuilt from the sources. Release 1.2 comes
-# first: the engine, since the top reads its views and its run, then the top
-# of release 1.1, whose routed database the change starts from, then the
-# change and its run, then the own drop estimate of the changed top, which
-# takes the engines' currents from the engine's run and its cells' power from
-# the top's, and then the project's checks on both runs. Release 2.0 follows
-# in the same order, engine and top, whose floorplans read release 1.x's.
-# Every step runs, and any failure fails the target. The release 1.1 top
-# keeps its own run, signoff-top-run.
+# Sign-off of the releases in use, rebuilt from the sources. Release 1.2
+# comes first: the engine, since the top reads its views and its run, then
+# the top of release 1.1, whose routed database the change starts from, then
+# the change and its run, then the own drop estimate of the changed top,
+# which takes the engines' currents from the engine's run and its cells'
+# power from the top's, and then the project's checks on both runs. Release
+# 2.1 follows in the same order, engine and top, whose floorplans read
+# release 1.x's. Every step runs, and any failure fails the target. Release
+# 2.0 keeps its own target, signoff-1200, and the release 1.1 top its own
+# run, signoff-top-run.
 SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
 SIGNOFF_TOP_OUT = build/signoff/ldpc_top
 SIGNOFF_ECO_OUT = build/signoff/ldpc_top_eco
-.PHONY: signoff signoff-1067 signoff-1200 signoff-engine-run signoff-top-run signoff-eco-run
+.PHONY: signoff signoff-1067 signoff-1200 signoff-1200-lp layout-1200 signoff-engine-run signoff-top-run signoff-eco-run
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1067 || status=1; \
-	$(MAKE) --no-print-directory signoff-1200 || status=1; \
+	$(MAKE) --no-print-directory signoff-1200-lp || status=1; \
 	exit $$status
 
 signoff-1067: engine
@@ -61,6 +62,20 @@ signoff-1200: engine
 	$(MAKE) --no-print-directory ir-top-1200 || status=1; \
 	$(MAKE) --no-print-directory checks-1200 || status=1; \
 	exit $$status
+
+signoff-1200-lp: engine
+	@status=0; \
+	$(MAKE) --no-print-directory engine-1200-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-engine-1200-lp-run || status=1; \
+	$(MAKE) --no-print-directory top-1200-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-top-1200-lp-run || status=1; \
+	$(MAKE) --no-print-directory checks-1200-lp || status=1; \
+	exit $$status
+
+# release 2.0's layouts alone, which release 2.1 keeps as they are
+layout-1200: engine
+	$(MAKE) --no-print-directory engine-1200
+	$(MAKE) --no-print-directory top-1200
 
 # The whole runs have targets of their own because make runs a recipe line
 # that calls make even under -n, so make -n signoff only prints them.
@@ -93,7 +108,8 @@ cases:
 # failure fails the target.
 CI_BUILD ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model cases signoff-engine signoff-top signoff-eco signoff-1200 placed faults equiv early-engine early-top floorplan memlist decap
+CI_STEPS := model cases signoff-engine signoff-top signoff-eco signoff-1200 signoff-1200-lp gating placed faults equiv early-engine \
+	early-top floorplan memlist decap
 CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -150,12 +166,22 @@ ci-signoff-top:
 ci-signoff-eco: eco-source
 	signoff run signoff/ldpc_top_eco.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_top_eco
 
-# The 1,200 MHz grade's design files and configurations, and its bench at
-# 833 ps on the grade's patched copy. Its RTL is release 1.2's patched
-# copy, whose coverage and mutants signoff-eco runs.
+# The design files and configurations of release 2.0, the 1,200 MHz grade,
+# whose RTL is release 1.2's patched copy, with the coverage and mutants of
+# signoff-eco.
 ci-signoff-1200: grade-source
 	signoff run signoff/ldpc_engine_1200.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_engine_1200
-	signoff run signoff/ldpc_top_1200.toml -j $(THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_top_1200
+	signoff run signoff/ldpc_top_1200.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_top_1200
+
+# Release 2.1's design files and configurations, and its bench at 833 ps on
+# the gated copy.
+ci-signoff-1200-lp: lp-source
+	signoff run signoff/ldpc_engine_1200_lp.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_engine_1200_lp
+	signoff run signoff/ldpc_top_1200_lp.toml -j $(THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_top_1200_lp
+
+# the memory clock gates on the workload, and the two bad inputs
+ci-gating: CHECKS_BUILD = $(CI_BUILD)/checks
+ci-gating: gating-check gating-check-faults
 
 # The engine is checked once placed. Before detailed placement its cells
 # are off the rows, so no rail reaches them, and the scan inputs are open

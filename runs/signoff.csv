@@ -33,6 +33,23 @@ ldpc_engine_1200,setup_slack_ns,0.046123
 ldpc_engine_1200,synth_cells,10644
 ldpc_engine_1200,timed_endpoints,15761
 ldpc_engine_1200,wire_length_um,187950
+ldpc_engine_1200_lp,bench_codeword_interval_cycles,870.5
+ldpc_engine_1200_lp,bench_codeword_latency_cycles,5097
+ldpc_engine_1200_lp,bench_pass_cycles,580
+ldpc_engine_1200_lp,bench_workload_end_ns,20753.7
+ldpc_engine_1200_lp,bench_workload_start_ns,6251.2
+ldpc_engine_1200_lp,cell_area_um2,2238.04
+ldpc_engine_1200_lp,core_area_um2,13164.2
+ldpc_engine_1200_lp,die_area_um2,13397.8
+ldpc_engine_1200_lp,excepted_endpoints,0
+ldpc_engine_1200_lp,exceptions,1
+ldpc_engine_1200_lp,hold_slack_ns,0.014152
+ldpc_engine_1200_lp,period_ns,0.833
+ldpc_engine_1200_lp,power_mw,51.9623
+ldpc_engine_1200_lp,setup_slack_ns,0.047257
+ldpc_engine_1200_lp,synth_cells,10682
+ldpc_engine_1200_lp,timed_endpoints,15797
+ldpc_engine_1200_lp,wire_length_um,187405
 ldpc_top,bench_codeword_interval_cycles,870.5
 ldpc_top,bench_codeword_latency_cycles,5097
 ldpc_top,bench_pass_cycles,580
