@@ -31,3 +31,4 @@ e14,ldpc_engine,735d787,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS unde
 t18,ldpc_top,735d787,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone: make signoff of both grades from a clean checkout; release 1.2; every figure equal to t14; faults 7 of 7
 e15,ldpc_engine,735d787,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml under --release: make signoff of both grades from a clean checkout; release 2.0 grade 1200 engine; every figure equal to e13
 t19,ldpc_top,735d787,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone: make signoff of both grades from a clean checkout; release 2.0 grade 1200 top; every figure equal to t17; faults 7 of 7
+e16,ldpc_engine,1c70ceb,signoff whole,+47.3,0,+14.2,0,0,2238,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml: release 2.1 engine with memory clock gates; 29.6 mW on the workload without additions (e13: 68.6 mW)

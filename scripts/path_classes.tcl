@@ -72,6 +72,9 @@ proc worst_path {to corner side} {
 
 # clock pin of the register behind a path's start or end, if any
 proc clock_pin {pin} {
+  if {[llength [get_ports -quiet $pin]]} {
+    return ""
+  }
   set inst [get_cells -of_objects [get_pins $pin]]
   set clock [get_pins -quiet [get_full_name $inst]/CLK]
   expr {[llength $clock] ? [get_full_name $clock] : ""}
