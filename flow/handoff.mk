@@ -463,17 +463,18 @@ handoff-grade-compare: scripts/handoff_grade_compare.py scripts/handoff_compare.
 # Both releases' folders must be built first. The abstracts must be the
 # same bytes, and the script sets the timing models' arcs that move by
 # LP_COMPARE_THRESHOLD ps or more, the periods, bounds and budgets of the
-# mode constraints and each level's power by group, from the table of
-# instances of its whole sign-off run, side by side. A run that is missing,
-# not whole or not of the layout in its build folder fails. A copy of
-# release 2.1's views whose engine abstract differs in one byte must fail
-# first.
+# mode constraints and each level's power by group side by side. The power
+# comes from the table of instances of the level's whole sign-off run, so
+# without the macro_mw additions, and a run that is missing, not whole or
+# not of the layout in its build folder fails. A copy of release 2.1's
+# views whose engine abstract differs in one byte must fail first.
 LP_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_2.0)
 LP_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_2.1)
 LP_COMPARE_BUILD := $(HANDOFF_COMPARE_BUILD)/lp
 LP_COMPARE_CHANGED := $(LP_COMPARE_BUILD)/changed_byte
 LP_COMPARE_THRESHOLD ?= 1
 lp_compare = python3 scripts/handoff_lp_compare.py --before $(LP_COMPARE_BEFORE) --after $(1) --threshold $(LP_COMPARE_THRESHOLD) \
+	  --platform $(PLATFORM_DIR) \
 	  --run ldpc_engine $(SIGNOFF_ENGINE_1200_OUT) $(HANDOFF_ENGINE_BUILD_2.0)/final.def \
 	    $(SIGNOFF_ENGINE_LP_OUT) $(HANDOFF_ENGINE_BUILD_2.1)/final.def \
 	  --run ldpc_top $(SIGNOFF_TOP_1200_OUT) $(HANDOFF_TOP_BUILD_2.0)/final.def \
@@ -481,7 +482,7 @@ lp_compare = python3 scripts/handoff_lp_compare.py --before $(LP_COMPARE_BEFORE)
 
 # The copy's ld_ready pin starts at 51.265 um in place of 51.264 um.
 .PHONY: handoff-lp-compare
-handoff-lp-compare: scripts/handoff_lp_compare.py scripts/handoff_grade_compare.py scripts/handoff_compare.py
+handoff-lp-compare: scripts/handoff_lp_compare.py scripts/handoff_grade_compare.py scripts/handoff_compare.py scripts/power_groups.py
 	@rm -rf $(LP_COMPARE_CHANGED) && mkdir -p $(LP_COMPARE_CHANGED)/ldpc_engine
 	ln -s $(abspath $(LP_COMPARE_AFTER))/release.stamp $(abspath $(LP_COMPARE_AFTER))/ldpc_top $(LP_COMPARE_CHANGED)/
 	ln -s $(abspath $(LP_COMPARE_AFTER))/ldpc_engine/* $(LP_COMPARE_CHANGED)/ldpc_engine/

@@ -6,8 +6,7 @@ mode constraints, and each level's power by group from its whole sign-off
 run."""
 
 import argparse
-import csv
-import re
+import os
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -15,6 +14,8 @@ from pathlib import Path
 import integration_figures as figures
 from handoff_compare import CompareError, bus_name, model_arcs
 from handoff_grade_compare import compare_sdc, read_lef, read_run
+from macro_power import InputError as PowerError
+from power_groups import GROUPS, groups_of
 
 CORNERS = figures.CORNERS
 LEVELS = ("ldpc_engine", "ldpc_top")
@@ -28,15 +29,6 @@ CLOCK_ARCS = ("shortest clock tree path", "longest clock tree path", "minimum pe
 # a group's worst arc is its largest, but for the arcs that bound hold at
 # the receiving side
 LEAST = {"earliest clock to output", "shortest clock tree path"}
-
-# Each group's power must match the run's own figure to this, in mW, so
-# that the grouping here is sign-off's.
-POWER_MATCH_MW = 0.005
-
-MEMORY = re.compile(r"fake(ram|regfile)\w*")
-
-# the other levels' macros, which the level's run counts at zero
-BLOCKS = {"ldpc_engine"}
 
 
 def read_bytes(path):
@@ -121,106 +113,38 @@ def compare_models(before, after, level, threshold):
 
 # power
 
-def power_groups(folder):
-    """Power in mW by group from the run's table of instances, and the
-    groups that the run's clock report gives each instance."""
-    table = folder / "power" / "instances.tsv"
-    report = folder / "power" / "clocks.log"
-    kinds = {}
-    try:
-        with open(report) as handle:
-            for line in handle:
-                fields = line.split()
-                if fields[:1] != ["GROUP"]:
-                    continue
-                if len(fields) != 3 or fields[1] not in ("clock", "sequential"):
-                    raise CompareError(f"{report}: cannot read '{line.strip()}'")
-                kinds[fields[2]] = fields[1]
-    except OSError as error:
-        raise CompareError(f"cannot read {report}: {error.strerror}")
-    if not kinds:
-        raise CompareError(f"{report} gives no instance a group")
-
-    sums = defaultdict(float)
-    counts = defaultdict(int)
-    seen = set()
-    try:
-        with open(table, newline="") as handle:
-            rows = csv.reader(handle, delimiter="\t")
-            header = next(rows, None)
-            if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-                raise CompareError(f"{table} has the header {header}")
-            for number, row in enumerate(rows, 2):
-                if len(row) != 6:
-                    raise CompareError(f"{table}:{number}: {len(row)} fields")
-                instance, cell = row[:2]
-                try:
-                    internal, switching, leakage, total = (1000 * float(value) for value in row[2:])
-                except ValueError:
-                    raise CompareError(f"{table}:{number}: cannot read {row[2:]}")
-                kind = kinds.get(instance)
-                if MEMORY.fullmatch(cell):
-                    group = "memories"
-                elif cell in BLOCKS:
-                    if total:
-                        raise CompareError(f"{table}:{number}: the macro {instance} ({cell}) draws {total:.3f} mW")
-                    group = "blocks"
-                elif kind == "clock":
-                    group = "clock"
-                elif kind == "sequential":
-                    group = "registers"
-                else:
-                    group = "logic"
-                sums[group] += total
-                sums["leakage"] += leakage
-                counts[group] += 1
-                seen.add(instance)
-    except OSError as error:
-        raise CompareError(f"cannot read {table}: {error.strerror}")
-    missing = sorted(set(kinds) - seen)
-    if missing:
-        raise CompareError(f"{report} groups {len(missing)} instances that {table} lacks, such as {missing[0]}")
-    sums["total"] = sum(sums[group] for group in ("memories", "clock", "registers", "logic"))
-    return sums, counts
-
-
-def run_power(folder, definition):
+def run_power(folder, definition, platform):
+    """Verdict and figures of a whole run, and its power by group in mW
+    from its own table of instances."""
     verdict, values = read_run(folder, definition)
-    sums, counts = power_groups(folder)
-    # The run's own figures count the same groups, but for the other
-    # levels' macros, which its macro figure adds from their own runs.
-    checks = (("clock", "clock_power_mw"), ("registers", "sequential_power_mw"), ("logic", "combinational_power_mw"))
-    for group, name in checks:
-        if abs(sums[group] - values[name]) > POWER_MATCH_MW:
-            raise CompareError(f"{folder}: {group} sums to {sums[group]:.3f} mW in power/instances.tsv "
-                               f"against {name} {values[name]:.3f}")
-    added = values["macro_power_mw"] - sums["memories"]
-    if added < -POWER_MATCH_MW or (not counts["blocks"] and abs(added) > POWER_MATCH_MW):
-        raise CompareError(f"{folder}: the memories sum to {sums['memories']:.3f} mW against macro_power_mw "
-                           f"{values['macro_power_mw']:.3f}")
-    return verdict, values, sums, counts, added
+    totals, engines = groups_of(str(folder), str(folder / "power" / "instances.tsv"), platform)
+    power = {group: 1000 * watts for group, (_, watts) in totals.items()}
+    power["total"] = sum(power[group] for group in GROUPS)
+    counts = {group: count for group, (count, _) in totals.items()}
+    return verdict, values, power, counts, len(engines)
 
 
 POWER_ROWS = (("memories", "memories"), ("clock", "clock network and gates"), ("registers", "registers"),
-              ("logic", "logic, decap, fill and taps"), ("total", "total"), ("leakage", "leakage, of the total"))
+              ("logic", "logic"), ("total", "total"))
 
 
-def compare_power(level, runs):
-    results = [run_power(folder, definition) for folder, definition in runs]
-    lines = [f"power on the six-pass workload at the typical corner, mW, from each run's power/instances.tsv, "
-             f"whose memories and groups are the run's own"]
-    for release, (folder, definition), (verdict, values, _, counts, added) in zip(RELEASES, runs, results):
-        extra = f", adding {added:.2f} mW for {counts['blocks']} macros from their own runs" if counts["blocks"] else ""
-        lines.append(f"  release {release}: {folder}, {verdict}, of {definition}; the run's total "
-                     f"{values['power_mw']:.2f} mW{extra}; workload {values['workload_ns']:g} ns")
-    lines.append(f"  {'group':26} {'instances':>9} {'2.0':>9} {'2.1':>9} {'change':>8} {'share 2.0':>9} {'2.1':>6}")
+def compare_power(runs, platform):
+    results = [run_power(folder, definition, platform) for folder, definition in runs]
+    lines = ["power on the six-pass workload at the typical corner, mW, from each run's power/instances.tsv, "
+             "without the macro_mw additions"]
+    for release, (folder, definition), (verdict, values, power, _, engines) in zip(RELEASES, runs, results):
+        added = values["power_mw"] - power["total"]
+        source = "macro_mw and the engines' runs" if engines else "macro_mw"
+        lines.append(f"  release {release}: {folder}, {verdict}, of {definition}; the run's own total "
+                     f"{values['power_mw']:.2f} mW adds {added:.2f} mW from {source}; workload {values['workload_ns']:g} ns")
+    lines.append(f"  {'group':24} {'instances':>9} {'2.0':>9} {'2.1':>9} {'change':>8} {'share 2.0':>9} {'2.1':>6}")
     old, new = results[0][2], results[1][2]
     for group, title in POWER_ROWS:
         count = str(results[1][3][group]) if group in results[1][3] else ""
         change = f"{100 * (new[group] / old[group] - 1):+7.1f}%" if old[group] else "    n/a"
-        lines.append(f"  {title:26} {count:>9} {old[group]:9.2f} {new[group]:9.2f} {change:>8} "
+        lines.append(f"  {title:24} {count:>9} {old[group]:9.2f} {new[group]:9.2f} {change:>8} "
                      f"{100 * old[group] / old['total']:8.1f}% {100 * new[group] / new['total']:5.1f}%")
-    return lines, [sums for _, _, sums, _, _ in results], [counts["blocks"] for _, _, _, counts, _ in results]
+    return lines, [result[2]["total"] for result in results], [result[4] for result in results]
 
 
 def release_of(folder):
@@ -239,6 +163,8 @@ def main():
     parser.add_argument("--run", nargs=5, action="append", default=[],
                         metavar=("LEVEL", "RUN_2_0", "DEF_2_0", "RUN_2_1", "DEF_2_1"),
                         help="a level's whole sign-off runs and the DEF that each must have judged")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"),
+                        help="the kit's platform folder, whose abstracts tell the clocked cells")
     parser.add_argument("--output", help="file for the figures, besides the standard output")
     arguments = parser.parse_args()
 
@@ -261,8 +187,8 @@ def main():
         sections += [lambda mode=mode: (compare_sdc(before / level, after / level, level, mode), []) for mode in MODES]
         if level in runs:
             def power_section(level=level):
-                section_lines, sums, blocks = compare_power(level, runs[level])
-                power[level] = (sums, blocks)
+                section_lines, totals, engines = compare_power(runs[level], Path(arguments.platform))
+                power[level] = (totals, engines)
                 return section_lines, []
             sections.append(power_section)
         else:
@@ -270,18 +196,18 @@ def main():
         for section in sections:
             try:
                 section_lines, section_faults = section()
-            except (CompareError, figures.InputError) as error:
+            except (CompareError, figures.InputError, PowerError) as error:
                 faults.append(f"{level}: {error}")
                 continue
             lines += section_lines + [""]
             faults += section_faults
 
     if set(power) == set(LEVELS):
-        (top, blocks), (engine, _) = power["ldpc_top"], power["ldpc_engine"]
+        (top, engines), (engine, _) = power["ldpc_top"], power["ldpc_engine"]
         lines += ["block: the top's own power and that of its engines, each from its level's table, mW"]
         for index, release in enumerate(RELEASES):
-            lines.append(f"  release {release}: {top[index]['total']:.2f} + {blocks[index]} x "
-                         f"{engine[index]['total']:.2f} = {top[index]['total'] + blocks[index] * engine[index]['total']:.2f}")
+            lines.append(f"  release {release}: {top[index]:.2f} + {engines[index]} x {engine[index]:.2f} = "
+                         f"{top[index] + engines[index] * engine[index]:.2f}")
 
     text = "\n".join(lines).rstrip() + "\n"
     if faults:
