@@ -86,6 +86,24 @@ ldpc_top_1200,setup_slack_ns,0.034834
 ldpc_top_1200,synth_cells,4938
 ldpc_top_1200,timed_endpoints,11652
 ldpc_top_1200,wire_length_um,171971
+ldpc_top_1200_lp,bench_codeword_interval_cycles,870.5
+ldpc_top_1200_lp,bench_codeword_latency_cycles,5097
+ldpc_top_1200_lp,bench_pass_cycles,580
+ldpc_top_1200_lp,bench_workload_end_ns,20753.7
+ldpc_top_1200_lp,bench_workload_start_ns,6251.2
+ldpc_top_1200_lp,cell_area_um2,1347.94
+ldpc_top_1200_lp,core_area_um2,88249.8
+ldpc_top_1200_lp,die_area_um2,89616.8
+ldpc_top_1200_lp,excepted_endpoints,172
+ldpc_top_1200_lp,exceptions,23
+ldpc_top_1200_lp,hold_slack_ns,0.012213
+ldpc_top_1200_lp,max_delays_ns,0.833
+ldpc_top_1200_lp,period_ns,0.833
+ldpc_top_1200_lp,power_mw,240.419
+ldpc_top_1200_lp,setup_slack_ns,0.04428
+ldpc_top_1200_lp,synth_cells,4915
+ldpc_top_1200_lp,timed_endpoints,11670
+ldpc_top_1200_lp,wire_length_um,167878
 ldpc_top_eco,bench_codeword_interval_cycles,870.5
 ldpc_top_eco,bench_codeword_latency_cycles,5097
 ldpc_top_eco,bench_pass_cycles,580
