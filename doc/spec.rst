@@ -13,9 +13,12 @@ around the shared top logic. The block is built in ASAP7 with a core clock
 250 MHz (period 4.0 ns), which are asynchronous to each other. Release 2.0
 adds a second speed grade with ``core_clk`` at 1,200 MHz (833 ps) and the
 same function, ports, outlines and cycle latencies. The two are named grade
-1067 and grade 1200 (see `Speed grades`_). The ports, stream protocols and
-registers are specified in the interface specification, which also gives the
-outcome of every case where two requests meet.
+1067 and grade 1200 (see `Speed grades`_). Release 2.1 gates the clock of
+every memory macro of grade 1200 with that macro's own access enable, again
+with the same function, ports, outlines and cycle latencies (see `Memory
+clock gating`_). The ports, stream protocols and registers are specified in
+the interface specification, which also gives the outcome of every case
+where two requests meet.
 
 .. contents::
    :local:
@@ -2107,6 +2110,407 @@ engine and the changed top of release 1.2, and the engine and the top of
 release 2.0.
 
 
+Memory clock gating
+===================
+
+Release 2.1 is grade 1200 of release 2.0 with the clock of every memory
+macro gated by that macro's own access enable. The kit's memory models charge
+every edge of a clock pin whatever the enables say, so in release 2.0 each
+RAM drew its whole clock power in every cycle, and each register file did so
+on both of its clock pins. The memories drew 60.4 mW of the engine's 68.6 mW
+on the workload (run e13). Release 2.1 keeps the function of release 2.0,
+the failure flag included, with the same ports, pins, outlines, macro places,
+routing layers and limits, and every latency in cycles. Its configurations
+and build folders carry the name of the variant, ``1200_lp``. Elsewhere in
+this specification a figure of grade 1200 is of release 2.0 unless release
+2.1 is named.
+
+Gates and enables
+-----------------
+
+Each macro clock pin has a clock gate of its own inside the macro's wrapper.
+The gate's enable is the wrapper port that already drives the macro's access
+enable, and the enables are those of release 2.0, so each macro sees exactly
+the edges of its accesses. Every gate is an ICGx5, sized for the macro's
+clock pin of 25 fF. The clock-tree stage chooses its flavour (R, L or SL),
+since the three have the same footprint. An engine holds 18 gates and the top
+9, which makes 81 in the block.
+
+.. list-table:: Memory clock gates
+   :header-rows: 1
+   :widths: 8 22 7 8 15 16 24
+
+   * - level
+     - macro
+     - count
+     - clock pin
+     - gate
+     - enable (macro pin)
+     - accesses
+   * - engine
+     - received RAM (``ldpc_ram_256x64``)
+     - 5
+     - ``clk``
+     - ``u_clock_gate``
+     - ``enable`` (``ce_in``)
+     - decoding reads, load writes
+   * - engine
+     - decision RAM (``ldpc_ram_256x64``)
+     - 5
+     - ``clk``
+     - ``u_clock_gate``
+     - ``enable`` (``ce_in``)
+     - decoding reads, decision writes of flipped columns, load writes,
+       unload reads
+   * - engine
+     - syndrome register file (``ldpc_rf_64x64``)
+     - 4
+     - ``rclk``
+     - ``u_read_gate``
+     - ``read`` (``ren_in``)
+     - decoding reads
+   * - engine
+     - syndrome register file (``ldpc_rf_64x64``)
+     - 4
+     - ``wclk``
+     - ``u_write_gate``
+     - ``write`` (``wen_in``)
+     - syndrome writes
+   * - top
+     - staging RAM (``ldpc_ram_256x64``)
+     - 5
+     - ``clk``
+     - ``u_clock_gate``
+     - ``enable`` (``ce_in``)
+     - ``rd_`` writes, load reads
+   * - top
+     - output RAM (``ldpc_ram_256x64``)
+     - 4
+     - ``clk``
+     - ``u_clock_gate``
+     - ``enable`` (``ce_in``)
+     - collector writes, ``cd_`` reads
+
+Unlike the gates of the pipeline (see `Clock gating`_), a memory gate is not
+opened by reset, because no macro content is reset. Its test enable is tied
+low (see `Scan shift`_).
+
+Clock structure at the macros
+-----------------------------
+
+Behind a gate a macro clock pin is no longer on the clock net, and the tree
+builder would take the gate for a register. Release 2.1 therefore has
+clock-tree stages of its own for both levels, which find each macro through
+its gate. The gates are left off the clock net while the register tree is
+built, and each then joins that tree.
+
+Each gate is placed beside its macro clock pin, at the pin's height just
+outside the macro's halo. At the top it goes on the first row place within
+2 um that no fixed cell holds, searched away from the macro, and is fixed
+there, because the legalizer otherwise moves a gate that lands on a tap cell
+several rows away. The floorplan and target checks hold each gate's output
+within 3.228 um of its macro pin, which is the halo, 0.5 um of clearance, the
+gate's width and two rows.
+
+The gate then taps the register tree at the net that brings its macro pin
+nearest its target at both corners. The target is 15 ps ahead of the mean
+clock arrival of the pin's partner registers. For a read these are the
+registers that capture the macro's read data (C2 for the decoding reads), and
+for a write clock those that launch its write data and address. A macro pin
+ahead of its partners gives the read path more time and the macro inputs,
+whose hold times are long, more hold, while the macros' input setup paths
+have slack to spare. The candidates are the eight tree nets nearest the gate
+that the clock reaches at least 20 ps before the target, each with the three
+flavours of the gate. Each micron of tap counts as 0.2 ps of offset, because
+the estimate of a long tap missed its routed delay by up to 50 ps in the
+first of the attempts that led to run e16.
+
+.. list-table:: Memory clock pins of the engine as routed (run e16)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - engine
+   * - macro pin against its partners' mean, slow corner
+     - −19.7 to +3.8 ps
+   * - macro pin against its partners' mean, fast corner
+     - −11.7 to +2.8 ps
+   * - lead of the gate's clock pin over its macro pin
+     - 45 to 85 ps
+   * - farthest gate output from its macro pin (at most 3.228 um)
+     - 2.901 um
+
+The arrivals are those of ``make gates-engine-1200-lp`` on the router's
+extraction of the layout of run e16. At the top, the clock-tree stage of the
+layout of run t20 placed the RAM pins between −22.8 and −7.9 ps of their
+partners at the slow corner and between −17.5 and −2.4 ps at the fast
+corner, with the gates 44.3 to 63.5 ps ahead of their pins at the slow
+corner, on the flow's estimate. The top's pins were not measured on the
+routed layout, where the slack, hold and slew items of run t20 cover them.
+The floorplan checks of the layouts of runs e16 and t20 find the farthest
+gate output 2.901 um from its macro pin in the engine and 2.612 um at the
+top.
+
+Enable timing
+-------------
+
+A gate's latch needs its enable before the clock edge at the gate, which
+leads the macro pin by the gate's delay. While the clocks are ideal the layout
+cannot see that lead, so the constraints of release 2.1's layout
+(``sdc/ldpc_engine_1200_lp_func.sdc``, ``sdc/ldpc_top_1200_lp.sdc``) give
+every gate's clock pin a latency of −70 ps, the gate's delay into the 25 fF
+pin at the slow corner, and every macro clock pin a latency of 0. Once the
+tree is built it gives the lead itself. The enables are therefore timed with
+the lead from placement on.
+
+.. list-table:: Worst setup slack of the memory gate enables, engine, slow corner (run e16)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - placed
+     - clock tree
+     - global route
+     - routed
+   * - +32.5 ps
+     - +93.6 ps
+     - +70.7 ps
+     - +102.6 ps
+
+A decoding enable whose slack fell below +20 ps would have been registered one
+cycle earlier, which the bank schedule allows because it does not depend on
+the data. None did, at any stage, so no enable is registered early and every
+enable is that of release 2.0. The load and unload enables could not be
+formed a cycle early, because a load beat caught in the ``ld_`` pin
+registers is granted in the same cycle through the column compare, and an
+unload word likewise after the pin register of ``ul_ready``. They are timed
+with the lead as the others are, and no access moves by a cycle. The benches
+of runs e16 and t20 measure the latencies of release 2.0: a pass of 580
+cycles, an interval of 870.5 cycles and a six-pass latency of 5,097 cycles.
+
+Scan shift
+----------
+
+The test enable of every memory gate is tied low, so in the shift mode a gate
+passes the clock only in a cycle in which its enable is high. The enables come
+from registers on the chains, so a shift clocks a macro only where the
+shifted values happen to enable it.
+
+Enabled share
+-------------
+
+``make gating-check`` runs the workload bench for 384 codewords on the
+sources of release 2.1, with a monitor on every wrapper. It counts each
+macro clock pin's edges cycle by cycle against the wrapper's enable and the
+macro's accesses, and fails on an access without an edge, an edge without
+the enable or the access, and an unknown value. ``make gating-check-faults``
+requires it to fail with every RAM's gate tied open and with the received
+RAM's gate opened by the decoding reads alone. The table gives the share of
+cycles with an edge over the 338,378 cycles after the reset and over the
+330,790 cycles of the bench's throughput window, against the estimate that
+sized the power target. In each group the share of accessed, enabled and
+clocked cycles is the same.
+
+.. list-table:: Share of cycles with a macro clock edge, six-pass workload (``make gating-check`` on commit d4762f7)
+   :header-rows: 1
+   :widths: 34 8 18 20 20
+
+   * - group
+     - pins
+     - estimate
+     - after the reset
+     - throughput window
+   * - engine received RAM ``clk``
+     - 20
+     - 0.23
+     - 0.229
+     - 0.230
+   * - engine decision RAM ``clk``
+     - 20
+     - 0.27 to 0.33
+     - 0.264
+     - 0.265
+   * - engine syndrome register file ``rclk``
+     - 16
+     - 0.99
+     - 0.977
+     - 0.983
+   * - engine syndrome register file ``wclk``
+     - 16
+     - about 0.3
+     - 0.192
+     - 0.192
+   * - top staging RAM ``clk``
+     - 5
+     - 0.26
+     - 0.261
+     - 0.259
+   * - top output RAM ``clk``
+     - 4
+     - 0.33
+     - 0.291
+     - 0.294
+
+The check passed with the bench delivering every codeword at an interval of
+870.5 cycles, and both bad inputs failed on all 20 received RAM pins. The
+decision RAMs and the register files' write clocks are enabled less than
+estimated. After the syndrome pass they are written only for a column in
+which a bit flipped, and the workload flips few. The output RAMs take
+exactly two accesses for each delivered word, a write and a read, spread
+over four banks, which is 0.294 at an interval of 870.5 cycles.
+
+Power of release 2.1
+--------------------
+
+The figures below are the workload's at the typical corner and 833 ps, from
+each run's own table of instance power (``make power-groups-grade``). That
+table holds none of the memory power that the drop analyses add, which the
+sign-off command's own power figure includes (51.96 mW in run e16, of which
+22.36 mW are additions). All of them rest on the memories' typical-only
+models and are estimates. The engine's target is at most 45 mW and the
+block's at most 200 mW, against estimates of about 36 mW and 160 mW before
+layout. Release 2.1 meets both, with 29.6 mW and 131.7 mW.
+
+.. list-table:: Engine power by group on the workload, mW (estimates)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - group
+     - release 2.0 (run e13)
+     - release 2.1 (run e16)
+   * - memories
+     - 60.4
+     - 21.5
+   * - clock network
+     - 1.8
+     - 1.5
+   * - registers
+     - 3.4
+     - 3.5
+   * - other logic
+     - 2.9
+     - 3.0
+   * - engine
+     - 68.6
+     - 29.6
+
+.. list-table:: Block power by group on the workload, mW (estimates)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - group
+     - release 2.0 (runs t17, e13)
+     - release 2.1 (runs t20, e16)
+   * - top's memories
+     - 30.6
+     - 8.1
+   * - top's clock network
+     - 1.6
+     - 1.4
+   * - top's registers
+     - 1.9
+     - 1.9
+   * - top's other logic
+     - 1.8
+     - 1.8
+   * - four engines
+     - 274.6
+     - 118.4
+   * - block
+     - 310.5
+     - 131.7
+
+The drop analyses keep the requirements' figures of at least 3 mW for each
+256x64 and 2 mW for each 64x64 macro. Each level's power table of release 2.1
+raises every 256x64 by what the lowest of that level lacks of 3 mW in the
+level's own power run. The engine adds 2.236 mW, set by
+``u_banks.g_bank[3].u_received`` at 0.765 mW (run e16), and the top adds
+2.142 mW, set by ``u_dispatcher.g_staging[0].u_ram`` at 0.859 mW (run t20).
+The register files draw over 2 mW (the lowest 3.317 mW in run e16) and get
+nothing. ``make macro-power-grade`` holds both runs to these tables. With
+these additions the engine's drop is 0.51% on VDD and 0.49% on VSS against
+2.0% (run e16). The sign-off command reads the top's drop as 2.18% on VDD and
+on VSS against 1.0% (run t20), at the four engine nodes alone, for the cause
+given in `Power`_. The top flow's own estimate (``make ir-top-grade``), with
+each joint's current from run e16 and the top's cells at the power of run t20
+with every RAM at its floor, reads 0.36% and 0.34%, and 0.87% and 0.83% with
+the engine's drop. The power tables of releases 1.2 and 2.0 add nothing and
+stay as they were.
+
+Files of release 2.1
+--------------------
+
+Release 2.1 is built from the sources of release 2.0. A copy of ``rtl/`` and
+``tb/`` is made in ``build/ldpc_top_1200_lp/source``, and the patches of
+``eco/failure_flag`` and then ``patches/memory_clock_gating`` are applied to
+it. The sign-off configurations include the locked limits of grade 1200, and
+sign-off reads the constraints of release 2.0, since it propagates the clocks
+and needs no lead at the gates.
+
+.. list-table:: Files of grade 1200 by release
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - RTL patches
+     - ``eco/failure_flag``
+     - ``eco/failure_flag``,
+       ``patches/memory_clock_gating/0001-memory-clock-gates.patch``
+   * - engine design file
+     - ``designs/ldpc_engine_1200.json``
+     - ``designs/ldpc_engine_1200_lp.json``
+   * - top sources
+     - ``build/ldpc_top_1200/source``
+     - ``build/ldpc_top_1200_lp/source``
+   * - layout constraints
+     - ``sdc/ldpc_engine_1200_func.sdc``, ``sdc/ldpc_top_1200.sdc``
+     - ``sdc/ldpc_engine_1200_lp_func.sdc``, ``sdc/ldpc_top_1200_lp.sdc``,
+       each reading release 2.0's and adding the gates' lead
+   * - sign-off constraints
+     - ``sdc/ldpc_engine_1200_func.sdc``, ``sdc/ldpc_engine_shift.sdc``,
+       ``sdc/ldpc_top_1200.sdc``
+     - the same
+   * - sign-off configurations
+     - ``signoff/ldpc_engine_1200.toml``, ``signoff/ldpc_top_1200.toml``
+     - ``signoff/ldpc_engine_1200_lp.toml``,
+       ``signoff/ldpc_top_1200_lp.toml``
+   * - locked limits
+     - ``signoff/ldpc_engine_1200.limits.toml``,
+       ``signoff/ldpc_top_1200.limits.toml``
+     - the same
+   * - power tables
+     - ``signoff/ldpc_engine.power.toml``,
+       ``signoff/ldpc_top_1200.power.toml``, adding nothing
+     - ``signoff/ldpc_engine_1200_lp.power.toml``,
+       ``signoff/ldpc_top_1200_lp.power.toml``, written by
+       ``make power-tables`` from each level's power run
+   * - flow
+     - ``flow/grade_1200.mk``, ``flow/ldpc_top/top_1200.mk`` and the
+       grade's stages
+     - ``flow/grade_1200_lp.mk``, the clock-tree stages
+       ``flow/clock_tree_lp.tcl`` and ``flow/ldpc_top/clock_tree_lp.tcl``
+       with ``flow/memory_gates.tcl``, the global routing stages
+       ``flow/global_route_lp.tcl`` and ``flow/ldpc_top/global_route_lp.tcl``,
+       the stage wrappers ``flow/lp_stage.tcl`` and
+       ``flow/ldpc_top/lp_stage.tcl`` with ``flow/port_reference.tcl``, and
+       the threshold-voltage hook ``flow/ldpc_top/grade_vt_lp.tcl``
+   * - builds
+     - ``build/ldpc_engine_1200``, ``build/ldpc_top_1200``
+     - ``build/ldpc_engine_1200_lp``, ``build/ldpc_top_1200_lp``
+   * - make targets
+     - ``engine-1200``, ``top-1200``, ``checks-1200``, ``signoff-1200``
+     - ``engine-1200-lp``, ``top-1200-lp``, ``checks-1200-lp``,
+       ``signoff-1200-lp``
+
+The stage wrappers make the port budgets of every stage count from the
+registers that sign-off picks under the stage's parasitics, and the hold
+repair at global routing and at the engine's clock tree keeps a margin of 16
+ps, which is also the floor of the top's threshold-voltage hook. From release
+2.1 ``make signoff`` rebuilds and signs off releases 1.2 and 2.1 from one
+checkout, and release 2.0 keeps its own target, ``make signoff-1200``.
+
+
 Verification
 ============
 
@@ -2188,6 +2592,59 @@ requirements assume (see `Power`_).
 Sign-off status
 ===============
 
+In release 2.1, grade 1200 with gated memory clocks, the engine is signed
+off: its whole run e16 on ``signoff/ldpc_engine_1200_lp.toml`` ended SIGNOFF
+PASS with 29 checks passed. The top's whole run t20 on
+``signoff/ldpc_top_1200_lp.toml`` ended SIGNOFF FAIL on its IR drop alone,
+2.18% on VDD and on VSS against 1.0%, which the pending row
+``ldpc_top_1200_lp:ir``, added while the run went on, lists as a fault of the
+command (see `Power`_). Its other 29 checks passed, the ``levels`` check on
+e16 and the seven faults of the failure flag among them, and four were not
+applicable (frozen, antenna, rebuilt, record).
+
+.. list-table:: Whole runs of release 2.1
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - engine (run e16)
+     - top (run t20)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on ``ir`` alone
+   * - setup slack, slow corner
+     - +47.3 ps
+     - +44.3 ps (``cd_ready`` to the output read pointer)
+   * - hold slack, fast corner
+     - +14.2 ps
+     - +12.2 ps (``csr_wdata[6]`` to FLIP_TARGET)
+   * - largest port register offset (at most 41.65 ps)
+     - 29.3 ps
+     - 17.9 ps
+   * - static IR drop, VDD / VSS
+     - 0.51% / 0.49% (at most 2.0%)
+     - 2.18% / 2.18% (at most 1.0%)
+   * - routed utilization without spares (56% within one point)
+     - 56.5%
+     -
+   * - mutants, all / control (at least 85% / 70%)
+     - 93.3% / 95%
+     - 96.7% / 95%
+   * - bench: pass, interval, six-pass latency (cycles)
+     - 580, 870.5, 5,097
+     - 580, 870.5, 5,097
+   * - workload power without the additions, typical corner (estimates)
+     - 29.6 mW
+     - 131.7 mW for the block
+
+Of the project's own checks of release 2.1 (``make checks-1200-lp``), the
+gating check with its bad inputs (see `Enabled share`_), the floorplan checks
+of the gates' places, the top's own drop estimate and the macro power
+check (``make macro-power-grade`` on runs e16 and t20, with its bad inputs
+failing) were run on these layouts. The scan shift, the four-state reset
+simulation, flat timing and the spare lists of release 2.1 have no recorded
+run yet.
+
 In release 2.0, grade 1200, the engine is signed off: its whole run e13 on
 ``signoff/ldpc_engine_1200.toml`` ended SIGNOFF PASS with 29 checks passed.
 The grade's top, run t17 on ``signoff/ldpc_top_1200.toml``, passed every
@@ -2222,6 +2679,11 @@ run t11.
    * - item
      - figure
      - what is missing
+   * - top IR drop, release 2.1
+     - 2.18% / 2.18% by the sign-off command, which joins each engine
+       through one node, and 0.36% / 0.34% by the top flow's estimate
+       with every RAM at its floor (run t20)
+     - a sign-off analysis that draws each engine's current at its joints
    * - top IR drop, release 2.0
      - 2.87% / 2.88% by the sign-off command, which joins each engine
        through one node, and 0.54% / 0.56% by the top flow's estimate
