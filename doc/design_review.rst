@@ -404,3 +404,120 @@ reset of 16 cycles lasting 13.3 ns against the 12.8 ns that the register
 domain needs (12.9 ns with a bound of 937 ps), an IR drop of about 1.0% in
 the engine and 0.76% at the top, both estimates, and the ``rd_ready``,
 ``scan_out`` and engine boundary paths.
+
+Release 2.1 gates the clock of every memory macro of grade 1200 with that
+macro's own access enable (specification, Memory clock gating). Its plan
+had a review of its own, by a reviewer who read the requirements, the plan's
+release 2.1 section, the memory wrappers, the bank, load and unload logic,
+the clock-tree and power scripts of release 2.0, records e12 and t17, and
+the kit's memory and clock-gate models, and worked workload, reset, shift
+and budget cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 26 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A macro clock pin is 25 fF. A gate of the pipeline's size, an
+       ICGx1, drives it with 186 ps of delay and a 371 ps slew at the slow
+       corner, over the cell's limit of 320 ps, and the tree builder adds no
+       buffer to a net with one sink. Release 2.0's clock-tree stage finds the memories as bare pins
+       on ``core_clk``'s net, so behind a gate they are dropped without a
+       message and the gate joins the register tree as an ordinary sink. The
+       macro pins then arrive 186 ps late at the slow corner, the C1 read
+       path falls from +142.9 ps to about −52 ps, and every macro input with
+       less than 79 ps of hold fails at the fast corner.
+     - serious
+     - Every memory gate is an ICGx5, sized for the pin (about 66 ps and
+       82 ps of slew at the slow corner). The variant has clock-tree stages
+       of its own, which leave the gates off the clock net while the tree is
+       built, place each gate beside its macro pin and tap it on the register
+       tree where the macro pin arrives 15 ps ahead of its partner registers
+       at both corners. Release 2.0's scripts stay as they are.
+     - the gate report of run e16 (``make gates-engine-1200-lp``), the
+       floorplan and target checks of each gate's place, and the slack, hold
+       and slew items of the whole runs of both levels
+     - passed: every slack, hold and slew item of runs e16 and t20 passes
+       (setup +47.3 and +44.3 ps at the slow corner, hold +14.2 and
+       +12.2 ps at the fast one). The engine's routed pins lie −19.7 to
+       +3.8 ps from their partners at the slow corner and −11.7 to +2.8 ps
+       at the fast one (run e16), and the top's RAM pins −22.8 to −7.9 ps
+       and −17.5 to −2.4 ps at the clock tree of run t20's layout, on the
+       flow's estimate. The farthest gate stands
+       2.901 um from its pin in the engine and 2.612 um at the top, within
+       3.228 um
+   * - P2
+     - Placed timing uses ideal clocks, so the gate's clock pin and the
+       macro's both arrive at 0. An enable with +25 ps after placement is
+       kept, and falls to about −45 ps once the tree puts the gate 70 ps
+       ahead of its macro pin.
+     - moderate
+     - The layout constraints of the variant give every gate's clock pin a
+       latency of −70 ps while the clocks are ideal, and the enables are
+       judged with that lead at placement and again after the clock tree.
+     - the memory gate enables' class of ``make classes-engine-1200-lp`` at
+       placement, clock tree, global routing and routed, in run e16
+     - passed: +32.5, +93.6, +70.7 and +102.6 ps in run e16, never under
+       the +20 ps at which a decoding enable is registered a cycle earlier,
+       so none is
+   * - P3
+     - A load beat caught in the pin register of ``ld_`` is granted in the
+       same cycle through the ten-bit column compare, and an unload word
+       likewise after the pin register of ``ul_ready``. An enable registered
+       a cycle earlier would need the port straight from its pin, against
+       the rule of a register next to every engine pin, and a write delayed
+       instead would move a locked latency.
+     - moderate
+     - Only a decoding enable may be registered a cycle early. The load and
+       unload enables are timed with the gates' lead from placement on, and
+       a failing one would take a wider enable of fewer terms (the unit's
+       request for the bank before arbitration). No access moves by a cycle.
+     - the latencies of the locked bench, and ``make gating-check``, which
+       compares each macro clock pin's edges with its enable and with the
+       macro's accesses on the workload
+     - passed: no enable fell under +20 ps, so none was widened or
+       registered early, and every run of the locked bench passes in run
+       t20, with a pass of 580 cycles, an interval of 870.5 and a six-pass
+       latency of 5,097 in runs e16 and t20. ``make gating-check`` passed
+       on 384 codewords of commit d4762f7, and its two bad inputs failed
+   * - P4
+     - One table of added macro power served every release, and the engine's
+       and the top's power files were shared by releases 1.2 and 2.0. A
+       gated RAM draws about 0.87 mW and needs 2.13 mW added for the drop
+       analysis. In the shared table that lifts every RAM of releases 1.2
+       and 2.0 to about 5.2 mW, and left out it runs release 2.1's drop
+       analysis at a third of the requirements' 3 mW. The sign-off command
+       also adds the additions into its power figure, so release 2.1's engine
+       would read about 57 mW against its target of 45 mW.
+     - moderate
+     - The additions are kept by configuration. Release 2.1 has power tables
+       of its own, written from each level's power run, and the scripts that
+       write and check the tables and the top's own drop estimate take the
+       configuration. The power targets are read from each run's table of
+       instance power, which holds no additions.
+     - the macro power checks of each release, unchanged for releases 1.2
+       and 2.0, and the power record of release 2.1
+     - passed: the tables of releases 1.2 and 2.0 regenerate byte for
+       byte with the macro power and drop figures of record c04 (commit
+       04deafc). Release 2.1's tables add 2.236 mW to each RAM of the
+       engine and 2.142 mW at the top, ``make macro-power-grade`` passes
+       on runs e16 and t20 with its bad inputs failing, and the power
+       figures without the additions are 29.6 mW for the engine (run e16)
+       and 131.7 mW for the block (run t20)
+
+The reviewer also worked these through and found them sound. The power
+recomputed from the models (2.69 pJ a clock cycle a pin, 3.23 mW a pin at
+1.2 GHz) gives 60.0 mW for the memories of release 2.0's engine, about
+27.3 mW for those of release 2.1's engine and 9.6 mW for those of its top,
+about 160 mW for the block and about 4.3 mW for a register file. The
+15.8 um\ :sup:`2` left under the engine's 57.0% holds the gates. The gate
+enables equal the macros' own enables in reset, in scan shift, in an idle
+engine, where a load or an unload meets a decoding access, and in the first
+cycle after a reset. The register files' reuse distances of 13 and 7 cycles
+stay above their five-cycle latency with separate read and write gates.
