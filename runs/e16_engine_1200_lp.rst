@@ -115,6 +115,14 @@ own lead after it (``make classes-engine-1200-lp``). None falls below
      - +70.7
      - +102.6
 
+The C1 bank multiplexer class, which e12 gave at +142.9 ps routed, is
+bounded by the bank select ``u_banks.c1_bank`` fanning out to the 5:1
+multiplexers of 128 bits, not by the macros: +75.9 ps here, after a longer
+buffer chain on the select. The paths launched by the macros themselves, to
+C2 and to the unload entries, keep +193.8 ps at the slow corner (release
+2.0: +227.2 ps) and +172.6 ps of hold at the fast corner (+183.9 ps), by
+the flow's timer on the router's extraction.
+
 Sign-off
 --------
 

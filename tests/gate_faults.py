@@ -32,7 +32,7 @@ def move(lines, gate, shift):
     for index, line in sections(lines, "COMPONENTS"):
         words = line.split()
         if len(words) > 1 and words[0] == "-" and plain(words[1]) == gate:
-            place = re.search(r"\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
             if not place:
                 sys.exit(f"{gate} is not placed on the line that names it")
             x = int(place.group(1)) + round(shift * units)
