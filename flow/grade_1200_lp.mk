@@ -198,3 +198,14 @@ ir-top-grade:
 	  $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(POWER_TOP_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(POWER_TOP_BUILD)/ir_drop.log; exit 1; }
 	cat $(POWER_TOP_BUILD)/reports/ir_drop.rpt
+
+# worst slack into the top's memory gate enables at each stage
+.PHONY: gates-top-1200-lp
+gates-top-1200-lp:
+	for stage in 4_place 5_cts 6_groute final; do \
+	  GATE_STAGE=$$stage TOP_BUILD=$(LP_TOP_BUILD) TOP_PIN_SOURCE=$(TOP_1200_PIN_SOURCE) ENGINE_LEF=$(LP_ENGINE_BUILD)/ldpc_engine.lef \
+	    ENGINE_LIB=$(LP_ENGINE_BUILD)/ldpc_engine_slow.lib TOP_SDC=sdc/ldpc_top_1200_lp.sdc TOP_STAGE=flow/ldpc_top/gate_enables.tcl \
+	    $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(LP_TOP_BUILD)/gates_$$stage.log 2>&1 \
+	    || { tail -20 $(LP_TOP_BUILD)/gates_$$stage.log; exit 1; }; \
+	  cat $(LP_TOP_BUILD)/reports/$${stage}_gate_enables.rpt; \
+	done

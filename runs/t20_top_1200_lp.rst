@@ -77,6 +77,26 @@ as a 'tool:' row. The own estimate (``make ir-top-grade``) takes each
 joint's current from e16 and the top's cells from t20 with the RAMs at
 3 mW.
 
+The top's enables come from registers (the collector's and the
+dispatcher's bank enables), so they keep a wide margin at every stage
+(``make gates-top-1200-lp``, worst setup at the slow corner):
+
+.. list-table:: Memory gate enables of the top (ps)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - placed, 70 ps lead
+     - tree
+     - global route
+     - routed
+   * - +281.3
+     - +290.9
+     - +344.3
+     - +355.7
+
+The worst is ``u_collector.bank_enable[1]`` into the gate of
+``g_output[1]`` at every stage.
+
 The mutant draws hit no memory gate. Survivors 18 (the result-pending
 reset condition) and 105 (``c4_any_flip``) are those of release 2.0.
 
