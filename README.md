@@ -8,120 +8,145 @@ cycle. The top level stages codewords from the flash channel sequencer, hands
 each to an engine and returns the corrected data, in arrival order, with its
 pass count and fail flag. It is built in ASAP7 in two levels, `ldpc_engine`
 and `ldpc_top`, with a 250 MHz register clock, in two speed grades of the same
-function, ports and outline: release 1.2 with a 1,067 MHz core clock and
-release 2.0 with a 1,200 MHz core clock for the 2,400 MT/s NAND interface.
+function, ports and outline. The releases in use are 1.2, with a 1,067 MHz
+core clock, and 2.1, with a 1,200 MHz core clock for the 2,400 MT/s NAND
+interface, whose memory macros are clocked only in the cycles that access
+them. Release 2.0, the same grade without memory clock gating, keeps its own
+targets.
 
-![ldpc_top of release 2.0, routed, with its spare clusters framed](doc/images/top_1200_routed.png)
+![ldpc_top of release 2.1, routed, with its spare clusters framed](doc/images/top_1200_lp_routed.png)
 
-The picture is the top of release 2.0 (run t17), drawn by
-`flow/spare_image.py` (`make image-top-1200`). Release 1.2's changed top is
-in `doc/images/top_routed.png`, and the engines of both grades in
-`doc/images/engine_routed.png` and `doc/images/engine_1200_routed.png`.
+The picture is the top of release 2.1 (run t22), drawn by
+`flow/spare_image.py` (`make top-1200-lp`). Its engine is in
+`doc/images/engine_1200_lp_routed.png`, release 2.0's top and engine in
+`doc/images/top_1200_routed.png` and `doc/images/engine_1200_routed.png`,
+and release 1.2's in `doc/images/top_routed.png` and
+`doc/images/engine_routed.png`.
 
-**Status of release 2.0, the 1,200 MHz grade: the engine is signed off; the
-top is not, on one item.** Release 2.0 is built from release 1.2's sources
-(the failure flag included) in a copy of its own whose clock is 833 ps, with
-its own constraints (`sdc/grade_1200.tcl` sets the period) and sign-off
-configurations, on release 1.x's outlines, pins, memory places and grid. The
-engine's whole run ends SIGNOFF PASS (run e13), and the top's ends SIGNOFF
-OPEN (run t17) on the static IR drop alone, which the sign-off command reads
-at 2.87% against 1.0% for the cause it has in release 1.x (pending row
-`ldpc_top_1200:ir`, with the project's own estimate of 0.56% standing in).
-No RTL change was needed: the grade closed with its own synthesis, the
-flow's threshold-voltage repair and, at the top, LVT and SLVT on the
-`cd_ready` cone.
+**Status of release 2.1: the engine is signed off; the top is not, on one
+item.** Release 2.1 gates the clock of each of the 65 memory macros with the
+access enable that the macro already receives (specification, Memory clock
+gating). It is built from release 2.0's sources with the patches of
+`patches/memory_clock_gating/`, on release 2.0's outlines, pins, macro
+places and grid, at 833 ps. The engine's whole run ends SIGNOFF PASS (run
+e16). The top's ends SIGNOFF OPEN (run t22) on the static IR drop alone,
+which the sign-off command reads at 2.18% against 1.0% for the cause it has
+in releases 1.x and 2.0 (pending row `ldpc_top_1200_lp:ir`, with the
+project's own estimate of 0.36% standing in). The block draws 131.7 mW on
+the workload against release 2.0's 310.5 mW, and every latency in cycles
+is unchanged.
 
 **Release 1.2, the 1,067 MHz grade, stays as it was signed off**: the engine
 passes (run e09) and the changed top ends SIGNOFF OPEN on its IR drop alone
-(run t14). Both grades are rebuilt and signed off by one `make signoff` from
-a clean checkout of commit 735d787 (record c04). The figures below come from
-the runs named, on that commit's sources.
+(run t14). Releases 1.2 and 2.1 are rebuilt and signed off by one
+`make signoff` from a clean checkout (record c05). The figures below come
+from the runs named.
 
 ## Targets and results
 
 Records of every run are in `runs/` (`runs/runs.csv` lists them, and
-`runs/signoff.csv` holds the recorded figures of e09, t11, t14, e13 and t17).
-Power, IR drop and macro power rest on the fake SRAMs' typical-only models
-and are estimates. Where the two grades' limits differ, the limit column
-gives release 1.2's first. Release 1.2's changes from release 1.1 are in
-record t14 and the integration notes.
+`runs/signoff.csv` holds the recorded figures of e09, t11, t14, e13, t17,
+e16 and t22). Power, IR drop and macro power rest on the fake SRAMs'
+typical-only models and are estimates. Where the two grades' limits differ,
+the limit column gives release 1.2's first. Release 1.2's changes from
+release 1.1 are in record t14 and the integration notes, and release 2.0's
+figures in records e12, t17 and the specification's section Speed grades.
 
-| target | limit | release 1.2, 1,067 MHz | release 2.0, 1,200 MHz | runs (1.2; 2.0) |
+| target | limit | release 1.2, 1,067 MHz | release 2.1, 1,200 MHz | runs (1.2; 2.1) |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 937 ps; 833 ps | engine +44.8 ps, top +65.6 ps, flat +37.7 ps | engine +46.1 ps, top +34.8 ps, flat +34.9 ps | e09, t14; e13, t17; flat timing of `make signoff` |
-| hold at SS and FF, 10 ps | 0 | engine +14.2 ps, top +15.0 ps, flat +14.2 ps | engine +16.2 ps, top +4.5 ps, flat +4.5 ps | same |
-| flat timing in scan shift, 10 ns | 0 | setup +361.3 ps at SS, hold +14.2 ps at FF | setup +373.3 ps at SS, hold +4.5 ps at FF | flat timing |
-| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | met in both modes | t14; t17 |
-| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns outside | met from the mean register arrival | met, with 428 ps and 288 ps inside | t14; t17 (sdc, slack) |
-| crossings and reset inputs bounded to one `core_clk` period | 937 ps; 833 ps | met | met | t14; t17 (crossings, constrained) |
-| engine boundary and scan ports in `func` (project's budgets) | 468.5 and 187.4 ps; 416.5 and 166.6 ps | met | met | e09, t14; e13, t17 |
-| engine outline | 56% utilization, aspect within 1.5, at most 13,398 um2 | 56.3% routed without spares, 1.492, 141.372 by 94.770 um | 56.6% routed without spares (51.4% placed), same outline, pins and memory places | e09; e13, `make check-routed-engine` |
-| top outline | 2:1, channels of 12 um, at most 89,617 um2 | 423.36 by 211.68 um, channels 11.96 to 12.00 um | the same outline, channels and pins | t14; t17, `scripts/check_top_floorplan.py`, `make handoff-grade-compare` |
-| cells | engine 28,000, top 18,000 | engine 10,646, top 4,948 synthesized | engine 10,644, top 4,938 synthesized | e09, t14; e13, t17 |
-| spare cells | about 1.5% of placed cells, every logic cell within about 25 um of a complete cluster | engine 240 (1.65%), top 198 (2.27%), 6 used by the change | engine 224 (1.53%), top 180 (2.06%) | `make check-spares-eco`; `make checks-1200` |
-| decap | free row space filled | engine 8,778 cells (23.1 pF), top 77,636 (389.4 pF) | engine 8,770 cells (23.0 pF), top 77,540 (388.9 pF) | `make decap-summary` |
-| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | the same | e09, t14; e13, t17 (routing) |
-| SLVT share | 32% of instances | 2.5% of the chip's | 6.1% of the chip's (engine 6.2%, top 5.3%) | targets of `make signoff` |
-| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.56% / 2.56% by the command (open, "tool:"), 0.49% / 0.67% by the own estimate | engine 1.01% / 0.96%; top 2.87% / 2.88% by the command (open, "tool:"), 0.54% / 0.56% by the own estimate; sum 1.55% / 1.52% with the estimate | e09, t14; e13, t17, `make ir-top-1200` |
-| macro power on the workload | 3 mW a 256x64, 2 mW a 64x64 | lowest 3.010 mW and 5.874 mW | lowest 3.371 mW and 6.591 mW | `scripts/macro_power.py check` |
-| block power on the workload, typical corner | | 276.4 mW, engine 61.1 mW | 310.5 mW, engine 68.6 mW | t14, e09; t17, e13 |
+| core clock, setup at SS with 5% OCV and 30 ps | 937 ps; 833 ps | engine +44.8 ps, top +65.6 ps, flat +37.7 ps | engine +47.3 ps, top +44.3 ps, flat +46.4 ps | e09, t14; e16, t22; flat timing of `make signoff` |
+| hold at SS and FF, 10 ps | 0 | engine +14.2 ps, top +15.0 ps, flat +14.2 ps | engine +14.2 ps, top +12.2 ps, flat +9.6 ps | same |
+| flat timing in scan shift, 10 ns | 0 | setup +361.3 ps at SS, hold +14.2 ps at FF | setup +291.5 ps at SS, hold +9.6 ps at FF | flat timing |
+| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | met in both modes | t14; t22 |
+| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns outside | met from the mean register arrival | met, with 428 ps and 288 ps inside | t14; t22 (sdc, slack) |
+| crossings and reset inputs bounded to one `core_clk` period | 937 ps; 833 ps | met | met | t14; t22 (crossings, constrained) |
+| engine boundary and scan ports in `func` (project's budgets) | 468.5 and 187.4 ps; 416.5 and 166.6 ps | met | met | e09, t14; e16, t22 |
+| engine outline | 56% utilization (2.1: at most 57.0%), aspect within 1.5, at most 13,398 um2 | 56.3% routed without spares, 1.492, 141.372 by 94.770 um | 56.5% routed without spares, release 2.0's outline, pins and memory places | e09; e16, `make check-routed-engine` |
+| top outline | 2:1, channels of 12 um, at most 89,617 um2 | 423.36 by 211.68 um, channels 11.96 to 12.00 um | the same outline, channels and pins | t14; t22, `scripts/check_top_floorplan.py`, `make handoff-lp-compare` |
+| memory clock gates beside their macro pins | every gate within 3.228 um | none | engine 18, farthest 2.901 um; top 9, farthest 2.612 um | `make check-routed-engine`, `make check-routed-top-1200` |
+| cells | engine 28,000, top 18,000 | engine 10,646, top 4,948 synthesized | engine 10,682, top 4,915 synthesized | e09, t14; e16, t22 |
+| spare cells | about 1.5% of placed cells, every logic cell within about 25 um of a complete cluster | engine 240 (1.65%), top 198 (2.27%), 6 used by the change | engine 256 (1.74%), top 207 (2.38%) | `make check-spares-eco`; `make checks-1200-lp` |
+| decap | free row space filled | engine 8,778 cells (23.1 pF), top 77,636 (389.4 pF) | engine 8,743 cells, top 77,641 | `make decap-summary` |
+| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | the same | e09, t14; e16, t22 (routing) |
+| SLVT share | 32% of instances | 2.5% of the chip's | 8.6% of the chip's (engine 8.9%, top 6.7%) | targets of `make signoff` |
+| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.56% / 2.56% by the command (open, "tool:"), 0.49% / 0.67% by the own estimate | engine 0.51% / 0.49%; top 2.18% / 2.18% by the command (open, "tool:"), 0.36% / 0.34% by the own estimate; sum 0.87% / 0.83% with the estimate; each gated RAM raised to its 3 mW floor | e09, t14; e16, t22, `make ir-top-grade` |
+| macro power for the drop analysis | 3 mW a 256x64, 2 mW a 64x64 | lowest 3.010 mW and 5.874 mW | RAMs at their floor with 2.236 mW (engine) and 2.142 mW (top) added a RAM by each level's own table; register files at least 3.317 mW | `make macro-power-grade` |
+| engine power on the workload, typical corner, without additions | 2.1: at most 45 mW | 61.1 mW | 29.6 mW (release 2.0: 68.6 mW) | e09; e16 (e13), `make power-groups-grade` |
+| block power on the workload, typical corner, without additions | 2.1: at most 200 mW | 276.4 mW | 131.7 mW (release 2.0: 310.5 mW) | t14; t22 (t17) |
+| block power by group, memories / clock / registers / logic | | | 94.2 / 7.6 / 16.0 / 13.9 mW (release 2.0: 272.4 / 8.9 / 15.7 / 13.5 mW) | t22, e16 (t17, e13) |
+| memory clock edges on the workload, share of cycles | plan: received 0.23, decision 0.27 to 0.33, register file read 0.99 and write about 0.3, staging 0.26, output 0.33 | every cycle | received 0.230, decision 0.265, register file read 0.983 and write 0.192, staging 0.259, output 0.294 | `make gating-check` |
 | pass turnaround | 584 cycles | 580 | 580 | bench (`FIGURE pass_cycles`) |
-| codeword interval, six passes | 876 cycles | 870.5 (5.02 GB/s) | 870.5 (5.65 GB/s) | bench (`FIGURE codeword_interval_cycles`), t14; t17 |
+| codeword interval, six passes | 876 cycles | 870.5 (5.02 GB/s) | 870.5 (5.65 GB/s) | bench (`FIGURE codeword_interval_cycles`), t14; t22 |
 | codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | 5,097 | bench (`FIGURE codeword_latency_cycles`) |
 | codeword latency, 1 to 15 passes | 580P + 1,106 to the first `cd_` beat, 580P + 1,617 to the last | exactly as specified | exactly as specified | bench run `passes` |
 | 256x128 instances | none | none | none | `scripts/memlist.py check` |
-| scan chains | every flop but the spares, at most 1,000 a chain | 24 chains, longest 674, all shift; 141 spare flops off the chains | 24 chains, longest 674, all shift; 132 spare flops off the chains | scan shift of `make signoff` |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | e09, t14; e13, t17 |
-| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | engine 90% and 95%, top 97% and 95% | e09, t14; e13, t17 |
-| faults of the failure flag | each fails the bench | 7 of 7 | 7 of 7 | record f01 |
+| scan chains | every flop but the spares, at most 1,000 a chain | 24 chains, longest 674, all shift; 141 spare flops off the chains | 24 chains, longest 674, all shift; 151 spare flops off the chains | scan shift of `make signoff` |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | e09, t14; e16, t22 |
+| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | engine 93% and 95%, top 97% and 95% | e09, t14; e16, t22 |
+| faults of the failure flag | each fails the bench | 7 of 7 | 7 of 7 | record f01; t22 |
 
 ## Closed and open
 
-Closed in release 2.0: every check of the sign-off command at the grade's
-engine (SIGNOFF PASS, e13), and every check but IR drop at the grade's top
-(t17), its `levels` check on e13 and the seven faults of the failure flag
-included; the bench at 833 ps with every codeword latency of the
-specification to the cycle; on both levels of the grade, the scan shift
-through every chain, the four-state reset simulation of the grade's patched
-RTL, flat timing in both modes at SS and FF at 833 ps, the spare clusters
-against their definition and the grade's own lists, the floorplan and scan
-targets, the SLVT share and each memory macro's power (`make checks-1200`);
-the outlines and pins of release 1.x, which the grade's abstracts repeat
-byte for byte (`make handoff-grade-compare`).
+Closed in release 2.1: every check of the sign-off command at the engine
+(SIGNOFF PASS, e16), and every check but IR drop at the top (t22), its
+`levels` check on e16 and the seven faults of the failure flag included;
+the bench at 833 ps with every codeword latency of the specification to the
+cycle; on both levels, the scan shift through every chain, the four-state
+reset simulation of the patched RTL, flat timing in both modes at SS and FF,
+the floorplan and target checks with each memory gate beside its pin, the
+spare clusters against their definition and their own lists, each memory's
+power against the level's own table, both drop estimates, and the gating
+check with its two bad inputs (`make checks-1200-lp`); the engine's power of
+29.6 mW against 45 mW and the block's 131.7 mW against 200 mW. The findings
+of the review of release 2.0 are traced: the models' output arcs read
+within 1% of flat timing once the output pin's own capacitance is counted
+(record h04), `csr_ack`'s clock to output follows each layout's register
+reset tree and both figures are right for their release (integration
+notes), the flow's port budgets count from the registers that sign-off
+picks in every port group at both levels of release 2.1, and its hold
+margin of 16 ps follows from the estimate's measured gap (record t21).
 
 Closed in release 1.2, as before: every check at the engine (e09), and every
 check but IR drop at the changed top (t14), its `frozen`, `equiv`, `rtl` and
 `levels` checks included, with the project's own checks on both
-(`make checks-eco`), and now the seven faults of the flag (record f01).
+(`make checks-eco`) and the seven faults of the flag (record f01).
 
 Open:
 
-- Top IR drop in both grades (`ldpc_top_1200:ir`, `ldpc_top_eco:ir`, and
-  `ldpc_top:ir` for the release 1.1 top, a fault of the command). The
-  sign-off command (1.6d) joins each engine's whole current to the middles
-  of its M6 pins through one node, so it counts again the engine's own M6
-  detour to its joints. It reads 2.87% and 2.88% on the grade's top, where
-  each engine draws 68.6 mW, and 2.56% on release 1.2's, and only the four
-  engine nodes exceed 1.0% in its map. With each joint's current from the
-  engine's own run and the top's cells at their workload power, the top
-  flow's estimate reads 0.54% and 0.56% in release 2.0
-  (`make ir-top-1200`) and 0.49% and 0.67% in release 1.2, against the
-  top's 1.0% (records t11, t14, t17).
-- The top's spare cells are 2.06% of its placed cells in release 2.0 and
+- Top IR drop in every release (`ldpc_top_1200_lp:ir`, `ldpc_top_1200:ir`,
+  `ldpc_top_eco:ir`, and `ldpc_top:ir` for the release 1.1 top, a fault of
+  the command). The sign-off command (1.6d) joins each engine's whole
+  current to the middles of its M6 pins through one node, so it counts
+  again the engine's own M6 detour to its joints. It reads 2.18% on release
+  2.1's top and 2.56% on release 1.2's, and only the four engine nodes
+  exceed 1.0% in its map. With each joint's current from the engine's own
+  run and the top's cells at their workload power, the top flow's estimate
+  reads 0.36% and 0.34% in release 2.1 (`make ir-top-grade`) and 0.49% and
+  0.67% in release 1.2, against the top's 1.0% (records t14, t20, t22).
+- The top's spare cells are 2.38% of its placed cells in release 2.1 and
   2.27% in release 1.2, over the aim of about 1.5%, because its logic lies
   in strips the width of the die and every logic cell must lie within 25 um
-  of a cluster (specification, Spare cells).
+  of a cluster (specification, Spare cells). The engine's are 1.74% in
+  release 2.1, with 16 clusters against release 2.0's 14, by the same rule
+  on the new placement.
 
-Known and left as built: the grade's engine synthesis gives 9,461.05 um2 of
-cells and memories against release 1.x's 9,460.28 um2, 0.77 um2 more, which
-the fixed die absorbs (placed 51.4% against a ceiling of 51.45%, routed
-56.6%, record e12). The grade's top has 4.5 ps of hold at the fast corner on
-`cd_ready` into the result handshake, the least of any release, after its
-`cd_ready` cone moved to faster cells (record t17). A core reset of the
-grade must last 17 `core_clk` cycles, one more than in release 1.x
-(specification, Speed grades). `csr_rdata` is not gated during a register
-reset (interface specification), and the mutant survivors of records e05
-and t06 change nothing that a legal input reaches. The patched bench
+Known and left as built: the memory gates tap the register tree where
+their macro pins land 15 ps ahead of the registers beside the macros' data,
+and a gate tapped near the root loads it, so the engine's insertion delay
+rose by about 7 ps and the C1 bank multiplexer, bounded by the bank
+select's fanout, keeps +75.9 ps against release 2.0's +142.9 ps (record
+e16). No access moved by a cycle and no enable needed registering a cycle
+earlier: the engine's enables keep +32.5 ps at placement with the gates'
+70 ps lead and +102.6 ps routed, the top's +281.3 ps and +355.7 ps. Release
+2.0's top has 4.5 ps of hold at the fast corner on `cd_ready` into the
+result handshake (record t17), and release 2.1's top 12.2 ps. A core reset
+of the 1,200 MHz grade must last 17 `core_clk` cycles, one more than in
+release 1.x (specification, Speed grades). `csr_rdata` is not gated during
+a register reset (interface specification), and the mutant survivors of
+records e05 and t06 change nothing that a legal input reaches. No mutant
+drawn in e16 or t22 touched a memory gate; one that held a gate open would
+leave the function unchanged and survive the bench, and the gating check
+catches it (its bad input `gating_gate_open.patch`). The patched bench
 accepts either value of the flag in a STATUS read taken within 24 ns of a
 failed codeword's last `cd_` beat, since the flag is set 12 to 16 ns after
 it in the register domain, and it cannot tell from the ports whether a
@@ -142,7 +167,10 @@ patches in `eco/failure_flag/`, which make applies to a copy
 (specification, Metal-only changes). Release 2.0 leaves `rtl/` and `tb/` as
 they are too: its copy in `build/ldpc_top_1200/source` takes release 1.2's
 patches and then any of `eco/grade_1200/`, of which there are none, and
-both outlines stand.
+both outlines stand. Release 2.1 leaves them as they are as well: its copy
+in `build/ldpc_top_1200_lp/source` takes release 2.0's patches and then
+those of `patches/memory_clock_gating/`, which change only the two memory
+wrappers.
 
 ## Using the repository
 
@@ -152,60 +180,64 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the model and the generated vectors, runs the sign-off command's
 lock, design, bench, coverage and mutant checks on both levels and on the
-patched copy of release 1.2's top, and its lock, design and bench checks on
-the 1,200 MHz grade's configurations, whose bench runs at 833 ps on the same
-patched RTL. It places the engine and holds it to its constraints and
-floorplan targets, proves the placed netlist equal to the RTL, runs the
-early sign-off on
-both levels, checks the memory list and the memories of both levels, and
-regenerates the decap table (see below).
+patched copy of release 1.2's top, its lock and design checks on release
+2.0's configurations, and its lock, design and bench checks on release
+2.1's, whose bench runs at 833 ps on the gated copy of the sources. It runs
+the gating check on the workload with its two bad inputs. It places the
+engine and holds it to its constraints and floorplan targets, proves the
+placed netlist equal to the RTL, runs the early sign-off on both levels,
+checks the memory list and the memories of both levels, and regenerates the
+decap table (see below). `build/ci/summary.txt` gives each step's result
+and time.
 
 Other targets: `make engine` and `make top` build the engine and the release
 1.1 top from the RTL to GDS, and `make eco-layout` applies release 1.2's
 change to that top in `build/ldpc_top_eco/` (specification, Metal-only
-changes). `make engine-1200` and `make top-1200` lay out the 1,200 MHz
-grade's engine and top in `build/ldpc_engine_1200/` and
-`build/ldpc_top_1200/` from the grade's own copy of release 1.2's sources
-(`make grade-source`), and `make checks-1200` runs the project's own checks
-on both. `make handoff` writes the views of release 2.0, the 1,200 MHz
-grade, that the chip receives for each level in `build/handoff/ldpc_engine/`
-and `build/handoff/ldpc_top/`: the GDS, the LEF abstract, the netlist
-without fill, Liberty and SPEF for the slow, typical and fast corners, and
-the SDC of the `func` and `shift` modes. It reads the grade's layouts as
-they stand in `build/ldpc_engine_1200/` and `build/ldpc_top_1200/`.
-`make handoff HANDOFF_RELEASE=1.2` writes those of release 1.2 in
-`build/handoff_1_2/`, and `HANDOFF_RELEASE=1.1` those of release 1.1 in
-`build/handoff_1_1/`. A manifest in each folder lists every file with its
-size, the release, the commit it was built from and the level's last whole
-sign-off run, and for release 2.0 it fails while the run table has no such
-run. `make integration-figures` then prints the figures of the integration
-notes from those views, beside the same figures timed on the routed
-netlists of both levels, and `make handoff-spef-compare` sets each level's
-hand-off SPEF beside the parasitics of its last whole sign-off run, each
-for the same `HANDOFF_RELEASE`. `make handoff-release-compare` sets the
-top's views of release 1.2 beside those of release 1.1, and
-`make handoff-grade-compare` sets both levels' views of release 2.0 beside
-those of release 1.2 and fails unless their abstracts have the same
-outline and pins.
-`make signoff` signs off both grades in turn. For release 1.2
+changes). `make engine-1200-lp` and `make top-1200-lp` lay out release
+2.1's engine and top in `build/ldpc_engine_1200_lp/` and
+`build/ldpc_top_1200_lp/` from its own gated copy of the sources
+(`make lp-source`), and `make checks-1200-lp` runs the project's own checks
+on both. `make engine-1200` and `make top-1200` lay out release 2.0's in
+`build/ldpc_engine_1200/` and `build/ldpc_top_1200/` (`make layout-1200`
+does both), and `make checks-1200` checks them.
+
+`make signoff` signs off the releases in use in turn. For release 1.2
 (`make signoff-1067`) it rebuilds the engine, the release 1.1 top and the
 changed top, runs the sign-off command's whole run on the engine and on the
 changed top, then the changed top's IR estimate and the project's own checks
-on both. For release 2.0 (`make signoff-1200`) it rebuilds the grade's
-engine and top, runs their whole runs, the top's IR estimate
-(`make ir-top-1200`) and `make checks-1200`. It fails if any step fails
+on both. For release 2.1 (`make signoff-1200-lp`) it rebuilds the engine,
+runs its power check, writes its `[power]` table with the memory power that
+the drop analysis needs, runs its whole run, does the same for the top, and
+runs `make checks-1200-lp`. It fails if any step fails
 (`SIGNOFF_FLAGS=--record` records the runs' figures, and
-`SIGNOFF_FLAGS=--release` applies the release bars). The release 1.1 top
-keeps its own run, `make signoff-top-run`. For a pair of the 1,200 MHz
-grade's configurations, by default `ldpc_engine_1200_lp` and
-`ldpc_top_1200_lp` (variables in `flow/grade_1200.mk`),
-`make power-tables` writes both levels' `[power]` tables with the memory
-power that their own sign-off runs need, `make macro-power-grade` checks
-both runs against them, `make power-groups-grade` sums each run's power by
+`SIGNOFF_FLAGS=--release` applies the release bars). Release 2.0 keeps its
+own target, `make signoff-1200`, and the release 1.1 top its own run,
+`make signoff-top-run`. For release 2.1's pair of configurations (variables
+in `flow/grade_1200_lp.mk`), `make macro-power-grade` checks both runs
+against their tables, `make power-groups-grade` sums each run's power by
 group without the additions, and `make ir-top-grade` gives the top's own
-drop estimate with them. `make classes-engine` and
-`make classes-engine-1200` give the worst slack of each path class of each
-grade's engine at each stage.
+drop estimate. `make classes-engine-1200-lp` gives the worst slack of each
+path class of release 2.1's engine at each stage, the memory gate enables
+included, `make gates-engine-1200-lp` each macro pin's clock arrival against
+its partner registers, and `make gates-top-1200-lp` the top's gate enables.
+
+`make handoff` writes the views of release 2.1 that the chip receives for
+each level in `build/handoff/ldpc_engine/` and `build/handoff/ldpc_top/`:
+the GDS, the LEF abstract, the netlist without fill, Liberty and SPEF for
+the slow, typical and fast corners, and the SDC of the `func` and `shift`
+modes. `make handoff HANDOFF_RELEASE=2.0` writes those of release 2.0 in
+`build/handoff_2_0/`, `HANDOFF_RELEASE=1.2` those of release 1.2 in
+`build/handoff_1_2/`, and `HANDOFF_RELEASE=1.1` those of release 1.1 in
+`build/handoff_1_1/`. A manifest in each folder lists every file with its
+size, the release, the commit it was built from and the level's last whole
+sign-off run. `make integration-figures` prints the figures of the
+integration notes from those views, beside the same figures timed on the
+routed netlists of both levels, and `make handoff-spef-compare` sets each
+level's hand-off SPEF beside the parasitics of its last whole sign-off run.
+`make handoff-lp-compare` sets release 2.1's views beside release 2.0's,
+`make handoff-grade-compare` release 2.0's beside release 1.2's, and
+`make handoff-release-compare` the top's of release 1.2 beside release
+1.1's.
 `make model` runs the model's code checks.
 
 The project needs the installed `signoff` command for its sign-off, and only
