@@ -2594,13 +2594,15 @@ Sign-off status
 
 In release 2.1, grade 1200 with gated memory clocks, the engine is signed
 off: its whole run e16 on ``signoff/ldpc_engine_1200_lp.toml`` ended SIGNOFF
-PASS with 29 checks passed. The top's whole run t20 on
-``signoff/ldpc_top_1200_lp.toml`` ended SIGNOFF FAIL on its IR drop alone,
+PASS with 29 checks passed. The top's whole run t22 on
+``signoff/ldpc_top_1200_lp.toml`` ended SIGNOFF OPEN on its IR drop alone,
 2.18% on VDD and on VSS against 1.0%, which the pending row
-``ldpc_top_1200_lp:ir``, added while the run went on, lists as a fault of the
-command (see `Power`_). Its other 29 checks passed, the ``levels`` check on
-e16 and the seven faults of the failure flag among them, and four were not
-applicable (frozen, antenna, rebuilt, record).
+``ldpc_top_1200_lp:ir`` lists as a fault of the command (see `Power`_). Its
+other 29 checks passed, the ``levels`` check on e16 and the seven faults of
+the failure flag among them, and four were not applicable (frozen, antenna,
+rebuilt, record). Run t22 repeated run t20 on the same layout, which had
+ended SIGNOFF FAIL on the same item because the row was added while it ran,
+and every figure of the two is equal.
 
 .. list-table:: Whole runs of release 2.1
    :header-rows: 1
@@ -2608,10 +2610,10 @@ applicable (frozen, antenna, rebuilt, record).
 
    * - figure
      - engine (run e16)
-     - top (run t20)
+     - top (run t22)
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL on ``ir`` alone
+     - SIGNOFF OPEN on ``ir`` alone
    * - setup slack, slow corner
      - +47.3 ps
      - +44.3 ps (``cd_ready`` to the output read pointer)
@@ -2637,13 +2639,15 @@ applicable (frozen, antenna, rebuilt, record).
      - 29.6 mW
      - 131.7 mW for the block
 
-Of the project's own checks of release 2.1 (``make checks-1200-lp``), the
-gating check with its bad inputs (see `Enabled share`_), the floorplan checks
-of the gates' places, the top's own drop estimate and the macro power
-check (``make macro-power-grade`` on runs e16 and t20, with its bad inputs
-failing) were run on these layouts. The scan shift, the four-state reset
-simulation, flat timing and the spare lists of release 2.1 have no recorded
-run yet.
+The project's own checks of release 2.1 (``make checks-1200-lp``) passed
+on these layouts: scan shift through every chain, the four-state reset
+simulations of the patched RTL of both levels, flat timing at 833 ps in both
+modes at SS and FF (setup +46.4 ps at SS, hold +9.6 ps at FF in ``func``),
+the floorplan and target checks with each gate's place, the spare clusters
+against their definition and the variant's own lists, the macro power of
+both runs against their tables, the power by group, the top's own drop
+estimate, the decap summary, and the gating check and the gate placement
+check with their bad inputs.
 
 In release 2.0, grade 1200, the engine is signed off: its whole run e13 on
 ``signoff/ldpc_engine_1200.toml`` ended SIGNOFF PASS with 29 checks passed.
@@ -2682,7 +2686,7 @@ run t11.
    * - top IR drop, release 2.1
      - 2.18% / 2.18% by the sign-off command, which joins each engine
        through one node, and 0.36% / 0.34% by the top flow's estimate
-       with every RAM at its floor (run t20)
+       with every RAM at its floor (runs t20 and t22)
      - a sign-off analysis that draws each engine's current at its joints
    * - top IR drop, release 2.0
      - 2.87% / 2.88% by the sign-off command, which joins each engine

@@ -33,3 +33,4 @@ e15,ldpc_engine,735d787,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of s
 t19,ldpc_top,735d787,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone: make signoff of both grades from a clean checkout; release 2.0 grade 1200 top; every figure equal to t17; faults 7 of 7
 e16,ldpc_engine,1c70ceb,signoff whole,+47.3,0,+14.2,0,0,2238,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml: release 2.1 engine with memory clock gates; 29.6 mW on the workload without additions (e13: 68.6 mW)
 t20,ldpc_top,005c189,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF FAIL of signoff/ldpc_top_1200_lp.toml on ir alone (its pending 'tool:' row added while it ran): release 2.1 top with memory clock gates; block 131.7 mW on the workload without additions (t17: 310.5 mW); faults 7 of 7
+t22,ldpc_top,005c189,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF OPEN of signoff/ldpc_top_1200_lp.toml on its pending 'tool:' ir row alone: t20's layout run again with the row in place; every figure equal to t20's; faults 7 of 7

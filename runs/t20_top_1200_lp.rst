@@ -104,3 +104,15 @@ Not checked: the RAM pins' arrivals on the routed top (the tree stage's
 report gives them against their partners at the tree, from -7.9 to
 -22.8 ps at the slow corner); the top's gates are covered by the slack,
 hold and slew items of this run and by the gating check.
+
+Run t22
+-------
+
+The same whole run was made again on the same layout once the pending row
+stood, with ``--record``. It ended SIGNOFF OPEN on ``ir`` alone, with every
+figure equal to t20's:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 477 s
+   SIGNOFF OPEN ldpc_top_1200_lp (not signed off): 29 passed; open: ir
