@@ -88,8 +88,9 @@ def whole_run(folder, definition):
     except OSError as error:
         raise InputError(f"cannot read {definition}: {error.strerror}")
     checks = data.get("checks", {})
-    failed = [name for name, check in checks.items() if isinstance(check, dict) and check.get("status") == "fail"]
-    return data.get("verdict", "no verdict"), data.get("version", "?"), failed
+    unmet = [f"{check.get('status')} {name}" for name, check in checks.items()
+             if isinstance(check, dict) and check.get("status") in ("fail", "open")]
+    return data.get("verdict", "no verdict"), data.get("version", "?"), unmet
 
 
 def stage(level, name):
@@ -162,9 +163,9 @@ def main():
         signoff,
     ]
     if folder_run:
-        verdict, version, failed = folder_run
+        verdict, version, unmet = folder_run
         lines.append(f"sign-off run: {args.signoff}, SIGNOFF {verdict} by signoff {version}"
-                     + (f", failing {', '.join(failed)}" if failed else "") + f", of {definition} as it is now")
+                     + (f" ({', '.join(unmet)})" if unmet else "") + f", of {definition} as it is now")
     lines.append("")
     for row in [header] + rows:
         lines.append(f"{row[0]:<{widths[0]}}  {row[1]:>{widths[1]}}  {row[2]:<{widths[2]}}  {row[3]}")
