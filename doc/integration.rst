@@ -1241,6 +1241,402 @@ bits 1 and 0 and ``csr_wdata`` bits 31 to 16. The hand-off file writes each
 of them with its port alone and no resistor, and sign-off leaves them out.
 The engine's two files hold the same nets.
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with the clock pin of every memory macro gated
+by that macro's own access enable inside its wrapper
+(``patches/memory_clock_gating``). A RAM's ``clk`` is opened by its
+``enable``, and a register file's ``rclk`` and ``wclk`` by its ``read``
+and ``write``. Each gate is an ICGx5 with its test enable tied low, and
+each engine holds 18 of them and the top 9, 81 in the block. The function,
+every latency in ``core_clk`` cycles, the 833 ps period and the ports are
+those of release 2.0. Both levels are laid out again inside release 2.0's
+outlines, pins and memory places: the engine of run e16, which is signed
+off, and the top of run t22, which ends SIGNOFF OPEN on its IR drop alone
+(specification, section Memory clock gating).
+
+.. list-table:: What release 2.1 changes for the chip
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - ``core_clk`` and ``reg_clk``, both modes
+     - 833 ps and 4.0 ns, 10 ns in shift
+     - the same
+   * - LEF of the block and of the engine
+     - section Views of release 2.0
+     - the same files byte for byte
+   * - SDC, both modes
+     - section Constraints of release 2.0
+     - the same periods, bounds, port budgets and commands, with other
+       reference flops for the budgets
+   * - Liberty
+     - section Views of release 2.0
+     - the arcs of release 2.1's layouts (section Timing models of
+       release 2.1)
+   * - netlist, SPEF and GDS
+     - the grade's layouts
+     - layouts of their own, with the 81 memory clock gates
+   * - ``core_clk`` insertion at the top's flops, slow corner, mean
+     - 329.8 ps
+     - 324.2 ps
+   * - power on the six-pass workload, typical corner (estimates)
+     - 310.5 mW
+     - 131.7 mW
+
+The gates need nothing from the chip. They lie inside the levels on the
+``core_clk`` tree, their enables come from the levels' own registers, and
+``scan_en`` does not open them, so a memory receives a clock edge only in a
+cycle that accesses it, in shift as in functional operation. Sign-off times
+each gate's enable against its clock inside its level, and the timing
+models carry no arc of the gates. The chip's constraints for the block are
+those of release 2.0.
+
+Views of release 2.1
+--------------------
+
+``make handoff`` builds the views of release 2.1 in ``build/handoff`` from
+the layouts as they stand in ``build/ldpc_engine_1200_lp`` and
+``build/ldpc_top_1200_lp``. The top's timing models and mode SDCs are
+written under ``sdc/ldpc_top_1200.sdc`` and the engine's functional SDC
+under ``sdc/ldpc_engine_1200_func.sdc``, the constraints of release 2.0,
+which the whole runs of release 2.1 read too. The variant's own files
+(``sdc/ldpc_top_1200_lp.sdc``, ``sdc/ldpc_engine_1200_lp_func.sdc``) add
+only a clock latency at the gates and the macro pins while the clocks are
+ideal, which a session on the routed layout leaves out. Written with them,
+the top's slow model and both of its mode SDCs came out the same bytes,
+and the engine's functional SDC the same lines (record h05). Each manifest
+names the level's run in the run table and the folder of its whole run in
+``build/signoff``, and fails unless that run judged the level's DEF as it
+stands.
+
+``make handoff-lp-compare`` sets the views of both levels beside those of
+release 2.0 in ``build/handoff_2_0`` and writes
+``build/handoff_compare/lp/figures.txt`` in about 7 s. It fails where an
+abstract differs from release 2.0's in any byte, and where a level's whole
+run is missing, not whole or not of the layout in its build folder. It
+must first fail on a copy of the engine's abstract with one byte changed.
+The figures below come from that target and from
+``make integration-figures``, on the engine of run e16 and the top of run
+t22, at commit 1e2b88e (record h05).
+
+Abstracts and constraints
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both abstracts are the same files as those of release 2.0, 28,925 bytes
+for the engine and 48,927 bytes for the top, so the block keeps release
+1.x's outline, 275 signal pins, supply pins and obstructions. The mode SDCs
+of both levels set the same periods, the same ten bounds of 833 ps at the
+top, the same port delays (540 and 544 at the top, 350 and 352 in the
+engine, in the functional and shift modes) and the same other commands.
+Only the reference flops of the budgets differ, since the layout picks the
+flop nearest the mean clock arrival.
+
+.. list-table:: Reference flops of the budgets, release 2.1, arrival in ps
+   :header-rows: 1
+   :widths: 16 42 14 14 14
+
+   * - clock
+     - flop
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - ``u_collector.g_entry[1].data[9]``
+     - 323.8
+     - 242.5
+     - 196.9
+   * - ``reg_clk``
+     - ``u_registers.flip_target[10]``
+     - 325.6
+     - 239.8
+     - 190.2
+
+The engine's budgets count from ``u_unload.ul_last`` in place of
+``u_column.c2_syndrome[223]``.
+
+Timing models of release 2.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The comparison reads every arc at zero slew and 10 fF of output
+capacitance in all, as ``make handoff-grade-compare`` does, and counts an
+arc as moved where it changes by 1 ps or more. In the top's models 127 of
+the 127 setup arcs move at the slow corner, 124 of the 125 hold arcs, 126
+of the 129 clocks to output and 122 of the 129 earliest clocks to output,
+and at the fast corner 118, 121, 124 and 123. In the engine's models every
+setup, hold and clock-to-output arc moves at the slow and typical corners.
+The engine's clock tree is 25.7 to 36.1 ps shorter at the slow corner, so
+the setup of its inputs rises, by up to 146.7 ps (``ul_ready``, from
+−87.0 to 59.7 ps), and their hold and its clocks to output fall. These arcs
+lie inside the block, and the top's layout was closed with them.
+
+.. list-table:: Arcs of ldpc_top, release 2.0 (run t17) and release 2.1 (run t22), in ps
+   :header-rows: 1
+   :widths: 16 24 10 10 10 10 10 10
+
+   * - ports
+     - arc
+     - slow 2.0
+     - 2.1
+     - typical 2.0
+     - 2.1
+     - fast 2.0
+     - 2.1
+   * - ``core_clk``
+     - shortest clock tree path
+     - 298.9
+     - 291.7
+     - 223.6
+     - 215.1
+     - 179.6
+     - 171.9
+   * -
+     - longest clock tree path
+     - 373.6
+     - 358.9
+     - 273.7
+     - 262.4
+     - 216.9
+     - 214.1
+   * - ``reg_clk``
+     - shortest clock tree path
+     - 300.7
+     - 314.0
+     - 225.0
+     - 231.0
+     - 178.5
+     - 182.0
+   * -
+     - longest clock tree path
+     - 326.7
+     - 336.2
+     - 250.4
+     - 247.4
+     - 207.8
+     - 198.1
+   * - ``rd_data``
+     - setup
+     - −138.3
+     - −82.9
+     - −118.8
+     - −86.0
+     - −98.4
+     - −80.6
+   * - ``rd_ready``
+     - clock to output
+     - 650.1
+     - 603.5
+     - 475.2
+     - 440.7
+     - 378.3
+     - 347.5
+   * - ``cd_ready``
+     - setup
+     - −127.7
+     - −117.9
+     - −98.8
+     - −92.9
+     - −76.3
+     - −75.4
+   * -
+     - hold
+     - 305.4
+     - 267.3
+     - 222.6
+     - 198.1
+     - 176.7
+     - 160.6
+   * - ``cd_data``
+     - clock to output
+     - 520.6
+     - 503.5
+     - 379.1
+     - 366.8
+     - 300.5
+     - 291.5
+   * - ``cd_valid``
+     - clock to output
+     - 543.6
+     - 484.3
+     - 392.5
+     - 358.4
+     - 307.3
+     - 287.2
+   * - ``csr_addr``
+     - setup
+     - 469.8
+     - 461.2
+     - 282.1
+     - 278.8
+     - 183.7
+     - 184.4
+   * - ``csr_rdata``
+     - clock to output
+     - 589.4
+     - 581.4
+     - 413.4
+     - 406.1
+     - 312.1
+     - 305.7
+   * - ``csr_ack``
+     - clock to output
+     - 540.4
+     - 730.4
+     - 383.2
+     - 511.6
+     - 294.1
+     - 387.8
+   * - ``scan_in``, ``core_clk`` chains
+     - setup
+     - 95.0
+     - 152.6
+     - 51.6
+     - 87.7
+     - 29.8
+     - 54.8
+   * - ``scan_out``, ``core_clk`` chains
+     - clock to output
+     - 824.4
+     - 793.1
+     - 592.8
+     - 562.3
+     - 457.5
+     - 435.4
+
+Each figure is the worst arc of its port group, the largest but for the
+shortest clock tree path, which is the least. ``csr_ack`` comes 190.0 ps
+later at the slow corner, for the cause that record h04 gives between
+releases 1.2 and 2.0. Its worst path starts at
+``u_resets.u_reg_reset_sync.stage2``. Release 2.0's layout drove the
+reset's inverter from the synchronizer itself, and release 2.1's reaches
+it through a buffer and the NOR2 ahead of the port buffer through two more,
+the first of them with 16 loads, and one after it, 730.1 ps in all when
+timed on the routed netlist without the derate. The arc stays within the
+2 ns that the register port's budget leaves inside the block. The chip must
+time the block with the models of release 2.1 and not with those of
+release 2.0.
+
+Clock insertion
+^^^^^^^^^^^^^^^
+
+The table gives the insertion delay of each clock in release 2.1, timed as
+in section Insertion delay.
+
+.. list-table:: Insertion delay of release 2.1 in ps (mean, and least to greatest)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - sinks
+     - slow
+     - typical
+     - fast
+   * - top's ``core_clk`` flops
+     - 324.2 (304.3 to 346.1)
+     - 241.9 (225.0 to 257.8)
+     - 195.5 (178.4 to 210.4)
+   * - top's memories
+     - 309.7 (298.6 to 319.0)
+     - 231.8 (226.0 to 238.0)
+     - 188.0 (182.3 to 192.1)
+   * - ``reg_clk`` flops
+     - 324.9 (320.4 to 328.8)
+     - 239.7 (235.5 to 242.6)
+     - 190.7 (185.2 to 194.6)
+   * - engine clock pins
+     - 146.0 to 147.4
+     - 109.2 to 110.5
+     - 88.0 to 89.3
+   * - engine flops, pin and own tree
+     - 324.6 to 326.2
+     - 237.1 to 238.6
+     - 188.0 to 189.4
+
+The ``reg_clk`` flops' mean lies 0.7 ps above that of the top's
+``core_clk`` flops at the slow corner, where release 2.0's lay 15.3 ps
+below, and 2.2 and 4.8 ps below at the typical and fast corners. The
+engine's ``core_clk`` pin now carries 6.24 fF of wire
+inside the engine to its first buffer, against 0.20 fF in release 2.0, and
+its model gives the pin 7.41 fF against 1.36 fF. Timed flat, the engine
+clock pins arrive 2.7 to 3.0 ps later than with the engines' models, and
+the engine flops lie midway at 329.2 to 330.8 ps at the slow corner, so the
+figure from the engine's model lies 4.6 ps (1.4%) below flat timing there,
+3.1 to 3.2 ps (1.3%) at the typical and 1.3 to 1.4 ps (0.7%) at the fast
+corner. The cause was not traced beyond the pin's wire. The chip balances its tree at the block's pins with the top's
+model, whose clock tree paths hold the flat arrivals of the top's own flops
+at every corner, so this affects only a chip that times the top with the
+engines' models in place of the top's.
+
+Models against flat timing of release 2.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make integration-figures`` sets the models of release 2.1 beside flat
+timing of its layouts, with each output's tables read at 10 fF beyond its
+pin's capacitance. Every clock-to-output arc of both levels, latest and
+earliest, agrees with flat timing without the derate within 0.3%, and every
+setup and hold arc with flat timing with the derate within 0.6%, but for
+the top's ``scan_in`` setup at the fast corner, 54.8 ps against 55.4 ps
+(1.1%). Nine figures differ by more than 1%: that setup and the eight
+engine flop figures at the slow and typical corners of section Clock
+insertion.
+
+Power of release 2.1
+^^^^^^^^^^^^^^^^^^^^
+
+The table gives each level's power on the six-pass workload at the typical
+corner from the table of instance power of its whole run, which leaves out
+the power that the drop analyses add to the memories. The runs' own totals
+include it, 51.96 mW in run e16 and 240.42 mW in run t22 with the engines.
+The memory macros have typical-corner views only, so every figure is an
+estimate.
+
+.. list-table:: Power of release 2.0 (runs e13, t17) and release 2.1 (runs e16, t22), mW (estimates)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - group
+     - engine 2.0
+     - engine 2.1
+     - top's own 2.0
+     - top's own 2.1
+   * - memories
+     - 60.45
+     - 21.52
+     - 30.57
+     - 8.11
+   * - clock network and gates
+     - 1.83
+     - 1.55
+     - 1.60
+     - 1.41
+   * - registers
+     - 3.44
+     - 3.51
+     - 1.93
+     - 1.94
+   * - logic
+     - 2.93
+     - 3.02
+     - 1.77
+     - 1.82
+   * - level
+     - 68.65
+     - 29.60
+     - 35.87
+     - 13.29
+
+The block draws 131.70 mW in release 2.1, the top's own 13.29 mW and four
+engines of 29.60 mW, against 310.47 mW in release 2.0, 57.6% less for the
+same workload of 20,889 ns. The memories draw 64.4% less in the engine and
+73.5% less in the top, since each receives a clock edge only when it is
+accessed, and the rest of each level changes by less than 0.3 mW. The
+drop analyses keep every memory at the requirements' power, so the engine's
+drop reads 0.51% on VDD and 0.49% on VSS (run e16) and the sign-off
+command's reading of the top stays open at 2.18% on both rails (run t22),
+for the cause given in section Power of the specification.
+
 Release 2.0
 ===========
 
