@@ -139,7 +139,15 @@ e16). No access moved by a cycle and no enable needed registering a cycle
 earlier: the engine's enables keep +32.5 ps at placement with the gates'
 70 ps lead and +102.6 ps routed, the top's +281.3 ps and +355.7 ps. Release
 2.0's top has 4.5 ps of hold at the fast corner on `cd_ready` into the
-result handshake (record t17), and release 2.1's top 12.2 ps. A core reset
+result handshake (record t17), and release 2.1's top 12.2 ps. In release
+2.1, `make integration-figures` finds the engine flops' clock insertion
+read through the engine's model 4.6 ps (1.4%) below flat timing at the slow
+corner and 3.1 ps (1.3%) at the typical one, and the top's `scan_in` setup
+at the fast corner 1.1% below. The engine's `core_clk` pin now carries
+6.24 fF of wire to its first clock buffer (0.20 fF in release 2.0), which
+the model gives as pin capacitance, and the cause was not traced further
+(record h05, integration notes). Every clock-to-output arc lies within
+0.3% of flat timing and every other setup and hold arc within 0.6%. A core reset
 of the 1,200 MHz grade must last 17 `core_clk` cycles, one more than in
 release 1.x (specification, Speed grades). `csr_rdata` is not gated during
 a register reset (interface specification), and the mutant survivors of
@@ -372,6 +380,7 @@ change a release.
 | 1.1 | fe79b3e | `ldpc_engine` signed off (e09); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t11) | spare-cell clusters and decap cells in both levels; flat timing in scan shift; the top's `reg_clk` tree brought to the `core_clk` tree's mean; memory views marked as macros in the flow's timing sessions, so that the port budgets count from the registers alone; the hand-off SPEF compared with sign-off's extraction and the models' hold, scan and reset arcs compared with flat timing; no RTL, bench or vector changed |
 | 1.2 | 661afac | `ldpc_engine` signed off (e09, release 1.1's engine); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t14, `signoff/ldpc_top_eco.toml`) | failure flag, STATUS bit 2, cleared on read, as a metal-only change of the routed release 1.1 top on six spare cells (patches in `eco/failure_flag/`, stages `eco_connect`, `eco_route`, `final`); 17 nets changed on M1 to M5, no cell added, removed, moved or resized; the change's own sign-off configuration with a frozen table; scan and spare checks that take the change's patch; hand-off views of 1.2 by default and of 1.1 on request; `rtl/`, `tb/`, constraints and flow of 1.1 unchanged |
 | 2.0 | 735d787 | `ldpc_engine` signed off (e13); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t17, `signoff/ldpc_top_1200.toml`) | the 1,200 MHz grade of release 1.2's function: `core_clk` at 833 ps with every crossing bounded to it, in the grade's own copy of the sources, constraints (`sdc/grade_1200.tcl`, `sdc/*_1200*.sdc`), configurations and build folders; release 1.x's outlines, pins, memory places and grid kept, the engine's floorplan and the top's pins taken from release 1.x's; the engine's placement target 0.60; the top's `cd_ready` cone on LVT and SLVT; a core reset of 17 cycles; hand-off views of 2.0 by default; seven faults of the failure flag in both grades' configurations; release 1.2 rebuilt and signed off from the same checkout; `rtl/` and `tb/` unchanged |
+| 2.1 | 3c56b88 | `ldpc_engine` signed off (e16); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t22, `signoff/ldpc_top_1200_lp.toml`) | memory clock gating in the 1,200 MHz grade: an ICGx5 gate for each macro clock pin inside the memory wrappers, opened by the enable that the macro already receives (`patches/memory_clock_gating/`, applied after release 1.2's patches to a copy of its own); constraints that give the gates a 70 ps lead while the clocks are ideal; clock-tree stages that place each gate beside its macro pin and tap it by the pin's arrival; port budgets that follow each stage's parasitics and a hold margin of 16 ps; power tables, macro power checks and the top's drop estimate kept by configuration; the gating check; release 2.0's outlines, pins, memory places and grid; block power 131.7 mW against 310.5 mW; hand-off views of 2.1 by default; `rtl/`, `tb/`, `eco/` and release 1.2's and 2.0's configurations unchanged, and their flows rebuild the same routed DEFs |
 
 Release 1.0 was rebuilt by `make signoff` from a clean checkout of its commit
 with every figure unchanged (runs e08 and t09, record c01). Release 1.1 was
