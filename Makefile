@@ -159,8 +159,10 @@ ci-memlist: $(ENGINE_BUILD)/7_place.odb
 ci-signoff-engine:
 	signoff run signoff/ldpc_engine.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_engine
 
+# Release 1.1's top is no longer in use, and release 1.2's patched copy of
+# its sources carries the coverage and mutants below.
 ci-signoff-top:
-	signoff run signoff/ldpc_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_top
+	signoff run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_top
 
 # release 1.2's patched copy of the top's sources, with the same checks
 ci-signoff-eco: eco-source

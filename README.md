@@ -187,9 +187,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the model and the generated vectors, runs the sign-off command's
-lock, design, bench, coverage and mutant checks on both levels and on the
-patched copy of release 1.2's top, its lock and design checks on release
-2.0's configurations, and its lock, design and bench checks on release
+lock, design, bench, coverage and mutant checks on the engine and on the
+patched copy of release 1.2's top, its lock, design and bench checks on
+release 1.1's top, its lock and design checks on release 2.0's
+configurations, and its lock, design and bench checks on release
 2.1's, whose bench runs at 833 ps on the gated copy of the sources. It runs
 the gating check on the workload with its two bad inputs. It places the
 engine and holds it to its constraints and floorplan targets, proves the
