@@ -34,3 +34,8 @@ t19,ldpc_top,735d787,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signo
 e16,ldpc_engine,1c70ceb,signoff whole,+47.3,0,+14.2,0,0,2238,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml: release 2.1 engine with memory clock gates; 29.6 mW on the workload without additions (e13: 68.6 mW)
 t20,ldpc_top,005c189,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF FAIL of signoff/ldpc_top_1200_lp.toml on ir alone (its pending 'tool:' row added while it ran): release 2.1 top with memory clock gates; block 131.7 mW on the workload without additions (t17: 310.5 mW); faults 7 of 7
 t22,ldpc_top,005c189,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF OPEN of signoff/ldpc_top_1200_lp.toml on its pending 'tool:' ir row alone: t20's layout run again with the row in place; every figure equal to t20's; faults 7 of 7
+e16a,ldpc_engine,30ca978,routed (flow),+28.1,0,+16.5,0,not run,2370.0,release 2.1 engine first layout: gates tapped on the nearest six nets with R and L flavours; macro pins -24.0 to +16.9 ps from the registers' mean; 2750 hold buffers; utilization 58.3% fails (record e16)
+e16b,ldpc_engine,30ca978,routed (flow),+33.6,0,+15.7,0,not run,2339.5,as e16a with SL gates and 0.2 ps a micron of tap; macro pins -9.0 to +11.7 ps; utilization 57.5% fails (record e16)
+e16c,ldpc_engine,30ca978,routed (flow),+41.0,0,+13.8,0,not run,2290.1,as e16b with the macro pins 15 ps ahead of their partners; utilization 56.3% (record e16)
+e16d,ldpc_engine,2f95a73,routed (flow),+34.6,0,+16.9,0,not run,2325.8,as e16c with port budgets following the parasitics and a hold margin of 20 ps; utilization 57.2% fails (record e16)
+t20a,ldpc_top,a632dcc,routed (flow),+16.1,0,+12.8,0,not run,,release 2.1 top first layout: one gate legalized 4.3 um from its RAM pin over the 3.228 um limit (record t20)
