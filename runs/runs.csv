@@ -39,3 +39,13 @@ e16b,ldpc_engine,30ca978,routed (flow),+33.6,0,+15.7,0,not run,2339.5,as e16a wi
 e16c,ldpc_engine,30ca978,routed (flow),+41.0,0,+13.8,0,not run,2290.1,as e16b with the macro pins 15 ps ahead of their partners; utilization 56.3% (record e16)
 e16d,ldpc_engine,2f95a73,routed (flow),+34.6,0,+16.9,0,not run,2325.8,as e16c with port budgets following the parasitics and a hold margin of 20 ps; utilization 57.2% fails (record e16)
 t20a,ldpc_top,a632dcc,routed (flow),+16.1,0,+12.8,0,not run,,release 2.1 top first layout: one gate legalized 4.3 um from its RAM pin over the 3.228 um limit (record t20)
+e17,ldpc_engine,92ea321,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff of releases 1.2 and 2.1 from a clean checkout (release 1.2 part); every figure equal to e09 (record c05)
+t23,ldpc_top,92ea321,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone: make signoff of releases 1.2 and 2.1 from a clean checkout; release 1.2; every figure equal to t14; ir 2.56%/2.56% with the row tried again; faults 7 of 7 (record c05)
+e18,ldpc_engine,92ea321,signoff whole,+47.3,0,+14.2,0,0,2238.0,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml under --release: make signoff of releases 1.2 and 2.1 from a clean checkout; release 2.1 engine; every figure equal to e16 (record c05)
+t24,ldpc_top,92ea321,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF FAIL of signoff/ldpc_top_1200_lp.toml under --release on the pending ir row alone: make signoff of releases 1.2 and 2.1 from a clean checkout; release 2.1 top; every figure equal to t22; ir 2.18%/2.18% with the row tried again; faults 7 of 7 (record c05)
+e19,ldpc_engine,92ea321,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml with lock: release 2.0 engine rebuilt by make layout-1200 to the same routed DEF; every figure equal to e13 (record c05)
+t25a,ldpc_top,92ea321,signoff subsets,+34.8,0,+4.5,0,not run,1362.4,signoff/ldpc_top_1200.toml slack placement routing power and ir without levels on release 2.0's rebuilt top: each engine counted at 0 mW so the block read 35.87 mW and ir 0.36%/0.40%; not a reading of the pending row (record c05)
+t25,ldpc_top,92ea321,ir check only,not run,not run,not run,not run,not run,,signoff/ldpc_top_1200.toml levels power and ir on release 2.0's rebuilt top after e19: 310.47 mW and ir 2.87%/2.88% at the engine nodes under the pending row ldpc_top_1200:ir as in t17 (record c05)
+t26,ldpc_top,92ea321,ir check only,not run,not run,not run,not run,not run,,signoff/ldpc_top.toml levels power and ir on release 1.1's top in the clean checkout of c05: 276.42 mW and ir 2.56%/2.56% at the engine nodes under the pending row ldpc_top:ir as in t11 (record c05)
+e20,ldpc_engine,92ea321,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml under --release: make signoff-1200 in the clean checkout of c05; release 2.0 engine to the same routed DEF; every figure equal to e13 (record c05)
+t27,ldpc_top,92ea321,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone: make signoff-1200 in the clean checkout of c05; release 2.0 top to the same routed DEF; every figure equal to t17; faults 7 of 7 (record c05)
