@@ -123,6 +123,8 @@ Open:
   run and the top's cells at their workload power, the top flow's estimate
   reads 0.36% and 0.34% in release 2.1 (`make ir-top-grade`) and 0.49% and
   0.67% in release 1.2, against the top's 1.0% (records t14, t20, t22).
+  All four rows were tried again with the same version of the command on
+  2026-12-22 and read as before (runs t23 to t26, record c05).
 - The top's spare cells are 2.38% of its placed cells in release 2.1 and
   2.27% in release 1.2, over the aim of about 1.5%, because its logic lies
   in strips the width of the die and every logic cell must lie within 25 um
@@ -396,9 +398,15 @@ every figure equal to e09 and t14 and the changed top's DEF unchanged, and
 every figure equal to e09, t14, e13 and t17 and every routed DEF unchanged,
 and `make handoff` wrote the 22 views of each of releases 2.0, 1.2 and 1.1
 there (runs e14, t18, e15 and t19, record c04). The commits after 735d787
-change only documents and run records. Under `signoff run --release`, where
-an open item fails, `ldpc_engine` passes and `ldpc_top` fails on its pending
-IR row alone, in all four releases (records r01, c02, c03 and c04). Each release contains both levels at full size with their hand-off
+change only documents and run records. Releases 1.2 and 2.1 were rebuilt
+so from commit 92ea321, whose design is that of 3c56b88, in 48.2 minutes,
+with every figure equal to e09, t14, e16 and t22 and every own check
+passing; release 2.0's own target, `make signoff-1200`, then rebuilt it
+there to the same routed DEFs with every figure equal to e13 and t17, and
+`make handoff` wrote the 22 views of each of releases 2.1, 2.0, 1.2 and 1.1
+(runs e17, t23, e18, t24, e20 and t27, record c05). Under `signoff run --release`,
+where an open item fails, `ldpc_engine` passes and `ldpc_top` fails on its
+pending IR row alone, in all five releases (records r01, c02 to c05). Each release contains both levels at full size with their hand-off
 views (`make handoff`), the specification, the interface specification, the
 integration notes, the latency note and the design review.
 
