@@ -204,4 +204,11 @@ against 131.70 mW. Its whole output is committed as
 CI
 --
 
-PENDING_CI
+CI (``.ci/run``) passed on commit 913b3a1, whose design is that of
+3c56b88, from a clean clone with an empty HOME in 14.4 minutes, 16 steps,
+with the machine otherwise idle: the model, the bench's cases, the
+engine's, release 1.1 top's, the changed top's, release 2.0's and release
+2.1's configurations in their subsets, the gating check, the placed-design,
+fault, equivalence, early, floorplan, memory-list and decap checks. The
+same steps had taken 28.1 minutes on commit 92ea321 on another machine
+while runs went on beside them.

@@ -199,7 +199,9 @@ engine and holds it to its constraints and floorplan targets, proves the
 placed netlist equal to the RTL, runs the early sign-off on both levels,
 checks the memory list and the memories of both levels, and regenerates the
 decap table (see below). `build/ci/summary.txt` gives each step's result
-and time.
+and time. From a clean clone with an empty HOME it took 14.4 minutes on an
+otherwise idle machine of 15 cores, within its aim of 20 minutes (record
+c05).
 
 Other targets: `make engine` and `make top` build the engine and the release
 1.1 top from the RTL to GDS, and `make eco-layout` applies release 1.2's
