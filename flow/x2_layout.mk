@@ -24,7 +24,33 @@ synth-top-x2: x2-source
 	$(MAKE) --no-print-directory synth-top-1200 $(X2_TOP_VARS)
 
 place-top-x2: x2-source
-	$(MAKE) --no-print-directory $(X2_BUILD)/4_place.odb timing-top-1200 $(X2_TOP_VARS)
+	$(MAKE) --no-print-directory $(X2_BUILD)/4_place.odb timing-top-1200 check-top-x2 $(X2_TOP_VARS)
 
 top-x2: x2-source
-	$(MAKE) --no-print-directory $(X2_BUILD)/4_place.odb timing-top-1200 gds-top-1200 image-top-1200 $(X2_TOP_VARS)
+	$(MAKE) --no-print-directory $(X2_BUILD)/4_place.odb timing-top-1200 check-top-x2 gds-top-1200 image-top-1200 \
+	  check-routed-top-x2 $(X2_TOP_VARS)
+
+# the floorplan against the two-engine rules, placed and routed, and the
+# hand-written bad floorplan, which must fail on each rule it breaks
+X2_FLOORPLAN_CHECK = python3 scripts/check_top_floorplan.py --rules two-engine
+X2_FLOORPLAN_LEFS = $(LP_ENGINE_BUILD)/ldpc_engine.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+X2_FLOORPLAN_FAULT = tests/cases/ldpc_top_x2_floorplan_bad.def
+X2_FLOORPLAN_FAULT_LEFS = tests/cases/ldpc_engine_outline.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+X2_FLOORPLAN_FAULTS := "outline ratio 1.1905, not 2:1" "u_engine0 and u_engine1 are not in one row" \
+	"staging RAM .*g_staging.4.* is not in the west half" "channel between engines is -141.372 um" \
+	"pin rd_valid at y 105.840 is outside the channel's mouth" "core_clk at x 100.000, not below the engines' clock pins"
+.PHONY: check-top-x2 check-routed-top-x2 check-floorplan-x2-fault
+check-top-x2: $(X2_BUILD)/4_place.odb
+	$(X2_FLOORPLAN_CHECK) $(X2_BUILD)/4_place.def $(X2_FLOORPLAN_LEFS)
+
+check-routed-top-x2: $(X2_BUILD)/final.odb
+	$(X2_FLOORPLAN_CHECK) $(X2_BUILD)/final.def $(X2_FLOORPLAN_LEFS) --stage routed $(addprefix --cell-lef ,$(TOP_CELL_LEFS))
+
+check-floorplan-x2-fault:
+	@mkdir -p build/checks_x2
+	$(X2_FLOORPLAN_CHECK) $(X2_FLOORPLAN_FAULT) $(X2_FLOORPLAN_FAULT_LEFS) > build/checks_x2/floorplan_fault.log 2>&1; \
+	  test $$? -eq 1 || { cat build/checks_x2/floorplan_fault.log; echo "the two-engine rules passed $(X2_FLOORPLAN_FAULT)"; exit 1; }
+	@for fault in $(X2_FLOORPLAN_FAULTS); do \
+	  grep "^FAIL $$fault" build/checks_x2/floorplan_fault.log \
+	    || { cat build/checks_x2/floorplan_fault.log; echo "no failure '$$fault' on $(X2_FLOORPLAN_FAULT)"; exit 1; }; \
+	done

@@ -15,7 +15,6 @@ import memlist
 
 ROOT = Path(__file__).resolve().parent.parent
 
-ENGINES = 4
 ROW_HEIGHT = 0.27
 REGISTER = re.compile(r"(SDF|DFF)\w*_ASAP7_75t_(R|L|SL)$")
 
@@ -89,6 +88,9 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-stage", choices=("placed", "routed"), default="routed")
     parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--engines", type=int, default=4, help="engines that the top places")
+    parser.add_argument("--top-rules", choices=("four-engine", "two-engine"), default="four-engine",
+                        help="rule set of the top's floorplan")
     parser.add_argument("--report", help="also write the report to this file")
     args = parser.parse_args()
 
@@ -116,7 +118,8 @@ def main():
         # outline, channels, engine orientations, pin sides, layers and memory gates of the top
         die, components, pins, wire_layers, nets = check_top_floorplan.read_def(args.top_def)
         sizes = check_top_floorplan.macro_sizes([args.engine_lef, str(platform / "lef" / "fakeram_256x64.lef")])
-        found, notes = check_top_floorplan.check(die, components, pins, wire_layers, sizes, 0.01)
+        rules = check_top_floorplan.check_two_engine if args.top_rules == "two-engine" else check_top_floorplan.check
+        found, notes = rules(die, components, pins, wire_layers, sizes, 0.01)
         gate_found, gate_notes = check_floorplan.memory_gates(components, nets, cells, check_top_floorplan.MACRO_HALO_UM,
                                                               args.top_stage)
         section(f"top floorplan ({args.top_def})", notes + gate_notes, found + gate_found)
@@ -138,15 +141,15 @@ def main():
                      f"{100 * (top_area['logic'] + top_area['spares']) / rows:.1f}% with them")
         section("cells, spares apart (decap counted as fill)", notes, [])
 
-        # SLVT share of each level and of the chip with four engines
+        # SLVT share of each level and of the chip with its engines
         engine_slvt, engine_logic = engine_counts["slvt"], engine_counts["logic"]
         top_slvt, top_logic = top_counts["slvt"], top_counts["logic"]
         engine_copies = sum(1 for master, x, y, orient in components.values() if master == "ldpc_engine")
-        if engine_copies != ENGINES:
-            raise InputError(f"{args.top_def} places {engine_copies} engines, not {ENGINES}")
+        if engine_copies != args.engines:
+            raise InputError(f"{args.top_def} places {engine_copies} engines, not {args.engines}")
         limit = float(check_floorplan.read_settings(str(ROOT / "flow" / "settings.tcl"))["max_slvt_share"])
         shares = [("engine", engine_slvt, engine_logic), ("top", top_slvt, top_logic),
-                  ("chip", ENGINES * engine_slvt + top_slvt, ENGINES * engine_logic + top_logic)]
+                  ("chip", args.engines * engine_slvt + top_slvt, args.engines * engine_logic + top_logic)]
         notes = []
         found = []
         for name, slvt, logic in shares:

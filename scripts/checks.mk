@@ -84,6 +84,7 @@ reset-x-top-eco: $(ECO_SOURCE)/design.json
 FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
 FLAT_SDC = sdc/ldpc_top.sdc
 FLAT_FAULT_SDC = tests/cases/flat_shift_short.sdc
+FLAT_ENGINES ?=
 flat_views = $$(python3 scripts/memlist.py libs --kind $(1) $(CHECK_ENGINE_SIGNOFF)/layout/final.v $(CHECK_TOP_SIGNOFF)/layout/final.v)
 define flat_run
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(4) FLAT_REPORT=$(FLAT_BUILD)/$(5).rpt \
@@ -91,7 +92,7 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(4) FLAT_REPORT=$(FLAT_BUILD)/$(5).rpt
 	  FLAT_ENGINE_FIGURES=$(CHECK_ENGINE_SIGNOFF)/report.json \
 	  FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(3).spef \
 	  FLAT_TOP_FIGURES=$(CHECK_TOP_SIGNOFF)/report.json \
-	  FLAT_MACRO_LIBS="$(call flat_views,lib)" FLAT_MACRO_LEFS="$(call flat_views,lef)" \
+	  FLAT_MACRO_LIBS="$(call flat_views,lib)" FLAT_MACRO_LEFS="$(call flat_views,lef)" FLAT_ENGINES="$(FLAT_ENGINES)" \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(5).log 2>&1
 endef
 
@@ -119,9 +120,10 @@ flat-timing:
 	exit $$status
 
 # the targets that the sign-off command does not measure, in one report
+TARGETS_ARGS ?=
 check-targets:
 	python3 scripts/check_targets.py --engine-def $(CHECK_ENGINE_DEF) --engine-netlist $(CHECK_ENGINE_NETLIST) \
-	  --engine-lef $(CHECK_ENGINE_LEF) --top-def $(CHECK_TOP_DEF) --top-netlist $(CHECK_TOP_NETLIST) \
+	  --engine-lef $(CHECK_ENGINE_LEF) --top-def $(CHECK_TOP_DEF) --top-netlist $(CHECK_TOP_NETLIST) $(TARGETS_ARGS) \
 	  --report $(CHECKS_BUILD)/targets.rpt
 
 # Each macro's power in the whole runs, with the configured addition, against

@@ -9,6 +9,9 @@ set corner $::env(FLAT_CORNER)
 set kit_corner [dict get {slow SS fast FF} $corner]
 set report $::env(FLAT_REPORT)
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
+if {[info exists ::env(FLAT_ENGINES)] && $::env(FLAT_ENGINES) ne ""} {
+  set engines $::env(FLAT_ENGINES)
+}
 
 # inputs
 set inputs {}
