@@ -235,10 +235,10 @@ def view_figures(path, groups):
     return {key: (value if SIDES[key[1]][1] else -value, port) for key, (value, port) in worst.items()}, trees
 
 
-def clock_tree_delay(path, slew):
-    """The engine's insertion at the slew at its clock pin, midway between its shortest and longest path."""
+def clock_tree_paths(path, slew):
+    """The engine's shortest and longest clock tree path at the slew at its clock pin."""
     library = read_liberty(path)
-    total = 0.0
+    paths = []
     for kind in ("min_clock_tree_path", "max_clock_tree_path"):
         tables = [timing.find("cell_rise")[0] for pin in library.walk("pin") if pin.name == "core_clk"
                   for timing in pin.find("timing") if timing.attributes.get("timing_type") == kind]
@@ -249,8 +249,8 @@ def clock_tree_delay(path, slew):
         if template.attributes.get("variable_1") != "input_net_transition":
             raise InputError(f"{path}: {kind} does not vary with the input slew")
         index = numbers(tables[0].attributes.get("index_1", template.attributes["index_1"]))
-        total += interpolate(index, numbers(tables[0].attributes["values"]), slew)
-    return total / 2
+        paths.append(interpolate(index, numbers(tables[0].attributes["values"]), slew))
+    return tuple(paths)
 
 
 # abstract and layout pins
@@ -379,7 +379,7 @@ def pin_summary(width, height, pins):
 # session figures
 
 def read_session(path, groups):
-    figures = {"latency": {}, "arc": {}, "reference": {}, "pin": {}, "tree": {}}
+    figures = {"latency": {}, "arc": {}, "reference": {}, "pin": {}, "tree": {}, "span": {}}
     for line in read_text(path).splitlines():
         fields = line.split()
         if not fields or fields[0] == "session":
@@ -388,8 +388,11 @@ def read_session(path, groups):
             figures["arc"][(fields[1], fields[2], fields[3])] = (float(fields[4]), fields[5])
         elif fields[0] == "reference" and len(fields) == 5:
             figures["reference"][fields[1]] = (fields[2], float(fields[4]))
-        elif fields[0] == "latency" and fields[1] == "nominal" and fields[4] == "arrival":
-            figures["pin"][fields[3].split("/")[0]] = (float(fields[5]), float(fields[7]))
+        elif fields[0] == "latency" and fields[1] == "nominal" and fields[4] == "arrival" and len(fields) == 12 \
+                and fields[6::2] == ["early", "late", "slew"]:
+            figures["pin"][fields[3].split("/")[0]] = dict(zip(fields[4::2], map(float, fields[5::2])))
+        elif fields[0] == "latency" and fields[1] == "span" and len(fields) == 8 and fields[4::2] == ["early", "late"]:
+            figures["span"][fields[3]] = (float(fields[5]), float(fields[7]))
         elif fields[0] == "latency" and fields[1] == "nominal" and fields[4] == "count":
             figures["latency"][(fields[2], fields[3])] = dict(zip(fields[4::2], map(float, fields[5::2])))
         elif fields[0] == "latency" and fields[1] == "derated":
@@ -500,18 +503,30 @@ def main():
             other = flat["latency"][(clock, kind)]
             lines.append(f"{clock:9} {'top ' + kind:22} {own['mean']:9.1f} {own['min']:7.1f} {own['max']:7.1f} "
                          f"{other['mean']:10.1f} {other['min']:7.1f} {other['max']:7.1f}")
+        # The engine view's clock tree paths span every clock sink of the
+        # engine, its memories' clock pins included, from the earliest early
+        # arrival to the latest late one. Its pin's early and late arrivals
+        # are added to them and set against the same span timed flat. The
+        # flat pin figure is read at the first buffer inside the engine.
         engine_view = handoff / "ldpc_engine" / f"ldpc_engine_{corner}.lib"
-        for engine, (arrival, slew) in sorted(top["pin"].items()):
-            inside = clock_tree_delay(engine_view, slew)
-            flat_arrival = flat["pin"][engine][0]
+        for engine, pin in sorted(top["pin"].items()):
+            shortest, longest = clock_tree_paths(engine_view, pin["slew"])
+            if engine not in flat["span"] or engine not in flat["pin"]:
+                raise InputError(f"flat_{corner}.txt gives no clock sinks of {engine}")
+            flat_early, flat_late = flat["span"][engine]
             registers = flat["latency"][("core_clk", f"{engine}/registers")]
-            lines.append(f"{'core_clk':9} {engine + ' pin':22} {arrival:9.1f} {'':7} {'':7} {flat_arrival:10.1f}")
-            middle = (registers["min"] + registers["max"]) / 2
-            lines.append(f"{'core_clk':9} {engine + ' flops':22} {arrival + inside:9.1f} {'':7} {'':7} "
-                         f"{registers['mean']:10.1f} {registers['min']:7.1f} {registers['max']:7.1f}"
-                         f"   view's own {inside:.1f} at {slew:.1f} ps, flat midway {middle:.1f}")
-            if difference(arrival + inside, middle) > TOLERANCE:
-                larger.append(f"{corner} {engine}: view {arrival + inside:.1f} ps, flat midway {middle:.1f} ps")
+            view_early = pin["early"] + shortest
+            view_late = pin["late"] + longest
+            lines.append(f"{'core_clk':9} {engine + ' pin':22} {pin['arrival']:9.1f} {'':7} {'':7} "
+                         f"{flat['pin'][engine]['arrival']:10.1f}   flat at its first buffer")
+            lines.append(f"{'core_clk':9} {engine + ' flops':22} {'':9} {'':7} {'':7} "
+                         f"{registers['mean']:10.1f} {registers['min']:7.1f} {registers['max']:7.1f}")
+            lines.append(f"{'core_clk':9} {engine + ' sinks':22} {'':9} {view_early:7.1f} {view_late:7.1f} "
+                         f"{'':10} {flat_early:7.1f} {flat_late:7.1f}   earliest early and latest late, view's own "
+                         f"{shortest:.1f} to {longest:.1f} at {pin['slew']:.1f} ps")
+            for side, view_value, flat_value in (("earliest", view_early, flat_early), ("latest", view_late, flat_late)):
+                if difference(view_value, flat_value) > TOLERANCE:
+                    larger.append(f"{corner} {engine} {side} sink: view {view_value:.1f} ps, flat {flat_value:.1f} ps")
         for clock in ("core_clk", "reg_clk"):
             early, late = flat["tree"][(clock, "registers")]
             shortest = trees.get((clock, "min_clock_tree_path"))

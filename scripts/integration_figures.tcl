@@ -187,8 +187,8 @@ proc summary {times} {
 }
 
 # The clock tree's sinks are the flops, as in sign-off. Memories, clock
-# gates and the engines' clock pins are left out, and the top's memories
-# and the engines' own flops are given apart.
+# gates and the engines' clock pins are left out, and the memories and the
+# engines' own flops are given apart.
 proc sinks {clock} {
   set found {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -196,7 +196,9 @@ proc sinks {clock} {
     if {[string match ICG* $cell] || $cell eq "ldpc_engine"} continue
     set inside [regexp {^(u_engine\d)/} [get_full_name $pin] -> engine]
     if {$cell in $::memories} {
-      if {!$inside} {
+      if {$inside} {
+        dict lappend found $engine/memories $pin
+      } else {
         dict lappend found memories $pin
       }
     } elseif {$inside} {
@@ -215,10 +217,37 @@ if {$session ne "engine"} {
       lappend lines "latency nominal $clock $kind [summary [lmap pin $pins {arrival $pin $clock}]]"
     }
   }
+  # Flat, the engine's clock pin is hierarchical and reads the arrival at
+  # its first buffer's input.
   foreach engine $engines {
     set pin [get_pins $engine/core_clk]
-    lappend lines [format "latency nominal core_clk %s/core_clk arrival %.1f slew %.1f" $engine \
-      [arrival $pin core_clk] [get_property $pin slew_max]]
+    lassign [arrivals $pin core_clk] early late
+    lappend lines [format "latency nominal core_clk %s/core_clk arrival %.1f early %.1f late %.1f slew %.1f" $engine \
+      [expr {($early + $late) / 2.0}] $early $late [get_property $pin slew_max]]
+  }
+
+  # An engine view's clock tree paths run from the earliest early arrival
+  # to the latest late one over all the engine's clock sinks, its memories'
+  # clock pins included, so the flat figures are taken the same way.
+  if {$session eq "flat"} {
+    foreach engine $engines {
+      set pins {}
+      foreach kind [list $engine/registers $engine/memories] {
+        if {![dict exists $sink_pins core_clk $kind]} {
+          error "no $kind clock sinks of core_clk"
+        }
+        lappend pins {*}[dict get $sink_pins core_clk $kind]
+      }
+      set early {}
+      set late {}
+      foreach pin $pins {
+        lassign [arrivals $pin core_clk] first last
+        lappend early $first
+        lappend late $last
+      }
+      lappend lines [format "latency span core_clk %s early %.1f late %.1f" $engine \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    }
   }
 
   # The budgets of the hand-off constraints count from one register's clock
