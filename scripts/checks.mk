@@ -309,3 +309,58 @@ gating-check-faults:
 	@mkdir -p $(GATING_BUILD)
 	$(call expect_gating_fault,gate_open,engine received RAM clk: clock edges without the enable on 20 of 20 pins)
 	$(call expect_gating_fault,load_ungated,engine received RAM clk: accesses without a clock edge on 20 of 20 pins)
+
+# Clock arrival at each memory macro's clock pin against the mean of its
+# partner registers, at the slow and the fast corner, on each level's netlist
+# and parasitics as the sign-off command exported them: the engine alone, and
+# the top with every instance of ARRIVALS_BLOCK that its netlist names in
+# place. A copy of the engine's parasitics cut short after a whole net must
+# fail on a net left without parasitics.
+ARRIVALS_BUILD = $(CHECKS_BUILD)/macro_arrivals
+ARRIVALS_BLOCK ?= ldpc_engine
+ARRIVALS_ENGINE_NETLIST ?= $(CHECK_ENGINE_SIGNOFF)/layout/final.v
+ARRIVALS_ENGINE_SPEF_slow ?= $(CHECK_ENGINE_SIGNOFF)/parasitics/SS.spef
+ARRIVALS_ENGINE_SPEF_fast ?= $(CHECK_ENGINE_SIGNOFF)/parasitics/FF.spef
+ARRIVALS_ENGINE_SDC ?= $(ENGINE_SDC)
+ARRIVALS_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+ARRIVALS_TOP_SPEF_slow ?= $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
+ARRIVALS_TOP_SPEF_fast ?= $(CHECK_TOP_SIGNOFF)/parasitics/FF.spef
+ARRIVALS_TOP_SDC ?= $(FLAT_SDC)
+ARRIVALS_CORNERS := slow fast
+ARRIVALS_CUT_SPEF = $(ARRIVALS_BUILD)/engine_cut.spef
+arrivals_views = $$(python3 scripts/memlist.py libs --kind $(1) $(ARRIVALS_ENGINE_NETLIST) $(ARRIVALS_TOP_NETLIST))
+# $(1): report, $(2): corner, $(3): the level's own variables
+define arrivals_run
+ARRIVAL_MODE=func ARRIVAL_CORNER=$(2) ARRIVAL_REPORT=$(ARRIVALS_BUILD)/$(1).rpt \
+	  ARRIVAL_MACRO_LIBS="$(call arrivals_views,lib)" ARRIVAL_MACRO_LEFS="$(call arrivals_views,lef)" \
+	  $(3) $(PNR_RUN) scripts/macro_arrivals.tcl > $(ARRIVALS_BUILD)/$(1).log 2>&1
+endef
+arrivals_engine = ARRIVAL_DESIGN=ldpc_engine ARRIVAL_NETLIST=$(ARRIVALS_ENGINE_NETLIST) ARRIVAL_SPEF=$(1) ARRIVAL_SDC=$(ARRIVALS_ENGINE_SDC)
+arrivals_top = ARRIVAL_DESIGN=ldpc_top ARRIVAL_NETLIST=$(ARRIVALS_TOP_NETLIST) ARRIVAL_SPEF=$(ARRIVALS_TOP_SPEF_$(1)) \
+	  ARRIVAL_BLOCK=$(ARRIVALS_BLOCK) ARRIVAL_BLOCK_NETLIST=$(ARRIVALS_ENGINE_NETLIST) ARRIVAL_BLOCK_SPEF=$(ARRIVALS_ENGINE_SPEF_$(1)) \
+	  ARRIVAL_SDC=$(ARRIVALS_TOP_SDC)
+# $(1): level, $(2): corner
+define arrivals_level
+	$(call arrivals_run,$(1)_$(2),$(2),$(if $(filter engine,$(1)),$(call arrivals_engine,$(ARRIVALS_ENGINE_SPEF_$(2))),$(call arrivals_top,$(2)))) \
+	  || { tail -20 $(ARRIVALS_BUILD)/$(1)_$(2).log; exit 1; }
+
+endef
+
+.PHONY: macro-arrivals
+macro-arrivals:
+	@rm -rf $(ARRIVALS_BUILD) && mkdir -p $(ARRIVALS_BUILD)
+	@for level in $(CHECK_ENGINE_SIGNOFF):$(CHECK_ENGINE_DEF) $(CHECK_TOP_SIGNOFF):$(CHECK_TOP_DEF); do \
+	  run=$${level%%:*}; def=$${level#*:}; \
+	  test -f $$def || { echo "MACRO ARRIVALS FAIL: $$def does not exist"; exit 1; }; \
+	  test -f $$run/layout/final.def || { echo "MACRO ARRIVALS FAIL: no sign-off run in $$run"; exit 1; }; \
+	  cmp -s <(sed '/^GROUPS/,/^END GROUPS/d' $$run/layout/final.def) <(sed '/^GROUPS/,/^END GROUPS/d' $$def) \
+	    || { echo "MACRO ARRIVALS FAIL: the sign-off run in $$run is not of $$def"; exit 1; }; \
+	done
+	head -n $$(( $$(wc -l < $(ARRIVALS_ENGINE_SPEF_slow)) / 2 )) $(ARRIVALS_ENGINE_SPEF_slow) | tac | sed -n '/^\*END$$/,$$p' | tac \
+	  > $(ARRIVALS_CUT_SPEF)
+	$(call arrivals_run,engine_cut,slow,$(call arrivals_engine,$(ARRIVALS_CUT_SPEF))); \
+	  test $$? -ne 0 && grep "macro arrivals cannot run: .* without parasitics" $(ARRIVALS_BUILD)/engine_cut.log \
+	  || { tail -20 $(ARRIVALS_BUILD)/engine_cut.log; echo "the arrivals passed $(ARRIVALS_CUT_SPEF) or failed it for another reason"; exit 1; }
+	$(foreach level,engine top,$(foreach corner,$(ARRIVALS_CORNERS),$(call arrivals_level,$(level),$(corner))))
+	python3 scripts/macro_arrivals.py $(foreach level,engine top,$(foreach corner,$(ARRIVALS_CORNERS),$(ARRIVALS_BUILD)/$(level)_$(corner).rpt)) \
+	  --output $(ARRIVALS_BUILD)/summary.txt
