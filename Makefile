@@ -30,7 +30,8 @@ top: top-layout
 # which takes the engines' currents from the engine's run and its cells'
 # power from the top's, and then the project's checks on both runs. Release
 # 2.1 follows in the same order, engine and top, whose floorplans read
-# release 1.x's. Every step runs, and any failure fails the target. Release
+# release 1.x's, and then release 3.0's top around release 2.1's engine and
+# its run. Every step runs, and any failure fails the target. Release
 # 2.0 keeps its own target, signoff-1200, and the release 1.1 top its own
 # run, signoff-top-run.
 SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
@@ -41,6 +42,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1067 || status=1; \
 	$(MAKE) --no-print-directory signoff-1200-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-x2 || status=1; \
 	exit $$status
 
 signoff-1067: engine

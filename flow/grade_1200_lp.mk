@@ -106,6 +106,7 @@ checks-1200-lp: lp-source
 	$(MAKE) --no-print-directory -k macro-power-grade power-groups-grade ir-top-grade || status=1; \
 	$(MAKE) --no-print-directory -k reset-x-1200-lp gating-check gating-check-faults check-gates-faults || status=1; \
 	$(MAKE) --no-print-directory -k checks-top-1200 $(LP_TOP_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k macro-arrivals $(LP_CHECK_VARS) ARRIVALS_ENGINE_SDC=sdc/ldpc_engine_1200_func.sdc || status=1; \
 	exit $$status
 
 # the variant engine's committed spare list, after a change of its layout

@@ -54,3 +54,50 @@ check-floorplan-x2-fault:
 	  grep "^FAIL $$fault" build/checks_x2/floorplan_fault.log \
 	    || { cat build/checks_x2/floorplan_fault.log; echo "no failure '$$fault' on $(X2_FLOORPLAN_FAULT)"; exit 1; }; \
 	done
+
+# The whole run of the derivative's top. Its power run comes first, since
+# the RAMs' additions for the drop analysis follow from it, and the whole
+# run then reads the table. Release 2.1's engine run must exist, since the
+# levels check and the table read it.
+SIGNOFF_X2_OUT = build/signoff/ldpc_top_x2
+X2_POWER_VARS = POWER_TOP=ldpc_top_x2 POWER_TOP_SDC=sdc/ldpc_top_x2.sdc
+.PHONY: signoff-top-x2-run spare-list-top-x2 checks-x2
+signoff-top-x2-run: x2-source
+	signoff run signoff/ldpc_top_x2.toml -j $(THREADS) --only power --out $(SIGNOFF_X2_OUT)
+	$(MAKE) --no-print-directory power-table-top $(X2_POWER_VARS)
+	signoff run signoff/ldpc_top_x2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_X2_OUT)
+
+# the derivative's committed spare list, after a change of its layout
+spare-list-top-x2:
+	$(MAKE) --no-print-directory spare-list-top-1200 $(X2_TOP_VARS)
+
+# The project's own checks on the derivative's top, with release 2.1's
+# engine and its run: flat timing, targets and decap with both engines in
+# place, macro power, power by group and the drop estimate by the
+# derivative's own table, the reset simulation and the gating check on its
+# patched RTL, the scan shift, the spares, the routed floorplan and the
+# memory macros' clock arrivals.
+X2_CHECK_VARS = CHECK_ENGINE_NETLIST=$(LP_ENGINE_BUILD)/final.v CHECK_ENGINE_DEF=$(LP_ENGINE_BUILD)/final.def \
+	CHECK_ENGINE_LEF=$(LP_ENGINE_BUILD)/ldpc_engine.lef CHECK_TOP_NETLIST=$(X2_BUILD)/final.v \
+	CHECK_TOP_DEF=$(X2_BUILD)/final.def CHECKS_BUILD=build/checks_x2 \
+	CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_LP_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_X2_OUT) \
+	FLAT_SDC=sdc/ldpc_top_x2.sdc FLAT_ENGINES="u_engine0 u_engine1" TARGETS_ARGS="--engines 2 --top-rules two-engine"
+checks-x2: x2-source
+	@status=0; \
+	$(MAKE) --no-print-directory -k flat-timing check-targets decap-summary $(X2_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k macro-power-grade power-groups-grade ir-top-grade $(X2_POWER_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift-top-1200 check-spares-top-1200 check-routed-top-x2 check-floorplan-x2-fault \
+	  $(X2_TOP_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k macro-arrivals $(X2_CHECK_VARS) ARRIVALS_ENGINE_SDC=sdc/ldpc_engine_1200_func.sdc || status=1; \
+	exit $$status
+
+# release 3.0 in make signoff, after release 2.1, whose engine and engine
+# run it takes as they are
+.PHONY: signoff-x2
+signoff-x2: engine
+	@status=0; \
+	$(MAKE) --no-print-directory engine-1200-lp || status=1; \
+	$(MAKE) --no-print-directory top-x2 || status=1; \
+	$(MAKE) --no-print-directory signoff-top-x2-run || status=1; \
+	$(MAKE) --no-print-directory checks-x2 || status=1; \
+	exit $$status
