@@ -4,28 +4,33 @@
 # Release 2.1 is the 1,200 MHz grade with gated memory clocks, and release
 # 2.0 the grade without them, each with an engine and a top of its own. The
 # top of release 1.2 is the metal change of the routed top of release 1.1,
-# and the engine is that of release 1.1 in both. make handoff builds the
-# views of HANDOFF_RELEASE: those of 2.1 in build/handoff, those of 2.0 in
-# build/handoff_2_0, those of 1.2 in build/handoff_1_2 and those of 1.1 in
-# build/handoff_1_1.
-HANDOFF_RELEASES := 2.1 2.0 1.2 1.1
+# and the engine is that of release 1.1 in both. Release 3.0 is the
+# two-engine derivative, a top of its own around release 2.1's engine. make
+# handoff builds the views of HANDOFF_RELEASE: those of 2.1 in build/handoff,
+# those of 3.0 in build/handoff_3_0, those of 2.0 in build/handoff_2_0, those
+# of 1.2 in build/handoff_1_2 and those of 1.1 in build/handoff_1_1.
+HANDOFF_RELEASES := 2.1 3.0 2.0 1.2 1.1
 HANDOFF_RELEASE ?= 2.1
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
 endif
 HANDOFF_SUFFIX_2.1 :=
+HANDOFF_SUFFIX_3.0 := _3_0
 HANDOFF_SUFFIX_2.0 := _2_0
 HANDOFF_SUFFIX_1.2 := _1_2
 HANDOFF_SUFFIX_1.1 := _1_1
 HANDOFF_ENGINE_BUILD_2.1 := $(LP_ENGINE_BUILD)
+HANDOFF_ENGINE_BUILD_3.0 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_2.0 := $(GRADE_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_1.2 := $(ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_1.1 := $(ENGINE_BUILD)
 HANDOFF_TOP_BUILD_2.1 := $(LP_TOP_BUILD)
+HANDOFF_TOP_BUILD_3.0 := $(X2_BUILD)
 HANDOFF_TOP_BUILD_2.0 := $(TOP_1200_BUILD)
 HANDOFF_TOP_BUILD_1.2 := $(ECO_BUILD)
 HANDOFF_TOP_BUILD_1.1 := $(TOP_BUILD)
 HANDOFF_ENGINE_RELEASE_2.1 := 2.1
+HANDOFF_ENGINE_RELEASE_3.0 := 2.1
 HANDOFF_ENGINE_RELEASE_2.0 := 2.0
 HANDOFF_ENGINE_RELEASE_1.2 := 1.1
 HANDOFF_ENGINE_RELEASE_1.1 := 1.1
@@ -46,22 +51,27 @@ HANDOFF_STA = sta -no_init -no_splash -exit
 # Release 2.1 takes the constraints of release 2.0, as its whole runs do.
 # Its own files (sdc/*_1200_lp*.sdc) add only the memory gates' latency
 # while the clocks are ideal, which a session on the routed layout leaves
-# out.
+# out. Release 3.0's engine is release 2.1's, with its constraints, and its
+# top sessions read the derivative's sign-off constraints.
 HANDOFF_ENGINE_SDC_func_2.1 := sdc/ldpc_engine_1200_func.sdc
+HANDOFF_ENGINE_SDC_func_3.0 := sdc/ldpc_engine_1200_func.sdc
 HANDOFF_ENGINE_SDC_func_2.0 := sdc/ldpc_engine_1200_func.sdc
 HANDOFF_ENGINE_SDC_func_1.2 := sdc/ldpc_engine_func.sdc
 HANDOFF_ENGINE_SDC_func_1.1 := sdc/ldpc_engine_func.sdc
 $(foreach release,$(HANDOFF_RELEASES),$(eval HANDOFF_ENGINE_SDC_shift_$(release) := sdc/ldpc_engine_shift.sdc))
 HANDOFF_ENGINE_COMMON_2.0 := flow/settings.tcl flow/common.tcl sdc/ldpc_engine_1200_func.sdc sdc/grade_1200.tcl flow/memories.json
 HANDOFF_ENGINE_COMMON_2.1 := $(HANDOFF_ENGINE_COMMON_2.0)
+HANDOFF_ENGINE_COMMON_3.0 := $(HANDOFF_ENGINE_COMMON_2.0)
 HANDOFF_ENGINE_COMMON_1.2 := $(ENGINE_FLOW_COMMON)
 HANDOFF_ENGINE_COMMON_1.1 := $(ENGINE_FLOW_COMMON)
 HANDOFF_ENGINE_VIEWS_2.1 := $(LP_ENGINE_BUILD)
+HANDOFF_ENGINE_VIEWS_3.0 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_VIEWS_2.0 := $(GRADE_ENGINE_BUILD)
 HANDOFF_ENGINE_VIEWS_1.2 := $(ENGINE_VIEWS)
 HANDOFF_ENGINE_VIEWS_1.1 := $(ENGINE_VIEWS)
 HANDOFF_TOP_SDC_2.0 := $(TOP_1200_SDC) $(TOP_1200_SDC_INCLUDES) flow/ldpc_top/grade_stage.tcl
 HANDOFF_TOP_SDC_2.1 := $(HANDOFF_TOP_SDC_2.0)
+HANDOFF_TOP_SDC_3.0 := sdc/ldpc_top_x2.sdc sdc/grade_1200.tcl flow/ldpc_top/grade_stage.tcl
 HANDOFF_TOP_SDC_1.2 := $(TOP_SDC)
 HANDOFF_TOP_SDC_1.1 := $(TOP_SDC)
 HANDOFF_ENGINE_COMMON := $(HANDOFF_ENGINE_COMMON_$(HANDOFF_RELEASE))
@@ -73,35 +83,39 @@ handoff_engine_macros = $$(python3 scripts/memlist.py libs --kind $(1) $(HANDOFF
 HANDOFF_ENGINE_ENV = ENGINE_BUILD=$(HANDOFF_ENGINE_BUILD) ENGINE_SDC=$(HANDOFF_ENGINE_SDC_func_$(HANDOFF_RELEASE)) \
 	MACRO_LIBS="$(call handoff_engine_macros,lib)" MACRO_LEFS="$(call handoff_engine_macros,lef)"
 
-# A session on the top's layout. Releases 2.0 and 2.1 run release 1.x's
-# script inside the grade's wrapper, which reads the grade's constraints in
-# place of sdc/ldpc_top.sdc.
+# A session on the top's layout. Releases 2.0, 2.1 and 3.0 run release
+# 1.x's script inside the grade's wrapper, which reads the release's own
+# constraints, the first of HANDOFF_TOP_SDC_<release>, in place of
+# sdc/ldpc_top.sdc.
 # $(1): script, $(2): tool command
 handoff_top_session_1.2 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
 handoff_top_session_1.1 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
-handoff_top_session_2.0 = $(call grade_view_env,$(TOP_1200_BUILD),$(GRADE_ENGINE_BUILD)) TOP_STAGE=$(1) $(2) flow/ldpc_top/grade_stage.tcl
-handoff_top_session_2.1 = $(call grade_view_env,$(LP_TOP_BUILD),$(LP_ENGINE_BUILD)) TOP_STAGE=$(1) $(2) flow/ldpc_top/grade_stage.tcl
-# $(1): the top's build folder, $(2): the engine's
-grade_view_env = TOP_BUILD=$(1) ENGINE_LEF=$(2)/ldpc_engine.lef ENGINE_LIB=$(2)/ldpc_engine_slow.lib TOP_SDC=$(TOP_1200_SDC)
+GRADE_RELEASES := 2.0 2.1 3.0
+$(foreach release,$(GRADE_RELEASES),$(eval handoff_top_session_$(release) = \
+	$$(call grade_view_env,$(release)) TOP_STAGE=$$(1) $$(2) flow/ldpc_top/grade_stage.tcl))
+# $(1): release
+grade_view_env = TOP_BUILD=$(HANDOFF_TOP_BUILD_$(1)) ENGINE_LEF=$(HANDOFF_ENGINE_BUILD_$(1))/ldpc_engine.lef \
+	ENGINE_LIB=$(HANDOFF_ENGINE_BUILD_$(1))/ldpc_engine_slow.lib TOP_SDC=$(firstword $(HANDOFF_TOP_SDC_$(1)))
 
-# The tops of releases 2.0 and 2.1 are read as they stand in their build
-# folders and are never laid out again here, since their layouts come from
-# the grade's own runs. A stamp of the layout's content brings the views up
+# The tops of releases 2.0, 2.1 and 3.0 are read as they stand in their
+# build folders and are never laid out again here, since their layouts come
+# from their own runs. A stamp of the layout's content brings the views up
 # to date when it changes. Release 1.x's tops are made by their own rules,
 # as before.
-GRADE_TOP_BUILDS := $(TOP_1200_BUILD):$(GRADE_ENGINE_BUILD) $(LP_TOP_BUILD):$(LP_ENGINE_BUILD)
 grade_top_layout = $(1)/handoff_layout.stamp
 define grade_layout_stamp
 $(call grade_top_layout,$(1)): FORCE
 	$$(call top_stamp,$$@,$$(addprefix $(1)/,final.odb final.def final.v final.spef final.gds),true)
 endef
-$(foreach pair,$(GRADE_TOP_BUILDS),$(eval $(call grade_layout_stamp,$(firstword $(subst :, ,$(pair))))))
+$(foreach release,$(GRADE_RELEASES),$(eval $(call grade_layout_stamp,$(HANDOFF_TOP_BUILD_$(release)))))
 
 HANDOFF_TOP_LAYOUT_2.1 := $(call grade_top_layout,$(LP_TOP_BUILD))
+HANDOFF_TOP_LAYOUT_3.0 := $(call grade_top_layout,$(X2_BUILD))
 HANDOFF_TOP_LAYOUT_2.0 := $(call grade_top_layout,$(TOP_1200_BUILD))
 HANDOFF_TOP_LAYOUT_1.2 := $(ECO_BUILD)/final.odb
 HANDOFF_TOP_LAYOUT_1.1 := $(TOP_BUILD)/final.odb
 HANDOFF_TOP_GDS_2.1 := $(HANDOFF_TOP_LAYOUT_2.1)
+HANDOFF_TOP_GDS_3.0 := $(HANDOFF_TOP_LAYOUT_3.0)
 HANDOFF_TOP_GDS_2.0 := $(HANDOFF_TOP_LAYOUT_2.0)
 HANDOFF_TOP_GDS_1.2 := $(ECO_BUILD)/final.gds
 HANDOFF_TOP_GDS_1.1 := $(TOP_BUILD)/final.gds
@@ -127,12 +141,15 @@ handoff: $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 # The manifest fails on a view that is missing or empty, and is written
 # afresh each time, since the commit and the run table change without the
 # views. For release 2.0 it also fails where the run table names no whole
-# sign-off run of the level. For release 2.1 it names the level's whole
-# run folder and fails unless that run judged the layout as it is now.
+# sign-off run of the level. For releases 2.1 and 3.0 it names the level's
+# whole run folder and fails unless that run judged the layout as it is
+# now. Release 3.0's engine is judged by release 2.1's engine run.
 # $(1): level, $(2): its build folder, $(3): release of its layout, $(4): its whole run
 HANDOFF_MANIFEST_FLAGS_2.0 := --require-run
 HANDOFF_SIGNOFF_ldpc_engine_2.1 = $(SIGNOFF_ENGINE_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_top_2.1 = $(SIGNOFF_TOP_LP_OUT)
+HANDOFF_SIGNOFF_ldpc_engine_3.0 = $(SIGNOFF_ENGINE_LP_OUT)
+HANDOFF_SIGNOFF_ldpc_top_3.0 = $(SIGNOFF_X2_OUT)
 define write_manifest
 	python3 scripts/handoff_manifest.py --level $(1) --release $(HANDOFF_RELEASE) --build $(2) --layout-release $(3) \
 	  --runs runs/runs.csv $(HANDOFF_MANIFEST_FLAGS_$(HANDOFF_RELEASE)) $(if $(4),--signoff $(4)) --output $@ $(filter-out FORCE,$^)
@@ -178,34 +195,33 @@ HANDOFF_TOP_BUILDS := $(sort $(HANDOFF_TOP_BUILD_1.2) $(HANDOFF_TOP_BUILD_1.1))
 $(foreach build,$(HANDOFF_TOP_BUILDS),$(eval $(call top_abstract,$(build))))
 $(foreach build,$(HANDOFF_TOP_BUILDS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(build),$(corner)))))
 
-# The views of releases 2.0 and 2.1 are written in the same way, with the
-# grade's constraints and each release's own engine views, from the layout
-# as it stands.
-# $(1): the top's build folder, $(2): the engine's
+# The views of releases 2.0, 2.1 and 3.0 are written in the same way, with
+# each release's own constraints and engine views, from the layout as it
+# stands.
+# $(1): release
 define grade_abstract
-$(1)/abstract.stamp: TOP_FORCE
+$(HANDOFF_TOP_BUILD_$(1))/abstract.stamp: TOP_FORCE
 	$$(call top_stamp,$$@,flow/ldpc_top/abstract.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
-	  $(1)/final.odb,$$(PNR_VERSION))
+	  $(HANDOFF_TOP_BUILD_$(1))/final.odb,$$(PNR_VERSION))
 
-$(1)/ldpc_top.lef: $(1)/abstract.stamp
-	$$(call grade_view_env,$(1),$(2)) $$(PNR_RUN) flow/ldpc_top/abstract.tcl > $(1)/abstract.log 2>&1 \
-	  || { tail -20 $(1)/abstract.log; exit 1; }
+$(HANDOFF_TOP_BUILD_$(1))/ldpc_top.lef: $(HANDOFF_TOP_BUILD_$(1))/abstract.stamp
+	$$(call grade_view_env,$(1)) $$(PNR_RUN) flow/ldpc_top/abstract.tcl > $(HANDOFF_TOP_BUILD_$(1))/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_TOP_BUILD_$(1))/abstract.log; exit 1; }
 endef
 
-# $(1): the top's build folder, $(2): the engine's, $(3): corner
+# $(1): release, $(2): corner
 define grade_timing_view
-$(1)/timing_$(3).stamp: TOP_FORCE
+$(HANDOFF_TOP_BUILD_$(1))/timing_$(2).stamp: TOP_FORCE
 	$$(call top_stamp,$$@,flow/ldpc_top/timing_view.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
-	  $(HANDOFF_TOP_SDC_2.0) $(1)/final.odb $(1)/final.spef \
-	  $(2)/ldpc_engine_$(3).lib,$$(PNR_VERSION))
+	  $(HANDOFF_TOP_SDC_$(1)) $(HANDOFF_TOP_BUILD_$(1))/final.odb $(HANDOFF_TOP_BUILD_$(1))/final.spef \
+	  $(HANDOFF_ENGINE_BUILD_$(1))/ldpc_engine_$(2).lib,$$(PNR_VERSION))
 
-$(1)/ldpc_top_$(3).lib: $(1)/timing_$(3).stamp
-	VIEW_CORNER=$(3) $$(call grade_view_env,$(1),$(2)) TOP_STAGE=flow/ldpc_top/timing_view.tcl $$(PNR_RUN) flow/ldpc_top/grade_stage.tcl \
-	  > $(1)/timing_$(3).log 2>&1 || { tail -20 $(1)/timing_$(3).log; exit 1; }
+$(HANDOFF_TOP_BUILD_$(1))/ldpc_top_$(2).lib: $(HANDOFF_TOP_BUILD_$(1))/timing_$(2).stamp
+	VIEW_CORNER=$(2) $$(call grade_view_env,$(1)) TOP_STAGE=flow/ldpc_top/timing_view.tcl $$(PNR_RUN) flow/ldpc_top/grade_stage.tcl \
+	  > $(HANDOFF_TOP_BUILD_$(1))/timing_$(2).log 2>&1 || { tail -20 $(HANDOFF_TOP_BUILD_$(1))/timing_$(2).log; exit 1; }
 endef
-grade_pair = $(call $(1),$(firstword $(subst :, ,$(2))),$(lastword $(subst :, ,$(2))),$(3))
-$(foreach pair,$(GRADE_TOP_BUILDS),$(eval $(call grade_pair,grade_abstract,$(pair))))
-$(foreach pair,$(GRADE_TOP_BUILDS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call grade_pair,grade_timing_view,$(pair),$(corner)))))
+$(foreach release,$(GRADE_RELEASES),$(eval $(call grade_abstract,$(release))))
+$(foreach release,$(GRADE_RELEASES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call grade_timing_view,$(release),$(corner)))))
 
 # copies
 # The final stage writes the netlist without fill, the DEF and the SPEF
@@ -221,21 +237,41 @@ define copy_final
 	cp $(1)/$(2) $@
 endef
 
-$(HANDOFF_ENGINE)/ldpc_engine.gds: $(HANDOFF_ENGINE_BUILD)/final.gds $(HANDOFF_SOURCES)
-	$(copy_view)
-$(HANDOFF_ENGINE)/ldpc_engine.lef: $(HANDOFF_ENGINE_BUILD)/ldpc_engine.lef $(HANDOFF_SOURCES)
-	$(copy_view)
-$(HANDOFF_ENGINE)/ldpc_engine_%.lib: $(HANDOFF_ENGINE_BUILD)/ldpc_engine_%.lib $(HANDOFF_SOURCES)
-	$(copy_view)
-$(HANDOFF_ENGINE)/ldpc_engine.v: $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOFF_SOURCES)
-	$(call copy_final,$(HANDOFF_ENGINE_BUILD),final.v)
-$(HANDOFF_ENGINE)/ldpc_engine_%.spef: $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOFF_SOURCES)
-	$(call copy_final,$(HANDOFF_ENGINE_BUILD),final.spef)
+# Release 3.0 carries release 2.1's engine unchanged, so each of its engine
+# views must be the same bytes as release 2.1's own, which must be built
+# first (make handoff) and which each view then depends on. A view that
+# differs is removed, so that it is checked again.
+HANDOFF_ENGINE_SAME_3.0 := build/handoff$(HANDOFF_SUFFIX_2.1)/ldpc_engine
+HANDOFF_ENGINE_SAME := $(HANDOFF_ENGINE_SAME_$(HANDOFF_RELEASE))
+same_engine_source = $(if $(HANDOFF_ENGINE_SAME),$(HANDOFF_ENGINE_SAME)/$(1))
+define same_engine_view
+	@cmp $@ $(HANDOFF_ENGINE_SAME)/$(@F) \
+	  || { rm -f $@; echo "$@ is not the same bytes as release 2.1's $(HANDOFF_ENGINE_SAME)/$(@F)"; exit 1; }
+endef
+check_engine_view = $(if $(HANDOFF_ENGINE_SAME),$(same_engine_view))
 
-# The tops of releases 2.0 and 2.1 must be streamed with the engine layout
-# that the hand-off carries. A top laid out around another engine's views,
-# such as release 1.x's, which can stand in while the grade's engine is not
-# built, fails here.
+$(HANDOFF_ENGINE)/ldpc_engine.gds: $(HANDOFF_ENGINE_BUILD)/final.gds $(HANDOFF_SOURCES) $(call same_engine_source,ldpc_engine.gds)
+	$(copy_view)
+	$(check_engine_view)
+$(HANDOFF_ENGINE)/ldpc_engine.lef: $(HANDOFF_ENGINE_BUILD)/ldpc_engine.lef $(HANDOFF_SOURCES) $(call same_engine_source,ldpc_engine.lef)
+	$(copy_view)
+	$(check_engine_view)
+$(HANDOFF_ENGINE)/ldpc_engine_%.lib: $(HANDOFF_ENGINE_BUILD)/ldpc_engine_%.lib $(HANDOFF_SOURCES) \
+	  $(call same_engine_source,ldpc_engine_%.lib)
+	$(copy_view)
+	$(check_engine_view)
+$(HANDOFF_ENGINE)/ldpc_engine.v: $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOFF_SOURCES) $(call same_engine_source,ldpc_engine.v)
+	$(call copy_final,$(HANDOFF_ENGINE_BUILD),final.v)
+	$(check_engine_view)
+$(HANDOFF_ENGINE)/ldpc_engine_%.spef: $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOFF_SOURCES) \
+	  $(call same_engine_source,ldpc_engine_%.spef)
+	$(call copy_final,$(HANDOFF_ENGINE_BUILD),final.spef)
+	$(check_engine_view)
+
+# The tops of releases 2.0, 2.1 and 3.0 must be streamed with the engine
+# layout that the hand-off carries. A top laid out around another engine's
+# views, such as release 1.x's, which can stand in while the grade's engine
+# is not built, fails here.
 define check_grade_gds
 	@test -f $(HANDOFF_TOP_BUILD)/final_gds.stamp || { echo "$(HANDOFF_TOP_BUILD)/final_gds.stamp is missing"; exit 1; }
 	@expected=$$(sha256sum $(HANDOFF_ENGINE_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.def) || exit 1; \
@@ -245,7 +281,7 @@ define check_grade_gds
 endef
 
 $(HANDOFF_TOP)/ldpc_top.gds: $(HANDOFF_TOP_GDS_$(HANDOFF_RELEASE)) $(HANDOFF_SOURCES)
-	$(if $(filter 2.0 2.1,$(HANDOFF_RELEASE)),$(check_grade_gds))
+	$(if $(filter $(GRADE_RELEASES),$(HANDOFF_RELEASE)),$(check_grade_gds))
 	$(call copy_final,$(HANDOFF_TOP_BUILD),final.gds)
 $(HANDOFF_TOP)/ldpc_top.lef: $(HANDOFF_TOP_BUILD)/ldpc_top.lef $(HANDOFF_SOURCES)
 	$(copy_view)
@@ -283,12 +319,14 @@ endef
 # $(1): mode
 define handoff_engine_sdc
 $(HANDOFF_ENGINE)/ldpc_engine_$(1).sdc: $(HANDOFF_ENGINE_SDC_$(1)_$(HANDOFF_RELEASE)) $(HANDOFF_ENGINE_BUILD)/final.odb flow/mode_sdc.tcl \
-	  $(HANDOFF_ENGINE_COMMON) flow/sdc_check.tcl $(HANDOFF_ENGINE)/ldpc_engine.v $(HANDOFF_SOURCES)
+	  $(HANDOFF_ENGINE_COMMON) flow/sdc_check.tcl $(HANDOFF_ENGINE)/ldpc_engine.v $(HANDOFF_SOURCES) \
+	  $(call same_engine_source,ldpc_engine_$(1).sdc)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	VIEW_MODE=$(patsubst sdc/ldpc_engine_%.sdc,%,$(HANDOFF_ENGINE_SDC_$(1)_$(HANDOFF_RELEASE))) \
 	  VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_engine_$(1)_written.sdc $$(HANDOFF_ENGINE_ENV) $$(HANDOFF_OPENROAD) flow/mode_sdc.tcl \
 	  > $(HANDOFF_LOGS)/ldpc_engine_$(1)_sdc.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/ldpc_engine_$(1)_sdc.log; exit 1; }
 	$$(call finish_mode_sdc,ldpc_engine,$(1),$$(call handoff_engine_macros,lib))
+	$$(check_engine_view)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_engine_sdc,$(mode))))
 
@@ -304,15 +342,18 @@ $(HANDOFF_TOP)/ldpc_top_%.sdc: $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_LAYOUT) flow/ldp
 # parasitics of the hand-off beside sign-off's own extraction
 # Sample nets of each level are compared at the slow and the fast corner,
 # with sign-off's files taken from its last whole run of the level, the
-# changed top's run for release 1.2 and the grade's runs for releases 2.0
-# and 2.1. A run whose layout is not the one the views come from fails.
+# changed top's run for release 1.2, the grade's runs for releases 2.0 and
+# 2.1, and for release 3.0 release 2.1's engine run and the derivative's top
+# run. A run whose layout is not the one the views come from fails.
 # The comparison must first fail on a truncated SPEF.
 SPEF_COMPARE_SIGNOFF_ENGINE_2.1 = $(SIGNOFF_ENGINE_LP_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_ENGINE_3.0 = $(SIGNOFF_ENGINE_LP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_2.0 = $(SIGNOFF_ENGINE_1200_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_1.2 = $(SIGNOFF_ENGINE_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_1.1 = $(SIGNOFF_ENGINE_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE = $(SPEF_COMPARE_SIGNOFF_ENGINE_$(HANDOFF_RELEASE))
 SPEF_COMPARE_SIGNOFF_TOP_2.1 = $(SIGNOFF_TOP_LP_OUT)/parasitics
+SPEF_COMPARE_SIGNOFF_TOP_3.0 = $(SIGNOFF_X2_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_2.0 = $(SIGNOFF_TOP_1200_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_1.2 = $(SIGNOFF_ECO_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_1.1 = $(SIGNOFF_TOP_OUT)/parasitics
@@ -495,3 +536,41 @@ handoff-lp-compare: scripts/handoff_lp_compare.py scripts/handoff_grade_compare.
 	    $(LP_COMPARE_BUILD)/changed_byte.log \
 	  || { cat $(LP_COMPARE_BUILD)/changed_byte.log; echo "the comparison passed a changed abstract or failed it for another reason"; exit 1; }
 	$(call lp_compare,$(LP_COMPARE_AFTER)) --output $(LP_COMPARE_BUILD)/figures.txt
+
+# release 3.0's views beside those of release 2.1
+# Both releases' folders must be built first. The script sets the top's
+# ports and pins, its outline and the arcs of its timing models side by
+# side, with the arcs that either release alone has and those that move by
+# X2_COMPARE_THRESHOLD ps or more. The engine views must be release 2.1's
+# to the byte. The power of the top and of the block comes from the tables
+# of instances of the tops' whole runs, with each engine at release 2.1's
+# engine run, and a run that is missing, not whole or not of the layout in
+# its build folder fails. A copy of release 3.0's views whose engine
+# abstract differs in one byte must fail first.
+X2_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_2.1)
+X2_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_3.0)
+X2_COMPARE_BUILD := $(HANDOFF_COMPARE_BUILD)/x2
+X2_COMPARE_CHANGED := $(X2_COMPARE_BUILD)/changed_byte
+X2_COMPARE_THRESHOLD ?= 1
+x2_compare = python3 scripts/handoff_x2_compare.py --before $(X2_COMPARE_BEFORE) --after $(1) --threshold $(X2_COMPARE_THRESHOLD) \
+	  --platform $(PLATFORM_DIR) \
+	  --top-run 2.1 $(SIGNOFF_TOP_LP_OUT) $(HANDOFF_TOP_BUILD_2.1)/final.def \
+	  --top-run 3.0 $(SIGNOFF_X2_OUT) $(HANDOFF_TOP_BUILD_3.0)/final.def \
+	  --engine-run $(SIGNOFF_ENGINE_LP_OUT) $(HANDOFF_ENGINE_BUILD_2.1)/final.def
+
+# The copy's ld_ready pin starts at 51.265 um in place of 51.264 um.
+.PHONY: handoff-x2-compare
+handoff-x2-compare: scripts/handoff_x2_compare.py scripts/handoff_lp_compare.py scripts/handoff_grade_compare.py \
+	  scripts/handoff_compare.py scripts/power_groups.py
+	@rm -rf $(X2_COMPARE_CHANGED) && mkdir -p $(X2_COMPARE_CHANGED)/ldpc_engine
+	ln -s $(abspath $(X2_COMPARE_AFTER))/release.stamp $(abspath $(X2_COMPARE_AFTER))/ldpc_top $(X2_COMPARE_CHANGED)/
+	ln -s $(abspath $(X2_COMPARE_AFTER))/ldpc_engine/* $(X2_COMPARE_CHANGED)/ldpc_engine/
+	rm $(X2_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef
+	sed '/^  PIN ld_ready$$/,/^  END ld_ready$$/s/RECT  51.264 /RECT  51.265 /' \
+	  $(X2_COMPARE_AFTER)/ldpc_engine/ldpc_engine.lef > $(X2_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef
+	test "$$(cmp -l $(X2_COMPARE_AFTER)/ldpc_engine/ldpc_engine.lef $(X2_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef | wc -l)" -eq 1
+	$(call x2_compare,$(X2_COMPARE_CHANGED)) > $(X2_COMPARE_BUILD)/changed_byte.log 2>&1; \
+	  test $$? -eq 1 && grep "^HANDOFF COMPARE FAIL: $(X2_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef: SHA-256 [0-9a-f]* is not that of" \
+	    $(X2_COMPARE_BUILD)/changed_byte.log \
+	  || { cat $(X2_COMPARE_BUILD)/changed_byte.log; echo "the comparison passed a changed engine abstract or failed it for another reason"; exit 1; }
+	$(call x2_compare,$(X2_COMPARE_AFTER)) --output $(X2_COMPARE_BUILD)/figures.txt
