@@ -111,7 +111,7 @@ cases:
 # failure fails the target.
 CI_BUILD ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model cases signoff-engine signoff-top signoff-eco signoff-1200 signoff-1200-lp gating placed faults equiv early-engine \
+CI_STEPS := model cases signoff-engine signoff-top signoff-eco signoff-1200 signoff-1200-lp signoff-x2 gating placed faults equiv early-engine \
 	early-top floorplan memlist decap
 CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -183,6 +183,12 @@ ci-signoff-1200: grade-source
 ci-signoff-1200-lp: lp-source
 	signoff run signoff/ldpc_engine_1200_lp.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_engine_1200_lp
 	signoff run signoff/ldpc_top_1200_lp.toml -j $(THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_top_1200_lp
+
+# Release 3.0's configuration, design files and bench at 833 ps on its own
+# patched copy, and the two-engine floorplan rules on their bad input.
+ci-signoff-x2: x2-source
+	signoff run signoff/ldpc_top_x2.toml -j $(THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_top_x2
+	$(MAKE) --no-print-directory check-floorplan-x2-fault
 
 # the memory clock gates on the workload, and the two bad inputs
 ci-gating: CHECKS_BUILD = $(CI_BUILD)/checks
