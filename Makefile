@@ -11,6 +11,7 @@ include flow/ldpc_top/top_1200.mk
 include flow/grade_1200.mk
 include flow/grade_1200_lp.mk
 include flow/x2_layout.mk
+include flow/x2.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/equiv.mk

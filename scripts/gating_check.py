@@ -20,13 +20,14 @@ MODELS = ["models/fakeram_256x64.v", "models/fakeregfile_64x64.v",
           "models/ICGx1_ASAP7_75t_R.v", "models/ICGx5_ASAP7_75t_R.v"]
 HARNESS = "tests/gating_check_tb.sv"
 
+# name, pattern, pins in each engine, pins at the top
 GROUPS = [
-    ("engine received RAM clk", r"u_engine[0-3]\.u_banks\.g_bank\[[0-4]\]\.u_received\.clk_monitor", 20),
-    ("engine decision RAM clk", r"u_engine[0-3]\.u_banks\.g_bank\[[0-4]\]\.u_decision\.clk_monitor", 20),
-    ("engine syndrome RF rclk", r"u_engine[0-3]\.u_column\.g_layer\[[0-3]\]\.u_syndrome\.rclk_monitor", 16),
-    ("engine syndrome RF wclk", r"u_engine[0-3]\.u_column\.g_layer\[[0-3]\]\.u_syndrome\.wclk_monitor", 16),
-    ("top staging RAM clk", r"u_dispatcher\.g_staging\[[0-4]\]\.u_ram\.clk_monitor", 5),
-    ("top output RAM clk", r"u_collector\.g_output\[[0-3]\]\.u_ram\.clk_monitor", 4),
+    ("engine received RAM clk", r"u_engine[0-3]\.u_banks\.g_bank\[[0-4]\]\.u_received\.clk_monitor", 5, 0),
+    ("engine decision RAM clk", r"u_engine[0-3]\.u_banks\.g_bank\[[0-4]\]\.u_decision\.clk_monitor", 5, 0),
+    ("engine syndrome RF rclk", r"u_engine[0-3]\.u_column\.g_layer\[[0-3]\]\.u_syndrome\.rclk_monitor", 4, 0),
+    ("engine syndrome RF wclk", r"u_engine[0-3]\.u_column\.g_layer\[[0-3]\]\.u_syndrome\.wclk_monitor", 4, 0),
+    ("top staging RAM clk", r"u_dispatcher\.g_staging\[[0-4]\]\.u_ram\.clk_monitor", 0, 5),
+    ("top output RAM clk", r"u_collector\.g_output\[[0-3]\]\.u_ram\.clk_monitor", 0, 4),
 ]
 
 COUNTS = ["cycles", "enabled", "accesses", "edges"]
@@ -140,6 +141,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the file list, a patched copy and the log")
     parser.add_argument("--patch", action="append", default=[], help="applied to a copy of the source folder, in order")
     parser.add_argument("--codewords", type=int, default=384, help="workload length")
+    parser.add_argument("--engines", type=int, default=4, choices=range(1, 5), help="engines in the top")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -148,7 +150,7 @@ def main():
     try:
         if not args.simulator:
             raise InputError("no simulator command: give --simulator or set SIM_RTL_RUN")
-        if args.codewords < 8:
+        if args.codewords < 2 * args.engines:
             raise InputError("the workload needs at least two codewords an engine")
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
@@ -174,9 +176,9 @@ def main():
         failures.append(f"the simulator exited with code {code}; see {log}")
 
     # pins by group
-    grouped = {name: [] for name, _, _ in GROUPS}
+    grouped = {name: [] for name, *_ in GROUPS}
     for path in sorted(pins):
-        names = [name for name, pattern, _ in GROUPS if re.search(rf"(^|\.){pattern}$", path)]
+        names = [name for name, pattern, *_ in GROUPS if re.search(rf"(^|\.){pattern}$", path)]
         if len(names) != 1:
             failures.append(f"the monitor {path} is of no memory group")
             continue
@@ -186,7 +188,8 @@ def main():
     steady = next(iter(pins.values()))["steady_cycles"]
     print(f"  {cycles} core cycles after the reset, of which {steady} in the bench's throughput window")
     print(f"  {'group':<24} {'pins':>4} {'accessed':>9} {'enabled':>8} {'edges':>7} {'window':>7}")
-    for name, _, expected in GROUPS:
+    for name, _, engine_pins, top_pins in GROUPS:
+        expected = engine_pins * args.engines + top_pins
         members = [pins[path] for path in grouped[name]]
         total = {key: sum(pin[key] for pin in members) for key in COUNTS + WINDOW}
         print(f"  {name:<24} {len(members):>4} {share(total['accesses'], total['cycles']):>9} "

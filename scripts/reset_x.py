@@ -23,8 +23,10 @@ class InputError(Exception):
     pass
 
 
-def source_files(level, replacements):
+def source_files(level, replacements, other_harness):
     design, harness, top = LEVELS[level]
+    if other_harness:
+        harness, top = other_harness, Path(other_harness).stem
     try:
         files = json.loads((ROOT / design).read_text())["files"]
     except (OSError, ValueError, KeyError) as error:
@@ -48,6 +50,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the file list and the log")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the RTL file FILE")
+    parser.add_argument("--harness", help="harness file in place of the level's own, whose module is named as the file")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -57,7 +60,7 @@ def main():
         replacements = dict(entry.split("=", 1) for entry in args.replace)
         for name, copy in replacements.items():
             print(f"  {copy} stands in for {name}")
-        paths, top = source_files(args.level, replacements)
+        paths, top = source_files(args.level, replacements, args.harness)
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
         (work / "files.f").write_text("".join(f"{path}\n" for path in paths))
