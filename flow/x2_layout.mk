@@ -86,6 +86,7 @@ checks-x2: x2-source
 	@status=0; \
 	$(MAKE) --no-print-directory -k flat-timing check-targets decap-summary $(X2_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory -k macro-power-grade power-groups-grade ir-top-grade $(X2_POWER_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k checks-x2-rtl || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift-top-1200 check-spares-top-1200 check-routed-top-x2 check-floorplan-x2-fault \
 	  $(X2_TOP_VARS) || status=1; \
 	$(MAKE) --no-print-directory -k macro-arrivals $(X2_CHECK_VARS) ARRIVALS_ENGINE_SDC=sdc/ldpc_engine_1200_func.sdc || status=1; \
