@@ -9,7 +9,7 @@ X2_CHECKS := build/checks_x2
 
 # own checks on the patched RTL
 .PHONY: checks-x2-rtl reset-x-x2 gating-check-x2 gating-check-x2-faults
-checks-x2-rtl: reset-x-x2 gating-check-x2 gating-check-x2-faults
+checks-x2-rtl: reset-x-x2 reset-x-x2-fault gating-check-x2 gating-check-x2-faults
 
 # The engine is release 2.1's and runs with its own harness. The top's
 # harness has two engines and 16 scan bits.
@@ -19,6 +19,20 @@ reset-x-x2: x2-source
 	  $(foreach file,$(filter $(ENGINE_RTL),$(X2_RTL_PATCHED)),--replace $(file)=$(X2_SOURCE)/$(file))
 	python3 scripts/reset_x.py top --simulator '$(SIM_RTL_RUN)' --work $(X2_CHECKS)/reset_x_top \
 	  --harness tests/reset_x_x2_tb.sv $(foreach file,$(X2_RTL_PATCHED),--replace $(file)=$(X2_SOURCE)/$(file))
+
+# A copy of the patched collector whose read pointer misses the core reset
+# must fail the top's reset simulation.
+X2_RESET_FAULT = tests/cases/reset_x_pointer_unreset.patch
+X2_RESET_FAULT_BUILD = $(X2_CHECKS)/reset_x_fault
+.PHONY: reset-x-x2-fault
+reset-x-x2-fault: x2-source
+	@mkdir -p $(X2_RESET_FAULT_BUILD)
+	patch --silent -o - $(X2_SOURCE)/rtl/ldpc_collector.sv $(X2_RESET_FAULT) > $(X2_RESET_FAULT_BUILD)/ldpc_collector.sv
+	python3 scripts/reset_x.py top --simulator '$(SIM_RTL_RUN)' --work $(X2_RESET_FAULT_BUILD)/work --harness tests/reset_x_x2_tb.sv \
+	  $(foreach file,$(filter-out rtl/ldpc_collector.sv,$(X2_RTL_PATCHED)),--replace $(file)=$(X2_SOURCE)/$(file)) \
+	  --replace rtl/ldpc_collector.sv=$(X2_RESET_FAULT_BUILD)/ldpc_collector.sv > $(X2_RESET_FAULT_BUILD)/reset_x.log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL .* unknown samples of control outputs" $(X2_RESET_FAULT_BUILD)/reset_x.log \
+	  || { tail -20 $(X2_RESET_FAULT_BUILD)/reset_x.log; echo "the reset simulation passed $(X2_RESET_FAULT)"; exit 1; }
 
 # Memory clock pins on the workload of the two-engine top. The bad inputs are
 # those of release 2.1's check, and each must fail on the engine group that
