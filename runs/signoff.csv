@@ -122,3 +122,21 @@ ldpc_top_eco,setup_slack_ns,0.065605
 ldpc_top_eco,synth_cells,4948
 ldpc_top_eco,timed_endpoints,11652
 ldpc_top_eco,wire_length_um,166757
+ldpc_top_x2,bench_codeword_interval_cycles,1740.9
+ldpc_top_x2,bench_codeword_latency_cycles,5097
+ldpc_top_x2,bench_pass_cycles,580
+ldpc_top_x2,bench_workload_end_ns,37195.5
+ldpc_top_x2,bench_workload_start_ns,8192.1
+ldpc_top_x2,cell_area_um2,1319.33
+ldpc_top_x2,core_area_um2,50752.4
+ldpc_top_x2,die_area_um2,51790.5
+ldpc_top_x2,excepted_endpoints,164
+ldpc_top_x2,exceptions,23
+ldpc_top_x2,hold_slack_ns,0.013586
+ldpc_top_x2,max_delays_ns,0.833
+ldpc_top_x2,period_ns,0.833
+ldpc_top_x2,power_mw,134.621
+ldpc_top_x2,setup_slack_ns,0.045625
+ldpc_top_x2,synth_cells,4534
+ldpc_top_x2,timed_endpoints,10375
+ldpc_top_x2,wire_length_um,107959
