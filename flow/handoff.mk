@@ -250,6 +250,15 @@ define same_engine_view
 endef
 check_engine_view = $(if $(HANDOFF_ENGINE_SAME),$(same_engine_view))
 
+# The session that writes a mode SDC puts the memories' derate lines in an
+# order of its own each time, so the engine's mode SDCs must hold the same
+# lines as release 2.1's.
+define same_engine_lines
+	@cmp -s <(sort $@) <(sort $(HANDOFF_ENGINE_SAME)/$(@F)) \
+	  || { rm -f $@; echo "$@ does not hold the same lines as release 2.1's $(HANDOFF_ENGINE_SAME)/$(@F)"; exit 1; }
+endef
+check_engine_lines = $(if $(HANDOFF_ENGINE_SAME),$(same_engine_lines))
+
 $(HANDOFF_ENGINE)/ldpc_engine.gds: $(HANDOFF_ENGINE_BUILD)/final.gds $(HANDOFF_SOURCES) $(call same_engine_source,ldpc_engine.gds)
 	$(copy_view)
 	$(check_engine_view)
@@ -326,7 +335,7 @@ $(HANDOFF_ENGINE)/ldpc_engine_$(1).sdc: $(HANDOFF_ENGINE_SDC_$(1)_$(HANDOFF_RELE
 	  VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_engine_$(1)_written.sdc $$(HANDOFF_ENGINE_ENV) $$(HANDOFF_OPENROAD) flow/mode_sdc.tcl \
 	  > $(HANDOFF_LOGS)/ldpc_engine_$(1)_sdc.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/ldpc_engine_$(1)_sdc.log; exit 1; }
 	$$(call finish_mode_sdc,ldpc_engine,$(1),$$(call handoff_engine_macros,lib))
-	$$(check_engine_view)
+	$$(check_engine_lines)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_engine_sdc,$(mode))))
 

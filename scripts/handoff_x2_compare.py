@@ -274,6 +274,13 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def same_lines(first, second):
+    try:
+        return sorted(Path(first).read_text().splitlines()) == sorted(Path(second).read_text().splitlines())
+    except OSError as error:
+        raise CompareError(f"cannot read {error.filename}: {error.strerror}")
+
+
 def compare_engine(before, after):
     old, new = ({path.name for path in folder.glob("ldpc_engine*") if path.is_file()} for folder in (before, after))
     faults = [f"{after}: no {name}, which release 2.1 hands off" for name in sorted(old - new)]
@@ -285,6 +292,10 @@ def compare_engine(before, after):
         was, now = sha256(before / name), sha256(after / name)
         if was == now:
             lines.append(f"  {name:26} the same  {now}")
+        elif name.endswith(".sdc") and same_lines(before / name, after / name):
+            # the session that writes a mode SDC orders the memories'
+            # derate lines anew each time
+            lines.append(f"  {name:26} the same lines in another order, {now}")
         else:
             lines.append(f"  {name:26} differs   {now} against {was}")
             faults.append(f"{after / name}: SHA-256 {now} is not that of release 2.1's {before / name}, {was}")
