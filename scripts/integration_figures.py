@@ -24,10 +24,11 @@ GROUPS = {
         # the constraints take the resets' hold checks off, so the view has none
         "core_reset_in": ("core_clk", ("setup",), r"core_rst_n"),
         "reg_reset_in": ("reg_clk", ("setup",), r"reg_rst_n"),
-        "scan_in": ("core_clk", INPUT, r"scan_in\[(1?\d|2[0-2])\]"),
-        "scan_in_reg": ("reg_clk", INPUT, r"scan_in\[23\]"),
-        "scan_out": ("core_clk", OUTPUT, r"scan_out\[(1?\d|2[0-2])\]"),
-        "scan_out_reg": ("reg_clk", OUTPUT, r"scan_out\[23\]"),
+        # scan groups by top_scan_groups, which reads the chain count
+        "scan_in": None,
+        "scan_in_reg": None,
+        "scan_out": None,
+        "scan_out_reg": None,
         "scan_en_in": ("core_clk", INPUT, r"scan_en"),
         "scan_en_in_reg": ("reg_clk", INPUT, r"scan_en"),
     },
@@ -44,6 +45,22 @@ GROUPS = {
         "scan_en_in": ("core_clk", INPUT, r"scan_en"),
     },
 }
+
+def top_scan_groups(lef):
+    """The top's scan groups: the last chain is its reg_clk chain, and every
+    other chain is on core_clk."""
+    bits = [int(bit) for bit in re.findall(r"^\s*PIN\s+scan_in\[(\d+)\]", read_text(lef), re.M)]
+    if not bits:
+        raise InputError(f"{lef}: no scan_in pins")
+    last = max(bits)
+    core = "|".join(str(bit) for bit in range(last))
+    GROUPS["ldpc_top"].update({
+        "scan_in": ("core_clk", INPUT, rf"scan_in\[({core})\]"),
+        "scan_in_reg": ("reg_clk", INPUT, rf"scan_in\[{last}\]"),
+        "scan_out": ("core_clk", OUTPUT, rf"scan_out\[({core})\]"),
+        "scan_out_reg": ("reg_clk", OUTPUT, rf"scan_out\[{last}\]"),
+    })
+
 
 # the side of each arc in the sessions, whether its worst is the largest,
 # and whether the view carries the OCV derate; the views' clock to output
@@ -449,6 +466,8 @@ def main():
     sessions = Path(arguments.sessions)
     lines = []
     larger = []
+
+    top_scan_groups(handoff / "ldpc_top" / "ldpc_top.lef")
 
     # pins by edge, from the abstract and from the routed layout
     width, height, pins = lef_pins(handoff / "ldpc_top" / "ldpc_top.lef")

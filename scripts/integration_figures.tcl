@@ -10,7 +10,6 @@ if {$session ni {top flat engine}} {
   error "unknown session $session"
 }
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-set engines {u_engine0 u_engine1 u_engine2 u_engine3}
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 set inputs [list $handoff/ldpc_engine/ldpc_engine.v $handoff/ldpc_engine/ldpc_engine_$corner.spef]
@@ -55,6 +54,7 @@ if {$session eq "top"} {
 }
 
 # netlists and parasitics
+set engines {}
 if {$session eq "top"} {
   read_verilog $handoff/ldpc_top/ldpc_top.v
   link_design ldpc_top
@@ -62,13 +62,27 @@ if {$session eq "top"} {
   read_verilog $handoff/ldpc_engine/ldpc_engine.v
   read_verilog $handoff/ldpc_top/ldpc_top.v
   link_design -hier ldpc_top
-  foreach engine $engines {
-    read_spef -path $engine $handoff/ldpc_engine/ldpc_engine_$corner.spef
-  }
 } else {
   read_verilog $handoff/ldpc_engine/ldpc_engine.v
   link_design ldpc_engine
   read_spef $handoff/ldpc_engine/ldpc_engine_$corner.spef
+}
+# the engines are the top netlist's instances of ldpc_engine
+if {$session ne "engine"} {
+  set file [open $handoff/ldpc_top/ldpc_top.v]
+  foreach {match name} [regexp -all -inline -line {^\s*ldpc_engine\s+(\S+)\s*\(} [read $file]] {
+    lappend engines $name
+  }
+  close $file
+  set engines [lsort $engines]
+  if {![llength $engines]} {
+    error "ldpc_top places no ldpc_engine"
+  }
+}
+if {$session eq "flat"} {
+  foreach engine $engines {
+    read_spef -path $engine $handoff/ldpc_engine/ldpc_engine_$corner.spef
+  }
 }
 if {$session ne "engine"} {
   read_spef $handoff/ldpc_top/ldpc_top_$corner.spef
@@ -134,17 +148,19 @@ if {$session eq "engine"} {
     core_reset_in core_clk {core_rst_n}
     reg_reset_in reg_clk {reg_rst_n}
   }
+  # the last chain is the top's reg_clk chain
+  set reg_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
   set core_scan_inputs {}
   set core_scan_outputs {}
-  for {set chain 0} {$chain < 23} {incr chain} {
+  for {set chain 0} {$chain < $reg_chain} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
   }
   set scan_groups [list \
     scan_in core_clk $core_scan_inputs \
-    scan_in_reg reg_clk {scan_in[23]} \
+    scan_in_reg reg_clk "scan_in\[$reg_chain\]" \
     scan_out core_clk $core_scan_outputs \
-    scan_out_reg reg_clk {scan_out[23]} \
+    scan_out_reg reg_clk "scan_out\[$reg_chain\]" \
     scan_en_in core_clk {scan_en} \
     scan_en_in_reg reg_clk {scan_en}]
 }
