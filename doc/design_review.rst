@@ -521,3 +521,72 @@ enables equal the macros' own enables in reset, in scan shift, in an idle
 engine, where a load or an unload meets a decoding access, and in the first
 cycle after a reset. The register files' reuse distances of 13 and 7 cycles
 stay above their five-cycle latency with separate read and write gates.
+
+Release 3.0 places two engines of release 2.1 around a new top on a smaller
+die (specification, Two-engine derivative). Its plan had a review of its
+own, by a reviewer who read the requirements, the plan's release 3.0 section
+with the derivative's locked limits, and the bench, the dispatcher, the
+collector, the register map and the top floorplan script of release 2.1, and
+worked workload, STATUS, scan, pin and area cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 26 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - X1
+     - The workload's 24 six-pass codewords on two engines give a mean
+       interval of 10 x 3,482 / 20 = 1,741.0 cycles over codewords 3 to 23.
+       The bench compared it with its own constant of 876 cycles, the
+       four-engine limit, and ended BENCH FAIL on the RTL and every
+       netlist, so its sign-off item and CI would fail although the locked
+       limit of 1,752 cycles is met.
+     - serious
+     - The derivative's bench patch also sets the bench's own interval
+       limit to 1,752 cycles, and the specification lists it among the
+       bench changes.
+     - the derivative's bench at 833 ps, which must give
+       ``FIGURE codeword_interval_cycles`` near 1,741 and BENCH PASS, and a
+       run of the bench with the limit of 876 cycles, which must fail
+     - passed: 1,740.9 cycles and BENCH PASS with all twelve runs (run
+       t29), and the run with the limit of 876 ended "codeword interval of
+       1740.9 cycles exceeds the specification's 876" and BENCH FAIL
+       (record t29)
+   * - X2
+     - With the engines stacked in one column the height is 211.68 um, and
+       the planned strips give about 252 by 211.68 um, 1.19:1, where the
+       requirements fix the top at 2:1. A 2:1 die of that height is 423.36
+       by 211.68 um, 89,617 um\ :sup:`2`, over the derivative's ceiling of
+       55,000 um\ :sup:`2`. The top floorplan check would also fail on the
+       ratio and on its list of four engines.
+     - moderate
+     - The engines stand in one row in R0 with their ports facing south onto
+       a channel of 12 um, and a band of 44 um south of it holds the nine
+       RAMs and the top's logic. The height is 5 + 44 + 12 + 94.77 + 5 um
+       rounded up to two rows, 160.92 um, and the width 321.84 um (2:1),
+       51,790 um\ :sup:`2`. The pin sides stay as required, and the floorplan
+       check gains a rule set for two engines.
+     - the floorplan check with the two-engine rules and its bad input,
+       ``die_area_um2`` in the whole run t29, and the placed and routed
+       timing of the load and unload wires in run t29
+     - passed for the floorplan check on the routed layout of run t29 (2:1,
+       both engines in R0 in one row, channels of 11.988 and 11.956 um, the
+       pin sides), and its bad input, the stacked arrangement, fails on
+       every rule that it breaks. See run t29 for ``die_area_um2``
+       (51,790 um\ :sup:`2` on the layout) and the wires' timing
+
+The reviewer also worked these through and found them sound: the interval,
+with each engine decoding back to back 580 cycles apart, loads and unloads
+within each decode of 3,482 cycles and no deadlock in the in-order
+collector, the bench's other limits on two engines (1,106 and 1,617 cycles to
+the first and the last beat, 584 cycles a pass), its watchdog of 40 us, of
+which the workload takes about 37.3 us at 833 ps, STATUS reading 0xF0 when
+idle and 0 in bits 7 to 4 while bit 0 is 1, room on the south edge for its
+118 pins, the 37 macros, about 70 mW on the workload (an estimate) and
+2.82 GB/s. The points where the engine's drop analysis is fed lie in the
+engine's own frame, so moving the engine changes none of them.

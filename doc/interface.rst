@@ -731,3 +731,74 @@ four at the edge that ends the issue cycle (C0) of column 0 of a codeword's
 syndrome pass. ``st_idle`` is registered and reads 0 during the engine's
 reset. The engine is in reset from the edge after ``core_rst_n`` is sampled
 low at its pin register, and its clock gates open while it is in reset.
+
+
+Two-engine derivative
+=====================
+
+Release 3.0 is a derivative of the block with two engines, ``u_engine0`` and
+``u_engine1``, in grade 1200 (the specification, section Two-engine
+derivative). Everything in this document holds for it except what this
+section gives. Its ports have the names, clocks, budgets and reset behaviour
+given above, and only ``scan_in`` and ``scan_out`` are narrower.
+
+.. list-table:: Ports of release 3.0 that differ
+   :header-rows: 1
+   :widths: 16 8 7 11 58
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - chain inputs: bit 4\ *e* + *j* is chain *j* of engine *e* (bits 7
+       to 0), bits 14 to 8 the top's ``core_clk`` chains, bit 15 its
+       ``reg_clk`` chain
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - chain outputs, numbered as ``scan_in``
+
+.. list-table:: STATUS[7:4] in release 3.0
+   :header-rows: 1
+   :widths: 10 20 8 8 54
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - [5:4]
+     - engines_idle
+     - RO
+     -
+     - bit 4 + *e* is ``st_idle`` of engine *e*, read through a
+       synchronizer, and both read 0 while bit 0 is 1
+   * - [7:6]
+     - engines_idle
+     - RO
+     -
+     - read as the bits of idle engines: 1 while bit 0 is 0, and 0 while
+       bit 0 is 1
+
+STATUS[7:4] read 0xF once both engines are idle, so software that waits for
+all four engine bits runs unchanged. Bits 7 and 6 also read 1 while codewords
+are decoded. After a core reset they rise as bit 0 falls, a few ``reg_clk``
+cycles before bits 5 and 4, which follow the engines through their
+synchronizers. STATUS in a core reset reads 0x0000_0003 plus bit 2, as
+above.
+
+A decodable codeword goes to engine *n* mod 2, where *n* counts the
+decodable codewords since the last core reset, and codewords leave in the
+order of their ``rd_last`` transfers as before. Every latency of one
+codeword is unchanged. The mean codeword interval of a sustained six-pass
+workload is at most 1,752 cycles (about 1,741, since each engine finishes a
+six-pass codeword every 3,482 cycles), so the block takes and delivers half
+the rate of the four-engine block, 2.82 GB/s at 1,200 MHz. The register map,
+the stream protocols, the cases where requests meet, the reset behaviour and
+the engine ports are those of the four-engine block.

@@ -16,9 +16,11 @@ same function, ports, outlines and cycle latencies. The two are named grade
 1067 and grade 1200 (see `Speed grades`_). Release 2.1 gates the clock of
 every memory macro of grade 1200 with that macro's own access enable, again
 with the same function, ports, outlines and cycle latencies (see `Memory
-clock gating`_). The ports, stream protocols and registers are specified in
-the interface specification, which also gives the outcome of every case
-where two requests meet.
+clock gating`_). Release 3.0 places two engines of release 2.1 around a new
+top on a smaller die, for a controller that needs about half the block's rate
+(see `Two-engine derivative`_). The ports, stream protocols and registers are
+specified in the interface specification, which also gives the outcome of
+every case where two requests meet.
 
 .. contents::
    :local:
@@ -2509,6 +2511,572 @@ repair at global routing and at the engine's clock tree keeps a margin of 16
 ps, which is also the floor of the top's threshold-voltage hook. From release
 2.1 ``make signoff`` rebuilds and signs off releases 1.2 and 2.1 from one
 checkout, and release 2.0 keeps its own target, ``make signoff-1200``.
+
+
+Two-engine derivative
+=====================
+
+Release 3.0 is a derivative of release 2.1 for a controller whose host link
+needs about half the block's rate. It places release 2.1's hardened engine
+twice, unchanged in GDS, LEF and Liberty to the byte, around a new top on a
+smaller die. The top keeps release 2.1's shared logic, memories and memory
+clock gating, the port budgets of grade 1200 and its period of 833 ps. Its
+level and sign-off configuration are named ``ldpc_top_x2`` and its build is
+``build/ldpc_top_x2``. The module keeps the name ``ldpc_top``, the engines
+are ``u_engine0`` and ``u_engine1``, and the clocks, modes and port prefixes
+keep their names. Elsewhere in this specification a figure of the top is of
+the four-engine block unless release 3.0 is named.
+
+Function
+--------
+
+The dispatcher sends decodable codeword *n* to engine *n* mod 2, where *n*
+counts the decodable codewords since the last core reset, over the load bus,
+which the two engines share. The collector takes the unloads of the two
+engines in dispatch order, with its pin registers, write stage and two output
+slots as before, so codewords still leave in the order in which they arrived.
+The staging and output buffers and their clock gates are those of release
+2.1. No stage of one codeword's path changes, so every latency of an
+isolated codeword is that of `Codeword latency`_.
+
+Each engine still finishes a six-pass codeword every 3,482 cycles, so two
+engines deliver one every 1,741 cycles. The derivative's limit is 1,752
+cycles, twice the four-engine block's 876. At the
+measured interval of 1,740.9 cycles and 1,200 MHz, a codeword takes
+1,740.9 / 1.2 GHz = 1,450.8 ns, and its 4,096 bytes give
+4,096 B / 1,450.8 ns = 2.82 GB/s, half the rate of release 2.1. At this
+interval the load bus is busy 33% of the time and the ``cd_`` stream 29%.
+
+.. list-table:: Latencies of release 3.0 measured by the testbench at 833 ps (run t29)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - specified
+     - measured
+     - status
+   * - pass (``pass_cycles``)
+     - 580 (limit 584)
+     - 580
+     - met
+   * - isolated six-pass codeword, to the first and the last ``cd_`` beat
+     - 580\ *P* + 1,106 and 580\ *P* + 1,617, so 4,586 and 5,097
+     - 4,586 and 5,097
+     - met
+   * - codeword interval, six-pass workload (``codeword_interval_cycles``)
+     - 1,741 (limit 1,752)
+     - 1,740.9
+     - met
+
+All twelve testbench runs pass on the derivative.
+
+Ports and registers
+-------------------
+
+The ports and registers of release 3.0 are those of release 2.1 but for the
+scan width and the engine bits of STATUS. The interface specification,
+section Two-engine derivative, gives them for software and test.
+
+.. list-table:: Ports and registers that differ in release 3.0
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - ``scan_in``, ``scan_out`` width
+     - 24
+     - 16
+   * - engine chains
+     - bit 4\ *e* + *j* for chain *j* of engine *e*, bits 15 to 0
+     - bit 4\ *e* + *j* for chain *j* of engine *e*, bits 7 to 0
+   * - top's ``core_clk`` chains
+     - bits 22 to 16
+     - bits 14 to 8
+   * - top's ``reg_clk`` chain
+     - bit 23
+     - bit 15
+   * - STATUS[5:4]
+     - ``st_idle`` of engines 0 and 1
+     - ``st_idle`` of engines 0 and 1
+   * - STATUS[7:6]
+     - ``st_idle`` of engines 2 and 3
+     - 1 while STATUS[0] is 0, and 0 while it is 1
+
+STATUS keeps its four engine bits, so software that waits for all four to
+read 1 runs unchanged. Bits 7 and 6 read as the bits of idle engines do, and
+they enter as constants at the port of the register block, which stays as
+the failure flag's patch leaves it. They follow the register domain's view
+of the core reset, while bits 5 and 4 come from the engines' ``st_idle``
+through their synchronizers. After a core reset, bits 7 and 6 therefore read
+1 a few ``reg_clk`` cycles before bits 5 and 4 do.
+
+Outline and floorplan
+---------------------
+
+The requirements fix the top at 2:1. With the two engines stacked in one
+column the height would be 211.68 um, and a 2:1 die of that height is
+89,617 um\ :sup:`2`, over the derivative's ceiling of 55,000 um\ :sup:`2`.
+The engines therefore stand side by side along the north edge, both in R0
+with their ports facing south onto a horizontal channel, ``u_engine0`` west
+and ``u_engine1`` east, with a vertical channel between them. South of the
+channel a band holds the nine RAMs upright with the top's logic between them.
+
+The band is the RAM height of 42.0 um and a halo of 1 um above and below it,
+44.0 um. The height of the die is an edge gap of 5 um, the band, the channel
+of 12 um, one engine height of 94.77 um and an edge gap of 5 um, 160.77 um
+in all, which is rounded up to two rows (0.54 um) to 160.92 um. The rounding
+goes to the north gap. The width is twice the height, 321.84 um,
+and the area 51,790 um\ :sup:`2`. The core is 1.08 um inside the die. The
+engines are centred in the width with the channel of 12 um between them, and
+their x positions are snapped down to the M5 track pitch of 48 nm, which
+leaves strips of about 13.5 um beside them.
+
+The engine grid's M7 straps reach 1 um beyond each engine and join every M8
+strap that they cross (see `Power grid`_). The main grid's M8 straps are
+1.6 um wide, one every 2.7 um from y = 3.78 um. At the nominal place the
+engines stood at y = 61.0 um, and the lower edge of the engine grid fell
+under the M8 strap centred at 60.48 um. There the top grid's vias from M5 to
+M8 met those of the engine grid, and the first route of that layout left 82
+cut spacing and cut short violations on V7 at y = 59.7 um. The floorplan
+script therefore moves the engines, the channel and the band down in steps
+of 5 nm until both edges of the engine grid lie at least 0.3 um clear of
+every M8 strap. That takes 0.62 um, so the engines stand at y = 60.38 um,
+the south edge gap is 4.42 um and the north one 5.77 um. The RAMs are placed
+44 nm above their computed place, on the track grid of 48 nm, which narrows
+the channel under the engines to 11.956 um.
+
+.. list-table:: Floorplan of release 3.0 in um (layout of run t29, two-engine rules of the floorplan check)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - nominal
+     - as routed
+   * - die
+     - 321.84 x 160.92
+     - 321.840 x 160.920
+   * - engines, lower left corner
+     - centred in the width, y = 61.0
+     - x = 13.536 and 166.896, y = 60.38
+   * - channel between the engines (at most 12)
+     - 12.0
+     - 11.988
+   * - channel between the band and the engines (at most 12)
+     - 12.0
+     - 11.956
+   * - band, with the halos
+     - 5.0 to 49.0
+     - 4.424 to 48.424
+   * - north and south edge gaps (at most 12)
+     - 5.15 and 5.0
+     - 5.770 and 4.424
+   * - strips beside the engines
+     - 13.548 each
+     - 13.536 and 13.572
+
+The band's order follows the data flow. Read data enter at the west end of
+the channel and are written into the staging RAMs in the band's west half,
+and the dispatcher reads them beside the middle of the die, below the
+channel that carries the load bus to both engines. The collector takes the
+unload buses at the middle and writes the output RAMs in the east half,
+which are read out toward the ``cd_`` pins at the east end of the channel.
+A RAM has its pins on its west edge in R0 and on its east edge in MY. The
+RAMs stand in pairs whose pin edges face each other across a logic column of
+14 um, so every RAM's pin edge faces logic, and the widest columns, on either
+side of the middle, hold the dispatcher, the register block and the
+collector. Each RAM takes a slot of 18.72 um with its halos.
+
+.. list-table:: Columns of the band in um
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - order
+     - west half, from the west edge
+     - east half, from the east edge
+   * - 1
+     - edge column, 12
+     - edge column, 12
+   * - 2
+     - staging RAM 0 (R0) and 1 (MY)
+     - output RAM 3 (MY) and 2 (R0)
+   * - 3
+     - pair column, 14
+     - pair column, 14
+   * - 4
+     - staging RAM 2 (R0) and 3 (MY)
+     - output RAM 1 (MY) and 0 (R0)
+   * - 5
+     - pair column, 14
+     - collector column, 58.96, to the middle
+   * - 6
+     - staging RAM 4 (R0)
+     -
+   * - 7
+     - dispatcher column, 26.24, to the middle
+     -
+
+The result side of the core crossing takes ``delivered`` from the collector
+in the cycle of the last ``cd_`` beat, whose ``cd_ready`` arrives 515 ps into
+the cycle. A placement region therefore keeps it in the east edge column
+beside the output RAMs, at the mouth of the channel, and its other side
+crosses to the register block under the crossing's bound.
+
+The channel carries the load bus from the dispatcher to both engines' load
+ports, each engine's unload bus of 71 wires to the collector, and the ready,
+configuration and status signals. Its 11.956 um hold 249 M4 and 186 M6
+tracks. At the two cuts counted by layer, M4 and M6 carry 27% and 31% of
+those 435 tracks, against about 66% in the four-engine block's central
+channel.
+
+.. list-table:: Wires along the channel at vertical cuts (layout of run t29)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - cut at x
+     - M2
+     - M4
+     - M6
+     - all
+   * - 160.92 um (the middle)
+     - 77
+     - 79
+     - 38
+     - 194
+   * - 200 um
+     - 66
+     - 80
+     - 54
+     - 200
+   * - 250 um
+     -
+     -
+     -
+     - 147
+   * - 300 um
+     -
+     -
+     -
+     - 120
+
+The ``rd_`` pins sit on the west edge and the ``cd_`` pins on the east edge,
+within the channel's height from 48.9 to 59.9 um. The register port, the
+scan ports, ``reg_clk`` and ``reg_rst_n``, 118 pins, sit on the south edge
+under the band's west half, from 2.16 um to 8 um short of the middle.
+``core_clk`` and ``core_rst_n`` sit on the south edge at the middle (see
+`Clock entry and tree`_). Pins and signal wires of the top stay on M7 and
+below.
+
+``scripts/check_top_floorplan.py --rules two-engine`` holds the placed and
+routed layouts to these rules. It requires a 2:1 outline, ``u_engine0`` and
+``u_engine1`` in R0 in one row with ``u_engine0`` west, the nine RAMs upright
+in one band with the staging RAMs in the west half and the output RAMs in the
+east half, at least 10 um of logic in front of every RAM's pin edge, every
+channel and edge gap at most 12 um, the pin sides above, ``core_clk`` within
+1 um of the mean of the engines' clock pins, the top's pins and wires on M7
+and below, and every RAM clock pin behind a gate of its own. The routed
+layout of run t29 passes it.
+
+Clock entry and tree
+--------------------
+
+``core_clk`` enters on M5 on the south edge below the mean of the two
+engines' clock pins. The engines stand symmetric about the middle of the die
+(160.92 um) to within the track grid, and each clock pin lies 70.67 um from
+its engine's west edge, so the mean is at x = 160.884 um. The pin is placed
+at x = 160.86 um, and ``core_rst_n`` 1 to 4 um east of it. From there a
+trunk up the middle of the band reaches both engines' clock pins and both
+halves of the band over equal lengths, so neither engine nor half starts
+behind the other.
+
+The root buffer stands 2 um above the pin and drives the centre buffer in the
+channel at (160.9, 53.9) um, up the middle of the band between the
+dispatcher's and the collector's columns. The clock-tree stage splits a
+climb of more than 60 um with further buffers, and this one of about 52 um
+needs none. From
+the centre buffer one run goes west and one east along the channel, each to
+the column of its engine's clock pin. Each run drives its engine's clock pin
+and the tap of its half of the band, which stands at the mean place of that
+half's sinks, (74.4, 49.7) um in the west and (240.9, 53.6) um in the east.
+The trunk buffers are BUFx12. The trees behind the register banks' clock
+gates are built first, and the band trees from the two taps then count the
+delay behind each gate, so that gated and free registers come out balanced.
+
+The engines' registers are clocked the engine view's internal latency after
+their clock pins. While the top's registers come earlier than the engines' at
+the slow corner, the stage puts a round of delay buffers in front of both
+band taps, and while they come later, in front of both engine pins. It stops
+when a round no longer reduces the mismatch summed over both corners. Before
+balancing, the top's registers came 20.6 ps (slow corner) and 9.3 ps (fast
+corner) before the engines'. One BUFx2 in front of each tap left them 0.2 ps
+and 2.1 ps after the engines'.
+
+Each RAM's gate stands beside its macro clock pin, 1.5 um outside the macro,
+as in release 2.1 (see `Clock structure at the macros`_). The band's RAMs
+cut the rows into pieces, so the gate's place is sought only in the row
+pieces that hold its x position. The gate taps its half's band tree at the
+net that brings the RAM pin nearest its target of 15 ps ahead of its partner
+registers at both corners, with each micron of tap counted as 0.2 ps of
+offset. While the clocks are ideal the layout constraints
+``sdc/ldpc_top_x2_gates.sdc`` give each gate's clock pin the lead of 70 ps
+(see `Enable timing`_).
+
+``reg_clk`` serves the register domain alone. In the shift mode both clocks
+run at 10 ns and ``scan_en`` is timed against each, so the stage puts delay
+buffers in front of the ``reg_clk`` tree until its registers' mean arrival
+is within 30 ps below that of the ``core_clk`` registers at the slow corner.
+
+.. list-table:: Clock tree of release 3.0 at the clock-tree stage of the layout of run t29 (the flow's estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - top's registers against the engines' before balancing, slow / fast
+     - −20.6 / −9.3 ps
+   * - the same after one BUFx2 in front of each tap
+     - +0.2 / +2.1 ps
+   * - RAM pins from their targets
+     - 3.3 to 12.7 ps
+   * - ``reg_clk`` delay buffers
+     - 7
+   * - mean arrival of the ``reg_clk`` / ``core_clk`` registers, slow corner
+     - 279.2 / 299.8 ps
+
+Power grid
+----------
+
+The top carries release 2.1's grid unchanged on the new outline. Rails on M1
+and M2 rise to vertical M5 straps every 2.7 um, and these reach the main grid
+of horizontal M8 and vertical M9 straps, 1.6 um wide, with a strap of each
+net every 5.4 um. Over each engine, vertical M7 straps at a pitch of
+10.08 um for each net cross every M6 pin of their net and join it to the M8
+straps. The points where the engine's analysis is fed lie in the engine's
+own frame, so they hold in both places. The only change that the grid asks
+of the floorplan is the shift of 0.62 um given in `Outline and floorplan`_.
+
+Scan chains
+-----------
+
+.. list-table:: Scan chains of release 3.0 (placement stage of the layout of run t29)
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - bits
+     - chains
+     - flops
+   * - 7 to 0
+     - the four chains of each engine, bit 4\ *e* + *j* for chain *j* of
+       engine *e*
+     - as in release 2.1's engine
+   * - 14 to 8
+     - the top's ``core_clk`` chains
+     - 205 on bits 8 to 10, 204 on bits 11 to 14
+   * - 15
+     - the top's ``reg_clk`` chain
+     - 236
+
+The flow stitches the top's chains after placement, and the RTL ties
+``scan_out[15:8]`` low. The flops of each domain are ordered by a serpentine
+over columns of 20 um from west to east, and the ``core_clk`` flops are cut
+into seven chains of equal length. A synchronizer's second stage follows its
+first, so no chain ends on a first stage. The ``reg_clk`` chain has four
+flops fewer than the 240 of release 1.2, because the synchronizers of the
+two absent engines' idle flags are gone.
+
+Sources and builds of release 3.0
+---------------------------------
+
+Release 3.0 is built from the sources of release 2.1. A copy of ``rtl/`` and
+``tb/`` is made in ``build/ldpc_top_x2/source``, and the patches of
+``eco/failure_flag``, ``patches/memory_clock_gating`` and then
+``patches/two_engines`` are applied to it. Its design file gives 833 ps.
+``rtl/``, ``tb/``, ``eco/`` and the flows, configurations and builds of
+releases 1.2, 2.0 and 2.1 stay as they are. The synthesis of the derivative's
+top gives 4,545 cells, 1,667 of them registers, against 4,915 cells in
+release 2.1 and the locked ceiling of 16,000.
+
+``patches/two_engines/0001-two-engines.patch`` changes the RTL. It removes
+``u_engine2`` and ``u_engine3``, narrows the load, unload and idle signals to
+two engines, sends codeword *n* to engine *n* mod 2, narrows the scan ports
+to 16 bits and ties STATUS[7:6] as above. ``0002-bench-two-engines.patch``
+changes the testbench. It expects decodable codeword *n* on engine *n* mod
+2, drives and reads 16 scan bits, and checks that STATUS[7:6] read 1 while
+codewords are decoded and in the first cycle after a core reset. Its own
+codeword interval limit becomes 1,752 cycles. A run of the bench with the
+limit of 876 cycles ends "codeword interval of 1740.9 cycles exceeds the
+specification's 876" and "BENCH FAIL after 1 errors" (record t29). The
+configuration test now writes once every engine has started its first
+codeword. With the four-engine values, codewords 2 and 3 started after the
+write and took the new setting, and the bench reported four mismatches.
+Vectors and every other check of the bench are as before.
+
+.. list-table:: Files of the top by release
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - patches
+     - ``eco/failure_flag``, ``patches/memory_clock_gating``
+     - the same and ``patches/two_engines/0001-two-engines.patch`` (RTL),
+       ``patches/two_engines/0002-bench-two-engines.patch`` (testbench)
+   * - engine
+     - ``build/ldpc_engine_1200_lp``, run e16
+     - the same views and run, unchanged
+   * - top sources
+     - ``build/ldpc_top_1200_lp/source``
+     - ``build/ldpc_top_x2/source``
+   * - layout constraints
+     - ``sdc/ldpc_top_1200_lp.sdc``
+     - ``sdc/ldpc_top_x2_gates.sdc``, reading ``sdc/ldpc_top_x2.sdc`` and
+       adding the gates' lead of 70 ps while the clocks are ideal
+   * - sign-off constraints, both modes
+     - ``sdc/ldpc_top_1200.sdc``
+     - ``sdc/ldpc_top_x2.sdc``, the same budgets and bounds with the scan
+       bits renumbered
+   * - sign-off configuration
+     - ``signoff/ldpc_top_1200_lp.toml``
+     - ``signoff/ldpc_top_x2.toml``
+   * - locked limits
+     - ``signoff/ldpc_top_1200.limits.toml``
+     - ``signoff/ldpc_top_x2.limits.toml``
+   * - power table
+     - ``signoff/ldpc_top_1200_lp.power.toml``
+     - ``signoff/ldpc_top_x2.power.toml``, written from the derivative's
+       power run
+   * - flow
+     - ``flow/grade_1200_lp.mk`` and the grade's top stages
+     - ``flow/x2_layout.mk`` and ``flow/x2.mk``, the stages
+       ``flow/ldpc_top/floorplan_x2.tcl``, ``flow/ldpc_top/place_x2.tcl``
+       and ``flow/ldpc_top/clock_tree_x2.tcl``, and release 2.1's other top
+       stages
+   * - floorplan rules
+     - ``scripts/check_top_floorplan.py``, four-engine rules
+     - ``scripts/check_top_floorplan.py --rules two-engine``
+   * - build
+     - ``build/ldpc_top_1200_lp``
+     - ``build/ldpc_top_x2``
+
+.. list-table:: Make targets of release 3.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - content
+   * - ``top-x2``
+     - the source copy and the layout of the top to the routed layout, GDS
+       and picture, with the floorplan check after placement and routing
+   * - ``signoff-top-x2-run``
+     - the power run, the power table written from it, and then the whole
+       sign-off run in ``build/signoff/ldpc_top_x2``, which needs release
+       2.1's engine run
+   * - ``checks-x2``
+     - the project's own checks with release 2.1's engine and its run: flat
+       timing with both engines, the targets, decap, macro power, power by
+       group, the drop estimate, ``checks-x2-rtl``, scan shift, spares, the
+       routed floorplan, ``check-floorplan-x2-fault`` and the macros' clock
+       arrivals
+   * - ``checks-x2-rtl``
+     - the four-state reset simulation of the patched RTL of both levels
+       with its bad input, and the gating check with its two bad inputs
+   * - ``check-floorplan-x2-fault``
+     - the two-engine rules on ``tests/cases/ldpc_top_x2_floorplan_bad.def``,
+       the engines stacked in one column on a die of 252 by 211.68 um, which
+       must fail on the ratio, the row, a staging RAM outside the west half,
+       the channel between the engines, an ``rd_`` pin outside the channel
+       and ``core_clk`` away from the engines' clock pins
+   * - ``handoff HANDOFF_RELEASE=3.0``
+     - the views of release 3.0 in ``build/handoff_3_0``, the derivative's
+       top beside release 2.1's engine views, each of which must be release
+       2.1's own to the byte, so release 2.1's hand-off is built first
+
+``make signoff`` signs off releases 1.2, 2.1 and 3.0 from one checkout, and
+``make handoff`` keeps release 2.1 as its default.
+
+Checks of release 3.0
+---------------------
+
+.. list-table:: Checks of the derivative's patched RTL
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - check
+     - result
+     - run
+   * - coverage of lines and branches
+     - 100% (640 of 640) and 100% (199 of 199)
+     - run t29
+   * - mutants, all / control (at least 85% / 70%)
+     - 90% (27 of 30) / 100% (20 of 20)
+     - run t29
+   * - faults of the failure flag
+     - 7 of 7 caught
+     - run t29
+   * - four-state reset simulation
+     - 1,600 samples in the engine and 5,391 at the top, none unknown
+     - ``make checks-x2-rtl`` on commit 59bc8ef
+   * - reset simulation of the collector whose read pointer misses the
+       core reset (``tests/cases/reset_x_pointer_unreset.patch``)
+     - 957 unknown samples, fails as required
+     - ``make checks-x2-rtl`` on commit 59bc8ef
+   * - gating check, 384 codewords of the workload
+     - passed, and both bad inputs failed on 10 of 10 received RAM pins
+     - ``make checks-x2-rtl`` on commit 59bc8ef
+
+Three mutants survive. The mutant at ``ldpc_core_crossing.sv`` line 93
+inverts the reset condition of ``result_pending``. It shows only when two
+deliveries fall within the result handshake of about 15 cycles, which cannot
+happen, since a delivery takes at least 512 cycles. The mutants at
+``ldpc_engine_column.sv`` lines 95 and 267 hold a read enable and a clock
+gate enable on. They cost power only, which the testbench does not see, and
+lie in the engine, which release 3.0 takes unchanged from release 2.1.
+
+.. list-table:: Share of cycles with a macro clock edge after the reset, six-pass workload
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - group
+     - pins
+     - release 2.1 (commit d4762f7)
+     - release 3.0 (commit 59bc8ef)
+   * - engine received RAM ``clk``
+     - 10
+     - 0.229
+     - 0.231
+   * - engine decision RAM ``clk``
+     - 10
+     - 0.264
+     - 0.266
+   * - engine syndrome register file ``rclk``
+     - 8
+     - 0.977
+     - 0.984
+   * - engine syndrome register file ``wclk``
+     - 8
+     - 0.192
+     - 0.194
+   * - top staging RAM ``clk``
+     - 5
+     - 0.261
+     - 0.132
+   * - top output RAM ``clk``
+     - 4
+     - 0.291
+     - 0.146
+
+The derivative's shares are counted over the 671,492 cycles after the reset,
+with the bench delivering every codeword at an interval of 1,741.0 cycles.
+The engines' shares are those of release 2.1, since each engine decodes at
+the same rate. The top's RAMs serve half the traffic, so their shares are
+half those of release 2.1.
+
+Figures of release 3.0
+----------------------
+
+The figures of the whole sign-off run of release 3.0 are given in the README
+and in run t29.
 
 
 Verification
