@@ -24,9 +24,10 @@ signed off. The top of release 1.2 ends SIGNOFF OPEN on its IR drop alone
 (run t14), as the top of release 1.1 did (run t11), and the open items are
 listed in the specification, section Sign-off status. What release 1.2
 changes for the chip is given in section Release 1.2, what the 1,200 MHz
-grade of release 2.0 changes in section Release 2.0, and what release 2.1,
+grade of release 2.0 changes in section Release 2.0, what release 2.1,
 the same grade with its memory clocks gated, changes in section Release
-2.1.
+2.1, and what release 3.0, its derivative with two engines on a smaller
+die, changes in section Release 3.0.
 
 Pins
 ====
@@ -1241,6 +1242,140 @@ bits 1 and 0 and ``csr_wdata`` bits 31 to 16. The hand-off file writes each
 of them with its port alone and no resistor, and sign-off leaves them out.
 The engine's two files hold the same nets.
 
+Release 3.0
+===========
+
+Release 3.0 is a two-engine derivative of release 2.1 for a controller
+whose host link needs about half the block's rate. It places release 2.1's
+engine twice, unchanged, around a top of its own, ``ldpc_top_x2``, on a die
+of 321.84 by 160.92 um. The function, every latency of one codeword in
+``core_clk`` cycles, the 833 ps period and the port budgets are those of
+release 2.1. The codeword interval doubles to 1,740.9 cycles for six-pass
+codewords, 2.82 GB/s, and the scan ports narrow to 16 bits. Its top ends
+SIGNOFF OPEN on its IR drop alone (run t29), with the engine of run e18
+(specification, section Two-engine derivative).
+
+.. list-table:: What release 3.0 changes for the chip
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - outline
+     - 423.36 x 211.68 um
+     - 321.84 x 160.92 um
+   * - ``scan_in``, ``scan_out``
+     - 24 bits, the top's ``reg_clk`` chain on bit 23
+     - 16 bits, the top's ``reg_clk`` chain on bit 15
+   * - STATUS[7:6]
+     - ``st_idle`` of engines 2 and 3
+     - 1 outside a core reset, 0 in it
+   * - ``rd_`` and ``cd_`` pins
+     - west and east edges, 109.2 to 119.2 um and 77.9 to 124.9 um
+     - west and east edges, 48.9 to 59.9 um and 48.9 to 55.7 um, at the channel's mouth
+   * - ``core_clk`` pin
+     - south edge, x 211.692 um
+     - south edge, x 160.860 um
+   * - engine views
+     - release 2.1's
+     - the same files, byte for byte but for the order of the mode SDCs' derate lines
+   * - ``core_clk`` insertion at the top's flops, slow corner, mean
+     - 324.2 ps
+     - 275.6 ps
+   * - power on the six-pass workload, typical corner (estimates)
+     - 131.7 mW
+     - 67.7 mW
+
+The constraints of the chip for the block are release 2.1's, with the scan
+ports of 16 bits: the top's ``reg_clk`` chain is ``scan_in[15]`` and
+``scan_out[15]``, and every other scan port is on ``core_clk``.
+
+Views of release 3.0
+--------------------
+
+``make handoff HANDOFF_RELEASE=3.0`` builds the views of release 3.0 in
+``build/handoff_3_0`` from the layout as it stands in ``build/ldpc_top_x2``,
+with release 2.1's engine views beside them. The top's timing models and
+mode SDCs are written under ``sdc/ldpc_top_x2.sdc``, each model in a
+session of its own corner. The target fails unless every engine view is
+the same bytes as release 2.1's hand-off view, and each mode SDC the same
+lines, since the session that writes it orders the memories' derate lines
+anew. The manifests name run e18 for the engine and t29 for the top, and
+fail unless the run judged the level's DEF as it stands. The target took
+2.0 minutes (record h07).
+
+``make handoff-x2-compare`` sets the top's views beside release 2.1's and
+fails where an engine view differs or a run is missing or stale. It must
+first fail on a copy of the engine's abstract with one byte changed.
+``runs/h07_handoff_x2_compare.txt`` holds its output at commit c0ff9b2. The
+16 scan pins of bits 23 to 16 go, no pin is added or changes edge, and 241
+of the 259 remaining pins move. Of the 518 arcs of each model, 36 go and 4
+come with the scan bits, and 481 of the others move by 1 ps or more at the
+slow corner. ``csr_ack``'s clock to output rises from 730.4 to 856.1 ps,
+within the register port's budget of 2 ns.
+
+Clock insertion of release 3.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Insertion delay of release 3.0 in ps (mean, and least to greatest), top's model
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - sinks
+     - slow
+     - typical
+     - fast
+   * - top's ``core_clk`` flops
+     - 275.6 (268.1 to 283.3)
+     - 204.4 (197.4 to 210.3)
+     - 164.3 (156.7 to 169.0)
+   * - top's memories
+     - 261.6 (252.0 to 271.0)
+     - 192.2 (183.8 to 199.1)
+     - 152.8 (145.0 to 158.9)
+   * - ``reg_clk`` flops
+     - 262.7 (258.3 to 266.3)
+     - 193.1 (188.0 to 195.8)
+     - 153.7 (147.7 to 157.3)
+   * - engine clock pins
+     - 102.7 to 102.9
+     - 77.1 to 77.4
+     - 62.5 to 62.8
+
+The tree is shorter than release 2.1's because the trunk climbs 52 um to
+the channel and runs about 77 um to each engine, where release 2.1's
+reached four engines and two strips. The ``reg_clk`` flops' mean lies
+12.9 ps below that of the top's ``core_clk`` flops at the slow corner.
+
+Models against flat timing of release 3.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make integration-figures HANDOFF_RELEASE=3.0`` sets the models of
+release 3.0 beside flat timing of its layouts. The engine sinks read
+through the engine's model within 1.0 ps of flat timing at every corner.
+Three figures differ by more than 1%, each a setup arc that the models give
+0.5 to 0.6 ps below flat timing: ``cd_ready``'s setup at the typical
+(−54.7 against −54.1 ps) and fast corners (−41.5 against −41.0 ps) and
+``scan_in``'s setup at the fast corner (34.8 against 35.4 ps). All three
+come from the engine's clock entry of release 2.1's section Clock
+insertion. Each run buffer of the trunk drives its engine's pin and the tap
+of its half of the band, so the lumped capacitance of the engine's model
+also delays the top's own registers. They stay listed as misses
+(record h07).
+
+Power of release 3.0
+^^^^^^^^^^^^^^^^^^^^
+
+On the six-pass workload at the typical corner, without the drop
+analysis's additions, the top draws 8.50 mW of its own (memories 5.01,
+clock network and gates 1.06, registers 1.34, logic 1.09 mW, run t29) and
+the block 67.71 mW with two engines at 29.60 mW (run e16), against
+131.70 mW in release 2.1. The memories have typical-corner views only, so
+every figure is an estimate. The sign-off command's drop of the top stays
+open at 2.14% on VDD and 1.91% on VSS, read at the two engine nodes alone,
+and the top flow's own estimate reads 0.30% and 0.35%.
+
 Release 2.1
 ===========
 
@@ -1557,17 +1692,21 @@ in section Insertion delay.
 The ``reg_clk`` flops' mean lies 0.7 ps above that of the top's
 ``core_clk`` flops at the slow corner, where release 2.0's lay 15.3 ps
 below, and 2.2 and 4.8 ps below at the typical and fast corners. The
-engine's ``core_clk`` pin now carries 6.24 fF of wire
-inside the engine to its first buffer, against 0.20 fF in release 2.0, and
-its model gives the pin 7.41 fF against 1.36 fF. Timed flat, the engine
-clock pins arrive 2.7 to 3.0 ps later than with the engines' models, and
-the engine flops lie midway at 329.2 to 330.8 ps at the slow corner, so the
-figure from the engine's model lies 4.6 ps (1.4%) below flat timing there,
-3.1 to 3.2 ps (1.3%) at the typical and 1.3 to 1.4 ps (0.7%) at the fast
-corner. The cause was not traced beyond the pin's wire. The chip balances its tree at the block's pins with the top's
-model, whose clock tree paths hold the flat arrivals of the top's own flops
-at every corner, so this affects only a chip that times the top with the
-engines' models in place of the top's.
+engine's first clock buffer stands 46.7 um from its ``core_clk`` pin, where
+release 2.0's stood about 1.4 um from it, because the memory gates tap the
+tree near its root. The pin therefore carries 6.24 fF and 987 ohm of wire
+inside the engine, against 0.20 fF in release 2.0, and the engine's model
+gives the pin 7.41 fF against 1.36 fF. The model's clock tree paths hold
+that wire's delay and slew, and they span every clock sink of the engine,
+its memory pins included, from the earliest early arrival to the latest
+late one. Set against the same span timed flat, the engine's sinks read
+through its model within 1.0 ps (0.3%) of flat timing at the slow corner
+and within 0.7 ps at the typical and fast corners (record h06). Flat
+timing gives the engine's clock pin the arrival at its first buffer, 2.7
+to 3.0 ps after the pin itself, and the engine flops lie midway at 329.2 to
+330.8 ps at the slow corner. The chip balances its tree at the block's
+pins with the top's model, whose clock tree paths hold the flat arrivals
+of the top's own flops at every corner.
 
 Models against flat timing of release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1578,9 +1717,12 @@ pin's capacitance. Every clock-to-output arc of both levels, latest and
 earliest, agrees with flat timing without the derate within 0.3%, and every
 setup and hold arc with flat timing with the derate within 0.6%, but for
 the top's ``scan_in`` setup at the fast corner, 54.8 ps against 55.4 ps
-(1.1%). Nine figures differ by more than 1%: that setup and the eight
-engine flop figures at the slow and typical corners of section Clock
-insertion.
+(1.1%). That figure comes from the engine's clock entry: the lumped 7.41 fF
+slows the top's buffer that drives the engine's pin by 0.64 ps against the
+shielded wire seen flat, and the engine's capture clock arrives 0.67 ps
+later through the models. A Liberty pin cannot carry the wire otherwise,
+and the engine is used as released, so the figure stays listed as a miss of
+0.6 ps on a path with 882 ps of slack (record h06).
 
 Power of release 2.1
 ^^^^^^^^^^^^^^^^^^^^
