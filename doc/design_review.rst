@@ -574,11 +574,13 @@ worked workload, STATUS, scan, pin and area cases through it.
      - the floorplan check with the two-engine rules and its bad input,
        ``die_area_um2`` in the whole run t29, and the placed and routed
        timing of the load and unload wires in run t29
-     - passed for the floorplan check on the routed layout of run t29 (2:1,
+     - passed: the floorplan check on the routed layout of run t29 (2:1,
        both engines in R0 in one row, channels of 11.988 and 11.956 um, the
        pin sides), and its bad input, the stacked arrangement, fails on
-       every rule that it breaks. See run t29 for ``die_area_um2``
-       (51,790 um\ :sup:`2` on the layout) and the wires' timing
+       every rule that it breaks; ``die_area_um2`` reads 51,790 um\ :sup:`2`
+       against at most 55,000 in run t29; the load and unload wires meet
+       setup with at least +151.7 ps and hold with at least +45.5 ps,
+       routed (record t29)
 
 The reviewer also worked these through and found them sound: the interval,
 with each engine decoding back to back 580 cycles apart, loads and unloads

@@ -3075,8 +3075,65 @@ half those of release 2.1.
 Figures of release 3.0
 ----------------------
 
-The figures of the whole sign-off run of release 3.0 are given in the README
-and in run t29.
+The top's whole run t29 ends SIGNOFF OPEN on its static IR drop alone, with
+the engine of release 2.1 (run e18), and the project's own checks on it all
+pass (``make checks-x2``, record t29). Power and drop rest on the memories'
+typical-only models and are estimates.
+
+.. list-table:: Figures of release 3.0 (runs t29 and e16, ``make checks-x2``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - limit
+     - release 3.0
+   * - setup at SS, hold at FF, functional mode
+     - 0
+     - +45.6 ps, +13.6 ps
+   * - flat timing, setup at SS and hold at FF, functional and shift
+     - 0
+     - +47.2 and +14.2 ps, +254.3 and +14.2 ps
+   * - load and unload wires, routed, setup and hold
+     - 0
+     - at least +151.7 ps and +45.5 ps
+   * - die area
+     - 55,000 um\ :sup:`2`
+     - 51,790 um\ :sup:`2`
+   * - cells, synthesized and placed
+     - 16,000
+     - 4,534 and 9,077
+   * - spare cells
+     - about 1.5%, each logic cell within 25 um of a cluster
+     - 117 in 13 clusters, 1.31%, the farthest cell 23.16 um away
+   * - decap
+     - free row space filled
+     - 47,182 cells, 229.1 pF
+   * - memory gates beside their pins
+     - 3.228 um
+     - 9, the farthest 2.535 um away
+   * - SLVT share
+     - 32% of instances
+     - top 2.7%, chip 7.5%
+   * - block power on the workload, typical corner, without additions
+     - 80 mW
+     - 67.7 mW, the top's own 8.5 mW
+   * - static drop, VDD and VSS
+     - 1.0% at the top
+     - 2.14% and 1.91% by the command at the two engine nodes alone (open), 0.30% and 0.35% by the own estimate
+   * - macro clock arrivals against partners, top's RAMs, slow corner
+     -
+     - −22.9 to −3.7 ps, mean −14.2 ps
+   * - coverage and mutants
+     - 90%; 85% and 70%
+     - 100% and 100%; 90% and 100%
+   * - faults of the failure flag
+     - each fails the bench
+     - 7 of 7
+
+The command reads the top's drop at the engine nodes for the cause given in
+`Power`_, and the row ``ldpc_top_x2:ir`` of ``signoff/pending`` keeps the
+item open. With release 2.1's engine drop of 0.51% and 0.49%, the own
+estimate gives 0.81% and 0.84% for the block against 3% a rail.
 
 
 Verification
