@@ -3217,6 +3217,17 @@ requirements assume (see `Power`_).
 Sign-off status
 ===============
 
+In release 3.0, the two-engine derivative, the engine is release 2.1's,
+signed off (run e18, the same layout and figures as e16). The top's whole
+run t29 on ``signoff/ldpc_top_x2.toml`` ended SIGNOFF OPEN on its IR drop
+alone, 2.14% on VDD and 1.91% on VSS against 1.0%, read at the two engine
+nodes alone, which the pending row ``ldpc_top_x2:ir`` lists as a fault of
+the command. Its other 29 checks passed, the ``levels`` check on e18 and
+the seven faults of the failure flag among them, and four were not
+applicable (frozen, antenna, rebuilt, record). Setup slack is +45.6 ps at
+the slow corner and hold slack +13.6 ps at the fast one, and the project's
+own checks (``make checks-x2``) passed (see `Figures of release 3.0`_).
+
 In release 2.1, grade 1200 with gated memory clocks, the engine is signed
 off: its whole run e16 on ``signoff/ldpc_engine_1200_lp.toml`` ended SIGNOFF
 PASS with 29 checks passed. The top's whole run t22 on
