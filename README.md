@@ -11,8 +11,9 @@ and `ldpc_top`, with a 250 MHz register clock, in two speed grades of the same
 function, ports and outline. The releases in use are 1.2, with a 1,067 MHz
 core clock, and 2.1, with a 1,200 MHz core clock for the 2,400 MT/s NAND
 interface, whose memory macros are clocked only in the cycles that access
-them. Release 2.0, the same grade without memory clock gating, keeps its own
-targets.
+them, and 3.0, a derivative of 2.1 with two engines on a die of 321.84 by
+160.92 um for a controller that needs half the block's rate. Release 2.0,
+the same grade without memory clock gating, keeps its own targets.
 
 ![ldpc_top of release 2.1, routed, with its spare clusters framed](doc/images/top_1200_lp_routed.png)
 
@@ -20,8 +21,23 @@ The picture is the top of release 2.1 (run t22), drawn by
 `flow/spare_image.py` (`make top-1200-lp`). Its engine is in
 `doc/images/engine_1200_lp_routed.png`, release 2.0's top and engine in
 `doc/images/top_1200_routed.png` and `doc/images/engine_1200_routed.png`,
-and release 1.2's in `doc/images/top_routed.png` and
-`doc/images/engine_routed.png`.
+release 1.2's in `doc/images/top_routed.png` and
+`doc/images/engine_routed.png`, and release 3.0's top (run t29) in
+`doc/images/top_x2_routed.png`.
+
+**Status of release 3.0: its engine is release 2.1's, signed off; its top is
+not, on one item.** Release 3.0 places release 2.1's engine twice, the same
+GDS, LEF and Liberty to the byte, around a top of its own, `ldpc_top_x2`,
+with release 2.1's top logic, memories and memory clock gating, built with
+the patches of `patches/two_engines/` (specification, Two-engine
+derivative). The engines stand in one row over a band that holds the nine
+RAMs and the top's logic, on a 2:1 die of 51,790 um2. The top's whole run
+t29 ends SIGNOFF OPEN on the static IR drop alone, which the sign-off
+command reads at the two engine nodes as 2.14% and 1.91% for the cause it
+has in every top (pending row `ldpc_top_x2:ir`, with the project's own
+estimate of 0.30% and 0.35% standing in). Every latency of one codeword is
+unchanged, the six-pass codeword interval is 1,740.9 cycles (2.82 GB/s),
+and the block draws 67.7 mW on the workload.
 
 **Status of release 2.1: the engine is signed off; the top is not, on one
 item.** Release 2.1 gates the clock of each of the 65 memory macros with the
@@ -46,7 +62,7 @@ from the runs named.
 
 Records of every run are in `runs/` (`runs/runs.csv` lists them, and
 `runs/signoff.csv` holds the recorded figures of e09, t11, t14, e13, t17,
-e16 and t22). Power, IR drop and macro power rest on the fake SRAMs'
+e16, t22 and t29). Power, IR drop and macro power rest on the fake SRAMs'
 typical-only models and are estimates. Where the two grades' limits differ,
 the limit column gives release 1.2's first. Release 1.2's changes from
 release 1.1 are in record t14 and the integration notes, and release 2.0's
@@ -85,7 +101,57 @@ figures in records e12, t17 and the specification's section Speed grades.
 | mutants | 85% of 30, 70% of 20 in control | engine 90% and 95%, top 97% and 95% | engine 93% and 95%, top 97% and 95% | e09, t14; e16, t22 |
 | faults of the failure flag | each fails the bench | 7 of 7 | 7 of 7 | record f01; t22 |
 
+### Release 3.0
+
+Release 3.0's engine is release 2.1's, whose figures stand in the table
+above. The top's figures come from run t29, its own checks
+(`make checks-x2`) and records t29 and h07, on the design of commit
+f653e27.
+
+| target | limit | release 3.0 | run or check |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 30 ps | 833 ps | top +45.6 ps, flat +47.2 ps | t29; flat timing of `checks-x2` |
+| hold at SS and FF, 10 ps | 0 | top +13.6 ps, flat +14.2 ps | t29; flat timing |
+| flat timing in scan shift, 10 ns | 0 | setup +254.3 ps at SS, hold +14.2 ps at FF | flat timing |
+| load and unload wires, routed | 0 | setup at least +151.7 ps, hold at least +45.5 ps | record t29 |
+| top outline | 2:1, two engines in R0 in one row, channels at most 12 um, at most 55,000 um2 | 321.84 by 160.92 um, 51,790 um2, channels 11.988 and 11.956 um | t29 (`die_area_um2`), `make check-routed-top-x2` |
+| engine views | release 2.1's, GDS, LEF and Liberty to the byte | the same bytes (SHA-256 in record t29) | `make handoff HANDOFF_RELEASE=3.0`, record h07 |
+| cells | 16,000 | 4,534 synthesized, 9,077 placed | t29 |
+| memory clock gates beside their pins | 3.228 um | 9, the farthest 2.535 um | `make check-routed-top-x2` |
+| spare cells | about 1.5%, every logic cell within 25 um of a cluster | 117 in 13 clusters (1.31%), the farthest cell 23.16 um | spares check of `checks-x2` |
+| decap | free row space filled | 47,182 cells, 229.1 pF | `make decap-summary` |
+| SLVT share | 32% of instances | top 2.7%, chip 7.5% | targets check |
+| static IR drop, VDD / VSS | 1.0% at the top | 2.14% / 1.91% by the command at the engine nodes (open, "tool:"); 0.30% / 0.35% by the own estimate | t29; `make ir-top-grade` in `checks-x2` |
+| block power on the workload, typical corner, without additions | 80 mW | 67.7 mW (top 8.5, two engines 59.2) | t29, e16, `make power-groups-grade` |
+| pass turnaround | 584 cycles | 580 | bench of t29 |
+| codeword interval, six passes | 1,752 cycles | 1,740.9 (2.82 GB/s) | bench of t29 |
+| codeword latency, six passes | 5,097 cycles exactly | 5,097 | bench of t29 |
+| memory clock edges on the workload, top's share of cycles | | staging 0.132, output 0.146 | `make gating-check-x2` |
+| scan chains | every flop but the spares, at most 1,000 a chain | 16 chains, longest 674 (engines) and 236 (top), all shift | scan shift of `checks-x2` |
+| coverage, mutants | 90%; 85% and 70% | 100% and 100%; 90% and 100% | t29 |
+| faults of the failure flag | each fails the bench | 7 of 7 | t29 |
+| models against flat timing | within 1% | all but three setup arcs 0.5 to 0.6 ps below | `make integration-figures HANDOFF_RELEASE=3.0`, record h07 |
+
 ## Closed and open
+
+Closed in release 3.0: every check of the sign-off command but IR drop at
+the two-engine top (t29), its `levels` check on release 2.1's engine run
+and the seven faults of the failure flag included; the bench at 833 ps with
+every codeword latency of the specification and the interval of 1,740.9
+cycles against 1,752, and the bench with the four-engine limit of 876 seen
+to fail (review finding X1); the floorplan with its two-engine rule set and
+their bad input (X2); on the derivative's top, the scan shift through every
+chain, the four-state reset simulation of the patched RTL with a bad input,
+flat timing in both modes at SS and FF, the targets, spares, decap, macro
+power by configuration, the drop estimate and the gating check with its two
+bad inputs (`make checks-x2`); the block's 67.7 mW against 80 mW; the
+hand-off views with release 2.1's engine views checked to the byte. The
+findings of the review of release 2.1 are traced (record h06): the engine
+model's clock insertion read 1.4% below flat timing only because the
+comparison set the model's span over all sinks against the flops alone, and
+now reads within 0.3%; the memory macros' clock arrivals against their
+partner registers are measured at both levels of releases 2.1 and 3.0 on
+the sign-off extraction (`make macro-arrivals`).
 
 Closed in release 2.1: every check of the sign-off command at the engine
 (SIGNOFF PASS, e16), and every check but IR drop at the top (t22), its
@@ -113,9 +179,9 @@ check but IR drop at the changed top (t14), its `frozen`, `equiv`, `rtl` and
 
 Open:
 
-- Top IR drop in every release (`ldpc_top_1200_lp:ir`, `ldpc_top_1200:ir`,
-  `ldpc_top_eco:ir`, and `ldpc_top:ir` for the release 1.1 top, a fault of
-  the command). The sign-off command (1.6d) joins each engine's whole
+- Top IR drop in every release (`ldpc_top_x2:ir`, `ldpc_top_1200_lp:ir`,
+  `ldpc_top_1200:ir`, `ldpc_top_eco:ir`, and `ldpc_top:ir` for the release
+  1.1 top, a fault of the command). The sign-off command (1.6d) joins each engine's whole
   current to the middles of its M6 pins through one node, so it counts
   again the engine's own M6 detour to its joints. It reads 2.18% on release
   2.1's top and 2.56% on release 1.2's, and only the four engine nodes
@@ -124,13 +190,23 @@ Open:
   reads 0.36% and 0.34% in release 2.1 (`make ir-top-grade`) and 0.49% and
   0.67% in release 1.2, against the top's 1.0% (records t14, t20, t22).
   All four rows were tried again with the same version of the command on
-  2026-12-22 and read as before (runs t23 to t26, record c05).
+  2026-12-22 and read as before (runs t23 to t26, record c05). On release
+  3.0's top it reads 2.14% and 1.91% at its two engine nodes alone, and the
+  estimate 0.30% and 0.35% (runs t28 and t29).
+- Model figures over 1% from flat timing: the top's fast `scan_in` setup in
+  release 2.1 (54.8 against 55.4 ps), and in release 3.0 `cd_ready`'s
+  setup at the typical and fast corners and `scan_in`'s at the fast one,
+  each 0.5 to 0.6 ps optimistic. All come from the engine's clock entry:
+  its first clock buffer stands 46.7 um from the pin, and the model can
+  give the 987 ohm wire only as 7.41 fF of lumped pin capacitance. The
+  engine is reused as released, so they stay listed (records h06, h07).
 - The top's spare cells are 2.38% of its placed cells in release 2.1 and
   2.27% in release 1.2, over the aim of about 1.5%, because its logic lies
   in strips the width of the die and every logic cell must lie within 25 um
   of a cluster (specification, Spare cells). The engine's are 1.74% in
   release 2.1, with 16 clusters against release 2.0's 14, by the same rule
-  on the new placement.
+  on the new placement. Release 3.0's top, whose logic lies in the band,
+  has 1.31%.
 
 Known and left as built: the memory gates tap the register tree where
 their macro pins land 15 ps ahead of the registers beside the macros' data,
@@ -141,15 +217,16 @@ e16). No access moved by a cycle and no enable needed registering a cycle
 earlier: the engine's enables keep +32.5 ps at placement with the gates'
 70 ps lead and +102.6 ps routed, the top's +281.3 ps and +355.7 ps. Release
 2.0's top has 4.5 ps of hold at the fast corner on `cd_ready` into the
-result handshake (record t17), and release 2.1's top 12.2 ps. In release
-2.1, `make integration-figures` finds the engine flops' clock insertion
-read through the engine's model 4.6 ps (1.4%) below flat timing at the slow
-corner and 3.1 ps (1.3%) at the typical one, and the top's `scan_in` setup
-at the fast corner 1.1% below. The engine's `core_clk` pin now carries
-6.24 fF of wire to its first clock buffer (0.20 fF in release 2.0), which
-the model gives as pin capacitance, and the cause was not traced further
-(record h05, integration notes). Every clock-to-output arc lies within
-0.3% of flat timing and every other setup and hold arc within 0.6%. A core reset
+result handshake (record t17), release 2.1's top 12.2 ps and release
+3.0's 13.6 ps. In release 2.1 every clock-to-output arc lies within 0.3%
+of flat timing and every other setup and hold arc within 0.6%, but the one
+listed above. Flat timing passes with 1,326 drivers without parasitics in
+its report, whose cause was not traced (record h06). Release 3.0's
+mutants 26 and 29 hold an engine register file's read enable and an engine
+clock gate's enable on, which changes only power; number 26 also holds
+that register file's read clock gate open in those cycles, and neither the
+bench nor the gating check catches it, since every edge then has its
+enable (record t29). A core reset
 of the 1,200 MHz grade must last 17 `core_clk` cycles, one more than in
 release 1.x (specification, Speed grades). `csr_rdata` is not gated during
 a register reset (interface specification), and the mutant survivors of
@@ -180,7 +257,10 @@ patches and then any of `eco/grade_1200/`, of which there are none, and
 both outlines stand. Release 2.1 leaves them as they are as well: its copy
 in `build/ldpc_top_1200_lp/source` takes release 2.0's patches and then
 those of `patches/memory_clock_gating/`, which change only the two memory
-wrappers.
+wrappers. Release 3.0 leaves them as they are too: its copy in
+`build/ldpc_top_x2/source` takes release 2.1's patches and then those of
+`patches/two_engines/`, which change the top, the dispatcher, the
+collector, both crossings and the bench, on a top outline of its own.
 
 ## Using the repository
 
@@ -192,16 +272,18 @@ It checks the model and the generated vectors, runs the sign-off command's
 lock, design, bench, coverage and mutant checks on the engine and on the
 patched copy of release 1.2's top, its lock, design and bench checks on
 release 1.1's top, its lock and design checks on release 2.0's
-configurations, and its lock, design and bench checks on release
-2.1's, whose bench runs at 833 ps on the gated copy of the sources. It runs
+configurations, its lock, design and bench checks on release
+2.1's, whose bench runs at 833 ps on the gated copy of the sources, and
+the same on release 3.0's top with the two-engine floorplan rules' bad
+input. It runs
 the gating check on the workload with its two bad inputs. It places the
 engine and holds it to its constraints and floorplan targets, proves the
 placed netlist equal to the RTL, runs the early sign-off on both levels,
 checks the memory list and the memories of both levels, and regenerates the
 decap table (see below). `build/ci/summary.txt` gives each step's result
-and time. From a clean clone with an empty HOME it took 14.4 minutes on an
-otherwise idle machine of 15 cores, within its aim of 20 minutes (record
-c05).
+and time. From a clean clone of commit f653e27 with an empty HOME it
+passed 17 steps in 13.8 minutes on a machine of 15 cores that was also
+running `make signoff`, within its aim of 20 minutes (record c06).
 
 Other targets: `make engine` and `make top` build the engine and the release
 1.1 top from the RTL to GDS, and `make eco-layout` applies release 1.2's
@@ -212,7 +294,12 @@ changes). `make engine-1200-lp` and `make top-1200-lp` lay out release
 (`make lp-source`), and `make checks-1200-lp` runs the project's own checks
 on both. `make engine-1200` and `make top-1200` lay out release 2.0's in
 `build/ldpc_engine_1200/` and `build/ldpc_top_1200/` (`make layout-1200`
-does both), and `make checks-1200` checks them.
+does both), and `make checks-1200` checks them. `make top-x2` lays out
+release 3.0's top in `build/ldpc_top_x2/` around release 2.1's engine,
+`make signoff-top-x2-run` gives it its power run, table and whole run, and
+`make checks-x2` runs the project's own checks on it, those of its patched
+RTL (`make checks-x2-rtl`) and the two-engine floorplan rules' bad input
+(`make check-floorplan-x2-fault`) included.
 
 `make signoff` signs off the releases in use in turn. For release 1.2
 (`make signoff-1067`) it rebuilds the engine, the release 1.1 top and the
@@ -221,7 +308,9 @@ changed top, then the changed top's IR estimate and the project's own checks
 on both. For release 2.1 (`make signoff-1200-lp`) it rebuilds the engine,
 runs its power check, writes its `[power]` table with the memory power that
 the drop analysis needs, runs its whole run, does the same for the top, and
-runs `make checks-1200-lp`. It fails if any step fails
+runs `make checks-1200-lp`. For release 3.0 (`make signoff-x2`) it lays
+out the two-engine top around release 2.1's engine, runs its power run,
+table and whole run, and runs `make checks-x2`. It fails if any step fails
 (`SIGNOFF_FLAGS=--record` records the runs' figures, and
 `SIGNOFF_FLAGS=--release` applies the release bars). Release 2.0 keeps its
 own target, `make signoff-1200`, and the release 1.1 top its own run,
@@ -241,15 +330,21 @@ the slow, typical and fast corners, and the SDC of the `func` and `shift`
 modes. `make handoff HANDOFF_RELEASE=2.0` writes those of release 2.0 in
 `build/handoff_2_0/`, `HANDOFF_RELEASE=1.2` those of release 1.2 in
 `build/handoff_1_2/`, and `HANDOFF_RELEASE=1.1` those of release 1.1 in
-`build/handoff_1_1/`. A manifest in each folder lists every file with its
+`build/handoff_1_1/`, and `HANDOFF_RELEASE=3.0` those of release 3.0 in
+`build/handoff_3_0/`, whose engine views must equal release 2.1's. A
+manifest in each folder lists every file with its
 size, the release, the commit it was built from and the level's last whole
 sign-off run. For release 2.0 it fails while the run table has no such run,
 and for release 2.1 it also names each level's run folder in
 `build/signoff/` and fails unless that run judged the layout as it is.
+`make macro-arrivals` measures each memory macro's clock arrival against
+its partner registers at both levels, and
 `make integration-figures` prints the figures of the
 integration notes from those views, beside the same figures timed on the
 routed netlists of both levels, and `make handoff-spef-compare` sets each
 level's hand-off SPEF beside the parasitics of its last whole sign-off run.
+`make handoff-x2-compare` sets release 3.0's top beside release 2.1's
+(ports and pins, outline, arcs, engine views and power).
 `make handoff-lp-compare` sets release 2.1's views beside release 2.0's
 and fails unless their abstracts are the same bytes,
 `make handoff-grade-compare` release 2.0's beside release 1.2's, and
@@ -386,6 +481,7 @@ change a release.
 | 1.2 | 661afac | `ldpc_engine` signed off (e09, release 1.1's engine); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t14, `signoff/ldpc_top_eco.toml`) | failure flag, STATUS bit 2, cleared on read, as a metal-only change of the routed release 1.1 top on six spare cells (patches in `eco/failure_flag/`, stages `eco_connect`, `eco_route`, `final`); 17 nets changed on M1 to M5, no cell added, removed, moved or resized; the change's own sign-off configuration with a frozen table; scan and spare checks that take the change's patch; hand-off views of 1.2 by default and of 1.1 on request; `rtl/`, `tb/`, constraints and flow of 1.1 unchanged |
 | 2.0 | 735d787 | `ldpc_engine` signed off (e13); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t17, `signoff/ldpc_top_1200.toml`) | the 1,200 MHz grade of release 1.2's function: `core_clk` at 833 ps with every crossing bounded to it, in the grade's own copy of the sources, constraints (`sdc/grade_1200.tcl`, `sdc/*_1200*.sdc`), configurations and build folders; release 1.x's outlines, pins, memory places and grid kept, the engine's floorplan and the top's pins taken from release 1.x's; the engine's placement target 0.60; the top's `cd_ready` cone on LVT and SLVT; a core reset of 17 cycles; hand-off views of 2.0 by default; seven faults of the failure flag in both grades' configurations; release 1.2 rebuilt and signed off from the same checkout; `rtl/` and `tb/` unchanged |
 | 2.1 | 3c56b88 | `ldpc_engine` signed off (e16); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t22, `signoff/ldpc_top_1200_lp.toml`) | memory clock gating in the 1,200 MHz grade: an ICGx5 gate for each macro clock pin inside the memory wrappers, opened by the enable that the macro already receives (`patches/memory_clock_gating/`, applied after release 1.2's patches to a copy of its own); constraints that give the gates a 70 ps lead while the clocks are ideal; clock-tree stages that place each gate beside its macro pin and tap it by the pin's arrival; port budgets that follow each stage's parasitics and a hold margin of 16 ps; power tables, macro power checks and the top's drop estimate kept by configuration; the gating check; release 2.0's outlines, pins, memory places and grid; block power 131.7 mW against 310.5 mW; hand-off views of 2.1 by default; `rtl/`, `tb/`, `eco/` and release 1.2's and 2.0's configurations unchanged, and their flows rebuild the same routed DEFs |
+| 3.0 | f653e27 | `ldpc_engine` of release 2.1, signed off (e18); `ldpc_top_x2` SIGNOFF OPEN on its IR drop alone (t29, `signoff/ldpc_top_x2.toml`) | the two-engine derivative: release 2.1's engine placed twice, the same GDS, LEF and Liberty; a top of its own from release 2.1's patched copy and `patches/two_engines/` (dispatch to engine *n* mod 2, the collector from two engines, 16 scan bits, STATUS[7:6] read as idle engines' bits, the bench's interval limit of 1,752 cycles); a 2:1 outline of 321.84 by 160.92 um with both engines in one row over a RAM band, a clock trunk to both engines and both halves of the band, its constraints (`sdc/ldpc_top_x2*.sdc`); the floorplan check's two-engine rules; its power table, spare list and pending IR row; hand-off views on request with a comparison to release 2.1; the integration figures' comparison of the engine's clock insertion corrected and the macro clock arrivals measured (records h06, h07); block power 67.7 mW; `rtl/`, `tb/`, `eco/` and releases 1.2, 2.0 and 2.1 unchanged |
 
 Release 1.0 was rebuilt by `make signoff` from a clean checkout of its commit
 with every figure unchanged (runs e08 and t09, record c01). Release 1.1 was
@@ -421,7 +517,8 @@ integration notes, the latency note and the design review.
 | `model/` | bit-exact reference model |
 | `tb/`, `tests/` | top-level bench, generated vectors in `tests/cases/`, own check harnesses |
 | `sdc/` | constraints by level, mode and grade; `grade_1200.tcl` sets the 1,200 MHz grade's period |
-| `flow/` | layout scripts, one a stage, the metal-only change's stages and make include (`flow/eco/`), and the 1,200 MHz grade's make includes and hooks (`flow/grade_1200.mk`, `flow/ldpc_top/top_1200.mk`, `flow/ldpc_top/grade_*.tcl`) |
+| `flow/` | layout scripts, one a stage, the metal-only change's stages and make include (`flow/eco/`), the 1,200 MHz grade's make includes and hooks (`flow/grade_1200.mk`, `flow/ldpc_top/top_1200.mk`, `flow/ldpc_top/grade_*.tcl`), and release 3.0's (`flow/x2_layout.mk`, `flow/x2.mk`, `flow/ldpc_top/*_x2.tcl`) |
+| `patches/` | patch series of releases 2.1 (`memory_clock_gating`) and 3.0 (`two_engines`) on copies of the sources |
 | `eco/` | metal-only changes: RTL and bench patches and netlist patch of each (release 1.2's `failure_flag`) |
 | `tools/` | tool commands and versions |
 | `scripts/` | memory list and the project's own checks |
