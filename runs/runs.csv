@@ -49,5 +49,6 @@ t25,ldpc_top,92ea321,ir check only,not run,not run,not run,not run,not run,,sign
 t26,ldpc_top,92ea321,ir check only,not run,not run,not run,not run,not run,,signoff/ldpc_top.toml levels power and ir on release 1.1's top in the clean checkout of c05: 276.42 mW and ir 2.56%/2.56% at the engine nodes under the pending row ldpc_top:ir as in t11 (record c05)
 e20,ldpc_engine,92ea321,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml under --release: make signoff-1200 in the clean checkout of c05; release 2.0 engine to the same routed DEF; every figure equal to e13 (record c05)
 t27,ldpc_top,92ea321,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone: make signoff-1200 in the clean checkout of c05; release 2.0 top to the same routed DEF; every figure equal to t17; faults 7 of 7 (record c05)
+t28a,ldpc_top_x2,af48ea4,detailed route,+34.7,0,+16.0,0,82,not read,trial of the two-engine floorplan and flow on a two-engine cut of release 2.1's netlist in a scratch build: global route met timing with 4 tracks of overflow that had free tracks; detailed route left 82 cut spacing and cut short violations on V7 of VSS under the engines where an M8 strap straddled the engine grid's edge; the floorplan then moved band and engines down 0.62 um and the route was clean with setup +39.7 ps and hold +14.5 ps (record t29)
 t28,ldpc_top_x2,ec674ad,signoff subsets,+45.6,0,+13.6,0,not run,1319.3,signoff/ldpc_top_x2.toml every check but drc lvs and the bench's on the derivative's routed top (same DEF as t29 but for its header) with a table without additions: all pass but ir 2.14%/1.91% at the two engine nodes alone and goals without bench figures; ldpc_top_x2:ir written (record t29)
 t29,ldpc_top_x2,ec674ad,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF OPEN of signoff/ldpc_top_x2.toml on its pending 'tool:' ir row alone: release 3.0 two-engine top around e18's engine; 29 passed; bench interval 1740.9 pass 580 latency 5097; mutants 90%/100%; faults 7 of 7; block 67.7 mW; own drop 0.30%/0.35% (record t29)
