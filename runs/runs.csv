@@ -52,3 +52,8 @@ t27,ldpc_top,92ea321,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signo
 t28a,ldpc_top_x2,af48ea4,detailed route,+34.7,0,+16.0,0,82,not read,trial of the two-engine floorplan and flow on a two-engine cut of release 2.1's netlist in a scratch build: global route met timing with 4 tracks of overflow that had free tracks; detailed route left 82 cut spacing and cut short violations on V7 of VSS under the engines where an M8 strap straddled the engine grid's edge; the floorplan then moved band and engines down 0.62 um and the route was clean with setup +39.7 ps and hold +14.5 ps (record t29)
 t28,ldpc_top_x2,ec674ad,signoff subsets,+45.6,0,+13.6,0,not run,1319.3,signoff/ldpc_top_x2.toml every check but drc lvs and the bench's on the derivative's routed top (same DEF as t29 but for its header) with a table without additions: all pass but ir 2.14%/1.91% at the two engine nodes alone and goals without bench figures; ldpc_top_x2:ir written (record t29)
 t29,ldpc_top_x2,ec674ad,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF OPEN of signoff/ldpc_top_x2.toml on its pending 'tool:' ir row alone: release 3.0 two-engine top around e18's engine; 29 passed; bench interval 1740.9 pass 580 latency 5097; mutants 90%/100%; faults 7 of 7; block 67.7 mW; own drop 0.30%/0.35% (record t29)
+e21,ldpc_engine,f653e27,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff of releases 1.2 2.1 and 3.0 from a clean checkout (release 1.2 part); same DEF and every figure equal to e17 and e09 (record c06)
+t30,ldpc_top,f653e27,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone: make signoff from a clean checkout; same DEF and every figure equal to t23 and t14 (record c06)
+e22,ldpc_engine,f653e27,signoff whole,+47.3,0,+14.2,0,0,2238.0,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 engine; same DEF and every figure equal to e18 (record c06)
+t31,ldpc_top,f653e27,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF FAIL of signoff/ldpc_top_1200_lp.toml under --release on the pending ir row alone: make signoff from a clean checkout; release 2.1 top; same DEF and every figure equal to t24 (record c06)
+t32,ldpc_top_x2,f653e27,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF FAIL of signoff/ldpc_top_x2.toml under --release on the pending ir row alone: make signoff from a clean checkout; release 3.0 top; same DEF and every figure equal to t29; faults 7 of 7 (record c06)

@@ -54,9 +54,10 @@ is unchanged.
 
 **Release 1.2, the 1,067 MHz grade, stays as it was signed off**: the engine
 passes (run e09) and the changed top ends SIGNOFF OPEN on its IR drop alone
-(run t14). Releases 1.2 and 2.1 are rebuilt and signed off by one
-`make signoff` from a clean checkout (record c05). The figures below come
-from the runs named.
+(run t14). Releases 1.2, 2.1 and 3.0 are rebuilt and signed off by one
+`make signoff` from a clean checkout (record c06). The figures below come
+from the runs named, and the README's figures from commit f653e27 and
+later records.
 
 ## Targets and results
 
@@ -502,9 +503,15 @@ with every figure equal to e09, t14, e16 and t22 and every own check
 passing; release 2.0's own target, `make signoff-1200`, then rebuilt it
 there to the same routed DEFs with every figure equal to e13 and t17, and
 `make handoff` wrote the 22 views of each of releases 2.1, 2.0, 1.2 and 1.1
-(runs e17, t23, e18, t24, e20 and t27, record c05). Under `signoff run --release`,
-where an open item fails, `ldpc_engine` passes and `ldpc_top` fails on its
-pending IR row alone, in all five releases (records r01, c02 to c05). Each release contains both levels at full size with their hand-off
+(runs e17, t23, e18, t24, e20 and t27, record c05). Releases 1.2, 2.1
+and 3.0 were rebuilt so from commit f653e27 in 63.5 minutes, with every
+routed DEF the same bytes and every figure equal to the runs of record c05
+and to t29, every own check passing, and `make handoff` wrote the views of
+releases 2.1 and 3.0 there, with release 3.0's comparison equal but for
+the GDS's dates (runs e21, t30, e22, t31 and t32, record c06). Under
+`signoff run --release`, where an open item fails, `ldpc_engine` passes and
+`ldpc_top` fails on its pending IR row alone, in all six releases (records
+r01, c02 to c06). Each release contains both levels at full size with their hand-off
 views (`make handoff`), the specification, the interface specification, the
 integration notes, the latency note and the design review.
 
