@@ -65,4 +65,6 @@ the same sources of those releases.
 CI, ``.ci/run`` in another clean clone of f653e27 with an empty HOME,
 passed its 17 steps in 13.8 minutes beside this run, the new step
 ``signoff-x2`` (lock, design and bench on release 3.0's top and the
-floorplan rules' bad input) in 52 s.
+floorplan rules' bad input) in 52 s. On commit 35ee3ad, whose later
+commits change only documents and run records, it passed the same 17 steps
+in 14.7 minutes on an otherwise idle machine.

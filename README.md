@@ -284,7 +284,8 @@ checks the memory list and the memories of both levels, and regenerates the
 decap table (see below). `build/ci/summary.txt` gives each step's result
 and time. From a clean clone of commit f653e27 with an empty HOME it
 passed 17 steps in 13.8 minutes on a machine of 15 cores that was also
-running `make signoff`, within its aim of 20 minutes (record c06).
+running `make signoff`, and in 14.7 minutes on commit 35ee3ad on an idle
+machine, within its aim of 20 minutes (record c06).
 
 Other targets: `make engine` and `make top` build the engine and the release
 1.1 top from the RTL to GDS, and `make eco-layout` applies release 1.2's
