@@ -3,13 +3,59 @@
 
 import argparse
 import re
+import struct
 import sys
 
 import klayout.db as db
 
 
+# Every stream carries this date in its library and structure headers in
+# place of the time of the run, so that a rebuild of one layout gives the
+# same bytes and a hand-off manifest's digest can be reproduced.
+FIXED_DATE = (2026, 1, 1, 0, 0, 0)
+
+# GDSII record types whose data is a modification and an access date
+DATED_RECORDS = (0x0102, 0x0502)  # BGNLIB, BGNSTR
+
+
 class StreamError(Exception):
     pass
+
+
+def fix_dates(data):
+    """The stream with every BGNLIB and BGNSTR date set to FIXED_DATE."""
+    stamp = struct.pack(">12h", *FIXED_DATE, *FIXED_DATE)
+    out = bytearray(data)
+    offset = dated = 0
+    while offset < len(out):
+        if offset + 4 > len(out):
+            raise StreamError(f"a record header is cut off at byte {offset}")
+        length, kind = struct.unpack_from(">HH", out, offset)
+        if length < 4 or offset + length > len(out):
+            raise StreamError(f"a record of {length} bytes at byte {offset} does not fit the stream")
+        if kind in DATED_RECORDS:
+            if length != 28:
+                raise StreamError(f"a dated record of {length} bytes at byte {offset}, not 28")
+            out[offset + 4:offset + 28] = stamp
+            dated += 1
+        offset += length
+        if kind == 0x0400:  # ENDLIB; what follows is padding
+            break
+    if not dated:
+        raise StreamError("the stream holds no dated record")
+    return bytes(out)
+
+
+def write_gds(layout, path):
+    """Writes the layout as GDSII with the fixed date."""
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(path, options)
+    with open(path, "rb") as handle:
+        data = handle.read()
+    with open(path, "wb") as handle:
+        handle.write(fix_dates(data))
 
 
 def lef_macros(paths):
@@ -93,9 +139,7 @@ def main():
         top.shapes(drawn).insert(shapes)
     print(f"{copied} pin shapes copied to the drawn datatype")
 
-    options = db.SaveLayoutOptions()
-    options.format = "GDS2"
-    layout.write(args.output, options)
+    write_gds(layout, args.output)
     print(f"wrote {args.output}: {layout.cells()} cells, top {top.name}")
 
 

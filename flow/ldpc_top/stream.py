@@ -11,7 +11,7 @@ import tempfile
 import klayout.db as db
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-from stream import StreamError, lef_macros, read_def  # noqa: E402
+from stream import StreamError, lef_macros, read_def, write_gds  # noqa: E402
 
 
 def block_layout(path, name, keep):
@@ -116,9 +116,7 @@ def main():
         top.shapes(drawn).insert(shapes)
     print(f"{copied} pin shapes copied to the drawn datatype")
 
-    options = db.SaveLayoutOptions()
-    options.format = "GDS2"
-    layout.write(args.output, options)
+    write_gds(layout, args.output)
     print(f"wrote {args.output}: {layout.cells()} cells, top {top.name}")
 
 
