@@ -1,6 +1,6 @@
 # release 2.1: the engine of release 2.0 with every memory macro clock
 # gated by its access enable, on release 2.0's outline and supply pins
-include = ["signoff/ldpc_engine_1200.limits.toml", "signoff/ldpc_engine_1200_lp.power.toml"]
+include = ["signoff/ldpc_engine_1200_lp.limits.toml", "signoff/ldpc_engine_1200_lp.power.toml"]
 design = "designs/ldpc_engine_1200_lp.json"
 
 [files]

@@ -1,7 +1,7 @@
 # release 2.1: the 1,200 MHz grade of release 2.0 with every memory macro
 # clock gated by its access enable, on release 2.0's ports, pins, outline
 # and macros
-include = ["signoff/ldpc_top_1200.limits.toml", "signoff/ldpc_top_1200_lp.power.toml"]
+include = ["signoff/ldpc_top_1200_lp.limits.toml", "signoff/ldpc_top_1200_lp.power.toml"]
 design = "build/ldpc_top_1200_lp/source/design.json"
 
 [files]

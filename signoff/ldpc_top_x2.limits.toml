@@ -9,8 +9,9 @@ kit = "asap7"
 cells = 16000
 
 [limits]
-# the top's share of the 3% static drop a rail; each engine has the other 2.0%
-ir_drop_pct = 1.0
+# the top's share of the 3% static drop a rail; each gated engine has the
+# other 0.65%
+ir_drop_pct = 2.35
 
 [routing]
 top_layer = "M7"
@@ -92,8 +93,8 @@ figure = "bench_codeword_latency_cycles"
 min = 5097
 max = 5097
 
-# one engine column of 211.68 um with the strips that its RAM columns and
-# logic need, against 89,617 um2 for the four-engine block
+# both engines in one row over the RAM band on a 2:1 die of about 51,800 um2,
+# against 89,617 um2 for the four-engine block
 [[goal]]
 figure = "die_area_um2"
 max = 55000
