@@ -80,17 +80,21 @@ reset-x-top-eco: $(ECO_SOURCE)/design.json
 
 # Flat timing in both modes at the slow and the fast corner. A sign-off run
 # whose layout is not the level's current one fails, since its figures would
-# be stale. The shift constraints with an impossible clock period must fail.
+# be stale. The shift constraints with an impossible clock period must fail,
+# and so must copies of both levels' parasitics with every 50th net cut out.
 FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
 FLAT_SDC = sdc/ldpc_top.sdc
 FLAT_FAULT_SDC = tests/cases/flat_shift_short.sdc
 FLAT_ENGINES ?=
 flat_views = $$(python3 scripts/memlist.py libs --kind $(1) $(CHECK_ENGINE_SIGNOFF)/layout/final.v $(CHECK_TOP_SIGNOFF)/layout/final.v)
+flat_cut = awk '/^\*D_NET/ { count++; cut = count % 50 == 0 } !cut; /^\*END/ { cut = 0 }' $(1) > $(2)
+# optional parasitics in place of the run's own, the engine's then the top's
 define flat_run
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(4) FLAT_REPORT=$(FLAT_BUILD)/$(5).rpt \
-	  FLAT_ENGINE_NETLIST=$(CHECK_ENGINE_SIGNOFF)/layout/final.v FLAT_ENGINE_SPEF=$(CHECK_ENGINE_SIGNOFF)/parasitics/$(3).spef \
+	  FLAT_ENGINE_NETLIST=$(CHECK_ENGINE_SIGNOFF)/layout/final.v \
+	  FLAT_ENGINE_SPEF=$(or $(6),$(CHECK_ENGINE_SIGNOFF)/parasitics/$(3).spef) \
 	  FLAT_ENGINE_FIGURES=$(CHECK_ENGINE_SIGNOFF)/report.json \
-	  FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(3).spef \
+	  FLAT_TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(or $(7),$(CHECK_TOP_SIGNOFF)/parasitics/$(3).spef) \
 	  FLAT_TOP_FIGURES=$(CHECK_TOP_SIGNOFF)/report.json \
 	  FLAT_MACRO_LIBS="$(call flat_views,lib)" FLAT_MACRO_LEFS="$(call flat_views,lef)" FLAT_ENGINES="$(FLAT_ENGINES)" \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(5).log 2>&1
@@ -117,6 +121,14 @@ flat-timing:
 	test $$? -ne 0 && grep -q "^FAIL flat setup slack -.* in shift at the slow corner" $(FLAT_BUILD)/shift_short.log \
 	  && echo "flat timing fails $(FLAT_FAULT_SDC) as it must: $$(grep '^FAIL flat' $(FLAT_BUILD)/shift_short.log)" \
 	  || { tail -20 $(FLAT_BUILD)/shift_short.log; echo "flat timing did not fail $(FLAT_FAULT_SDC) on its setup slack"; status=1; }; \
+	$(call flat_cut,$(CHECK_ENGINE_SIGNOFF)/parasitics/SS.spef,$(FLAT_BUILD)/engine_cut.spef) || status=1; \
+	$(call flat_cut,$(CHECK_TOP_SIGNOFF)/parasitics/SS.spef,$(FLAT_BUILD)/top_cut.spef) || status=1; \
+	$(call flat_run,func,slow,SS,$(FLAT_SDC),spef_cut,$(FLAT_BUILD)/engine_cut.spef,$(FLAT_BUILD)/top_cut.spef); \
+	test $$? -ne 0 && grep -q "^FAIL [0-9]* nets with a load lack parasitics in func at the slow corner" $(FLAT_BUILD)/spef_cut.log \
+	  && grep -q " drives " $(FLAT_BUILD)/spef_cut.rpt && grep -q " has no net in the top's parasitics$$" $(FLAT_BUILD)/spef_cut.rpt \
+	  && grep -q " has no net in the engine's parasitics$$" $(FLAT_BUILD)/spef_cut.rpt \
+	  && echo "flat timing fails the cut parasitics as it must: $$(grep '^FAIL' $(FLAT_BUILD)/spef_cut.log)" \
+	  || { tail -20 $(FLAT_BUILD)/spef_cut.log; echo "flat timing did not fail the cut parasitics on their missing nets"; status=1; }; \
 	exit $$status
 
 # the targets that the sign-off command does not measure, in one report

@@ -11,6 +11,9 @@ PERIOD = re.compile(r"^  core_clk period +" + NUMBER + r"$")
 ROW = re.compile(r"^(setup|hold) +" + NUMBER + " +" + NUMBER + " +" + NUMBER + " +" + NUMBER + "$")
 BOUNDARY = re.compile(r"^boundary (setup|hold) +" + NUMBER + r" (\S+) to (\S+)$")
 VERDICT = re.compile(r"^FLAT TIMING (PASS|FAIL) (\w+) (\w+)$")
+UNANNOTATED = re.compile(r"^unannotated (\S+) +(\d+) +(\d+) +(\d+)$")
+BOUNDARY_PORTS = re.compile(r"^boundary (\d+) engine ports joining cells on both sides$")
+EXCLUDED = re.compile(r"^excluded (\d+) drivers without parasitics that load nothing ")
 
 
 def read_run(path):
@@ -23,7 +26,7 @@ def read_run(path):
     if not lines or not HEADING.match(lines[0]):
         return None, f"{path} has no heading"
     mode, corner, _ = HEADING.match(lines[0]).groups()
-    run = {"mode": mode, "corner": corner, "worst": {}, "boundary": {}}
+    run = {"mode": mode, "corner": corner, "worst": {}, "boundary": {}, "unannotated": {}}
     for line in lines[1:]:
         if line.startswith(("Found ", "max_delay", "min_delay", "Startpoint")):
             break
@@ -36,13 +39,23 @@ def read_run(path):
             run["boundary"][check] = (float(slack), startpoint, endpoint)
         elif match := VERDICT.match(line):
             run["verdict"] = match.groups()
-    missing = [name for name in ("period", "verdict") if name not in run]
+        elif match := UNANNOTATED.match(line):
+            run["unannotated"][match.group(1)] = tuple(int(count) for count in match.groups()[1:])
+        elif match := BOUNDARY_PORTS.match(line):
+            run["boundary ports"] = int(match.group(1))
+        elif match := EXCLUDED.match(line):
+            run["excluded"] = int(match.group(1))
+    missing = [name for name in ("period", "verdict", "boundary ports", "excluded") if name not in run]
+    if not run["unannotated"]:
+        missing.append("unannotated drivers")
     missing += [f"{check} {kind}" for kind in ("worst", "boundary") for check in ("setup", "hold")
                 if check not in run[kind]]
     if missing:
         return None, f"{path} has no {', '.join(missing)}"
     if run["verdict"][1:] != (mode, corner):
         return None, f"{path} ends on the verdict of {' '.join(run['verdict'][1:])}, not of {mode} {corner}"
+    if run["excluded"] != sum(open + unloaded for open, unloaded, _ in run["unannotated"].values()):
+        return None, f"{path} excludes {run['excluded']} drivers, not the sum of its levels"
     return run, None
 
 
@@ -62,10 +75,13 @@ def main():
             runs.append(run)
 
     lines = ["flat timing of ldpc_top, slack in ps",
-             f"{'mode':<6} {'corner':<6} {'core_clk':>9} {'setup':>8} {'hold':>8}"]
+             f"{'mode':<6} {'corner':<6} {'core_clk':>9} {'setup':>8} {'hold':>8} {'excluded':>9} {'loaded':>7}"]
     for run in runs:
+        loaded = sum(counts[2] for counts in run["unannotated"].values())
         lines.append(f"{run['mode']:<6} {run['corner']:<6} {run['period']:9.1f} "
-                     f"{run['worst']['setup']:8.1f} {run['worst']['hold']:8.1f}")
+                     f"{run['worst']['setup']:8.1f} {run['worst']['hold']:8.1f} {run['excluded']:9d} {loaded:7d}")
+    lines.append("excluded counts the unannotated drivers that load nothing, loaded the nets with a load "
+                 "and without parasitics")
     lines.append("worst paths across the engine boundary")
     lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'slack':>8}  startpoint to endpoint")
     for run in runs:
@@ -74,6 +90,10 @@ def main():
             lines.append(f"{run['mode']:<6} {run['corner']:<6} {check:<6} {slack:8.1f}  {startpoint} to {endpoint}")
 
     for run in runs:
+        loaded = sum(counts[2] for counts in run["unannotated"].values())
+        if loaded:
+            failures.append(f"FAIL {loaded} nets with a load lack parasitics in {run['mode']} "
+                            f"at the {run['corner']} corner")
         for check in ("setup", "hold"):
             if run["worst"][check] < 0:
                 failures.append(f"FAIL {check} slack {run['worst'][check]:.1f} ps in {run['mode']} "
