@@ -36,7 +36,7 @@ reset-x-x2-fault: x2-source
 
 # Memory clock pins on the workload of the two-engine top. The bad inputs are
 # those of release 2.1's check, and each must fail on the engine group that
-# it breaks, now of ten pins.
+# it breaks, which now holds half the pins.
 X2_GATING = $(X2_CHECKS)/gating
 x2_gating_check = python3 scripts/gating_check.py --simulator '$(SIM_RTL_RUN)' --source $(X2_SOURCE) --engines 2 \
 	--work $(X2_GATING)/$(1)
@@ -52,3 +52,4 @@ gating-check-x2-faults: x2-source
 	@mkdir -p $(X2_GATING)
 	$(call expect_x2_gating_fault,gate_open,engine received RAM clk: clock edges without the enable on 10 of 10 pins)
 	$(call expect_x2_gating_fault,load_ungated,engine received RAM clk: accesses without a clock edge on 10 of 10 pins)
+	$(call expect_x2_gating_fault,first_touch_read,engine syndrome RF rclk: clock edges in cycles without a specified access on 8 of 8 pins)

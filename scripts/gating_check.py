@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Counts the rising edges of every memory clock pin on the workload against
-the wrapper's enable and the macro's accesses, and gives each group's share of
-cycles with an edge."""
+the wrapper's enable, the macro's accesses and the accesses that the
+specification gives the macro, and gives each group's share of cycles with an
+edge."""
 
 import argparse
 import json
@@ -19,6 +20,7 @@ ROOT = Path(__file__).resolve().parent.parent
 MODELS = ["models/fakeram_256x64.v", "models/fakeregfile_64x64.v",
           "models/ICGx1_ASAP7_75t_R.v", "models/ICGx5_ASAP7_75t_R.v"]
 HARNESS = "tests/gating_check_tb.sv"
+REFERENCE = "gating_reference"
 
 # name, pattern, pins in each engine, pins at the top
 GROUPS = [
@@ -30,7 +32,7 @@ GROUPS = [
     ("top output RAM clk", r"u_collector\.g_output\[[0-3]\]\.u_ram\.clk_monitor", 0, 4),
 ]
 
-COUNTS = ["cycles", "enabled", "accesses", "edges"]
+COUNTS = ["cycles", "enabled", "accesses", "specified", "edges"]
 WINDOW = ["steady_cycles", "steady_enabled", "steady_edges"]
 FAULTS = {
     "lost": "accesses without a clock edge",
@@ -38,9 +40,12 @@ FAULTS = {
     "closed": "enabled cycles without a clock edge",
     "unused": "clock edges without an access",
     "stray": "clock edges outside the clock's high phase",
-    "unknown": "cycles with an unknown enable, access or pin",
+    "unknown": "cycles with an unknown enable, access, specified access or pin",
+    "extra": "clock edges in cycles without a specified access",
+    "missed": "specified accesses without a clock edge",
 }
-PIN_LINE = re.compile(r"^GATING (\S+) cycles (\d+) enabled (\d+) accesses (\d+) edges (\d+) steady (\d+) (\d+) (\d+)"
+PIN_LINE = re.compile(r"^GATING (\S+) cycles (\d+) enabled (\d+) accesses (\d+) specified (\d+) edges (\d+) "
+                      r"steady (\d+) (\d+) (\d+)"
                       + "".join(rf" {name} (\d+) (-?\d+)" for name in FAULTS) + r"\s*$")
 
 
@@ -120,11 +125,16 @@ def parse(text, log):
         if not match:
             raise InputError(f"cannot read the monitor line '{line}' in {log}")
         values = [int(value) for value in match.groups()[1:]]
-        record = dict(zip(COUNTS + WINDOW, values[:7]))
+        counted = len(COUNTS + WINDOW)
+        record = dict(zip(COUNTS + WINDOW, values[:counted]))
         for index, name in enumerate(FAULTS):
-            record[name] = values[7 + 2 * index]
-            record[f"first_{name}"] = values[8 + 2 * index]
-        pins[match.group(1).split(".dut.", 1)[-1]] = record
+            record[name] = values[counted + 2 * index]
+            record[f"first_{name}"] = values[counted + 1 + 2 * index]
+        # monitors sit in each level's reference module, named after the wrappers
+        path = match.group(1).split(".dut.", 1)[-1].replace(f".{REFERENCE}.", ".")
+        if path in pins:
+            raise InputError(f"two monitor lines for {path} in {log}")
+        pins[path] = record
     return pins
 
 
@@ -187,17 +197,18 @@ def main():
     cycles = next(iter(pins.values()))["cycles"]
     steady = next(iter(pins.values()))["steady_cycles"]
     print(f"  {cycles} core cycles after the reset, of which {steady} in the bench's throughput window")
-    print(f"  {'group':<24} {'pins':>4} {'accessed':>9} {'enabled':>8} {'edges':>7} {'window':>7}")
+    print(f"  {'group':<24} {'pins':>4} {'specified':>9} {'accessed':>9} {'enabled':>8} {'edges':>7} {'window':>7}")
     for name, _, engine_pins, top_pins in GROUPS:
         expected = engine_pins * args.engines + top_pins
         members = [pins[path] for path in grouped[name]]
         total = {key: sum(pin[key] for pin in members) for key in COUNTS + WINDOW}
-        print(f"  {name:<24} {len(members):>4} {share(total['accesses'], total['cycles']):>9} "
+        print(f"  {name:<24} {len(members):>4} {share(total['specified'], total['cycles']):>9} "
+              f"{share(total['accesses'], total['cycles']):>9} "
               f"{share(total['enabled'], total['cycles']):>8} {share(total['edges'], total['cycles']):>7} "
               f"{share(total['steady_edges'], total['steady_cycles']):>7}")
         if len(members) != expected:
             failures.append(f"{name}: {len(members)} pins monitored, {expected} expected")
-        idle = [path for path, pin in zip(grouped[name], members) if pin["accesses"] == 0]
+        idle = [path for path, pin in zip(grouped[name], members) if pin["accesses"] == 0 or pin["specified"] == 0]
         if idle:
             failures.append(f"{name}: {len(idle)} pins have no access in the run, such as {idle[0]}")
         for fault, words in FAULTS.items():
