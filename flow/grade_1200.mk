@@ -46,8 +46,10 @@ $(GRADE_ENGINE_IR)/VDD.current.csv $(GRADE_ENGINE_IR)/VSS.current.csv $(GRADE_TO
 
 $(TOP_1200_BUILD)/reports/ir_drop.rpt: $(TOP_1200_BUILD)/final.odb flow/ldpc_top/ir_drop.tcl flow/ldpc_top/grade_stage.tcl \
 	  flow/ldpc_top/common.tcl scripts/engine_joint_currents.py scripts/engine_feed_points.py scripts/macro_power.py \
-	  signoff/ldpc_top_1200.power.toml $(GRADE_TOP_POWER) $(GRADE_ENGINE_IR)/VDD.current.csv $(GRADE_ENGINE_IR)/VSS.current.csv
-	ENGINE_IR=$(GRADE_ENGINE_IR) TOP_POWER=$(GRADE_TOP_POWER) TOP_POWER_CONFIG=signoff/ldpc_top_1200.power.toml $(TOP_1200_FLOW_ENV) TOP_STAGE=flow/ldpc_top/ir_drop.tcl \
+	  signoff/ldpc_top_1200.power.toml signoff/ldpc_top_1200.limits.toml $(GRADE_TOP_POWER) $(GRADE_ENGINE_IR)/VDD.current.csv \
+	  $(GRADE_ENGINE_IR)/VSS.current.csv
+	ENGINE_IR=$(GRADE_ENGINE_IR) TOP_POWER=$(GRADE_TOP_POWER) TOP_POWER_CONFIG=signoff/ldpc_top_1200.power.toml \
+	  TOP_LIMITS=signoff/ldpc_top_1200.limits.toml $(TOP_1200_FLOW_ENV) TOP_STAGE=flow/ldpc_top/ir_drop.tcl \
 	  $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(TOP_1200_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(TOP_1200_BUILD)/ir_drop.log; exit 1; }
 

@@ -83,8 +83,9 @@ gating-check gating-check-faults: lp-source
 .PHONY: checks-1200-lp reset-x-1200-lp spare-list-engine-1200-lp
 
 # The project's own checks on both levels of the variant. The reset
-# simulations read the variant's patched RTL, and the gating check runs on
-# the workload with its two bad inputs.
+# simulations read the variant's patched RTL, the gating check runs on the
+# workload with its two bad inputs, and the drop estimate and the engine
+# run's share of the drop each with one.
 LP_ENGINE_SPARES := runs/spares/ldpc_engine_1200_lp.csv
 LP_CHECK_VARS = CHECK_ENGINE_NETLIST=$(LP_ENGINE_BUILD)/final.v CHECK_ENGINE_DEF=$(LP_ENGINE_BUILD)/final.def \
 	CHECK_ENGINE_LEF=$(LP_ENGINE_BUILD)/ldpc_engine.lef CHECK_TOP_NETLIST=$(LP_TOP_BUILD)/final.v \
@@ -103,7 +104,8 @@ checks-1200-lp: lp-source
 	@status=0; \
 	$(MAKE) --no-print-directory -k scan-shift-engine flat-timing check-targets check-spares-engine decap-summary \
 	  $(LP_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory -k macro-power-grade power-groups-grade ir-top-grade || status=1; \
+	$(MAKE) --no-print-directory -k macro-power-grade power-groups-grade ir-top-grade ir-top-grade-fault levels-budget \
+	  levels-budget-fault || status=1; \
 	$(MAKE) --no-print-directory -k reset-x-1200-lp gating-check gating-check-faults check-gates-faults || status=1; \
 	$(MAKE) --no-print-directory -k checks-top-1200 $(LP_TOP_VARS) || status=1; \
 	$(MAKE) --no-print-directory -k macro-arrivals $(LP_CHECK_VARS) ARRIVALS_ENGINE_SDC=sdc/ldpc_engine_1200_func.sdc || status=1; \
@@ -186,19 +188,59 @@ power-groups-grade:
 	  || { cat build/checks_$(POWER_TOP)/power_groups_fault.log; echo "the sum did not fail $(POWER_GROUPS_FAULT) on a missing instance"; exit 1; }
 
 # The estimate reads the routed top, the engine's abstract and the two runs
-# as they stand, and rebuilds none of them.
+# as they stand, and rebuilds none of them. Each rail is held to the top's
+# share in its limits file, and each joint with the engine's own worst drop
+# to the whole budget of 3%.
+POWER_TOP_LIMITS ?= signoff/$(POWER_TOP).limits.toml
+IR_TOP_ENV = ENGINE_IR=$(POWER_ENGINE_RUN)/ir TOP_POWER=$(POWER_TOP_RUN)/power/instances.tsv TOP_POWER_CONFIG=$(POWER_TOP_TABLE) \
+	TOP_LIMITS=$(POWER_TOP_LIMITS) TOP_BUILD=$(POWER_TOP_BUILD) TOP_PIN_SOURCE=$(TOP_1200_PIN_SOURCE) \
+	ENGINE_LEF=$(POWER_ENGINE_BUILD)/ldpc_engine.lef ENGINE_LIB=$(POWER_ENGINE_BUILD)/ldpc_engine_slow.lib TOP_SDC=$(POWER_TOP_SDC) \
+	TOP_STAGE=flow/ldpc_top/ir_drop.tcl
 ir-top-grade:
 	@for file in $(POWER_TOP_BUILD)/final.odb $(POWER_TOP_BUILD)/final.spef $(POWER_TOP_BUILD)/final.def \
-	  $(POWER_ENGINE_BUILD)/ldpc_engine.lef $(POWER_ENGINE_BUILD)/ldpc_engine_slow.lib $(POWER_TOP_TABLE) \
-	  $(POWER_TOP_RUN)/power/instances.tsv $(POWER_ENGINE_RUN)/ir/VDD.current.csv $(POWER_ENGINE_RUN)/ir/VSS.current.csv; do \
+	  $(POWER_ENGINE_BUILD)/ldpc_engine.lef $(POWER_ENGINE_BUILD)/ldpc_engine_slow.lib $(POWER_TOP_TABLE) $(POWER_TOP_LIMITS) \
+	  $(POWER_TOP_RUN)/power/instances.tsv $(foreach net,VDD VSS,$(addprefix $(POWER_ENGINE_RUN)/ir/$(net).,current.csv voltage.csv log)); do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
 	done
-	ENGINE_IR=$(POWER_ENGINE_RUN)/ir TOP_POWER=$(POWER_TOP_RUN)/power/instances.tsv TOP_POWER_CONFIG=$(POWER_TOP_TABLE) \
-	  TOP_BUILD=$(POWER_TOP_BUILD) TOP_PIN_SOURCE=$(TOP_1200_PIN_SOURCE) ENGINE_LEF=$(POWER_ENGINE_BUILD)/ldpc_engine.lef \
-	  ENGINE_LIB=$(POWER_ENGINE_BUILD)/ldpc_engine_slow.lib TOP_SDC=$(POWER_TOP_SDC) TOP_STAGE=flow/ldpc_top/ir_drop.tcl \
-	  $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(POWER_TOP_BUILD)/ir_drop.log 2>&1 \
+	$(IR_TOP_ENV) $(PNR_RUN) flow/ldpc_top/grade_stage.tcl > $(POWER_TOP_BUILD)/ir_drop.log 2>&1 \
 	  || { tail -20 $(POWER_TOP_BUILD)/ir_drop.log; exit 1; }
 	cat $(POWER_TOP_BUILD)/reports/ir_drop.rpt
+
+# The same estimate with one column of u_engine0's VDD joints raised by the
+# case file must fail on both rules at that column's joints.
+IR_TOP_FAULT = tests/cases/ir_joint_column.txt
+IR_TOP_FAULT_OUT = build/checks_$(POWER_TOP)/ir_fault
+.PHONY: ir-top-grade-fault levels-budget levels-budget-fault
+ir-top-grade-fault:
+	@rm -rf $(IR_TOP_FAULT_OUT); mkdir -p $(IR_TOP_FAULT_OUT)
+	$(IR_TOP_ENV) IR_OUT=$(IR_TOP_FAULT_OUT) JOINT_CASE=$(IR_TOP_FAULT) $(PNR_RUN) flow/ldpc_top/grade_stage.tcl \
+	  > $(IR_TOP_FAULT_OUT)/ir_drop.log 2>&1; \
+	  test $$? -ne 0 && grep "static drop: VDD drop of .* joint u_engine0_joint_[0-9]* with the engine's drop reaches" \
+	    $(IR_TOP_FAULT_OUT)/ir_drop.log \
+	  && grep "^FAIL VDD drop of [0-9.]*% is over the top's share" $(IR_TOP_FAULT_OUT)/reports/ir_drop.rpt \
+	  && grep "^FAIL VDD joint u_engine0_joint_[0-9]* with the engine's drop reaches" $(IR_TOP_FAULT_OUT)/reports/ir_drop.rpt \
+	  || { tail -20 $(IR_TOP_FAULT_OUT)/ir_drop.log; echo "the estimate did not fail $(IR_TOP_FAULT) on its raised joints"; exit 1; }
+
+# The engine run that the top's levels check reads must have been judged
+# against the engine's share of the same release, and the two shares must
+# fit in 3%. POWER_ENGINE_RUN stands in for the run that the configuration
+# names, which it is unless a copy is given.
+LEVELS_BUDGET = python3 scripts/levels_budget.py check signoff/$(POWER_TOP).toml --engine-config signoff/$(POWER_ENGINE).toml
+levels-budget:
+	$(LEVELS_BUDGET) --report $(POWER_ENGINE_RUN)/report.json
+
+# The bad input is release 2.1's engine report from before the split
+# changed, judged against 2.0%, trimmed to its ir check. Both drop items
+# must fail against the engine's 0.65%.
+LEVELS_BUDGET_FAULT = tests/cases/levels_engine_report_2pct.json
+levels-budget-fault:
+	@mkdir -p build/checks_$(POWER_TOP)
+	$(LEVELS_BUDGET) --report $(LEVELS_BUDGET_FAULT) > build/checks_$(POWER_TOP)/levels_budget_fault.log 2>&1; \
+	  test $$? -eq 1 \
+	  && test "$$(grep -c "^FAIL ldpc_engine_1200_lp drop/V[DS][DS] was judged against 2%, and the engine's share is 0.65%" \
+	    build/checks_$(POWER_TOP)/levels_budget_fault.log)" -eq 2 \
+	  && grep "^FAIL" build/checks_$(POWER_TOP)/levels_budget_fault.log \
+	  || { cat build/checks_$(POWER_TOP)/levels_budget_fault.log; echo "the budget check did not fail $(LEVELS_BUDGET_FAULT) on its 2.0% limit"; exit 1; }
 
 # worst slack into the top's memory gate enables at each stage
 .PHONY: gates-top-1200-lp

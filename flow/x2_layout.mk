@@ -74,9 +74,9 @@ spare-list-top-x2:
 # The project's own checks on the derivative's top, with release 2.1's
 # engine and its run: flat timing, targets and decap with both engines in
 # place, macro power, power by group and the drop estimate by the
-# derivative's own table, the reset simulation and the gating check on its
-# patched RTL, the scan shift, the spares, the routed floorplan and the
-# memory macros' clock arrivals.
+# derivative's own table, the engine run's share of the drop, the reset
+# simulation and the gating check on its patched RTL, the scan shift, the
+# spares, the routed floorplan and the memory macros' clock arrivals.
 X2_CHECK_VARS = CHECK_ENGINE_NETLIST=$(LP_ENGINE_BUILD)/final.v CHECK_ENGINE_DEF=$(LP_ENGINE_BUILD)/final.def \
 	CHECK_ENGINE_LEF=$(LP_ENGINE_BUILD)/ldpc_engine.lef CHECK_TOP_NETLIST=$(X2_BUILD)/final.v \
 	CHECK_TOP_DEF=$(X2_BUILD)/final.def CHECKS_BUILD=build/checks_x2 \
@@ -85,7 +85,8 @@ X2_CHECK_VARS = CHECK_ENGINE_NETLIST=$(LP_ENGINE_BUILD)/final.v CHECK_ENGINE_DEF
 checks-x2: x2-source
 	@status=0; \
 	$(MAKE) --no-print-directory -k flat-timing check-targets decap-summary $(X2_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory -k macro-power-grade power-groups-grade ir-top-grade $(X2_POWER_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k macro-power-grade power-groups-grade ir-top-grade ir-top-grade-fault levels-budget \
+	  levels-budget-fault $(X2_POWER_VARS) || status=1; \
 	$(MAKE) --no-print-directory -k checks-x2-rtl || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift-top-1200 check-spares-top-1200 check-routed-top-x2 check-floorplan-x2-fault \
 	  $(X2_TOP_VARS) || status=1; \

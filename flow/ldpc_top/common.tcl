@@ -138,7 +138,6 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # a square about as wide as an M9 strap
 set ir_supply_volts 0.7
 set ir_source_size 1.6
-set ir_limit_pct 1.0
 
 # timing repair, in ps
 set setup_margin 10

@@ -67,10 +67,37 @@ puts [format "top cells: %.3f mW from %s" [expr {1000 * $top_watts}] $top_power]
 # to the next joints, which the engine's analysis holds, then counts twice.
 set engine_ir [expr {[info exists ::env(ENGINE_IR)] ? $::env(ENGINE_IR) : "build/signoff/ldpc_engine/ir"}]
 set joints [exec python3 scripts/engine_joint_currents.py $engine_lef $engine_ir 2>@ stderr]
-file mkdir $build/ir
+set out [expr {[info exists ::env(IR_OUT)] ? $::env(IR_OUT) : $build}]
+file mkdir $out/ir $out/reports
+
+# bad input
+# A case file raises the current of one column of one engine's joints, so
+# that the check can be seen to fail on a grid that the layout does not have.
+set case {}
+if {[info exists ::env(JOINT_CASE)] && $::env(JOINT_CASE) ne ""} {
+  set file [open $::env(JOINT_CASE)]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 2 || [lindex $line 0] ni {engine net column factor}} {
+      error "cannot read the line '$line' of $::env(JOINT_CASE)"
+    }
+    dict set case {*}$line
+  }
+  close $file
+  foreach key {engine net column factor} {
+    if {![dict exists $case $key]} {
+      error "$::env(JOINT_CASE) gives no $key"
+    }
+  }
+  if {![string is double -strict [dict get $case column]] || ![string is double -strict [dict get $case factor]]} {
+    error "$::env(JOINT_CASE) gives a column or factor that is not a number"
+  }
+  dict set case raised 0
+}
 set m6 [$tech findLayer M6]
 set size [expr {[$m6 getWidth] / double([$block getDbUnitsPerMicron])}]
-set loads [open $build/ir/joint_loads.lef w]
+set loads [open $out/ir/joint_loads.lef w]
 puts $loads "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
 foreach {net use} {VDD POWER VSS GROUND} {
   puts $loads "MACRO joint_load_$net\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE $size BY $size ;"
@@ -79,7 +106,7 @@ foreach {net use} {VDD POWER VSS GROUND} {
 }
 puts $loads "END LIBRARY"
 close $loads
-read_lef $build/ir/joint_loads.lef
+read_lef $out/ir/joint_loads.lef
 
 # a point of the engine's frame in the top's
 proc engine_point {inst x y} {
@@ -118,6 +145,11 @@ foreach inst $engines {
   set count 0
   foreach line [split $joints \n] {
     lassign [split $line ,] net_name x y amps
+    if {[llength $case] && [$inst getName] eq [dict get $case engine] && $net_name eq [dict get $case net]
+        && abs($x - [dict get $case column]) < 0.005} {
+      set amps [expr {$amps * [dict get $case factor]}]
+      dict incr case raised
+    }
     lassign [engine_point $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] x y
     set load [odb::dbInst_create $block [[ord::get_db] findMaster joint_load_$net_name] "[$inst getName]_joint_[incr count]"]
     $load setLocation [expr {$x - $half}] [expr {$y - $half}]
@@ -132,11 +164,18 @@ foreach inst $engines {
 }
 puts [format "%d engines, %.1f mW each at their joints" [llength $engines] [expr {1000 * $engine_power / [llength $engines]}]]
 
+if {[llength $case]} {
+  if {![dict get $case raised]} {
+    error "$::env(JOINT_CASE) names no joint of this layout"
+  }
+  puts "bad input $::env(JOINT_CASE): [dict get $case raised] joints raised"
+}
+
 # sources on the M9 straps under the bumps
 set supply [dict create VDD $ir_supply_volts VSS 0.0]
 set points [exec python3 scripts/top_bump_points.py $build/final.def --format csv 2>@ stderr]
 dict for {net volts} $supply {
-  set sources [open $build/ir/$net.vsrc w]
+  set sources [open $out/ir/$net.vsrc w]
   foreach line [split $points \n] {
     lassign [split $line ,] name x y
     if {$name eq $net} {
@@ -146,29 +185,84 @@ dict for {net volts} $supply {
   close $sources
 }
 
-set report [open $reports/ir_drop.rpt w]
-set over {}
-dict for {net volts} $supply {
-  analyze_power_grid -net $net -corner typical -vsrc $build/ir/$net.vsrc -voltage_file $build/ir/$net.voltage.csv
-  set worst 0.0
+# largest distance from the supply in a table of pin voltages, and where
+proc worst_drop {path volts {pattern {}}} {
+  set pins [open $path]
+  if {[gets $pins] ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+    close $pins
+    error "$path is not a table of pin voltages"
+  }
+  set worst -1.0
   set where ""
-  set pins [open $build/ir/$net.voltage.csv]
-  gets $pins
   while {[gets $pins line] >= 0} {
-    lassign [split $line ,] inst pin layer x y voltage
+    set fields [split $line ,]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields end]]} {
+      close $pins
+      error "cannot read the line '$line' of $path"
+    }
+    lassign $fields inst pin layer x y voltage
+    if {$pattern ne "" && ![regexp $pattern $inst]} continue
     if {abs($voltage - $volts) > $worst} {
       set worst [expr {abs($voltage - $volts)}]
       set where "$inst at ($x, $y)"
     }
   }
   close $pins
-  set share [expr {100 * $worst / $ir_supply_volts}]
-  puts $report [format "%s worst drop %.2f mV, %.2f%% of %.2f V, %s" $net [expr {1000 * $worst}] $share $ir_supply_volts $where]
-  if {$share > $ir_limit_pct} {
-    lappend over $net
+  if {$worst < 0} {
+    error "$path holds no pin [expr {$pattern eq "" ? "" : "matching $pattern "}]to judge"
   }
+  list $worst $where
+}
+
+# limits
+# The top's share comes from the release's limits file. Each joint also
+# carries the engine's own worst drop on its rail, read from the run that
+# gives the joints their currents, and the two together must keep within
+# the rail's whole budget.
+set top_limits [expr {[info exists ::env(TOP_LIMITS)] ? $::env(TOP_LIMITS) : "signoff/ldpc_top.limits.toml"}]
+lassign [exec python3 scripts/levels_budget.py share $top_limits 2>@ stderr] top_share budget
+set names [lmap inst $engines { $inst getName }]
+set joint_pattern "^([join $names |])_joint_\[0-9\]+\$"
+
+set report [open $out/reports/ir_drop.rpt w]
+puts $report "top's share $top_share% from $top_limits, engine drop from $engine_ir"
+if {[llength $case]} {
+  puts $report [format "bad input %s: %d %s joints of %s at x %s um, currents times %s" $::env(JOINT_CASE) \
+    [dict get $case raised] [dict get $case net] [dict get $case engine] [dict get $case column] [dict get $case factor]]
+}
+set over {}
+dict for {net volts} $supply {
+  analyze_power_grid -net $net -corner typical -vsrc $out/ir/$net.vsrc -voltage_file $out/ir/$net.voltage.csv
+
+  lassign [worst_drop $out/ir/$net.voltage.csv $volts] worst where
+  set share [expr {100 * $worst / $ir_supply_volts}]
+  puts $report [format "%s worst drop %.2f mV, %.2f%% of %.2f V (at most %s%%), %s" \
+    $net [expr {1000 * $worst}] $share $ir_supply_volts $top_share $where]
+  if {$share > $top_share} {
+    lappend over [format "%s drop of %.2f%% is over the top's share of %s%%" $net $share $top_share]
+  }
+
+  set log [open $engine_ir/$net.log]
+  set text [read $log]
+  close $log
+  if {![regexp -line {^Supply voltage\s*:\s*(\S+) V} $text -> engine_volts] || abs($engine_volts - $volts) > 1e-3} {
+    error "$engine_ir/$net.log does not hold $net at $volts V"
+  }
+  lassign [worst_drop $engine_ir/$net.voltage.csv $volts] engine_worst engine_where
+  lassign [worst_drop $out/ir/$net.voltage.csv $volts $joint_pattern] joint joint_where
+  set engine_share [expr {100 * $engine_worst / $ir_supply_volts}]
+  set joint_share [expr {100 * $joint / $ir_supply_volts}]
+  set sum [expr {$joint_share + $engine_share}]
+  puts $report [format "%s worst joint %.2f mV, %.2f%%, %s, with the engine's %.2f mV, %.2f%%, %s, %.2f%% in all (at most %s%%)" \
+    $net [expr {1000 * $joint}] $joint_share $joint_where [expr {1000 * $engine_worst}] $engine_share $engine_where $sum $budget]
+  if {$sum > $budget} {
+    lappend over [format "%s joint %s with the engine's drop reaches %.2f%%, over %s%%" $net [lindex $joint_where 0] $sum $budget]
+  }
+}
+foreach line $over {
+  puts $report "FAIL $line"
 }
 close $report
 if {[llength $over]} {
-  error "the static drop on [join $over { and }] is over $ir_limit_pct% of the supply"
+  error "static drop: [join $over {, and }]"
 }
