@@ -141,23 +141,60 @@ handoff: $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 # The manifest fails on a view that is missing or empty, and is written
 # afresh each time, since the commit and the run table change without the
 # views. For release 2.0 it also fails where the run table names no whole
-# sign-off run of the level. For releases 2.1 and 3.0 it names the level's
-# whole run folder and fails unless that run judged the layout as it is
-# now. Release 3.0's engine is judged by release 2.1's engine run.
+# sign-off run of the level. For releases 1.2, 2.1 and 3.0 it names the
+# level's whole run folder and fails unless that run judged the layout as it
+# is now. Release 3.0's engine is judged by release 2.1's engine run, and its
+# top by the runs of ldpc_top_x2 in the run table.
 # $(1): level, $(2): its build folder, $(3): release of its layout, $(4): its whole run
 HANDOFF_MANIFEST_FLAGS_2.0 := --require-run
 HANDOFF_SIGNOFF_ldpc_engine_2.1 = $(SIGNOFF_ENGINE_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_top_2.1 = $(SIGNOFF_TOP_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_engine_3.0 = $(SIGNOFF_ENGINE_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_top_3.0 = $(SIGNOFF_X2_OUT)
+HANDOFF_SIGNOFF_ldpc_engine_1.2 = $(SIGNOFF_ENGINE_OUT)
+HANDOFF_SIGNOFF_ldpc_top_1.2 = $(SIGNOFF_ECO_OUT)
+HANDOFF_RUN_LEVEL_ldpc_top_3.0 = ldpc_top_x2
 define write_manifest
 	python3 scripts/handoff_manifest.py --level $(1) --release $(HANDOFF_RELEASE) --build $(2) --layout-release $(3) \
-	  --runs runs/runs.csv $(HANDOFF_MANIFEST_FLAGS_$(HANDOFF_RELEASE)) $(if $(4),--signoff $(4)) --output $@ $(filter-out FORCE,$^)
+	  --runs runs/runs.csv $(HANDOFF_MANIFEST_FLAGS_$(HANDOFF_RELEASE)) $(if $(4),--signoff $(4)) \
+	  $(if $(HANDOFF_RUN_LEVEL_$(1)_$(HANDOFF_RELEASE)),--run-level $(HANDOFF_RUN_LEVEL_$(1)_$(HANDOFF_RELEASE))) --output $@ $(filter-out FORCE,$^)
 endef
 $(HANDOFF_ENGINE)/manifest.txt: $(call handoff_views,ldpc_engine) FORCE
 	$(call write_manifest,ldpc_engine,$(HANDOFF_ENGINE_BUILD),$(HANDOFF_ENGINE_RELEASE),$(HANDOFF_SIGNOFF_ldpc_engine_$(HANDOFF_RELEASE)))
 $(HANDOFF_TOP)/manifest.txt: $(call handoff_views,ldpc_top) FORCE
 	$(call write_manifest,ldpc_top,$(HANDOFF_TOP_BUILD),$(HANDOFF_RELEASE),$(HANDOFF_SIGNOFF_ldpc_top_$(HANDOFF_RELEASE)))
+
+# committed manifests
+# handoff-record copies a release's manifests into runs/handoff, and
+# handoff-verify holds the views of a rebuild to them byte for byte. The
+# views of one layout are the same bytes in every build, the GDS included,
+# since its headers carry a fixed date. A copy of the engine's views whose
+# GDS carries the date of the run must fail on that file alone.
+HANDOFF_RECORD = runs/handoff/$(HANDOFF_RELEASE)
+HANDOFF_FAULT = build/handoff_verify_fault/ldpc_engine
+.PHONY: handoff-record handoff-verify handoff-verify-fault
+handoff-record: handoff
+	@mkdir -p $(HANDOFF_RECORD)
+	cp $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_RECORD)/ldpc_engine.txt
+	cp $(HANDOFF_TOP)/manifest.txt $(HANDOFF_RECORD)/ldpc_top.txt
+
+handoff-verify: handoff
+	@status=0; \
+	python3 scripts/handoff_verify.py --manifest $(HANDOFF_RECORD)/ldpc_engine.txt $(HANDOFF_ENGINE) || status=1; \
+	python3 scripts/handoff_verify.py --manifest $(HANDOFF_RECORD)/ldpc_top.txt $(HANDOFF_TOP) || status=1; \
+	$(MAKE) --no-print-directory handoff-verify-fault || status=1; \
+	exit $$status
+
+handoff-verify-fault:
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
+	@for view in $(filter-out %.gds %/manifest.txt,$(wildcard $(HANDOFF_ENGINE)/*)); do \
+	  ln -s $(CURDIR)/$$view $(HANDOFF_FAULT)/; \
+	done
+	$(PYTHON_EXE) tests/gds_dated.py $(HANDOFF_ENGINE)/ldpc_engine.gds $(HANDOFF_FAULT)/ldpc_engine.gds
+	@python3 scripts/handoff_verify.py --manifest $(HANDOFF_RECORD)/ldpc_engine.txt $(HANDOFF_FAULT) > $(HANDOFF_FAULT).log 2>&1; \
+	test $$? -eq 1 && test "$$(grep -c FAIL $(HANDOFF_FAULT).log)" -eq 1 \
+	  && grep "^HANDOFF VERIFY FAIL: $(HANDOFF_FAULT)/ldpc_engine.gds: SHA-256 " $(HANDOFF_FAULT).log \
+	  || { cat $(HANDOFF_FAULT).log; echo "the comparison did not fail the dated GDS alone"; exit 1; }
 
 # top views
 # The abstract and one timing model a corner, as for the engine, written

@@ -22,9 +22,9 @@ class StreamError(Exception):
     pass
 
 
-def fix_dates(data):
-    """The stream with every BGNLIB and BGNSTR date set to FIXED_DATE."""
-    stamp = struct.pack(">12h", *FIXED_DATE, *FIXED_DATE)
+def fix_dates(data, date=FIXED_DATE):
+    """The stream with every BGNLIB and BGNSTR date set to date."""
+    stamp = struct.pack(">12h", *date, *date)
     out = bytearray(data)
     offset = dated = 0
     while offset < len(out):

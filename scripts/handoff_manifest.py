@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--build", required=True, help="build folder of the level's layout")
     parser.add_argument("--layout-release", help="release whose layout the level's views are of, the hand-off's release if not given")
     parser.add_argument("--runs", required=True, help="run table")
+    parser.add_argument("--run-level", help="the level's name in the run table, --level if not given")
     parser.add_argument("--require-run", action="store_true", help="fail where the run table names no whole run")
     parser.add_argument("--signoff", help="folder of the level's whole sign-off run, which must have judged the layout")
     parser.add_argument("--output", required=True, help="manifest, in the folder of the views")
@@ -137,27 +138,29 @@ def main():
 
         commit = checkout_commit()
         layout_release = args.layout_release or args.release
-        run = signoff_run(args.runs, args.level, layout_release)
+        run_level = args.run_level or args.level
+        run = signoff_run(args.runs, run_level, layout_release)
         if run is None and args.require_run:
-            raise InputError(f"{args.runs} has no whole sign-off run of the release {layout_release} layout of {args.level}")
+            raise InputError(f"{args.runs} has no whole sign-off run of the release {layout_release} layout of {run_level}")
         definition = os.path.join(args.build, "final.def")
         folder_run = whole_run(args.signoff, definition) if args.signoff else None
-        rows = [(name, str(os.path.getsize(os.path.join(folder, name))), stage(args.level, name), commit)
-                for name in names]
+        rows = [(name, str(os.path.getsize(os.path.join(folder, name))), sha256(os.path.join(folder, name)),
+                 stage(args.level, name)) for name in names]
     except InputError as error:
         if os.path.exists(args.output):
             os.remove(args.output)
         print(f"FAIL {args.level} hand-off: {error}", file=sys.stderr)
         return 1
 
-    header = ("file", "bytes", "stage", "commit")
+    header = ("file", "bytes", "sha256", "stage")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(3)]
     if run:
         signoff = f"sign-off: run {run['run']} of commit {run['commit']}, {run['note']}"
     else:
-        signoff = f"sign-off: {args.runs} has no whole sign-off run of the release {layout_release} layout of {args.level}"
+        signoff = f"sign-off: {args.runs} has no whole sign-off run of the release {layout_release} layout of {run_level}"
     lines = [
         f"{args.level} hand-off views of release {args.release}",
+        "written by scripts/handoff_manifest.py (make handoff)",
         f"built from commit {commit}",
         f"layout of release {layout_release} in {args.build}",
         signoff,
