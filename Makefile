@@ -32,7 +32,9 @@ top: top-layout
 # power from the top's, and then the project's checks on both runs. Release
 # 2.1 follows in the same order, engine and top, whose floorplans read
 # release 1.x's, and then release 3.0's top around release 2.1's engine and
-# its run. Every step runs, and any failure fails the target. Release
+# its run. Last, the hand-off views of releases 1.2, 2.1 and 3.0 are built
+# and compared byte for byte with their committed manifests. Every step
+# runs, and any failure fails the target. Release
 # 2.0 keeps its own target, signoff-1200, and the release 1.1 top its own
 # run, signoff-top-run.
 SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
@@ -44,6 +46,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1067 || status=1; \
 	$(MAKE) --no-print-directory signoff-1200-lp || status=1; \
 	$(MAKE) --no-print-directory signoff-x2 || status=1; \
+	for release in 1.2 2.1 3.0; do \
+	  $(MAKE) --no-print-directory handoff-verify HANDOFF_RELEASE=$$release || status=1; \
+	done; \
 	exit $$status
 
 signoff-1067: engine

@@ -592,3 +592,89 @@ idle and 0 in bits 7 to 4 while bit 0 is 1, room on the south edge for its
 118 pins, the 37 macros, about 70 mW on the workload (an estimate) and
 2.82 GB/s. The points where the engine's drop analysis is fed lie in the
 engine's own frame, so moving the engine changes none of them.
+
+The drop split of releases 2.1 and 3.0, 0.65% in the engine and 2.35% at the
+top in place of 2.0% and 1.0% (specification, Drop split by release), had a
+review of its own. The reviewer read the requirements, the plan's section on
+the gated grade's drop budget with the sections on power and on releases
+2.1 and 3.0, the locked limits, the pending list and the records of runs
+e16, t20, t22 and t29, and recomputed the shares, the sums by rail and the
+macro power behind each drop figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 26 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - The command's top reading over the engine's power is the same in
+       every top (2.56/61.1, 2.87/68.6, 2.18/52.0 and 2.14/52.0, all 0.041
+       to 0.042% a milliwatt), and 162 to 172 of each engine's 252 joints
+       carry under 0.05 mA in its map, where the engine's own run puts 0.04
+       to 1.5 mA on each. Weak straps over an engine's outer joints could
+       raise the real drop there to 2.5%, 3.01% with the engine's 0.51%,
+       while the command still reads about 2.18% and passes at 2.35%.
+     - serious
+     - The top flow's per-joint estimate stays a check that fails, judged by
+       rail against the top's share and, joint by joint with the engine's
+       highest drop added, against 3%.
+     - ``make ir-top-grade`` in the top checks of releases 2.1 and 3.0, and
+       its bad input ``tests/cases/ir_joint_column.txt``, one column of an
+       engine's VDD joints raised twentyfold
+     - passed: 0.36% / 0.34% by rail and 0.79% / 0.79% at the worst joint
+       in release 2.1, 0.30% / 0.35% and 0.80% / 0.75% in release 3.0; the
+       bad input fails on both rules (2.95% over 2.35%, 3.46% over 3%)
+       (record t33)
+   * - D2
+     - The ``levels`` check takes any engine PASS on the same GDS and does
+       not judge whether the levels' budgets match. Run before the engine's
+       repeat, a top at 2.35% reads the engine run judged at 2.0% (e18), a
+       budget of 4.35% that nothing reports.
+     - serious
+     - A project check fails unless the engine run that each top's
+       ``levels`` check reads was judged against the same release's engine
+       share and the two shares add up to at most 3.0%. The engine is
+       signed off again first.
+     - ``make levels-budget`` in the top checks of releases 2.1 and 3.0,
+       and its bad input, release 2.1's engine report judged at 2.0%
+     - passed: both tops read e23, judged at 0.65%, with 2.35% at the top,
+       3.0% in all; the report judged at 2.0% fails on both rails (record
+       t33)
+   * - D3
+     - Release 2.1's top, on the same DEF and at the same 2.18%, ended OPEN
+       at 1.0% (t22) and passes at 2.35%, while the same fault of the
+       command stays 'tool:' in releases 1.2 and 2.0.
+     - serious
+     - Kept: the requirements fix the sum, 3% a rail, and leave its division
+       between the levels to the plan. The engine's share falls by as much
+       as the top's rises, and the command's own readings of both levels
+       add up to at most 2.69%. Releases 1.2 and 2.0, whose readings add up
+       to more than 3%, stay open with their rows. D1 and D2 keep the top's
+       grid and the pairing of the levels under checks that fail.
+     - the whole runs of both levels of releases 2.1 and 3.0, engine first,
+       and the checks of D1 and D2
+     - passed: e23, t33 and t34 SIGNOFF PASS on the layouts of e16, t22 and
+       t29, and the checks of D1 and D2 pass (record t33)
+   * - D4
+     - The release 3.0 budget table gave the old shares, release 2.1's
+       configurations included the 1,200 MHz grade's limits, and the README
+       judged the engine at 2.0% and the top's estimate at 1.0%.
+     - minor
+     - The configurations of release 2.1 include their own locked limits,
+       and the specification, the target scripts, the integration notes
+       and the README follow the new split.
+     - the lock check of releases 2.1 and 3.0, and the README's drop row
+       naming the runs
+     - passed: ``lock`` passes in e23, t33 and t34; the README's drop rows
+       name e23, t33 and t34
+
+The reviewer also recomputed and found right every quoted figure against
+its record, the sums by rail (2.69% and 2.67% in release 2.1, 2.65% and
+2.40% in release 3.0), and the macro power under every drop figure, with
+each RAM raised to at least 3 mW and each register file at 3.317 mW or
+more.

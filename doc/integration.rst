@@ -1008,6 +1008,58 @@ macros have typical-corner views only, so every power and drop figure is an
 estimate. The requirements assume 3 mW for each 256x64 macro and 2 mW for
 each 64x64, 179 mW for the 65 macros of the block.
 
+Drop split of releases 2.1 and 3.0
+----------------------------------
+
+Memory clock gating cut the engine's drop to 0.51% on VDD and 0.49% on VSS,
+so releases 2.1 and 3.0 share the 3% as 0.65% in each engine and 2.35% at
+the top. Releases 1.2 and 2.0 keep 2.0% and 1.0%. The chip's own drop up to
+the M9 straps stays outside the block's 3% in every release.
+
+.. list-table:: Static IR drop a rail, releases 2.1 and 3.0 (estimates)
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - level
+     - share
+     - measured, VDD / VSS
+   * - engine
+     - 0.65%
+     - 0.51% / 0.49% by the sign-off command (run e23)
+   * - four-engine top, release 2.1
+     - 2.35%
+     - 2.18% / 2.18% by the sign-off command at the engine nodes (run
+       t33); 0.36% / 0.34% by the project's estimate, and 0.79% / 0.79% at
+       the worst joint with the engine's drop
+   * - two-engine top, release 3.0
+     - 2.35%
+     - 2.14% / 1.91% by the sign-off command at the engine nodes (run
+       t34); 0.30% / 0.35% by the project's estimate, and 0.80% / 0.75% at
+       the worst joint with the engine's drop
+   * - block
+     - 3.0%
+     - 2.69% / 2.67% (release 2.1) and 2.65% / 2.40% (release 3.0) by the
+       command's two readings
+
+The sign-off analysis has a limit at the engines that the chip should know
+of. The command takes each placed engine as one node, joins it to the
+middles of the engine's M6 supply pins and draws the engine's whole
+current there. Its top reading therefore follows the engine's power, about
+0.042% a milliwatt in every top so far, and does not measure the drop
+where the top's M7 straps cross the engine's pins. A weak strap over one
+column of joints would not raise it.
+
+The project's own estimate (``make ir-top-grade``) covers the joints. It
+places a load at each of the 252 joints a rail of every engine, with the
+current that the joint carries in the engine's own sign-off run, which is
+fed at the same points, and draws the top's cells at the power of the
+top's run. Each rail is held to the top's share, and each joint's drop
+with the engine's highest drop added to 3%. With one column of an engine's
+VDD joints raised twentyfold it fails on both rules. A second check requires
+that the engine run which the top's ``levels`` check reads was judged
+against the engine share of the same release, and that the two shares add
+up to at most 3%.
+
 Hand-off views
 ==============
 
@@ -1252,8 +1304,9 @@ of 321.84 by 160.92 um. The function, every latency of one codeword in
 ``core_clk`` cycles, the 833 ps period and the port budgets are those of
 release 2.1. The codeword interval doubles to 1,740.9 cycles for six-pass
 codewords, 2.82 GB/s, and the scan ports narrow to 16 bits. Its top ends
-SIGNOFF OPEN on its IR drop alone (run t29), with the engine of run e18
-(specification, section Two-engine derivative).
+SIGNOFF PASS (run t34), with the engine of run e23, under the drop split
+of section Drop split of releases 2.1 and 3.0 (specification, section
+Two-engine derivative).
 
 .. list-table:: What release 3.0 changes for the chip
    :header-rows: 1
@@ -1387,9 +1440,10 @@ and ``write``. Each gate is an ICGx5 with its test enable tied low, and
 each engine holds 18 of them and the top 9, 81 in the block. The function,
 every latency in ``core_clk`` cycles, the 833 ps period and the ports are
 those of release 2.0. Both levels are laid out again inside release 2.0's
-outlines, pins and memory places: the engine of run e16, which is signed
-off, and the top of run t22, which ends SIGNOFF OPEN on its IR drop alone
-(specification, section Memory clock gating).
+outlines, pins and memory places: the engine of run e16 and the top of run
+t22, both signed off under the drop split of section Drop split of releases
+2.1 and 3.0 (runs e23 and t33; specification, section Memory clock
+gating).
 
 .. list-table:: What release 2.1 changes for the chip
    :header-rows: 1

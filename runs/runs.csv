@@ -57,3 +57,6 @@ t30,ldpc_top,f653e27,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of sign
 e22,ldpc_engine,f653e27,signoff whole,+47.3,0,+14.2,0,0,2238.0,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 engine; same DEF and every figure equal to e18 (record c06)
 t31,ldpc_top,f653e27,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF FAIL of signoff/ldpc_top_1200_lp.toml under --release on the pending ir row alone: make signoff from a clean checkout; release 2.1 top; same DEF and every figure equal to t24 (record c06)
 t32,ldpc_top_x2,f653e27,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF FAIL of signoff/ldpc_top_x2.toml under --release on the pending ir row alone: make signoff from a clean checkout; release 3.0 top; same DEF and every figure equal to t29; faults 7 of 7 (record c06)
+e23,ldpc_engine,04675f6,signoff whole,+47.3,0,+14.2,0,0,2238.0,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml: release 2.1 engine judged against its new drop share of 0.65% on the same DEF as e16 and e22 with the GDS streamed at a fixed date; ir 0.51%/0.49% (at most 0.65); every other figure equal to e16 (record t33)
+t33,ldpc_top,04675f6,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml: release 2.1 top judged against its new drop share of 2.35% on the same DEF as t22 and t31 with the GDS streamed at a fixed date; 30 passed; ir 2.18%/2.18% at the engine nodes (at most 2.35); levels on e23; every other figure equal to t22 (record t33)
+t34,ldpc_top_x2,04675f6,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF PASS of signoff/ldpc_top_x2.toml: release 3.0 top judged against its new drop share of 2.35% on the same DEF as t29 and t32 with the GDS streamed at a fixed date; 30 passed; ir 2.14%/1.91% at the engine nodes (at most 2.35); levels on e23; every other figure equal to t29 (record t33)

@@ -87,7 +87,7 @@ def main():
     parser.add_argument("--layer", default="M9", help="layer of the straps under the bumps")
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"], help="the two rails, the first on the even lattice points")
     # At 30 um a rail the estimated drop is 0.5% of the supply, against the
-    # top's 1.0%, and at 40 um it is 0.8%.
+    # top's 1.0% of releases 1.2 and 2.0, and at 40 um it is 0.8%.
     parser.add_argument("--pitch", type=float, default=30.0, help="pitch of one rail's bumps in x and y, um")
     parser.add_argument("--pad", type=float, default=12.0,
                         help="width of a bump's pad, um; at least the strap pitch of one net, so that a strap runs under each")

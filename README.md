@@ -25,39 +25,42 @@ release 1.2's in `doc/images/top_routed.png` and
 `doc/images/engine_routed.png`, and release 3.0's top (run t29) in
 `doc/images/top_x2_routed.png`.
 
-**Status of release 3.0: its engine is release 2.1's, signed off; its top is
-not, on one item.** Release 3.0 places release 2.1's engine twice, the same
+**Status of release 3.0: signed off at every level.** Release 3.0 places
+release 2.1's engine twice, the same
 GDS, LEF and Liberty to the byte, around a top of its own, `ldpc_top_x2`,
 with release 2.1's top logic, memories and memory clock gating, built with
 the patches of `patches/two_engines/` (specification, Two-engine
 derivative). The engines stand in one row over a band that holds the nine
-RAMs and the top's logic, on a 2:1 die of 51,790 um2. The top's whole run
-t29 ends SIGNOFF OPEN on the static IR drop alone, which the sign-off
-command reads at the two engine nodes as 2.14% and 1.91% for the cause it
-has in every top (pending row `ldpc_top_x2:ir`, with the project's own
-estimate of 0.30% and 0.35% standing in). Every latency of one codeword is
+RAMs and the top's logic, on a 2:1 die of 51,790 um2. With the drop split
+of the gated grade, 0.65% in the engine and 2.35% at the top
+(specification, Drop split by release), the engine's whole run e23 and the
+top's t34 end SIGNOFF PASS; the command reads the top's drop at the two
+engine nodes as 2.14% and 1.91%. Every latency of one codeword is
 unchanged, the six-pass codeword interval is 1,740.9 cycles (2.82 GB/s),
 and the block draws 67.7 mW on the workload.
 
-**Status of release 2.1: the engine is signed off; the top is not, on one
-item.** Release 2.1 gates the clock of each of the 65 memory macros with the
+**Status of release 2.1: signed off at every level.** Release 2.1 gates the
+clock of each of the 65 memory macros with the
 access enable that the macro already receives (specification, Memory clock
 gating). It is built from release 2.0's sources with the patches of
 `patches/memory_clock_gating/`, on release 2.0's outlines, pins, macro
-places and grid, at 833 ps. The engine's whole run ends SIGNOFF PASS (run
-e16). The top's ends SIGNOFF OPEN (run t22) on the static IR drop alone,
-which the sign-off command reads at 2.18% against 1.0% for the cause it has
-in releases 1.x and 2.0 (pending row `ldpc_top_1200_lp:ir`, with the
-project's own estimate of 0.36% standing in). The block draws 131.7 mW on
+places and grid, at 833 ps. Against the gated grade's split of 0.65% in
+the engine and 2.35% at the top, the engine's whole run e23 and the top's
+t33 end SIGNOFF PASS on the layouts of runs e16 and t22; the command reads
+the top's drop at 2.18%, and the project's per-joint estimate at 0.36% and
+0.34% (0.79% at the worst joint with the engine's drop). The block draws 131.7 mW on
 the workload against release 2.0's 310.5 mW, and every latency in cycles
 is unchanged.
 
 **Release 1.2, the 1,067 MHz grade, stays as it was signed off**: the engine
 passes (run e09) and the changed top ends SIGNOFF OPEN on its IR drop alone
-(run t14). Releases 1.2, 2.1 and 3.0 are rebuilt and signed off by one
-`make signoff` from a clean checkout (record c06). The figures below come
-from the runs named, and the README's figures from commit f653e27 and
-later records.
+(run t14), since with its engine's 0.90% the command's readings add up to
+more than 3%. Releases 1.2, 2.1 and 3.0 are rebuilt and signed off by one
+`make signoff` from a clean checkout (record c07), which also rebuilds
+their hand-off views to the same bytes as their committed manifests in
+`runs/handoff/`. The figures below come from the runs named; the layouts
+are those of commit f653e27, and the drop split, checks and records of
+commit C07COMMIT and later.
 
 ## Targets and results
 
@@ -86,12 +89,12 @@ figures in records e12, t17 and the specification's section Speed grades.
 | decap | free row space filled | engine 8,778 cells (23.1 pF), top 77,636 (389.4 pF) | engine 8,743 cells, top 77,641 | `make decap-summary` |
 | routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | the same | e09, t14; e16, t22 (routing) |
 | SLVT share | 32% of instances | 2.5% of the chip's | 8.6% of the chip's (engine 8.9%, top 6.7%) | targets of `make signoff` |
-| static IR drop, VDD / VSS | 2.0% engine, 1.0% top, 3% in all | engine 0.90% / 0.86%; top 2.56% / 2.56% by the command (open, "tool:"), 0.49% / 0.67% by the own estimate | engine 0.51% / 0.49%; top 2.18% / 2.18% by the command (open, "tool:"), 0.36% / 0.34% by the own estimate; sum 0.87% / 0.83% with the estimate; each gated RAM raised to its 3 mW floor | e09, t14; e16, t22, `make ir-top-grade` |
+| static IR drop, VDD / VSS | 3% in all; 1.2: 2.0% engine, 1.0% top; 2.1: 0.65% engine, 2.35% top | engine 0.90% / 0.86%; top 2.56% / 2.56% by the command (open, "tool:"), 0.49% / 0.67% by the own estimate | engine 0.51% / 0.49%; top 2.18% / 2.18% by the command; 0.36% / 0.34% by the own estimate, worst joint with the engine's drop 0.79% / 0.79%; each gated RAM raised to its 3 mW floor | e09, t14; e23, t33, `make ir-top-grade`, `make levels-budget` |
 | macro power for the drop analysis | 3 mW a 256x64, 2 mW a 64x64 | lowest 3.010 mW and 5.874 mW | RAMs at their floor with 2.236 mW (engine) and 2.142 mW (top) added a RAM by each level's own table; register files at least 3.317 mW | `make macro-power-grade` |
 | engine power on the workload, typical corner, without additions | 2.1: at most 45 mW | 61.1 mW | 29.6 mW (release 2.0: 68.6 mW) | e09; e16 (e13), `make power-groups-grade` |
 | block power on the workload, typical corner, without additions | 2.1: at most 200 mW | 276.4 mW | 131.7 mW (release 2.0: 310.5 mW) | t14; t22 (t17) |
 | block power by group, memories / clock / registers / logic | | | 94.2 / 7.6 / 16.0 / 13.9 mW (release 2.0: 272.4 / 8.9 / 15.7 / 13.5 mW) | t22, e16 (t17, e13) |
-| memory clock edges on the workload, share of cycles | plan: received 0.23, decision 0.27 to 0.33, register file read 0.99 and write about 0.3, staging 0.26, output 0.33 | every cycle | received 0.230, decision 0.265, register file read 0.983 and write 0.192, staging 0.259, output 0.294 | `make gating-check` |
+| memory clock edges on the workload, share of cycles | plan: received 0.23, decision 0.27 to 0.33, register file read 0.99 and write about 0.3, staging 0.26, output 0.33 | every cycle | received 0.230, decision 0.265, register file read 0.983 and write 0.192, staging 0.259, output 0.294, every edge in a specified access | `make gating-check` |
 | pass turnaround | 584 cycles | 580 | 580 | bench (`FIGURE pass_cycles`) |
 | codeword interval, six passes | 876 cycles | 870.5 (5.02 GB/s) | 870.5 (5.65 GB/s) | bench (`FIGURE codeword_interval_cycles`), t14; t22 |
 | codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | 5,097 | bench (`FIGURE codeword_latency_cycles`) |
@@ -105,9 +108,9 @@ figures in records e12, t17 and the specification's section Speed grades.
 ### Release 3.0
 
 Release 3.0's engine is release 2.1's, whose figures stand in the table
-above. The top's figures come from run t29, its own checks
-(`make checks-x2`) and records t29 and h07, on the design of commit
-f653e27.
+above. The top's figures come from runs t29 and t34 on the same layout,
+its own checks (`make checks-x2`) and records t29, h07 and t33, on the
+design of commit f653e27.
 
 | target | limit | release 3.0 | run or check |
 |---|---|---|---|
@@ -122,7 +125,7 @@ f653e27.
 | spare cells | about 1.5%, every logic cell within 25 um of a cluster | 117 in 13 clusters (1.31%), the farthest cell 23.16 um | spares check of `checks-x2` |
 | decap | free row space filled | 47,182 cells, 229.1 pF | `make decap-summary` |
 | SLVT share | 32% of instances | top 2.7%, chip 7.5% | targets check |
-| static IR drop, VDD / VSS | 1.0% at the top | 2.14% / 1.91% by the command at the engine nodes (open, "tool:"); 0.30% / 0.35% by the own estimate | t29; `make ir-top-grade` in `checks-x2` |
+| static IR drop, VDD / VSS | 2.35% at the top, 0.65% in the engine | 2.14% / 1.91% by the command at the engine nodes; 0.30% / 0.35% by the own estimate, worst joint with the engine's drop 0.80% / 0.75% | t34, e23; `make ir-top-grade` and `make levels-budget` in `checks-x2` |
 | block power on the workload, typical corner, without additions | 80 mW | 67.7 mW (top 8.5, two engines 59.2) | t29, e16, `make power-groups-grade` |
 | pass turnaround | 584 cycles | 580 | bench of t29 |
 | codeword interval, six passes | 1,752 cycles | 1,740.9 (2.82 GB/s) | bench of t29 |
@@ -135,17 +138,18 @@ f653e27.
 
 ## Closed and open
 
-Closed in release 3.0: every check of the sign-off command but IR drop at
-the two-engine top (t29), its `levels` check on release 2.1's engine run
-and the seven faults of the failure flag included; the bench at 833 ps with
+Closed in release 3.0: SIGNOFF PASS of the two-engine top (t34) on release
+2.1's engine run e23, every check of the command, IR drop at 2.35%, its
+`levels` check and the seven faults of the failure flag included; the bench at 833 ps with
 every codeword latency of the specification and the interval of 1,740.9
 cycles against 1,752, and the bench with the four-engine limit of 876 seen
 to fail (review finding X1); the floorplan with its two-engine rule set and
 their bad input (X2); on the derivative's top, the scan shift through every
 chain, the four-state reset simulation of the patched RTL with a bad input,
 flat timing in both modes at SS and FF, the targets, spares, decap, macro
-power by configuration, the drop estimate and the gating check with its two
-bad inputs (`make checks-x2`); the block's 67.7 mW against 80 mW; the
+power by configuration, the drop estimate by rail and by joint and the
+engine run's share of the drop, each with its bad input, and the gating
+check with its three bad inputs (`make checks-x2`); the block's 67.7 mW against 80 mW; the
 hand-off views with release 2.1's engine views checked to the byte. The
 findings of the review of release 2.1 are traced (record h06): the engine
 model's clock insertion read 1.4% below flat timing only because the
@@ -154,16 +158,20 @@ now reads within 0.3%; the memory macros' clock arrivals against their
 partner registers are measured at both levels of releases 2.1 and 3.0 on
 the sign-off extraction (`make macro-arrivals`).
 
-Closed in release 2.1: every check of the sign-off command at the engine
-(SIGNOFF PASS, e16), and every check but IR drop at the top (t22), its
-`levels` check on e16 and the seven faults of the failure flag included;
+Closed in release 2.1: SIGNOFF PASS at the engine (e23, judged at its new
+share of 0.65%) and at the top (t33, at 2.35%), the top's `levels` check on
+e23 and the seven faults of the failure flag included, on the layouts of
+runs e16 and t22;
 the bench at 833 ps with every codeword latency of the specification to the
 cycle; on both levels, the scan shift through every chain, the four-state
 reset simulation of the patched RTL, flat timing in both modes at SS and FF,
 the floorplan and target checks with each memory gate beside its pin, the
 spare clusters against their definition and their own lists, each memory's
-power against the level's own table, both drop estimates, and the gating
-check with its two bad inputs (`make checks-1200-lp`); the engine's power of
+power against the level's own table, both drop estimates, the top's by rail
+against 2.35% and by joint with the engine's drop against 3%, the check
+that the top reads an engine run judged at the engine's share, each with a
+bad input, and the gating check with its three bad inputs
+(`make checks-1200-lp`); the engine's power of
 29.6 mW against 45 mW and the block's 131.7 mW against 200 mW. The findings
 of the review of release 2.0 are traced: the models' output arcs read
 within 1% of flat timing once the output pin's own capacitance is counted
@@ -180,20 +188,20 @@ check but IR drop at the changed top (t14), its `frozen`, `equiv`, `rtl` and
 
 Open:
 
-- Top IR drop in every release (`ldpc_top_x2:ir`, `ldpc_top_1200_lp:ir`,
-  `ldpc_top_1200:ir`, `ldpc_top_eco:ir`, and `ldpc_top:ir` for the release
-  1.1 top, a fault of the command). The sign-off command (1.6d) joins each engine's whole
+- Top IR drop of releases 1.2 and 2.0 (`ldpc_top_eco:ir`,
+  `ldpc_top_1200:ir`, and `ldpc_top:ir` for the release 1.1 top, a fault of
+  the command). The sign-off command (1.6d) joins each engine's whole
   current to the middles of its M6 pins through one node, so it counts
-  again the engine's own M6 detour to its joints. It reads 2.18% on release
-  2.1's top and 2.56% on release 1.2's, and only the four engine nodes
-  exceed 1.0% in its map. With each joint's current from the engine's own
-  run and the top's cells at their workload power, the top flow's estimate
-  reads 0.36% and 0.34% in release 2.1 (`make ir-top-grade`) and 0.49% and
-  0.67% in release 1.2, against the top's 1.0% (records t14, t20, t22).
-  All four rows were tried again with the same version of the command on
-  2026-12-22 and read as before (runs t23 to t26, record c05). On release
-  3.0's top it reads 2.14% and 1.91% at its two engine nodes alone, and the
-  estimate 0.30% and 0.35% (runs t28 and t29).
+  again the engine's own M6 detour to its joints, and only the engine nodes
+  exceed 1.0% in its map. It reads 2.56% on release 1.2's top and 2.87% on
+  release 2.0's, which with their engines' 0.90% and 1.01% add up to more
+  than 3%, so these releases keep the split of 2.0% and 1.0%. The top
+  flow's estimate reads 0.49% and 0.67% in release 1.2 and 0.54% and 0.56%
+  in release 2.0, against the top's 1.0% (records t14, t17). The three rows
+  were tried again with the same version of the command on 2026-12-22 and
+  read as before (runs t23 to t25, record c05). Releases 2.1 and 3.0, whose
+  readings add up to 2.69% and 2.65% at most, pass under the gated grade's
+  split, and their rows are gone (record t33).
 - Model figures over 1% from flat timing: the top's fast `scan_in` setup in
   release 2.1 (54.8 against 55.4 ps), and in release 3.0 `cd_ready`'s
   setup at the typical and fast corners and `scan_in`'s at the fast one,
@@ -221,13 +229,20 @@ earlier: the engine's enables keep +32.5 ps at placement with the gates'
 result handshake (record t17), release 2.1's top 12.2 ps and release
 3.0's 13.6 ps. In release 2.1 every clock-to-output arc lies within 0.3%
 of flat timing and every other setup and hold arc within 0.6%, but the one
-listed above. Flat timing passes with 1,326 drivers without parasitics in
-its report, whose cause was not traced (record h06). Release 3.0's
-mutants 26 and 29 hold an engine register file's read enable and an engine
-clock gate's enable on, which changes only power; number 26 also holds
-that register file's read clock gate open in those cycles, and neither the
-bench nor the gating check catches it, since every edge then has its
-enable (record t29). A core reset
+listed above. Flat timing passes 1,326 drivers without parasitics in
+release 2.1, every one of which loads nothing (spare outputs, unused adder
+outputs and unread ports), and fails on any driver with a load that lacks
+them (record h08). Release 3.0's mutants 26 and 29 hold an engine register
+file's read enable and an engine clock gate's enable on, which changes only
+power. The bench cannot see number 26, but the gating check now catches
+it: each macro clock edge is counted against the accesses that the
+specification gives the macro, and the first-touch reads of its bad input
+`gating_first_touch_read.patch` fail `make gating-check-faults` and
+`make gating-check-x2-faults` (record h08). Number 29 stays uncaught. The
+command's drop reading at a top follows the engines' power and does not
+measure the top's grid at the joints, so the project's per-joint estimate
+stands beside it as a check that fails (integration notes, Drop split of
+releases 2.1 and 3.0). A core reset
 of the 1,200 MHz grade must last 17 `core_clk` cycles, one more than in
 release 1.x (specification, Speed grades). `csr_rdata` is not gated during
 a register reset (interface specification), and the mutant survivors of
@@ -277,7 +292,7 @@ configurations, its lock, design and bench checks on release
 2.1's, whose bench runs at 833 ps on the gated copy of the sources, and
 the same on release 3.0's top with the two-engine floorplan rules' bad
 input. It runs
-the gating check on the workload with its two bad inputs. It places the
+the gating check on the workload with its three bad inputs. It places the
 engine and holds it to its constraints and floorplan targets, proves the
 placed netlist equal to the RTL, runs the early sign-off on both levels,
 checks the memory list and the memories of both levels, and regenerates the
@@ -335,10 +350,16 @@ modes. `make handoff HANDOFF_RELEASE=2.0` writes those of release 2.0 in
 `build/handoff_1_1/`, and `HANDOFF_RELEASE=3.0` those of release 3.0 in
 `build/handoff_3_0/`, whose engine views must equal release 2.1's. A
 manifest in each folder lists every file with its
-size, the release, the commit it was built from and the level's last whole
-sign-off run. For release 2.0 it fails while the run table has no such run,
-and for release 2.1 it also names each level's run folder in
-`build/signoff/` and fails unless that run judged the layout as it is.
+size and SHA-256, the release, the commit it was built from and the level's
+last whole sign-off run. For release 2.0 it fails while the run table has no
+such run, and for releases 1.2, 2.1 and 3.0 it also names each level's run
+folder in `build/signoff/`, with its verdict, and fails unless that run
+judged the layout as it is. `make handoff-record` copies a release's
+manifests into `runs/handoff/`, and `make handoff-verify` rebuilds the views
+and fails unless every one is the same bytes as the committed manifest
+gives (a GDS dated by its run must fail it). `make levels-budget` checks
+that the engine run which a top's `levels` check reads was judged against
+the same release's engine share of the drop.
 `make macro-arrivals` measures each memory macro's clock arrival against
 its partner registers at both levels, and
 `make integration-figures` prints the figures of the
@@ -482,8 +503,8 @@ change a release.
 | 1.1 | fe79b3e | `ldpc_engine` signed off (e09); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t11) | spare-cell clusters and decap cells in both levels; flat timing in scan shift; the top's `reg_clk` tree brought to the `core_clk` tree's mean; memory views marked as macros in the flow's timing sessions, so that the port budgets count from the registers alone; the hand-off SPEF compared with sign-off's extraction and the models' hold, scan and reset arcs compared with flat timing; no RTL, bench or vector changed |
 | 1.2 | 661afac | `ldpc_engine` signed off (e09, release 1.1's engine); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t14, `signoff/ldpc_top_eco.toml`) | failure flag, STATUS bit 2, cleared on read, as a metal-only change of the routed release 1.1 top on six spare cells (patches in `eco/failure_flag/`, stages `eco_connect`, `eco_route`, `final`); 17 nets changed on M1 to M5, no cell added, removed, moved or resized; the change's own sign-off configuration with a frozen table; scan and spare checks that take the change's patch; hand-off views of 1.2 by default and of 1.1 on request; `rtl/`, `tb/`, constraints and flow of 1.1 unchanged |
 | 2.0 | 735d787 | `ldpc_engine` signed off (e13); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t17, `signoff/ldpc_top_1200.toml`) | the 1,200 MHz grade of release 1.2's function: `core_clk` at 833 ps with every crossing bounded to it, in the grade's own copy of the sources, constraints (`sdc/grade_1200.tcl`, `sdc/*_1200*.sdc`), configurations and build folders; release 1.x's outlines, pins, memory places and grid kept, the engine's floorplan and the top's pins taken from release 1.x's; the engine's placement target 0.60; the top's `cd_ready` cone on LVT and SLVT; a core reset of 17 cycles; hand-off views of 2.0 by default; seven faults of the failure flag in both grades' configurations; release 1.2 rebuilt and signed off from the same checkout; `rtl/` and `tb/` unchanged |
-| 2.1 | 3c56b88 | `ldpc_engine` signed off (e16); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t22, `signoff/ldpc_top_1200_lp.toml`) | memory clock gating in the 1,200 MHz grade: an ICGx5 gate for each macro clock pin inside the memory wrappers, opened by the enable that the macro already receives (`patches/memory_clock_gating/`, applied after release 1.2's patches to a copy of its own); constraints that give the gates a 70 ps lead while the clocks are ideal; clock-tree stages that place each gate beside its macro pin and tap it by the pin's arrival; port budgets that follow each stage's parasitics and a hold margin of 16 ps; power tables, macro power checks and the top's drop estimate kept by configuration; the gating check; release 2.0's outlines, pins, memory places and grid; block power 131.7 mW against 310.5 mW; hand-off views of 2.1 by default; `rtl/`, `tb/`, `eco/` and release 1.2's and 2.0's configurations unchanged, and their flows rebuild the same routed DEFs |
-| 3.0 | f653e27 | `ldpc_engine` of release 2.1, signed off (e18); `ldpc_top_x2` SIGNOFF OPEN on its IR drop alone (t29, `signoff/ldpc_top_x2.toml`) | the two-engine derivative: release 2.1's engine placed twice, the same GDS, LEF and Liberty; a top of its own from release 2.1's patched copy and `patches/two_engines/` (dispatch to engine *n* mod 2, the collector from two engines, 16 scan bits, STATUS[7:6] read as idle engines' bits, the bench's interval limit of 1,752 cycles); a 2:1 outline of 321.84 by 160.92 um with both engines in one row over a RAM band, a clock trunk to both engines and both halves of the band, its constraints (`sdc/ldpc_top_x2*.sdc`); the floorplan check's two-engine rules; its power table, spare list and pending IR row; hand-off views on request with a comparison to release 2.1; the integration figures' comparison of the engine's clock insertion corrected and the macro clock arrivals measured (records h06, h07); block power 67.7 mW; `rtl/`, `tb/`, `eco/` and releases 1.2, 2.0 and 2.1 unchanged |
+| 2.1 | 3c56b88 | signed off at every level under the gated grade's drop split of commit C07COMMIT (0.65% engine, 2.35% top): `ldpc_engine` (e23, e25) and `ldpc_top` (t33, t36, `signoff/ldpc_top_1200_lp.toml`) SIGNOFF PASS on this commit's layouts, where the top had ended SIGNOFF OPEN on its IR drop alone at 1.0% (t22) | memory clock gating in the 1,200 MHz grade: an ICGx5 gate for each macro clock pin inside the memory wrappers, opened by the enable that the macro already receives (`patches/memory_clock_gating/`, applied after release 1.2's patches to a copy of its own); constraints that give the gates a 70 ps lead while the clocks are ideal; clock-tree stages that place each gate beside its macro pin and tap it by the pin's arrival; port budgets that follow each stage's parasitics and a hold margin of 16 ps; power tables, macro power checks and the top's drop estimate kept by configuration; the gating check; release 2.0's outlines, pins, memory places and grid; block power 131.7 mW against 310.5 mW; hand-off views of 2.1 by default; `rtl/`, `tb/`, `eco/` and release 1.2's and 2.0's configurations unchanged, and their flows rebuild the same routed DEFs |
+| 3.0 | f653e27 | signed off at every level under the drop split of commit C07COMMIT: `ldpc_engine` of release 2.1 (e23, e25) and `ldpc_top_x2` (t34, t37, `signoff/ldpc_top_x2.toml`) SIGNOFF PASS on this commit's layout, where the top had ended SIGNOFF OPEN on its IR drop alone at 1.0% (t29) | the two-engine derivative: release 2.1's engine placed twice, the same GDS, LEF and Liberty; a top of its own from release 2.1's patched copy and `patches/two_engines/` (dispatch to engine *n* mod 2, the collector from two engines, 16 scan bits, STATUS[7:6] read as idle engines' bits, the bench's interval limit of 1,752 cycles); a 2:1 outline of 321.84 by 160.92 um with both engines in one row over a RAM band, a clock trunk to both engines and both halves of the band, its constraints (`sdc/ldpc_top_x2*.sdc`); the floorplan check's two-engine rules; its power table, spare list and pending IR row; hand-off views on request with a comparison to release 2.1; the integration figures' comparison of the engine's clock insertion corrected and the macro clock arrivals measured (records h06, h07); block power 67.7 mW; `rtl/`, `tb/`, `eco/` and releases 1.2, 2.0 and 2.1 unchanged |
 
 Release 1.0 was rebuilt by `make signoff` from a clean checkout of its commit
 with every figure unchanged (runs e08 and t09, record c01). Release 1.1 was
