@@ -349,10 +349,17 @@ HANDOFF_CELL_LIBS := $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach flavour,R
 
 # The file states its units, which a session whose libraries use others
 # then reports. Each corner's library repeats the derates of the RAMs, so
-# repeated derate lines are dropped.
+# repeated derate lines are dropped. The session writes the memories'
+# derates in an order that changes from run to run, so they are sorted by
+# library cell, which leaves their meaning as it is and gives every build
+# the same bytes.
 # $(1): level, $(2): mode, $(3): libraries of the level's macros
 define finish_mode_sdc
-	{ echo "set_units -time ps -capacitance fF"; awk '!/^set_timing_derate/ || !seen[$$0]++' $(HANDOFF_LOGS)/$(1)_$(2)_written.sdc; } > $@.new
+	awk '/^set_timing_derate/ && !seen[$$0]++ { key = ""; if (match($$0, /\{[^}]*\}/)) key = substr($$0, RSTART, RLENGTH); print key "\t" $$0 }' \
+	  $(HANDOFF_LOGS)/$(1)_$(2)_written.sdc | LC_ALL=C sort -s -t "$$(printf '\t')" -k1,1 | cut -f2- > $(HANDOFF_LOGS)/$(1)_$(2)_derates.sdc
+	{ echo "set_units -time ps -capacitance fF"; \
+	  awk 'FILENAME == ARGV[1] { block = block $$0 "\n"; next } /^set_timing_derate/ { if (!placed++) printf "%s", block; next } 1' \
+	    $(HANDOFF_LOGS)/$(1)_$(2)_derates.sdc $(HANDOFF_LOGS)/$(1)_$(2)_written.sdc; } > $@.new
 	CHECK_SDC=$@.new CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_DESIGN=$(1) CHECK_LIBS="$(HANDOFF_CELL_LIBS) $(3)" \
 	  $(HANDOFF_STA) flow/sdc_check.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_check.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_check.log; exit 1; }
