@@ -1332,7 +1332,7 @@ Two-engine derivative).
      - south edge, x 160.860 um
    * - engine views
      - release 2.1's
-     - the same files, byte for byte but for the order of the mode SDCs' derate lines
+     - the same files, byte for byte
    * - ``core_clk`` insertion at the top's flops, slow corner, mean
      - 324.2 ps
      - 275.6 ps
@@ -1353,10 +1353,13 @@ with release 2.1's engine views beside them. The top's timing models and
 mode SDCs are written under ``sdc/ldpc_top_x2.sdc``, each model in a
 session of its own corner. The target fails unless every engine view is
 the same bytes as release 2.1's hand-off view, and each mode SDC the same
-lines, since the session that writes it orders the memories' derate lines
-anew. The manifests name run e18 for the engine and t29 for the top, and
-fail unless the run judged the level's DEF as it stands. The target took
-2.0 minutes (record h07).
+lines. The session that writes a mode SDC orders the memories' derate lines
+anew each time, so the hand-off sorts them by library cell, and the engine's
+SDCs of releases 2.1 and 3.0 are then the same bytes too. The manifests
+name run e23 for the engine and t34 for the top, with their verdicts, give
+every view's SHA-256, and fail unless the run judged the level's DEF as it
+stands. ``make handoff-verify HANDOFF_RELEASE=3.0`` holds a rebuild's views
+to the committed manifests in ``runs/handoff/3.0`` (record c07).
 
 ``make handoff-x2-compare`` sets the top's views beside release 2.1's and
 fails where an engine view differs or a run is missing or stale. It must
@@ -1499,8 +1502,12 @@ ideal, which a session on the routed layout leaves out. Written with them,
 the top's slow model and both of its mode SDCs came out the same bytes,
 and the engine's functional SDC the same lines (record h05). Each manifest
 names the level's run in the run table and the folder of its whole run in
-``build/signoff``, and fails unless that run judged the level's DEF as it
-stands.
+``build/signoff`` with its verdict (e23 and t33, SIGNOFF PASS), gives every
+view's SHA-256, and fails unless that run judged the level's DEF as it
+stands. Every GDS is written with a fixed date in its headers and the
+memories' derate lines of each mode SDC are sorted, so a rebuild gives the
+same bytes, which ``make handoff-verify`` checks against the committed
+manifests in ``runs/handoff/2.1`` (record c07).
 
 ``make handoff-lp-compare`` sets the views of both levels beside those of
 release 2.0 in ``build/handoff_2_0`` and writes

@@ -3313,7 +3313,9 @@ on ``signoff/ldpc_engine_1200_lp.toml`` judged against 0.65%, and each top
 after it, with its ``levels`` check on e23 and the project's check that
 e23 was judged against the engine's share of the same release. The runs
 are on the layouts of runs e16, t22 and t29, and every figure but the drop
-limits is equal to theirs.
+limits is equal to theirs. ``make signoff`` repeated all three under the
+release bars from a clean checkout of commit 96d2d8b, runs e27, t39 and
+t40, with every figure, routed DEF and GDS unchanged (record c07).
 
 In release 3.0, the two-engine derivative, the engine is release 2.1's. The
 top's whole run t34 on ``signoff/ldpc_top_x2.toml`` ended SIGNOFF PASS with

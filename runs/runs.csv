@@ -60,3 +60,13 @@ t32,ldpc_top_x2,f653e27,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF FAIL of s
 e23,ldpc_engine,04675f6,signoff whole,+47.3,0,+14.2,0,0,2238.0,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml: release 2.1 engine judged against its new drop share of 0.65% on the same DEF as e16 and e22 with the GDS streamed at a fixed date; ir 0.51%/0.49% (at most 0.65); every other figure equal to e16 (record t33)
 t33,ldpc_top,04675f6,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml: release 2.1 top judged against its new drop share of 2.35% on the same DEF as t22 and t31 with the GDS streamed at a fixed date; 30 passed; ir 2.18%/2.18% at the engine nodes (at most 2.35); levels on e23; every other figure equal to t22 (record t33)
 t34,ldpc_top_x2,04675f6,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF PASS of signoff/ldpc_top_x2.toml: release 3.0 top judged against its new drop share of 2.35% on the same DEF as t29 and t32 with the GDS streamed at a fixed date; 30 passed; ir 2.14%/1.91% at the engine nodes (at most 2.35); levels on e23; every other figure equal to t29 (record t33)
+e24,ldpc_engine,0123adf,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff of releases 1.2 2.1 and 3.0 from a clean checkout (release 1.2 part); same DEF and GDS and every figure equal to e21 (record c07)
+t35,ldpc_top,0123adf,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone (2.56%/2.56%): release 1.2 make signoff from a clean checkout; same DEF and every figure equal to t30; the run's hand-off check then failed on release 1.2's and 3.0's engine mode SDCs whose derate lines came in another order (record c07)
+e25,ldpc_engine,0123adf,signoff whole,+47.3,0,+14.2,0,0,2238.0,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 engine at 0.65%; same DEF and GDS and every figure equal to e23 (record c07)
+t36,ldpc_top,0123adf,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 top at 2.35%; levels on e25; same DEF and GDS and every figure equal to t33 (record c07)
+t37,ldpc_top_x2,0123adf,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF PASS of signoff/ldpc_top_x2.toml under --release: make signoff from a clean checkout; release 3.0 top at 2.35%; levels on e25; same DEF and GDS and every figure equal to t34 (record c07)
+e26,ldpc_engine,96d2d8b,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff of releases 1.2 2.1 and 3.0 from a clean checkout (release 1.2 part); same DEF and GDS and every figure equal to e24 (record c07)
+t38,ldpc_top,96d2d8b,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone (2.56%/2.56%): release 1.2 make signoff from a clean checkout; same DEF and GDS and every figure equal to t35; every hand-off view of releases 1.2 2.1 and 3.0 equal to its committed manifest (record c07)
+e27,ldpc_engine,96d2d8b,signoff whole,+47.3,0,+14.2,0,0,2238.0,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 engine at 0.65%; same DEF and GDS and every figure equal to e23 (record c07)
+t39,ldpc_top,96d2d8b,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 top at 2.35%; levels on e27; same DEF and GDS and every figure equal to t33 (record c07)
+t40,ldpc_top_x2,96d2d8b,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF PASS of signoff/ldpc_top_x2.toml under --release: make signoff from a clean checkout; release 3.0 top at 2.35%; levels on e27; same DEF and GDS and every figure equal to t34 (record c07)

@@ -60,13 +60,13 @@ more than 3%. Releases 1.2, 2.1 and 3.0 are rebuilt and signed off by one
 their hand-off views to the same bytes as their committed manifests in
 `runs/handoff/`. The figures below come from the runs named; the layouts
 are those of commit f653e27, and the drop split, checks and records of
-commit C07COMMIT and later.
+commit 96d2d8b and later.
 
 ## Targets and results
 
 Records of every run are in `runs/` (`runs/runs.csv` lists them, and
 `runs/signoff.csv` holds the recorded figures of e09, t11, t14, e13, t17,
-e16, t22 and t29). Power, IR drop and macro power rest on the fake SRAMs'
+e16, t22 and t29, which runs e23, t33 and t34 recorded again unchanged). Power, IR drop and macro power rest on the fake SRAMs'
 typical-only models and are estimates. Where the two grades' limits differ,
 the limit column gives release 1.2's first. Release 1.2's changes from
 release 1.1 are in record t14 and the integration notes, and release 2.0's
@@ -297,10 +297,11 @@ engine and holds it to its constraints and floorplan targets, proves the
 placed netlist equal to the RTL, runs the early sign-off on both levels,
 checks the memory list and the memories of both levels, and regenerates the
 decap table (see below). `build/ci/summary.txt` gives each step's result
-and time. From a clean clone of commit f653e27 with an empty HOME it
-passed 17 steps in 13.8 minutes on a machine of 15 cores that was also
-running `make signoff`, and in 14.7 minutes on commit 35ee3ad on an idle
-machine, within its aim of 20 minutes (record c06).
+and time. From a clean clone of commit 96d2d8b, with only PATH in its
+environment and an empty HOME, it passed 17 steps in 16.4 minutes on a
+machine of 15 cores that was also running `make signoff`, and in 14.7
+minutes on commit 0123adf beside another such run, within its aim of 20
+minutes (record c07).
 
 Other targets: `make engine` and `make top` build the engine and the release
 1.1 top from the RTL to GDS, and `make eco-layout` applies release 1.2's
@@ -477,10 +478,14 @@ copy of the sources (`GATING_SOURCE`, by default
 `build/ldpc_top_1200_lp/source`), with a monitor bound to every wrapper
 (`tests/gating_check_tb.sv`). Each of the 81 clock pins is counted cycle by
 cycle against its wrapper port, sampled at the rising edge of the ungated
-clock, and against its macro's access (`ce_in`, `ren_in` or `wen_in`). The
-check fails on an access without an edge, an edge without the enable or
-without an access, an enabled cycle without an edge, an unknown value, a
-missing pin and a bench that does not pass. It prints each group's share of
+clock, against its macro's access (`ce_in`, `ren_in` or `wen_in`), and
+against the accesses that the specification gives the macro, which the
+bench works out from the sequencer's, dispatcher's and collector's issue
+signals and its own copy of the column stages, never from the wrapper's
+enable. The check fails on an access without an edge, an edge without the
+enable or without an access, an edge in a cycle without a specified access,
+a specified access without an edge, an enabled cycle without an edge, an
+unknown value, a missing pin and a bench that does not pass. It prints each group's share of
 cycles with an edge, over the whole run and over the bench's throughput
 window. `make gating-check-faults` applies each bad input below after the
 release's patch and requires the check to fail on it.
@@ -489,6 +494,7 @@ release's patch and requires the check to fail on it.
 |---|---|---|
 | the RAM's gate tied open | `FAIL engine received RAM clk: clock edges without the enable on 20 of 20 pins` | `gating_gate_open.patch` |
 | the received RAM's gate opened by the decoding read alone | `FAIL engine received RAM clk: accesses without a clock edge on 20 of 20 pins` | `gating_load_ungated.patch` |
+| the register files also read in the first touch of the syndrome pass (mutant 26 of run t29), which the bench cannot see | `FAIL engine syndrome RF rclk: clock edges in cycles without a specified access on 16 of 16 pins` | `gating_first_touch_read.patch` |
 
 ## Releases
 
@@ -503,8 +509,8 @@ change a release.
 | 1.1 | fe79b3e | `ldpc_engine` signed off (e09); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t11) | spare-cell clusters and decap cells in both levels; flat timing in scan shift; the top's `reg_clk` tree brought to the `core_clk` tree's mean; memory views marked as macros in the flow's timing sessions, so that the port budgets count from the registers alone; the hand-off SPEF compared with sign-off's extraction and the models' hold, scan and reset arcs compared with flat timing; no RTL, bench or vector changed |
 | 1.2 | 661afac | `ldpc_engine` signed off (e09, release 1.1's engine); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t14, `signoff/ldpc_top_eco.toml`) | failure flag, STATUS bit 2, cleared on read, as a metal-only change of the routed release 1.1 top on six spare cells (patches in `eco/failure_flag/`, stages `eco_connect`, `eco_route`, `final`); 17 nets changed on M1 to M5, no cell added, removed, moved or resized; the change's own sign-off configuration with a frozen table; scan and spare checks that take the change's patch; hand-off views of 1.2 by default and of 1.1 on request; `rtl/`, `tb/`, constraints and flow of 1.1 unchanged |
 | 2.0 | 735d787 | `ldpc_engine` signed off (e13); `ldpc_top` SIGNOFF OPEN on its IR drop alone (t17, `signoff/ldpc_top_1200.toml`) | the 1,200 MHz grade of release 1.2's function: `core_clk` at 833 ps with every crossing bounded to it, in the grade's own copy of the sources, constraints (`sdc/grade_1200.tcl`, `sdc/*_1200*.sdc`), configurations and build folders; release 1.x's outlines, pins, memory places and grid kept, the engine's floorplan and the top's pins taken from release 1.x's; the engine's placement target 0.60; the top's `cd_ready` cone on LVT and SLVT; a core reset of 17 cycles; hand-off views of 2.0 by default; seven faults of the failure flag in both grades' configurations; release 1.2 rebuilt and signed off from the same checkout; `rtl/` and `tb/` unchanged |
-| 2.1 | 3c56b88 | signed off at every level under the gated grade's drop split of commit C07COMMIT (0.65% engine, 2.35% top): `ldpc_engine` (e23, e25) and `ldpc_top` (t33, t36, `signoff/ldpc_top_1200_lp.toml`) SIGNOFF PASS on this commit's layouts, where the top had ended SIGNOFF OPEN on its IR drop alone at 1.0% (t22) | memory clock gating in the 1,200 MHz grade: an ICGx5 gate for each macro clock pin inside the memory wrappers, opened by the enable that the macro already receives (`patches/memory_clock_gating/`, applied after release 1.2's patches to a copy of its own); constraints that give the gates a 70 ps lead while the clocks are ideal; clock-tree stages that place each gate beside its macro pin and tap it by the pin's arrival; port budgets that follow each stage's parasitics and a hold margin of 16 ps; power tables, macro power checks and the top's drop estimate kept by configuration; the gating check; release 2.0's outlines, pins, memory places and grid; block power 131.7 mW against 310.5 mW; hand-off views of 2.1 by default; `rtl/`, `tb/`, `eco/` and release 1.2's and 2.0's configurations unchanged, and their flows rebuild the same routed DEFs |
-| 3.0 | f653e27 | signed off at every level under the drop split of commit C07COMMIT: `ldpc_engine` of release 2.1 (e23, e25) and `ldpc_top_x2` (t34, t37, `signoff/ldpc_top_x2.toml`) SIGNOFF PASS on this commit's layout, where the top had ended SIGNOFF OPEN on its IR drop alone at 1.0% (t29) | the two-engine derivative: release 2.1's engine placed twice, the same GDS, LEF and Liberty; a top of its own from release 2.1's patched copy and `patches/two_engines/` (dispatch to engine *n* mod 2, the collector from two engines, 16 scan bits, STATUS[7:6] read as idle engines' bits, the bench's interval limit of 1,752 cycles); a 2:1 outline of 321.84 by 160.92 um with both engines in one row over a RAM band, a clock trunk to both engines and both halves of the band, its constraints (`sdc/ldpc_top_x2*.sdc`); the floorplan check's two-engine rules; its power table, spare list and pending IR row; hand-off views on request with a comparison to release 2.1; the integration figures' comparison of the engine's clock insertion corrected and the macro clock arrivals measured (records h06, h07); block power 67.7 mW; `rtl/`, `tb/`, `eco/` and releases 1.2, 2.0 and 2.1 unchanged |
+| 2.1 | 3c56b88 | signed off at every level under the gated grade's drop split of commit 96d2d8b (0.65% engine, 2.35% top): `ldpc_engine` (e23, e27) and `ldpc_top` (t33, t39, `signoff/ldpc_top_1200_lp.toml`) SIGNOFF PASS on this commit's layouts, where the top had ended SIGNOFF OPEN on its IR drop alone at 1.0% (t22) | memory clock gating in the 1,200 MHz grade: an ICGx5 gate for each macro clock pin inside the memory wrappers, opened by the enable that the macro already receives (`patches/memory_clock_gating/`, applied after release 1.2's patches to a copy of its own); constraints that give the gates a 70 ps lead while the clocks are ideal; clock-tree stages that place each gate beside its macro pin and tap it by the pin's arrival; port budgets that follow each stage's parasitics and a hold margin of 16 ps; power tables, macro power checks and the top's drop estimate kept by configuration; the gating check; release 2.0's outlines, pins, memory places and grid; block power 131.7 mW against 310.5 mW; hand-off views of 2.1 by default; `rtl/`, `tb/`, `eco/` and release 1.2's and 2.0's configurations unchanged, and their flows rebuild the same routed DEFs |
+| 3.0 | f653e27 | signed off at every level under the drop split of commit 96d2d8b: `ldpc_engine` of release 2.1 (e23, e27) and `ldpc_top_x2` (t34, t40, `signoff/ldpc_top_x2.toml`) SIGNOFF PASS on this commit's layout, where the top had ended SIGNOFF OPEN on its IR drop alone at 1.0% (t29) | the two-engine derivative: release 2.1's engine placed twice, the same GDS, LEF and Liberty; a top of its own from release 2.1's patched copy and `patches/two_engines/` (dispatch to engine *n* mod 2, the collector from two engines, 16 scan bits, STATUS[7:6] read as idle engines' bits, the bench's interval limit of 1,752 cycles); a 2:1 outline of 321.84 by 160.92 um with both engines in one row over a RAM band, a clock trunk to both engines and both halves of the band, its constraints (`sdc/ldpc_top_x2*.sdc`); the floorplan check's two-engine rules; its power table, spare list and pending IR row; hand-off views on request with a comparison to release 2.1; the integration figures' comparison of the engine's clock insertion corrected and the macro clock arrivals measured (records h06, h07); block power 67.7 mW; `rtl/`, `tb/`, `eco/` and releases 1.2, 2.0 and 2.1 unchanged |
 
 Release 1.0 was rebuilt by `make signoff` from a clean checkout of its commit
 with every figure unchanged (runs e08 and t09, record c01). Release 1.1 was
@@ -530,10 +536,17 @@ and 3.0 were rebuilt so from commit f653e27 in 63.5 minutes, with every
 routed DEF the same bytes and every figure equal to the runs of record c05
 and to t29, every own check passing, and `make handoff` wrote the views of
 releases 2.1 and 3.0 there, with release 3.0's comparison equal but for
-the GDS's dates (runs e21, t30, e22, t31 and t32, record c06). Under
-`signoff run --release`, where an open item fails, `ldpc_engine` passes and
-`ldpc_top` fails on its pending IR row alone, in all six releases (records
-r01, c02 to c06). Each release contains both levels at full size with their hand-off
+the GDS's dates (runs e21, t30, e22, t31 and t32, record c06). Under the
+gated grade's drop split, releases 1.2, 2.1 and 3.0 were rebuilt so from
+commit 96d2d8b, with every routed DEF and every GDS the same bytes, every
+figure equal, releases 2.1 and 3.0 SIGNOFF PASS at every level under
+`--release`, and every hand-off view of the three releases the same bytes
+as its committed manifest in `runs/handoff/` (runs e26, t38, e27, t39 and
+t40, record c07); a first such run, on commit 0123adf, had found the
+memories' derate lines of the engine's mode SDCs in another order (runs
+e24, t35, e25, t36 and t37). Under `signoff run --release`, where an open
+item fails, release 1.2's `ldpc_top` fails on its pending IR row alone
+(records r01, c02 to c07). Each release contains both levels at full size with their hand-off
 views (`make handoff`), the specification, the interface specification, the
 integration notes, the latency note and the design review.
 
@@ -553,4 +566,4 @@ integration notes, the latency note and the design review.
 | `scripts/` | memory list and the project's own checks |
 | `signoff/` | sign-off configurations of both grades, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes, latency note |
-| `runs/` | run table and records |
+| `runs/` | run table and records, spare lists, and the committed hand-off manifests of releases 1.2, 2.1 and 3.0 in `runs/handoff/` |
