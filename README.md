@@ -300,8 +300,9 @@ decap table (see below). `build/ci/summary.txt` gives each step's result
 and time. From a clean clone of commit 96d2d8b, with only PATH in its
 environment and an empty HOME, it passed 17 steps in 16.4 minutes on a
 machine of 15 cores that was also running `make signoff`, and in 14.7
-minutes on commit 0123adf beside another such run, within its aim of 20
-minutes (record c07).
+minutes on commit 0123adf beside another such run, and 15.7 minutes on
+commit 1fa683f on an otherwise idle machine, within its aim of 20 minutes
+(record c07).
 
 Other targets: `make engine` and `make top` build the engine and the release
 1.1 top from the RTL to GDS, and `make eco-layout` applies release 1.2's
