@@ -34,9 +34,9 @@ reset-x-x2-fault: x2-source
 	  test $$? -eq 1 && grep "^FAIL .* unknown samples of control outputs" $(X2_RESET_FAULT_BUILD)/reset_x.log \
 	  || { tail -20 $(X2_RESET_FAULT_BUILD)/reset_x.log; echo "the reset simulation passed $(X2_RESET_FAULT)"; exit 1; }
 
-# Memory clock pins on the workload of the two-engine top. The bad inputs are
-# those of release 2.1's check, and each must fail on the engine group that
-# it breaks, which now holds half the pins.
+# Memory clock pins and engine clock gates on the workload of the two-engine
+# top. The bad inputs are those of release 2.1's check, and each must fail on
+# the engine group that it breaks, which now holds half the pins or gates.
 X2_GATING = $(X2_CHECKS)/gating
 x2_gating_check = python3 scripts/gating_check.py --simulator '$(SIM_RTL_RUN)' --source $(X2_SOURCE) --engines 2 \
 	--work $(X2_GATING)/$(1)
@@ -53,3 +53,4 @@ gating-check-x2-faults: x2-source
 	$(call expect_x2_gating_fault,gate_open,engine received RAM clk: clock edges without the enable on 10 of 10 pins)
 	$(call expect_x2_gating_fault,load_ungated,engine received RAM clk: accesses without a clock edge on 10 of 10 pins)
 	$(call expect_x2_gating_fault,first_touch_read,engine syndrome RF rclk: clock edges in cycles without a specified access on 8 of 8 pins)
+	$(call expect_x2_gating_fault,front_enable_on,engine front gate GCLK: clock edges in cycles in which the specification shuts the gate on 2 of 2 gates)

@@ -304,9 +304,12 @@ spare-list-eco:
 
 # Every memory clock pin of the gated sources on the workload, against its
 # wrapper's enable, its macro's accesses and the accesses that the
-# specification gives it. A copy with the RAM's gate tied open, one with the
-# received RAM's gate shut to its load writes and one whose register file
-# reads also in the first touch must each fail on that group.
+# specification gives it, and the output of every pipeline, metric, count and
+# configuration clock gate of each engine against the cycles in which the
+# specification opens it. A copy with the RAM's gate tied open, one with the
+# received RAM's gate shut to its load writes, one whose register file reads
+# also in the first touch and one whose front group gate is held open must
+# each fail on that group.
 GATING_SOURCE ?= build/ldpc_top_1200_lp/source
 GATING_BUILD = $(CHECKS_BUILD)/gating
 gating_check = python3 scripts/gating_check.py --simulator '$(SIM_RTL_RUN)' --source $(GATING_SOURCE) --work $(GATING_BUILD)/$(1)
@@ -323,6 +326,7 @@ gating-check-faults:
 	$(call expect_gating_fault,gate_open,engine received RAM clk: clock edges without the enable on 20 of 20 pins)
 	$(call expect_gating_fault,load_ungated,engine received RAM clk: accesses without a clock edge on 20 of 20 pins)
 	$(call expect_gating_fault,first_touch_read,engine syndrome RF rclk: clock edges in cycles without a specified access on 16 of 16 pins)
+	$(call expect_gating_fault,front_enable_on,engine front gate GCLK: clock edges in cycles in which the specification shuts the gate on 4 of 4 gates)
 
 # Clock arrival at each memory macro's clock pin against the mean of its
 # partner registers, at the slow and the fast corner, on each level's netlist

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Counts the rising edges of every memory clock pin on the workload against
 the wrapper's enable, the macro's accesses and the accesses that the
-specification gives the macro, and gives each group's share of cycles with an
-edge."""
+specification gives the macro, and those of the engine's pipeline clock gates
+against the cycles in which the specification opens them, and gives each
+group's share of cycles with an edge."""
 
 import argparse
 import json
@@ -22,14 +23,19 @@ MODELS = ["models/fakeram_256x64.v", "models/fakeregfile_64x64.v",
 HARNESS = "tests/gating_check_tb.sv"
 REFERENCE = "gating_reference"
 
-# name, pattern, pins in each engine, pins at the top
+# name, pattern, pins in each engine, pins at the top, kind
 GROUPS = [
-    ("engine received RAM clk", r"u_engine[0-3]\.u_banks\.g_bank\[[0-4]\]\.u_received\.clk_monitor", 5, 0),
-    ("engine decision RAM clk", r"u_engine[0-3]\.u_banks\.g_bank\[[0-4]\]\.u_decision\.clk_monitor", 5, 0),
-    ("engine syndrome RF rclk", r"u_engine[0-3]\.u_column\.g_layer\[[0-3]\]\.u_syndrome\.rclk_monitor", 4, 0),
-    ("engine syndrome RF wclk", r"u_engine[0-3]\.u_column\.g_layer\[[0-3]\]\.u_syndrome\.wclk_monitor", 4, 0),
-    ("top staging RAM clk", r"u_dispatcher\.g_staging\[[0-4]\]\.u_ram\.clk_monitor", 0, 5),
-    ("top output RAM clk", r"u_collector\.g_output\[[0-3]\]\.u_ram\.clk_monitor", 0, 4),
+    ("engine received RAM clk", r"u_engine[0-3]\.u_banks\.g_bank\[[0-4]\]\.u_received\.clk_monitor", 5, 0, "macro"),
+    ("engine decision RAM clk", r"u_engine[0-3]\.u_banks\.g_bank\[[0-4]\]\.u_decision\.clk_monitor", 5, 0, "macro"),
+    ("engine syndrome RF rclk", r"u_engine[0-3]\.u_column\.g_layer\[[0-3]\]\.u_syndrome\.rclk_monitor", 4, 0, "macro"),
+    ("engine syndrome RF wclk", r"u_engine[0-3]\.u_column\.g_layer\[[0-3]\]\.u_syndrome\.wclk_monitor", 4, 0, "macro"),
+    ("top staging RAM clk", r"u_dispatcher\.g_staging\[[0-4]\]\.u_ram\.clk_monitor", 0, 5, "macro"),
+    ("top output RAM clk", r"u_collector\.g_output\[[0-3]\]\.u_ram\.clk_monitor", 0, 4, "macro"),
+    ("engine front gate GCLK", r"u_engine[0-3]\.u_gate_front\.gclk_monitor", 1, 0, "register"),
+    ("engine back gate GCLK", r"u_engine[0-3]\.u_gate_back\.gclk_monitor", 1, 0, "register"),
+    ("engine metric gate GCLK", r"u_engine[0-3]\.u_gate_metric\.gclk_monitor", 1, 0, "register"),
+    ("engine count gate GCLK", r"u_engine[0-3]\.u_gate_count\.gclk_monitor", 1, 0, "register"),
+    ("engine config gate GCLK", r"u_engine[0-3]\.u_gate_config\.gclk_monitor", 1, 0, "register"),
 ]
 
 COUNTS = ["cycles", "enabled", "accesses", "specified", "edges"]
@@ -44,7 +50,17 @@ FAULTS = {
     "extra": "clock edges in cycles without a specified access",
     "missed": "specified accesses without a clock edge",
 }
-PIN_LINE = re.compile(r"^GATING (\S+) cycles (\d+) enabled (\d+) accesses (\d+) specified (\d+) edges (\d+) "
+
+# a register gate has no access, so its monitor counts no lost or unused edge
+GATE_FAULTS = {
+    "spurious": FAULTS["spurious"],
+    "closed": FAULTS["closed"],
+    "stray": FAULTS["stray"],
+    "unknown": "cycles with an unknown enable, specified opening or pin",
+    "extra": "clock edges in cycles in which the specification shuts the gate",
+    "missed": "cycles in which the specification opens the gate without a clock edge",
+}
+PIN_LINE = re.compile(r"^GATING (\S+) (macro|register) cycles (\d+) enabled (\d+) accesses (\d+) specified (\d+) edges (\d+) "
                       r"steady (\d+) (\d+) (\d+)"
                       + "".join(rf" {name} (\d+) (-?\d+)" for name in FAULTS) + r"\s*$")
 
@@ -124,9 +140,10 @@ def parse(text, log):
         match = PIN_LINE.match(line)
         if not match:
             raise InputError(f"cannot read the monitor line '{line}' in {log}")
-        values = [int(value) for value in match.groups()[1:]]
+        values = [int(value) for value in match.groups()[2:]]
         counted = len(COUNTS + WINDOW)
         record = dict(zip(COUNTS + WINDOW, values[:counted]))
+        record["kind"] = match.group(2)
         for index, name in enumerate(FAULTS):
             record[name] = values[counted + 2 * index]
             record[f"first_{name}"] = values[counted + 1 + 2 * index]
@@ -188,34 +205,50 @@ def main():
     # pins by group
     grouped = {name: [] for name, *_ in GROUPS}
     for path in sorted(pins):
-        names = [name for name, pattern, *_ in GROUPS if re.search(rf"(^|\.){pattern}$", path)]
-        if len(names) != 1:
-            failures.append(f"the monitor {path} is of no memory group")
+        kinds = [(name, kind) for name, pattern, *_, kind in GROUPS if re.search(rf"(^|\.){pattern}$", path)]
+        if len(kinds) != 1:
+            failures.append(f"the monitor {path} is of no group")
             continue
-        grouped[names[0]].append(path)
+        name, kind = kinds[0]
+        if pins[path]["kind"] != kind:
+            failures.append(f"the monitor {path} reports a {pins[path]['kind']} pin in the {kind} group {name}")
+            continue
+        grouped[name].append(path)
 
     cycles = next(iter(pins.values()))["cycles"]
     steady = next(iter(pins.values()))["steady_cycles"]
     print(f"  {cycles} core cycles after the reset, of which {steady} in the bench's throughput window")
     print(f"  {'group':<24} {'pins':>4} {'specified':>9} {'accessed':>9} {'enabled':>8} {'edges':>7} {'window':>7}")
-    for name, _, engine_pins, top_pins in GROUPS:
+    for name, _, engine_pins, top_pins, kind in GROUPS:
+        macro = kind == "macro"
+        unit = "pins" if macro else "gates"
         expected = engine_pins * args.engines + top_pins
         members = [pins[path] for path in grouped[name]]
         total = {key: sum(pin[key] for pin in members) for key in COUNTS + WINDOW}
-        print(f"  {name:<24} {len(members):>4} {share(total['specified'], total['cycles']):>9} "
-              f"{share(total['accesses'], total['cycles']):>9} "
+        accessed = share(total["accesses"], total["cycles"]) if macro else "-"
+        print(f"  {name:<24} {len(members):>4} {share(total['specified'], total['cycles']):>9} {accessed:>9} "
               f"{share(total['enabled'], total['cycles']):>8} {share(total['edges'], total['cycles']):>7} "
               f"{share(total['steady_edges'], total['steady_cycles']):>7}")
         if len(members) != expected:
-            failures.append(f"{name}: {len(members)} pins monitored, {expected} expected")
-        idle = [path for path, pin in zip(grouped[name], members) if pin["accesses"] == 0 or pin["specified"] == 0]
-        if idle:
-            failures.append(f"{name}: {len(idle)} pins have no access in the run, such as {idle[0]}")
-        for fault, words in FAULTS.items():
+            failures.append(f"{name}: {len(members)} {unit} monitored, {expected} expected")
+        if macro:
+            idle = [path for path, pin in zip(grouped[name], members) if pin["accesses"] == 0 or pin["specified"] == 0]
+            if idle:
+                failures.append(f"{name}: {len(idle)} pins have no access in the run, such as {idle[0]}")
+        else:
+            idle = [path for path, pin in zip(grouped[name], members) if pin["specified"] == 0]
+            if idle:
+                failures.append(f"{name}: {len(idle)} gates are never opened by the specification in the run, "
+                                f"such as {idle[0]}")
+            counted = [path for path, pin in zip(grouped[name], members)
+                       if pin["accesses"] or pin["lost"] or pin["unused"]]
+            if counted:
+                failures.append(f"{name}: the monitor of {counted[0]} counts accesses of a register gate")
+        for fault, words in (FAULTS if macro else GATE_FAULTS).items():
             faulty = [(path, pin) for path, pin in zip(grouped[name], members) if pin[fault]]
             if faulty:
                 path, pin = faulty[0]
-                failures.append(f"{name}: {words} on {len(faulty)} of {len(members)} pins, "
+                failures.append(f"{name}: {words} on {len(faulty)} of {len(members)} {unit}, "
                                 f"{pin[fault]} at {path.rsplit('.', 1)[0]} from cycle {pin['first_' + fault]}")
 
     for failure in failures:

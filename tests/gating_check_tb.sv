@@ -8,8 +8,12 @@ endpackage
 // port and the access the macro's, both sampled at the rising edge of the
 // ungated clock. The specified access is worked out by the reference module
 // of the level from the conditions of the specification, never from the
-// enable net, so a gate that opens in other cycles disagrees with it.
-module gating_pin_monitor (
+// enable net, so a gate that opens in other cycles disagrees with it. With
+// MACRO low the monitor watches the output of a register clock gate instead,
+// which has no access of its own, so its access input is ignored.
+module gating_pin_monitor #(
+  parameter bit MACRO = 1'b1
+) (
   input logic clk,
   input logic enable,
   input logic access,
@@ -75,12 +79,12 @@ module gating_pin_monitor (
     bit edge_seen;
     edge_seen = rises_high != 0;
     if (counting_sample) begin
-      if ($isunknown({enable_sample, access_sample, specified_sample}) || pin_unknown) begin
+      if ($isunknown({enable_sample, MACRO ? access_sample : 1'b0, specified_sample}) || pin_unknown) begin
         unknown++;
         if (first_unknown < 0)
           first_unknown = cycles;
       end
-      if (access_sample === 1'b1 && !edge_seen) begin
+      if (MACRO && access_sample === 1'b1 && !edge_seen) begin
         lost++;
         if (first_lost < 0)
           first_lost = cycles;
@@ -95,7 +99,7 @@ module gating_pin_monitor (
         if (first_closed < 0)
           first_closed = cycles;
       end
-      if (edge_seen && access_sample !== 1'b1) begin
+      if (MACRO && edge_seen && access_sample !== 1'b1) begin
         unused++;
         if (first_unused < 0)
           first_unused = cycles;
@@ -116,7 +120,7 @@ module gating_pin_monitor (
           first_missed = cycles;
       end
       enabled += enable_sample === 1'b1;
-      accesses += access_sample === 1'b1;
+      accesses += MACRO && access_sample === 1'b1;
       specified_cycles += specified_sample === 1'b1;
       edges += edge_seen;
       if (steady_sample) begin
@@ -132,8 +136,8 @@ module gating_pin_monitor (
   end
 
   final
-    $display("GATING %m cycles %0d enabled %0d accesses %0d specified %0d edges %0d steady %0d %0d %0d lost %0d %0d spurious %0d %0d closed %0d %0d unused %0d %0d stray %0d %0d unknown %0d %0d extra %0d %0d missed %0d %0d",
-             cycles, enabled, accesses, specified_cycles, edges, steady_cycles, steady_enabled, steady_edges,
+    $display("GATING %m %s cycles %0d enabled %0d accesses %0d specified %0d edges %0d steady %0d %0d %0d lost %0d %0d spurious %0d %0d closed %0d %0d unused %0d %0d stray %0d %0d unknown %0d %0d extra %0d %0d missed %0d %0d",
+             MACRO ? "macro" : "register", cycles, enabled, accesses, specified_cycles, edges, steady_cycles, steady_enabled, steady_edges,
              lost, first_lost, spurious, first_spurious, closed, first_closed, unused, first_unused,
              stray, first_stray, unknown, first_unknown, extra, first_extra, missed, first_missed);
 
@@ -166,13 +170,24 @@ module gating_engine_reference (
   input logic [3:0] read_pin,
   input logic [3:0] write_enable,
   input logic [3:0] write_access,
-  input logic [3:0] write_pin
+  input logic [3:0] write_pin,
+  input logic       front_enable,
+  input logic       front_pin,
+  input logic       back_enable,
+  input logic       back_pin,
+  input logic       metric_enable,
+  input logic       metric_pin,
+  input logic       count_enable,
+  input logic       count_pin,
+  input logic       config_enable,
+  input logic       config_pin
 );
 
-  // column stages C1 to C4
-  logic [4:1]       valid;
+  // column stages C1 to C7
+  logic [7:1]       valid;
   logic [4:1][4:0]  bank;
-  logic [4:1]       syndrome_pass;
+  logic [6:1]       syndrome_pass;
+  logic [7:1]       last_column;
   logic [4:3][63:0] decision_read;
   logic             syndrome_write;
   logic             flipped;
@@ -186,11 +201,12 @@ module gating_engine_reference (
       valid[1] <= issue;
       valid[2] <= valid[1] & ~cancel;
       valid[3] <= valid[2] & ~cancel;
-      valid[4] <= valid[3];
+      valid[7:4] <= valid[6:3];
       syndrome_write <= valid[4] & (syndrome_pass[4] | flipped);
     end
     bank <= {bank[3:1], issue_bank};
-    syndrome_pass <= {syndrome_pass[3:1], issue_syndrome_pass};
+    syndrome_pass <= {syndrome_pass[5:1], issue_syndrome_pass};
+    last_column <= {last_column[6:1], issue_column == 10'd575};
     decision_read <= {decision_read[3], read_decision};
   end
 
@@ -213,6 +229,81 @@ module gating_engine_reference (
 
   // the first touch, columns 0 to 15 of the syndrome pass, is not read
   assign syndrome_read = issue & ~(issue_syndrome_pass & (issue_column < 10'd16));
+
+  // Each register group takes an edge at the end of every stage whose
+  // results it holds, and every gate is open during the reset. A column holds
+  // C0 and C1 whatever the cancel, because a cancel takes effect at the end
+  // of the stage. The gates of the load and unload pin registers and entries
+  // are not monitored, since the specification gives them no cycles apart
+  // from their own enables and fixes no entry order.
+  logic front_open;
+  logic back_open;
+  logic metric_open;
+  logic count_open;
+  logic config_open;
+
+  // C1 to C3 and C4 to C7 groups
+  assign front_open = reset | issue | valid[1] | valid[2];
+  assign back_open = reset | (|valid[6:3]);
+
+  // metric planes and population counts of C3 to C5, counted from pass 2 on
+  assign metric_open = reset | (|(valid[5:3] & ~syndrome_pass[5:3]));
+
+  // pass counts accumulate in C6 and clear in C7 of column 575
+  assign count_open = reset | (valid[6] & ~syndrome_pass[6]) | (valid[7] & last_column[7]);
+
+  // configuration taken at the end of C0 of column 0 of a syndrome pass
+  assign config_open = reset | (issue & issue_syndrome_pass & (issue_column == 10'd0));
+
+  if (1) begin : u_gate_front
+    gating_pin_monitor #(.MACRO(1'b0)) gclk_monitor (
+      .clk      (clk),
+      .enable   (front_enable),
+      .access   (1'b0),
+      .specified(front_open),
+      .pin      (front_pin)
+    );
+  end
+
+  if (1) begin : u_gate_back
+    gating_pin_monitor #(.MACRO(1'b0)) gclk_monitor (
+      .clk      (clk),
+      .enable   (back_enable),
+      .access   (1'b0),
+      .specified(back_open),
+      .pin      (back_pin)
+    );
+  end
+
+  if (1) begin : u_gate_metric
+    gating_pin_monitor #(.MACRO(1'b0)) gclk_monitor (
+      .clk      (clk),
+      .enable   (metric_enable),
+      .access   (1'b0),
+      .specified(metric_open),
+      .pin      (metric_pin)
+    );
+  end
+
+  if (1) begin : u_gate_count
+    gating_pin_monitor #(.MACRO(1'b0)) gclk_monitor (
+      .clk      (clk),
+      .enable   (count_enable),
+      .access   (1'b0),
+      .specified(count_open),
+      .pin      (count_pin)
+    );
+  end
+
+  if (1) begin : u_gate_config
+    gating_pin_monitor #(.MACRO(1'b0)) gclk_monitor (
+      .clk      (clk),
+      .enable   (config_enable),
+      .access   (1'b0),
+      .specified(config_open),
+      .pin      (config_pin)
+    );
+  end
 
   if (1) begin : u_banks
     for (genvar b = 0; b < 5; b++) begin : g_bank
@@ -392,7 +483,17 @@ bind ldpc_engine gating_engine_reference gating_reference (
   .write_access   ({u_column.g_layer[3].u_syndrome.u_macro.wen_in, u_column.g_layer[2].u_syndrome.u_macro.wen_in,
                     u_column.g_layer[1].u_syndrome.u_macro.wen_in, u_column.g_layer[0].u_syndrome.u_macro.wen_in}),
   .write_pin      ({u_column.g_layer[3].u_syndrome.u_macro.wclk, u_column.g_layer[2].u_syndrome.u_macro.wclk,
-                    u_column.g_layer[1].u_syndrome.u_macro.wclk, u_column.g_layer[0].u_syndrome.u_macro.wclk})
+                    u_column.g_layer[1].u_syndrome.u_macro.wclk, u_column.g_layer[0].u_syndrome.u_macro.wclk}),
+  .front_enable   (u_gate_front.u_cell.ENA),
+  .front_pin      (u_gate_front.gated_clk),
+  .back_enable    (u_gate_back.u_cell.ENA),
+  .back_pin       (u_gate_back.gated_clk),
+  .metric_enable  (u_gate_metric.u_cell.ENA),
+  .metric_pin     (u_gate_metric.gated_clk),
+  .count_enable   (u_gate_count.u_cell.ENA),
+  .count_pin      (u_gate_count.gated_clk),
+  .config_enable  (u_gate_config.u_cell.ENA),
+  .config_pin     (u_gate_config.gated_clk)
 );
 
 bind ldpc_dispatcher gating_staging_reference gating_reference (
