@@ -10,6 +10,8 @@ include flow/eco/eco.mk
 include flow/ldpc_top/top_1200.mk
 include flow/grade_1200.mk
 include flow/grade_1200_lp.mk
+include flow/grade_1067_lp.mk
+include flow/levels_lp13.mk
 include flow/x2_layout.mk
 include flow/x2.mk
 include flow/handoff.mk
