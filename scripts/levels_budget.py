@@ -2,14 +2,17 @@
 """Static drop shares of the engine and the top.
 
 The top's levels check accepts the engine run that its configuration names
-if that run passed. This check also requires that the run judged the
-engine's drop against the share of the engine's limits file of the same
-release, and that the two shares fit in the rail's whole budget.
+if that run passed. This check also requires that the run is one of the
+same release's engine configuration, on its design file as it is now and
+at the core clock period of the top's design file, that it judged the
+engine's drop against the share of that release's engine limits file, and
+that the two shares fit in the rail's whole budget.
 
 Exits 1 on any failure and on input that cannot be read.
 """
 
 import argparse
+import hashlib
 import json
 import math
 import re
@@ -69,17 +72,24 @@ def engine_macro(config, path):
     return macros[0]["report"]
 
 
-def judged_limits(path):
-    """Status and limit of each drop item of the report's ir check."""
+def read_report(path):
     try:
         with open(path) as handle:
             report = json.load(handle)
-        checks = dict(report["checks"])
-        items = checks["ir"]["items"]
-        name = report["name"]
     except OSError as error:
         raise InputError(f"cannot read {path}: {error}")
-    except (ValueError, KeyError, TypeError) as error:
+    except ValueError as error:
+        raise InputError(f"{path} is not JSON: {error}")
+    if not isinstance(report, dict) or not isinstance(report.get("name"), str):
+        raise InputError(f"{path} is not a sign-off report with the run's name")
+    return report
+
+
+def judged_limits(report, path):
+    """Status and limit of each drop item of the report's ir check."""
+    try:
+        items = report["checks"]["ir"]["items"]
+    except (KeyError, TypeError) as error:
         raise InputError(f"{path} is not a sign-off report with an ir check: {error!r}")
     judged = []
     for item in items:
@@ -91,22 +101,89 @@ def judged_limits(path):
         judged.append((item["name"], item.get("status"), float(found.group(1))))
     if not judged:
         raise InputError(f"{path}: the ir check holds no drop item")
-    return name, judged
+    return judged
+
+
+def run_period(report):
+    """The core_clk period that the run's bench item clock/core_clk gives, or None."""
+    bench = report.get("checks", {}).get("bench", {})
+    items = bench.get("items", []) if isinstance(bench, dict) else []
+    for item in items:
+        if isinstance(item, dict) and item.get("name") == "clock/core_clk":
+            found = re.search(r"\bperiod_ns is ([0-9.]+)", str(item.get("text", "")))
+            return float(found.group(1)) if found else None
+    return None
+
+
+def design_period(path):
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+        clocks = [clock for clock in design["clocks"] if clock.get("port") == "core_clk"]
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        raise InputError(f"{path} is not a design file with clocks: {error!r}")
+    if len(clocks) != 1:
+        raise InputError(f"{path} has {len(clocks)} core_clk clocks, not one")
+    period = clocks[0].get("period_ns")
+    if isinstance(period, bool) or not isinstance(period, (int, float)) or period <= 0:
+        raise InputError(f"{path}: core_clk period_ns is {period!r}")
+    return float(period)
+
+
+def design_file(config, path):
+    if not isinstance(config.get("design"), str):
+        raise InputError(f"{path} names no design file")
+    return config["design"]
+
+
+def sha256(path):
+    try:
+        with open(path, "rb") as handle:
+            return hashlib.sha256(handle.read()).hexdigest()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
 
 
 def check(args):
     top, (top_file, top_share) = config_share(args.top_config)
     named = engine_macro(top, args.top_config)
-    _, (engine_file, engine_share) = config_share(args.engine_config)
-    engine_name = args.engine_config.rsplit("/", 1)[-1].removesuffix(".toml")
+    top_design = design_file(top, args.top_config)
+    top_period = design_period(top_design)
+    engine, (engine_file, engine_share) = config_share(args.engine_config)
+    engine_name = engine.get("name", args.engine_config.rsplit("/", 1)[-1].removesuffix(".toml"))
+    engine_design = design_file(engine, args.engine_config)
     path = args.report or named
     if path != named:
         print(f"reading {path} in place of {named}, which {args.top_config} names")
-    run, judged = judged_limits(path)
+    report = read_report(path)
+    run = report["name"]
+    judged = judged_limits(report, path)
 
     failures = []
-    if run != engine_name:
-        failures.append(f"{path} is a run of {run}, not of {engine_name}")
+    if run == engine_name:
+        print(f"PASS {path} is a run of {engine_name} ({args.engine_config})")
+    else:
+        failures.append(f"{path} is a run of {run}, not of {engine_name} ({args.engine_config})")
+    inputs = report.get("inputs")
+    digest = inputs.get(engine_design) if isinstance(inputs, dict) else None
+    if digest is None:
+        failures.append(f"{path} did not read {engine_design}, the design file of {args.engine_config}")
+    elif digest != sha256(engine_design):
+        failures.append(f"{path} is not a run of {engine_design} as it is now")
+    else:
+        print(f"PASS {path} read {engine_design} as it is now")
+    period = run_period(report)
+    if period is None:
+        failures.append(f"{path} gives no core_clk period (no bench item clock/core_clk with period_ns)")
+    else:
+        line = (f"{run} ran core_clk at {period:g} ns, and the top's design file {top_design} "
+                f"gives {top_period:g} ns")
+        if not math.isclose(period, top_period, abs_tol=1e-9):
+            failures.append(line)
+        else:
+            print(f"PASS {line}")
     for item, status, limit in judged:
         line = f"{run} {item} was judged against {limit:g}%, and the engine's share is {engine_share:g}% ({engine_file})"
         if not math.isclose(limit, engine_share, abs_tol=1e-9):
