@@ -1,34 +1,50 @@
 # hand-off views of both levels for the chip, one folder for each release
 # and in it a folder for each level with a manifest
 
-# Release 2.1 is the 1,200 MHz grade with gated memory clocks, and release
-# 2.0 the grade without them, each with an engine and a top of its own. The
-# top of release 1.2 is the metal change of the routed top of release 1.1,
-# and the engine is that of release 1.1 in both. Release 3.0 is the
-# two-engine derivative, a top of its own around release 2.1's engine. make
-# handoff builds the views of HANDOFF_RELEASE: those of 2.1 in build/handoff,
-# those of 3.0 in build/handoff_3_0, those of 2.0 in build/handoff_2_0, those
-# of 1.2 in build/handoff_1_2 and those of 1.1 in build/handoff_1_1.
-HANDOFF_RELEASES := 2.1 3.0 2.0 1.2 1.1
-HANDOFF_RELEASE ?= 2.1
+# Release 1.3 is the 1,067 MHz grade with gated memory clocks, laid out
+# at 937 ps on release 1.2's outlines. Release 2.1 is the 1,200 MHz grade
+# with gated memory clocks, and release 2.0 the grade without them. Each of
+# these has an engine and a top of its own. The top of release 1.2 is the
+# metal change of the routed top of release 1.1, and the engine is that of
+# release 1.1 in both. Release 3.0 is the two-engine derivative, a top of
+# its own around release 2.1's engine. make handoff builds the views of
+# HANDOFF_RELEASE in a folder of its own: those of 1.3 in build/handoff,
+# those of 2.1 in build/handoff_2_1, those of 3.0 in build/handoff_3_0,
+# those of 2.0 in build/handoff_2_0, those of 1.2 in build/handoff_1_2 and
+# those of 1.1 in build/handoff_1_1.
+HANDOFF_RELEASES := 1.3 2.1 3.0 2.0 1.2 1.1
+HANDOFF_RELEASE ?= 1.3
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
 endif
-HANDOFF_SUFFIX_2.1 :=
+
+# Release 1.3's build folders are named by its grade's make file, which
+# must be read before this one.
+ifeq ($(HANDOFF_RELEASE),1.3)
+ifeq ($(and $(LP13_ENGINE_BUILD),$(LP13_TOP_BUILD)),)
+$(error release 1.3's build folders are not set: flow/grade_1067_lp.mk must be included before flow/handoff.mk)
+endif
+endif
+
+HANDOFF_SUFFIX_1.3 :=
+HANDOFF_SUFFIX_2.1 := _2_1
 HANDOFF_SUFFIX_3.0 := _3_0
 HANDOFF_SUFFIX_2.0 := _2_0
 HANDOFF_SUFFIX_1.2 := _1_2
 HANDOFF_SUFFIX_1.1 := _1_1
+HANDOFF_ENGINE_BUILD_1.3 := $(LP13_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_2.1 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_3.0 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_2.0 := $(GRADE_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_1.2 := $(ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_1.1 := $(ENGINE_BUILD)
+HANDOFF_TOP_BUILD_1.3 := $(LP13_TOP_BUILD)
 HANDOFF_TOP_BUILD_2.1 := $(LP_TOP_BUILD)
 HANDOFF_TOP_BUILD_3.0 := $(X2_BUILD)
 HANDOFF_TOP_BUILD_2.0 := $(TOP_1200_BUILD)
 HANDOFF_TOP_BUILD_1.2 := $(ECO_BUILD)
 HANDOFF_TOP_BUILD_1.1 := $(TOP_BUILD)
+HANDOFF_ENGINE_RELEASE_1.3 := 1.3
 HANDOFF_ENGINE_RELEASE_2.1 := 2.1
 HANDOFF_ENGINE_RELEASE_3.0 := 2.1
 HANDOFF_ENGINE_RELEASE_2.0 := 2.0
@@ -51,8 +67,10 @@ HANDOFF_STA = sta -no_init -no_splash -exit
 # Release 2.1 takes the constraints of release 2.0, as its whole runs do.
 # Its own files (sdc/*_1200_lp*.sdc) add only the memory gates' latency
 # while the clocks are ideal, which a session on the routed layout leaves
-# out. Release 3.0's engine is release 2.1's, with its constraints, and its
-# top sessions read the derivative's sign-off constraints.
+# out. Release 1.3 takes the constraints of release 1.2 in the same way.
+# Release 3.0's engine is release 2.1's, with its constraints, and its top
+# sessions read the derivative's sign-off constraints.
+HANDOFF_ENGINE_SDC_func_1.3 := sdc/ldpc_engine_func.sdc
 HANDOFF_ENGINE_SDC_func_2.1 := sdc/ldpc_engine_1200_func.sdc
 HANDOFF_ENGINE_SDC_func_3.0 := sdc/ldpc_engine_1200_func.sdc
 HANDOFF_ENGINE_SDC_func_2.0 := sdc/ldpc_engine_1200_func.sdc
@@ -64,6 +82,8 @@ HANDOFF_ENGINE_COMMON_2.1 := $(HANDOFF_ENGINE_COMMON_2.0)
 HANDOFF_ENGINE_COMMON_3.0 := $(HANDOFF_ENGINE_COMMON_2.0)
 HANDOFF_ENGINE_COMMON_1.2 := $(ENGINE_FLOW_COMMON)
 HANDOFF_ENGINE_COMMON_1.1 := $(ENGINE_FLOW_COMMON)
+HANDOFF_ENGINE_COMMON_1.3 := $(HANDOFF_ENGINE_COMMON_1.2)
+HANDOFF_ENGINE_VIEWS_1.3 := $(LP13_ENGINE_BUILD)
 HANDOFF_ENGINE_VIEWS_2.1 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_VIEWS_3.0 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_VIEWS_2.0 := $(GRADE_ENGINE_BUILD)
@@ -74,6 +94,7 @@ HANDOFF_TOP_SDC_2.1 := $(HANDOFF_TOP_SDC_2.0)
 HANDOFF_TOP_SDC_3.0 := sdc/ldpc_top_x2.sdc sdc/grade_1200.tcl flow/ldpc_top/grade_stage.tcl
 HANDOFF_TOP_SDC_1.2 := $(TOP_SDC)
 HANDOFF_TOP_SDC_1.1 := $(TOP_SDC)
+HANDOFF_TOP_SDC_1.3 := $(HANDOFF_TOP_SDC_1.2) flow/ldpc_top/grade_stage.tcl
 HANDOFF_ENGINE_COMMON := $(HANDOFF_ENGINE_COMMON_$(HANDOFF_RELEASE))
 HANDOFF_ENGINE_VIEWS := $(HANDOFF_ENGINE_VIEWS_$(HANDOFF_RELEASE))
 HANDOFF_TOP_SDC := $(HANDOFF_TOP_SDC_$(HANDOFF_RELEASE))
@@ -83,21 +104,21 @@ handoff_engine_macros = $$(python3 scripts/memlist.py libs --kind $(1) $(HANDOFF
 HANDOFF_ENGINE_ENV = ENGINE_BUILD=$(HANDOFF_ENGINE_BUILD) ENGINE_SDC=$(HANDOFF_ENGINE_SDC_func_$(HANDOFF_RELEASE)) \
 	MACRO_LIBS="$(call handoff_engine_macros,lib)" MACRO_LEFS="$(call handoff_engine_macros,lef)"
 
-# A session on the top's layout. Releases 2.0, 2.1 and 3.0 run release
-# 1.x's script inside the grade's wrapper, which reads the release's own
-# constraints, the first of HANDOFF_TOP_SDC_<release>, in place of
-# sdc/ldpc_top.sdc.
+# A session on the top's layout. Releases 1.3, 2.0, 2.1 and 3.0 run
+# release 1.x's script inside the grade's wrapper, which reads the release's
+# own constraints, the first of HANDOFF_TOP_SDC_<release>, in place of
+# sdc/ldpc_top.sdc. For release 1.3 these are sdc/ldpc_top.sdc itself.
 # $(1): script, $(2): tool command
 handoff_top_session_1.2 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
 handoff_top_session_1.1 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
-GRADE_RELEASES := 2.0 2.1 3.0
+GRADE_RELEASES := 1.3 2.0 2.1 3.0
 $(foreach release,$(GRADE_RELEASES),$(eval handoff_top_session_$(release) = \
 	$$(call grade_view_env,$(release)) TOP_STAGE=$$(1) $$(2) flow/ldpc_top/grade_stage.tcl))
 # $(1): release
 grade_view_env = TOP_BUILD=$(HANDOFF_TOP_BUILD_$(1)) ENGINE_LEF=$(HANDOFF_ENGINE_BUILD_$(1))/ldpc_engine.lef \
 	ENGINE_LIB=$(HANDOFF_ENGINE_BUILD_$(1))/ldpc_engine_slow.lib TOP_SDC=$(firstword $(HANDOFF_TOP_SDC_$(1)))
 
-# The tops of releases 2.0, 2.1 and 3.0 are read as they stand in their
+# The tops of releases 1.3, 2.0, 2.1 and 3.0 are read as they stand in their
 # build folders and are never laid out again here, since their layouts come
 # from their own runs. A stamp of the layout's content brings the views up
 # to date when it changes. Release 1.x's tops are made by their own rules,
@@ -109,11 +130,13 @@ $(call grade_top_layout,$(1)): FORCE
 endef
 $(foreach release,$(GRADE_RELEASES),$(eval $(call grade_layout_stamp,$(HANDOFF_TOP_BUILD_$(release)))))
 
+HANDOFF_TOP_LAYOUT_1.3 := $(call grade_top_layout,$(LP13_TOP_BUILD))
 HANDOFF_TOP_LAYOUT_2.1 := $(call grade_top_layout,$(LP_TOP_BUILD))
 HANDOFF_TOP_LAYOUT_3.0 := $(call grade_top_layout,$(X2_BUILD))
 HANDOFF_TOP_LAYOUT_2.0 := $(call grade_top_layout,$(TOP_1200_BUILD))
 HANDOFF_TOP_LAYOUT_1.2 := $(ECO_BUILD)/final.odb
 HANDOFF_TOP_LAYOUT_1.1 := $(TOP_BUILD)/final.odb
+HANDOFF_TOP_GDS_1.3 := $(HANDOFF_TOP_LAYOUT_1.3)
 HANDOFF_TOP_GDS_2.1 := $(HANDOFF_TOP_LAYOUT_2.1)
 HANDOFF_TOP_GDS_3.0 := $(HANDOFF_TOP_LAYOUT_3.0)
 HANDOFF_TOP_GDS_2.0 := $(HANDOFF_TOP_LAYOUT_2.0)
@@ -141,16 +164,20 @@ handoff: $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 # The manifest fails on a view that is missing or empty, and is written
 # afresh each time, since the commit and the run table change without the
 # views. For release 2.0 it also fails where the run table names no whole
-# sign-off run of the level. For releases 1.2, 2.1 and 3.0 it names the
-# level's whole run folder and fails unless that run judged the layout as it
-# is now. Release 3.0's engine is judged by release 2.1's engine run, and its
+# sign-off run of the level. For every release but 1.1 it names the level's
+# whole run folder and fails unless that run judged the layout as it is
+# now. Release 3.0's engine is judged by release 2.1's engine run, and its
 # top by the runs of ldpc_top_x2 in the run table.
 # $(1): level, $(2): its build folder, $(3): release of its layout, $(4): its whole run
 HANDOFF_MANIFEST_FLAGS_2.0 := --require-run
+HANDOFF_SIGNOFF_ldpc_engine_1.3 = $(SIGNOFF_ENGINE_LP13_OUT)
+HANDOFF_SIGNOFF_ldpc_top_1.3 = $(SIGNOFF_TOP_LP13_OUT)
 HANDOFF_SIGNOFF_ldpc_engine_2.1 = $(SIGNOFF_ENGINE_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_top_2.1 = $(SIGNOFF_TOP_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_engine_3.0 = $(SIGNOFF_ENGINE_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_top_3.0 = $(SIGNOFF_X2_OUT)
+HANDOFF_SIGNOFF_ldpc_engine_2.0 = $(SIGNOFF_ENGINE_1200_OUT)
+HANDOFF_SIGNOFF_ldpc_top_2.0 = $(SIGNOFF_TOP_1200_OUT)
 HANDOFF_SIGNOFF_ldpc_engine_1.2 = $(SIGNOFF_ENGINE_OUT)
 HANDOFF_SIGNOFF_ldpc_top_1.2 = $(SIGNOFF_ECO_OUT)
 HANDOFF_RUN_LEVEL_ldpc_top_3.0 = ldpc_top_x2
@@ -169,7 +196,8 @@ $(HANDOFF_TOP)/manifest.txt: $(call handoff_views,ldpc_top) FORCE
 # handoff-verify holds the views of a rebuild to them byte for byte. The
 # views of one layout are the same bytes in every build, the GDS included,
 # since its headers carry a fixed date. A copy of the engine's views whose
-# GDS carries the date of the run must fail on that file alone.
+# GDS carries the date of the run must fail on that file alone, and for
+# release 3.0 the bad copies of the same-engine comparison must fail too.
 HANDOFF_RECORD = runs/handoff/$(HANDOFF_RELEASE)
 HANDOFF_FAULT = build/handoff_verify_fault/ldpc_engine
 .PHONY: handoff-record handoff-verify handoff-verify-fault
@@ -183,6 +211,7 @@ handoff-verify: handoff
 	python3 scripts/handoff_verify.py --manifest $(HANDOFF_RECORD)/ldpc_engine.txt $(HANDOFF_ENGINE) || status=1; \
 	python3 scripts/handoff_verify.py --manifest $(HANDOFF_RECORD)/ldpc_top.txt $(HANDOFF_TOP) || status=1; \
 	$(MAKE) --no-print-directory handoff-verify-fault || status=1; \
+	$(if $(HANDOFF_ENGINE_SAME),$(MAKE) --no-print-directory handoff-same-engine-fault || status=1;) \
 	exit $$status
 
 handoff-verify-fault:
@@ -276,25 +305,38 @@ endef
 
 # Release 3.0 carries release 2.1's engine unchanged, so each of its engine
 # views must be the same bytes as release 2.1's own, which must be built
-# first (make handoff) and which each view then depends on. A view that
-# differs is removed, so that it is checked again.
+# first (make handoff) and which each view then depends on. The mode SDCs
+# are compared in the same way, since their derate lines are written
+# sorted. A view that differs is removed, so that it is checked again.
 HANDOFF_ENGINE_SAME_3.0 := build/handoff$(HANDOFF_SUFFIX_2.1)/ldpc_engine
 HANDOFF_ENGINE_SAME := $(HANDOFF_ENGINE_SAME_$(HANDOFF_RELEASE))
 same_engine_source = $(if $(HANDOFF_ENGINE_SAME),$(HANDOFF_ENGINE_SAME)/$(1))
-define same_engine_view
-	@cmp $@ $(HANDOFF_ENGINE_SAME)/$(@F) \
-	  || { rm -f $@; echo "$@ is not the same bytes as release 2.1's $(HANDOFF_ENGINE_SAME)/$(@F)"; exit 1; }
-endef
-check_engine_view = $(if $(HANDOFF_ENGINE_SAME),$(same_engine_view))
+# $(1): view, $(2): release 2.1's view
+same_engine_bytes = cmp $(1) $(2) || { rm -f $(1); echo "$(1) is not the same bytes as release 2.1's $(2)"; exit 1; }
+check_engine_view = $(if $(HANDOFF_ENGINE_SAME),@$(call same_engine_bytes,$@,$(HANDOFF_ENGINE_SAME)/$(@F)))
 
-# The session that writes a mode SDC puts the memories' derate lines in an
-# order of its own each time, so the engine's mode SDCs must hold the same
-# lines as release 2.1's.
-define same_engine_lines
-	@cmp -s <(sort $@) <(sort $(HANDOFF_ENGINE_SAME)/$(@F)) \
-	  || { rm -f $@; echo "$@ does not hold the same lines as release 2.1's $(HANDOFF_ENGINE_SAME)/$(@F)"; exit 1; }
-endef
-check_engine_lines = $(if $(HANDOFF_ENGINE_SAME),$(same_engine_lines))
+# Two copies of release 2.1's functional SDC must fail the comparison and
+# be removed: one with the clock period changed in one byte, and one with
+# two of the memories' derate lines swapped, which holds the same lines.
+SAME_ENGINE_FAULT := build/handoff_same_engine_fault
+SAME_ENGINE_REFERENCE := $(HANDOFF_ENGINE_SAME_3.0)/ldpc_engine_func.sdc
+.PHONY: handoff-same-engine-fault
+handoff-same-engine-fault:
+	@rm -rf $(SAME_ENGINE_FAULT) && mkdir -p $(SAME_ENGINE_FAULT)/changed $(SAME_ENGINE_FAULT)/swapped
+	sed '/^create_clock -name core_clk /s/ -period \([0-9]*\)\.000 / -period \1.001 /' $(SAME_ENGINE_REFERENCE) \
+	  > $(SAME_ENGINE_FAULT)/changed/ldpc_engine_func.sdc
+	test "$$(cmp -l $(SAME_ENGINE_REFERENCE) $(SAME_ENGINE_FAULT)/changed/ldpc_engine_func.sdc | wc -l)" -eq 1
+	sed '/^set_timing_derate -cell_delay -early .*fakeram_256x64/{h;d}; /^set_timing_derate -cell_check -early .*fakeram_256x64/G' \
+	  $(SAME_ENGINE_REFERENCE) > $(SAME_ENGINE_FAULT)/swapped/ldpc_engine_func.sdc
+	! cmp -s $(SAME_ENGINE_REFERENCE) $(SAME_ENGINE_FAULT)/swapped/ldpc_engine_func.sdc
+	cmp -s <(sort $(SAME_ENGINE_REFERENCE)) <(sort $(SAME_ENGINE_FAULT)/swapped/ldpc_engine_func.sdc)
+	@for case in changed swapped; do \
+	  view=$(SAME_ENGINE_FAULT)/$$case/ldpc_engine_func.sdc; \
+	  ( $(call same_engine_bytes,$$view,$(SAME_ENGINE_REFERENCE)) ) > $(SAME_ENGINE_FAULT)/$$case.log 2>&1; \
+	  test $$? -eq 1 && test ! -e $$view \
+	    && grep -xF "$$view is not the same bytes as release 2.1's $(SAME_ENGINE_REFERENCE)" $(SAME_ENGINE_FAULT)/$$case.log \
+	    || { cat $(SAME_ENGINE_FAULT)/$$case.log; echo "the comparison did not fail and remove the $$case copy"; exit 1; }; \
+	done
 
 $(HANDOFF_ENGINE)/ldpc_engine.gds: $(HANDOFF_ENGINE_BUILD)/final.gds $(HANDOFF_SOURCES) $(call same_engine_source,ldpc_engine.gds)
 	$(copy_view)
@@ -379,7 +421,7 @@ $(HANDOFF_ENGINE)/ldpc_engine_$(1).sdc: $(HANDOFF_ENGINE_SDC_$(1)_$(HANDOFF_RELE
 	  VIEW_OUTPUT=$(HANDOFF_LOGS)/ldpc_engine_$(1)_written.sdc $$(HANDOFF_ENGINE_ENV) $$(HANDOFF_OPENROAD) flow/mode_sdc.tcl \
 	  > $(HANDOFF_LOGS)/ldpc_engine_$(1)_sdc.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/ldpc_engine_$(1)_sdc.log; exit 1; }
 	$$(call finish_mode_sdc,ldpc_engine,$(1),$$(call handoff_engine_macros,lib))
-	$$(check_engine_lines)
+	$$(check_engine_view)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_engine_sdc,$(mode))))
 
@@ -395,16 +437,18 @@ $(HANDOFF_TOP)/ldpc_top_%.sdc: $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_LAYOUT) flow/ldp
 # parasitics of the hand-off beside sign-off's own extraction
 # Sample nets of each level are compared at the slow and the fast corner,
 # with sign-off's files taken from its last whole run of the level, the
-# changed top's run for release 1.2, the grade's runs for releases 2.0 and
-# 2.1, and for release 3.0 release 2.1's engine run and the derivative's top
-# run. A run whose layout is not the one the views come from fails.
-# The comparison must first fail on a truncated SPEF.
+# changed top's run for release 1.2, the grade's runs for releases 1.3, 2.0
+# and 2.1, and for release 3.0 release 2.1's engine run and the
+# derivative's top run. A run whose layout is not the one the views come
+# from fails. The comparison must first fail on a truncated SPEF.
+SPEF_COMPARE_SIGNOFF_ENGINE_1.3 = $(SIGNOFF_ENGINE_LP13_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_2.1 = $(SIGNOFF_ENGINE_LP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_3.0 = $(SIGNOFF_ENGINE_LP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_2.0 = $(SIGNOFF_ENGINE_1200_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_1.2 = $(SIGNOFF_ENGINE_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_1.1 = $(SIGNOFF_ENGINE_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE = $(SPEF_COMPARE_SIGNOFF_ENGINE_$(HANDOFF_RELEASE))
+SPEF_COMPARE_SIGNOFF_TOP_1.3 = $(SIGNOFF_TOP_LP13_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_2.1 = $(SIGNOFF_TOP_LP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_3.0 = $(SIGNOFF_X2_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_2.0 = $(SIGNOFF_TOP_1200_OUT)/parasitics
