@@ -26,31 +26,43 @@ all: engine top
 # the engine target is the engine flow's own
 top: top-layout
 
-# Sign-off of the releases in use, rebuilt from the sources. Release 1.2
-# comes first: the engine, since the top reads its views and its run, then
-# the top of release 1.1, whose routed database the change starts from, then
-# the change and its run, then the own drop estimate of the changed top,
-# which takes the engines' currents from the engine's run and its cells'
-# power from the top's, and then the project's checks on both runs. Release
-# 2.1 follows in the same order, engine and top, whose floorplans read
-# release 1.x's, and then release 3.0's top around release 2.1's engine and
-# its run. Last, the hand-off views of releases 1.2, 2.1 and 3.0 are built
-# and compared byte for byte with their committed manifests. Every step
-# runs, and any failure fails the target. Release
-# 2.0 keeps its own target, signoff-1200, and the release 1.1 top its own
-# run, signoff-top-run.
+# Sign-off of the releases in use, rebuilt from the sources: release 1.3,
+# the gated design at the 1,067 MHz grade, then release 2.1, the gated
+# design at the 1,200 MHz grade, then release 3.0's top around release
+# 2.1's engine and its run. Each release's engine comes first, since its
+# top reads the engine's views and run, then the top, then the project's
+# checks on both runs. The floorplans of releases 1.3 and 2.1 read release
+# 1.x's, which make builds first. Last, the hand-off views of the three
+# releases are built and compared byte for byte with their committed
+# manifests, and every routed layout with its committed hash. Every step
+# runs, and any failure fails the target.
+#
+# The kept releases have targets of their own, each rebuilt from the
+# sources to the same routed layouts and run by the sign-off command with
+# its open drop row: signoff-1067 for release 1.2 (release 1.1's top and the
+# metal-only change on it), signoff-1200 for release 2.0.
 SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
 SIGNOFF_TOP_OUT = build/signoff/ldpc_top
 SIGNOFF_ECO_OUT = build/signoff/ldpc_top_eco
-.PHONY: signoff signoff-1067 signoff-1200 signoff-1200-lp layout-1200 signoff-engine-run signoff-top-run signoff-eco-run
+.PHONY: signoff signoff-1067 signoff-1200 signoff-1067-lp signoff-1200-lp layout-1200 signoff-engine-run signoff-top-run signoff-eco-run
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1067 || status=1; \
+	$(MAKE) --no-print-directory signoff-1067-lp || status=1; \
 	$(MAKE) --no-print-directory signoff-1200-lp || status=1; \
 	$(MAKE) --no-print-directory signoff-x2 || status=1; \
-	for release in 1.2 2.1 3.0; do \
+	for release in 1.3 2.1 3.0; do \
 	  $(MAKE) --no-print-directory handoff-verify HANDOFF_RELEASE=$$release || status=1; \
+	  $(MAKE) --no-print-directory layouts-verify LAYOUTS_RELEASE=$$release || status=1; \
 	done; \
+	exit $$status
+
+signoff-1067-lp: engine
+	@status=0; \
+	$(MAKE) --no-print-directory engine-1067-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-engine-1067-lp-run || status=1; \
+	$(MAKE) --no-print-directory top-1067-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-top-1067-lp-run || status=1; \
+	$(MAKE) --no-print-directory checks-1067-lp || status=1; \
 	exit $$status
 
 signoff-1067: engine
@@ -62,6 +74,8 @@ signoff-1067: engine
 	$(MAKE) --no-print-directory ir-eco ENGINE_IR=$(SIGNOFF_ENGINE_OUT)/ir ECO_POWER=$(SIGNOFF_ECO_OUT)/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory checks-eco CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_ECO_OUT) \
 	  CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v CHECK_TOP_DEF=$(ECO_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory handoff-verify HANDOFF_RELEASE=1.2 || status=1; \
+	$(MAKE) --no-print-directory layouts-verify LAYOUTS_RELEASE=1.2 || status=1; \
 	exit $$status
 
 signoff-1200: engine
@@ -72,6 +86,8 @@ signoff-1200: engine
 	$(MAKE) --no-print-directory signoff-top-1200-run || status=1; \
 	$(MAKE) --no-print-directory ir-top-1200 || status=1; \
 	$(MAKE) --no-print-directory checks-1200 || status=1; \
+	$(MAKE) --no-print-directory handoff-verify HANDOFF_RELEASE=2.0 || status=1; \
+	$(MAKE) --no-print-directory layouts-verify LAYOUTS_RELEASE=2.0 || status=1; \
 	exit $$status
 
 signoff-1200-lp: engine
@@ -82,6 +98,35 @@ signoff-1200-lp: engine
 	$(MAKE) --no-print-directory signoff-top-1200-lp-run || status=1; \
 	$(MAKE) --no-print-directory checks-1200-lp || status=1; \
 	exit $$status
+
+# Each release's routed layouts against the hashes in runs/layouts, which
+# make layouts-record writes from the build as it stands. A copy of the
+# list with one hash changed must fail.
+LAYOUTS_RELEASE ?= 1.3
+LAYOUTS_1.3 := $(LP13_ENGINE_BUILD)/final.def $(LP13_TOP_BUILD)/final.def
+LAYOUTS_2.1 := $(LP_ENGINE_BUILD)/final.def $(LP_TOP_BUILD)/final.def
+LAYOUTS_3.0 := $(LP_ENGINE_BUILD)/final.def $(X2_BUILD)/final.def
+LAYOUTS_2.0 := $(GRADE_ENGINE_BUILD)/final.def $(TOP_1200_BUILD)/final.def
+LAYOUTS_1.2 := $(ENGINE_BUILD)/final.def $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def
+LAYOUTS_LIST = runs/layouts/$(LAYOUTS_RELEASE).sha256
+.PHONY: layouts-record layouts-verify layouts-verify-fault
+layouts-record:
+	@test -n "$(LAYOUTS_$(LAYOUTS_RELEASE))" || { echo "no layouts of release $(LAYOUTS_RELEASE)"; exit 1; }
+	@mkdir -p runs/layouts
+	sha256sum $(LAYOUTS_$(LAYOUTS_RELEASE)) > $(LAYOUTS_LIST)
+
+layouts-verify:
+	@test -f $(LAYOUTS_LIST) || { echo "LAYOUTS FAIL: no $(LAYOUTS_LIST)"; exit 1; }
+	@test "$$(awk '{ print $$2 }' $(LAYOUTS_LIST))" = "$$(printf '%s\n' $(LAYOUTS_$(LAYOUTS_RELEASE)))" \
+	  || { echo "LAYOUTS FAIL: $(LAYOUTS_LIST) does not list the layouts of release $(LAYOUTS_RELEASE)"; exit 1; }
+	sha256sum --check --strict $(LAYOUTS_LIST) || { echo "LAYOUTS FAIL: release $(LAYOUTS_RELEASE)"; exit 1; }
+
+layouts-verify-fault:
+	@mkdir -p build/checks
+	sed -e '1s/^0/1/;t' -e '1s/^./0/' $(LAYOUTS_LIST) > build/checks/layouts_fault.sha256
+	sha256sum --check --strict build/checks/layouts_fault.sha256 > build/checks/layouts_fault.log 2>&1; \
+	  test $$? -ne 0 && grep -q "FAILED$$" build/checks/layouts_fault.log && grep "FAILED" build/checks/layouts_fault.log \
+	  || { cat build/checks/layouts_fault.log; echo "the layout hashes passed a changed list"; exit 1; }
 
 # release 2.0's layouts alone, which release 2.1 keeps as they are
 layout-1200: engine
@@ -119,7 +164,7 @@ cases:
 # failure fails the target.
 CI_BUILD ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model cases signoff-engine signoff-top signoff-eco signoff-1200 signoff-1200-lp signoff-x2 gating placed faults equiv early-engine \
+CI_STEPS := model cases signoff-engine signoff-top signoff-eco signoff-1200 signoff-1200-lp signoff-1067-lp signoff-x2 gating placed faults equiv early-engine \
 	early-top floorplan memlist decap
 CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -191,6 +236,12 @@ ci-signoff-1200: grade-source
 ci-signoff-1200-lp: lp-source
 	signoff run signoff/ldpc_engine_1200_lp.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_engine_1200_lp
 	signoff run signoff/ldpc_top_1200_lp.toml -j $(THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_top_1200_lp
+
+# Release 1.3's design files and configurations, on its own gated copy at
+# 937 ps.
+ci-signoff-1067-lp: source-1067-lp
+	signoff run signoff/ldpc_engine_lp.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_engine_lp
+	signoff run signoff/ldpc_top_lp.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_top_lp
 
 # Release 3.0's configuration, design files and bench at 833 ps on its own
 # patched copy, and the two-engine floorplan rules on their bad input.
