@@ -22,7 +22,7 @@ REGISTER = re.compile(r"(SDF|DFF)\w*_ASAP7_75t_(R|L|SL)$")
 ELSEWHERE = [
     ("pass turnaround, at most 584 cycles a pass", "the sign-off goal bench_pass_cycles of both levels"),
     ("static drop within 3% a rail", "the sign-off ir check at each level's locked share, 2.0% in the engine and 1.0% "
-     "at the top in releases 1.2 and 2.0, 0.65% and 2.35% in releases 2.1 and 3.0, with make ir-top-grade and "
+     "at the top in releases 1.2 and 2.0, 0.65% and 2.35% in releases 1.3, 2.1 and 3.0, with make ir-top-grade and "
      "make levels-budget"),
 ]
 

@@ -138,9 +138,11 @@ def configured_additions(path):
 
 def level_of(config):
     # a speed grade's configuration names its level with the grade and any
-    # variant, such as ldpc_top_1200 or ldpc_engine_1200_lp, and a
-    # derivative's with its engine count, such as ldpc_top_x2
-    level = re.sub(r"_(\d{4}(_[a-z]+)?|x\d)$", "", Path(config).name.split(".")[0])
+    # variant, such as ldpc_top_1200 or ldpc_engine_1200_lp, the gated
+    # variant of the first grade with the variant alone, such as
+    # ldpc_engine_lp, and a derivative's with its engine count, such as
+    # ldpc_top_x2
+    level = re.sub(r"_(\d{4}(_[a-z]+)?|lp|x\d)$", "", Path(config).name.split(".")[0])
     if level not in LEVEL_MACROS:
         raise InputError(f"{config} is the configuration of none of the levels {', '.join(LEVEL_MACROS)}")
     return level
