@@ -54,3 +54,4 @@ gating-check-x2-faults: x2-source
 	$(call expect_x2_gating_fault,load_ungated,engine received RAM clk: accesses without a clock edge on 10 of 10 pins)
 	$(call expect_x2_gating_fault,first_touch_read,engine syndrome RF rclk: clock edges in cycles without a specified access on 8 of 8 pins)
 	$(call expect_x2_gating_fault,front_enable_on,engine front gate GCLK: clock edges in cycles in which the specification shuts the gate on 2 of 2 gates)
+	$(call expect_x2_gating_fault,metric_syndrome_pass,engine metric gate GCLK: clock edges in cycles in which the specification shuts the gate on 2 of 2 gates)

@@ -308,8 +308,9 @@ spare-list-eco:
 # configuration clock gate of each engine against the cycles in which the
 # specification opens it. A copy with the RAM's gate tied open, one with the
 # received RAM's gate shut to its load writes, one whose register file reads
-# also in the first touch and one whose front group gate is held open must
-# each fail on that group.
+# also in the first touch, one whose front group gate is held open and one
+# whose metric gate also opens in C4 of the syndrome pass must each fail on
+# that group.
 GATING_SOURCE ?= build/ldpc_top_1200_lp/source
 GATING_BUILD = $(CHECKS_BUILD)/gating
 gating_check = python3 scripts/gating_check.py --simulator '$(SIM_RTL_RUN)' --source $(GATING_SOURCE) --work $(GATING_BUILD)/$(1)
@@ -327,6 +328,7 @@ gating-check-faults:
 	$(call expect_gating_fault,load_ungated,engine received RAM clk: accesses without a clock edge on 20 of 20 pins)
 	$(call expect_gating_fault,first_touch_read,engine syndrome RF rclk: clock edges in cycles without a specified access on 16 of 16 pins)
 	$(call expect_gating_fault,front_enable_on,engine front gate GCLK: clock edges in cycles in which the specification shuts the gate on 4 of 4 gates)
+	$(call expect_gating_fault,metric_syndrome_pass,engine metric gate GCLK: clock edges in cycles in which the specification shuts the gate on 4 of 4 gates)
 
 # Clock arrival at each memory macro's clock pin against the mean of its
 # partner registers, at the slow and the fast corner, on each level's netlist
