@@ -70,3 +70,8 @@ t38,ldpc_top,96d2d8b,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of sign
 e27,ldpc_engine,96d2d8b,signoff whole,+47.3,0,+14.2,0,0,2238.0,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 engine at 0.65%; same DEF and GDS and every figure equal to e23 (record c07)
 t39,ldpc_top,96d2d8b,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 top at 2.35%; levels on e27; same DEF and GDS and every figure equal to t33 (record c07)
 t40,ldpc_top_x2,96d2d8b,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF PASS of signoff/ldpc_top_x2.toml under --release: make signoff from a clean checkout; release 3.0 top at 2.35%; levels on e27; same DEF and GDS and every figure equal to t34 (record c07)
+e28a,ldpc_engine,32c8b4f,routed (flow),+64.2,0,+14.6,0,not run,,release 1.3 engine trial with release 2.1's stage wrappers (port budgets by stage) at density 0.62: 57.0% routed without spares; 2465 hold buffers of which 545 on scan-enable pins; not kept (record e28)
+e28b,ldpc_engine,32c8b4f,routed (flow),+62.2,0,+11.9,0,not run,,release 1.3 engine trial with the wrappers and release 2.1's density 0.60: 58.9% routed and a write gate 3.386 um from its pin; not kept (record e28)
+e28c,ldpc_engine,32c8b4f,routed (flow),+26.5,0,+12.9,0,not run,,release 1.3 engine trial with release 1.1's stages at density 0.60: 58.1% routed and the same gate 3.386 um away; not kept (record e28)
+e28,ldpc_engine,32c8b4f,signoff whole,+63.2,0,+13.2,0,0,2175.3,SIGNOFF PASS of signoff/ldpc_engine_lp.toml: release 1.3 engine at 937 ps; ir 0.46%/0.44% (at most 0.65); 26.3 mW on the workload without additions (estimate); 55.1% routed; placed check unmet on its forecasts (51.6% and 71.1% local) (record e28)
+t41,ldpc_top,32c8b4f,signoff whole,+92.8,0,+13.8,0,0,1370.2,SIGNOFF PASS of signoff/ldpc_top_lp.toml: release 1.3 top at 937 ps; levels on e28; ir 2.07%/2.07% (at most 2.35); block 117.2 mW on the workload without additions (estimate); faults 7 of 7 (record t41)

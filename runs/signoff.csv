@@ -50,6 +50,23 @@ ldpc_engine_1200_lp,setup_slack_ns,0.047257
 ldpc_engine_1200_lp,synth_cells,10682
 ldpc_engine_1200_lp,timed_endpoints,15797
 ldpc_engine_1200_lp,wire_length_um,187405
+ldpc_engine_lp,bench_codeword_interval_cycles,870.5
+ldpc_engine_lp,bench_codeword_latency_cycles,5097
+ldpc_engine_lp,bench_pass_cycles,580
+ldpc_engine_lp,bench_workload_end_ns,23342
+ldpc_engine_lp,bench_workload_start_ns,7028.9
+ldpc_engine_lp,cell_area_um2,2175.26
+ldpc_engine_lp,core_area_um2,13164.2
+ldpc_engine_lp,die_area_um2,13397.8
+ldpc_engine_lp,excepted_endpoints,0
+ldpc_engine_lp,exceptions,1
+ldpc_engine_lp,hold_slack_ns,0.013232
+ldpc_engine_lp,period_ns,0.937
+ldpc_engine_lp,power_mw,49.347
+ldpc_engine_lp,setup_slack_ns,0.063182
+ldpc_engine_lp,synth_cells,10690
+ldpc_engine_lp,timed_endpoints,15797
+ldpc_engine_lp,wire_length_um,188758
 ldpc_top,bench_codeword_interval_cycles,870.5
 ldpc_top,bench_codeword_latency_cycles,5097
 ldpc_top,bench_pass_cycles,580
@@ -122,6 +139,24 @@ ldpc_top_eco,setup_slack_ns,0.065605
 ldpc_top_eco,synth_cells,4948
 ldpc_top_eco,timed_endpoints,11652
 ldpc_top_eco,wire_length_um,166757
+ldpc_top_lp,bench_codeword_interval_cycles,870.5
+ldpc_top_lp,bench_codeword_latency_cycles,5097
+ldpc_top_lp,bench_pass_cycles,580
+ldpc_top_lp,bench_workload_end_ns,23342
+ldpc_top_lp,bench_workload_start_ns,7028.9
+ldpc_top_lp,cell_area_um2,1370.16
+ldpc_top_lp,core_area_um2,88249.8
+ldpc_top_lp,die_area_um2,89616.8
+ldpc_top_lp,excepted_endpoints,172
+ldpc_top_lp,exceptions,23
+ldpc_top_lp,hold_slack_ns,0.013767
+ldpc_top_lp,max_delays_ns,0.937
+ldpc_top_lp,period_ns,0.937
+ldpc_top_lp,power_mw,229.327
+ldpc_top_lp,setup_slack_ns,0.092782
+ldpc_top_lp,synth_cells,4939
+ldpc_top_lp,timed_endpoints,11670
+ldpc_top_lp,wire_length_um,160905
 ldpc_top_x2,bench_codeword_interval_cycles,1740.9
 ldpc_top_x2,bench_codeword_latency_cycles,5097
 ldpc_top_x2,bench_pass_cycles,580
