@@ -27,7 +27,10 @@ changes for the chip is given in section Release 1.2, what the 1,200 MHz
 grade of release 2.0 changes in section Release 2.0, what release 2.1,
 the same grade with its memory clocks gated, changes in section Release
 2.1, and what release 3.0, its derivative with two engines on a smaller
-die, changes in section Release 3.0.
+die, changes in section Release 3.0. Release 1.3 supersedes release 1.2 in
+the same controller. It is release 2.1's gated design laid out at 937 ps
+on release 1.2's outlines and pins, ``make handoff`` builds its views by
+default, and section Release 1.3 gives what it changes.
 
 Pins
 ====
@@ -1008,22 +1011,31 @@ macros have typical-corner views only, so every power and drop figure is an
 estimate. The requirements assume 3 mW for each 256x64 macro and 2 mW for
 each 64x64, 179 mW for the 65 macros of the block.
 
-Drop split of releases 2.1 and 3.0
-----------------------------------
+Drop split of the gated releases
+--------------------------------
 
 Memory clock gating cut the engine's drop to 0.51% on VDD and 0.49% on VSS,
 so releases 2.1 and 3.0 share the 3% as 0.65% in each engine and 2.35% at
-the top. Releases 1.2 and 2.0 keep 2.0% and 1.0%. The chip's own drop up to
+the top. Release 1.3, the same gated design at 937 ps, takes the same
+split. Releases 1.2 and 2.0 keep 2.0% and 1.0%. The chip's own drop up to
 the M9 straps stays outside the block's 3% in every release.
 
-.. list-table:: Static IR drop a rail, releases 2.1 and 3.0 (estimates)
+.. list-table:: Static IR drop a rail, releases 1.3, 2.1 and 3.0 (estimates)
    :header-rows: 1
    :widths: 24 12 64
 
    * - level
      - share
      - measured, VDD / VSS
-   * - engine
+   * - engine, release 1.3
+     - 0.65%
+     - 0.46% / 0.44% by the sign-off command (run e28)
+   * - four-engine top, release 1.3
+     - 2.35%
+     - 2.07% / 2.07% by the sign-off command at the engine nodes (run
+       t41); 0.33% / 0.34% by the project's estimate, and 0.71% / 0.70% at
+       the worst joint with the engine's drop (record t41)
+   * - engine, releases 2.1 and 3.0
      - 0.65%
      - 0.51% / 0.49% by the sign-off command (run e23)
    * - four-engine top, release 2.1
@@ -1038,8 +1050,8 @@ the M9 straps stays outside the block's 3% in every release.
        the worst joint with the engine's drop
    * - block
      - 3.0%
-     - 2.69% / 2.67% (release 2.1) and 2.65% / 2.40% (release 3.0) by the
-       command's two readings
+     - 2.52% / 2.51% (release 1.3), 2.69% / 2.67% (release 2.1) and
+       2.65% / 2.40% (release 3.0) by the command's two readings
 
 The sign-off analysis has a limit at the engines that the chip should know
 of. The command takes each placed engine as one node, joins it to the
@@ -1063,22 +1075,26 @@ up to at most 3%.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels of release 2.1 from the
-routed layouts, in ``build/handoff/ldpc_top/`` for the block and in
-``build/handoff/ldpc_engine/`` for timing the engines flat, from a clean
-checkout with the installed tools. ``make handoff HANDOFF_RELEASE=2.0``
-builds those of release 2.0 in ``build/handoff_2_0/``,
-``HANDOFF_RELEASE=1.2`` those of release 1.2 in ``build/handoff_1_2/``,
-and ``HANDOFF_RELEASE=1.1`` those of release 1.1, with the top from
-``build/ldpc_top``, in ``build/handoff_1_1/``. The rules are in
-``flow/handoff.mk``. None of the views is committed. A manifest in each
-folder names the release and the build folder of the level's layout, and
-lists every file with its size and the commit it was built from. It names
-the last whole sign-off run of that layout's release. For release 1.x it
-states where there is none, and for release 2.0 it fails. For release 2.1
-it also names the folder of each level's whole run in ``build/signoff``,
-with its verdict, and fails unless that run judged the level's DEF as it
-is now.
+``make handoff`` builds the views of both levels of release 1.3, the
+default, from the routed layouts, in ``build/handoff/ldpc_top/`` for the
+block and in ``build/handoff/ldpc_engine/`` for timing the engines flat,
+from a clean checkout with the installed tools. ``make handoff
+HANDOFF_RELEASE=2.1`` builds those of release 2.1 in
+``build/handoff_2_1/``, ``HANDOFF_RELEASE=3.0`` those of release 3.0 in
+``build/handoff_3_0/``, ``HANDOFF_RELEASE=2.0`` those of release 2.0 in
+``build/handoff_2_0/``, ``HANDOFF_RELEASE=1.2`` those of release 1.2 in
+``build/handoff_1_2/``, and ``HANDOFF_RELEASE=1.1`` those of release 1.1,
+with the top from ``build/ldpc_top``, in ``build/handoff_1_1/``. The rules
+are in ``flow/handoff.mk``. None of the views is committed. A manifest in
+each folder names the release and the build folder of the level's layout,
+and lists every file with its size, its SHA-256 and the commit it was
+built from. It names the last whole sign-off run of that layout's release
+in the run table. Where there is none it says so, and for release 2.0 it
+fails. For every release but 1.1 it also names the folder of each level's
+whole run in ``build/signoff``, with its verdict, and fails unless that
+run judged the level's DEF as it is now. The manifests of releases 1.2,
+1.3, 2.0, 2.1 and 3.0 are committed in ``runs/handoff``, and ``make
+handoff-verify`` holds a rebuild's views to them byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -1126,8 +1142,10 @@ figure of these notes that the views and the layout give. With
 table to ``build/integration_1_2/figures.txt``, in about 20 s after
 ``make handoff HANDOFF_RELEASE=1.2``. With ``HANDOFF_RELEASE=1.1`` it
 writes to ``build/integration_1_1/`` and with ``HANDOFF_RELEASE=2.0`` to
-``build/integration_2_0/``, and by default it reads the views of release
-2.1 and writes to ``build/integration/``. A hand-off folder built
+``build/integration_2_0/``, with ``HANDOFF_RELEASE=2.1`` to
+``build/integration_2_1/`` and with ``HANDOFF_RELEASE=3.0`` to
+``build/integration_3_0/``. By default it reads the views of release 1.3
+and writes to ``build/integration/``. A hand-off folder built
 elsewhere is read with ``INTEGRATION_HANDOFF`` set to the folder and
 ``INTEGRATION_DEF`` to the routed DEF of its top, and the figures go to
 ``build/integration_`` followed by the folder's name. The views are then
@@ -1294,6 +1312,392 @@ bits 1 and 0 and ``csr_wdata`` bits 31 to 16. The hand-off file writes each
 of them with its port alone and no resistor, and sign-off leaves them out.
 The engine's two files hold the same nets.
 
+Release 1.3
+===========
+
+Release 1.3 is release 2.1's design at the 1,067 MHz grade, for the
+controller of release 1.2, which it supersedes. Its RTL is release 2.1's,
+with the failure flag and the 81 memory clock gates, and both levels are
+laid out anew at 937 ps inside release 1.2's outlines, pins, macro places
+and grid. The function, every latency in ``core_clk`` cycles, the ports
+and the constraints are those of release 1.2. The engine of run e28 and
+the top of run t41 end SIGNOFF PASS under the drop split of section Drop
+split of the gated releases (specification, section Release 1.3).
+
+.. list-table:: What release 1.3 changes for the chip
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - item
+     - release 1.2
+     - release 1.3
+     - release 2.1
+   * - ``core_clk``, functional mode
+     - 937 ps
+     - 937 ps
+     - 833 ps
+   * - ``reg_clk``, and both clocks in shift
+     - 4.0 ns, 10 ns
+     - the same
+     - the same
+   * - LEF of the block and of the engine
+     - section Pins
+     - the same files byte for byte
+     - the same files byte for byte
+   * - SDC, both modes
+     - section Port timing
+     - the same periods, bounds, port budgets and commands, with other
+       reference flops for the budgets
+     - the period, bounds and budgets of 833 ps
+   * - Liberty
+     - section Timing models
+     - the arcs of release 1.3's layouts (section Timing models of
+       release 1.3)
+     - the arcs of release 2.1's layouts
+   * - netlist, SPEF and GDS
+     - the routed top of release 1.1 with the change of metal
+     - layouts of their own, with the 81 memory clock gates
+     - layouts of their own, with the 81 memory clock gates
+   * - ``core_clk`` insertion at the top's flops, slow corner, mean
+     - 315.9 ps
+     - 318.8 ps
+     - 324.2 ps
+   * - drop shares, engine and top
+     - 2.0% and 1.0%
+     - 0.65% and 2.35%
+     - 0.65% and 2.35%
+   * - power on the six-pass workload, typical corner (estimates)
+     - 276.4 mW
+     - 117.2 mW
+     - 131.7 mW
+
+The chip's constraints for the block are those of release 1.2, and it
+places the block where release 1.2 stands. The gates need nothing from the
+chip, as in release 2.1 (section Release 2.1). The timing models carry no
+arc of the gates, and the chip must time the block with the models of
+release 1.3 and not with those of release 1.2.
+
+Views of release 1.3
+--------------------
+
+``make handoff`` builds the views of release 1.3 in ``build/handoff`` from
+the layouts as they stand in ``build/ldpc_engine_lp`` and
+``build/ldpc_top_lp``. The top's timing models and mode SDCs are written
+under ``sdc/ldpc_top.sdc`` and the engine's functional SDC under
+``sdc/ldpc_engine_func.sdc``, the constraints of release 1.2, which the
+whole runs e28 and t41 read too. The flow's own files
+(``sdc/ldpc_top_lp.sdc``, ``sdc/ldpc_engine_lp_func.sdc``) add only the
+gates' lead of 70 ps while the clocks are ideal, which a session on the
+routed layout leaves out. Written with them, the top's slow model and both
+of its mode SDCs came out the same bytes, and the engine's functional SDC
+the same lines, and no written SDC holds a ``set_clock_latency`` (record
+h09). Each manifest names the level's run in the run table and the folder of
+its whole run in ``build/signoff`` with its verdict (e28 and t41, SIGNOFF
+PASS), and ``make handoff-verify HANDOFF_RELEASE=1.3`` holds a rebuild's
+views to the committed manifests in ``runs/handoff/1.3``.
+
+The views are set beside those of release 1.2 in ``build/handoff_1_2`` and
+of release 2.1 in ``build/handoff_2_1`` by ``scripts/handoff_lp_compare.py``,
+the script of ``make handoff-lp-compare``, run on each pair with both
+levels' whole runs. The figures of this section come from those two runs,
+from ``make integration-figures`` and from ``make handoff-spef-compare``,
+on the engine of run e28 and the top of run t41 (record h09).
+
+Abstracts and constraints of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both abstracts are the same files as those of release 1.2, 28,925 bytes for
+the engine and 48,927 bytes for the top, and therefore also those of
+releases 2.0 and 2.1. The block keeps the outline, the 275 signal pins of
+section Pins with their layers and spans, the supply pins and the
+obstructions, and the routed DEF places every pin where the abstract does.
+The main grid is that of section Power.
+
+The mode SDCs of both levels hold the same periods, the same ten bounds of
+937 ps at the top, the same port delays (540 and 544 at the top, 350 and
+352 in the engine, in the functional and shift modes) and the same other
+commands as release 1.2's. Only the reference flops of the budgets differ,
+since the layout picks the flop nearest the mean clock arrival. Against
+release 2.1, ``core_clk`` and the ten bounds take 937 ps in place of
+833 ps, the 46 functional delays of ``scan_in`` and ``scan_out`` bits 22
+to 0 take 187.4 ps in place of 166.6 ps, and the engine's 175 functional
+maximum delays take 468.5 ps in place of 416.5 ps.
+
+.. list-table:: Reference flops of the budgets, release 1.3, arrival in ps
+   :header-rows: 1
+   :widths: 16 42 14 14 14
+
+   * - clock
+     - flop
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - ``u_collector.g_entry[1].last``
+     - 318.5
+     - 237.5
+     - 191.6
+   * - ``reg_clk``
+     - ``u_registers.passes[11]``
+     - 325.6
+     - 240.8
+     - 192.2
+
+The ``core_clk`` reference lies within 0.3 ps of the mean arrival of the
+top's ``core_clk`` flops at every corner, and the ``reg_clk`` reference
+0.8 to 1.8 ps above that of the ``reg_clk`` flops. The engine's budgets
+count from ``u_column.c5_syndrome[59]``, in place of
+``u_load.g_entry[1].data[8]`` in release 1.2.
+
+Timing models of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The comparison reads every arc at zero slew and 10 fF of output
+capacitance in all and counts an arc as moved where it changes by 1 ps or
+more. Against release 1.2, 124 of the top's 127 setup arcs move at the slow
+corner, 124 of the 125 hold arcs, 125 of the 129 clocks to output and 124
+of the 129 earliest clocks to output. Against release 2.1 the counts are
+122, 122, 126 and 126. In the engine's models 99 of the 99 setup arcs move
+at the slow corner against both releases, and every clock to output
+against release 1.2. The engine's arcs lie inside the block, and the top's
+layout was closed with them.
+
+.. list-table:: Arcs of ldpc_top at the slow corner, release 1.2 (run t14), release 1.3 (run t41) and release 2.1 (run t22), in ps
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - ports
+     - arc
+     - 1.2
+     - 1.3
+     - 2.1
+   * - ``core_clk``
+     - shortest clock tree path
+     - 289.8
+     - 280.7
+     - 291.7
+   * -
+     - longest clock tree path
+     - 347.7
+     - 348.0
+     - 358.9
+   * - ``reg_clk``
+     - shortest clock tree path
+     - 297.7
+     - 312.8
+     - 314.0
+   * -
+     - longest clock tree path
+     - 319.4
+     - 335.6
+     - 336.2
+   * - ``rd_data``
+     - setup
+     - −93.7
+     - −73.8
+     - −82.9
+   * - ``rd_ready``
+     - clock to output
+     - 630.3
+     - 646.3
+     - 603.5
+   * - ``cd_ready``
+     - setup
+     - −20.9
+     - −60.8
+     - −117.9
+   * -
+     - hold
+     - 204.1
+     - 260.5
+     - 267.3
+   * - ``cd_data``
+     - clock to output
+     - 548.0
+     - 563.9
+     - 503.5
+   * - ``cd_passes``
+     - clock to output
+     - 565.5
+     - 558.7
+     - 485.1
+   * - ``csr_addr``
+     - setup
+     - 420.8
+     - 425.0
+     - 461.2
+   * - ``csr_rdata``
+     - clock to output
+     - 525.0
+     - 565.7
+     - 581.4
+   * - ``csr_ack``
+     - clock to output
+     - 1,137.2
+     - 681.9
+     - 730.4
+   * - ``scan_in``, ``core_clk`` chains
+     - setup
+     - 133.2
+     - 184.9
+     - 152.6
+   * - ``scan_out``, ``core_clk`` chains
+     - clock to output
+     - 791.7
+     - 852.6
+     - 793.1
+
+Each figure is the worst arc of its port group, the largest but for the
+shortest clock tree path, which is the least. ``csr_ack`` comes 455.3 ps
+earlier than in release 1.2 at the slow corner. In releases 1.2, 2.0 and 2.1
+this arc was set by how each layout buffers the register domain's reset
+ahead of the port's NOR2 (section Release 2.0), and release 1.3's path was
+not traced. The arc stays within the 2 ns that the register port's budget
+leaves inside the block. The largest move of an engine arc against release
+1.2 is ``st_idle``'s clock to output, 81.0 ps later at the slow corner
+(372.3 to 453.3 ps), which the top synchronizes into the register domain.
+The engine's ``core_clk`` tree paths span 130.4 to 194.3 ps at the slow
+corner, against 143.4 to 195.8 ps in release 1.2 and 135.9 to 199.2 ps in
+release 2.1.
+
+Clock insertion of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table gives the insertion delay of each clock in release 1.3, timed as
+in section Insertion delay.
+
+.. list-table:: Insertion delay of release 1.3 in ps (mean, and least to greatest)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - sinks
+     - slow
+     - typical
+     - fast
+   * - top's ``core_clk`` flops
+     - 318.8 (304.8 to 335.4)
+     - 237.5 (224.1 to 248.8)
+     - 191.8 (178.8 to 201.5)
+   * - top's memories
+     - 305.7 (291.6 to 318.9)
+     - 227.4 (221.1 to 238.0)
+     - 183.5 (177.8 to 192.2)
+   * - ``reg_clk`` flops
+     - 324.8 (319.6 to 328.4)
+     - 239.5 (233.3 to 243.8)
+     - 190.4 (183.2 to 195.6)
+   * - engine clock pins
+     - 142.4 to 142.7
+     - 106.8 to 107.5
+     - 86.4 to 87.2
+   * - engine sinks through the engine's model, earliest early to latest
+       late
+     - 281.1 to 348.0
+     - 210.4 to 255.5
+     - 170.4 to 203.1
+
+The ``reg_clk`` flops' mean lies 6.0 ps above that of the top's
+``core_clk`` flops at the slow corner and 2.0 ps above at the typical
+corner, where the top flow aims for it to lie below, and 1.4 ps below at
+the fast corner. Run t41 passes setup and hold in both modes, and this was
+not followed further. The engine's model gives its ``core_clk`` pin
+4.20 fF, against 3.72 fF in release 1.2 and 7.41 fF in release 2.1, and
+flat timing puts the engine's first buffer 1.0 ps after the pin. Set
+against the same span timed flat, the engine sinks read through the model
+0.2 to 0.6 ps later at the slow corner, 0.1 to 0.4 ps at the typical corner
+and 0.2 ps at most at the fast corner. The top's model has clock tree
+paths of 280.7 to 348.0 ps for ``core_clk`` and 312.8 to 335.6 ps for
+``reg_clk`` at zero slew and the slow corner, which hold the flat arrivals
+of the top's own flops at every corner.
+
+Models against flat timing of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make integration-figures`` sets the models of release 1.3 beside flat
+timing of its layouts, with each output's tables read at 10 fF beyond its
+pin's capacitance, and passes its bad input first. Every arc of the views
+lies within 1% of flat timing. Every setup and hold arc of the top agrees
+with flat timing with the derate within 0.2%, and every one of the
+engine's within 0.5%, the largest a ``cfg_first_threshold`` setup of
+−10.3 ps at the slow corner that agrees to 0.05 ps. Every clock-to-output
+arc of both levels, latest and earliest, agrees with flat timing without
+the derate within 0.2%. The fast ``scan_in`` setup, which releases 2.1 and
+3.0 list as a miss over 1%, reads 59.3 ps in the model and in flat timing.
+
+Power of release 1.3
+^^^^^^^^^^^^^^^^^^^^
+
+The table gives each level's power on the six-pass workload at the typical
+corner from the table of instance power of its whole run
+(``scripts/power_groups.py``), which leaves out the power that the drop
+analyses add to the memories. The runs' own totals include it, 49.35 mW in
+run e28 and 229.33 mW in run t41 with the engines. The memory macros have
+typical-corner views only, so every figure is an estimate.
+
+.. list-table:: Power of releases 1.2 (runs e09, t14), 1.3 (runs e28, t41) and 2.1 (runs e23, t33), mW (estimates)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - group
+     - engine 1.2
+     - engine 1.3
+     - engine 2.1
+     - top's own 1.2
+     - top's own 1.3
+     - top's own 2.1
+   * - memories
+     - 53.95
+     - 19.37
+     - 21.52
+     - 27.30
+     - 7.34
+     - 8.11
+   * - clock network and gates
+     - 1.58
+     - 1.39
+     - 1.55
+     - 1.37
+     - 1.28
+     - 1.41
+   * - registers
+     - 3.11
+     - 3.13
+     - 3.51
+     - 1.70
+     - 1.71
+     - 1.94
+   * - logic
+     - 2.48
+     - 2.44
+     - 3.02
+     - 1.55
+     - 1.60
+     - 1.82
+   * - level
+     - 61.12
+     - 26.33
+     - 29.60
+     - 31.93
+     - 11.93
+     - 13.29
+
+The block draws 117.24 mW in release 1.3, the top's own 11.93 mW and four
+engines of 26.33 mW, against 276.42 mW in release 1.2 for the same workload
+of 23,485 ns, 57.6% less. The memories draw 64.1% less in the engine and
+73.1% less in the top, and the rest of each level changes by 0.2 mW at
+most. Against release 2.1 the block draws 11.0% less at the longer
+period, and the energy of the workload is about the same, 2,753 nJ against
+2,751 nJ. The drop analyses keep every memory at the requirements' power.
+The engine's drop reads 0.46% on VDD and 0.44% on VSS (run e28), and the
+sign-off command reads the top's at 2.07% on both rails at the engine
+nodes (run t41), each within its share.
+
+``make handoff-spef-compare`` sets the hand-off SPEF beside the extraction
+of each level's whole run as section Parasitics describes. The sums over
+the nets differ by −1.2% in resistance and +7.3% in capacitance at the top
+(10,183 nets) and by −1.5% and +5.6% in the engine (15,519 nets), and the
+top's hand-off file again holds the 18 unread inputs alone.
+
 Release 3.0
 ===========
 
@@ -1305,7 +1709,7 @@ of 321.84 by 160.92 um. The function, every latency of one codeword in
 release 2.1. The codeword interval doubles to 1,740.9 cycles for six-pass
 codewords, 2.82 GB/s, and the scan ports narrow to 16 bits. Its top ends
 SIGNOFF PASS (run t34), with the engine of run e23, under the drop split
-of section Drop split of releases 2.1 and 3.0 (specification, section
+of section Drop split of the gated releases (specification, section
 Two-engine derivative).
 
 .. list-table:: What release 3.0 changes for the chip
@@ -1444,8 +1848,8 @@ each engine holds 18 of them and the top 9, 81 in the block. The function,
 every latency in ``core_clk`` cycles, the 833 ps period and the ports are
 those of release 2.0. Both levels are laid out again inside release 2.0's
 outlines, pins and memory places: the engine of run e16 and the top of run
-t22, both signed off under the drop split of section Drop split of releases
-2.1 and 3.0 (runs e23 and t33; specification, section Memory clock
+t22, both signed off under the drop split of section Drop split of the
+gated releases (runs e23 and t33; specification, section Memory clock
 gating).
 
 .. list-table:: What release 2.1 changes for the chip
@@ -1490,24 +1894,25 @@ those of release 2.0.
 Views of release 2.1
 --------------------
 
-``make handoff`` builds the views of release 2.1 in ``build/handoff`` from
-the layouts as they stand in ``build/ldpc_engine_1200_lp`` and
-``build/ldpc_top_1200_lp``. The top's timing models and mode SDCs are
-written under ``sdc/ldpc_top_1200.sdc`` and the engine's functional SDC
-under ``sdc/ldpc_engine_1200_func.sdc``, the constraints of release 2.0,
-which the whole runs of release 2.1 read too. The variant's own files
-(``sdc/ldpc_top_1200_lp.sdc``, ``sdc/ldpc_engine_1200_lp_func.sdc``) add
-only a clock latency at the gates and the macro pins while the clocks are
-ideal, which a session on the routed layout leaves out. Written with them,
-the top's slow model and both of its mode SDCs came out the same bytes,
-and the engine's functional SDC the same lines (record h05). Each manifest
-names the level's run in the run table and the folder of its whole run in
-``build/signoff`` with its verdict (e23 and t33, SIGNOFF PASS), gives every
-view's SHA-256, and fails unless that run judged the level's DEF as it
-stands. Every GDS is written with a fixed date in its headers and the
-memories' derate lines of each mode SDC are sorted, so a rebuild gives the
-same bytes, which ``make handoff-verify`` checks against the committed
-manifests in ``runs/handoff/2.1`` (record c07).
+``make handoff HANDOFF_RELEASE=2.1`` builds the views of release 2.1 in
+``build/handoff_2_1`` from the layouts as they stand in
+``build/ldpc_engine_1200_lp`` and ``build/ldpc_top_1200_lp``. The top's
+timing models and mode SDCs are written under ``sdc/ldpc_top_1200.sdc`` and
+the engine's functional SDC under ``sdc/ldpc_engine_1200_func.sdc``, the
+constraints of release 2.0, which the whole runs of release 2.1 read too.
+The variant's own files (``sdc/ldpc_top_1200_lp.sdc``,
+``sdc/ldpc_engine_1200_lp_func.sdc``) add only a clock latency at the gates
+and the macro pins while the clocks are ideal, which a session on the routed
+layout leaves out. Written with them, the top's slow model and both of its
+mode SDCs came out the same bytes, and the engine's functional SDC the same
+lines (record h05). Each manifest names the level's run in the run table and
+the folder of its whole run in ``build/signoff`` with its verdict (e23 and
+t33, SIGNOFF PASS), gives every view's SHA-256, and fails unless that run
+judged the level's DEF as it stands. Every GDS is written with a fixed date
+in its headers and the memories' derate lines of each mode SDC are sorted,
+so a rebuild gives the same bytes, which ``make handoff-verify
+HANDOFF_RELEASE=2.1`` checks against the committed manifests in
+``runs/handoff/2.1`` (record c07).
 
 ``make handoff-lp-compare`` sets the views of both levels beside those of
 release 2.0 in ``build/handoff_2_0`` and writes
@@ -1516,8 +1921,9 @@ abstract differs from release 2.0's in any byte, and where a level's whole
 run is missing, not whole or not of the layout in its build folder. It
 must first fail on a copy of the engine's abstract with one byte changed.
 The figures below come from that target and from
-``make integration-figures``, on the engine of run e16 and the top of run
-t22, at commit 1e2b88e (record h05).
+``make integration-figures``, then run on release 2.1 as the default, on
+the engine of run e16 and the top of run t22, at commit 1e2b88e (record
+h05).
 
 Abstracts and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1772,18 +2178,18 @@ of the top's own flops at every corner.
 Models against flat timing of release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make integration-figures`` sets the models of release 2.1 beside flat
-timing of its layouts, with each output's tables read at 10 fF beyond its
-pin's capacitance. Every clock-to-output arc of both levels, latest and
-earliest, agrees with flat timing without the derate within 0.3%, and every
-setup and hold arc with flat timing with the derate within 0.6%, but for
-the top's ``scan_in`` setup at the fast corner, 54.8 ps against 55.4 ps
-(1.1%). That figure comes from the engine's clock entry: the lumped 7.41 fF
-slows the top's buffer that drives the engine's pin by 0.64 ps against the
-shielded wire seen flat, and the engine's capture clock arrives 0.67 ps
-later through the models. A Liberty pin cannot carry the wire otherwise,
-and the engine is used as released, so the figure stays listed as a miss of
-0.6 ps on a path with 882 ps of slack (record h06).
+``make integration-figures HANDOFF_RELEASE=2.1`` sets the models of release
+2.1 beside flat timing of its layouts, with each output's tables read at 10
+fF beyond its pin's capacitance. Every clock-to-output arc of both levels,
+latest and earliest, agrees with flat timing without the derate within 0.3%,
+and every setup and hold arc with flat timing with the derate within 0.6%,
+but for the top's ``scan_in`` setup at the fast corner, 54.8 ps against 55.4
+ps (1.1%). That figure comes from the engine's clock entry: the lumped 7.41
+fF slows the top's buffer that drives the engine's pin by 0.64 ps against
+the shielded wire seen flat, and the engine's capture clock arrives 0.67 ps
+later through the models. A Liberty pin cannot carry the wire otherwise, and
+the engine is used as released, so the figure stays listed as a miss of 0.6
+ps on a path with 882 ps of slack (record h06).
 
 Power of release 2.1
 ^^^^^^^^^^^^^^^^^^^^
@@ -1835,9 +2241,10 @@ engines of 29.60 mW, against 310.47 mW in release 2.0, 57.6% less for the
 same workload of 20,889 ns. The memories draw 64.4% less in the engine and
 73.5% less in the top, since each receives a clock edge only when it is
 accessed, and the rest of each level changes by less than 0.3 mW. The
-drop analyses keep every memory at the requirements' power, so the engine's
-drop reads 0.51% on VDD and 0.49% on VSS (run e16) and the sign-off
-command's reading of the top stays open at 2.18% on both rails (run t22),
+drop analyses keep every memory at the requirements' power. The engine's
+drop reads 0.51% on VDD and 0.49% on VSS within its share of 0.65% (run
+e23, e16's layout signed off again), and the sign-off command reads the
+top's at 2.18% on both rails at the engine nodes, within 2.35% (run t33),
 for the cause given in section Power of the specification.
 
 Release 2.0

@@ -18,9 +18,11 @@ every memory macro of grade 1200 with that macro's own access enable, again
 with the same function, ports, outlines and cycle latencies (see `Memory
 clock gating`_). Release 3.0 places two engines of release 2.1 around a new
 top on a smaller die, for a controller that needs about half the block's rate
-(see `Two-engine derivative`_). The ports, stream protocols and registers are
-specified in the interface specification, which also gives the outcome of
-every case where two requests meet.
+(see `Two-engine derivative`_). Release 1.3 lays out release 2.1's gated
+design at grade 1067 on the outlines, pins and macro places of release 1.2,
+which it supersedes (see `Release 1.3`_). The ports, stream protocols and
+registers are specified in the interface specification, which also gives
+the outcome of every case where two requests meet.
 
 .. contents::
    :local:
@@ -1317,7 +1319,7 @@ engines carries vertical top wires.
 
 The static IR-drop limit of 3% a rail is shared between the levels, since
 their drops add. In releases 1.2 and 2.0 the engine has 2.0% of it and the
-top 1.0%, and in releases 2.1 and 3.0 0.65% and 2.35% (`Drop split by
+top 1.0%, and in releases 1.3, 2.1 and 3.0 0.65% and 2.35% (`Drop split by
 release`_). The engine's own
 analysis is fed at the 252 points of each net where the M7 straps cross its M6
 pins, not along the whole pin, so the drop along M6 between joints is counted.
@@ -1413,7 +1415,8 @@ from 68.6 mW to 29.6 mW and its drop to about a quarter of its share, so
 releases 2.1 and 3.0 take a split derived from the gated engine: 0.65% in
 the engine and 2.35% at the top, still 3.0% in all. The engine's share
 leaves it 0.14% above its measured 0.51%, and the top's 0.17% above the
-command's highest reading at its engine nodes, 2.18%. Releases 1.2 and 2.0
+command's highest reading at its engine nodes, 2.18%. Release 1.3, the
+gated design at grade 1067, takes the same split. Releases 1.2 and 2.0
 keep 2.0% and 1.0%, because their levels' readings by the command add up to
 more than 3%.
 
@@ -1433,6 +1436,12 @@ more than 3%.
      - 1.0%
      - 2.56% / 2.56% (t14)
      - 3.46% / 3.42%
+   * - 1.3
+     - 0.65%
+     - 0.46% / 0.44% (e28)
+     - 2.35%
+     - 2.07% / 2.07% (t41)
+     - 2.52% / 2.51%
    * - 2.0
      - 2.0%
      - 1.01% / 0.96% (e13)
@@ -1454,11 +1463,11 @@ more than 3%.
 
 The command's top reading follows the engine's power, about 0.042% a
 milliwatt in every top so far, and does not measure the top's grid at the
-joints. Two checks of the project therefore stand beside it in releases 2.1
-and 3.0. The top flow's estimate (``make ir-top-grade``) is judged on each
-rail against the top's share and, joint by joint with the engine's highest
-drop added, against 3%. A second check fails unless the engine run that
-each top's ``levels`` check reads was judged against the engine share of
+joints. Two checks of the project therefore stand beside it in releases
+1.3, 2.1 and 3.0. The top flow's estimate (``make ir-top-grade``) is judged
+on each rail against the top's share and, joint by joint with the engine's
+highest drop added, against 3%. A second check fails unless the engine run
+that each top's ``levels`` check reads was judged against the engine share of
 the same release, and the two shares add up to at most 3.0%. The engine is
 therefore signed off first and each top after it. The engine flow's own
 drop estimate, taken with the timer's vectorless activity, keeps its bound
@@ -1846,9 +1855,9 @@ Speed grades
 ============
 
 The block is built in two speed grades, which differ in the period of
-``core_clk`` alone. Grade 1067 (releases 1.0 to 1.2) runs ``core_clk`` at
-1,067 MHz (937 ps), half the 2,133 MT/s NAND bus rate. Grade 1200
-(release 2.0) runs it at 1,200 MHz (833 ps), half the 2,400 MT/s rate of
+``core_clk`` alone. Grade 1067 (releases 1.0 to 1.3) runs ``core_clk`` at
+1,067 MHz (937 ps), half the 2,133 MT/s NAND bus rate. Grade 1200 (releases
+2.0, 2.1 and 3.0) runs it at 1,200 MHz (833 ps), half the 2,400 MT/s rate of
 the next interface generation. Grade 1200 has the function of release 1.2,
 the failure flag included, and the same ports, pin sides, outlines, memory
 macros and routing layers. Every latency of this specification is counted in
@@ -2200,7 +2209,8 @@ the failure flag included, with the same ports, pins, outlines, macro places,
 routing layers and limits, and every latency in cycles. Its configurations
 and build folders carry the name of the variant, ``1200_lp``. Elsewhere in
 this specification a figure of grade 1200 is of release 2.0 unless release
-2.1 is named.
+2.1 is named. Release 1.3 takes the same gates to grade 1067, with
+configurations and build folders named ``lp`` (see `Release 1.3`_).
 
 Gates and enables
 -----------------
@@ -2507,20 +2517,20 @@ layout. Release 2.1 meets both, with 29.6 mW and 131.7 mW.
      - 131.7
 
 The drop analyses keep the requirements' figures of at least 3 mW for each
-256x64 and 2 mW for each 64x64 macro. Each level's power table of release 2.1
-raises every 256x64 by what the lowest of that level lacks of 3 mW in the
-level's own power run. The engine adds 2.236 mW, set by
+256x64 and 2 mW for each 64x64 macro. Each level's power table of release
+2.1 raises every 256x64 by what the lowest of that level lacks of 3 mW in
+the level's own power run. The engine adds 2.236 mW, set by
 ``u_banks.g_bank[3].u_received`` at 0.765 mW (run e16), and the top adds
 2.142 mW, set by ``u_dispatcher.g_staging[0].u_ram`` at 0.859 mW (run t20).
 The register files draw over 2 mW (the lowest 3.317 mW in run e16) and get
 nothing. ``make macro-power-grade`` holds both runs to these tables. With
-these additions the engine's drop is 0.51% on VDD and 0.49% on VSS (runs
-e16 and e23), within the engine's share of 0.65% (`Drop split by
-release`_). The sign-off command reads the top's drop as 2.18% on VDD and on
-VSS at the four engine nodes alone, for the cause given in `Power`_, within
-the top's 2.35% (run t33). The top flow's own estimate (``make
-ir-top-grade``), with each joint's current from the engine's run and the
-top's cells at the power of the top's run with every RAM at its floor,
+these additions the engine's drop is 0.51% on VDD and 0.49% on VSS in run
+e23, e16's layout signed off again, within the engine's share of 0.65%
+(`Drop split by release`_). The sign-off command reads the top's drop as
+2.18% on VDD and on VSS at the four engine nodes alone, for the cause given
+in `Power`_, within the top's 2.35% (run t33). The top flow's own estimate
+(``make ir-top-grade``), with each joint's current from the engine's run and
+the top's cells at the power of the top's run with every RAM at its floor,
 reads 0.36% and 0.34%, and at the worst joint 0.28% and 0.30%, or 0.79% on
 each rail with the engine's highest drop. The power tables of releases 1.2
 and 2.0 add nothing and stay as they were.
@@ -2598,6 +2608,98 @@ repair at global routing and at the engine's clock tree keeps a margin of 16
 ps, which is also the floor of the top's threshold-voltage hook. From release
 2.1 ``make signoff`` rebuilds and signs off releases 1.2 and 2.1 from one
 checkout, and release 2.0 keeps its own target, ``make signoff-1200``.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 2.1's gated design at grade 1067, for the controller
+of release 1.2, which it supersedes. Its source copy
+``build/ldpc_top_lp/source`` takes the patches of ``eco/failure_flag`` and
+``patches/memory_clock_gating`` and holds release 2.1's RTL and bench to
+the byte (``make source-1067-lp-compare``). Only its design file differs,
+by the period of 937 ps and the constraints. Both levels are laid out anew
+at 937 ps inside release 1.2's outlines, pins, macro places and grid. The
+stages are those of grade 1067's build from source, release 1.1's, with
+release 2.1's memory gate placement, gated clock-tree and global-route
+stages and hold margin. Release 2.1's stage wrappers are left out, as in
+release 1.1. The layout's constraints add the gates' lead of 70 ps to
+release 1.2's while the clocks are ideal (see `Enable timing`_), and
+sign-off reads release 1.2's own. The locked limits are those of grade
+1067 with the drop split of `Drop split by release`_.
+
+.. list-table:: Files of release 1.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 1.3
+   * - engine design file
+     - ``designs/ldpc_engine_lp.json``
+   * - top sources
+     - ``build/ldpc_top_lp/source``
+   * - layout constraints
+     - ``sdc/ldpc_engine_lp_func.sdc``, ``sdc/ldpc_top_lp.sdc``, each
+       reading release 1.2's and adding the gates' lead
+   * - sign-off constraints
+     - ``sdc/ldpc_engine_func.sdc``, ``sdc/ldpc_engine_shift.sdc``,
+       ``sdc/ldpc_top.sdc``
+   * - sign-off configurations
+     - ``signoff/ldpc_engine_lp.toml``, ``signoff/ldpc_top_lp.toml``
+   * - locked limits
+     - ``signoff/ldpc_engine_lp.limits.toml``,
+       ``signoff/ldpc_top_lp.limits.toml``
+   * - power tables
+     - ``signoff/ldpc_engine_lp.power.toml``,
+       ``signoff/ldpc_top_lp.power.toml``, each written from its level's
+       power run
+   * - flow
+     - ``flow/grade_1067_lp.mk``, with release 2.1's clock-tree and global
+       routing stages
+   * - builds
+     - ``build/ldpc_engine_lp``, ``build/ldpc_top_lp``
+   * - make targets
+     - ``engine-1067-lp``, ``top-1067-lp``, ``checks-1067-lp``,
+       ``signoff-1067-lp``
+
+.. list-table:: Whole runs of release 1.3
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - engine (run e28)
+     - top (run t41)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, ``levels`` on e28
+   * - setup slack, slow corner
+     - +63.2 ps (``u_column.c1_column[4]`` to ``u_column.c2_shift[16]``)
+     - +92.8 ps (``cd_ready`` to the output read pointer)
+   * - hold slack, fast corner
+     - +13.2 ps
+     - +13.8 ps
+   * - largest port register offset (at most 46.85 ps)
+     - 19.3 ps
+     - 10.9 ps
+   * - static IR drop, VDD / VSS
+     - 0.46% / 0.44% (at most 0.65%)
+     - 2.07% / 2.07% (at most 2.35%)
+   * - routed utilization without spares (56% within one point)
+     - 55.1%
+     -
+   * - mutants, all / control (at least 85% / 70%)
+     - 93.3% / 95%
+     - 96.7% / 95%
+   * - bench: pass, interval, six-pass latency (cycles)
+     - 580, 870.5, 5,097
+     - 580, 870.5, 5,097
+   * - workload power without the additions, typical corner (estimates)
+     - 26.3 mW
+     - 117.2 mW for the block
+
+The engine's placed check is unmet on two forecasts, a utilization of
+51.6% against 50.5% within one point and a local density of 71.1% against
+70% in one 10 um window. Both stay listed misses of release 1.3, and the
+routed check, which binds, passes (record e28).
 
 
 Two-engine derivative
@@ -3010,7 +3112,8 @@ Vectors and every other check of the bench are as before.
      - the same and ``patches/two_engines/0001-two-engines.patch`` (RTL),
        ``patches/two_engines/0002-bench-two-engines.patch`` (testbench)
    * - engine
-     - ``build/ldpc_engine_1200_lp``, run e16
+     - ``build/ldpc_engine_1200_lp``, run e23 (e16's layout, signed off
+       again at 0.65%)
      - the same views and run, unchanged
    * - top sources
      - ``build/ldpc_top_1200_lp/source``
@@ -3077,10 +3180,13 @@ Vectors and every other check of the bench are as before.
    * - ``handoff HANDOFF_RELEASE=3.0``
      - the views of release 3.0 in ``build/handoff_3_0``, the derivative's
        top beside release 2.1's engine views, each of which must be release
-       2.1's own to the byte, so release 2.1's hand-off is built first
+       2.1's own to the byte, so release 2.1's hand-off (``make handoff
+       HANDOFF_RELEASE=2.1``) is built first
 
-``make signoff`` signs off releases 1.2, 2.1 and 3.0 from one checkout, and
-``make handoff`` keeps release 2.1 as its default.
+``make signoff`` signs off releases 1.3, 2.1 and 3.0 from one checkout.
+``make handoff`` builds release 1.3 by default, in ``build/handoff``, and
+release 2.1's views, which release 3.0's are held to, in
+``build/handoff_2_1``.
 
 Checks of release 3.0
 ---------------------
@@ -3170,7 +3276,7 @@ alone against the earlier share of 1.0%, and every other figure of the two
 is equal. Power and drop rest on the memories' typical-only models and are
 estimates.
 
-.. list-table:: Figures of release 3.0 (runs t29, t34 and e16, ``make checks-x2``)
+.. list-table:: Figures of release 3.0 (runs t29, t34 and e23, ``make checks-x2``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -3307,15 +3413,30 @@ requirements assume (see `Power`_).
 Sign-off status
 ===============
 
-Releases 2.1 and 3.0 are signed off at every level under the drop split of
-`Drop split by release`_. The engine is signed off first, its whole run e23
-on ``signoff/ldpc_engine_1200_lp.toml`` judged against 0.65%, and each top
-after it, with its ``levels`` check on e23 and the project's check that
-e23 was judged against the engine's share of the same release. The runs
+Releases 1.3, 2.1 and 3.0 are signed off at every level under the drop
+split of `Drop split by release`_. In each of them the engine is signed off
+first and each top after it, with its ``levels`` check on the engine's run
+and the project's check that this run was judged against the engine's
+share of the same release. In releases 2.1 and 3.0 the engine's run is
+e23 on ``signoff/ldpc_engine_1200_lp.toml``, judged against 0.65%. The runs
 are on the layouts of runs e16, t22 and t29, and every figure but the drop
 limits is equal to theirs. ``make signoff`` repeated all three under the
 release bars from a clean checkout of commit 96d2d8b, runs e27, t39 and
 t40, with every figure, routed DEF and GDS unchanged (record c07).
+
+In release 1.3, grade 1067 with gated memory clocks, both levels are signed
+off on layouts of their own (see `Release 1.3`_). The engine's whole run
+e28 on ``signoff/ldpc_engine_lp.toml`` ended SIGNOFF PASS with 29 checks
+passed and five not applicable (frozen, antenna, levels, faults, record).
+The top's whole run t41 on ``signoff/ldpc_top_lp.toml`` ended SIGNOFF PASS
+with 30 checks passed, the ``levels`` check on e28 and the seven faults of
+the failure flag among them, and four not applicable (frozen, antenna,
+rebuilt, record). The command reads the top's drop as 2.07% on both rails
+at the four engine nodes alone, against 2.35%. The project's own checks of
+release 1.3 (``make checks-1067-lp``) passed on these layouts, each with
+its bad input, and the top flow's drop estimate reads 0.33% on VDD and
+0.34% on VSS, or 0.71% and 0.70% at the worst joint with the engine's drop
+(record t41). The engine's placed check stays unmet on its two forecasts.
 
 In release 3.0, the two-engine derivative, the engine is release 2.1's. The
 top's whole run t34 on ``signoff/ldpc_top_x2.toml`` ended SIGNOFF PASS with
@@ -3358,8 +3479,8 @@ and every other figure of the two is equal.
      - 29.3 ps
      - 17.9 ps
    * - static IR drop, VDD / VSS
-     - 0.51% / 0.49% (at most 0.65%)
-     - 2.18% / 2.18% (at most 2.35%)
+     - 0.51% / 0.49% (at most 0.65% in e23, 2.0% in e16)
+     - 2.18% / 2.18% (at most 2.35% in t33, 1.0% in t22)
    * - routed utilization without spares (56% within one point)
      - 56.5%
      -
