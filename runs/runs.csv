@@ -75,3 +75,14 @@ e28b,ldpc_engine,32c8b4f,routed (flow),+62.2,0,+11.9,0,not run,,release 1.3 engi
 e28c,ldpc_engine,32c8b4f,routed (flow),+26.5,0,+12.9,0,not run,,release 1.3 engine trial with release 1.1's stages at density 0.60: 58.1% routed and the same gate 3.386 um away; not kept (record e28)
 e28,ldpc_engine,32c8b4f,signoff whole,+63.2,0,+13.2,0,0,2175.3,SIGNOFF PASS of signoff/ldpc_engine_lp.toml: release 1.3 engine at 937 ps; ir 0.46%/0.44% (at most 0.65); 26.3 mW on the workload without additions (estimate); 55.1% routed; placed check unmet on its forecasts (51.6% and 71.1% local) (record e28)
 t41,ldpc_top,32c8b4f,signoff whole,+92.8,0,+13.8,0,0,1370.2,SIGNOFF PASS of signoff/ldpc_top_lp.toml: release 1.3 top at 937 ps; levels on e28; ir 2.07%/2.07% (at most 2.35); block 117.2 mW on the workload without additions (estimate); faults 7 of 7 (record t41)
+e29,ldpc_engine,07952ba,signoff whole,+63.2,0,+13.2,0,0,2175.3,SIGNOFF PASS of signoff/ldpc_engine_lp.toml under --release: make signoff of releases 1.3 2.1 and 3.0 from a clean checkout; release 1.3 engine; same DEF and GDS and every figure equal to e28 (record c08)
+t42,ldpc_top,07952ba,signoff whole,+92.8,0,+13.8,0,0,1370.2,SIGNOFF PASS of signoff/ldpc_top_lp.toml under --release: make signoff from a clean checkout; release 1.3 top; levels on e29; same DEF and GDS and every figure equal to t41 (record c08)
+e30,ldpc_engine,07952ba,signoff whole,+47.3,0,+14.2,0,0,2238.0,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 engine at 0.65%; same DEF and GDS and every figure equal to e23 (record c08)
+t43,ldpc_top,07952ba,signoff whole,+44.3,0,+12.2,0,0,1347.9,SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml under --release: make signoff from a clean checkout; release 2.1 top at 2.35%; levels on e30; same DEF and GDS and every figure equal to t33 (record c08)
+t44,ldpc_top_x2,07952ba,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF PASS of signoff/ldpc_top_x2.toml under --release: make signoff from a clean checkout; release 3.0 top at 2.35%; levels on e30; same DEF and GDS and every figure equal to t34; every hand-off view of releases 1.3 2.1 and 3.0 equal to its manifest (record c08)
+e31,ldpc_engine,07952ba,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff-1067 from a clean checkout (kept release 1.2); same DEF and GDS and every figure equal to the working build's (record c08)
+t45,ldpc_top,07952ba,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone (2.56%/2.56%): kept release 1.2 make signoff-1067 from a clean checkout; the row tried again; same DEFs and GDS; hand-off views equal to their manifests (record c08)
+e32,ldpc_engine,07952ba,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml under --release: make signoff-1200 from a clean checkout (kept release 2.0); same DEF as the working build's (record c08)
+t46,ldpc_top,07952ba,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone (2.87%/2.88%): kept release 2.0 make signoff-1200 from a clean checkout; the row tried again; same DEFs; its GDS not the first manifests' (written from the working build's GDS dated by its run), which were then written again from this checkout (record c08)
+e33,ldpc_engine,1082320,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml under --release: make signoff-1200 from a clean checkout with release 2.0's new manifests; same DEF and GDS and every figure equal to e32 (record c08)
+t47,ldpc_top,1082320,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone (2.87%/2.88%): kept release 2.0 make signoff-1200 from a clean checkout; same DEFs and GDS as t46 and the working build; every hand-off view equal to its manifest (record c08)
