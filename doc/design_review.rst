@@ -678,3 +678,103 @@ its record, the sums by rail (2.69% and 2.67% in release 2.1, 2.65% and
 2.40% in release 3.0), and the macro power under every drop figure, with
 each RAM raised to at least 3 mW and each register file at 3.317 mW or
 more.
+
+Release 1.3, release 2.1's gated design implemented at 937 ps on release
+1.2's outlines (specification, Drop split by release), had a review of its
+own. The reviewer read the requirements and the plan, mainly its section on
+release 1.3 with the sections on releases 2.1 and 3.0 and the drop budget,
+and recomputed the power, drop, utilization, enable lead and port budget
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 26 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - L1
+     - Release 1.2's levels read 0.90% and 2.56% by the command, 3.46% in
+       all, over 3% a rail under any split, so every ``make signoff`` that
+       includes release 1.2 ends open at its top, even once release 1.3
+       passes for the same controller.
+     - serious
+     - ``make signoff`` signs off the releases in use, 1.3, 2.1 and 3.0.
+       Release 1.2 is superseded and kept like release 2.0: ``make
+       signoff-1067`` and ``make signoff-1200`` rebuild them from a clean
+       checkout, release 1.2's metal-only change included, run the command
+       with their 'tool:' rows, and compare their hand-off views and routed
+       layouts with the committed manifests and hashes.
+     - the release record of release 1.3, with ``make signoff`` and the
+       kept releases' targets
+     - passed: ``make signoff`` from a clean checkout, SIGNOFF PASS at every
+       level of releases 1.3, 2.1 and 3.0 under ``--release``; ``make
+       signoff-1067`` and ``make signoff-1200`` rebuilt releases 1.2 and
+       2.0 to the same routed DEFs, each top failing on its 'tool:' row
+       alone (record c08)
+   * - L2
+     - A register file's two clock pins draw 3.70 mW before any access at
+       1,067 MHz, and release 2.1's 4.3 mW scaled to 937 ps is 3.82 mW,
+       against the plan's 3.0 mW.
+     - minor
+     - The plan gives about 3.8 mW; the engine's 49 to 50 mW for the drop
+       analysis holds.
+     - the macro power check of release 1.3, by its own table
+       (``make macro-power-grade POWER_ENGINE=ldpc_engine_lp
+       POWER_TOP=ldpc_top_lp`` in ``make checks-1067-lp``)
+     - passed: ``MACRO POWER PASS`` on e28 and t41, each gated RAM raised to
+       its 3 mW floor (2.302 mW added in the engine, 2.223 mW at the top);
+       the register files draw at least 2.965 mW on the workload, above
+       their 2 mW floor, and the engine 49.3 mW for the drop analysis
+       (record t41)
+   * - L3
+     - The drop budget section named e16 and t22, judged at 2.0% and 1.0%,
+       while the release 1.3 table named e23 and t33; a levels check of
+       release 3.0 read against e16 would fail the check that pairs the
+       shares.
+     - minor
+     - The drop budget names e23, t33 and t34 as the runs at the new split,
+       and every later levels check of releases 2.1 and 3.0 reads e23 or
+       its repeat; the specification and integration notes name them so.
+     - ``make levels-budget`` in the top checks of releases 2.1 and 3.0
+     - passed: ``make levels-budget`` of releases 2.1 and 3.0 reads e23 and
+       passes with the configuration, design file and period rules of L4
+   * - L4
+     - Releases 1.3 and 2.1 take the same shares, so release 1.3's top
+       reading release 2.1's engine run (833 ps, judged at 0.65%) passes
+       the check that pairs the levels.
+     - minor
+     - The check also requires the engine run to be a run of the engine
+       configuration given, on that configuration's design file as it is
+       now, at the core clock period of the top's design file.
+     - ``make levels-budget-lp13`` in release 1.3's top checks, and its bad
+       input ``tests/cases/levels_engine_report_2_1.json``, release 2.1's
+       engine report trimmed to what the check reads
+       (``make levels-budget-lp13-fault``)
+     - passed: release 1.3's top passes on e28 at 0.937 ns; the bad input
+       fails on its run name, design file and 0.833 ns (record t41)
+   * - L5
+     - Release 1.3 becomes the default of ``make handoff``, while the
+       section on release 3.0 kept release 2.1 as the default.
+     - minor
+     - Release 3.0's top views are built on request, always beside release
+       2.1's engine views, and release 1.3 is the default.
+     - the hand-off manifests of release 1.3 in ``runs/handoff/1.3`` and
+       ``make handoff-verify``
+     - passed: ``make handoff-verify HANDOFF_RELEASE=1.3`` equals
+       ``runs/handoff/1.3``, and release 3.0's engine views equal release
+       2.1's byte for byte
+   * - L6
+     - Release 1.2's top is a metal-only change of release 1.1's routed top
+       and adds, removes, moves or resizes no cell, so its stage settings
+       cannot build release 1.3's top from source.
+     - minor
+     - The stage settings are those of the 1,067 MHz grade's build from
+       source, release 1.1's; only the constraints and the floorplan, pin,
+       macro and grid definitions come from release 1.2.
+     - release 1.3's layout runs and their records
+     - passed: e28 and t41 SIGNOFF PASS on layouts built from source by
+       release 1.1's stages (records e28, t41)
