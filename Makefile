@@ -161,12 +161,15 @@ cases:
 # continuous integration
 # Each step runs in its own make call, with both levels built under
 # CI_BUILD, and its log goes to CI_BUILD/logs. All steps run, and any
-# failure fails the target.
+# failure fails the target. The steps run at a pinned eight threads, which
+# kept CI within its aim of 20 minutes (16.4 against 22.1 at four, record
+# c08).
 CI_BUILD ?= build/ci
+CI_THREADS ?= 8
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model cases signoff-engine signoff-top signoff-eco signoff-1200 signoff-1200-lp signoff-1067-lp signoff-x2 gating placed faults equiv early-engine \
 	early-top floorplan memlist decap
-CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top
+CI_LEVELS = ENGINE_BUILD=$(CI_BUILD)/ldpc_engine TOP_BUILD=$(CI_BUILD)/ldpc_top THREADS=$(CI_THREADS)
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 ci:
