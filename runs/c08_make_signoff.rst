@@ -120,8 +120,19 @@ Noticed
 CI
 --
 
-``.ci/run`` on a third clone of commit 6e0564f, whose later commits change
-only documents and run records, with only PATH and an empty HOME, passed 18
-steps in 19.3 minutes beside both clean runs (``build/ci/summary.txt``):
-release 1.3's lock and design checks took 12 s, and the gating check with
-its five bad inputs 119 s.
+``.ci/run``, each time on a new clone with only PATH and an empty HOME
+(``build/ci/summary.txt``):
+
+- commit 6e0564f, beside both clean runs: 18 steps passed in 19.3 minutes;
+  release 1.3's lock and design checks took 12 s, and the gating check
+  with its five bad inputs 119 s;
+- commit 533e7ee, on an otherwise idle machine: 18 steps passed in 22.1
+  minutes, over the aim of 20. Each sign-off step ran slower than in
+  record c07's idle run (``signoff-engine`` 267 s against 201 s,
+  ``signoff-eco`` 473 s against 380 s), and the gating step, with its two
+  new bad inputs and the register gates, took 123 s against 50 s;
+- ``make ci THREADS=8`` on commit 533e7ee: 16.4 minutes. CI now pins its
+  steps at eight threads (commit ef82639);
+- commit ef82639: 18 steps passed in 13.7 minutes.
+
+Later commits change only documents and run records.

@@ -9,8 +9,8 @@ data in arrival order, with its pass count and fail flag. The block is built
 in ASAP7 at 1,067 MHz, with a 250 MHz register clock, in two levels.
 `ldpc_engine` is hardened once and placed four times, and `ldpc_top` holds
 the shared logic around the four engines. Each engine contains 14 memory
-macros and the top nine, 65 in all, and synthesis gives 10,682 cells in the
-engine and 4,915 at the top (release 2.1, runs e16 and t22).
+macros and the top nine, 65 in all, and synthesis gives 10,690 cells in the
+engine and 4,939 at the top (release 1.3, runs e28 and t41).
 
 Release 1.3 is the 1,067 MHz grade in use. Release 2.1 runs the same
 function at 1,200 MHz for the 2,400 MT/s NAND interface, and release 3.0 is
@@ -153,7 +153,10 @@ the engine and holds it to its constraints and floorplan targets, proves
 the placed netlist equal to the RTL, runs the early sign-off on both levels,
 checks the memory list and the memories of both levels, and regenerates the
 decap table. `build/ci/summary.txt` gives each step's result and time.
-CI_SENTENCE
+CI pins its steps at eight threads. From a clean clone of commit ef82639,
+with only PATH in its environment and an empty HOME, it passed 18 steps in
+13.7 minutes on a machine of 15 cores, within its aim of 20 minutes; at
+four threads the same steps had taken 22.1 minutes (record c08).
 
 | target | action |
 |---|---|
