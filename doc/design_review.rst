@@ -172,8 +172,8 @@ runs are named as in the specification, section Verification.
      - serious
      - Each accepted ``rd_last`` yields exactly one ``cd_`` codeword in
        arrival order, with ``cd_fail`` set and ``cd_passes`` = 0 for a
-       framing error. The fragment of a codeword cut by a core reset is one
-       framing error.
+       framing error. The rest of a codeword cut by a core reset is framed
+       as a codeword of its own.
      - testbench runs ``framing`` (early, late and missing ``rd_last``) and
        ``core_reset`` (a codeword cut on ``rd_``)
      - passed, testbench of commit b2d6e6f

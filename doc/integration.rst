@@ -114,7 +114,8 @@ and 10 ps of hold uncertainty on each clock. ``core_clk`` is half the
 must receive the divided clock itself at its ``core_clk`` pin, and the
 sequencer and the buffer manager must time their side of ``rd_`` and ``cd_``
 against that same clock. Both clocks must run whenever either reset is
-asserted.
+asserted, and ``reg_clk`` must run at its rated frequency whenever
+``core_clk`` runs in functional operation.
 
 Insertion delay
 ---------------

@@ -233,7 +233,9 @@ Otherwise it is a framing error, is not decoded, and its ``cd_`` codeword is
    * - a codeword cut by a core reset
      - The beats taken before the reset are lost with no ``cd_`` codeword.
        After the reset the block starts a fresh codeword, so the rest of the
-       cut codeword, up to its ``rd_last``, is one framing error.
+       cut codeword, up to its ``rd_last``, is framed as a codeword of its
+       own. It is a framing error unless it is 576 beats with ``rd_last`` on
+       the last.
 
 
 Corrected data stream
@@ -421,7 +423,8 @@ the whole codeword.
 The four counters change together, at one edge of ``reg_clk`` for each
 delivered codeword, and only the register domain's reset clears them. They
 count a codeword when its ``cd_last`` is transferred and both domains are out
-of reset, within the windows given below.
+of reset, within the windows given below. They change, and STATUS[2] is set,
+within 5 ``reg_clk`` cycles of the ``cd_last`` transfer.
 
 
 Where requests meet
@@ -473,7 +476,9 @@ Statistics and status
        later reads only.
    * - STATUS read just after a write of CONFIG or FLIP_TARGET
      - STATUS[1] reads 1 until the register domain has seen the core take
-       the transfer, which takes a few cycles of each clock.
+       the transfer, and reads 0 from 9 ``reg_clk`` cycles after the last
+       write, or after either domain leaves reset, while neither domain is in
+       reset.
 
 Failure flag
 ------------
@@ -718,7 +723,7 @@ one beat. An edge with ``ul_ready`` high at which the engine has no word ready
 permits nothing later. The top takes every beat with ``ul_valid`` high. It
 raises ``ul_ready`` only for the engine that holds the oldest undelivered
 codeword, once it has reserved an output slot for the whole codeword, and only
-while the beats received from that engine plus the edges among the last five
+while the beats received from that engine plus the edges among the last three
 with ``ul_ready`` high stay below 512, so that every beat it has permitted
 belongs to that codeword.
 

@@ -756,8 +756,9 @@ The codeword latency is counted in ``core_clk`` cycles from the rising edge at
 which the last ``rd_`` beat of a codeword is transferred to the rising edge at
 which the first ``cd_`` beat of the same codeword is transferred. It is given
 for an isolated codeword with *P* passes, which meets an idle block (every
-engine idle, both output slots free), a configuration already taken, and
-``cd_ready`` held high. The table counts the edges of the design as built
+engine idle, both output slots free), a configuration already taken,
+``cd_ready`` held high, and no ``rd_`` beat of another codeword until its load
+is complete (edge 582). The table counts the edges of the design as built
 from the last ``rd_`` beat (edge 0). *S* is the edge that ends the C0 of
 column 575 in the last pass.
 
@@ -1056,8 +1057,9 @@ configuration register, which takes the reset values of CONFIG and
 FLIP_TARGET until the re-sent configuration arrives. Codewords held in the
 core are lost without a ``cd_`` delivery. A codeword being delivered on
 ``cd_`` is cut short without ``cd_last``. After the reset the dispatcher
-starts a fresh codeword, so the rest of a codeword cut by the reset forms one
-framing error. ``rd_ready`` stays low until the core has taken a configuration
+starts a fresh codeword, so the rest of a codeword cut by the reset, up to
+its ``rd_last``, is framed as a codeword of its own. It is a framing error
+unless it is 576 beats with ``rd_last`` on the last. ``rd_ready`` stays low until the core has taken a configuration
 sent after the reset, which takes at most 32 ``core_clk`` cycles from the end
 of the reset while the register domain is out of reset. The register domain
 keeps running. Its registers keep their values and STATUS shows the core
