@@ -29,7 +29,6 @@ endif
 # report the port interfaces; no stage swaps threshold voltages for 833 ps.
 # The top_1200 rules' default wrapper is the grade wrapper alone.
 LP13_TOP_VARS = TOP_1200_BUILD=$(LP13_TOP_BUILD) TOP_1200_PATCHES="$(LP13_PATCHES)" TOP_1200_PERIOD_NS=$(LP13_PERIOD_NS) \
-	TOP_1200_BENCH_TESTS=$(LP_BENCH_TESTS) \
 	TOP_1200_SDC=sdc/ldpc_top_lp.sdc TOP_1200_SDC_INCLUDES=sdc/ldpc_top.sdc \
 	TOP_1200_ENGINE_VIEWS=$(LP13_ENGINE_BUILD) TOP_SCRIPT_5_cts=clock_tree_lp TOP_SCRIPT_6_groute=global_route_lp \
 	TOP_1200_HOOK_6_groute=flow/ldpc_top/grade_ports.tcl \

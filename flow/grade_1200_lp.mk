@@ -5,14 +5,13 @@
 LP_SOURCE := build/ldpc_top_1200_lp/source
 LP_PATCHES := $(sort $(wildcard eco/failure_flag/*.patch)) $(sort $(wildcard eco/grade_1200/*.patch)) \
 	$(sort $(wildcard patches/memory_clock_gating/*.patch)) $(sort $(wildcard patches/load_buffer_and_status/*.patch))
-LP_BENCH_TESTS := patches/load_buffer_and_status/bench_tests.txt
 LP_ENGINE_BUILD := build/ldpc_engine_1200_lp
 LP_TOP_BUILD := build/ldpc_top_1200_lp
 
 # The grade top's rules serve the variant with the variables below, the
 # patched copy included, whose design file names the grade's period and the
 # variant's constraints.
-LP_TOP_VARS = TOP_1200_BUILD=$(LP_TOP_BUILD) TOP_1200_PATCHES="$(LP_PATCHES)" TOP_1200_BENCH_TESTS=$(LP_BENCH_TESTS) \
+LP_TOP_VARS = TOP_1200_BUILD=$(LP_TOP_BUILD) TOP_1200_PATCHES="$(LP_PATCHES)" \
 	TOP_1200_SDC=sdc/ldpc_top_1200_lp.sdc TOP_1200_SDC_INCLUDES="sdc/grade_1200.tcl sdc/ldpc_top_1200.sdc" \
 	TOP_1200_ENGINE_VIEWS=$(LP_ENGINE_BUILD) TOP_SCRIPT_5_cts=clock_tree_lp TOP_SCRIPT_6_groute=global_route_lp \
 	TOP_1200_HOOK_6_groute="flow/ldpc_top/grade_vt_lp.tcl flow/ldpc_top/grade_ports.tcl" \

@@ -8,7 +8,7 @@ X2_PATCHES := $(LP_PATCHES) $(sort $(wildcard patches/two_engines/*.patch))
 # The grade top's rules serve the derivative with the variables below.
 # Release 2.1's engine views stand as they are, and the remaining stages
 # are release 2.1's top stages.
-X2_TOP_VARS = TOP_1200_BUILD=$(X2_BUILD) TOP_1200_PATCHES="$(X2_PATCHES)" TOP_1200_BENCH_TESTS=$(LP_BENCH_TESTS) \
+X2_TOP_VARS = TOP_1200_BUILD=$(X2_BUILD) TOP_1200_PATCHES="$(X2_PATCHES)" \
 	TOP_1200_SDC=sdc/ldpc_top_x2_gates.sdc TOP_1200_SDC_INCLUDES="sdc/grade_1200.tcl sdc/ldpc_top_x2.sdc" \
 	TOP_1200_ENGINE_VIEWS=$(LP_ENGINE_BUILD) TOP_SCRIPT_1_floorplan=floorplan_x2 TOP_1200_HOOK_1_floorplan= \
 	TOP_1200_INPUT_1_floorplan=$(X2_BUILD)/synth.v TOP_SCRIPT_4_gpl=place_x2 TOP_SCRIPT_5_cts=clock_tree_x2 \

@@ -18,8 +18,6 @@ def main():
     parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
                         help="period and target of a clock port in the design file, in ns")
     parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints in the design file")
-    parser.add_argument("--bench-tests", action="append", default=[], metavar="FILE",
-                        help="bench runs to add to the design file, one line of plusargs each")
     parser.add_argument("patches", nargs="+", help="unified diffs against the project's root (a/ and b/ prefixes)")
     args = parser.parse_args()
 
@@ -61,18 +59,6 @@ def main():
 
     def moved(path):
         return str(source / path) if path.split("/", 1)[0] in ("rtl", "tb") else path
-
-    for listing in args.bench_tests:
-        try:
-            lines = [line.strip() for line in Path(listing).read_text().splitlines() if line.strip()]
-        except OSError as error:
-            sys.exit(f"ECO SOURCE FAIL: cannot read {listing}: {error}")
-        if not lines:
-            sys.exit(f"ECO SOURCE FAIL: {listing} lists no bench run")
-        for line in lines:
-            if not line.startswith("+") or line in design["bench"]["plusargs"]:
-                sys.exit(f"ECO SOURCE FAIL: {listing}: '{line}' is no new line of plusargs")
-            design["bench"]["plusargs"].append(line)
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]

@@ -24,10 +24,9 @@ TOP_1200_PATCHES := $(sort $(wildcard eco/failure_flag/*.patch)) $(sort $(wildca
 .PHONY: grade-source
 grade-source: $(TOP_1200_SOURCE)/design.json
 $(TOP_1200_SOURCE)/design.json: design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(TOP_1200_PATCHES) \
-	  $(TOP_1200_BENCH_TESTS) $(TOP_1200_SDC_INCLUDES) scripts/eco_source.py
+	  $(TOP_1200_SDC_INCLUDES) scripts/eco_source.py
 	python3 scripts/eco_source.py --design design.json --source $(TOP_1200_SOURCE) \
-	  --period core_clk=$(TOP_1200_PERIOD_NS) --sdc $(TOP_1200_SDC) \
-	  $(foreach listing,$(TOP_1200_BENCH_TESTS),--bench-tests $(listing)) $(TOP_1200_PATCHES)
+	  --period core_clk=$(TOP_1200_PERIOD_NS) --sdc $(TOP_1200_SDC) $(TOP_1200_PATCHES)
 
 # The engine's views of the grade. Release 1.x's views can stand in while
 # the grade's engine is not built:
