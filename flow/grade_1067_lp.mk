@@ -3,8 +3,9 @@
 # Release 2.1's RTL, with every memory macro clock gated, laid out anew at
 # 937 ps on release 1.2's outlines, pins, macro places and grid. The stages
 # are those of the grade's build from source (release 1.1's), with release
-# 2.1's memory gate placement, gated clock-tree stage, hold margin at global
-# route and enable lead while the clocks are ideal. Release 2.1's stage
+# 2.1's memory gate placement, scan order by buffer word, gated clock-tree
+# stage, hold margin at global route and enable lead while the clocks are
+# ideal. Release 2.1's stage
 # wrappers, whose port budgets follow each stage's parasitics, are left out
 # as in release 1.1. Build folders of its own.
 
@@ -51,11 +52,12 @@ source-1067-lp-compare: source-1067-lp lp-source
 LP13_ENGINE_VARS = ENGINE_BUILD=$(LP13_ENGINE_BUILD) ENGINE_DESIGN=designs/ldpc_engine_lp.json \
 	ENGINE_SDC=sdc/ldpc_engine_lp_func.sdc ENGINE_SDC_INCLUDES=sdc/ldpc_engine_func.sdc \
 	ENGINE_SCRIPT_1_floorplan=floorplan_kept ENGINE_EXTRA_1_floorplan=$(GRADE_ENGINE_OUTLINE) \
+	ENGINE_SCRIPT_6_stitch=scan_stitch_grouped ENGINE_EXTRA_6_stitch=flow/scan_stitch.tcl \
 	ENGINE_SCRIPT_8_cts=clock_tree_lp ENGINE_SCRIPT_9_groute=global_route_lp ENGINE_OUTLINE=$(GRADE_ENGINE_OUTLINE)
 
 # The placed check's utilization forecast (the routed target over release
 # 1.0's growth) and local density limit are unmet by the gated netlist on
-# this outline, 51.6% against 50.5% +-1 and 71.1% against 70% (record e28).
+# this outline, 52.1% against 50.5% +-1 and 70.8% against 70% (record e34).
 # Its report is kept and printed, and the routed check binds.
 LP13_PLACED_CHECK = $(LP13_ENGINE_BUILD)/reports/placed_check.txt
 .PHONY: engine-1067-lp place-engine-1067-lp placed-check-1067-lp classes-engine-1067-lp gates-engine-1067-lp

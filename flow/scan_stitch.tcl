@@ -42,6 +42,28 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band 1] [snake [lrange $strip $half end] $band 0]]
   set order [lmap flop $order {lindex $flop 0}]
 
+  # Flops behind one clock gate follow each other, so that the shift path
+  # crosses from one gated branch to another once a group, not at every
+  # flop, and needs no hold buffers for the skew between the branches.
+  if {[info exists stitch_group]} {
+    set members [dict create]
+    foreach inst $order {
+      if {[regexp $stitch_group [string map {\\ {}} [$inst getName]] -> group]} {
+        dict lappend members $group $inst
+      }
+    }
+    set grouped {}
+    foreach inst $order {
+      if {![regexp $stitch_group [string map {\\ {}} [$inst getName]] -> group]} {
+        lappend grouped $inst
+      } elseif {[dict exists $members $group]} {
+        lappend grouped {*}[dict get $members $group]
+        dict unset members $group
+      }
+    }
+    set order $grouped
+  }
+
   # A synchronizer's first stage may be metastable, so it never drives the
   # scan output; such a flop moves to the head of its chain.
   set last [expr {[llength $order] - 1}]
