@@ -118,12 +118,18 @@ runs are named as in the specification, section Verification.
      - minor
      - Decoding goes first, then the unload, then the load, and the load
        never overtakes the unload. Either may wait up to three cycles after
-       every switch. The engine's load path holds four words and its unload
-       path two, and the collector reserves a whole output slot before it
-       raises ``ul_ready``, so an unload never waits for it.
-     - testbench run ``phases``: loads against the other context's decoding
-       at stepped start phases of the bank sequence and with random gaps
-     - passed, testbench of commit b2d6e6f
+       every switch. The engine's load buffer takes the beats from the pins
+       into six words and keeps ``ld_ready`` high while it holds at most
+       three, so the two beats that follow a fall always find a word and the
+       load never runs dry through a wait. The unload path holds two words,
+       and the collector reserves a whole output slot before it raises
+       ``ul_ready``, so an unload never waits for it.
+     - testbench runs ``phases`` (stepped bank phases, random gaps, and a
+       load that ends 16 to 40 cycles before the other context's stop, which
+       must start in the stop cycle) and ``backpressure`` (the six-pass
+       workload with ``rd_valid`` high in 90% of cycles, held to 876 cycles)
+     - passed in the whole runs of releases 1.3, 2.1 and 3.0 (e34, e35,
+       t48, t49, t50)
    * - R8
      - The plan's outline assumed 0.137 um\ :sup:`2` an instance against
        0.125 from the cell LEF, which would give about 51% utilization.
@@ -467,8 +473,8 @@ and budget cases through it.
        the +20 ps at which a decoding enable is registered a cycle earlier,
        so none is
    * - P3
-     - A load beat caught in the pin register of ``ld_`` is granted in the
-       same cycle through the ten-bit column compare, and an unload word
+     - A load beat taken from the ``ld_`` pins into the load buffer is
+       granted in the next cycle through the ten-bit column compare, and an unload word
        likewise after the pin register of ``ul_ready``. An enable registered
        a cycle earlier would need the port straight from its pin, against
        the rule of a register next to every engine pin, and a write delayed

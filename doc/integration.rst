@@ -1325,6 +1325,14 @@ and the constraints are those of release 1.2. The engine of run e28 and
 the top of run t41 end SIGNOFF PASS under the drop split of section Drop
 split of the gated releases (specification, section Release 1.3).
 
+Since commit ee23e89 release 1.3 carries the mends of STATUS at a core
+reset and of the engine's load buffer (``patches/load_buffer_and_status``),
+and both levels are laid out again (runs e34 and t48). The ports, pins,
+constraints and latencies are unchanged. The figures of the views in this
+section (arcs, insertion delays, power, parasitics) were measured on the
+layouts before the mends (runs e28 and t41, record h09) and have not been
+measured again. The manifests of the new views are in ``runs/handoff/1.3``.
+
 .. list-table:: What release 1.3 changes for the chip
    :header-rows: 1
    :widths: 28 24 24 24
@@ -1713,6 +1721,13 @@ SIGNOFF PASS (run t34), with the engine of run e23, under the drop split
 of section Drop split of the gated releases (specification, section
 Two-engine derivative).
 
+Since commit ee23e89 release 3.0 carries the mends of STATUS at a core
+reset and of the engine's load buffer, with release 2.1's new engine and a
+new top (runs e35 and t50). The figures of the views in this section were
+measured on the layouts before the mends (runs e23 and t34, record h07) and
+have not been measured again. The manifests of the new views are in
+``runs/handoff/3.0``.
+
 .. list-table:: What release 3.0 changes for the chip
    :header-rows: 1
    :widths: 30 35 35
@@ -1852,6 +1867,13 @@ outlines, pins and memory places: the engine of run e16 and the top of run
 t22, both signed off under the drop split of section Drop split of the
 gated releases (runs e23 and t33; specification, section Memory clock
 gating).
+
+Since commit ee23e89 release 2.1 carries the mends of STATUS at a core
+reset and of the engine's load buffer, and both levels are laid out again
+(runs e35 and t49). The figures of the views in this section were measured
+on the layouts before the mends (runs e16, e23, t22 and t33, records h05
+and h06) and have not been measured again. The manifests of the new views
+are in ``runs/handoff/2.1``.
 
 .. list-table:: What release 2.1 changes for the chip
    :header-rows: 1

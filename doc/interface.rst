@@ -707,9 +707,9 @@ order, with ``ld_last`` on beat 575, and never sends a framing error. The
 engine takes a beat at every edge at which ``ld_valid`` is high, whatever
 ``ld_ready`` does. The top drives ``ld_valid`` high after edge *m* only if
 ``ld_ready`` was high at edge *m* − 1, and sends at most one beat a cycle. The
-engine drives ``ld_ready`` high after an edge only if its four-word load
-buffer is empty after that edge, which leaves room for every beat that this
-permits while a load waits for its bank. Beats of successive codewords may
+engine drives ``ld_ready`` high after an edge only if its six-word load buffer
+holds at most three words after that edge, which leaves room for every beat
+that this permits while a load waits for its bank. Beats of successive codewords may
 follow each other without a gap.
 
 Unload

@@ -575,6 +575,12 @@ again in run t46 of the clean rebuild of record c08, at 2.87% and 2.88%.
 Known limitations
 -----------------
 
+Release 2.0 carries the two defects of release 1.2 given below, the STATUS
+read of 0x0000_0001 at a core reset and the load that stops the load bus
+after every bank wait, and it is not rebuilt with the mends. With
+``rd_valid`` high at random in 90% of cycles its six-pass interval is about
+935 cycles, over the limit of 876.
+
 Release 2.0's top has 4.5 ps of hold at the fast corner on ``cd_ready`` into
 the result handshake (record t17), release 2.1's top 12.2 ps and release
 3.0's 13.6 ps. A core reset of the 1,200 MHz grade must last 17 ``core_clk``
@@ -793,6 +799,16 @@ The top's spare cells are 2.27% of its placed cells, over the aim of about
 
 Known limitations
 -----------------
+
+Release 1.2 carries two defects that releases 1.3, 2.1 and 3.0 mend
+(``patches/load_buffer_and_status``), and it is not rebuilt with the mends.
+At every core reset, one STATUS read with bit 0 set returns 0x0000_0001
+(0x0000_0005 with the flag) in place of 0x0000_0003 (0x0000_0007). The
+engine's load stops the load bus for the round trip of ``ld_ready`` after
+every bank wait, so a load beside the other context's decoding can take up
+to 1,291 cycles, a codeword can start up to about 320 cycles after the
+other context's stop, and with ``rd_valid`` high at random in 90% of cycles
+the six-pass interval is about 935 cycles, over the limit of 876.
 
 The patched bench accepts either value of the flag in a STATUS read taken
 within 24 ns of a failed codeword's last ``cd_`` beat, since the flag is set

@@ -428,11 +428,14 @@ the three banks left over. Decoding goes first, then the unload, then the load,
 and a load never overtakes the unload in the same context. The bank of a load
 or unload word is fixed by its address, so it can wait for up to three cycles,
 and again after every context switch, because 576 mod 5 is 1 and the phase of
-the decoding banks moves. The load path holds a pin register and four words,
-and the unload path two words behind the bank read and the pin registers,
-enough for these waits and for the registered ready signals at the engine
-boundary. ``ld_ready`` is high only while the four-word load buffer will be
-empty after the edge.
+the decoding banks moves. The load buffer takes each beat from the ``ld_``
+pins into one of six words, where it waits one cycle at full rate and longer
+for a bank. ``ld_ready`` is high while at most three words will be held after
+the edge. Once it falls, the top's registered ready and ``ld_valid`` bring at
+most two more beats, which fill the six words, and the three words held last
+until the beats come back, so the load writes a word in every cycle that its
+bank is free. The unload path holds two words behind the bank read and the
+pin registers, enough for its waits.
 
 Engine pipeline
 ---------------
@@ -746,6 +749,10 @@ six-pass codeword every 3,482 cycles while its other context is loaded and
 unloaded in the background. Four engines therefore deliver a codeword every
 870.5 cycles, against the limit of 876, which is 4,096 bytes every 815.8 ns or
 5.02 GB/s at 1,067 MHz, and every 725.4 ns or 5.65 GB/s at 1,200 MHz. The
+interval holds for any ``rd_`` input that completes the load of each engine's
+next codeword before that engine's current codeword stops. The six-pass
+workload does so with ``rd_valid`` high in every cycle, and with ``rd_valid``
+high at random in 90% of cycles (a codeword every 640 cycles). The
 load bus carries 576 beats a codeword and the ``cd_`` stream 512, so at this
 rate they are busy 66% and 59% of the time.
 
@@ -781,7 +788,7 @@ column 575 in the last pass.
      - 4
    * - load bus registers (``ld_valid``, ``ld_data``)
      - 5
-   * - engine load pin registers
+   * - engine load buffer, written from the ``ld_`` pins
      - 6
    * - codeword RAM write of column 0 (column *c* at 7 + *c*)
      - 7
@@ -2369,8 +2376,8 @@ A decoding enable whose slack fell below +20 ps would have been registered one
 cycle earlier, which the bank schedule allows because it does not depend on
 the data. None did, at any stage, so no enable is registered early and every
 enable is that of release 2.0. The load and unload enables could not be
-formed a cycle early, because a load beat caught in the ``ld_`` pin
-registers is granted in the same cycle through the column compare, and an
+formed a cycle early, because a load beat is granted through the column
+compare in the cycle after the edge that takes it from the ``ld_`` pins, and an
 unload word likewise after the pin register of ``ul_ready``. They are timed
 with the lead as the others are, and no access moves by a cycle. The benches
 of runs e16 and t20 measure the latencies of release 2.0: a pass of 580
@@ -3364,10 +3371,15 @@ RTL and on the synthesized and routed engine netlists.
        and the mixed set
    * - ``phases``
      - loads against the other context's decoding at stepped start phases of
-       the bank sequence, then with random gaps
+       the bank sequence, then with random gaps, then a load into engine 0
+       that ends 16 to 40 cycles before the stop test of the six-pass
+       codeword in its other context, whose first ``cd_`` beat must follow
+       that codeword's by 580\ *P* + 2 cycles
    * - ``backpressure``
-     - random gaps on ``rd_`` and stalls on ``cd_ready``, and a stall long
-       enough to fill the block until ``rd_ready`` stays low
+     - random gaps on ``rd_`` and stalls on ``cd_ready``, a stall long
+       enough to fill the block until ``rd_ready`` stays low, and the six-pass
+       workload with ``rd_valid`` high at random in 90% of cycles, held to
+       the interval limit
    * - ``framing``
      - early, late and missing ``rd_last``, nine framing errors in all
    * - ``config``
@@ -3377,7 +3389,10 @@ RTL and on the synthesized and routed engine netlists.
      - core resets after one and two configuration writes, cutting a
        codeword on ``rd_`` and a delivery on ``cd_``, during a pending
        transfer, with a write during the reset, and with the register domain
-       held in reset, each with an access in the first cycle after it ends
+       held in reset, each with an access in the first cycle after it ends,
+       and STATUS read at every second ``reg_clk`` edge through core resets
+       at twelve phases, 0x0000_0003 plus the failure flag in every read
+       with bit 0 set
    * - ``reg_reset``
      - register resets after one and two deliveries, with deliveries inside
        the reset, cutting a request, during a pending transfer and while the
