@@ -38,35 +38,35 @@ ldpc_engine_1200_lp,bench_codeword_latency_cycles,5097
 ldpc_engine_1200_lp,bench_pass_cycles,580
 ldpc_engine_1200_lp,bench_workload_end_ns,20753.7
 ldpc_engine_1200_lp,bench_workload_start_ns,6251.2
-ldpc_engine_1200_lp,cell_area_um2,2238.04
+ldpc_engine_1200_lp,cell_area_um2,2225.86
 ldpc_engine_1200_lp,core_area_um2,13164.2
 ldpc_engine_1200_lp,die_area_um2,13397.8
 ldpc_engine_1200_lp,excepted_endpoints,0
 ldpc_engine_1200_lp,exceptions,1
-ldpc_engine_1200_lp,hold_slack_ns,0.014152
+ldpc_engine_1200_lp,hold_slack_ns,0.012312
 ldpc_engine_1200_lp,period_ns,0.833
-ldpc_engine_1200_lp,power_mw,51.9623
-ldpc_engine_1200_lp,setup_slack_ns,0.047257
-ldpc_engine_1200_lp,synth_cells,10682
-ldpc_engine_1200_lp,timed_endpoints,15797
-ldpc_engine_1200_lp,wire_length_um,187405
+ldpc_engine_1200_lp,power_mw,52.0241
+ldpc_engine_1200_lp,setup_slack_ns,0.04087
+ldpc_engine_1200_lp,synth_cells,10676
+ldpc_engine_1200_lp,timed_endpoints,16130
+ldpc_engine_1200_lp,wire_length_um,190318
 ldpc_engine_lp,bench_codeword_interval_cycles,870.5
 ldpc_engine_lp,bench_codeword_latency_cycles,5097
 ldpc_engine_lp,bench_pass_cycles,580
 ldpc_engine_lp,bench_workload_end_ns,23342
 ldpc_engine_lp,bench_workload_start_ns,7028.9
-ldpc_engine_lp,cell_area_um2,2175.26
+ldpc_engine_lp,cell_area_um2,2201.13
 ldpc_engine_lp,core_area_um2,13164.2
 ldpc_engine_lp,die_area_um2,13397.8
 ldpc_engine_lp,excepted_endpoints,0
 ldpc_engine_lp,exceptions,1
-ldpc_engine_lp,hold_slack_ns,0.013232
+ldpc_engine_lp,hold_slack_ns,0.009843
 ldpc_engine_lp,period_ns,0.937
-ldpc_engine_lp,power_mw,49.347
-ldpc_engine_lp,setup_slack_ns,0.063182
-ldpc_engine_lp,synth_cells,10690
-ldpc_engine_lp,timed_endpoints,15797
-ldpc_engine_lp,wire_length_um,188758
+ldpc_engine_lp,power_mw,49.5211
+ldpc_engine_lp,setup_slack_ns,0.056115
+ldpc_engine_lp,synth_cells,10707
+ldpc_engine_lp,timed_endpoints,16130
+ldpc_engine_lp,wire_length_um,189691
 ldpc_top,bench_codeword_interval_cycles,870.5
 ldpc_top,bench_codeword_latency_cycles,5097
 ldpc_top,bench_pass_cycles,580
@@ -108,19 +108,19 @@ ldpc_top_1200_lp,bench_codeword_latency_cycles,5097
 ldpc_top_1200_lp,bench_pass_cycles,580
 ldpc_top_1200_lp,bench_workload_end_ns,20753.7
 ldpc_top_1200_lp,bench_workload_start_ns,6251.2
-ldpc_top_1200_lp,cell_area_um2,1347.94
+ldpc_top_1200_lp,cell_area_um2,1298.48
 ldpc_top_1200_lp,core_area_um2,88249.8
 ldpc_top_1200_lp,die_area_um2,89616.8
 ldpc_top_1200_lp,excepted_endpoints,172
 ldpc_top_1200_lp,exceptions,23
-ldpc_top_1200_lp,hold_slack_ns,0.012213
+ldpc_top_1200_lp,hold_slack_ns,0.012946
 ldpc_top_1200_lp,max_delays_ns,0.833
 ldpc_top_1200_lp,period_ns,0.833
-ldpc_top_1200_lp,power_mw,240.419
-ldpc_top_1200_lp,setup_slack_ns,0.04428
-ldpc_top_1200_lp,synth_cells,4915
+ldpc_top_1200_lp,power_mw,240.568
+ldpc_top_1200_lp,setup_slack_ns,0.031609
+ldpc_top_1200_lp,synth_cells,4908
 ldpc_top_1200_lp,timed_endpoints,11670
-ldpc_top_1200_lp,wire_length_um,167878
+ldpc_top_1200_lp,wire_length_um,159441
 ldpc_top_eco,bench_codeword_interval_cycles,870.5
 ldpc_top_eco,bench_codeword_latency_cycles,5097
 ldpc_top_eco,bench_pass_cycles,580
@@ -144,34 +144,34 @@ ldpc_top_lp,bench_codeword_latency_cycles,5097
 ldpc_top_lp,bench_pass_cycles,580
 ldpc_top_lp,bench_workload_end_ns,23342
 ldpc_top_lp,bench_workload_start_ns,7028.9
-ldpc_top_lp,cell_area_um2,1370.16
+ldpc_top_lp,cell_area_um2,1296.5
 ldpc_top_lp,core_area_um2,88249.8
 ldpc_top_lp,die_area_um2,89616.8
 ldpc_top_lp,excepted_endpoints,172
 ldpc_top_lp,exceptions,23
-ldpc_top_lp,hold_slack_ns,0.013767
+ldpc_top_lp,hold_slack_ns,0.009607
 ldpc_top_lp,max_delays_ns,0.937
 ldpc_top_lp,period_ns,0.937
-ldpc_top_lp,power_mw,229.327
-ldpc_top_lp,setup_slack_ns,0.092782
-ldpc_top_lp,synth_cells,4939
+ldpc_top_lp,power_mw,229.944
+ldpc_top_lp,setup_slack_ns,0.078178
+ldpc_top_lp,synth_cells,4920
 ldpc_top_lp,timed_endpoints,11670
-ldpc_top_lp,wire_length_um,160905
+ldpc_top_lp,wire_length_um,160214
 ldpc_top_x2,bench_codeword_interval_cycles,1740.9
 ldpc_top_x2,bench_codeword_latency_cycles,5097
 ldpc_top_x2,bench_pass_cycles,580
 ldpc_top_x2,bench_workload_end_ns,37195.5
 ldpc_top_x2,bench_workload_start_ns,8192.1
-ldpc_top_x2,cell_area_um2,1319.33
+ldpc_top_x2,cell_area_um2,1317.8
 ldpc_top_x2,core_area_um2,50752.4
 ldpc_top_x2,die_area_um2,51790.5
 ldpc_top_x2,excepted_endpoints,164
 ldpc_top_x2,exceptions,23
-ldpc_top_x2,hold_slack_ns,0.013586
+ldpc_top_x2,hold_slack_ns,0.014081
 ldpc_top_x2,max_delays_ns,0.833
 ldpc_top_x2,period_ns,0.833
-ldpc_top_x2,power_mw,134.621
-ldpc_top_x2,setup_slack_ns,0.045625
-ldpc_top_x2,synth_cells,4534
+ldpc_top_x2,power_mw,134.677
+ldpc_top_x2,setup_slack_ns,0.030466
+ldpc_top_x2,synth_cells,4529
 ldpc_top_x2,timed_endpoints,10375
-ldpc_top_x2,wire_length_um,107959
+ldpc_top_x2,wire_length_um,109437
