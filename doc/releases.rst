@@ -32,6 +32,17 @@ configurations are ``signoff/ldpc_engine_lp.toml`` and
 ``signoff/ldpc_top_lp.toml``, which read the layouts in
 ``build/ldpc_engine_lp/`` and ``build/ldpc_top_lp/``.
 
+The design of commit ee23e89 adds the patches of
+``patches/load_buffer_and_status`` after the memory clock gating patches.
+STATUS[1] reads 1 while the synchronized core reset is high, so a STATUS
+read with bit 0 set returns 0x0000_0003 (0x0000_0007 with the failure flag).
+The engine's load buffer takes the beats straight from the ``ld_`` pins into
+six words, and ``ld_ready`` stays high while at most three words will be
+held, so a bank wait no longer stops the load bus. The bench runs
+``core_reset``, ``backpressure`` and ``phases`` test both mends, and the
+engine's scan stitch keeps each buffer word's flops together. Every latency
+in cycles is unchanged.
+
 The power budgets below are estimates.
 
 .. list-table:: Power budgets of release 1.3 on the workload (estimates)
@@ -45,11 +56,11 @@ The power budgets below are estimates.
    * - engine power
      - at most 40 mW
      - about 26.5 mW
-     - 26.3 mW (e28)
+     - 26.5 mW (e34), 26.3 mW before the mends (e28)
    * - block power
      - at most 180 mW
      - about 118 mW
-     - 117.2 mW (t41)
+     - 117.8 mW (t48), 117.2 mW before the mends (t41)
 
 Runs and verdicts
 -----------------
@@ -63,17 +74,20 @@ Runs and verdicts
      - whole runs
    * - ``ldpc_engine``
      - SIGNOFF PASS, 29 passed
-     - e28 (record e28), e29 under ``--release`` (record c08)
+     - e34 (record e34)
    * - ``ldpc_top``
-     - SIGNOFF PASS, 30 passed, its ``levels`` check on e28
-     - t41 (record t41), t42 under ``--release`` (record c08)
+     - SIGNOFF PASS, 30 passed, its ``levels`` check on e34
+     - t48 (record t48)
 
-The design is that of commit 32c8b4f, with the checks and tables of the
-commits up to 07952ba. The routed top is drawn in
-``doc/images/top_lp_routed.png`` and the engine in
-``doc/images/engine_lp_routed.png`` (runs t41 and e28, spare clusters
-framed, ``flow/spare_image.py``). The engine's three trials at routing,
-e28a to e28c, are in record e28.
+The design is that of commit ee23e89. Runs e34 and t48 wrote the record
+(``--record``) and did not apply the release bars. The project's checks on
+these layouts pass (``make checks-1067-lp``). Before the mends, e28 and t41
+(commit 32c8b4f) signed the release off, and e29 and t42 repeated them
+under ``--release`` from a clean checkout (record c08). The routed top is
+drawn in ``doc/images/top_lp_routed.png`` and the engine in
+``doc/images/engine_lp_routed.png`` (the layouts of t48 and e34, spare
+clusters framed, ``flow/spare_image.py``). The engine's trials at routing
+are in records e28 (e28a to e28c) and e34 (e34a to e34d).
 
 .. list-table:: Figures of release 1.3 against releases 1.2 and 2.1
    :header-rows: 1
@@ -85,61 +99,73 @@ e28a to e28c, are in record e28.
      - release 1.3 (gated, 937 ps)
    * - engine setup at SS / hold at FF
      - +44.8 / +14.2 ps (e09)
-     - +47.3 / +14.2 ps (e16)
-     - +63.2 / +13.2 ps (e28)
+     - +40.9 / +12.3 ps (e35)
+     - +56.1 / +9.8 ps (e34)
    * - top setup at SS / hold at FF
      - +65.6 / +15.0 ps (t14)
-     - +44.3 / +12.2 ps (t22)
-     - +92.8 / +13.8 ps (t41)
+     - +31.6 / +12.9 ps (t49)
+     - +78.2 / +9.6 ps (t48)
    * - flat timing, func, setup at SS / hold at FF
      - not listed here
-     - +46.4 / +9.6 ps
-     - +63.1 / +13.8 ps (``make checks-1067-lp``)
+     - +16.6 / +12.3 ps (``make checks-1200-lp``)
+     - +49.2 / +9.6 ps (``make checks-1067-lp``)
    * - engine drop by the command, VDD / VSS
      - 0.90% / 0.86% (e09), share 2.0%
-     - 0.51% / 0.49% (e23), share 0.65%
-     - 0.46% / 0.44% (e28), share 0.65%
+     - 0.51% / 0.49% (e35), share 0.65%
+     - 0.46% / 0.44% (e34), share 0.65%
    * - top drop by the command, VDD / VSS
      - 2.56% / 2.56% (t14), share 1.0%
-     - 2.18% / 2.18% (t33), share 2.35%
-     - 2.07% / 2.07% (t41), share 2.35%
+     - 2.18% / 2.18% (t49), share 2.35%
+     - 2.07% / 2.08% (t48), share 2.35%
    * - the two levels' readings, VDD / VSS
      - 3.46% / 3.42%
      - 2.69% / 2.67%
-     - 2.52% / 2.51%
+     - 2.53% / 2.51%
    * - engine power on the workload, typical, without additions (estimate)
      - 61.1 mW (e09)
-     - 29.6 mW (e16)
-     - 26.3 mW (e28)
+     - 29.7 mW (e35)
+     - 26.5 mW (e34)
    * - block power on the workload, typical, without additions (estimate)
      - 276.4 mW (t14)
-     - 131.7 mW (t22)
-     - 117.2 mW (t41)
+     - 132.0 mW (t49)
+     - 117.8 mW (t48)
    * - engine utilization without spares, routed
      - 56.3%
-     - 56.5%
-     - 55.1%
+     - 56.3% (e35d)
+     - 55.6% (e34d)
    * - SLVT share of the chip's instances
      - 2.5%
-     - 8.6%
-     - 3.0%
+     - 7.4%
+     - 2.8%
    * - pass, six-pass interval, six-pass latency
      - 580, 870.5, 5,097 cycles
-     - the same
-     - the same (bench of t41)
+     - the same (bench of t49)
+     - the same (bench of t48)
 
 Closed
 ------
 
 - Release 1.3 is signed off at both levels by the command under the gated
-  grade's drop split, at the requirements' own clock of 1,067 MHz: e28 and
-  t41, each SIGNOFF PASS with ``--record``. The command's two readings add
-  up to 2.52% and 2.51% a rail, within 3%.
+  grade's drop split, at the requirements' own clock of 1,067 MHz: e34 and
+  t48 on the design of commit ee23e89, each SIGNOFF PASS with
+  ``--record``. The command's two readings add up to 2.53% and 2.51% a
+  rail, within 3%.
+- STATUS at a core reset: every STATUS read with bit 0 set returns
+  0x0000_0003 plus the failure flag. Without patch 0001 the bench run
+  ``core_reset`` reads 0x0000_0001 and fails, and with it 80 and 79 reads
+  (two seeds) pass (record t48).
+- The load buffer: without patch 0002 the six-pass interval with
+  ``rd_valid`` high in 90% of cycles is 931.2 and 941.9 cycles against 876,
+  and a codeword loaded beside the other context's stop starts up to 314
+  cycles late. With it the interval is 870.5 cycles and B's first ``cd_``
+  beat follows A's by 3,482 cycles at every margin (runs ``backpressure``
+  and ``phases``, record t48).
 - Power is recovered: 117.2 mW for the block on the workload against
-  276.4 mW in release 1.2 (estimates, t41 and t14), within the budget of
-  180 mW; the engine draws 26.3 mW against at most 40.
-- The project's checks of the gated grade run on release 1.3 as on release
-  2.1, each with its bad input (``make checks-1067-lp``, record t41): scan
+  276.4 mW in release 1.2 (estimates, t41 and t14, before the mends), within
+  the budget of 180 mW; the engine drew 26.3 mW against at most 40.
+- The project's checks of the gated grade ran on release 1.3 before the
+  mends as on release 2.1, each with its bad input (``make checks-1067-lp``,
+  record t41), and on the layouts of commit ee23e89 they pass again: scan
   shift through the 24 chains, the four-state reset simulation, flat timing
   in both modes at SS and FF with its guard, floorplan and targets, spares,
   decap, macro power by its own table, power groups, the top's per-joint
@@ -170,17 +196,19 @@ Open
 ----
 
 - The project's placed check of the engine is unmet on its two forecasts:
-  51.6% placed utilization against the routed target over release 1.0's
-  growth (50.5% +-1), and 71.1% local density in the 10 um window at
-  (84.0, 38.3) um against 70%. The gated netlist places 10.5 um2 more than
-  release 1.2's, about half of it its 18 memory gates, and release 1.2's
-  engine packed the same window to 70.0%. The routed check binds and
-  passes: 55.1% routed, every gate within 2.615 um (record e28). The make
-  target keeps and prints the placed report and goes on
+  52.1% placed utilization against the routed target over release 1.0's
+  growth (50.5% +-1), and 70.8% local density in the 10 um window at
+  (85.1, 39.2) um against 70%. The six-word load buffer adds 65 flops to
+  the gated netlist, which e28 had placed at 51.6% and 71.1%. The routed
+  check binds and passes: 55.6% routed, every gate within 2.722 um (record
+  e34). The make target keeps and prints the placed report and goes on
   (``make placed-check-1067-lp``).
-- The top's spare cells are 2.47% of its placed cells, over the aim of
-  about 1.5%, as in releases 1.2 and 2.1 (specification, Spare cells).
-- The model figures against flat timing of release 1.3 are those of the
+- The top's spare cells were 2.47% of its placed cells in t41, over the aim
+  of about 1.5%, as in releases 1.2 and 2.1 (specification, Spare cells).
+  Those of t48 are 2.41% (``make checks-1067-lp``).
+- The model figures against flat timing of release 1.3 are not measured on
+  the layouts of commit ee23e89, because ``make integration-figures`` has not
+  been run on them. Those before the mends (record h09) are in the
   integration notes, section Release 1.3.
 
 Known limitations
@@ -190,14 +218,16 @@ Known limitations
   follow each stage's parasitics, as release 1.1's stages do. With them
   the engine's hold repair buffered 545 scan-enable pins and routed at
   57.0% (trial e28a). Sign-off judges the ports on its own, and passes.
-- The register files' lowest power on the workload is 2.965 mW, above
-  their 2 mW floor, so no power is added to them; the plan's 3.8 mW was an
-  estimate (review finding L2).
-- The surviving mutants of e28 and t41 are those of release 2.1's runs on
-  the same RTL: numbers 2 and 17 (the engine's unload ``read_pending``) and
-  18 (the core crossing's ``result_pending`` reset), and the control
-  mutant 105 (``c4_any_flip`` held at 1). Number 106 is caught by the
-  gating check, not by the bench.
+- The register files' lowest power on the workload was 2.965 mW in e28,
+  above their 2 mW floor, so no power is added to them; the plan's 3.8 mW
+  was an estimate (review finding L2).
+- The surviving mutants of e34 are numbers 2 and 17 (the engine's unload
+  ``read_pending``) and the control mutant 105, which leaves the metric gate
+  open in C4 of the syndrome pass and changes only power. The gating
+  check's bad input ``gating_metric_syndrome_pass.patch`` makes the same
+  change. Those of t48 are number 18 (the core crossing's
+  ``result_pending`` reset) and the control mutant 106 (``c4_any_flip``
+  held at 1). Release 2.1's runs e35 and t49 leave the same survivors.
 - The command's top drop reading follows the engines' power (0.042% a
   milliwatt) and does not measure the top's grid at the joints; the
   project's per-joint estimate stands beside it as a check that fails.
@@ -254,20 +284,29 @@ interval limit is 1,752 cycles. ``rtl/``, ``tb/``, ``eco/`` and releases
 
 Every latency of one codeword is unchanged from the four-engine block. The
 six-pass codeword interval is 1,740.9 cycles (2.82 GB/s), and the block
-draws 67.7 mW on the workload (run t29).
+drew 67.7 mW on the workload in run t29.
+
+The design of commit ee23e89 takes release 2.1's mends of
+``patches/load_buffer_and_status``, applied before the two-engine patches:
+STATUS[1] reads 1 while the synchronized core reset is high, and the
+engine's load buffer takes the beats straight from the ``ld_`` pins into six
+words, so a bank wait no longer stops the load bus. The top is laid out
+again around two engines of run e35.
 
 Runs and verdicts
 -----------------
 
-Under the drop split of commit 96d2d8b, the engine's whole run e23 of
-release 2.1 and the top's t34 end SIGNOFF PASS on the layout of run t29,
-which had ended SIGNOFF OPEN on its IR drop alone against 1.0%. The command
-reads the top's drop at the two engine nodes as 2.14% and 1.91%. Runs e27
-and t40 repeated both from a clean checkout (record c07). The top's figures
-come from runs t29 and t34 on the same layout, from its own checks
-(``make checks-x2``) and from records t29, h07 and t33, on the design of
-commit f653e27. They stand in the project's README, section Targets and
-results. The routed top of run t29 is drawn in
+On the design of commit ee23e89, release 2.1's engine run e35 and the
+top's t50 end SIGNOFF PASS with ``--record``, without the release bars. The
+command reads the top's drop at the two engine nodes as 2.14% and 1.91%. The
+project's checks (``make checks-x2``) pass on these layouts. Their hand-off
+views are built by ``make handoff HANDOFF_RELEASE=3.0``, with the engine
+views the same bytes as release 2.1's, and their manifests are in
+``runs/handoff/3.0``. The figures stand in the project's README, section
+Targets and results, and in record t48. Before
+the mends, e23 and t34 signed the release off on the layout of run t29
+(commit f653e27), and e27 and t40 repeated them from a clean checkout
+(record c07). The routed top of run t50 is drawn in
 ``doc/images/top_x2_routed.png``.
 
 .. list-table::
@@ -279,10 +318,10 @@ results. The routed top of run t29 is drawn in
      - whole runs
    * - ``ldpc_engine``, release 2.1's
      - SIGNOFF PASS
-     - e23, e27
+     - e35 (record e34)
    * - ``ldpc_top_x2``
      - SIGNOFF PASS (``signoff/ldpc_top_x2.toml``)
-     - t34, t40
+     - t50 (record t48)
 
 Closed
 ------
@@ -304,6 +343,13 @@ Release 3.0 closed the following items:
 - the gating check with its three bad inputs
 - the block's 67.7 mW against 80 mW
 - the hand-off views, with release 2.1's engine views checked to the byte
+- STATUS at a core reset and the load buffer, by the bench of t50: the run
+  ``core_reset`` reads 0x0000_0001 without patch 0001 and 0x03 or 0x07 in
+  72 and 72 reads with it, and the run ``phases`` puts B's first ``cd_``
+  beat 3,782 to 3,796 cycles after A's without patch 0002 and 3,482 cycles
+  after at every margin with it (record t48). The six-pass interval with
+  ``rd_valid`` high in 90% of cycles is 1,740.9 cycles either way, because
+  two engines keep pace with the slow loads.
 
 The findings of the review of release 2.1 are traced (record h06). The
 engine model's clock insertion read 1.4% below flat timing only because the
@@ -315,33 +361,41 @@ sign-off extraction (``make macro-arrivals``).
 Open
 ----
 
-Three model figures of release 3.0 are more than 1% from flat timing:
-``cd_ready``'s setup at the typical and fast corners and ``scan_in``'s at
-the fast one, each 0.5 to 0.6 ps optimistic. They come from the engine's
-clock entry, as the one of release 2.1 does (release 2.1, section Open), and
-stay listed because the engine is reused as released (record h07).
+On the layouts before the mends, three model figures of release 3.0 were
+more than 1% from flat timing: ``cd_ready``'s setup at the typical and fast
+corners and ``scan_in``'s at the fast one, each 0.5 to 0.6 ps optimistic.
+They come from the engine's clock entry, as the one of release 2.1 does
+(release 2.1, section Open, record h07). The model figures of the layouts
+of commit ee23e89 are not measured, because ``make integration-figures`` has
+not been run on them.
 
-The top's spare cells are 1.31% of its placed cells, because its logic lies
-in the band, so it is within the aim of about 1.5% that the four-engine tops
-miss.
+The engine of run e35 misses the placed forecast at 52.1% (release 2.1,
+section Open).
+
+The top's spare cells were 1.31% of its placed cells in t29, within the aim
+of about 1.5% that the four-engine tops miss, because its logic lies in the
+band. Those of t50 are 1.43%, with every logic cell within 22.90 um of a
+complete cluster (``make checks-x2``).
 
 Known limitations
 -----------------
 
-Release 3.0's mutants 26 and 29 hold an engine register file's read enable
-and an engine clock gate's enable on, which changes only power. The bench
-cannot see number 26, but the gating check now catches it. Each macro clock
-edge is counted against the accesses that the specification gives the macro,
-and the first-touch reads of its bad input ``gating_first_touch_read.patch``
-fail ``make gating-check-faults`` and ``make gating-check-x2-faults``
-(record h08). Number 29 stays uncaught.
+The surviving mutants of t50 are number 16 (the core crossing's
+``result_pending`` reset), 25, which also reads the engine's syndrome
+register files in the first touch, and 28, which holds an engine's front
+gate enable on. Numbers 25 and 28 change only power, which the bench cannot
+see. They make the same changes as the bad inputs
+``gating_first_touch_read.patch`` and ``gating_front_enable_on.patch``,
+which fail ``make gating-check-faults`` and ``make gating-check-x2-faults``
+(record h08).
 
 The command's drop reading at a top follows the engines' power and does not
 measure the top's grid at the joints, so the project's per-joint estimate
 stands beside it as a check that fails (integration notes, Drop split of
 releases 2.1 and 3.0). This holds for releases 2.1 and 3.0 alike. The top's
-hold slack on ``cd_ready`` into the result handshake at the fast corner is
-13.6 ps (release 2.0, section Known limitations).
+worst hold at the fast corner is +14.1 ps, on the collector's write data
+into an output RAM (t50). It was 13.6 ps on ``cd_ready`` into the result
+handshake in t29 (release 2.0, section Known limitations).
 
 Build
 -----
@@ -385,24 +439,37 @@ wrappers. It keeps release 2.0's outlines, pins, macro places and grid, at
   release 1.3
 
 ``rtl/``, ``tb/``, ``eco/`` and release 1.2's and 2.0's configurations are
-unchanged, and their flows rebuild the same routed DEFs. The block draws
+unchanged, and their flows rebuild the same routed DEFs. The block drew
 131.7 mW on the workload against release 2.0's 310.5 mW (runs t22, t17), and
 every latency in cycles is unchanged.
+
+The design of commit ee23e89 adds the patches of
+``patches/load_buffer_and_status`` after the memory clock gating patches.
+STATUS[1] reads 1 while the synchronized core reset is high, so a STATUS
+read with bit 0 set returns 0x0000_0003 (0x0000_0007 with the failure flag).
+The engine's load buffer takes the beats straight from the ``ld_`` pins into
+six words, and ``ld_ready`` stays high while at most three words will be
+held, so a bank wait no longer stops the load bus. The bench runs
+``core_reset``, ``backpressure`` and ``phases`` test both mends, and the
+engine's scan stitch keeps each buffer word's flops together. Both levels
+are laid out again on the same outlines, pins, macro places and grid.
 
 Runs and verdicts
 -----------------
 
-Against the gated grade's split of commit 96d2d8b, 0.65% in the engine and
-2.35% at the top, the engine's whole run e23 and the top's t33 end SIGNOFF
-PASS on the layouts of runs e16 and t22. The top had ended SIGNOFF OPEN on
-its IR drop alone against 1.0% in run t22. The command reads the top's drop
-at 2.18%, and the project's per-joint estimate at 0.36% and 0.34% (0.79% at
-the worst joint with the engine's drop). Runs e27 and t39 repeated both from
-a clean checkout (record c07). The figures stand in the project's README,
-section Targets and results. The routed top of run t22, with its spare
-clusters framed, is drawn in ``doc/images/top_1200_lp_routed.png`` by
-``flow/spare_image.py`` (``make top-1200-lp``), and its engine in
-``doc/images/engine_1200_lp_routed.png``.
+On the design of commit ee23e89, against the gated grade's split of
+commit 96d2d8b (0.65% in the engine and 2.35% at the top), the engine's
+whole run e35 and the top's t49 end SIGNOFF PASS with ``--record``, without
+the release bars. The command reads the top's drop at 2.18% on both rails,
+and the project's per-joint estimate at 0.33% and 0.34% (0.80% and 0.79% at
+the worst joint with the engine's drop, ``make checks-1200-lp``). The figures
+stand in the project's README, section Targets and results, and in records
+e34 and t48.
+Before the mends, e23 and t33 signed the release off on the layouts of runs
+e16 and t22, and e27 and t39 repeated them from a clean checkout (record
+c07). The routed top of run t49 and its engine of e35, with their spare
+clusters framed, are drawn in ``doc/images/top_1200_lp_routed.png`` and
+``doc/images/engine_1200_lp_routed.png`` by ``flow/spare_image.py``.
 
 .. list-table::
    :header-rows: 1
@@ -413,15 +480,16 @@ clusters framed, is drawn in ``doc/images/top_1200_lp_routed.png`` by
      - whole runs
    * - ``ldpc_engine``
      - SIGNOFF PASS (``signoff/ldpc_engine_1200_lp.toml``)
-     - e23, e27
+     - e35 (record e34)
    * - ``ldpc_top``
      - SIGNOFF PASS (``signoff/ldpc_top_1200_lp.toml``)
-     - t33, t39
+     - t49 (record t48)
 
 Closed
 ------
 
-Release 2.1 closed the following items, on the layouts of runs e16 and t22:
+Release 2.1 closed the following items, the last on the layouts of commit
+ee23e89 and the others on those of runs e16 and t22:
 
 - SIGNOFF PASS at the engine (e23, judged at its new share of 0.65%) and at
   the top (t33, at 2.35%), with the top's ``levels`` check on e23 and the
@@ -438,7 +506,14 @@ Release 2.1 closed the following items, on the layouts of runs e16 and t22:
   top reads an engine run judged at the engine's share
 - the gating check with its three bad inputs
 - the engine's power of 29.6 mW against 45 mW and the block's 131.7 mW
-  against 200 mW
+  against 200 mW, before the mends (e16, t22)
+- STATUS at a core reset and the load buffer, by the bench of t49: without
+  patch 0001 the run ``core_reset`` reads 0x0000_0001, and with it 71 and
+  72 reads with bit 0 set return 0x03 or 0x07. Without patch 0002 the
+  six-pass interval with ``rd_valid`` high in 90% of cycles is 939.2 and
+  939.1 cycles against 876 and B's first ``cd_`` beat comes 3,782 to 3,796
+  cycles after A's, and with it 870.5 cycles and 3,482 at every margin
+  (record t48)
 
 The findings of the review of release 2.0 are traced. The models' output
 arcs read within 1% of flat timing once the output pin's own capacitance is
@@ -451,17 +526,26 @@ hold margin of 16 ps follows from the estimate's measured gap (record t21).
 Open
 ----
 
-The top's fast ``scan_in`` setup in the model of release 2.1 is more than 1%
-from flat timing (54.8 against 55.4 ps). It comes from the engine's clock
-entry: its first clock buffer stands 46.7 um from the pin, and the model can
-give the 987 ohm wire only as 7.41 fF of lumped pin capacitance. The engine
-is reused as released, so the figure stays listed (records h06, h07).
+On the layouts before the mends, the top's fast ``scan_in`` setup in the
+model of release 2.1 was more than 1% from flat timing (54.8 against
+55.4 ps). It came from the engine's clock entry: its first clock buffer
+stood 46.7 um from the pin, and the model can give the 987 ohm wire only as
+7.41 fF of lumped pin capacitance (records h06, h07). The model figures of
+the layouts of commit ee23e89 are not measured, because ``make
+integration-figures`` has not been run on them.
 
-The top's spare cells are 2.38% of its placed cells, over the aim of about
-1.5%, because its logic lies in strips the width of the die and every logic
-cell must lie within 25 um of a cluster (specification, Spare cells). The
-engine's are 1.74%, with 16 clusters against release 2.0's 14, by the same
-rule on the new placement.
+The engine's placed check is unmet on its utilization forecast, 52.1%
+against 50.5% +-1, since the six-word load buffer added 65 flops. Its local
+density of 68.7% is within 70%. The routed check binds and passes at 56.3%,
+every gate within 2.955 um (record e34). ``make place-engine-1200-lp``
+keeps and prints the placed report and goes on.
+
+The top's spare cells were 2.38% of its placed cells in t22, over the aim of
+about 1.5%, because its logic lies in strips the width of the die and every
+logic cell must lie within 25 um of a cluster (specification, Spare cells).
+The engine's were 1.74%, with 16 clusters against release 2.0's 14. Those
+of e35 and t49 are 1.71%, with 15 clusters, and 2.39% (``make
+checks-1200-lp``).
 
 Known limitations
 -----------------
@@ -475,16 +559,19 @@ cycle and no enable needed registering a cycle earlier. With the gates' 70
 ps lead the engine's enables keep +32.5 ps at placement and +102.6 ps
 routed, and the top's +281.3 ps and +355.7 ps.
 
-Every clock-to-output arc of the models lies within 0.3% of flat timing and
-every other setup and hold arc within 0.6%, but the one listed under Open
-above. Flat timing passes 1,326 drivers without parasitics, every one of
-which loads nothing (spare outputs, unused adder outputs and unread ports),
-and fails on any driver with a load that lacks them (record h08).
+Before the mends, every clock-to-output arc of the models lay within 0.3%
+of flat timing and every other setup and hold arc within 0.6%, but the one
+listed under Open above. Flat timing passes 1,326 drivers without
+parasitics, every one of which loads nothing (spare outputs, unused adder
+outputs and unread ports), and fails on any driver with a load that lacks
+them (record h08).
 
 No mutant drawn in e16 or t22 touched a memory gate. One that held a gate
 open would leave the function unchanged and survive the bench, and the
-gating check catches it (its bad input ``gating_gate_open.patch``). The
-top's hold slack on ``cd_ready`` at the fast corner is 12.2 ps.
+gating check catches it (its bad input ``gating_gate_open.patch``).
+The surviving mutants of e35 and t49 are those of release 1.3's runs e34
+and t48 (release 1.3, section Known limitations). The top's worst hold at
+the fast corner is +12.9 ps, on ``scan_in[16]`` (t49).
 
 Build
 -----
@@ -582,9 +669,10 @@ after every bank wait, and it is not rebuilt with the mends. With
 935 cycles, over the limit of 876.
 
 Release 2.0's top has 4.5 ps of hold at the fast corner on ``cd_ready`` into
-the result handshake (record t17), release 2.1's top 12.2 ps and release
-3.0's 13.6 ps. A core reset of the 1,200 MHz grade must last 17 ``core_clk``
-cycles, one more than in release 1.x (specification, Speed grades).
+the result handshake (record t17), and before the mends release 2.1's top
+had 12.2 ps (t22) and release 3.0's 13.6 ps (t29). A core reset of the
+1,200 MHz grade must last 17 ``core_clk`` cycles, one more than in release
+1.x (specification, Speed grades).
 
 Build
 -----

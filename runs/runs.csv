@@ -83,6 +83,18 @@ t44,ldpc_top_x2,07952ba,signoff whole,+45.6,0,+13.6,0,0,1319.3,SIGNOFF PASS of s
 e31,ldpc_engine,07952ba,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS under --release: make signoff-1067 from a clean checkout (kept release 1.2); same DEF and GDS and every figure equal to the working build's (record c08)
 t45,ldpc_top,07952ba,signoff whole,+65.6,0,+15.0,0,0,1329.3,SIGNOFF FAIL of signoff/ldpc_top_eco.toml under --release on the pending ir row alone (2.56%/2.56%): kept release 1.2 make signoff-1067 from a clean checkout; the row tried again; same DEFs and GDS; hand-off views equal to their manifests (record c08)
 e32,ldpc_engine,07952ba,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml under --release: make signoff-1200 from a clean checkout (kept release 2.0); same DEF as the working build's (record c08)
-t46,ldpc_top,07952ba,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone (2.87%/2.88%): kept release 2.0 make signoff-1200 from a clean checkout; the row tried again; same DEFs; its GDS not the first manifests' (written from the working build's GDS dated by its run), which were then written again from this checkout (record c08)
+t46,ldpc_top,07952ba,signoff whole,+34.8,0,+4.5,0,0,1362.4,"SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone (2.87%/2.88%): kept release 2.0 make signoff-1200 from a clean checkout; the row tried again; same DEFs; its GDS not the first manifests' (written from the working build's GDS dated by its run), which were then written again from this checkout (record c08)"
 e33,ldpc_engine,1082320,signoff whole,+46.1,0,+16.2,0,0,2237.7,SIGNOFF PASS of signoff/ldpc_engine_1200.toml under --release: make signoff-1200 from a clean checkout with release 2.0's new manifests; same DEF and GDS and every figure equal to e32 (record c08)
 t47,ldpc_top,1082320,signoff whole,+34.8,0,+4.5,0,0,1362.4,SIGNOFF FAIL of signoff/ldpc_top_1200.toml under --release on the pending ir row alone (2.87%/2.88%): kept release 2.0 make signoff-1200 from a clean checkout; same DEFs and GDS as t46 and the working build; every hand-off view equal to its manifest (record c08)
+e34a,ldpc_engine,ee23e89,routed (flow),,,,,not run,,release 1.3 engine trial with 8 load words behind the pin register and ld_ready high while at most 3 are held (RTL not committed): 59.7% routed without spares and 54.4% placed; slack and hold buffers not kept; not kept (record e34)
+e34b,ldpc_engine,ee23e89,routed (flow),,,,,not run,,release 1.3 engine trial with 7 load words from the pins and ld_ready high while at most 4 are held (RTL not committed): 56.5% routed without spares and 52.9% placed; slack and hold buffers not kept; not kept since e35b fails (record e34)
+e34c,ldpc_engine,ee23e89,routed (flow),,,,,not run,,release 1.3 engine with the kept 6-word load buffer and scan order by location: 57.1% routed without spares; 1891 hold buffers of which 326 on the load words' scan inputs; slack not kept; not kept (record e34)
+e34d,ldpc_engine,ee23e89,routed (flow),+48.8,0,+13.6,,not run,,release 1.3 engine as e34c with each buffer word's flops chained together (flow/scan_stitch_grouped.tcl): 55.6% routed without spares; placed 52.1% and local density 70.8% over their forecasts; 1193 hold buffers; kept (record e34)
+e35b,ldpc_engine,ee23e89,routed (flow),,,,,not run,,release 2.1 engine trial with 7 load words from the pins and ld_ready high while at most 4 are held (RTL not committed): 57.1% routed without spares and 52.7% placed; over 56% +-1 and 57.0%; slack and hold buffers not kept; not kept (record e34)
+e35c,ldpc_engine,ee23e89,routed (flow),,,,,not run,,release 2.1 engine with the kept 6-word load buffer and scan order by location: 58.1% routed without spares; 2404 hold buffers of which 305 on the load words' scan inputs; slack not kept; not kept (record e34)
+e35d,ldpc_engine,ee23e89,routed (flow),+22.9,0,+12.7,,not run,,release 2.1 engine as e35c with each buffer word's flops chained together (flow/scan_stitch_grouped.tcl): 56.3% routed without spares; placed 52.1% over its forecast; 1237 hold buffers; kept (record e34)
+e34,ldpc_engine,ee23e89,signoff whole,+56.1,0,+9.8,0,0,2201.1,SIGNOFF PASS of signoff/ldpc_engine_lp.toml with --record (release bars not applied): release 1.3 engine with the STATUS and load buffer mends on e34d; ir 0.46%/0.44% (at most 0.65); 49.52 mW with the memories' additions (estimate); survivors 2 and 17 and control 105 (record e34)
+e35,ldpc_engine,ee23e89,signoff whole,+40.9,0,+12.3,0,0,2225.9,SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml with --record (release bars not applied): release 2.1 and 3.0 engine with the STATUS and load buffer mends on e35d; ir 0.51%/0.49% (at most 0.65); 52.02 mW with the memories' additions (estimate); survivors 2 and 17 and control 105 (record e34)
+t48,ldpc_top,ee23e89,signoff whole,+78.2,0,+9.6,0,0,1296.5,SIGNOFF PASS of signoff/ldpc_top_lp.toml with --record (release bars not applied): release 1.3 top with the mends; levels on e34; ir 2.07%/2.08% (at most 2.35); bench 16 of 16 with core_reset backpressure and phases; faults 7 of 7; survivors 18 and control 106 (record t48)
+t49,ldpc_top,ee23e89,signoff whole,+31.6,0,+12.9,0,0,1298.5,SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml with --record (release bars not applied): release 2.1 top with the mends; levels on e35; ir 2.18%/2.18% (at most 2.35); bench 16 of 16 with core_reset backpressure and phases; faults 7 of 7; survivors 18 and control 106 (record t48)
+t50,ldpc_top_x2,ee23e89,signoff whole,+30.5,0,+14.1,0,0,1317.8,SIGNOFF PASS of signoff/ldpc_top_x2.toml with --record (release bars not applied): release 3.0 top with the mends; levels on e35; ir 2.14%/1.91% at the engine nodes (at most 2.35); bench 16 of 16 with core_reset backpressure and phases; faults 7 of 7; survivors 16 25 and 28 (record t48)

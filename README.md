@@ -9,8 +9,8 @@ data in arrival order, with its pass count and fail flag. The block is built
 in ASAP7 at 1,067 MHz, with a 250 MHz register clock, in two levels.
 `ldpc_engine` is hardened once and placed four times, and `ldpc_top` holds
 the shared logic around the four engines. Each engine contains 14 memory
-macros and the top nine, 65 in all, and synthesis gives 10,690 cells in the
-engine and 4,939 at the top (release 1.3, runs e28 and t41).
+macros and the top nine, 65 in all, and synthesis gives 10,707 cells in the
+engine and 4,920 at the top (release 1.3, runs e34 and t48).
 
 Release 1.3 is the 1,067 MHz grade in use. Release 2.1 runs the same
 function at 1,200 MHz for the 2,400 MT/s NAND interface, and release 3.0 is
@@ -20,29 +20,28 @@ each memory macro is clocked only in the cycles that access it.
 
 ![ldpc_top of release 1.3, routed](doc/images/top_lp_routed.png)
 
-The picture is the routed top of release 1.3 (run t41), with its spare
+The picture is the routed top of release 1.3 (run t48), with its spare
 clusters framed. The pictures of the other releases are listed in the
 release notes.
 
-Releases 1.3, 2.1 and 3.0 are signed off at every level by the sign-off
-command: release 1.3 by runs e28 and t41 on the layouts of commit 32c8b4f,
-release 2.1 by e23 and t33 and release 3.0 by t34, on the layouts of commit
-f653e27. Kept releases 1.2 and 2.0 are not signed off, because their tops
-end SIGNOFF OPEN on IR drop alone, a fault of the sign-off command (see Open
-items). From a clean checkout of commit 07952ba, one `make signoff
-SIGNOFF_FLAGS=--release` rebuilt the three releases in use and gave SIGNOFF
-PASS at every level, with every routed DEF, GDS and hand-off view the same
-bytes as before, and the kept releases' targets rebuilt releases 1.2 and 2.0
-to the same routed DEFs, each top open on its 'tool:' row alone (record
-c08). The figures below come from the runs named, of the layouts of commits
-32c8b4f (release 1.3) and f653e27 (releases 2.1 and 3.0) with the checks of
-commit 07952ba.
+Releases 1.3, 2.1 and 3.0 are built with the mends of STATUS at a core
+reset and of the engine's load buffer (`patches/load_buffer_and_status`) and
+are signed off at every level by the sign-off command on the layouts of
+commit ee23e89: release 1.3 by runs e34 and t48, release 2.1 by e35 and t49,
+and release 3.0 by e35 and t50 (records e34 and t48). Kept releases 1.2 and
+2.0 carry both defects and are not signed off, because their tops end
+SIGNOFF OPEN on IR drop alone, a fault of the sign-off command (see Open
+items). The clean-checkout rebuild of record c08 (commit 07952ba) came
+before the mends and has not been repeated on them. The figures below come
+from the runs named, on the layouts of commit ee23e89, and the project's
+checks pass on them (`make checks-1067-lp`, `make checks-1200-lp` and
+`make checks-x2`).
 
 ## Targets and results
 
 Records of every run are in `runs/`. `runs/runs.csv` lists them, and
-`runs/signoff.csv` holds the recorded figures of e09, t11, t14, e13, t17,
-e16, t22 and t29, which runs e23, t33 and t34 recorded again unchanged.
+`runs/signoff.csv` holds the figures recorded by the whole runs, for
+releases 1.3, 2.1 and 3.0 those of e34, e35, t48, t49 and t50.
 Power, IR drop and macro power rest on the fake SRAMs' typical-only models
 and are estimates. Where the releases' limits differ, the limit column names
 the release. Release 3.0's engine is release 2.1's, the same GDS, LEF and
@@ -52,39 +51,39 @@ The figures of releases 1.2 and 2.0 are in the release notes.
 
 | target | limit | release 1.3 | release 2.1 | release 3.0 | runs |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 937 ps (1.3); 833 ps (2.1, 3.0) | engine +63.2 ps, top +92.8 ps, flat +63.1 ps | engine +47.3 ps, top +44.3 ps, flat +46.4 ps | top +45.6 ps, flat +47.2 ps | 1.3: e28, t41, flat timing of `make checks-1067-lp`; 2.1: e16, t22, flat timing of `make signoff`; 3.0: t29, flat timing of `make checks-x2` |
-| hold at SS and FF, 10 ps | 0 | engine +13.2 ps, top +13.8 ps, flat +13.8 ps | engine +14.2 ps, top +12.2 ps, flat +9.6 ps | top +13.6 ps, flat +14.2 ps | 1.3: e28, t41, flat timing; 2.1: e16, t22, flat timing; 3.0: t29, flat timing |
-| flat timing in scan shift, 10 ns | 0 | setup +395.2 ps at SS, hold +13.8 ps at FF | setup +291.5 ps at SS, hold +9.6 ps at FF | setup +254.3 ps at SS, hold +14.2 ps at FF | 1.3: flat timing; 2.1: flat timing; 3.0: flat timing |
-| load and unload wires, routed | 0 | flat timing across the engine boundary: setup at least +123.2 ps, hold at least +42.4 ps | not listed | setup at least +151.7 ps, hold at least +45.5 ps | 1.3: flat timing; 3.0: record t29 |
-| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | met in both modes | not listed | 1.3: t41; 2.1: t22 |
-| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns outside | met | met, with 428 ps and 288 ps inside | not listed | 1.3: t41 (sdc, slack); 2.1: t22 (sdc, slack) |
-| crossings and reset inputs bounded to one `core_clk` period | 937 ps (1.3); 833 ps (2.1, 3.0) | met | met | not listed | 1.3: t41 (crossings, constrained); 2.1: t22 (crossings, constrained) |
-| engine boundary and scan ports in `func` (project's budgets) | 468.5 and 187.4 ps (1.3); 416.5 and 166.6 ps (2.1, 3.0) | met | met | not listed | 1.3: e28, t41; 2.1: e16, t22 |
-| engine outline | 56% utilization (2.1: at most 57.0%), aspect within 1.5, at most 13,398 um2 | 55.1% routed without spares (placed 51.6%, over the placed forecast, a listed miss), release 1.2's outline, pins and memory places | 56.5% routed without spares, release 2.0's outline, pins and memory places | as 2.1 | 1.3: e28, `make check-routed-engine`; 2.1: e16, `make check-routed-engine` |
-| top outline | 2:1, channels at most 12 um, at most 89,617 um2 (3.0: two engines in R0 in one row, at most 55,000 um2) | release 1.2's outline, channels and pins | release 1.2's outline, channels and pins (423.36 by 211.68 um, channels 11.96 to 12.00 um, run t14) | 321.84 by 160.92 um, 51,790 um2, channels 11.988 and 11.956 um | 1.3: t41, `scripts/check_top_floorplan.py`; 2.1: t22, `scripts/check_top_floorplan.py`, `make handoff-lp-compare`; 3.0: t29 (`die_area_um2`), `make check-routed-top-x2` |
-| engine views of release 3.0 | release 2.1's GDS, LEF and Liberty to the byte | not applicable | the reference | the same bytes (SHA-256 in record t29) | 1.3: none; 3.0: `make handoff HANDOFF_RELEASE=3.0`, record h07 |
-| memory clock gates beside their macro pins | every gate within 3.228 um | engine 18, farthest 2.615 um; top 9, farthest 2.612 um | engine 18, farthest 2.901 um; top 9, farthest 2.612 um | top 9, farthest 2.535 um | 1.3: e28, t41 (`make check-routed-engine`, `make check-routed-top-1200`); 2.1: `make check-routed-engine`, `make check-routed-top-1200`; 3.0: `make check-routed-top-x2` |
-| cells | engine 28,000, top 18,000 (3.0: top 16,000) | engine 10,690, top 4,939 synthesized | engine 10,682, top 4,915 synthesized | top 4,534 synthesized, 9,077 placed | 1.3: e28, t41; 2.1: e16, t22; 3.0: t29 |
-| spare cells | about 1.5% of placed cells, every logic cell within about 25 um of a complete cluster | engine 224 (1.60%), top 225 (2.47%) | engine 256 (1.74%), top 207 (2.38%) | top 117 in 13 clusters (1.31%), the farthest cell 23.16 um | 1.3: `make checks-1067-lp`; 2.1: `make checks-1200-lp`; 3.0: spares check of `make checks-x2` |
-| decap | free row space filled | engine 9,207 cells, top 77,558 | engine 8,743 cells, top 77,641 | top 47,182 cells, 229.1 pF | 1.3: `make decap-summary` in `make checks-1067-lp`; 2.1: `make decap-summary`; 3.0: `make decap-summary` |
-| routing layers | engine M6, top M7 | engine M2 to M6, top M1 to M7 | engine M2 to M6, top M1 to M7 | not listed | 1.3: e28, t41 (routing); 2.1: e16, t22 (routing) |
-| SLVT share | 32% of instances | 3.0% of the chip's (engine 2.9%, top 3.9%) | 8.6% of the chip's (engine 8.9%, top 6.7%) | top 2.7%, chip 7.5% | 1.3: targets of `make checks-1067-lp`; 2.1: targets of `make signoff`; 3.0: targets check |
-| static IR drop, VDD / VSS | 3% in all, 0.65% in the engine and 2.35% at the top | engine 0.46% / 0.44%; top 2.07% / 2.07% by the command, 0.33% / 0.34% by the project's estimate, worst joint with the engine's drop 0.71% / 0.70%; each gated RAM raised to its 3 mW floor | engine 0.51% / 0.49%; top 2.18% / 2.18% by the command, 0.36% / 0.34% by the project's estimate, worst joint with the engine's drop 0.79% / 0.79%; each gated RAM raised to its 3 mW floor | top 2.14% / 1.91% by the command at the engine nodes, 0.30% / 0.35% by the project's estimate, worst joint with the engine's drop 0.80% / 0.75% | 1.3: e28, t41, `make ir-top-grade` and `make levels-budget-lp13` in `make checks-1067-lp`; 2.1: e23, t33, `make ir-top-grade`, `make levels-budget`; 3.0: t34, e23, `make ir-top-grade` and `make levels-budget` in `make checks-x2` |
-| macro power for the drop analysis | 3 mW a 256x64, 2 mW a 64x64 | RAMs at their floor with 2.302 mW (engine) and 2.223 mW (top) added a RAM by each level's own table; register files at least 2.965 mW | RAMs at their floor with 2.236 mW (engine) and 2.142 mW (top) added a RAM by each level's own table; register files at least 3.317 mW | not listed | 1.3: `make macro-power-grade` in `make checks-1067-lp`; 2.1: `make macro-power-grade` |
-| engine power on the workload, typical corner, without additions | at most 40 mW (1.3); 45 mW (2.1) | 26.3 mW | 29.6 mW (release 2.0: 68.6 mW) | as 2.1 | 1.3: e28, `make power-groups-grade`; 2.1: e16 (e13), `make power-groups-grade` |
-| block power on the workload, typical corner, without additions | at most 180 mW (1.3); 200 mW (2.1); 80 mW (3.0) | 117.2 mW (top 11.9, four engines 105.3) | 131.7 mW (release 2.0: 310.5 mW) | 67.7 mW (top 8.5, two engines 59.2) | 1.3: t41, e28, `make power-groups-grade`; 2.1: t22 (t17); 3.0: t29, e16, `make power-groups-grade` |
-| block power by group, memories / clock / registers / logic |  | 84.8 / 6.8 / 14.2 / 11.4 mW | 94.2 / 7.6 / 16.0 / 13.9 mW (release 2.0: 272.4 / 8.9 / 15.7 / 13.5 mW) | not listed | 1.3: t41, e28; 2.1: t22, e16 (t17, e13) |
+| core clock, setup at SS with 5% OCV and 30 ps | 937 ps (1.3); 833 ps (2.1, 3.0) | engine +56.1 ps, top +78.2 ps, flat +49.2 ps | engine +40.9 ps, top +31.6 ps, flat +16.6 ps | top +30.5 ps, flat +29.0 ps | 1.3: e34, t48, flat timing of `make checks-1067-lp`; 2.1: e35, t49, flat timing of `make checks-1200-lp`; 3.0: t50, flat timing of `make checks-x2` |
+| hold at SS and FF, 10 ps | 0 | engine +9.8 ps, top +9.6 ps, flat +9.6 ps | engine +12.3 ps, top +12.9 ps, flat +12.3 ps | top +14.1 ps, flat +12.3 ps | 1.3: e34, t48, flat timing; 2.1: e35, t49, flat timing; 3.0: t50, flat timing |
+| flat timing in scan shift, 10 ns | 0 | setup +443.8 ps at SS, hold +9.6 ps at FF | setup +325.8 ps at SS, hold +12.3 ps at FF | setup +484.0 ps at SS, hold +12.3 ps at FF | flat timing of each release's checks |
+| load and unload wires, routed | 0 | flat timing across the engine boundary: setup at least +150.9 ps, hold at least +48.1 ps | not listed | setup at least +173.3 ps, hold at least +38.6 ps | 1.3: flat timing; 3.0: flat timing |
+| register clock, scan shift at 100 MHz | 4.0 ns, 10 ns | met in both modes | met in both modes | not listed | 1.3: t48; 2.1: t49 |
+| port budgets: read data, corrected data, register port | 375 ps, 515 ps, 2 ns outside | met | met (428 ps and 288 ps inside in t22, not re-measured) | not listed | 1.3: t48 (sdc, slack); 2.1: t49 (sdc, slack) |
+| crossings and reset inputs bounded to one `core_clk` period | 937 ps (1.3); 833 ps (2.1, 3.0) | met | met | not listed | 1.3: t48 (crossings, constrained); 2.1: t49 (crossings, constrained) |
+| engine boundary and scan ports in `func` (project's budgets) | 468.5 and 187.4 ps (1.3); 416.5 and 166.6 ps (2.1, 3.0) | met | met | not listed | 1.3: e34, t48; 2.1: e35, t49 |
+| engine outline | 56% utilization (2.1: at most 57.0%), aspect within 1.5, at most 13,398 um2 | 55.6% routed without spares (placed 52.1%, local density 70.8%, both listed misses), release 1.2's outline, pins and memory places | 56.3% routed without spares (placed 52.1%, a listed miss), release 2.0's outline, pins and memory places | as 2.1 | 1.3: e34d, `make check-routed-engine`; 2.1: e35d, `make check-routed-engine` |
+| top outline | 2:1, channels at most 12 um, at most 89,617 um2 (3.0: two engines in R0 in one row, at most 55,000 um2) | release 1.2's outline, channels and pins | release 1.2's outline, channels and pins (423.36 by 211.68 um, channels 11.988 to 12.000 um) | 321.84 by 160.92 um, 51,790 um2, channels 11.988 and 11.956 um | 1.3: t48, `make check-routed-top-1200`; 2.1: t49, `make check-routed-top-1200`; 3.0: t50, `make check-routed-top-x2` |
+| engine views of release 3.0 | release 2.1's GDS, LEF and Liberty to the byte | not applicable | the reference | the same bytes (SHA-256 in the manifests of `runs/handoff/2.1` and `runs/handoff/3.0`) | 3.0: `make handoff HANDOFF_RELEASE=3.0` |
+| memory clock gates beside their macro pins | every gate within 3.228 um | engine 18, farthest 2.722 um; top 9, farthest 2.612 um | engine 18, farthest 2.955 um; top 9, farthest 2.612 um | top 9, farthest 2.535 um | 1.3: e34d, t48 (`make check-routed-engine`, `make check-routed-top-1200`); 2.1: e35d, t49 (the same); 3.0: t50 (`make check-routed-top-x2`) |
+| cells | engine 28,000, top 18,000 (3.0: top 16,000) | engine 10,707, top 4,920 synthesized | engine 10,676, top 4,908 synthesized | top 4,529 synthesized | 1.3: e34, t48; 2.1: e35, t49; 3.0: t50 |
+| spare cells | about 1.5% of placed cells, every logic cell within about 25 um of a complete cluster | engine 256 (1.86%), top 198 (2.41%) | engine 240 (1.71%), top 198 (2.39%) | top 126 in 14 clusters (1.43%), the farthest cell 22.90 um | spares check of each release's checks |
+| decap | free row space filled | engine 9,087 cells, top 77,625 | engine 9,039 cells, top 77,710 | top 47,148 cells, 229.2 pF | `make decap-summary` in each release's checks |
+| routing layers | engine M6, top M7 | engine at most M6, top at most M7 | engine at most M6, top at most M7 | not listed | 1.3: e34, t48 (routing); 2.1: e35, t49 (routing) |
+| SLVT share | 32% of instances | engine 2.9%, chip 2.8% | engine 7.5%, chip 7.4% | top 2.6%, chip 6.3% | engines: routed check of e34d and e35d; chip: targets check |
+| static IR drop, VDD / VSS | 3% in all, 0.65% in the engine and 2.35% at the top | engine 0.46% / 0.44%; top 2.07% / 2.08% by the command; project's estimate 0.33% / 0.34%, worst joint with the engine's drop 0.71% / 0.70%; each gated RAM raised to its 3 mW floor | engine 0.51% / 0.49%; top 2.18% / 2.18% by the command; project's estimate 0.33% / 0.34%, worst joint with the engine's drop 0.80% / 0.79%; each gated RAM raised to its 3 mW floor | top 2.14% / 1.91% by the command at the engine nodes; project's estimate 0.37% / 0.36%, worst joint with the engine's drop 0.80% / 0.75% | 1.3: e34, t48, `make ir-top-grade` and `make levels-budget-lp13`; 2.1: e35, t49, `make ir-top-grade`, `make levels-budget`; 3.0: t50, e35, `make ir-top-grade` and `make levels-budget` in `make checks-x2` |
+| macro power for the drop analysis | 3 mW a 256x64, 2 mW a 64x64 | RAMs at their floor with 2.303 mW (engine) and 2.223 mW (top) added a RAM by each level's own table; register files at least 2.965 mW | RAMs at their floor with 2.233 mW (engine) and 2.143 mW (top) added a RAM by each level's own table; register files at least 3.318 mW | not listed | `make macro-power-grade` |
+| engine power on the workload, typical corner, without additions | at most 40 mW (1.3); 45 mW (2.1) | 26.5 mW | 29.7 mW | as 2.1 | `make power-groups-grade` on e34 and e35 |
+| block power on the workload, typical corner, without additions | at most 180 mW (1.3); 200 mW (2.1); 80 mW (3.0) | 117.8 mW (top 11.9, four engines 106.0) | 132.0 mW (top 13.2, four engines 118.8) | 67.8 mW (top 8.4, two engines 59.4) | `make power-groups-grade` on t48, t49 and t50 |
+| block power by group, memories / clock / registers / logic |  | 84.8 / 7.1 / 14.2 / 11.8 mW | 94.2 / 8.0 / 16.0 / 13.8 mW | not listed | `make power-groups-grade` |
 | memory clock edges on the workload, share of cycles | plan: received 0.23, decision 0.27 to 0.33, register file read 0.99 and write about 0.3, staging 0.26, output 0.33 | received 0.230, decision 0.265, register file read 0.983 and write 0.192, staging 0.259, output 0.294, every edge in a specified access | received 0.230, decision 0.265, register file read 0.983 and write 0.192, staging 0.259, output 0.294, every edge in a specified access | top's staging 0.132, output 0.146 | 1.3: gating check of `make checks-1067-lp`; 2.1: `make gating-check`; 3.0: `make gating-check-x2` |
-| pass turnaround | 584 cycles | 580 | 580 | 580 | 1.3: bench of e28 and t41; 2.1: bench (`FIGURE pass_cycles`); 3.0: bench of t29 |
-| codeword interval, six passes | 876 cycles (3.0: 1,752) | 870.5 (5.02 GB/s) | 870.5 (5.65 GB/s) | 1,740.9 (2.82 GB/s) | 1.3: bench of t41; 2.1: bench (`FIGURE codeword_interval_cycles`), t22; 3.0: bench of t29 |
-| codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | 5,097 | 5,097 | 1.3: bench of t41; 2.1: bench (`FIGURE codeword_latency_cycles`); 3.0: bench of t29 |
-| codeword latency, 1 to 15 passes | 580P + 1,106 to the first `cd_` beat, 580P + 1,617 to the last | exactly as specified | exactly as specified | not listed | 1.3: bench run `passes` of t41; 2.1: bench run `passes` |
-| 256x128 instances | none | none | none | not listed | 1.3: `scripts/memlist.py check` in the targets check; 2.1: `scripts/memlist.py check` |
-| scan chains | every flop but the spares, at most 1,000 a chain | 24 chains, longest 674, all shift; 137 spare flops off the chains | 24 chains, longest 674, all shift; 151 spare flops off the chains | 16 chains, longest 674 (engines) and 236 (top), all shift | 1.3: scan shift of `make checks-1067-lp`; 2.1: scan shift of `make signoff`; 3.0: scan shift of `make checks-x2` |
-| coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 1.3: e28, t41; 2.1: e16, t22; 3.0: t29 |
-| mutants, all and in control | 85% of 30, 70% of 20 in control | engine 93% and 95%, top 97% and 95% | engine 93% and 95%, top 97% and 95% | top 90% and 100% | 1.3: e28, t41; 2.1: e16, t22; 3.0: t29 |
-| faults of the failure flag | each fails the bench | 7 of 7 | 7 of 7 | 7 of 7 | 1.3: t41; 2.1: t22; 3.0: t29 |
-| timing models against flat timing | within 1% | every arc within 1%: setup and hold within 0.2% at the top and 0.5% in the engine, clock-to-output within 0.2% | all but the top's fast `scan_in` setup (54.8 against 55.4 ps) | all but three setup arcs, 0.5 to 0.6 ps below | 1.3: `make integration-figures`, record h09; 2.1: record h06; 3.0: `make integration-figures HANDOFF_RELEASE=3.0`, record h07 |
+| pass turnaround | 584 cycles | 580 | 580 | 580 | bench of t48, t49 and t50 |
+| codeword interval, six passes, with `rd_valid` high in every cycle and at random in 90% of cycles | 876 cycles (3.0: 1,752) | 870.5 and 870.5 (5.02 GB/s) | 870.5 and 870.5 (5.65 GB/s) | 1,740.9 and 1,740.9 (2.82 GB/s) | bench runs `workload` and `backpressure` of t48, t49 and t50 |
+| codeword latency, six passes, to the last `cd_` beat | 5,097 cycles exactly | 5,097 | 5,097 | 5,097 | bench of t48, t49 and t50 |
+| codeword latency, 1 to 15 passes | 580P + 1,106 to the first `cd_` beat, 580P + 1,617 to the last | exactly as specified | exactly as specified | not listed | bench run `passes` of t48 and t49 |
+| 256x128 instances | none | none | none | not listed | `scripts/memlist.py check` in the targets check |
+| scan chains | every flop but the spares, at most 1,000 a chain | engine chains of 691, 691, 691 and 689 flops; shift through 24 chains, longest 691, with 150 spare flops off the chains | engine chains of 691, 691, 691 and 689 flops; shift through 24 chains, longest 691, with 142 spare flops off the chains | 16 chains, longest 691 (engines) and 236 (top), all shift; 74 spare flops off the chains | engines: routed check of e34d and e35d; shift: scan shift of each release's checks |
+| coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 1.3: e34, t48; 2.1: e35, t49; 3.0: t50 |
+| mutants, all and in control | 85% of 30, 70% of 20 in control | engine 93% and 95%, top 97% and 95% | engine 93% and 95%, top 97% and 95% | top 90% and 100% | 1.3: e34, t48; 2.1: e35, t49; 3.0: t50 |
+| faults of the failure flag | each fails the bench | 7 of 7 | 7 of 7 | 7 of 7 | 1.3: t48; 2.1: t49; 3.0: t50 |
+| timing models against flat timing | within 1% | not run on these layouts; before the mends (record h09) every arc within 1%, setup and hold within 0.2% at the top and 0.5% in the engine, clock-to-output within 0.2% | not run on these layouts; before the mends (record h06) all but the top's fast `scan_in` setup (54.8 against 55.4 ps) | not run on these layouts; before the mends (record h07) all but three setup arcs, 0.5 to 0.6 ps below | `make integration-figures` of each release, the h-records |
 
 ## Releases
 
@@ -96,9 +95,9 @@ release 1.3 takes too. Releases 1.0 to 1.2 and 2.0 keep 2.0% and 1.0%.
 
 | release | grade | change | `ldpc_engine` | `ldpc_top` | whole runs (engine; top) | design of commit | state |
 |---|---|---|---|---|---|---|---|
-| 1.3 | 1,067 MHz | release 2.1's gated design laid out anew at 937 ps on release 1.2's outlines, pins, macro places and grid | SIGNOFF PASS | SIGNOFF PASS | e28, e29; t41, t42 | 32c8b4f | in use, the default hand-off |
-| 3.0 | 1,200 MHz | two engines of release 2.1 around a top of its own, `ldpc_top_x2` | SIGNOFF PASS, release 2.1's engine | SIGNOFF PASS | e23, e30; t34, t44 | f653e27 | in use |
-| 2.1 | 1,200 MHz | memory clock gating | SIGNOFF PASS | SIGNOFF PASS | e23, e30; t33, t43 | 3c56b88 | in use |
+| 1.3 | 1,067 MHz | release 2.1's gated design laid out anew at 937 ps on release 1.2's outlines, pins, macro places and grid, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e34; t48 | ee23e89 | in use, the default hand-off |
+| 3.0 | 1,200 MHz | two engines of release 2.1 around a top of its own, `ldpc_top_x2`, with the STATUS and load buffer mends | SIGNOFF PASS, release 2.1's engine | SIGNOFF PASS | e35; t50 | ee23e89 | in use |
+| 2.1 | 1,200 MHz | memory clock gating, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e35; t49 | ee23e89 | in use |
 | 2.0 | 1,200 MHz | the 1,200 MHz grade of release 1.2's function | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e13, e33; t17, t47 | 735d787 | kept |
 | 1.2 | 1,067 MHz | failure flag as a metal-only change of the release 1.1 top | SIGNOFF PASS, release 1.1's engine | SIGNOFF OPEN on its IR drop alone | e09, e31; t14, t45 | 661afac | kept, superseded by 1.3 for the same controller |
 | 1.1 | 1,067 MHz | spare cells, decap, flat timing in scan shift | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e09; t11 | fe79b3e | history, superseded by 1.2 |
@@ -115,25 +114,32 @@ release 1.3 takes too. Releases 1.0 to 1.2 and 2.0 keep 2.0% and 1.0%.
   rows read the same again in runs t23 to t25 (record c05) and t45 and t47
   (record c08). Under `signoff run --release` the tops of releases 1.2 and
   2.0 fail on this row alone (records r01, c02 to c08).
-- Four timing model figures are more than 1% from flat timing: the top's
-  fast `scan_in` setup in release 2.1 and three setup arcs in release 3.0,
-  each 0.5 to 0.6 ps optimistic. All come from the engine's clock entry
-  wire, which the model can give only as lumped pin capacitance (records
-  h06, h07).
-- The top's spare cells are 2.38% of its placed cells in release 2.1 and
-  2.27% in release 1.2, over the aim of about 1.5%, because every logic cell
-  must lie within 25 um of a cluster (specification, Spare cells).
-- Release 1.3's engine misses the project's placed check on its two
-  forecasts, 51.6% placed utilization against 50.5% +-1 and 71.1% local
-  density against 70%; routed, it is at 55.1% and clean (record e28). The
-  top's spare cells are 2.47% of its placed cells.
+- On the layouts before the mends, four timing model figures were more
+  than 1% from flat timing: the top's fast `scan_in` setup in release 2.1
+  and three setup arcs in release 3.0, each 0.5 to 0.6 ps optimistic, all
+  from the engine's clock entry wire (records h06, h07). The models of the
+  layouts of commit ee23e89 are not compared yet, because
+  `make integration-figures` has not been run on them.
+- The four-engine tops' spare cells are over the aim of about 1.5% of their
+  placed cells (2.27% in release 1.2, 2.41% in release 1.3 and 2.39% in
+  release 2.1), because every logic cell must lie within 25 um of a cluster
+  (specification, Spare cells).
+- The engines of releases 1.3 and 2.1 miss the project's placed forecast,
+  52.1% placed utilization against 50.5% +-1, and release 1.3's engine has
+  70.8% local density against 70%. Routed, they are at 55.6% and 56.3% and
+  pass (record e34).
+- Kept releases 1.2 and 2.0 carry both defects that releases 1.3, 2.1 and
+  3.0 mend, the STATUS read of 0x0000_0001 at a core reset and the load
+  that stops the load bus after a bank wait. They are not rebuilt with the
+  mends.
 
-Release 3.0's mutant 29, which holds an engine clock gate's enable on, and
-mutant 106 of the engine runs, which opens the metric gate in the syndrome
-pass, now fail the gating check, which counts each engine's register clock
-gates against the specification's cycles (`make gating-check-faults`). The
-other surviving mutants and known limitations of each release are listed in
-the release notes.
+Three surviving mutants change only power, which the bench cannot see:
+control mutant 105 of e34 and e35 (the metric gate open in the syndrome
+pass) and numbers 25 and 28 of t50 (a first-touch register file read and an
+engine's front gate enable held on). Each makes the same change as a bad
+input that fails the gating check (`make gating-check-faults`). The other
+surviving mutants and known limitations of each release are listed in the
+release notes.
 
 ## Building and testing
 
