@@ -1321,8 +1321,8 @@ controller of release 1.2, which it supersedes. Its RTL is release 2.1's,
 with the failure flag and the 81 memory clock gates, and both levels are
 laid out anew at 937 ps inside release 1.2's outlines, pins, macro places
 and grid. The function, every latency in ``core_clk`` cycles, the ports
-and the constraints are those of release 1.2. The engine of run e28 and
-the top of run t41 end SIGNOFF PASS under the drop split of section Drop
+and the constraints are those of release 1.2. The engine of run e34 and
+the top of run t48 end SIGNOFF PASS under the drop split of section Drop
 split of the gated releases (specification, section Release 1.3).
 
 Since commit ee23e89 release 1.3 carries the mends of STATUS at a core
@@ -1330,8 +1330,9 @@ reset and of the engine's load buffer (``patches/load_buffer_and_status``),
 and both levels are laid out again (runs e34 and t48). The ports, pins,
 constraints and latencies are unchanged. The figures of the views in this
 section (arcs, insertion delays, power, parasitics) were measured on the
-layouts before the mends (runs e28 and t41, record h09) and have not been
-measured again. The manifests of the new views are in ``runs/handoff/1.3``.
+layouts before the mends (runs e28 and t41, record h09). On the new views,
+``make integration-figures`` finds every arc within 1% of flat timing, and
+the manifests of the new views are in ``runs/handoff/1.3``.
 
 .. list-table:: What release 1.3 changes for the chip
    :header-rows: 1
@@ -1717,16 +1718,18 @@ of 321.84 by 160.92 um. The function, every latency of one codeword in
 ``core_clk`` cycles, the 833 ps period and the port budgets are those of
 release 2.1. The codeword interval doubles to 1,740.9 cycles for six-pass
 codewords, 2.82 GB/s, and the scan ports narrow to 16 bits. Its top ends
-SIGNOFF PASS (run t34), with the engine of run e23, under the drop split
+SIGNOFF PASS (run t50), with the engine of run e35, under the drop split
 of section Drop split of the gated releases (specification, section
 Two-engine derivative).
 
 Since commit ee23e89 release 3.0 carries the mends of STATUS at a core
 reset and of the engine's load buffer, with release 2.1's new engine and a
 new top (runs e35 and t50). The figures of the views in this section were
-measured on the layouts before the mends (runs e23 and t34, record h07) and
-have not been measured again. The manifests of the new views are in
-``runs/handoff/3.0``.
+measured on the layouts before the mends (runs e23 and t34, record h07). On
+the new views, ``make integration-figures HANDOFF_RELEASE=3.0`` finds every
+arc within 1% of flat timing but the top's typical ``scan_in`` setup to the
+register clock (-0.3 ps against -0.4 ps), and the manifests of the new views
+are in ``runs/handoff/3.0``.
 
 .. list-table:: What release 3.0 changes for the chip
    :header-rows: 1
@@ -1863,16 +1866,16 @@ and ``write``. Each gate is an ICGx5 with its test enable tied low, and
 each engine holds 18 of them and the top 9, 81 in the block. The function,
 every latency in ``core_clk`` cycles, the 833 ps period and the ports are
 those of release 2.0. Both levels are laid out again inside release 2.0's
-outlines, pins and memory places: the engine of run e16 and the top of run
-t22, both signed off under the drop split of section Drop split of the
-gated releases (runs e23 and t33; specification, section Memory clock
-gating).
+outlines, pins and memory places, and both are signed off under the drop
+split of section Drop split of the gated releases (runs e35 and t49;
+specification, section Memory clock gating).
 
 Since commit ee23e89 release 2.1 carries the mends of STATUS at a core
 reset and of the engine's load buffer, and both levels are laid out again
 (runs e35 and t49). The figures of the views in this section were measured
 on the layouts before the mends (runs e16, e23, t22 and t33, records h05
-and h06) and have not been measured again. The manifests of the new views
+and h06). On the new views, ``make integration-figures HANDOFF_RELEASE=2.1``
+finds every arc within 1% of flat timing, and the manifests of the new views
 are in ``runs/handoff/2.1``.
 
 .. list-table:: What release 2.1 changes for the chip

@@ -249,10 +249,13 @@ Failed or not checked
 
   The hand-off views are built by ``make handoff`` (``HANDOFF_RELEASE=2.1``
   and ``3.0`` for the other releases), and their manifests are in
-  ``runs/handoff/1.3``, ``runs/handoff/2.1`` and ``runs/handoff/3.0``. The
-  timing models were not compared with flat timing, because ``make
-  integration-figures`` has not been run on these layouts. The figures
-  before the mends are those of records h09, h06 and h07.
+  ``runs/handoff/1.3``, ``runs/handoff/2.1`` and ``runs/handoff/3.0``.
+  ``make integration-figures`` of each release, run afterwards on these
+  views, finds every arc within 1% of flat timing in releases 1.3 and 2.1
+  (engine setup and hold within 0.7% and 0.2%), and in release 3.0 all but
+  the top's typical ``scan_in`` setup to the register clock, -0.3 ps in the
+  model against -0.4 ps flat. Their tables in the integration notes are
+  still those of records h09, h06 and h07.
 - The bench without the mends ran on source copies outside the flow, with
   the bench group alone. Its logs stop at the bench's tenth error, so the
   number of wrong STATUS reads there is at least 10 a seed.

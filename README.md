@@ -83,7 +83,7 @@ The figures of releases 1.2 and 2.0 are in the release notes.
 | coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 1.3: e34, t48; 2.1: e35, t49; 3.0: t50 |
 | mutants, all and in control | 85% of 30, 70% of 20 in control | engine 93% and 95%, top 97% and 95% | engine 93% and 95%, top 97% and 95% | top 90% and 100% | 1.3: e34, t48; 2.1: e35, t49; 3.0: t50 |
 | faults of the failure flag | each fails the bench | 7 of 7 | 7 of 7 | 7 of 7 | 1.3: t48; 2.1: t49; 3.0: t50 |
-| timing models against flat timing | within 1% | not run on these layouts; before the mends (record h09) every arc within 1%, setup and hold within 0.2% at the top and 0.5% in the engine, clock-to-output within 0.2% | not run on these layouts; before the mends (record h06) all but the top's fast `scan_in` setup (54.8 against 55.4 ps) | not run on these layouts; before the mends (record h07) all but three setup arcs, 0.5 to 0.6 ps below | `make integration-figures` of each release, the h-records |
+| timing models against flat timing | within 1% | every arc within 1%: setup and hold within 0.1% at the top and 0.7% in the engine, clock-to-output within 0.2% | every arc within 1%: setup and hold within 0.1% at the top and 0.2% in the engine, clock-to-output within 0.1% | all but the top's typical `scan_in` setup to the register clock, -0.3 against -0.4 ps | `make integration-figures` of each release, the h-records |
 
 ## Releases
 
@@ -117,9 +117,10 @@ release 1.3 takes too. Releases 1.0 to 1.2 and 2.0 keep 2.0% and 1.0%.
 - On the layouts before the mends, four timing model figures were more
   than 1% from flat timing: the top's fast `scan_in` setup in release 2.1
   and three setup arcs in release 3.0, each 0.5 to 0.6 ps optimistic, all
-  from the engine's clock entry wire (records h06, h07). The models of the
-  layouts of commit ee23e89 are not compared yet, because
-  `make integration-figures` has not been run on them.
+  from the engine's clock entry wire (records h06, h07). On the layouts of
+  commit ee23e89 (`make integration-figures` of each release) one figure
+  remains, release 3.0's typical `scan_in` setup to the register clock,
+  -0.3 ps in the model against -0.4 ps flat.
 - The four-engine tops' spare cells are over the aim of about 1.5% of their
   placed cells (2.27% in release 1.2, 2.41% in release 1.3 and 2.39% in
   release 2.1), because every logic cell must lie within 25 um of a cluster
