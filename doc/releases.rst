@@ -80,7 +80,9 @@ Runs and verdicts
      - t48 (record t48)
 
 The design is that of commit ee23e89. Runs e34 and t48 wrote the record
-(``--record``) and did not apply the release bars. The project's checks on
+(``--record``) and did not apply the release bars, and e37 and t52 repeated
+them under ``--release`` from a clean checkout of commit 0f63243, with every
+figure equal (record c09). The project's checks on
 these layouts pass (``make checks-1067-lp``). Before the mends, e28 and t41
 (commit 32c8b4f) signed the release off, and e29 and t42 repeated them
 under ``--release`` from a clean checkout (record c08). The routed top is
@@ -298,7 +300,9 @@ Runs and verdicts
 -----------------
 
 On the design of commit ee23e89, release 2.1's engine run e35 and the
-top's t50 end SIGNOFF PASS with ``--record``, without the release bars. The
+top's t50 end SIGNOFF PASS with ``--record``, without the release bars, and
+e38 and t54 repeated them under ``--release`` from a clean checkout (record
+c09). The
 command reads the top's drop at the two engine nodes as 2.14% and 1.91%. The
 project's checks (``make checks-x2``) pass on these layouts. Their hand-off
 views are built by ``make handoff HANDOFF_RELEASE=3.0``, with the engine
@@ -463,7 +467,8 @@ Runs and verdicts
 On the design of commit ee23e89, against the gated grade's split of
 commit 96d2d8b (0.65% in the engine and 2.35% at the top), the engine's
 whole run e35 and the top's t49 end SIGNOFF PASS with ``--record``, without
-the release bars. The command reads the top's drop at 2.18% on both rails,
+the release bars, and e38 and t53 repeated them under ``--release`` from a
+clean checkout (record c09). The command reads the top's drop at 2.18% on both rails,
 and the project's per-joint estimate at 0.33% and 0.34% (0.80% and 0.79% at
 the worst joint with the engine's drop, ``make checks-1200-lp``). The figures
 stand in the project's README, section Targets and results, and in records
@@ -1041,6 +1046,17 @@ release's own target, from clean checkouts of the commits below, and
        'tool:' row alone, release 2.0's manifests written again from the
        clean checkout of 1082320, after which ``make signoff-1200`` passed
        every step but the top's 'tool:' row
+   * - c09
+     - 0f63243
+     - 1.3, 2.1, 3.0
+     - e37, t52, e38, t53, t54
+     - the releases with the STATUS and load buffer mends, ``make signoff``
+       in 104.4 minutes, SIGNOFF PASS at every level under ``--release``,
+       every figure equal to e34, e35 and t48 to t50, every hand-off view
+       equal to its manifest and every routed layout to its hash; in the
+       working build, ``make signoff-1067`` rebuilt release 1.2 to its
+       recorded layouts and views (e36, t51, the top open on its 'tool:'
+       row alone)
 
 At the time of record c04, the commits after 735d787 changed only documents
 and run records. A first run of record c07, on commit 0123adf, had found the

@@ -98,3 +98,10 @@ e35,ldpc_engine,ee23e89,signoff whole,+40.9,0,+12.3,0,0,2225.9,SIGNOFF PASS of s
 t48,ldpc_top,ee23e89,signoff whole,+78.2,0,+9.6,0,0,1296.5,SIGNOFF PASS of signoff/ldpc_top_lp.toml with --record (release bars not applied): release 1.3 top with the mends; levels on e34; ir 2.07%/2.08% (at most 2.35); bench 16 of 16 with core_reset backpressure and phases; faults 7 of 7; survivors 18 and control 106 (record t48)
 t49,ldpc_top,ee23e89,signoff whole,+31.6,0,+12.9,0,0,1298.5,SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml with --record (release bars not applied): release 2.1 top with the mends; levels on e35; ir 2.18%/2.18% (at most 2.35); bench 16 of 16 with core_reset backpressure and phases; faults 7 of 7; survivors 18 and control 106 (record t48)
 t50,ldpc_top_x2,ee23e89,signoff whole,+30.5,0,+14.1,0,0,1317.8,SIGNOFF PASS of signoff/ldpc_top_x2.toml with --record (release bars not applied): release 3.0 top with the mends; levels on e35; ir 2.14%/1.91% at the engine nodes (at most 2.35); bench 16 of 16 with core_reset backpressure and phases; faults 7 of 7; survivors 16 25 and 28 (record t48)
+e36,ldpc_engine,cc07730,signoff whole,+44.8,0,+14.2,0,0,2227.8,SIGNOFF PASS of signoff/ldpc_engine.toml: kept release 1.2's engine (release 1.1's) by make signoff-1067 in the working build after the scan stitch script gained its buffer-word option; same DEF as runs/layouts/1.2.sha256 (record c09)
+t51,ldpc_top,cc07730,signoff whole,+65.6,0,+15.0,0,0,1329.3,"SIGNOFF OPEN of signoff/ldpc_top_eco.toml on the pending ir row alone (2.56%/2.56%): kept release 1.2 by make signoff-1067, the 'tool:' row tried again with signoff 1.6d; same DEFs and hand-off views as recorded (record c09)"
+e37,ldpc_engine,0f63243,signoff whole,+56.1,0,+9.8,0,0,2201.1,"SIGNOFF PASS of signoff/ldpc_engine_lp.toml: release 1.3 engine from a clean checkout of commit 0f63243 by make signoff under --release; every figure, DEF and hand-off view equal to the working build's (record c09)"
+t52,ldpc_top,0f63243,signoff whole,+78.2,0,+9.6,0,0,1296.5,"SIGNOFF PASS of signoff/ldpc_top_lp.toml: release 1.3 top from a clean checkout of commit 0f63243 by make signoff under --release; every figure, DEF and hand-off view equal to the working build's (record c09)"
+e38,ldpc_engine,0f63243,signoff whole,+40.9,0,+12.3,0,0,2225.9,"SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml: release 2.1 engine from a clean checkout of commit 0f63243 by make signoff under --release; every figure, DEF and hand-off view equal to the working build's (record c09)"
+t53,ldpc_top,0f63243,signoff whole,+31.6,0,+12.9,0,0,1298.5,"SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml: release 2.1 top from a clean checkout of commit 0f63243 by make signoff under --release; every figure, DEF and hand-off view equal to the working build's (record c09)"
+t54,ldpc_top_x2,0f63243,signoff whole,+30.5,0,+14.1,0,0,1317.8,"SIGNOFF PASS of signoff/ldpc_top_x2.toml: release 3.0 top from a clean checkout of commit 0f63243 by make signoff under --release; every figure, DEF and hand-off view equal to the working build's (record c09)"

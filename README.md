@@ -31,8 +31,10 @@ commit ee23e89: release 1.3 by runs e34 and t48, release 2.1 by e35 and t49,
 and release 3.0 by e35 and t50 (records e34 and t48). Kept releases 1.2 and
 2.0 carry both defects and are not signed off, because their tops end
 SIGNOFF OPEN on IR drop alone, a fault of the sign-off command (see Open
-items). The clean-checkout rebuild of record c08 (commit 07952ba) came
-before the mends and has not been repeated on them. The figures below come
+items). From a clean checkout of commit 0f63243, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the three releases and gave SIGNOFF PASS at
+every level under the release bars, with every routed DEF and hand-off view
+the same bytes as committed (record c09). The figures below come
 from the runs named, on the layouts of commit ee23e89, and the project's
 checks pass on them (`make checks-1067-lp`, `make checks-1200-lp` and
 `make checks-x2`).
@@ -95,9 +97,9 @@ release 1.3 takes too. Releases 1.0 to 1.2 and 2.0 keep 2.0% and 1.0%.
 
 | release | grade | change | `ldpc_engine` | `ldpc_top` | whole runs (engine; top) | design of commit | state |
 |---|---|---|---|---|---|---|---|
-| 1.3 | 1,067 MHz | release 2.1's gated design laid out anew at 937 ps on release 1.2's outlines, pins, macro places and grid, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e34; t48 | ee23e89 | in use, the default hand-off |
-| 3.0 | 1,200 MHz | two engines of release 2.1 around a top of its own, `ldpc_top_x2`, with the STATUS and load buffer mends | SIGNOFF PASS, release 2.1's engine | SIGNOFF PASS | e35; t50 | ee23e89 | in use |
-| 2.1 | 1,200 MHz | memory clock gating, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e35; t49 | ee23e89 | in use |
+| 1.3 | 1,067 MHz | release 2.1's gated design laid out anew at 937 ps on release 1.2's outlines, pins, macro places and grid, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e34, e37; t48, t52 | ee23e89 | in use, the default hand-off |
+| 3.0 | 1,200 MHz | two engines of release 2.1 around a top of its own, `ldpc_top_x2`, with the STATUS and load buffer mends | SIGNOFF PASS, release 2.1's engine | SIGNOFF PASS | e35, e38; t50, t54 | ee23e89 | in use |
+| 2.1 | 1,200 MHz | memory clock gating, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e35, e38; t49, t53 | ee23e89 | in use |
 | 2.0 | 1,200 MHz | the 1,200 MHz grade of release 1.2's function | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e13, e33; t17, t47 | 735d787 | kept |
 | 1.2 | 1,067 MHz | failure flag as a metal-only change of the release 1.1 top | SIGNOFF PASS, release 1.1's engine | SIGNOFF OPEN on its IR drop alone | e09, e31; t14, t45 | 661afac | kept, superseded by 1.3 for the same controller |
 | 1.1 | 1,067 MHz | spare cells, decap, flat timing in scan shift | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e09; t11 | fe79b3e | history, superseded by 1.2 |
@@ -111,9 +113,10 @@ release 1.3 takes too. Releases 1.0 to 1.2 and 2.0 keep 2.0% and 1.0%.
   pins through one node and reads 2.56% and 2.87%, which with the engines'
   0.90% and 1.01% add up to more than 3%. The project's estimate reads
   0.49% / 0.67% and 0.54% / 0.56% against 1.0% (records t14, t17), and the
-  rows read the same again in runs t23 to t25 (record c05) and t45 and t47
-  (record c08). Under `signoff run --release` the tops of releases 1.2 and
-  2.0 fail on this row alone (records r01, c02 to c08).
+  rows read the same again in runs t23 to t25 (record c05), t45 and t47
+  (record c08) and t51 (record c09). Under `signoff run --release` the
+  tops of releases 1.2 and 2.0 fail on this row alone (records r01, c02 to
+  c08).
 - On the layouts before the mends, four timing model figures were more
   than 1% from flat timing: the top's fast `scan_in` setup in release 2.1
   and three setup arcs in release 3.0, each 0.5 to 0.6 ps optimistic, all
@@ -163,7 +166,9 @@ decap table. `build/ci/summary.txt` gives each step's result and time.
 CI pins its steps at eight threads. From a clean clone of commit ef82639,
 with only PATH in its environment and an empty HOME, it passed 18 steps in
 13.7 minutes on a machine of 15 cores, within its aim of 20 minutes; at
-four threads the same steps had taken 22.1 minutes (record c08).
+four threads the same steps had taken 22.1 minutes (record c08). On
+commit ee23e89, whose bench runs are longer by the mends' cases, they
+passed in 15.3 minutes beside three sign-off runs (record c09).
 
 | target | action |
 |---|---|
