@@ -136,6 +136,15 @@ release 1.3 takes too. Releases 1.0 to 1.2 and 2.0 keep 2.0% and 1.0%.
   3.0 mend, the STATUS read of 0x0000_0001 at a core reset and the load
   that stops the load bus after a bank wait. They are not rebuilt with the
   mends.
+- Release 1.3's hold slack is +9.8 ps in the engine (e34, from the `ld_data`
+  pins into a load word) and +9.6 ps at the top and in flat timing (t48),
+  less than the 10 ps margin that a block keeps for flat timing elsewhere in
+  this project; every figure passes. Release 2.1's flat setup is +16.6 ps,
+  on `cd_ready` into the output gate's enable.
+- The gapped six-pass workload of run `backpressure` passes on release
+  3.0's two-engine top with and without the load buffer mend (1,740.9
+  cycles against 1,752), so it cannot show that defect there; the runs
+  `phases` and `core_reset` do (record t48).
 
 Three surviving mutants change only power, which the bench cannot see:
 control mutant 105 of e34 and e35 (the metric gate open in the syndrome
