@@ -477,8 +477,10 @@ and budget cases through it.
        granted in the next cycle through the ten-bit column compare, and an unload word
        likewise after the pin register of ``ul_ready``. An enable registered
        a cycle earlier would need the port straight from its pin, against
-       the rule of a register next to every engine pin, and a write delayed
-       instead would move a locked latency.
+       the rule of a register next to every engine pin but ``core_clk``,
+       ``scan_en`` and ``ld_valid``, which reaches only the load buffer's
+       word enables and count, and a write delayed instead would move a
+       locked latency.
      - moderate
      - Only a decoding enable may be registered a cycle early. The load and
        unload enables are timed with the gates' lead from placement on, and

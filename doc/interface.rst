@@ -601,10 +601,12 @@ Engine ports
 ============
 
 The engine ``ldpc_engine`` (parameter ``LANES`` = 64) is placed four times as
-``u_engine0`` to ``u_engine3``. Every port except ``core_clk`` and ``scan_en``
-is registered inside the engine next to its pin, and its driver or receiver in
-the top is a register too, so each crossing of the boundary is one
-flop-to-flop wire. Directions are those of the engine.
+``u_engine0`` to ``u_engine3``. Every port except ``core_clk``, ``scan_en``
+and ``ld_valid`` is registered inside the engine next to its pin, and its
+driver or receiver in the top is a register too, so each crossing of the
+boundary is one flop-to-flop wire. ``ld_valid`` comes from a register in the
+top and reaches the load buffer's word enables and count through logic.
+Directions are those of the engine.
 
 .. list-table::
    :header-rows: 1

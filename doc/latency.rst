@@ -134,7 +134,7 @@ are listed in full in the specification, section Throughput and latency.
    * - step
      - cycles
      - edge reached
-   * - staging slot complete, prefetch, load bus and engine pin registers
+   * - staging slot complete, prefetch, load bus and the engine's load buffer
      - 6
      - 6
    * - load of the codeword into the engine, 576 columns

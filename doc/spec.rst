@@ -518,16 +518,16 @@ Clock gating
 ------------
 
 Clock gates sit on the pipeline groups C1 to C3 and C4 to C7, on the metric and
-count registers, on the configuration registers, and on the data pin registers
-and entries of the load and unload paths. In the top they sit on the staging
-write data, the prefetch entries, the load bus data, the collector's write
-register and output buffer entries, the ``cd_`` output registers, the held
-configuration on both sides, CONFIG, FLIP_TARGET and the counters. Each gate is
-an ICG cell behind the wrapper ``ldpc_clock_gate``, with its test enable tied
-to ``scan_en`` and its enable forced on while the reset of its domain is
-active, so gated registers take their reset values. An engine reports idle
-(``st_idle``) only when no context holds a codeword, its load and unload paths
-are empty and its last column has passed C7.
+count registers, on the configuration registers, on the words of the load
+buffer, and on the data pin registers and entries of the unload path. In the
+top they sit on the staging write data, the prefetch entries, the load bus
+data, the collector's write register and output buffer entries, the ``cd_``
+output registers, the held configuration on both sides, CONFIG, FLIP_TARGET and
+the counters. Each gate is an ICG cell behind the wrapper ``ldpc_clock_gate``,
+with its test enable tied to ``scan_en`` and its enable forced on while the
+reset of its domain is active, so gated registers take their reset values. An
+engine reports idle (``st_idle``) only when no context holds a codeword, its
+load and unload paths are empty and its last column has passed C7.
 
 Stage timing
 ------------
@@ -1191,14 +1191,15 @@ handshake (+65.6 ps at the slow corner), and its worst hold path from the
 dispatcher's bank address to a staging RAM (+15.0 ps at the fast corner),
 both in run t11.
 
-At the engine boundary every port except ``core_clk`` and ``scan_en`` meets a
-register next to its pin on both sides, so each crossing of the boundary is a
-single flop-to-flop wire. Each side takes half of the period as its outside
-delay (468.5 ps in grade 1067), which leaves each side 438.5 ps inside, the
-30 ps of uncertainty being counted on both sides. The longest wire is the
-unload bus from a western engine to the collector, about 230 um. In the shift
-mode the engine's scan ports and ``scan_en`` take half of the 10 ns period in
-the same way.
+At the engine boundary every port except ``core_clk``, ``scan_en`` and
+``ld_valid`` meets a register next to its pin on both sides, so each crossing
+of the boundary is a single flop-to-flop wire. ``ld_valid`` reaches the load
+buffer's word enables and count through logic, within the engine's half of the
+period. Each side takes half of the period as its outside delay (468.5 ps in
+grade 1067), which leaves each side 438.5 ps inside, the 30 ps of uncertainty
+being counted on both sides. The longest wire is the unload bus from a western
+engine to the collector, about 230 um. In the shift mode the engine's scan
+ports and ``scan_en`` take half of the 10 ns period in the same way.
 
 Flat timing
 -----------
