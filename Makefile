@@ -35,16 +35,9 @@ top: top-layout
 # 1.x's, which make builds first. Last, the hand-off views of the three
 # releases are built and compared byte for byte with their committed
 # manifests, and every routed layout with its committed hash. Every step
-# runs, and any failure fails the target.
-#
-# The kept releases have targets of their own, each rebuilt from the
-# sources to the same routed layouts and run by the sign-off command with
-# its open drop row: signoff-1067 for release 1.2 (release 1.1's top and the
-# metal-only change on it), signoff-1200 for release 2.0.
-SIGNOFF_ENGINE_OUT = build/signoff/ldpc_engine
-SIGNOFF_TOP_OUT = build/signoff/ldpc_top
-SIGNOFF_ECO_OUT = build/signoff/ldpc_top_eco
-.PHONY: signoff signoff-1067 signoff-1200 signoff-1067-lp signoff-1200-lp layout-1200 signoff-engine-run signoff-top-run signoff-eco-run
+# runs, and any failure fails the target. Releases 1.0 to 1.2 and 2.0 are
+# history and not for use, and have no sign-off target.
+.PHONY: signoff signoff-1067-lp signoff-1200-lp
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1067-lp || status=1; \
@@ -65,31 +58,6 @@ signoff-1067-lp: engine
 	$(MAKE) --no-print-directory checks-1067-lp || status=1; \
 	exit $$status
 
-signoff-1067: engine
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-engine-run || status=1; \
-	$(MAKE) --no-print-directory top-layout || status=1; \
-	$(MAKE) --no-print-directory eco-layout || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
-	$(MAKE) --no-print-directory ir-eco ENGINE_IR=$(SIGNOFF_ENGINE_OUT)/ir ECO_POWER=$(SIGNOFF_ECO_OUT)/power/instances.tsv || status=1; \
-	$(MAKE) --no-print-directory checks-eco CHECK_ENGINE_SIGNOFF=$(SIGNOFF_ENGINE_OUT) CHECK_TOP_SIGNOFF=$(SIGNOFF_ECO_OUT) \
-	  CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v CHECK_TOP_DEF=$(ECO_BUILD)/final.def || status=1; \
-	$(MAKE) --no-print-directory handoff-verify HANDOFF_RELEASE=1.2 || status=1; \
-	$(MAKE) --no-print-directory layouts-verify LAYOUTS_RELEASE=1.2 || status=1; \
-	exit $$status
-
-signoff-1200: engine
-	@status=0; \
-	$(MAKE) --no-print-directory engine-1200 || status=1; \
-	$(MAKE) --no-print-directory signoff-engine-1200-run || status=1; \
-	$(MAKE) --no-print-directory top-1200 || status=1; \
-	$(MAKE) --no-print-directory signoff-top-1200-run || status=1; \
-	$(MAKE) --no-print-directory ir-top-1200 || status=1; \
-	$(MAKE) --no-print-directory checks-1200 || status=1; \
-	$(MAKE) --no-print-directory handoff-verify HANDOFF_RELEASE=2.0 || status=1; \
-	$(MAKE) --no-print-directory layouts-verify LAYOUTS_RELEASE=2.0 || status=1; \
-	exit $$status
-
 signoff-1200-lp: engine
 	@status=0; \
 	$(MAKE) --no-print-directory engine-1200-lp || status=1; \
@@ -100,22 +68,21 @@ signoff-1200-lp: engine
 	exit $$status
 
 # Each release's routed layouts against the hashes in runs/layouts, which
-# make layouts-record writes from the build as it stands. A copy of the
-# list with one hash changed must fail.
+# make layouts-record writes from the build as it stands, for the releases
+# in use alone. A copy of the list with one hash changed must fail.
 LAYOUTS_RELEASE ?= 1.3
 LAYOUTS_1.3 := $(LP13_ENGINE_BUILD)/final.def $(LP13_TOP_BUILD)/final.def
 LAYOUTS_2.1 := $(LP_ENGINE_BUILD)/final.def $(LP_TOP_BUILD)/final.def
 LAYOUTS_3.0 := $(LP_ENGINE_BUILD)/final.def $(X2_BUILD)/final.def
-LAYOUTS_2.0 := $(GRADE_ENGINE_BUILD)/final.def $(TOP_1200_BUILD)/final.def
-LAYOUTS_1.2 := $(ENGINE_BUILD)/final.def $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def
 LAYOUTS_LIST = runs/layouts/$(LAYOUTS_RELEASE).sha256
 .PHONY: layouts-record layouts-verify layouts-verify-fault
 layouts-record:
-	@test -n "$(LAYOUTS_$(LAYOUTS_RELEASE))" || { echo "no layouts of release $(LAYOUTS_RELEASE)"; exit 1; }
+	@test -n "$(LAYOUTS_$(LAYOUTS_RELEASE))" || { echo "no layouts of release $(LAYOUTS_RELEASE), which is not in use"; exit 1; }
 	@mkdir -p runs/layouts
 	sha256sum $(LAYOUTS_$(LAYOUTS_RELEASE)) > $(LAYOUTS_LIST)
 
 layouts-verify:
+	@test -n "$(LAYOUTS_$(LAYOUTS_RELEASE))" || { echo "LAYOUTS FAIL: no layouts of release $(LAYOUTS_RELEASE), which is not in use"; exit 1; }
 	@test -f $(LAYOUTS_LIST) || { echo "LAYOUTS FAIL: no $(LAYOUTS_LIST)"; exit 1; }
 	@test "$$(awk '{ print $$2 }' $(LAYOUTS_LIST))" = "$$(printf '%s\n' $(LAYOUTS_$(LAYOUTS_RELEASE)))" \
 	  || { echo "LAYOUTS FAIL: $(LAYOUTS_LIST) does not list the layouts of release $(LAYOUTS_RELEASE)"; exit 1; }
@@ -128,23 +95,10 @@ layouts-verify-fault:
 	  test $$? -ne 0 && grep -q "FAILED$$" build/checks/layouts_fault.log && grep "FAILED" build/checks/layouts_fault.log \
 	  || { cat build/checks/layouts_fault.log; echo "the layout hashes passed a changed list"; exit 1; }
 
-# release 2.0's layouts alone, which release 2.1 keeps as they are
-layout-1200: engine
-	$(MAKE) --no-print-directory engine-1200
-	$(MAKE) --no-print-directory top-1200
-
 # The whole runs have targets of their own because make runs a recipe line
 # that calls make even under -n, so make -n signoff only prints them.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff-engine-run:
-	signoff run signoff/ldpc_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ENGINE_OUT)
-
-signoff-top-run:
-	signoff run signoff/ldpc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_OUT)
-
-signoff-eco-run: eco-source
-	signoff run signoff/ldpc_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
 
 model:
 	python3 model/ldpc_model.py check
@@ -218,18 +172,20 @@ ci-memlist: $(ENGINE_BUILD)/7_place.odb
 ci-signoff-engine:
 	signoff run signoff/ldpc_engine.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_engine
 
-# Release 1.1's top is no longer in use, and release 1.2's patched copy of
-# its sources carries the coverage and mutants below.
+# The top's base sources, which the patch series of every release start
+# from. The copy with the failure flag's patch, which every release in use
+# carries, takes the coverage and mutants below.
 ci-signoff-top:
 	signoff run signoff/ldpc_top.toml -j $(THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_top
 
-# release 1.2's patched copy of the top's sources, with the same checks
+# the copy of the sources with the failure flag's patch, with the same checks
+# as the engine
 ci-signoff-eco: eco-source
 	signoff run signoff/ldpc_top_eco.toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_top_eco
 
-# The design files and configurations of release 2.0, the 1,200 MHz grade,
-# whose RTL is release 1.2's patched copy, with the coverage and mutants of
-# signoff-eco.
+# The design files and configurations of the 1,200 MHz grade on the copy
+# with the failure flag's patch, whose patches release 2.1's copy carries
+# too, with the coverage and mutants of signoff-eco.
 ci-signoff-1200: grade-source
 	signoff run signoff/ldpc_engine_1200.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_engine_1200
 	signoff run signoff/ldpc_top_1200.toml -j $(THREADS) --only lock,design --out $(CI_BUILD)/signoff_top_1200

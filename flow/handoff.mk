@@ -1,19 +1,21 @@
 # hand-off views of both levels for the chip, one folder for each release
 # and in it a folder for each level with a manifest
 
-# Release 1.3 is the 1,067 MHz grade with gated memory clocks, laid out
-# at 937 ps on release 1.2's outlines. Release 2.1 is the 1,200 MHz grade
-# with gated memory clocks, and release 2.0 the grade without them. Each of
-# these has an engine and a top of its own. The top of release 1.2 is the
-# metal change of the routed top of release 1.1, and the engine is that of
-# release 1.1 in both. Release 3.0 is the two-engine derivative, a top of
-# its own around release 2.1's engine. make handoff builds the views of
+# The releases in use. Release 1.3 is the 1,067 MHz grade with gated
+# memory clocks, laid out at 937 ps on release 1.2's outlines. Release 2.1
+# is the 1,200 MHz grade with gated memory clocks. Each has an engine and a
+# top of its own. Release 3.0 is the two-engine derivative, a top of its own
+# around release 2.1's engine. make handoff builds the views of
 # HANDOFF_RELEASE in a folder of its own: those of 1.3 in build/handoff,
-# those of 2.1 in build/handoff_2_1, those of 3.0 in build/handoff_3_0,
-# those of 2.0 in build/handoff_2_0, those of 1.2 in build/handoff_1_2 and
-# those of 1.1 in build/handoff_1_1.
-HANDOFF_RELEASES := 1.3 2.1 3.0 2.0 1.2 1.1
+# those of 2.1 in build/handoff_2_1 and those of 3.0 in build/handoff_3_0.
+# Releases 1.0 to 1.2 and 2.0 are history and not for use, and no view of
+# them is built.
+HANDOFF_RELEASES := 1.3 2.1 3.0
+HANDOFF_HISTORY := 1.0 1.1 1.2 2.0
 HANDOFF_RELEASE ?= 1.3
+ifneq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_HISTORY)),)
+$(error release $(HANDOFF_RELEASE) is history and not for use, and no view of it is built: HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES))
+endif
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
 endif
@@ -29,27 +31,15 @@ endif
 HANDOFF_SUFFIX_1.3 :=
 HANDOFF_SUFFIX_2.1 := _2_1
 HANDOFF_SUFFIX_3.0 := _3_0
-HANDOFF_SUFFIX_2.0 := _2_0
-HANDOFF_SUFFIX_1.2 := _1_2
-HANDOFF_SUFFIX_1.1 := _1_1
 HANDOFF_ENGINE_BUILD_1.3 := $(LP13_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_2.1 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_BUILD_3.0 := $(LP_ENGINE_BUILD)
-HANDOFF_ENGINE_BUILD_2.0 := $(GRADE_ENGINE_BUILD)
-HANDOFF_ENGINE_BUILD_1.2 := $(ENGINE_BUILD)
-HANDOFF_ENGINE_BUILD_1.1 := $(ENGINE_BUILD)
 HANDOFF_TOP_BUILD_1.3 := $(LP13_TOP_BUILD)
 HANDOFF_TOP_BUILD_2.1 := $(LP_TOP_BUILD)
 HANDOFF_TOP_BUILD_3.0 := $(X2_BUILD)
-HANDOFF_TOP_BUILD_2.0 := $(TOP_1200_BUILD)
-HANDOFF_TOP_BUILD_1.2 := $(ECO_BUILD)
-HANDOFF_TOP_BUILD_1.1 := $(TOP_BUILD)
 HANDOFF_ENGINE_RELEASE_1.3 := 1.3
 HANDOFF_ENGINE_RELEASE_2.1 := 2.1
 HANDOFF_ENGINE_RELEASE_3.0 := 2.1
-HANDOFF_ENGINE_RELEASE_2.0 := 2.0
-HANDOFF_ENGINE_RELEASE_1.2 := 1.1
-HANDOFF_ENGINE_RELEASE_1.1 := 1.1
 
 HANDOFF := build/handoff$(HANDOFF_SUFFIX_$(HANDOFF_RELEASE))
 HANDOFF_ENGINE_BUILD := $(HANDOFF_ENGINE_BUILD_$(HANDOFF_RELEASE))
@@ -64,37 +54,26 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_STA = sta -no_init -no_splash -exit
 
 # constraints and views that each release's views are written with
-# Release 2.1 takes the constraints of release 2.0, as its whole runs do.
-# Its own files (sdc/*_1200_lp*.sdc) add only the memory gates' latency
-# while the clocks are ideal, which a session on the routed layout leaves
-# out. Release 1.3 takes the constraints of release 1.2 in the same way.
+# Release 2.1 takes the constraints of the 1,200 MHz grade, as its whole
+# runs do. Its own files (sdc/*_1200_lp*.sdc) add only the memory gates'
+# latency while the clocks are ideal, which a session on the routed layout
+# leaves out. Release 1.3 takes the constraints of release 1.x in the same
+# way.
 # Release 3.0's engine is release 2.1's, with its constraints, and its top
 # sessions read the derivative's sign-off constraints.
 HANDOFF_ENGINE_SDC_func_1.3 := sdc/ldpc_engine_func.sdc
 HANDOFF_ENGINE_SDC_func_2.1 := sdc/ldpc_engine_1200_func.sdc
 HANDOFF_ENGINE_SDC_func_3.0 := sdc/ldpc_engine_1200_func.sdc
-HANDOFF_ENGINE_SDC_func_2.0 := sdc/ldpc_engine_1200_func.sdc
-HANDOFF_ENGINE_SDC_func_1.2 := sdc/ldpc_engine_func.sdc
-HANDOFF_ENGINE_SDC_func_1.1 := sdc/ldpc_engine_func.sdc
 $(foreach release,$(HANDOFF_RELEASES),$(eval HANDOFF_ENGINE_SDC_shift_$(release) := sdc/ldpc_engine_shift.sdc))
-HANDOFF_ENGINE_COMMON_2.0 := flow/settings.tcl flow/common.tcl sdc/ldpc_engine_1200_func.sdc sdc/grade_1200.tcl flow/memories.json
-HANDOFF_ENGINE_COMMON_2.1 := $(HANDOFF_ENGINE_COMMON_2.0)
-HANDOFF_ENGINE_COMMON_3.0 := $(HANDOFF_ENGINE_COMMON_2.0)
-HANDOFF_ENGINE_COMMON_1.2 := $(ENGINE_FLOW_COMMON)
-HANDOFF_ENGINE_COMMON_1.1 := $(ENGINE_FLOW_COMMON)
-HANDOFF_ENGINE_COMMON_1.3 := $(HANDOFF_ENGINE_COMMON_1.2)
+HANDOFF_ENGINE_COMMON_2.1 := flow/settings.tcl flow/common.tcl sdc/ldpc_engine_1200_func.sdc sdc/grade_1200.tcl flow/memories.json
+HANDOFF_ENGINE_COMMON_3.0 := $(HANDOFF_ENGINE_COMMON_2.1)
+HANDOFF_ENGINE_COMMON_1.3 := $(ENGINE_FLOW_COMMON)
 HANDOFF_ENGINE_VIEWS_1.3 := $(LP13_ENGINE_BUILD)
 HANDOFF_ENGINE_VIEWS_2.1 := $(LP_ENGINE_BUILD)
 HANDOFF_ENGINE_VIEWS_3.0 := $(LP_ENGINE_BUILD)
-HANDOFF_ENGINE_VIEWS_2.0 := $(GRADE_ENGINE_BUILD)
-HANDOFF_ENGINE_VIEWS_1.2 := $(ENGINE_VIEWS)
-HANDOFF_ENGINE_VIEWS_1.1 := $(ENGINE_VIEWS)
-HANDOFF_TOP_SDC_2.0 := $(TOP_1200_SDC) $(TOP_1200_SDC_INCLUDES) flow/ldpc_top/grade_stage.tcl
-HANDOFF_TOP_SDC_2.1 := $(HANDOFF_TOP_SDC_2.0)
+HANDOFF_TOP_SDC_2.1 := $(TOP_1200_SDC) $(TOP_1200_SDC_INCLUDES) flow/ldpc_top/grade_stage.tcl
 HANDOFF_TOP_SDC_3.0 := sdc/ldpc_top_x2.sdc sdc/grade_1200.tcl flow/ldpc_top/grade_stage.tcl
-HANDOFF_TOP_SDC_1.2 := $(TOP_SDC)
-HANDOFF_TOP_SDC_1.1 := $(TOP_SDC)
-HANDOFF_TOP_SDC_1.3 := $(HANDOFF_TOP_SDC_1.2) flow/ldpc_top/grade_stage.tcl
+HANDOFF_TOP_SDC_1.3 := $(TOP_SDC) flow/ldpc_top/grade_stage.tcl
 HANDOFF_ENGINE_COMMON := $(HANDOFF_ENGINE_COMMON_$(HANDOFF_RELEASE))
 HANDOFF_ENGINE_VIEWS := $(HANDOFF_ENGINE_VIEWS_$(HANDOFF_RELEASE))
 HANDOFF_TOP_SDC := $(HANDOFF_TOP_SDC_$(HANDOFF_RELEASE))
@@ -104,25 +83,22 @@ handoff_engine_macros = $$(python3 scripts/memlist.py libs --kind $(1) $(HANDOFF
 HANDOFF_ENGINE_ENV = ENGINE_BUILD=$(HANDOFF_ENGINE_BUILD) ENGINE_SDC=$(HANDOFF_ENGINE_SDC_func_$(HANDOFF_RELEASE)) \
 	MACRO_LIBS="$(call handoff_engine_macros,lib)" MACRO_LEFS="$(call handoff_engine_macros,lef)"
 
-# A session on the top's layout. Releases 1.3, 2.0, 2.1 and 3.0 run
-# release 1.x's script inside the grade's wrapper, which reads the release's
+# A session on the top's layout. Each release runs release 1.x's script
+# inside the grade's wrapper, which reads the release's
 # own constraints, the first of HANDOFF_TOP_SDC_<release>, in place of
 # sdc/ldpc_top.sdc. For release 1.3 these are sdc/ldpc_top.sdc itself.
 # $(1): script, $(2): tool command
-handoff_top_session_1.2 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
-handoff_top_session_1.1 = $(call top_view_env,$(HANDOFF_TOP_BUILD)) $(2) $(1)
-GRADE_RELEASES := 1.3 2.0 2.1 3.0
+GRADE_RELEASES := $(HANDOFF_RELEASES)
 $(foreach release,$(GRADE_RELEASES),$(eval handoff_top_session_$(release) = \
 	$$(call grade_view_env,$(release)) TOP_STAGE=$$(1) $$(2) flow/ldpc_top/grade_stage.tcl))
 # $(1): release
 grade_view_env = TOP_BUILD=$(HANDOFF_TOP_BUILD_$(1)) ENGINE_LEF=$(HANDOFF_ENGINE_BUILD_$(1))/ldpc_engine.lef \
 	ENGINE_LIB=$(HANDOFF_ENGINE_BUILD_$(1))/ldpc_engine_slow.lib TOP_SDC=$(firstword $(HANDOFF_TOP_SDC_$(1)))
 
-# The tops of releases 1.3, 2.0, 2.1 and 3.0 are read as they stand in their
-# build folders and are never laid out again here, since their layouts come
-# from their own runs. A stamp of the layout's content brings the views up
-# to date when it changes. Release 1.x's tops are made by their own rules,
-# as before.
+# The tops are read as they stand in their build folders and are never
+# laid out again here, since their layouts come from their own runs. A
+# stamp of the layout's content brings the views up to date when it
+# changes.
 grade_top_layout = $(1)/handoff_layout.stamp
 define grade_layout_stamp
 $(call grade_top_layout,$(1)): FORCE
@@ -133,15 +109,9 @@ $(foreach release,$(GRADE_RELEASES),$(eval $(call grade_layout_stamp,$(HANDOFF_T
 HANDOFF_TOP_LAYOUT_1.3 := $(call grade_top_layout,$(LP13_TOP_BUILD))
 HANDOFF_TOP_LAYOUT_2.1 := $(call grade_top_layout,$(LP_TOP_BUILD))
 HANDOFF_TOP_LAYOUT_3.0 := $(call grade_top_layout,$(X2_BUILD))
-HANDOFF_TOP_LAYOUT_2.0 := $(call grade_top_layout,$(TOP_1200_BUILD))
-HANDOFF_TOP_LAYOUT_1.2 := $(ECO_BUILD)/final.odb
-HANDOFF_TOP_LAYOUT_1.1 := $(TOP_BUILD)/final.odb
 HANDOFF_TOP_GDS_1.3 := $(HANDOFF_TOP_LAYOUT_1.3)
 HANDOFF_TOP_GDS_2.1 := $(HANDOFF_TOP_LAYOUT_2.1)
 HANDOFF_TOP_GDS_3.0 := $(HANDOFF_TOP_LAYOUT_3.0)
-HANDOFF_TOP_GDS_2.0 := $(HANDOFF_TOP_LAYOUT_2.0)
-HANDOFF_TOP_GDS_1.2 := $(ECO_BUILD)/final.gds
-HANDOFF_TOP_GDS_1.1 := $(TOP_BUILD)/final.gds
 HANDOFF_TOP_LAYOUT := $(HANDOFF_TOP_LAYOUT_$(HANDOFF_RELEASE))
 
 # Each folder holds the release and the build folders that its views come
@@ -163,23 +133,16 @@ handoff: $(HANDOFF_ENGINE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 
 # The manifest fails on a view that is missing or empty, and is written
 # afresh each time, since the commit and the run table change without the
-# views. For release 2.0 it also fails where the run table names no whole
-# sign-off run of the level. For every release but 1.1 it names the level's
-# whole run folder and fails unless that run judged the layout as it is
-# now. Release 3.0's engine is judged by release 2.1's engine run, and its
+# views. It names the level's whole run folder and fails unless that run
+# judged the layout as it is now. Release 3.0's engine is judged by release 2.1's engine run, and its
 # top by the runs of ldpc_top_x2 in the run table.
 # $(1): level, $(2): its build folder, $(3): release of its layout, $(4): its whole run
-HANDOFF_MANIFEST_FLAGS_2.0 := --require-run
 HANDOFF_SIGNOFF_ldpc_engine_1.3 = $(SIGNOFF_ENGINE_LP13_OUT)
 HANDOFF_SIGNOFF_ldpc_top_1.3 = $(SIGNOFF_TOP_LP13_OUT)
 HANDOFF_SIGNOFF_ldpc_engine_2.1 = $(SIGNOFF_ENGINE_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_top_2.1 = $(SIGNOFF_TOP_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_engine_3.0 = $(SIGNOFF_ENGINE_LP_OUT)
 HANDOFF_SIGNOFF_ldpc_top_3.0 = $(SIGNOFF_X2_OUT)
-HANDOFF_SIGNOFF_ldpc_engine_2.0 = $(SIGNOFF_ENGINE_1200_OUT)
-HANDOFF_SIGNOFF_ldpc_top_2.0 = $(SIGNOFF_TOP_1200_OUT)
-HANDOFF_SIGNOFF_ldpc_engine_1.2 = $(SIGNOFF_ENGINE_OUT)
-HANDOFF_SIGNOFF_ldpc_top_1.2 = $(SIGNOFF_ECO_OUT)
 HANDOFF_RUN_LEVEL_ldpc_top_3.0 = ldpc_top_x2
 define write_manifest
 	python3 scripts/handoff_manifest.py --level $(1) --release $(HANDOFF_RELEASE) --build $(2) --layout-release $(3) \
@@ -227,43 +190,13 @@ handoff-verify-fault:
 
 # top views
 # The abstract and one timing model a corner, as for the engine, written
-# beside the layout in the top's build folder. Each model is written in a
-# session with that corner alone, with the engines' views of the same
-# corner. The rules cover the top's build folder of every release, and
-# views-top builds those of HANDOFF_RELEASE.
+# beside the layout in the top's build folder, with each release's own
+# constraints and engine views, from the layout as it stands. Each model is
+# written in a session with that corner alone, with the engines' views of
+# the same corner. The rules cover the top's build folder of every release,
+# and views-top builds those of HANDOFF_RELEASE.
 views-top: $(HANDOFF_TOP_BUILD)/ldpc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_BUILD)/ldpc_top_$(corner).lib)
 
-# $(1): the top's build folder
-top_view_env = TOP_BUILD=$(1) ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB=$(ENGINE_LIB)
-
-define top_abstract
-$(1)/abstract.stamp: TOP_FORCE | $(1)/final.odb
-	$$(call top_stamp,$$@,flow/ldpc_top/abstract.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
-	  $(1)/final.odb,$$(PNR_VERSION))
-
-$(1)/ldpc_top.lef: $(1)/abstract.stamp
-	$$(call top_view_env,$(1)) $$(PNR_RUN) flow/ldpc_top/abstract.tcl > $(1)/abstract.log 2>&1 \
-	  || { tail -20 $(1)/abstract.log; exit 1; }
-endef
-
-# $(1): the top's build folder, $(2): corner
-define top_timing_view
-$(1)/timing_$(2).stamp: TOP_FORCE | $(1)/final.odb $(ENGINE_VIEWS)/ldpc_engine_$(2).lib
-	$$(call top_stamp,$$@,flow/ldpc_top/timing_view.tcl flow/ldpc_top/supply_pins.tcl flow/ldpc_top/common.tcl \
-	  $(TOP_SDC) $(1)/final.odb $(1)/final.spef $(ENGINE_VIEWS)/ldpc_engine_$(2).lib,$$(PNR_VERSION))
-
-$(1)/ldpc_top_$(2).lib: $(1)/timing_$(2).stamp
-	VIEW_CORNER=$(2) $$(call top_view_env,$(1)) $$(PNR_RUN) flow/ldpc_top/timing_view.tcl > $(1)/timing_$(2).log 2>&1 \
-	  || { tail -20 $(1)/timing_$(2).log; exit 1; }
-endef
-
-HANDOFF_TOP_BUILDS := $(sort $(HANDOFF_TOP_BUILD_1.2) $(HANDOFF_TOP_BUILD_1.1))
-$(foreach build,$(HANDOFF_TOP_BUILDS),$(eval $(call top_abstract,$(build))))
-$(foreach build,$(HANDOFF_TOP_BUILDS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_timing_view,$(build),$(corner)))))
-
-# The views of releases 2.0, 2.1 and 3.0 are written in the same way, with
-# each release's own constraints and engine views, from the layout as it
-# stands.
 # $(1): release
 define grade_abstract
 $(HANDOFF_TOP_BUILD_$(1))/abstract.stamp: TOP_FORCE
@@ -356,10 +289,10 @@ $(HANDOFF_ENGINE)/ldpc_engine_%.spef: $(HANDOFF_ENGINE_BUILD)/final.odb $(HANDOF
 	$(call copy_final,$(HANDOFF_ENGINE_BUILD),final.spef)
 	$(check_engine_view)
 
-# The tops of releases 2.0, 2.1 and 3.0 must be streamed with the engine
-# layout that the hand-off carries. A top laid out around another engine's
-# views, such as release 1.x's, which can stand in while the grade's engine
-# is not built, fails here.
+# Each top must be streamed with the engine layout that the hand-off
+# carries. A top laid out around another engine's views, such as release
+# 1.x's, which can stand in while the release's engine is not built, fails
+# here.
 define check_grade_gds
 	@test -f $(HANDOFF_TOP_BUILD)/final_gds.stamp || { echo "$(HANDOFF_TOP_BUILD)/final_gds.stamp is missing"; exit 1; }
 	@expected=$$(sha256sum $(HANDOFF_ENGINE_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.def) || exit 1; \
@@ -369,7 +302,7 @@ define check_grade_gds
 endef
 
 $(HANDOFF_TOP)/ldpc_top.gds: $(HANDOFF_TOP_GDS_$(HANDOFF_RELEASE)) $(HANDOFF_SOURCES)
-	$(if $(filter $(GRADE_RELEASES),$(HANDOFF_RELEASE)),$(check_grade_gds))
+	$(check_grade_gds)
 	$(call copy_final,$(HANDOFF_TOP_BUILD),final.gds)
 $(HANDOFF_TOP)/ldpc_top.lef: $(HANDOFF_TOP_BUILD)/ldpc_top.lef $(HANDOFF_SOURCES)
 	$(copy_view)
@@ -436,24 +369,17 @@ $(HANDOFF_TOP)/ldpc_top_%.sdc: $(HANDOFF_TOP_SDC) $(HANDOFF_TOP_LAYOUT) flow/ldp
 
 # parasitics of the hand-off beside sign-off's own extraction
 # Sample nets of each level are compared at the slow and the fast corner,
-# with sign-off's files taken from its last whole run of the level, the
-# changed top's run for release 1.2, the grade's runs for releases 1.3, 2.0
-# and 2.1, and for release 3.0 release 2.1's engine run and the
-# derivative's top run. A run whose layout is not the one the views come
+# with sign-off's files taken from its last whole run of the level: the
+# release's own runs for releases 1.3 and 2.1, and for release 3.0 release
+# 2.1's engine run and the derivative's top run. A run whose layout is not the one the views come
 # from fails. The comparison must first fail on a truncated SPEF.
 SPEF_COMPARE_SIGNOFF_ENGINE_1.3 = $(SIGNOFF_ENGINE_LP13_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_2.1 = $(SIGNOFF_ENGINE_LP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE_3.0 = $(SIGNOFF_ENGINE_LP_OUT)/parasitics
-SPEF_COMPARE_SIGNOFF_ENGINE_2.0 = $(SIGNOFF_ENGINE_1200_OUT)/parasitics
-SPEF_COMPARE_SIGNOFF_ENGINE_1.2 = $(SIGNOFF_ENGINE_OUT)/parasitics
-SPEF_COMPARE_SIGNOFF_ENGINE_1.1 = $(SIGNOFF_ENGINE_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_ENGINE = $(SPEF_COMPARE_SIGNOFF_ENGINE_$(HANDOFF_RELEASE))
 SPEF_COMPARE_SIGNOFF_TOP_1.3 = $(SIGNOFF_TOP_LP13_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_2.1 = $(SIGNOFF_TOP_LP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP_3.0 = $(SIGNOFF_X2_OUT)/parasitics
-SPEF_COMPARE_SIGNOFF_TOP_2.0 = $(SIGNOFF_TOP_1200_OUT)/parasitics
-SPEF_COMPARE_SIGNOFF_TOP_1.2 = $(SIGNOFF_ECO_OUT)/parasitics
-SPEF_COMPARE_SIGNOFF_TOP_1.1 = $(SIGNOFF_TOP_OUT)/parasitics
 SPEF_COMPARE_SIGNOFF_TOP = $(SPEF_COMPARE_SIGNOFF_TOP_$(HANDOFF_RELEASE))
 SPEF_COMPARE_CORNERS := slow:SS fast:FF
 
@@ -543,97 +469,6 @@ $(INTEGRATION_BUILD)/$(1)_$(2).txt: scripts/integration_figures.tcl $(call INTEG
 endef
 $(foreach session,top flat engine,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call integration_session,$(session),$(corner)))))
 
-# release 1.2's views of the top beside those of release 1.1
-# Both releases' folders must be built first. The script sets the timing
-# models' arcs, the LEF and SDC files, the netlist, the SPEF and the GDS by
-# layer side by side. A copy of release 1.2's views whose slow timing model
-# is cut short must fail first.
-HANDOFF_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_1.1)/ldpc_top
-HANDOFF_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_1.2)/ldpc_top
-HANDOFF_COMPARE_BUILD := build/handoff_compare
-HANDOFF_COMPARE_CUT := $(HANDOFF_COMPARE_BUILD)/truncated/ldpc_top
-handoff_compare = $(PYTHON_EXE) scripts/handoff_compare.py --before $(HANDOFF_COMPARE_BEFORE) --after $(1) \
-	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --show 'csr_rdata[2]'
-
-.PHONY: handoff-release-compare
-handoff-release-compare: scripts/handoff_compare.py scripts/integration_figures.py scripts/spef_compare.py
-	@rm -rf $(HANDOFF_COMPARE_CUT) && mkdir -p $(HANDOFF_COMPARE_CUT)
-	ln -s $(abspath $(HANDOFF_COMPARE_AFTER))/* $(HANDOFF_COMPARE_CUT)/
-	rm $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib
-	head -n 5000 $(HANDOFF_COMPARE_AFTER)/ldpc_top_slow.lib > $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib
-	$(call handoff_compare,$(HANDOFF_COMPARE_CUT)) > $(HANDOFF_COMPARE_BUILD)/truncated.log 2>&1; \
-	  test $$? -eq 1 && grep "^HANDOFF COMPARE FAIL: $(HANDOFF_COMPARE_CUT)/ldpc_top_slow.lib" $(HANDOFF_COMPARE_BUILD)/truncated.log \
-	  || { cat $(HANDOFF_COMPARE_BUILD)/truncated.log; echo "the comparison passed a truncated timing model or failed it for another reason"; exit 1; }
-	$(call handoff_compare,$(HANDOFF_COMPARE_AFTER)) --output $(HANDOFF_COMPARE_BUILD)/figures.txt
-
-# release 2.0's views of both levels beside those of release 1.2
-# Both releases' folders must be built first. The abstracts must match in
-# their outline and every pin, and the script sets the timing models' arcs,
-# the periods, bounds and budgets of the mode constraints and each level's
-# power from its whole sign-off run side by side. A run that is missing or
-# not of the layout in its build folder fails. A copy of release 2.0's views
-# whose engine abstract has the pin ld_ready moved must fail first.
-GRADE_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_1.2)
-GRADE_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_2.0)
-GRADE_COMPARE_BUILD := $(HANDOFF_COMPARE_BUILD)/grade
-GRADE_COMPARE_MOVED := $(GRADE_COMPARE_BUILD)/moved_pin
-grade_compare = python3 scripts/handoff_grade_compare.py --before $(GRADE_COMPARE_BEFORE) --after $(1) \
-	  --run ldpc_engine $(SIGNOFF_ENGINE_OUT) $(HANDOFF_ENGINE_BUILD_1.2)/final.def \
-	    $(SIGNOFF_ENGINE_1200_OUT) $(HANDOFF_ENGINE_BUILD_2.0)/final.def \
-	  --run ldpc_top $(SIGNOFF_ECO_OUT) $(HANDOFF_TOP_BUILD_1.2)/final.def \
-	    $(SIGNOFF_TOP_1200_OUT) $(HANDOFF_TOP_BUILD_2.0)/final.def
-
-.PHONY: handoff-grade-compare
-handoff-grade-compare: scripts/handoff_grade_compare.py scripts/handoff_compare.py scripts/integration_figures.py
-	@rm -rf $(GRADE_COMPARE_MOVED) && mkdir -p $(GRADE_COMPARE_MOVED)/ldpc_engine
-	ln -s $(abspath $(GRADE_COMPARE_AFTER))/release.stamp $(abspath $(GRADE_COMPARE_AFTER))/ldpc_top $(GRADE_COMPARE_MOVED)/
-	ln -s $(abspath $(GRADE_COMPARE_AFTER))/ldpc_engine/* $(GRADE_COMPARE_MOVED)/ldpc_engine/
-	rm $(GRADE_COMPARE_MOVED)/ldpc_engine/ldpc_engine.lef
-	sed '/^  PIN ld_ready$$/,/^  END ld_ready$$/s/RECT  51.264 0 51.288/RECT  51.504 0 51.528/' \
-	  $(GRADE_COMPARE_AFTER)/ldpc_engine/ldpc_engine.lef > $(GRADE_COMPARE_MOVED)/ldpc_engine/ldpc_engine.lef
-	$(call grade_compare,$(GRADE_COMPARE_MOVED)) > $(GRADE_COMPARE_BUILD)/moved_pin.log 2>&1; \
-	  test $$? -eq 1 && grep "^HANDOFF COMPARE FAIL: $(GRADE_COMPARE_MOVED)/ldpc_engine/ldpc_engine.lef: pin ld_ready at M5 51.504" \
-	    $(GRADE_COMPARE_BUILD)/moved_pin.log \
-	  || { cat $(GRADE_COMPARE_BUILD)/moved_pin.log; echo "the comparison passed a moved pin or failed it for another reason"; exit 1; }
-	$(call grade_compare,$(GRADE_COMPARE_AFTER)) --output $(GRADE_COMPARE_BUILD)/figures.txt
-
-# release 2.1's views of both levels beside those of release 2.0
-# Both releases' folders must be built first. The abstracts must be the
-# same bytes, and the script sets the timing models' arcs that move by
-# LP_COMPARE_THRESHOLD ps or more, the periods, bounds and budgets of the
-# mode constraints and each level's power by group side by side. The power
-# comes from the table of instances of the level's whole sign-off run, so
-# without the macro_mw additions, and a run that is missing, not whole or
-# not of the layout in its build folder fails. A copy of release 2.1's
-# views whose engine abstract differs in one byte must fail first.
-LP_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_2.0)
-LP_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_2.1)
-LP_COMPARE_BUILD := $(HANDOFF_COMPARE_BUILD)/lp
-LP_COMPARE_CHANGED := $(LP_COMPARE_BUILD)/changed_byte
-LP_COMPARE_THRESHOLD ?= 1
-lp_compare = python3 scripts/handoff_lp_compare.py --before $(LP_COMPARE_BEFORE) --after $(1) --threshold $(LP_COMPARE_THRESHOLD) \
-	  --platform $(PLATFORM_DIR) \
-	  --run ldpc_engine $(SIGNOFF_ENGINE_1200_OUT) $(HANDOFF_ENGINE_BUILD_2.0)/final.def \
-	    $(SIGNOFF_ENGINE_LP_OUT) $(HANDOFF_ENGINE_BUILD_2.1)/final.def \
-	  --run ldpc_top $(SIGNOFF_TOP_1200_OUT) $(HANDOFF_TOP_BUILD_2.0)/final.def \
-	    $(SIGNOFF_TOP_LP_OUT) $(HANDOFF_TOP_BUILD_2.1)/final.def
-
-# The copy's ld_ready pin starts at 51.265 um in place of 51.264 um.
-.PHONY: handoff-lp-compare
-handoff-lp-compare: scripts/handoff_lp_compare.py scripts/handoff_grade_compare.py scripts/handoff_compare.py scripts/power_groups.py
-	@rm -rf $(LP_COMPARE_CHANGED) && mkdir -p $(LP_COMPARE_CHANGED)/ldpc_engine
-	ln -s $(abspath $(LP_COMPARE_AFTER))/release.stamp $(abspath $(LP_COMPARE_AFTER))/ldpc_top $(LP_COMPARE_CHANGED)/
-	ln -s $(abspath $(LP_COMPARE_AFTER))/ldpc_engine/* $(LP_COMPARE_CHANGED)/ldpc_engine/
-	rm $(LP_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef
-	sed '/^  PIN ld_ready$$/,/^  END ld_ready$$/s/RECT  51.264 /RECT  51.265 /' \
-	  $(LP_COMPARE_AFTER)/ldpc_engine/ldpc_engine.lef > $(LP_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef
-	test "$$(cmp -l $(LP_COMPARE_AFTER)/ldpc_engine/ldpc_engine.lef $(LP_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef | wc -l)" -eq 1
-	$(call lp_compare,$(LP_COMPARE_CHANGED)) > $(LP_COMPARE_BUILD)/changed_byte.log 2>&1; \
-	  test $$? -eq 1 && grep "^HANDOFF COMPARE FAIL: $(LP_COMPARE_CHANGED)/ldpc_engine/ldpc_engine.lef is not the same bytes as" \
-	    $(LP_COMPARE_BUILD)/changed_byte.log \
-	  || { cat $(LP_COMPARE_BUILD)/changed_byte.log; echo "the comparison passed a changed abstract or failed it for another reason"; exit 1; }
-	$(call lp_compare,$(LP_COMPARE_AFTER)) --output $(LP_COMPARE_BUILD)/figures.txt
-
 # release 3.0's views beside those of release 2.1
 # Both releases' folders must be built first. The script sets the top's
 # ports and pins, its outline and the arcs of its timing models side by
@@ -644,6 +479,7 @@ handoff-lp-compare: scripts/handoff_lp_compare.py scripts/handoff_grade_compare.
 # engine run, and a run that is missing, not whole or not of the layout in
 # its build folder fails. A copy of release 3.0's views whose engine
 # abstract differs in one byte must fail first.
+HANDOFF_COMPARE_BUILD := build/handoff_compare
 X2_COMPARE_BEFORE := build/handoff$(HANDOFF_SUFFIX_2.1)
 X2_COMPARE_AFTER := build/handoff$(HANDOFF_SUFFIX_3.0)
 X2_COMPARE_BUILD := $(HANDOFF_COMPARE_BUILD)/x2
