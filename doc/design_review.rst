@@ -711,18 +711,12 @@ figures.
        passes for the same controller.
      - serious
      - ``make signoff`` signs off the releases in use, 1.3, 2.1 and 3.0.
-       Release 1.2 is superseded and kept like release 2.0: ``make
-       signoff-1067`` and ``make signoff-1200`` rebuild them from a clean
-       checkout, release 1.2's metal-only change included, run the command
-       with their 'tool:' rows, and compare their hand-off views and routed
-       layouts with the committed manifests and hashes.
-     - the release record of release 1.3, with ``make signoff`` and the
-       kept releases' targets
+       Releases 1.2 and 2.0 are history and not for use, and no target
+       builds, signs off or hands them off.
+     - the release record of release 1.3, with ``make signoff``
      - passed: ``make signoff`` from a clean checkout, SIGNOFF PASS at every
-       level of releases 1.3, 2.1 and 3.0 under ``--release``; ``make
-       signoff-1067`` and ``make signoff-1200`` rebuilt releases 1.2 and
-       2.0 to the same routed DEFs, each top failing on its 'tool:' row
-       alone (record c08)
+       level of releases 1.3, 2.1 and 3.0 under ``--release`` (records c08
+       to c10)
    * - L2
      - A register file's two clock pins draw 3.70 mW before any access at
        1,067 MHz, and release 2.1's 4.3 mW scaled to 937 ps is 3.82 mW,

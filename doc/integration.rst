@@ -11,26 +11,23 @@ supplies on the M9 straps that cover it. These notes give what the chip must
 provide and what it receives. The ports and their protocols are specified in
 the interface specification, and the latencies in the specification.
 
-Every figure below is of release 1.2, unless another release or run is
-named. Its engine is that of release 1.1 (run e09), and its top is the
-routed top of release 1.1 (run t11) with a change of metal alone that adds a
-failure flag. Both layouts carry spare-cell clusters and decap cells.
-``make handoff HANDOFF_RELEASE=1.2`` builds the views of release 1.2 from
-the layouts in ``build/ldpc_engine`` and ``build/ldpc_top_eco``, and
-``make integration-figures HANDOFF_RELEASE=1.2`` prints the pin map, the
-grid, the clock insertion, the budgets' reference registers and the timing
-arcs, from the views and from timing of the routed netlists. The engine is
-signed off. The top of release 1.2 ends SIGNOFF OPEN on its IR drop alone
-(run t14), as the top of release 1.1 did (run t11), and the open items are
-listed in the specification, section Sign-off status. What release 1.2
-changes for the chip is given in section Release 1.2, what the 1,200 MHz
-grade of release 2.0 changes in section Release 2.0, what release 2.1,
-the same grade with its memory clocks gated, changes in section Release
-2.1, and what release 3.0, its derivative with two engines on a smaller
-die, changes in section Release 3.0. Release 1.3 supersedes release 1.2 in
-the same controller. It is release 2.1's gated design laid out at 937 ps
-on release 1.2's outlines and pins, ``make handoff`` builds its views by
-default, and section Release 1.3 gives what it changes.
+The releases in use are 1.3, the default of ``make handoff``, 2.1 and 3.0.
+Releases 1.0 to 1.2 and 2.0 are history and not for use, and no target
+builds their views. The sections up to Parasitics give the figures of
+release 1.2, unless another release or run is named, as they were measured
+on its views at the commits that their records name. Its engine is that of
+release 1.1 (run e09), and its top is the routed top of release 1.1 (run
+t11) with a change of metal alone that adds a failure flag. The sections
+of the releases in use give what each changes from those figures: section
+Release 1.3 for release 2.1's gated design laid out at 937 ps on release
+1.2's outlines and pins, in the same controller; section Release 2.1 for
+the 1,200 MHz grade with its memory clocks gated, against the grade's
+release 2.0 in section Release 2.0; and section Release 3.0 for its
+derivative with two engines on a smaller die. ``make integration-figures``
+prints the pin map, the grid, the clock insertion, the budgets' reference
+registers and the timing arcs of a release in use, from the views and from
+timing of the routed netlists. Commit e73a42c is the last whose targets
+build and compare the views of releases 1.1, 1.2 and 2.0.
 
 Pins
 ====
@@ -1081,20 +1078,16 @@ default, from the routed layouts, in ``build/handoff/ldpc_top/`` for the
 block and in ``build/handoff/ldpc_engine/`` for timing the engines flat,
 from a clean checkout with the installed tools. ``make handoff
 HANDOFF_RELEASE=2.1`` builds those of release 2.1 in
-``build/handoff_2_1/``, ``HANDOFF_RELEASE=3.0`` those of release 3.0 in
-``build/handoff_3_0/``, ``HANDOFF_RELEASE=2.0`` those of release 2.0 in
-``build/handoff_2_0/``, ``HANDOFF_RELEASE=1.2`` those of release 1.2 in
-``build/handoff_1_2/``, and ``HANDOFF_RELEASE=1.1`` those of release 1.1,
-with the top from ``build/ldpc_top``, in ``build/handoff_1_1/``. The rules
-are in ``flow/handoff.mk``. None of the views is committed. A manifest in
+``build/handoff_2_1/`` and ``HANDOFF_RELEASE=3.0`` those of release 3.0 in
+``build/handoff_3_0/``. It stops on a history release. The rules are in
+``flow/handoff.mk``. None of the views is committed. A manifest in
 each folder names the release and the build folder of the level's layout,
 and lists every file with its size, its SHA-256 and the commit it was
 built from. It names the last whole sign-off run of that layout's release
-in the run table. Where there is none it says so, and for release 2.0 it
-fails. For every release but 1.1 it also names the folder of each level's
-whole run in ``build/signoff``, with its verdict, and fails unless that
-run judged the level's DEF as it is now. The manifests of releases 1.2,
-1.3, 2.0, 2.1 and 3.0 are committed in ``runs/handoff``, and ``make
+in the run table, or says that there is none. It also names the folder of
+each level's whole run in ``build/signoff``, with its verdict, and fails
+unless that run judged the level's DEF as it is now. The manifests of
+releases 1.3, 2.1 and 3.0 are committed in ``runs/handoff``, and ``make
 handoff-verify`` holds a rebuild's views to them byte for byte.
 
 .. list-table::
@@ -1138,15 +1131,11 @@ elsewhere, is an estimate.
 ``make integration-figures`` reads the views and times the routed top at
 each corner in two sessions of its own, one with the engines' timing views
 and one flat with each engine's netlist and parasitics, and prints every
-figure of these notes that the views and the layout give. With
-``HANDOFF_RELEASE=1.2`` it reads the views of release 1.2 and writes its
-table to ``build/integration_1_2/figures.txt``, in about 20 s after
-``make handoff HANDOFF_RELEASE=1.2``. With ``HANDOFF_RELEASE=1.1`` it
-writes to ``build/integration_1_1/`` and with ``HANDOFF_RELEASE=2.0`` to
-``build/integration_2_0/``, with ``HANDOFF_RELEASE=2.1`` to
-``build/integration_2_1/`` and with ``HANDOFF_RELEASE=3.0`` to
-``build/integration_3_0/``. By default it reads the views of release 1.3
-and writes to ``build/integration/``. A hand-off folder built
+figure of these notes that the views and the layout give. By default it
+reads the views of release 1.3 and writes its table to
+``build/integration/figures.txt``, in about 20 s after ``make handoff``.
+With ``HANDOFF_RELEASE=2.1`` it writes to ``build/integration_2_1/`` and
+with ``HANDOFF_RELEASE=3.0`` to ``build/integration_3_0/``. A hand-off folder built
 elsewhere is read with ``INTEGRATION_HANDOFF`` set to the folder and
 ``INTEGRATION_DEF`` to the routed DEF of its top, and the figures go to
 ``build/integration_`` followed by the folder's name. The views are then
@@ -1406,10 +1395,9 @@ its whole run in ``build/signoff`` with its verdict (e28 and t41, SIGNOFF
 PASS), and ``make handoff-verify HANDOFF_RELEASE=1.3`` holds a rebuild's
 views to the committed manifests in ``runs/handoff/1.3``.
 
-The views are set beside those of release 1.2 in ``build/handoff_1_2`` and
+The views were set beside those of release 1.2 in ``build/handoff_1_2`` and
 of release 2.1 in ``build/handoff_2_1`` by ``scripts/handoff_lp_compare.py``,
-the script of ``make handoff-lp-compare``, run on each pair with both
-levels' whole runs. The figures of this section come from those two runs,
+run on each pair with both levels' whole runs. The figures of this section come from those two runs,
 from ``make integration-figures`` and from ``make handoff-spef-compare``,
 on the engine of run e28 and the top of run t41 (record h09).
 
@@ -1940,13 +1928,13 @@ so a rebuild gives the same bytes, which ``make handoff-verify
 HANDOFF_RELEASE=2.1`` checks against the committed manifests in
 ``runs/handoff/2.1`` (record c07).
 
-``make handoff-lp-compare`` sets the views of both levels beside those of
-release 2.0 in ``build/handoff_2_0`` and writes
-``build/handoff_compare/lp/figures.txt`` in about 7 s. It fails where an
-abstract differs from release 2.0's in any byte, and where a level's whole
-run is missing, not whole or not of the layout in its build folder. It
-must first fail on a copy of the engine's abstract with one byte changed.
-The figures below come from that target and from
+``make handoff-lp-compare``, a target until commit e73a42c, set the views
+of both levels beside those of release 2.0 in ``build/handoff_2_0`` and
+wrote ``build/handoff_compare/lp/figures.txt`` in about 7 s. It failed
+where an abstract differed from release 2.0's in any byte, and where a
+level's whole run was missing, not whole or not of the layout in its build
+folder, and it first had to fail on a copy of the engine's abstract with
+one byte changed. The figures below come from that target and from
 ``make integration-figures``, then run on release 2.1 as the default, on
 the engine of run e16 and the top of run t22, at commit 1e2b88e (record
 h05).
@@ -1990,7 +1978,7 @@ Timing models of release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The comparison reads every arc at zero slew and 10 fF of output
-capacitance in all, as ``make handoff-grade-compare`` does, and counts an
+capacitance in all, as release 2.0's comparison did, and counts an
 arc as moved where it changes by 1 ps or more. In the top's models 127 of
 the 127 setup arcs move at the slow corner, 124 of the 125 hold arcs, 126
 of the 129 clocks to output and 122 of the 129 earliest clocks to output,
@@ -2350,9 +2338,11 @@ drop figure.
 Views of release 2.0
 --------------------
 
-``make handoff HANDOFF_RELEASE=2.0`` builds the views of release 2.0 in
-``build/handoff_2_0`` from the grade's layouts as they stand in
-``build/ldpc_engine_1200`` and ``build/ldpc_top_1200``. The
+Release 2.0 is history and not for use. Its section stays because section
+Release 2.1 gives that release as its changes from release 2.0. Until
+commit e73a42c, ``make handoff HANDOFF_RELEASE=2.0`` built the views of
+release 2.0 in ``build/handoff_2_0`` from the grade's layouts as they stood
+in ``build/ldpc_engine_1200`` and ``build/ldpc_top_1200``. The
 engine's layout is that of run e13, which is signed off, and the top's is
 that of run t17, which passes every check but its IR drop (see section Power
 of the specification and the README). The top's timing models
@@ -2360,15 +2350,15 @@ and mode SDCs are written under the grade's constraints and with the
 grade's engine views, and the top's GDS is copied only where it was
 streamed with the grade's engine layout.
 
-``make handoff-grade-compare`` sets the views of both levels in
+``make handoff-grade-compare`` set the views of both levels in
 ``build/handoff_2_0`` beside those of release 1.2 in ``build/handoff_1_2``
-and writes
-``build/handoff_compare/grade/figures.txt`` in a few seconds. It fails
-where an abstract differs from release 1.2's in its outline or in any pin,
-and where a level's whole sign-off run is missing or was not run on the
-layout in its build folder. It must first fail on a copy of the engine's
-abstract with the ``ld_ready`` pin moved by 0.24 um. The figures below are
-from that target, on the engine of run e13 and the top of run t17.
+and wrote ``build/handoff_compare/grade/figures.txt`` in a few seconds. It
+failed where an abstract differed from release 1.2's in its outline or in
+any pin, and where a level's whole sign-off run was missing or was not run
+on the layout in its build folder, and it first had to fail on a copy of
+the engine's abstract with the ``ld_ready`` pin moved by 0.24 um. The
+figures below are from that target, on the engine of run e13 and the top
+of run t17.
 
 Abstracts
 ^^^^^^^^^
@@ -2643,7 +2633,7 @@ shortest clock tree path, which is the least.
 Models against flat timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make integration-figures HANDOFF_RELEASE=2.0`` sets the models of
+``make integration-figures HANDOFF_RELEASE=2.0`` set the models of
 release 2.0 beside flat timing of the grade's layouts as section Timing models does for release
 1.2, with each output's tables read at 10 fF beyond its pin's capacitance.
 Every setup and hold arc of both levels agrees with flat timing with the
@@ -2799,13 +2789,17 @@ top of release 1.1. Every cell, the fill, the clock tree and the engines
 keep their places, and only the wires and vias from M1 to M5 change. The
 engine is that of release 1.1.
 
+Release 1.2 is history and not for use. Its section stays because the
+sections up to Parasitics give its figures, and section Release 1.3 its
+successor's changes from them.
+
 The figures of this section set the hand-off views of release 1.2, built by
 ``make handoff HANDOFF_RELEASE=1.2`` from the layout in
-``build/ldpc_top_eco``, beside those of
-release 1.1, built by ``make handoff HANDOFF_RELEASE=1.1`` from the layout
-in ``build/ldpc_top``. ``make handoff-release-compare`` prints them from the
-two folders and writes them to ``build/handoff_compare/figures.txt``, in
-about 2 minutes, and record h02 holds its run. The timing models are read at
+``build/ldpc_top_eco``, beside those of release 1.1, built by ``make
+handoff HANDOFF_RELEASE=1.1`` from the layout in ``build/ldpc_top``, both
+targets until commit e73a42c. ``make handoff-release-compare`` printed them
+from the two folders and wrote them to ``build/handoff_compare/figures.txt``,
+in about 2 minutes, and record h02 holds its run. The timing models are read at
 zero slew and a 10 fF load, as elsewhere in these notes. The GDS files are
 compared by layer with an XOR in KLayout, on the top's own shapes and those
 of its via cells, and every other cell is compared whole.
@@ -2993,7 +2987,7 @@ routed from M2 up. Every layer from V5 up and the pin and label layers are
 the same in both files, and V0 lies only in the cells, which are the same,
 so the masks from V5 to M9 are those of release 1.1.
 
-``make handoff-spef-compare HANDOFF_RELEASE=1.2`` sets the top's
+``make handoff-spef-compare HANDOFF_RELEASE=1.2`` set the top's
 hand-off SPEF beside the extraction of the changed top's own whole sign-off
 run (record h02). Its sample nets and their figures are those of release 1.1
 in section Parasitics, and the sums over the nets of both files, 9,781 of

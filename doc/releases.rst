@@ -10,9 +10,12 @@ hand-off views (``make handoff``), the specification, the interface
 specification, the integration notes, the latency note and the design
 review.
 
-Releases 1.3, 2.1 and 3.0 are in use. Releases 1.2 and 2.0 are kept and can
-be rebuilt and signed off with their own targets, and releases 1.0 and 1.1
-are history. Power, IR drop and macro power rest on the fake SRAMs'
+Releases 1.3, 2.1 and 3.0 are in use. Releases 1.0 to 1.2 and 2.0 are
+history and not for use: no target of this commit builds, signs off or
+hands them off, and each section's Build names the commit whose targets do.
+Releases 1.2 and 2.0 carry the two defects that releases 1.3, 2.1 and 3.0
+mend (release 1.2, section Known limitations), and releases 1.3 and 2.1
+take their places on the same outlines, pins and memory places. Power, IR drop and macro power rest on the fake SRAMs'
 typical-only models and are estimates, in these notes as in the run records.
 
 Release 1.3
@@ -609,6 +612,9 @@ their abstracts are the same bytes.
 Release 2.0
 ===========
 
+Release 2.0 is history and not for use. Release 2.1 takes its place on the
+same outlines, pins and memory places.
+
 Changes
 -------
 
@@ -673,7 +679,7 @@ Known limitations
 
 Release 2.0 carries the two defects of release 1.2 given below, the STATUS
 read of 0x0000_0001 at a core reset and the load that stops the load bus
-after every bank wait, and it is not rebuilt with the mends. With
+after every bank wait. With
 ``rd_valid`` high at random in 90% of cycles its six-pass interval is about
 935 cycles, over the limit of 876.
 
@@ -686,16 +692,20 @@ had 12.2 ps (t22) and release 3.0's 13.6 ps (t29). A core reset of the
 Build
 -----
 
-``make engine-1200`` and ``make top-1200`` lay out release 2.0's levels in
-``build/ldpc_engine_1200/`` and ``build/ldpc_top_1200/``, and
-``make layout-1200`` does both. ``make checks-1200`` checks them, and
-``make signoff-1200`` rebuilds and signs off the release.
+At commit e73a42c, the last that builds release 2.0, ``make engine-1200``
+and ``make top-1200`` lay out its levels in ``build/ldpc_engine_1200/`` and
+``build/ldpc_top_1200/``, ``make checks-1200`` checks them, ``make
+signoff-1200`` rebuilds and signs off the release against its manifests in
+``runs/handoff/2.0`` and layout hashes in ``runs/layouts/2.0.sha256``, and
 ``make handoff HANDOFF_RELEASE=2.0`` writes its views in
-``build/handoff_2_0/``, and ``make handoff-grade-compare`` sets them beside
-release 1.2's.
+``build/handoff_2_0/``. Release 2.1's flow builds on the grade's make
+rules, which stay.
 
 Release 1.2
 ===========
+
+Release 1.2 is history and not for use. Release 1.3 takes its place on the
+same outlines, pins, memory places and grid.
 
 Changes
 -------
@@ -887,7 +897,9 @@ reads 0.49% and 0.67% in release 1.2 and 0.54% and 0.56% in release 2.0,
 against the top's 1.0% (records t14, t17). The three rows were tried again
 with the same version of the command on 2026-12-22 and read as before (runs
 t23 to t25, record c05), and release 1.2's again in run t45 of record c08,
-at 2.56% and 2.56%. Releases 2.1 and 3.0, whose readings add up to
+at 2.56% and 2.56%. Release 1.2's row was tried again in run t55 of record
+c10, ``make signoff-1067`` at commit bc4f9b0 with the command at 1.6d:
+2.56% and 2.56% (17.9 mV), unchanged. Releases 2.1 and 3.0, whose readings add up to
 2.69% and 2.65% at most, pass under the gated grade's split, and their rows
 are gone (record t33).
 
@@ -898,8 +910,7 @@ Known limitations
 -----------------
 
 Release 1.2 carries two defects that releases 1.3, 2.1 and 3.0 mend
-(``patches/load_buffer_and_status``), and it is not rebuilt with the mends.
-At every core reset, one STATUS read with bit 0 set returns 0x0000_0001
+(``patches/load_buffer_and_status``). At every core reset, one STATUS read with bit 0 set returns 0x0000_0001
 (0x0000_0005 with the flag) in place of 0x0000_0003 (0x0000_0007). The
 engine's load stops the load bus for the round trip of ``ld_ready`` after
 every bank wait, so a load beside the other context's decoding can take up
@@ -916,16 +927,20 @@ already set (record t14).
 Build
 -----
 
-``make engine`` and ``make top`` build the engine and the release 1.1 top
-from the RTL to GDS, and ``make eco-layout`` applies the change to that top
-in ``build/ldpc_top_eco/``. ``make signoff-1067`` rebuilds all three, runs
-the sign-off command's whole run on the engine and on the changed top, then
-the changed top's IR estimate and the project's own checks on both
-(``make checks-eco``). ``make scan-shift-top-eco`` and
-``make check-spares-eco`` check the changed top's chains and spares (see
-`Spare cells`_). ``make handoff HANDOFF_RELEASE=1.2`` writes the release's
-views in ``build/handoff_1_2/``, and ``make handoff-release-compare`` sets
-the top's beside release 1.1's.
+At commit e73a42c, the last that builds release 1.2, ``make engine`` and
+``make top`` build the engine and the release 1.1 top from the RTL to GDS,
+and ``make eco-layout`` applies the change to that top in
+``build/ldpc_top_eco/``. ``make signoff-1067`` rebuilds all three, runs the
+sign-off command's whole run on the engine and on the changed top, then the
+changed top's IR estimate and the project's own checks on both (``make
+checks-eco``), and compares the views and layouts with
+``runs/handoff/1.2`` and ``runs/layouts/1.2.sha256``. ``make handoff
+HANDOFF_RELEASE=1.2`` writes the release's views in ``build/handoff_1_2/``,
+and ``make handoff-release-compare`` sets the top's beside release 1.1's.
+The engine, the release 1.1 top and the changed top keep their make rules,
+since the floorplans of releases 1.3 and 2.1 read those of release 1.x, and
+``make scan-shift-top-eco`` and ``make check-spares-eco`` check the changed
+top (see `Spare cells`_).
 
 Release 1.1
 ===========
@@ -941,10 +956,10 @@ changed, and both outlines stand.
 The engine is signed off (e09), and ``ldpc_top`` ends SIGNOFF OPEN on its IR
 drop alone (t11), so release 1.1 is not signed off. Its IR row
 ``ldpc_top:ir`` is the fault of the command described for release 1.2
-(release 1.2, section Open). The design is that of commit fe79b3e. The
-release 1.1 top keeps its own whole run, ``make signoff-top-run``, and
-``make handoff HANDOFF_RELEASE=1.1`` writes its views in
-``build/handoff_1_1/``.
+(release 1.2, section Open). The design is that of commit fe79b3e. At
+commit e73a42c, the last that does so, ``make signoff-top-run`` runs the
+release 1.1 top's whole run, and ``make handoff HANDOFF_RELEASE=1.1`` writes
+its views in ``build/handoff_1_1/``.
 
 Release 1.0
 ===========
@@ -969,8 +984,8 @@ nothing that a legal input reaches.
 Clean rebuilds
 ==============
 
-Every release has been rebuilt by ``make signoff``, or by its kept
-release's own target, from clean checkouts of the commits below, and
+Every release has been rebuilt by ``make signoff``, or by its own target
+while the commit had one, from clean checkouts of the commits below, and
 ``make handoff`` wrote the views named in the same checkout.
 
 .. list-table::

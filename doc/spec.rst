@@ -2201,9 +2201,8 @@ patch that judged release 1.2.
      - ``build/ldpc_engine``, ``build/ldpc_top_eco``
      - ``build/ldpc_engine_1200``, ``build/ldpc_top_1200``
 
-``make signoff`` rebuilds and signs off both grades from one checkout: the
-engine and the changed top of release 1.2, and the engine and the top of
-release 2.0.
+Releases 1.2 and 2.0 are history and not for use, and no target signs them
+off. The grade's make rules stay, since release 2.1's build on them.
 
 
 Memory clock gating
@@ -2608,16 +2607,16 @@ and needs no lead at the gates.
      - ``build/ldpc_engine_1200``, ``build/ldpc_top_1200``
      - ``build/ldpc_engine_1200_lp``, ``build/ldpc_top_1200_lp``
    * - make targets
-     - ``engine-1200``, ``top-1200``, ``checks-1200``, ``signoff-1200``
+     - ``engine-1200``, ``top-1200``, ``checks-1200``
      - ``engine-1200-lp``, ``top-1200-lp``, ``checks-1200-lp``,
        ``signoff-1200-lp``
 
 The stage wrappers make the port budgets of every stage count from the
 registers that sign-off picks under the stage's parasitics, and the hold
 repair at global routing and at the engine's clock tree keeps a margin of 16
-ps, which is also the floor of the top's threshold-voltage hook. From release
-2.1 ``make signoff`` rebuilds and signs off releases 1.2 and 2.1 from one
-checkout, and release 2.0 keeps its own target, ``make signoff-1200``.
+ps, which is also the floor of the top's threshold-voltage hook. ``make
+signoff`` rebuilds and signs off the releases in use, 1.3, 2.1 and 3.0, from
+one checkout.
 
 Release 1.3
 -----------
@@ -3522,6 +3521,9 @@ both runs against their tables, the power by group, the top's own drop
 estimate by rail and by joint, the check of the engine run's share, the
 decap summary, and the gating check and the gate placement check, each
 with its bad inputs.
+
+Releases 1.2 and 2.0 are history and not for use. Their figures below, and
+their open items, are those of their last runs.
 
 In release 2.0, grade 1200, the engine is signed off: its whole run e13 on
 ``signoff/ldpc_engine_1200.toml`` ended SIGNOFF PASS with 29 checks passed.

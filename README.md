@@ -28,10 +28,10 @@ Releases 1.3, 2.1 and 3.0 are built with the mends of STATUS at a core
 reset and of the engine's load buffer (`patches/load_buffer_and_status`) and
 are signed off at every level by the sign-off command on the layouts of
 commit ee23e89: release 1.3 by runs e34 and t48, release 2.1 by e35 and t49,
-and release 3.0 by e35 and t50 (records e34 and t48). Kept releases 1.2 and
-2.0 carry both defects and are not signed off, because their tops end
-SIGNOFF OPEN on IR drop alone, a fault of the sign-off command (see Open
-items). From a clean checkout of commit 0f63243, `make signoff
+and release 3.0 by e35 and t50 (records e34 and t48). Releases 1.0 to 1.2
+and 2.0 are history and not for use: releases 1.2 and 2.0 carry both
+defects, and releases 1.3 and 2.1 take their places on the same outlines,
+pins and memory places. From a clean checkout of commit 0f63243, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt the three releases and gave SIGNOFF PASS at
 every level under the release bars, with every routed DEF and hand-off view
 the same bytes as committed (record c09). The figures below come
@@ -49,7 +49,7 @@ and are estimates. Where the releases' limits differ, the limit column names
 the release. Release 3.0's engine is release 2.1's, the same GDS, LEF and
 Liberty, so its engine figures are those of release 2.1 ("as 2.1"). A cell
 reads "not listed" where no figure of that release has been entered here.
-The figures of releases 1.2 and 2.0 are in the release notes.
+The figures of the history releases are in the release notes.
 
 | target | limit | release 1.3 | release 2.1 | release 3.0 | runs |
 |---|---|---|---|---|---|
@@ -100,23 +100,27 @@ release 1.3 takes too. Releases 1.0 to 1.2 and 2.0 keep 2.0% and 1.0%.
 | 1.3 | 1,067 MHz | release 2.1's gated design laid out anew at 937 ps on release 1.2's outlines, pins, macro places and grid, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e34, e37; t48, t52 | ee23e89 | in use, the default hand-off |
 | 3.0 | 1,200 MHz | two engines of release 2.1 around a top of its own, `ldpc_top_x2`, with the STATUS and load buffer mends | SIGNOFF PASS, release 2.1's engine | SIGNOFF PASS | e35, e38; t50, t54 | ee23e89 | in use |
 | 2.1 | 1,200 MHz | memory clock gating, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e35, e38; t49, t53 | ee23e89 | in use |
-| 2.0 | 1,200 MHz | the 1,200 MHz grade of release 1.2's function | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e13, e33; t17, t47 | 735d787 | kept |
-| 1.2 | 1,067 MHz | failure flag as a metal-only change of the release 1.1 top | SIGNOFF PASS, release 1.1's engine | SIGNOFF OPEN on its IR drop alone | e09, e31; t14, t45 | 661afac | kept, superseded by 1.3 for the same controller |
-| 1.1 | 1,067 MHz | spare cells, decap, flat timing in scan shift | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e09; t11 | fe79b3e | history, superseded by 1.2 |
-| 1.0 | 1,067 MHz | first release | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e07; t08 | bdfd2f0 | history, superseded by 1.1 |
+| 2.0 | 1,200 MHz | the 1,200 MHz grade of release 1.2's function | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e13, e33; t17, t47 | 735d787 | history, not for use: carries the STATUS and load buffer defects; superseded by 2.1 |
+| 1.2 | 1,067 MHz | failure flag as a metal-only change of the release 1.1 top | SIGNOFF PASS, release 1.1's engine | SIGNOFF OPEN on its IR drop alone | e09, e31; t14, t45, t55 | 661afac | history, not for use: carries the STATUS and load buffer defects; superseded by 1.3 |
+| 1.1 | 1,067 MHz | spare cells, decap, flat timing in scan shift | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e09; t11 | fe79b3e | history, not for use; superseded by 1.2 |
+| 1.0 | 1,067 MHz | first release | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e07; t08 | bdfd2f0 | history, not for use; superseded by 1.1 |
+
+No target builds, signs off or hands off a history release. Commit e73a42c
+is the last whose targets do so for releases 1.2 and 2.0 (`make
+signoff-1067`, `make signoff-1200`, `make handoff HANDOFF_RELEASE=1.2` or
+`2.0`), and the release notes name the commit of each.
 
 ## Open items
 
-- The top IR drop of releases 1.2 and 2.0 (`ldpc_top_eco:ir`,
-  `ldpc_top_1200:ir`, and `ldpc_top:ir` for the release 1.1 top) is a fault
-  of the sign-off command. It joins each engine's whole current to its M6
-  pins through one node and reads 2.56% and 2.87%, which with the engines'
-  0.90% and 1.01% add up to more than 3%. The project's estimate reads
-  0.49% / 0.67% and 0.54% / 0.56% against 1.0% (records t14, t17), and the
-  rows read the same again in runs t23 to t25 (record c05), t45 and t47
-  (record c08) and t51 (record c09). Under `signoff run --release` the
-  tops of releases 1.2 and 2.0 fail on this row alone (records r01, c02 to
-  c08).
+- The history releases' top IR drop rows (`ldpc_top_eco:ir`,
+  `ldpc_top_1200:ir`, and `ldpc_top:ir` for the release 1.1 top) stay in
+  `signoff/pending`, a fault of the sign-off command. It joins each
+  engine's whole current to its M6 pins through one node and reads 2.56%
+  and 2.87%, which with the engines' 0.90% and 1.01% add up to more than
+  3%. The project's estimate reads 0.49% / 0.67% and 0.54% / 0.56% against
+  1.0% (records t14, t17), and the rows read the same again in runs t23 to
+  t25 (record c05), t45 and t47 (record c08), t51 (record c09) and t55
+  (record c10). No release in use has a pending row.
 - On the layouts before the mends, four timing model figures were more
   than 1% from flat timing: the top's fast `scan_in` setup in release 2.1
   and three setup arcs in release 3.0, each 0.5 to 0.6 ps optimistic, all
@@ -125,17 +129,13 @@ release 1.3 takes too. Releases 1.0 to 1.2 and 2.0 keep 2.0% and 1.0%.
   remains, release 3.0's typical `scan_in` setup to the register clock,
   -0.3 ps in the model against -0.4 ps flat.
 - The four-engine tops' spare cells are over the aim of about 1.5% of their
-  placed cells (2.27% in release 1.2, 2.41% in release 1.3 and 2.39% in
+  placed cells (2.41% in release 1.3 and 2.39% in
   release 2.1), because every logic cell must lie within 25 um of a cluster
   (specification, Spare cells).
 - The engines of releases 1.3 and 2.1 miss the project's placed forecast,
   52.1% placed utilization against 50.5% +-1, and release 1.3's engine has
   70.8% local density against 70%. Routed, they are at 55.6% and 56.3% and
   pass (record e34).
-- Kept releases 1.2 and 2.0 carry both defects that releases 1.3, 2.1 and
-  3.0 mend, the STATUS read of 0x0000_0001 at a core reset and the load
-  that stops the load bus after a bank wait. They are not rebuilt with the
-  mends.
 - Release 1.3's hold slack is +9.8 ps in the engine (e34, from the `ld_data`
   pins into a load word) and +9.6 ps at the top and in flat timing (t48),
   the lowest of the releases in use. Every figure passes. Release 2.1's flat setup is +16.6 ps,
@@ -160,10 +160,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the model and the generated vectors, and runs the sign-off
-command's lock, design, bench, coverage and mutant checks on the engine and
-on the patched copy of release 1.2's top. It runs the lock, design and bench
-checks on release 1.1's top, the lock and design checks on release 2.0's
-and release 1.3's configurations, and the lock, design and bench checks on
+command's lock, design, bench, coverage and mutant checks on the engine's
+base sources and on the top's copy with the failure flag's patch, which
+every release in use carries. It runs the lock, design and bench checks on
+the top's base sources, the lock and design checks on the 1,200 MHz
+grade's copy without memory clock gating and on release 1.3's
+configurations, and the lock, design and bench checks on
 release 2.1's, whose bench runs at 833 ps on the gated copy of the sources,
 and on release 3.0's top with the two-engine floorplan rules' bad input. It
 runs the gating check on the workload with its five bad inputs. It places
@@ -182,15 +184,14 @@ passed in 15.3 minutes beside three sign-off runs (record c09).
 |---|---|
 | `make signoff` | rebuilds and signs off the releases in use, 1.3, 2.1 and 3.0, in turn from the sources, each with the project's checks, then compares the rebuilt hand-off views with the committed manifests in `runs/handoff/` and the routed layouts with their hashes in `runs/layouts/`, and fails if any step fails |
 | `make signoff-1067-lp` | rebuilds and signs off release 1.3 alone: its engine, its whole run, its top, its whole run and `make checks-1067-lp` |
-| `make signoff-1067` | rebuilds and signs off kept release 1.2: the engine, the release 1.1 top, the metal-only change on it, the whole runs of the engine and the changed top, the changed top's drop estimate and the project's checks on both, then its hand-off views and routed layouts against `runs/handoff/1.2` and `runs/layouts/1.2.sha256` |
-| `make signoff-1200` | rebuilds and signs off kept release 2.0 in the same way, against `runs/handoff/2.0` and `runs/layouts/2.0.sha256` |
-| `make handoff` | writes the views of release 1.3 that the chip receives, and with `HANDOFF_RELEASE=2.1`, `3.0`, `2.0` or `1.2` those of another release |
+| `make signoff-1200-lp`, `make signoff-x2` | rebuild and sign off release 2.1 alone in the same way, and then release 3.0's top and its checks around release 2.1's engine and engine run |
+| `make handoff` | writes the views of release 1.3 that the chip receives, and with `HANDOFF_RELEASE=2.1` or `3.0` those of another release in use; it stops on a history release |
 | `make handoff-verify` | rebuilds a release's views and fails unless every one is the same bytes as its committed manifest gives (a GDS dated by its run must fail it) |
 | `make handoff-record` | copies a release's manifests into `runs/handoff/` |
 | `make integration-figures` | prints the figures of the integration notes from the views, beside the same figures timed on the routed netlists of both levels |
 | `make handoff-spef-compare` | sets each level's hand-off SPEF beside the parasitics of its last whole sign-off run |
 | `make levels-budget` | checks that the engine run which a top's `levels` check reads is a run of the same release's engine configuration and design file, at the top's core clock period, judged against that release's engine share of the drop (`make levels-budget-lp13` for release 1.3) |
-| `make layouts-verify` | compares a release's routed layouts (`LAYOUTS_RELEASE=1.3`, `2.1`, `3.0`, `2.0` or `1.2`) with their committed hashes; `make layouts-record` writes them |
+| `make layouts-verify` | compares a release's routed layouts (`LAYOUTS_RELEASE=1.3`, `2.1` or `3.0`) with their committed hashes; `make layouts-record` writes them |
 | `make macro-arrivals` | measures each memory macro's clock arrival against its partner registers at both levels |
 | `make model` | runs the model's code checks |
 
@@ -200,11 +201,11 @@ item fails. The hand-off views of each level are the GDS, the LEF abstract,
 the netlist without fill, Liberty and SPEF for the slow, typical and fast
 corners, and the SDC of the `func` and `shift` modes. A manifest in each
 folder lists every file with its size and SHA-256, the release, the commit
-it was built from and the level's last whole sign-off run. For releases
-1.2, 1.3, 2.0, 2.1 and 3.0 it also names each level's run folder in
-`build/signoff/` with its verdict, and fails unless that run judged the
-layout as it is. Release 1.3's views are built in `build/handoff/`, release
-2.1's in `build/handoff_2_1/`. The folders are given
+it was built from and the level's last whole sign-off run. It also names
+each level's run folder in `build/signoff/` with its verdict, and fails
+unless that run judged the layout as it is. Release 1.3's views are built
+in `build/handoff/`, release 2.1's in `build/handoff_2_1/` and release
+3.0's in `build/handoff_3_0/`. The folders are given
 in the integration notes, section Hand-off views, and each release's own
 layout and check targets in its section of the release notes.
 
