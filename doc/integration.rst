@@ -13,8 +13,8 @@ the interface specification, and the latencies in the specification.
 
 The releases in use are 1.3, the default of ``make handoff``, 2.1 and 3.0.
 Releases 1.0 to 1.2 and 2.0 are history and not for use, and no target
-builds their views. The sections up to Parasitics give the figures of
-release 1.2, unless another release or run is named, as they were measured
+builds their views. The sections before section Release 1.3 give the
+figures of release 1.2, unless another release or run is named, as they were measured
 on its views at the commits that their records name. Its engine is that of
 release 1.1 (run e09), and its top is the routed top of release 1.1 (run
 t11) with a change of metal alone that adds a failure flag. The sections
@@ -2790,7 +2790,7 @@ keep their places, and only the wires and vias from M1 to M5 change. The
 engine is that of release 1.1.
 
 Release 1.2 is history and not for use. Its section stays because the
-sections up to Parasitics give its figures, and section Release 1.3 its
+sections before section Release 1.3 give its figures, and section Release 1.3 its
 successor's changes from them.
 
 The figures of this section set the hand-off views of release 1.2, built by
