@@ -85,7 +85,8 @@ Runs and verdicts
 The design is that of commit ee23e89. Runs e34 and t48 wrote the record
 (``--record``) and did not apply the release bars, and e37 and t52 repeated
 them under ``--release`` from a clean checkout of commit 0f63243, with every
-figure equal (record c09). The project's checks on
+figure equal (record c09), as did e40 and t56 from one of commit 48fe550
+(record c10). The project's checks on
 these layouts pass (``make checks-1067-lp``). Before the mends, e28 and t41
 (commit 32c8b4f) signed the release off, and e29 and t42 repeated them
 under ``--release`` from a clean checkout (record c08). The routed top is
@@ -305,7 +306,7 @@ Runs and verdicts
 On the design of commit ee23e89, release 2.1's engine run e35 and the
 top's t50 end SIGNOFF PASS with ``--record``, without the release bars, and
 e38 and t54 repeated them under ``--release`` from a clean checkout (record
-c09). The
+c09), and e41 and t58 from another (record c10). The
 command reads the top's drop at the two engine nodes as 2.14% and 1.91%. The
 project's checks (``make checks-x2``) pass on these layouts. Their hand-off
 views are built by ``make handoff HANDOFF_RELEASE=3.0``, with the engine
@@ -471,7 +472,8 @@ On the design of commit ee23e89, against the gated grade's split of
 commit 96d2d8b (0.65% in the engine and 2.35% at the top), the engine's
 whole run e35 and the top's t49 end SIGNOFF PASS with ``--record``, without
 the release bars, and e38 and t53 repeated them under ``--release`` from a
-clean checkout (record c09). The command reads the top's drop at 2.18% on both rails,
+clean checkout (record c09), and e41 and t57 from another (record c10). The
+command reads the top's drop at 2.18% on both rails,
 and the project's per-joint estimate at 0.33% and 0.34% (0.80% and 0.79% at
 the worst joint with the engine's drop, ``make checks-1200-lp``). The figures
 stand in the project's README, section Targets and results, and in records
@@ -1071,6 +1073,17 @@ while the commit had one, from clean checkouts of the commits below, and
        equal to its manifest and every routed layout to its hash; in the
        working build, ``make signoff-1067`` rebuilt release 1.2 to its
        recorded layouts and views (e36, t51, the top open on its 'tool:'
+       row alone)
+   * - c10
+     - 48fe550
+     - 1.3, 2.1, 3.0
+     - e40, t56, e41, t57, t58
+     - after releases 1.2 and 2.0 became history, ``make signoff`` in 98.9
+       minutes, SIGNOFF PASS at every level under ``--release``, every
+       figure equal to e34, e35 and t48 to t50, every hand-off view equal
+       to its manifest and every routed layout to its hash; beforehand,
+       ``make signoff-1067`` at commit bc4f9b0 rebuilt release 1.2 to its
+       recorded layouts and views (e39, t55, the top open on its 'tool:'
        row alone)
 
 At the time of record c04, the commits after 735d787 changed only documents

@@ -107,3 +107,8 @@ t53,ldpc_top,0f63243,signoff whole,+31.6,0,+12.9,0,0,1298.5,"SIGNOFF PASS of sig
 t54,ldpc_top_x2,0f63243,signoff whole,+30.5,0,+14.1,0,0,1317.8,"SIGNOFF PASS of signoff/ldpc_top_x2.toml: release 3.0 top from a clean checkout of commit 0f63243 by make signoff under --release; every figure, DEF and hand-off view equal to the working build's (record c09)"
 e39,ldpc_engine,bc4f9b0,signoff whole,+44.8,0,+14.2,0,0,2227.8,"SIGNOFF PASS of signoff/ldpc_engine.toml: release 1.2's engine (release 1.1's) by make signoff-1067 at commit bc4f9b0 in a build of its own, the last run of release 1.2 before it became history; same DEF as its recorded hash (record c10)"
 t55,ldpc_top,bc4f9b0,signoff whole,+65.6,0,+15.0,0,0,1329.3,"SIGNOFF OPEN of signoff/ldpc_top_eco.toml on the pending ir row alone (2.56%/2.56%, 17.9 mV): release 1.2 by make signoff-1067 at commit bc4f9b0, the 'tool:' row tried again with signoff 1.6d; same DEFs and hand-off views as recorded (record c10)"
+e40,ldpc_engine,48fe550,signoff whole,+56.1,0,+9.8,0,0,2201.1,"SIGNOFF PASS of signoff/ldpc_engine_lp.toml: release 1.3 engine from a clean checkout of commit 48fe550, after releases 1.2 and 2.0 became history, by make signoff under --release; every figure, DEF and hand-off view equal to the recorded ones (record c10)"
+t56,ldpc_top,48fe550,signoff whole,+78.2,0,+9.6,0,0,1296.5,"SIGNOFF PASS of signoff/ldpc_top_lp.toml: release 1.3 top from a clean checkout of commit 48fe550 by make signoff under --release; every figure, DEF and hand-off view equal to the recorded ones (record c10)"
+e41,ldpc_engine,48fe550,signoff whole,+40.9,0,+12.3,0,0,2225.9,"SIGNOFF PASS of signoff/ldpc_engine_1200_lp.toml: release 2.1 engine from a clean checkout of commit 48fe550 by make signoff under --release; every figure, DEF and hand-off view equal to the recorded ones (record c10)"
+t57,ldpc_top,48fe550,signoff whole,+31.6,0,+12.9,0,0,1298.5,"SIGNOFF PASS of signoff/ldpc_top_1200_lp.toml: release 2.1 top from a clean checkout of commit 48fe550 by make signoff under --release; every figure, DEF and hand-off view equal to the recorded ones (record c10)"
+t58,ldpc_top_x2,48fe550,signoff whole,+30.5,0,+14.1,0,0,1317.8,"SIGNOFF PASS of signoff/ldpc_top_x2.toml: release 3.0 top from a clean checkout of commit 48fe550 by make signoff under --release; every figure, DEF and hand-off view equal to the recorded ones (record c10)"

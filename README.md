@@ -31,10 +31,12 @@ commit ee23e89: release 1.3 by runs e34 and t48, release 2.1 by e35 and t49,
 and release 3.0 by e35 and t50 (records e34 and t48). Releases 1.0 to 1.2
 and 2.0 are history and not for use: releases 1.2 and 2.0 carry both
 defects, and releases 1.3 and 2.1 take their places on the same outlines,
-pins and memory places. From a clean checkout of commit 0f63243, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt the three releases and gave SIGNOFF PASS at
-every level under the release bars, with every routed DEF and hand-off view
-the same bytes as committed (record c09). The figures below come
+pins and memory places. From a clean checkout of commit 48fe550, the last
+that changes the build, `make signoff SIGNOFF_FLAGS=--release` rebuilt the
+three releases in 98.9 minutes and gave SIGNOFF PASS at every level under
+the release bars, with every figure as recorded and every routed DEF and
+hand-off view the same bytes as committed (record c10, runs e40, t56, e41,
+t57 and t58). The figures below come
 from the runs named, on the layouts of commit ee23e89, and the project's
 checks pass on them (`make checks-1067-lp`, `make checks-1200-lp` and
 `make checks-x2`).
@@ -97,9 +99,9 @@ release 1.3 takes too. Releases 1.0 to 1.2 and 2.0 keep 2.0% and 1.0%.
 
 | release | grade | change | `ldpc_engine` | `ldpc_top` | whole runs (engine; top) | design of commit | state |
 |---|---|---|---|---|---|---|---|
-| 1.3 | 1,067 MHz | release 2.1's gated design laid out anew at 937 ps on release 1.2's outlines, pins, macro places and grid, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e34, e37; t48, t52 | ee23e89 | in use, the default hand-off |
-| 3.0 | 1,200 MHz | two engines of release 2.1 around a top of its own, `ldpc_top_x2`, with the STATUS and load buffer mends | SIGNOFF PASS, release 2.1's engine | SIGNOFF PASS | e35, e38; t50, t54 | ee23e89 | in use |
-| 2.1 | 1,200 MHz | memory clock gating, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e35, e38; t49, t53 | ee23e89 | in use |
+| 1.3 | 1,067 MHz | release 2.1's gated design laid out anew at 937 ps on release 1.2's outlines, pins, macro places and grid, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e34, e37, e40; t48, t52, t56 | ee23e89 | in use, the default hand-off |
+| 3.0 | 1,200 MHz | two engines of release 2.1 around a top of its own, `ldpc_top_x2`, with the STATUS and load buffer mends | SIGNOFF PASS, release 2.1's engine | SIGNOFF PASS | e35, e38, e41; t50, t54, t58 | ee23e89 | in use |
+| 2.1 | 1,200 MHz | memory clock gating, with the STATUS and load buffer mends | SIGNOFF PASS | SIGNOFF PASS | e35, e38, e41; t49, t53, t57 | ee23e89 | in use |
 | 2.0 | 1,200 MHz | the 1,200 MHz grade of release 1.2's function | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e13, e33; t17, t47 | 735d787 | history, not for use: carries the STATUS and load buffer defects; superseded by 2.1 |
 | 1.2 | 1,067 MHz | failure flag as a metal-only change of the release 1.1 top | SIGNOFF PASS, release 1.1's engine | SIGNOFF OPEN on its IR drop alone | e09, e31; t14, t45, t55 | 661afac | history, not for use: carries the STATUS and load buffer defects; superseded by 1.3 |
 | 1.1 | 1,067 MHz | spare cells, decap, flat timing in scan shift | SIGNOFF PASS | SIGNOFF OPEN on its IR drop alone | e09; t11 | fe79b3e | history, not for use; superseded by 1.2 |
@@ -178,7 +180,8 @@ with only PATH in its environment and an empty HOME, it passed 18 steps in
 13.7 minutes on a machine of 15 cores, within its aim of 20 minutes; at
 four threads the same steps had taken 22.1 minutes (record c08). On
 commit ee23e89, whose bench runs are longer by the mends' cases, they
-passed in 15.3 minutes beside three sign-off runs (record c09).
+passed in 15.3 minutes beside three sign-off runs (record c09), and on
+commit 4fb0268 in 16.2 minutes beside a sign-off run (record c10).
 
 | target | action |
 |---|---|
