@@ -184,9 +184,9 @@ Closed
   (``make levels-budget-lp13-fault``). The same rules now hold for the tops
   of releases 2.1 and 3.0, which read e23.
 - Review finding L1: ``make signoff`` signs off the releases in use, 1.3,
-  2.1 and 3.0; releases 1.2 and 2.0 keep ``make signoff-1067`` and ``make
-  signoff-1200``, each ending with its hand-off manifests and its routed
+  2.1 and 3.0, and ends with each one's hand-off manifests and its routed
   layouts' committed hashes (``runs/layouts/``, ``make layouts-verify``).
+  Releases 1.2 and 2.0 are history, and no target builds them.
 - Mutant 29 of release 3.0 (the front gate's enable held on) fails the
   gating check, which now counts each engine's register clock gates
   against the specification's cycles (bad input
