@@ -1448,10 +1448,10 @@ more than 3%.
      - 3.46% / 3.42%
    * - 1.3
      - 0.65%
-     - 0.46% / 0.44% (e28)
+     - 0.46% / 0.44% (e34)
      - 2.35%
-     - 2.07% / 2.07% (t41)
-     - 2.52% / 2.51%
+     - 2.07% / 2.08% (t48)
+     - 2.53% / 2.51%
    * - 2.0
      - 2.0%
      - 1.01% / 0.96% (e13)
@@ -1460,16 +1460,16 @@ more than 3%.
      - 3.88% / 3.84%
    * - 2.1
      - 0.65%
-     - 0.51% / 0.49% (e23)
+     - 0.51% / 0.49% (e35)
      - 2.35%
-     - 2.18% / 2.18% (t33)
+     - 2.18% / 2.18% (t49)
      - 2.69% / 2.67%
    * - 3.0
      - 0.65%
-     - 0.51% / 0.49% (e23)
+     - 0.51% / 0.49% (e35)
      - 2.35%
-     - 2.14% / 1.91% (t34)
-     - 2.65% / 2.40%
+     - 2.14% / 1.91% (t50)
+     - 2.65% / 2.39%
 
 The command's top reading follows the engine's power, about 0.042% a
 milliwatt in every top so far, and does not measure the top's grid at the
@@ -2549,10 +2549,11 @@ Files of release 2.1
 
 Release 2.1 is built from the sources of release 2.0. A copy of ``rtl/`` and
 ``tb/`` is made in ``build/ldpc_top_1200_lp/source``, and the patches of
-``eco/failure_flag`` and then ``patches/memory_clock_gating`` are applied to
-it. The sign-off configurations include the locked limits of grade 1200, and
-sign-off reads the constraints of release 2.0, since it propagates the clocks
-and needs no lead at the gates.
+``eco/failure_flag``, ``patches/memory_clock_gating`` and then
+``patches/load_buffer_and_status`` are applied to it. The sign-off
+configurations include the locked limits of grade 1200, and sign-off reads
+the constraints of release 2.0, since it propagates the clocks and needs no
+lead at the gates.
 
 .. list-table:: Files of grade 1200 by release
    :header-rows: 1
@@ -2564,7 +2565,8 @@ and needs no lead at the gates.
    * - RTL patches
      - ``eco/failure_flag``
      - ``eco/failure_flag``,
-       ``patches/memory_clock_gating/0001-memory-clock-gates.patch``
+       ``patches/memory_clock_gating/0001-memory-clock-gates.patch``,
+       ``patches/load_buffer_and_status``
    * - engine design file
      - ``designs/ldpc_engine_1200.json``
      - ``designs/ldpc_engine_1200_lp.json``
@@ -2623,10 +2625,11 @@ Release 1.3
 
 Release 1.3 is release 2.1's gated design at grade 1067, for the controller
 of release 1.2, which it supersedes. Its source copy
-``build/ldpc_top_lp/source`` takes the patches of ``eco/failure_flag`` and
-``patches/memory_clock_gating`` and holds release 2.1's RTL and bench to
-the byte (``make source-1067-lp-compare``). Only its design file differs,
-by the period of 937 ps and the constraints. Both levels are laid out anew
+``build/ldpc_top_lp/source`` takes the patches of ``eco/failure_flag``,
+``patches/memory_clock_gating`` and then ``patches/load_buffer_and_status``
+and holds release 2.1's RTL and bench to the byte (``make
+source-1067-lp-compare``). Only its design file differs, by the period of
+937 ps and the constraints. Both levels are laid out anew
 at 937 ps inside release 1.2's outlines, pins, macro places and grid. The
 stages are those of grade 1067's build from source, release 1.1's, with
 release 2.1's memory gate placement, gated clock-tree and global-route
@@ -2670,45 +2673,12 @@ sign-off reads release 1.2's own. The locked limits are those of grade
      - ``engine-1067-lp``, ``top-1067-lp``, ``checks-1067-lp``,
        ``signoff-1067-lp``
 
-.. list-table:: Whole runs of release 1.3
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - figure
-     - engine (run e28)
-     - top (run t41)
-   * - verdict
-     - SIGNOFF PASS
-     - SIGNOFF PASS, ``levels`` on e28
-   * - setup slack, slow corner
-     - +63.2 ps (``u_column.c1_column[4]`` to ``u_column.c2_shift[16]``)
-     - +92.8 ps (``cd_ready`` to the output read pointer)
-   * - hold slack, fast corner
-     - +13.2 ps
-     - +13.8 ps
-   * - largest port register offset (at most 46.85 ps)
-     - 19.3 ps
-     - 10.9 ps
-   * - static IR drop, VDD / VSS
-     - 0.46% / 0.44% (at most 0.65%)
-     - 2.07% / 2.07% (at most 2.35%)
-   * - routed utilization without spares (56% within one point)
-     - 55.1%
-     -
-   * - mutants, all / control (at least 85% / 70%)
-     - 93.3% / 95%
-     - 96.7% / 95%
-   * - bench: pass, interval, six-pass latency (cycles)
-     - 580, 870.5, 5,097
-     - 580, 870.5, 5,097
-   * - workload power without the additions, typical corner (estimates)
-     - 26.3 mW
-     - 117.2 mW for the block
-
-The engine's placed check is unmet on two forecasts, a utilization of
-51.6% against 50.5% within one point and a local density of 71.1% against
-70% in one 10 um window. Both stay listed misses of release 1.3, and the
-routed check, which binds, passes (record e28).
+Both levels are signed off by runs e34 and t48 on the layouts of commit
+ee23e89, and the README, section Targets and results, gives their figures.
+The engine's placed check is unmet on two forecasts, a utilization of 52.1%
+against 50.5% within one point and a local density of 70.8% against 70% in
+one 10 um window. Both stay listed misses of release 1.3, and the routed
+check, which binds, passes (record e34).
 
 
 Two-engine derivative
@@ -3087,12 +3057,13 @@ Sources and builds of release 3.0
 
 Release 3.0 is built from the sources of release 2.1. A copy of ``rtl/`` and
 ``tb/`` is made in ``build/ldpc_top_x2/source``, and the patches of
-``eco/failure_flag``, ``patches/memory_clock_gating`` and then
-``patches/two_engines`` are applied to it. Its design file gives 833 ps.
+``eco/failure_flag``, ``patches/memory_clock_gating``,
+``patches/load_buffer_and_status`` and then ``patches/two_engines`` are
+applied to it. Its design file gives 833 ps.
 ``rtl/``, ``tb/``, ``eco/`` and the flows, configurations and builds of
 releases 1.2, 2.0 and 2.1 stay as they are. The synthesis of the derivative's
-top gives 4,545 cells, 1,667 of them registers, against 4,915 cells in
-release 2.1 and the locked ceiling of 16,000.
+top gives 4,529 cells, against 4,908 in release 2.1 (runs t50 and t49) and
+the locked ceiling of 16,000.
 
 ``patches/two_engines/0001-two-engines.patch`` changes the RTL. It removes
 ``u_engine2`` and ``u_engine3``, narrows the load, unload and idle signals to
@@ -3117,12 +3088,12 @@ Vectors and every other check of the bench are as before.
      - release 2.1
      - release 3.0
    * - patches
-     - ``eco/failure_flag``, ``patches/memory_clock_gating``
+     - ``eco/failure_flag``, ``patches/memory_clock_gating``,
+       ``patches/load_buffer_and_status``
      - the same and ``patches/two_engines/0001-two-engines.patch`` (RTL),
        ``patches/two_engines/0002-bench-two-engines.patch`` (testbench)
    * - engine
-     - ``build/ldpc_engine_1200_lp``, run e23 (e16's layout, signed off
-       again at 0.65%)
+     - ``build/ldpc_engine_1200_lp``, run e35
      - the same views and run, unchanged
    * - top sources
      - ``build/ldpc_top_1200_lp/source``
@@ -3277,68 +3248,12 @@ half those of release 2.1.
 Figures of release 3.0
 ----------------------
 
-The top's whole run t34 ends SIGNOFF PASS with the engine of release 2.1
-(run e23), under the drop split of `Drop split by release`_, and the
-project's own checks on it all pass (``make checks-x2``, records t29 and
-t33). Run t29 on the same layout had ended SIGNOFF OPEN on its IR drop
-alone against the earlier share of 1.0%, and every other figure of the two
-is equal. Power and drop rest on the memories' typical-only models and are
-estimates.
-
-.. list-table:: Figures of release 3.0 (runs t29, t34 and e23, ``make checks-x2``)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure
-     - limit
-     - release 3.0
-   * - setup at SS, hold at FF, functional mode
-     - 0
-     - +45.6 ps, +13.6 ps
-   * - flat timing, setup at SS and hold at FF, functional and shift
-     - 0
-     - +47.2 and +14.2 ps, +254.3 and +14.2 ps
-   * - load and unload wires, routed, setup and hold
-     - 0
-     - at least +151.7 ps and +45.5 ps
-   * - die area
-     - 55,000 um\ :sup:`2`
-     - 51,790 um\ :sup:`2`
-   * - cells, synthesized and placed
-     - 16,000
-     - 4,534 and 9,077
-   * - spare cells
-     - about 1.5%, each logic cell within 25 um of a cluster
-     - 117 in 13 clusters, 1.31%, the farthest cell 23.16 um away
-   * - decap
-     - free row space filled
-     - 47,182 cells, 229.1 pF
-   * - memory gates beside their pins
-     - 3.228 um
-     - 9, the farthest 2.535 um away
-   * - SLVT share
-     - 32% of instances
-     - top 2.7%, chip 7.5%
-   * - block power on the workload, typical corner, without additions
-     - 80 mW
-     - 67.7 mW, the top's own 8.5 mW
-   * - static drop, VDD and VSS
-     - 2.35% at the top, 3% at each joint with the engine's drop
-     - 2.14% and 1.91% by the command at the two engine nodes alone (t34), 0.30% and 0.35% by the own estimate, 0.80% and 0.75% at the worst joint with the engine's drop
-   * - macro clock arrivals against partners, top's RAMs, slow corner
-     -
-     - −22.9 to −3.7 ps, mean −14.2 ps
-   * - coverage and mutants
-     - 90%; 85% and 70%
-     - 100% and 100%; 90% and 100%
-   * - faults of the failure flag
-     - each fails the bench
-     - 7 of 7
-
-The command reads the top's drop at the engine nodes for the cause given in
-`Power`_, within the top's 2.35%. With release 2.1's engine drop of 0.51%
-and 0.49%, the command's two readings add up to 2.65% and 2.40%, and the own
-estimate's worst joint to 0.80% and 0.75%, against 3% a rail.
+The top's whole run t50 ends SIGNOFF PASS with the engine of release 2.1
+(run e35), under the drop split of `Drop split by release`_, and the
+project's own checks on it pass (``make checks-x2``, record t48). The
+README, section Targets and results, gives the figures of release 3.0
+against their limits. Power and drop rest on the memories' typical-only
+models and are estimates.
 
 
 Verification
@@ -3430,97 +3345,19 @@ requirements assume (see `Power`_).
 Sign-off status
 ===============
 
-Releases 1.3, 2.1 and 3.0 are signed off at every level under the drop
-split of `Drop split by release`_. In each of them the engine is signed off
-first and each top after it, with its ``levels`` check on the engine's run
-and the project's check that this run was judged against the engine's
-share of the same release. In releases 2.1 and 3.0 the engine's run is
-e23 on ``signoff/ldpc_engine_1200_lp.toml``, judged against 0.65%. The runs
-are on the layouts of runs e16, t22 and t29, and every figure but the drop
-limits is equal to theirs. ``make signoff`` repeated all three under the
-release bars from a clean checkout of commit 96d2d8b, runs e27, t39 and
-t40, with every figure, routed DEF and GDS unchanged (record c07).
-
-In release 1.3, grade 1067 with gated memory clocks, both levels are signed
-off on layouts of their own (see `Release 1.3`_). The engine's whole run
-e28 on ``signoff/ldpc_engine_lp.toml`` ended SIGNOFF PASS with 29 checks
-passed and five not applicable (frozen, antenna, levels, faults, record).
-The top's whole run t41 on ``signoff/ldpc_top_lp.toml`` ended SIGNOFF PASS
-with 30 checks passed, the ``levels`` check on e28 and the seven faults of
-the failure flag among them, and four not applicable (frozen, antenna,
-rebuilt, record). The command reads the top's drop as 2.07% on both rails
-at the four engine nodes alone, against 2.35%. The project's own checks of
-release 1.3 (``make checks-1067-lp``) passed on these layouts, each with
-its bad input, and the top flow's drop estimate reads 0.33% on VDD and
-0.34% on VSS, or 0.71% and 0.70% at the worst joint with the engine's drop
-(record t41). The engine's placed check stays unmet on its two forecasts.
-
-In release 3.0, the two-engine derivative, the engine is release 2.1's. The
-top's whole run t34 on ``signoff/ldpc_top_x2.toml`` ended SIGNOFF PASS with
-30 checks passed, the ``levels`` check on e23 and the seven faults of the
-failure flag among them, and four not applicable (frozen, antenna, rebuilt,
-record). The command reads the drop as 2.14% on VDD and 1.91% on VSS at the
-two engine nodes alone, against 2.35%. Run t29 on the same layout had ended
-SIGNOFF OPEN on that item against 1.0%. Setup slack is +45.6 ps at the slow
-corner and hold slack +13.6 ps at the fast one, and the project's own
-checks (``make checks-x2``) passed (see `Figures of release 3.0`_).
-
-In release 2.1, grade 1200 with gated memory clocks, both levels are signed
-off. The engine's whole run e23 on ``signoff/ldpc_engine_1200_lp.toml``
-ended SIGNOFF PASS with 29 checks passed, as had e16 against the earlier
-share of 2.0%. The top's whole run t33 on ``signoff/ldpc_top_1200_lp.toml``
-ended SIGNOFF PASS with 30 checks passed, the ``levels`` check on e23 and
-the seven faults of the failure flag among them, and four not applicable
-(frozen, antenna, rebuilt, record). The command reads the top's drop as
-2.18% on VDD and on VSS at the four engine nodes alone, against 2.35%. Run
-t22 on the same layout had ended SIGNOFF OPEN on that item against 1.0%,
-and every other figure of the two is equal.
-
-.. list-table:: Whole runs of release 2.1
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - figure
-     - engine (runs e16 and e23)
-     - top (runs t22 and t33)
-   * - verdict
-     - SIGNOFF PASS
-     - SIGNOFF PASS (t33); OPEN on ``ir`` alone against 1.0% (t22)
-   * - setup slack, slow corner
-     - +47.3 ps
-     - +44.3 ps (``cd_ready`` to the output read pointer)
-   * - hold slack, fast corner
-     - +14.2 ps
-     - +12.2 ps (``csr_wdata[6]`` to FLIP_TARGET)
-   * - largest port register offset (at most 41.65 ps)
-     - 29.3 ps
-     - 17.9 ps
-   * - static IR drop, VDD / VSS
-     - 0.51% / 0.49% (at most 0.65% in e23, 2.0% in e16)
-     - 2.18% / 2.18% (at most 2.35% in t33, 1.0% in t22)
-   * - routed utilization without spares (56% within one point)
-     - 56.5%
-     -
-   * - mutants, all / control (at least 85% / 70%)
-     - 93.3% / 95%
-     - 96.7% / 95%
-   * - bench: pass, interval, six-pass latency (cycles)
-     - 580, 870.5, 5,097
-     - 580, 870.5, 5,097
-   * - workload power without the additions, typical corner (estimates)
-     - 29.6 mW
-     - 131.7 mW for the block
-
-The project's own checks of release 2.1 (``make checks-1200-lp``) passed
-on these layouts: scan shift through every chain, the four-state reset
-simulations of the patched RTL of both levels, flat timing at 833 ps in both
-modes at SS and FF (setup +46.4 ps at SS, hold +9.6 ps at FF in ``func``),
-the floorplan and target checks with each gate's place, the spare clusters
-against their definition and the variant's own lists, the macro power of
-both runs against their tables, the power by group, the top's own drop
-estimate by rail and by joint, the check of the engine run's share, the
-decap summary, and the gating check and the gate placement check, each
-with its bad inputs.
+Releases 1.3, 2.1 and 3.0 are signed off at every level on the layouts of
+commit ee23e89, under the drop split of `Drop split by release`_: release
+1.3 by runs e34 and t48, release 2.1 by e35 and t49, and release 3.0 by e35
+and t50. The README, section Targets and results, gives their figures, and
+its section Open items the misses, among them the engines' placed
+forecasts. In each release the engine is signed off first and each top
+after it, with its ``levels`` check on the engine's run and the project's
+check that this run was judged against the engine's share of the same
+release. The project's own checks (``make checks-1067-lp``, ``make
+checks-1200-lp`` and ``make checks-x2``) pass on these layouts. ``make
+signoff`` repeated the five runs under the release bars from a clean
+checkout of commit 48fe550, as runs e40, t56, e41, t57 and t58, with every
+figure, routed DEF and hand-off view unchanged (record c10).
 
 Releases 1.2 and 2.0 are history and not for use. Their figures below, and
 their open items, are those of their last runs.

@@ -238,7 +238,7 @@ The project needs the following tools:
 | `designs/` | design files of the engine's configurations |
 | `sdc/` | constraints by level, mode and grade; `grade_1200.tcl` sets the 1,200 MHz grade's period |
 | `flow/` | layout scripts, one a stage, the metal-only change's stages and make include (`flow/eco/`), the 1,200 MHz grade's make includes and hooks (`flow/grade_1200.mk`, `flow/ldpc_top/top_1200.mk`, `flow/ldpc_top/grade_*.tcl`), release 3.0's (`flow/x2_layout.mk`, `flow/x2.mk`, `flow/ldpc_top/*_x2.tcl`) and release 1.3's (`flow/grade_1067_lp.mk`, `flow/levels_lp13.mk`) |
-| `patches/` | patch series of releases 2.1 and 1.3 (`memory_clock_gating`) and 3.0 (`two_engines`) on copies of the sources |
+| `patches/` | patch series on copies of the sources: releases 1.3 and 2.1 take `memory_clock_gating` and then `load_buffer_and_status`, and release 3.0 takes both and then `two_engines` |
 | `eco/` | metal-only changes: RTL and bench patches and netlist patch of each (release 1.2's `failure_flag`) |
 | `tools/` | tool commands and versions |
 | `scripts/` | memory list and the project's own checks |
